@@ -1,0 +1,22 @@
+#!/usr/bin/env bash
+# ============================================================================
+# synth.sh : synthesize one variant for the LFE5U-85F
+# ============================================================================
+set -euo pipefail
+variant=$1
+netlist=$2
+case "$variant" in
+    a) parameter=0 ;;
+    b) parameter=1 ;;
+    *) echo "synth.sh: unknown variant $variant"; exit 1 ;;
+esac
+
+mkdir -p "$(dirname "$netlist")"
+report=${netlist%.json}
+
+yosys -q -l "$report.log" -p "
+    read_slang -F flow/files.f --top tsa_top -G VARIANT=$parameter
+    synth_ecp5 -nowidelut -top tsa_top -json $netlist
+    tee -q -o $report.stat stat
+"
+grep -A40 "Number of cells" "$report.stat" | head -n 60
