@@ -1,0 +1,234 @@
+.. ============================================================================
+.. derivations.rst : sizes, loads and margins of the analyzer
+.. ============================================================================
+
+#############################################################################
+Telemetry Sink Analyzer Derivations
+#############################################################################
+
+=============================================================================
+1 SRAM Load
+=============================================================================
+
+Eight ports at 1 Gb/s carry 8 x 10^9 / ((F + 20) x 8) frames per second for
+frames of F bytes, where the 20 bytes are the preamble and the minimum gap.
+This gives 3.623 M packets/s (24.84 core cycles per packet) at 256 bytes and
+2.137 M packets/s (42.12 cycles per packet) at 448 bytes. An RMW takes two
+SRAM cycles, and each bank delivers 90 MHz x 70% = 63 M useful cycles per
+second.
+
+The mission load counts three RMWs per hop (3H per packet) against both banks
+together. The worst-bank load counts the RMWs that actually reach one bank.
+Hop 0 makes two and a packet makes 3H - 1 in all, split between the banks by
+the rule q_bank = h[0] xor f[0] (Specification, section 5.1). The split for
+each flow parity and the resulting loads are given in the next table, which
+uses the worse parity for the worst bank.
+
+====  ==========  ==========  ==========  ==========  ==========  ==========  ==========
+H     Split,      Split,      RMWs in     256 B       256 B       448 B       448 B
+      f[0] = 0    f[0] = 1    worst bank  mission     worst bank  mission     worst bank
+====  ==========  ==========  ==========  ==========  ==========  ==========  ==========
+1     1 to 1      1 to 1      1           17.3%       11.5%       10.2%       6.8%
+2     2 to 3      3 to 2      3           34.5%       34.5%       20.4%       20.4%
+3     4 to 4      4 to 4      4           51.8%       46.0%       30.5%       27.1%
+4     5 to 6      6 to 5      6           69.0%       69.0%       40.7%       40.7%
+5     7 to 7      7 to 7      7           86.3%       80.5%       50.9%       47.5%
+6     8 to 9      9 to 8      9           103.5%      103.5%      61.1%       61.1%
+7     10 to 10    10 to 10    10          120.8%      115.0%      71.2%       67.8%
+8     11 to 12    12 to 11    12          138.0%      138.0%      81.4%       81.4%
+====  ==========  ==========  ==========  ==========  ==========  ==========  ==========
+
+The split is given as bank 0 to bank 1. The rate points of the requirement are
+256-byte frames with up to five hops and 448-byte frames with up to eight.
+Within them no bank carries more than 80.5% at 256 bytes or 81.4% at 448
+bytes, and the mission loads of 86.3% and 81.4% match the 81 to 86% of the
+requirement. Six or more hops at 256 bytes exceed the banks and are outside
+the rate points. There the descriptor buffers fill and frames count
+``overload_drop``.
+
+The readout reads and clears a half of 524,288 words per bank once per epoch,
+which adds 2 x 524,288 / 63 M = 1.66% to each bank in a one-second epoch. The
+worst banks then carry 82.2% at 256 bytes and 83.1% at 448 bytes.
+
+=============================================================================
+2 Pins per Bank
+=============================================================================
+
+The package has 259 user I/O, split by bank as read from the Trellis database
+for the LFE5U-85F in the CABGA554 package. The use of each bank is given in
+the next table.
+
+====  ===============  ========  =====  ====================================  ====  =====
+Bank  Edge             User I/O  VCCIO  Use                                   Used  Spare
+====  ===============  ========  =====  ====================================  ====  =====
+0     top, left        32        3.3 V  SRAM A                                32    0
+1     top, right       40        3.3 V  SRAM A (27), SRAM B (13)              40    0
+2     right, upper     32        3.3 V  SRAM B                                32    0
+3     right, lower     48        2.5 V  RGMII ports 4 to 7                    48    0
+4     bottom, right    14        3.3 V  SRAM B                                14    0
+6     left, lower      48        2.5 V  RGMII ports 0 to 3                    48    0
+7     left, upper      32        2.5 V  reference, MDIO, PHY reset, USB, LED  22    10
+8     bottom, left     13        3.3 V  configuration flash                   0     13
+All                    259                                                    236   23
+====  ===============  ========  =====  ====================================  ====  =====
+
+Each SRAM uses 59 pins (20 address, 36 data, clock, write enable and chip
+enable). Each RGMII port uses 12 (receive clock, four receive data, receive
+control, transmit clock, four transmit data and transmit control). Two banks
+of 48 therefore take four ports each. Bank 7 carries the 25 MHz reference (1),
+mdc, mdio and phy_reset_n (3), the USB FIFO (14) and the LEDs (4).
+
+The requirement places the SRAMs on the top and bottom edges. Those banks (0,
+1 and 4) hold 86 user I/O, or 99 with the configuration bank, against the 118
+that two SRAMs need. The two figures contradict each other, and the device
+figure is kept. The 32 missing pins are taken from bank 2, which then runs at
+3.3 V and holds the rest of SRAM B. The PHYs stay on the left and right edges
+at 2.5 V, in banks 3 and 6.
+
+=============================================================================
+3 Logic and Block RAM Budget
+=============================================================================
+
+The budget uses the LUT and block RAM figures per unit of the requirement,
+except for the flow table, as given in the next table.
+
+===============================  =======  =======  =====  ====  ======  ====  ======  ====
+Unit                             Count A  Count B  LUTs   BRAM  A LUTs  A     B LUTs  B
+                                                   each   each          BRAM          BRAM
+===============================  =======  =======  =====  ====  ======  ====  ======  ====
+RGMII MAC, FIFOs, counters       8        8        2,000  6     16,000  48    16,000  48
+Parser and alignment crossbar    8        4        1,500  2     12,000  16    6,000   8
+Strip-and-forward                0        4        1,500  2     0       0     6,000   8
+Flow table, two tables           1        1        2,500  72    2,500   72    2,500   72
+Hop lane                         8        4        600    0     4,800   0     2,400   0
+Update engine                    2        2        3,000  6     6,000   12    6,000   12
+SRAM controller                  2        2        800    0     1,600   0     1,600   0
+Tracker                          16       16       400    2     6,400   32    6,400   32
+Host bridge, registers, readout  1        1        2,500  4     2,500   4     2,500   4
+Total                                                           51,800  184   49,400  184
+===============================  =======  =======  =====  ====  ======  ====  ======  ====
+
+Variant A uses 61.9% of the 83,640 LUTs and variant B 59.1%. Both use 184 of
+the 208 block RAMs (88.5%) and no multipliers. Variant B has no parsers or hop
+lanes for ports 4 to 7, whose frames are only counted.
+
+One flow table needs 35 block RAMs in its cheapest arrangement: 24 for the key
+store (4,096 x 104 bits as 2,048 x 9 blocks), 8 for the hash index (2,048
+buckets of four 18-bit slots) and 3 for the free list (4,096 x 12 bits). The
+budget keeps 36 per table and 72 for the two.
+
+The requirement totals 140 block RAMs with a flow table of 28. Those 28 cannot
+hold the 4,096 flows that the requirement also asks for, because the
+set-associative table they fit loses about a fifth of the flows. The flow
+count is kept, which gives 148 with one two-choice table of 36, as in the
+architecture. One complete table per epoch tag adds another 36, which brings
+this design to 184. The 24 block RAMs and 31,840 LUTs left over cover growth
+of all units by a tenth (5,180 LUTs).
+
+=============================================================================
+4 Tracker and Flow Table Rates
+=============================================================================
+
+At the 256-byte point the core sees one packet per 24.84 cycles, and all
+packets can go to the same group. A heap of 64 entries has seven levels, so
+the root sifts down through at most six. With three cycles per level (read
+both children, compare, write) and three for the root compare and replace, one
+insertion takes at most 21 cycles, which leaves 3.84 cycles (15%) per packet.
+When all eight ports end a frame together, the burst of eight events drains in
+168 cycles, before the next burst can arrive 198.7 cycles later (one 276-byte
+frame time). The 16-entry input FIFO does not fill.
+
+The flow table serves one lookup per packet, also at one per 24.84 cycles. It
+is budgeted at 8 cycles per lookup in the worst case, which keeps it 32% busy.
+Eight lanes that ask together wait at most 64 cycles. A lane then spends at
+most 64 + 8 + 7 = 79 cycles on a five-hop packet at 256 bytes, and
+64 + 8 + 12 = 84 cycles on an eight-hop packet at 448 bytes, against one frame
+time of its port (198.7 and 337.0 cycles).
+
+The capacity of the two-choice index was estimated from 16,000 runs of 4,096
+random keys, hashed with the CRC of the specification and inserted by its
+rules. In 907 runs (5.7%) at least one flow was left unplaced, 932 flows in
+all, which is 0.058 flows per run. A four-way table of 1,024 sets loses about
+800 flows per run.
+
+=============================================================================
+5 Readout and Clear Times
+=============================================================================
+
+A full half holds 4,096 x 8 x 16 = 524,288 words per bank. At the guaranteed
+readout share of one RMW slot in 32 cycles it takes 524,288 x 32 / 90
+MHz = 186.4 ms to read and clear. The clear after a core reset writes
+1,048,576 words per bank at one per cycle, which takes 11.65 ms. At the start
+of a readout the deadline reserve is 524,288 x 32 + 1,048,576 = 17,825,792
+cycles (198.1 ms).
+
+The stream of one complete epoch at 4,096 flows with full tracker lists is
+given in the next table.
+
+============  ========  =================  ===========
+Record        Count     Bytes per record   Bytes
+============  ========  =================  ===========
+EPOCH_BEGIN   1         8                  8
+KEY           4,096     16                 65,536
+BANKS         32,768    164                5,373,952
+TRACKER       16        579                9,264
+COUNTERS      1         579                579
+EPOCH_END     1         6                  6
+Total                                      5,449,345
+============  ========  =================  ===========
+
+At the 60 MB/s limit of the bus this takes 90.8 ms. With idle engines the USB
+link paces the readout, and with saturated engines the SRAM slot does. With
+the default period and margin, and the engines saturated, a host that reads at
+5.5 MB/s or more on average does not reach the clear-only deadline. A test
+with short epochs must lower FLOW_LIMIT and CLEAR_MARGIN so that the reserve
+fits well inside EPOCH_PERIOD.
+
+=============================================================================
+6 Forwarding Latency
+=============================================================================
+
+The output of a frame starts 150 byte times (1,200 ns) after its input, which
+leaves 300 ns of the 1.5 us limit for the receive and transmit I/O registers,
+the FIFO and the synchronizer. Each frame is timed from its own input start,
+so drift does not add up from frame to frame. The variation comes from the
+synchronizer (one transmit cycle, 8 ns) and the byte alignment (8 ns), 16 ns
+in all against the limit of 64 ns. A 2,048-byte frame with the transmit clock
+200 ppm slower stretches by 0.41 byte, which the 12-byte input gap absorbs
+well above its floor of 8 bytes.
+
+The output FCS must not start before the input FCS has been checked. With N
+the input frame length including its FCS and D the output data bytes, counted
+in byte times from the first input preamble byte, the input FCS ends at 8 + N
+and the output FCS starts at 150 + 8 + D. Allowing 4 byte times for the check
+and for 200 ppm over a long frame gives 158 + D >= 8 + N + 4, which is
+D >= N - 146. A frame that keeps its data meets this by itself, because its D
+is N - 4. The longest stack is 260 bytes (a shim and eight records of 8
+words), so a stripped frame gets at most 260 + 4 - 146 = 118 zero bytes more
+than it kept. The output frame is not longer than the input frame.
+
+=============================================================================
+7 Receive Clock Monitor
+=============================================================================
+
+A 125 MHz receive clock divided by 8 gives 156.25 counts in a window of 900
+core cycles (10 us), and a clock within 100 ppm reads 156 or 157. Accepting
+155 to 158 always accepts a clock from -0.8% to +1.1% and always rejects one
+outside -1.4% to +1.8%. A PHY at 100 Mb/s (25 MHz, 31 counts) or 10 Mb/s (2.5
+MHz, 3 counts) is held. A lost clock is seen within two windows (20 us), and a
+returned clock is accepted after at most one partial and two good windows (30
+us), both far inside the 1 ms rejoin.
+
+=============================================================================
+8 Field Widths
+=============================================================================
+
+The end-to-end latency adds at most 15 signed differences of at most 2^31 in
+magnitude. The sum stays below 2^35, and 36 signed bits hold it. The maxima
+code saturates at 2^29 ns (536.9 ms), well above any delay that a one-second
+epoch can hold.
+
+A bin saturates after 2^36 increments. Even at the longest epoch that
+EPOCH_PERIOD can set (2^32 - 1 core cycles, 47.7 s) and with all packets on
+one word, at most 1.7 x 10^8 increments arrive. ``bin_saturated`` can
+therefore only be reached by preloading an SRAM model after the clear.

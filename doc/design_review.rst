@@ -1,0 +1,163 @@
+.. ============================================================================
+.. design_review.rst : review findings, fixes and covering tests
+.. ============================================================================
+
+#############################################################################
+Telemetry Sink Analyzer Design Review
+#############################################################################
+
+=============================================================================
+1 Findings
+=============================================================================
+
+The architecture was reviewed before design work by reviewers who had no part
+in it and were given only the requirements and the plan. Each finding below
+comes with a failing case that was worked through step by step, and the plan
+was fixed before the design started. Rows R1 to R7 are the findings of that
+review. Rows C1 to C7 were found later, when the formats and module
+boundaries were fixed, and were handled in the same way. The covering column
+names the test or run that exercises each case. The result of that test is
+recorded with its run.
+
+The findings are listed in the next table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 35 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - 4,096 random five-tuples hashed into 1,024 sets of four ways. With
+       four flows per set on average, about 800 flows (19.5%) find their set
+       full and are never binned. At 2,048 flows about 77 are still lost.
+     - high
+     - Keys are kept in a key store addressed by flow index, indices come from
+       a free list, and a two-choice hash index of 8,192 slots holding an
+       index and a short tag finds them. The table grows from 28 to 36 block
+       RAMs.
+     - flows_4096, flows_overflow
+   * - R2
+     - 2,000 new five-tuples in each epoch, with entries that live until
+       they miss two epochs. The keys of two epochs compete for 4,096 entries
+       and about 23% of the flows go unbinned.
+     - high
+     - Each epoch uses a table of its own, which starts empty (C3). No entry is
+       shared between epochs.
+     - churn_3000
+   * - R3
+     - A packet takes tag N just before the swap and waits in a backpressured
+       lane. The engines and trackers hold no tag-N work for a few cycles, so
+       the readout reads and clears half N. The packet then lands in the
+       cleared half, is missing from epoch N and reappears in epoch N + 2.
+     - high
+     - Each tag has balances of packets, RMWs and tracker events in flight,
+       raised at the flow table and lowered when the last write is visible
+       and the tracker event inserted. The readout waits until all three are
+       zero.
+     - lane_backpressure_swap, message model (make model)
+   * - R4
+     - The host stops reading and overload leaves the readout one slot in 32.
+       Clearing 524,288 words per bank then takes 186 ms, but the sweep
+       started with only 100 ms left. Counts from two epochs back survive
+       into the new epoch.
+     - high
+     - The readout turns clear-only once the words left, at 32 cycles each,
+       plus CLEAR_MARGIN reach the cycles left in the epoch. A swap waits for
+       a clean half and counts ``swap_delayed``.
+     - host_stall_swap
+   * - R5
+     - Eight hops of 8-word records give a 260-byte stack. With a 0.7 us lag
+       the output ends about 1.4 us before the input FCS is checked, so a bit
+       error in the forwarded bytes goes downstream with a good FCS.
+     - high
+     - The lag is fixed at 150 byte times (near 1.3 us). The output frame
+       does not end before the input FCS is checked, zero bytes stand in for
+       the rest of a long stack, and the new FCS is inverted when the input
+       FCS failed or RX_ER was seen.
+     - errors_fcs_rxer (variant B)
+   * - R6
+     - 256-byte frames with five hops and all flows with f[0] = 0. Hop 0 put
+       both its updates in one bank. The split was 8 to 6 and the worst
+       bank carried 92.0% (93.7% with readout), outside 81 to 86%.
+     - medium
+     - The maxima word of hop 0 moves to a spare word of its link side. The
+       split becomes 7 to 7 (80.5%), and no hop count from 1 to 8 is worse.
+     - parity_256b_5hop
+   * - R7
+     - Each RGMII bank has only two PCLK inputs. Two receive clocks per bank
+       therefore reach the clock tree through general routing. Their insertion delay
+       depends on the placement of each seed and is not covered by the data
+       sheet input timing. A delay near 1 ns moves the sample into the next
+       bit.
+     - medium
+     - Each such port gets a data delay set from its routed clock delay, and
+       a post-route check reads the routed delays of each build and fails if
+       a sampling window does not close. A PLL used as a zero-delay buffer is
+       the alternative where its lock time fits the 1 ms rejoin.
+     - io_window on four seeds of both variants
+   * - C1
+     - Nothing clears the SRAMs, the flow tables or the heaps after power-up
+       or a core reset. The first two epochs then report whatever the SRAMs
+       held at power-up, and stale keys and heap entries.
+     - high
+     - Both halves of both banks, both flow tables and all heaps are cleared
+       after each core reset before any lookup is served (11.65 ms). The
+       SRAM models of the testbench start with random data.
+     - reset_core
+   * - C2
+     - Five 2-word records, each with a queue delay of 10,000 ns, and a link
+       delay of 7,500 ns between hops. The true latency is 80,000 ns, but a
+       single subtraction of 16-bit stamps gives 80,000 - 65,536 = 14,464 ns.
+     - high
+     - The end-to-end latency is the exact sum of the signed per-hop
+       differences, clamped to 0 to 2^32 - 1.
+     - e2e_wrap_16bit
+   * - C3
+     - One shared flow table. After a swap with a full table and new flows,
+       no index is free until the host has read the 4,096 keys (65,536 bytes,
+       1.09 ms at 60 MB/s). About 4,000 packets at the 256-byte point go
+       unbinned, and more if the host pauses.
+     - high
+     - One complete table per tag. The table of the old tag is emptied after
+       its readout, also after an incomplete readout. This costs 36 more
+       block RAMs, 184 of 208 in all.
+     - swap_full_table
+   * - C4
+     - A 64-entry command FIFO with both pointers at 40 (empty). A reset of
+       the usb side alone returns its write pointer to 0, the core side sees
+       (0 - 40) mod 128 = 88 entries and executes 88 old commands again.
+     - high
+     - A reset of either side resets both pointers, and each side keeps its
+       port closed until it has seen the other side leave reset.
+     - reset_usb, reset_rx
+   * - C5
+     - The Gray skew bound used the destination period. For a core-to-usb
+       pointer a bound of 16.7 ns lets a routed skew of 14 ns pass, the usb
+       side samples bits of two code steps, and a fill level reads as -1.
+     - high
+     - Each Gray bus is bounded by its source period, checked at 80% of that
+       period on the routed design (8.9 ns for buses leaving the core).
+     - gray_skew
+   * - C6
+     - 4,096 random flows in the two-choice index of 2,048 buckets of four.
+       A flow is left unplaced in about one run in 18 (907 of 16,000 runs,
+       0.058 flows per run), against the one in 200 assumed for R1.
+     - medium
+     - Open. An unplaced flow is counted in ``flow_unplaced`` and reproduced
+       exactly by the model, and tests stay exact. A fix changes the flow
+       table and needs the same review.
+     - flows_4096
+   * - C7
+     - A lookup that started in the table of the old tag answers just after
+       the swap. Its packet balance is raised only with the answer, and the
+       old tag can look quiescent for a few cycles and its readout can start
+       before the packet is binned.
+     - high
+     - The flow table takes the swap between two lookups and returns the tag
+       of the table that served the lookup. The old tag is tested for
+       quiescence only after the flow table has taken the swap.
+     - swap_traffic, message model (make model)

@@ -1,0 +1,342 @@
+.. ============================================================================
+.. interface.rst : ports, host protocol, registers and counters
+.. ============================================================================
+
+#############################################################################
+Telemetry Sink Analyzer Interface
+#############################################################################
+
+=============================================================================
+1 Top-Level Ports
+=============================================================================
+
+The top level ``tsa_top`` has the ports listed in the next table. RGMII port n
+uses bank 6 for n = 0 to 3 and bank 3 for n = 4 to 7. Vectors are indexed by
+port, and ``rgmii_rxd`` and ``rgmii_txd`` are packed as [7:0][3:0].
+
+============  =====  =====  =======  ============  ========================
+Port          Dir    Width  Bank     I/O standard  Timed by
+============  =====  =====  =======  ============  ========================
+clk_ref       in     1      7        LVCMOS25      PLL input
+rgmii_rxc     in     8      6, 3     LVCMOS25      clock input
+rgmii_rxd     in     8 x 4  6, 3     LVCMOS25      rgmii_rxc[n], both edges
+rgmii_rx_ctl  in     8      6, 3     LVCMOS25      rgmii_rxc[n], both edges
+rgmii_txc     out    8      6, 3     LVCMOS25      clk_tx, forwarded
+rgmii_txd     out    8 x 4  6, 3     LVCMOS25      clk_tx, both edges
+rgmii_tx_ctl  out    8      6, 3     LVCMOS25      clk_tx, both edges
+mdc           out    1      7        LVCMOS25      clk_core divided by 36
+mdio          inout  1      7        LVCMOS25      mdc
+phy_reset_n   out    1      7        LVCMOS25      clk_core, static
+usb_clk       in     1      7        LVCMOS25      clock input
+usb_data      inout  8      7        LVCMOS25      usb_clk
+usb_rxf_n     in     1      7        LVCMOS25      usb_clk
+usb_txe_n     in     1      7        LVCMOS25      usb_clk
+usb_rd_n      out    1      7        LVCMOS25      usb_clk
+usb_wr_n      out    1      7        LVCMOS25      usb_clk
+usb_oe_n      out    1      7        LVCMOS25      usb_clk
+led           out    4      7        LVCMOS25      clk_core, static
+sram_a_clk    out    1      0, 1     LVCMOS33      clk_sram, forwarded
+sram_a_addr   out    20     0, 1     LVCMOS33      clk_sram
+sram_a_dq     inout  36     0, 1     LVCMOS33      clk_sram
+sram_a_we_n   out    1      0, 1     LVCMOS33      clk_sram
+sram_a_ce_n   out    1      0, 1     LVCMOS33      clk_sram
+sram_b_clk    out    1      1, 2, 4  LVCMOS33      clk_sram, forwarded
+sram_b_addr   out    20     1, 2, 4  LVCMOS33      clk_sram
+sram_b_dq     inout  36     1, 2, 4  LVCMOS33      clk_sram
+sram_b_we_n   out    1      1, 2, 4  LVCMOS33      clk_sram
+sram_b_ce_n   out    1      1, 2, 4  LVCMOS33      clk_sram
+============  =====  =====  =======  ============  ========================
+
+Banks 0, 1, 2 and 4 run at 3.3 V, banks 3, 6 and 7 at 2.5 V, and bank 8 holds
+the configuration flash. SRAM A uses all 32 pins of bank 0 and 27 of bank 1.
+SRAM B uses the other 13 pins of bank 1, all 32 of bank 2 and all 14 of bank
+4. The output enable, ADV/LD, clock enable, byte write enables, ZZ and MODE
+pins of both SRAMs are tied on the board. There is no external reset pin. An
+idle transmit port keeps rgmii_txc running with rgmii_tx_ctl low.
+
+RGMII is used with the internal delay of the PHY on both receive and transmit.
+This delay mode and the board trace delays are assumed figures in the I/O
+timing budget. mdio is driven after the falling edge of mdc and sampled at its
+rising edge. The pin of each port is given in the pin table below, which is
+generated from the pin plan.
+
+.. include:: pinout.rst
+
+=============================================================================
+2 USB Bus
+=============================================================================
+
+The bridge runs in the synchronous 245 FIFO mode of the FT232H, and all
+signals are sampled and launched at the rising edge of usb_clk. The bus works
+by the following rules.
+
+* A byte is read from the bridge at each edge where usb_rxf_n and usb_rd_n are
+  both low. usb_oe_n is low for at least one cycle before usb_rd_n goes low
+  and stays low while reading.
+* A byte is written to the bridge at each edge where usb_txe_n and usb_wr_n
+  are both low. The device drives usb_data only while usb_oe_n is high, and
+  leaves one idle cycle at each change of direction.
+* While both directions have work, neither waits more than 1,024 cycles of
+  usb_clk.
+* While the usb domain is in reset, usb_rd_n, usb_wr_n and usb_oe_n are high
+  and usb_data is released. While the core domain is in reset, no byte is
+  read, and the commands wait in the bridge.
+
+=============================================================================
+3 Host Commands
+=============================================================================
+
+The host sends the commands given in the next table. Multi-byte fields are
+sent most significant byte first.
+
+=======  ======  =====  =====================================================
+Command  Byte 0  Bytes  Following bytes
+=======  ======  =====  =====================================================
+write    0x57    7      addr[15:8], addr[7:0], data[31:24] to data[7:0]
+read     0x52    3      addr[15:8], addr[7:0]
+=======  ======  =====  =====================================================
+
+A byte other than 0x57 or 0x52 where a command should start is discarded and
+counts ``usb_bad_command``. A command has no time-out, and a partial command
+waits for its remaining bytes. Commands are executed in the order received.
+Each write is answered with WRITE_ACK once it has taken effect, and each read
+with READ_DATA. An address outside the register map reads as zero, and a write
+to it or to a read-only register is ignored but still acknowledged.
+
+After the host opens the device, and after a reset of the core or usb domain,
+the host realigns to the record boundaries. It sends a read of ID and discards
+the bytes it receives up to and including the READ_DATA record ``A1 00 00 7E
+1A 00 0V`` (V being the variant). The next byte starts a record. Bytes already
+received before a reset can end in a partial record, which the host discards.
+
+=============================================================================
+4 Device Records
+=============================================================================
+
+A record starts with its type byte, and the length of a record follows from
+its type and its header. The records are listed in the next table, with c
+standing for the count field.
+
+=====  ===========  ========  ===================================================
+Type   Name         Bytes     Payload after the type byte
+=====  ===========  ========  ===================================================
+0xA1   READ_DATA    7         addr[15:0], data[31:0]
+0xA2   WRITE_ACK    3         addr[15:0]
+0xB0   EPOCH_BEGIN  8         epoch[31:0], tag[7:0], flow_limit[15:0]
+0xB1   KEY          16        flow[15:0], 13 key bytes from bit 103 down
+0xB2   BANKS        164       flow[15:0], hop[7:0], 32 words of 5 bytes
+0xB3   TRACKER      3 + 9c    group[7:0], count[7:0], c entries of 9 bytes
+0xB4   COUNTERS     3 + 4c    count[15:0], c counters of 4 bytes
+0xBF   EPOCH_END    6         epoch[31:0], flags[7:0]
+=====  ===========  ========  ===================================================
+
+The fields of the records are encoded as follows.
+
+* A BANKS word is the 36-bit SRAM word right-aligned in 40 bits, with the top
+  four bits zero. The 32 words are bank 0 words 0 to 15, then bank 1 words 0
+  to 15. The meaning of each word follows from the word map in the
+  Specification, section 5.1.
+* A TRACKER entry is the 72-bit entry of the Specification, section 6. The
+  entries are sent in heap array order and c runs from 0 to 64.
+* COUNTERS carries c = 144 counters, from address 0x0100 to 0x018F in address
+  order.
+* In EPOCH_END, flags bit 0 is set when the epoch is incomplete. The other
+  bits are zero.
+* tag is 0 or 1, and flow_limit is the limit that the table of the epoch used.
+
+The sequence of records of one epoch is given in the Specification, section
+7.4.
+
+=============================================================================
+5 Registers
+=============================================================================
+
+The registers have 16-bit word addresses and 32-bit data. They are listed in
+the next table, where g runs from 0 to 15 and p from 0 to 7. Bits not listed
+read as zero.
+
+==============  ================  ======  ===========  ============================
+Address         Name              Access  Reset        Content
+==============  ================  ======  ===========  ============================
+0x0000          ID                RO      0x7E1A000V   V is 0 for A and 1 for B
+0x0001          CONTROL           RW      0x00000003   see the next table
+0x0002          STATUS            RO      0x00000000   see the next table
+0x0003          EPOCH_PERIOD      RW      90,000,000   epoch length in core cycles
+0x0004          FLOW_LIMIT        RW      4,096        flow indices in use, 1 to
+                                                       4,096
+0x0005          CLEAR_MARGIN      RW      1,048,576    core cycles reserved for
+                                                       the clear-only sweep
+0x0006          EPOCH_NUMBER      RO      0            number of the current epoch
+0x0007          GROUP_ENABLE      RW      0x00000001   bit g enables rule g
+0x0008          MDIO              RW      0x00000000   see the MDIO table
+0x0009          PHY_CONTROL       RW      0x00000000   bit 0 holds the PHYs in
+                                                       reset
+0x0010+2g       GROUP_PREFIX g    RW      0x00000000   prefix of rule g
+0x0011+2g       GROUP_MASK g      RW      0x00000000   mask of rule g
+0x0100+16p+i    port counter i    RO      0            section 6
+0x0180+i        global counter i  RO      0            section 6
+==============  ================  ======  ===========  ============================
+
+A write of 0 to EPOCH_PERIOD and a write outside 1 to 4,096 to FLOW_LIMIT are
+ignored. FLOW_LIMIT reads back the value last written, which takes effect at
+the next table empty. Its reset value is 4,096 with CLEAR_SPAN_LOG2 = 20, as
+in all builds, and smaller below that (Specification, section 7.6).
+
+The fields of CONTROL and STATUS are given in the next table.
+
+===========  =====  ===============  ============================================
+Register     Bits   Field            Meaning
+===========  =====  ===============  ============================================
+CONTROL      0      admit            lookups are served while 1 and init_done
+                                     is set, otherwise the lanes stall
+CONTROL      1      readout_enable   records are sent, sampled at each readout
+                                     start
+STATUS       0      init_done        the clear after reset has finished
+STATUS       1      tag              the current epoch tag
+STATUS       2      readout_busy     from a swap until the old half is clean
+STATUS       15:8   ports_up         bit p is 1 while port p is not held by
+                                     its clock monitor
+===========  =====  ===============  ============================================
+
+The MDIO register starts one clause 22 transaction when it is written while
+not busy, and a write while busy is ignored. Its fields are given in the next
+table. A transaction takes 64 periods of mdc (25.6 us).
+
+=====  =========  ==============================================================
+Bits   Field      Meaning
+=====  =========  ==============================================================
+31     busy       read only, 1 while a transaction runs
+26     read       1 for a read, 0 for a write
+25:21  phy        PHY address
+20:16  register   register address
+15:0   data       data to write, or after a read has finished, the data read
+=====  =========  ==============================================================
+
+=============================================================================
+6 Counters
+=============================================================================
+
+All counters are 32 bits wide, wraps, and is cleared only by a core reset. The
+sixteen counters of port p are at 0x0100 + 16p + i and are listed in the next
+table. In variant B counters 8 to 15 stay zero for ports 4 to 7, which have
+no parser.
+
+==  ======================  =====================================================
+i   Name                    Counts
+==  ======================  =====================================================
+0   rx_frames               frames that ended with a status word
+1   rx_bytes                the length field of each status word
+2   fcs_bad                 frames with the fcs_bad flag
+3   rx_er                   frames with the rx_er flag
+4   runt                    frames with the runt flag
+5   oversize                frames with the oversize flag
+6   aborted                 frames with the aborted flag
+7   clock_lost              losses detected by the receive clock monitor
+8   overload_drop           frames that found no free descriptor slot
+9   not_ipv4                classification 1
+10  no_stack                classification 2
+11  bad_hop_count           classification 3
+12  bad_stack_length        classification 4
+13  bad_record_length       classification 5
+14  truncated               classification 6
+15  telemetry_ok            classification 7
+==  ======================  =====================================================
+
+The flags are those of the MAC status word (Specification, section 10), and
+the classification rules are given in section 2.3 of the same document. A
+forced reset of a receive domain counts ``aborted`` for a cut frame but not
+``clock_lost``.
+
+The sixteen global counters are at 0x0180 + i and are listed in the next
+table.
+
+==  ======================  =====================================================
+i   Name                    Counts
+==  ======================  =====================================================
+0   flow_unplaced           lookups that could not place their flow
+1   tracker_unmatched       lookups whose destination matched no enabled rule
+2   negative_delay          negative queue or link delays, one per difference
+3   bin_saturated           bin increments lost at 2^36 - 1
+4   zero_hop                telemetry frames with H = 0
+5   swap_delayed            swaps that waited for a clean standby half
+6   epoch_incomplete        readouts ended with flags bit 0 set
+7   usb_bad_command         command bytes discarded
+8   forwarded_0             bank 0 reads that took an in-flight value
+9   forwarded_1             bank 1 reads that took an in-flight value
+10  rmw_0                   RMWs applied by the bank 0 update engine
+11  rmw_1                   RMWs applied by the bank 1 update engine
+12  readout_words           SRAM words read for BANKS records, 32 per record
+13  epochs                  readouts finished, complete or not
+14  malformed_length        IPv4 frames with a total length below IHL x 4
+15  reserved                reads as zero
+==  ======================  =====================================================
+
+=============================================================================
+7 Contention and Ordering
+=============================================================================
+
+Where two requests can meet on one address or resource, the outcome is fixed
+by the following rules. Where the order is free, a test must accept any order.
+
+Two packets of one flow back to back
+   Both packets are counted in full, whether they come from one port or from
+   two. When the second reads a word whose update by the first is still in
+   flight, it takes the in-flight value and ``forwarded_0`` or ``forwarded_1``
+   is counted for that bank. Each word ends with the sum of both increments
+   and the larger of both maxima.
+
+Readout and update on one word
+   This cannot happen. The readout of tag O starts only when all three
+   balances of O are zero, and from the swap on each lookup returns the new
+   tag T. No request with tag O can then be issued, and the next swap, which
+   would make O current again, waits until the half of O is clean. An update
+   and the readout therefore always differ in address bit 19.
+
+Two new flows in one bucket
+   Lookups are served one at a time, and their order of admission decides the
+   indices and the ways. Lookups from two lanes in the same cycle are admitted
+   in round-robin order, which is free. A new key looked up by two lanes at
+   once is inserted by the first, and the second finds it and receives the
+   same index.
+
+Two lanes ending together
+   Their requests to one engine, and their tracker events, are taken in
+   round-robin order, which is free. The SRAM content and the kept tracker
+   sets do not depend on that order.
+
+Register write during a swap
+   EPOCH_PERIOD is read whenever the timer restarts, so a write takes effect
+   from the next period. A write in the cycle of a swap may apply to the
+   period that starts there or to the one after, which is free. FLOW_LIMIT
+   takes effect at the next table empty. GROUP_ENABLE, GROUP_PREFIX and
+   GROUP_MASK take effect for each packet whose group is found after the write
+   has been acknowledged, and for packets in flight during the write the order
+   is free. A rule is changed safely by disabling it before its prefix and
+   mask are written. CONTROL.admit takes effect for lookups after the write,
+   readout_enable at the next readout start, and CLEAR_MARGIN at the next
+   comparison.
+
+Host command during a readout record
+   The response follows the end of the record being sent and is never placed
+   inside it. Responses keep the order of their commands.
+
+Register read of a counter while it increments
+   The read returns the value before or after that increment. Reads of two
+   counters, and the values in one COUNTERS record, are not taken in the same
+   cycle.
+
+Write and read of one register
+   Commands are executed in order, so a read that follows a write returns the
+   written value for all RW registers, except after an ignored write and in
+   the busy and read data fields of MDIO.
+
+Readout and a core reset
+   The readout is abandoned and no EPOCH_END is sent for it. Its data are
+   lost, because the clear after reset empties both halves, both tables and
+   all heaps. Bytes not yet sent to the host are lost, and the host realigns
+   as described in section 3. The first epoch after the reset is numbered 0.
+
+Readout and a usb reset
+   The readout engine waits while its FIFO is closed and then continues. Bytes
+   lost in the reset make the epoch incomplete. Its EPOCH_END then has flags
+   bit 0 set and ``epoch_incomplete`` is counted.
