@@ -1,0 +1,335 @@
+# ============================================================================
+# check.py : compare a testbench run with the reference
+# ============================================================================
+
+import argparse
+import sys
+from collections import Counter
+
+from model.case import CaseError, read_case, read_run
+from model.reference import (COUNTER_WORDS, GLOBAL_COUNTER, INCOMPLETE, REG_GLOBAL_COUNTERS,
+                             REG_MDIO, REG_STATUS, ReadData, StreamError, WriteAck, assemble,
+                             decode_stream, forward_frame, is_min_heap, GROUPS)
+from model.timeline import ADMIT_NS, core_resets, disturbed_forwarding, run_reference
+
+# Counters whose value depends on engine timing or on the readout engine's
+# own bookkeeping; they are read but not compared.
+UNCHECKED_GLOBALS = {GLOBAL_COUNTER[name] for name in ("forwarded_0", "forwarded_1", "readout_words", "epochs")}
+INCOMPLETE_INDEX = GLOBAL_COUNTER["epoch_incomplete"]
+MAX_LATENCY_NS = 1500
+MAX_VARIATION_NS = 64
+SHOWN_FAILURES = 20
+
+
+class Report:
+    def __init__(self):
+        self.passed = 0
+        self.failed = 0
+        self.shown = 0
+
+    def check(self, condition, text):
+        if condition:
+            self.passed += 1
+        else:
+            self.fail(text)
+        return condition
+
+    def fail(self, text):
+        self.failed += 1
+        if self.shown < SHOWN_FAILURES:
+            print(f"FAIL {text}")
+        self.shown += 1
+
+
+# ----------------------------------------------------------------------------
+# Epoch comparison
+# ----------------------------------------------------------------------------
+
+def model_epoch(readout):
+    _, epochs = assemble([(readout.swap_time, record) for record in readout.records])
+    return epochs[0]
+
+
+def compare_hops(report, label, device_view, model_view):
+    report.check(set(device_view) == set(model_view),
+                 f"{label}: flows read out differ, device {len(device_view)}, model {len(model_view)}")
+    for name in model_view:
+        for hop, stats in model_view[name].items():
+            seen = device_view.get(name, {}).get(hop)
+            report.check(seen == stats, f"{label} flow {describe(name)} hop {hop}: device {seen}, model {stats}")
+
+
+def describe(name):
+    if isinstance(name, tuple):
+        return f"index {name[1]} (no KEY)"
+    return name.hex()
+
+
+def compare_trackers(report, label, device, model):
+    for group in range(GROUPS):
+        entries = device.trackers.get(group)
+        if not report.check(entries is not None, f"{label} group {group}: no TRACKER record"):
+            continue
+        report.check(is_min_heap(entries), f"{label} group {group}: entries not in min-heap order")
+        seen = sorted((device.canonical_entry(entry) for entry in entries), key=repr)
+        wanted = sorted((model.canonical_entry(entry) for entry in model.trackers.get(group, ())), key=repr)
+        report.check(seen == wanted, f"{label} group {group}: {len(seen)} entries, model {len(wanted)}, "
+                                     f"{len(set(seen) ^ set(wanted))} differ")
+
+
+def compare_counters(report, label, values, low, high):
+    if not report.check(values is not None and len(values) == COUNTER_WORDS,
+                        f"{label}: COUNTERS record missing or not {COUNTER_WORDS} words"):
+        return
+    wrong = []
+    for index, value in enumerate(values):
+        global_index = index - (COUNTER_WORDS - 16)
+        if global_index in UNCHECKED_GLOBALS or global_index == INCOMPLETE_INDEX:
+            continue
+        if not low[index] <= value <= high[index]:
+            wrong.append(f"word {index} = {value}, expected {low[index]}..{high[index]}")
+    report.check(not wrong, f"{label}: counters {'; '.join(wrong[:4])}")
+
+
+def check_epoch(report, device, model, allowed_incomplete, conservation=False):
+    label = f"epoch {model.epoch}"
+    report.check(not device.errors, f"{label}: {'; '.join(device.errors)}")
+    report.check((device.epoch, device.tag, device.flow_limit) == (model.epoch, model.tag, model.flow_limit),
+                 f"{label}: EPOCH_BEGIN {device.epoch}/{device.tag}/{device.flow_limit}, "
+                 f"model {model.epoch}/{model.tag}/{model.flow_limit}")
+    flagged = device.flags is not None and device.flags & INCOMPLETE
+    if flagged:
+        report.check(model.epoch in allowed_incomplete, f"{label}: flagged incomplete")
+        sent = device.banks_order
+        report.check(sent == model.banks_order[:len(sent)], f"{label}: BANKS records out of order")
+        report.check(not device.trackers and device.counters is None,
+                     f"{label}: incomplete epoch still sends TRACKER or COUNTERS")
+        device_view = device.flow_view()
+        model_view = model.flow_view()
+        for name, hops in device_view.items():
+            for hop, stats in hops.items():
+                report.check(model_view.get(name, {}).get(hop) == stats,
+                             f"{label} flow {describe(name)} hop {hop}: sent before the deadline but differs")
+        return False
+    report.check(device.flags == 0, f"{label}: EPOCH_END flags {device.flags}")
+    if conservation:
+        return True
+    below = {key for flow, key in device.keys.items() if flow < device.flow_limit}
+    wanted = {key for flow, key in model.keys.items() if flow < model.flow_limit}
+    report.check(below == wanted, f"{label}: KEY set differs ({len(below)} sent, model {len(wanted)})")
+    extra = [flow for flow in device.keys if flow >= device.flow_limit and model.keys.get(flow) != device.keys[flow]]
+    report.check(not extra, f"{label}: KEY records above the flow limit differ at indices {extra[:8]}")
+    return True
+
+
+# ----------------------------------------------------------------------------
+# Conservation across epochs
+# ----------------------------------------------------------------------------
+
+def sum_views(epochs):
+    total = {}
+    for epoch in epochs:
+        for name, hops in epoch.flow_view().items():
+            if isinstance(name, tuple):
+                name = ("index",)
+            for hop, stats in hops.items():
+                entry = total.setdefault((name, hop), [[0] * 14, [0] * 14, 0, 0, Counter()])
+                for index in range(14):
+                    entry[0][index] += stats.queue_bins[index]
+                    entry[1][index] += stats.link_bins[index]
+                entry[2] = max(entry[2], stats.queue_max)
+                entry[3] = max(entry[3], stats.link_max)
+                entry[4].update(stats.spare)
+    return total
+
+
+def check_conservation(report, device_epochs, model_epochs):
+    device_total = sum_views(device_epochs)
+    model_total = sum_views(model_epochs)
+    for slot in sorted(set(device_total) | set(model_total), key=repr):
+        report.check(device_total.get(slot) == model_total.get(slot),
+                     f"conservation flow {describe(slot[0]) if slot[0] != ('index',) else 'unallocated'} "
+                     f"hop {slot[1]}: device {device_total.get(slot)}, model {model_total.get(slot)}")
+    for group in range(GROUPS):
+        seen = Counter(device.canonical_entry(entry) for device in device_epochs
+                       for entry in device.trackers.get(group, ()))
+        wanted = Counter(model.canonical_entry(entry) for model in model_epochs
+                         for entry in model.trackers.get(group, ()))
+        report.check(seen == wanted, f"conservation group {group}: {sum(seen.values())} entries, "
+                                     f"model {sum(wanted.values())}")
+
+
+# ----------------------------------------------------------------------------
+# Variant B forwarding
+# ----------------------------------------------------------------------------
+
+def check_forwarding(report, case, run, disturbed):
+    """Outputs keep the input order, so they are matched in sequence. A
+    disturbed input may leave zero or one output of any content; an output
+    is given to it only when it cannot be the next undisturbed frame's."""
+    for port in range(4):
+        inputs = sorted(case.port_frames(port), key=lambda frame: frame.start)
+        outputs = run.transmitted.get(port + 4, [])
+        wanted = [forward_frame(frame.data, frame.rxer_pos) for frame in inputs]
+        position = 0
+        latencies = []
+        for index, frame in enumerate(inputs):
+            if (frame.port, frame.line) in disturbed:
+                if position >= len(outputs):
+                    continue
+                start, _, data = outputs[position]
+                following = [(other, wanted[later]) for later, other in enumerate(inputs)
+                             if later > index and wanted[later] is not None
+                             and (other.port, other.line) not in disturbed]
+                if frame.start <= start <= frame.start + MAX_LATENCY_NS:
+                    if not following or start < following[0][0].start or data != following[0][1]:
+                        position += 1
+                continue
+            if wanted[index] is None:
+                continue
+            if not report.check(position < len(outputs), f"port {port} line {frame.line}: not forwarded"):
+                continue
+            start, txer, data = outputs[position]
+            position += 1
+            latency = start - frame.start
+            latencies.append(latency)
+            report.check(data == wanted[index] and txer == 0 and 0 <= latency <= MAX_LATENCY_NS,
+                         f"port {port} line {frame.line}: forwarded frame differs or late "
+                         f"(latency {latency:.0f} ns, txer {txer}, {len(data)} bytes, model {len(wanted[index])})")
+        report.check(position == len(outputs), f"tx{port + 4}: {len(outputs) - position} frames more than expected")
+        if latencies:
+            spread = max(latencies) - min(latencies)
+            report.check(spread < MAX_VARIATION_NS, f"port {port}: latency varies by {spread:.0f} ns")
+
+
+# ----------------------------------------------------------------------------
+# Main check
+# ----------------------------------------------------------------------------
+
+def check(case_dir, run_dir, variant):
+    report = Report()
+    try:
+        case = read_case(case_dir)
+        run = read_run(run_dir, variant)
+        timed = [(run.usb_times[offset], record) for offset, record in decode_stream(run.usb_bytes)]
+    except (CaseError, StreamError) as error:
+        report.fail(str(error))
+        return report
+
+    for time, text in run.errors:
+        report.fail(f"testbench error at {time} ns: {text}")
+    end = case.end_time()
+
+    # swap instants
+    resets = core_resets(case)
+    report.check(len(run.init_done) == 1 + len(resets),
+                 f"{len(run.init_done)} init_done events for {len(resets)} core resets")
+    swaps = [time for time, _ in run.swaps]
+    for segment in range(len(resets) + 1):
+        begin = resets[segment - 1] if segment else float("-inf")
+        stop = resets[segment] if segment < len(resets) else float("inf")
+        tags = [tag for time, tag in run.swaps if begin <= time < stop]
+        report.check(tags == [(index + 1) & 1 for index in range(len(tags))],
+                     f"segment {segment}: swap tags {tags} do not alternate from 1")
+
+    # device stream
+    responses, device_epochs = assemble(timed)
+    while responses and isinstance(responses[0][1], ReadData) and responses[0][1].addr == REG_STATUS:
+        _, first = responses.pop(0)
+        if first.data & 1:
+            break
+
+    conservation = case.params.get("epoch_check", "exact") == "conservation"
+    # A counter can count up to ADMIT_NS before the reference admits the frame.
+    checkpoints = [epoch.counters_time + ADMIT_NS for epoch in device_epochs if epoch.counters_time is not None]
+    expected = run_reference(case, swaps, run.init_done, variant, checkpoints, guard_check=not conservation)
+    for frame, swap in expected.ambiguous:
+        report.fail(f"port {frame.port} line {frame.line}: admitted at {frame.end + ADMIT_NS:.0f} ns, "
+                    f"within the guard of the swap at {swap:.0f} ns")
+    if not expected.ambiguous:
+        report.passed += 1
+
+    # epochs
+    model_epochs = [model_epoch(readout) for readout in expected.readouts]
+    report.check(len(device_epochs) == len(model_epochs),
+                 f"{len(device_epochs)} epoch readouts received, {len(model_epochs)} expected")
+    allowed = set(case.params.get("incomplete_allowed", []))
+    flagged = 0
+    complete_pairs = []
+    for device, model, readout in zip(device_epochs, model_epochs, expected.readouts):
+        report.check(device.begin_time >= readout.swap_time,
+                     f"epoch {model.epoch}: EPOCH_BEGIN at {device.begin_time} ns before its swap")
+        if check_epoch(report, device, model, allowed, conservation):
+            complete_pairs.append((device, model, readout))
+        else:
+            flagged += 1
+    for device, model, readout in complete_pairs:
+        label = f"epoch {model.epoch}"
+        if not conservation:
+            compare_hops(report, label, device.flow_view(), model.flow_view())
+            compare_trackers(report, label, device, model)
+        if device.counters_time is not None:
+            compare_counters(report, label, device.counters, readout.counters_low,
+                             expected.snapshots[device.counters_time + ADMIT_NS][1])
+        else:
+            report.fail(f"{label}: no COUNTERS record")
+    if conservation:
+        check_conservation(report, device_epochs, model_epochs)
+
+    # register responses
+    report.check(len(responses) == len(expected.responses),
+                 f"{len(responses)} register responses, {len(expected.responses)} commands")
+    for (time, record), wanted in zip(responses, expected.responses):
+        command = wanted.command
+        if command.kind == "W":
+            report.check(record == WriteAck(command.addr), f"write 0x{command.addr:04X} at {command.time}: got {record}")
+            continue
+        if not report.check(isinstance(record, ReadData) and record.addr == command.addr,
+                            f"read 0x{command.addr:04X} at {command.time}: got {record}"):
+            continue
+        value = record.data
+        global_index = command.addr - REG_GLOBAL_COUNTERS
+        if command.addr == REG_MDIO or global_index in UNCHECKED_GLOBALS:
+            report.passed += 1
+        elif global_index == INCOMPLETE_INDEX:
+            report.check(value == flagged, f"epoch_incomplete read {value}, {flagged} epochs flagged")
+        elif command.addr == REG_STATUS:
+            report.check(value & 3 in (wanted.low & 3, wanted.high & 3), f"STATUS read 0x{value:08X}")
+        elif wanted.is_counter:
+            report.check(wanted.low <= value <= wanted.high,
+                         f"read 0x{command.addr:04X} at {command.time}: {value}, expected {wanted.low}..{wanted.high}")
+        else:
+            report.check(value in (wanted.low, wanted.high),
+                         f"read 0x{command.addr:04X} at {command.time}: 0x{value:08X}, expected 0x{wanted.low:08X}")
+
+    if variant == "B":
+        check_forwarding(report, case, run, disturbed_forwarding(case, run.init_done))
+
+    late = [time for time in swaps if time > end]
+    report.check(not late, f"swaps after END at {late}")
+    print(f"{case.name}: variant {variant}, {len(case.frames)} frames, {len(swaps)} swaps, "
+          f"{len(device_epochs)} epochs read, {flagged} incomplete, {len(responses)} responses")
+    return report
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(prog="python3 -m model.check",
+                                     description="Compare a testbench run folder with the reference model.")
+    parser.add_argument("case_dir")
+    parser.add_argument("run_dir")
+    parser.add_argument("--variant", choices=("A", "B"), default="A")
+    args = parser.parse_args(argv)
+    try:
+        report = check(args.case_dir, args.run_dir, args.variant)
+    except Exception as error:
+        print(f"FAIL checker error: {type(error).__name__}: {error}")
+        print("0 passed, 1 failed")
+        return 1
+    if report.shown > SHOWN_FAILURES:
+        print(f"... {report.shown - SHOWN_FAILURES} more failures not shown")
+    print(f"{report.passed} passed, {report.failed} failed")
+    return 1 if report.failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

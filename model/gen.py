@@ -1,0 +1,907 @@
+# ============================================================================
+# gen.py : test case generator
+# ============================================================================
+
+import argparse
+import os
+import random
+import sys
+import zlib
+
+from model.case import Case, Command, Event, Frame, CORE_NS, BYTE_NS, PREAMBLE_BYTES, IFG_BYTES, write_case
+from model.frames import (Hop, stack_bytes, frame_bytes, ip_address,
+                          ETH_ARP, ETH_IPV6, ETH_QINQ, ETH_VLAN, ETH_IPV4)
+from model.reference import (REG_ID, REG_CONTROL, REG_STATUS, REG_EPOCH_PERIOD, REG_FLOW_LIMIT,
+                             REG_CLEAR_MARGIN, REG_EPOCH_NUMBER, REG_GROUP_ENABLE, REG_GROUP_BASE,
+                             REG_PORT_COUNTERS, REG_GLOBAL_COUNTERS, FlowTable, flow_hash)
+from model.timeline import ADMIT_NS, predict_swaps
+
+# ----------------------------------------------------------------------------
+# Case defaults
+# ----------------------------------------------------------------------------
+
+SHORT_PERIOD = 38000
+SHORT_FLOW_LIMIT = 4
+SHORT_CLEAR_MARGIN = 2000
+GUARD_NS = 10000
+GEN_MARGIN_NS = 5000
+READOUT_ALLOWANCE_NS = 200000
+TRAFFIC_START_NS = 20000
+GROUP_COUNT = 4
+
+
+def wire_ns(size):
+    return (PREAMBLE_BYTES + size) * BYTE_NS
+
+
+def line_rate_gap(size):
+    return (PREAMBLE_BYTES + size + IFG_BYTES) * BYTE_NS
+
+
+# ----------------------------------------------------------------------------
+# Flows and stacks
+# ----------------------------------------------------------------------------
+
+def flow_spec(index, group=0, protocol=17, unmatched=False):
+    """Addresses and ports of a test flow; `group` picks the destination rule."""
+    second = 9 if unmatched else 1
+    return dict(src_ip=ip_address(f"10.0.{(index >> 8) & 0xFF}.{index & 0xFF}"),
+                dst_ip=ip_address(f"10.{second}.{group}.{(index % 200) + 1}"),
+                protocol=protocol, src_port=1024 + index, dst_port=4791)
+
+
+def spec_key(spec):
+    """13-byte flow key of a flow_spec."""
+    ports = (spec["src_port"] << 16 | spec["dst_port"]) if spec["protocol"] in (6, 17) else 0
+    return (spec["src_ip"].to_bytes(4, "big") + spec["dst_ip"].to_bytes(4, "big")
+            + ports.to_bytes(4, "big") + bytes([spec["protocol"]]))
+
+
+def random_hops(rng, count, lengths=(2, 2, 3, 3, 4, 5, 6, 7, 8), max_exponent=19):
+    """Hop records with delays spread over the bins. Narrow records keep
+    their differences below 2^14 so that they never wrap."""
+    hops = []
+    time = rng.randrange(1 << 32)
+    for hop in range(count):
+        length = rng.choice(lengths)
+        narrow = length == 2 or (hop > 0 and hops[-1].length == 2)
+        link = int(2 ** rng.uniform(4, 14 if narrow else max_exponent)) if hop else 0
+        ingress = (time + link) & 0xFFFFFFFF
+        queue = int(2 ** rng.uniform(0, 14 if length == 2 else max_exponent))
+        egress = (ingress + queue) & 0xFFFFFFFF
+        hops.append(Hop(switch=0x100 + hop, ingress=ingress, egress=egress,
+                        queue_depth=rng.randrange(4096), length=length))
+        time = egress
+    return hops
+
+
+def telemetry_frame(spec, hops, size=128, **options):
+    return frame_bytes(stack=stack_bytes(hops), size=size, **spec, **options)
+
+
+def colliding_keys(base, count, same_tag=False):
+    """Keys whose CRC gives the same two buckets as `base` (and the same
+    short tag when `same_tag`). The CRC is affine over equal-length keys, so
+    the differences are taken from the kernel of its low 22 (or 27) bits,
+    varying only the low 16 bits of the source address and the source port."""
+    mask = (1 << (27 if same_tag else 22)) - 1
+    zero = zlib.crc32(bytes(13))
+    positions = list(range(16, 32)) + list(range(64, 80))
+    basis = {}
+    kernel = []
+    for index, position in enumerate(positions):
+        delta = bytearray(13)
+        delta[position // 8] |= 0x80 >> (position % 8)
+        value = (zlib.crc32(bytes(delta)) ^ zero) & mask
+        combination = 1 << index
+        while value:
+            top = value.bit_length() - 1
+            if top not in basis:
+                basis[top] = (value, combination)
+                break
+            value ^= basis[top][0]
+            combination ^= basis[top][1]
+        if not value:
+            kernel.append(combination)
+
+    keys = []
+    for selection in range(1, 1 << len(kernel)):
+        combination = 0
+        for bit, vector in enumerate(kernel):
+            if selection >> bit & 1:
+                combination ^= vector
+        key = bytearray(base)
+        for index, position in enumerate(positions):
+            if combination >> index & 1:
+                key[position // 8] ^= 0x80 >> (position % 8)
+        keys.append(bytes(key))
+        if len(keys) == count:
+            break
+    return keys
+
+
+def key_spec(key):
+    """flow_spec fields of a 13-byte key."""
+    return dict(src_ip=int.from_bytes(key[0:4], "big"), dst_ip=int.from_bytes(key[4:8], "big"),
+                src_port=int.from_bytes(key[8:10], "big"), dst_port=int.from_bytes(key[10:12], "big"),
+                protocol=key[12])
+
+
+# ----------------------------------------------------------------------------
+# Case builder
+# ----------------------------------------------------------------------------
+
+class Builder:
+    """Collects frames, host commands and events of one case, and keeps
+    every frame admission clear of the expected swaps."""
+
+    def __init__(self, name, seed, epoch_period=SHORT_PERIOD, flow_limit=SHORT_FLOW_LIMIT,
+                 clear_margin=SHORT_CLEAR_MARGIN, groups=GROUP_COUNT, **params):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.frames = []
+        self.commands = []
+        self.events = []
+        self.next_free = [0.0] * 8
+        self.lines = [1] * 8
+        self.params = dict(name=name, seed=seed, epoch_period=epoch_period, flow_limit=flow_limit,
+                           clear_margin=clear_margin, guard_ns=GUARD_NS, admit_ns=ADMIT_NS,
+                           epoch_check="exact", incomplete_allowed=[], generator="model/gen.py")
+        self.params.update(params)
+
+        # register setup at t0
+        time = 1000.0
+        for addr in (REG_ID, REG_EPOCH_PERIOD, REG_FLOW_LIMIT):
+            self.read(time, addr)
+            time += 200
+        self.write(time, REG_FLOW_LIMIT, flow_limit)
+        self.write(time + 200, REG_CLEAR_MARGIN, clear_margin)
+        time += 400
+        for group in range(groups):
+            self.write(time, REG_GROUP_BASE + 2 * group, ip_address(f"10.1.{group}.0"))
+            self.write(time + 200, REG_GROUP_BASE + 2 * group + 1, 0xFFFFFF00)
+            time += 400
+        self.write(time, REG_GROUP_ENABLE, (1 << groups) - 1)
+        self.write(max(time + 200, 5000.0), REG_EPOCH_PERIOD, epoch_period)
+        self.swaps = self.predict()
+
+    # ---------------------------------------------------------------- host
+
+    def write(self, time, addr, data):
+        self.commands.append(Command(time, "W", addr, data))
+
+    def read(self, time, addr):
+        self.commands.append(Command(time, "R", addr))
+
+    def stall(self, time, duration):
+        self.commands.append(Command(time, "STALL", duration=duration))
+
+    def event(self, time, kind, target, value):
+        self.events.append(Event(time, kind, target, value))
+
+    def predict(self, init_ns=0.0):
+        horizon = max(1e7, 8 * self.params["epoch_period"] * CORE_NS)
+        probe = Case(self.name, self.params, [], list(self.commands) + [Command(horizon, "END")], list(self.events))
+        return predict_swaps(probe, init_ns)
+
+    # ---------------------------------------------------------------- traffic
+
+    def clear_of_swaps(self, start, size):
+        """Earliest start at or after `start` whose admission keeps the guard."""
+        keep = GUARD_NS + GEN_MARGIN_NS
+        moved = True
+        while moved:
+            moved = False
+            admit = start + wire_ns(size) + ADMIT_NS
+            for swap in self.swaps:
+                if abs(admit - swap) < keep:
+                    start = swap + keep - wire_ns(size) - ADMIT_NS
+                    moved = True
+        return start
+
+    def send(self, port, data, at=0.0, rxer_pos=-1, near_swap=False):
+        start = max(at, self.next_free[port])
+        if not near_swap:
+            start = self.clear_of_swaps(start, len(data))
+        start = float(round(start))
+        frame = Frame(port, start, rxer_pos, data, line=self.lines[port])
+        self.lines[port] += 1
+        self.frames.append(frame)
+        self.next_free[port] = start + wire_ns(len(data)) + IFG_BYTES * BYTE_NS
+        return start
+
+    def window(self, epoch):
+        """Traffic window of an epoch: from the swap that starts it to the
+        swap that ends it, less the guard and margin."""
+        keep = GUARD_NS + GEN_MARGIN_NS + ADMIT_NS
+        begin = TRAFFIC_START_NS if epoch == 0 else self.swaps[epoch - 1] + keep
+        return begin, self.swaps[epoch] - keep
+
+    def spread(self, epoch, port, frames):
+        """Send `frames` on one port spaced evenly over an epoch window."""
+        begin, end = self.window(epoch)
+        step = (end - begin) / max(1, len(frames))
+        for index, data in enumerate(frames):
+            self.send(port, data, begin + index * step + self.rng.uniform(0, step / 4))
+
+    # ---------------------------------------------------------------- finish
+
+    def readout_allowance(self):
+        """Time for one readout at 40 MB/s with 2 kB of keys and trackers,
+        at least 200 us."""
+        size = self.params["flow_limit"] * 8 * 164 * 1.1 + 2048
+        return max(READOUT_ALLOWANCE_NS, size * 25)
+
+    def finish(self, readouts, time=None):
+        """Final register reads after the last expected readout, then END."""
+        if time is None:
+            time = self.swaps[readouts - 1] + self.readout_allowance()
+        for addr in (REG_ID, REG_CONTROL, REG_STATUS, REG_EPOCH_NUMBER, REG_FLOW_LIMIT):
+            self.read(time, addr)
+            time += 150
+        for addr in list(range(REG_PORT_COUNTERS, REG_PORT_COUNTERS + 128)) + list(range(REG_GLOBAL_COUNTERS, REG_GLOBAL_COUNTERS + 16)):
+            self.read(time, addr)
+            time += 150
+        time += 20000
+        if readouts < len(self.swaps) and time > self.swaps[readouts] - GUARD_NS:
+            raise ValueError(f"{self.name}: END at {time} ns runs into the swap at {self.swaps[readouts]} ns")
+        self.commands.append(Command(time, "END"))
+        self.commands.sort(key=lambda command: command.time)
+        self.params["expected_swaps_ns"] = [round(swap) for swap in self.swaps if swap < time]
+        self.params["frames"] = len(self.frames)
+        self.params["duration_ns"] = round(time)
+        return Case(self.name, self.params, self.frames, self.commands, self.events)
+
+    # ---------------------------------------------------------------- flows and traffic
+
+    def flows(self, count, first=0, unmatched_every=0):
+        result = []
+        for index in range(first, first + count):
+            unmatched = unmatched_every and index % unmatched_every == unmatched_every - 1
+            result.append(flow_spec(index, group=index % GROUP_COUNT, unmatched=bool(unmatched)))
+        return result
+
+    def mixed_traffic(self, epoch, flows, per_port, ports=range(8), size_range=(64, 400), hop_range=(1, 8)):
+        for port in ports:
+            frames = []
+            for _ in range(per_port):
+                spec = self.rng.choice(flows)
+                hops = random_hops(self.rng, self.rng.randint(*hop_range))
+                frames.append(telemetry_frame(spec, hops, self.rng.randint(*size_range)))
+            self.spread(epoch, port, frames)
+
+
+# ----------------------------------------------------------------------------
+# CI cases
+# ----------------------------------------------------------------------------
+
+def case_smoke_short():
+    """Mixed telemetry on all eight ports over two epochs.
+
+    Four flows (three in groups, one matching no rule), one to eight hops,
+    records of every length, frames of 64 to 400 bytes. Checks: every
+    epoch's KEY set,
+    histograms and maxima per key and hop, sorted tracker lists, EPOCH_END
+    flags, register reads and the counters at the end, all exact. Variant B
+    also checks every forwarded frame and its latency.
+    """
+    builder = Builder("smoke_short", 11)
+    flows = builder.flows(4, unmatched_every=4)
+    for epoch in (0, 1):
+        builder.mixed_traffic(epoch, flows, per_port=9)
+    return builder.finish(readouts=2)
+
+
+def case_errors_fcs_rxer():
+    """Receive errors at several positions, runts and oversize frames.
+
+    Telemetry frames with stacks up to 260 bytes (eight hops of eight-word
+    records) are sent good, with a bad FCS, and with RX_ER at byte 0, in the
+    IPv4 header, in the payload, in the stack and in the FCS. Runts with good
+    and bad FCS go to ports 0 and 5, frames of 2,048 bytes and oversize
+    frames to ports 5 and 6. Checks: all exact; errored frames are counted
+    and never binned. Variant B checks that each errored frame leaves with
+    an inverted FCS and that runts are dropped.
+    """
+    builder = Builder("errors_fcs_rxer", 12)
+    flows = builder.flows(4)
+    rng = builder.rng
+    for epoch in (0, 1):
+        for port in range(4):
+            frames = []
+            for kind in range(8):
+                spec = flows[(port + kind) % 4]
+                hops = random_hops(rng, 8, lengths=(8,)) if kind % 2 else random_hops(rng, rng.randint(1, 6))
+                data = telemetry_frame(spec, hops, rng.randint(64, 200))
+                frames.append((data, -1))
+                stack_start = len(data) - 4 - len(stack_bytes(hops))
+                positions = [0, 14 + 8, 50, stack_start + 5, len(data) - 2, -1]
+                position = positions[kind % len(positions)]
+                if position == -1:
+                    frames.append((telemetry_frame(spec, hops, len(data), bad_fcs=True), -1))
+                else:
+                    frames.append((data, position))
+            begin, end = builder.window(epoch)
+            step = (end - begin) / len(frames)
+            for index, (data, position) in enumerate(frames):
+                builder.send(port, data, begin + index * step, rxer_pos=position)
+        begin, _ = builder.window(epoch)
+        plain = flow_spec(40, unmatched=True)
+        for port in (0, 5):
+            builder.send(port, frame_bytes(**plain, size=60), begin + 50000)
+            builder.send(port, frame_bytes(**plain, size=48, bad_fcs=True), begin + 60000)
+        for port in (5, 6):
+            builder.send(port, frame_bytes(**plain, size=2100), begin + 80000)
+            builder.send(port, frame_bytes(**plain, size=2048), begin + 100000)
+            builder.send(port, frame_bytes(**plain, size=2049, bad_fcs=True), begin + 120000)
+        builder.mixed_traffic(epoch, flows, per_port=4, ports=range(4, 8))
+    return builder.finish(readouts=2)
+
+
+def case_malformed_stacks():
+    """One frame of every malformed class, and the legal corner cases.
+
+    Malformed: bad signature, stack shorter than a shim, stack offset past
+    the frame end, hop count 9 and 15, stack length too long and too short,
+    record length 0, 1, 9 and 15, records that overrun or underfill the
+    stack, ARP, IPv6, IPv4 version 6, IHL 4, double 0x8100 tag, 0x88A8 tag,
+    total length below IHL*4. Legal: zero hops, one VLAN tag, IPv4 options,
+    a fragment (ports taken as zero) and TCP in epoch 0, ICMP and records of
+    every length in epoch 1.
+    Checks: all exact (each class counter, zero_hop, malformed_length, and
+    no histogram entry from a malformed frame).
+    """
+    builder = Builder("malformed_stacks", 13)
+    rng = builder.rng
+    spec = flow_spec(0, group=1)
+    good_hops = [Hop(0x200, 1000, 1500, length=3), Hop(0x201, 2500, 4000, length=2)]
+
+    def hops(count, length=3):
+        return [Hop(0x300 + index, 1000 * index, 1000 * index + 700, length=length) for index in range(count)]
+
+    malformed = [
+        frame_bytes(**spec, stack=stack_bytes(good_hops, signature=0xB1D4), size=128),
+        frame_bytes(**spec, stack=b"\xB1\xD5\x10", size=128),
+        frame_bytes(**spec, total_length=400, stack=stack_bytes(good_hops), size=128),
+        frame_bytes(**spec, stack=stack_bytes(hops(9)), size=200),
+        frame_bytes(**spec, stack=stack_bytes(hops(2), hop_count=15), size=200),
+        frame_bytes(**spec, stack=stack_bytes(good_hops, stack_words=6), size=128),
+        frame_bytes(**spec, stack=stack_bytes(good_hops, stack_words=4), size=128),
+        frame_bytes(**spec, stack=stack_bytes([Hop(1, 0, 5, length=3, length_field=0)] + good_hops), size=128),
+        frame_bytes(**spec, stack=stack_bytes([good_hops[0], Hop(1, 0, 5, length=2, length_field=1)]), size=128),
+        frame_bytes(**spec, stack=stack_bytes([Hop(1, 0, 5, length=8, length_field=9)]), size=128),
+        frame_bytes(**spec, stack=stack_bytes([Hop(1, 0, 5, length=3, length_field=15)]), size=128),
+        frame_bytes(**spec, stack=stack_bytes(good_hops, hop_count=3), size=128),
+        frame_bytes(**spec, stack=stack_bytes(good_hops, hop_count=1), size=128),
+        frame_bytes(**spec, stack=stack_bytes([Hop(1, 0, 5, length=4, length_field=6)]), size=128),
+        frame_bytes(**spec, stack=stack_bytes(good_hops), ethertypes=[ETH_ARP], size=128),
+        frame_bytes(**spec, stack=stack_bytes(good_hops), ethertypes=[ETH_IPV6], size=128),
+        frame_bytes(**spec, stack=stack_bytes(good_hops), version=6, size=128),
+        frame_bytes(**spec, stack=stack_bytes(good_hops), ihl=4, size=128),
+        frame_bytes(**spec, stack=stack_bytes(good_hops), ethertypes=[ETH_VLAN, ETH_VLAN, ETH_IPV4], size=128),
+        frame_bytes(**spec, stack=stack_bytes(good_hops), ethertypes=[ETH_QINQ, ETH_VLAN, ETH_IPV4], size=128),
+        frame_bytes(**spec, stack=stack_bytes(good_hops), ethertypes=[ETH_QINQ, ETH_IPV4], size=128),
+        frame_bytes(**spec, stack=stack_bytes(good_hops), total_length=16, size=128),
+        frame_bytes(**spec, stack=stack_bytes(good_hops), ip_options=bytes(8), total_length=24, size=128),
+        frame_bytes(**spec, size=128),
+    ]
+    zero_hop = frame_bytes(**spec, stack=stack_bytes([]), size=100)
+    vlan = frame_bytes(**flow_spec(1, group=2), stack=stack_bytes(good_hops), vlan=42, size=128)
+    options = frame_bytes(**flow_spec(2, group=3), stack=stack_bytes(good_hops), ip_options=bytes([1] * 12), size=160)
+    fragment = frame_bytes(**flow_spec(3, group=0), stack=stack_bytes(good_hops), fragment_offset=100, size=128)
+    tcp = frame_bytes(**flow_spec(1, group=2, protocol=6), stack=stack_bytes(good_hops), size=128)
+    icmp = frame_bytes(**flow_spec(2, group=3, protocol=1), stack=stack_bytes(good_hops), size=128)
+    every_length = frame_bytes(**flow_spec(3, group=0), size=256,
+                               stack=stack_bytes([Hop(0x400 + n, 500 * n, 500 * n + 300 + n, length=n) for n in range(2, 9)]))
+
+    # at most four flows per epoch, the flow limit of the case
+    legal = {0: [zero_hop, vlan, options, fragment, tcp], 1: [zero_hop, icmp, every_length, vlan, options]}
+    for epoch in (0, 1):
+        for index, data in enumerate(malformed + legal[epoch]):
+            port = index % 8
+            builder.send(port, data, builder.window(epoch)[0] + 8000 * index + rng.uniform(0, 1000))
+    return builder.finish(readouts=2)
+
+
+def case_forwarding_same_flow():
+    """Back-to-back packets of one flow from all ports.
+
+    Short frames of one flow with one to three hops and the same delays
+    arrive on all eight ports within a few hundred nanoseconds, so the update
+    engines see reads of words whose writes are still in flight. A second
+    flow of the other index parity runs in between. Checks: all exact; the
+    forwarded-value counters are not compared.
+    """
+    builder = Builder("forwarding_same_flow", 14)
+    main, other = flow_spec(0, group=0), flow_spec(1, group=1)
+    for epoch in (0, 1):
+        begin, end = builder.window(epoch)
+        bursts = 7
+        step = (end - begin) / bursts
+        for burst in range(bursts):
+            hops = [Hop(0x10, 1000, 1300), Hop(0x11, 1800, 2400), Hop(0x12, 3000, 3100)][:1 + burst % 3]
+            for port in range(8):
+                start = begin + burst * step + port * 40
+                builder.send(port, telemetry_frame(main, hops, 64 + 4 * (burst % 3)), start)
+                builder.send(port, telemetry_frame(main, hops, 64 + 4 * (burst % 3)), start)
+                if port % 4 == 0:
+                    builder.send(port, telemetry_frame(other, random_hops(builder.rng, 2), 96), start)
+    return builder.finish(readouts=2)
+
+
+def case_swap_traffic():
+    """Traffic on both sides of three swaps, with the flow table refilled.
+
+    The same four flows run in epochs 0 to 2 and arrive in a different order
+    in each, so their indices change; frames come up to the guard time before
+    and after every swap. Epoch 2 reuses tag 0, which shows that the table,
+    the banks and the trackers of that tag were emptied. Checks: all exact.
+    """
+    builder = Builder("swap_traffic", 15)
+    rng = builder.rng
+    flows = builder.flows(4)
+    for epoch in (0, 1, 2):
+        order = flows[epoch:] + flows[:epoch]
+        begin, end = builder.window(epoch)
+        for index, spec in enumerate(order):
+            builder.send(index, telemetry_frame(spec, random_hops(rng, 3), 128), begin + 2000 * index)
+        for port in range(8):
+            for index in range(7):
+                start = begin + 10000 + (end - begin - 20000) * index / 6 + port * 300
+                spec = rng.choice(flows)
+                builder.send(port, telemetry_frame(spec, random_hops(rng, rng.randint(1, 8)), rng.randint(64, 300)), start)
+        for index, spec in enumerate(order):
+            builder.send(4 + index, telemetry_frame(spec, random_hops(rng, 2), 96), end - 1000)
+    return builder.finish(readouts=3)
+
+
+def case_e2e_wrap_16bit():
+    """Timestamp wrap, negative differences and the latency range.
+
+    Narrow records whose 16-bit stamps wrap inside a hop, mixed narrow and
+    wide hops (link delay taken at 16 bits), negative queue and link delays,
+    eight hops whose end-to-end latency exceeds 2^16 although no single
+    difference does, delays that saturate the maxima code and the top bin,
+    a latency clamped at 2^32-1 and a negative total clamped at zero.
+    Checks: all exact, with negative_delay counted once per difference.
+    """
+    builder = Builder("e2e_wrap_16bit", 16)
+    rng = builder.rng
+    flows = builder.flows(4)
+    stacks = [
+        [Hop(1, 0xFFF0, 0x0010, length=2)],
+        [Hop(1, 0x0100, 0x0080, length=2)],
+        [Hop(1, 65000, 65500, length=2), Hop(2, 200, 900, length=2), Hop(3, 0x0001_F000, 0x0002_0400, length=3)],
+        [Hop(n, 9000 * n, 9000 * n + 8000, length=2) for n in range(8)],
+        [Hop(1, 0, 1 << 29, length=3), Hop(2, (1 << 29) + 100, (1 << 29) + 100 + (1 << 30), length=4)],
+        [Hop(n, n << 30, (n << 30) + 0x7FFF_FF00, length=3) for n in range(8)],
+        [Hop(1, 0, 5000, length=3), Hop(2, 4000, 4100, length=3)],
+        [Hop(1, 5000, 100, length=3), Hop(2, 200, 300, length=2)],
+        [Hop(1, 0x1234_FFF0, 0x1235_0100, length=3), Hop(2, 0x0000_0200, 0x0000_0300, length=2)],
+        [Hop(1, 0xFFFF_FF00, 0x0000_0100, length=5), Hop(2, 0x0000_0400, 0x0010_0400, length=3)],
+    ]
+    for epoch in (0, 1):
+        begin, end = builder.window(epoch)
+        index = 0
+        for repeat in range(3):
+            for stack in stacks:
+                port = index % 8
+                spec = flows[index % 4]
+                builder.send(port, telemetry_frame(spec, stack, 160 + 4 * repeat), begin + 11000 * index)
+                index += 1
+    return builder.finish(readouts=2)
+
+
+def standard_traffic(builder, epochs, flows, per_port=5, ports=range(8)):
+    for epoch in epochs:
+        builder.mixed_traffic(epoch, flows, per_port=per_port, ports=ports, size_range=(64, 300))
+
+
+def case_reset_core():
+    """Core reset after the first readout, with traffic before and after.
+
+    Epoch 0 is read out normally. The core is reset 200 us after the first
+    swap for 2 us; frames near the reset and the following clear are plain
+    UDP frames whose counts are only bounded. The host reads the registers
+    after the reset (reset values, epoch number 0) and the counters at the
+    end, which hold only frames after the reset. Checks: epoch 0 exact,
+    register reads exact, counters exact except the bounded ones.
+    """
+    builder = Builder("reset_core", 17, init_estimate_ns=100000)
+    flows = builder.flows(4)
+    standard_traffic(builder, [0], flows)
+    reset_time = builder.swaps[0] + 200000
+    builder.event(reset_time, "reset", "core", 2000)
+    builder.swaps = builder.predict(init_ns=100000)
+    rng = builder.rng
+    plain = flow_spec(50, unmatched=True)
+    for port in range(8):
+        for index in range(4):
+            builder.send(port, telemetry_frame(rng.choice(flows), random_hops(rng, 3), 128),
+                         builder.swaps[0] + 40000 + 30000 * index + 500 * port)
+        for index in range(3):
+            builder.send(port, frame_bytes(**plain, size=100), reset_time - 3000 + 2500 * index + 100 * port)
+        for index in range(5):
+            builder.send(port, telemetry_frame(rng.choice(flows), random_hops(rng, 4), 160),
+                         reset_time + 350000 + 40000 * index + 700 * port)
+    time = reset_time + 320000
+    for addr in (REG_ID, REG_CONTROL, REG_EPOCH_PERIOD, REG_FLOW_LIMIT, REG_EPOCH_NUMBER, REG_GROUP_ENABLE):
+        builder.read(time, addr)
+        time += 150
+    for group in range(GROUP_COUNT):
+        builder.write(time, REG_GROUP_BASE + 2 * group, ip_address(f"10.1.{group}.0"))
+        builder.write(time + 150, REG_GROUP_BASE + 2 * group + 1, 0xFFFFFF00)
+        time += 300
+    builder.write(time, REG_GROUP_ENABLE, 0xF)
+    return builder.finish(readouts=1, time=reset_time + 560000)
+
+
+def case_reset_usb():
+    """USB domain reset in mid-traffic, with a read right after it.
+
+    The USB domain is reset for 1 us when neither a readout nor a response
+    is in flight; traffic continues on all ports and a read of the ID
+    register is issued at the instant the reset ends. Checks: all exact.
+    """
+    builder = Builder("reset_usb", 18)
+    standard_traffic(builder, [0, 1], builder.flows(4))
+    reset_time = builder.swaps[0] + 250000
+    builder.event(reset_time, "reset", "usb", 1000)
+    builder.read(reset_time + 1000, REG_ID)
+    builder.read(reset_time + 1200, REG_EPOCH_NUMBER)
+    return builder.finish(readouts=2)
+
+
+def case_reset_tx():
+    """Transmit domain reset in mid-traffic.
+
+    The tx domain is reset for 1 us in epoch 1 while all ports receive.
+    Analysis is not affected, so every check is exact. In variant B, frames
+    forwarded around the reset are not compared; all others are.
+    """
+    builder = Builder("reset_tx", 19)
+    standard_traffic(builder, [0, 1], builder.flows(4))
+    builder.event(builder.swaps[0] + 250000, "reset", "tx", 1000)
+    return builder.finish(readouts=2)
+
+
+def case_reset_rx():
+    """Receive domain reset of port 2 in mid-traffic.
+
+    Port 2 is reset for 1 us in epoch 1 while it and every other port
+    receive. Frames of port 2 near the reset are plain UDP frames; the first
+    starts as the reset ends. Checks: histograms, trackers and global
+    counters exact; port 2 counters bounded between the counts without and
+    with the disturbed frames (aborted at most their number).
+    """
+    builder = Builder("reset_rx", 20)
+    flows = builder.flows(4)
+    standard_traffic(builder, [0], flows)
+    standard_traffic(builder, [1], flows, ports=[0, 1, 3, 4, 5, 6, 7])
+    reset_time = builder.swaps[0] + 250000
+    builder.event(reset_time, "reset", "rx2", 1000)
+    plain = flow_spec(60, unmatched=True)
+    rng = builder.rng
+    builder.send(2, telemetry_frame(flows[0], random_hops(rng, 3), 200), builder.swaps[0] + 40000)
+    for index in range(4):
+        builder.send(2, frame_bytes(**plain, size=400), reset_time - 600 + 400 * index)
+    builder.send(2, frame_bytes(**plain, size=64), reset_time + 1000)
+    for index in range(3):
+        builder.send(2, telemetry_frame(flows[index], random_hops(rng, 3), 200), reset_time + 20000 + 20000 * index)
+    return builder.finish(readouts=2)
+
+
+def case_clock_loss_rejoin():
+    """Receive clock of port 3 stopped for 50 us in mid-frame.
+
+    Frames of port 3 from just before the stop until 40 us after the clock
+    returns are plain UDP frames; telemetry resumes 100 us after the clock
+    returns, which shows the port rejoined well within 1 ms. Checks:
+    clock_lost exact (one), port 3 counters bounded as for a reset, all
+    other checks exact.
+    """
+    builder = Builder("clock_loss_rejoin", 21)
+    flows = builder.flows(4)
+    standard_traffic(builder, [0], flows)
+    standard_traffic(builder, [1], flows, ports=[0, 1, 2, 4, 5, 6, 7])
+    stop = builder.swaps[0] + 150000
+    builder.event(stop, "clockstop", "3", 50000)
+    plain = flow_spec(61, unmatched=True)
+    rng = builder.rng
+    for index in range(6):
+        builder.send(3, frame_bytes(**plain, size=1000), stop - 5000 + 20000 * index)
+    for index in range(4):
+        builder.send(3, telemetry_frame(flows[index], random_hops(rng, 5), 240), stop + 150000 + 15000 * index)
+    return builder.finish(readouts=2)
+
+
+def case_drift_ppm():
+    """Receive clocks offset by up to 100 ppm, with long back-to-back bursts.
+
+    Ports run at +100, -100, +50, -50, +20, -20, 0 and +100 ppm. Each port
+    sends bursts of seven 1,000-byte frames at minimum IFG. Checks: all exact.
+    """
+    builder = Builder("drift_ppm", 22)
+    offsets = [100, -100, 50, -50, 20, -20, 0, 100]
+    for port, offset in enumerate(offsets):
+        builder.event(0, "ppm", str(port), offset)
+    flows = builder.flows(4)
+    rng = builder.rng
+    for epoch in (0, 1):
+        begin, _ = builder.window(epoch)
+        for port in range(8):
+            start = begin + 20000 + port * 1000
+            for index in range(7):
+                spec = flows[(port + index) % 4]
+                start = builder.send(port, telemetry_frame(spec, random_hops(rng, rng.randint(1, 8)), 1000), start)
+    return builder.finish(readouts=2)
+
+
+def case_lane_backpressure_swap():
+    """Short eight-hop frames on all ports at line rate across a swap.
+
+    Sixteen frames of about 120 bytes per port, each with eight narrow hops,
+    arrive back to back and end just after the first swap, so lanes are
+    backpressured by the engines while the swap happens. Which epoch each of
+    these packets lands in is not predictable. Checks (conservation): per
+    key and hop, the bins summed over epochs 0 and 1 and the larger of the
+    two maxima equal the reference over all frames; the union of the two
+    epochs' tracker lists equals every tracker entry; counters and registers
+    exact.
+    """
+    builder = Builder("lane_backpressure_swap", 23, epoch_check="conservation")
+    flows = builder.flows(4)
+    rng = builder.rng
+    standard_traffic(builder, [0], flows, per_port=3)
+    swap = builder.swaps[0]
+    for port in range(8):
+        start = swap - 12000 + port * 37
+        for index in range(16):
+            hops = random_hops(rng, 8, lengths=(2,))
+            spec = flows[(port + index) % 4]
+            start = builder.send(port, telemetry_frame(spec, hops, 120), start, near_swap=True)
+            start += line_rate_gap(120)
+    standard_traffic(builder, [1], flows, per_port=3)
+    return builder.finish(readouts=2)
+
+
+def case_host_stall_swap():
+    """The host stops reading the USB link across the first swap.
+
+    The host stalls from 20 us before the first swap for 300 us, so the
+    readout of epoch 0 may run into its clear-only deadline. Checks: epoch 0
+    either complete and exact, or flagged incomplete with every BANKS record
+    sent matching the reference and no tracker or counter record, and
+    epoch_incomplete equal to the number of flagged epochs; epochs 1 and 2
+    exact, which shows the half of tag 0 was cleared.
+    """
+    builder = Builder("host_stall_swap", 24, incomplete_allowed=[0])
+    flows = builder.flows(4)
+    standard_traffic(builder, [0, 1, 2], flows, per_port=4)
+    builder.stall(builder.swaps[0] - 20000, 300000)
+    return builder.finish(readouts=3)
+
+
+def case_flows_overflow():
+    """Placement failures of both kinds.
+
+    Epoch 0: nine keys with the same two buckets (some with the same short
+    tag too) arrive one at a time; eight are placed, alternating between the
+    buckets, and the ninth is counted flow_unplaced but still tracked.
+    Epoch 0 runs with the free list set up at reset (4,096 entries), so the
+    table holds indices 0 to 7 while only 0 to 3 are read out. Epoch 2 runs
+    with the free list of four set by FLOW_LIMIT and sees six flows, so two
+    are unplaced. Checks: all exact.
+    """
+    builder = Builder("flows_overflow", 25)
+    rng = builder.rng
+    base = spec_key(flow_spec(7, group=2))
+    keys = [base]
+    for key in colliding_keys(base, 4, same_tag=True) + colliding_keys(base, 16):
+        if key not in keys and len(keys) < 9:
+            keys.append(key)
+    table = FlowTable(4096)
+    outcome = [table.lookup(key) for key in keys]
+    assert [placed for placed, _ in outcome] == [True] * 8 + [False], outcome
+    assert len({flow_hash(key)[:2] for key in keys}) == 1
+
+    begin, end = builder.window(0)
+    for index, key in enumerate(keys):
+        builder.send(index % 8, telemetry_frame(key_spec(key), random_hops(rng, 2), 128), begin + 3000 * index)
+    for repeat in range(3):
+        for index, key in enumerate(keys):
+            start = begin + 60000 + repeat * 80000 + 4000 * index
+            builder.send((index + repeat) % 8, telemetry_frame(key_spec(key), random_hops(rng, 3), 160), start)
+    standard_traffic(builder, [1], builder.flows(3, first=20), per_port=3)
+    flows = builder.flows(6, first=30)
+    begin, end = builder.window(2)
+    for index, spec in enumerate(flows):
+        builder.send(index % 8, telemetry_frame(spec, random_hops(rng, 2), 128), begin + 3000 * index)
+    for repeat in range(3):
+        for index, spec in enumerate(flows):
+            builder.send((index + 3) % 8, telemetry_frame(spec, random_hops(rng, 4), 200),
+                         begin + 60000 + repeat * 80000 + 4000 * index)
+    return builder.finish(readouts=3)
+
+
+CI_CASES = {
+    "smoke_short": case_smoke_short,
+    "errors_fcs_rxer": case_errors_fcs_rxer,
+    "malformed_stacks": case_malformed_stacks,
+    "forwarding_same_flow": case_forwarding_same_flow,
+    "swap_traffic": case_swap_traffic,
+    "e2e_wrap_16bit": case_e2e_wrap_16bit,
+    "reset_core": case_reset_core,
+    "reset_usb": case_reset_usb,
+    "reset_tx": case_reset_tx,
+    "reset_rx": case_reset_rx,
+    "clock_loss_rejoin": case_clock_loss_rejoin,
+    "drift_ppm": case_drift_ppm,
+    "lane_backpressure_swap": case_lane_backpressure_swap,
+    "host_stall_swap": case_host_stall_swap,
+    "flows_overflow": case_flows_overflow,
+}
+
+
+# ----------------------------------------------------------------------------
+# Full-size cases
+# ----------------------------------------------------------------------------
+
+def readout_period(flow_limit, clear_margin):
+    """Shortest epoch whose readout starts clear of the clear-only deadline,
+    counting the words of both banks at one slot in 32, plus a tenth."""
+    words = flow_limit * 8 * 32
+    return int((words * 32 + clear_margin) * 1.1)
+
+
+def line_rate(builder, begin, end, flows, size, hops, ports=range(8)):
+    """Back-to-back frames on every port from `begin` to `end`, cycling
+    through `flows`."""
+    rng = builder.rng
+    cursor = 0
+    starts = {port: max(begin + 100 * port, builder.next_free[port]) for port in ports}
+    while True:
+        active = [port for port in ports if starts[port] + line_rate_gap(size) < end]
+        if not active:
+            break
+        for port in active:
+            spec = flows[cursor % len(flows)]
+            cursor += 1
+            data = telemetry_frame(spec, random_hops(rng, hops, lengths=(3,), max_exponent=16), size)
+            starts[port] = builder.send(port, data, starts[port]) + line_rate_gap(size)
+
+
+def full_case(name, seed, flow_limit, clear_margin=1_048_576, **params):
+    period = readout_period(flow_limit, clear_margin)
+    return Builder(name, seed, epoch_period=period, flow_limit=flow_limit, clear_margin=clear_margin, **params)
+
+
+def case_flows_4096():
+    """4,096 concurrent flows at the 256-byte, five-hop rate point.
+
+    Every port runs at line rate for 2.3 ms, cycling through 4,096 flows,
+    so each flow is seen about twice. Checks: all exact, with flow_unplaced
+    and overload_drop zero.
+    """
+    builder = full_case("flows_4096", 31, 4096)
+    begin, _ = builder.window(0)
+    line_rate(builder, begin, begin + 2_300_000, builder.flows(4096), 256, 5)
+    return builder.finish(readouts=1)
+
+
+def case_churn_3000():
+    """3,000 new flows in every epoch over three epochs.
+
+    Each epoch sees its own 3,000 flows at the 256-byte, five-hop point, so
+    every epoch's table must be emptied for the next use of its tag.
+    Checks: all exact, with flow_unplaced zero.
+    """
+    builder = full_case("churn_3000", 32, 3072)
+    for epoch in range(3):
+        begin, _ = builder.window(epoch)
+        line_rate(builder, begin, begin + 1_700_000, builder.flows(3000, first=3000 * epoch), 256, 5)
+    return builder.finish(readouts=3)
+
+
+def case_parity_256b_5hop():
+    """256-byte, five-hop rate point with one flow parity.
+
+    Sixteen flows are first admitted one at a time (indices 0 to 15), then
+    only the eight of even index run at line rate on all ports for 3 ms,
+    which puts the most load on one bank pairing. Checks: all exact, with
+    overload_drop zero.
+    """
+    builder = full_case("parity_256b_5hop", 33, 64, clear_margin=100_000)
+    flows = builder.flows(16)
+    begin, _ = builder.window(0)
+    for index, spec in enumerate(flows):
+        builder.send(0, telemetry_frame(spec, random_hops(builder.rng, 5), 256), begin + 3000 * index)
+    line_rate(builder, begin + 60000, begin + 3_060_000, flows[0::2], 256, 5)
+    return builder.finish(readouts=1)
+
+
+def case_rate_256b_5hop():
+    """256-byte frames with five hops at line rate on all eight ports for
+    3 ms over 64 flows. Checks: all exact, with overload_drop zero."""
+    builder = full_case("rate_256b_5hop", 34, 64, clear_margin=100_000)
+    begin, _ = builder.window(0)
+    line_rate(builder, begin, begin + 3_000_000, builder.flows(64), 256, 5)
+    return builder.finish(readouts=1)
+
+
+def case_rate_448b_8hop():
+    """448-byte frames with eight hops at line rate on all eight ports for
+    3 ms over 64 flows. Checks: all exact, with overload_drop zero."""
+    builder = full_case("rate_448b_8hop", 35, 64, clear_margin=100_000)
+    begin, _ = builder.window(0)
+    line_rate(builder, begin, begin + 3_000_000, builder.flows(64), 448, 8)
+    return builder.finish(readouts=1)
+
+
+def case_swap_full_table():
+    """A full table of 4,096 flows on both sides of a swap.
+
+    Line-rate traffic over 4,096 flows runs up to the guard before the first
+    swap and resumes right after it, so the readout and clear of a full half
+    run while the other half fills. Checks: all exact for both epochs.
+    """
+    builder = full_case("swap_full_table", 36, 4096)
+    flows = builder.flows(4096)
+    begin, end = builder.window(0)
+    line_rate(builder, begin, begin + 2_000_000, flows, 256, 5)
+    line_rate(builder, end - 2_000_000, end, flows, 256, 5)
+    begin, _ = builder.window(1)
+    line_rate(builder, begin, begin + 4_000_000, flows, 256, 5)
+    return builder.finish(readouts=2)
+
+
+FULL_CASES = {
+    "flows_4096": case_flows_4096,
+    "churn_3000": case_churn_3000,
+    "parity_256b_5hop": case_parity_256b_5hop,
+    "rate_256b_5hop": case_rate_256b_5hop,
+    "rate_448b_8hop": case_rate_448b_8hop,
+    "swap_full_table": case_swap_full_table,
+}
+
+
+# ----------------------------------------------------------------------------
+# Command line
+# ----------------------------------------------------------------------------
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(prog="python3 -m model.gen", description="Write test case folders.")
+    parser.add_argument("names", nargs="*", help="case names, or 'ci' for every CI case")
+    parser.add_argument("--list", action="store_true", help="list the case names")
+    parser.add_argument("--out", help="parent folder (default tests/cases for CI cases)")
+    args = parser.parse_args(argv)
+
+    if args.list or not args.names:
+        for name in CI_CASES:
+            print(f"{name:24s} ci")
+        for name in FULL_CASES:
+            print(f"{name:24s} full")
+        return 0
+
+    names = list(CI_CASES) if args.names == ["ci"] else args.names
+    for name in names:
+        if name in CI_CASES:
+            parent = args.out or os.path.join("tests", "cases")
+            case = CI_CASES[name]()
+        elif name in FULL_CASES:
+            if not args.out:
+                print(f"error: full-size case {name} needs --out", file=sys.stderr)
+                return 1
+            parent = args.out
+            case = FULL_CASES[name]()
+        else:
+            print(f"error: unknown case {name}", file=sys.stderr)
+            return 1
+        folder = os.path.join(parent, name)
+        write_case(case, folder)
+        print(f"{folder}: {case.params['frames']} frames, {case.params['duration_ns'] / 1e6:.3f} ms")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

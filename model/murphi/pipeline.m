@@ -1,0 +1,494 @@
+-- ============================================================================
+-- pipeline.m : update engine RMW pipeline against a ZBT SRAM
+-- ============================================================================
+
+const
+  LANES       : 2;
+  ADDRS       : 2;
+  VALUES      : 3;     -- counter values 0 .. VALUES-1, saturating
+  UNDEF       : 3;     -- VALUES, data of a read that overlapped a write
+  REQUESTS    : 3;
+  READOUTS    : 2;
+  RO_GAP      : 2;     -- read slots; the design uses 16 (one RMW slot in 32 cycles)
+  DEPTH       : 16;    -- last stage that holds a value for forwarding
+  OPERAND     : 6;     -- read data reaches the engine
+  COMPUTE     : 7;
+  WRITE       : 9;     -- write command to the controller
+  VISIBLE     : 12;    -- rmw_visible pulse
+  WINDOW      : 5;     -- older entries compared at issue
+  PLANTED_BUG : 0;     -- 0 none, 1 no forwarding, 2 window of 4, 3 rmw_visible at stage 9
+
+type
+  lane_t  : 0..LANES-1;
+  addr_t  : 0..ADDRS-1;
+  data_t  : 0..UNDEF;
+  code_t  : 1..VALUES-1;
+  stage_t : 0..DEPTH;
+  fwd_t   : 0..WINDOW;
+  op_t    : enum { OP_INC, OP_MAX };
+  cmd_t   : enum { CMD_NONE, CMD_READ, CMD_WRITE };
+  owner_t : enum { OWN_ENGINE, OWN_READOUT };
+
+  request_t : record
+    valid : boolean;
+    addr  : addr_t;
+    op    : op_t;
+    code  : code_t;
+  end;
+
+  stage_rec_t : record
+    valid    : boolean;
+    addr     : addr_t;
+    op       : op_t;
+    code     : code_t;
+    fwd      : fwd_t;
+    value    : data_t;
+    expected : data_t;
+  end;
+
+  ro_rec_t : record
+    valid      : boolean;
+    addr       : addr_t;
+    clear_only : boolean;
+    expected   : data_t;
+  end;
+
+  pin_t : record
+    cmd  : cmd_t;
+    addr : addr_t;
+  end;
+
+  beat_t : record
+    valid : boolean;
+    value : data_t;
+  end;
+
+  pending_t : record
+    valid : boolean;
+    addr  : addr_t;
+  end;
+
+var
+  -- ============================================================ engine
+  request    : array [lane_t] of request_t;
+  last_grant : lane_t;
+  stage      : array [stage_t] of stage_rec_t;
+
+  -- ============================================================ controller and I/O registers
+  phase      : 0..1;                 -- 0 read slot, 1 write slot
+  reserved   : boolean;              -- this read slot belongs to the readout
+  ro_wait    : 0..RO_GAP;
+  ro         : ro_rec_t;
+  ro_pipe    : array [1..VISIBLE] of ro_rec_t;
+  command    : pin_t;
+  pin        : pin_t;
+  write_data : array [1..3] of beat_t;
+  data_out   : beat_t;
+  data_in    : beat_t;
+  read_data  : beat_t;
+
+  -- ============================================================ SRAM
+  memory     : array [addr_t] of data_t;
+  sram_read  : array [1..2] of beat_t;
+  sram_write : array [1..2] of pending_t;
+
+  -- ============================================================ epoch side and reference
+  owner         : array [addr_t] of owner_t;
+  in_flight     : array [addr_t] of 0..REQUESTS;
+  reference     : array [addr_t] of data_t;
+  requests_left : 0..REQUESTS;
+  readouts_left : 0..READOUTS;
+
+-- ============================================================================
+-- Helpers
+-- ============================================================================
+
+function apply(op: op_t; code: code_t; value: data_t): data_t;
+begin
+  if op = OP_INC then
+    if value = VALUES - 1 then return value; end;
+    return value + 1;
+  end;
+  if code > value then return code; end;
+  return value;
+end;
+
+procedure clear_stage(var s: stage_rec_t);
+begin
+  s.valid := false;
+  undefine s.addr;
+  undefine s.op;
+  undefine s.code;
+  undefine s.fwd;
+  undefine s.value;
+  undefine s.expected;
+end;
+
+procedure clear_ro(var r: ro_rec_t);
+begin
+  r.valid := false;
+  undefine r.addr;
+  undefine r.clear_only;
+  undefine r.expected;
+end;
+
+procedure clear_beat(var b: beat_t);
+begin
+  b.valid := false;
+  undefine b.value;
+end;
+
+procedure clear_pending(var p: pending_t);
+begin
+  p.valid := false;
+  undefine p.addr;
+end;
+
+function write_pending(a: addr_t): boolean;
+begin
+  for i: 1..2 do
+    if sram_write[i].valid then
+      if sram_write[i].addr = a then return true; end;
+    end;
+  end;
+  return false;
+end;
+
+function drained(): boolean;
+begin
+  for l: lane_t do if request[l].valid then return false; end; end;
+  for s: stage_t do if stage[s].valid then return false; end; end;
+  for k: 1..VISIBLE do if ro_pipe[k].valid then return false; end; end;
+  for i: 1..2 do
+    if sram_read[i].valid | sram_write[i].valid then return false; end;
+  end;
+  for i: 1..3 do
+    if write_data[i].valid then return false; end;
+  end;
+  return !ro.valid & command.cmd = CMD_NONE & pin.cmd = CMD_NONE & !data_out.valid & !data_in.valid & !read_data.valid;
+end;
+
+-- ============================================================================
+-- Start
+-- ============================================================================
+
+startstate "idle"
+begin
+  for l: lane_t do
+    request[l].valid := false;
+    undefine request[l].addr;
+    undefine request[l].op;
+    undefine request[l].code;
+  end;
+  last_grant := LANES - 1;
+  for s: stage_t do clear_stage(stage[s]); end;
+  phase    := 0;
+  reserved := false;
+  ro_wait  := 0;
+  clear_ro(ro);
+  for k: 1..VISIBLE do clear_ro(ro_pipe[k]); end;
+  command.cmd := CMD_NONE;
+  undefine command.addr;
+  pin.cmd := CMD_NONE;
+  undefine pin.addr;
+  for i: 1..3 do clear_beat(write_data[i]); end;
+  for i: 1..2 do
+    clear_beat(sram_read[i]);
+    clear_pending(sram_write[i]);
+  end;
+  clear_beat(data_out);
+  clear_beat(data_in);
+  clear_beat(read_data);
+  for a: addr_t do
+    memory[a]    := 0;
+    reference[a] := 0;
+    owner[a]     := OWN_ENGINE;
+    in_flight[a] := 0;
+  end;
+  requests_left := REQUESTS;
+  readouts_left := READOUTS;
+end;
+
+-- ============================================================================
+-- Requesters
+-- ============================================================================
+
+ruleset l: lane_t; a: addr_t; op: op_t; code: code_t do
+  rule "lane presents a request"
+    !request[l].valid & requests_left > 0 & owner[a] = OWN_ENGINE
+    & (op = OP_MAX | code = 1)
+  ==>
+  begin
+    requests_left := requests_left - 1;
+    request[l].valid := true;
+    request[l].addr  := a;
+    request[l].op    := op;
+    if op = OP_MAX then request[l].code := code; end;
+  end;
+end;
+
+-- The readout port gives no ordering between two slots on one word closer
+-- than the write visibility, so a sweep touches each word once.
+ruleset a: addr_t; clear_only: boolean do
+  rule "readout presents a word"
+    !ro.valid & readouts_left > 0 & owner[a] = OWN_READOUT
+    & forall k: 1..VISIBLE do !(ro_pipe[k].valid & ro_pipe[k].addr = a) end
+  ==>
+  begin
+    readouts_left := readouts_left - 1;
+    ro.valid      := true;
+    ro.addr       := a;
+    ro.clear_only := clear_only;
+  end;
+end;
+
+-- The epoch controller hands a word to the readout only when its balance of
+-- accepted against visible RMWs is zero and no lane still offers it.
+ruleset a: addr_t do
+  rule "word handed to the readout"
+    owner[a] = OWN_ENGINE & in_flight[a] = 0
+    & forall l: lane_t do !(request[l].valid & request[l].addr = a) end
+  ==>
+  begin
+    owner[a] := OWN_READOUT;
+  end;
+
+  rule "word handed back to the engines"
+    owner[a] = OWN_READOUT & !(ro.valid & ro.addr = a)
+    & forall k: 1..VISIBLE do !(ro_pipe[k].valid & ro_pipe[k].addr = a) end
+  ==>
+  begin
+    owner[a] := OWN_ENGINE;
+  end;
+end;
+
+-- ============================================================================
+-- One core clock cycle
+-- ============================================================================
+
+rule "clock"
+  true
+==>
+var
+  next       : array [stage_t] of stage_rec_t;
+  engine_rd  : boolean;
+  ro_rd      : boolean;
+  ro_issue   : boolean;
+  fwd        : fwd_t;
+  operand    : data_t;
+  result     : data_t;
+  commands   : 0..4;
+  next_pin   : pin_t;
+  new_data   : beat_t;
+  sampled    : beat_t;
+  granted    : boolean;
+  grant      : lane_t;
+  window     : fwd_t;
+  visible_at : stage_t;
+begin
+  -- slot decision
+  engine_rd := phase = 0 & !reserved & stage[0].valid;
+  ro_issue  := phase = 0 & ro.valid & (reserved | !stage[0].valid);
+  ro_rd     := ro_issue & !ro.clear_only;
+
+  -- forwarding compare at issue, youngest match wins
+  fwd    := 0;
+  window := WINDOW;
+  if PLANTED_BUG = 2 then window := WINDOW - 1; end;
+  if engine_rd & PLANTED_BUG != 1 then
+    for d := WINDOW to 1 by -1 do
+      if d <= window & stage[2*d].valid then
+        if stage[2*d].addr = stage[0].addr then fwd := d; end;
+      end;
+    end;
+  end;
+
+  -- operand select
+  undefine operand;
+  if stage[OPERAND].valid then
+    if stage[OPERAND].fwd > 0 then
+      if !stage[OPERAND + 2*stage[OPERAND].fwd].valid then error "forwarding source is gone"; end;
+      if isundefined(stage[OPERAND + 2*stage[OPERAND].fwd].value) then error "forwarded value not ready"; end;
+      operand := stage[OPERAND + 2*stage[OPERAND].fwd].value;
+    else
+      if !read_data.valid then error "read data missing at the engine"; end;
+      if read_data.value = UNDEF then error "engine used SRAM data of a write still in flight"; end;
+      operand := read_data.value;
+    end;
+  end;
+
+  cover "forwarded from the youngest entry" stage[OPERAND].valid & stage[OPERAND].fwd = 1;
+  cover "forwarded across the whole window" stage[OPERAND].valid & stage[OPERAND].fwd = WINDOW;
+  cover "forwarding hides a read of a write in flight"
+    stage[OPERAND].valid & stage[OPERAND].fwd > 0 & read_data.valid & read_data.value = UNDEF;
+  cover "reserved slot stalls the engine" phase = 0 & reserved & stage[0].valid;
+
+  -- update
+  undefine result;
+  if stage[COMPUTE].valid then
+    result := apply(stage[COMPUTE].op, stage[COMPUTE].code, stage[COMPUTE].value);
+    if result != stage[COMPUTE].expected then error "update lost or applied twice"; end;
+  end;
+
+  -- readout data return
+  if ro_pipe[OPERAND].valid & !ro_pipe[OPERAND].clear_only then
+    if !read_data.valid then error "readout data missing"; end;
+    if read_data.value != ro_pipe[OPERAND].expected then error "readout word differs from the reference"; end;
+  end;
+
+  -- commands to the controller command register
+  commands := 0;
+  next_pin.cmd := CMD_NONE;
+  undefine next_pin.addr;
+  clear_beat(new_data);
+  if engine_rd then
+    commands := commands + 1;
+    next_pin.cmd  := CMD_READ;
+    next_pin.addr := stage[0].addr;
+  end;
+  if ro_rd then
+    commands := commands + 1;
+    next_pin.cmd  := CMD_READ;
+    next_pin.addr := ro.addr;
+  end;
+  if stage[WRITE].valid then
+    commands := commands + 1;
+    next_pin.cmd   := CMD_WRITE;
+    next_pin.addr  := stage[WRITE].addr;
+    new_data.valid := true;
+    new_data.value := stage[WRITE].value;
+  end;
+  if ro_pipe[WRITE].valid then
+    commands := commands + 1;
+    next_pin.cmd   := CMD_WRITE;
+    next_pin.addr  := ro_pipe[WRITE].addr;
+    new_data.valid := true;
+    new_data.value := 0;
+  end;
+  if commands > 1 then error "two commands in one slot"; end;
+
+  -- DQ bus during this cycle
+  if data_out.valid & sram_read[2].valid then error "bus contention on DQ"; end;
+
+  -- SRAM edge: write capture, then address sample
+  if sram_write[2].valid then
+    if !data_out.valid then error "SRAM write without data on DQ"; end;
+    memory[sram_write[2].addr] := data_out.value;
+  end;
+  clear_beat(sampled);
+  if pin.cmd = CMD_READ then
+    sampled.valid := true;
+    if write_pending(pin.addr) then
+      sampled.value := UNDEF;
+    else
+      sampled.value := memory[pin.addr];
+    end;
+  end;
+  read_data     := data_in;
+  data_in       := sram_read[2];
+  sram_read[2]  := sram_read[1];
+  sram_read[1]  := sampled;
+  sram_write[2] := sram_write[1];
+  if pin.cmd = CMD_WRITE then
+    sram_write[1].valid := true;
+    sram_write[1].addr  := pin.addr;
+  else
+    clear_pending(sram_write[1]);
+  end;
+  pin           := command;
+  command       := next_pin;
+  data_out      := write_data[3];
+  write_data[3] := write_data[2];
+  write_data[2] := write_data[1];
+  write_data[1] := new_data;
+
+  -- rmw_visible, counted by the epoch side at this edge
+  visible_at := VISIBLE;
+  if PLANTED_BUG = 3 then visible_at := 9; end;
+  if stage[visible_at].valid then
+    in_flight[stage[visible_at].addr] := in_flight[stage[visible_at].addr] - 1;
+  end;
+
+  -- engine pipeline shift
+  for s: stage_t do clear_stage(next[s]); end;
+  for s := 1 to DEPTH - 1 do
+    if stage[s].valid then
+      next[s+1].valid := true;
+      if !isundefined(stage[s].value) then next[s+1].value := stage[s].value; end;
+      if s + 1 <= VISIBLE then next[s+1].addr := stage[s].addr; end;
+      if s + 1 <= COMPUTE then
+        next[s+1].op       := stage[s].op;
+        next[s+1].expected := stage[s].expected;
+        if stage[s].op = OP_MAX then next[s+1].code := stage[s].code; end;
+      end;
+      if s + 1 <= OPERAND then next[s+1].fwd := stage[s].fwd; end;
+    end;
+  end;
+  if stage[OPERAND].valid then next[COMPUTE].value := operand; end;
+  if stage[COMPUTE].valid then next[COMPUTE+1].value := result; end;
+  if engine_rd then
+    next[1]     := stage[0];
+    next[1].fwd := fwd;
+  end;
+
+  -- input register and round-robin arbiter
+  if stage[0].valid & !engine_rd then
+    next[0] := stage[0];
+  else
+    granted := false;
+    for i: lane_t do
+      if !granted & request[(last_grant + 1 + i) % LANES].valid then
+        granted := true;
+        grant   := (last_grant + 1 + i) % LANES;
+      end;
+    end;
+    if granted then
+      if owner[request[grant].addr] != OWN_ENGINE then error "RMW accepted for a word under readout"; end;
+      reference[request[grant].addr] := apply(request[grant].op, request[grant].code, reference[request[grant].addr]);
+      next[0].valid    := true;
+      next[0].addr     := request[grant].addr;
+      next[0].op       := request[grant].op;
+      if request[grant].op = OP_MAX then next[0].code := request[grant].code; end;
+      next[0].expected := reference[request[grant].addr];
+      in_flight[request[grant].addr] := in_flight[request[grant].addr] + 1;
+      request[grant].valid := false;
+      undefine request[grant].addr;
+      undefine request[grant].op;
+      undefine request[grant].code;
+      last_grant := grant;
+    end;
+  end;
+  stage := next;
+
+  -- readout slot
+  for k := VISIBLE to 2 by -1 do
+    ro_pipe[k] := ro_pipe[k-1];
+  end;
+  if ro_pipe[VISIBLE].valid then undefine ro_pipe[VISIBLE].expected; end;
+  clear_ro(ro_pipe[1]);
+  if ro_issue then
+    ro_pipe[1] := ro;
+    ro_pipe[1].expected := reference[ro.addr];
+    reference[ro.addr]  := 0;
+    clear_ro(ro);
+    ro_wait := 0;
+  elsif phase = 0 & ro.valid then
+    if ro_wait = RO_GAP - 1 then error "readout waited longer than its slot guarantee"; end;
+    ro_wait := ro_wait + 1;
+  end;
+  reserved := phase = 1 & ro.valid & ro_wait = RO_GAP - 1;
+  phase    := 1 - phase;
+end;
+
+-- ============================================================================
+-- Properties
+-- ============================================================================
+
+invariant "drained memory holds every update exactly once"
+  drained() -> forall a: addr_t do memory[a] = reference[a] end;
+
+invariant "an RMW in flight keeps its word with the engines"
+  forall a: addr_t do in_flight[a] > 0 -> owner[a] = OWN_ENGINE end;
+
+liveness "the pipeline drains"
+  drained();

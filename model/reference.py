@@ -1,0 +1,875 @@
+# ============================================================================
+# reference.py : classification, flow table, bins, trackers and readout
+# ============================================================================
+
+import heapq
+import struct
+import zlib
+from collections import deque
+from dataclasses import dataclass, field
+
+from model.frames import SIGNATURE, ETH_IPV4, ETH_VLAN, fcs, fcs_ok
+
+# ----------------------------------------------------------------------------
+# Sizes and register map
+# ----------------------------------------------------------------------------
+
+PORTS = 8
+FLOWS = 4096
+HOPS = 8
+BINS = 14
+GROUPS = 16
+HEAP_SIZE = 64
+MAXIMA_WORD = 14
+BIN_MAX = (1 << 36) - 1
+CORE_HZ = 90_000_000
+
+REG_ID = 0x0000
+REG_CONTROL = 0x0001
+REG_STATUS = 0x0002
+REG_EPOCH_PERIOD = 0x0003
+REG_FLOW_LIMIT = 0x0004
+REG_CLEAR_MARGIN = 0x0005
+REG_EPOCH_NUMBER = 0x0006
+REG_GROUP_ENABLE = 0x0007
+REG_MDIO = 0x0008
+REG_PHY_CONTROL = 0x0009
+REG_GROUP_BASE = 0x0010
+REG_PORT_COUNTERS = 0x0100
+REG_GLOBAL_COUNTERS = 0x0180
+ID_VALUE = 0x7E1A0000
+
+REGISTER_RESET = {
+    REG_CONTROL: 0x3,
+    REG_EPOCH_PERIOD: 90_000_000,
+    REG_FLOW_LIMIT: 4096,
+    REG_CLEAR_MARGIN: 1_048_576,
+    REG_GROUP_ENABLE: 0x0001,
+    REG_MDIO: 0,
+    REG_PHY_CONTROL: 0,
+}
+
+PORT_COUNTER_NAMES = (
+    "rx_frames", "rx_bytes", "fcs_bad", "rx_er", "runt", "oversize", "aborted", "clock_lost",
+    "overload_drop", "not_ipv4", "no_stack", "bad_hop_count", "bad_stack_length",
+    "bad_record_length", "truncated", "telemetry_ok",
+)
+GLOBAL_COUNTER_NAMES = (
+    "flow_unplaced", "tracker_unmatched", "negative_delay", "bin_saturated", "zero_hop",
+    "swap_delayed", "epoch_incomplete", "usb_bad_command", "forwarded_0", "forwarded_1",
+    "rmw_0", "rmw_1", "readout_words", "epochs", "malformed_length", "reserved",
+)
+PORT_COUNTER = {name: index for index, name in enumerate(PORT_COUNTER_NAMES)}
+GLOBAL_COUNTER = {name: index for index, name in enumerate(GLOBAL_COUNTER_NAMES)}
+COUNTER_WORDS = PORTS * 16 + 16
+
+# Classification results, in priority order after the status checks
+NOT_IPV4 = "not_ipv4"
+MALFORMED_LENGTH = "malformed_length"
+NO_STACK = "no_stack"
+BAD_HOP_COUNT = "bad_hop_count"
+BAD_STACK_LENGTH = "bad_stack_length"
+BAD_RECORD_LENGTH = "bad_record_length"
+TRUNCATED = "truncated"
+TELEMETRY_OK = "telemetry_ok"
+
+
+# ----------------------------------------------------------------------------
+# Receive status
+# ----------------------------------------------------------------------------
+
+@dataclass
+class Status:
+    """Closing status of a received frame (length includes the FCS)."""
+    length: int
+    fcs_bad: bool
+    rx_er: bool
+    runt: bool
+    oversize: bool
+
+    @property
+    def good(self):
+        return not (self.fcs_bad or self.rx_er or self.runt or self.oversize)
+
+
+def frame_status(frame, rxer_pos=-1):
+    """MAC status of a frame given from the destination MAC through the FCS."""
+    return Status(length=min(len(frame), 65535),
+                  fcs_bad=not fcs_ok(frame),
+                  rx_er=0 <= rxer_pos < len(frame),
+                  runt=len(frame) < 64,
+                  oversize=len(frame) > 2048)
+
+
+# ----------------------------------------------------------------------------
+# Header and stack parsing
+# ----------------------------------------------------------------------------
+
+@dataclass
+class Record:
+    """One parsed hop record; narrow stamps are 16-bit values."""
+    switch: int
+    length: int
+    queue_depth: int
+    wide: bool
+    ingress: int
+    egress: int
+
+
+@dataclass
+class Parsed:
+    """Classification, key, destination address and records of a frame."""
+    kind: str
+    l3_offset: int = 0
+    stack_offset: int = 0
+    key: bytes = b""
+    dst_ip: int = 0
+    hop_count: int = 0
+    records: list = field(default_factory=list)
+
+
+def _word(data, offset):
+    return struct.unpack_from(">I", data, offset)[0]
+
+
+def parse_frame(data):
+    """Classify frame data (without FCS) and extract the key and hop records.
+
+    Only frames with a good receive status are classified. The result kind is
+    one of the module constants NOT_IPV4 ... TELEMETRY_OK; the first matching
+    rule wins. MALFORMED_LENGTH (IPv4 total length below IHL*4) is tested
+    after NOT_IPV4. Records are walked in order: a record whose first word
+    lies outside the L stack words, or a walk that does not end exactly at
+    L words, gives TRUNCATED, and an R field outside 2..8 met during the walk
+    gives BAD_RECORD_LENGTH.
+    """
+    if len(data) < 14:
+        return Parsed(NOT_IPV4)
+    ethertype = (data[12] << 8) | data[13]
+    l3 = 14
+    if ethertype == ETH_VLAN:
+        if len(data) < 18:
+            return Parsed(NOT_IPV4)
+        ethertype = (data[16] << 8) | data[17]
+        l3 = 18
+    if ethertype != ETH_IPV4 or len(data) < l3 + 20:
+        return Parsed(NOT_IPV4)
+    version, ihl = data[l3] >> 4, data[l3] & 0xF
+    if version != 4 or ihl < 5:
+        return Parsed(NOT_IPV4)
+
+    total_length = (data[l3 + 2] << 8) | data[l3 + 3]
+    if total_length < ihl * 4:
+        return Parsed(MALFORMED_LENGTH, l3_offset=l3)
+
+    # five-tuple key
+    protocol = data[l3 + 9]
+    fragment = ((data[l3 + 6] << 8) | data[l3 + 7]) & 0x1FFF
+    l4 = l3 + ihl * 4
+    ports = bytes(4)
+    if protocol in (6, 17) and fragment == 0:
+        ports = bytes(data[l4:l4 + 4]).ljust(4, b"\x00")
+    key = bytes(data[l3 + 12:l3 + 20]) + ports + bytes([protocol])
+    dst_ip = _word(data, l3 + 16)
+    parsed = Parsed(NO_STACK, l3_offset=l3, stack_offset=l3 + total_length, key=key, dst_ip=dst_ip)
+
+    # shim
+    stack = parsed.stack_offset
+    if stack + 4 > len(data):
+        return parsed
+    shim = _word(data, stack)
+    if shim >> 16 != SIGNATURE:
+        return parsed
+    hop_count = (shim >> 12) & 0xF
+    stack_words = shim & 0xFF
+    parsed.hop_count = hop_count
+    if hop_count > HOPS:
+        parsed.kind = BAD_HOP_COUNT
+        return parsed
+    if 4 + 4 * stack_words != len(data) - stack:
+        parsed.kind = BAD_STACK_LENGTH
+        return parsed
+
+    # record walk
+    position = 0
+    for _ in range(hop_count):
+        if position >= stack_words:
+            parsed.kind = TRUNCATED
+            return parsed
+        offset = stack + 4 + 4 * position
+        word0 = _word(data, offset)
+        length = (word0 >> 12) & 0xF
+        if length < 2 or length > 8:
+            parsed.kind = BAD_RECORD_LENGTH
+            return parsed
+        if position + length > stack_words:
+            parsed.kind = TRUNCATED
+            return parsed
+        if length == 2:
+            word1 = _word(data, offset + 4)
+            record = Record(word0 >> 16, length, word0 & 0xFFF, False, word1 >> 16, word1 & 0xFFFF)
+        else:
+            record = Record(word0 >> 16, length, word0 & 0xFFF, True,
+                            _word(data, offset + 4), _word(data, offset + 8))
+        parsed.records.append(record)
+        position += length
+    if position != stack_words:
+        parsed.kind = TRUNCATED
+        parsed.records = []
+        return parsed
+    parsed.kind = TELEMETRY_OK
+    return parsed
+
+
+# ----------------------------------------------------------------------------
+# Delays, bins and maxima
+# ----------------------------------------------------------------------------
+
+def delay(later, earlier, width):
+    """(later - earlier) mod 2^width, read as a signed width-bit number."""
+    difference = (later - earlier) & ((1 << width) - 1)
+    if difference >> (width - 1):
+        difference -= 1 << width
+    return difference
+
+
+@dataclass
+class HopDelays:
+    """Signed per-hop delays, clamped latency and negative count."""
+    queue: list
+    link: list
+    latency: int
+    negatives: int
+
+
+def hop_delays(records):
+    """Signed queue and link delays per hop, end-to-end latency and the
+    number of negative differences. link[0] is None."""
+    queue, link = [], []
+    total = 0
+    negatives = 0
+    for hop, record in enumerate(records):
+        width = 32 if record.wide else 16
+        q = delay(record.egress, record.ingress, width)
+        queue.append(q)
+        total += q
+        negatives += q < 0
+        if hop == 0:
+            link.append(None)
+            continue
+        previous = records[hop - 1]
+        width = 32 if (record.wide and previous.wide) else 16
+        l = delay(record.ingress, previous.egress, width)
+        link.append(l)
+        total += l
+        negatives += l < 0
+    latency = min(max(total, 0), 0xFFFFFFFF)
+    return HopDelays(queue, link, latency, negatives)
+
+
+def bin_index(value):
+    """Histogram bin of a non-negative delay in ns."""
+    if value < 256:
+        return 0
+    return min(13, value.bit_length() - 1 - 7)
+
+
+def max_code(value):
+    """18-bit monotone maxima code of a non-negative delay in ns."""
+    if value < (1 << 14):
+        return value
+    exponent = value.bit_length() - 1 - 13
+    if exponent > 15:
+        return 0x3FFFF
+    return (exponent << 14) | ((value >> exponent) & 0x3FFF)
+
+
+def max_decode(code):
+    """Lower bound in ns of the delays that give `code`."""
+    if code < (1 << 14):
+        return code
+    exponent = code >> 14
+    return (code & 0x3FFF) << exponent
+
+
+# ----------------------------------------------------------------------------
+# SRAM word map
+# ----------------------------------------------------------------------------
+
+def word_address(tag, flow, hop, word):
+    """20-bit SRAM word address {tag, flow, hop, word}."""
+    return (tag & 1) << 19 | (flow & 0xFFF) << 7 | (hop & 7) << 4 | (word & 0xF)
+
+
+def queue_bank(flow, hop):
+    """Bank that holds the queue side of a flow and hop (0 = SRAM A)."""
+    return (hop ^ flow) & 1
+
+
+# ----------------------------------------------------------------------------
+# Flow table
+# ----------------------------------------------------------------------------
+
+def flow_hash(key):
+    """Bucket 1, bucket 2 and short tag of a 13-byte key."""
+    crc = zlib.crc32(key)
+    return crc & 0x7FF, (crc >> 11) & 0x7FF, (crc >> 22) & 0x1F
+
+
+class FlowTable:
+    """One epoch's flow table: key store, two-choice hash index, free list."""
+
+    def __init__(self, limit=FLOWS):
+        self.empty(limit)
+
+    def empty(self, limit):
+        self.limit = limit
+        self.buckets = {}
+        self.keys = {}
+        self.free = deque(range(limit))
+
+    def lookup(self, key):
+        """Return (placed, flow); a missing key is inserted when possible."""
+        first, second, short_tag = flow_hash(key)
+        for bucket in (first, second):
+            for slot in self.buckets.get(bucket, [None] * 4):
+                if slot is not None and slot[0] == short_tag and self.keys[slot[1]] == key:
+                    return True, slot[1]
+
+        ways_first = self.buckets.setdefault(first, [None] * 4)
+        ways_second = self.buckets.setdefault(second, [None] * 4)
+        used_first = sum(slot is not None for slot in ways_first)
+        used_second = sum(slot is not None for slot in ways_second)
+        ways = ways_first if used_first <= used_second else ways_second
+        if None not in ways or not self.free:
+            return False, 0
+        flow = self.free.popleft()
+        self.keys[flow] = key
+        ways[ways.index(None)] = (short_tag, flow)
+        return True, flow
+
+
+# ----------------------------------------------------------------------------
+# Trackers
+# ----------------------------------------------------------------------------
+
+def tracker_entry(latency, placed, flow, stamp):
+    """72-bit entry {latency[31:0], unplaced, flow[11:0], stamp[26:0]}."""
+    unplaced = 0 if placed else 1
+    flow = flow if placed else 0
+    return (latency & 0xFFFFFFFF) << 40 | unplaced << 39 | (flow & 0xFFF) << 27 | (stamp & 0x7FFFFFF)
+
+
+def split_entry(entry):
+    """(latency, unplaced, flow, stamp) of a 72-bit entry."""
+    return entry >> 40, (entry >> 39) & 1, (entry >> 27) & 0xFFF, entry & 0x7FFFFFF
+
+
+class Tracker:
+    """Min-heap keeping the 64 largest entries of one group and tag."""
+
+    def __init__(self):
+        self.heap = []
+
+    def insert(self, entry):
+        if len(self.heap) < HEAP_SIZE:
+            heapq.heappush(self.heap, entry)
+        elif entry > self.heap[0]:
+            heapq.heapreplace(self.heap, entry)
+
+    def clear(self):
+        self.heap = []
+
+
+def match_group(dst_ip, prefixes, masks, enable):
+    """Lowest enabled rule whose prefix matches, or None."""
+    for group in range(GROUPS):
+        if enable >> group & 1 and (dst_ip & masks[group]) == (prefixes[group] & masks[group]):
+            return group
+    return None
+
+
+# ----------------------------------------------------------------------------
+# Readout records
+# ----------------------------------------------------------------------------
+
+@dataclass(frozen=True)
+class ReadData:
+    addr: int
+    data: int
+
+
+@dataclass(frozen=True)
+class WriteAck:
+    addr: int
+
+
+@dataclass(frozen=True)
+class EpochBegin:
+    epoch: int
+    tag: int
+    flow_limit: int
+
+
+@dataclass(frozen=True)
+class KeyRecord:
+    flow: int
+    key: bytes
+
+
+@dataclass(frozen=True)
+class BanksRecord:
+    flow: int
+    hop: int
+    words: tuple
+
+
+@dataclass(frozen=True)
+class TrackerRecord:
+    group: int
+    entries: tuple
+
+
+@dataclass(frozen=True)
+class CountersRecord:
+    values: tuple
+
+
+@dataclass(frozen=True)
+class EpochEnd:
+    epoch: int
+    flags: int
+
+
+INCOMPLETE = 0x01
+
+
+def encode_record(record):
+    """Device-to-host bytes of one record."""
+    if isinstance(record, ReadData):
+        return struct.pack(">BHI", 0xA1, record.addr, record.data)
+    if isinstance(record, WriteAck):
+        return struct.pack(">BH", 0xA2, record.addr)
+    if isinstance(record, EpochBegin):
+        return struct.pack(">BIBH", 0xB0, record.epoch, record.tag, record.flow_limit)
+    if isinstance(record, KeyRecord):
+        return struct.pack(">BH", 0xB1, record.flow) + record.key
+    if isinstance(record, BanksRecord):
+        body = b"".join(word.to_bytes(5, "big") for word in record.words)
+        return struct.pack(">BHB", 0xB2, record.flow, record.hop) + body
+    if isinstance(record, TrackerRecord):
+        body = b"".join(entry.to_bytes(9, "big") for entry in record.entries)
+        return struct.pack(">BBB", 0xB3, record.group, len(record.entries)) + body
+    if isinstance(record, CountersRecord):
+        body = b"".join(struct.pack(">I", value) for value in record.values)
+        return struct.pack(">BH", 0xB4, len(record.values)) + body
+    if isinstance(record, EpochEnd):
+        return struct.pack(">BIB", 0xBF, record.epoch, record.flags)
+    raise TypeError(f"not a record: {record!r}")
+
+
+class StreamError(Exception):
+    """A device-to-host byte stream that cannot be parsed."""
+
+
+def decode_stream(data):
+    """Parse device-to-host bytes into a list of (offset, record).
+
+    Raises StreamError on an unknown type byte, a truncated record or a bank
+    word with bits above 35 set.
+    """
+    records = []
+    offset = 0
+
+    def take(count):
+        nonlocal offset
+        if offset + count > len(data):
+            raise StreamError(f"record truncated at byte {offset} of {len(data)}")
+        chunk = data[offset:offset + count]
+        offset += count
+        return chunk
+
+    while offset < len(data):
+        start = offset
+        kind = take(1)[0]
+        if kind == 0xA1:
+            addr, value = struct.unpack(">HI", take(6))
+            record = ReadData(addr, value)
+        elif kind == 0xA2:
+            record = WriteAck(struct.unpack(">H", take(2))[0])
+        elif kind == 0xB0:
+            record = EpochBegin(*struct.unpack(">IBH", take(7)))
+        elif kind == 0xB1:
+            flow = struct.unpack(">H", take(2))[0]
+            record = KeyRecord(flow, bytes(take(13)))
+        elif kind == 0xB2:
+            flow, hop = struct.unpack(">HB", take(3))
+            body = take(160)
+            words = tuple(int.from_bytes(body[5 * i:5 * i + 5], "big") for i in range(32))
+            if any(word > BIN_MAX for word in words):
+                raise StreamError(f"bank word wider than 36 bits in record at byte {start}")
+            record = BanksRecord(flow, hop, words)
+        elif kind == 0xB3:
+            group, count = take(2)
+            body = take(9 * count)
+            record = TrackerRecord(group, tuple(int.from_bytes(body[9 * i:9 * i + 9], "big")
+                                                for i in range(count)))
+        elif kind == 0xB4:
+            count = struct.unpack(">H", take(2))[0]
+            body = take(4 * count)
+            record = CountersRecord(struct.unpack(f">{count}I", body))
+        elif kind == 0xBF:
+            record = EpochEnd(*struct.unpack(">IB", take(5)))
+        else:
+            raise StreamError(f"unknown record type 0x{kind:02X} at byte {start}")
+        records.append((start, record))
+    return records
+
+
+# ----------------------------------------------------------------------------
+# Host view of an epoch readout
+# ----------------------------------------------------------------------------
+
+@dataclass
+class HopStats:
+    """Bins, maxima codes and spare words of one flow and hop."""
+    queue_bins: tuple
+    link_bins: tuple
+    queue_max: int
+    link_max: int
+    spare: tuple
+
+
+def hop_stats(flow, hop, words):
+    """Relabel the 32 words of a BANKS record by queue and link side."""
+    bank_q = queue_bank(flow, hop)
+    q_words = words[16 * bank_q:16 * bank_q + 16]
+    l_words = words[16 * (1 - bank_q):16 * (1 - bank_q) + 16]
+    if hop == 0:
+        maxima = l_words[MAXIMA_WORD]
+        spare = (q_words[14], q_words[15], l_words[15])
+    else:
+        maxima = q_words[MAXIMA_WORD]
+        spare = (q_words[15], l_words[14], l_words[15])
+    return HopStats(tuple(q_words[:BINS]), tuple(l_words[:BINS]), maxima >> 18, maxima & 0x3FFFF, spare)
+
+
+@dataclass
+class EpochReadout:
+    """One epoch as received by the host, with the stream times of its parts."""
+    epoch: int
+    tag: int
+    flow_limit: int
+    keys: dict = field(default_factory=dict)
+    banks: dict = field(default_factory=dict)
+    trackers: dict = field(default_factory=dict)
+    counters: tuple | None = None
+    flags: int | None = None
+    begin_time: float = 0.0
+    counters_time: float | None = None
+    end_time: float | None = None
+    errors: list = field(default_factory=list)
+    banks_order: list = field(default_factory=list)
+
+    def tracker_sorted(self, group):
+        """Entries of one group, largest first."""
+        return sorted(self.trackers.get(group, ()), reverse=True)
+
+    def flow_name(self, flow):
+        """Key of a flow index below the flow limit, else ("index", flow).
+
+        Indices at or above the flow limit can only be allocated by a table
+        emptied under a larger limit; they are named by index so that a KEY
+        record for them is optional."""
+        if flow < self.flow_limit and flow in self.keys:
+            return self.keys[flow]
+        return ("index", flow)
+
+    def canonical_entry(self, entry):
+        """(latency, unplaced, flow name, stamp) of a tracker entry."""
+        latency, unplaced, flow, stamp = split_entry(entry)
+        if unplaced:
+            return latency, 1, None, stamp
+        return latency, 0, self.flow_name(flow), stamp
+
+    def flow_view(self):
+        """{flow name: {hop: HopStats}} for every BANKS record."""
+        view = {}
+        for (flow, hop), words in self.banks.items():
+            view.setdefault(self.flow_name(flow), {})[hop] = hop_stats(flow, hop, words)
+        return view
+
+
+def assemble(timed_records):
+    """Split a timed record list into register responses and epoch readouts.
+
+    `timed_records` is a list of (time, record). Returns (responses, epochs),
+    where responses is a list of (time, record) and epochs a list of
+    EpochReadout. Records out of the readout order are noted in the
+    epoch's `errors`.
+    """
+    responses, epochs = [], []
+    current = None
+    stage = 0
+    order = {EpochBegin: 0, KeyRecord: 1, BanksRecord: 2, TrackerRecord: 3, CountersRecord: 4, EpochEnd: 5}
+    for time, record in timed_records:
+        if isinstance(record, (ReadData, WriteAck)):
+            responses.append((time, record))
+            continue
+        kind = type(record)
+        if kind is EpochBegin:
+            if current is not None:
+                current.errors.append("EPOCH_BEGIN before EPOCH_END of the previous epoch")
+                epochs.append(current)
+            current = EpochReadout(record.epoch, record.tag, record.flow_limit, begin_time=time)
+            stage = 0
+            continue
+        if current is None:
+            epochs.append(EpochReadout(-1, -1, 0, begin_time=time,
+                                       errors=[f"{kind.__name__} outside an epoch readout"]))
+            continue
+        if order[kind] < stage:
+            current.errors.append(f"{kind.__name__} after a later record type")
+        stage = order[kind]
+        if kind is KeyRecord:
+            if record.flow in current.keys:
+                current.errors.append(f"KEY for flow {record.flow} sent twice")
+            current.keys[record.flow] = record.key
+        elif kind is BanksRecord:
+            if (record.flow, record.hop) in current.banks:
+                current.errors.append(f"BANKS for flow {record.flow} hop {record.hop} sent twice")
+            current.banks[(record.flow, record.hop)] = record.words
+            current.banks_order.append((record.flow, record.hop))
+        elif kind is TrackerRecord:
+            current.trackers[record.group] = record.entries
+        elif kind is CountersRecord:
+            current.counters = record.values
+            current.counters_time = time
+        elif kind is EpochEnd:
+            current.flags = record.flags
+            current.end_time = time
+            if record.epoch != current.epoch:
+                current.errors.append(f"EPOCH_END number {record.epoch} after EPOCH_BEGIN {current.epoch}")
+            epochs.append(current)
+            current = None
+    if current is not None:
+        current.errors.append("stream ends inside the readout")
+        epochs.append(current)
+    return responses, epochs
+
+
+def is_min_heap(entries):
+    """True when every entry is no smaller than its parent."""
+    return all(entries[(i - 1) // 2] <= entries[i] for i in range(1, len(entries)))
+
+
+# ----------------------------------------------------------------------------
+# Analyzer
+# ----------------------------------------------------------------------------
+
+class Analyzer:
+    """Reference of the whole core: counters, flow tables, banks, trackers.
+
+    Frames are given in admission order with receive(); swap() starts the
+    next epoch and returns the readout records of the finished one. The
+    readout of the old epoch is taken as done before any frame of the next
+    epoch is received, which the test cases guarantee by their guard time.
+    """
+
+    def __init__(self, variant="A"):
+        self.variant = variant
+        self.registers = dict(REGISTER_RESET)
+        self.prefixes = [0] * GROUPS
+        self.masks = [0] * GROUPS
+        self.port_counters = [[0] * 16 for _ in range(PORTS)]
+        self.global_counters = [0] * 16
+        self.tables = [FlowTable(FLOWS), FlowTable(FLOWS)]
+        self.trackers = [[Tracker() for _ in range(GROUPS)] for _ in range(2)]
+        self.banks = [{}, {}]
+        self.tag = 0
+        self.epoch = 0
+
+    # ---------------------------------------------------------------- registers
+
+    def write(self, addr, data):
+        data &= 0xFFFFFFFF
+        if addr in (REG_CONTROL, REG_EPOCH_PERIOD, REG_FLOW_LIMIT, REG_CLEAR_MARGIN, REG_MDIO, REG_PHY_CONTROL):
+            self.registers[addr] = data
+        elif addr == REG_GROUP_ENABLE:
+            self.registers[addr] = data & 0xFFFF
+        elif REG_GROUP_BASE <= addr < REG_GROUP_BASE + 2 * GROUPS:
+            group, is_mask = divmod(addr - REG_GROUP_BASE, 2)
+            (self.masks if is_mask else self.prefixes)[group] = data
+
+    def read(self, addr):
+        if addr == REG_ID:
+            return ID_VALUE | (1 if self.variant == "B" else 0)
+        if addr == REG_STATUS:
+            return 1 | self.tag << 1
+        if addr == REG_EPOCH_NUMBER:
+            return self.epoch
+        if addr in self.registers:
+            return self.registers[addr]
+        if REG_GROUP_BASE <= addr < REG_GROUP_BASE + 2 * GROUPS:
+            group, is_mask = divmod(addr - REG_GROUP_BASE, 2)
+            return (self.masks if is_mask else self.prefixes)[group]
+        if REG_PORT_COUNTERS <= addr < REG_PORT_COUNTERS + PORTS * 16:
+            port, index = divmod(addr - REG_PORT_COUNTERS, 16)
+            return self.port_counters[port][index] & 0xFFFFFFFF
+        if REG_GLOBAL_COUNTERS <= addr < REG_GLOBAL_COUNTERS + 16:
+            return self.global_counters[addr - REG_GLOBAL_COUNTERS] & 0xFFFFFFFF
+        return 0
+
+    def counter_block(self):
+        """The 144 counters in address order from 0x0100."""
+        values = [value for port in self.port_counters for value in port] + list(self.global_counters)
+        return tuple(value & 0xFFFFFFFF for value in values)
+
+    # ---------------------------------------------------------------- frames
+
+    def receive(self, port, frame, rxer_pos=-1):
+        """Count, classify and analyze one received frame (bytes through FCS)."""
+        counters = self.port_counters[port]
+        status = frame_status(frame, rxer_pos)
+        counters[PORT_COUNTER["rx_frames"]] += 1
+        counters[PORT_COUNTER["rx_bytes"]] += status.length
+        counters[PORT_COUNTER["fcs_bad"]] += status.fcs_bad
+        counters[PORT_COUNTER["rx_er"]] += status.rx_er
+        counters[PORT_COUNTER["runt"]] += status.runt
+        counters[PORT_COUNTER["oversize"]] += status.oversize
+        if not status.good:
+            return
+        if self.variant == "B" and port >= 4:
+            return
+
+        parsed = parse_frame(frame[:-4])
+        if parsed.kind == MALFORMED_LENGTH:
+            self.global_counters[GLOBAL_COUNTER["malformed_length"]] += 1
+            return
+        counters[PORT_COUNTER[parsed.kind]] += 1
+        if parsed.kind != TELEMETRY_OK:
+            return
+        if parsed.hop_count == 0:
+            self.global_counters[GLOBAL_COUNTER["zero_hop"]] += 1
+            return
+        self._analyze(parsed)
+
+    def _analyze(self, parsed):
+        tag = self.tag
+        placed, flow = self.tables[tag].lookup(parsed.key)
+        if not placed:
+            self.global_counters[GLOBAL_COUNTER["flow_unplaced"]] += 1
+
+        delays = hop_delays(parsed.records)
+        self.global_counters[GLOBAL_COUNTER["negative_delay"]] += delays.negatives
+        if placed:
+            for hop in range(len(parsed.records)):
+                self._update_hop(tag, flow, hop, delays.queue[hop], delays.link[hop])
+
+        last = parsed.records[-1]
+        stamp = last.egress & (0x7FFFFFF if last.wide else 0xFFFF)
+        group = match_group(parsed.dst_ip, self.prefixes, self.masks, self.registers[REG_GROUP_ENABLE])
+        if group is None:
+            self.global_counters[GLOBAL_COUNTER["tracker_unmatched"]] += 1
+        else:
+            self.trackers[tag][group].insert(tracker_entry(delays.latency, placed, flow, stamp))
+
+    def _update_hop(self, tag, flow, hop, queue, link):
+        bank_q = queue_bank(flow, hop)
+        bank_l = 1 - bank_q
+        queue = max(queue, 0)
+        self._add_bin(bank_q, word_address(tag, flow, hop, bin_index(queue)))
+        if hop == 0:
+            self._raise_max(bank_l, word_address(tag, flow, hop, MAXIMA_WORD), max_code(queue), None)
+            return
+        link = max(link, 0)
+        self._add_bin(bank_l, word_address(tag, flow, hop, bin_index(link)))
+        self._raise_max(bank_q, word_address(tag, flow, hop, MAXIMA_WORD), max_code(queue), max_code(link))
+
+    def _add_bin(self, bank, address):
+        self.global_counters[GLOBAL_COUNTER["rmw_0"] + bank] += 1
+        value = self.banks[bank].get(address, 0)
+        if value == BIN_MAX:
+            self.global_counters[GLOBAL_COUNTER["bin_saturated"]] += 1
+        else:
+            self.banks[bank][address] = value + 1
+
+    def _raise_max(self, bank, address, queue_code, link_code):
+        self.global_counters[GLOBAL_COUNTER["rmw_0"] + bank] += 1
+        value = self.banks[bank].get(address, 0)
+        high, low = value >> 18, value & 0x3FFFF
+        high = max(high, queue_code)
+        if link_code is not None:
+            low = max(low, link_code)
+        self.banks[bank][address] = high << 18 | low
+
+    # ---------------------------------------------------------------- epochs
+
+    def swap(self):
+        """Start the next epoch and return the readout records of the old one.
+
+        The readout sends a KEY for every allocated index, BANKS for flows
+        0 .. FLOW_LIMIT-1 (the register at this moment), clears
+        the old half of both banks and its trackers, and empties the old flow
+        table with the current FLOW_LIMIT. Nothing is returned while
+        CONTROL.readout_enable is 0, but the old half is cleared all the same.
+        """
+        old_tag, old_epoch = self.tag, self.epoch
+        self.tag ^= 1
+        self.epoch += 1
+        flow_limit = self.registers[REG_FLOW_LIMIT]
+        table = self.tables[old_tag]
+
+        records = [EpochBegin(old_epoch, old_tag, flow_limit & 0xFFFF)]
+        for flow in sorted(table.keys):
+            records.append(KeyRecord(flow, table.keys[flow]))
+        for flow in range(flow_limit):
+            for hop in range(HOPS):
+                words = []
+                for bank in (0, 1):
+                    for word in range(16):
+                        words.append(self.banks[bank].pop(word_address(old_tag, flow, hop, word), 0))
+                records.append(BanksRecord(flow, hop, tuple(words)))
+        for group in range(GROUPS):
+            records.append(TrackerRecord(group, tuple(self.trackers[old_tag][group].heap)))
+            self.trackers[old_tag][group].clear()
+        records.append(CountersRecord(self.counter_block()))
+        records.append(EpochEnd(old_epoch, 0))
+
+        table.empty(min(max(flow_limit, 1), FLOWS))
+        if not self.registers[REG_CONTROL] & 2:
+            return []
+        return records
+
+
+# ----------------------------------------------------------------------------
+# Variant B forwarding
+# ----------------------------------------------------------------------------
+
+FORWARD_LAG = 150
+
+
+def forward_frame(frame, rxer_pos=-1):
+    """Expected output of a strip-and-forward unit for one input frame.
+
+    Returns the output bytes (destination MAC through FCS) or None for a
+    runt. A frame whose IPv4 packet is followed by a shim with the right
+    signature loses everything from the shim to the FCS. The output data is
+    zero padded to at least 60 bytes and to at least (input length - 150 - 4)
+    bytes, so the output, started 150 bytes after the input, cannot end
+    before the input FCS has been checked. The new FCS is inverted when the
+    input FCS failed or RX_ER was seen.
+    """
+    status = frame_status(frame, rxer_pos)
+    if status.runt:
+        return None
+    data = frame[:-4]
+    parsed = parse_frame(data)
+    if parsed.kind not in (NOT_IPV4, MALFORMED_LENGTH, NO_STACK):
+        data = data[:parsed.stack_offset]
+    length = max(len(data), 60, len(frame) - FORWARD_LAG - 4)
+    data = data + bytes(length - len(data))
+    check = fcs(data)
+    if status.fcs_bad or status.rx_er:
+        check = bytes(byte ^ 0xFF for byte in check)
+    return data + check

@@ -1,0 +1,208 @@
+# ============================================================================
+# timeline.py : reference run of a case against swap instants
+# ============================================================================
+
+from dataclasses import dataclass, field
+
+from model.case import CORE_NS
+from model.reference import (Analyzer, CountersRecord, REGISTER_RESET, REG_EPOCH_PERIOD,
+                             REG_PORT_COUNTERS, REG_GLOBAL_COUNTERS, PORT_COUNTER, PORTS)
+
+ADMIT_NS = 3000
+WRITE_EFFECT_NS = 1000
+READ_WINDOW_NS = 5000
+RESET_MARGIN_NS = 5000
+RX_MARGIN_NS = 2000
+REJOIN_NS = 40000
+CLOCK_LOST_DELAY_NS = 10000
+
+
+# ----------------------------------------------------------------------------
+# Swap prediction
+# ----------------------------------------------------------------------------
+
+def core_resets(case):
+    return sorted(event.time for event in case.events if event.kind == "reset" and event.target == "core")
+
+
+def predict_swaps(case, init_ns=0.0):
+    """Expected swap times of an ideal device.
+
+    The epoch timer restarts when an EPOCH_PERIOD write takes effect (taken
+    as 1 us after its host time) and at every swap. A core reset returns the
+    period to its reset value; the timer then starts at the end of the reset
+    plus `init_ns`.
+    """
+    end = case.end_time()
+    resets = [(event.time, event.time + event.value) for event in case.events
+              if event.kind == "reset" and event.target == "core"]
+    starts = [0.0] + [stop + init_ns for _, stop in resets]
+    limits = [start for start, _ in resets] + [end]
+    swaps = []
+    for start, limit in zip(starts, limits):
+        writes = [(command.time + WRITE_EFFECT_NS, command.data) for command in case.commands
+                  if command.kind == "W" and command.addr == REG_EPOCH_PERIOD and start <= command.time < limit]
+        pieces = [(start, REGISTER_RESET[REG_EPOCH_PERIOD])] + writes
+        for index, (begin, period) in enumerate(pieces):
+            stop = pieces[index + 1][0] if index + 1 < len(pieces) else limit
+            time = begin + period * CORE_NS
+            while period > 0 and time < stop:
+                swaps.append(time)
+                time += period * CORE_NS
+    return swaps
+
+
+# ----------------------------------------------------------------------------
+# Disturbed frames
+# ----------------------------------------------------------------------------
+
+def disturbed_frames(case, init_done):
+    """Frames whose fate depends on a reset or clock loss, as a set of
+    (port, line). `init_done` lists the init_done instants of the run."""
+    windows = []
+    for event in case.events:
+        if event.kind == "reset" and event.target == "core":
+            after = [time for time in init_done if time > event.time]
+            stop = (after[0] if after else float("inf")) + RESET_MARGIN_NS
+            windows += [(port, event.time - RESET_MARGIN_NS, stop) for port in range(PORTS)]
+        elif event.kind == "reset" and event.target.startswith("rx"):
+            port = int(event.target[2:])
+            windows.append((port, event.time - RX_MARGIN_NS, event.time + event.value + RX_MARGIN_NS))
+        elif event.kind == "clockstop":
+            port = int(event.target)
+            windows.append((port, event.time - RX_MARGIN_NS, event.time + event.value + REJOIN_NS))
+    result = set()
+    for frame in case.frames:
+        for port, start, stop in windows:
+            if frame.port == port and frame.end > start and frame.start < stop:
+                result.add((frame.port, frame.line))
+    return result
+
+
+def disturbed_forwarding(case, init_done):
+    """Frames whose forwarded copy depends on a reset or clock loss."""
+    result = disturbed_frames(case, init_done)
+    for event in case.events:
+        if event.kind == "reset" and event.target == "tx":
+            for frame in case.frames:
+                if frame.end + 2 * RX_MARGIN_NS > event.time and frame.start < event.time + event.value + RX_MARGIN_NS:
+                    result.add((frame.port, frame.line))
+    return result
+
+
+# ----------------------------------------------------------------------------
+# Reference run
+# ----------------------------------------------------------------------------
+
+@dataclass
+class Readout:
+    swap_time: float
+    segment: int
+    records: list
+    counters_low: tuple
+
+
+@dataclass
+class Response:
+    command: object
+    low: int
+    high: int
+    is_counter: bool
+
+
+@dataclass
+class Expected:
+    readouts: list = field(default_factory=list)
+    responses: list = field(default_factory=list)
+    snapshots: dict = field(default_factory=dict)
+    epochs_of_frames: dict = field(default_factory=dict)
+    ambiguous: list = field(default_factory=list)
+    analyzer: object = None
+
+
+def run_reference(case, swaps, init_done, variant="A", checkpoints=(), guard_check=True):
+    """Drive the reference through a case.
+
+    `swaps` are the swap instants in ns, `init_done` the init_done instants
+    (one per segment). Two analyzers run side by side: the low one ignores
+    disturbed frames, the high one counts each of them as received and also
+    as aborted, so every counter of the device must lie between them.
+    `checkpoints` are times at which both counter blocks are kept in
+    Expected.snapshots as (low, high).
+    """
+    guard = case.params.get("guard_ns", 10000)
+    disturbed = disturbed_frames(case, init_done)
+    expected = Expected()
+
+    events = []
+    for time in core_resets(case):
+        events.append((time, 0, "reset", None))
+    for time in swaps:
+        events.append((time, 1, "swap", None))
+    for frame in case.frames:
+        events.append((frame.end + ADMIT_NS, 3, "frame", frame))
+    for event in case.events:
+        if event.kind == "clockstop":
+            events.append((event.time + CLOCK_LOST_DELAY_NS, 3, "clock_lost", int(event.target)))
+    for index, command in enumerate(case.commands):
+        if command.kind == "W":
+            events.append((command.time, 2, "write", command))
+        elif command.kind == "R":
+            events.append((command.time - READ_WINDOW_NS, 4, "read_low", index))
+            events.append((command.time + READ_WINDOW_NS, 4, "read_high", index))
+    for time in checkpoints:
+        events.append((time, 5, "checkpoint", time))
+    events.sort(key=lambda item: (item[0], item[1]))
+
+    low, high = Analyzer(variant), Analyzer(variant)
+    segment = 0
+    epoch_start = {}
+    reads = {}
+    for time, _, kind, item in events:
+        if kind == "reset":
+            low, high = Analyzer(variant), Analyzer(variant)
+            segment += 1
+        elif kind == "swap":
+            records = low.swap()
+            high.swap()
+            counters = next((r.values for r in records if isinstance(r, CountersRecord)), None)
+            expected.readouts.append(Readout(time, segment, records, counters))
+        elif kind == "frame":
+            key = (item.port, item.line)
+            if key in disturbed:
+                high.receive(item.port, item.data, item.rxer_pos)
+                high.port_counters[item.port][PORT_COUNTER["aborted"]] += 1
+                continue
+            low.receive(item.port, item.data, item.rxer_pos)
+            high.receive(item.port, item.data, item.rxer_pos)
+            expected.epochs_of_frames[key] = (segment, low.epoch)
+            if guard_check:
+                near = [swap for swap in swaps if abs(swap - time) < guard]
+                if near:
+                    expected.ambiguous.append((item, near[0]))
+        elif kind == "clock_lost":
+            for analyzer in (low, high):
+                analyzer.port_counters[item][PORT_COUNTER["clock_lost"]] += 1
+        elif kind == "write":
+            low.write(item.addr, item.data)
+            high.write(item.addr, item.data)
+        elif kind == "read_low":
+            addr = case.commands[item].addr
+            reads[item] = (low.read(addr), None)
+        elif kind == "read_high":
+            addr = case.commands[item].addr
+            is_counter = REG_PORT_COUNTERS <= addr < REG_GLOBAL_COUNTERS + 16
+            source = high if is_counter else low
+            reads[item] = (reads[item][0], source.read(addr))
+        elif kind == "checkpoint":
+            expected.snapshots[item] = (low.counter_block(), high.counter_block())
+
+    for index, command in enumerate(case.commands):
+        if command.kind == "W":
+            expected.responses.append(Response(command, 0, 0, False))
+        elif command.kind == "R":
+            value_low, value_high = reads[index]
+            is_counter = REG_PORT_COUNTERS <= command.addr < REG_GLOBAL_COUNTERS + 16
+            expected.responses.append(Response(command, value_low, value_high, is_counter))
+    expected.analyzer = low
+    return expected
