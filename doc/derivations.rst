@@ -90,14 +90,16 @@ at 2.5 V, in banks 3 and 6.
 =============================================================================
 
 The budget uses the LUT and block RAM figures per unit of the requirement,
-except for the flow table, as given in the next table.
+except for the flow table and the parser, as given in the next table. The
+parser needs three block RAMs instead of two, which hold the hop slots and
+the key of each descriptor slot.
 
 ===============================  =======  =======  =====  ====  ======  ====  ======  ====
 Unit                             Count A  Count B  LUTs   BRAM  A LUTs  A     B LUTs  B
                                                    each   each          BRAM          BRAM
 ===============================  =======  =======  =====  ====  ======  ====  ======  ====
 RGMII MAC, FIFOs, counters       8        8        2,000  6     16,000  48    16,000  48
-Parser and alignment crossbar    8        4        1,500  2     12,000  16    6,000   8
+Parser and alignment crossbar    8        4        1,500  3     12,000  24    6,000   12
 Strip-and-forward                0        4        1,500  2     0       0     6,000   8
 Flow table, two tables           1        1        2,500  72    2,500   72    2,500   72
 Hop lane                         8        4        600    0     4,800   0     2,400   0
@@ -105,25 +107,26 @@ Update engine                    2        2        3,000  6     6,000   12    6,
 SRAM controller                  2        2        800    0     1,600   0     1,600   0
 Tracker                          16       16       400    2     6,400   32    6,400   32
 Host bridge, registers, readout  1        1        2,500  4     2,500   4     2,500   4
-Total                                                           51,800  184   49,400  184
+Total                                                           51,800  192   49,400  188
 ===============================  =======  =======  =====  ====  ======  ====  ======  ====
 
-Variant A uses 61.9% of the 83,640 LUTs and variant B 59.1%. Both use 184 of
-the 208 block RAMs (88.5%) and no multipliers. Variant B has no parsers or hop
+Variant A uses 61.9% of the 83,640 LUTs and variant B 59.1%. Variant A uses
+192 of the 208 block RAMs (92.3%) and variant B 188 (90.4%), and neither uses
+multipliers. Variant B has no parsers or hop
 lanes for ports 4 to 7, whose frames are only counted.
 
-One flow table needs 35 block RAMs in its cheapest arrangement: 24 for the key
-store (4,096 x 104 bits as 2,048 x 9 blocks), 8 for the hash index (2,048
-buckets of four 18-bit slots) and 3 for the free list (4,096 x 12 bits). The
-budget keeps 36 per table and 72 for the two.
+One flow table needs 32 block RAMs in its cheapest arrangement: 24 for the key
+store (4,096 x 104 bits as 2,048 x 9 blocks) and 8 for the hash index (2,048
+buckets of four 18-bit slots). Indices are taken from a counter, so no free
+list is stored. The budget keeps 36 per table and 72 for the two.
 
 The requirement totals 140 block RAMs with a flow table of 28. Those 28 cannot
 hold the 4,096 flows that the requirement also asks for, because the
 set-associative table they fit loses about a fifth of the flows. The flow
 count is kept, which gives 148 with one two-choice table of 36, as in the
-architecture. One complete table per epoch tag adds another 36, which brings
-this design to 184. The 24 block RAMs and 31,840 LUTs left over cover growth
-of all units by a tenth (5,180 LUTs).
+architecture. One complete table per epoch tag adds another 36, and the
+parsers add one each, which brings variant A to 192. The 16 block RAMs and
+31,840 LUTs left over cover growth of all units by a tenth (5,180 LUTs).
 
 =============================================================================
 4 Tracker and Flow Table Rates
@@ -180,9 +183,18 @@ Total                                      5,449,345
 At the 60 MB/s limit of the bus this takes 90.8 ms. With idle engines the USB
 link paces the readout, and with saturated engines the SRAM slot does. With
 the default period and margin, and the engines saturated, a host that reads at
-5.5 MB/s or more on average does not reach the clear-only deadline. A test
-with short epochs must lower FLOW_LIMIT and CLEAR_MARGIN so that the reserve
-fits well inside EPOCH_PERIOD.
+5.5 MB/s or more on average does not reach the clear-only deadline.
+
+The readout covers the n flows allocated in the epoch, so the reserve at its
+start is n x 8 x 16 x 32 + CLEAR_MARGIN cycles. A test with short epochs must
+lower CLEAR_MARGIN and use few enough flows that the reserve stays inside
+EPOCH_PERIOD with a tenth to spare. The short testbench cases use an epoch of
+38,000 cycles (422 us) and a margin of 2,000 cycles. Four flows then reserve
+18,384 cycles. The case with eight flows uses an epoch of 42,000 cycles
+against a reserve of 34,768. Once the readout runs, the reserve shrinks by 512
+cycles per BANKS record, which is faster than the 90 cycles per microsecond of
+the epoch for any host that reads more than 28.8 MB/s, so the deadline is not
+reached unless the host stalls.
 
 =============================================================================
 6 Forwarding Latency

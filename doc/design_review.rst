@@ -124,7 +124,7 @@ The findings are listed in the next table.
      - high
      - One complete table per tag. The table of the old tag is emptied after
        its readout, also after an incomplete readout. This costs 36 more
-       block RAMs, 184 of 208 in all.
+       block RAMs (Derivations, section 3).
      - swap_full_table
    * - C4
      - A 64-entry command FIFO with both pointers at 40 (empty). A reset of

@@ -142,7 +142,8 @@ The fields of the records are encoded as follows.
   order.
 * In EPOCH_END, flags bit 0 is set when the epoch is incomplete. The other
   bits are zero.
-* tag is 0 or 1, and flow_limit is the limit that the table of the epoch used.
+* tag is 0 or 1, and flow_limit is the number n of flow indices allocated in
+  the epoch. A complete readout carries n KEY records and 8n BANKS records.
 
 The sequence of records of one epoch is given in the Specification, section
 7.4.
@@ -162,8 +163,8 @@ Address         Name              Access  Reset        Content
 0x0001          CONTROL           RW      0x00000003   see the next table
 0x0002          STATUS            RO      0x00000000   see the next table
 0x0003          EPOCH_PERIOD      RW      90,000,000   epoch length in core cycles
-0x0004          FLOW_LIMIT        RW      4,096        flow indices in use, 1 to
-                                                       4,096
+0x0004          FLOW_LIMIT        RW      4,096        most flow indices taken in
+                                                       an epoch, 1 to 4,096
 0x0005          CLEAR_MARGIN      RW      1,048,576    core cycles reserved for
                                                        the clear-only sweep
 0x0006          EPOCH_NUMBER      RO      0            number of the current epoch
@@ -178,9 +179,10 @@ Address         Name              Access  Reset        Content
 ==============  ================  ======  ===========  ============================
 
 A write of 0 to EPOCH_PERIOD and a write outside 1 to 4,096 to FLOW_LIMIT are
-ignored. FLOW_LIMIT reads back the value last written, which takes effect at
-the next table empty. Its reset value is 4,096 with CLEAR_SPAN_LOG2 = 20, as
-in all builds, and smaller below that (Specification, section 7.6).
+ignored, and the register keeps its value. FLOW_LIMIT is compared with the
+allocation count of the current table at each insert (Specification, section
+4). Its reset value is 4,096 with CLEAR_SPAN_LOG2 = 20, as in all builds, and
+smaller below that (Specification, section 7.6).
 
 The fields of CONTROL and STATUS are given in the next table.
 
@@ -305,10 +307,12 @@ Two lanes ending together
    sets do not depend on that order.
 
 Register write during a swap
-   EPOCH_PERIOD is read whenever the timer restarts, so a write takes effect
-   from the next period. A write in the cycle of a swap may apply to the
-   period that starts there or to the one after, which is free. FLOW_LIMIT
-   takes effect at the next table empty. GROUP_ENABLE, GROUP_PREFIX and
+   EPOCH_PERIOD is compared with the cycles of the running epoch in every
+   cycle, so a write applies to the running epoch. A write in the cycle of a
+   swap may apply to the epoch that ends there or to the one that starts,
+   which is free. FLOW_LIMIT applies to each insert after the write has been
+   acknowledged, and for an insert in flight during the write the order is
+   free. GROUP_ENABLE, GROUP_PREFIX and
    GROUP_MASK take effect for each packet whose group is found after the write
    has been acknowledged, and for packets in flight during the write the order
    is free. A rule is changed safely by disabling it before its prefix and

@@ -51,10 +51,10 @@ A frame received on an analyzed port takes the following path.
 1. The MAC receives RGMII at 125 MHz, checks the FCS, packs the bytes into
    32-bit words and writes the words and one closing status word into an
    asynchronous FIFO toward the 90 MHz core clock.
-2. The parser of the port takes a descriptor slot at the start of the frame,
-   reads the Ethernet, VLAN and IPv4 headers, classifies the stack and lands
-   each record in a fixed hop slot. Its descriptor is released to the lane
-   only after the status word has shown a clean frame.
+2. The parser of the port reads the Ethernet, VLAN and IPv4 headers, takes a
+   descriptor slot at data word 4 of the frame, classifies the stack and
+   lands each record in a fixed hop slot. Its descriptor is released to the
+   lane only after the status word has shown a clean frame.
 3. The hop lane of the port asks the flow table for the flow index. The flow
    table returns the index and the epoch tag of the packet.
 4. The lane walks the hop slots, computes the delays, bins them, and issues
@@ -254,7 +254,7 @@ following parts.
 * A key store of 4,096 x 104 bits addressed by flow index.
 * A hash index of 8,192 slots in 2,048 buckets of four ways. A slot holds
   {valid, stag[4:0], flow[11:0]}.
-* A free list of flow indices.
+* An allocation count n, the number of flow indices taken in the epoch.
 
 The hash is CRC-32 with polynomial 0x04C11DB7, initial value 0xFFFFFFFF,
 reflected input and output and a final inversion (the zlib CRC). It is taken
@@ -267,12 +267,12 @@ and the candidates are confirmed against the key store in the order b1 ways 0
 to 3, then b2 ways 0 to 3. The first full match gives the index. On a miss the
 key is inserted.
 
-1. The head of the free list is taken and the key is written at that index.
+1. Index n is taken, the key is written at that index and n is incremented.
 2. The slot is written into the bucket with fewer valid ways (b1 on a tie), in
    its lowest free way.
-3. When both buckets are full or the free list is empty, the packet is not
-   placed. The response then carries placed = 0 and flow = 0, and
-   ``flow_unplaced`` is counted.
+3. When both buckets are full, or n is not below FLOW_LIMIT, the packet is
+   not placed and no index is taken. The response then carries placed = 0
+   and flow = 0, and ``flow_unplaced`` is counted.
 
 An unplaced packet is not binned, but it still sends its tracker event.
 
@@ -280,11 +280,17 @@ Lookups and inserts are served one at a time in a single pipeline, with the
 lanes arbitrated round robin. A lookup therefore sees all inserts admitted
 before it, and two packets of a new flow always receive the same index.
 
-Emptying a table invalidates its hash index and reloads its free list with the
-indices 0 to FLOW_LIMIT - 1 in increasing order. FLOW_LIMIT is sampled at each
-empty. Indices are not freed within an epoch, and the first new flow of an
-epoch receives index 0, the next 1, and so on. When the limit is reached,
-later new flows are not placed.
+Indices are taken from 0 upward in order and are never freed within an epoch,
+so the indices allocated in a table are always 0 to n - 1. The first new flow
+of an epoch receives index 0, the next 1, and so on. FLOW_LIMIT is compared
+with n at each insert, with the register value at that moment. A write that
+lowers it below n stops further inserts, and the flows already placed are
+still found. Emptying a table invalidates its hash index and sets n to 0.
+
+The readout covers the allocated indices and no others (section 7.4), so its
+length follows the flows in use rather than the limit. Because no index at or
+above FLOW_LIMIT is taken, no word above the range cleared after reset
+(section 7.6) is ever written while FLOW_LIMIT stays inside it.
 
 Both tables are emptied after a core reset. The table of the old tag is
 emptied at the end of its readout (section 7.4), also when that readout was
@@ -382,11 +388,13 @@ is enabled by bit g of GROUP_ENABLE and matches when (dst_ip & mask_g) equals
 After reset only rule 0 is enabled, with a zero mask, and all packets go to
 group 0.
 
-Each packet that was looked up, placed or not, sends one tracker event to the
-group of its destination. A packet that matches no enabled rule counts
-``tracker_unmatched`` and sends none. The eight lanes are arbitrated round
-robin into one event stream, which feeds a 16-entry input FIFO in front of the
-trackers.
+Each packet that was looked up, placed or not, sends one tracker event with
+its destination address. The eight lanes are arbitrated round robin into one
+event stream. A matcher shared by all lanes finds the group once per event,
+after the arbiter and before the 16-entry input FIFO of the trackers. An event
+that matches no enabled rule counts ``tracker_unmatched`` and is discarded.
+The arbiter acknowledges an event to its lane only when the event has entered
+the FIFO or has been discarded.
 
 The tracker entry is 72 bits wide and is compared as one unsigned number. Its
 fields are given in the next table.
@@ -420,11 +428,13 @@ The tracker array pulses ``trk_pushed`` when the input FIFO takes an event and
 7.1 Epoch Timer
 ---------------
 
-The epoch timer counts core cycles. It starts when the clear after reset has
-finished, with epoch number 0 and tag 0. When it has counted EPOCH_PERIOD
-cycles the tag swaps, EPOCH_NUMBER increments and the timer restarts with the
-value of EPOCH_PERIOD at that moment. The tag of an epoch is its number modulo
-2.
+The epoch timer counts the core cycles since the start of the epoch. It starts
+when the clear after reset has finished, with epoch number 0 and tag 0. The
+count is compared with EPOCH_PERIOD in every cycle. When it reaches the
+register value the tag swaps, EPOCH_NUMBER increments and the count restarts
+from zero. A write to EPOCH_PERIOD therefore also applies to the running
+epoch, and a value below the cycles already counted ends it at once. The tag
+of an epoch is its number modulo 2.
 
 The swap needs a clean standby half, which means that the readout of the
 previous use of that tag has finished. If the standby half is not clean when
@@ -447,10 +457,10 @@ trk       ``trk_pushed`` (tracker input)          ``trk_inserted`` (tracker)
 ========  ======================================  ===========================
 
 A lane pulses ``pkt_done`` once all RMWs of the packet have been accepted and
-its tracker event has been accepted or was not needed. Each stage raises the
-next balance no later than it lowers the current one. A packet in flight is
-therefore always held by at least one balance. A tag is quiescent when all
-three of its balances are zero.
+the event arbiter has acknowledged its tracker event (section 6). Each stage
+raises the next balance no later than it lowers the current one. A packet in
+flight is therefore always held by at least one balance. A tag is quiescent
+when all three of its balances are zero.
 
 7.3 Swap
 --------
@@ -467,22 +477,28 @@ T in address bit 19 while the readout works on O.
 The readout of O starts when O is quiescent and runs in the following steps.
 The record formats are given in the Interface document, section 4.
 
-1. An EPOCH_BEGIN record with the epoch number, the tag and the flow limit
-   that the table of O used.
-2. A KEY record for each index allocated in the table of O, in index order.
-3. For each flow from 0 to flow limit - 1 and each hop from 0 to 7, a BANKS
-   record with words 0 to 15 of bank 0 and then words 0 to 15 of bank 1. Each
-   word is read and cleared.
+1. An EPOCH_BEGIN record with the epoch number, the tag and the allocation
+   count n_O of the table of O in its flow_limit field.
+2. A KEY record for each flow from 0 to n_O - 1, in index order. Every one of
+   these indices is allocated.
+3. For each flow from 0 to n_O - 1 and each hop from 0 to 7, a BANKS record
+   with words 0 to 15 of bank 0 and then words 0 to 15 of bank 1. Each word is
+   read and cleared, and ``readout_words`` counts it.
 4. A TRACKER record for each group from 0 to 15, after which the lists of O
    are cleared.
 5. A COUNTERS record with all counters from address 0x0100 up, each value read
    once during this step. The table of O is then emptied.
-6. An EPOCH_END record with the epoch number and the flags.
+6. An EPOCH_END record with the epoch number and the flags. ``epochs`` is
+   counted.
 
-The half of O is clean when step 6 has finished. CONTROL.readout_enable is
+The COUNTERS record of an epoch therefore includes the ``readout_words`` of
+its own step 3 but not its own count in ``epochs``. The half of O is clean
+when step 6 has finished. Words above flow n_O - 1 are not touched, because
+no packet of the epoch was binned there. CONTROL.readout_enable is
 sampled when a readout starts. With it at 0, the readout sends no records but
 still clears the half and the lists and empties the table, at the pace of the
-clear-only sweep (section 7.5).
+clear-only sweep (section 7.5). It then counts ``epochs`` but no
+``readout_words``.
 
 7.5 Clear-Only Deadline
 -----------------------
@@ -490,11 +506,12 @@ clear-only sweep (section 7.5).
 From the start of a readout until the end of step 3, the readout engine
 compares (words left) x 32 + CLEAR_MARGIN with the cycles left before the
 timer next expires. Words left is the number of words per bank still to be
-handled in step 3, (flow limit x 8 - BANKS records done) x 16. When the first
-value reaches the second, the rest of the readout becomes clear-only.
+handled in step 3, (n_O x 8 - BANKS records done) x 16. When the first value
+reaches the second, the rest of the readout becomes clear-only.
 
 * Any remaining KEY records are skipped.
-* The remaining words of step 3 are cleared without being read or sent.
+* The remaining words of step 3 are cleared without being read or sent, and
+  ``readout_words`` does not count them.
 * Step 4 clears the lists of O without sending them.
 * Step 5 sends no COUNTERS record but still empties the table of O.
 * EPOCH_END is sent with flags bit 0 set, and ``epoch_incomplete`` is counted.
@@ -517,7 +534,8 @@ works during the clear.
 Builds use CLEAR_SPAN_LOG2 = 20. A testbench may use a value from 8 to 19,
 which clears the flows below 2^(CLEAR_SPAN_LOG2 - 8). The reset value of
 FLOW_LIMIT is the smaller of 4,096 and that flow count, so both tables stay
-inside the cleared range until the host writes another limit.
+inside the cleared range until the host writes a larger limit. The testbench
+uses CLEAR_SPAN_LOG2 = 16, which gives a FLOW_LIMIT of 256.
 
 =============================================================================
 8 Variant B Forwarding
@@ -619,9 +637,14 @@ the next can take it.
 1. The MAC FIFO toward the core. The parser takes a word in each cycle, so
    this FIFO does not overflow while the core runs. A frame cut by an overflow
    would be closed as aborted.
-2. The descriptor buffer of the parser, 64 slots per port. A frame that finds
-   no free slot at its start is dropped whole and counts ``overload_drop``. It
-   is not classified, but the error flags of its status word are counted.
+2. The descriptor buffer of the parser, 64 slots per port. A frame takes its
+   slot at data word 4, and a frame that finds no free slot there is dropped
+   whole and counts ``overload_drop``. It is not classified, but the error
+   flags of its status word are counted. A frame of fewer than five data
+   words never takes a slot. It is a runt and is only counted from its status
+   word. The hop lane returns the slot after it has read the last hop. The
+   buffer uses three block RAMs per port, which hold the hop slots and the
+   key of each slot.
 3. The lane, which waits for its single outstanding flow lookup.
 4. The request streams to the two engines and the event stream to the
    trackers.
@@ -765,8 +788,8 @@ as unrelated.
 12 Resources
 =============================================================================
 
-Variant A is budgeted at 51,800 LUTs and 184 of the 208 block RAMs, and
-variant B at 49,400 LUTs and 184 block RAMs. Neither uses multipliers. The
+Variant A is budgeted at 51,800 LUTs and 192 of the 208 block RAMs, and
+variant B at 49,400 LUTs and 188 block RAMs. Neither uses multipliers. The
 derivation of these figures, the SRAM load at each hop count, the pin count of
 each bank, and the readout and clear times are given in the Derivations
 document.

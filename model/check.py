@@ -12,10 +12,11 @@ from model.reference import (COUNTER_WORDS, GLOBAL_COUNTER, INCOMPLETE, REG_GLOB
                              decode_stream, forward_frame, is_min_heap, GROUPS)
 from model.timeline import ADMIT_NS, core_resets, disturbed_forwarding, run_reference
 
-# Counters whose value depends on engine timing or on the readout engine's
-# own bookkeeping; they are read but not compared.
-UNCHECKED_GLOBALS = {GLOBAL_COUNTER[name] for name in ("forwarded_0", "forwarded_1", "readout_words", "epochs")}
+# Forwarding depends on engine timing, so these are read but not compared
+UNCHECKED_GLOBALS = {GLOBAL_COUNTER[name] for name in ("forwarded_0", "forwarded_1")}
 INCOMPLETE_INDEX = GLOBAL_COUNTER["epoch_incomplete"]
+WORDS_INDEX = GLOBAL_COUNTER["readout_words"]
+RECORD_WORDS = 32
 MAX_LATENCY_NS = 1500
 MAX_VARIATION_NS = 64
 SHOWN_FAILURES = 20
@@ -77,17 +78,23 @@ def compare_trackers(report, label, device, model):
                                      f"{len(set(seen) ^ set(wanted))} differ")
 
 
-def compare_counters(report, label, values, low, high):
+def compare_counters(report, label, values, low, high, cut):
+    """`cut` is (epochs flagged, BANKS words not read) before this record."""
     if not report.check(values is not None and len(values) == COUNTER_WORDS,
                         f"{label}: COUNTERS record missing or not {COUNTER_WORDS} words"):
         return
     wrong = []
     for index, value in enumerate(values):
         global_index = index - (COUNTER_WORDS - 16)
-        if global_index in UNCHECKED_GLOBALS or global_index == INCOMPLETE_INDEX:
+        if global_index in UNCHECKED_GLOBALS:
             continue
-        if not low[index] <= value <= high[index]:
-            wrong.append(f"word {index} = {value}, expected {low[index]}..{high[index]}")
+        low_value, high_value = low[index], high[index]
+        if global_index == INCOMPLETE_INDEX:
+            low_value = high_value = cut[0]
+        elif global_index == WORDS_INDEX:
+            low_value, high_value = low_value - cut[1], high_value - cut[1]
+        if not low_value <= value <= high_value:
+            wrong.append(f"word {index} = {value}, expected {low_value}..{high_value}")
     report.check(not wrong, f"{label}: counters {'; '.join(wrong[:4])}")
 
 
@@ -102,6 +109,8 @@ def check_epoch(report, device, model, allowed_incomplete, conservation=False):
         report.check(model.epoch in allowed_incomplete, f"{label}: flagged incomplete")
         sent = device.banks_order
         report.check(sent == model.banks_order[:len(sent)], f"{label}: BANKS records out of order")
+        report.check(all(model.keys.get(flow) == key for flow, key in device.keys.items()),
+                     f"{label}: KEY records sent before the deadline differ")
         report.check(not device.trackers and device.counters is None,
                      f"{label}: incomplete epoch still sends TRACKER or COUNTERS")
         device_view = device.flow_view()
@@ -114,12 +123,15 @@ def check_epoch(report, device, model, allowed_incomplete, conservation=False):
     report.check(device.flags == 0, f"{label}: EPOCH_END flags {device.flags}")
     if conservation:
         return True
-    below = {key for flow, key in device.keys.items() if flow < device.flow_limit}
-    wanted = {key for flow, key in model.keys.items() if flow < model.flow_limit}
-    report.check(below == wanted, f"{label}: KEY set differs ({len(below)} sent, model {len(wanted)})")
-    extra = [flow for flow in device.keys if flow >= device.flow_limit and model.keys.get(flow) != device.keys[flow]]
-    report.check(not extra, f"{label}: KEY records above the flow limit differ at indices {extra[:8]}")
+    differ = sorted(flow for flow in set(device.keys) | set(model.keys) if device.keys.get(flow) != model.keys.get(flow))
+    report.check(not differ, f"{label}: KEY records differ at indices {differ[:8]} "
+                             f"({len(device.keys)} sent, model {len(model.keys)})")
     return True
+
+
+def unread_words(device, model):
+    """BANKS words that a flagged epoch did not read."""
+    return (len(model.banks_order) - len(device.banks_order)) * RECORD_WORDS
 
 
 # ----------------------------------------------------------------------------
@@ -255,22 +267,25 @@ def check(case_dir, run_dir, variant):
                  f"{len(device_epochs)} epoch readouts received, {len(model_epochs)} expected")
     allowed = set(case.params.get("incomplete_allowed", []))
     flagged = 0
+    cut_short = []
     complete_pairs = []
     for device, model, readout in zip(device_epochs, model_epochs, expected.readouts):
         report.check(device.begin_time >= readout.swap_time,
                      f"epoch {model.epoch}: EPOCH_BEGIN at {device.begin_time} ns before its swap")
+        cut = (flagged, sum(words for _, words, segment in cut_short if segment == readout.segment))
         if check_epoch(report, device, model, allowed, conservation):
-            complete_pairs.append((device, model, readout))
+            complete_pairs.append((device, model, readout, cut))
         else:
             flagged += 1
-    for device, model, readout in complete_pairs:
+            cut_short.append((device.end_time, unread_words(device, model), readout.segment))
+    for device, model, readout, cut in complete_pairs:
         label = f"epoch {model.epoch}"
         if not conservation:
             compare_hops(report, label, device.flow_view(), model.flow_view())
             compare_trackers(report, label, device, model)
         if device.counters_time is not None:
             compare_counters(report, label, device.counters, readout.counters_low,
-                             expected.snapshots[device.counters_time + ADMIT_NS][1])
+                             expected.snapshots[device.counters_time + ADMIT_NS][1], cut)
         else:
             report.fail(f"{label}: no COUNTERS record")
     if conservation:
@@ -289,10 +304,16 @@ def check(case_dir, run_dir, variant):
             continue
         value = record.data
         global_index = command.addr - REG_GLOBAL_COUNTERS
+        segment = sum(reset < command.time for reset in resets)
+        before = [words for end_time, words, cut_segment in cut_short
+                  if cut_segment == segment and end_time is not None and end_time < time]
         if command.addr == REG_MDIO or global_index in UNCHECKED_GLOBALS:
             report.passed += 1
         elif global_index == INCOMPLETE_INDEX:
-            report.check(value == flagged, f"epoch_incomplete read {value}, {flagged} epochs flagged")
+            report.check(value == len(before), f"epoch_incomplete read {value}, {len(before)} epochs flagged before it")
+        elif global_index == WORDS_INDEX:
+            low, high = wanted.low - sum(before), wanted.high - sum(before)
+            report.check(low <= value <= high, f"readout_words read {value}, expected {low}..{high}")
         elif command.addr == REG_STATUS:
             report.check(value & 3 in (wanted.low & 3, wanted.high & 3), f"STATUS read 0x{value:08X}")
         elif wanted.is_counter:

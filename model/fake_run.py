@@ -18,6 +18,8 @@ DRAIN_NS = 2000
 RECORD_NS = 40
 FIFO_BYTES = 2048
 FORWARD_NS = 1300
+BANK_WORDS = 16
+SLOT_CYCLES = 32
 
 
 class Link:
@@ -57,25 +59,34 @@ def fake_run(case, variant, folder):
     expected = run_reference(case, swaps, init_done, variant, guard_check=False)
 
     # responses and readouts, merged at record boundaries
-    responses = [(-300.0, ReadData(REG_STATUS, 1), False)]
+    responses = [(-300.0, ReadData(REG_STATUS, 1))]
     for response in expected.responses:
         command = response.command
         if command.kind == "W":
-            responses.append((command.time + RESPONSE_NS, WriteAck(command.addr), False))
+            responses.append((command.time + RESPONSE_NS, WriteAck(command.addr)))
         else:
-            is_incomplete_count = command.addr == REG_GLOBAL_COUNTERS + GLOBAL_COUNTER["epoch_incomplete"]
-            responses.append((command.time + RESPONSE_NS, ReadData(command.addr, response.low), is_incomplete_count))
+            responses.append((command.time + RESPONSE_NS, ReadData(command.addr, response.low)))
     stalls = [(command.time, command.time + command.duration) for command in case.commands if command.kind == "STALL"]
     link = Link(stalls)
     margin = case.params.get("clear_margin", 1_048_576)
     incomplete = 0
+    unread_words = 0
     pending = list(responses)
+
+    # The reference reads every word of an epoch, so the counters are
+    # corrected for the epochs that this run cut short.
+    def corrected(index, value):
+        if index == GLOBAL_COUNTER["epoch_incomplete"]:
+            return value + incomplete
+        if index == GLOBAL_COUNTER["readout_words"]:
+            return value - unread_words
+        return value
 
     def flush(until):
         while pending and pending[0][0] <= until:
-            ready, record, patch = pending.pop(0)
-            if patch:
-                record = ReadData(record.addr, record.data + incomplete)
+            ready, record = pending.pop(0)
+            if isinstance(record, ReadData) and 0 <= record.addr - REG_GLOBAL_COUNTERS < 16:
+                record = ReadData(record.addr, corrected(record.addr - REG_GLOBAL_COUNTERS, record.data))
             link.push(record, ready)
 
     for index, readout in enumerate(expected.readouts):
@@ -89,14 +100,17 @@ def fake_run(case, variant, folder):
             flush(engine)
             if isinstance(record, BanksRecord):
                 cycles_left = (next_swap - engine) / CORE_NS
-                if banks_left * 32 * 32 + margin >= cycles_left:
+                if banks_left * BANK_WORDS * SLOT_CYCLES + margin >= cycles_left:
                     clear_only = True
                 banks_left -= 1
+                if clear_only:
+                    unread_words += 32
             if clear_only and isinstance(record, (BanksRecord, TrackerRecord, CountersRecord)):
                 continue
             if isinstance(record, CountersRecord):
                 values = list(record.values)
-                values[COUNTER_WORDS - 16 + GLOBAL_COUNTER["epoch_incomplete"]] += incomplete
+                for index in range(16):
+                    values[COUNTER_WORDS - 16 + index] = corrected(index, values[COUNTER_WORDS - 16 + index])
                 record = CountersRecord(tuple(values))
             if isinstance(record, EpochEnd) and clear_only:
                 record = EpochEnd(record.epoch, record.flags | INCOMPLETE)

@@ -3,26 +3,33 @@
 # ============================================================================
 
 import argparse
+import copy
 import os
 import random
 import sys
 import zlib
 
-from model.case import Case, Command, Event, Frame, CORE_NS, BYTE_NS, PREAMBLE_BYTES, IFG_BYTES, write_case
+from model.case import (Case, Command, Event, Frame, CORE_NS, BYTE_NS, PREAMBLE_BYTES, IFG_BYTES,
+                        place_frames, write_case)
 from model.frames import (Hop, stack_bytes, frame_bytes, ip_address,
                           ETH_ARP, ETH_IPV6, ETH_QINQ, ETH_VLAN, ETH_IPV4)
 from model.reference import (REG_ID, REG_CONTROL, REG_STATUS, REG_EPOCH_PERIOD, REG_FLOW_LIMIT,
                              REG_CLEAR_MARGIN, REG_EPOCH_NUMBER, REG_GROUP_ENABLE, REG_GROUP_BASE,
-                             REG_PORT_COUNTERS, REG_GLOBAL_COUNTERS, FlowTable, flow_hash)
-from model.timeline import ADMIT_NS, predict_swaps
+                             REG_PORT_COUNTERS, REG_GLOBAL_COUNTERS, EpochBegin, FlowTable,
+                             flow_hash, flow_limit_reset)
+from model.timeline import ADMIT_NS, predict_swaps, run_reference
 
 # ----------------------------------------------------------------------------
 # Case defaults
 # ----------------------------------------------------------------------------
 
 SHORT_PERIOD = 38000
-SHORT_FLOW_LIMIT = 4
 SHORT_CLEAR_MARGIN = 2000
+TB_CLEAR_SPAN_LOG2 = 16
+BUILD_CLEAR_SPAN_LOG2 = 20
+WORDS_PER_FLOW = 8 * 16
+SLOT_CYCLES = 32
+DEADLINE_SHARE = 0.9
 GUARD_NS = 10000
 GEN_MARGIN_NS = 5000
 READOUT_ALLOWANCE_NS = 200000
@@ -135,8 +142,8 @@ class Builder:
     """Collects frames, host commands and events of one case, and keeps
     every frame admission clear of the expected swaps."""
 
-    def __init__(self, name, seed, epoch_period=SHORT_PERIOD, flow_limit=SHORT_FLOW_LIMIT,
-                 clear_margin=SHORT_CLEAR_MARGIN, groups=GROUP_COUNT, **params):
+    def __init__(self, name, seed, epoch_period=SHORT_PERIOD, clear_margin=SHORT_CLEAR_MARGIN,
+                 clear_span_log2=TB_CLEAR_SPAN_LOG2, groups=GROUP_COUNT, **params):
         self.name = name
         self.rng = random.Random(seed)
         self.frames = []
@@ -144,9 +151,10 @@ class Builder:
         self.events = []
         self.next_free = [0.0] * 8
         self.lines = [1] * 8
-        self.params = dict(name=name, seed=seed, epoch_period=epoch_period, flow_limit=flow_limit,
+        self.params = dict(name=name, seed=seed, epoch_period=epoch_period,
+                           flow_limit=flow_limit_reset(clear_span_log2), clear_span_log2=clear_span_log2,
                            clear_margin=clear_margin, guard_ns=GUARD_NS, admit_ns=ADMIT_NS,
-                           epoch_check="exact", incomplete_allowed=[], generator="model/gen.py")
+                           epoch_check="exact", incomplete_allowed=[])
         self.params.update(params)
 
         # register setup at t0
@@ -154,7 +162,6 @@ class Builder:
         for addr in (REG_ID, REG_EPOCH_PERIOD, REG_FLOW_LIMIT):
             self.read(time, addr)
             time += 200
-        self.write(time, REG_FLOW_LIMIT, flow_limit)
         self.write(time + 200, REG_CLEAR_MARGIN, clear_margin)
         time += 400
         for group in range(groups):
@@ -226,16 +233,36 @@ class Builder:
 
     # ---------------------------------------------------------------- finish
 
-    def readout_allowance(self):
-        """Time for one readout at 40 MB/s with 2 kB of keys and trackers,
-        at least 200 us."""
-        size = self.params["flow_limit"] * 8 * 164 * 1.1 + 2048
+    def readout_flows(self):
+        """Most flows allocated in one epoch, from a reference run."""
+        case = Case(self.name, self.params, copy.deepcopy(self.frames), list(self.commands), list(self.events))
+        place_frames(case.frames)
+        expected = run_reference(case, self.swaps, [0.0], guard_check=False)
+        counts = [record.flow_limit for readout in expected.readouts
+                  for record in readout.records if isinstance(record, EpochBegin)]
+        return max(counts, default=0)
+
+    def readout_allowance(self, flows):
+        """Time for one readout at 40 MB/s with 2 kB of trackers and
+        counters, at least 200 us."""
+        size = flows * (16 + 8 * 164) * 1.1 + 2048
         return max(READOUT_ALLOWANCE_NS, size * 25)
+
+    def check_deadline(self, flows):
+        """The reserve of the clear-only deadline at the start of a readout,
+        (flows x 8 x 16 words per bank) x 32 + CLEAR_MARGIN, must stay well
+        inside EPOCH_PERIOD, or a normal readout would be cut short."""
+        reserve = flows * WORDS_PER_FLOW * SLOT_CYCLES + self.params["clear_margin"]
+        if reserve > DEADLINE_SHARE * self.params["epoch_period"]:
+            raise ValueError(f"{self.name}: deadline reserve of {reserve} cycles leaves no time "
+                             f"in an epoch of {self.params['epoch_period']} cycles")
 
     def finish(self, readouts, time=None):
         """Final register reads after the last expected readout, then END."""
+        flows = self.readout_flows()
+        self.check_deadline(flows)
         if time is None:
-            time = self.swaps[readouts - 1] + self.readout_allowance()
+            time = self.swaps[readouts - 1] + self.readout_allowance(flows)
         for addr in (REG_ID, REG_CONTROL, REG_STATUS, REG_EPOCH_NUMBER, REG_FLOW_LIMIT):
             self.read(time, addr)
             time += 150
@@ -394,7 +421,7 @@ def case_malformed_stacks():
     every_length = frame_bytes(**flow_spec(3, group=0), size=256,
                                stack=stack_bytes([Hop(0x400 + n, 500 * n, 500 * n + 300 + n, length=n) for n in range(2, 9)]))
 
-    # at most four flows per epoch, the flow limit of the case
+    # four flows per epoch keep the readout short
     legal = {0: [zero_hop, vlan, options, fragment, tcp], 1: [zero_hop, icmp, every_length, vlan, options]}
     for epoch in (0, 1):
         for index, data in enumerate(malformed + legal[epoch]):
@@ -668,32 +695,36 @@ def case_lane_backpressure_swap():
 def case_host_stall_swap():
     """The host stops reading the USB link across the first swap.
 
-    The host stalls from 20 us before the first swap for 300 us, so the
-    readout of epoch 0 may run into its clear-only deadline. Checks: epoch 0
-    either complete and exact, or flagged incomplete with every BANKS record
-    sent matching the reference and no tracker or counter record, and
-    epoch_incomplete equal to the number of flagged epochs; epochs 1 and 2
-    exact, which shows the half of tag 0 was cleared.
+    The host stalls from 20 us before the first swap until 50 us before the
+    second. The 32 BANKS records of epoch 0 (5.2 kB) do not fit in the
+    response buffers, so its readout runs into the clear-only deadline
+    while the host is stalled. Checks: epoch 0 either complete and exact, or
+    flagged incomplete with every BANKS record sent matching the reference
+    and no tracker or counter record; epoch_incomplete equal to the number
+    of flagged epochs and readout_words short by the words not read; epochs
+    1 and 2 exact, which shows the half of tag 0 was cleared.
     """
     builder = Builder("host_stall_swap", 24, incomplete_allowed=[0])
     flows = builder.flows(4)
     standard_traffic(builder, [0, 1, 2], flows, per_port=4)
-    builder.stall(builder.swaps[0] - 20000, 300000)
+    builder.stall(builder.swaps[0] - 20000, builder.swaps[1] - builder.swaps[0] - 30000)
     return builder.finish(readouts=3)
 
 
 def case_flows_overflow():
-    """Placement failures of both kinds.
+    """Placement failures of both kinds, and FLOW_LIMIT changed mid-epoch.
 
     Epoch 0: nine keys with the same two buckets (some with the same short
     tag too) arrive one at a time; eight are placed, alternating between the
-    buckets, and the ninth is counted flow_unplaced but still tracked.
-    Epoch 0 runs with the free list set up at reset (4,096 entries), so the
-    table holds indices 0 to 7 while only 0 to 3 are read out. Epoch 2 runs
-    with the free list of four set by FLOW_LIMIT and sees six flows, so two
-    are unplaced. Checks: all exact.
+    buckets, and the ninth is counted flow_unplaced but still tracked. The
+    host then writes FLOW_LIMIT = 4, below the eight indices in use, and
+    writes 0 and 4,097, which are ignored, as is an EPOCH_PERIOD of 0. The
+    eight flows are still found and a new flow is not placed. Epoch 1 starts
+    with the limit of four and sees six new flows, so two are unplaced until
+    the host raises the limit to five; the next of them then takes index 4.
+    Checks: all exact.
     """
-    builder = Builder("flows_overflow", 25)
+    builder = Builder("flows_overflow", 25, epoch_period=42000)
     rng = builder.rng
     base = spec_key(flow_spec(7, group=2))
     keys = [base]
@@ -705,23 +736,39 @@ def case_flows_overflow():
     assert [placed for placed, _ in outcome] == [True] * 8 + [False], outcome
     assert len({flow_hash(key)[:2] for key in keys}) == 1
 
+    # epoch 0, bucket overflow
     begin, end = builder.window(0)
     for index, key in enumerate(keys):
         builder.send(index % 8, telemetry_frame(key_spec(key), random_hops(rng, 2), 128), begin + 3000 * index)
+
+    # limit below the indices in use, and ignored writes
+    time = begin + 40000
+    builder.write(time, REG_FLOW_LIMIT, 4)
+    builder.write(time + 500, REG_FLOW_LIMIT, 0)
+    builder.write(time + 1000, REG_FLOW_LIMIT, 4097)
+    builder.write(time + 1500, REG_EPOCH_PERIOD, 0)
+    builder.read(time + 10000, REG_FLOW_LIMIT)
+    builder.read(time + 10200, REG_EPOCH_PERIOD)
     for repeat in range(3):
         for index, key in enumerate(keys):
-            start = begin + 60000 + repeat * 80000 + 4000 * index
+            start = begin + 70000 + repeat * 80000 + 4000 * index
             builder.send((index + repeat) % 8, telemetry_frame(key_spec(key), random_hops(rng, 3), 160), start)
-    standard_traffic(builder, [1], builder.flows(3, first=20), per_port=3)
+    late = flow_spec(20, group=1)
+    builder.send(3, telemetry_frame(late, random_hops(rng, 2), 128), begin + 320000)
+
+    # epoch 1, limit of four, then five
     flows = builder.flows(6, first=30)
-    begin, end = builder.window(2)
+    begin, end = builder.window(1)
     for index, spec in enumerate(flows):
         builder.send(index % 8, telemetry_frame(spec, random_hops(rng, 2), 128), begin + 3000 * index)
     for repeat in range(3):
+        if repeat == 2:
+            builder.write(begin + 200000, REG_FLOW_LIMIT, 5)
+            builder.read(begin + 210000, REG_FLOW_LIMIT)
         for index, spec in enumerate(flows):
             builder.send((index + 3) % 8, telemetry_frame(spec, random_hops(rng, 4), 200),
                          begin + 60000 + repeat * 80000 + 4000 * index)
-    return builder.finish(readouts=3)
+    return builder.finish(readouts=2)
 
 
 CI_CASES = {
@@ -747,11 +794,11 @@ CI_CASES = {
 # Full-size cases
 # ----------------------------------------------------------------------------
 
-def readout_period(flow_limit, clear_margin):
+def readout_period(flows, clear_margin):
     """Shortest epoch whose readout starts clear of the clear-only deadline,
-    counting the words of both banks at one slot in 32, plus a tenth."""
-    words = flow_limit * 8 * 32
-    return int((words * 32 + clear_margin) * 1.1)
+    counting the words of one bank at one slot in 32, plus a tenth."""
+    words = flows * WORDS_PER_FLOW
+    return int((words * SLOT_CYCLES + clear_margin) / DEADLINE_SHARE) + 1
 
 
 def line_rate(builder, begin, end, flows, size, hops, ports=range(8)):
@@ -771,9 +818,10 @@ def line_rate(builder, begin, end, flows, size, hops, ports=range(8)):
             starts[port] = builder.send(port, data, starts[port]) + line_rate_gap(size)
 
 
-def full_case(name, seed, flow_limit, clear_margin=1_048_576, **params):
-    period = readout_period(flow_limit, clear_margin)
-    return Builder(name, seed, epoch_period=period, flow_limit=flow_limit, clear_margin=clear_margin, **params)
+def full_case(name, seed, flows, clear_margin=1_048_576, **params):
+    period = readout_period(flows, clear_margin)
+    return Builder(name, seed, epoch_period=period, clear_margin=clear_margin,
+                   clear_span_log2=BUILD_CLEAR_SPAN_LOG2, **params)
 
 
 def case_flows_4096():

@@ -5,7 +5,6 @@
 import heapq
 import struct
 import zlib
-from collections import deque
 from dataclasses import dataclass, field
 
 from model.frames import SIGNATURE, ETH_IPV4, ETH_VLAN, fcs, fcs_ok
@@ -39,6 +38,8 @@ REG_PORT_COUNTERS = 0x0100
 REG_GLOBAL_COUNTERS = 0x0180
 ID_VALUE = 0x7E1A0000
 
+CLEAR_SPAN_LOG2 = 20
+
 REGISTER_RESET = {
     REG_CONTROL: 0x3,
     REG_EPOCH_PERIOD: 90_000_000,
@@ -48,6 +49,11 @@ REGISTER_RESET = {
     REG_MDIO: 0,
     REG_PHY_CONTROL: 0,
 }
+
+
+def flow_limit_reset(clear_span_log2=CLEAR_SPAN_LOG2):
+    """FLOW_LIMIT after reset: the flows inside the cleared span, at most 4,096."""
+    return min(FLOWS, 1 << max(clear_span_log2 - 8, 0))
 
 PORT_COUNTER_NAMES = (
     "rx_frames", "rx_bytes", "fcs_bad", "rx_er", "runt", "oversize", "aborted", "clock_lost",
@@ -317,19 +323,29 @@ def flow_hash(key):
 
 
 class FlowTable:
-    """One epoch's flow table: key store, two-choice hash index, free list."""
+    """One epoch's flow table: key store, two-choice hash index and the
+    allocation count. Indices are taken from 0 upward and never freed
+    before the table is emptied, so the allocated set is 0 .. count-1."""
 
     def __init__(self, limit=FLOWS):
-        self.empty(limit)
-
-    def empty(self, limit):
         self.limit = limit
+        self.empty()
+
+    def empty(self, limit=None):
+        if limit is not None:
+            self.limit = limit
         self.buckets = {}
         self.keys = {}
-        self.free = deque(range(limit))
 
-    def lookup(self, key):
-        """Return (placed, flow); a missing key is inserted when possible."""
+    @property
+    def count(self):
+        return len(self.keys)
+
+    def lookup(self, key, limit=None):
+        """Return (placed, flow); a missing key is inserted when both the
+        limit and a bucket allow it. `limit` is FLOW_LIMIT at this lookup."""
+        if limit is None:
+            limit = self.limit
         first, second, short_tag = flow_hash(key)
         for bucket in (first, second):
             for slot in self.buckets.get(bucket, [None] * 4):
@@ -341,9 +357,9 @@ class FlowTable:
         used_first = sum(slot is not None for slot in ways_first)
         used_second = sum(slot is not None for slot in ways_second)
         ways = ways_first if used_first <= used_second else ways_second
-        if None not in ways or not self.free:
+        if None not in ways or self.count >= min(limit, FLOWS):
             return False, 0
-        flow = self.free.popleft()
+        flow = self.count
         self.keys[flow] = key
         ways[ways.index(None)] = (short_tag, flow)
         return True, flow
@@ -576,12 +592,9 @@ class EpochReadout:
         return sorted(self.trackers.get(group, ()), reverse=True)
 
     def flow_name(self, flow):
-        """Key of a flow index below the flow limit, else ("index", flow).
-
-        Indices at or above the flow limit can only be allocated by a table
-        emptied under a larger limit; they are named by index so that a KEY
-        record for them is optional."""
-        if flow < self.flow_limit and flow in self.keys:
+        """Key of a flow index, or ("index", flow) when no KEY record
+        named it (a readout cut short by the clear-only deadline)."""
+        if flow in self.keys:
             return self.keys[flow]
         return ("index", flow)
 
@@ -676,9 +689,10 @@ class Analyzer:
     epoch is received, which the test cases guarantee by their guard time.
     """
 
-    def __init__(self, variant="A"):
+    def __init__(self, variant="A", clear_span_log2=CLEAR_SPAN_LOG2):
         self.variant = variant
         self.registers = dict(REGISTER_RESET)
+        self.registers[REG_FLOW_LIMIT] = flow_limit_reset(clear_span_log2)
         self.prefixes = [0] * GROUPS
         self.masks = [0] * GROUPS
         self.port_counters = [[0] * 16 for _ in range(PORTS)]
@@ -693,8 +707,16 @@ class Analyzer:
 
     def write(self, addr, data):
         data &= 0xFFFFFFFF
-        if addr in (REG_CONTROL, REG_EPOCH_PERIOD, REG_FLOW_LIMIT, REG_CLEAR_MARGIN, REG_MDIO, REG_PHY_CONTROL):
+        if addr == REG_EPOCH_PERIOD and data == 0:
+            return
+        if addr == REG_FLOW_LIMIT and not 1 <= data <= FLOWS:
+            return
+        if addr in (REG_EPOCH_PERIOD, REG_FLOW_LIMIT, REG_CLEAR_MARGIN, REG_MDIO):
             self.registers[addr] = data
+        elif addr == REG_CONTROL:
+            self.registers[addr] = data & 0x3
+        elif addr == REG_PHY_CONTROL:
+            self.registers[addr] = data & 0x1
         elif addr == REG_GROUP_ENABLE:
             self.registers[addr] = data & 0xFFFF
         elif REG_GROUP_BASE <= addr < REG_GROUP_BASE + 2 * GROUPS:
@@ -756,7 +778,7 @@ class Analyzer:
 
     def _analyze(self, parsed):
         tag = self.tag
-        placed, flow = self.tables[tag].lookup(parsed.key)
+        placed, flow = self.tables[tag].lookup(parsed.key, self.registers[REG_FLOW_LIMIT])
         if not placed:
             self.global_counters[GLOBAL_COUNTER["flow_unplaced"]] += 1
 
@@ -808,38 +830,40 @@ class Analyzer:
     def swap(self):
         """Start the next epoch and return the readout records of the old one.
 
-        The readout sends a KEY for every allocated index, BANKS for flows
-        0 .. FLOW_LIMIT-1 (the register at this moment), clears
-        the old half of both banks and its trackers, and empties the old flow
-        table with the current FLOW_LIMIT. Nothing is returned while
-        CONTROL.readout_enable is 0, but the old half is cleared all the same.
+        The readout covers the flows allocated in the old table: a KEY and
+        eight BANKS records for each of them. It clears the old half of both
+        banks and its trackers, then empties the old table. Nothing is
+        returned while CONTROL.readout_enable is 0, but the old half is
+        cleared all the same and the readout still counts in `epochs`.
         """
         old_tag, old_epoch = self.tag, self.epoch
         self.tag ^= 1
         self.epoch += 1
-        flow_limit = self.registers[REG_FLOW_LIMIT]
         table = self.tables[old_tag]
+        allocated = table.count
+        enabled = bool(self.registers[REG_CONTROL] & 2)
 
-        records = [EpochBegin(old_epoch, old_tag, flow_limit & 0xFFFF)]
-        for flow in sorted(table.keys):
+        records = [EpochBegin(old_epoch, old_tag, allocated)]
+        for flow in range(allocated):
             records.append(KeyRecord(flow, table.keys[flow]))
-        for flow in range(flow_limit):
+        for flow in range(allocated):
             for hop in range(HOPS):
                 words = []
                 for bank in (0, 1):
                     for word in range(16):
                         words.append(self.banks[bank].pop(word_address(old_tag, flow, hop, word), 0))
                 records.append(BanksRecord(flow, hop, tuple(words)))
+        if enabled:
+            self.global_counters[GLOBAL_COUNTER["readout_words"]] += allocated * HOPS * 32
         for group in range(GROUPS):
             records.append(TrackerRecord(group, tuple(self.trackers[old_tag][group].heap)))
             self.trackers[old_tag][group].clear()
         records.append(CountersRecord(self.counter_block()))
         records.append(EpochEnd(old_epoch, 0))
+        self.global_counters[GLOBAL_COUNTER["epochs"]] += 1
 
-        table.empty(min(max(flow_limit, 1), FLOWS))
-        if not self.registers[REG_CONTROL] & 2:
-            return []
-        return records
+        table.empty()
+        return records if enabled else []
 
 
 # ----------------------------------------------------------------------------
@@ -855,10 +879,9 @@ def forward_frame(frame, rxer_pos=-1):
     Returns the output bytes (destination MAC through FCS) or None for a
     runt. A frame whose IPv4 packet is followed by a shim with the right
     signature loses everything from the shim to the FCS. The output data is
-    zero padded to at least 60 bytes and to at least (input length - 150 - 4)
-    bytes, so the output, started 150 bytes after the input, cannot end
-    before the input FCS has been checked. The new FCS is inverted when the
-    input FCS failed or RX_ER was seen.
+    zero padded to at least 60 bytes and to at least N - 146 bytes, N being
+    the input length with its FCS. The new FCS is inverted when the input
+    FCS failed or RX_ER was seen.
     """
     status = frame_status(frame, rxer_pos)
     if status.runt:
@@ -867,7 +890,8 @@ def forward_frame(frame, rxer_pos=-1):
     parsed = parse_frame(data)
     if parsed.kind not in (NOT_IPV4, MALFORMED_LENGTH, NO_STACK):
         data = data[:parsed.stack_offset]
-    length = max(len(data), 60, len(frame) - FORWARD_LAG - 4)
+    # output FCS starts at 8 + LAG + D, no earlier than the input FCS check at 8 + N + 4
+    length = max(len(data), 60, len(frame) + 4 - FORWARD_LAG)
     data = data + bytes(length - len(data))
     check = fcs(data)
     if status.fcs_bad or status.rx_er:

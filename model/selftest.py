@@ -76,6 +76,17 @@ def _wrong_counter(folder):
                lambda line: line[:-2] + f"{int(line[-2:], 16) ^ 0x04:02x}")
 
 
+def _wrong_readout_words(folder):
+    def pick(lines):
+        # READ_DATA of global counter 12: a1 01 8c, then four data bytes
+        for index in range(len(lines) - 6):
+            if [line[-2:] for line in lines[index:index + 3]] == ["a1", "01", "8c"]:
+                return index + 6
+        raise ValueError("no read of readout_words in the stream")
+    _edit_line(os.path.join(folder, "usb_rx.txt"), pick,
+               lambda line: line[:-2] + f"{int(line[-2:], 16) ^ 0x20:02x}")
+
+
 def _flip_forwarded_byte(folder):
     def change(line):
         time, txer, data = line.split()
@@ -100,6 +111,7 @@ def run(case_dir):
         ("swap moved into traffic", "A", _move_swap_into_traffic(case), False),
         ("swap line lost", "A", _drop_swap, False),
         ("counter read off by 4", "A", _wrong_counter, False),
+        ("readout_words read off by 32", "A", _wrong_readout_words, False),
         ("forwarded frame bit flipped", "B", _flip_forwarded_byte, False),
         ("tx5.txt missing", "B", _remove("tx5.txt"), False),
     ]

@@ -5,7 +5,7 @@
 from dataclasses import dataclass, field
 
 from model.case import CORE_NS
-from model.reference import (Analyzer, CountersRecord, REGISTER_RESET, REG_EPOCH_PERIOD,
+from model.reference import (Analyzer, CLEAR_SPAN_LOG2, CountersRecord, REGISTER_RESET, REG_EPOCH_PERIOD,
                              REG_PORT_COUNTERS, REG_GLOBAL_COUNTERS, PORT_COUNTER, PORTS)
 
 ADMIT_NS = 3000
@@ -28,10 +28,12 @@ def core_resets(case):
 def predict_swaps(case, init_ns=0.0):
     """Expected swap times of an ideal device.
 
-    The epoch timer restarts when an EPOCH_PERIOD write takes effect (taken
-    as 1 us after its host time) and at every swap. A core reset returns the
-    period to its reset value; the timer then starts at the end of the reset
-    plus `init_ns`.
+    The timer compares the cycles since the last swap with EPOCH_PERIOD in
+    every cycle, so a write (taken as effective 1 us after its host time)
+    also applies to the running epoch, and ends it at once when it is
+    already longer. A write of 0 is ignored. A core reset returns the period
+    to its reset value; the timer then starts at the end of the reset plus
+    `init_ns`.
     """
     end = case.end_time()
     resets = [(event.time, event.time + event.value) for event in case.events
@@ -41,13 +43,16 @@ def predict_swaps(case, init_ns=0.0):
     swaps = []
     for start, limit in zip(starts, limits):
         writes = [(command.time + WRITE_EFFECT_NS, command.data) for command in case.commands
-                  if command.kind == "W" and command.addr == REG_EPOCH_PERIOD and start <= command.time < limit]
+                  if command.kind == "W" and command.addr == REG_EPOCH_PERIOD and command.data > 0
+                  and start <= command.time < limit]
         pieces = [(start, REGISTER_RESET[REG_EPOCH_PERIOD])] + writes
+        last = start
         for index, (begin, period) in enumerate(pieces):
             stop = pieces[index + 1][0] if index + 1 < len(pieces) else limit
-            time = begin + period * CORE_NS
-            while period > 0 and time < stop:
+            time = max(begin, last + period * CORE_NS)
+            while time < stop:
                 swaps.append(time)
+                last = time
                 time += period * CORE_NS
     return swaps
 
@@ -131,6 +136,7 @@ def run_reference(case, swaps, init_done, variant="A", checkpoints=(), guard_che
     Expected.snapshots as (low, high).
     """
     guard = case.params.get("guard_ns", 10000)
+    span = case.params.get("clear_span_log2", CLEAR_SPAN_LOG2)
     disturbed = disturbed_frames(case, init_done)
     expected = Expected()
 
@@ -154,13 +160,13 @@ def run_reference(case, swaps, init_done, variant="A", checkpoints=(), guard_che
         events.append((time, 5, "checkpoint", time))
     events.sort(key=lambda item: (item[0], item[1]))
 
-    low, high = Analyzer(variant), Analyzer(variant)
+    low, high = Analyzer(variant, span), Analyzer(variant, span)
     segment = 0
     epoch_start = {}
     reads = {}
     for time, _, kind, item in events:
         if kind == "reset":
-            low, high = Analyzer(variant), Analyzer(variant)
+            low, high = Analyzer(variant, span), Analyzer(variant, span)
             segment += 1
         elif kind == "swap":
             records = low.swap()

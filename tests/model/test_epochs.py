@@ -11,7 +11,7 @@ from model import timeline
 import epoch_view as view
 import frame_builder as build
 
-READOUT_WORDS = 4096 * 8 * 32
+WORDS_PER_FLOW = 8 * 32
 
 
 def key(index):
@@ -44,11 +44,11 @@ def two_epochs():
 
 def test_record_order(two_epochs):
     first, _, _, _, _ = two_epochs
-    expected = ["EpochBegin"] + ["KeyRecord"] * 3 + ["BanksRecord"] * (4096 * 8) + \
+    expected = ["EpochBegin"] + ["KeyRecord"] * 3 + ["BanksRecord"] * (3 * 8) + \
         ["TrackerRecord"] * 16 + ["CountersRecord", "EpochEnd"]
     assert first.kinds == expected
     assert first.key_order == [0, 1, 2]
-    assert first.bank_order == [(flow, hop) for flow in range(4096) for hop in range(8)]
+    assert first.bank_order == [(flow, hop) for flow in range(3) for hop in range(8)]
     assert first.tracker_order == list(range(16))
 
 
@@ -60,9 +60,9 @@ def test_keys_in_arrival_order(two_epochs):
 
 def test_begin_and_end(two_epochs):
     first, second, _, _, _ = two_epochs
-    assert (first.begin.epoch, first.begin.tag, first.begin.flow_limit) == (0, 0, 4096)
+    assert (first.begin.epoch, first.begin.tag, first.begin.flow_limit) == (0, 0, 3)
     assert (first.end.epoch, first.end.flags) == (0, 0)
-    assert (second.begin.epoch, second.begin.tag, second.begin.flow_limit) == (1, 1, 4096)
+    assert (second.begin.epoch, second.begin.tag, second.begin.flow_limit) == (1, 1, 1)
     assert (second.end.epoch, second.end.flags) == (1, 0)
 
 
@@ -83,11 +83,11 @@ def test_counters_record(two_epochs):
 
 def test_readout_counters(two_epochs):
     first, second, after_first, after_second, _ = two_epochs
-    assert first.counters[128 + view.GLOBAL["readout_words"]] == READOUT_WORDS
+    assert first.counters[128 + view.GLOBAL["readout_words"]] == 3 * WORDS_PER_FLOW
     assert first.counters[128 + view.GLOBAL["epochs"]] == 0
-    assert after_first[0][view.GLOBAL["readout_words"]] == READOUT_WORDS
+    assert after_first[0][view.GLOBAL["readout_words"]] == 3 * WORDS_PER_FLOW
     assert after_first[0][view.GLOBAL["epochs"]] == 1
-    assert second.counters[128 + view.GLOBAL["readout_words"]] == 2 * READOUT_WORDS
+    assert second.counters[128 + view.GLOBAL["readout_words"]] == 4 * WORDS_PER_FLOW
     assert second.counters[128 + view.GLOBAL["epochs"]] == 1
     assert after_second[0][view.GLOBAL["epochs"]] == 2
 
@@ -205,6 +205,11 @@ RESET_VALUES = {
 @pytest.mark.parametrize("address", sorted(RESET_VALUES))
 def test_register_reset(address):
     assert reference.Analyzer().read(address) == RESET_VALUES[address]
+
+
+def test_flow_limit_reset_follows_clear_span():
+    assert reference.Analyzer(clear_span_log2=16).read(0x0004) == 256
+    assert reference.Analyzer(clear_span_log2=20).read(0x0004) == 4096
 
 
 def test_variant_b_id():

@@ -1,5 +1,5 @@
 # ============================================================================
-# test_flow_table.py : hash split, two-choice placement and free list
+# test_flow_table.py : hash split, two-choice placement and allocation
 # ============================================================================
 
 import random
@@ -62,7 +62,7 @@ def test_solver_keys(solver):
 
 
 # ============================================================================
-# Free list
+# Index allocation
 # ============================================================================
 
 def test_indices_in_order_and_stable():
@@ -75,7 +75,7 @@ def test_indices_in_order_and_stable():
         assert placed(table.lookup(keys[index])) == (True, index)
 
 
-def test_free_list_exhausted():
+def test_flow_limit_reached():
     table = reference.FlowTable(3)
     keys = [build.key_bytes(0x0A000000 + index, 0x0A010002, 1, 2, 17) for index in range(5)]
     assert [placed(table.lookup(key)) for key in keys] == \
@@ -84,7 +84,7 @@ def test_free_list_exhausted():
     assert placed(table.lookup(keys[3])) == (False, 0)
 
 
-def test_empty_reloads_free_list():
+def test_empty_restarts_indices():
     table = reference.FlowTable(4096)
     first = [build.key_bytes(0x0B000000 + index, 0x0A010002, 1, 2, 17) for index in range(5)]
     for key in first:
@@ -229,31 +229,36 @@ def test_table_per_tag_and_emptied_after_readout():
     assert sum(epoch2.banks[0, 0]) == 1 + (200 << 18)
 
 
-def test_flow_limit_sampled_at_table_empty():
-    keys = [build.key_bytes(0x0D000000 + index, 0x0A010002, 1, 2, 17) for index in range(3)]
+def test_flow_limit_checked_at_each_insert():
+    keys = [build.key_bytes(0x0D000000 + index, 0x0A010002, 1, 2, 17) for index in range(4)]
     analyzer = reference.Analyzer()
+
+    for key in keys[:3]:
+        analyzer.receive(0, frame_of(key))
     analyzer.write(0x0004, 2)
     assert analyzer.read(0x0004) == 2
+    analyzer.receive(0, frame_of(keys[3]))
+    analyzer.receive(0, frame_of(keys[1]))
+    unplaced0 = view.global_counter(analyzer, "flow_unplaced")
+    epoch0 = view.finish(analyzer)
 
     for key in keys:
         analyzer.receive(0, frame_of(key))
-    epoch0 = view.finish(analyzer)
-    for key in keys:
-        analyzer.receive(0, frame_of(key))
+    analyzer.write(0x0004, 3)
+    analyzer.receive(0, frame_of(keys[3]))
+    unplaced1 = view.global_counter(analyzer, "flow_unplaced")
     epoch1 = view.finish(analyzer)
-    for key in keys:
-        analyzer.receive(0, frame_of(key))
-    unplaced = view.global_counter(analyzer, "flow_unplaced")
     epoch2 = view.finish(analyzer)
 
-    assert (epoch0.begin.flow_limit, epoch1.begin.flow_limit, epoch2.begin.flow_limit) == \
-        (4096, 4096, 2)
-    assert sorted(epoch0.keys) == [0, 1, 2]
-    assert sorted(epoch1.keys) == [0, 1, 2]
-    assert sorted(epoch2.keys) == [0, 1]
-    assert unplaced == 1
-    assert len(epoch0.bank_order) == 4096 * 8
-    assert len(epoch2.bank_order) == 2 * 8
+    assert unplaced0 == 1
+    assert epoch0.begin.flow_limit == 3
+    assert epoch0.keys == {0: keys[0], 1: keys[1], 2: keys[2]}
+    assert epoch0.bank_order == [(flow, hop) for flow in range(3) for hop in range(8)]
+    assert unplaced1 == 3
+    assert epoch1.begin.flow_limit == 3
+    assert epoch1.keys == {0: keys[0], 1: keys[1], 2: keys[3]}
+    assert epoch2.begin.flow_limit == 0
+    assert epoch2.keys == {} and epoch2.banks == {}
 
 
 def test_slot_ways_filled_from_way_0():

@@ -121,7 +121,8 @@ def test_assemble(readout):
     assert responses == []
     assert len(epochs) == 1
     epoch = epochs[0]
-    assert (epoch.epoch, epoch.tag, epoch.flow_limit, epoch.flags) == (0, 0, 4096, 0)
+    # 20 flows: ten source ports, each seen with both destinations
+    assert (epoch.epoch, epoch.tag, epoch.flow_limit, epoch.flags) == (0, 0, 20, 0)
     assert epoch.errors == []
     expected = view.Epoch(readout)
     for group in range(16):
