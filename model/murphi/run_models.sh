@@ -7,7 +7,7 @@ set -eu
 cd "$(dirname "$0")/../.."
 
 OUT=build/model
-LIMIT=300
+LIMIT=${MODEL_TIME_LIMIT:-300}
 mkdir -p "$OUT"
 
 for tool in rumur cc timeout; do

@@ -1,0 +1,205 @@
+// ============================================================================
+// update_engine.sv : RMW pipeline with in-flight forwarding
+// ============================================================================
+
+module update_engine
+  import tsa_pkg::*;
+(
+  input  logic               clk,
+  input  logic               rst_n,
+
+  input  logic               req_valid,
+  output logic               req_ready,
+  input  rmw_req_t           req,
+
+  input  logic               slot_ready,
+  output logic               rd_valid,
+  output logic [SRAM_AW-1:0] rd_addr,
+  input  logic [SRAM_DW-1:0] rd_data,
+  output logic               wr_valid,
+  output logic [SRAM_AW-1:0] wr_addr,
+  output logic [SRAM_DW-1:0] wr_data,
+
+  output logic               rmw_accepted,
+  output logic               rmw_accepted_tag,
+  output logic               rmw_visible,
+  output logic               rmw_visible_tag,
+  output logic               forwarded,
+  output logic               rmw_done,
+  output logic               bin_saturated
+);
+
+  // ==========================================================================
+  // Pipeline stages
+  // ==========================================================================
+
+  // Stage k holds an RMW k cycles after its read was issued. Reads issue only
+  // in read slots, which come every second cycle, so older RMWs sit at even
+  // distances. A write issued at stage WRITE is seen by reads issued from
+  // stage VISIBLE on, which leaves WINDOW older RMWs to forward from.
+  localparam int OPERAND = 6;
+  localparam int COMPUTE = 7;
+  localparam int RESULT  = 8;
+  localparam int WRITE   = 9;
+  localparam int VISIBLE = 12;
+  localparam int WINDOW  = 5;
+  localparam int LAST    = OPERAND + 2 * WINDOW;
+
+  typedef struct packed {
+    logic        is_max;
+    logic        q_valid;
+    logic [17:0] q_code;
+    logic        l_valid;
+    logic [17:0] l_code;
+  } op_t;
+
+  logic                       running;
+  logic                       held;
+  rmw_req_t                   held_req;
+  logic                       issue;
+
+  logic [LAST:1]              valid;
+  logic [SRAM_AW-1:0]         addr     [1:WRITE + 1];
+  logic [VISIBLE:WRITE + 2]   tag;
+  op_t                        op       [1:COMPUTE];
+  logic [WINDOW:1]            fwd      [1:OPERAND];
+  logic [SRAM_DW-1:0]         operand;
+  logic [SRAM_DW-1:0]         value    [RESULT:LAST];
+
+  logic [WINDOW:1]            match;
+  logic [WINDOW:1]            youngest;
+  logic [SRAM_DW-1:0]         selected;
+  logic [SRAM_DW:0]           incremented;
+  logic [17:0]                q_max;
+  logic [17:0]                l_max;
+  logic [SRAM_DW-1:0]         result;
+
+  // ==========================================================================
+  // Input register
+  // ==========================================================================
+
+  // Ready stays low until one cycle after reset, so no request is taken by
+  // logic that is still being reset.
+  always_ff @(posedge clk) begin
+    if (!rst_n) running <= 1'b0;
+    else        running <= 1'b1;
+  end
+
+  assign issue            = held & slot_ready;
+  assign req_ready        = running & (!held | issue);
+  assign rmw_accepted     = req_valid & req_ready;
+  assign rmw_accepted_tag = req.addr[SRAM_AW-1];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      held <= 1'b0;
+    else if (req_ready)
+      held <= req_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rmw_accepted)
+      held_req <= req;
+  end
+
+  assign rd_valid = issue;
+  assign rd_addr  = held_req.addr;
+
+  // ==========================================================================
+  // In-flight compare at issue
+  // ==========================================================================
+
+  // Only the youngest older match is kept, because its value already holds
+  // every older update of the word.
+  always_comb begin
+    for (int d = 1; d <= WINDOW; d++)
+      match[d] = valid[2*d] && addr[2*d] == held_req.addr;
+    youngest = '0;
+    for (int d = WINDOW; d >= 1; d--)
+      if (match[d]) youngest = WINDOW'(1) << (d - 1);
+  end
+
+  // ==========================================================================
+  // Stage registers
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid <= '0;
+      tag   <= '0;
+    end else begin
+      valid <= {valid[LAST-1:1], issue};
+      tag   <= {tag[VISIBLE-1:WRITE + 2], addr[WRITE + 1][SRAM_AW-1]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    addr[1] <= held_req.addr;
+    op[1]   <= {held_req.is_max, held_req.q_valid, held_req.q_code, held_req.l_valid, held_req.l_code};
+    fwd[1]  <= youngest;
+
+    for (int k = 2; k <= WRITE + 1; k++) addr[k] <= addr[k-1];
+    for (int k = 2; k <= COMPUTE; k++) op[k] <= op[k-1];
+    for (int k = 2; k <= OPERAND; k++) fwd[k] <= fwd[k-1];
+
+    operand       <= selected;
+    value[RESULT] <= result;
+    for (int k = RESULT + 1; k <= LAST; k++) value[k] <= value[k-1];
+  end
+
+  // ==========================================================================
+  // Operand select
+  // ==========================================================================
+
+  logic [WINDOW:1] source;
+
+  assign source = fwd[OPERAND];
+
+  logic [SRAM_DW-1:0] masked [0:WINDOW];
+
+  assign masked[0] = {SRAM_DW{source == '0}} & rd_data;
+
+  for (genvar d = 1; d <= WINDOW; d++) begin : g_source
+    assign masked[d] = {SRAM_DW{source[d]}} & value[OPERAND + 2*d];
+  end
+
+  always_comb begin
+    selected = '0;
+    for (int d = 0; d <= WINDOW; d++) selected |= masked[d];
+  end
+
+  // ==========================================================================
+  // Update
+  // ==========================================================================
+
+  op_t update;
+
+  assign update      = op[COMPUTE];
+  assign incremented = {1'b0, operand} + 1'b1;
+  assign q_max = (update.q_valid && update.q_code > operand[35:18]) ? update.q_code : operand[35:18];
+  assign l_max = (update.l_valid && update.l_code > operand[17:0])  ? update.l_code : operand[17:0];
+
+  always_comb begin
+    if (update.is_max)
+      result = {q_max, l_max};
+    else if (incremented[SRAM_DW])
+      result = operand;
+    else
+      result = incremented[SRAM_DW-1:0];
+  end
+
+  // ==========================================================================
+  // Outputs
+  // ==========================================================================
+
+  assign wr_valid        = valid[WRITE];
+  assign wr_addr         = addr[WRITE];
+  assign wr_data         = value[WRITE];
+
+  assign rmw_visible     = valid[VISIBLE];
+  assign rmw_visible_tag = tag[VISIBLE];
+  assign forwarded       = valid[OPERAND] && source != '0;
+  assign rmw_done        = valid[WRITE];
+  assign bin_saturated   = valid[COMPUTE] && !update.is_max && incremented[SRAM_DW];
+
+endmodule
