@@ -4,6 +4,9 @@
 
 package tsa_pkg;
 
+  // Not every unit uses every size, so unused ones are expected here.
+  /* verilator lint_off UNUSEDPARAM */
+
   // ---------------------------------------------------------------- sizes
   localparam int PORTS        = 8;
   localparam int FLOWS        = 4096;
@@ -116,9 +119,13 @@ package tsa_pkg;
     trk_entry_t entry;
   } trk_event_t;
 
-  // ---------------------------------------------------------------- key byte helpers
+  // ---------------------------------------------------------------- key fields
+  /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic [31:0] key_dst_ip(input logic [KEY_BITS-1:0] key);
     return key[71:40];
   endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  /* verilator lint_on UNUSEDPARAM */
 
 endpackage
