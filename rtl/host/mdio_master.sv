@@ -1,0 +1,98 @@
+// ============================================================================
+// mdio_master.sv : register-driven clause 22 MDIO master
+// ============================================================================
+
+module mdio_master #(
+  parameter int HALF_PERIOD = 18
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        start,
+  input  logic [26:0] command,
+  output logic [31:0] status,
+
+  output logic        mdc,
+  inout  wire         mdio
+);
+
+  localparam int FRAME_BITS = 64;
+
+  logic        busy, is_read;
+  logic [63:0] frame;
+  logic [5:0]  bit_count;
+  logic [$clog2(HALF_PERIOD)-1:0] divider;
+  logic        drive, mdio_out;
+  logic [15:0] data;
+  logic [9:0]  target;
+  logic        mdio_in;
+
+  // ==========================================================================
+  // Pin
+  // ==========================================================================
+
+  assign mdio = drive ? mdio_out : 1'bz;
+
+  sync_bit u_sync_mdio (.clk(clk), .rst_n(rst_n), .d(mdio), .q(mdio_in));
+
+  assign status = {busy, 4'd0, is_read, target, data};
+
+  // ==========================================================================
+  // Frame
+  // ==========================================================================
+
+  // MDC low and high phases are HALF_PERIOD core cycles each. Bits change on
+  // the falling edge and are sampled in the last cycle before the rising one.
+  logic phase_end;
+
+  assign phase_end = divider == $bits(divider)'(HALF_PERIOD - 1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy     <= 1'b0;
+      is_read  <= 1'b0;
+      mdc      <= 1'b0;
+      drive    <= 1'b0;
+      mdio_out <= 1'b1;
+      divider  <= '0;
+      data     <= '0;
+      target   <= '0;
+    end else if (!busy) begin
+      if (start) begin
+        busy      <= 1'b1;
+        is_read   <= command[26];
+        target    <= command[25:16];
+        data      <= command[15:0];
+        frame     <= {32'hFFFF_FFFF, 2'b01, command[26] ? 2'b10 : 2'b01, command[25:16],
+                      command[26] ? 2'b11 : 2'b10, command[15:0]};
+        bit_count <= '0;
+        divider   <= '0;
+        mdc       <= 1'b0;
+        drive     <= 1'b1;
+        mdio_out  <= 1'b1;
+      end
+    end else begin
+      divider <= phase_end ? '0 : divider + 1'b1;
+
+      if (phase_end && !mdc) begin
+        mdc <= 1'b1;
+        if (is_read && bit_count >= 6'd48) data <= {data[14:0], mdio_in};
+      end
+
+      if (phase_end && mdc) begin
+        mdc       <= 1'b0;
+        bit_count <= bit_count + 1'b1;
+        frame     <= {frame[62:0], 1'b1};
+        if (bit_count == 6'(FRAME_BITS - 1)) begin
+          busy  <= 1'b0;
+          drive <= 1'b0;
+        end else if (is_read && bit_count == 6'd45) begin
+          drive <= 1'b0;
+        end
+      end
+
+      mdio_out <= frame[63];
+    end
+  end
+
+endmodule

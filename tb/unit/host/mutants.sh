@@ -1,0 +1,51 @@
+#!/bin/sh
+# ============================================================================
+# mutants.sh : plant one bug per host testbench and expect it caught
+# ============================================================================
+
+set -eu
+cd "$(dirname "$0")/../../.."
+OUT=build/host/mutants
+mkdir -p "$OUT"
+
+status=0
+
+# name, file, testbench, original text, planted text
+plant() {
+  name=$1 file=$2 bench=$3 original=$4 planted=$5
+  rm -rf "$OUT/$name"
+  mkdir -p "$OUT/$name"
+  cp rtl/host/*.sv "$OUT/$name/"
+  if ! grep -qF "$original" "$OUT/$name/$file"; then
+    echo "ERROR $name: text not found in $file"
+    status=1
+    return
+  fi
+  ORIGINAL=$original PLANTED=$planted python3 -c '
+import os, sys
+path = sys.argv[1]
+text = open(path).read().replace(os.environ["ORIGINAL"], os.environ["PLANTED"], 1)
+open(path, "w").write(text)' "$OUT/$name/$file"
+  if tb/unit/host/run.sh "$OUT/$name" "$OUT/$name/run" "$bench" > "$OUT/$name.log" 2>&1; then
+    echo "ERROR $name: $bench passed with the planted bug"
+    status=1
+  else
+    echo "caught $name by $bench"
+  fi
+}
+
+plant arbiter_splits_records usb_bridge.sv tb_usb_bridge \
+  "if ((out_taken && out_last) || !rec_request)" "if (out_taken || !rec_request)"
+plant swept_counter_drops_event counter_block.sv tb_counter_block \
+  "pending_event[p][i] <= EVENT_BITS'(port_events[p][i]);" "pending_event[p][i] <= '0;"
+plant quiescence_ignores_rmw epoch_ctrl.sv tb_epoch_ctrl \
+  "idle[t]        <= pkt_balance[t] == '0 && rmw_balance[t] == '0" "idle[t]        <= pkt_balance[t] == '0"
+plant banks_swapped readout_engine.sv tb_host_top \
+  "assign word_data  = buffered[slot[4]];" "assign word_data  = buffered[!slot[4]];"
+plant deadline_ignored readout_engine.sv tb_host_top \
+  "assign trip = deadline && !clear_only;" "assign trip = 1'b0;"
+plant oe_not_reset usb_fifo_phy.sv tb_host_xcheck \
+  "      usb_oe_n  <= 1'b1;
+      usb_rd_n  <= 1'b1;" "      usb_rd_n  <= 1'b1;"
+
+exit $status

@@ -1,0 +1,525 @@
+// ============================================================================
+// tb_host_top.sv : registers, init clear and byte-exact epoch readout
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module tb_host_top;
+  import tsa_pkg::*;
+
+  parameter int SEED            = 1;
+  parameter int CLEAR_SPAN_LOG2 = 12;
+  parameter int PERIOD          = 80000;
+  parameter int MARGIN          = 1000;
+
+  localparam int COUNTERS   = PORTS * PORT_CNT + GLOBAL_CNT;
+  localparam int SPAN_FLOWS = 1 << (CLEAR_SPAN_LOG2 - 8);
+
+  logic clk_core = 1'b0, core_rst_n = 1'b0, usb_rst_n = 1'b0;
+  logic usb_clk;
+  wire  [7:0] usb_data;
+  logic usb_rxf_n, usb_txe_n, usb_rd_n, usb_wr_n, usb_oe_n;
+  logic mdc, phy_reset_n;
+  wire  mdio;
+  logic [3:0] led;
+
+  logic [PORTS-1:0]               ports_up = 8'hFF;
+  logic                           init_done, flow_admit, current_tag;
+  logic [12:0]                    flow_limit;
+  logic [GROUPS-1:0]              group_enable;
+  logic [GROUPS-1:0][31:0]        group_prefix, group_mask;
+  logic [PORTS-1:0][PORT_CNT-1:0] port_events = '0;
+  logic [PORTS-1:0][15:0]         port_bytes = '0;
+  logic [GLOBAL_CNT-1:0][3:0]     global_inc = '0;
+  logic              pkt_tagged = 1'b0, pkt_tagged_tag = 1'b0, trk_pushed = 1'b0, trk_pushed_tag = 1'b0;
+  logic [PORTS-1:0]  pkt_done = '0, pkt_done_tag = '0;
+  logic [1:0]        rmw_accepted = '0, rmw_accepted_tag = '0, rmw_visible = '0, rmw_visible_tag = '0;
+  logic [GROUPS-1:0] trk_inserted = '0, trk_inserted_tag = '0;
+  logic [1:0]        ro_valid, ro_ready, ro_mode, ro_rdata_valid;
+  logic [1:0][19:0]  ro_addr;
+  logic [1:0][35:0]  ro_rdata;
+  logic         ft_key_rd_valid, ft_key_rd_tag, ft_key_rd_hit, ft_init_start, ft_empty_start, ft_empty_tag, ft_empty_done;
+  logic         ft_init_done;
+  logic [11:0]  ft_key_rd_index;
+  logic [103:0] ft_key_rd_key;
+  logic         trk_rd_valid, trk_rd_tag, trk_clear_valid, trk_clear_tag;
+  logic [3:0]   trk_rd_group;
+  logic [5:0]   trk_rd_index;
+  logic [71:0]  trk_rd_entry;
+  logic [6:0]   trk_rd_count;
+
+  always #5.5555 clk_core = !clk_core;
+  pullup (mdio);
+
+  host_top #(.CLEAR_SPAN_LOG2(CLEAR_SPAN_LOG2)) dut (.*);
+
+  ft245_model #(.SEED(SEED)) u_host (
+    .usb_clk, .usb_data, .usb_rxf_n, .usb_txe_n, .usb_rd_n, .usb_wr_n, .usb_oe_n,
+    .fpga_drive(dut.u_usb_bridge.u_phy.drive), .check(usb_rst_n));
+
+  for (genvar b = 0; b < 2; b++) begin : g_sram
+    sram_port_model #(.BANK(b)) u_sram (
+      .clk(clk_core), .rst_n(core_rst_n), .ro_valid(ro_valid[b]), .ro_ready(ro_ready[b]),
+      .ro_addr(ro_addr[b]), .ro_mode(ro_mode[b]), .ro_rdata_valid(ro_rdata_valid[b]),
+      .ro_rdata(ro_rdata[b]));
+  end
+
+  flow_table_model u_flows (.clk(clk_core), .*);
+  tracker_model #(.LATENCY(7)) u_trackers (.clk(clk_core), .*);
+  mdio_phy_model   u_phy (.mdc, .mdio, .frame_start(dut.u_mdio_master.busy));
+
+  int errors = 0;
+
+  task automatic fail(input string text);
+    $display("%0t ERROR %s", $time, text);
+    errors++;
+  endtask
+
+  // ==========================================================================
+  // Host commands and stream parser
+  // ==========================================================================
+
+  class Record;
+    byte unsigned bytes [$];
+  endclass
+
+  typedef struct {
+    bit          write;
+    logic [15:0] addr;
+    logic [31:0] data;
+    logic [31:0] mask;
+  } response_t;
+
+  response_t   responses [$];
+  Record       readout [$];
+  logic [31:0] last_read;
+  int          responses_seen = 0;
+
+  task automatic write_reg(input logic [15:0] addr, input logic [31:0] data);
+    response_t response;
+    response = '{write: 1'b1, addr: addr, data: 32'd0, mask: 32'd0};
+    responses.push_back(response);
+    u_host.to_device.push_back(8'h57);
+    u_host.to_device.push_back(addr[15:8]);
+    u_host.to_device.push_back(addr[7:0]);
+    for (int i = 3; i >= 0; i--) u_host.to_device.push_back(data[8*i +: 8]);
+    wait (responses.size() == 0);
+  endtask
+
+  task automatic read_reg(input logic [15:0] addr, input logic [31:0] expected,
+                          input logic [31:0] mask = 32'hFFFF_FFFF);
+    response_t response;
+    response = '{write: 1'b0, addr: addr, data: expected, mask: mask};
+    responses.push_back(response);
+    u_host.to_device.push_back(8'h52);
+    u_host.to_device.push_back(addr[15:8]);
+    u_host.to_device.push_back(addr[7:0]);
+    wait (responses.size() == 0);
+  endtask
+
+  function automatic int record_length(input byte unsigned head [$]);
+    case (head[0])
+      8'hA1: return 7;
+      8'hA2: return 3;
+      8'hB0: return 8;
+      8'hB1: return 16;
+      8'hB2: return 164;
+      8'hB3: return head.size() < 3 ? 3 : 3 + 9 * head[2];
+      8'hB4: return head.size() < 3 ? 3 : 3 + 4 * {head[1], head[2]};
+      8'hBF: return 6;
+      default: return 1;
+    endcase
+  endfunction
+
+  byte unsigned partial [$];
+
+  always @(posedge usb_clk) begin
+    while (u_host.from_device.size() != 0) begin
+      partial.push_back(u_host.from_device.pop_front());
+      if (partial.size() == record_length(partial)) begin
+        if (partial[0] == 8'hA1 || partial[0] == 8'hA2) begin
+          response_t expected;
+          responses_seen++;
+          if (responses.size() == 0) fail("unexpected response");
+          else begin
+            expected = responses.pop_front();
+            last_read = {partial[3], partial[4], partial[5], partial[6]};
+            if (expected.write != (partial[0] == 8'hA2) || {partial[1], partial[2]} != expected.addr)
+              fail($sformatf("response %02x for %04x", partial[0], expected.addr));
+            else if (!expected.write && ((last_read ^ expected.data) & expected.mask) != 0)
+              fail($sformatf("read %04x gave %08x, expected %08x", expected.addr, last_read, expected.data));
+          end
+        end else if (partial[0] >= 8'hB0 && partial[0] <= 8'hBF && partial[0] != 8'hB5) begin
+          Record record;
+          record = new;
+          record.bytes = partial;
+          readout.push_back(record);
+        end else begin
+          fail($sformatf("unframed byte %02x", partial[0]));
+        end
+        partial.delete();
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Counter stimulus and totals
+  // ==========================================================================
+
+  logic [31:0] totals [COUNTERS];
+
+  initial foreach (totals[c]) totals[c] = 0;
+
+  function automatic bit host_owned(input int g);
+    return g == int'(GC_SWAP_DELAYED) || g == int'(GC_EPOCH_INCOMPLETE) || g == int'(GC_USB_BAD_COMMAND)
+        || g == int'(GC_READOUT_WORDS) || g == int'(GC_EPOCHS);
+  endfunction
+
+  // Several ports and globals pulse in the same cycle
+  task automatic counter_burst(input int cycles);
+    repeat (cycles) begin
+      @(negedge clk_core);
+      for (int p = 0; p < PORTS; p++) begin
+        port_events[p] = ((cycle + p) % 5) == 0 ? 16'($urandom) : 16'd0;
+        port_bytes[p]  = 16'($urandom);
+        for (int i = 0; i < PORT_CNT; i++)
+          if (port_events[p][i])
+            totals[p*PORT_CNT + i] += i == PC_RX_BYTES ? 32'(port_bytes[p]) : 32'd1;
+      end
+      for (int g = 0; g < GLOBAL_CNT; g++) begin
+        global_inc[g] = 4'($urandom);
+        if (!host_owned(g)) totals[PORTS*PORT_CNT + g] += 32'(global_inc[g]);
+      end
+    end
+    @(negedge clk_core);
+    port_events = '0;
+    global_inc  = '0;
+  endtask
+
+  // ==========================================================================
+  // Expected readout
+  // ==========================================================================
+
+  int finished_readouts = 0;
+  int incomplete_readouts = 0;
+
+  function automatic void put(ref byte unsigned bytes [$], input logic [127:0] value, input int count);
+    for (int i = count - 1; i >= 0; i--) bytes.push_back(value[8*i +: 8]);
+  endfunction
+
+  function automatic logic [31:0] counter_value(input int c);
+    if (c == PORTS*PORT_CNT + GC_USB_BAD_COMMAND)  return 2;
+    if (c == PORTS*PORT_CNT + GC_SWAP_DELAYED)     return 0;
+    if (c == PORTS*PORT_CNT + GC_EPOCH_INCOMPLETE) return incomplete_readouts;
+    if (c == PORTS*PORT_CNT + GC_EPOCHS)           return finished_readouts;
+    if (c == PORTS*PORT_CNT + GC_READOUT_WORDS)    return g_sram[0].u_sram.reads + g_sram[1].u_sram.reads;
+    return totals[c];
+  endfunction
+
+  // Built when the readout starts, before any word of the tag is touched
+  Record expected [$];
+
+  task automatic build_expected(input bit tag, input int epoch, input int flows);
+    Record record;
+    expected.delete();
+
+    record = new;
+    put(record.bytes, {8'hB0, 32'(epoch), 8'(tag), 16'(flows)}, 8);
+    expected.push_back(record);
+
+    for (int i = 0; i < flows; i++) begin
+      if (u_flows.valid[tag][i]) begin
+        record = new;
+        put(record.bytes, {8'hB1, 16'(i), u_flows.keys[tag][i]}, 16);
+        expected.push_back(record);
+      end
+    end
+
+    for (int pair = 0; pair < flows * 8; pair++) begin
+      record = new;
+      put(record.bytes, {8'hB2, 16'(pair / 8), 8'(pair % 8)}, 4);
+      for (int w = 0; w < 16; w++) put(record.bytes, 40'(g_sram[0].u_sram.peek({tag, 15'(pair), 4'(w)})), 5);
+      for (int w = 0; w < 16; w++) put(record.bytes, 40'(g_sram[1].u_sram.peek({tag, 15'(pair), 4'(w)})), 5);
+      expected.push_back(record);
+    end
+
+    for (int g = 0; g < GROUPS; g++) begin
+      record = new;
+      put(record.bytes, {8'hB3, 8'(g), 8'(u_trackers.count[tag][g])}, 3);
+      for (int i = 0; i < u_trackers.count[tag][g]; i++) put(record.bytes, u_trackers.entries[tag][g][i], 9);
+      expected.push_back(record);
+    end
+
+    // Counter values are filled in when the record arrives
+    record = new;
+    put(record.bytes, {8'hB4, 16'(COUNTERS)}, 3);
+    expected.push_back(record);
+
+    record = new;
+    put(record.bytes, {8'hBF, 32'(epoch), 8'h00}, 6);
+    expected.push_back(record);
+  endtask
+
+  function automatic string show(input Record record, input int limit = 12);
+    string text = "";
+    for (int i = 0; i < record.bytes.size() && i < limit; i++) text = {text, $sformatf("%02x ", record.bytes[i])};
+    return text;
+  endfunction
+
+  // Takes the received records of one epoch, BEGIN through END
+  task automatic collect_epoch(output Record records [$]);
+    records.delete();
+    forever begin
+      Record record;
+      wait (readout.size() != 0);
+      record = readout.pop_front();
+      records.push_back(record);
+      if (record.bytes[0] == 8'hBF) break;
+    end
+  endtask
+
+  task automatic compare_epoch(input string name);
+    Record records [$];
+    collect_epoch(records);
+    foreach (expected[i]) begin
+      if (expected[i].bytes[0] == 8'hB4) begin
+        expected[i].bytes = expected[i].bytes[0:2];
+        for (int c = 0; c < COUNTERS; c++) put(expected[i].bytes, 128'(counter_value(c)), 4);
+      end
+    end
+    if (records.size() != expected.size()) fail($sformatf("%s: %0d records, %0d expected", name, records.size(), expected.size()));
+    for (int i = 0; i < records.size() && i < expected.size(); i++) begin
+      if (records[i].bytes != expected[i].bytes) begin
+        fail($sformatf("%s: record %0d differs\n  got      %s\n  expected %s", name, i,
+                       show(records[i], 200), show(expected[i], 200)));
+        break;
+      end
+    end
+    $display("%0t %s: %0d records compared", $time, name, records.size());
+  endtask
+
+  // ==========================================================================
+  // Content of one epoch
+  // ==========================================================================
+
+  task automatic fill_epoch(input bit tag, input int keys, input int flows);
+    for (int i = 0; i < keys; i++) begin
+      u_flows.valid[tag][i] = 1'b1;
+      u_flows.keys[tag][i]  = {$urandom, $urandom, $urandom, 8'($urandom)};
+    end
+    for (int b = 0; b < 2; b++)
+      for (int a = 0; a < flows * 128; a++)
+        if (($urandom % 4) != 0) begin
+          if (b == 0) g_sram[0].u_sram.words[{tag, 19'(a)}] = {4'($urandom), $urandom};
+          else        g_sram[1].u_sram.words[{tag, 19'(a)}] = {4'($urandom), $urandom};
+        end
+    for (int g = 0; g < GROUPS; g++) begin
+      u_trackers.count[tag][g] = ($urandom % 3 == 0) ? 0 : $urandom % 7;
+      if (g == 5) u_trackers.count[tag][g] = 64;
+      for (int i = 0; i < u_trackers.count[tag][g]; i++)
+        u_trackers.entries[tag][g][i] = {$urandom, $urandom, 8'($urandom)};
+    end
+  endtask
+
+  function automatic int nonzero_words(input bit tag, input int flows);
+    int count = 0;
+    for (int a = 0; a < flows * 128; a++) begin
+      if (g_sram[0].u_sram.peek({tag, 19'(a)}) != 0) count++;
+      if (g_sram[1].u_sram.peek({tag, 19'(a)}) != 0) count++;
+    end
+    return count;
+  endfunction
+
+  // One packet of the old tag finishes only after the swap
+  int done_cycle = 0, cycle = 0;
+
+  always @(posedge clk_core) cycle++;
+
+  task automatic packet_across_swap();
+    bit tag;
+    @(negedge clk_core);
+    tag = current_tag;
+    pkt_tagged = 1'b1;
+    pkt_tagged_tag = tag;
+    @(negedge clk_core);
+    pkt_tagged = 1'b0;
+    rmw_accepted = 2'b11;
+    rmw_accepted_tag = {tag, tag};
+    @(negedge clk_core);
+    rmw_accepted = 2'b00;
+    wait (current_tag != tag);
+    repeat (300) @(negedge clk_core);
+    rmw_visible = 2'b11;
+    rmw_visible_tag = {tag, tag};
+    pkt_done[3] = 1'b1;
+    pkt_done_tag[3] = tag;
+    done_cycle = cycle;
+    @(negedge clk_core);
+    rmw_visible = 2'b00;
+    pkt_done = '0;
+  endtask
+
+  // ==========================================================================
+  // Sequence
+  // ==========================================================================
+
+  initial begin
+    int flows;
+    void'($urandom(SEED));
+    #300;
+    core_rst_n = 1'b1;
+    usb_rst_n  = 1'b1;
+
+    // Init clear
+    do read_reg(REG_STATUS, 32'd0, 32'd0); while (!last_read[0]);
+    for (int b = 0; b < 2; b++) begin
+      int expected_words, touched, clears;
+      expected_words = 1 << CLEAR_SPAN_LOG2;
+      touched = b == 0 ? g_sram[0].u_sram.touched.size() : g_sram[1].u_sram.touched.size();
+      clears  = b == 0 ? g_sram[0].u_sram.clears : g_sram[1].u_sram.clears;
+      if (touched != expected_words || clears != expected_words)
+        fail($sformatf("init cleared %0d words of bank %0d (%0d distinct), %0d expected", clears, b, touched, expected_words));
+    end
+    for (int a = 0; a < (1 << (CLEAR_SPAN_LOG2 - 1)); a++)
+      for (int t = 0; t < 2; t++)
+        if (!g_sram[0].u_sram.touched.exists({t[0], 19'(a)}) || !g_sram[1].u_sram.touched.exists({t[0], 19'(a)}))
+          fail($sformatf("init missed address %05x", {t[0], 19'(a)}));
+    if (u_flows.inits != 1 || u_trackers.clears[0] != 1 || u_trackers.clears[1] != 1)
+      fail("flow table or tracker init missing");
+
+    // Register map
+    u_host.to_device.push_back(8'h00);
+    u_host.to_device.push_back(8'hFF);
+    read_reg(REG_ID, 32'h7E1A_0000);
+    read_reg(REG_CONTROL, 32'h3);
+    write_reg(REG_EPOCH_PERIOD, PERIOD);
+    read_reg(REG_EPOCH_PERIOD, PERIOD);
+    write_reg(REG_FLOW_LIMIT, 0);
+    read_reg(REG_FLOW_LIMIT, 1);
+    write_reg(REG_FLOW_LIMIT, 5000);
+    read_reg(REG_FLOW_LIMIT, 4096);
+    write_reg(REG_FLOW_LIMIT, 2);
+    read_reg(REG_FLOW_LIMIT, 2);
+    read_reg(REG_CLEAR_MARGIN, 1048576);
+    write_reg(REG_CLEAR_MARGIN, MARGIN);
+    read_reg(REG_CLEAR_MARGIN, MARGIN);
+    read_reg(REG_GROUP_ENABLE, 1);
+    write_reg(REG_GROUP_ENABLE, 32'hA5A5);
+    read_reg(REG_GROUP_ENABLE, 32'hA5A5);
+    write_reg(REG_GROUP_BASE + 6, 32'h0A00_0000);
+    write_reg(REG_GROUP_BASE + 7, 32'hFF00_0000);
+    read_reg(REG_GROUP_BASE + 6, 32'h0A00_0000);
+    read_reg(REG_GROUP_BASE + 7, 32'hFF00_0000);
+    read_reg(REG_GROUP_BASE + 8, 32'h0);
+    if (group_prefix[3] != 32'h0A00_0000 || group_mask[3] != 32'hFF00_0000 || group_enable != 16'hA5A5)
+      fail("group rule outputs");
+    write_reg(REG_PHY_CONTROL, 1);
+    if (phy_reset_n) fail("phy_reset_n not asserted");
+    write_reg(REG_PHY_CONTROL, 0);
+    if (!phy_reset_n) fail("phy_reset_n not released");
+    read_reg(16'h0050, 32'h0);
+    read_reg(16'h0190, 32'h0);
+    read_reg(REG_EPOCH_NUMBER, 0);
+    read_reg(REG_STATUS, 32'h0000_FF01);
+    if (!flow_admit || !led[0]) fail("admit or init LED");
+
+    // MDIO write, then read back through the PHY model
+    write_reg(REG_MDIO, {5'd0, 1'b0, 5'd1, 5'd4, 16'hBEEF});
+    do read_reg(REG_MDIO, 32'd0, 32'd0); while (last_read[31]);
+    write_reg(REG_MDIO, {5'd0, 1'b1, 5'd1, 5'd4, 16'h0000});
+    do read_reg(REG_MDIO, 32'd0, 32'd0); while (last_read[31]);
+    read_reg(REG_MDIO, {5'd0, 1'b1, 5'd1, 5'd4, 16'hBEEF});
+    write_reg(REG_MDIO, {5'd0, 1'b1, 5'd1, 5'd9, 16'h0000});
+    do read_reg(REG_MDIO, 32'd0, 32'd0); while (last_read[31]);
+    read_reg(REG_MDIO, {5'd0, 1'b1, 5'd1, 5'd9, 16'h1009});
+
+    // Counters from many sources in one cycle, read back
+    counter_burst(40);
+    repeat (200) @(posedge clk_core);
+    read_reg(REG_PORT_CNT + 16'(3 * PORT_CNT + PC_RX_BYTES), totals[3 * PORT_CNT + PC_RX_BYTES]);
+    read_reg(REG_PORT_CNT + 16'(7 * PORT_CNT + PC_TELEMETRY_OK), totals[7 * PORT_CNT + PC_TELEMETRY_OK]);
+    read_reg(REG_GLOBAL_CNT + 16'(GC_RMW_1), totals[PORTS * PORT_CNT + GC_RMW_1]);
+    read_reg(REG_GLOBAL_CNT + 16'(GC_USB_BAD_COMMAND), 2);
+
+    // ------------------------------------------------------------ epoch 0
+    // Tag 0 was sampled at init, so the span limits its readout
+    fill_epoch(1'b0, 3, SPAN_FLOWS);
+    fork packet_across_swap(); join_none
+    wait (dut.readout_start);
+    if (done_cycle == 0 || cycle <= done_cycle) fail("readout started before the old tag drained");
+    build_expected(1'b0, 0, SPAN_FLOWS);
+    compare_epoch("epoch 0");
+    finished_readouts++;
+    if (nonzero_words(1'b0, SPAN_FLOWS) != 0) fail("epoch 0 half not clean");
+    if (u_trackers.clears[0] != 2 || u_flows.empties[0] != 1) fail("epoch 0 trackers or table not emptied");
+
+    // ------------------------------------------------------------ epoch 1
+    // The host stops reading, so the deadline turns the rest clear-only
+    fill_epoch(1'b1, 2, SPAN_FLOWS);
+    counter_burst(10);
+    wait (dut.readout_start);
+    u_host.host_reading = 1'b0;
+    build_expected(1'b1, 1, SPAN_FLOWS);
+    wait (dut.u_readout_engine.incomplete);
+    incomplete_readouts++;
+    wait (dut.readout_clean);
+    if (nonzero_words(1'b1, SPAN_FLOWS) != 0) fail("epoch 1 half not clean after clear-only");
+    repeat (PERIOD / 4) @(posedge clk_core);
+    u_host.host_reading = 1'b1;
+    begin
+      Record records [$];
+      int banks;
+      banks = 0;
+      collect_epoch(records);
+      foreach (records[i]) begin
+        if (records[i].bytes[0] == 8'hB3 || records[i].bytes[0] == 8'hB4) fail("epoch 1 sent a record after the deadline");
+        if (records[i].bytes[0] != 8'hBF && records[i].bytes != expected[i].bytes)
+          fail($sformatf("epoch 1 record %0d differs: %s", i, show(records[i])));
+        if (records[i].bytes[0] == 8'hB2) banks++;
+      end
+      if (records[$].bytes[5] != 8'h01) fail("epoch 1 EPOCH_END not flagged incomplete");
+      if (banks == 0 || banks == SPAN_FLOWS * 8) fail($sformatf("epoch 1 sent %0d BANKS records", banks));
+      $display("%0t epoch 1: %0d BANKS records before the deadline, END flags %02x", $time, banks, records[$].bytes[5]);
+    end
+    finished_readouts++;
+
+    // ------------------------------------------------------------ epoch 2
+    // Tag 0 sampled FLOW_LIMIT = 2 when it was emptied
+    flows = 2;
+    fill_epoch(1'b0, 2, flows);
+    counter_burst(10);
+    wait (dut.readout_start);
+    build_expected(1'b0, 2, flows);
+    compare_epoch("epoch 2");
+    finished_readouts++;
+    if (nonzero_words(1'b0, flows) != 0) fail("epoch 2 half not clean");
+
+    // ------------------------------------------------------------ epoch 3
+    // Readout disabled, the half is cleared without records
+    write_reg(REG_CONTROL, 32'h1);
+    fill_epoch(1'b1, 2, flows);
+    wait (dut.readout_start);
+    wait (dut.readout_clean);
+    if (nonzero_words(1'b1, flows) != 0) fail("epoch 3 half not clean");
+    repeat (2000) @(posedge clk_core);
+    if (readout.size() != 0) fail("records sent with readout disabled");
+    finished_readouts++;
+
+    read_reg(REG_GLOBAL_CNT + 16'(GC_EPOCH_INCOMPLETE), 1);
+    read_reg(REG_GLOBAL_CNT + 16'(GC_SWAP_DELAYED), 0);
+    read_reg(REG_GLOBAL_CNT + 16'(GC_EPOCHS), 4);
+    read_reg(REG_GLOBAL_CNT + 16'(GC_READOUT_WORDS), g_sram[0].u_sram.reads + g_sram[1].u_sram.reads);
+    read_reg(REG_EPOCH_NUMBER, 4);
+
+    $display("tb_host_top: %0d responses, %0d errors", responses_seen, errors);
+    if (errors != 0) $fatal(1, "tb_host_top FAILED");
+    $display("tb_host_top PASSED");
+    $finish;
+  end
+
+  initial begin
+    #8ms;
+    $fatal(1, "tb_host_top TIMEOUT");
+  end
+
+endmodule
