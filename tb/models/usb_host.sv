@@ -1,0 +1,470 @@
+// ============================================================================
+// usb_host.sv : host side of a synchronous 245 USB FIFO bridge
+// ============================================================================
+
+`timescale 1ps/1ps
+
+module usb_host #(
+  parameter logic [31:0] ID_VALUE = 32'h7E1A_0000
+) (
+  output logic       usb_clk,
+  inout  wire  [7:0] usb_data,
+  output logic       rxf_n,
+  output logic       txe_n,
+  input  logic       rd_n,
+  input  logic       wr_n,
+  input  logic       oe_n
+);
+
+  import tb_pkg::*;
+
+  // ---------------------------------------------------------------- figures
+  localparam real PERIOD_PS    = 1.0e6 / 60.0;
+  localparam real T_CO_PS      = 7000.0;
+  localparam int  TX_CAPACITY  = 1024;
+  localparam int  PACKET_BYTES = 512;
+  localparam real PACKET_PS    = 10.0e6;
+  localparam real POLL_PS      = 2.0e6;
+
+  // ---------------------------------------------------------------- clock
+  initial begin
+    longint half;
+    usb_clk = 1'b0;
+    half    = 0;
+    forever begin
+      half++;
+      #(real'(half) * PERIOD_PS / 2.0 + 1000.0 - $realtime);
+      usb_clk = ~usb_clk;
+    end
+  end
+
+  // ---------------------------------------------------------------- buffers
+  logic [7:0] rx_queue [$];
+  int         tx_count     = 0;
+  real        stall_until  = 0.0;
+  logic [7:0] data_out     = 8'h00;
+  logic [7:0] next_data    = 8'h00;
+  logic       next_rxf_n   = 1'b1;
+  logic       next_txe_n   = 1'b0;
+  integer     rx_fd        = 0;
+  real        last_rx_time = 0.0;
+  int         pending      = 0;
+
+  initial begin
+    rxf_n = 1'b1;
+    txe_n = 1'b1;
+  end
+
+  task automatic send_command(input logic [7:0] op, input logic [15:0] addr, input logic [31:0] data);
+    rx_queue.push_back(op);
+    rx_queue.push_back(addr[15:8]);
+    rx_queue.push_back(addr[7:0]);
+    if (op == 8'h57) begin
+      rx_queue.push_back(data[31:24]);
+      rx_queue.push_back(data[23:16]);
+      rx_queue.push_back(data[15:8]);
+      rx_queue.push_back(data[7:0]);
+    end
+    pending++;
+  endtask
+
+  // USB packets leave the transmit buffer one at a time unless the host stalls
+  initial forever begin
+    #(PACKET_PS);
+    if ($realtime >= stall_until)
+      tx_count = (tx_count > PACKET_BYTES) ? tx_count - PACKET_BYTES : 0;
+  end
+
+  // ---------------------------------------------------------------- record parser
+  logic [7:0] record [16];
+  int         record_pos  = 0;
+  int         record_len  = 0;
+  bit         in_epoch    = 1'b0;
+  bit         desync      = 1'b0;
+
+  function automatic int fixed_length(input logic [7:0] kind);
+    case (kind)
+      8'hA1:   return 7;
+      8'hA2:   return 3;
+      8'hB0:   return 8;
+      8'hB1:   return 16;
+      8'hB2:   return 164;
+      8'hB3:   return -1;
+      8'hB4:   return -1;
+      8'hBF:   return 6;
+      default: return 0;
+    endcase
+  endfunction
+
+  // ---------------------------------------------------------------- receive log
+  // Bytes before t0 are kept and written with negative times once t0 is known.
+  // A READ_DATA record is held until complete, so the answer to an injected
+  // read can go to its own file and usb_rx.txt keeps only the case's traffic.
+  integer     injected_fd = 0;
+  int         injected    = 0;
+  real        early_time  [$];
+  logic [7:0] early_value [$];
+  real        held_time   [8];
+  logic [7:0] held_value  [8];
+  int         held_count  = 0;
+
+  task automatic write_byte(input integer fd, input real at, input logic [7:0] value);
+    if (!t0_valid) begin
+      early_time.push_back(at);
+      early_value.push_back(value);
+    end else if (fd != 0) begin
+      $fdisplay(fd, "%0d %02x", rel_ns(at), value);
+    end
+  endtask
+
+  function automatic void flush_early();
+    while (early_time.size() > 0) begin
+      if (rx_fd != 0)
+        $fdisplay(rx_fd, "%0d %02x", rel_ns(early_time[0]), early_value[0]);
+      void'(early_time.pop_front());
+      void'(early_value.pop_front());
+    end
+  endfunction
+
+  task automatic release_held(input integer fd);
+    for (int i = 0; i < held_count; i++)
+      write_byte(fd, held_time[i], held_value[i]);
+    held_count = 0;
+  endtask
+
+  task automatic record_done();
+    logic [15:0] addr;
+    logic [31:0] data;
+    addr = {record[1], record[2]};
+    data = {record[3], record[4], record[5], record[6]};
+    case (record[0])
+      8'hA1: begin
+        if (pending > 0)
+          pending--;
+        if (addr == 16'h0000 && data != ID_VALUE)
+          error($realtime, $sformatf("ID read returned %08x", data));
+        if (addr == 16'h0000 && injected > 0) begin
+          injected--;
+          release_held(injected_fd);
+        end else begin
+          release_held(rx_fd);
+        end
+        if (!t0_valid && addr == 16'h0002 && data[0]) begin
+          t0_ps    = $realtime;
+          t0_valid = 1'b1;
+          flush_early();
+          event_line($realtime, "init_done");
+          note($realtime, "init_done read, t0 set");
+        end
+      end
+      8'hA2:   if (pending > 0) pending--;
+      8'hB0:   in_epoch = 1'b1;
+      8'hBF:   in_epoch = 1'b0;
+      default: ;
+    endcase
+    record_pos = 0;
+  endtask
+
+  task automatic receive_byte(input logic [7:0] value);
+    last_rx_time = $realtime;
+    if (desync) begin
+      write_byte(rx_fd, $realtime, value);
+      return;
+    end
+    if (record_pos == 0) begin
+      record_len = fixed_length(value);
+      if (record_len == 0) begin
+        error($realtime, $sformatf("usb record type %02x unknown, stream not parsed further", value));
+        desync = 1'b1;
+        write_byte(rx_fd, $realtime, value);
+        return;
+      end
+    end
+    if (value == 8'hA1 && record_pos == 0 || record[0] == 8'hA1 && record_pos > 0) begin
+      held_time[held_count]  = $realtime;
+      held_value[held_count] = value;
+      held_count++;
+    end else begin
+      write_byte(rx_fd, $realtime, value);
+    end
+    if (record_pos < 16)
+      record[record_pos] = value;
+    record_pos++;
+    if (record_pos == 3 && record[0] == 8'hB3)
+      record_len = 3 + 9 * int'(record[2]);
+    if (record_pos == 3 && record[0] == 8'hB4)
+      record_len = 3 + 4 * int'({record[1], record[2]});
+    if (record_pos == record_len)
+      record_done();
+  endtask
+
+  // A reset can cut a record, so the parser restarts at a record boundary
+  task automatic resync();
+    release_held(rx_fd);
+    record_pos = 0;
+    in_epoch   = 1'b0;
+    pending    = 0;
+  endtask
+
+  // ---------------------------------------------------------------- bus cycle
+  bit  armed       = 1'b0;
+  int  quiet_edges = 0;
+  int  inject_seen = 0;
+  int  resync_seen = 0;
+
+  always @(posedge usb_clk) begin
+    logic       rd;
+    logic       wr;
+    logic       oe;
+    logic [7:0] bus;
+
+    rd  = rd_n;
+    wr  = wr_n;
+    oe  = oe_n;
+    bus = usb_data;
+
+    if (!armed) begin
+      if (rd === 1'b1 && wr === 1'b1 && oe === 1'b1)
+        quiet_edges++;
+      else
+        quiet_edges = 0;
+      if (quiet_edges >= 8 || t0_valid)
+        armed = 1'b1;
+    end
+
+    if (armed) begin
+      if ($isunknown(rd) || $isunknown(wr) || $isunknown(oe))
+        error($realtime, $sformatf("usb strobes unknown (rd_n %b wr_n %b oe_n %b)", rd, wr, oe));
+      if (oe === 1'b0 && bus !== data_out)
+        error($realtime, $sformatf("usb_data contention while oe_n low (bus %02x, host %02x)", bus, data_out));
+      if (wr === 1'b0 && oe === 1'b0)
+        error($realtime, "usb wr_n and oe_n low together");
+    end
+
+    // strobes while the usb domain is held in reset
+    if (usb_in_reset && ((wr === 1'b0 && txe_n === 1'b0) || (rd === 1'b0 && rxf_n === 1'b0)))
+      error($realtime, "usb transfer accepted while the usb domain is in reset");
+
+    // write toward the host
+    if (armed && wr === 1'b0 && txe_n === 1'b0) begin
+      if ($isunknown(bus))
+        error($realtime, "usb_data unknown during a write");
+      tx_count++;
+      receive_byte(bus);
+    end
+
+    // read from the host
+    if (armed && rd === 1'b0 && rxf_n === 1'b0) begin
+      if (oe !== 1'b0)
+        error($realtime, "usb read strobe with oe_n high");
+      void'(rx_queue.pop_front());
+    end
+
+    if (host_resync != resync_seen) begin
+      resync_seen = host_resync;
+      resync();
+    end
+
+    // injected read after a reset
+    if (host_inject != inject_seen) begin
+      inject_seen = host_inject;
+      injected++;
+      send_command(8'h52, 16'h0000, 32'h0);
+    end
+
+    next_rxf_n = (rx_queue.size() == 0);
+    next_data  = (rx_queue.size() == 0) ? data_out : rx_queue[0];
+    next_txe_n = (tx_count >= TX_CAPACITY);
+  end
+
+  // The host drives weakly; inverting its byte for 1 ps between edges shows a
+  // strong FPGA driver on the bus while oe_n is low.
+  always @(posedge usb_clk) begin
+    logic [7:0] word;
+    #(T_CO_PS);
+    rxf_n    = next_rxf_n;
+    txe_n    = next_txe_n;
+    data_out = next_data;
+    #(PERIOD_PS * 0.75 - T_CO_PS);
+    if (armed && oe_n === 1'b0) begin
+      word     = data_out;
+      data_out = ~word;
+      #1;
+      if (usb_data !== ~word)
+        error($realtime, "usb_data driven by the FPGA while oe_n low");
+      data_out = word;
+    end
+  end
+
+  assign (weak0, weak1) usb_data = oe_n ? 8'bz : data_out;
+
+  // ---------------------------------------------------------------- host script
+  bit  end_seen = 1'b0;
+  real quiet_ps = 20.0e6;
+
+  // Register fields are hexadecimal with a 0x prefix, decimal without.
+  // Returns -1 for a malformed or oversized field.
+  function automatic longint parse_number(input string text);
+    longint value;
+    int     start;
+    int     digit;
+    int     base;
+    value = 0;
+    base  = (text.len() > 2 && text[0] == "0" && (text[1] == "x" || text[1] == "X")) ? 16 : 10;
+    start = (base == 16) ? 2 : 0;
+    if (text.len() <= start || text.len() > 12)
+      return -1;
+    for (int i = start; i < text.len(); i++) begin
+      digit = nibble(text[i]);
+      if (digit < 0 || digit >= base)
+        return -1;
+      value = value * base + digit;
+    end
+    return (value < 64'h1_0000_0000) ? value : -1;
+  endfunction
+
+  function automatic int nibble(input byte c);
+    if (c >= "0" && c <= "9") return c - "0";
+    if (c >= "a" && c <= "f") return c - "a" + 10;
+    if (c >= "A" && c <= "F") return c - "A" + 10;
+    return -1;
+  endfunction
+
+  // The whole script is parsed first, so a bad line fails the run even when
+  // it follows END.
+  typedef enum int {C_WRITE, C_READ, C_STALL, C_END} command_e;
+
+  real    script_time  [$];
+  int     script_kind  [$];
+  longint script_addr  [$];
+  longint script_data  [$];
+
+  task load_script(input string file);
+    integer fd;
+    string  line;
+    string  word;
+    string  addr_text;
+    string  data_text;
+    real    at_ns;
+    real    value;
+    longint addr;
+    longint data;
+    int     fields;
+    int     line_no;
+    bit     good;
+    bit     has_end;
+    int     kind;
+
+    fd = $fopen(file, "r");
+    if (fd == 0) begin
+      error($realtime, $sformatf("cannot open %s", file));
+      return;
+    end
+    line_no = 0;
+    has_end = 1'b0;
+    while (!$feof(fd)) begin
+      line = "";
+      if ($fgets(line, fd) == 0)
+        break;
+      line_no++;
+      word   = "";
+      fields = $sscanf(line, "%f %s", at_ns, word);
+      if (fields <= 0 || line.substr(0, 0) == "#")
+        continue;
+
+      addr = 0;
+      data = 0;
+      good = 1'b0;
+      kind = C_END;
+      if (word == "W" && $sscanf(line, "%f %s %s %s", at_ns, word, addr_text, data_text) == 4) begin
+        addr = parse_number(addr_text);
+        data = parse_number(data_text);
+        good = addr >= 0 && addr < 65536 && data >= 0;
+        kind = C_WRITE;
+      end else if (word == "R" && $sscanf(line, "%f %s %s", at_ns, word, addr_text) == 3) begin
+        addr = parse_number(addr_text);
+        good = addr >= 0 && addr < 65536;
+        kind = C_READ;
+      end else if (word == "STALL" && $sscanf(line, "%f %s %f", at_ns, word, value) == 3) begin
+        data = longint'(value * 1000.0);
+        good = value >= 0.0;
+        kind = C_STALL;
+      end else if (word == "END" && fields == 2) begin
+        good = 1'b1;
+      end
+
+      if (!good) begin
+        error($realtime, $sformatf("host.txt line %0d unparsed", line_no));
+        continue;
+      end
+      script_time.push_back(at_ns);
+      script_kind.push_back(kind);
+      script_addr.push_back(addr);
+      script_data.push_back(data);
+      has_end = has_end || kind == C_END;
+    end
+    $fclose(fd);
+    if (!has_end)
+      error($realtime, "host.txt has no END line");
+  endtask
+
+  task run_script();
+    for (int i = 0; i < script_time.size(); i++) begin
+      if (t0_ps + script_time[i] * 1000.0 > $realtime)
+        #(t0_ps + script_time[i] * 1000.0 - $realtime);
+      case (script_kind[i])
+        C_WRITE: send_command(8'h57, 16'(script_addr[i]), 32'(script_data[i]));
+        C_READ:  send_command(8'h52, 16'(script_addr[i]), 32'h0);
+        C_STALL: stall_until = $realtime + real'(script_data[i]);
+        default: break;
+      endcase
+    end
+    end_seen = 1'b1;
+  endtask
+
+  initial begin
+    string case_arg;
+    string run_arg;
+    int    value;
+
+    if ($value$plusargs("run_dir=%s", run_arg)) begin
+      rx_fd       = $fopen($sformatf("%s/usb_rx.txt", run_arg), "w");
+      injected_fd = $fopen($sformatf("%s/usb_injected.txt", run_arg), "w");
+      $fdisplay(rx_fd, "# written by tb/models/usb_host.sv");
+      $fdisplay(injected_fd, "# written by tb/models/usb_host.sv, answers to reads issued after resets");
+    end
+    if ($value$plusargs("host_quiet_ns=%d", value))
+      quiet_ps = value * 1000.0;
+    if ($value$plusargs("case_dir=%s", case_arg))
+      load_script({case_arg, "/host.txt"});
+
+    // poll STATUS for init_done
+    #(POLL_PS);
+    while (!t0_valid) begin
+      if (pending == 0)
+        send_command(8'h52, 16'h0002, 32'h0);
+      #(POLL_PS);
+    end
+    pending = 0;
+
+    run_script();
+
+    // drain
+    forever begin
+      #(1.0e6);
+      if (end_seen && rx_queue.size() == 0 && record_pos == 0 && !in_epoch && pending == 0 &&
+          $realtime - last_rx_time >= quiet_ps && $realtime >= stall_until)
+        break;
+    end
+    done = 1'b1;
+  end
+
+  final begin
+    flush_early();
+    if (rx_fd != 0)
+      $fclose(rx_fd);
+    if (injected_fd != 0)
+      $fclose(injected_fd);
+  end
+
+endmodule

@@ -1,0 +1,423 @@
+// ============================================================================
+// tsa_tb.sv : top-level testbench of the telemetry sink analyzer
+// ============================================================================
+
+`timescale 1ps/1ps
+
+// ---------------------------------------------------------------- design probes
+`ifndef TSA_RESETS
+  `define TSA_RESETS dut.u_resets
+`endif
+`ifndef TSA_SWAP_TAG
+  `define TSA_SWAP_TAG dut.u_host.current_tag
+`endif
+`ifndef TSA_INIT_DONE
+  `define TSA_INIT_DONE dut.u_host.init_done
+`endif
+
+// Icarus cannot force a variable that has a continuous assignment, and a
+// netlist has no reset request nets, so both builds leave the forces out.
+`ifdef TSA_NETLIST
+  `define TSA_NO_FORCE
+`endif
+
+module tsa_tb #(
+  parameter int VARIANT         = 0,
+  parameter int CLEAR_SPAN_LOG2 = 12
+);
+
+  import tb_pkg::*;
+
+  // ---------------------------------------------------------------- board nets
+  logic            clk_ref;
+  logic [7:0]      rgmii_rxc;
+  logic [7:0][3:0] rgmii_rxd;
+  logic [7:0]      rgmii_rx_ctl;
+  wire  [7:0]      rgmii_txc;
+  wire  [7:0][3:0] rgmii_txd;
+  wire  [7:0]      rgmii_tx_ctl;
+  wire             mdc;
+  wire             mdio;
+  wire             phy_reset_n;
+  wire             usb_clk;
+  wire  [7:0]      usb_data;
+  wire             usb_rxf_n;
+  wire             usb_txe_n;
+  wire             usb_rd_n;
+  wire             usb_wr_n;
+  wire             usb_oe_n;
+  wire  [3:0]      led;
+  wire             sram_a_clk;
+  wire             sram_b_clk;
+  wire  [19:0]     sram_a_addr;
+  wire  [19:0]     sram_b_addr;
+  wire  [35:0]     sram_a_dq;
+  wire  [35:0]     sram_b_dq;
+  wire             sram_a_we_n;
+  wire             sram_b_we_n;
+  wire             sram_a_ce_n;
+  wire             sram_b_ce_n;
+
+  pullup (mdio);
+
+  // ---------------------------------------------------------------- design
+`ifdef TSA_NETLIST
+  tsa_top dut (
+`else
+  tsa_top #(
+    .VARIANT         (VARIANT),
+`ifdef TSA_SRAM_PHASE
+    .SRAM_PHASE      (`TSA_SRAM_PHASE),
+`endif
+    .CLEAR_SPAN_LOG2 (CLEAR_SPAN_LOG2)
+  ) dut (
+`endif
+    .clk_ref      (clk_ref),
+    .rgmii_rxc    (rgmii_rxc),
+    .rgmii_rxd    (rgmii_rxd),
+    .rgmii_rx_ctl (rgmii_rx_ctl),
+    .rgmii_txc    (rgmii_txc),
+    .rgmii_txd    (rgmii_txd),
+    .rgmii_tx_ctl (rgmii_tx_ctl),
+    .mdc          (mdc),
+    .mdio         (mdio),
+    .phy_reset_n  (phy_reset_n),
+    .usb_clk      (usb_clk),
+    .usb_data     (usb_data),
+    .usb_rxf_n    (usb_rxf_n),
+    .usb_txe_n    (usb_txe_n),
+    .usb_rd_n     (usb_rd_n),
+    .usb_wr_n     (usb_wr_n),
+    .usb_oe_n     (usb_oe_n),
+    .led          (led),
+    .sram_a_clk   (sram_a_clk),
+    .sram_b_clk   (sram_b_clk),
+    .sram_a_addr  (sram_a_addr),
+    .sram_b_addr  (sram_b_addr),
+    .sram_a_dq    (sram_a_dq),
+    .sram_b_dq    (sram_b_dq),
+    .sram_a_we_n  (sram_a_we_n),
+    .sram_b_we_n  (sram_b_we_n),
+    .sram_a_ce_n  (sram_a_ce_n),
+    .sram_b_ce_n  (sram_b_ce_n)
+  );
+
+  // ---------------------------------------------------------------- 25 MHz reference
+  initial begin
+    clk_ref = 1'b0;
+    forever begin
+      #20000;
+      clk_ref = ~clk_ref;
+    end
+  end
+
+  // ---------------------------------------------------------------- PHYs
+  for (genvar p = 0; p < 8; p++) begin : g_phy
+    rgmii_phy #(
+      .PORT      (p),
+      .TX_ACTIVE (VARIANT == 1 && p >= 4)
+    ) u_phy (
+      .rxc    (rgmii_rxc[p]),
+      .rxd    (rgmii_rxd[p]),
+      .rx_ctl (rgmii_rx_ctl[p]),
+      .txc    (rgmii_txc[p]),
+      .txd    (rgmii_txd[p]),
+      .tx_ctl (rgmii_tx_ctl[p])
+    );
+  end
+
+  // ---------------------------------------------------------------- SRAMs
+  zbt_sram #(.NAME("a"), .SEED(11)) u_sram_a (
+    .clk  (sram_a_clk),
+    .addr (sram_a_addr),
+    .we_n (sram_a_we_n),
+    .ce_n (sram_a_ce_n),
+    .dq   (sram_a_dq)
+  );
+
+  zbt_sram #(.NAME("b"), .SEED(23)) u_sram_b (
+    .clk  (sram_b_clk),
+    .addr (sram_b_addr),
+    .we_n (sram_b_we_n),
+    .ce_n (sram_b_ce_n),
+    .dq   (sram_b_dq)
+  );
+
+  // ---------------------------------------------------------------- USB host
+  usb_host #(.ID_VALUE(32'h7E1A_0000 | 32'(VARIANT))) u_host (
+    .usb_clk  (usb_clk),
+    .usb_data (usb_data),
+    .rxf_n    (usb_rxf_n),
+    .txe_n    (usb_txe_n),
+    .rd_n     (usb_rd_n),
+    .wr_n     (usb_wr_n),
+    .oe_n     (usb_oe_n)
+  );
+
+  // ---------------------------------------------------------------- reset forcing
+  // Domains 0 to 7 are the receive ports. The event tables hold codes, not
+  // strings, because Icarus cannot index a queue of strings.
+  localparam int D_CORE = 8;
+  localparam int D_TX   = 9;
+  localparam int D_USB  = 10;
+
+  function automatic string domain_name(input int domain);
+    case (domain)
+      D_CORE:  return "core";
+      D_TX:    return "tx";
+      D_USB:   return "usb";
+      default: return $sformatf("rx%0d", domain);
+    endcase
+  endfunction
+
+  function automatic int domain_code(input string text);
+    if (text == "core") return D_CORE;
+    if (text == "tx")   return D_TX;
+    if (text == "usb")  return D_USB;
+    if (text.len() == 3 && text.substr(0, 1) == "rx" && text[2] >= "0" && text[2] <= "7")
+      return text[2] - "0";
+    return -1;
+  endfunction
+
+  task automatic force_reset(input int domain, input bit value);
+`ifdef TSA_NO_FORCE
+    error($realtime, $sformatf("reset %s cannot be forced in this build", domain_name(domain)));
+`else
+    if (value) begin
+      case (domain)
+        D_CORE:  force `TSA_RESETS.rst_req_core  = 1'b1;
+        D_TX:    force `TSA_RESETS.rst_req_tx    = 1'b1;
+        D_USB:   force `TSA_RESETS.rst_req_usb   = 1'b1;
+        0:       force `TSA_RESETS.rst_req_rx[0] = 1'b1;
+        1:       force `TSA_RESETS.rst_req_rx[1] = 1'b1;
+        2:       force `TSA_RESETS.rst_req_rx[2] = 1'b1;
+        3:       force `TSA_RESETS.rst_req_rx[3] = 1'b1;
+        4:       force `TSA_RESETS.rst_req_rx[4] = 1'b1;
+        5:       force `TSA_RESETS.rst_req_rx[5] = 1'b1;
+        6:       force `TSA_RESETS.rst_req_rx[6] = 1'b1;
+        default: force `TSA_RESETS.rst_req_rx[7] = 1'b1;
+      endcase
+    end else begin
+      case (domain)
+        D_CORE:  release `TSA_RESETS.rst_req_core;
+        D_TX:    release `TSA_RESETS.rst_req_tx;
+        D_USB:   release `TSA_RESETS.rst_req_usb;
+        0:       release `TSA_RESETS.rst_req_rx[0];
+        1:       release `TSA_RESETS.rst_req_rx[1];
+        2:       release `TSA_RESETS.rst_req_rx[2];
+        3:       release `TSA_RESETS.rst_req_rx[3];
+        4:       release `TSA_RESETS.rst_req_rx[4];
+        5:       release `TSA_RESETS.rst_req_rx[5];
+        6:       release `TSA_RESETS.rst_req_rx[6];
+        default: release `TSA_RESETS.rst_req_rx[7];
+      endcase
+    end
+`endif
+  endtask
+
+  // ---------------------------------------------------------------- events
+  localparam int  EVENT_WORKERS = 32;
+  localparam real USB_CYCLE_PS  = 1.0e6 / 60.0;
+
+  typedef enum int {E_RESET, E_CLOCKSTOP, E_PPM} event_e;
+
+  real event_at      [$];
+  int  event_kind    [$];
+  int  event_target  [$];
+  real event_amount  [$];
+  bit  events_loaded = 1'b0;
+
+  task automatic run_reset(input int domain, input real duration_ps);
+    bit usb_early;
+
+    note($realtime, $sformatf("reset %s for %0.0f ns", domain_name(domain), duration_ps / 1000.0));
+    force_reset(domain, 1'b1);
+    if (domain == D_CORE) begin
+      core_reset_ps = $realtime;
+      core_in_reset = 1'b1;
+    end
+
+    // A usb read is queued before the release, so the bridge must take it in
+    // its first cycle out of reset and in none before. Strobes are checked
+    // from three usb cycles after the assertion.
+    usb_early = domain == D_USB && duration_ps > 3.0 * USB_CYCLE_PS;
+    if (usb_early) begin
+      host_inject++;
+      #(3.0 * USB_CYCLE_PS);
+      usb_in_reset = 1'b1;
+      #(duration_ps - 3.0 * USB_CYCLE_PS);
+      usb_in_reset = 1'b0;
+    end else begin
+      #(duration_ps);
+    end
+
+    force_reset(domain, 1'b0);
+    core_in_reset = core_in_reset && domain != D_CORE;
+    if (!usb_early)
+      host_inject++;
+    if (domain == D_CORE || domain == D_USB)
+      host_resync++;
+
+    if (domain < 8) begin
+      phy_kick[domain]++;
+    end else if (domain == D_CORE || domain == D_TX) begin
+      for (int p = 0; p < 8; p++)
+        phy_kick[p]++;
+    end
+  endtask
+
+  task automatic run_event(input int index);
+    int  target;
+    real amount;
+
+    if (event_at[index] > $realtime)
+      #(event_at[index] - $realtime);
+    target = event_target[index];
+    amount = event_amount[index];
+    case (event_kind[index])
+      E_RESET:
+        run_reset(target, amount * 1000.0);
+      E_CLOCKSTOP: begin
+        phy_stop_from[target] = $realtime;
+        phy_stop_to[target]   = $realtime + amount * 1000.0;
+        note($realtime, $sformatf("clock of port %0d stopped for %0.0f ns", target, amount));
+      end
+      default: begin
+        phy_ppm[target] = amount;
+        note($realtime, $sformatf("port %0d at %0.1f ppm", target, amount));
+      end
+    endcase
+  endtask
+
+  task run_events(input string file);
+    integer fd;
+    string  line;
+    string  kind;
+    string  target;
+    real    at_ns;
+    real    amount;
+    int     fields;
+    int     line_no;
+    int     code;
+    int     port;
+
+    fd = $fopen(file, "r");
+    if (fd == 0)
+      return;
+    line_no = 0;
+    while (!$feof(fd)) begin
+      line = "";
+      if ($fgets(line, fd) == 0)
+        break;
+      line_no++;
+      kind   = "";
+      fields = $sscanf(line, "%f %s %s %f", at_ns, kind, target, amount);
+      if (fields <= 0 || line.substr(0, 0) == "#")
+        continue;
+
+      code = -1;
+      port = (target.len() == 1 && target[0] >= "0" && target[0] <= "7") ? target[0] - "0" : -1;
+      if (kind == "reset")
+        code = E_RESET;
+      else if (kind == "clockstop")
+        code = E_CLOCKSTOP;
+      else if (kind == "ppm")
+        code = E_PPM;
+      if (code == E_RESET)
+        port = domain_code(target);
+      if (fields != 4 || code < 0 || port < 0 || amount < 0.0 && code != E_PPM) begin
+        error($realtime, $sformatf("events.txt line %0d unparsed", line_no));
+        continue;
+      end
+      event_at.push_back(t0_ps + at_ns * 1000.0);
+      event_kind.push_back(code);
+      event_target.push_back(port);
+      event_amount.push_back(amount);
+    end
+    $fclose(fd);
+    events_loaded = 1'b1;
+  endtask
+
+  // Event i runs in worker i mod 32, so resets and clock stops can overlap
+  for (genvar w = 0; w < EVENT_WORKERS; w++) begin : g_event
+    initial begin
+      wait (events_loaded);
+      for (int i = w; i < event_at.size(); i += EVENT_WORKERS)
+        run_event(i);
+    end
+  end
+
+  // ---------------------------------------------------------------- probes
+`ifndef TSA_NO_PROBES
+  // A swap is a change of the current tag with the core out of reset. The
+  // check waits 1 ps, so a tag cleared by a reset is seen with init_done low.
+  initial forever begin
+    real swap_time;
+    @(`TSA_SWAP_TAG);
+    swap_time = $realtime;
+    #1;
+    if (t0_valid && !core_in_reset && `TSA_INIT_DONE === 1'b1)
+      event_line_at(swap_time, $sformatf("swap %0d", `TSA_SWAP_TAG));
+  end
+
+  initial forever begin
+    @(posedge `TSA_INIT_DONE);
+    if (t0_valid && $realtime > t0_ps)
+      event_line($realtime, "init_done");
+  end
+`endif
+
+  // ---------------------------------------------------------------- run control
+  initial begin
+    string  case_arg;
+    longint timeout_ns;
+    longint init_timeout_ns;
+    longint stop_ns;
+
+    if ($value$plusargs("case_dir=%s", case_arg))
+      case_dir = case_arg;
+    else
+      error($realtime, "no +case_dir given");
+    if (!$test$plusargs("run_dir="))
+      error($realtime, "no +run_dir given");
+    timeout_ns      = 10_000_000;
+    init_timeout_ns = 50_000_000;
+    stop_ns         = -1;
+    void'($value$plusargs("timeout_ns=%d", timeout_ns));
+    void'($value$plusargs("init_timeout_ns=%d", init_timeout_ns));
+    void'($value$plusargs("stop_ns=%d", stop_ns));
+    open_events();
+
+    fork
+      begin
+        wait (t0_valid);
+        run_events({case_dir, "/events.txt"});
+      end
+    join_none
+
+    forever begin
+      #1000000;
+      if (done)
+        break;
+      if (t0_valid && stop_ns >= 0 && rel_ns($realtime) >= stop_ns)
+        break;
+      if (!t0_valid && $realtime >= real'(init_timeout_ns) * 1000.0) begin
+        error($realtime, $sformatf("time-out, init_done not read within %0d ns", init_timeout_ns));
+        break;
+      end
+      if (t0_valid && rel_ns($realtime) >= timeout_ns) begin
+        error($realtime, $sformatf("time-out, run not finished %0d ns after t0", timeout_ns));
+        break;
+      end
+    end
+
+    if (errors == 0) begin
+      $display("tb: PASS at %0d ns after t0", rel_ns($realtime));
+      $finish;
+    end else begin
+      $display("tb: FAIL with %0d errors", errors);
+      $fatal(1, "testbench checks failed");
+    end
+  end
+
+endmodule
