@@ -28,23 +28,66 @@ for bel in ctx.getBels():
         if x0 <= location.x <= x1 and y0 <= location.y <= y1:
             capacity[name] += 1
 
+# ---------------------------------------------------------------- clusters
+# Packing names the cells of carry chains and distributed RAMs it creates
+# generically, so a cluster can mix named and unnamed cells. The placer can't
+# legalise a cluster whose cells sit in different regions, so every cluster
+# follows the region of its named cells.
+CLUSTER_PORTS = {"FCI", "FCO", "WD0", "WD1", "WAD0", "WAD1", "WAD2", "WAD3",
+                 "WDO0", "WDO1", "WDO2", "WDO3", "WADO0", "WADO1", "WADO2", "WADO3",
+                 "WCK", "WRE", "WCKO", "WREO"}
+
+parent = {}
+
+
+def find(name):
+    while parent.setdefault(name, name) != name:
+        parent[name] = parent[parent[name]]
+        name = parent[name]
+    return name
+
+
+for net_name, net in ctx.nets:
+    driver = net.driver
+    if driver.cell is None or driver.port not in CLUSTER_PORTS:
+        continue
+    for user in net.users:
+        if user.cell is not None and user.port in CLUSTER_PORTS:
+            parent[find(user.cell.name)] = find(driver.cell.name)
+
 # ---------------------------------------------------------------- constrain
 for name, x0, y0, x1, y1, _ in REGIONS:
     ctx.createRectangularRegion(name, x0, y0, x1, y1)
 
+SKIPPED_TYPES = ("TRELLIS_IO", "EHXPLLL", "DCCA", "IOLOGIC", "SIOLOGIC")
 patterns = [(name, re.compile(pattern)) for name, *_, pattern in REGIONS]
+choice = {}
+for cell_name, cell in ctx.cells:
+    if cell.type in SKIPPED_TYPES:
+        continue
+    region = next((name for name, pattern in patterns if pattern.search(cell_name)), None)
+    root = find(cell_name)
+    if region is not None:
+        choice.setdefault(root, set()).add(region)
+
 members = {name: 0 for name, *_ in REGIONS}
 combinational = {name: 0 for name, *_ in REGIONS}
+mixed = 0
 for cell_name, cell in ctx.cells:
-    if cell.type in ("TRELLIS_IO", "EHXPLLL", "DCCA", "IOLOGIC", "SIOLOGIC"):
+    if cell.type in SKIPPED_TYPES:
         continue
-    for name, pattern in patterns:
-        if pattern.search(cell_name):
-            ctx.constrainCellToRegion(cell_name, name)
-            members[name] += 1
-            if cell.type == "TRELLIS_COMB":
-                combinational[name] += 1
-            break
+    regions = choice.get(find(cell_name), set())
+    if len(regions) != 1:
+        mixed += len(regions) > 1
+        continue
+    region = next(iter(regions))
+    ctx.constrainCellToRegion(cell_name, region)
+    members[region] += 1
+    if cell.type == "TRELLIS_COMB":
+        combinational[region] += 1
+
+if mixed:
+    print(f"floorplan: {mixed} cells of clusters spanning two regions left free")
 
 # ---------------------------------------------------------------- report
 for name, *_ in REGIONS:

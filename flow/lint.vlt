@@ -1,4 +1,8 @@
 `verilator_config
 // Primitive models of the testbench are only needed to elaborate the RTL.
-lint_off -file "*/tb/models/*"
-lint_off -file "tb/models/*"
+lint_off -file "*tb/models/*"
+lint_off -rule ZERODLY -file "*tb/models/*"
+// Outputs that a unit offers and the top level does not need are left open.
+lint_off -rule PINCONNECTEMPTY
+// The power-on flag releases the reset synchronizers and is also counted.
+lint_off -rule SYNCASYNCNET -file "*rtl/shell/reset_ctrl.sv"

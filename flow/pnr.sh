@@ -6,16 +6,17 @@ set -euo pipefail
 variant=$1
 seed=$2
 netlist=build/synth/$variant.json
-run=build/pnr/${variant}_s$seed
+placer=${PLACER:-static}
+run=build/pnr/${variant}_s$seed${RUN_SUFFIX:-}
 mkdir -p "$run"
 
 # ---------------------------------------------------------------- place and route
 PLACEMENT_CSV=$run/placement.csv nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
     --json "$netlist" \
     --lpf constraints/tsa.lpf \
-    --pre-place flow/floorplan.py \
+    --pre-place "${FLOORPLAN:-flow/floorplan.py}" \
     --post-route flow/dump_placement.py \
-    --placer static \
+    --placer "$placer" \
     --seed "$seed" \
     --textcfg "$run/design.config" \
     --report "$run/report.json" \

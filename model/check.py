@@ -8,7 +8,7 @@ from collections import Counter
 
 from model.case import CaseError, read_case, read_run
 from model.reference import (COUNTER_WORDS, GLOBAL_COUNTER, INCOMPLETE, REG_GLOBAL_COUNTERS,
-                             REG_MDIO, REG_STATUS, ReadData, StreamError, WriteAck, assemble,
+                             REG_MDIO, REG_STATUS, CountersRecord, ReadData, StreamError, WriteAck, assemble,
                              decode_stream, forward_frame, is_min_heap, GROUPS)
 from model.timeline import ADMIT_NS, core_resets, disturbed_forwarding, run_reference
 
@@ -223,7 +223,13 @@ def check(case_dir, run_dir, variant):
     try:
         case = read_case(case_dir)
         run = read_run(run_dir, variant)
-        timed = [(run.usb_times[offset], record) for offset, record in decode_stream(run.usb_bytes)]
+        timed = []
+        for offset, record in decode_stream(run.usb_bytes):
+            # A COUNTERS record is read while it is sent, so it is timed by
+            # its last byte.
+            if isinstance(record, CountersRecord):
+                offset = min(offset + 2 + 4 * len(record.values), len(run.usb_times) - 1)
+            timed.append((run.usb_times[offset], record))
     except (CaseError, StreamError) as error:
         report.fail(str(error))
         return report
@@ -254,7 +260,10 @@ def check(case_dir, run_dir, variant):
     conservation = case.params.get("epoch_check", "exact") == "conservation"
     # A counter can count up to ADMIT_NS before the reference admits the frame.
     checkpoints = [epoch.counters_time + ADMIT_NS for epoch in device_epochs if epoch.counters_time is not None]
-    expected = run_reference(case, swaps, run.init_done, variant, checkpoints, guard_check=not conservation)
+    commands = [index for index, command in enumerate(case.commands) if command.kind in ("W", "R")]
+    response_times = {index: time for index, (time, _) in zip(commands, responses)}
+    expected = run_reference(case, swaps, run.init_done, variant, checkpoints, guard_check=not conservation,
+                             response_times=response_times)
     for frame, swap in expected.ambiguous:
         report.fail(f"port {frame.port} line {frame.line}: admitted at {frame.end + ADMIT_NS:.0f} ns, "
                     f"within the guard of the swap at {swap:.0f} ns")

@@ -125,7 +125,8 @@ class Expected:
     analyzer: object = None
 
 
-def run_reference(case, swaps, init_done, variant="A", checkpoints=(), guard_check=True):
+def run_reference(case, swaps, init_done, variant="A", checkpoints=(), guard_check=True,
+                  response_times=None):
     """Drive the reference through a case.
 
     `swaps` are the swap instants in ns, `init_done` the init_done instants
@@ -133,7 +134,9 @@ def run_reference(case, swaps, init_done, variant="A", checkpoints=(), guard_che
     disturbed frames, the high one counts each of them as received and also
     as aborted, so every counter of the device must lie between them.
     `checkpoints` are times at which both counter blocks are kept in
-    Expected.snapshots as (low, high).
+    Expected.snapshots as (low, high). `response_times` maps a command's
+    index to the time its answer arrived; a read is taken somewhere between
+    its command and its answer, so its window closes after the answer.
     """
     guard = case.params.get("guard_ns", 10000)
     span = case.params.get("clear_span_log2", CLEAR_SPAN_LOG2)
@@ -155,7 +158,8 @@ def run_reference(case, swaps, init_done, variant="A", checkpoints=(), guard_che
             events.append((command.time, 2, "write", command))
         elif command.kind == "R":
             events.append((command.time - READ_WINDOW_NS, 4, "read_low", index))
-            events.append((command.time + READ_WINDOW_NS, 4, "read_high", index))
+            answered = (response_times or {}).get(index, command.time)
+            events.append((max(answered, command.time) + READ_WINDOW_NS, 4, "read_high", index))
     for time in checkpoints:
         events.append((time, 5, "checkpoint", time))
     events.sort(key=lambda item: (item[0], item[1]))

@@ -86,7 +86,7 @@ module tsa_top
   // Shared wiring
   // ==========================================================================
 
-  logic                              init_done, flow_admit, current_tag;
+  logic                              flow_admit, current_tag;
   logic [FLOW_BITS:0]                flow_limit;
   logic [GROUPS-1:0]                 group_enable;
   logic [GROUPS-1:0][31:0]           group_prefix, group_mask;
@@ -250,6 +250,7 @@ module tsa_top
   logic [FLOW_BITS-1:0]  ft_key_rd_index;
   logic [KEY_BITS-1:0]   ft_key_rd_key;
   logic                  ft_init_start, ft_init_done;
+  logic [1:0][FLOW_BITS:0] ft_allocated;
   logic                  ft_empty_start, ft_empty_tag, ft_empty_done;
 
   flow_table u_flow_table (
@@ -276,7 +277,8 @@ module tsa_top
     .empty_tag        (ft_empty_tag),
     .empty_done       (ft_empty_done),
     .init_start       (ft_init_start),
-    .init_done        (ft_init_done)
+    .init_done        (ft_init_done),
+    .allocated        (ft_allocated)
   );
 
   // ==========================================================================
@@ -419,8 +421,9 @@ module tsa_top
   // Counter sums
   // ==========================================================================
 
-  logic [GLOBAL_CNT-1:0][4:0] global_inc;
-  logic [4:0]                 negative_sum, zero_hop_sum, malformed_sum;
+  logic [GLOBAL_CNT-1:0][3:0] global_inc;
+  logic [4:0]                 negative_sum, negative_total, zero_hop_sum, malformed_sum;
+  logic [4:0]                 negative_carry;
 
   always_comb begin
     negative_sum  = '0;
@@ -431,18 +434,30 @@ module tsa_top
       zero_hop_sum  = zero_hop_sum + 5'(zero_hop[p]);
       malformed_sum = malformed_sum + 5'(malformed_length[p]);
     end
+    negative_total = negative_sum + negative_carry;
+  end
 
+  // Eight lanes can report 16 negative delays in one cycle, one more than a
+  // counter input takes, so the excess is carried into the next cycle.
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n)
+      negative_carry <= '0;
+    else
+      negative_carry <= negative_total > 5'd15 ? negative_total - 5'd15 : 5'd0;
+  end
+
+  always_comb begin
     global_inc                       = '0;
-    global_inc[GC_FLOW_UNPLACED]     = 5'(flow_unplaced);
-    global_inc[GC_TRACKER_UNMATCHED] = 5'(tracker_unmatched);
-    global_inc[GC_NEGATIVE_DELAY]    = negative_sum;
-    global_inc[GC_BIN_SATURATED]     = 5'(bin_saturated[0]) + 5'(bin_saturated[1]);
-    global_inc[GC_ZERO_HOP]          = zero_hop_sum;
-    global_inc[GC_FORWARDED_0]       = 5'(forwarded[0]);
-    global_inc[GC_FORWARDED_1]       = 5'(forwarded[1]);
-    global_inc[GC_RMW_0]             = 5'(rmw_done[0]);
-    global_inc[GC_RMW_1]             = 5'(rmw_done[1]);
-    global_inc[GC_MALFORMED_LENGTH]  = malformed_sum;
+    global_inc[GC_FLOW_UNPLACED]     = 4'(flow_unplaced);
+    global_inc[GC_TRACKER_UNMATCHED] = 4'(tracker_unmatched);
+    global_inc[GC_NEGATIVE_DELAY]    = negative_total > 5'd15 ? 4'd15 : negative_total[3:0];
+    global_inc[GC_BIN_SATURATED]     = 4'(bin_saturated[0]) + 4'(bin_saturated[1]);
+    global_inc[GC_ZERO_HOP]          = zero_hop_sum[3:0];
+    global_inc[GC_FORWARDED_0]       = 4'(forwarded[0]);
+    global_inc[GC_FORWARDED_1]       = 4'(forwarded[1]);
+    global_inc[GC_RMW_0]             = 4'(rmw_done[0]);
+    global_inc[GC_RMW_1]             = 4'(rmw_done[1]);
+    global_inc[GC_MALFORMED_LENGTH]  = malformed_sum[3:0];
   end
 
   // ==========================================================================
@@ -468,7 +483,7 @@ module tsa_top
     .phy_reset_n      (phy_reset_n),
     .led              (led),
     .ports_up         (port_up),
-    .init_done        (init_done),
+    .init_done        (),
     .flow_admit       (flow_admit),
     .current_tag      (current_tag),
     .flow_limit       (flow_limit),
@@ -506,6 +521,7 @@ module tsa_top
     .ft_empty_tag     (ft_empty_tag),
     .ft_empty_done    (ft_empty_done),
     .ft_init_done     (ft_init_done),
+    .ft_allocated     (ft_allocated),
     .trk_rd_valid     (trk_rd_valid),
     .trk_rd_tag       (trk_rd_tag),
     .trk_rd_group     (trk_rd_group),

@@ -90,15 +90,11 @@ module reset_ctrl #(
 
   // Active-high asynchronous requests, one net per domain. Testbenches force
   // these nets to reset a single domain.
-  logic       rst_req_core;
-  logic       rst_req_tx;
-  logic       rst_req_usb;
-  logic [7:0] rst_req_rx;
-
-  assign rst_req_core = !por_done || !lock_core;
-  assign rst_req_tx   = !por_done || !lock_tx;
-  assign rst_req_usb  = !por_done || usb_stopped;
-  assign rst_req_rx   = {8{!por_done}} | rx_hold;
+  // Nets rather than variables, so a testbench can force one domain's request
+  wire       rst_req_core = !por_done || !lock_core;
+  wire       rst_req_tx   = !por_done || !lock_tx;
+  wire       rst_req_usb  = !por_done || usb_stopped;
+  wire [7:0] rst_req_rx   = {8{!por_done}} | rx_hold;
 
   // ==========================================================================
   // Domain resets

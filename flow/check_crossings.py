@@ -1,0 +1,418 @@
+#!/usr/bin/env python3
+# ============================================================================
+# check_crossings.py : routed delay of every Gray pointer bus
+# ============================================================================
+
+import argparse
+import json
+import re
+import sys
+
+# A Gray pointer must reach its first synchronizer flop within this share of
+# the period of the clock that launches it.
+LIMIT = 0.80
+
+# source clock periods in ns, by net name
+CLOCKS = [
+    (r"clk_core", 11.111),
+    (r"clk_tx", 8.0),
+    (r"rgmii_rxc", 8.0),
+    (r"usb_clk", 16.667),
+]
+
+# Paths through more logic than this between a pointer flop and its
+# synchronizer are not followed, and the bit then counts as unconnected.
+MAX_DEPTH = 4
+
+CONTROL_PINS = ("CLK", "LSR", "CE")
+
+
+class CheckError(Exception):
+    pass
+
+
+# ============================================================================
+# SDF
+# ============================================================================
+
+TOKEN = re.compile(r'\s*(?:(\()|(\))|("(?:[^"\\]|\\.)*")|((?:[^\s()"\\]|\\.)+))')
+
+
+def unescape(name):
+    return re.sub(r"\\(.)", r"\1", name)
+
+
+def delay_of(values):
+    # Rise and fall triples (min:typ:max); the slowest figure is kept.
+    worst = None
+    for value in values:
+        if not isinstance(value, list):
+            raise CheckError(f"delay value {value!r} is not a list")
+        for text in value:
+            for part in text.split(":"):
+                if part:
+                    number = float(part)
+                    worst = number if worst is None else max(worst, number)
+    if worst is None:
+        raise CheckError("delay with no value")
+    return worst
+
+
+def pin_name(item):
+    # (posedge CLK) and CLK name the same pin
+    if isinstance(item, list):
+        return unescape(item[-1])
+    return unescape(item)
+
+
+def read_sdf(path):
+    with open(path) as handle:
+        text = handle.read()
+
+    scale = 1.0
+    interconnect = {}
+    iopath = {}
+    stack = [[]]
+    cell = None
+    position = 0
+
+    for match in TOKEN.finditer(text):
+        if match.start() != position:
+            raise CheckError(f"{path}: unreadable text at offset {position}")
+        position = match.end()
+        opening, closing, string, atom = match.groups()
+
+        if opening:
+            stack.append([])
+            continue
+        if string is not None:
+            stack[-1].append(string)
+            continue
+        if atom is not None:
+            stack[-1].append(atom)
+            continue
+
+        if len(stack) < 2:
+            raise CheckError(f"{path}: unbalanced ')' at offset {match.start()}")
+        item = stack.pop()
+        head = item[0] if item and isinstance(item[0], str) else None
+
+        if head == "TIMESCALE":
+            unit = "".join(item[1:])
+            found = re.fullmatch(r"(\d+(?:\.\d+)?)(ps|ns)", unit)
+            if not found:
+                raise CheckError(f"{path}: timescale {unit!r} not understood")
+            scale = float(found.group(1)) * (0.001 if found.group(2) == "ps" else 1.0)
+        elif head == "INSTANCE":
+            cell = unescape(item[1]) if len(item) > 1 else ""
+        elif head == "INTERCONNECT":
+            if len(item) < 4:
+                raise CheckError(f"{path}: short INTERCONNECT entry")
+            source, sink = unescape(item[1]), unescape(item[2])
+            if "/" not in source or "/" not in sink:
+                raise CheckError(f"{path}: INTERCONNECT {source} {sink} lacks a pin")
+            source_cell, source_pin = source.rsplit("/", 1)
+            sink_cell, sink_pin = sink.rsplit("/", 1)
+            delay = delay_of(item[3:]) * scale
+            interconnect.setdefault(sink_cell, []).append(
+                (source_cell, source_pin, sink_pin, delay))
+        elif head == "IOPATH":
+            if cell is None or len(item) < 4:
+                raise CheckError(f"{path}: IOPATH outside a cell")
+            key = (pin_name(item[1]), pin_name(item[2]))
+            delay = delay_of(item[3:]) * scale
+            paths = iopath.setdefault(cell, {})
+            paths[key] = max(delay, paths.get(key, delay))
+        elif head == "CELL":
+            cell = None
+
+        # Keyword lists are used up once read, which keeps the memory small.
+        # Delay triples and edge specifications stay with their parent.
+        if head == "DELAYFILE" or head is None or not re.fullmatch(r"[A-Z]+", head):
+            stack[-1].append(item)
+
+    if text[position:].strip():
+        raise CheckError(f"{path}: unreadable text at offset {position}")
+    if len(stack) != 1 or not stack[0] or stack[0][0][:1] != ["DELAYFILE"]:
+        raise CheckError(f"{path}: not a complete DELAYFILE")
+    if not interconnect:
+        raise CheckError(f"{path}: no INTERCONNECT entries")
+    return interconnect, iopath
+
+
+# ============================================================================
+# Netlist
+# ============================================================================
+
+def read_netlist(path):
+    with open(path) as handle:
+        design = json.load(handle)
+    modules = design.get("modules", {})
+    tops = [module for module in modules.values()
+            if str(module.get("attributes", {}).get("top", "0")).strip("0") != ""]
+    if len(tops) != 1:
+        tops = [module for module in modules.values() if module.get("cells")]
+    if len(tops) != 1:
+        raise CheckError(f"{path}: cannot tell the top module")
+    return tops[0]
+
+
+def bit_names(module):
+    # Every named bit, as (vector name, index), keyed by netlist bit number
+    names = {}
+    for name, net in module["netnames"].items():
+        bits = net["bits"]
+        found = re.fullmatch(r"(.*)\[(\d+)\]", name)
+        if found and len(bits) == 1:
+            base, indices = found.group(1), [int(found.group(2))]
+        else:
+            offset = int(net.get("offset", 0))
+            upto = str(net.get("upto", "0")).strip("0") != ""
+            indices = [offset + (len(bits) - 1 - i if upto else i) for i in range(len(bits))]
+            base = name
+        for bit, index in zip(bits, indices):
+            names.setdefault(bit, []).append((base, index))
+    return names
+
+
+def vectors(module):
+    # vector name -> {index: netlist bit}, where a constant bit is a string
+    table = {}
+    for bit, entries in bit_names(module).items():
+        for base, index in entries:
+            table.setdefault(base, {})[index] = bit
+    return table
+
+
+def drivers(module):
+    table = {}
+    for name, cell in module["cells"].items():
+        directions = cell.get("port_directions", {})
+        for port, bits in cell["connections"].items():
+            if directions.get(port) == "output":
+                for bit in bits:
+                    if isinstance(bit, int):
+                        table[bit] = (name, cell, port)
+    return table
+
+
+def readers(module):
+    table = {}
+    for name, cell in module["cells"].items():
+        directions = cell.get("port_directions", {})
+        for port, bits in cell["connections"].items():
+            if directions.get(port) == "input" and port not in CONTROL_PINS:
+                for bit in bits:
+                    if isinstance(bit, int):
+                        table.setdefault(bit, []).append(name)
+    return table
+
+
+def is_flop(entry):
+    return entry is not None and "FF" in entry[1]["type"]
+
+
+def flop_behind(module, driver, cell, prefix, depth=0):
+    # The pointer flop that feeds a synchronizer flop, found by connectivity
+    # where nextpnr has kept another name for the pointer net.
+    for port, bits in module["cells"][cell]["connections"].items():
+        if port in CONTROL_PINS or module["cells"][cell]["port_directions"].get(port) != "input":
+            continue
+        for bit in bits:
+            entry = driver.get(bit)
+            if entry is None:
+                continue
+            if is_flop(entry) and entry[0].startswith(prefix):
+                return entry
+            if not is_flop(entry) and depth < MAX_DEPTH:
+                found = flop_behind(module, driver, entry[0], prefix, depth + 1)
+                if found:
+                    return found
+    return None
+
+
+def flop_ahead(module, reader, cell, prefix, depth=0):
+    # The synchronizer flop that a pointer flop feeds, by connectivity
+    for port, bits in module["cells"][cell]["connections"].items():
+        if module["cells"][cell]["port_directions"].get(port) != "output":
+            continue
+        for bit in bits:
+            for name in reader.get(bit, []):
+                entry = (name, module["cells"][name], "Q")
+                if is_flop(entry):
+                    if name.startswith(prefix):
+                        return entry
+                elif depth < MAX_DEPTH:
+                    found = flop_ahead(module, reader, name, prefix, depth + 1)
+                    if found:
+                        return found
+    return None
+
+
+def vector_width(table, name):
+    return max(table.get(name, {}), default=-1) + 1
+
+
+# ============================================================================
+# Paths
+# ============================================================================
+
+def clock_period(module, names, driver, clock_bit, clocks):
+    seen = set()
+    pending = [clock_bit]
+    aliases = []
+    while pending:
+        bit = pending.pop()
+        if bit in seen:
+            continue
+        seen.add(bit)
+        aliases += [base for base, _ in names.get(bit, [])]
+        # look through clock buffers to the net that feeds them
+        source = driver.get(bit)
+        if source and source[1]["type"] in ("DCCA", "DCSC", "TRELLIS_IO"):
+            for port, bits in source[1]["connections"].items():
+                if source[1]["port_directions"].get(port) == "input":
+                    pending += [b for b in bits if isinstance(b, int)]
+    for pattern, period in clocks:
+        if any(re.search(pattern, alias) for alias in aliases):
+            return period, pattern
+    raise CheckError(f"clock of bit {clock_bit} ({', '.join(sorted(set(aliases))) or 'unnamed'}) "
+                     "has no known period")
+
+
+def worst_path(interconnect, iopath, source, sink, depth=0):
+    # Largest delay from the Q pin of `source` to any input pin of `sink`
+    worst = None
+    for driver_cell, driver_pin, sink_pin, delay in interconnect.get(sink, []):
+        if driver_cell == source and driver_pin == "Q":
+            total = delay
+        elif depth < MAX_DEPTH and driver_cell in iopath and driver_cell != source:
+            arcs = [d for (a, b), d in iopath[driver_cell].items()
+                    if b == driver_pin and a not in CONTROL_PINS]
+            if not arcs:
+                continue
+            upstream = worst_path(interconnect, iopath, source, driver_cell, depth + 1)
+            if upstream is None:
+                continue
+            total = upstream + max(arcs) + delay
+        else:
+            continue
+        worst = total if worst is None else max(worst, total)
+    return worst
+
+
+# ============================================================================
+# Check
+# ============================================================================
+
+def check(arguments):
+    interconnect, iopath = read_sdf(arguments.sdf)
+    module = read_netlist(arguments.netlist)
+    names = bit_names(module)
+    table = vectors(module)
+    driver = drivers(module)
+    reader = readers(module)
+    clocks = [(pattern, float(period)) for pattern, period in
+              (entry.split("=", 1) for entry in arguments.clock)] + CLOCKS
+
+    prefixes = sorted({found.group(1) for name in table
+                       for found in [re.fullmatch(r"(.*?)(u_sync_)?[wr]gray(\.meta)?", name)]
+                       if found and bool(found.group(2)) == bool(found.group(3))
+                       and not found.group(1).endswith("u_sync_")})
+    buses = []
+    failures = []
+
+    for prefix in prefixes:
+        width = max(vector_width(table, prefix + key) for key in
+                    ("wgray", "rgray", "u_sync_wgray.meta", "u_sync_rgray.meta",
+                     "wbin", "rbin", "wlevel"))
+        for side, label in (("w", "write"), ("r", "read")):
+            gray = prefix + side + "gray"
+            meta = prefix + f"u_sync_{side}gray.meta"
+            instance = prefix.rstrip(".") or "(top)"
+            worst = None
+            period = None
+            problems = []
+            for index in range(width):
+                source_bit = table.get(gray, {}).get(index)
+                sink_bit = table.get(meta, {}).get(index)
+                source = driver.get(source_bit) if source_bit is not None else None
+                sink = driver.get(sink_bit) if sink_bit is not None else None
+                if is_flop(sink) and not is_flop(source):
+                    source = flop_behind(module, driver, sink[0], gray + "_")
+                if is_flop(source) and not is_flop(sink):
+                    sink = flop_ahead(module, reader, source[0], meta + "_")
+                if not is_flop(source):
+                    problems.append(f"bit {index} has no pointer flop")
+                    continue
+                if not is_flop(sink):
+                    problems.append(f"bit {index} has no synchronizer flop")
+                    continue
+                source_name, source_cell, _ = source
+                sink_name = sink[0]
+                clock_bits = source_cell["connections"].get("CLK", [])
+                if len(clock_bits) != 1 or not isinstance(clock_bits[0], int):
+                    problems.append(f"bit {index} pointer flop has no clock")
+                    continue
+                bit_period, _ = clock_period(module, names, driver, clock_bits[0], clocks)
+                if period is not None and bit_period != period:
+                    problems.append(f"bit {index} launched by another clock")
+                period = bit_period
+                clock_to_out = iopath.get(source_name, {}).get(("CLK", "Q"))
+                if clock_to_out is None:
+                    problems.append(f"bit {index} flop {source_name} missing from the SDF")
+                    continue
+                route = worst_path(interconnect, iopath, source_name, sink_name)
+                if route is None:
+                    problems.append(f"bit {index} has no routed path to {sink_name}")
+                    continue
+                total = clock_to_out + route
+                worst = total if worst is None else max(worst, total)
+
+            bus = f"{instance} {label} pointer"
+            buses.append(bus)
+            if problems or worst is None:
+                reason = "; ".join(problems[:3]) or "no bits"
+                if len(problems) > 3:
+                    reason += f"; {len(problems) - 3} more"
+                failures.append(bus)
+                print(f"FAIL {bus:52s} {width:2d} bits  {reason}")
+                continue
+            bound = LIMIT * period
+            margin = bound - worst
+            verdict = "ok  " if worst < bound else "FAIL"
+            if worst >= bound:
+                failures.append(bus)
+            print(f"{verdict} {bus:52s} {width:2d} bits  worst {worst:6.3f} ns  "
+                  f"bound {bound:6.3f} ns  margin {margin:6.3f} ns")
+
+    if not buses:
+        raise CheckError("no Gray pointer bus found in the netlist")
+    short = len(buses) < arguments.min_buses
+    if short:
+        print(f"FAIL found {len(buses)} Gray buses, expected at least {arguments.min_buses}")
+    print(f"{len(buses) - len(failures)} passed, {len(failures)} failed")
+    return 1 if failures or short else 0
+
+
+def main():
+    parser = argparse.ArgumentParser(
+        description="Check the routed delay of every async_fifo Gray pointer bus.")
+    parser.add_argument("sdf", help="SDF written by nextpnr-ecp5 --sdf")
+    parser.add_argument("netlist", help="JSON written by nextpnr-ecp5 --write, or the "
+                        "synthesized JSON given to nextpnr")
+    parser.add_argument("--clock", action="append", default=[], metavar="REGEX=NS",
+                        help="period of clocks whose net name matches REGEX, before the "
+                        "built-in table")
+    parser.add_argument("--min-buses", type=int, default=1,
+                        help="fail when fewer Gray buses are found")
+    arguments = parser.parse_args()
+    try:
+        return check(arguments)
+    except (CheckError, OSError, ValueError, KeyError) as error:
+        print(f"FAIL check_crossings: {error}")
+        return 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
