@@ -20,6 +20,7 @@ import re
 import shutil
 import subprocess
 import sys
+from concurrent.futures import ThreadPoolExecutor
 
 TABLE = "tests/faults/faults.tsv"
 COLUMNS = ["id", "population", "file", "anchor", "operator", "seed", "note"]
@@ -147,40 +148,38 @@ def copy_tree(destination):
         shutil.copy2(name, target)
 
 
-def run(rows, only, timeout):
-    survivors, broken, caught = [], [], []
-    for row in rows:
-        if only and row["id"] not in only:
-            continue
-        root = os.path.join("build", "faults", row["id"])
-        copy_tree(root)
+def check(row, timeout):
+    """Plant one row in its own copy and run its check; returns a verdict."""
+    root = os.path.join("build", "faults", row["id"])
+    copy_tree(root)
+    try:
+        plant(row, root)
+    except ValueError as error:
+        return "broken", f"can't plant ({error})"
+    log = os.path.join("build", "faults", row["id"] + ".log")
+    env = dict(os.environ, FAULT_ID=row["id"], JOBS="7")
+    with open(log, "w") as handle:
         try:
-            plant(row, root)
-        except ValueError as error:
-            broken.append((row["id"], str(error)))
-            print(f"fault {row['id']}: can't plant ({error})")
-            continue
-        log = os.path.join("build", "faults", row["id"] + ".log")
-        env = dict(os.environ, FAULT_ID=row["id"])
-        with open(log, "w") as handle:
-            try:
-                result = subprocess.run(POPULATIONS[row["population"]]["check"], cwd=root,
-                                        stdout=handle, stderr=subprocess.STDOUT,
-                                        timeout=timeout, env=env)
-                status = result.returncode
-            except subprocess.TimeoutExpired:
-                status = None
-        if status is None:
-            broken.append((row["id"], "check timed out"))
-            print(f"fault {row['id']}: check timed out")
-        elif status == 0:
-            survivors.append(row["id"])
-            print(f"fault {row['id']} ({row['operator']} in {row['file']}): SURVIVED")
-        else:
-            caught.append(row["id"])
-            print(f"fault {row['id']} ({row['operator']} in {row['file']}): caught")
-    print(f"{len(caught)} passed, {len(survivors) + len(broken)} failed")
-    return 0 if not survivors and not broken and caught else 1
+            result = subprocess.run(POPULATIONS[row["population"]]["check"], cwd=root,
+                                    stdout=handle, stderr=subprocess.STDOUT,
+                                    timeout=timeout, env=env)
+        except subprocess.TimeoutExpired:
+            return "broken", "check timed out"
+    if result.returncode == 0:
+        return "survived", f"SURVIVED, see {log}"
+    return "caught", f"caught, see {log}"
+
+
+def run(rows, only, timeout):
+    chosen = [row for row in rows if not only or row["id"] in only]
+    with ThreadPoolExecutor(max_workers=2) as pool:
+        verdicts = list(pool.map(lambda row: check(row, timeout), chosen))
+    caught = 0
+    for row, (verdict, text) in zip(chosen, verdicts):
+        print(f"fault {row['id']} ({row['operator']} in {row['file']}): {text}")
+        caught += verdict == "caught"
+    print(f"{caught} passed, {len(chosen) - caught} failed")
+    return 0 if chosen and caught == len(chosen) else 1
 
 
 def main():
