@@ -11,8 +11,8 @@ import re
 REGIONS = [
     ("mac_left",   1,  47,  14,  93,  r"^g_port\[[0-3]\]\.u_mac\."),
     ("mac_right", 112, 47, 125,  93,  r"^g_port\[[4-7]\]\.u_mac\."),
-    ("sram_a",     1,   2,  44,  12,  r"^u_bank_a\.u_(ctrl|io)\."),
-    ("sram_b",    82,   2, 125,  12,  r"^u_bank_b\.u_(ctrl|io)\."),
+    ("sram_a",     1,   2, 110,  12,  r"^u_bank_a\.u_(ctrl|io)\."),
+    ("sram_b",   112,  13, 125,  45,  r"^u_bank_b\.u_(ctrl|io)\."),
     ("host",       1,  13,  40,  45,  r"^u_host\."),
 ]
 
@@ -29,31 +29,22 @@ for bel in ctx.getBels():
             capacity[name] += 1
 
 # ---------------------------------------------------------------- clusters
-# Packing names the cells of carry chains and distributed RAMs it creates
-# generically, so a cluster can mix named and unnamed cells. The placer can't
-# legalise a cluster whose cells sit in different regions, so every cluster
-# follows the region of its named cells.
-CLUSTER_PORTS = {"FCI", "FCO", "WD0", "WD1", "WAD0", "WAD1", "WAD2", "WAD3",
-                 "WDO0", "WDO1", "WDO2", "WDO3", "WADO0", "WADO1", "WADO2", "WADO3",
-                 "WCK", "WRE", "WCKO", "WREO"}
+# Carry chains and distributed RAMs are clusters that the placer legalises as
+# one piece, and a region constraint on them stalls the static placer and
+# leaves the analytic placer without a legal site. Their cells are left free
+# and follow the constrained logic around them by wirelength.
+CLUSTER_PORTS = {"FCI", "FCO", "WDO0", "WDO1", "WDO2", "WDO3",
+                 "WADO0", "WADO1", "WADO2", "WADO3", "WCKO", "WREO"}
 
-parent = {}
-
-
-def find(name):
-    while parent.setdefault(name, name) != name:
-        parent[name] = parent[parent[name]]
-        name = parent[name]
-    return name
-
-
+clustered = set()
 for net_name, net in ctx.nets:
     driver = net.driver
     if driver.cell is None or driver.port not in CLUSTER_PORTS:
         continue
+    clustered.add(driver.cell.name)
     for user in net.users:
-        if user.cell is not None and user.port in CLUSTER_PORTS:
-            parent[find(user.cell.name)] = find(driver.cell.name)
+        if user.cell is not None:
+            clustered.add(user.cell.name)
 
 # ---------------------------------------------------------------- constrain
 for name, x0, y0, x1, y1, _ in REGIONS:
@@ -61,33 +52,24 @@ for name, x0, y0, x1, y1, _ in REGIONS:
 
 SKIPPED_TYPES = ("TRELLIS_IO", "EHXPLLL", "DCCA", "IOLOGIC", "SIOLOGIC")
 patterns = [(name, re.compile(pattern)) for name, *_, pattern in REGIONS]
-choice = {}
+members = {name: 0 for name, *_ in REGIONS}
+combinational = {name: 0 for name, *_ in REGIONS}
+free = 0
 for cell_name, cell in ctx.cells:
     if cell.type in SKIPPED_TYPES:
         continue
     region = next((name for name, pattern in patterns if pattern.search(cell_name)), None)
-    root = find(cell_name)
-    if region is not None:
-        choice.setdefault(root, set()).add(region)
-
-members = {name: 0 for name, *_ in REGIONS}
-combinational = {name: 0 for name, *_ in REGIONS}
-mixed = 0
-for cell_name, cell in ctx.cells:
-    if cell.type in SKIPPED_TYPES:
+    if region is None:
         continue
-    regions = choice.get(find(cell_name), set())
-    if len(regions) != 1:
-        mixed += len(regions) > 1
+    if cell_name in clustered:
+        free += 1
         continue
-    region = next(iter(regions))
     ctx.constrainCellToRegion(cell_name, region)
     members[region] += 1
     if cell.type == "TRELLIS_COMB":
         combinational[region] += 1
 
-if mixed:
-    print(f"floorplan: {mixed} cells of clusters spanning two regions left free")
+print(f"floorplan: {free} shell cells in carry chains or distributed RAMs left free")
 
 # ---------------------------------------------------------------- report
 for name, *_ in REGIONS:

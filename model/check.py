@@ -14,6 +14,9 @@ from model.timeline import ADMIT_NS, core_resets, disturbed_forwarding, run_refe
 
 # Forwarding depends on engine timing, so these are read but not compared
 UNCHECKED_GLOBALS = {GLOBAL_COUNTER[name] for name in ("forwarded_0", "forwarded_1")}
+# A packet near a swap may land in either epoch and get another flow index,
+# whose parity picks the bank, so conservation cases check only the sum.
+BANK_SPLIT = (GLOBAL_COUNTER["rmw_0"], GLOBAL_COUNTER["rmw_1"])
 INCOMPLETE_INDEX = GLOBAL_COUNTER["epoch_incomplete"]
 WORDS_INDEX = GLOBAL_COUNTER["readout_words"]
 RECORD_WORDS = 32
@@ -78,15 +81,20 @@ def compare_trackers(report, label, device, model):
                                      f"{len(set(seen) ^ set(wanted))} differ")
 
 
-def compare_counters(report, label, values, low, high, cut):
+def compare_counters(report, label, values, low, high, cut, bank_sum=False):
     """`cut` is (epochs flagged, BANKS words not read) before this record."""
     if not report.check(values is not None and len(values) == COUNTER_WORDS,
                         f"{label}: COUNTERS record missing or not {COUNTER_WORDS} words"):
         return
     wrong = []
+    if bank_sum:
+        words = [COUNTER_WORDS - 16 + index for index in BANK_SPLIT]
+        total = sum(values[word] for word in words)
+        if not sum(low[word] for word in words) <= total <= sum(high[word] for word in words):
+            wrong.append(f"rmw total {total}")
     for index, value in enumerate(values):
         global_index = index - (COUNTER_WORDS - 16)
-        if global_index in UNCHECKED_GLOBALS:
+        if global_index in UNCHECKED_GLOBALS or (bank_sum and global_index in BANK_SPLIT):
             continue
         low_value, high_value = low[index], high[index]
         if global_index == INCOMPLETE_INDEX:
@@ -294,7 +302,8 @@ def check(case_dir, run_dir, variant):
             compare_trackers(report, label, device, model)
         if device.counters_time is not None:
             compare_counters(report, label, device.counters, readout.counters_low,
-                             expected.snapshots[device.counters_time + ADMIT_NS][1], cut)
+                             expected.snapshots[device.counters_time + ADMIT_NS][1], cut,
+                             bank_sum=conservation)
         else:
             report.fail(f"{label}: no COUNTERS record")
     if conservation:
@@ -303,6 +312,7 @@ def check(case_dir, run_dir, variant):
     # register responses
     report.check(len(responses) == len(expected.responses),
                  f"{len(responses)} register responses, {len(expected.responses)} commands")
+    bank_reads = []
     for (time, record), wanted in zip(responses, expected.responses):
         command = wanted.command
         if command.kind == "W":
@@ -318,6 +328,8 @@ def check(case_dir, run_dir, variant):
                   if cut_segment == segment and end_time is not None and end_time < time]
         if command.addr == REG_MDIO or global_index in UNCHECKED_GLOBALS:
             report.passed += 1
+        elif conservation and global_index in BANK_SPLIT:
+            bank_reads.append((value, wanted.low, wanted.high))
         elif global_index == INCOMPLETE_INDEX:
             report.check(value == len(before), f"epoch_incomplete read {value}, {len(before)} epochs flagged before it")
         elif global_index == WORDS_INDEX:
@@ -331,6 +343,11 @@ def check(case_dir, run_dir, variant):
         else:
             report.check(value in (wanted.low, wanted.high),
                          f"read 0x{command.addr:04X} at {command.time}: 0x{value:08X}, expected 0x{wanted.low:08X}")
+
+    if bank_reads:
+        total, low, high = (sum(column) for column in zip(*bank_reads))
+        report.check(len(bank_reads) % 2 == 0 and low <= total <= high,
+                     f"rmw bank reads sum to {total}, expected {low}..{high}")
 
     if variant == "B":
         check_forwarding(report, case, run, disturbed_forwarding(case, run.init_done))

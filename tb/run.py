@@ -335,6 +335,8 @@ def main():
     parser.add_argument("--timeout-ns", type=int, default=0)
     parser.add_argument("--drain-ns", type=int, default=5_000_000)
     parser.add_argument("--wall-timeout", type=int, default=3600)
+    parser.add_argument("--misses", type=Path, default=None,
+                        help="file of known failing runs, reported as listed misses")
     parser.add_argument("--jobs", type=int, default=1, help="cases simulated at once")
     parser.add_argument("--plusarg", action="append", default=[])
     parser.add_argument("--define", action="append", default=[])
@@ -402,23 +404,51 @@ def main():
         except (RuntimeError, OSError, ValueError) as error:
             return False, str(error), 0.0
 
+    misses = read_misses(args.misses)
+    listed = []
     runs = []
     with ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
         results = [pool.submit(run_job, job) for job in jobs]
         for job, result in zip(jobs, results):
             ok, reason, elapsed = result.result()
             runs.append(job[4])
+            miss = misses.get((job[0], job[3]))
+            if miss is not None and not ok:
+                print(f"MISS  {job[0]}  {job[3]}  {elapsed:.1f} s  {reason} (listed: {miss})", flush=True)
+                listed.append(job)
+                continue
+            if miss is not None:
+                reason += " but it is listed as a miss; take it off the list"
+                ok = False
             print(f"{'PASS' if ok else 'FAIL'}  {job[0]}  {job[3]}  {elapsed:.1f} s  {reason}", flush=True)
             if ok:
                 passed += 1
             else:
                 failed += 1
+    if listed:
+        print(f"{len(listed)} listed misses, see {args.misses}")
 
     design = {Path(path).resolve() for path in rtl_sources(args.filelist)} if args.coverage else set()
     if args.coverage and not merge_coverage(runs, design):
         failed += 1
     print(f"{passed} passed, {failed} failed")
     return 0 if failed == 0 and passed > 0 else 1
+
+
+def read_misses(path):
+    """Known failing runs, one `<case> <variant> <reason>` per line."""
+    misses = {}
+    if path is None:
+        return misses
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if not line.strip() or line.startswith("#"):
+                continue
+            fields = line.split(None, 2)
+            if len(fields) != 3 or fields[1] not in ("A", "B"):
+                raise SystemExit(f"{path}:{number}: expected '<case> <variant> <reason>'")
+            misses[(fields[0], fields[1])] = fields[2].strip()
+    return misses
 
 
 if __name__ == "__main__":

@@ -231,7 +231,9 @@ module readout_engine
     assign buffered[b] = buffer[slot[3:0]];
   end
 
-  assign words_read = 2'(accepted[0] && !ro_mode[0]) + 2'(accepted[1] && !ro_mode[1]);
+  // Words count as they go into a BANKS record, so a pair read just before
+  // the deadline and never sent is not counted.
+  assign words_read = 2'(state == S_PAIR_SEND && load && header_loaded);
 
   // ==========================================================================
   // Chunk selection

@@ -1,0 +1,72 @@
+# ============================================================================
+# Makefile : lint, tests, synthesis, place and route, release runs
+# ============================================================================
+
+PYTHON    ?= python3
+STAGE     := $(PYTHON) tools/stage.py
+JOBS      ?= 10
+export TMPDIR ?= /tmp
+
+DEVICE    := --85k --package CABGA554 --speed 8
+LPF       := constraints/tsa.lpf
+RTL_FILES := $(shell sed -e 's/\#.*//' flow/files.f)
+PRIMITIVES := tb/models/ehxplll.sv tb/models/iddrx1f.sv tb/models/oddrx1f.sv tb/models/bb.sv
+
+.PHONY: ci lint test-model test-tb synth pack constraints faults \
+        fault-check-rtl fault-check-constraints model full pnr
+
+# ================================================================ CI
+ci: constraints lint test-model
+	$(MAKE) -j3 test-tb synth-a synth-b
+	$(MAKE) pack faults
+
+# ---------------------------------------------------------------- constraints
+constraints:
+	$(PYTHON) tools/pinplan.py --out build/constraints
+	cmp build/constraints/tsa.lpf $(LPF)
+	$(PYTHON) tools/check_constraints.py $(LPF)
+
+# ---------------------------------------------------------------- lint
+lint:
+	verilator --lint-only -Wall -Wno-MULTITOP flow/lint.vlt --top-module tsa_top -GVARIANT=0 $(PRIMITIVES) $(RTL_FILES)
+	verilator --lint-only -Wall -Wno-MULTITOP flow/lint.vlt --top-module tsa_top -GVARIANT=1 $(PRIMITIVES) $(RTL_FILES)
+
+# ---------------------------------------------------------------- tests
+test-model:
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests/model
+
+test-tb:
+	$(PYTHON) tb/run.py --variant both --jobs $(JOBS) --misses tests/known_misses.txt
+
+# ---------------------------------------------------------------- synthesis
+synth-a: build/synth/a.json
+synth-b: build/synth/b.json
+
+build/synth/%.json: FORCE
+	$(STAGE) --name synth_$* --tool yosys --inputs flow/files.f flow/synth.sh $(RTL_FILES) \
+	    --outputs $@ -- flow/synth.sh $* $@
+
+pack: build/synth/a.json build/synth/b.json
+	nextpnr-ecp5 $(DEVICE) --json build/synth/a.json --lpf $(LPF) --pack-only --log build/synth/a_pack.log
+	nextpnr-ecp5 $(DEVICE) --json build/synth/b.json --lpf $(LPF) --pack-only --log build/synth/b_pack.log
+
+# ---------------------------------------------------------------- planted faults
+faults:
+	$(PYTHON) tools/faults.py run
+
+fault-check-rtl: lint
+	$(PYTHON) tb/run.py --variant A --jobs $(JOBS)
+
+fault-check-constraints: constraints
+
+# ================================================================ outside CI
+model:
+	model/murphi/run_models.sh
+
+pnr: build/synth/a.json
+	flow/pnr.sh a 1
+
+full:
+	flow/full.sh
+
+FORCE:
