@@ -138,14 +138,13 @@ def plant(row, root):
 
 
 def copy_tree(destination):
+    """Lay out the committed tree, so a fault is planted in exactly HEAD."""
     if os.path.exists(destination):
         shutil.rmtree(destination)
-    files = subprocess.run(["git", "ls-files"], capture_output=True, text=True,
-                           check=True).stdout.split()
-    for name in files:
-        target = os.path.join(destination, name)
-        os.makedirs(os.path.dirname(target), exist_ok=True)
-        shutil.copy2(name, target)
+    os.makedirs(destination)
+    archive = subprocess.run(["git", "archive", "--format=tar", "HEAD"],
+                             capture_output=True, check=True).stdout
+    subprocess.run(["tar", "-x", "-C", destination], input=archive, check=True)
 
 
 def check(row, timeout):
