@@ -25,7 +25,18 @@ PLACEMENT_CSV=$run/placement.csv nextpnr-ecp5 --85k --package CABGA554 --speed 8
     > "$run/stdout.txt" 2>&1 || { tail -n 30 "$run/nextpnr.log"; exit 1; }
 
 # ---------------------------------------------------------------- checks
-python3 flow/check_timing.py "$run/report.json" "$run/nextpnr.log"
+# Each check reports on its own; the bitstream is packed whatever they say,
+# and the script fails if any of them failed.
+status=0
+case "$variant" in
+    a) buses=20 ;;
+    b) buses=20 ;;
+esac
+python3 flow/check_timing.py "$run/report.json" "$run/nextpnr.log" > "$run/check_timing.txt" || status=1
+python3 flow/check_crossings.py "$run/design.sdf" "$netlist" --min-buses "$buses" \
+    > "$run/check_crossings.txt" || status=1
+tail -n 1 "$run/check_timing.txt" "$run/check_crossings.txt"
 
 # ---------------------------------------------------------------- bitstream
 ecppack --compress "$run/design.config" "$run/design.bit"
+exit $status

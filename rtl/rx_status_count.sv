@@ -5,12 +5,14 @@
 module rx_status_count
   import tsa_pkg::*;
 (
-  input  logic                clk,
   input  logic                rst_n,
 
   input  logic                mac_valid,
   output logic                mac_ready,
+  // Start and byte count of a data word don't matter to a status count
+  /* verilator lint_off UNUSEDSIGNAL */
   input  mac_word_t           mac_word,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic                clock_lost,
 
   output logic [PORT_CNT-1:0] port_events,

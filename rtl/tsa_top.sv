@@ -214,7 +214,6 @@ module tsa_top
       // Receive of a forwarding output port is counted from its status word
       // and dropped.
       rx_status_count u_count (
-        .clk         (clk_core),
         .rst_n       (rst_core_n),
         .mac_valid   (mac_valid),
         .mac_ready   (mac_ready),
@@ -238,6 +237,12 @@ module tsa_top
       assign pkt_done[p]         = 1'b0;
       assign pkt_done_tag[p]     = 1'b0;
       assign negative_delay[p]   = '0;
+
+      // Handshakes of the absent lane go nowhere
+      /* verilator lint_off UNUSEDSIGNAL */
+      logic unused_handshake;
+      assign unused_handshake = flow_req_ready[p] | flow_rsp_valid[p] | lane_trk_ready[p];
+      /* verilator lint_on UNUSEDSIGNAL */
     end
   end
 

@@ -1,0 +1,54 @@
+#!/usr/bin/env bash
+# ============================================================================
+# full.sh : full-size results of both variants from committed files
+# ============================================================================
+set -euo pipefail
+export TMPDIR=/tmp
+mkdir -p build/full
+status=0
+
+# ---------------------------------------------------------------- synthesis
+make -j2 synth-a synth-b
+
+# ---------------------------------------------------------------- place and route
+# nextpnr runs on one core, so the eight builds run side by side.
+for variant in a b; do
+    for seed in 1 2 3 4; do
+        ( flow/pnr.sh "$variant" "$seed" > "build/full/pnr_${variant}_s$seed.txt" 2>&1
+          echo $? > "build/full/pnr_${variant}_s$seed.rc" ) &
+    done
+done
+
+# ---------------------------------------------------------------- long runs
+python3 -m model.gen rate_256b_5hop rate_448b_8hop parity_256b_5hop --out build/model/full
+python3 tb/run.py --variant A --jobs 3 --cases-dir build/model/full \
+    rate_256b_5hop rate_448b_8hop parity_256b_5hop > build/full/long_runs.txt 2>&1 || status=1
+
+# ---------------------------------------------------------------- coverage, netlist, four-state
+python3 tb/run.py --variant A --jobs 8 --coverage > build/full/coverage.txt 2>&1 || status=1
+python3 tb/run.py --variant A --netlist > build/full/netlist.txt 2>&1 || status=1
+python3 tb/run.py --variant both --icarus > build/full/icarus.txt 2>&1 || status=1
+
+wait
+for variant in a b; do
+    for seed in 1 2 3 4; do
+        [ "$(cat "build/full/pnr_${variant}_s$seed.rc")" = 0 ] || status=1
+    done
+done
+
+# ---------------------------------------------------------------- pictures and flash image
+for variant in a b; do
+    if [ -f "build/pnr/${variant}_s1/placement.csv" ]; then
+        python3 tools/placement_png.py "build/pnr/${variant}_s1/placement.csv" "build/full/placement_$variant.png"
+    fi
+done
+if [ -f build/pnr/a_s1/design.bit ] && [ -f build/pnr/b_s1/design.bit ]; then
+    ecpmulti --flashsize 128 --input build/pnr/b_s1/design.bit \
+        --golden build/pnr/a_s1/design.bit --goldenaddr 0x800000 \
+        --output build/full/flash.bin
+else
+    echo "full: a bitstream is missing, no flash image"
+    status=1
+fi
+
+exit $status
