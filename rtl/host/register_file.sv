@@ -56,8 +56,8 @@ module register_file
   assign is_group   = reg_addr >= REG_GROUP_BASE && reg_addr < REG_GROUP_BASE + 16'(2 * GROUPS);
   assign group      = 4'((reg_addr - REG_GROUP_BASE) >> 1);
 
-  // A test build with a short clear span starts with a limit that keeps
-  // every flow inside the cleared words.
+  // A test build with a short clear span keeps every flow inside the
+  // cleared words, so its limit can't be raised past them.
   localparam int SPAN_FLOWS        = 1 << (CLEAR_SPAN_LOG2 - 8);
   localparam logic [12:0] LIMIT_RESET = 13'(SPAN_FLOWS < FLOWS ? SPAN_FLOWS : FLOWS);
 
@@ -92,7 +92,7 @@ module register_file
           REG_PHY_CONTROL:  phy_reset    <= reg_wdata[0];
 
           REG_FLOW_LIMIT: begin
-            if (reg_wdata != 32'd0 && reg_wdata <= 32'(FLOWS)) flow_limit <= reg_wdata[12:0];
+            if (reg_wdata != 32'd0 && reg_wdata <= 32'(LIMIT_RESET)) flow_limit <= reg_wdata[12:0];
           end
 
           default: begin

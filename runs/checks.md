@@ -1,0 +1,21 @@
+# Checks Shown Failing
+
+Every check that the project runs was given a bad input once and seen to fail. The next table lists the bad input and what the check printed. The unit testbenches' own planted faults are listed with their units in `runs/units.md`.
+
+| Check | Bad input | Result |
+|---|---|---|
+| `tools/check_constraints.py` | `clk_ref` moved to pin A2 (bank 0, already used by `sram_a_clk`) | exit 1: "clk_ref: IO_TYPE LVCMOS25 in a bank at LVCMOS33", "site A2 used by clk_ref and sram_a_clk", 243 passed, 3 failed |
+| `tools/check_constraints.py` | every 125 MHz FREQUENCY line lowered to 62 MHz | exit 1: "rgmii_rxc[7]: FREQUENCY 62.0 MHz, planned 125.0", 238 passed, 8 failed |
+| `make constraints` (regenerate and compare) | one LOCATE site changed (planted fault F003) | exit 1: `cmp` reports "differ: byte 7134, line 160" |
+| `tools/pinplan.py` | one pin too many for bank 0, `usb_clk` on a GR_PCLK pin, a receive clock in bank 2, missing `iodb.json` | exit 1 in each case, nothing written |
+| `flow/check_timing.py` | report with `clk_core` achieved 85 MHz | exit 1: "clk_core ... achieved 85.00 MHz FAIL", 11 passed, 1 failed |
+| `flow/check_timing.py` | report with `clk_core` constrained to 80 MHz (a weakened constraint) | exit 1: "constrained 80.00 ... FAIL" |
+| `flow/check_timing.py` | missing report | exit 1: "can't read the report", 0 passed, 1 failed |
+| `flow/check_crossings.py` | bound set below the measured delay, truncated or garbled SDF, missing file, a deleted pointer flop, a netlist without a FIFO, an SDF of another netlist, too few buses | exit 1 in each case, for example "15 passed, 5 failed" and "not a complete DELAYFILE" |
+| `python3 -m model.check` | flipped BANKS bit, cut stream, missing run file, unparsed line, testbench ERROR line, swap moved into a guard, lost swap, counter off by 4, readout_words off by 32, flipped forwarded byte | exit 1 in each of the 16 trials of `python3 -m model.selftest` ("0 trials gave the wrong verdict") |
+| `tb/run.py` and the testbench models | SRAM contention, SRAM hold at SRAM_PHASE 0, read of a never-written word, USB contention, wrong ID, transmit on a receive-only port, init time-out, run time-out, unparsed case line, missing case, missing checker, X on a control pin (Icarus) | each run failed with its own ERROR line and a non-zero exit |
+| `tools/faults.py run` | the three rows of `tests/faults/faults.tsv` | each planted fault made its population's check fail (see the CI log) |
+| `model/murphi/run_models.sh` | two planted bugs in the message model, three in the pipeline model, rumur missing, a 5 s limit | each failed as expected (`runs/model/README.md`) |
+| `tools/stage.py` | an input pattern that matches no file | exit: "input ... matches no file" |
+
+The last row was run by hand: `python3 tools/stage.py --name x --inputs nothing/*.sv -- true`.
