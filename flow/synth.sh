@@ -18,4 +18,4 @@ yosys -q -l "$report.log" \
     -p "read_slang $(yosys-config --datdir)/ecp5/cells_bb.v -f flow/files.f --top tsa_top -G VARIANT=$parameter" \
     -p "synth_ecp5 -nowidelut -top tsa_top -json $netlist" \
     -p "tee -q -o $report.stat stat"
-grep -A40 "Number of cells" "$report.stat" | head -n 60
+tail -n 30 "$report.stat"
