@@ -92,7 +92,9 @@ at 2.5 V, in banks 3 and 6.
 The budget uses the LUT and block RAM figures per unit of the requirement,
 except for the flow table and the parser, as given in the next table. The
 parser needs three block RAMs instead of two, which hold the hop slots and
-the key of each descriptor slot.
+the key of each descriptor slot. The group matcher shared by the lanes
+(``lane_event_arbiter``) is not listed in the requirement and is entered at
+its measured size of 1,243 LUT4.
 
 ===============================  =======  =======  =====  ====  ======  ====  ======  ====
 Unit                             Count A  Count B  LUTs   BRAM  A LUTs  A     B LUTs  B
@@ -103,17 +105,18 @@ Parser and alignment crossbar    8        4        1,500  3     12,000  24    6,
 Strip-and-forward                0        4        1,500  2     0       0     6,000   8
 Flow table, two tables           1        1        2,500  72    2,500   72    2,500   72
 Hop lane                         8        4        600    0     4,800   0     2,400   0
+Shared group matcher             1        1        1,243  0     1,243   0     1,243   0
 Update engine                    2        2        3,000  6     6,000   12    6,000   12
 SRAM controller                  2        2        800    0     1,600   0     1,600   0
 Tracker                          16       16       400    2     6,400   32    6,400   32
 Host bridge, registers, readout  1        1        2,500  4     2,500   4     2,500   4
-Total                                                           51,800  192   49,400  188
+Total                                                           53,043  192   50,643  188
 ===============================  =======  =======  =====  ====  ======  ====  ======  ====
 
-Variant A uses 61.9% of the 83,640 LUTs and variant B 59.1%. Variant A uses
+Variant A uses 63.4% of the 83,640 LUTs and variant B 60.5%. Variant A uses
 192 of the 208 block RAMs (92.3%) and variant B 188 (90.4%), and neither uses
-multipliers. Variant B has no parsers or hop
-lanes for ports 4 to 7, whose frames are only counted.
+multipliers. Variant B has no parsers or hop lanes for ports 4 to 7, whose
+frames are only counted.
 
 One flow table needs 32 block RAMs in its cheapest arrangement: 24 for the key
 store (4,096 x 104 bits as 2,048 x 9 blocks) and 8 for the hash index (2,048
@@ -126,7 +129,7 @@ set-associative table they fit loses about a fifth of the flows. The flow
 count is kept, which gives 148 with one two-choice table of 36, as in the
 architecture. One complete table per epoch tag adds another 36, and the
 parsers add one each, which brings variant A to 192. The 16 block RAMs and
-31,840 LUTs left over cover growth of all units by a tenth (5,180 LUTs).
+30,597 LUTs left over cover growth of all units by a tenth (5,304 LUTs).
 
 =============================================================================
 4 Tracker and Flow Table Rates
@@ -141,11 +144,15 @@ When all eight ports end a frame together, the burst of eight events drains in
 168 cycles, before the next burst can arrive 198.7 cycles later (one 276-byte
 frame time). The 16-entry input FIFO does not fill.
 
-The flow table serves one lookup per packet, also at one per 24.84 cycles. It
-is budgeted at 8 cycles per lookup in the worst case, which keeps it 32% busy.
-Eight lanes that ask together wait at most 64 cycles. A lane then spends at
-most 64 + 8 + 7 = 79 cycles on a five-hop packet at 256 bytes, and
-64 + 8 + 12 = 84 cycles on an eight-hop packet at 448 bytes, against one frame
+The flow table serves one lookup per packet, also at one per 24.84 cycles.
+Candidates are confirmed one per cycle against the shared key store, so a
+lookup with k candidates takes k + 8 cycles. A hit with one candidate takes
+9 cycles, and a lookup with all eight ways of both buckets as candidates
+takes 16, which keeps the table at most 64% busy. When eight lanes ask
+together, the last waits 7 x 16 = 112 cycles for the others. It then spends
+at most 112 + 16 + 7 = 135 cycles on a five-hop packet at 256 bytes, and
+112 + 16 + 12 = 140 cycles on an eight-hop packet at 448 bytes, where 7 and 12
+are the requests to its busier bank (section 1). Both stay below one frame
 time of its port (198.7 and 337.0 cycles).
 
 The capacity of the two-choice index was estimated from 16,000 runs of 4,096
@@ -161,7 +168,8 @@ all, which is 0.058 flows per run. A four-way table of 1,024 sets loses about
 A full half holds 4,096 x 8 x 16 = 524,288 words per bank. At the guaranteed
 readout share of one RMW slot in 32 cycles it takes 524,288 x 32 / 90
 MHz = 186.4 ms to read and clear. The clear after a core reset writes
-1,048,576 words per bank at one per cycle, which takes 11.65 ms. At the start
+1,048,576 words per bank at one per two core cycles (Specification, section
+7.6), which takes 1,048,576 x 2 / 90 MHz = 23.30 ms. At the start
 of a readout the deadline reserve is 524,288 x 32 + 1,048,576 = 17,825,792
 cycles (198.1 ms).
 
@@ -236,7 +244,8 @@ us), both far inside the 1 ms rejoin.
 =============================================================================
 
 The end-to-end latency adds at most 15 signed differences of at most 2^31 in
-magnitude. The sum stays below 2^35, and 36 signed bits hold it. The maxima
+magnitude. The sum stays below 2^35, and 36 signed bits hold it. A stack with
+wide outer records takes one 32-bit difference instead. The maxima
 code saturates at 2^29 ns (536.9 ms), well above any delay that a one-second
 epoch can hold.
 

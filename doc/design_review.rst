@@ -15,9 +15,14 @@ in it and were given only the requirements and the plan. Each finding below
 comes with a failing case that was worked through step by step, and the plan
 was fixed before the design started. Rows R1 to R7 are the findings of that
 review. Rows C1 to C7 were found later, when the formats and module
-boundaries were fixed, and were handled in the same way. The covering column
-names the test or run that exercises each case. The result of that test is
-recorded with its run.
+boundaries were fixed, and were handled in the same way. The changes of the
+plan made after the first review (one flow table per tag, in-order index
+allocation with the readout over the allocated flows, the parser slot at
+word 4 with a key store, the shared group matcher, counter reads from a
+shadow copy, the end-to-end sum and the clear after every reset) were
+reviewed in the same way, and rows C8 to C13 are the result. The covering
+column names the test or run that exercises each case. The result of that
+test is recorded with its run.
 
 The findings are listed in the next table.
 
@@ -105,8 +110,8 @@ The findings are listed in the next table.
        held at power-up, and stale keys and heap entries.
      - high
      - Both halves of both banks, both flow tables and all heaps are cleared
-       after each core reset before any lookup is served (11.65 ms). The
-       SRAM models of the testbench start with random data.
+       after each core reset before any lookup is served (23.30 ms, C9).
+       The SRAM models of the testbench start with random data.
      - reset_core
    * - C2
      - Five 2-word records, each with a queue delay of 10,000 ns, and a link
@@ -114,7 +119,8 @@ The findings are listed in the next table.
        single subtraction of 16-bit stamps gives 80,000 - 65,536 = 14,464 ns.
      - high
      - The end-to-end latency is the exact sum of the signed per-hop
-       differences, clamped to 0 to 2^32 - 1.
+       differences, clamped to 0 to 2^32 - 1. Stacks with wide outer records
+       were later given one 32-bit difference (C8).
      - e2e_wrap_16bit
    * - C3
      - One shared flow table. After a swap with a full table and new flows,
@@ -161,3 +167,60 @@ The findings are listed in the next table.
        of the table that served the lookup. The old tag is tested for
        quiescence only after the flow table has taken the swap.
      - swap_traffic, message model (make model)
+   * - C8
+     - Hops 0 and 2 wide, hop 1 narrow with a queue of 40 us. Stamps in0 =
+       0, eg0 = 1,000, in1 = 1,500, eg1 = 41,500, in2 = 42,000 and eg2 =
+       43,000 ns. The sum reads q1 as 40,000 - 65,536 = -25,536 and gives
+       -22,536, so the latency is clamped to 0 instead of 43,000.
+     - medium
+     - When the first and the last record are both wide, E is the signed
+       32-bit difference of the last egress and the first ingress stamp, and
+       a negative value gives 0. Other stacks keep the per-hop sum, so the
+       case of C2 still gives 80,000.
+     - lane unit test, model tests of the outer records, e2e_wrap_16bit
+   * - C9
+     - The clear after a core reset was given as one write per cycle, 11.65
+       ms for 1,048,576 words per bank. The controller accepts a clear write
+       only in a read slot, so it takes 1,048,576 x 2 / 90 MHz = 23.30 ms.
+       The testbench span was given as 16 with a FLOW_LIMIT of 256, while the
+       testbench uses 12, which gives 16.
+     - low
+     - The figures are corrected. With the testbench span of 12 the clear
+       takes 8,192 cycles (91 us).
+     - reset_core
+   * - C10
+     - A testbench with CLEAR_SPAN_LOG2 = 12 clears flows 0 to 15. A write
+       of FLOW_LIMIT = 4,096 was accepted, and the 17th flow of an epoch was
+       binned into words that still held the random start data of the SRAM
+       models.
+     - low
+     - A FLOW_LIMIT write above min(4,096, 2^(CLEAR_SPAN_LOG2 - 8)) is
+       ignored. The model does the same.
+     - model register tests, flows_overflow
+   * - C11
+     - A host reads a counter 100 cycles after its event, or just after a
+       core reset. Reads come from a shadow copy that the counter sweep
+       updates, so the event can be missing, and the first reads after a
+       reset wait for the first sweep. The Interface document stated neither.
+     - low
+     - The counter section states that a read includes every event at least
+       147 core cycles old and that reads wait about 146 cycles after a core
+       reset.
+     - read windows of the case checker, reset_core
+   * - C12
+     - Eight lanes ask the flow table together and each lookup has eight
+       candidates. With the shared key store a lookup takes k + 8 cycles, 16
+       here, not the 8 of the budget. A five-hop packet at 256 bytes then
+       takes 7 x 16 + 16 + 7 = 135 cycles, not 79.
+     - low
+     - The rate figures are corrected. The worst lane takes 135 cycles
+       against 198.7 at 256 bytes and 140 against 337.0 at 448 bytes, both
+       inside one frame time.
+     - rate_256b_5hop, rate_448b_8hop
+   * - C13
+     - The LUT budget has no row for the shared group matcher
+       (``lane_event_arbiter``), which measures 1,243 LUT4 out of context.
+     - low
+     - The row is added. Variant A is budgeted at 53,043 LUTs (63.4%) and
+       variant B at 50,643 (60.5%), which leaves 30,597 LUTs for growth.
+     - synthesis of both variants

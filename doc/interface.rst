@@ -164,7 +164,7 @@ Address         Name              Access  Reset        Content
 0x0002          STATUS            RO      0x00000000   see the next table
 0x0003          EPOCH_PERIOD      RW      90,000,000   epoch length in core cycles
 0x0004          FLOW_LIMIT        RW      4,096        most flow indices taken in
-                                                       an epoch, 1 to 4,096
+                                                       an epoch
 0x0005          CLEAR_MARGIN      RW      1,048,576    core cycles reserved for
                                                        the clear-only sweep
 0x0006          EPOCH_NUMBER      RO      0            number of the current epoch
@@ -178,11 +178,14 @@ Address         Name              Access  Reset        Content
 0x0180+i        global counter i  RO      0            section 6
 ==============  ================  ======  ===========  ============================
 
-A write of 0 to EPOCH_PERIOD and a write outside 1 to 4,096 to FLOW_LIMIT are
-ignored, and the register keeps its value. FLOW_LIMIT is compared with the
-allocation count of the current table at each insert (Specification, section
-4). Its reset value is 4,096 with CLEAR_SPAN_LOG2 = 20, as in all builds, and
-smaller below that (Specification, section 7.6).
+A write of 0 to EPOCH_PERIOD is ignored, and the register keeps its value.
+FLOW_LIMIT accepts a value from 1 to min(4,096, 2^(CLEAR_SPAN_LOG2 - 8)), which
+is also its reset value, and a write outside that range is ignored. All builds
+use CLEAR_SPAN_LOG2 = 20, which allows 1 to 4,096. The testbench uses 12,
+which allows 1 to 16, so a test build never bins into words that the clear
+after reset did not reach (Specification, section 7.6). FLOW_LIMIT is compared
+with the allocation count of the current table at each insert (Specification,
+section 4).
 
 The fields of CONTROL and STATUS are given in the next table.
 
@@ -218,10 +221,16 @@ Bits   Field      Meaning
 6 Counters
 =============================================================================
 
-All counters are 32 bits wide, wraps, and is cleared only by a core reset. The
+All counters are 32 bits wide, wrap, and are cleared only by a core reset. The
 sixteen counters of port p are at 0x0100 + 16p + i and are listed in the next
 table. In variant B counters 8 to 15 stay zero for ports 4 to 7, which have
 no parser.
+
+The counters are kept in a block RAM that a sweep updates, and every read,
+by register or for the COUNTERS record, is taken from a shadow copy of that
+RAM. A value read includes every event that is at least 147 core cycles old
+and may include younger ones. After a core reset, reads wait about 146
+cycles until the first sweep has finished.
 
 ==  ======================  =====================================================
 i   Name                    Counts
@@ -325,9 +334,10 @@ Host command during a readout record
    inside it. Responses keep the order of their commands.
 
 Register read of a counter while it increments
-   The read returns the value before or after that increment. Reads of two
-   counters, and the values in one COUNTERS record, are not taken in the same
-   cycle.
+   The read returns the value before or after that increment, and it
+   includes the increment once the event is 147 core cycles old (section 6).
+   Reads of two counters, and the values in one COUNTERS record, are not
+   taken in the same cycle.
 
 Write and read of one register
    Commands are executed in order, so a read that follows a write returns the

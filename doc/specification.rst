@@ -204,13 +204,24 @@ maximized as zero. Hop 0 has no link delay.
 3.2 End-to-End Latency
 ----------------------
 
-The end-to-end latency E is the sum of all q_h and all l_h, taken with their
+When the first and the last record of the stack are both wide, the
+end-to-end latency E is d_32(egress_(H-1), ingress_0), the egress timestamp
+of the last hop less the ingress timestamp of hop 0. A negative E is then
+replaced by 0.
+
+In every other stack E is the sum of all q_h and all l_h, taken with their
 signed values before any clamping. The sum is exact, which needs 36 signed
-bits for eight wide hops. A negative E is replaced by 0 and an E above
-2^32 - 1 by 2^32 - 1. The clamp of E counts nothing. Summing the per-hop
-differences keeps E correct when the path is longer than one period of a
-16-bit timestamp, where a single subtraction of the outer timestamps would
-wrap.
+bits for eight wide hops. A negative sum is replaced by 0 and a sum above
+2^32 - 1 by 2^32 - 1. The clamp of E counts nothing.
+
+The sum keeps E correct when a path that starts or ends with a narrow record
+is longer than one period of a 16-bit timestamp, where a single subtraction
+of the outer timestamps would wrap. It fails, however, when one narrow
+difference wraps by itself, which the single subtraction of two wide stamps
+avoids. With hops 0 and 2 wide and a queue of 40,000 ns in the narrow hop 1,
+for example, q_1 reads as 40,000 - 65,536 = -25,536 and the sum as -22,536,
+while d_32 of the outer stamps gives the true 43,000 ns. The per-hop delays
+of that packet are still binned and counted by section 3.1.
 
 3.3 Bins
 --------
@@ -288,9 +299,10 @@ lowers it below n stops further inserts, and the flows already placed are
 still found. Emptying a table invalidates its hash index and sets n to 0.
 
 The readout covers the allocated indices and no others (section 7.4), so its
-length follows the flows in use rather than the limit. Because no index at or
-above FLOW_LIMIT is taken, no word above the range cleared after reset
-(section 7.6) is ever written while FLOW_LIMIT stays inside it.
+length follows the flows in use rather than the limit. No index at or above
+FLOW_LIMIT is taken, and FLOW_LIMIT cannot be set above the flows cleared
+after reset (section 7.6). No word outside the cleared range is therefore
+ever written.
 
 Both tables are emptied after a core reset. The table of the old tag is
 emptied at the end of its readout (section 7.4), also when that readout was
@@ -526,16 +538,19 @@ deferred has no cycles left and becomes clear-only at once.
 After each core reset, and before any lookup is served, both halves of both
 banks are written with zero, both flow tables are emptied and all 32 heaps are
 cleared. The clear covers 2^CLEAR_SPAN_LOG2 words per bank, the lowest
-2^(CLEAR_SPAN_LOG2 - 1) words of each half, at one write per cycle.
-STATUS.init_done is set when it has finished. Until then the lanes stall, the
-descriptor buffers fill and frames count ``overload_drop``. The register bus
-works during the clear.
+2^(CLEAR_SPAN_LOG2 - 1) words of each half. The controller accepts a clear
+write only in a read slot, so each bank clears one word per two core cycles.
+STATUS.init_done is set when the clear has finished. Until then the lanes
+stall, the descriptor buffers fill and frames count ``overload_drop``. The
+register bus works during the clear.
 
 Builds use CLEAR_SPAN_LOG2 = 20. A testbench may use a value from 8 to 19,
 which clears the flows below 2^(CLEAR_SPAN_LOG2 - 8). The reset value of
-FLOW_LIMIT is the smaller of 4,096 and that flow count, so both tables stay
-inside the cleared range until the host writes a larger limit. The testbench
-uses CLEAR_SPAN_LOG2 = 16, which gives a FLOW_LIMIT of 256.
+FLOW_LIMIT is the smaller of 4,096 and that flow count. A FLOW_LIMIT write
+above that count is ignored, so a test build never bins into words that it
+did not clear. The testbench uses CLEAR_SPAN_LOG2 = 12, which gives a
+FLOW_LIMIT of 16 and a clear of 4,096 words per bank in 8,192 core cycles
+(91 us).
 
 =============================================================================
 8 Variant B Forwarding
@@ -788,8 +803,8 @@ as unrelated.
 12 Resources
 =============================================================================
 
-Variant A is budgeted at 51,800 LUTs and 192 of the 208 block RAMs, and
-variant B at 49,400 LUTs and 188 block RAMs. Neither uses multipliers. The
+Variant A is budgeted at 53,043 LUTs and 192 of the 208 block RAMs, and
+variant B at 50,643 LUTs and 188 block RAMs. Neither uses multipliers. The
 derivation of these figures, the SRAM load at each hop count, the pin count of
 each bank, and the readout and clear times are given in the Derivations
 document.

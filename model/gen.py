@@ -489,7 +489,9 @@ def case_e2e_wrap_16bit():
     wide hops (link delay taken at 16 bits), negative queue and link delays,
     eight hops whose end-to-end latency exceeds 2^16 although no single
     difference does, delays that saturate the maxima code and the top bin,
-    a latency clamped at 2^32-1 and a negative total clamped at zero.
+    wide outer records around a narrow hop whose own queue delay wraps
+    (one 32-bit difference gives 43,000 ns), a sum clamped at 2^32-1 between
+    narrow outer records and a negative total clamped at zero.
     Checks: all exact, with negative_delay counted once per difference.
     """
     builder = Builder("e2e_wrap_16bit", 16)
@@ -506,6 +508,9 @@ def case_e2e_wrap_16bit():
         [Hop(1, 5000, 100, length=3), Hop(2, 200, 300, length=2)],
         [Hop(1, 0x1234_FFF0, 0x1235_0100, length=3), Hop(2, 0x0000_0200, 0x0000_0300, length=2)],
         [Hop(1, 0xFFFF_FF00, 0x0000_0100, length=5), Hop(2, 0x0000_0400, 0x0010_0400, length=3)],
+        [Hop(1, 0, 1000, length=3), Hop(2, 1500, 41500, length=2), Hop(3, 42000, 43000, length=3)],
+        [Hop(1, 0x0100, 0x0200, length=2), Hop(2, 0x0300, 0x8000_02FF, length=3),
+         Hop(3, 0x8000_03FF, 0x0000_03FE, length=3), Hop(4, 0x0500, 0x0600, length=2)],
     ]
     for epoch in (0, 1):
         begin, end = builder.window(epoch)
@@ -514,7 +519,7 @@ def case_e2e_wrap_16bit():
             for stack in stacks:
                 port = index % 8
                 spec = flows[index % 4]
-                builder.send(port, telemetry_frame(spec, stack, 160 + 4 * repeat), begin + 11000 * index)
+                builder.send(port, telemetry_frame(spec, stack, 160 + 4 * repeat), begin + 9000 * index)
                 index += 1
     return builder.finish(readouts=2)
 
@@ -718,7 +723,8 @@ def case_flows_overflow():
     tag too) arrive one at a time; eight are placed, alternating between the
     buckets, and the ninth is counted flow_unplaced but still tracked. The
     host then writes FLOW_LIMIT = 4, below the eight indices in use, and
-    writes 0 and 4,097, which are ignored, as is an EPOCH_PERIOD of 0. The
+    writes 0, 4,097 and 17, which are ignored (17 is above the 16 flows that
+    the testbench clear covers), as is an EPOCH_PERIOD of 0. The
     eight flows are still found and a new flow is not placed. Epoch 1 starts
     with the limit of four and sees six new flows, so two are unplaced until
     the host raises the limit to five; the next of them then takes index 4.
@@ -747,6 +753,7 @@ def case_flows_overflow():
     builder.write(time + 500, REG_FLOW_LIMIT, 0)
     builder.write(time + 1000, REG_FLOW_LIMIT, 4097)
     builder.write(time + 1500, REG_EPOCH_PERIOD, 0)
+    builder.write(time + 2000, REG_FLOW_LIMIT, 17)
     builder.read(time + 10000, REG_FLOW_LIMIT)
     builder.read(time + 10200, REG_EPOCH_PERIOD)
     for repeat in range(3):

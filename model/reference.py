@@ -52,7 +52,8 @@ REGISTER_RESET = {
 
 
 def flow_limit_reset(clear_span_log2=CLEAR_SPAN_LOG2):
-    """FLOW_LIMIT after reset: the flows inside the cleared span, at most 4,096."""
+    """FLOW_LIMIT after reset: the flows inside the cleared span, at most 4,096.
+    It is also the largest value that a FLOW_LIMIT write may set."""
     return min(FLOWS, 1 << max(clear_span_log2 - 8, 0))
 
 PORT_COUNTER_NAMES = (
@@ -250,7 +251,11 @@ class HopDelays:
 
 def hop_delays(records):
     """Signed queue and link delays per hop, end-to-end latency and the
-    number of negative differences. link[0] is None."""
+    number of negative differences. link[0] is None.
+
+    With wide first and last records the latency is one signed 32-bit
+    difference of the outer stamps, which a narrow middle hop cannot wrap.
+    Otherwise it is the exact sum of the signed differences."""
     queue, link = [], []
     total = 0
     negatives = 0
@@ -269,6 +274,8 @@ def hop_delays(records):
         link.append(l)
         total += l
         negatives += l < 0
+    if records[0].wide and records[-1].wide:
+        total = delay(records[-1].egress, records[0].ingress, 32)
     latency = min(max(total, 0), 0xFFFFFFFF)
     return HopDelays(queue, link, latency, negatives)
 
@@ -692,7 +699,8 @@ class Analyzer:
     def __init__(self, variant="A", clear_span_log2=CLEAR_SPAN_LOG2):
         self.variant = variant
         self.registers = dict(REGISTER_RESET)
-        self.registers[REG_FLOW_LIMIT] = flow_limit_reset(clear_span_log2)
+        self.flow_limit_top = flow_limit_reset(clear_span_log2)
+        self.registers[REG_FLOW_LIMIT] = self.flow_limit_top
         self.prefixes = [0] * GROUPS
         self.masks = [0] * GROUPS
         self.port_counters = [[0] * 16 for _ in range(PORTS)]
@@ -709,7 +717,7 @@ class Analyzer:
         data &= 0xFFFFFFFF
         if addr == REG_EPOCH_PERIOD and data == 0:
             return
-        if addr == REG_FLOW_LIMIT and not 1 <= data <= FLOWS:
+        if addr == REG_FLOW_LIMIT and not 1 <= data <= self.flow_limit_top:
             return
         if addr in (REG_EPOCH_PERIOD, REG_FLOW_LIMIT, REG_CLEAR_MARGIN, REG_MDIO):
             self.registers[addr] = data

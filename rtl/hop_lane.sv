@@ -135,10 +135,12 @@ module hop_lane
 
   // The RAM output is registered before any arithmetic because the block RAM
   // clock-to-output delay takes half of the cycle.
-  logic       current_valid;
-  logic       current_last;
-  logic [2:0] current_hop;
-  hop_slot_t  current;
+  logic        current_valid;
+  logic        current_last;
+  logic [2:0]  current_hop;
+  hop_slot_t   current;
+  logic [31:0] first_ingress;
+  logic        first_wide;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -152,6 +154,10 @@ module hop_lane
     current_hop  <= read_hop;
     current      <= hop_rd_data;
     slot_free    <= slot;
+    if (read_valid && read_hop == '0) begin
+      first_ingress <= hop_rd_data.ingress;
+      first_wide    <= hop_rd_data.wide;
+    end
   end
 
   // ==========================================================================
@@ -168,6 +174,8 @@ module hop_lane
   logic [26:0] last_stamp;
   logic [31:0] queue_raw;
   logic [31:0] link_raw;
+  logic        outer_wide;
+  logic [31:0] outer_difference;
 
   assign queue_raw = current.egress  - current.ingress;
   assign link_raw  = current.ingress - previous_egress;
@@ -180,7 +188,11 @@ module hop_lane
       previous_egress <= current.egress;
       previous_wide   <= current.wide;
     end
-    if (current_valid && current_last) last_stamp <= current.egress[26:0];
+    if (current_valid && current_last) begin
+      last_stamp       <= current.egress[26:0];
+      outer_wide       <= current.wide && first_wide;
+      outer_difference <= current.egress - first_ingress;
+    end
 
     difference_last  <= current_last;
     difference_hop   <= current_hop;
@@ -340,8 +352,11 @@ module hop_lane
                              maxima_code(link_saturated, link_exponent, link_value)};
     end
 
+    // Wide outer records take one 32-bit difference, which a narrow hop in
+    // between cannot wrap. Otherwise the per-hop sum is clamped.
     if (scale_valid && scale_last) begin
-      if (latency_sum < 0)                 latency <= '0;
+      if (outer_wide)                      latency <= outer_difference[31] ? '0 : outer_difference;
+      else if (latency_sum < 0)            latency <= '0;
       else if (latency_sum[34:32] != '0)   latency <= '1;
       else                                 latency <= latency_sum[31:0];
     end

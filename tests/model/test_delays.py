@@ -78,6 +78,44 @@ def test_latency_across_16_bit_wrap():
 
 
 # ============================================================================
+# Outer records
+# ============================================================================
+
+def test_latency_outer_wide_narrow_middle():
+    hops = [(0, 1000, 3), (1500, 41500, 2), (42000, 43000, 3)]
+    result = delays_of(hops)
+    assert result.queue == [1000, 40000 - 65536, 1000]
+    assert result.link == [None, 500, 500]
+    assert result.negatives == 1
+    assert result.latency == 43000
+
+
+def test_latency_outer_wide_across_32_bit_wrap():
+    hops = [(0xFFFF_FF00, 0xFFFF_FF80, 3), (0x0040, 0x0080, 2), (0x0000_0100, 0x0000_0180, 3)]
+    assert delays_of(hops).latency == 0x280
+
+
+@pytest.mark.parametrize("hops, latency", [
+    (build.chain([2**31 - 1, 2**31 - 1], [1], [3, 3]), 0),
+    (build.chain([2**31 - 1] * 8, [2**31 - 1] * 7, [8] * 8), 2**31 - 15),
+    (build.chain([0x1000, 0x100], [-0x1800], [3, 4]), 0),
+    ([(0xFFFF_0000, 0xFFFF_FFFF, 3)], 0xFFFF),
+])
+def test_latency_outer_wide_signed_32_bits(hops, latency):
+    assert delays_of(hops).latency == latency
+
+
+@pytest.mark.parametrize("hops, latency", [
+    (build.chain([100, 2**31 - 1, 2**31 - 1, 100], [200, 2, 300], [2, 3, 3, 2]), 2**32 - 1),
+    (build.chain([300, 5000], [70000], [2, 3]), 300 + 70000 - 65536 + 5000),
+    (build.chain([5000, 300], [70000], [3, 2]), 5000 + 70000 - 65536 + 300),
+    (build.chain([100, 2**31 - 1, 2**31 - 1, 100], [200, 2, 300], [3, 3, 3, 2]), 2**32 - 1),
+])
+def test_latency_outer_narrow_sums(hops, latency):
+    assert delays_of(hops).latency == latency
+
+
+# ============================================================================
 # Bins
 # ============================================================================
 
@@ -175,9 +213,9 @@ LATENCY = {
     "wrap": 80000,
     "negative": 285,
     "below_zero": 0,
-    "exact_top": 2**32 - 1,
-    "over_top": 2**32 - 1,
-    "far_over": 2**32 - 1,
+    "exact_top": 0,
+    "over_top": 0,
+    "far_over": 2**31 - 15,
     "mixed": 0xF000 + 0x1100 + 0x100,
     "wide_stamp": 0xFFFF,
 }

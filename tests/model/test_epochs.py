@@ -212,6 +212,23 @@ def test_flow_limit_reset_follows_clear_span():
     assert reference.Analyzer(clear_span_log2=20).read(0x0004) == 4096
 
 
+@pytest.mark.parametrize("span, value, result", [
+    (12, 17, 16),
+    (12, 4096, 16),
+    (12, 16, 16),
+    (12, 9, 9),
+    (8, 2, 1),
+    (19, 4096, 2048),
+    (20, 4096, 4096),
+])
+def test_flow_limit_write_inside_clear_span(span, value, result):
+    analyzer = reference.Analyzer(clear_span_log2=span)
+    if value == result:
+        analyzer.write(0x0004, 1)
+    analyzer.write(0x0004, value)
+    assert analyzer.read(0x0004) == result
+
+
 def test_variant_b_id():
     assert reference.Analyzer("B").read(0x0000) == 0x7E1A0001
 

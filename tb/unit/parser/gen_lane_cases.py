@@ -74,9 +74,20 @@ def build(rng):
     add("negative narrow", [(0, 100, 50), (0, 40, 200), (1, 0x10000300, 0x10000200)])
     add("negative link only", wide_chain([(0, 1000), (-1000, 2000)]))
 
-    # clamps of the sum
-    add("sum above 32 bits", wide_chain([(0x7FFFFFFF, 0x7FFFFFFF)] * 8))
-    add("sum below zero", wide_chain([(0, -0x70000000), (-0x70000000, 10)]))
+    # outer records wide, one 32-bit difference
+    add("outer wide, narrow middle", [(1, 0, 1000), (0, 1500, 41500), (1, 42000, 43000)])
+    add("outer wide, 32-bit wrap", [(1, 0xFFFFFF00, 0xFFFFFF80), (0, 0x0040, 0x0080),
+                                    (1, 0x00000100, 0x00000180)])
+    add("outer wide, eight hops", wide_chain([(0x7FFFFFFF, 0x7FFFFFFF)] * 8))
+    add("outer wide, negative", wide_chain([(0, -0x70000000), (-0x70000000, 10)]))
+    add("outer wide, single hop", [(1, 0x12345678, 0x92345677)])
+
+    # clamps of the sum with a narrow outer record
+    top = [(0, 0x0100, 0x0200)] + wide_chain([(0x100, 0x7FFFFFFF)] * 6, start=0x00000300)
+    last = (top[-1][2] + 0x100) & 0xFFFF
+    add("sum above 32 bits", top + [(0, last, (last + 0x100) & 0xFFFF)])
+    add("sum below zero", wide_chain([(0, -0x70000000), (-0x70000000, 10)]) + [(0, 0x0010, 0x0020)])
+    add("sum, narrow first", [(0, 0x0000, 0x0100)] + wide_chain([(0x20000, 0x300)], start=0x00020100))
 
     # link width follows the narrower hop
     add("mixed widths", [(1, 0x0001FFF0, 0x00020010), (0, 0x0030, 0x0040),

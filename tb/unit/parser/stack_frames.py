@@ -5,8 +5,9 @@
 """Builds telemetry frames and computes what the parser and lane must report.
 
 The reference follows the telemetry stack rules of the specification
-(classification order, hop slots, delays, bins, maxima codes and the
-per-hop request order) and is kept independent of the RTL structure.
+(classification order, hop slots, delays, end-to-end latency, bins, maxima
+codes and the per-hop request order) and is kept independent of the RTL
+structure.
 """
 
 import struct
@@ -222,6 +223,8 @@ def lane_reference(slots, placed, flow, tag):
             requests[l_bank].append((base | delay_bin(l_pos), 0, 0, 0, 0, 0))
             requests[q_bank].append((base | MAXIMA_WORD, 1, 1, maxima_code(q_pos),
                                      1, maxima_code(l_pos)))
+    if slots[0][0] and slots[-1][0]:
+        total = signed_difference(slots[-1][2], slots[0][1], 32)
     latency = min(max(total, 0), (1 << 32) - 1)
     stamp = slots[-1][2] & ((1 << 27) - 1)
     return requests, latency, stamp, negatives
