@@ -31,4 +31,7 @@ rtl/host/readout_engine.sv
 rtl/host/mdio_master.sv
 rtl/host/led_driver.sv
 rtl/host/host_top.sv
+rtl/forward_rx.sv
+rtl/forward_tx.sv
+rtl/forward_unit.sv
 rtl/tsa_top.sv

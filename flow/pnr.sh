@@ -30,7 +30,7 @@ PLACEMENT_CSV=$run/placement.csv nextpnr-ecp5 --85k --package CABGA554 --speed 8
 status=0
 case "$variant" in
     a) buses=20 ;;
-    b) buses=20 ;;
+    b) buses=28 ;;
 esac
 python3 flow/check_timing.py "$run/report.json" "$run/nextpnr.log" > "$run/check_timing.txt" || status=1
 python3 flow/check_crossings.py "$run/design.sdf" "$netlist" --min-buses "$buses" \

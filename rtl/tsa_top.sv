@@ -114,9 +114,25 @@ module tsa_top
   // Ports
   // ==========================================================================
 
+  // Byte streams into the transmit MACs. In variant B ports 4 to 7 take
+  // the output of the forwarding unit of port p - 4, all others stay idle.
+  logic [PORTS-1:0]      fwd_valid, fwd_last, fwd_error, fwd_bad_fcs;
+  logic [PORTS-1:0][7:0] fwd_data;
+  // Ready is read only by the forwarding units of variant B
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [PORTS-1:0]      fwd_ready;
+  /* verilator lint_on UNUSEDSIGNAL */
+
   for (genvar p = 0; p < PORTS; p++) begin : g_port
     logic      mac_valid, mac_ready;
     mac_word_t mac_word;
+
+    // The receive byte stream is used only by the forwarding units of variant B
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic       rx_clk_out, rx_frame_start, rx_frame_abort, rx_byte_valid, rx_byte_er;
+    logic       rx_frame_end, rx_fcs_ok;
+    logic [7:0] rx_byte;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     mac_port u_mac (
       .clk          (clk_core),
@@ -130,23 +146,62 @@ module tsa_top
       .mac_valid    (mac_valid),
       .mac_ready    (mac_ready),
       .mac_word     (mac_word),
-      .clock_lost   (clock_lost[p]),
-      .port_up      (port_up[p])
+      .clock_lost     (clock_lost[p]),
+      .port_up        (port_up[p]),
+      .rx_clk_out     (rx_clk_out),
+      .rx_frame_start (rx_frame_start),
+      .rx_frame_abort (rx_frame_abort),
+      .rx_byte_valid  (rx_byte_valid),
+      .rx_byte        (rx_byte),
+      .rx_byte_er     (rx_byte_er),
+      .rx_frame_end   (rx_frame_end),
+      .rx_fcs_ok      (rx_fcs_ok)
     );
 
-    rgmii_tx u_tx (
+    // An 8-byte minimum gap lets the forwarded output absorb 200 ppm
+    rgmii_tx #(.IFG_BYTES(7)) u_tx (
       .clk          (clk_tx),
       .rst_n        (rst_tx_n),
-      .tx_valid     (1'b0),
-      .tx_ready     (),
-      .tx_data      (8'h00),
-      .tx_last      (1'b0),
-      .tx_error     (1'b0),
-      .tx_bad_fcs   (1'b0),
+      .tx_valid     (fwd_valid[p]),
+      .tx_ready     (fwd_ready[p]),
+      .tx_data      (fwd_data[p]),
+      .tx_last      (fwd_last[p]),
+      .tx_error     (fwd_error[p]),
+      .tx_bad_fcs   (fwd_bad_fcs[p]),
       .rgmii_txc    (rgmii_txc[p]),
       .rgmii_txd    (rgmii_txd[p]),
       .rgmii_tx_ctl (rgmii_tx_ctl[p])
     );
+
+    if (VARIANT == 1 && p < PORTS / 2) begin : g_forward
+      forward_unit u_forward (
+        .rx_clk         (rx_clk_out),
+        .rx_rst_n       (rst_rx_n[p]),
+        .rx_frame_start (rx_frame_start),
+        .rx_frame_abort (rx_frame_abort),
+        .rx_byte_valid  (rx_byte_valid),
+        .rx_byte        (rx_byte),
+        .rx_byte_er     (rx_byte_er),
+        .rx_frame_end   (rx_frame_end),
+        .rx_fcs_ok      (rx_fcs_ok),
+        .tx_clk         (clk_tx),
+        .tx_rst_n       (rst_tx_n),
+        .tx_valid       (fwd_valid[p + PORTS / 2]),
+        .tx_ready       (fwd_ready[p + PORTS / 2]),
+        .tx_data        (fwd_data[p + PORTS / 2]),
+        .tx_last        (fwd_last[p + PORTS / 2]),
+        .tx_error       (fwd_error[p + PORTS / 2]),
+        .tx_bad_fcs     (fwd_bad_fcs[p + PORTS / 2])
+      );
+    end
+
+    if (VARIANT == 0 || p < PORTS / 2) begin : g_tx_idle
+      assign fwd_valid[p]   = 1'b0;
+      assign fwd_data[p]    = 8'h00;
+      assign fwd_last[p]    = 1'b0;
+      assign fwd_error[p]   = 1'b0;
+      assign fwd_bad_fcs[p] = 1'b0;
+    end
 
     if (p < ANALYZED) begin : g_analyzed
       logic      desc_valid, desc_ready;

@@ -22,8 +22,8 @@ UNITS = [
     (r"^g_port\[\d\]\.g_forward",              (204, 121, 167)),
     (r"^u_flow_table\.",                      (  0, 158, 115)),
     (r"^u_trackers\.|^u_event_arbiter\.",     (213,  94,   0)),
-    (r"^g_bank\[\d\]\.u_bank\.u_(ctrl|io)\.", (150, 150, 150)),
-    (r"^g_bank\[\d\]\.",                      (120,  60, 160)),
+    (r"^u_bank_[ab]\.u_(ctrl|io)\.",          (150, 150, 150)),
+    (r"^u_bank_[ab]\.|^g_arbiter",            (120,  60, 160)),
     (r"^u_host\.",                            (180,  40,  40)),
 ]
 OTHER = (60, 60, 60)

@@ -21,7 +21,16 @@ module mac_port
   input  logic       mac_ready,
   output mac_word_t  mac_word,
   output logic       clock_lost,
-  output logic       port_up
+  output logic       port_up,
+
+  output logic       rx_clk_out,
+  output logic       rx_frame_start,
+  output logic       rx_frame_abort,
+  output logic       rx_byte_valid,
+  output logic [7:0] rx_byte,
+  output logic       rx_byte_er,
+  output logic       rx_frame_end,
+  output logic       rx_fcs_ok
 );
 
   // ==========================================================================
@@ -49,7 +58,12 @@ module mac_port
   mac_rx u_mac_rx (
     .clk(rgmii_rxc), .rst_n(rx_rst_n),
     .rise_data, .fall_data, .rise_ctl, .fall_ctl,
-    .wvalid(rx_wvalid), .wready(rx_wready), .wdata(rx_wdata));
+    .wvalid(rx_wvalid), .wready(rx_wready), .wdata(rx_wdata),
+    .frame_start(rx_frame_start), .frame_abort(rx_frame_abort),
+    .byte_valid(rx_byte_valid), .byte_data(rx_byte), .byte_error(rx_byte_er),
+    .frame_end(rx_frame_end), .frame_fcs_ok(rx_fcs_ok));
+
+  assign rx_clk_out = rgmii_rxc;
 
   // ==========================================================================
   // Clock check and port state

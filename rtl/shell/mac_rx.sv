@@ -15,7 +15,15 @@ module mac_rx
 
   output logic        wvalid,
   input  logic        wready,
-  output mac_word_t   wdata
+  output mac_word_t   wdata,
+
+  output logic        frame_start,
+  output logic        frame_abort,
+  output logic        byte_valid,
+  output logic [7:0]  byte_data,
+  output logic        byte_error,
+  output logic        frame_end,
+  output logic        frame_fcs_ok
 );
 
   localparam int          MAX_DATA     = 2048;
@@ -73,6 +81,21 @@ module mac_rx
   assign exit_byte  = take_byte && delay_count == 3'd4 && !delivered[11];
   assign exit_value = delay[3];
   assign word_done  = exit_byte && pack_count == 2'd3;
+
+  // ==========================================================================
+  // Byte stream for forwarding
+  // ==========================================================================
+
+  // Outside a reset, every frame_start is followed by one frame_abort (no
+  // SFD) or one frame_end. The FCS bytes are included and the 2,048-byte
+  // limit of the core path does not apply.
+  assign frame_start  = state == IDLE && rx_dv && fifo_seen;
+  assign frame_abort  = state == PRE && (!rx_dv || (rx_byte != SFD && rx_byte != PREAMBLE));
+  assign byte_valid   = take_byte;
+  assign byte_data    = rx_byte;
+  assign byte_error   = rx_er;
+  assign frame_end    = state == DATA && !rx_dv;
+  assign frame_fcs_ok = crc == CRC_RESIDUE;
 
   // FIFO write
   always_comb begin
