@@ -1,0 +1,207 @@
+.. ============================================================================
+.. clocks.rst : clocks, resets and clock crossings
+.. ============================================================================
+
+#############################################################################
+Telemetry Sink Analyzer Clock and Reset Plan
+#############################################################################
+
+=============================================================================
+1 Clocks
+=============================================================================
+
+The design runs on six kinds of clock, thirteen clock nets in all. nextpnr
+promotes every clock net to the global network through its own DCCA. The
+clocks are listed in the next table.
+
+==============  ========================  =============  ================================
+Clock           Source                    Frequency      Clocked logic
+==============  ========================  =============  ================================
+clk_ref         pin C2 (ULC_GPLL0T_IN)    25 MHz         both PLL inputs, power-on counter
+clk_tx          PLL0 CLKOP                125 MHz        transmit MACs and their ODDRX1F
+clk_core        PLL1 CLKOP                90 MHz         core, SRAM controllers, host
+clk_sram        PLL1 CLKOS                90 MHz         ODDRX1F of sram_a_clk, sram_b_clk
+rgmii_rxc[n]    PHY pin, bank 6 or 3      125 MHz        IDDRX1F, receive MAC, FIFO write
+                                          +-100 ppm      side, clock monitor divider
+usb_clk         pin N6 (PCLKT7_0)         60 MHz         FIFO bus, FIFO usb sides, USB
+                                                         clock divider
+==============  ========================  =============  ================================
+
+The receive clocks of ports 0, 1, 4 and 5 enter on PCLK pins. Those of ports
+2, 3, 6 and 7 enter on GR_PCLK pins and reach their DCCA through general
+routing (I/O Timing Budget, section 3). clk_ref takes a global buffer of its
+own because it also clocks the power-on counter.
+
+The two PLLs are built in rtl/shell/clocks.sv with the settings of the next
+table. Both use internal feedback from CLKOP.
+
+====================  ================  =======================================
+Setting               PLL0 (u_pll_tx)   PLL1 (u_pll_core)
+====================  ================  =======================================
+CLKI_DIV              1                 5
+CLKFB_DIV             5                 18
+CLKOP_DIV             5                 7
+CLKOP_CPHASE, FPHASE  2, 0              3, 0
+CLKOS_DIV             off               7
+CLKOS_CPHASE, FPHASE  off               3 + SRAM_PHASE / 8, SRAM_PHASE mod 8
+Phase detector        25 MHz            5 MHz
+VCO                   625 MHz           630 MHz
+Outputs               clk_tx            clk_core, clk_sram
+====================  ================  =======================================
+
+125 MHz and 90 MHz have no common VCO frequency inside 400 to 800 MHz, so two
+PLLs are used. clk_sram lags clk_core by SRAM_PHASE steps of one eighth of a
+VCO period (198.4 ps, 1/56 of the core period), with SRAM_PHASE from 0 to 55.
+The builds must use SRAM_PHASE = 42 (8.33 ns), which is derived in the I/O
+Timing Budget, section 5. clk_core and clk_sram come from one VCO and form no clock
+crossing. clk_tx and clk_core come from different PLLs and are treated as
+unrelated.
+
+=============================================================================
+2 Resets
+=============================================================================
+
+2.1 Sources
+-----------
+
+There is no reset pin, and the reset inputs of the PLLs are tied low.
+rtl/shell/reset_ctrl.sv (instance u_resets) makes one active-low reset per
+domain. Each goes through a reset_sync of three flops on its own clock, which
+asserts asynchronously and releases on the third edge. The sources are listed in the next table.
+
+==============  ===========  ==================================================
+Reset           Clock        Asserted while
+==============  ===========  ==================================================
+ref_rst_n       clk_ref      PLL1 is not locked
+por_n           clk_ref      fewer than 4,096 reference cycles (163.8 us) have
+                             passed since ref_rst_n was released
+rst_core_n      clk_core     por_n is low or PLL1 is not locked
+rst_tx_n        clk_tx       por_n is low or PLL0 is not locked
+rst_usb_n       usb_clk      por_n is low or usb_clk has shown no edge for
+                             64 core cycles (711 ns)
+rst_rx_n[n]     rgmii_rxc    por_n is low or the monitor of port n holds it
+==============  ===========  ==================================================
+
+The request nets ``rst_req_core``, ``rst_req_tx``, ``rst_req_usb`` and
+``rst_req_rx`` of u_resets sit in front of the synchronizers. The testbench
+forces them to reset one domain alone.
+
+2.2 Behavior
+------------
+
+What a reset of each domain alone does, inside the domain and as seen by the
+others, is given in the Specification, section 11.2. No port accepts a
+transfer while the logic behind it is in reset. The following couplings are
+not obvious from that table.
+
+* A loss of PLL1 lock restarts the power-on delay, so every domain is reset.
+  A loss of PLL0 lock resets only the transmit domain.
+* A core reset also resets every receive domain. The monitors restart with no
+  good window, so each port is held until two good windows have passed, about
+  20 us after the core reset ends.
+* A port held by its monitor also resets the core side of its receive FIFO
+  (rrst_n is rst_core_n and port_up), which flushes the FIFO while the
+  receive clock is stopped.
+* The USB clock check runs in the core domain. During a core reset it cannot
+  assert rst_usb_n.
+* The dividers of the receive and USB clock checks are reset only by por_n,
+  so they keep counting while their domain is held.
+
+=============================================================================
+3 Clock Crossings
+=============================================================================
+
+3.1 Rules
+---------
+
+A Gray-coded pointer must reach the first flop of its synchronizer in less
+than 80% of the period of its source clock, counting the clock to Q of the
+pointer flop, every LUT on the path and the routed delay. That gives 6.4 ns
+from the 125 MHz clocks, 8.9 ns from clk_core and 13.3 ns from usb_clk. The
+bound keeps the skew across the bus below one source period, so the
+synchronizer never sees two pointer steps at once. flow/check_crossings.py
+checks it after routing (section 4).
+
+A single-bit synchronizer (sync_bit, two flops, or reset_sync, three flops)
+has no bound beyond the destination period. Where one sync_bit carries
+several bits, each bit is used on its own. A quasi-static value is held stable by a handshake while it is
+sampled and needs no bound.
+
+3.2 List
+--------
+
+Every crossing in the RTL is listed in the next table. n is the port from 0
+to 7, and u_fifo stands for g_port[n].u_mac.u_fifo. The FIFOs are instances
+of rtl/shell/async_fifo.sv, whose storage is read only after its write pointer
+has passed the synchronizer.
+
+===  ====================================  ============  ================================  =======
+#    Signal                                Direction     Synchronizer                      Bound
+===  ====================================  ============  ================================  =======
+1    u_fifo.wgray, 10 bits                 rx n to core  u_fifo.u_sync_wgray               6.4 ns
+2    u_fifo.rgray, 10 bits                 core to rx n  u_fifo.u_sync_rgray               8.9 ns
+3    u_command_fifo.wgray, 10 bits         usb to core   u_command_fifo.u_sync_wgray       13.3 ns
+4    u_command_fifo.rgray, 10 bits         core to usb   u_command_fifo.u_sync_rgray       8.9 ns
+5    u_response_fifo.wgray, 12 bits        core to usb   u_response_fifo.u_sync_wgray      8.9 ns
+6    u_response_fifo.rgray, 12 bits        usb to core   u_response_fifo.u_sync_rgray      13.3 ns
+7    wreq, wack of every FIFO              write to      u_sync_w2r_handshake              none
+                                           read side
+8    rreq, rack of every FIFO              read to       u_sync_r2w_handshake              none
+                                           write side
+9    g_port[n].u_mac.u_monitor.divider[2]  rx n to core  u_monitor.u_sync_toggle           none
+10   rst_rx_n[n]                           rx n to core  g_port[n].u_mac.u_sync_rx_reset   none
+11   u_resets.usb_divider[1]               usb to core   u_resets.u_sync_usb_toggle        none
+12   rst_usb_n                             usb to core   u_usb_bridge.u_sync_usb_reset     none
+13   mdio pin                              pin to core   u_mdio_master.u_sync_mdio         none
+14   lock_core                             PLL to ref    u_resets.u_ref_reset              none
+15   rst_req_core (por_n, lock_core)       to core       u_resets.u_core_reset             none
+16   rst_req_tx (por_n, lock_tx)           to tx         u_resets.u_tx_reset               none
+17   rst_req_usb (por_n, core check)       to usb        u_resets.u_usb_reset              none
+18   rst_req_rx[n] (por_n, core monitor)   to rx n       u_resets.g_rx[n].u_rx_reset       none
+19   por_n as reset of the clock dividers  ref to rx n,  no synchronizer                   none
+                                           ref to usb
+===  ====================================  ============  ================================  =======
+
+The command and response FIFOs are in u_host.u_usb_bridge, and the MDIO
+master is u_host.u_mdio_master.
+
+Crossing 19 has no synchronizer. por_n clears u_resets.usb_divider and the
+divider of every receive clock monitor asynchronously, and its release is not
+synchronized to usb_clk or rgmii_rxc. A release near a clock edge can leave
+the divider in any state, which costs at most one counted edge in the first
+window. The counters only feed the toggle rate, so the hazard is accepted,
+but the crossing is not bounded.
+
+No crossing from the core to the transmit domain exists. The transmit MACs
+take constant inputs in both variants, because the strip-and-forward units of
+variant B are not yet built. Their forwarding FIFOs will add a write pointer
+from rx n to tx and a read pointer back, both bounded at 6.4 ns, and must be
+added to this list.
+
+=============================================================================
+4 Post-Route Check
+=============================================================================
+
+flow/check_crossings.py reads the SDF that nextpnr-ecp5 writes with ``--sdf``
+and the JSON netlist of the same build, either the one written by ``--write``
+or the synthesized one given to nextpnr. For every async_fifo instance it
+finds each pointer flop (wgray, rgray) and the first synchronizer flop that it
+drives (u_sync_wgray.meta, u_sync_rgray.meta). It sums the clock to Q of the
+pointer flop, each LUT and each routed interconnect delay on the path, and
+takes the slowest figure of the SDF. The source clock is found from the clock
+net of the pointer flop. The check prints one line per bus and a final line
+``N passed, M failed``.
+
+The check fails when any of the following holds.
+
+* The largest delay of a bus is at or above 80% of its source period.
+* A pointer bit has no flop, no synchronizer flop or no routed path.
+* The SDF cannot be read completely, or a pointer flop is missing from it.
+* The clock of a pointer flop has no known period.
+* No Gray bus is found, or fewer than ``--min-buses``.
+
+A build of variant A has 20 Gray buses.
+
+.. code-block:: sh
+
+   python3 flow/check_crossings.py build/pnr/a_s1/design.sdf build/synth/a.json --min-buses 20
