@@ -6,22 +6,17 @@
 
 import re
 
-# ---------------------------------------------------------------- regions
-# name            x0   y0   x1   y1    cells (regular expression on the name)
-REGIONS = [
-    ("mac_left",   1,  47,  14,  93,  r"^g_port\[[0-3]\]\.u_mac\."),
-    ("mac_right", 112, 47, 125,  93,  r"^g_port\[[4-7]\]\.u_mac\."),
-    ("sram_a",     1,   2, 110,  12,  r"^u_bank_a\.u_(ctrl|io)\."),
-    ("sram_b",   112,  13, 125,  45,  r"^u_bank_b\.u_(ctrl|io)\."),
-    ("host",       1,  13,  40,  45,  r"^u_host\."),
-]
+import os
+import sys
 
-FILL_LIMIT = 0.70
+sys.path.insert(0, os.path.dirname(os.path.abspath("flow/regions.py")))
+from regions import FILL_LIMIT, REGIONS  # noqa: E402
+
 
 # ---------------------------------------------------------------- capacity
 capacity = {name: 0 for name, *_ in REGIONS}
 for bel in ctx.getBels():
-    if ctx.getBelType(bel) != "TRELLIS_COMB":
+    if ctx.getBelType(bel) != "TRELLIS_FF":
         continue
     location = ctx.getBelLocation(bel)
     for name, x0, y0, x1, y1, _ in REGIONS:
@@ -29,10 +24,10 @@ for bel in ctx.getBels():
             capacity[name] += 1
 
 # ---------------------------------------------------------------- clusters
-# Carry chains and distributed RAMs are clusters that the placer legalises as
-# one piece, and a region constraint on them stalls the static placer and
-# leaves the analytic placer without a legal site. Their cells are left free
-# and follow the constrained logic around them by wirelength.
+# Only flip-flops and block RAMs are held in the regions. A region constraint
+# on LUTs stalls the static placer in strict legalisation and leaves the
+# analytic placer without a legal site for carry-chain and controller LUTs,
+# so every LUT is left free and follows its flip-flops by wirelength.
 CLUSTER_PORTS = {"FCI", "FCO", "WDO0", "WDO1", "WDO2", "WDO3",
                  "WADO0", "WADO1", "WADO2", "WADO3", "WCKO", "WREO"}
 
@@ -61,19 +56,19 @@ for cell_name, cell in ctx.cells:
     region = next((name for name, pattern in patterns if pattern.search(cell_name)), None)
     if region is None:
         continue
-    if cell_name in clustered:
+    if cell_name in clustered or cell.type == "TRELLIS_COMB":
         free += 1
         continue
     ctx.constrainCellToRegion(cell_name, region)
     members[region] += 1
-    if cell.type == "TRELLIS_COMB":
+    if cell.type == "TRELLIS_FF":
         combinational[region] += 1
 
-print(f"floorplan: {free} shell cells in carry chains or distributed RAMs left free")
+print(f"floorplan: {free} shell LUT and distributed RAM cells left free")
 
 # ---------------------------------------------------------------- report
 for name, *_ in REGIONS:
     fill = combinational[name] / capacity[name] if capacity[name] else 1.0
     verdict = "ok" if fill <= FILL_LIMIT and members[name] else "OVER"
     print(f"floorplan: region {name:10s} cells {members[name]:6d} "
-          f"luts {combinational[name]:6d} of {capacity[name]:6d} fill {fill:6.1%} {verdict}")
+          f"flip-flops {combinational[name]:6d} of {capacity[name]:6d} fill {fill:6.1%} {verdict}")

@@ -6,12 +6,12 @@ set -euo pipefail
 variant=$1
 seed=$2
 netlist=build/synth/$variant.json
-placer=${PLACER:-static}
+placer=${PLACER:-heap}
 run=build/pnr/${variant}_s$seed${RUN_SUFFIX:-}
 mkdir -p "$run"
 
 # ---------------------------------------------------------------- place and route
-PLACEMENT_CSV=$run/placement.csv nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
+PLACEMENT_CSV=$run/placement.csv FILL_TXT=$run/fill.txt nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
     --json "$netlist" \
     --lpf constraints/tsa.lpf \
     --pre-place "${FLOORPLAN:-flow/floorplan.py}" \
@@ -35,7 +35,8 @@ esac
 python3 flow/check_timing.py "$run/report.json" "$run/nextpnr.log" > "$run/check_timing.txt" || status=1
 python3 flow/check_crossings.py "$run/design.sdf" "$netlist" --min-buses "$buses" \
     > "$run/check_crossings.txt" || status=1
-tail -n 1 "$run/check_timing.txt" "$run/check_crossings.txt"
+python3 flow/check_fill.py "$run/fill.txt" > "$run/check_fill.txt" || status=1
+tail -n 1 "$run/check_timing.txt" "$run/check_crossings.txt" "$run/check_fill.txt"
 
 # ---------------------------------------------------------------- bitstream
 ecppack --compress "$run/design.config" "$run/design.bit"
