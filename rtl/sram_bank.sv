@@ -62,6 +62,49 @@ module sram_bank
     .bin_saturated    (bin_saturated)
   );
 
+  // ---------------------------------------------------------------- readout port slice
+  // The readout engine sits in the host region and bank B's controller at
+  // the far edge, so requests and returned words pass through registers to
+  // keep the handshake off the chip-wide route. Order is kept, and the
+  // readout engine takes returned words by their valid flag.
+  logic               slice_valid, slice_ready, slice_mode;
+  logic [SRAM_AW-1:0] slice_addr;
+  logic               spare_valid, spare_mode;
+  logic [SRAM_AW-1:0] spare_addr;
+  logic               return_valid;
+  logic [SRAM_DW-1:0] return_data;
+
+  assign ro_ready = !spare_valid;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      slice_valid <= 1'b0;
+      spare_valid <= 1'b0;
+    end else begin
+      if (!slice_valid || slice_ready) begin
+        slice_valid <= spare_valid || ro_valid;
+        if (spare_valid) begin
+          slice_addr  <= spare_addr;
+          slice_mode  <= spare_mode;
+          spare_valid <= 1'b0;
+        end else begin
+          slice_addr <= ro_addr;
+          slice_mode <= ro_mode;
+        end
+      end else if (ro_valid && !spare_valid) begin
+        spare_valid <= 1'b1;
+        spare_addr  <= ro_addr;
+        spare_mode  <= ro_mode;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) ro_rdata_valid <= 1'b0;
+    else        ro_rdata_valid <= return_valid;
+    ro_rdata <= return_data;
+  end
+
   // ---------------------------------------------------------------- controller
   logic               io_ce, io_we, io_dq_oe;
   logic [SRAM_AW-1:0] io_addr;
@@ -77,12 +120,12 @@ module sram_bank
     .eng_wr_valid   (wr_valid),
     .eng_wr_addr    (wr_addr),
     .eng_wr_data    (wr_data),
-    .ro_valid       (ro_valid),
-    .ro_ready       (ro_ready),
-    .ro_addr        (ro_addr),
-    .ro_mode        (ro_mode),
-    .ro_rdata_valid (ro_rdata_valid),
-    .ro_rdata       (ro_rdata),
+    .ro_valid       (slice_valid),
+    .ro_ready       (slice_ready),
+    .ro_addr        (slice_addr),
+    .ro_mode        (slice_mode),
+    .ro_rdata_valid (return_valid),
+    .ro_rdata       (return_data),
     .io_ce          (io_ce),
     .io_we          (io_we),
     .io_addr        (io_addr),
