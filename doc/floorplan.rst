@@ -34,9 +34,11 @@ SRAM B. host lies beside bank 7, which holds the USB FIFO, MDIO and the LEDs.
 Only the flip-flops and block RAMs of a shell unit are held in its region.
 Its LUTs, carry chains and distributed RAMs are free and follow the
 flip-flops they feed. A region constraint on LUT cells stalled the static
-placer of nextpnr-ecp5 in strict legalisation, and the analytic placer then
-found no legal site for a carry-chain LUT and for a controller LUT, although
-the regions were filled below 40%.
+placer of nextpnr-ecp5 in strict legalisation for over an hour, and the
+analytic placer found no legal site for a carry-chain LUT and for a
+controller LUT, although the regions were filled below 40%. With flip-flops
+and block RAMs alone the static placer completes, and it is the placer of
+every build.
 
 The fill of a region is measured after routing. For LUT sites and for
 flip-flop sites it is the number of cells of any unit placed inside the

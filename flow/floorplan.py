@@ -28,6 +28,8 @@ for bel in ctx.getBels():
 # on LUTs stalls the static placer in strict legalisation and leaves the
 # analytic placer without a legal site for carry-chain and controller LUTs,
 # so every LUT is left free and follows its flip-flops by wirelength.
+# Variant B also defeats the analytic placer this way, so builds use the
+# static placer.
 CLUSTER_PORTS = {"FCI", "FCO", "WDO0", "WDO1", "WDO2", "WDO3",
                  "WADO0", "WADO1", "WADO2", "WADO3", "WCKO", "WREO"}
 

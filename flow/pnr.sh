@@ -6,7 +6,7 @@ set -euo pipefail
 variant=$1
 seed=$2
 netlist=build/synth/$variant.json
-placer=${PLACER:-heap}
+placer=${PLACER:-static}
 run=build/pnr/${variant}_s$seed${RUN_SUFFIX:-}
 mkdir -p "$run"
 
