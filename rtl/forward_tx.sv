@@ -143,7 +143,10 @@ module forward_tx #(
           if (tx_ready && !head_valid)     state <= ABORT;
           else if (tx_ready && entry_last) state <= IDLE;
         end
-        ABORT: if (tx_ready) state <= rx_alive ? SKIP : IDLE;
+        ABORT: begin
+          if (tx_ready && rx_alive)  state <= SKIP;
+          else if (tx_ready)         state <= IDLE;
+        end
         SKIP: begin
           if (!rx_alive || (head_valid && entry_last)) state <= IDLE;
         end

@@ -268,15 +268,19 @@ module tsa_top
     end else begin : g_counted
       // Receive of a forwarding output port is counted from its status word
       // and dropped.
+      logic [PORT_CNT-1:0] counted_events;
+
       rx_status_count u_count (
         .rst_n       (rst_core_n),
         .mac_valid   (mac_valid),
         .mac_ready   (mac_ready),
         .mac_word    (mac_word),
         .clock_lost  (clock_lost[p]),
-        .port_events (port_events[p]),
+        .port_events (counted_events),
         .port_bytes  (port_bytes[p])
       );
+
+      always_comb port_events[p] = counted_events;
 
       assign zero_hop[p]         = 1'b0;
       assign malformed_length[p] = 1'b0;
