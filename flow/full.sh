@@ -42,9 +42,12 @@ for variant in a b; do
         python3 tools/placement_png.py "build/pnr/${variant}_s1/placement.csv" "build/full/placement_$variant.png"
     fi
 done
+# Variant A sits at address 0, the image the device falls back to, and
+# variant B at 8 MB. ecpmulti's --golden option aborts with an out_of_range
+# error, so the fallback is given as the first input.
 if [ -f build/pnr/a_s1/design.bit ] && [ -f build/pnr/b_s1/design.bit ]; then
-    ecpmulti --flashsize 128 --input build/pnr/b_s1/design.bit \
-        --golden build/pnr/a_s1/design.bit --goldenaddr 0x800000 \
+    ecpmulti --flashsize 128 --input build/pnr/a_s1/design.bit \
+        --input build/pnr/b_s1/design.bit --address 0x800000 \
         --output build/full/flash.bin
 else
     echo "full: a bitstream is missing, no flash image"

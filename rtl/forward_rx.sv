@@ -51,7 +51,7 @@ module forward_rx #(
   logic        hold_valid;
   logic [7:0]  hold;
 
-  logic [7:0]  tail [4];
+  logic [3:0][7:0] tail;
   logic [2:0]  tail_count;
   logic        tail_bad;
 
@@ -214,16 +214,16 @@ module forward_rx #(
       if (frame_abort || count < 17'd5) begin
         tail_count <= 3'd1;
       end else if (count >= 17'd8) begin
-        tail       <= '{hold, line[6], line[5], line[4]};
+        tail       <= {line[4], line[5], line[6], hold};
         tail_count <= 3'd4;
       end else if (count == 17'd7) begin
-        tail       <= '{line[6], line[5], line[4], 8'h00};
+        tail       <= {8'h00, line[4], line[5], line[6]};
         tail_count <= 3'd3;
       end else if (count == 17'd6) begin
-        tail       <= '{line[5], line[4], 8'h00, 8'h00};
+        tail       <= {8'h00, 8'h00, line[4], line[5]};
         tail_count <= 3'd2;
       end else begin
-        tail       <= '{line[4], 8'h00, 8'h00, 8'h00};
+        tail       <= {8'h00, 8'h00, 8'h00, line[4]};
         tail_count <= 3'd1;
       end
     end else if (tail_count != 3'd0) begin
