@@ -172,11 +172,15 @@ the divider in any state, which costs at most one counted edge in the first
 window. The counters only feed the toggle rate, so the hazard is accepted,
 but the crossing is not bounded.
 
-No crossing from the core to the transmit domain exists. The transmit MACs
-take constant inputs in both variants, because the strip-and-forward units of
-variant B are not yet built. Their forwarding FIFOs will add a write pointer
-from rx n to tx and a read pointer back, both bounded at 6.4 ns, and must be
-added to this list.
+No crossing from the core to the transmit domain exists. In variant A the
+transmit MACs take constant inputs. In variant B each strip-and-forward unit
+of port n (0 to 3) crosses from rx n to tx through two async FIFOs, one for
+data bytes and one for frame start and drop events, so each unit adds two
+write pointers from rx n and two read pointers from tx, all bounded at
+6.4 ns. The receive reset of port n also reaches the transmit side through a
+two-flop synchronizer, so a lost receive clock ends the output frame with a
+transmit error. The Gray-bus check found 36 buses in variant B against 20 in
+variant A.
 
 =============================================================================
 4 Post-Route Check

@@ -1,6 +1,6 @@
 # Telemetry Sink Analyzer
 
-One SystemVerilog source builds two images of a telemetry sink analyzer for the LFE5U-85F, speed grade 8, in the CABGA554 package. Variant A (`VARIANT=0`) analyzes eight RGMII ports. Variant B (`VARIANT=1`) analyzes ports 0 to 3 and is meant to forward them, stack stripped, to ports 4 to 7. For every flow and hop the analyzer keeps 14-bin log histograms of queue and link delay with their maxima in two external 1M x 36 ZBT SRAMs, keeps the 64 largest end-to-end latencies of each of 16 destination groups, and reads everything out per epoch over a USB FIFO bridge.
+One SystemVerilog source builds two images of a telemetry sink analyzer for the LFE5U-85F, speed grade 8, in the CABGA554 package. Variant A (`VARIANT=0`) analyzes eight RGMII ports. Variant B (`VARIANT=1`) analyzes ports 0 to 3 and forwards them cut-through, stack stripped, to ports 4 to 7. For every flow and hop the analyzer keeps 14-bin log histograms of queue and link delay with their maxima in two external 1M x 36 ZBT SRAMs, keeps the 64 largest end-to-end latencies of each of 16 destination groups, and reads everything out per epoch over a USB FIFO bridge.
 
 The design is specified in `doc/specification.rst`, its ports, registers and readout stream in `doc/interface.rst`, the clock and reset plan in `doc/clocks.rst`, the interface timing budgets in `doc/io_budget.rst`, the pin plan in `doc/pinout.rst` and the floorplan in `doc/floorplan.rst`. The main sizes and margins are derived in `doc/derivations.rst`, and `doc/design_review.rst` keeps the review table.
 
@@ -24,7 +24,7 @@ The following targets run outside CI.
 
 ## 2 Status
 
-Figures below come from commit 6b58279 unless a row names another run. Each is recorded in `runs/` with its command.
+Figures below come from commit 6b58279 unless a row names another run; the later commits up to the one that carries this README only fix Icarus elaboration and documents, and the short cases and CI were rerun on them. Each is recorded in `runs/` with its command.
 
 The requirements and sign-off items stand as follows.
 
@@ -33,17 +33,20 @@ The requirements and sign-off items stand as follows.
 | Short top-level cases, both variants, against the bit-exact model | met | 30 of 30 pass (15 cases x 2 variants), `runs/tests.md` |
 | Model unit tests written from the specification | met | 382 pass, `make test-model` |
 | Planted faults caught in CI | met | 3 of 3 (two RTL, one pin plan), `tests/faults/faults.tsv` |
+| Variant B forwarding: stack stripped, at most 1.5 us added, under 64 ns of variation | met | every forwarded frame of the 15 B cases checked byte for byte and against both limits; 1,282 to 1,290 ns pin to pin and at most 26 ns of variation in the unit testbench (`tb/unit/forward/`) |
 | Full-length runs at both rate points (variant A) | met | rate_256b_5hop, rate_448b_8hop and parity_256b_5hop match the model word for word, `runs/tests.md` |
 | Protocol models before the update engine RTL | met | 2.06 M and 1.70 M states, no error, `runs/model/README.md` |
 | Every port has its pin and I/O standard | met | 236 ports, 246 checks, `tools/check_constraints.py` |
 | Shell region constraints identical in both builds | met | one `flow/floorplan.py` with `flow/regions.py`, applied before placement in both |
-| Gray-bus crossings bounded by the source period | PNR_CROSSINGS |
-| Every clock met on the committed seed and one of three others, both variants | PNR_TIMING |
+| Gray-bus crossings bounded by the source period | met | 20 buses (A) and 36 (B) under 80% of their source period on every routed seed, worst 1.6 ns against 6.4 ns, `runs/pnr/README.md` |
+| Every clock met on the committed seed and one of three others, both variants | met, hold excepted | A: seeds 1, 3 and 4 meet every clock (clk_core 94.43 to 100.93 MHz), seed 2 did not finish placement; B: all four seeds (clk_core 96.01 to 105.91 MHz), `runs/pnr/README.md` |
 | Hold timing | open | nextpnr-ecp5 reports no hold analysis, so hold is unchecked |
 | Receive sampling windows of the GR_PCLK ports | open | no data delay element and no post-route window check yet (`doc/io_budget.rst`) |
 | SRAM and USB interface budgets | open | the SRAM bus turnaround and the USB receive hold do not close with the assumed figures (`doc/io_budget.rst`) |
-| Line coverage of 90%, netlist smoke run, four-state run | FULL_OTHER |
-| Bitstreams and multi-boot flash image | FULL_FLASH |
+| Line coverage of 90% | met | 95.7% of RTL lines (2,133 of 2,230) over the 15 short cases of variant A |
+| Smoke test on the synthesized netlist | not finished | the Verilator build of the flat netlist (`python3 tb/run.py --netlist`) was still compiling after 40 min when these figures were taken |
+| Four-state Icarus run, no unknown control output after reset | met | both variants, the first 20 us of smoke_short after t0 with a clear span of 10 (`python3 tb/run.py --variant both --icarus`) |
+| Bitstreams and multi-boot flash image | met | both variants pack with ecppack; `ecpmulti` puts A at address 0 and B at 8 MB in a 128 Mbit image. The boot order on a device was not tried |
 | Full-size flow-table cases (flows_4096, churn_3000, swap_full_table) | not run | each simulates 0.57 to 1.07 s, which takes hours in Verilator at about 36 us per second |
 | Double-tagged VLAN parsing (later requirement) | not built | frames with a second tag count as `not_ipv4` |
 
@@ -54,13 +57,13 @@ Synthesis (yosys `synth_ecp5 -nowidelut`) gives the cell counts below. The requi
 | A | 24,789 | 4,226 | 390 | 33,941 | 138 |
 | B | 21,451 | 3,827 | 238 | 27,625 | 130 |
 
-PNR_TABLE
+The routed builds of section 1 of `runs/pnr/README.md` use 37,984 (A) and 32,724 (B) of the 83,640 LUT sites, and 138 and 130 of the 208 block RAMs. The placement pictures are `runs/pnr/placement_a.png` and `runs/pnr/placement_b.png`.
 
 ## 3 Known Issues
 
 Each item has its reason. A target missed here is not eased.
 
-1. PNR_ISSUE
+1. Variant A's seed 3 meets every clock but fills the mac_right region to 70.3% of its LUT sites, over the 70% limit, because application LUTs are free to land there. Seed 2 was still in strict legalisation when the record was made. Only flip-flops and block RAMs are held in the shell regions, because nextpnr-ecp5 could not place LUT clusters under region constraints (`doc/floorplan.rst`).
 2. Hold timing is not analyzed, because nextpnr-ecp5 reports setup only.
 3. The two receive clocks per RGMII bank that enter on GR_PCLK pins (ports 2, 3, 6 and 7) have no data delay set from their routed clock delay, and the post-route receive-window check (`io_window` in the review table) is not built.
 4. With the assumed SRAM figures, both drivers overlap at every SRAM bus turnaround by up to 1.89 ns (read then write) and 4.78 ns (write then read), and the DQ output enables sit in fabric rather than in the I/O cells. The USB FIFO interface misses receive hold by 1.2 ns and has 0.27 ns of transmit setup, because its flip-flops are in fabric (`doc/io_budget.rst`).
