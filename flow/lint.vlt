@@ -1,4 +1,7 @@
 `verilator_config
+// ============================================================================
+// lint.vlt : lint waivers for the whole design
+// ============================================================================
 // Primitive models of the testbench are only needed to elaborate the RTL.
 lint_off -file "*tb/models/*"
 lint_off -rule ZERODLY -file "*tb/models/*"
