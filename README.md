@@ -39,7 +39,7 @@ The requirements and sign-off items stand as follows.
 | Every port has its pin and I/O standard | met | 236 ports, 246 checks, `tools/check_constraints.py` |
 | Shell region constraints identical in both builds | met | one `flow/floorplan.py` with `flow/regions.py`, applied before placement in both |
 | Gray-bus crossings bounded by the source period | met | 20 buses (A) and 36 (B) under 80% of their source period on every routed seed, worst 1.6 ns against 6.4 ns, `runs/pnr/README.md` |
-| Every clock met on the committed seed and one of three others, both variants | met, hold excepted | A: seeds 1, 3 and 4 meet every clock (clk_core 94.43 to 100.93 MHz), seed 2 did not finish placement; B: all four seeds (clk_core 96.01 to 105.91 MHz), `runs/pnr/README.md` |
+| Every clock met on the committed seed and one of three others, both variants | met, hold excepted | A: seeds 1, 3 and 4 meet every clock (clk_core 94.43 to 100.93 MHz), seed 2 stayed in strict legalisation and was stopped; B: all four seeds (clk_core 96.01 to 105.91 MHz), `runs/pnr/README.md` |
 | Hold timing | open | nextpnr-ecp5 reports no hold analysis, so hold is unchecked |
 | Receive sampling windows of the GR_PCLK ports | open | no data delay element and no post-route window check yet (`doc/io_budget.rst`) |
 | SRAM and USB interface budgets | open | the SRAM bus turnaround and the USB receive hold do not close with the assumed figures (`doc/io_budget.rst`) |
@@ -63,7 +63,7 @@ The routed builds of section 1 of `runs/pnr/README.md` use 37,984 (A) and 32,724
 
 Each item has its reason. A target missed here is not eased.
 
-1. Variant A's seed 3 meets every clock but fills the mac_right region to 70.3% of its LUT sites, over the 70% limit, because application LUTs are free to land there. Seed 2 was still in strict legalisation when the record was made. Only flip-flops and block RAMs are held in the shell regions, because nextpnr-ecp5 could not place LUT clusters under region constraints (`doc/floorplan.rst`).
+1. Variant A's seed 3 meets every clock but fills the mac_right region to 70.3% of its LUT sites, over the 70% limit, because application LUTs are free to land there. Seed 2 stayed in strict legalisation for 55 min and was stopped, so only three of its four seeds are reported with figures. Only flip-flops and block RAMs are held in the shell regions, because nextpnr-ecp5 could not place LUT clusters under region constraints (`doc/floorplan.rst`).
 2. Hold timing is not analyzed, because nextpnr-ecp5 reports setup only.
 3. The two receive clocks per RGMII bank that enter on GR_PCLK pins (ports 2, 3, 6 and 7) have no data delay set from their routed clock delay, and the post-route receive-window check (`io_window` in the review table) is not built.
 4. With the assumed SRAM figures, both drivers overlap at every SRAM bus turnaround by up to 1.89 ns (read then write) and 4.78 ns (write then read), and the DQ output enables sit in fabric rather than in the I/O cells. The USB FIFO interface misses receive hold by 1.2 ns and has 0.27 ns of transmit setup, because its flip-flops are in fabric (`doc/io_budget.rst`).

@@ -13,7 +13,7 @@ The results per seed are listed in the next table, in MHz for the clocks. The re
 | Variant | Seed | clk_core (90) | clk_tx (125) | rx slowest (125) | usb_clk (60) | Gray buses | Region fill, worst | Result |
 |---|---|---|---|---|---|---|---|---|
 | A | 1 | 94.43 | 192.72 | 156.27 | 146.31 | 20 of 20 pass | 67.0% (host, LUT) | every check met |
-| A | 2 | not finished | | | | | | strict legalisation still running after 35 min |
+| A | 2 | not finished | | | | | | still in strict legalisation after 55 min, stopped |
 | A | 3 | 97.74 | 178.95 | 151.91 | 148.46 | 20 of 20 pass | 70.3% (mac_right, LUT) | timing met, region fill over 70% |
 | A | 4 | 100.93 | 193.80 | 160.57 | 140.88 | 20 of 20 pass | 65.4% (host, LUT) | every check met |
 | B | 1 | 97.90 | 136.89 | 144.95 | 157.80 | 36 of 36 pass | 60.9% (mac_right, LUT) | every check met |
