@@ -38,7 +38,7 @@ The requirements and sign-off items stand as follows.
 | Protocol models before the update engine RTL | met | 2.06 M and 1.70 M states, no error, `runs/model/README.md` |
 | Every port has its pin and I/O standard | met | 236 ports, 246 checks, `tools/check_constraints.py` |
 | Shell region constraints identical in both builds | met | one `flow/floorplan.py` with `flow/regions.py`, applied before placement in both |
-| Gray-bus crossings bounded by the source period | met | 20 buses (A) and 36 (B) under 80% of their source period on every routed seed, worst 1.6 ns against 6.4 ns, `runs/pnr/README.md` |
+| Gray-bus crossings bounded by the source period | met | 20 buses (A) and 36 (B) under 80% of their source period on every routed seed, worst 2.45 ns against 6.4 ns (A seed 3), `runs/pnr/README.md` |
 | Every clock met on the committed seed and one of three others, both variants | met, hold excepted | A: seeds 1, 3 and 4 meet every clock (clk_core 94.43 to 100.93 MHz), seed 2 stayed in strict legalisation and was stopped; B: all four seeds (clk_core 96.01 to 105.91 MHz), `runs/pnr/README.md` |
 | Hold timing | open | nextpnr-ecp5 reports no hold analysis, so hold is unchecked |
 | Receive sampling windows of the GR_PCLK ports | open | no data delay element and no post-route window check yet (`doc/io_budget.rst`) |

@@ -16,6 +16,7 @@ Every check that the project runs was given a bad input once and seen to fail. T
 | `tb/run.py` and the testbench models | SRAM contention, SRAM hold at SRAM_PHASE 0, read of a never-written word, USB contention, wrong ID, transmit on a receive-only port, init time-out, run time-out, unparsed case line, missing case, missing checker, X on a control pin (Icarus) | each run failed with its own ERROR line and a non-zero exit |
 | `tools/faults.py run` | the three rows of `tests/faults/faults.tsv` | each planted fault made its population's check fail (see the CI log) |
 | `model/murphi/run_models.sh` | two planted bugs in the message model, three in the pipeline model, rumur missing, a 5 s limit | each failed as expected (`runs/model/README.md`) |
+| `flow/check_fill.py` | the routed build of variant A on seed 3 (a real result, not a planted input) | exit 1: "mac_right TRELLIS_COMB 3219 of 4576 70.3% OVER", 9 passed, 1 failed |
 | `tools/stage.py` | an input pattern that matches no file | exit: "input ... matches no file" |
 
 The last row was run by hand: `python3 tools/stage.py --name x --inputs nothing/*.sv -- true`.
