@@ -10,7 +10,7 @@ export TMPDIR ?= /tmp
 DEVICE    := --85k --package CABGA554 --speed 8
 LPF       := constraints/tsa.lpf
 RTL_FILES := $(shell sed -e 's/\#.*//' flow/files.f)
-PRIMITIVES := tb/models/ehxplll.sv tb/models/iddrx1f.sv tb/models/oddrx1f.sv tb/models/bb.sv
+PRIMITIVES := tb/models/ehxplll.sv tb/models/iddrx1f.sv tb/models/oddrx1f.sv tb/models/io_reg.sv tb/models/bb.sv
 
 .PHONY: ci lint test-model test-tb synth pack constraints faults \
         fault-check-rtl fault-check-constraints model full pnr

@@ -25,7 +25,7 @@ CI_CASES = [
     "flows_overflow",
 ]
 
-MODEL_FILES = ["tb_pkg.sv", "ehxplll.sv", "iddrx1f.sv", "oddrx1f.sv", "bb.sv",
+MODEL_FILES = ["tb_pkg.sv", "ehxplll.sv", "iddrx1f.sv", "oddrx1f.sv", "io_reg.sv", "bb.sv",
                "rgmii_phy.sv", "zbt_sram.sv", "usb_host.sv"]
 
 CORE_PERIOD_NS = 1000.0 / 90.0
