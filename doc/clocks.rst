@@ -158,19 +158,18 @@ has passed the synchronizer.
 16   rst_req_tx (por_n, lock_tx)           to tx         u_resets.u_tx_reset               none
 17   rst_req_usb (por_n, core check)       to usb        u_resets.u_usb_reset              none
 18   rst_req_rx[n] (por_n, core monitor)   to rx n       u_resets.g_rx[n].u_rx_reset       none
-19   por_n as reset of the clock dividers  ref to rx n,  no synchronizer                   none
-                                           ref to usb
+19   por_n as reset of the clock dividers  ref to rx n,  u_monitor.u_divider_reset,        none
+                                           ref to usb    u_resets.u_usb_divider_reset
 ===  ====================================  ============  ================================  =======
 
 The command and response FIFOs are in u_host.u_usb_bridge, and the MDIO
 master is u_host.u_mdio_master.
 
-Crossing 19 has no synchronizer. por_n clears u_resets.usb_divider and the
-divider of every receive clock monitor asynchronously, and its release is not
-synchronized to usb_clk or rgmii_rxc. A release near a clock edge can leave
-the divider in any state, which costs at most one counted edge in the first
-window. The counters only feed the toggle rate, so the hazard is accepted,
-but the crossing is not bounded.
+por_n clears u_resets.usb_divider and the divider of every receive clock
+monitor. It reaches each of them through a reset_sync of the divider's own
+clock (crossing 19), so the dividers leave reset on a clock edge like every
+other register. A clock that is absent at power-on keeps its divider in reset
+until its first three edges.
 
 No crossing from the core to the transmit domain exists. In variant A the
 transmit MACs take constant inputs. In variant B each strip-and-forward unit

@@ -54,13 +54,16 @@ module reset_ctrl #(
   // core clock can sample. A quiet spell of USB_TIMEOUT core cycles holds
   // the USB domain in reset until edges return.
   logic [1:0]                     usb_divider;
+  logic                           usb_divider_rst_n;
   logic                           usb_toggle, usb_toggle_q;
   logic [$clog2(USB_TIMEOUT)-1:0] usb_quiet;
   logic                           usb_stopped;
 
-  always_ff @(posedge usb_clk or negedge por_n) begin
-    if (!por_n) usb_divider <= '0;
-    else        usb_divider <= usb_divider + 1'b1;
+  reset_sync u_usb_divider_reset (.clk(usb_clk), .arst_n(por_done), .rst_n(usb_divider_rst_n));
+
+  always_ff @(posedge usb_clk or negedge usb_divider_rst_n) begin
+    if (!usb_divider_rst_n) usb_divider <= '0;
+    else                    usb_divider <= usb_divider + 1'b1;
   end
 
   sync_bit u_sync_usb_toggle (.clk(clk_core), .rst_n(rst_core_n), .d(usb_divider[1]),

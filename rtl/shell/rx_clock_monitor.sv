@@ -21,12 +21,16 @@ module rx_clock_monitor #(
   // ==========================================================================
 
   // Runs without a domain reset so it keeps counting while the receive domain
-  // is held. The power-on reset only gives it a defined start.
+  // is held. The power-on reset only gives it a defined start, and its
+  // release is synchronized to rx_clk like every other reset.
   logic [2:0] divider;
+  logic       divider_rst_n;
 
-  always_ff @(posedge rx_clk or negedge por_n) begin
-    if (!por_n) divider <= '0;
-    else        divider <= divider + 1'b1;
+  reset_sync u_divider_reset (.clk(rx_clk), .arst_n(por_n), .rst_n(divider_rst_n));
+
+  always_ff @(posedge rx_clk or negedge divider_rst_n) begin
+    if (!divider_rst_n) divider <= '0;
+    else                divider <= divider + 1'b1;
   end
 
   // ==========================================================================

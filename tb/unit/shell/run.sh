@@ -11,7 +11,7 @@ mkdir -p "$OUT"
 VERILATOR="verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --output-split-cfuncs 0 --output-split 0"
 SHELL_RTL="rtl/tsa_pkg.sv rtl/shell/sync_bit.sv rtl/shell/reset_sync.sv rtl/shell/async_fifo.sv"
 MAC_RTL="rtl/shell/mac_rx.sv rtl/shell/rx_clock_monitor.sv rtl/shell/mac_port.sv"
-MODELS=tb/unit/shell/ecp5_models.sv
+MODELS="tb/unit/shell/ecp5_models.sv tb/models/io_reg.sv"
 
 # async FIFO, four clock ratios
 for config in "8.0 11.111 2 4" "11.111 8.0 3 4" "11.111 16.667 4 4" "16.667 11.111 5 9"; do
