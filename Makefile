@@ -12,13 +12,13 @@ LPF       := constraints/tsa.lpf
 RTL_FILES := $(shell sed -e 's/\#.*//' flow/files.f)
 PRIMITIVES := tb/models/ehxplll.sv tb/models/iddrx1f.sv tb/models/oddrx1f.sv tb/models/io_reg.sv tb/models/bb.sv
 
-.PHONY: ci lint test-model test-tb synth pack constraints faults \
+.PHONY: ci lint test-model test-tb synth pack constraints faults hold-plant \
         fault-check-rtl fault-check-constraints model full pnr
 
 # ================================================================ CI
 ci: constraints lint test-model
 	$(MAKE) -j3 test-tb synth-a synth-b
-	$(MAKE) pack faults
+	$(MAKE) pack faults hold-plant
 
 # ---------------------------------------------------------------- constraints
 constraints:
@@ -51,6 +51,10 @@ pack: build/synth/a.json build/synth/b.json
 	nextpnr-ecp5 $(DEVICE) --json build/synth/b.json --lpf $(LPF) --pack-only --log build/synth/b_pack.log
 
 # ---------------------------------------------------------------- planted faults
+# The hold check must fail on a routed flop with a late fabric clock.
+hold-plant:
+	flow/hold_plant.sh
+
 faults:
 	$(PYTHON) tools/faults.py run
 

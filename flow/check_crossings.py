@@ -8,6 +8,8 @@ import json
 import re
 import sys
 
+import sdf
+
 # A Gray pointer must reach its first synchronizer flop within this share of
 # the period of the clock that launches it.
 LIMIT = 0.80
@@ -27,116 +29,21 @@ MAX_DEPTH = 4
 CONTROL_PINS = ("CLK", "LSR", "CE")
 
 
-class CheckError(Exception):
-    pass
+CheckError = sdf.SdfError
 
 
 # ============================================================================
 # SDF
 # ============================================================================
 
-TOKEN = re.compile(r'\s*(?:(\()|(\))|("(?:[^"\\]|\\.)*")|((?:[^\s()"\\]|\\.)+))')
-
-
-def unescape(name):
-    return re.sub(r"\\(.)", r"\1", name)
-
-
-def delay_of(values):
-    # Rise and fall triples (min:typ:max); the slowest figure is kept.
-    worst = None
-    for value in values:
-        if not isinstance(value, list):
-            raise CheckError(f"delay value {value!r} is not a list")
-        for text in value:
-            for part in text.split(":"):
-                if part:
-                    number = float(part)
-                    worst = number if worst is None else max(worst, number)
-    if worst is None:
-        raise CheckError("delay with no value")
-    return worst
-
-
-def pin_name(item):
-    # (posedge CLK) and CLK name the same pin
-    if isinstance(item, list):
-        return unescape(item[-1])
-    return unescape(item)
-
-
 def read_sdf(path):
-    with open(path) as handle:
-        text = handle.read()
-
-    scale = 1.0
-    interconnect = {}
-    iopath = {}
-    stack = [[]]
-    cell = None
-    position = 0
-
-    for match in TOKEN.finditer(text):
-        if match.start() != position:
-            raise CheckError(f"{path}: unreadable text at offset {position}")
-        position = match.end()
-        opening, closing, string, atom = match.groups()
-
-        if opening:
-            stack.append([])
-            continue
-        if string is not None:
-            stack[-1].append(string)
-            continue
-        if atom is not None:
-            stack[-1].append(atom)
-            continue
-
-        if len(stack) < 2:
-            raise CheckError(f"{path}: unbalanced ')' at offset {match.start()}")
-        item = stack.pop()
-        head = item[0] if item and isinstance(item[0], str) else None
-
-        if head == "TIMESCALE":
-            unit = "".join(item[1:])
-            found = re.fullmatch(r"(\d+(?:\.\d+)?)(ps|ns)", unit)
-            if not found:
-                raise CheckError(f"{path}: timescale {unit!r} not understood")
-            scale = float(found.group(1)) * (0.001 if found.group(2) == "ps" else 1.0)
-        elif head == "INSTANCE":
-            cell = unescape(item[1]) if len(item) > 1 else ""
-        elif head == "INTERCONNECT":
-            if len(item) < 4:
-                raise CheckError(f"{path}: short INTERCONNECT entry")
-            source, sink = unescape(item[1]), unescape(item[2])
-            if "/" not in source or "/" not in sink:
-                raise CheckError(f"{path}: INTERCONNECT {source} {sink} lacks a pin")
-            source_cell, source_pin = source.rsplit("/", 1)
-            sink_cell, sink_pin = sink.rsplit("/", 1)
-            delay = delay_of(item[3:]) * scale
-            interconnect.setdefault(sink_cell, []).append(
-                (source_cell, source_pin, sink_pin, delay))
-        elif head == "IOPATH":
-            if cell is None or len(item) < 4:
-                raise CheckError(f"{path}: IOPATH outside a cell")
-            key = (pin_name(item[1]), pin_name(item[2]))
-            delay = delay_of(item[3:]) * scale
-            paths = iopath.setdefault(cell, {})
-            paths[key] = max(delay, paths.get(key, delay))
-        elif head == "CELL":
-            cell = None
-
-        # Keyword lists are used up once read, which keeps the memory small.
-        # Delay triples and edge specifications stay with their parent.
-        if head == "DELAYFILE" or head is None or not re.fullmatch(r"[A-Z]+", head):
-            stack[-1].append(item)
-
-    if text[position:].strip():
-        raise CheckError(f"{path}: unreadable text at offset {position}")
-    if len(stack) != 1 or not stack[0] or stack[0][0][:1] != ["DELAYFILE"]:
-        raise CheckError(f"{path}: not a complete DELAYFILE")
-    if not interconnect:
-        raise CheckError(f"{path}: no INTERCONNECT entries")
+    # The slowest figure of every delay is kept
+    delays = sdf.read(path)
+    interconnect = {sink: [(source_cell, source_pin, sink_pin, high)
+                           for source_cell, source_pin, sink_pin, _, high in entries]
+                    for sink, entries in delays.interconnect.items()}
+    iopath = {cell: {key: high for key, (_, high) in paths.items()}
+              for cell, paths in delays.iopath.items()}
     return interconnect, iopath
 
 

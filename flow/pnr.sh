@@ -5,13 +5,22 @@
 set -euo pipefail
 variant=$1
 seed=$2
-netlist=build/synth/$variant.json
 placer=${PLACER:-static}
 run=build/pnr/${variant}_s$seed${RUN_SUFFIX:-}
 mkdir -p "$run"
 
+# The checks read the netlist that was routed, so a later synthesis cannot
+# pair a routed build with another netlist.
+netlist=$run/netlist.json
+cp "build/synth/$variant.json" "$netlist"
+
 # ---------------------------------------------------------------- place and route
-PLACEMENT_CSV=$run/placement.csv FILL_TXT=$run/fill.txt nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
+# A run that passes the time limit fails the build. Routed runs take 15 to
+# 30 minutes, and a placer that has not ended by the limit does not end.
+limit=${PNR_TIME_LIMIT:-3600}
+start=$(date +%s)
+PLACEMENT_CSV=$run/placement.csv FILL_TXT=$run/fill.txt timeout --kill-after=60 "$limit" \
+    nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
     --json "$netlist" \
     --lpf constraints/tsa.lpf \
     --pre-place "${FLOORPLAN:-flow/floorplan.py}" \
@@ -22,7 +31,14 @@ PLACEMENT_CSV=$run/placement.csv FILL_TXT=$run/fill.txt nextpnr-ecp5 --85k --pac
     --report "$run/report.json" \
     --sdf "$run/design.sdf" \
     --log "$run/nextpnr.log" \
-    > "$run/stdout.txt" 2>&1 || { tail -n 30 "$run/nextpnr.log"; exit 1; }
+    > "$run/stdout.txt" 2>&1 || code=$?
+echo "$(( $(date +%s) - start ))" > "$run/seconds.txt"
+case "${code:-0}" in
+    0) ;;
+    124|137) echo "pnr: $variant seed $seed passed the time limit of $limit s, FAIL"
+             tail -n 5 "$run/nextpnr.log"; exit 1 ;;
+    *) tail -n 30 "$run/nextpnr.log"; exit 1 ;;
+esac
 
 # ---------------------------------------------------------------- checks
 # Each check reports on its own; the bitstream is packed whatever they say,
@@ -36,7 +52,10 @@ python3 flow/check_timing.py "$run/report.json" "$run/nextpnr.log" > "$run/check
 python3 flow/check_crossings.py "$run/design.sdf" "$netlist" --min-buses "$buses" \
     > "$run/check_crossings.txt" || status=1
 python3 flow/check_fill.py "$run/fill.txt" > "$run/check_fill.txt" || status=1
-tail -n 1 "$run/check_timing.txt" "$run/check_crossings.txt" "$run/check_fill.txt"
+python3 flow/check_hold.py "$run/design.sdf" > "$run/check_hold.txt" || status=1
+python3 flow/check_io_window.py "$run/design.sdf" "$netlist" \
+    > "$run/check_io_window.txt" || status=1
+tail -n 1 "$run"/check_*.txt
 
 # ---------------------------------------------------------------- bitstream
 ecppack --compress "$run/design.config" "$run/design.bit"

@@ -1,0 +1,333 @@
+#!/usr/bin/env python3
+# ============================================================================
+# check_hold.py : min-delay hold analysis of a routed SDF
+# ============================================================================
+
+import argparse
+import sys
+import threading
+import time
+
+import sdf
+
+# ---------------------------------------------------------------- cell roles
+REGISTERS = {"TRELLIS_FF", "DP16KD", "IOLOGIC", "SIOLOGIC"}
+COMBINATIONAL = {"TRELLIS_COMB", "TRELLIS_RAMW", "DCCA"}
+PLL_CLOCKS = {"CLKOP", "CLKOS", "CLKOS2", "CLKOS3"}
+
+# Pads and PLLs start no same-domain data path
+SOURCES = {"TRELLIS_IO", "EHXPLLL"}
+
+# cell types that carry no arc in the SDF
+QUIET = {"TRELLIS_IO", "EHXPLLL", "top"}
+
+
+class CheckError(Exception):
+    pass
+
+
+# ============================================================================
+# Graph
+# ============================================================================
+
+class Graph:
+    def __init__(self, delays, pads=False):
+        # pads=True also starts a path at every pad input, tagged "pad:<cell>"
+        self.delays = delays
+        self.pads = pads
+        self.driver = {}
+        for sink_cell, entries in delays.interconnect.items():
+            for source_cell, source_pin, sink_pin, low, high in entries:
+                key = (sink_cell, sink_pin)
+                if key in self.driver:
+                    raise CheckError(f"pin {sink_cell}/{sink_pin} has two drivers")
+                self.driver[key] = (source_cell, source_pin, low, high)
+
+        # output pin -> [(input pin, min, max)] for every cell
+        self.arcs = {}
+        for cell, paths in delays.iopath.items():
+            for (source, sink), (low, high) in paths.items():
+                self.arcs.setdefault((cell, sink), []).append((source, low, high))
+
+        # reference pins of the timing checks, by cell
+        self.clock_pins = {}
+        for cell, checks in delays.checks.items():
+            for kind, data, reference, setup, hold in checks:
+                self.clock_pins.setdefault(cell, set()).add(reference)
+
+        self.nodes = {}
+        self.arrivals = {}
+        self.constants = 0
+        self.untraced = set()
+
+    def celltype(self, cell):
+        kind = self.delays.celltype.get(cell)
+        if kind is None:
+            raise CheckError(f"cell {cell} is driven but not listed in the SDF")
+        return kind
+
+    # ------------------------------------------------------------ clock tree
+    def clock_node(self, cell, pin):
+        # A clock node is an output pin of the clock network. It carries its
+        # root, its arrival range from the root, and its parent node.
+        key = (cell, pin)
+        if key in self.nodes:
+            node = self.nodes[key]
+            if node == "busy":
+                raise CheckError(f"clock network loops through {cell}/{pin}")
+            return node
+        self.nodes[key] = "busy"
+        node = self.trace(cell, pin)
+        self.nodes[key] = node
+        return node
+
+    def trace(self, cell, pin):
+        kind = self.celltype(cell)
+        if kind == "EHXPLLL":
+            return (key_name(cell, pin), 0.0, 0.0, None, 0) if pin in PLL_CLOCKS else None
+        if kind == "TRELLIS_IO":
+            return (key_name(cell, pin), 0.0, 0.0, None, 0) if pin == "O" else None
+        if kind in REGISTERS:
+            return None
+        if kind not in COMBINATIONAL:
+            raise CheckError(f"clock passes through {kind} {cell}, which is not understood")
+
+        found = []
+        for source, low, high in self.arcs.get((cell, pin), []):
+            upstream = self.driver.get((cell, source))
+            if upstream is None:
+                continue
+            parent = self.clock_node(upstream[0], upstream[1])
+            if parent is not None:
+                found.append((parent, upstream[0], upstream[1],
+                              upstream[2] + low, upstream[3] + high))
+        if not found:
+            return None
+        if len(found) > 1:
+            raise CheckError(f"{cell}/{pin} mixes {len(found)} clock inputs")
+        parent, parent_cell, parent_pin, low, high = found[0]
+        root, parent_low, parent_high, _, depth = parent
+        return (root, parent_low + low, parent_high + high, (parent_cell, parent_pin), depth + 1)
+
+    def clock_arrival(self, cell, pin):
+        # (driver node key, root, min, max) at a clock pin, or None
+        upstream = self.driver.get((cell, pin))
+        if upstream is None:
+            return None
+        node = self.clock_node(upstream[0], upstream[1])
+        if node is None:
+            return None
+        root, low, high, _, _ = node
+        return ((upstream[0], upstream[1]), root, low + upstream[2], high + upstream[3])
+
+    def ancestors(self, key):
+        chain = []
+        while key is not None:
+            chain.append(key)
+            key = self.nodes[key][3]
+        return chain
+
+    def credit(self, launch, capture):
+        # Launch and capture share the clock path down to their lowest
+        # common node, where the min and max of the same wires are removed.
+        shared = set(self.ancestors(launch))
+        for key in self.ancestors(capture):
+            if key in shared:
+                _, low, high, _, _ = self.nodes[key]
+                return high - low
+        return 0.0
+
+    # ------------------------------------------------------------ data paths
+    def arrival(self, cell, pin):
+        # Earliest and latest arrival at an output pin, per launching clock
+        # node: {node key: (min, max, launching cell of the min)}
+        key = (cell, pin)
+        if key in self.arrivals:
+            result = self.arrivals[key]
+            if result is None:
+                raise CheckError(f"combinational loop through {cell}/{pin}")
+            return result
+        self.arrivals[key] = None
+        result = self.compute_arrival(cell, pin)
+        self.arrivals[key] = result
+        return result
+
+    def compute_arrival(self, cell, pin):
+        kind = self.celltype(cell)
+        if kind == "TRELLIS_IO" and self.pads and pin == "O":
+            return {f"pad:{cell}": (0.0, 0.0, cell)}
+        if kind in SOURCES:
+            return {}
+        arcs = self.arcs.get((cell, pin), [])
+        result = {}
+        if kind in REGISTERS:
+            if not arcs:
+                raise CheckError(f"{kind} {cell} drives {pin} with no clock-to-output arc")
+            for source, low, high in arcs:
+                if source not in self.clock_pins.get(cell, ()) and not source.startswith("CLK"):
+                    raise CheckError(f"{kind} {cell} arc {source} -> {pin} is not a clock arc")
+                clock = self.clock_arrival(cell, source)
+                if clock is None:
+                    self.untraced.add(f"{cell}/{source}")
+                    continue
+                node, _, clock_low, clock_high = clock
+                merge(result, node, clock_low + low, clock_high + high, cell)
+            return result
+        if kind not in COMBINATIONAL:
+            raise CheckError(f"data passes through {kind} {cell}, which is not understood")
+        if not arcs:
+            # nextpnr writes no arc into an output whose inputs are all
+            # unconnected (constant LUTs, unused RAM write bits).
+            self.constants += 1
+            return {}
+        for source, low, high in arcs:
+            upstream = self.driver.get((cell, source))
+            if upstream is None:
+                continue
+            for node, (early, late, launch) in self.arrival(upstream[0], upstream[1]).items():
+                merge(result, node, early + upstream[2] + low, late + upstream[3] + high, launch)
+        return result
+
+
+def merge(result, node, early, late, launch):
+    if node not in result:
+        result[node] = (early, late, launch)
+        return
+    old_early, old_late, old_launch = result[node]
+    if early < old_early:
+        result[node] = (early, max(late, old_late), launch)
+    else:
+        result[node] = (old_early, max(late, old_late), old_launch)
+
+
+def key_name(cell, pin):
+    return f"{cell}/{pin}"
+
+
+# ============================================================================
+# Check
+# ============================================================================
+
+def check(arguments):
+    started = time.time()
+    delays = sdf.read(arguments.sdf)
+    parsed = time.time() - started
+    passed = failed = 0
+
+    if delays.unknown:
+        listed = ", ".join(sorted(delays.unknown)[:5])
+        print(f"FAIL SDF constructs not understood: {listed}")
+        failed += 1
+
+    graph = Graph(delays)
+    for cell, kind in delays.celltype.items():
+        if kind not in REGISTERS | COMBINATIONAL | QUIET:
+            print(f"FAIL cell type {kind} ({cell}) is not understood")
+            failed += 1
+            break
+
+    worst = {}
+    counts = {}
+    untraced = []
+    skipped_other = skipped_external = 0
+    endpoints = 0
+
+    # Clock edges are not matched. A path between opposite edges has half a
+    # period more hold margin than is computed here.
+    for cell, checks in delays.checks.items():
+        kind = graph.celltype(cell)
+        for check_kind, data, reference, setup, hold in checks:
+            if check_kind in ("WIDTH", "PERIOD", "SETUP"):
+                continue
+            if kind not in REGISTERS and kind != "TRELLIS_COMB":
+                raise CheckError(f"timing check on {kind} {cell} is not understood")
+            endpoints += 1
+            upstream = graph.driver.get((cell, data))
+            if upstream is None:
+                skipped_external += 1
+                continue
+            arrivals = graph.arrival(upstream[0], upstream[1])
+            if not arrivals:
+                skipped_external += 1
+                continue
+            capture = graph.clock_arrival(cell, reference)
+            if capture is None:
+                untraced.append(f"{cell}/{reference}")
+                continue
+            capture_node, root, _, capture_high = capture
+            required = capture_high + hold[1]
+            domain = [(node, value) for node, value in arrivals.items()
+                      if graph.nodes[node][0] == root]
+            if not domain:
+                skipped_other += 1
+                continue
+            counts[root] = counts.get(root, 0) + 1
+            for node, (value, _, launch) in domain:
+                credit = graph.credit(node, capture_node) if arguments.credit else 0.0
+                slack = value + upstream[2] - required + credit
+                if root not in worst or slack < worst[root][0]:
+                    worst[root] = (slack, f"{cell}/{data}", launch)
+
+    elapsed = time.time() - started
+    for root in sorted(worst):
+        slack, endpoint, launch = worst[root]
+        verdict = "ok  " if slack >= 0 else "FAIL"
+        if slack >= 0:
+            passed += 1
+        else:
+            failed += 1
+        print(f"{verdict} {root:44s} {counts[root]:6d} endpoints  worst hold slack "
+              f"{slack:7.3f} ns  at {endpoint}  from {launch}")
+
+    if untraced:
+        print(f"FAIL {len(untraced)} endpoints with a clock that cannot be traced, "
+              f"first {untraced[0]}")
+        failed += 1
+    if graph.untraced:
+        print(f"FAIL {len(graph.untraced)} launching registers with a clock that cannot be "
+              f"traced, first {sorted(graph.untraced)[0]}")
+        failed += 1
+    if not worst:
+        print("FAIL no same-domain register to register path found")
+        failed += 1
+
+    print(f"# {endpoints} hold checks in the SDF, {sum(counts.values())} timed, "
+          f"{skipped_other} fed from other clock roots only, "
+          f"{skipped_external} fed from pads, PLLs or constants only, "
+          f"{graph.constants} logic outputs without an input arc")
+    print(f"# SDF read in {parsed:.1f} s, analysis done in {elapsed:.1f} s")
+    print(f"{passed} passed, {failed} failed")
+    return 0 if failed == 0 and passed else 1
+
+
+def main():
+    parser = argparse.ArgumentParser(
+        description="Check hold (min delay) between registers of one clock root in a routed SDF.")
+    parser.add_argument("sdf", help="SDF written by nextpnr-ecp5 --sdf")
+    parser.add_argument("--no-common-path", dest="credit", action="store_false",
+                        help="time the shared clock path at min for launch and max for "
+                        "capture as well")
+    arguments = parser.parse_args()
+
+    # Carry chains and deep logic recurse far, so the walk runs on a thread
+    # with a large stack.
+    outcome = []
+
+    def run():
+        try:
+            outcome.append(check(arguments))
+        except Exception as error:
+            print(f"FAIL check_hold: {type(error).__name__}: {error}")
+            print("0 passed, 1 failed")
+            outcome.append(1)
+
+    sys.setrecursionlimit(1_000_000)
+    threading.stack_size(512 * 1024 * 1024)
+    worker = threading.Thread(target=run)
+    worker.start()
+    worker.join()
+    return outcome[0] if outcome else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

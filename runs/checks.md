@@ -17,6 +17,16 @@ Every check that the project runs was given a bad input once and seen to fail. T
 | `tools/faults.py run` | the three rows of `tests/faults/faults.tsv` | each planted fault made its population's check fail (see the CI log) |
 | `model/murphi/run_models.sh` | two planted bugs in the message model, three in the pipeline model, rumur missing, a 5 s limit | each failed as expected (`runs/model/README.md`) |
 | `flow/check_fill.py` | the routed build of variant A on seed 3 (a real result, not a planted input) | exit 1: "mac_right TRELLIS_COMB 3219 of 4576 70.3% OVER", 9 passed, 1 failed |
+| `flow/check_hold.py` | the hold plant of `tests/cases/hold_plant/` (a flop clocked through sixteen LUT buffers), routed by `flow/hold_plant.sh`, which CI runs | exit 1: "worst hold slack -7.225 ns at late_TRELLIS_FF_Q/M", 0 passed, 1 failed |
+| `flow/check_hold.py` | hand-edited SDFs: an unknown timing check, a deleted capture clock, a deleted launch clock, a truncated file, a missing file | exit 1 in each case |
+| `flow/check_io_window.py` | `--only rgmii --set rgmii_skew=0.80` on the routed build a_s1_base | exit 1: port 0 hold -0.250, 0 passed, 8 failed |
+| `flow/check_io_window.py` | SDF copy with the pad delay of `rgmii_rxd[0]` raised to 1,500 ps | exit 1: port 0 setup -0.600 |
+| `flow/check_io_window.py` | `--only sram --slots R-W- --set sram_tsu=8.0` | exit 1: address setup -0.067 on both banks |
+| `flow/check_io_window.py` | `--only usb --set usb_tco_max=15.0` | exit 1: usb_rxf_n receive setup -4.321, 9 passed, 12 failed |
+| `tools/check_flash.py` | flash image with A and B exchanged | exit 1: "fallback image behind the jump at address 0 is ... golden_a.bit (found: ... b.bit)", 15 passed, 4 failed |
+| `tools/check_flash.py` | flash image cut 600,000 bytes into the primary | exit 1: "image truncated in frame 9458 of 13294", 9 passed, 1 failed |
+| `tools/check_flash.py` | one flipped frame CRC, an unknown command byte, the IDCODE of another device, a jump to 0x800100, no jump, a stray byte in a gap, an image without the multi-boot bit, ecpmulti's own output | exit 1 in each case |
+| `tools/tsa_readout.py` | a stream with an unknown record type; a tool with its host sort removed | exit 1: "unknown record type 0xC7 at byte 8"; two tests of `tests/model/test_readout_cli.py` failed |
 | `tools/stage.py` | an input pattern that matches no file | exit: "input ... matches no file" |
 
 The last row was run by hand: `python3 tools/stage.py --name x --inputs nothing/*.sv -- true`.
