@@ -354,3 +354,62 @@ Readout and a usb reset
    The readout engine waits while its FIFO is closed and then continues. Bytes
    lost in the reset make the epoch incomplete. Its EPOCH_END then has flags
    bit 0 set and ``epoch_incomplete`` is counted.
+
+=============================================================================
+8 Host Readout Tool
+=============================================================================
+
+tools/tsa_readout.py decodes a captured device-to-host stream with the
+decoder of the reference model and writes every epoch readout in it as CSV
+or JSON. It is run as follows.
+
+::
+
+   python3 tools/tsa_readout.py CAPTURE --format csv|json --out DIR [--align]
+
+CAPTURE is either the raw bytes read from the USB FIFO or a text capture with
+one ``<time_ns> <hex>`` line per byte, such as usb_rx.txt of a testbench run,
+where lines starting with ``#`` are skipped. The kind is found from the
+content, and ``--input raw`` or ``--input text`` forces it. The stream is
+decoded from its first byte. With ``--align`` the bytes up to and including
+the first READ_DATA record of the ID register are skipped first, as the host
+does after opening the device (section 3).
+
+The CSV format writes the four files of the next table into DIR, and the JSON
+format writes readout.json, which holds the same fields nested by epoch, flow
+and group.
+
+============  ====================  =========================================
+File          One row per           Columns after epoch
+============  ====================  =========================================
+epochs.csv    epoch readout         tag, flow_limit, flags, incomplete,
+                                    begin_byte, end_byte, begin_ns, end_ns,
+                                    flows, errors
+hops.csv      flow and hop          flow, key fields, hop, queue_bin_0 to 13,
+                                    link_bin_0 to 13, queue_max_code,
+                                    queue_max_ns, link_max_code, link_max_ns
+trackers.csv  tracker entry         group, rank, latency_ns, unplaced, flow,
+                                    key fields, stamp
+counters.csv  counter               address, port, name, value
+============  ====================  =========================================
+
+The key fields are src_ip, dst_ip, src_port, dst_port and protocol, taken
+from the KEY record of the flow and left empty where no KEY record was
+received. The queue and link sides of each BANKS record are sorted out by the
+bank rule of the Specification, section 5.1. A maxima code is given as sent
+and as the smallest delay in nanoseconds that gives it, which is exact below
+16,384 ns. Tracker entries are sorted by the tool in descending order of the
+whole 72-bit entry, so rank 1 is the largest latency of the group. The port
+column of a global counter is empty. begin_ns and end_ns are the capture
+times of the EPOCH_BEGIN and EPOCH_END type bytes, and they are empty for a
+raw capture.
+
+An epoch whose EPOCH_END has flags bit 0 set is marked incomplete, and its
+missing records are simply absent. The tool exits with status 1 and writes
+nothing when the stream cannot be parsed (an unknown type byte, a truncated
+record or a bank word over 36 bits), and the message gives the byte offset.
+It also exits with status 1, after writing its files, when the capture holds
+no epoch readout, when an epoch breaks the record order of the Specification,
+section 7.4, or when the stream ends inside a readout. The error of an epoch
+is given in its errors column. READ_DATA and WRITE_ACK records are counted
+but not written.

@@ -42,15 +42,22 @@ for variant in a b; do
         python3 tools/placement_png.py "build/pnr/${variant}_s1/placement.csv" "build/full/placement_$variant.png"
     fi
 done
-# Variant A sits at address 0, the image the device falls back to, and
-# variant B at 8 MB. ecpmulti's --golden option aborts with an out_of_range
-# error, so the fallback is given as the first input.
-if [ -f build/pnr/a_s1/design.bit ] && [ -f build/pnr/b_s1/design.bit ]; then
-    ecpmulti --flashsize 128 --input build/pnr/a_s1/design.bit \
-        --input build/pnr/b_s1/design.bit --address 0x800000 \
+# Variant A is the golden image behind the jump header at address 0 and
+# variant B the primary at 8 MB. ecpmulti --golden aborts and writes no jump,
+# so tools/multiboot.py builds the image. USERCODE is 0x7E1A0000 for A and
+# 0x7E1A0001 for B, given in decimal because ecppack takes no hex there.
+if [ -f build/pnr/a_s1/design.config ] && [ -f build/pnr/b_s1/design.config ]; then
+    ecppack --compress --bootaddr 0x800000 --usercode 2115633152 \
+        build/pnr/a_s1/design.config build/full/golden_a.bit
+    ecppack --compress --bootaddr 0x000000 --usercode 2115633153 \
+        build/pnr/b_s1/design.config build/full/primary_b.bit
+    python3 tools/multiboot.py --golden build/full/golden_a.bit \
+        --primary build/full/primary_b.bit --primary-address 0x800000 \
         --output build/full/flash.bin
+    python3 tools/check_flash.py build/full/flash.bin --golden build/full/golden_a.bit \
+        --primary build/full/primary_b.bit > build/full/check_flash.txt || status=1
 else
-    echo "full: a bitstream is missing, no flash image"
+    echo "full: a routed configuration is missing, no flash image"
     status=1
 fi
 
