@@ -217,6 +217,14 @@ Bits   Field      Meaning
 15:0   data       data to write, or after a read has finished, the data read
 =====  =========  ==============================================================
 
+While a read runs, its data field is not defined. The eight PHYs share mdc and
+mdio. The board is assumed to strap the PHY of port p to address p + 1 and to
+pull mdio up, so a read of an address at which no PHY answers, or of any
+address while PHY_CONTROL holds the PHYs in reset, returns 0xFFFF. A core
+reset abandons a running transaction and clears the register to 0. The PHY
+addressed can then take the next preamble as the rest of the abandoned frame,
+so the first transaction after such a reset may be lost.
+
 =============================================================================
 6 Counters
 =============================================================================

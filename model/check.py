@@ -9,7 +9,7 @@ from collections import Counter
 from model.case import CaseError, read_case, read_run
 from model.reference import (COUNTER_WORDS, GLOBAL_COUNTER, INCOMPLETE, REG_GLOBAL_COUNTERS,
                              REG_MDIO, REG_STATUS, CountersRecord, ReadData, StreamError, WriteAck, assemble,
-                             decode_stream, forward_frame, is_min_heap, GROUPS)
+                             decode_stream, forward_frame, is_min_heap, predict_mdio, GROUPS)
 from model.timeline import ADMIT_NS, core_resets, disturbed_forwarding, run_reference
 
 # Forwarding depends on engine timing, so these are read but not compared
@@ -135,6 +135,10 @@ def check_epoch(report, device, model, allowed_incomplete, conservation=False):
     report.check(not differ, f"{label}: KEY records differ at indices {differ[:8]} "
                              f"({len(device.keys)} sent, model {len(model.keys)})")
     return True
+
+
+def masked_hex(value, mask):
+    return "0x" + "".join(f"{value >> shift & 0xF:X}" if mask >> shift & 0xF else "x" for shift in range(28, -4, -4))
 
 
 def unread_words(device, model):
@@ -312,8 +316,13 @@ def check(case_dir, run_dir, variant):
     # register responses
     report.check(len(responses) == len(expected.responses),
                  f"{len(responses)} register responses, {len(expected.responses)} commands")
+    mdio = predict_mdio(case.commands, response_times,
+                        [(event.time, event.time + event.value) for event in case.events
+                         if event.kind == "reset" and event.target == "core"])
+    for problem in mdio.problems:
+        report.fail(problem)
     bank_reads = []
-    for (time, record), wanted in zip(responses, expected.responses):
+    for index, (time, record), wanted in zip(commands, responses, expected.responses):
         command = wanted.command
         if command.kind == "W":
             report.check(record == WriteAck(command.addr), f"write 0x{command.addr:04X} at {command.time}: got {record}")
@@ -326,7 +335,12 @@ def check(case_dir, run_dir, variant):
         segment = sum(reset < command.time for reset in resets)
         before = [words for end_time, words, cut_segment in cut_short
                   if cut_segment == segment and end_time is not None and end_time < time]
-        if command.addr == REG_MDIO or global_index in UNCHECKED_GLOBALS:
+        if command.addr == REG_MDIO:
+            allowed = mdio.reads[index]
+            report.check(any((value ^ expected) & mask == 0 for expected, mask in allowed),
+                         f"MDIO read at {command.time}: 0x{value:08X}, expected "
+                         f"{' or '.join(masked_hex(*item) for item in allowed)}")
+        elif global_index in UNCHECKED_GLOBALS:
             report.passed += 1
         elif conservation and global_index in BANK_SPLIT:
             bank_reads.append((value, wanted.low, wanted.high))

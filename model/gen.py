@@ -14,7 +14,8 @@ from model.case import (Case, Command, Event, Frame, CORE_NS, BYTE_NS, PREAMBLE_
 from model.frames import (Hop, stack_bytes, frame_bytes, ip_address,
                           ETH_ARP, ETH_IPV6, ETH_QINQ, ETH_VLAN, ETH_IPV4)
 from model.reference import (REG_ID, REG_CONTROL, REG_STATUS, REG_EPOCH_PERIOD, REG_FLOW_LIMIT,
-                             REG_CLEAR_MARGIN, REG_EPOCH_NUMBER, REG_GROUP_ENABLE, REG_GROUP_BASE,
+                             REG_CLEAR_MARGIN, REG_EPOCH_NUMBER, REG_GROUP_ENABLE, REG_GROUP_BASE, REG_MDIO,
+                             REG_PHY_CONTROL,
                              REG_PORT_COUNTERS, REG_GLOBAL_COUNTERS, EpochBegin, FlowTable,
                              flow_hash, flow_limit_reset)
 from model.timeline import ADMIT_NS, predict_swaps, run_reference
@@ -778,6 +779,64 @@ def case_flows_overflow():
     return builder.finish(readouts=2)
 
 
+def mdio_command(read, phy, register, data=0):
+    return int(read) << 26 | phy << 21 | register << 16 | data
+
+
+def case_mdio_access():
+    """PHY register writes and reads through the MDIO register with traffic.
+
+    Traffic runs on all ports over two epochs while the host starts clause
+    22 transactions and reads MDIO 1 us after a start (busy) and again when
+    the transaction has finished. Epoch 0 reads the identifiers of PHYs 1,
+    2 and 8 and a register of PHY 2 after a write to it that it ignores,
+    writes register 31 of PHY 3 and reads it back from PHYs 3 and 4, reads
+    address 0, where no PHY answers, and starts a read while a write runs,
+    which is ignored. Epoch 1 starts during the first readout, where an
+    answer can wait more than 20 us, so its steps are longer. It writes
+    registers 0 and 9 of PHY 6 with bits that the PHY does not keep, reads
+    them back, and holds the PHYs in reset through PHY_CONTROL, which
+    returns register 31 of PHY 3 to 0 and leaves a read in the reset
+    without an answer.
+    Checks: every MDIO read as predicted by the reference, where a read
+    that may meet the end of its transaction accepts the running or the
+    finished value and the data field of a running read is not compared,
+    and the rest as in the smoke case.
+    """
+    builder = Builder("mdio_access", 26)
+    standard_traffic(builder, [0, 1], builder.flows(4))
+
+    def transaction(time, command, settle, busy_read=False):
+        builder.write(time, REG_MDIO, command)
+        if busy_read:
+            builder.read(time + 1000, REG_MDIO)
+        builder.read(time + settle, REG_MDIO)
+
+    # epoch 0, 40 us steps
+    builder.read(20000, REG_MDIO)
+    transaction(30000, mdio_command(True, 1, 2), 38000, busy_read=True)
+    transaction(70000, mdio_command(False, 3, 31, 0xBEEF), 38000, busy_read=True)
+    builder.write(80000, REG_MDIO, mdio_command(True, 5, 0))
+    steps = [(True, 3, 31), (True, 4, 31), (True, 2, 3), (True, 8, 3),
+             (False, 2, 1, 0x0000), (True, 2, 1), (True, 0, 2)]
+    for step, fields in enumerate(steps):
+        transaction(110000 + 40000 * step, mdio_command(*fields), 38000)
+
+    # epoch 1, 60 us steps from the first readout on
+    time = builder.swaps[0] + 40000
+    for fields in [(False, 6, 0, 0xB300), (False, 6, 9, 0x1234), (True, 6, 0), (True, 6, 9)]:
+        transaction(time, mdio_command(*fields), 58000)
+        time += 60000
+    builder.write(time, REG_PHY_CONTROL, 1)
+    transaction(time + 2000, mdio_command(True, 3, 31), 58000, busy_read=True)
+    builder.write(time + 62000, REG_PHY_CONTROL, 0)
+    builder.read(time + 63000, REG_PHY_CONTROL)
+    transaction(time + 64000, mdio_command(True, 3, 31), 58000)
+    if time + 64000 + 58000 > builder.swaps[1] - GUARD_NS:
+        raise ValueError(f"mdio_access: last MDIO read runs into the swap at {builder.swaps[1]} ns")
+    return builder.finish(readouts=2)
+
+
 CI_CASES = {
     "smoke_short": case_smoke_short,
     "errors_fcs_rxer": case_errors_fcs_rxer,
@@ -794,6 +853,7 @@ CI_CASES = {
     "lane_backpressure_swap": case_lane_backpressure_swap,
     "host_stall_swap": case_host_stall_swap,
     "flows_overflow": case_flows_overflow,
+    "mdio_access": case_mdio_access,
 }
 
 

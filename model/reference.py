@@ -905,3 +905,158 @@ def forward_frame(frame, rxer_pos=-1):
     if status.fcs_bad or status.rx_er:
         check = bytes(byte ^ 0xFF for byte in check)
     return data + check
+
+
+# ----------------------------------------------------------------------------
+# PHY management
+# ----------------------------------------------------------------------------
+
+MDIO_BUSY = 1 << 31
+MDIO_READ = 1 << 26
+MDIO_TARGET = 0x03FF0000
+MDIO_CYCLES = 64 * 36
+MDIO_NS = MDIO_CYCLES * 1e9 / CORE_HZ
+MDIO_SLACK_NS = 100
+PHY_FIRST_ADDRESS = 1
+PHY_COUNT = 8
+PHY_ABSENT = 0xFFFF
+FULL_MASK = 0xFFFFFFFF
+
+# Reset value and writable bits of each register that the board PHYs are
+# modelled with. Register 3 adds the PHY address to its value. All other
+# registers read as 0 and ignore writes.
+PHY_REGISTERS = {
+    0: (0x1140, 0x7DFF),
+    1: (0x796D, 0x0000),
+    2: (0x7E1A, 0x0000),
+    3: (0x5C00, 0x0000),
+    4: (0x01E1, 0xFFFF),
+    9: (0x0300, 0xFF00),
+    31: (0x0000, 0xFFFF),
+}
+
+
+def phy_reset_value(address, register):
+    value = PHY_REGISTERS.get(register, (0, 0))[0]
+    return value + address if register == 3 else value
+
+
+class PhyBus:
+    """Registers of the PHYs that share mdc and mdio. While PHY_CONTROL holds
+    them in reset they keep their reset values and answer no frame, and a
+    read then finds the bus pulled up."""
+
+    def __init__(self):
+        self.held = False
+        self.reset()
+
+    def reset(self):
+        self.registers = {address: {register: phy_reset_value(address, register) for register in PHY_REGISTERS}
+                          for address in range(PHY_FIRST_ADDRESS, PHY_FIRST_ADDRESS + PHY_COUNT)}
+
+    def hold(self, held):
+        if held:
+            self.reset()
+        self.held = held
+
+    def transfer(self, command):
+        """Run the frame of MDIO bits 26:0 and return the data field that the
+        MDIO register holds when the frame has finished."""
+        phy, register, data = command >> 21 & 0x1F, command >> 16 & 0x1F, command & 0xFFFF
+        answering = not self.held and phy in self.registers
+        if command & MDIO_READ:
+            return self.registers[phy].get(register, 0) if answering else PHY_ABSENT
+        if answering and register in PHY_REGISTERS:
+            mask = PHY_REGISTERS[register][1]
+            self.registers[phy][register] = self.registers[phy][register] & ~mask | data & mask
+        return data
+
+
+@dataclass
+class MdioTransaction:
+    start: float
+    acked: float
+    busy: tuple
+    done: tuple
+
+    @property
+    def end_low(self):
+        return self.start + MDIO_NS
+
+    @property
+    def end_high(self):
+        return self.acked + MDIO_NS + MDIO_SLACK_NS
+
+
+@dataclass
+class MdioPrediction:
+    reads: dict = field(default_factory=dict)
+    problems: list = field(default_factory=list)
+
+
+def mdio_transaction(phys, command, start, acked):
+    command &= 0x07FFFFFF
+    fields = command & (MDIO_READ | MDIO_TARGET)
+    if command & MDIO_READ:
+        busy = (MDIO_BUSY | fields, 0xFFFF0000)
+    else:
+        busy = (MDIO_BUSY | command, FULL_MASK)
+    return MdioTransaction(start, acked, busy, (fields | phys.transfer(command), FULL_MASK))
+
+
+def predict_mdio(commands, answers, resets=()):
+    """Values that each read of the MDIO register may return, as a list of
+    (value, mask) per command index.
+
+    Commands act in order, each after its host time and before its answer
+    arrives (`answers` maps a command index to that time). A transaction
+    ends MDIO_NS after its write has acted. A read whose window meets that
+    end may return the running or the finished value, and the data field of
+    a running read is not compared. A write of MDIO or PHY_CONTROL whose
+    outcome depends on such a meeting, or on a core reset (start, stop), is
+    reported in `problems` instead of being guessed.
+    """
+    prediction = MdioPrediction()
+    problems = prediction.problems
+    phys = PhyBus()
+    current = None
+    pending = sorted(resets)
+    for index, command in enumerate(commands):
+        if command.kind not in ("W", "R"):
+            continue
+        low = command.time
+        high = answers.get(index, float("inf"))
+        relevant = command.addr in (REG_MDIO, REG_PHY_CONTROL)
+        while pending and pending[0][0] <= low:
+            start, _ = pending.pop(0)
+            if current is not None and current.end_high > start:
+                problems.append(f"core reset at {start:.0f} ns may cut the MDIO transaction "
+                                f"written at {current.start:.0f} ns")
+            current = None
+            phys.hold(False)
+        if not relevant:
+            continue
+        if pending and pending[0][0] < high:
+            problems.append(f"access to 0x{command.addr:04X} at {low:.0f} ns may meet the core reset "
+                            f"at {pending[0][0]:.0f} ns")
+        running = current is not None and low - MDIO_SLACK_NS < current.end_high
+        finished = current is None or high + MDIO_SLACK_NS > current.end_low
+
+        if command.kind == "R" and command.addr == REG_MDIO:
+            if current is None:
+                prediction.reads[index] = [(0, FULL_MASK)]
+            else:
+                prediction.reads[index] = ([current.busy] if running else []) + ([current.done] if finished else [])
+        elif command.kind == "W" and command.addr == REG_MDIO:
+            if running and finished:
+                problems.append(f"MDIO write at {low:.0f} ns may meet the end of the transaction "
+                                f"written at {current.start:.0f} ns")
+            if not running:
+                current = mdio_transaction(phys, command.data, low, high)
+        elif command.kind == "W":
+            held = bool(command.data & 1)
+            if running and held != phys.held:
+                problems.append(f"PHY_CONTROL write at {low:.0f} ns may meet the MDIO transaction "
+                                f"written at {current.start:.0f} ns")
+            phys.hold(held)
+    return prediction

@@ -22,11 +22,11 @@ CI_CASES = [
     "smoke_short", "errors_fcs_rxer", "malformed_stacks", "forwarding_same_flow",
     "swap_traffic", "e2e_wrap_16bit", "reset_core", "reset_usb", "reset_tx", "reset_rx",
     "clock_loss_rejoin", "drift_ppm", "lane_backpressure_swap", "host_stall_swap",
-    "flows_overflow",
+    "flows_overflow", "mdio_access",
 ]
 
 MODEL_FILES = ["tb_pkg.sv", "ehxplll.sv", "iddrx1f.sv", "oddrx1f.sv", "io_reg.sv", "bb.sv",
-               "rgmii_phy.sv", "zbt_sram.sv", "usb_host.sv"]
+               "rgmii_phy.sv", "zbt_sram.sv", "usb_host.sv", "mdio_phy.sv"]
 
 CORE_PERIOD_NS = 1000.0 / 90.0
 MAX_JOBS = 4

@@ -154,6 +154,13 @@ module tsa_tb #(
     .oe_n     (usb_oe_n)
   );
 
+  // ---------------------------------------------------------------- PHY management
+  mdio_phy #(.FIRST_ADDRESS(1), .COUNT(8)) u_mdio_phy (
+    .mdc         (mdc),
+    .mdio        (mdio),
+    .phy_reset_n (phy_reset_n)
+  );
+
   // ---------------------------------------------------------------- reset forcing
   // Domains 0 to 7 are the receive ports. The event tables hold codes, not
   // strings, because Icarus cannot index a queue of strings.

@@ -1,0 +1,277 @@
+// ============================================================================
+// mdio_phy.sv : clause 22 management side of the board PHYs
+// ============================================================================
+
+`timescale 1ps/1ps
+
+module mdio_phy #(
+  parameter int FIRST_ADDRESS = 1,
+  parameter int COUNT         = 8
+) (
+  input  logic mdc,
+  inout  wire  mdio,
+  input  logic phy_reset_n
+);
+
+  import tb_pkg::*;
+
+  // ---------------------------------------------------------------- timing (ps)
+  localparam real MDC_PERIOD_PS = 400000.0;
+  localparam real MDC_HIGH_PS   = 160000.0;
+  localparam real MDC_LOW_PS    = 160000.0;
+  localparam real SETUP_PS      = 10000.0;
+  localparam real HOLD_PS       = 10000.0;
+  localparam real OUTPUT_PS     = 300000.0;
+  localparam real PROBE_PS      = 250000.0;
+
+  function automatic void fail(input string text);
+    error($realtime, {"mdio_phy ", text});
+  endfunction
+
+  // ---------------------------------------------------------------- registers
+  logic [15:0] registers [COUNT][32];
+
+  function automatic logic [15:0] reset_value(input int address, input int register);
+    case (register)
+      0:       return 16'h1140;
+      1:       return 16'h796D;
+      2:       return 16'h7E1A;
+      3:       return 16'h5C00 + 16'(address);
+      4:       return 16'h01E1;
+      9:       return 16'h0300;
+      default: return 16'h0000;
+    endcase
+  endfunction
+
+  // Control bits 15 (reset) and 9 (restart) clear themselves at once here,
+  // so they always read as 0.
+  function automatic logic [15:0] writable(input int register);
+    case (register)
+      0:       return 16'h7DFF;
+      4:       return 16'hFFFF;
+      9:       return 16'hFF00;
+      31:      return 16'hFFFF;
+      default: return 16'h0000;
+    endcase
+  endfunction
+
+  task automatic clear_registers();
+    for (int p = 0; p < COUNT; p++)
+      for (int r = 0; r < 32; r++)
+        registers[p][r] = reset_value(FIRST_ADDRESS + p, r);
+  endtask
+
+  initial clear_registers();
+
+  always @(phy_reset_n)
+    if (phy_reset_n !== 1'b1)
+      clear_registers();
+
+  function automatic bit present(input logic [4:0] address);
+    return int'(address) >= FIRST_ADDRESS && int'(address) < FIRST_ADDRESS + COUNT;
+  endfunction
+
+  // ---------------------------------------------------------------- bus driver
+  // The PHY drives strongly. In every bit of a read from the turnaround on it
+  // also drives 0 for 1 ps, which shows any other driver of 1 in two-state
+  // simulation as well as in four-state.
+  logic drive          = 1'b0;
+  logic value          = 1'b1;
+  bit   probing        = 1'b0;
+  logic launch_value   = 1'b1;
+  bit   launch_answer  = 1'b0;
+  bit   launch_release = 1'b0;
+  event launch;
+
+  assign mdio = drive ? value : 1'bz;
+
+  task automatic probe();
+    logic kept_drive;
+    logic kept_value;
+    kept_drive = drive;
+    kept_value = value;
+    probing    = 1'b1;
+    drive      = 1'b1;
+    value      = 1'b0;
+    #1;
+    if (mdio !== 1'b0)
+      fail($sformatf("contention, mdio is %b while the PHY side drives 0", mdio));
+    drive = kept_drive;
+    value = kept_value;
+    #1;
+    probing = 1'b0;
+  endtask
+
+  // The output is undefined from the rising edge of mdc until 300 ns after it,
+  // so the model drives the inverse of the next bit in that window.
+  always @(launch) begin
+    logic next;
+    bit   driven;
+    bit   last;
+    next   = launch_value;
+    driven = launch_answer;
+    last   = launch_release;
+    if (driven) begin
+      drive = 1'b1;
+      value = last ? ~value : ~next;
+    end
+    #(PROBE_PS);
+    probe();
+    #(OUTPUT_PS - PROBE_PS - 2.0);
+    if (driven && !last)
+      value = next;
+    else
+      drive = 1'b0;
+  end
+
+  // ---------------------------------------------------------------- mdc timing
+  bit  armed       = 1'b0;
+  real last_rise   = -1.0e12;
+  real last_fall   = -1.0e12;
+  real last_change = -1.0e12;
+
+  initial begin
+    wait (t0_valid);
+    armed = 1'b1;
+  end
+
+  always @(mdc) begin
+    if (armed) begin
+      if ($isunknown(mdc)) begin
+        fail("mdc unknown");
+      end else if (mdc) begin
+        if ($realtime - last_rise < MDC_PERIOD_PS)
+          fail($sformatf("mdc period of %0.1f ns", ($realtime - last_rise) / 1000.0));
+        if ($realtime - last_fall < MDC_LOW_PS)
+          fail($sformatf("mdc low for %0.1f ns", ($realtime - last_fall) / 1000.0));
+      end else if ($realtime - last_rise < MDC_HIGH_PS) begin
+        fail($sformatf("mdc high for %0.1f ns", ($realtime - last_rise) / 1000.0));
+      end
+    end
+    if (mdc === 1'b1)
+      last_rise = $realtime;
+    else
+      last_fall = $realtime;
+  end
+
+  // Changes made by the PHY side are left out
+  always @(mdio) begin
+    if (!drive && !probing) begin
+      last_change = $realtime;
+      if (armed && $realtime - last_rise < HOLD_PS)
+        fail($sformatf("mdio hold violated by %0.1f ns", (HOLD_PS - ($realtime - last_rise)) / 1000.0));
+    end
+  end
+
+  // ---------------------------------------------------------------- frame
+  // position is the frame bit of the last sample, 32 for the first start bit
+  // and 63 for the last data bit, or -1 between frames.
+  int          ones      = 0;
+  int          position  = -1;
+  bit          valid     = 1'b0;
+  logic [1:0]  opcode    = 2'b00;
+  logic [4:0]  phy       = '0;
+  logic [4:0]  register  = '0;
+  logic [15:0] data      = '0;
+  bit          answering = 1'b0;
+  logic [15:0] answer    = '0;
+
+  task automatic send(input logic bit_value, input bit last);
+    launch_value   = bit_value;
+    launch_answer  = answering;
+    launch_release = last;
+    -> launch;
+  endtask
+
+  always @(posedge mdc) begin
+    logic sample;
+    bit   from_master;
+    sample      = mdio;
+    from_master = position < 45 || opcode != 2'b10;
+
+    if (!armed || phy_reset_n !== 1'b1) begin
+      ones      = 0;
+      position  = -1;
+      answering = 1'b0;
+    end else begin
+      if (from_master && $realtime - last_change < SETUP_PS)
+        fail($sformatf("mdio setup violated by %0.1f ns", (SETUP_PS - ($realtime - last_change)) / 1000.0));
+      if (from_master && $isunknown(sample))
+        fail($sformatf("mdio unknown at frame bit %0d", position < 0 ? 0 : position + 1));
+      if (drive && !probing && sample !== value)
+        fail($sformatf("contention, mdio is %b while the PHY drives %b", sample, value));
+
+      if (position < 0) begin
+        // preamble and first start bit
+        if (sample === 1'b1) begin
+          ones++;
+        end else if (sample === 1'b0) begin
+          valid = ones >= 32;
+          if (!valid)
+            fail($sformatf("start bit after a preamble of %0d ones", ones));
+          ones     = 0;
+          position = 32;
+          opcode   = 2'b00;
+        end else begin
+          ones = 0;
+        end
+      end else begin
+        position++;
+        case (position)
+          33: begin
+            if (sample !== 1'b1) begin
+              fail($sformatf("start bits 0%b", sample));
+              valid = 1'b0;
+            end
+          end
+          34: opcode = {1'b0, sample};
+          35: begin
+            opcode = {opcode[0], sample};
+            if (opcode != 2'b01 && opcode != 2'b10) begin
+              fail($sformatf("opcode %b", opcode));
+              valid = 1'b0;
+            end
+          end
+          36, 37, 38, 39, 40: phy = {phy[3:0], sample};
+          41, 42, 43, 44, 45: begin
+            register = {register[3:0], sample};
+            if (position == 45) begin
+              answering = valid && opcode == 2'b10 && present(phy);
+              answer    = answering ? registers[int'(phy) - FIRST_ADDRESS][register] : 16'hFFFF;
+              if (valid && opcode == 2'b10 && present(phy))
+                note($realtime, $sformatf("mdio read phy %0d register %0d = %04x", phy, register, answer));
+              else if (valid && opcode == 2'b10)
+                note($realtime, $sformatf("mdio read phy %0d register %0d, no PHY there", phy, register));
+            end
+          end
+          46: begin
+            if (opcode == 2'b01 && sample !== 1'b1)
+              fail($sformatf("first turnaround bit of a write is %b", sample));
+            if (opcode == 2'b10 && sample !== 1'b1)
+              fail($sformatf("mdio driven to %b in the first turnaround bit of a read", sample));
+          end
+          47: begin
+            if (opcode == 2'b01 && sample !== 1'b0)
+              fail($sformatf("second turnaround bit of a write is %b", sample));
+          end
+          default: if (opcode == 2'b01) data = {data[14:0], sample};
+        endcase
+
+        // read answer, one bit after each rising edge from the first turnaround bit
+        if (opcode == 2'b10 && position >= 46)
+          send(position == 46 ? 1'b0 : position < 63 ? answer[62 - position] : 1'b1, position == 63);
+
+        if (position == 63) begin
+          if (valid && opcode == 2'b01 && present(phy)) begin
+            registers[int'(phy) - FIRST_ADDRESS][register] =
+              (registers[int'(phy) - FIRST_ADDRESS][register] & ~writable(int'(register))) | (data & writable(int'(register)));
+            note($realtime, $sformatf("mdio write phy %0d register %0d = %04x", phy, register, data));
+          end
+          position  = -1;
+          answering = 1'b0;
+        end
+      end
+    end
+  end
+
+endmodule
