@@ -118,6 +118,11 @@ Variant A uses 63.4% of the 83,640 LUTs and variant B 60.5%. Variant A uses
 multipliers. Variant B has no parsers or hop lanes for ports 4 to 7, whose
 frames are only counted.
 
+The flow table is entered at the 2,500 LUTs of the requirement, but with its
+stash it measures 2,770 LUTs (section 4). That is 270 LUTs over its budget.
+Entered at that size it would bring variant A to 53,313 LUTs (63.7%) and
+variant B to 50,913 (60.9%).
+
 One flow table needs 32 block RAMs in its cheapest arrangement: 24 for the key
 store (4,096 x 104 bits as 2,048 x 9 blocks) and 8 for the hash index (2,048
 buckets of four 18-bit slots). Indices are taken from a counter, so no free
@@ -153,13 +158,91 @@ together, the last waits 7 x 16 = 112 cycles for the others. It then spends
 at most 112 + 16 + 7 = 135 cycles on a five-hop packet at 256 bytes, and
 112 + 16 + 12 = 140 cycles on an eight-hop packet at 448 bytes, where 7 and 12
 are the requests to its busier bank (section 1). Both stay below one frame
-time of its port (198.7 and 337.0 cycles).
+time of its port (198.7 and 337.0 cycles). The stash is compared with the key
+while the candidates are confirmed and adds neither a cycle nor a candidate,
+so these figures hold with it.
 
-The capacity of the two-choice index was estimated from 16,000 runs of 4,096
-random keys, hashed with the CRC of the specification and inserted by its
-rules. In 907 runs (5.7%) at least one flow was left unplaced, 932 flows in
-all, which is 0.058 flows per run. A four-way table of 1,024 sets loses about
-800 flows per run.
+A flow is lost only when both of its buckets hold four ways. With 4,096 keys
+in 8,192 ways the mean bucket load is two, and the two-choice rule leaves the
+bucket loads given in the next table at the end of an epoch (mean of 1,000,000
+sets of random keys).
+
+===========  =======  =======  =======  =======  =======
+Ways used    0        1        2        3        4
+===========  =======  =======  =======  =======  =======
+Buckets      3.6%     21.6%    47.7%    25.5%    1.6%
+===========  =======  =======  =======  =======  =======
+
+Both buckets of a key are uniform and independent for random keys, so a key
+that arrives while F buckets are full finds both full with the probability
+(F / 2,048)^2, also when b1 equals b2. For the last key of an epoch this is
+0.016^2 = 2.6 x 10^-4, and the sum over the epoch is 0.057 overflows per set.
+The 16,000 runs first made for the index gave 907 sets (5.7%) with at least
+one unplaced flow, 0.058 flows per set, in agreement. Keys with b1 = b2 cause
+5.2% of the overflows, and the tie rule changes none. The loss is therefore
+the tail of the bucket loads at half fill with four ways, and not a fault of
+the hash or of the insert rule. The sequential keys of the test cases
+(flows_4096 and churn_3000) place without any overflow, because the linear CRC
+spreads them evenly, so those cases do not reach the stash.
+
+More ways or a third bucket would need more block RAM or a third index port.
+A bounded cuckoo move needs the other bucket of the entry that moves, which a
+slot does not hold. Each move would then cost a key store read, a hash and a
+second index write on top of the lookup, and a lookup could meet an entry in
+motion. A stash of four entries per tag instead takes each key that finds both
+buckets full. It needs no block RAM and no cycle, and entries never move.
+
+A key in the stash changes no bucket load, so a set with X overflows loses
+max(0, X - 4) flows. X was counted in 1,000,000 sets of 4,096 random keys,
+hashed with the CRC of the specification and placed by its rules
+(``tools/flow_capacity.py``, figures in ``runs/model/flow_capacity.txt``).
+The reference model, set to a stash of 0 and then 1, also placed the first
+300 sets of the first batch and every other set of it with a loss. In every
+set it left as many flows unplaced and held as many stash entries as the
+count predicts (245 flows lost in 529 sets at stash 0, and 4 in 304 sets at
+stash 1). The results for each stash size are given in the next table. The bound is the one-sided 95% upper limit on the
+rate of sets with a loss, from the observed count.
+
+=====  ============  ===========  ==============  ===============
+Stash  Sets with a   Flows lost   Bound per set   Computed P(loss)
+       loss
+=====  ============  ===========  ==============  ===============
+0      54,905        56,606       5.5 x 10^-2     5.5 x 10^-2
+1      1,662         1,701        1.7 x 10^-3     1.8 x 10^-3
+2      38            39           5.0 x 10^-5     4.3 x 10^-5
+3      1             1            4.7 x 10^-6     9.0 x 10^-7
+4      0             0            3.0 x 10^-6     1.7 x 10^-8
+=====  ============  ===========  ==============  ===============
+
+The computed probability treats the overflows of a set as independent events,
+each with the probability (F / 2,048)^2 taken from that set's own bucket
+loads, and averages the tail of their sum over all sets. It predicts 1,720
+sets with two overflows, 42 with three and 0.9 with four, against 1,624, 37
+and 1 observed. With four entries the computed probability that an epoch of
+4,096 new random flows loses a flow is 1.7 x 10^-8, which is one such epoch in
+about two years of one-second epochs. This figure is computed and not
+observed. The simulation saw no loss in 1,000,000 sets, which only bounds the
+rate at 3.0 x 10^-6 per set (95%). A set of flows keeps its bucket pairs from
+epoch to epoch, so a set that overflows the stash does so again whenever its
+flows arrive in a similar order. Such a loss is counted in ``flow_unplaced``.
+
+Each stash entry holds 117 bits in flip-flops, 936 for the two tags. The
+flow table was synthesized alone (``rtl/flow_table.sv`` and its RAM with the
+package, read_slang and ``synth_ecp5 -nowidelut``) before and after the
+stash, with the results given in the next table. A CCU2C is counted as two
+LUTs.
+
+=============  ======  =====  =====  ======  =====
+Flow table     LUT4    CCU2C  LUTs   FF      DP16KD
+=============  ======  =====  =====  ======  =====
+Without stash  1,567   36     1,639  1,150   70
+With stash     2,698   36     2,770  2,111   70
+=============  ======  =====  =====  ======  =====
+
+The stash adds 1,131 LUT4 and 961 flip-flops. The flow table is therefore 270 LUTs (10.8%) over its 2,500. No
+block RAM is added, and the two tables keep their 70 of the 72 budgeted.
+Placed and routed alone out of context at a target of 120 MHz, the table
+reached 137.4 MHz (default placer, seed 1) and 136.9 MHz (static placer).
 
 =============================================================================
 5 Readout and Clear Times
@@ -198,11 +281,11 @@ start is n x 8 x 16 x 32 + CLEAR_MARGIN cycles. A test with short epochs must
 lower CLEAR_MARGIN and use few enough flows that the reserve stays inside
 EPOCH_PERIOD with a tenth to spare. The short testbench cases use an epoch of
 38,000 cycles (422 us) and a margin of 2,000 cycles. Four flows then reserve
-18,384 cycles. The case with eight flows uses an epoch of 42,000 cycles
-against a reserve of 34,768. Once the readout runs, the reserve shrinks by 512
-cycles per BANKS record, which is faster than the 90 cycles per microsecond of
-the epoch for any host that reads more than 28.8 MB/s, so the deadline is not
-reached unless the host stalls.
+18,384 cycles. The case with 12 flows (flows_overflow) uses an epoch of
+57,000 cycles against a reserve of 51,152. Once the readout runs, the reserve
+shrinks by 512 cycles per BANKS record, which is faster than the 90 cycles per
+microsecond of the epoch for any host that reads more than 28.8 MB/s, so the
+deadline is not reached unless the host stalls.
 
 =============================================================================
 6 Forwarding Latency

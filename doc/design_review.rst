@@ -153,10 +153,8 @@ The findings are listed in the next table.
        A flow is left unplaced in about one run in 18 (907 of 16,000 runs,
        0.058 flows per run), against the one in 200 assumed for R1.
      - medium
-     - Open. An unplaced flow is counted in ``flow_unplaced`` and reproduced
-       exactly by the model, and tests stay exact. A fix changes the flow
-       table and needs the same review.
-     - flows_4096
+     - Fixed by the stash of C14.
+     - flows_4096, flow_table_tb crowded buckets, flows_overflow
    * - C7
      - A lookup that started in the table of the old tag answers just after
        the swap. Its packet balance is raised only with the answer, and the
@@ -224,3 +222,21 @@ The findings are listed in the next table.
      - The row is added. Variant A is budgeted at 53,043 LUTs (63.4%) and
        variant B at 50,643 (60.5%), which leaves 30,597 LUTs for growth.
      - synthesis of both variants
+   * - C14
+     - The open case of C6. With 4,096 random flows in the two-choice index,
+       907 of 16,000 runs left a flow unplaced because both of its buckets
+       held four ways. At the end of an epoch 1.6% of the buckets are full,
+       and the mean bucket load is two.
+     - medium
+     - A stash of four entries per tag holds the key and index of a flow
+       whose buckets are both full. It is compared with the registered key
+       of every lookup in the cycles of the candidate confirmation, so a
+       lookup keeps its k + 8 cycles and always sees the entry written by
+       the lookup before it. Index allocation, FLOW_LIMIT and the readout
+       are unchanged, and no entry ever moves. An epoch then loses a flow
+       with a computed probability of 1.7 x 10^-8. The flow table measures
+       2,770 LUTs and 2,111 flip-flops with the stash, 270 LUTs over its
+       2,500, and no block RAM is added (Derivations, section 4).
+     - ``tools/flow_capacity.py`` over 1,000,000 sets, model stash tests,
+       flow_table_tb crowded buckets, flows_overflow with 13 keys on one
+       bucket pair

@@ -316,7 +316,9 @@ Two new flows in one bucket
    indices and the ways. Lookups from two lanes in the same cycle are admitted
    in round-robin order, which is free. A new key looked up by two lanes at
    once is inserted by the first, and the second finds it and receives the
-   same index.
+   same index. When both buckets are full, the admission order also decides
+   which new flows take the stash entries of the tag, and a later new flow
+   of those buckets is unplaced once the stash is full.
 
 Two lanes ending together
    Their requests to one engine, and their tracker events, are taken in

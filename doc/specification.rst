@@ -265,6 +265,8 @@ following parts.
 * A key store of 4,096 x 104 bits addressed by flow index.
 * A hash index of 8,192 slots in 2,048 buckets of four ways. A slot holds
   {valid, stag[4:0], flow[11:0]}.
+* A stash of four entries for keys whose two buckets are both full. An entry
+  holds {valid, key[103:0], flow[11:0]}.
 * An allocation count n, the number of flow indices taken in the epoch.
 
 The hash is CRC-32 with polynomial 0x04C11DB7, initial value 0xFFFFFFFF,
@@ -275,38 +277,69 @@ choices name the same bucket.
 
 A lookup reads both buckets. Each valid way whose stag matches is a candidate,
 and the candidates are confirmed against the key store in the order b1 ways 0
-to 3, then b2 ways 0 to 3. The first full match gives the index. On a miss the
-key is inserted.
+to 3, then b2 ways 0 to 3. The first full match gives the index. The
+registered key of the lookup is compared with the four stash entries of its
+tag in the cycles of the candidate confirmation, and a valid entry with an
+equal key gives its index. The compare is not made at the hash stage,
+because the lookup ahead may not yet have written its entry. A key is stored
+in one place only, so at most one of these matches. The stash adds no cycle
+to a lookup. On a miss the key is inserted.
 
 1. Index n is taken, the key is written at that index and n is incremented.
 2. The slot is written into the bucket with fewer valid ways (b1 on a tie), in
    its lowest free way.
-3. When both buckets are full, or n is not below FLOW_LIMIT, the packet is
-   not placed and no index is taken. The response then carries placed = 0
-   and flow = 0, and ``flow_unplaced`` is counted.
+3. When both buckets are full, the key and its index are written into the
+   lowest free stash entry.
+4. When both buckets and the stash are full, or n is not below FLOW_LIMIT,
+   the packet is not placed and no index is taken. The response then carries
+   placed = 0 and flow = 0, and ``flow_unplaced`` is counted.
+
+FLOW_LIMIT is tested before a way or a stash entry is chosen, so a key past the
+limit is not placed even when a way or an entry is free. The chance that an
+epoch of 4,096 random flows still leaves one unplaced is derived in the
+Derivations, section 4.
 
 An unplaced packet is not binned, but it still sends its tracker event.
 
 Lookups and inserts are served one at a time in a single pipeline, with the
 lanes arbitrated round robin. A lookup therefore sees all inserts admitted
-before it, and two packets of a new flow always receive the same index.
+before it, in the buckets and in the stash, and two packets of a new flow
+always receive the same index. Entries are never moved between buckets or
+from the stash, so a placed key stays where its insert put it until the table
+is emptied.
+
+The flow table is not in the Murphi models. Its state (buckets, stash, key
+store and n) is read and written only by the one lookup that holds the
+pipeline, from the read of its buckets to the write of its insert, and the
+hash stages in front of it read no table state. No two operations therefore
+overlap on a bucket, an entry or n, and every ordering case reduces to the
+order of admission. A second packet of a new flow reads the table after the
+insert of the first has been written and finds the key in a bucket or in the
+stash. An empty starts only when no lookup of its tag is in the pipeline, and
+lookups of that tag are held until it ends. A swap takes effect between two
+lookups.
 
 Indices are taken from 0 upward in order and are never freed within an epoch,
 so the indices allocated in a table are always 0 to n - 1. The first new flow
 of an epoch receives index 0, the next 1, and so on. FLOW_LIMIT is compared
 with n at each insert, with the register value at that moment. A write that
 lowers it below n stops further inserts, and the flows already placed are
-still found. Emptying a table invalidates its hash index and sets n to 0.
+still found. Emptying a table invalidates its hash index and its stash and
+sets n to 0.
 
 The readout covers the allocated indices and no others (section 7.4), so its
-length follows the flows in use rather than the limit. No index at or above
-FLOW_LIMIT is taken, and FLOW_LIMIT cannot be set above the flows cleared
-after reset (section 7.6). No word outside the cleared range is therefore
-ever written.
+length follows the flows in use rather than the limit. A stashed flow takes
+its index in the same order and its key is in the key store, so the readout
+does not read the stash. No index at or above FLOW_LIMIT is taken, and
+FLOW_LIMIT cannot be set above the flows cleared after reset (section 7.6).
+No word outside the cleared range is therefore ever written.
 
 Both tables are emptied after a core reset. The table of the old tag is
 emptied at the end of its readout (section 7.4), also when that readout was
 incomplete. An epoch therefore always starts with an empty table of its own.
+Each tag has its own stash, which a lookup of the other tag never reads. The
+empty of a table starts only when no lookup of its tag is in the pipeline,
+and its stash is invalidated in the first cycle of the empty.
 
 The swap of the epoch tag takes effect in the flow table between two lookups.
 The response returns the tag of the table that served the lookup, and the

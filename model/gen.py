@@ -720,27 +720,29 @@ def case_host_stall_swap():
 def case_flows_overflow():
     """Placement failures of both kinds, and FLOW_LIMIT changed mid-epoch.
 
-    Epoch 0: nine keys with the same two buckets (some with the same short
-    tag too) arrive one at a time; eight are placed, alternating between the
-    buckets, and the ninth is counted flow_unplaced but still tracked. The
-    host then writes FLOW_LIMIT = 4, below the eight indices in use, and
-    writes 0, 4,097 and 17, which are ignored (17 is above the 16 flows that
-    the testbench clear covers), as is an EPOCH_PERIOD of 0. The
-    eight flows are still found and a new flow is not placed. Epoch 1 starts
-    with the limit of four and sees six new flows, so two are unplaced until
-    the host raises the limit to five; the next of them then takes index 4.
+    Epoch 0: 13 keys with the same two buckets (some with the same short
+    tag too) arrive one at a time. The first eight are placed, alternating
+    between the buckets, the next four go to the stash, and the 13th is
+    counted flow_unplaced but still tracked. The host then writes
+    FLOW_LIMIT = 4, below the 12 indices in use, and writes 0, 4,097 and 17,
+    which are ignored (17 is above the 16 flows that the testbench clear
+    covers), as is an EPOCH_PERIOD of 0. The 12 flows are still found and a
+    new flow is not placed. Epoch 1 starts with the limit of four and sees
+    six new flows, so two are unplaced until the host raises the limit to
+    five; the next of them then takes index 4. The epoch of 57,000 cycles
+    keeps the readout reserve of 12 flows inside nine tenths of it.
     Checks: all exact.
     """
-    builder = Builder("flows_overflow", 25, epoch_period=42000)
+    builder = Builder("flows_overflow", 25, epoch_period=57000)
     rng = builder.rng
     base = spec_key(flow_spec(7, group=2))
     keys = [base]
     for key in colliding_keys(base, 4, same_tag=True) + colliding_keys(base, 16):
-        if key not in keys and len(keys) < 9:
+        if key not in keys and len(keys) < 13:
             keys.append(key)
     table = FlowTable(4096)
     outcome = [table.lookup(key) for key in keys]
-    assert [placed for placed, _ in outcome] == [True] * 8 + [False], outcome
+    assert [placed for placed, _ in outcome] == [True] * 12 + [False], outcome
     assert len({flow_hash(key)[:2] for key in keys}) == 1
 
     # epoch 0, bucket overflow

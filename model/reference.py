@@ -329,28 +329,38 @@ def flow_hash(key):
     return crc & 0x7FF, (crc >> 11) & 0x7FF, (crc >> 22) & 0x1F
 
 
+STASH_ENTRIES = 4
+
+
 class FlowTable:
-    """One epoch's flow table: key store, two-choice hash index and the
-    allocation count. Indices are taken from 0 upward and never freed
+    """One epoch's flow table: key store, two-choice hash index, stash and
+    the allocation count. Indices are taken from 0 upward and never freed
     before the table is emptied, so the allocated set is 0 .. count-1."""
 
-    def __init__(self, limit=FLOWS):
+    def __init__(self, limit=FLOWS, stash=STASH_ENTRIES):
         self.limit = limit
+        self.stash_entries = stash
         self.empty()
 
     def empty(self, limit=None):
         if limit is not None:
             self.limit = limit
         self.buckets = {}
+        self.stash = [None] * self.stash_entries
         self.keys = {}
 
     @property
     def count(self):
         return len(self.keys)
 
+    @property
+    def stashed(self):
+        return sum(entry is not None for entry in self.stash)
+
     def lookup(self, key, limit=None):
-        """Return (placed, flow); a missing key is inserted when both the
-        limit and a bucket allow it. `limit` is FLOW_LIMIT at this lookup."""
+        """Return (placed, flow); a missing key is inserted when the limit
+        allows it and a bucket or the stash has a free entry. `limit` is
+        FLOW_LIMIT at this lookup."""
         if limit is None:
             limit = self.limit
         first, second, short_tag = flow_hash(key)
@@ -358,17 +368,26 @@ class FlowTable:
             for slot in self.buckets.get(bucket, [None] * 4):
                 if slot is not None and slot[0] == short_tag and self.keys[slot[1]] == key:
                     return True, slot[1]
+        for entry in self.stash:
+            if entry is not None and entry[0] == key:
+                return True, entry[1]
 
         ways_first = self.buckets.setdefault(first, [None] * 4)
         ways_second = self.buckets.setdefault(second, [None] * 4)
         used_first = sum(slot is not None for slot in ways_first)
         used_second = sum(slot is not None for slot in ways_second)
         ways = ways_first if used_first <= used_second else ways_second
-        if None not in ways or self.count >= min(limit, FLOWS):
+        if self.count >= min(limit, FLOWS):
             return False, 0
+
         flow = self.count
+        if None in ways:
+            ways[ways.index(None)] = (short_tag, flow)
+        elif None in self.stash:
+            self.stash[self.stash.index(None)] = (key, flow)
+        else:
+            return False, 0
         self.keys[flow] = key
-        ways[ways.index(None)] = (short_tag, flow)
         return True, flow
 
 

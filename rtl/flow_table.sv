@@ -42,6 +42,7 @@ module flow_table
   localparam int HASH_BITS = 27;
   localparam int PARTS     = 4;
   localparam int PART_BITS = KEY_BITS / PARTS;
+  localparam int STASH     = 4;
 
   // ==========================================================================
   // Key hash
@@ -292,7 +293,20 @@ module flow_table
   logic [2:0]           second_count;
   logic [2:0]           lowest;
   logic                 insert;
+  logic                 bucket_insert;
+  logic                 stash_insert;
   logic [71:0]          insert_bucket;
+
+  logic [STASH-1:0]     stash_valid [2];
+  logic [KEY_BITS-1:0]  stash_key   [2][STASH];
+  logic [FLOW_BITS-1:0] stash_flow  [2][STASH];
+  logic [STASH-1:0]     stash_equal [2];
+  logic                 stash_found;
+  logic [FLOW_BITS-1:0] stash_found_flow;
+  logic                 stash_free;
+  logic [1:0]           stash_entry;
+  logic                 stash_clear;
+  logic                 stash_clear_tag;
 
   assign take = state == IDLE && s3_valid;
 
@@ -322,7 +336,11 @@ module flow_table
   assign confirm_issue = state == SCAN && candidates != '0;
   assign confirm_flow  = slots[lowest][11:0];
 
-  assign insert = state == DECIDE && !found && !buckets_full && op_free;
+  // insert is registered on the way into DECIDE to keep the key and index
+  // write enables one gate from a flip-flop. FLOW_LIMIT (op_free) is part
+  // of it, so a refused key chooses no way and no stash entry.
+  assign bucket_insert = insert && !buckets_full;
+  assign stash_insert  = insert && buckets_full;
 
   always_comb begin
     insert_bucket = insert_second ? second_bucket : first_bucket;
@@ -338,10 +356,12 @@ module flow_table
       rsp           <= '0;
       flow_unplaced <= 1'b0;
       confirm_valid <= '0;
+      insert        <= 1'b0;
     end else begin
       rsp_valid     <= '0;
       flow_unplaced <= 1'b0;
       confirm_valid <= {confirm_valid[2:0], confirm_issue};
+      insert        <= 1'b0;
 
       unique case (state)
         IDLE: begin
@@ -374,6 +394,11 @@ module flow_table
           for (int w = 3; w >= 0; w--)
             if (second_count < first_count ? !slots[w + 4][17] : !slots[w][17])
               insert_way <= 2'(w);
+          stash_free  <= stash_valid[op_tag] != '1;
+          stash_entry <= '0;
+          for (int e = STASH - 1; e >= 0; e--)
+            if (!stash_valid[op_tag][e])
+              stash_entry <= 2'(e);
           state <= SCAN;
         end
 
@@ -385,21 +410,26 @@ module flow_table
             found      <= 1'b1;
             found_flow <= confirm_flow_4;
           end
-          if (candidates == '0 && confirm_valid[2:0] == '0)
-            state <= DECIDE;
+          if (candidates == '0 && confirm_valid[2:0] == '0) begin
+            insert <= !found && !(confirm_valid[3] && confirm_match) &&
+                      stash_equal[op_tag] == '0 && op_free && (!buckets_full || stash_free);
+            state  <= DECIDE;
+          end
         end
 
         DECIDE: begin
           rsp_valid  <= LANES'(1) << op_lane;
-          rsp.placed <= found || insert;
+          rsp.placed <= found || stash_found || insert;
           rsp.tag    <= op_tag;
           if (found)
             rsp.flow <= found_flow;
+          else if (stash_found)
+            rsp.flow <= stash_found_flow;
           else if (insert)
             rsp.flow <= op_next_flow[FLOW_BITS-1:0];
           else
             rsp.flow <= '0;
-          flow_unplaced <= !found && !insert;
+          flow_unplaced <= !found && !stash_found && !insert;
           state <= IDLE;
         end
 
@@ -415,6 +445,45 @@ module flow_table
     confirm_flow_4 <= confirm_flow_3;
     confirm_key    <= key_a_data;
     confirm_match  <= confirm_key == op_key;
+  end
+
+  // ==========================================================================
+  // Stash
+  // ==========================================================================
+
+  // The stash is compared with op_key in MATCH and SCAN, after the lookup
+  // before it has written its entry. A compare at the hash stage would let a
+  // second packet of a new flow miss that entry and take a second index.
+  always_ff @(posedge clk) begin
+    if (state == MATCH || state == SCAN)
+      for (int t = 0; t < 2; t++)
+        for (int e = 0; e < STASH; e++)
+          stash_equal[t][e] <= stash_valid[t][e] && stash_key[t][e] == op_key;
+
+    if (state == SCAN) begin
+      stash_found      <= stash_equal[op_tag] != '0;
+      stash_found_flow <= '0;
+      for (int e = 0; e < STASH; e++)
+        if (stash_equal[op_tag][e])
+          stash_found_flow <= stash_flow[op_tag][e];
+    end
+
+    if (stash_insert) begin
+      stash_key[op_tag][stash_entry]  <= op_key;
+      stash_flow[op_tag][stash_entry] <= op_next_flow[FLOW_BITS-1:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stash_valid[0] <= '0;
+      stash_valid[1] <= '0;
+    end else begin
+      if (stash_insert)
+        stash_valid[op_tag][stash_entry] <= 1'b1;
+      if (stash_clear)
+        stash_valid[stash_clear_tag] <= '0;
+    end
   end
 
   // ==========================================================================
@@ -439,6 +508,11 @@ module flow_table
   assign limit         = flow_limit > (FLOW_BITS+1)'(FLOWS) ? (FLOW_BITS+1)'(FLOWS) : flow_limit;
   assign allocated[0]  = next_flow[0];
   assign allocated[1]  = next_flow[1];
+
+  // The stash of a tag is invalidated in the cycle its empty starts
+  assign stash_clear     = !clear_active && ((clear_pending[0] && !tag_busy[0]) ||
+                                             (clear_pending[1] && !tag_busy[1]));
+  assign stash_clear_tag = !(clear_pending[0] && !tag_busy[0]);
 
   always_comb begin
     for (int t = 0; t < 2; t++)
@@ -516,9 +590,9 @@ module flow_table
     end else begin
       index_a_address = state == IDLE ? {s3_tag, s3_first} : {op_tag, op_first};
       index_b_address = state == IDLE ? {s3_tag, s3_second} : {op_tag, op_second};
-      index_a_write   = insert && !insert_second;
-      index_b_write   = insert && insert_second;
-      if (insert) begin
+      index_a_write   = bucket_insert && !insert_second;
+      index_b_write   = bucket_insert && insert_second;
+      if (bucket_insert) begin
         index_a_write_data = insert_bucket;
         index_b_write_data = insert_bucket;
       end

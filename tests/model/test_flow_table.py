@@ -1,5 +1,5 @@
 # ============================================================================
-# test_flow_table.py : hash split, two-choice placement and allocation
+# test_flow_table.py : hash split, two-choice placement, stash and allocation
 # ============================================================================
 
 import random
@@ -105,10 +105,11 @@ def test_both_buckets_full(solver):
     table = reference.FlowTable(4096)
     keys = keys_for(solver, P, Q, 9)
     results = [placed(table.lookup(key)) for key in keys]
-    assert results == [(True, index) for index in range(8)] + [(False, 0)]
-    for index, key in enumerate(keys[:8]):
+    assert results == [(True, index) for index in range(9)]
+    assert table.stash == [(keys[8], 8), None, None, None]
+    for index, key in enumerate(keys):
         assert placed(table.lookup(key)) == (True, index)
-    assert placed(table.lookup(keys[8]))[0] is False
+    assert table.stashed == 1
 
 
 def test_alternates_between_buckets(solver):
@@ -116,21 +117,27 @@ def test_alternates_between_buckets(solver):
     table = reference.FlowTable(4096)
     for key in keys_for(solver, P, Q, 2):
         assert placed(table.lookup(key))[0]
-    results = [placed(table.lookup(key))[0] for key in keys_for(solver, P, P, 4)]
-    assert results == [True, True, True, False]
+    keys = keys_for(solver, P, P, 4)
+    results = [placed(table.lookup(key))[0] for key in keys]
+    assert results == [True] * 4
+    assert table.stash[0] == (keys[3], 5)
 
 
 def test_same_bucket_twice(solver):
     table = reference.FlowTable(4096)
-    results = [placed(table.lookup(key))[0] for key in keys_for(solver, P, P, 5)]
-    assert results == [True] * 4 + [False]
+    keys = keys_for(solver, P, P, 9)
+    results = [placed(table.lookup(key))[0] for key in keys]
+    assert results == [True] * 8 + [False]
+    assert [entry[0] for entry in table.stash] == keys[4:8]
 
 
 def test_tie_goes_to_b1(solver):
     table = reference.FlowTable(4096)
     assert placed(table.lookup(keys_for(solver, P, Q, 1)[0]))[0]
-    results = [placed(table.lookup(key))[0] for key in keys_for(solver, P, P, 4)]
-    assert results == [True, True, True, False]
+    keys = keys_for(solver, P, P, 4)
+    results = [placed(table.lookup(key))[0] for key in keys]
+    assert results == [True] * 4
+    assert table.stash[0] == (keys[3], 4)
 
 
 def test_tie_goes_to_b1_mirror(solver):
@@ -138,22 +145,109 @@ def test_tie_goes_to_b1_mirror(solver):
     assert placed(table.lookup(keys_for(solver, Q, P, 1)[0]))[0]
     results = [placed(table.lookup(key))[0] for key in keys_for(solver, P, P, 4)]
     assert results == [True] * 4
+    assert table.stashed == 0
 
 
 def test_less_loaded_b2(solver):
     table = reference.FlowTable(4096)
     assert placed(table.lookup(keys_for(solver, P, P, 1)[0]))[0]
     assert placed(table.lookup(keys_for(solver, P, Q, 1)[0]))[0]
-    results = [placed(table.lookup(key))[0] for key in keys_for(solver, Q, Q, 4)]
-    assert results == [True, True, True, False]
+    keys = keys_for(solver, Q, Q, 4)
+    results = [placed(table.lookup(key))[0] for key in keys]
+    assert results == [True] * 4
+    assert table.stash[0] == (keys[3], 5)
 
 
 def test_less_loaded_b1(solver):
     table = reference.FlowTable(4096)
     assert placed(table.lookup(keys_for(solver, Q, Q, 1)[0]))[0]
     assert placed(table.lookup(keys_for(solver, P, Q, 1)[0]))[0]
-    results = [placed(table.lookup(key))[0] for key in keys_for(solver, P, P, 4)]
-    assert results == [True, True, True, False]
+    keys = keys_for(solver, P, P, 4)
+    results = [placed(table.lookup(key))[0] for key in keys]
+    assert results == [True] * 4
+    assert table.stash[0] == (keys[3], 5)
+
+
+# ============================================================================
+# Stash
+# ============================================================================
+
+def test_stash_serves_any_bucket_pair(solver):
+    table = reference.FlowTable(4096)
+    first = keys_for(solver, P, Q, 10)
+    second = keys_for(solver, 0x3FF, 0x3FF, 6)
+    third = keys_for(solver, Q, P, 1)
+    results = [placed(table.lookup(key)) for key in first + second + third]
+    assert results == [(True, index) for index in range(16)] + [(False, 0)]
+    assert table.stash == [(first[8], 8), (first[9], 9), (second[4], 14), (second[5], 15)]
+    for index, key in enumerate(first + second):
+        assert placed(table.lookup(key)) == (True, index)
+    assert placed(table.lookup(third[0])) == (False, 0)
+    assert table.count == 16
+
+
+def test_stash_full(solver):
+    table = reference.FlowTable(4096)
+    keys = keys_for(solver, P, Q, 14)
+    results = [placed(table.lookup(key)) for key in keys]
+    assert results == [(True, index) for index in range(12)] + [(False, 0)] * 2
+    generator = random.Random(9)
+    for index in generator.sample(range(12), 12):
+        assert placed(table.lookup(keys[index])) == (True, index)
+    assert placed(table.lookup(keys[12])) == (False, 0)
+
+    # a flow that finds a free way still goes in after the stash is full
+    other = keys_for(solver, 0x0F0, 0x0F1, 1)[0]
+    assert placed(table.lookup(other)) == (True, 12)
+
+
+def test_stash_size_parameter(solver):
+    keys = keys_for(solver, P, Q, 10)
+    for size in (0, 1, 2):
+        table = reference.FlowTable(4096, stash=size)
+        results = [placed(table.lookup(key))[0] for key in keys]
+        assert results == [True] * (8 + size) + [False] * (2 - size)
+        assert len(table.stash) == size
+    table = reference.FlowTable(4096, stash=1)
+    table.lookup(keys[0])
+    table.empty()
+    assert table.stash == [None]
+
+
+def test_stash_keys_with_equal_hash_and_tag():
+    solver = build.KeySolver(27, seed=6)
+    keys = solver.keys(build.hash_target(P, Q, 0x0B), 13)
+    assert len(set(keys)) == 13
+    table = reference.FlowTable(4096)
+    results = [placed(table.lookup(key)) for key in keys]
+    assert results == [(True, index) for index in range(12)] + [(False, 0)]
+    for index in random.Random(5).sample(range(12), 12):
+        assert placed(table.lookup(keys[index])) == (True, index)
+
+
+def test_flow_limit_before_stash(solver):
+    table = reference.FlowTable(9)
+    keys = keys_for(solver, P, Q, 10)
+    results = [placed(table.lookup(key)) for key in keys]
+    assert results == [(True, index) for index in range(9)] + [(False, 0)]
+    assert table.stashed == 1
+
+    table.empty(8)
+    results = [placed(table.lookup(key)) for key in keys]
+    assert results == [(True, index) for index in range(8)] + [(False, 0)] * 2
+    assert table.stashed == 0
+
+
+def test_empty_clears_stash(solver):
+    table = reference.FlowTable(4096)
+    keys = keys_for(solver, P, Q, 12)
+    for key in keys:
+        table.lookup(key)
+    assert table.stashed == 4
+    table.empty()
+    assert table.stashed == 0
+    assert [placed(table.lookup(key)) for key in keys[8:]] == [(True, index) for index in range(4)]
+    assert table.stashed == 0
 
 
 def test_short_tag_collisions_resolved_by_key():
@@ -185,23 +279,59 @@ def test_unplaced_indices_stay_ordered(solver):
 
 def test_unplaced_packet_tracked_not_binned(solver):
     analyzer = reference.Analyzer()
-    keys = keys_for(solver, P, Q, 9)
-    for key in keys[:8]:
+    keys = keys_for(solver, P, Q, 13)
+    for key in keys[:12]:
         analyzer.receive(0, frame_of(key))
     before = (view.global_counter(analyzer, "rmw_0"), view.global_counter(analyzer, "rmw_1"))
-    analyzer.receive(0, frame_of(keys[8], [(0, 5000, 2), (6000, 6100, 2)]))
+    analyzer.receive(0, frame_of(keys[12], [(0, 5000, 2), (6000, 6100, 2)]))
 
     assert view.global_counter(analyzer, "flow_unplaced") == 1
     after = (view.global_counter(analyzer, "rmw_0"), view.global_counter(analyzer, "rmw_1"))
     assert after == before
     epoch = view.finish(analyzer)
-    assert sorted(epoch.keys) == list(range(8))
-    assert set(epoch.keys.values()) == set(keys[:8])
+    assert sorted(epoch.keys) == list(range(12))
+    assert set(epoch.keys.values()) == set(keys[:12])
     entries = epoch.trackers[0]
-    assert len(entries) == 9
+    assert len(entries) == 13
     assert build.entry(6100, 1, 0, 6100) in entries
     assert epoch.banks[0, 0] == (1,) + (0,) * 29 + (200 << 18, 0)
     assert sum(epoch.banks[0, 1]) == 0
+
+
+def test_stashed_flow_binned_and_read_out(solver):
+    analyzer = reference.Analyzer()
+    keys = keys_for(solver, P, Q, 9)
+    for key in keys:
+        analyzer.receive(0, frame_of(key))
+    analyzer.receive(0, frame_of(keys[8], [(0, 5000, 2), (6000, 6100, 2)]))
+    assert view.global_counter(analyzer, "flow_unplaced") == 0
+    epoch = view.finish(analyzer)
+
+    assert epoch.keys == dict(enumerate(keys))
+    assert epoch.bank_order == [(flow, hop) for flow in range(9) for hop in range(8)]
+    assert epoch.word(8, 0, 0, build.bin_of(200)) == 1
+    assert epoch.word(8, 0, 0, build.bin_of(5000)) == 1
+    assert build.entry(6100, 0, 8, 6100) in epoch.trackers[0]
+
+
+def test_stash_per_tag(solver):
+    analyzer = reference.Analyzer()
+    keys = keys_for(solver, P, Q, 13)
+    for key in keys:
+        analyzer.receive(0, frame_of(key))
+    epoch0 = view.finish(analyzer)
+    for key in keys[4:]:
+        analyzer.receive(0, frame_of(key))
+    epoch1 = view.finish(analyzer)
+    for key in keys[8:]:
+        analyzer.receive(0, frame_of(key))
+    epoch2 = view.finish(analyzer)
+
+    assert view.global_counter(analyzer, "flow_unplaced") == 1
+    assert epoch0.keys == dict(enumerate(keys[:12]))
+    assert epoch1.keys == dict(enumerate(keys[4:]))
+    assert epoch2.keys == dict(enumerate(keys[8:]))
+    assert [table.stashed for table in analyzer.tables] == [0, 0]
 
 
 def test_table_per_tag_and_emptied_after_readout():

@@ -19,6 +19,7 @@
 static const int LANES   = 8;
 static const int FLOWS   = 4096;
 static const int BUCKETS = 2048;
+static const int STASH   = 4;
 
 typedef std::array<uint8_t, 13> Key;
 
@@ -73,10 +74,22 @@ struct Table {
     uint32_t slot[BUCKETS][4];  // {valid, stag[4:0], flow[11:0]}
     Key      keys[FLOWS];
     int      next;
+    bool     stash_valid[STASH];
+    Key      stash_key[STASH];
+    int      stash_flow[STASH];
 
     void empty() {
         std::memset(slot, 0, sizeof slot);
+        for (auto &valid : stash_valid)
+            valid = false;
         next = plant == 2 ? 1 : 0;
+    }
+
+    int stashed() const {
+        int n = 0;
+        for (bool valid : stash_valid)
+            n += valid;
+        return n;
     }
 
     int valid_ways(int bucket) const {
@@ -97,11 +110,29 @@ struct Table {
                     return Result{true, (int)(s & 0xFFF), tag};
             }
         }
+        for (int e = 0; e < STASH; e++)
+            if (stash_valid[e] && stash_key[e] == key)
+                return Result{true, stash_flow[e], tag};
+
         int first_count  = valid_ways(h.first);
         int second_count = valid_ways(h.second);
         int limit = flow_limit > FLOWS ? FLOWS : flow_limit;
-        if ((first_count == 4 && second_count == 4) || next >= limit)
+        if (next >= limit)
             return Result{false, 0, tag};
+
+        if (first_count == 4 && second_count == 4) {
+            for (int e = 0; e < STASH; e++) {
+                if (!stash_valid[e]) {
+                    int flow       = next++;
+                    keys[flow]     = key;
+                    stash_valid[e] = true;
+                    stash_key[e]   = key;
+                    stash_flow[e]  = flow;
+                    return Result{true, flow, tag};
+                }
+            }
+            return Result{false, 0, tag};
+        }
         bool use_second = plant == 1 ? second_count <= first_count : second_count < first_count;
         int  bucket     = use_second ? h.second : h.first;
         int  way        = 0;
@@ -451,11 +482,18 @@ int main(int argc, char **argv) {
     run_until_idle();
     std::printf("shared buckets: %zu keys\n", shared.size());
 
-    // Both buckets full: nine keys whose buckets both fall in {X, Y}
-    Key              seed = random_key();
-    Hash             hs   = key_hash(seed);
+    // Both buckets full: 13 keys whose two buckets both fall in {X, Y}, with
+    // X and Y still empty in both tables
+    Key  seed = random_key();
+    Hash hs   = key_hash(seed);
+    while (hs.first == hs.second || reference[0].valid_ways(hs.first) ||
+           reference[0].valid_ways(hs.second) || reference[1].valid_ways(hs.first) ||
+           reference[1].valid_ways(hs.second)) {
+        seed = random_key();
+        hs   = key_hash(seed);
+    }
     std::vector<Key> crowd = {seed};
-    while (crowd.size() < 9) {
+    while (crowd.size() < 13) {
         Key  key = random_key();
         Hash h   = key_hash(key);
         bool in1 = h.first == hs.first || h.first == hs.second;
@@ -463,17 +501,105 @@ int main(int argc, char **argv) {
         if (in1 && in2)
             crowd.push_back(key);
     }
+    checks++;
+    if (reference[0].stashed() || reference[1].stashed())
+        fail("a stash is in use before the crowded case");
+
+    // Eight keys fill both buckets. The ninth goes to the stash and is asked
+    // for by three lanes at once, so its second lookup follows the insert.
     long unplaced_before = unplaced_expected;
-    for (auto &key : crowd)
-        lanes[0].queue.push_back(key);
+    int  base_flow       = reference[1].next;
+    for (int i = 0; i < 8; i++) {
+        lanes[0].queue.push_back(crowd[i]);
+        run_until_idle();
+    }
+    for (int l = 0; l < 3; l++)
+        lanes[l].queue.push_back(crowd[8]);
     run_until_idle();
-    for (auto &key : crowd)
-        lanes[3].queue.push_back(key);
+    for (int i = 9; i < 13; i++) {
+        lanes[0].queue.push_back(crowd[i]);
+        run_until_idle();
+    }
+    checks += 3;
+    if (unplaced_expected - unplaced_before != 1)
+        fail("crowded case did not leave exactly the 13th key unplaced");
+    if (reference[1].stashed() != 4 || reference[1].stash_flow[0] != base_flow + 8)
+        fail("crowded case did not fill the stash from index base + 8");
+    if (reference[1].next != base_flow + 12)
+        fail("crowded case did not place 12 keys");
+
+    // All 13 again in random order, on random lanes
+    unplaced_before = unplaced_expected;
+    for (int i = 0; i < 26; i++)
+        lanes[rng() % LANES].queue.push_back(crowd[rng() % 13]);
+    for (int l = 0; l < LANES; l++)
+        lanes[l].queue.push_back(crowd[(l * 5) % 13]);
     run_until_idle();
     checks++;
-    if (unplaced_expected - unplaced_before < 2)
-        fail("full-bucket case did not produce an unplaced flow");
-    std::printf("both buckets full: %ld unplaced\n", unplaced_expected - unplaced_before);
+    if (reference[1].next != base_flow + 12)
+        fail("repeated crowded lookups took an index");
+    std::printf("both buckets full: 12 placed, 4 stashed, %ld repeated misses\n",
+                unplaced_expected - unplaced_before);
+
+    // The same keys in tag 0, then the clear of tag 1 must leave tag 0's stash
+    current_tag = 0;
+    for (auto &key : crowd) {
+        lanes[1].queue.push_back(key);
+        run_until_idle();
+    }
+    checks++;
+    if (reference[0].stashed() != 4)
+        fail("tag 0 stash not filled");
+    empty_table(1);
+    unplaced_before = unplaced_expected;
+    int next_before = reference[0].next;
+    for (int i = 8; i < 12; i++)
+        lanes[i % LANES].queue.push_back(crowd[i]);
+    run_until_idle();
+    checks++;
+    if (reference[0].next != next_before || unplaced_expected != unplaced_before)
+        fail("stashed keys of tag 0 not found after the clear of tag 1");
+
+    // Cleared stashes give their keys new indices from 0
+    current_tag = 1;
+    for (int i = 8; i < 12; i++)
+        lanes[i % LANES].queue.push_back(crowd[i]);
+    run_until_idle();
+    checks++;
+    if (reference[1].next != 4 || reference[1].stashed() != 0)
+        fail("keys stashed before the clear of tag 1 not placed anew");
+    empty_table(0);
+    current_tag = 0;
+    for (int i = 8; i < 12; i++)
+        lanes[(i + 2) % LANES].queue.push_back(crowd[i]);
+    run_until_idle();
+    current_tag = 1;
+    checks++;
+    if (reference[0].next != 4 || reference[0].stashed() != 0)
+        fail("keys stashed before the clear of tag 0 not placed anew");
+    std::printf("stash per tag: cleared with its own table only\n");
+
+    // FLOW_LIMIT refuses a key that would go to the stash, which must then
+    // hold no entry for it when the limit is raised.
+    empty_table(1);
+    flow_limit = 8;
+    for (int i = 0; i < 9; i++) {
+        lanes[4].queue.push_back(crowd[i]);
+        run_until_idle();
+    }
+    flow_limit = FLOWS;
+    Key other = random_key();
+    while (key_hash(other).first == hs.first || key_hash(other).first == hs.second ||
+           key_hash(other).second == hs.first || key_hash(other).second == hs.second)
+        other = random_key();
+    lanes[5].queue.push_back(other);
+    run_until_idle();
+    lanes[6].queue.push_back(crowd[8]);
+    run_until_idle();
+    checks++;
+    if (reference[1].next != 10 || reference[1].stash_flow[0] != 9)
+        fail("key refused at the flow limit not stashed at index 9 after the limit was raised");
+    std::printf("flow limit before the stash: done\n");
 
     // Empty tag 0 while tag 1 carries traffic, then reuse it from index 0
     check_keys(0, 64);
@@ -568,7 +694,8 @@ int main(int argc, char **argv) {
                 unplaced_expected - unplaced_before, (double)load_cycles / FLOWS);
 
     // Tie between two buckets of three: the key must fill the first bucket,
-    // so a later key whose two buckets are both the first one is unplaced.
+    // so of five later keys whose two buckets are both the first one, four
+    // go to the stash and the fifth is unplaced.
     auto find_key = [](int first, int second) {
         while (true) {
             Key  key = random_key();
@@ -588,7 +715,8 @@ int main(int argc, char **argv) {
     for (int i = 0; i < 3; i++)
         tie_keys.push_back(find_key(y, y));
     tie_keys.push_back(tie_key);
-    tie_keys.push_back(find_key(x, x));
+    for (int i = 0; i < 5; i++)
+        tie_keys.push_back(find_key(x, x));
     empty_table(1);
     current_tag     = 1;
     unplaced_before = unplaced_expected;
