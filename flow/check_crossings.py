@@ -20,6 +20,7 @@ CLOCKS = [
     (r"clk_tx", 8.0),
     (r"rgmii_rxc", 8.0),
     (r"usb_clk", 16.667),
+    (r"clk_ref", 40.0),
 ]
 
 # Paths through more logic than this between a pointer flop and its
@@ -187,18 +188,18 @@ def clock_period(module, names, driver, clock_bit, clocks):
                      "has no known period")
 
 
-def worst_path(interconnect, iopath, source, sink, depth=0):
-    # Largest delay from the Q pin of `source` to any input pin of `sink`
+def worst_path(interconnect, iopath, source, sink, depth=0, source_pin="Q"):
+    # Largest delay from the output pin of `source` to any input pin of `sink`
     worst = None
     for driver_cell, driver_pin, sink_pin, delay in interconnect.get(sink, []):
-        if driver_cell == source and driver_pin == "Q":
+        if driver_cell == source and driver_pin == source_pin:
             total = delay
         elif depth < MAX_DEPTH and driver_cell in iopath and driver_cell != source:
             arcs = [d for (a, b), d in iopath[driver_cell].items()
                     if b == driver_pin and a not in CONTROL_PINS]
             if not arcs:
                 continue
-            upstream = worst_path(interconnect, iopath, source, driver_cell, depth + 1)
+            upstream = worst_path(interconnect, iopath, source, driver_cell, depth + 1, source_pin)
             if upstream is None:
                 continue
             total = upstream + max(arcs) + delay
@@ -298,13 +299,108 @@ def check(arguments):
     short = len(buses) < arguments.min_buses
     if short:
         print(f"FAIL found {len(buses)} Gray buses, expected at least {arguments.min_buses}")
-    print(f"{len(buses) - len(failures)} passed, {len(failures)} failed")
-    return 1 if failures or short else 0
+
+    singles, single_failures = check_single_bits(module, names, driver, interconnect, iopath,
+                                                 clocks, arguments.min_singles)
+    total = len(buses) + singles
+    failed = len(failures) + single_failures
+    print(f"{total - failed} passed, {failed} failed")
+    return 1 if failed or short else 0
+
+
+# ============================================================================
+# Single-bit synchronizers and reset releases
+# ============================================================================
+
+SINGLE_META = re.compile(r"(.*\.u_sync_(?![wr]gray\.)\w+)\.meta_TRELLIS_FF_Q(_\d+)?$")
+RESET_CHAIN = re.compile(r"(.*\.u_\w*reset)\.chain_TRELLIS_FF_Q(_\d+)?$")
+
+
+def sources_of(module, driver, cell, ports, depth=0, found=None):
+    # Launching cells of a synchronizer input: flops, pads and PLL outputs.
+    # A tristate buffer stands for the pad it drives.
+    found = [] if found is None else found
+    for port, bits in module["cells"][cell]["connections"].items():
+        if port not in ports:
+            continue
+        for bit in bits:
+            entry = driver.get(bit)
+            if entry is None:
+                continue
+            kind = entry[1]["type"]
+            if is_flop(entry) or kind in ("TRELLIS_IO", "EHXPLLL", "$_TBUF_"):
+                if entry[0] not in [name for name, *_ in found]:
+                    found.append(entry)
+            elif depth < MAX_DEPTH:
+                inputs = {name for name, direction in entry[1].get("port_directions", {}).items()
+                          if direction == "input"}
+                sources_of(module, driver, entry[0], inputs, depth + 1, found)
+    return found
+
+
+def check_single_bits(module, names, driver, interconnect, iopath, clocks, minimum):
+    # Each single-bit crossing must reach its first flop within one period of
+    # the faster of its two clocks. A reset request reaches the LSR pins of
+    # its synchronizer chain under the same bound, so the release lands in
+    # one destination cycle.
+    count, failed = 0, 0
+    for name, cell in sorted(module["cells"].items()):
+        single = SINGLE_META.match(name)
+        chain = RESET_CHAIN.match(name)
+        if not (single or chain) or not is_flop((name, cell, "Q")):
+            continue
+        pins = {"DI", "M"} if single else {"LSR"}
+        label = ("sync " if single else "reset ") + name
+        sources = sources_of(module, driver, name, pins)
+        if not sources:
+            if chain:
+                continue
+            count += 1
+            failed += 1
+            print(f"FAIL {label:70s} no launching flop, pad or PLL found")
+            continue
+        count += 1
+        try:
+            destination, _ = clock_period(module, names, driver, cell["connections"]["CLK"][0], clocks)
+        except CheckError as error:
+            failed += 1
+            print(f"FAIL {label:70s} {error}")
+            continue
+        worst, bound, origin_name, problem = None, destination, None, None
+        for source in sources:
+            kind = source[1]["type"]
+            if kind in ("TRELLIS_IO", "$_TBUF_"):
+                continue
+            pin = "Q" if is_flop(source) else source[2]
+            if is_flop(source):
+                origin, _ = clock_period(module, names, driver, source[1]["connections"]["CLK"][0],
+                                         clocks)
+                bound = min(bound, origin)
+            delay = worst_path(interconnect, iopath, source[0], name, source_pin=pin)
+            if delay is None:
+                problem = f"no routed path from {source[0]}/{pin}"
+                break
+            if worst is None or delay > worst:
+                worst, origin_name = delay, source[0]
+        if problem:
+            failed += 1
+            print(f"FAIL {label:70s} {problem}")
+            continue
+        if worst is None:
+            print(f"pad  {label:70s} from a pin, bounded by the I/O budget")
+            continue
+        verdict = "ok  " if worst < bound else "FAIL"
+        failed += worst >= bound
+        print(f"{verdict} {label:70s} worst {worst:6.3f} ns  bound {bound:6.3f} ns")
+    if count < minimum:
+        failed += 1
+        print(f"FAIL found {count} single-bit crossings, expected at least {minimum}")
+    return count, failed
 
 
 def main():
     parser = argparse.ArgumentParser(
-        description="Check the routed delay of every async_fifo Gray pointer bus.")
+        description="Check the routed delay of every clock crossing.")
     parser.add_argument("sdf", help="SDF written by nextpnr-ecp5 --sdf")
     parser.add_argument("netlist", help="JSON written by nextpnr-ecp5 --write, or the "
                         "synthesized JSON given to nextpnr")
@@ -313,6 +409,8 @@ def main():
                         "built-in table")
     parser.add_argument("--min-buses", type=int, default=1,
                         help="fail when fewer Gray buses are found")
+    parser.add_argument("--min-singles", type=int, default=1,
+                        help="fail when fewer single-bit crossings are found")
     arguments = parser.parse_args()
     try:
         return check(arguments)

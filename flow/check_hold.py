@@ -160,6 +160,16 @@ class Graph:
             return {}
         arcs = self.arcs.get((cell, pin), [])
         result = {}
+        if kind in ("IOLOGIC", "SIOLOGIC") and pin == "INDD":
+            # The pad input passed to the fabric, through a DELAYG if the
+            # cell holds one. nextpnr gives the delay line no figure, so the
+            # path is taken as a wire, which is early for hold.
+            upstream = self.driver.get((cell, "PADDI"))
+            if upstream is None:
+                return {}
+            for node, (early, late, launch) in self.arrival(upstream[0], upstream[1]).items():
+                merge(result, node, early + upstream[2], late + upstream[3], launch)
+            return result
         if kind in REGISTERS:
             if not arcs:
                 raise CheckError(f"{kind} {cell} drives {pin} with no clock-to-output arc")

@@ -72,9 +72,24 @@ class Design:
         for (sink_cell, sink_pin), (cell, pin, low, high) in self.graph.driver.items():
             self.loads.setdefault((cell, pin), []).append((sink_cell, sink_pin, low, high))
         self.pad_endpoints = None
+        self.pad_cells = {}
+
+    def name_pads(self, module):
+        ports = {}
+        for port, entry in module["ports"].items():
+            bits = entry["bits"]
+            for index, bit in enumerate(bits):
+                ports[bit] = port if len(bits) == 1 else f"{port}[{index}]"
+        for name, cell in module["cells"].items():
+            if cell["type"] in ("BB", "TRELLIS_IO"):
+                bit = cell["connections"].get("B", [None])[0]
+                if bit in ports:
+                    self.pad_cells[ports[bit]] = name
 
     def pad(self, name):
-        cell = f"{name}$tr_io"
+        # nextpnr names an inserted pad after its port and an instantiated
+        # BB after its instance
+        cell = self.pad_cells.get(name, f"{name}$tr_io")
         if self.delays.celltype.get(cell) != "TRELLIS_IO":
             raise CheckError(f"pad {name} is not in the SDF")
         return cell
@@ -182,6 +197,14 @@ def number(value):
     return int(text, 2) if re.fullmatch(r"[01]+", text) and len(text) > 8 else int(text)
 
 
+def pad_behind(module, bit):
+    # Top-level bit of a bidirectional pad whose input output feeds a DELAYG
+    for cell in module["cells"].values():
+        if cell["type"] in ("BB", "TRELLIS_IO") and cell["connections"].get("O", [None])[0] == bit:
+            return cell["connections"]["B"][0]
+    return bit
+
+
 def delay_taps(module):
     # pin name -> DEL_VALUE of a DELAYG on that input
     names = {}
@@ -199,6 +222,8 @@ def delay_taps(module):
         if mode != "USER_DEFINED":
             raise CheckError(f"DELAYG with DEL_MODE {mode} is not understood")
         source = cell["connections"]["A"][0]
+        if source not in names:
+            source = pad_behind(module, source)
         if source not in names:
             raise CheckError("DELAYG whose input is not a top-level pin")
         taps[names[source]] = number(cell["parameters"].get("DEL_VALUE", "0"))
@@ -407,7 +432,7 @@ def address_width(module, prefix):
 # USB FIFO bridge
 # ============================================================================
 
-def check_usb(design, figure, tally):
+def check_usb(design, figure, taps, tally):
     print("# ---- USB FIFO bridge")
     period = figure["usb_period"]
     try:
@@ -424,7 +449,9 @@ def check_usb(design, figure, tally):
             if not endpoints:
                 raise CheckError("reaches no register")
             setups, holds = [], []
+            line = taps.get(name, 0) * figure["delay_tap"]
             for cell, data, reference, low, high, setup, hold in endpoints:
+                low, high = low + line, high + line
                 capture_root, capture_low, capture_high = design.clock(cell, reference)
                 if capture_root != root:
                     raise CheckError(f"{cell}/{data} is captured on {capture_root}")
@@ -438,7 +465,7 @@ def check_usb(design, figure, tally):
             tally.fail(label, str(error))
             continue
         tally.item(label, {"setup": min(setups), "hold": min(holds)},
-                   f"{len(endpoints)} registers")
+                   f"{len(endpoints)} registers, {taps.get(name, 0)} taps assumed")
 
     # FPGA to bridge
     for name in [f"usb_data[{bit}]" for bit in range(8)] + ["usb_rd_n", "usb_wr_n", "usb_oe_n"]:
@@ -494,6 +521,7 @@ def main():
             raise CheckError(f"SDF constructs not understood: {', '.join(sorted(delays.unknown)[:5])}")
         module = read_netlist(arguments.netlist)
         design = Design(delays)
+        design.name_pads(module)
         taps = delay_taps(module)
         wanted = set(arguments.only.split(","))
         if wanted - {"rgmii", "sram", "usb"}:
@@ -503,7 +531,7 @@ def main():
         if "sram" in wanted:
             check_sram(design, figure, module, arguments.slots, tally)
         if "usb" in wanted:
-            check_usb(design, figure, tally)
+            check_usb(design, figure, taps, tally)
     except Exception as error:
         print(f"FAIL check_io_window: {type(error).__name__}: {error}")
         tally.failed += 1

@@ -12,7 +12,7 @@ mkdir -p "$run"
 # The checks read the netlist that was routed, so a later synthesis cannot
 # pair a routed build with another netlist.
 netlist=$run/netlist.json
-cp "build/synth/$variant.json" "$netlist"
+cp "${NETLIST:-build/synth/$variant.json}" "$netlist"
 
 # ---------------------------------------------------------------- place and route
 # A run that passes the time limit fails the build. Routed runs take 15 to
@@ -45,11 +45,11 @@ esac
 # and the script fails if any of them failed.
 status=0
 case "$variant" in
-    a) buses=20 ;;
-    b) buses=28 ;;
+    a) buses=20; singles=101 ;;
+    b) buses=28; singles=137 ;;
 esac
 python3 flow/check_timing.py "$run/report.json" "$run/nextpnr.log" > "$run/check_timing.txt" || status=1
-python3 flow/check_crossings.py "$run/design.sdf" "$netlist" --min-buses "$buses" \
+python3 flow/check_crossings.py "$run/design.sdf" "$netlist" --min-buses "$buses" --min-singles "$singles" \
     > "$run/check_crossings.txt" || status=1
 python3 flow/check_fill.py "$run/fill.txt" > "$run/check_fill.txt" || status=1
 python3 flow/check_hold.py "$run/design.sdf" > "$run/check_hold.txt" || status=1
