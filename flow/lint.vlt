@@ -9,3 +9,5 @@ lint_off -rule ZERODLY -file "*tb/models/*"
 lint_off -rule PINCONNECTEMPTY
 // The power-on flag releases the reset synchronizers and is also counted.
 lint_off -rule SYNCASYNCNET -file "*rtl/shell/reset_ctrl.sv"
+// I/O cell flops take their power-on value from an initializer.
+lint_off -rule PROCASSINIT -file "*rtl/host/usb_fifo_phy.sv"

@@ -15,7 +15,7 @@ mkdir -p "$(dirname "$netlist")"
 report=${netlist%.json}
 
 yosys -q -l "$report.log" \
-    -p "read_slang $(yosys-config --datdir)/ecp5/cells_bb.v -f flow/files.f --top tsa_top -G VARIANT=$parameter" \
+    -p "read_slang $(yosys-config --datdir)/ecp5/cells_bb.v flow/ecp5_bb.v -f flow/files.f --top tsa_top -G VARIANT=$parameter" \
     -p "synth_ecp5 -nowidelut -top tsa_top -json $netlist" \
     -p "tee -q -o $report.stat stat"
 tail -n 30 "$report.stat"

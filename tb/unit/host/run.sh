@@ -22,7 +22,7 @@ SHELL_RTL="rtl/tsa_pkg.sv rtl/shell/sync_bit.sv rtl/shell/async_fifo.sv"
 HOST_RTL="$HOST/usb_fifo_phy.sv $HOST/usb_bridge.sv $HOST/register_file.sv $HOST/counter_block.sv
   $HOST/epoch_ctrl.sv $HOST/readout_engine.sv $HOST/mdio_master.sv $HOST/led_driver.sv $HOST/host_top.sv"
 MODELS="tb/unit/host/ft245_model.sv tb/unit/host/sram_port_model.sv tb/unit/host/flow_table_model.sv
-  tb/unit/host/tracker_model.sv tb/unit/host/mdio_phy_model.sv"
+  tb/unit/host/tracker_model.sv tb/unit/host/mdio_phy_model.sv tb/models/io_reg.sv tb/models/bb.sv"
 
 status=0
 
@@ -49,7 +49,7 @@ run() {
 # Four-state run in Icarus, so that an unreset control output shows as X
 xcheck() {
   [ -z "$ONLY" ] || [ "$ONLY" = tb_host_xcheck ] || return 0
-  if ! iverilog -g2012 -o "$OUT/tb_host_xcheck.vvp" -s tb_host_xcheck $SHELL_RTL $HOST_RTL \
+  if ! iverilog -g2012 -o "$OUT/tb_host_xcheck.vvp" -s tb_host_xcheck $SHELL_RTL $HOST_RTL tb/models/io_reg.sv tb/models/bb.sv \
        tb/unit/host/tb_host_xcheck.sv > "$OUT/tb_host_xcheck.build.log" 2>&1; then
     echo "FAIL tb_host_xcheck (build, see $OUT/tb_host_xcheck.build.log)"
     status=1
@@ -65,8 +65,8 @@ xcheck() {
 }
 
 run tb_usb_bridge    $SHELL_RTL $HOST_RTL $MODELS tb/unit/host/tb_usb_bridge.sv
-run tb_counter_block $SHELL_RTL $HOST_RTL tb/unit/host/tb_counter_block.sv
-run tb_epoch_ctrl    $SHELL_RTL $HOST_RTL tb/unit/host/tb_epoch_ctrl.sv
+run tb_counter_block $SHELL_RTL $HOST_RTL $MODELS tb/unit/host/tb_counter_block.sv
+run tb_epoch_ctrl    $SHELL_RTL $HOST_RTL $MODELS tb/unit/host/tb_epoch_ctrl.sv
 run tb_host_top      $SHELL_RTL $HOST_RTL $MODELS tb/unit/host/tb_host_top.sv
 xcheck
 
