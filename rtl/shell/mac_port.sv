@@ -5,7 +5,8 @@
 module mac_port
   import tsa_pkg::*;
 #(
-  parameter int FIFO_DEPTH_LOG2 = 9
+  parameter int FIFO_DEPTH_LOG2 = 9,
+  parameter int RX_DELAY        = 0
 ) (
   input  logic       clk,
   input  logic       rst_n,
@@ -40,12 +41,20 @@ module mac_port
   logic [3:0] rise_data, fall_data;
   logic       rise_ctl, fall_ctl;
 
+  // Each input passes a DELAYG of RX_DELAY taps, which moves the data by
+  // the routed insertion delay of its receive clock (I/O Timing Budget,
+  // section 3).
+  logic [3:0] rxd_delayed;
+  logic       rx_ctl_delayed;
+
   for (genvar i = 0; i < 4; i++) begin : g_rxd
-    IDDRX1F u_iddr (.D(rgmii_rxd[i]), .SCLK(rgmii_rxc), .RST(1'b0),
+    DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(RX_DELAY)) u_delay (.A(rgmii_rxd[i]), .Z(rxd_delayed[i]));
+    IDDRX1F u_iddr (.D(rxd_delayed[i]), .SCLK(rgmii_rxc), .RST(1'b0),
                     .Q0(rise_data[i]), .Q1(fall_data[i]));
   end
 
-  IDDRX1F u_iddr_ctl (.D(rgmii_rx_ctl), .SCLK(rgmii_rxc), .RST(1'b0),
+  DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(RX_DELAY)) u_delay_ctl (.A(rgmii_rx_ctl), .Z(rx_ctl_delayed));
+  IDDRX1F u_iddr_ctl (.D(rx_ctl_delayed), .SCLK(rgmii_rxc), .RST(1'b0),
                       .Q0(rise_ctl), .Q1(fall_ctl));
 
   // ==========================================================================
