@@ -78,15 +78,21 @@ module tracker_heap
   logic [5:0] left_child;
   logic [5:0] right_child;
   logic       data_less;
-  (* keep *) logic right_first;
+  logic       right_first;
   logic       full;
   logic       read_pending;
 
   assign parent      = 6'((position - 6'd1) >> 1);
   assign left_child  = {position[4:0], 1'b1};
   assign right_child = 6'({position[4:0], 1'b0} + 6'd2);
-  assign data_less   = data < value;
-  assign right_first = data < left;
+  // Both compares are taken from the memory output one cycle early and
+  // registered beside data, which keeps the 72-bit compare off the path to
+  // write_data. value is stable from ROOT_WAIT on, and left is the previous
+  // data, so each flop equals the compare of the current data.
+  always_ff @(posedge clk) begin
+    data_less   <= memory_data < value;
+    right_first <= memory_data < data;
+  end
   assign full        = count[tag] == 7'd64;
 
   // A pending host read is served before the next event starts. An event is
