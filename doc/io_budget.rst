@@ -81,8 +81,16 @@ MDC and MDIO trace delay                            0.20    0.50    assumed
 
 The PHY is assumed to run RGMII v2.0 with its internal delay on the receive
 clock, so it centers RXC in the data eye. rgmii_rxd and rgmii_rx_ctl are
-sampled on both edges of rgmii_rxc by IDDRX1F cells in the I/O ring. Each edge
-carries one nibble of 4 ns. The budget of one edge is given in the next table.
+sampled on both edges of rgmii_rxc by IDDRX1F cells in the I/O ring. Each
+data pin passes a DELAYG of RX_DELAY taps first (rtl/tsa_top.sv), which
+moves the data by the routed insertion delay of its receive clock. Each edge
+carries one nibble of 4 ns.
+
+flow/check_io_window.py times every port after routing. It takes the clock
+insertion from the receive clock pad to the IDDRX1F and the data delay from
+the data pad to the IDDRX1F out of the routed SDF, adds the DELAYG and the
+terms of the next table, and fails on a negative setup or hold margin of
+either edge.
 
 ===================================================  =======  =======  ========
 Contribution                                          Setup    Hold     Basis
@@ -90,23 +98,30 @@ Contribution                                          Setup    Hold     Basis
 PHY output with internal delay (TsetupT, TholdT)      1.20     1.20     assumed
 Trace skew                                            -0.20    -0.20    assumed
 Window at the FPGA pins (TsetupR, TholdR)             1.00     1.00
-IDDRX1F at the pins, clock on a PCLK pin, centered    -0.50    -0.50    assumed
-Margin, ports 0, 1, 4 and 5                           0.50     0.50
-Margin, ports 2, 3, 6 and 7                           open     open
+Input buffer mismatch between two pads                -0.15    -0.15    assumed
+IDDRX1F setup and hold                                -0.20    -0.30    assumed
+DELAYG step                                           0.025 per tap     assumed
 ===================================================  =======  =======  ========
 
-The IDDRX1F figures stand for the data sheet's setup and hold of a generic
-DDR input with centered data and its clock on a PCLK pin. They hold only for
-the input delay setting that the data sheet assumes. mac_port.sv places each
-IDDRX1F directly on its pin without a DELAYG, so the post-route check
-``io_window`` must confirm the window of every port from its routed delays.
+nextpnr models the global clock network without delay and gives a DELAYG
+packed into the I/O cell a fixed 0.10, so the tap delay is the assumed step
+times RX_DELAY. Ports 0, 1, 4 and 5 take their clocks on PCLK pins. Ports 2,
+3, 6 and 7 take them on GR_PCLK pins (K2, K3, K25, K24), which reach the
+global network through general routing, so their insertion changes with
+placement. RX_DELAY centers each port on the routed figures of the seed 1
+builds of both variants. The margins of the seed 1 build of variant B are
+given in the next table. The tables of runs/pnr give every seed.
 
-Each RGMII bank has two PCLK pins, so the receive clocks of ports 2, 3, 6 and
-7 enter on GR_PCLK pins (K2, K3, K25, K24). They reach the global network
-through general routing, and their insertion delay depends on the placement
-of each build. The data sheet figures do not apply to them, and no data delay
-element compensates the clock delay yet. Their window is not closed and is a
-known open item.
+======  ========  ==========  ==========  =======  =======
+Port    RX_DELAY  Clock       Data        Setup    Hold
+======  ========  ==========  ==========  =======  =======
+0, 1    6         0.25        0.30        0.60     0.60
+2       25        0.96-1.15   0.78        0.83     0.18
+3       33        0.83-1.03   0.98        0.51     0.50
+4, 5    6         0.25        0.30        0.60     0.60
+6       18        0.56-0.70   0.60        0.61     0.45
+7       18        0.50-0.58   0.60        0.55     0.58
+======  ========  ==========  ==========  =======  =======
 
 =============================================================================
 4 RGMII Transmit
@@ -250,8 +265,13 @@ the route term.
 
 The bridge is an FT232H in synchronous 245 FIFO mode and drives usb_clk at
 60 MHz (T = 16.667). usb_clk enters on the PCLK pin N6. All bridge signals
-are launched and sampled at its rising edge, by flops in the fabric. The
-bridge figures are listed in the next table.
+are launched and sampled at its rising edge. The output byte, its enable,
+RD#, WR# and OE# leave from registers in the I/O cells, and the input byte
+is captured in the I/O cells. RXF# and TXE# feed the state machine in the
+fabric. Every input passes a DELAYG, 96 taps on the data and 40 on RXF# and
+TXE# (rtl/host/usb_fifo_phy.sv), because usb_clk reaches the flops through
+its pin and the global network later than the data reaches them. The bridge
+figures are listed in the next table.
 
 ===================================================  ======  ======  ========
 Figure                                                Min     Max     Basis
@@ -261,31 +281,24 @@ Setup of data, RD#, WR# and OE# before CLKOUT         8.00            assumed
 Hold of data, RD#, WR# and OE# after CLKOUT           0.00            assumed
 ===================================================  ======  ======  ========
 
-The budget of both directions is given in the next table.
+flow/check_io_window.py times both directions after routing, from the routed
+clock insertion and pad-to-register delays, the DELAYG taps at the assumed
+step of section 3, and these figures with the traces of section 2.2. The
+margins of the seed 1 build of variant B (b_s1_r1) are given in the next
+table. The RXF# and TXE# rows were routed with 96 taps and are given for the
+40 taps of the RTL, which move both margins by 1.40.
 
-===================================================  =======  =======  ========
-Contribution                                          Setup    Hold     Basis
-===================================================  =======  =======  ========
-*Bridge to FPGA*
-Cycle                                                 16.67
-Clock trace and insertion, capture edge               1.70     -3.50    assumed
-Bridge clock to output                                -7.15    1.00     assumed
-Data trace                                            -0.50    0.20     assumed
-Pad to fabric flop                                    -2.70    1.30     assumed
-Flop setup or hold                                    -0.20    -0.20    assumed
-Margin                                                7.82     -1.20
-*FPGA to bridge*
-Cycle less bridge setup, or bridge hold               8.67     0.00     assumed
-Clock trace and insertion, launch edge                -3.50    1.70     assumed
-Fabric flop to pad                                    -4.40    2.40     assumed
-Data trace                                            -0.50    0.20     assumed
-Margin                                                0.27     4.30
-===================================================  =======  =======  ========
+===================================================  =======  =======
+Path                                                  Setup    Hold
+===================================================  =======  =======
+Bridge to FPGA, usb_data into the I/O registers      6.67     2.85
+Bridge to FPGA, RXF# into the fabric                 1.26     2.45
+Bridge to FPGA, TXE# into the fabric                 3.02     2.05
+FPGA to bridge, every output from an I/O register    1.92     3.95
+===================================================  =======  =======
 
-The receive hold fails with these figures, and the transmit setup is left
-with 0.27. Both depend on the insertion delay of usb_clk, which must be read
-from the routed design. If the hold stays negative, the inputs need a delay
-element or a capture in the I/O cell.
+With flops in the fabric the receive hold had failed by 1.2 and the transmit
+setup had kept 0.27 with the assumed figures.
 
 The direction changes of the bus are safe by one cycle. usb_fifo_phy.sv
 releases usb_data one cycle before it drives usb_oe_n low, and it drives
@@ -321,17 +334,12 @@ The items in the next table keep the budgets from sign-off.
 ==  =========================================================================
 #   Item
 ==  =========================================================================
-1   The receive windows of ports 2, 3, 6 and 7 (GR_PCLK clocks) are not
-    closed. There is no data delay element, and the post-route check
-    ``io_window`` has not been written.
-2   The receive windows of ports 0, 1, 4 and 5 rest on data sheet figures
-    whose input delay setting is not instantiated in the RTL.
-3   The SRAM data pins show driver overlap at both turnarounds with the
+1   The receive windows rest on the assumed DELAYG step and on the routed
+    clock insertion of nextpnr, which has no delay for the global network.
+    Both must be confirmed from the data sheet before the windows can be
+    signed off.
+2   The SRAM data pins show driver overlap at both turnarounds with the
     assumed figures.
-4   The USB receive hold is negative and the transmit setup is 0.27 with the
-    assumed figures.
-5   tsa_top.sv gives SRAM_PHASE a default of 0, which fails the address
-    setup and the read hold. The builds must set 42.
-6   Every assumed figure, the PHY delay mode and the trace delays included,
+3   Every assumed figure, the PHY delay mode and the trace delays included,
     must be replaced by the data sheet or board value.
 ==  =========================================================================
