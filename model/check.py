@@ -10,6 +10,7 @@ from model.case import CaseError, read_case, read_run
 from model.reference import (COUNTER_WORDS, GLOBAL_COUNTER, INCOMPLETE, REG_GLOBAL_COUNTERS,
                              REG_MDIO, REG_STATUS, CountersRecord, ReadData, StreamError, WriteAck, assemble,
                              decode_stream, forward_frame, is_min_heap, predict_mdio, GROUPS)
+from model.overload import check_overload, read_sent
 from model.timeline import ADMIT_NS, core_resets, disturbed_forwarding, run_reference
 
 # Forwarding depends on engine timing, so these are read but not compared
@@ -187,12 +188,21 @@ def check_conservation(report, device_epochs, model_epochs):
 # Variant B forwarding
 # ----------------------------------------------------------------------------
 
-def check_forwarding(report, case, run, disturbed):
+def check_forwarding(report, case, run, disturbed, sent=None):
     """Outputs keep the input order, so they are matched in sequence. A
     disturbed input may leave zero or one output of any content; an output
-    is given to it only when it cannot be the next undisturbed frame's."""
+    is given to it only when it cannot be the next undisturbed frame's.
+    Input times are taken from the PHY records in `sent` where given,
+    because a PHY off its nominal rate drifts from the case times."""
     for port in range(4):
         inputs = sorted(case.port_frames(port), key=lambda frame: frame.start)
+        played = (sent or {}).get(port, {})
+        for frame in inputs:
+            if frame.line in played:
+                frame.start = played[frame.line][0]
+        cut = [frame.line for frame in inputs if played.get(frame.line, (0, "full"))[1] != "full"
+               and (frame.port, frame.line) not in disturbed]
+        report.check(not cut, f"port {port}: lines {cut[:4]} were cut by the PHY")
         outputs = run.transmitted.get(port + 4, [])
         wanted = [forward_frame(frame.data, frame.rxer_pos) for frame in inputs]
         position = 0
@@ -224,6 +234,8 @@ def check_forwarding(report, case, run, disturbed):
         if latencies:
             spread = max(latencies) - min(latencies)
             report.check(spread < MAX_VARIATION_NS, f"port {port}: latency varies by {spread:.0f} ns")
+            print(f"port {port}: {len(latencies)} frames forwarded, latency {min(latencies):.0f} to "
+                  f"{max(latencies):.0f} ns, variation {spread:.0f} ns")
 
 
 # ----------------------------------------------------------------------------
@@ -235,6 +247,7 @@ def check(case_dir, run_dir, variant):
     try:
         case = read_case(case_dir)
         run = read_run(run_dir, variant)
+        sent = read_sent(run_dir)
         timed = []
         for offset, record in decode_stream(run.usb_bytes):
             # A COUNTERS record is read while it is sent, so it is timed by
@@ -274,6 +287,16 @@ def check(case_dir, run_dir, variant):
     checkpoints = [epoch.counters_time + ADMIT_NS for epoch in device_epochs if epoch.counters_time is not None]
     commands = [index for index, command in enumerate(case.commands) if command.kind in ("W", "R")]
     response_times = {index: time for index, (time, _) in zip(commands, responses)}
+    if case.params.get("epoch_check") == "overload":
+        check_overload(report, case, sent, variant, swaps, run.init_done, device_epochs, responses,
+                       response_times)
+        if variant == "B":
+            check_forwarding(report, case, run, disturbed_forwarding(case, run.init_done), sent)
+        late = [time for time in swaps if time > end]
+        report.check(not late, f"swaps after END at {late}")
+        print(f"{case.name}: variant {variant}, {len(case.frames)} frames, {len(swaps)} swaps, "
+              f"{len(device_epochs)} epochs read, checked by overload invariants")
+        return report
     expected = run_reference(case, swaps, run.init_done, variant, checkpoints, guard_check=not conservation,
                              response_times=response_times)
     for frame, swap in expected.ambiguous:
@@ -364,7 +387,7 @@ def check(case_dir, run_dir, variant):
                      f"rmw bank reads sum to {total}, expected {low}..{high}")
 
     if variant == "B":
-        check_forwarding(report, case, run, disturbed_forwarding(case, run.init_done))
+        check_forwarding(report, case, run, disturbed_forwarding(case, run.init_done), sent)
 
     late = [time for time in swaps if time > end]
     report.check(not late, f"swaps after END at {late}")

@@ -937,6 +937,22 @@ def case_parity_256b_5hop():
     return builder.finish(readouts=1)
 
 
+def case_parity_448b_8hop():
+    """448-byte, eight-hop rate point with one flow parity.
+
+    As parity_256b_5hop, but at eight hops the split of the even flows is 11
+    to 12, so bank 1 carries the worst-bank load of the SRAM Load
+    derivation. Checks: all exact, with overload_drop zero.
+    """
+    builder = full_case("parity_448b_8hop", 37, 64, clear_margin=100_000)
+    flows = builder.flows(16)
+    begin, _ = builder.window(0)
+    for index, spec in enumerate(flows):
+        builder.send(0, telemetry_frame(spec, random_hops(builder.rng, 8), 448), begin + 3000 * index)
+    line_rate(builder, begin + 60000, begin + 3_060_000, flows[0::2], 448, 8)
+    return builder.finish(readouts=1)
+
+
 def case_rate_256b_5hop():
     """256-byte frames with five hops at line rate on all eight ports for
     3 ms over 64 flows. Checks: all exact, with overload_drop zero."""
@@ -972,13 +988,81 @@ def case_swap_full_table():
     return builder.finish(readouts=2)
 
 
+def case_overload_sustained():
+    """Eight-hop frames of 114 bytes at line rate on all ports for 1.2 ms,
+    across the first swap.
+
+    The frames are the shortest that carry eight hops (narrow records), so
+    each costs 23 RMWs, 11 or 12 in one bank. Eight ports offer 7.46 M
+    packets/s, 1.9 times the command rate of a bank and 2.7 times the 63 M
+    useful cycles of the SRAM Load derivation. The four analyzed ports of
+    variant B offer 0.95 and 1.36 times. Each port has its own four flows. Which frames are dropped is not predictable, so the case is
+    checked by the overload invariants of model/overload.py.
+    """
+    builder = full_case("overload_sustained", 41, 32, clear_margin=100_000, epoch_check="overload")
+    swap = builder.swaps[0]
+    size = 114
+    rng = builder.rng
+    for port in range(8):
+        flows = builder.flows(4, first=4 * port)
+        start = swap - 600_000 + 100 * port
+        index = 0
+        while start + line_rate_gap(size) < swap + 600_000:
+            hops = random_hops(rng, 8, lengths=(2,))
+            data = telemetry_frame(flows[index % 4], hops, size)
+            start = builder.send(port, data, start, near_swap=True) + line_rate_gap(size)
+            index += 1
+    return builder.finish(readouts=2)
+
+
+def case_fwd_line_rate_b():
+    """Variant B forwarding at line rate with the worst clock pairings.
+
+    Ports 0 to 3 send 64-byte frames with one hop and 2,048-byte frames
+    with one to eight hops, in random order and back to back for 3 ms. The
+    testbench derives the transmit and core clocks from a nominal reference,
+    so the pairing of receive +100 ppm against transmit -100 ppm is set as
+    +200 ppm on ports 0 and 1, and the reverse as -200 ppm on ports 2 and 3.
+    Frames are due slightly early, so every PHY sends at its own line rate.
+    Checks: all exact, and every forwarded frame whole, with its latency
+    taken from the PHY records.
+    """
+    builder = full_case("fwd_line_rate_b", 42, 64, clear_margin=100_000, variant="B")
+    for port, offset in enumerate((200, 200, -200, -200)):
+        builder.event(0, "ppm", str(port), offset)
+    rng = builder.rng
+    begin, _ = builder.window(0)
+    end = begin + 3_000_000
+    early = 1 - 500e-6
+    for port in range(4):
+        flows = builder.flows(4, first=4 * port)
+        due = begin + 100 * port
+        index = 0
+        while True:
+            if rng.random() < 0.35:
+                data = telemetry_frame(flows[index % 4], random_hops(rng, rng.randint(1, 8)), 2048)
+            else:
+                data = telemetry_frame(flows[index % 4], random_hops(rng, 1, lengths=(2, 3)), 64)
+            if due + line_rate_gap(len(data)) > end:
+                break
+            frame = Frame(port, float(round(due)), -1, data, line=builder.lines[port])
+            builder.lines[port] += 1
+            builder.frames.append(frame)
+            due += line_rate_gap(len(data)) * early
+            index += 1
+    return builder.finish(readouts=1)
+
+
 FULL_CASES = {
     "flows_4096": case_flows_4096,
     "churn_3000": case_churn_3000,
     "parity_256b_5hop": case_parity_256b_5hop,
+    "parity_448b_8hop": case_parity_448b_8hop,
     "rate_256b_5hop": case_rate_256b_5hop,
     "rate_448b_8hop": case_rate_448b_8hop,
     "swap_full_table": case_swap_full_table,
+    "overload_sustained": case_overload_sustained,
+    "fwd_line_rate_b": case_fwd_line_rate_b,
 }
 
 

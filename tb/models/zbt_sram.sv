@@ -58,6 +58,33 @@ module zbt_sram #(
   longint reads  [2];
   longint writes [2];
 
+  // Commands per time bin from t0, counted on the edge that samples them.
+  // Only closed bins are pushed, because Icarus cannot increment a queue
+  // element in place.
+  real    bin_ps     = 10_000_000.0;
+  real    bin_end_ps = -1.0;
+  longint bin_cycles [$];
+  longint bin_reads  [$];
+  longint bin_writes [$];
+  longint now_cycles = 0;
+  longint now_reads  = 0;
+  longint now_writes = 0;
+
+  initial begin
+    int value;
+    if ($value$plusargs("sram_bin_ns=%d", value) && value > 0)
+      bin_ps = 1000.0 * real'(value);
+  end
+
+  function automatic void close_bin();
+    bin_cycles.push_back(now_cycles);
+    bin_reads.push_back(now_reads);
+    bin_writes.push_back(now_writes);
+    now_cycles = 0;
+    now_reads  = 0;
+    now_writes = 0;
+  endfunction
+
   function automatic void fail(input string text);
     error($realtime, $sformatf("sram_%s %s", NAME, text));
   endfunction
@@ -173,8 +200,22 @@ module zbt_sram #(
     end
 
     last_ce = (ce_n === 1'b0);
-    if (t0_valid)
+    if (t0_valid) begin
       cycles++;
+
+      // binned command counts
+      if (bin_end_ps < 0.0)
+        bin_end_ps = t0_ps + bin_ps;
+      while ($realtime >= bin_end_ps) begin
+        close_bin();
+        bin_end_ps = t0_ps + real'(bin_cycles.size() + 1) * bin_ps;
+      end
+      now_cycles++;
+      if (op_valid[0] && op_write[0])
+        now_writes++;
+      else if (op_valid[0])
+        now_reads++;
+    end
   end
 
   // ---------------------------------------------------------------- contention probe
@@ -234,6 +275,17 @@ module zbt_sram #(
           $fdisplay(fd, "half%0d reads %0d writes %0d", h, reads[h], writes[h]);
         if (cycles > 0)
           $fdisplay(fd, "occupancy %0.4f", real'(reads[0] + reads[1] + writes[0] + writes[1]) / real'(cycles));
+        $fclose(fd);
+      end
+      fd = $fopen($sformatf("%s/sram_%s_bins.txt", run_arg, NAME), "w");
+      if (fd != 0) begin
+        if (now_cycles > 0)
+          close_bin();
+        $fdisplay(fd, "# zbt_sram.sv commands per %0.0f ns bin from t0: start_ns cycles reads writes",
+                  bin_ps / 1000.0);
+        for (int i = 0; i < bin_cycles.size(); i++)
+          $fdisplay(fd, "%0.0f %0d %0d %0d", real'(i) * bin_ps / 1000.0, bin_cycles[i], bin_reads[i],
+                    bin_writes[i]);
         $fclose(fd);
       end
     end

@@ -74,4 +74,37 @@ The testbench writes the files below into the run folder.
 | `tx<p>.txt` | variant B, ports 4 to 7: `<start_ns> <txer> <hex>`, bytes after the SFD, txer 1 when TX_ER was seen |
 | `port<p>_sent.txt` | `<start_ns> <line> full` or `cut` for every frame sent |
 | `sram_a.txt`, `sram_b.txt` | cycles, reads and writes per half of the word address from t0 |
+| `sram_a_bins.txt`, `sram_b_bins.txt` | `<start_ns> <cycles> <reads> <writes>` per 10 us bin from t0, commands counted on the edge that samples them (`+sram_bin_ns` sets the bin) |
 | `sim.log`, `check.log` | simulator and checker output |
+
+## 6 Full-Length Cases
+
+The full-length cases are written by `python3 -m model.gen <name> --out <folder>` at run time and are not kept in `tests/cases/`. They build with CLEAR_SPAN_LOG2 = 20, so each run first spends about 23 ms of simulated time on the clear and takes 18 to 30 minutes.
+
+| Case | Variant | Traffic | Checks |
+|---|---|---|---|
+| `rate_256b_5hop`, `rate_448b_8hop` | A | the two rate points at line rate on eight ports for 3 ms | all exact, `overload_drop` zero |
+| `parity_256b_5hop`, `parity_448b_8hop` | A | the rate points with flows of even index only, so an eight-hop packet puts 12 of its 23 RMWs in bank 1 | all exact, `overload_drop` zero |
+| `overload_sustained` | A and B | 114-byte frames with eight narrow hops at line rate on every port for 1.2 ms across the first swap, four flows per port | overload invariants |
+| `fwd_line_rate_b` | B | 64-byte and 2,048-byte frames back to back on ports 0 to 3 for 3 ms, at +200 ppm on ports 0 and 1 and -200 ppm on ports 2 and 3 | all exact, forwarding latency from the PHY records |
+
+The transmit and core clocks come from the nominal 25 MHz reference, so a receive offset of +200 ppm stands for a receive clock at +100 ppm against a transmit clock at -100 ppm. The forwarding check of every variant B case takes the input times from `port<p>_sent.txt` and the output times from `tx<p>.txt`, and prints the smallest and largest added latency of each port.
+
+A case with `"epoch_check": "overload"` in `case.json` is checked by `model/overload.py`, because the model cannot tell which frames find no descriptor slot. Each port must have its own flows, and every frame must be good telemetry with non-negative delays. The comparisons are listed in the next table.
+
+| Item | Rule |
+|---|---|
+| Port balance | telemetry frames offered equal the packets binned for the flows of the port plus `overload_drop`, and `telemetry_ok` equals the packets binned |
+| MAC counters | `rx_frames`, `rx_bytes`, status errors, `aborted` and `clock_lost` exact for every port |
+| Ports not analyzed | no classification and no `overload_drop` |
+| Epochs | EPOCH_BEGIN number, tag and flags, KEY indices 0 to n-1 naming distinct offered flows that each binned a packet, BANKS records for the eight hops of every flow, and no more packets binned by the end of an epoch than were offered before the swap that closes it |
+| Whole packets | per flow and hop, the queue bins and the link bins sum to the packets binned at hop 0, hop 0 has no link counts, spare words are zero |
+| Bins | per flow, hop and bin, the counts summed over the epochs so far are no more than the offered packets in that bin that ended before the swap closing the epoch |
+| Maxima | each maximum code is the code of an offered packet whose delay lies in the top nonzero bin |
+| Trackers | min-heap order, entries equal to the smaller of 64 and the packets binned in the group, each entry an offered packet whose bins and maxima show in its flow, and no more binned packets left out of a full heap than offered packets at or below its smallest entry |
+| Global counters | `rmw_0` and `rmw_1` from the binned packets at each hop and the flow index parity, `readout_words` from the KEY records, `epochs` from the swaps, the others zero except `forwarded_0` and `forwarded_1`, which are not compared |
+| Snapshots | no counter word of a COUNTERS record or of the final reads is below its previous value, and `rx_frames` lies between the frames ended before the swap and those started before the record |
+| Registers | every other register read exact |
+
+`tools/bank_load.py <case_dir> <run_dir>` reports the occupancy of each bank (read and write commands over cycles) over the whole bins between the first preamble and the end of the last frame, so the idle tail is left out. A readout inside that window is counted with the rest. `--begin-ns` and `--end-ns` set the window by hand, for example to leave out the admission of the parity cases, which ends 80 us after t0. The report also gives the occupancy over 70% of the cycles, which is how the SRAM Load derivation counts, and the occupancy that the RMWs of the model imply for the frames inside the window. It fails when a bins file is missing or unparsed or when a bank did not count 90 M cycles per second.
+
