@@ -43,7 +43,7 @@ synth-a: build/synth/a.json
 synth-b: build/synth/b.json
 
 build/synth/%.json: FORCE
-	$(STAGE) --name synth_$* --tool yosys --inputs flow/files.f flow/synth.sh flow/ecp5_bb.v $(RTL_FILES) \
+	$(STAGE) --name synth_$* --tool yosys --inputs flow/files.f flow/synth.sh $(RTL_FILES) \
 	    --outputs $@ -- flow/synth.sh $* $@
 
 pack: build/synth/a.json build/synth/b.json

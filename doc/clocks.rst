@@ -52,7 +52,7 @@ Outputs               clk_tx            clk_core, clk_sram
 125 MHz and 90 MHz have no common VCO frequency inside 400 to 800 MHz, so two
 PLLs are used. clk_sram lags clk_core by SRAM_PHASE steps of one eighth of a
 VCO period (198.4 ps, 1/56 of the core period), with SRAM_PHASE from 0 to 55.
-The builds must use SRAM_PHASE = 42 (8.33 ns), which is derived in the I/O
+The builds use SRAM_PHASE = 38 (7.54 ns), which is derived in the I/O
 Timing Budget, section 5. clk_core and clk_sram come from one VCO and form no clock
 crossing. clk_tx and clk_core come from different PLLs and are treated as
 unrelated.

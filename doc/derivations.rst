@@ -14,7 +14,8 @@ Eight ports at 1 Gb/s carry 8 x 10^9 / ((F + 20) x 8) frames per second for
 frames of F bytes, where the 20 bytes are the preamble and the minimum gap.
 This gives 3.623 M packets/s (24.84 core cycles per packet) at 256 bytes and
 2.137 M packets/s (42.12 cycles per packet) at 448 bytes. An RMW takes two
-SRAM cycles, and each bank delivers 90 MHz x 70% = 63 M useful cycles per
+SRAM cycles, one read and one write. The requirement counts each bank at
+90 MHz x 70% = 63 M useful cycles per second, which is 31.5 M RMWs per
 second.
 
 The mission load counts three RMWs per hop (3H per packet) against both banks
@@ -49,6 +50,27 @@ the rate points. There the descriptor buffers fill and frames count
 The readout reads and clears a half of 524,288 words per bank once per epoch,
 which adds 2 x 524,288 / 63 M = 1.66% to each bank in a one-second epoch. The
 worst banks then carry 82.2% at 256 bytes and 83.1% at 448 bytes.
+
+The controller serves each bank in a period of eight cycles with three read
+slots, an idle cycle, three write slots and an idle cycle (Specification,
+section 5.5). Each RMW takes one read slot and the write slot that belongs to
+it, so a bank completes three RMWs per eight cycles, 33.75 M RMWs per second.
+That is 75% of the bank cycles, which is above the 70% of the requirement, so
+the loads above stay valid against the requirement and the slots themselves
+are less busy. The occupancy of the RMW slots at the rate points is given in
+the next table.
+
+=====  ======  ================  =================  ==============  =============
+Frame  Hops    RMWs per second,  Mission            Worst bank      Worst bank
+               worst bank        (both banks)                       with readout
+=====  ======  ================  =================  ==============  =============
+256 B  5       25.36 M           80.5%              75.1%           76.7%
+448 B  8       25.64 M           76.0%              76.0%           77.5%
+=====  ======  ================  =================  ==============  =============
+
+The readout takes 524,288 RMW slots per bank and epoch, 1.55% of the slots in
+a one-second epoch. The worst bank keeps 22.5% of its slots free at the
+448-byte point.
 
 =============================================================================
 2 Pins per Bank
@@ -248,13 +270,16 @@ reached 137.4 MHz (default placer, seed 1) and 136.9 MHz (static placer).
 5 Readout and Clear Times
 =============================================================================
 
-A full half holds 4,096 x 8 x 16 = 524,288 words per bank. At the guaranteed
-readout share of one RMW slot in 32 cycles it takes 524,288 x 32 / 90
-MHz = 186.4 ms to read and clear. The clear after a core reset writes
-1,048,576 words per bank at one per two core cycles (Specification, section
-7.6), which takes 1,048,576 x 2 / 90 MHz = 23.30 ms. At the start
-of a readout the deadline reserve is 524,288 x 32 + 1,048,576 = 17,825,792
-cycles (198.1 ms).
+A full half holds 4,096 x 8 x 16 = 524,288 words per bank. The controller
+owes the readout a slot after it has lost 11 read slots to the engine, so it
+gets one RMW slot in every 12 read slots, which span 32 cycles. At this
+guaranteed share it takes 524,288 x 32 / 90 MHz = 186.4 ms to read and clear
+a half. The clear after a core reset writes 1,048,576 words per bank and
+takes every read slot with its write slot, three words per eight core cycles
+(Specification, section 5.5). It lasts 1,048,576 x 8 / 3 / 90 MHz =
+31.07 ms. At the start of a readout the deadline reserve is 524,288 x 32 +
+1,048,576 = 17,825,792 cycles (198.1 ms), where the second term is the
+default CLEAR_MARGIN.
 
 The stream of one complete epoch at 4,096 flows with full tracker lists is
 given in the next table.

@@ -56,8 +56,8 @@ usb_clk pin to flop clock (insertion)               1.50    3.00    assumed
 ==================================================  ======  ======  ========
 
 The turn-on time of an SRAM data pin (t_on) and its turn-off time (t_off) are
-the sum of the fabric flop, its route to the I/O cell and the buffer enable,
-which gives 3.13 to 5.90.
+the buffer enable or disable from the tristate register in its I/O cell, 2.50
+to 4.00.
 
 2.2 Board
 ---------
@@ -176,18 +176,39 @@ lags it by phi = SRAM_PHASE x T / 56, in steps of 0.198. It drives only the
 ODDRX1F of the SRAM clock pin, so the SRAM clock leaves through the same kind
 of I/O output path as the address.
 
+Every SRAM pin is registered in its I/O cell on clk_core. The primitives of
+each pin are listed in the next table.
+
+==========================  ==========  ========================================
+Pin                         Primitive   Register in the IOLOGIC
+==========================  ==========  ========================================
+sram_addr, 20 pins          OFS1P3DX    output register
+sram_ce_n, sram_we_n        OFS1P3BX    output register, preset in reset
+sram_dq, 36 pins            OFS1P3DX    output register (write data)
+                            OFS1P3BX    tristate register, preset in reset
+                            IFS1P3DX    input register (read data)
+==========================  ==========  ========================================
+
+A 1 in the tristate register turns the driver off. The turn-on time of a data
+pin (t_on) and its turn-off time (t_off) are therefore the clock to pad time
+of that register, taken as the output buffer enable and disable figure of
+section 2.1 (2.50 to 4.00). No fabric route is part of them.
+
 The pins are timed from the core edge A at which the I/O register sram_addr
 loads an address. The SRAM samples that address at the clock edge that
 arrives s = phi + t_out + clock trace after A. The sequence is as follows.
 
-* A read returns its data tCO after the next SRAM edge (A + s + T), and
-  io_dq_in captures it in the I/O cell at A + 3T, three core edges after A.
-* A write has its data loaded into dq_out and its output enables set at
-  A + 2T. The SRAM samples the data at A + s + 2T. Each of the 36 enables is
-  its own fabric flop, because nextpnr does not pack an enable flop into the
-  I/O cell.
+* A read returns its data tCO after the next SRAM edge (A + s + T) and drives
+  the bus from tCLZ after that edge to tCHZ after the one that follows. The
+  input register captures the word at A + 3T, three core edges after A.
+* A write has its data and its tristate register loaded at A + 2T. The SRAM
+  samples the data at A + s + 2T.
 
-Read slots and write slots alternate, so every cycle turns the bus around.
+The controller repeats a period of eight cycles at the pins, made of three
+read slots, an idle cycle, three write slots and an idle cycle (Specification,
+section 5.5). A read slot is never followed directly by a write slot, nor a
+write slot by a read slot, so the bus has one idle cycle at every
+turnaround. Consecutive reads and consecutive writes keep their driver on.
 
 5.3 Phase Window
 ----------------
@@ -195,7 +216,9 @@ Read slots and write slots alternate, so every cycle turns the bus around.
 Each requirement below gives a bound on phi. The address and write data
 terms use the pin spread and the trace mismatch, because the SRAM clock leaves
 through the same kind of path. The read terms use the full range of t_out and
-t_in, because the data returns through a different path.
+t_in, because the data returns through a different path. The terms through the
+tristate register use the full range of t_on and t_off against the full range
+of the clock path.
 
 =======================  =================================================  ========
 Requirement              Condition                                          Bound
@@ -206,58 +229,87 @@ Read setup               phi + 4.00 + 0.80 + T + tCO + 0.80 + 1.50 + 0.20   <= 1
                          <= 3T
 Read hold                phi + 2.50 + 0.40 + 2T + tOH + 0.40 + 0.80         >= 6.31
                          >= 3T + 0.30
-Write data setup         phi + 2.50 + 0.40 - t_on max - 0.80 >= tSU         >= 5.20
-through the enable
-Write data hold          same as address hold                               <= 10.31
+Write data setup,        phi + 2.50 + 0.40 - t_on max - 0.80 >= tSU         >= 3.30
+first write of a group
+Write data hold,         T + t_off min + 0.40 - phi - 4.00 - 0.80 >= tH     <= 8.81
+last write of a group
+Write data hold,         same as address hold                               <= 10.31
+other writes
 =======================  =================================================  ========
 
-The window runs from 6.31 to 10.31, between the read hold and the address
-hold. SRAM_PHASE = 42 gives phi = 8.333, which lies 2.02 above its lower end
-and 1.98 below its upper end. The margins at that value are given in the next
-table.
+The hold of the last write of a group counts the data as valid only while the
+driver is on. The line keeps its level for a while after the driver turns off,
+so this bound is pessimistic. It is kept because no assumed figure covers that
+time.
 
-==============================  ========
-Requirement                     Margin
-==============================  ========
-Address setup                   6.53
-Address hold                    1.98
-Read setup                      3.19
-Read hold                       2.02
-Write data setup, enable path   3.13
-Write data hold                 1.98
-==============================  ========
+The window runs from 6.31 to 8.81, between the read hold and the hold of the
+last write. SRAM_PHASE = 38 gives phi = 7.540, which lies 1.23 above its lower
+end and 1.27 below its upper end. The margins at that value are given in the
+next table.
+
+========================================  ========
+Requirement                               Margin
+========================================  ========
+Address setup                             5.74
+Address hold                              2.77
+Read setup                                3.98
+Read hold                                 1.23
+Write data setup, first write of a group  4.24
+Write data hold, last write of a group    1.27
+Write data hold, other writes             2.77
+========================================  ========
+
+The alternating schedule used SRAM_PHASE = 42 (phi = 8.333), which lies only
+0.48 below the new upper end, so the phase was moved to the center.
 
 The read capture of the controller needs 9.6 < s + data trace < 18.8. At
-SRAM_PHASE = 42 this sum lies between 11.63 and 13.93. With the device input
+SRAM_PHASE = 38 this sum lies between 10.84 and 13.14. With the device input
 path included, the window becomes 9.6 to 17.1.
 
 5.4 Bus Turnaround
 ------------------
 
-When a read is followed by a write, the SRAM drives until tCHZ after the SRAM
-edge at A + s + 2T, and the FPGA enables its drivers at A + 3T + t_on. When a
-write is followed by a read, the FPGA drives until A + 3T + t_off, and the
-SRAM turns on at A + s + 2T + tCLZ. The overlap of the two drivers at
-SRAM_PHASE = 42 is given in the next table. A positive value is an overlap.
+A read with its address loaded at A drives the bus until tCHZ after the SRAM
+edge at A + s + 2T. The first write after it has its address loaded at A + 2T,
+because of the idle cycle, and the FPGA turns its drivers on at A + 4T +
+t_on. The last write of a group, with its address loaded at A, drives until
+A + 3T + t_off. The first read after it has its address loaded at A + 2T, and
+the SRAM turns on tCLZ after the SRAM edge at A + s + 3T. Both margins are
+taken at the SRAM pins, with the FPGA drivers shifted by the trace delay. The
+next table gives the margins at SRAM_PHASE = 38, where a positive value is a
+gap between the two drivers.
 
-=====================  ========================================  ========
-Turnaround             Overlap                                   Worst
-=====================  ========================================  ========
-Read, then write       s max + tCHZ - T - t_on min               1.89
-Write, then read       T + t_off max - s min - tCLZ              4.78
-=====================  ========================================  ========
+=====================  ==============================================  ========
+Turnaround             Margin                                          Worst
+=====================  ==============================================  ========
+Read, idle, write      2T + t_on min + 0.40 - s max - tCHZ             9.78
+Write, idle, read      s min + tCLZ - t_off max - 0.80                 6.64
+=====================  ==============================================  ========
 
-The two overlaps add up to tCHZ - tCLZ plus the spread of t_on, t_off and s,
-so the phase only moves the overlap from one turnaround to the other. With
-t_on equal to t_off and s fixed, the two still add up to 2.0. The fabric
-enable flops add their route to the I/O cell, which carries most of the
-spread. The floorplan constrains these flops to the SRAM regions, which do not
-reach every data pin. The data pins of SRAM A lie at x 56 to 107 on the top
-edge while its region ends at x 44, and 14 data pins of SRAM B lie on the
-bottom edge. Their routes can therefore exceed the assumed 1.50. The overlap
-is open until the enable delays are read from the routed design and the SRAM
-figures from its data sheet. Moving the enable into the I/O cell would remove
-the route term.
+The first margin falls as phi grows and the second as it shrinks. At the ends
+of the phase window they are 8.51 (phi = 8.81) and 5.41 (phi = 6.31), so both
+turnarounds close for any phase in the window.
+
+The schedule without idle cycles, with reads and writes alternating every
+cycle and the enables in fabric flops, is compared with the new one in the
+next table. A negative value is an overlap.
+
+=====================  ==========================  ==========================
+Turnaround             Alternating, fabric enable  Idle cycle, I/O register
+=====================  ==========================  ==========================
+Read, then write       -1.89                       9.78
+Write, then read       -4.78                       6.64
+=====================  ==========================  ==========================
+
+With the enables in the I/O cells but no idle cycle, the two margins would
+still be -1.33 and -4.47 at SRAM_PHASE = 38. The two overlaps add up to
+tCHZ - tCLZ plus the spread of t_on, t_off, s and the trace, whatever the
+phase, so the idle cycle is needed in both directions. The idle cycles cost a
+quarter of the bank cycles, which the bank load covers (Derivations, section
+1).
+
+The assumed figures of this section must be replaced by the data sheet of the
+SRAM and by the I/O timing of the routed design before sign-off.
 
 =============================================================================
 6 USB FIFO Bridge

@@ -423,6 +423,45 @@ zero in its place, or only writes zero, and its read data return in request
 order. The readout does not reach an address in the in-flight table of the
 engine, because the two always differ in the tag bit (section 7.3).
 
+5.5 Slot Schedule
+-----------------
+
+The controller of each bank repeats a period of eight core cycles. The use of
+each cycle is given in the next table.
+
+=====  ===========  ==========================================
+Cycle  Slot         Use
+=====  ===========  ==========================================
+0      read 0       engine read, or readout read or clear
+1      read 1       engine read, or readout read or clear
+2      read 2       engine read, or readout read or clear
+3      idle         none, the data bus turns around
+4      write 0      write of the RMW read in read slot 0
+5      write 1      write of the RMW read in read slot 1
+6      write 2      write of the RMW read in read slot 2
+7      idle         none, the data bus turns around
+=====  ===========  ==========================================
+
+A bank therefore completes three RMWs in eight cycles. The write of an RMW is
+issued 12 cycles after its read, in the write slot that belongs to its read
+slot, and a readout word takes the same pair of slots. The read data reach the
+engine 6 cycles after the read is issued. A read issued 15 or more cycles
+after the read of an earlier RMW returns that RMW's write, and
+``rmw_visible`` is pulsed 15 cycles after the read.
+
+Reads are issued only in read slots, so an earlier RMW whose write is not yet
+visible to a new read lies 1, 2, 6, 7, 8, 9, 10 or 14 cycles before it. At
+most five such RMWs are in flight at once, for a read in read slot 2. Each of
+these distances is compared with the new read address at issue, and the
+youngest match supplies the operand (section 5.3). A match at distance 1 has
+its result one cycle too late for the operand register and is taken from the
+result register at the update instead.
+
+The readout is owed a read slot after it has lost 11 read slots to the
+engine, which gives it at least one RMW slot in every 32 cycles. While the
+engine is idle, the readout and the clear after reset can take every read
+slot, which clears three words per eight cycles.
+
 =============================================================================
 6 Destination Groups and Trackers
 =============================================================================
@@ -572,7 +611,8 @@ After each core reset, and before any lookup is served, both halves of both
 banks are written with zero, both flow tables are emptied and all 32 heaps are
 cleared. The clear covers 2^CLEAR_SPAN_LOG2 words per bank, the lowest
 2^(CLEAR_SPAN_LOG2 - 1) words of each half. The controller accepts a clear
-write only in a read slot, so each bank clears one word per two core cycles.
+write only in a read slot, so each bank clears three words in every period of
+eight core cycles (section 5.5).
 STATUS.init_done is set when the clear has finished. Until then the lanes
 stall, the descriptor buffers fill and frames count ``overload_drop``. The
 register bus works during the clear.
@@ -582,8 +622,8 @@ which clears the flows below 2^(CLEAR_SPAN_LOG2 - 8). The reset value of
 FLOW_LIMIT is the smaller of 4,096 and that flow count. A FLOW_LIMIT write
 above that count is ignored, so a test build never bins into words that it
 did not clear. The testbench uses CLEAR_SPAN_LOG2 = 12, which gives a
-FLOW_LIMIT of 16 and a clear of 4,096 words per bank in 8,192 core cycles
-(91 us).
+FLOW_LIMIT of 16 and a clear of 4,096 words per bank in about 10,923 core
+cycles (121 us). A build clears 1,048,576 words per bank in 31.07 ms.
 
 =============================================================================
 8 Variant B Forwarding

@@ -409,6 +409,12 @@ def check_sram(design, figure, module, pattern, tally):
             if "WR" in gaps:
                 overlap = (1 - gaps["WR"]) * period + off_max - at_sram[0] - figure["sram_tclz"]
                 rows[f"write then read, {gaps['WR']} idle"] = (-overlap, "every dq")
+            if gaps.get("WR", 0) >= 1:
+                # The last write of a group counts as valid only while its
+                # driver is on, which ends one cycle after its data.
+                rows["write data hold, last write"] = (
+                    period + on_min + figure["sram_trace_min"] - at_sram[1] - figure["sram_th"],
+                    "every dq")
         except CheckError as error:
             tally.fail(f"sram {bank}", str(error))
             continue
@@ -493,8 +499,8 @@ def main():
         description="Check the RGMII, SRAM and USB windows of a routed build.")
     parser.add_argument("sdf", help="SDF written by nextpnr-ecp5 --sdf")
     parser.add_argument("netlist", help="synthesized JSON given to nextpnr")
-    parser.add_argument("--slots", default="RW",
-                        help="SRAM slot pattern, R read, W write, - idle (default RW)")
+    parser.add_argument("--slots", default="RRR-WWW-",
+                        help="SRAM slot pattern, R read, W write, - idle (default RRR-WWW-)")
     parser.add_argument("--set", action="append", default=[], metavar="NAME=NS",
                         help="replace one figure of the table")
     parser.add_argument("--only", default="rgmii,sram,usb",

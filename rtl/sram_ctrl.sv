@@ -37,17 +37,26 @@ module sram_ctrl
   // Slot schedule
   // ==========================================================================
 
-  // Read slots and write slots alternate. A readout word takes one read slot
-  // and the write slot WRITE cycles later, which its read would have given an
-  // engine RMW. RETURN and WRITE match the engine's OPERAND and WRITE stages.
+  // Each period of eight cycles holds three read slots, an idle cycle, three
+  // write slots and another idle cycle. The idle cycles give the data bus a
+  // whole cycle to turn around in both directions. A word read in read slot n
+  // is written back in write slot n, WRITE cycles later, and a readout word
+  // takes the same pair of slots. RETURN and WRITE match the engine's
+  // OPERAND and WRITE stages.
+  localparam int PERIOD    = 8;
+  localparam int READS     = 3;
   localparam int RETURN    = 6;
-  localparam int WRITE     = 9;
-  localparam int RO_GAP    = 16;   // read slots, one RMW slot in 32 cycles
+  localparam int WRITE     = 12;
+  localparam int RO_GAP    = 12;   // read slots, one RMW slot in 32 cycles
   localparam int WAIT_BITS = $clog2(RO_GAP);
+  localparam int SLOT_BITS = $clog2(PERIOD);
 
+  logic [SLOT_BITS-1:0] slot;
+  logic [SLOT_BITS-1:0] next_slot;
   logic                 running;
   logic                 read_slot;
   logic [WAIT_BITS-1:0] ro_wait;
+  logic [WAIT_BITS-1:0] next_wait;
   logic                 ro_issue;
 
   always_ff @(posedge clk) begin
@@ -55,22 +64,26 @@ module sram_ctrl
     else        running <= 1'b1;
   end
 
-  assign ro_issue = running & read_slot & ro_valid & !eng_rd_valid;
-  assign ro_ready = ro_issue;
+  assign next_slot = slot + 1'b1;
+  assign read_slot = slot < SLOT_BITS'(READS);
+  assign ro_issue  = running & read_slot & ro_valid & !eng_rd_valid;
+  assign ro_ready  = ro_issue;
+  assign next_wait = ro_issue              ? '0
+                   : read_slot && ro_valid ? ro_wait + 1'b1
+                   :                         ro_wait;
 
-  // The readout is owed a slot after RO_GAP - 1 read slots lost to the engine.
+  // The readout is owed the next read slot once it has lost RO_GAP - 1 of
+  // them to the engine. Read slots come back to back, so the reservation is
+  // taken from the count after this cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_slot      <= 1'b1;
+      slot           <= '0;
       ro_wait        <= '0;
       eng_slot_ready <= 1'b0;
     end else begin
-      read_slot      <= !read_slot;
-      eng_slot_ready <= !read_slot && !(ro_valid && ro_wait == WAIT_BITS'(RO_GAP - 1));
-      if (ro_issue)
-        ro_wait <= '0;
-      else if (read_slot && ro_valid)
-        ro_wait <= ro_wait + 1'b1;
+      slot           <= next_slot;
+      ro_wait        <= next_wait;
+      eng_slot_ready <= next_slot < SLOT_BITS'(READS) && !(ro_valid && next_wait == WAIT_BITS'(RO_GAP - 1));
     end
   end
 

@@ -14,58 +14,49 @@ module sram_io
   input  logic [SRAM_AW-1:0] io_addr,
   input  logic               io_dq_oe,
   input  logic [SRAM_DW-1:0] io_dq_out,
-  (* syn_useioff *) output logic [SRAM_DW-1:0] io_dq_in,
+  output logic [SRAM_DW-1:0] io_dq_in,
 
   output logic               sram_clk,
-  (* syn_useioff *) output logic [SRAM_AW-1:0] sram_addr,
+  output logic [SRAM_AW-1:0] sram_addr,
   inout  wire  [SRAM_DW-1:0] sram_dq,
-  (* syn_useioff *) output logic               sram_we_n,
-  (* syn_useioff *) output logic               sram_ce_n
+  output logic               sram_we_n,
+  output logic               sram_ce_n
 );
 
+  // Every register below is an I/O cell primitive, so nextpnr places it in
+  // the IOLOGIC of its pin. The registers of one pin share the clock, clock
+  // enable and set/reset line of that IOLOGIC, so all of them take the same
+  // reset and an enable tied high.
+  logic reset;
+
+  assign reset = !rst_n;
+
   // ==========================================================================
-  // Output registers
+  // Address and control
   // ==========================================================================
 
-  // Every pin is driven straight from its own flop, and syn_useioff asks
-  // nextpnr to pack that flop into the I/O cell.
-  (* syn_useioff *) logic [SRAM_DW-1:0] dq_out;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      sram_ce_n <= 1'b1;
-      sram_we_n <= 1'b1;
-    end else begin
-      sram_ce_n <= !io_ce;
-      sram_we_n <= !io_we;
-    end
+  for (genvar i = 0; i < SRAM_AW; i++) begin : g_addr
+    OFS1P3DX u_addr (.D(io_addr[i]), .SP(1'b1), .SCLK(clk), .CD(reset), .Q(sram_addr[i]));
   end
 
-  always_ff @(posedge clk) begin
-    sram_addr <= io_addr;
-    dq_out    <= io_dq_out;
-  end
+  OFS1P3BX u_ce (.D(!io_ce), .SP(1'b1), .SCLK(clk), .PD(reset), .Q(sram_ce_n));
+  OFS1P3BX u_we (.D(!io_we), .SP(1'b1), .SCLK(clk), .PD(reset), .Q(sram_we_n));
 
   // ==========================================================================
   // Data pins
   // ==========================================================================
 
-  // nextpnr does not pack an enable flop into the I/O cell, so each pin gets
-  // its own fabric flop to be placed beside it. The keep stops synthesis
-  // from merging the 36 copies into one.
+  // The tristate register holds T, where 1 is high impedance, so it is
+  // preset during reset.
   for (genvar i = 0; i < SRAM_DW; i++) begin : g_dq
-    logic oe;
+    logic dq_out;
+    logic dq_off;
+    logic dq_pad;
 
-    (* keep *) always_ff @(posedge clk) begin
-      if (!rst_n) oe <= 1'b0;
-      else        oe <= io_dq_oe;
-    end
-
-    assign sram_dq[i] = oe ? dq_out[i] : 1'bz;
-  end
-
-  always_ff @(posedge clk) begin
-    io_dq_in <= sram_dq;
+    OFS1P3DX u_out    (.D(io_dq_out[i]), .SP(1'b1), .SCLK(clk), .CD(reset), .Q(dq_out));
+    OFS1P3BX u_enable (.D(!io_dq_oe),    .SP(1'b1), .SCLK(clk), .PD(reset), .Q(dq_off));
+    IFS1P3DX u_in     (.D(dq_pad),       .SP(1'b1), .SCLK(clk), .CD(reset), .Q(io_dq_in[i]));
+    BB       u_pad    (.I(dq_out), .T(dq_off), .O(dq_pad), .B(sram_dq[i]));
   end
 
   // ==========================================================================

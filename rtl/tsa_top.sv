@@ -7,7 +7,7 @@ module tsa_top
 #(
   parameter int VARIANT         = 0,
   parameter int CLEAR_SPAN_LOG2 = 20,
-  parameter int SRAM_PHASE      = 42
+  parameter int SRAM_PHASE      = 38
 ) (
   input  logic                  clk_ref,
 

@@ -33,17 +33,27 @@ module update_engine
   // Pipeline stages
   // ==========================================================================
 
-  // Stage k holds an RMW k cycles after its read was issued. Reads issue only
-  // in read slots, which come every second cycle, so older RMWs sit at even
-  // distances. A write issued at stage WRITE is seen by reads issued from
-  // stage VISIBLE on, which leaves WINDOW older RMWs to forward from.
+  // Stage k holds an RMW k cycles after its read was issued. The controller
+  // repeats three read slots, an idle cycle, three write slots and an idle
+  // cycle, so a write issued at stage WRITE takes the write slot that belongs
+  // to its own read slot. A read issued from stage VISIBLE on sees that write.
+  // An older RMW at a distance below VISIBLE is therefore forwarded, and only
+  // distances between two read slots can hold one.
+  localparam int PERIOD  = 8;
+  localparam int READS   = 3;
   localparam int OPERAND = 6;
   localparam int COMPUTE = 7;
   localparam int RESULT  = 8;
-  localparam int WRITE   = 9;
-  localparam int VISIBLE = 12;
-  localparam int WINDOW  = 5;
-  localparam int LAST    = OPERAND + 2 * WINDOW;
+  localparam int WRITE   = 12;
+  localparam int VISIBLE = 15;
+  localparam int REACH   = VISIBLE - 1;
+  localparam int LAST    = OPERAND + REACH;
+
+  function automatic bit read_distance(input int distance);
+    for (int now = 0; now < READS; now++)
+      if ((now - distance % PERIOD + PERIOD) % PERIOD < READS) return 1'b1;
+    return 1'b0;
+  endfunction
 
   typedef struct packed {
     logic        is_max;
@@ -58,17 +68,19 @@ module update_engine
   rmw_req_t                   held_req;
   logic                       issue;
 
-  logic [LAST:1]              valid;
-  logic [SRAM_AW-1:0]         addr     [1:WRITE + 1];
-  logic [VISIBLE:WRITE + 2]   tag;
+  logic [VISIBLE:1]           valid;
+  logic [SRAM_AW-1:0]         addr     [1:REACH];
+  logic                       tag;
   op_t                        op       [1:COMPUTE];
-  logic [WINDOW:1]            fwd      [1:OPERAND];
+  logic [REACH:1]             fwd      [1:OPERAND];
+  logic                       chained;
   logic [SRAM_DW-1:0]         operand;
   logic [SRAM_DW-1:0]         value    [RESULT:LAST];
 
-  logic [WINDOW:1]            match;
-  logic [WINDOW:1]            youngest;
+  logic [REACH:1]             match;
+  logic [REACH:1]             youngest;
   logic [SRAM_DW-1:0]         selected;
+  logic [SRAM_DW-1:0]         base;
   logic [SRAM_DW:0]           incremented;
   logic [17:0]                q_max;
   logic [17:0]                l_max;
@@ -112,11 +124,11 @@ module update_engine
   // Only the youngest older match is kept, because its value already holds
   // every older update of the word.
   always_comb begin
-    for (int d = 1; d <= WINDOW; d++)
-      match[d] = valid[2*d] && addr[2*d] == held_req.addr;
+    for (int d = 1; d <= REACH; d++)
+      match[d] = read_distance(d) && valid[d] && addr[d] == held_req.addr;
     youngest = '0;
-    for (int d = WINDOW; d >= 1; d--)
-      if (match[d]) youngest = WINDOW'(1) << (d - 1);
+    for (int d = REACH; d >= 1; d--)
+      if (match[d]) youngest = REACH'(1) << (d - 1);
   end
 
   // ==========================================================================
@@ -126,10 +138,10 @@ module update_engine
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid <= '0;
-      tag   <= '0;
+      tag   <= 1'b0;
     end else begin
-      valid <= {valid[LAST-1:1], issue};
-      tag   <= {tag[VISIBLE-1:WRITE + 2], addr[WRITE + 1][SRAM_AW-1]};
+      valid <= {valid[VISIBLE-1:1], issue};
+      tag   <= addr[REACH][SRAM_AW-1];
     end
   end
 
@@ -138,10 +150,11 @@ module update_engine
     op[1]   <= {held_req.is_max, held_req.q_valid, held_req.q_code, held_req.l_valid, held_req.l_code};
     fwd[1]  <= youngest;
 
-    for (int k = 2; k <= WRITE + 1; k++) addr[k] <= addr[k-1];
+    for (int k = 2; k <= REACH; k++) addr[k] <= addr[k-1];
     for (int k = 2; k <= COMPUTE; k++) op[k] <= op[k-1];
     for (int k = 2; k <= OPERAND; k++) fwd[k] <= fwd[k-1];
 
+    chained       <= fwd[OPERAND][1];
     operand       <= selected;
     value[RESULT] <= result;
     for (int k = RESULT + 1; k <= LAST; k++) value[k] <= value[k-1];
@@ -151,21 +164,29 @@ module update_engine
   // Operand select
   // ==========================================================================
 
-  logic [WINDOW:1] source;
+  // An RMW one cycle older is still in COMPUTE when this one reaches
+  // OPERAND, so its result is taken from the RESULT register one stage later
+  // instead of through the select below.
+  logic [REACH:1] source;
 
   assign source = fwd[OPERAND];
 
-  logic [SRAM_DW-1:0] masked [0:WINDOW];
+  logic [SRAM_DW-1:0] masked [0:REACH];
 
   assign masked[0] = {SRAM_DW{source == '0}} & rd_data;
+  assign masked[1] = '0;
 
-  for (genvar d = 1; d <= WINDOW; d++) begin : g_source
-    assign masked[d] = {SRAM_DW{source[d]}} & value[OPERAND + 2*d];
+  for (genvar d = 2; d <= REACH; d++) begin : g_source
+    if (read_distance(d)) begin : g_read
+      assign masked[d] = {SRAM_DW{source[d]}} & value[OPERAND + d];
+    end else begin : g_none
+      assign masked[d] = '0;
+    end
   end
 
   always_comb begin
     selected = '0;
-    for (int d = 0; d <= WINDOW; d++) selected |= masked[d];
+    for (int d = 0; d <= REACH; d++) selected |= masked[d];
   end
 
   // ==========================================================================
@@ -175,15 +196,16 @@ module update_engine
   op_t update;
 
   assign update      = op[COMPUTE];
-  assign incremented = {1'b0, operand} + 1'b1;
-  assign q_max = (update.q_valid && update.q_code > operand[35:18]) ? update.q_code : operand[35:18];
-  assign l_max = (update.l_valid && update.l_code > operand[17:0])  ? update.l_code : operand[17:0];
+  assign base        = chained ? value[RESULT] : operand;
+  assign incremented = {1'b0, base} + 1'b1;
+  assign q_max = (update.q_valid && update.q_code > base[35:18]) ? update.q_code : base[35:18];
+  assign l_max = (update.l_valid && update.l_code > base[17:0])  ? update.l_code : base[17:0];
 
   always_comb begin
     if (update.is_max)
       result = {q_max, l_max};
     else if (incremented[SRAM_DW])
-      result = operand;
+      result = base;
     else
       result = incremented[SRAM_DW-1:0];
   end
@@ -197,7 +219,7 @@ module update_engine
   assign wr_data         = value[WRITE];
 
   assign rmw_visible     = valid[VISIBLE];
-  assign rmw_visible_tag = tag[VISIBLE];
+  assign rmw_visible_tag = tag;
   assign forwarded       = valid[OPERAND] && source != '0;
   assign rmw_done        = valid[WRITE];
   assign bin_saturated   = valid[COMPUTE] && !update.is_max && incremented[SRAM_DW];

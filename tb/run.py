@@ -329,7 +329,7 @@ def main():
     parser.add_argument("cases", nargs="*", help="case names under the cases folder (default: CI list)")
     parser.add_argument("--variant", default="A", choices=["A", "B", "both"])
     parser.add_argument("--clear-span", type=int, default=12)
-    parser.add_argument("--sram-phase", type=int, default=42, help="SRAM_PHASE of tsa_top")
+    parser.add_argument("--sram-phase", type=int, default=38, help="SRAM_PHASE of tsa_top")
     parser.add_argument("--coverage", action="store_true")
     parser.add_argument("--netlist", action="store_true", help="run the smoke case on the yosys netlist")
     parser.add_argument("--icarus", action="store_true", help="four-state run under Icarus Verilog")

@@ -9,14 +9,23 @@ const
   UNDEF       : 3;     -- VALUES, data of a read that overlapped a write
   REQUESTS    : 3;
   READOUTS    : 2;
-  RO_GAP      : 2;     -- read slots; the design uses 16 (one RMW slot in 32 cycles)
-  DEPTH       : 16;    -- last stage that holds a value for forwarding
+  RO_GAP      : 2;     -- read slots; the design uses 12 (one RMW slot in 32 cycles)
+  PERIOD      : 8;     -- three read slots, idle, three write slots, idle
+  READS       : 3;
+  WRITE_FIRST : 4;     -- phase of the first write slot
   OPERAND     : 6;     -- read data reaches the engine
   COMPUTE     : 7;
-  WRITE       : 9;     -- write command to the controller
-  VISIBLE     : 12;    -- rmw_visible pulse
-  WINDOW      : 5;     -- older entries compared at issue
-  PLANTED_BUG : 0;     -- 0 none, 1 no forwarding, 2 window of 4, 3 rmw_visible at stage 9
+  RESULT      : 8;
+  WRITE       : 12;    -- write command to the controller
+  VISIBLE     : 15;    -- rmw_visible pulse
+  REACH       : 14;    -- largest distance compared at issue
+  DEPTH       : 20;    -- OPERAND + REACH, last stage that holds a value
+  STALL_LIMIT : 8;     -- cycles an input may wait with none taken
+  PLANTED_BUG : 0;     -- 0 none, 1 no forwarding, 2 distance 14 left out,
+                       -- 3 rmw_visible at stage 12, 4 distance 1 left out,
+                       -- 5 writes one cycle earlier, with no idle cycle,
+                       -- 6 a reserved read slot is never released,
+                       -- 7 writes one cycle early, slots unchanged
 
 type
   lane_t  : 0..LANES-1;
@@ -24,10 +33,11 @@ type
   data_t  : 0..UNDEF;
   code_t  : 1..VALUES-1;
   stage_t : 0..DEPTH;
-  fwd_t   : 0..WINDOW;
+  fwd_t   : 0..REACH;
   op_t    : enum { OP_INC, OP_MAX };
   cmd_t   : enum { CMD_NONE, CMD_READ, CMD_WRITE };
   owner_t : enum { OWN_ENGINE, OWN_READOUT };
+  bus_t   : enum { BUS_IDLE, BUS_FPGA, BUS_SRAM };
 
   request_t : record
     valid : boolean;
@@ -75,7 +85,7 @@ var
   stage      : array [stage_t] of stage_rec_t;
 
   -- ============================================================ controller and I/O registers
-  phase      : 0..1;                 -- 0 read slot, 1 write slot
+  phase      : 0..PERIOD-1;          -- read slots first, then idle, writes, idle
   reserved   : boolean;              -- this read slot belongs to the readout
   ro_wait    : 0..RO_GAP;
   ro         : ro_rec_t;
@@ -86,6 +96,7 @@ var
   data_out   : beat_t;
   data_in    : beat_t;
   read_data  : beat_t;
+  last_bus   : bus_t;                -- driver of DQ in the previous cycle
 
   -- ============================================================ SRAM
   memory     : array [addr_t] of data_t;
@@ -98,6 +109,7 @@ var
   reference     : array [addr_t] of data_t;
   requests_left : 0..REQUESTS;
   readouts_left : 0..READOUTS;
+  stalled       : 0..STALL_LIMIT;
 
 -- ============================================================================
 -- Helpers
@@ -154,6 +166,16 @@ begin
   return false;
 end;
 
+-- Distances at which an older RMW can sit behind a new read, both issued in
+-- read slots
+function read_distance(d: 0..DEPTH): boolean;
+begin
+  for now: 0..READS-1 do
+    if (now - (d % PERIOD) + PERIOD) % PERIOD < READS then return true; end;
+  end;
+  return false;
+end;
+
 function drained(): boolean;
 begin
   for l: lane_t do if request[l].valid then return false; end; end;
@@ -199,6 +221,7 @@ begin
   clear_beat(data_out);
   clear_beat(data_in);
   clear_beat(read_data);
+  last_bus := BUS_IDLE;
   for a: addr_t do
     memory[a]    := 0;
     reference[a] := 0;
@@ -207,6 +230,7 @@ begin
   end;
   requests_left := REQUESTS;
   readouts_left := READOUTS;
+  stalled       := 0;
 end;
 
 -- ============================================================================
@@ -283,50 +307,69 @@ var
   sampled    : beat_t;
   granted    : boolean;
   grant      : lane_t;
-  window     : fwd_t;
-  visible_at : stage_t;
+  base       : data_t;
+  write_at    : stage_t;
+  write_first : 0..PERIOD-1;
+  visible_at  : stage_t;
+  read_slot  : boolean;
+  write_slot : boolean;
 begin
+  granted := false;
+
   -- slot decision
-  engine_rd := phase = 0 & !reserved & stage[0].valid;
-  ro_issue  := phase = 0 & ro.valid & (reserved | !stage[0].valid);
-  ro_rd     := ro_issue & !ro.clear_only;
+  write_at    := WRITE;
+  write_first := WRITE_FIRST;
+  if PLANTED_BUG = 5 | PLANTED_BUG = 7 then write_at := WRITE - 1; end;
+  if PLANTED_BUG = 5 then write_first := WRITE_FIRST - 1; end;
+  read_slot  := phase < READS;
+  write_slot := phase >= write_first & phase < write_first + READS;
+  engine_rd  := read_slot & !reserved & stage[0].valid;
+  ro_issue   := read_slot & ro.valid & (reserved | !stage[0].valid);
+  ro_rd      := ro_issue & !ro.clear_only;
 
   -- forwarding compare at issue, youngest match wins
-  fwd    := 0;
-  window := WINDOW;
-  if PLANTED_BUG = 2 then window := WINDOW - 1; end;
+  fwd := 0;
   if engine_rd & PLANTED_BUG != 1 then
-    for d := WINDOW to 1 by -1 do
-      if d <= window & stage[2*d].valid then
-        if stage[2*d].addr = stage[0].addr then fwd := d; end;
+    for d := REACH to 1 by -1 do
+      if read_distance(d) & stage[d].valid
+         & !(PLANTED_BUG = 2 & d = REACH) & !(PLANTED_BUG = 4 & d = 1) then
+        if stage[d].addr = stage[0].addr then fwd := d; end;
       end;
     end;
   end;
 
-  -- operand select
+  -- operand select; distance 1 is taken from the RESULT stage at COMPUTE
   undefine operand;
   if stage[OPERAND].valid then
-    if stage[OPERAND].fwd > 0 then
-      if !stage[OPERAND + 2*stage[OPERAND].fwd].valid then error "forwarding source is gone"; end;
-      if isundefined(stage[OPERAND + 2*stage[OPERAND].fwd].value) then error "forwarded value not ready"; end;
-      operand := stage[OPERAND + 2*stage[OPERAND].fwd].value;
-    else
+    if stage[OPERAND].fwd > 1 then
+      if !stage[OPERAND + stage[OPERAND].fwd].valid then error "forwarding source is gone"; end;
+      if isundefined(stage[OPERAND + stage[OPERAND].fwd].value) then error "forwarded value not ready"; end;
+      operand := stage[OPERAND + stage[OPERAND].fwd].value;
+    elsif stage[OPERAND].fwd = 0 then
       if !read_data.valid then error "read data missing at the engine"; end;
       if read_data.value = UNDEF then error "engine used SRAM data of a write still in flight"; end;
       operand := read_data.value;
     end;
   end;
 
-  cover "forwarded from the youngest entry" stage[OPERAND].valid & stage[OPERAND].fwd = 1;
-  cover "forwarded across the whole window" stage[OPERAND].valid & stage[OPERAND].fwd = WINDOW;
+  cover "forwarded from distance 1 at COMPUTE" stage[OPERAND].valid & stage[OPERAND].fwd = 1;
+  cover "forwarded from distance 2" stage[OPERAND].valid & stage[OPERAND].fwd = 2;
+  cover "forwarded from the end of the window" stage[OPERAND].valid & stage[OPERAND].fwd = REACH;
   cover "forwarding hides a read of a write in flight"
     stage[OPERAND].valid & stage[OPERAND].fwd > 0 & read_data.valid & read_data.value = UNDEF;
-  cover "reserved slot stalls the engine" phase = 0 & reserved & stage[0].valid;
+  cover "reserved slot stalls the engine" read_slot & reserved & stage[0].valid;
 
   -- update
   undefine result;
   if stage[COMPUTE].valid then
-    result := apply(stage[COMPUTE].op, stage[COMPUTE].code, stage[COMPUTE].value);
+    if stage[COMPUTE].fwd = 1 then
+      if !stage[RESULT].valid then error "forwarding source is gone"; end;
+      if isundefined(stage[RESULT].value) then error "forwarded value not ready"; end;
+      base := stage[RESULT].value;
+    else
+      base := stage[COMPUTE].value;
+    end;
+    result := apply(stage[COMPUTE].op, stage[COMPUTE].code, base);
     if result != stage[COMPUTE].expected then error "update lost or applied twice"; end;
   end;
 
@@ -351,24 +394,35 @@ begin
     next_pin.cmd  := CMD_READ;
     next_pin.addr := ro.addr;
   end;
-  if stage[WRITE].valid then
+  if stage[write_at].valid then
     commands := commands + 1;
     next_pin.cmd   := CMD_WRITE;
-    next_pin.addr  := stage[WRITE].addr;
+    next_pin.addr  := stage[write_at].addr;
     new_data.valid := true;
-    new_data.value := stage[WRITE].value;
+    new_data.value := stage[write_at].value;
   end;
-  if ro_pipe[WRITE].valid then
+  if ro_pipe[write_at].valid then
     commands := commands + 1;
     next_pin.cmd   := CMD_WRITE;
-    next_pin.addr  := ro_pipe[WRITE].addr;
+    next_pin.addr  := ro_pipe[write_at].addr;
     new_data.valid := true;
     new_data.value := 0;
   end;
   if commands > 1 then error "two commands in one slot"; end;
+  if next_pin.cmd = CMD_WRITE & !write_slot then error "write outside a write slot"; end;
 
-  -- DQ bus during this cycle
+  -- DQ bus during this cycle, with an idle cycle at every turnaround
   if data_out.valid & sram_read[2].valid then error "bus contention on DQ"; end;
+  if (data_out.valid & last_bus = BUS_SRAM) | (sram_read[2].valid & last_bus = BUS_FPGA) then
+    error "no idle cycle at a bus turnaround";
+  end;
+  if data_out.valid then
+    last_bus := BUS_FPGA;
+  elsif sram_read[2].valid then
+    last_bus := BUS_SRAM;
+  else
+    last_bus := BUS_IDLE;
+  end;
 
   -- SRAM edge: write capture, then address sample
   if sram_write[2].valid then
@@ -403,8 +457,8 @@ begin
   write_data[1] := new_data;
 
   -- rmw_visible, counted by the epoch side at this edge
-  visible_at := VISIBLE;
-  if PLANTED_BUG = 3 then visible_at := 9; end;
+  visible_at := write_at + VISIBLE - WRITE;
+  if PLANTED_BUG = 3 then visible_at := WRITE; end;
   if stage[visible_at].valid then
     in_flight[stage[visible_at].addr] := in_flight[stage[visible_at].addr] - 1;
   end;
@@ -421,10 +475,10 @@ begin
         next[s+1].expected := stage[s].expected;
         if stage[s].op = OP_MAX then next[s+1].code := stage[s].code; end;
       end;
-      if s + 1 <= OPERAND then next[s+1].fwd := stage[s].fwd; end;
+      if s + 1 <= COMPUTE then next[s+1].fwd := stage[s].fwd; end;
     end;
   end;
-  if stage[OPERAND].valid then next[COMPUTE].value := operand; end;
+  if stage[OPERAND].valid & !isundefined(operand) then next[COMPUTE].value := operand; end;
   if stage[COMPUTE].valid then next[COMPUTE+1].value := result; end;
   if engine_rd then
     next[1]     := stage[0];
@@ -464,7 +518,10 @@ begin
   for k := VISIBLE to 2 by -1 do
     ro_pipe[k] := ro_pipe[k-1];
   end;
-  if ro_pipe[VISIBLE].valid then undefine ro_pipe[VISIBLE].expected; end;
+  if ro_pipe[OPERAND + 1].valid then
+    undefine ro_pipe[OPERAND + 1].expected;
+    undefine ro_pipe[OPERAND + 1].clear_only;
+  end;
   clear_ro(ro_pipe[1]);
   if ro_issue then
     ro_pipe[1] := ro;
@@ -472,12 +529,25 @@ begin
     reference[ro.addr]  := 0;
     clear_ro(ro);
     ro_wait := 0;
-  elsif phase = 0 & ro.valid then
+  elsif read_slot & ro.valid then
     if ro_wait = RO_GAP - 1 then error "readout waited longer than its slot guarantee"; end;
     ro_wait := ro_wait + 1;
   end;
-  reserved := phase = 1 & ro.valid & ro_wait = RO_GAP - 1;
-  phase    := 1 - phase;
+  phase    := (phase + 1) % PERIOD;
+  reserved := phase < READS & ro.valid & ro_wait = RO_GAP - 1
+              | PLANTED_BUG = 6 & reserved;
+
+  -- The stages behind the input register never stall, so the pipeline
+  -- drains unless an input waits. A waiting request or readout word must see
+  -- some input taken within STALL_LIMIT cycles on every path. This bounded
+  -- check replaces a liveness property, whose proof ran past the time limit
+  -- at this pipeline depth.
+  if granted | engine_rd | ro_issue | !(stage[0].valid | ro.valid | exists l: lane_t do request[l].valid end) then
+    stalled := 0;
+  else
+    if stalled = STALL_LIMIT then error "the pipeline stopped making progress"; end;
+    stalled := stalled + 1;
+  end;
 end;
 
 -- ============================================================================
@@ -490,5 +560,3 @@ invariant "drained memory holds every update exactly once"
 invariant "an RMW in flight keeps its word with the engines"
   forall a: addr_t do in_flight[a] > 0 -> owner[a] = OWN_ENGINE end;
 
-liveness "the pipeline drains"
-  drained();

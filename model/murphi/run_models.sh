@@ -58,3 +58,7 @@ run model/murphi/pipeline.m 0 stuttering pass
 run model/murphi/pipeline.m 1 stuttering "update lost or applied twice"
 run model/murphi/pipeline.m 2 stuttering "engine used SRAM data of a write still in flight"
 run model/murphi/pipeline.m 3 stuttering "readout word differs from the reference"
+run model/murphi/pipeline.m 4 stuttering "update lost or applied twice"
+run model/murphi/pipeline.m 5 stuttering "no idle cycle at a bus turnaround"
+run model/murphi/pipeline.m 6 stuttering "the pipeline stopped making progress"
+run model/murphi/pipeline.m 7 stuttering "write outside a write slot"

@@ -10,7 +10,13 @@ module engine_tb;
 
   localparam real PERIOD = 11.111;
   localparam int  QUEUE  = 4096;
-  localparam int  WINDOW = 5;
+  localparam int  REACH  = 14;
+
+  // Distances between two read slots below the write visibility, at which
+  // an older RMW to the same word must be forwarded
+  function automatic bit forward_distance(input int d);
+    return d == 1 || d == 2 || (d >= 6 && d <= 10) || d == 14;
+  endfunction
 
   // ==========================================================================
   // Clock, reset and DUT
@@ -88,6 +94,8 @@ module engine_tb;
   );
 
 `ifdef SHARED_ZBT
+  import tb_pkg::core_reset_ps;
+
   zbt_sram #(.NAME("a"), .SEED(7)) u_sram (
     .clk (sram_clk), .addr (sram_addr), .we_n (sram_we_n), .ce_n (sram_ce_n), .dq (sram_dq)
   );
@@ -98,7 +106,7 @@ module engine_tb;
 `else
   zbt_model #(.SEED(7)) u_sram (
     .clk (sram_clk), .addr (sram_addr), .we_n (sram_we_n), .ce_n (sram_ce_n),
-    .dq (sram_dq), .fpga_drives (u_io.g_dq[0].oe)
+    .dq (sram_dq), .fpga_drives (!u_io.g_dq[0].dq_off)
   );
 
   function automatic int sram_errors();
@@ -139,7 +147,12 @@ module engine_tb;
   int expect_sat    = 0;
   int forwards      = 0;
   int balance [2]   = '{0, 0};
-  int fwd_seen [0:WINDOW];
+  int fwd_seen [0:REACH];
+  int pair_seen [1:24];
+  int last_issue [0:(1<<20)-1];
+  int cycle = 100;
+  bit last_read  = 1'b0;
+  bit last_write = 1'b0;
 
   always @(posedge clk) begin
     logic [35:0] old_word;
@@ -163,15 +176,28 @@ module engine_tb;
       if (u_engine.valid[6]) begin
         int d;
         d = 0;
-        for (int k = 1; k <= WINDOW; k++) if (u_engine.fwd[6][k]) d = k;
+        for (int k = 1; k <= REACH; k++) if (u_engine.fwd[6][k]) d = k;
+        if (d != 0 && !forward_distance(d)) fail($sformatf("forward from distance %0d", d));
         fwd_seen[d]++;
       end
-      if (rd_valid && u_engine.valid[1]) fail("engine reads in two successive cycles");
+      if (rd_valid) begin
+        if (last_issue[rd_addr] != 0 && cycle - last_issue[rd_addr] <= 24)
+          pair_seen[cycle - last_issue[rd_addr]]++;
+        last_issue[rd_addr] = cycle;
+      end
       if (rd_valid && !u_ctrl.read_slot) fail("engine read outside a read slot");
-      if (wr_valid && u_ctrl.read_slot) fail("engine write outside a write slot");
-      if (wr_valid && u_ctrl.ro_slot[9]) fail("engine write and readout clear in one slot");
+      if (wr_valid && (u_ctrl.slot < 4 || u_ctrl.slot > 6)) fail("engine write outside a write slot");
+      if (wr_valid && u_ctrl.ro_slot[12]) fail("engine write and readout clear in one slot");
+      if (io_ce && io_we && last_read) fail("write command right after a read command");
+      if (io_ce && !io_we && last_write) fail("read command right after a write command");
       if (wr_valid && $isunknown(wr_data)) fail($sformatf("engine writes unknown data to %05x", wr_addr));
     end
+  end
+
+  always @(posedge clk) begin
+    cycle++;
+    last_read  <= rst_n && io_ce && !io_we;
+    last_write <= rst_n && io_ce && io_we;
   end
 
   // ---------------------------------------------------------------- readout side
@@ -215,8 +241,9 @@ module engine_tb;
   int       tail  [PORTS];
   int       idle  [PORTS];
 
-  // Eight lanes share one RMW per two cycles, and a readout slot can take
-  // one of every sixteen, so a lane is served within 40 cycles.
+  // Eight lanes share three RMWs per eight cycles, and the readout can take
+  // one read slot in twelve, so a lane is served within nine read slots,
+  // well inside 40 cycles.
   int lane_wait [PORTS];
   int lane_wait_max = 0;
 
@@ -370,7 +397,8 @@ module engine_tb;
     balance[0] = 0; balance[1] = 0;
     ro_wait_max = 0;
     lane_wait_max = 0;
-    for (int d = 0; d <= WINDOW; d++) fwd_seen[d] = 0;
+    for (int d = 0; d <= REACH; d++) fwd_seen[d] = 0;
+    for (int d = 1; d <= 24; d++) pair_seen[d] = 0;
   endtask
 
   function automatic int cycles_since_start();
@@ -396,7 +424,7 @@ module engine_tb;
       logic [18:0] controls;
       controls = {arb_ready, slot_ready, rd_valid, wr_valid, rmw_visible, rmw_visible_tag, forwarded,
                   rmw_done, bin_saturated, ro_ready, ro_rdata_valid, io_ce, io_we, io_dq_oe, slot_busy,
-                  sram_ce_n, sram_we_n, u_io.g_dq[0].oe, |sram_addr};
+                  sram_ce_n, sram_we_n, u_io.g_dq[0].dq_off, |sram_addr};
       if ($isunknown(controls))
         fail($sformatf("unknown control output in the first cycle after reset: %b", controls));
     end
@@ -410,26 +438,38 @@ module engine_tb;
     report("same_word_two_lanes", start_errors, cycles_since_start());
 
     // ------------------------------------------------------------ forward_distances
+    // Back-to-back RMWs to one word at every issue distance up to two past
+    // the window, forwarded below it and read from the SRAM above it.
     begin_case();
-    for (int i = 0; i < 400; i++)
+    for (int i = 0; i < 600; i++)
       push(2, ($urandom_range(1) == 0) ? increment(20'h00020)
                                        : maximum(20'h00020, 1'b1, 18'($urandom), 1'b1, 18'($urandom)),
-           $urandom_range(14));
+           $urandom_range(18));
     wait_idle();
     check_memory("forward_distances");
-    for (int d = 0; d <= WINDOW; d++)
-      if (fwd_seen[d] == 0) fail($sformatf("forward_distances: distance %0d never seen", d));
+    for (int d = 0; d <= REACH; d++)
+      if ((d == 0 || forward_distance(d)) && fwd_seen[d] == 0)
+        fail($sformatf("forward_distances: forward from distance %0d never seen", d));
+    for (int d = 1; d <= REACH + 2; d++)
+      if ((forward_distance(d) || d > REACH) && pair_seen[d] == 0)
+        fail($sformatf("forward_distances: no pair of reads %0d cycles apart", d));
     report("forward_distances", start_errors, cycles_since_start());
 
     // ------------------------------------------------------------ window_edge
-    // Two RMWs five and six read slots apart: the first forwards, the second
-    // must read the SRAM after the write has landed.
+    // Pairs of RMWs to one word 14 and 15 cycles apart: the first pair
+    // forwards from the last distance of the window, the second must read the
+    // SRAM after the write has landed.
     begin_case();
-    push(3, increment(20'h00030));
-    push(3, increment(20'h00030), 8);
-    push(3, increment(20'h00030), 10);
+    for (int fill = 0; fill < 3; fill++)
+      for (int gap = 10; gap <= 16; gap++) begin
+        for (int i = 0; i < fill; i++) push(3, increment(20'h00080 + 20'(i)));
+        push(3, increment(20'h00030 + 20'(8 * fill + gap)));
+        push(3, increment(20'h00030 + 20'(8 * fill + gap)), gap);
+      end
     wait_idle();
     check_memory("window_edge");
+    if (pair_seen[14] == 0 || pair_seen[15] == 0) fail("window_edge: no pair 14 and 15 cycles apart");
+    if (fwd_seen[14] == 0) fail("window_edge: no forward from distance 14");
     report("window_edge", start_errors, cycles_since_start());
 
     // ------------------------------------------------------------ saturate
@@ -518,6 +558,7 @@ module engine_tb;
     repeat (60) @(posedge clk);
 `ifdef SHARED_ZBT
     u_sram.armed = 1'b0;
+    core_reset_ps = $realtime * 1000.0;
 `else
     u_sram.allow_x_write = 1'b1;
 `endif
@@ -547,6 +588,9 @@ module engine_tb;
 `ifndef SHARED_ZBT
     $display("sram reads %0d, writes %0d, hazard reads %0d (all forwarded over)",
              u_sram.reads, u_sram.writes, u_sram.hazard_reads);
+    $display("sram bus spans checked: %0d read, %0d write, %0d overlaps",
+             u_sram.sram_spans, u_sram.fpga_spans, u_sram.overlaps);
+    if (u_sram.sram_spans == 0 || u_sram.fpga_spans == 0) fail("driver overlap check saw no read or no write");
 `endif
     if (errors + sram_errors() == 0) begin
       $display("PASS engine_tb");

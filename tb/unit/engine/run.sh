@@ -15,7 +15,7 @@ for tool in iverilog vvp timeout; do
   command -v "$tool" >/dev/null || { echo "run.sh: $tool not found" >&2; exit 1; }
 done
 
-SOURCES="rtl/tsa_pkg.sv $RTL/rmw_arbiter.sv $RTL/update_engine.sv $RTL/sram_ctrl.sv $RTL/sram_io.sv tb/models/oddrx1f.sv"
+SOURCES="rtl/tsa_pkg.sv $RTL/rmw_arbiter.sv $RTL/update_engine.sv $RTL/sram_ctrl.sv $RTL/sram_io.sv tb/models/oddrx1f.sv tb/models/io_reg.sv tb/models/bb.sv"
 
 # zero-delay SRAM model with hazard and contention checks
 iverilog -g2012 -o "$OUT/engine_tb.vvp" -s engine_tb $SOURCES \

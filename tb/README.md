@@ -36,7 +36,7 @@ The assumed SRAM figures are given in the next table. The FPGA output delay is n
 
 ## 3 Running
 
-`tb/run.py` builds the Verilator model once per variant and clear span under `build/tb/` and runs cases into `build/tb/run/<name>/`. It sets SRAM_PHASE to 42 unless `--sram-phase` says otherwise. It prints one line per case and ends with `N passed, M failed`. A case that cannot be built, run or checked counts as failed.
+`tb/run.py` builds the Verilator model once per variant and clear span under `build/tb/` and runs cases into `build/tb/run/<name>/`. It sets SRAM_PHASE to 38 unless `--sram-phase` says otherwise. It prints one line per case and ends with `N passed, M failed`. A case that cannot be built, run or checked counts as failed.
 
 | Command | Purpose |
 |---|---|

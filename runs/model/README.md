@@ -16,30 +16,34 @@ The script also runs every planted bug of section 3 and fails unless each one is
 
 ## 2 Results
 
-The script printed the following lines and took 3 min 30 s in total.
+The pipeline model was rebuilt for the controller's period of eight cycles with three read slots, an idle cycle, three write slots and an idle cycle, and both models were rerun. The model was changed together with the RTL of that schedule, not before it. The script printed the following lines and took 4 min 0 s in total, while other jobs shared the machine.
 
 ```
-ok   message_bug0:  2056095 states, 10836848 rules fired in 18s.
-ok   message_bug1:  11872 states, 42202 rules fired in 0s.
+ok   message_bug0:  2056095 states, 10836848 rules fired in 16s.
+ok   message_bug1:  9754 states, 32379 rules fired in 0s.
 ok   message_bug2:  181 states, 344 rules fired in 0s.
-ok   pipeline_bug0:  1696364 states, 3312132 rules fired in 125s.
-ok   pipeline_bug1:  9087 states, 17515 rules fired in 0s.
-ok   pipeline_bug2:  136638 states, 246796 rules fired in 1s.
-ok   pipeline_bug3:  60208 states, 107879 rules fired in 1s.
+ok   pipeline_bug0:  8070292 states, 15705648 rules fired in 138s.
+ok   pipeline_bug1:  35742 states, 62669 rules fired in 1s.
+ok   pipeline_bug2:  308816 states, 572017 rules fired in 5s.
+ok   pipeline_bug3:  43831 states, 70425 rules fired in 1s.
+ok   pipeline_bug4:  35033 states, 61501 rules fired in 1s.
+ok   pipeline_bug5:  45620 states, 75125 rules fired in 0s.
+ok   pipeline_bug6:  8910 states, 14633 rules fired in 0s.
+ok   pipeline_bug7:  65164 states, 119894 rules fired in 1s.
 ```
 
 The clean runs (planted bug 0) are summarized in the next table.
 
 | Model | Size | States | Rules fired | Time | Result |
 |---|---|---|---|---|---|
-| message.m | 2 lanes, 2 banks, 2 words per half, 2 packets, 2 swaps, 1 reset | 2,056,095 | 10,836,848 | 18 s | no error, deadlock check "stuck" |
-| pipeline.m | 2 lanes, 2 words, values 0 to 2, 3 RMWs, 2 readout words | 1,696,364 | 3,312,132 | 125 s | no error, liveness proved |
+| message.m | 2 lanes, 2 banks, 2 words per half, 2 packets, 2 swaps, 1 reset | 2,056,095 | 10,836,848 | 16 s | no error, deadlock check "stuck" |
+| pipeline.m | 2 lanes, 2 words, values 0 to 2, 3 RMWs, 2 readout words | 8,070,292 | 15,705,648 | 138 s | no error, bounded progress check |
 
-The message model checks ownership by rejecting any RMW, tracker insert or readout word that reaches a half not owned by the epoch of the packet, and any readout that finds an RMW of its tag still in an engine. It checks data by comparing every readout word and tracker list with the packets tagged in that epoch, and the active half with its packets once traffic has finished. It checks order by requiring each epoch to be read out once and in increasing order, and it rejects a balance that would go below zero. Deadlock is a state with no enabled rule before traffic has finished.
+The message model is unchanged by the new schedule, because it abstracts each engine as an ordered queue. It checks ownership by rejecting any RMW, tracker insert or readout word that reaches a half not owned by the epoch of the packet, and any readout that finds an RMW of its tag still in an engine. It checks data by comparing every readout word and tracker list with the packets tagged in that epoch, and the active half with its packets once traffic has finished. It checks order by requiring each epoch to be read out once and in increasing order, and it rejects a balance that would go below zero. Deadlock is a state with no enabled rule before traffic has finished.
 
-The pipeline model computes the expected result of every RMW at acceptance from a reference applied in acceptance order, and the engine must write exactly that value. The SRAM returns an undefined word for a read that overlaps a write to the same word, and the engine must never use such a word. A drained pipeline must leave the SRAM equal to the reference, the readout must read the reference value, a readout word must never wait more than its slot guarantee, and the pipeline must be able to drain from every state (liveness).
+The pipeline model computes the expected result of every RMW at acceptance from a reference applied in acceptance order, and the engine must write exactly that value. The SRAM returns an undefined word for a read that overlaps a write to the same word, and the engine must never use such a word. A drained pipeline must leave the SRAM equal to the reference, the readout must read the reference value, and a readout word must never wait more than its slot guarantee. Every write must fall in a write slot, and the data bus must never change driver between two adjacent cycles. A request or readout word that waits must see some input taken within 8 cycles on every path. The stages behind the input register never stall, so this bounded check also shows that the pipeline drains.
 
-Every cover was reached. In the pipeline model, forwarding from the youngest entry, forwarding across the whole window of five, a forward that hides an SRAM read of a write still in flight, and a reserved readout slot that stalls the engine were each hit at least 4,000 times. In the message model, a swap that waits for a dirty standby half, a readout that waits for an RMW after its packet is done, an old-epoch packet still in a lane after the swap, a clear-only sweep and a lookup that waits for the init clear were all reached.
+Every cover was reached. In the pipeline model, forwarding from distance 1 (taken at the update), from distance 2 and from distance 14 at the end of the window, a forward that hides an SRAM read of a write still in flight, and a reserved readout slot that stalls the engine were each hit at least 22,000 times. In the message model, a swap that waits for a dirty standby half, a readout that waits for an RMW after its packet is done, an old-epoch packet still in a lane after the swap, a clear-only sweep and a lookup that waits for the init clear were all reached.
 
 ## 3 Planted Bugs
 
@@ -47,11 +51,15 @@ Each model was shown to fail on planted bugs, which the script sets through the 
 
 | Model | Bug | Error reported | States |
 |---|---|---|---|
-| message.m | readout waits only for the packet and tracker balances | RMW lands in a half under readout | 11,872 |
+| message.m | readout waits only for the packet and tracker balances | RMW lands in a half under readout | 9,754 |
 | message.m | swap does not wait for a clean standby half | swap while a readout is running | 181 |
-| pipeline.m | no forwarding | update lost or applied twice | 9,087 |
-| pipeline.m | forwarding window of 4 instead of 5 | engine used SRAM data of a write still in flight | 136,638 |
-| pipeline.m | rmw_visible at stage 9 instead of 12 | readout word differs from the reference | 60,208 |
+| pipeline.m | no forwarding | update lost or applied twice | 35,742 |
+| pipeline.m | distance 14 left out of the compare | engine used SRAM data of a write still in flight | 308,816 |
+| pipeline.m | rmw_visible at stage 12 instead of 15 | readout word differs from the reference | 43,831 |
+| pipeline.m | distance 1 left out of the compare | update lost or applied twice | 35,033 |
+| pipeline.m | writes and their slots one cycle earlier, with no idle cycle after the reads | no idle cycle at a bus turnaround | 45,620 |
+| pipeline.m | a reserved read slot is never released | the pipeline stopped making progress | 8,910 |
+| pipeline.m | writes one cycle earlier, slots unchanged | write outside a write slot | 65,164 |
 
 The state counts of failing runs vary from run to run because two threads search in parallel.
 
@@ -63,9 +71,10 @@ Each counterexample seen during development became a named scenario. The next ta
 |---|---|---|---|
 | readout_reread | The readout reads and clears a word and offers the same word again 7 cycles later, before the clear is visible. The second read returned the old value. | pipeline.m during development | unit case readout_reread |
 | same_word_back_to_back | One lane sends two increments to one word in quick succession. The model wrote the result one stage late and lost the first update. | pipeline.m during development, a model fault | unit cases same_word_two_lanes and forward_distances |
-| same_word_two_lanes | A maximum update and an increment to one word arrive from two lanes in the same cycle and issue in consecutive read slots. | planted bug, no forwarding | unit case same_word_two_lanes |
-| window_edge | One lane sends two RMWs to one word 5 read slots apart, then a third 6 slots after the second. | planted bug, window of 4 | unit case window_edge |
+| same_word_two_lanes | A maximum update and an increment to one word arrive from two lanes in the same cycle and issue in consecutive read slots. | planted bugs, no forwarding and distance 1 left out | unit case same_word_two_lanes |
+| window_edge | Two RMWs to one word issue 14 cycles apart, the last distance of the window, and another pair 15 cycles apart, which reads the SRAM. | planted bug, distance 14 left out | unit case window_edge |
 | readout_at_visible | Two lanes increment two words, and the readout reads one of them as soon as the epoch side has seen its rmw_visible pulse. | planted bug, early rmw_visible | unit case readout_at_visible |
+| turnaround | A group of reads is followed by a group of writes with no idle cycle between them. | planted bug, no idle cycle | unit SRAM model, driver overlap check |
 | swap_with_rmw_in_flight | A packet is tagged, both engines accept its RMWs, the lane reports the packet done and the epoch swaps while the bank 0 write is still in flight. | planted bug, readout without rmw balance | top-level case lane_backpressure_swap |
 | swap_before_readout_done | The epoch timer expires twice before the readout of the first swap has finished. | planted bug, swap without clean standby | top-level case host_stall_swap |
 
@@ -73,22 +82,23 @@ Each counterexample seen during development became a named scenario. The next ta
 
 The message model abstracts each engine as an ordered queue of two RMWs, so the pipeline timing is covered only by the pipeline model. A packet makes one RMW per bank on one of two words, so the ordering of the three RMWs of a hop is not checked. The flow table is reduced to tag assignment, so key readout, the freeing of entries and the flow limit are left out. The readout covers the banks and the tracker lists but not the key records or the counter snapshot. Clear-only words stand for the deadline sweep, whose timing is not modeled. The core reset is taken at most once and resets every core unit together, so resets of other domains are left out.
 
-The pipeline model gives the readout a slot after 2 lost read slots instead of 16, to keep the state count down. The round-robin arbiter is a combinational pick in the model, while the RTL holds a registered grant. Values are saturating counters from 0 to 2 with one maximum field, so the 36-bit saturation and the two 18-bit maxima are covered by the unit testbench only. The SRAM model returns an undefined word for any read that overlaps a pending write to the same address, which is stricter than a real ZBT part.
+The pipeline model gives the readout a slot after 1 lost read slot instead of 11, to keep the state count down. The round-robin arbiter is a combinational pick in the model, while the RTL holds a registered grant. Values are saturating counters from 0 to 2 with one maximum field, so the 36-bit saturation and the two 18-bit maxima are covered by the unit testbench only. The SRAM model returns an undefined word for any read that overlaps a pending write to the same address, which is stricter than a real ZBT part. The bus is modeled in whole cycles, so the model checks that an idle cycle separates the drivers but not the nanosecond overlap. That is checked by the unit SRAM model with the figures of the I/O Timing Budget, section 5. Progress is checked as a bound of 8 cycles on every path rather than as a liveness property (section 7).
 
 ## 6 Decisions
 
 The models fixed the following rules, which the RTL follows.
 
-1. Reads issue only in every second cycle, and writes take the cycles between them, so older RMWs always sit at even distances and the in-flight table is the pipeline itself.
-2. A write issued at engine stage 9 is seen by a read issued at stage 12 or later. The in-flight window is therefore 5 older RMWs, compared at issue.
-3. rmw_visible is pulsed at stage 12, and a read issued in that cycle or later returns the update. A run with the pulse at stage 10 also passed (1,848,584 states, 129 s), because the epoch side adds a register and the next read slot falls one cycle later. Stage 12 was kept, so the rule does not depend on the latency of the epoch side.
-4. rmw_accepted is pulsed in the cycle of the lane handshake, so a lane can report its packet done in the same cycle without a gap in the balances.
-5. The readout port gives no ordering between two slots on one word closer than the write visibility. A readout sweep touches each word once, so the port needs no compare.
-6. The readout is owed a slot after 15 lost read slots. It then waits at most 31 cycles.
+1. A period of eight cycles holds three read slots, an idle cycle, three write slots and an idle cycle. The idle cycles keep the SRAM and the FPGA from driving the data bus in adjacent cycles.
+2. A write is issued at engine stage 12, in the write slot that belongs to its read slot, and is seen by a read issued at stage 15 or later. Reads issue only in read slots, so an older RMW that must be forwarded lies 1, 2, 6, 7, 8, 9, 10 or 14 cycles before the new read. Those eight distances are compared at issue, and at most five of them hold an RMW at once.
+3. The result of an RMW one cycle older is not ready for the operand register, so a match at distance 1 takes the value from the RESULT stage at the update. This closes a one-cycle loop through the update logic.
+4. rmw_visible is pulsed at stage 15, and a read issued in that cycle or later returns the update.
+5. rmw_accepted is pulsed in the cycle of the lane handshake, so a lane can report its packet done in the same cycle without a gap in the balances.
+6. The readout port gives no ordering between two slots on one word closer than the write visibility. A readout sweep touches each word once, so the port needs no compare.
+7. The readout is owed a slot after 11 lost read slots. It then waits at most 31 cycles.
 
 ## 7 Earlier Runs
 
-The first sizes of both models ran too long and were cut down. The pipeline model was also extended by one cycle when the controller gained its command register. The next table compares the runs.
+The first sizes of both models ran too long and were cut down. The pipeline model was also extended by one cycle when the controller gained its command register, and it was rebuilt for the schedule with idle cycles. The next table compares the runs.
 
 | Model | Size | States | Time | Outcome |
 |---|---|---|---|---|
@@ -96,6 +106,9 @@ The first sizes of both models ran too long and were cut down. The pipeline mode
 | message.m | 2 packets | 2,056,095 | 18 s | kept |
 | pipeline.m, stage 5 data | 4 RMWs | 6,270,000 explored in 93 s | over 300 s | liveness pass not finished |
 | pipeline.m, stage 5 data | 3 RMWs | 976,332 | 54 s | no error |
-| pipeline.m, stage 6 data | 3 RMWs | 1,696,364 | 125 s | kept |
+| pipeline.m, stage 6 data | 3 RMWs | 1,696,364 | 125 s | kept for the alternating schedule |
+| pipeline.m, idle cycles, liveness | 3 RMWs | 6,000,000 explored in 130 s | over 300 s | liveness pass not finished |
+| pipeline.m, idle cycles, 32 cycles to drain | 3 RMWs | 10,640,000 explored in 162 s | stopped | counter multiplied the states |
+| pipeline.m, idle cycles, 8 cycles of waiting | 3 RMWs | 8,070,292 | 107 s to 138 s | kept |
 
-The 4-RMW run found no safety error in its 93 s of search, but its liveness pass was cut off, so that size is unchecked.
+The 4-RMW run found no safety error in its 93 s of search, but its liveness pass was cut off, so that size is unchecked. With the schedule of idle cycles, the liveness pass of "the pipeline drains" proved only about a thousand states per second and was cut off at 300 s with 5.9 million left. The search itself had found no error. A counter of cycles without progress, reset when the pipeline drained, counted the same contents in many states and was stopped by hand. The kept check counts only cycles in which an input waits and none is taken, which stays at zero in most states.
