@@ -40,7 +40,14 @@ module rmw_arbiter
 
   assign out_valid = |(grant & in_valid);
   assign in_ready  = grant & {PORTS{out_ready}};
-  assign taken     = out_valid & out_ready;
+
+  // The engine forms the same handshake for rmw_accepted far away. A copy of
+  // its own, taken lane by lane and kept, stops synthesis from sharing that
+  // gate, so the grant update does not route out to the engine and back.
+  (* keep *) logic [PORTS-1:0] taken_lane;
+
+  assign taken_lane = grant & in_valid & {PORTS{out_ready}};
+  assign taken      = |taken_lane;
 
   // ---------------------------------------------------------------- next grant
   // Both candidates are searched from registers only and combined by AND-OR,
