@@ -33,12 +33,8 @@ SRAM B. host lies beside bank 7, which holds the USB FIFO, MDIO and the LEDs.
 
 Only the flip-flops and block RAMs of a shell unit are held in its region.
 Its LUTs, carry chains and distributed RAMs are free and follow the
-flip-flops they feed. A region constraint on LUT cells stalled the static
-placer of nextpnr-ecp5 in strict legalisation for over an hour, and the
-analytic placer found no legal site for a carry-chain LUT and for a
-controller LUT, although the regions were filled below 40%. With flip-flops
-and block RAMs alone the static placer completes, and it is the placer of
-every build.
+flip-flops they feed. Section 4 gives the attempts to hold the whole shell in
+its regions and why they failed.
 
 The fill of a region is measured after routing. For LUT sites and for
 flip-flop sites it is the number of cells of any unit placed inside the
@@ -72,7 +68,63 @@ following shell cells also match no region.
 * The reset controller u_resets and the PLL wrapper u_clocks.
 
 The 13 pins of SRAM B in bank 1 lie on the top edge and its 14 pins in bank
-4 on the bottom edge, outside sram_b. The output and input registers of these
-pins are packed into the I/O cells, but the fabric flops that drive their
-output enables are held inside the region, far from the pins. The I/O Timing
-Budget, section 5.4, covers the effect.
+4 on the bottom edge, outside sram_b. Their output, input and tristate
+registers sit in the I/O cells of the pins, so only the controller logic
+behind them is held in the region.
+
+=============================================================================
+4 Whole-Shell Regions
+=============================================================================
+
+4.1 Cause
+---------
+
+nextpnr-ecp5 0.11.1 admits flip-flops of one LSR net and one clock net per
+logic tile of eight flip-flops. Two small plants showed it: eight flops with
+two different synchronous resets did not legalise in one tile, and eight
+flops with four resets needed four tiles, where each net alone fits. yosys
+maps every synchronous reset or clear to LSR, so the shell regions hold
+many distinct LSR nets (75 in each MAC region and 190 in host, against 4
+in each SRAM region). The placers legalise cell by cell with rip-up, and in
+a region dense with such nets the static placer's strict legalisation can
+circle without end. This is the stall of variant A seed 2, which held only
+the shell flip-flops in their regions.
+
+The cause was confirmed on seed 2. Without any region the build legalised
+and routed in 1,536 s. With synchronous resets mapped into the LUTs
+(dfflegalize without the synchronous-reset cells, which leaves 6 LSR nets
+per MAC region and 1 in host) the same regions legalised and routed in
+1,577 s, but the netlist grew from 24,801 to 32,765 LUT4 and clk_core
+reached 89.42 MHz, short of 90 MHz, so that synthesis was not kept.
+
+4.2 Attempts
+------------
+
+The attempts to hold the whole shell, LUTs included, are listed in the next
+table. Every cluster (carry chain, distributed RAM) was given the region of
+the majority of its cells, and in the runs marked so every application cell
+was held in the complement of the shell regions. Each run was variant A on
+seed 1 and was stopped at the time given.
+
+==============================  =========  ===========  ================================
+Placement                       Netlist    Application  Result
+==============================  =========  ===========  ================================
+static                          as built   kept out     strict legalisation, stopped at
+                                                        18 min
+heap (analytic)                 as built   kept out     first legalisation, stopped at
+                                                        26 min
+static                          as built   free         strict legalisation, stopped at
+                                                        37 min
+static                          LSR in     kept out     strict legalisation, stopped at
+                                LUTs                    30 min
+static                          LSR in     free         strict legalisation, stopped at
+                                LUTs                    15 min
+simulated annealing             as built   kept out     stopped by the 55 min limit
+==============================  =========  ===========  ================================
+
+A normal build legalises in about 3 min. Removing the LSR nets did not help
+once the LUTs were held too, so the LSR rule is not the only obstacle for
+LUT clusters. The cause for them was not found without the placer's source,
+which is not on this machine. The flip-flop and block RAM constraint stays,
+and the fill of the shell regions depends on the seed.
+

@@ -14,9 +14,13 @@ The runs were made on the unit sources as first committed: the parser, lane and 
 | lane_event_arbiter | 1,243 | 0 | 140 | 0 | 120 MHz | 178.3 MHz |
 | rmw_arbiter | 391 | 0 | 14 | 0 | 120 MHz | 191.5 MHz |
 | update_engine | 390 | 37 | 938 | 0 | 120 MHz | 197.7 MHz |
+| update_engine, idle-cycle schedule | 567 | 37 | 1,183 | 0 | 120 MHz | 163.8 MHz |
 | rmw_arbiter with update_engine | 768 | 37 | 1,469 | 0 | 120 MHz | 175.9 MHz |
+| rmw_arbiter with update_engine, idle-cycle schedule | 961 | 37 | 1,197 | 0 | 120 MHz | 150.1 MHz |
+| sram_bank, idle-cycle schedule, pins in I/O cells | 689 | 37 | 1,828 | 0 | 120 MHz | 173.2 MHz |
 | sram_ctrl | 96 | 0 | 370 | 0 | 120 MHz | 338.0 MHz |
 | flow_table | 1,567 | 36 | 1,150 | 70 | 120 MHz | 153.3 MHz |
+| flow_table with the stash | 2,698 | 36 | 2,111 | 70 | 120 MHz | 136.9 MHz |
 | tracker_array | 5,082 | 1,411 | 6,835 | 32 | 120 MHz | 129.9 MHz |
 | host_top, core side | 3,511 | 890 | 3,892 | 3 | 120 MHz | 123.9 MHz |
 | host_top, USB side | (same) | | | | 80 MHz | 140.7 MHz |
@@ -24,6 +28,13 @@ The runs were made on the unit sources as first committed: the parser, lane and 
 | mac_port, core side | (same) | | | | 120 MHz | 184.4 MHz |
 | async_fifo | 91 | 0 | 125 | 1 | | |
 | rgmii_tx | 204 | 0 | 60 | 0 | | |
+
+The rows marked with the stash, the idle-cycle schedule or the I/O cells were
+run on the later RTL of those changes (the flow table with the placer of
+runs/units.md and with the default placer, 136.9 and 137.4 MHz). sram_bank
+cannot be placed fully out of context, because its I/O cell flops need pins,
+so it was placed with its SRAM pins on the sites of bank A and the other
+ports unconstrained.
 
 Notes on these figures:
 
