@@ -199,7 +199,9 @@ module rgmii_phy #(
       #(t - $realtime);
   endtask
 
-  initial begin
+  bit clock_started = 1'b0;
+
+  task start_clock();
     string  folder;
     int     ppm;
     int     phase;
@@ -224,35 +226,43 @@ module rgmii_phy #(
 
     period_ps = period_now();
     rise_ps   = real'(phase) + period_ps;
+    clock_started = 1'b1;
+  endtask
 
-    forever begin
-      next_symbol(rise_ps - period_ps / 4.0);
-      wait_until(rise_ps - period_ps / 4.0);
-      rxd    = symbol[3:0];
-      rx_ctl = symbol_dv;
-      wait_until(rise_ps);
-      rxc    = 1'b1;
-      wait_until(rise_ps + period_ps / 4.0);
-      rxd    = symbol[7:4];
-      rx_ctl = symbol_dv ^ symbol_er;
-      wait_until(rise_ps + period_ps / 2.0);
-      rxc    = 1'b0;
+  // Data changes on the clock edges through nonblocking assignments, so the
+  // IDDRX1F samples the value of the previous half period. The I/O models
+  // have no setup or hold, so this matches a PHY with internal delay and
+  // halves the time steps. Verilator makes a nonblocking assignment in an
+  // initial block blocking, so the loop is an always block.
+  always begin
+    if (!clock_started)
+      start_clock();
 
-      // clock stop
-      if (phy_stop_to[PORT] > $realtime && phy_stop_from[PORT] <= $realtime) begin
-        stop_end = phy_stop_to[PORT];
-        rxd      = 4'h0;
-        rx_ctl   = 1'b0;
-        if (state != S_IDLE)
-          finish_frame("cut");
-        wait_until(stop_end);
-        phy_stop_to[PORT] = 0.0;
-        rise_ps = $realtime;
-      end
+    next_symbol(rise_ps - period_ps / 4.0);
+    rxd    <= symbol[3:0];
+    rx_ctl <= symbol_dv;
+    wait_until(rise_ps);
+    rxc    =  1'b1;
+    rxd    <= symbol[7:4];
+    rx_ctl <= symbol_dv ^ symbol_er;
+    wait_until(rise_ps + period_ps / 2.0);
+    rxc    =  1'b0;
 
-      period_ps = period_now();
-      rise_ps   = rise_ps + period_ps;
+    // Clock stop. The blocking writes reach the falling edge just made, so a
+    // cut frame ends in an RX_ER byte as before.
+    if (phy_stop_to[PORT] > $realtime && phy_stop_from[PORT] <= $realtime) begin
+      stop_end = phy_stop_to[PORT];
+      rxd      = 4'h0;
+      rx_ctl   = 1'b0;
+      if (state != S_IDLE)
+        finish_frame("cut");
+      wait_until(stop_end);
+      phy_stop_to[PORT] = 0.0;
+      rise_ps = $realtime;
     end
+
+    period_ps = period_now();
+    rise_ps   = rise_ps + period_ps;
   end
 
   final begin
@@ -346,25 +356,38 @@ module rgmii_phy #(
     tx_length++;
   endtask
 
-  always @(posedge txc) begin
-    tx_rise_time = $realtime;
-    #(TX_SKEW_PS);
-    tx_low     = txd;
-    tx_en_rise = tx_ctl;
-    if (t0_valid && $isunknown(tx_ctl))
-      error($realtime, $sformatf("port%0d tx_ctl unknown at TXC rise", PORT));
-  end
+  if (TX_ACTIVE) begin : g_capture
+    always @(posedge txc) begin
+      tx_rise_time = $realtime;
+      #(TX_SKEW_PS);
+      tx_low     = txd;
+      tx_en_rise = tx_ctl;
+      if (t0_valid && $isunknown(tx_ctl))
+        error($realtime, $sformatf("port%0d tx_ctl unknown at TXC rise", PORT));
+    end
 
-  always @(negedge txc) begin
-    #(TX_SKEW_PS);
-    if (t0_valid) begin
-      if ($isunknown(tx_ctl) || $isunknown(tx_en_rise)) begin
-        error($realtime, $sformatf("port%0d tx_ctl unknown at TXC fall", PORT));
-      end else begin
-        if (tx_en_rise && ($isunknown(txd) || $isunknown(tx_low)))
-          error($realtime, $sformatf("port%0d txd unknown while TX_EN", PORT));
-        tx_byte(tx_en_rise, tx_en_rise ^ tx_ctl, {txd, tx_low});
+    always @(negedge txc) begin
+      #(TX_SKEW_PS);
+      if (t0_valid) begin
+        if ($isunknown(tx_ctl) || $isunknown(tx_en_rise)) begin
+          error($realtime, $sformatf("port%0d tx_ctl unknown at TXC fall", PORT));
+        end else begin
+          if (tx_en_rise && ($isunknown(txd) || $isunknown(tx_low)))
+            error($realtime, $sformatf("port%0d txd unknown while TX_EN", PORT));
+          tx_byte(tx_en_rise, tx_en_rise ^ tx_ctl, {txd, tx_low});
+        end
       end
+    end
+
+  // A receive-only port is checked on every change of TX_CTL instead of twice
+  // per TXC period. The ODDRX1F output settles once per edge, so no sampled
+  // value is missed, and the 125 MHz sampling processes are saved.
+  end else begin : g_quiet
+    always @(tx_ctl or t0_valid) begin
+      if (t0_valid && $isunknown(tx_ctl))
+        error($realtime, $sformatf("port%0d tx_ctl unknown", PORT));
+      else if (t0_valid && tx_ctl)
+        error($realtime, $sformatf("port%0d tx_ctl asserted on a receive-only port", PORT));
     end
   end
 

@@ -154,7 +154,7 @@ module usb_host #(
           t0_valid = 1'b1;
           flush_early();
           event_line($realtime, "init_done");
-          note($realtime, "init_done read, t0 set");
+          note($realtime, $sformatf("init_done read, t0 set at %0.0f ns", $realtime / 1000.0));
         end
       end
       8'hA2:   if (pending > 0) pending--;
@@ -278,14 +278,17 @@ module usb_host #(
   end
 
   // The host drives weakly; inverting its byte for 1 ps between edges shows a
-  // strong FPGA driver on the bus while oe_n is low.
+  // strong FPGA driver on the bus while oe_n is low. OE# leaves a register on
+  // the rising edge, so the probe time step is only spent when OE# is already
+  // low at the output time.
   always @(posedge usb_clk) begin
     logic [7:0] word;
     #(T_CO_PS);
     rxf_n    = next_rxf_n;
     txe_n    = next_txe_n;
     data_out = next_data;
-    #(PERIOD_PS * 0.75 - T_CO_PS);
+    if (armed && oe_n === 1'b0)
+      #(PERIOD_PS * 0.75 - T_CO_PS);
     if (armed && oe_n === 1'b0) begin
       word     = data_out;
       data_out = ~word;

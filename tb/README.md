@@ -17,12 +17,13 @@ The models and their checks are listed in the next table.
 | `models/oddrx1f.sv` | ODDRX1F, D0 in the high half and D1 in the low half | none |
 | `models/bb.sv` | BB bidirectional pad | none |
 | `models/trellis_io.sv` | TRELLIS_IO, netlist runs only | none |
-| `models/rgmii_phy.sv` | PHY receive side with its own ppm offset and phase, transmit capture | transmit preamble, IFG of 8 bytes or more, transmit on a receive-only port, unknown TX_CTL |
+| `models/dp16kd.sv` | DP16KD block RAM, netlist runs only, in the modes that synth_ecp5 uses here | stops the run on any other mode |
+| `models/rgmii_phy.sv` | PHY receive side with its own ppm offset and phase, transmit capture on transmitting ports | transmit preamble, IFG of 8 bytes or more, TX_CTL asserted or unknown on a receive-only port, unknown TX_CTL |
 | `models/zbt_sram.sv` | 1M x 36 pipelined ZBT SRAM, random initial contents | bus contention, unknown control or write data, setup and hold, reads of never-written words |
 | `models/usb_host.sv` | Synchronous 245 FIFO host, 60 MHz clock, 1 KB transmit buffer drained in 512-byte packets | contention while OE# is low, unknown strobes, transfers during a usb reset, ID value, record framing |
 | `models/mdio_phy.sv` | Clause 22 management side of the PHYs at addresses 1 to 8, registers 0 to 4, 9 and 31 as in `model/reference.py`, held at their reset values while phy_reset_n is low, read data undefined until 300 ns after the rising edge of mdc | preamble of 32 ones, start and opcode, turnaround, mdc high and low of 160 ns and period of 400 ns, mdio setup and hold of 10 ns, unknown mdc or mdio, contention |
 
-Receive data changes a quarter period before and after each RXC edge, as from a PHY with internal delay. The default offsets are +37, -58, +81, -23, +64, -91, +12 and -45 ppm for ports 0 to 7, and `ppm` events change them. The SRAM drives its read data weakly and inverts it for 1 ps in the middle of the data window, so a strong FPGA driver is found even when both drive the same word.
+Receive data changes on each RXC edge through a nonblocking assignment, so the IDDRX1F samples the value of the previous half period. The I/O models have no setup or hold time, so this gives the same samples as a PHY with internal delay and needs half the time steps. A receive-only port is checked whenever TX_CTL changes. A transmitting port is sampled 2 ns after each TXC edge. The default offsets are +37, -58, +81, -23, +64, -91, +12 and -45 ppm for ports 0 to 7, and `ppm` events change them. The SRAM drives its read data weakly and inverts it for 1 ps in the middle of the data window, so a strong FPGA driver is found even when both drive the same word.
 
 The assumed SRAM figures are given in the next table. The FPGA output delay is not modelled on the way in, because address, control and clock leave through the same kind of output cell. On the way back the read data is delayed by the clock output delay and both traces.
 
@@ -46,6 +47,8 @@ The assumed SRAM figures are given in the next table. The FPGA output delay is n
 | `python3 tb/run.py --netlist` | smoke case on the `synth_ecp5` netlist with the yosys cell models |
 | `python3 tb/run.py --icarus --variant both` | four-state run of the first 20 us of the smoke case under Icarus Verilog |
 
+The netlist run synthesizes each variant with a clear span of 12 into `build/tb/netlist/` and reuses a netlist whose sources and script have not changed. Its run folder is `build/tb/run/smoke_short_<variant>_netlist/`.
+
 The Icarus run clears only 2^10 words per half (CLEAR_SPAN_LOG2 = 10) to stay short, and it checks every control output for unknown values from 20 us on. It cannot force reset requests, so its case must have no reset events. The case folder may set `variant`, `clear_span_log2`, `drain_ns`, `tb_check_unwritten` and `tb_plusargs` in `case.json`. The run ends when the host has passed END, every command has its answer, no epoch readout is open and the link has been quiet for 20 us. A run that has not ended 5 ms after the last case time is a time-out.
 
 After every reset event the host model issues a read of ID in the first usb cycle that the bridge can accept, and a PHY whose next frame is due within 1 us of the release sends it at once. The answers to these reads go to `usb_injected.txt`, so `usb_rx.txt` holds only the case traffic.
@@ -60,7 +63,7 @@ The testbench relies on the hierarchical paths below. Each one is a macro at the
 | `TSA_SWAP_TAG` | `dut.u_host.current_tag` | a change with the core out of reset is a swap, logged with the new tag |
 | `TSA_INIT_DONE` | `dut.u_host.init_done` | init_done after a core reset |
 
-The netlist run has no reset forcing. Its swap and init_done probes are left out unless the escaped netlist names are given, for example `--define 'TSA_SWAP_TAG=dut.\u_host.current_tag '`.
+The netlist run has no reset forcing. Its swap and init_done probes use the escaped netlist names `dut.\u_host.current_tag ` and `dut.\u_host.init_done ` (the trailing space ends the name). A `TSA_SWAP_TAG` given with `--define` drops both defaults, so `TSA_INIT_DONE` must then be given too.
 
 ## 5 Run Folder
 
@@ -108,3 +111,19 @@ A case with `"epoch_check": "overload"` in `case.json` is checked by `model/over
 
 `tools/bank_load.py <case_dir> <run_dir>` reports the occupancy of each bank (read and write commands over cycles) over the whole bins between the first preamble and the end of the last frame, so the idle tail is left out. A readout inside that window is counted with the rest. `--begin-ns` and `--end-ns` set the window by hand, for example to leave out the admission of the parity cases, which ends 80 us after t0. The report also gives the occupancy over 70% of the cycles, which is how the SRAM Load derivation counts, and the occupancy that the RMWs of the model imply for the frames inside the window. It fails when a bins file is missing or unparsed or when a bank did not count 90 M cycles per second.
 
+## 7 Run Time
+
+Most of the run time goes to the Verilator scheduler and its trigger evaluation, which run on every time step, and only a small share to the design logic. The eight receive clocks with their own ppm offsets set most of the time steps. The RTL model and the Verilator runtime are compiled with -O3 (OPT_FAST and OPT_GLOBAL) instead of the default -Os. A model built with `--threads 2` ran about four times slower in wall-clock time, because each time step carries little design work and the threads synchronize on every one.
+
+The flat netlist is compiled at -O0 with its functions split (`--output-split-cfuncs`), because the optimizer takes most of its build time. It then builds in about 8 minutes for variant A, against about 40 at -Os, and simulates 2 to 3 device-us per second, so the smoke case takes about 10 minutes. The block RAMs of the netlist need `models/dp16kd.sv`, because the DP16KD of the yosys cell library has no behaviour and reads zero.
+
+The rates measured before and after these changes are given in the next table. Each pair was run one after the other on the same loaded machine, variant A.
+
+| Case | Clear span | Device time | Before | After |
+|---|---|---|---|---|
+| `smoke_short`, whole case | 12 | 1353 us | 38.5 us/s | 79.7 us/s |
+| `flows_4096`, first 6 ms (SRAM clear) | 20 | 6000 us | 23.7 us/s | 56.3 us/s |
+
+The whole `flows_4096` case (variant A, clear span 20, 393 ms of device time) passed in 3862 s, at 101.8 us/s. At that rate `churn_3000` and `swap_full_table` would need about 105 and 100 minutes, and more if their heavier traffic slows the steps. They were not run.
+
+Every run has a wall-clock limit of `--wall-timeout` seconds (3600 by default), so the full-size cases must raise it (the `flows_4096` run used 20000).
