@@ -126,7 +126,8 @@ module tsa_top
   // Receive data delay in DELAYG taps, per port. Each value centers the
   // window of its port on the routed clock insertion of the a_s1 and b_s1
   // builds, which is longer on the GR_PCLK pins of ports 2, 3, 6 and 7.
-  localparam int RX_DELAY [PORTS] = '{6, 6, 25, 33, 6, 6, 18, 18};
+  // One flat vector, port 7 first, because Icarus takes no array parameter
+  localparam logic [8*PORTS-1:0] RX_DELAY = {8'd18, 8'd18, 8'd6, 8'd6, 8'd33, 8'd25, 8'd6, 8'd6};
 
   for (genvar p = 0; p < PORTS; p++) begin : g_port
     logic      mac_valid, mac_ready;
@@ -139,7 +140,7 @@ module tsa_top
     logic [7:0] rx_byte;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    mac_port #(.RX_DELAY(RX_DELAY[p])) u_mac (
+    mac_port #(.RX_DELAY(int'(RX_DELAY[8*p +: 8]))) u_mac (
       .clk          (clk_core),
       .rst_n        (rst_core_n),
       .por_n        (por_n),
