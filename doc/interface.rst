@@ -236,7 +236,7 @@ no parser.
 
 The counters are kept in a block RAM that a sweep updates, and every read,
 by register or for the COUNTERS record, is taken from a shadow copy of that
-RAM. A value read includes every event that is at least 147 core cycles old
+RAM. A value read includes every event that is at least 149 core cycles old
 and may include younger ones. After a core reset, reads wait about 146
 cycles until the first sweep has finished.
 
@@ -345,7 +345,7 @@ Host command during a readout record
 
 Register read of a counter while it increments
    The read returns the value before or after that increment, and it
-   includes the increment once the event is 147 core cycles old (section 6).
+   includes the increment once the event is 149 core cycles old (section 6).
    Reads of two counters, and the values in one COUNTERS record, are not
    taken in the same cycle.
 

@@ -491,8 +491,13 @@ module tsa_top
   // Counter sums
   // ==========================================================================
 
-  logic [GLOBAL_CNT-1:0][3:0] global_inc;
+  // The lane sums and the increments are registered, so the adder tree
+  // over eight lanes and the counter add run in cycles of their own. The
+  // counters see their events two cycles later.
+  logic [GLOBAL_CNT-1:0][3:0] global_inc, global_inc_q;
   logic [4:0]                 negative_sum, negative_total, zero_hop_sum, malformed_sum;
+  logic [4:0]                 negative_sum_q;
+  logic [3:0]                 zero_hop_sum_q, malformed_sum_q;
   logic [4:0]                 negative_carry;
 
   always_comb begin
@@ -504,16 +509,26 @@ module tsa_top
       zero_hop_sum  = zero_hop_sum + 5'(zero_hop[p]);
       malformed_sum = malformed_sum + 5'(malformed_length[p]);
     end
-    negative_total = negative_sum + negative_carry;
   end
+
+  always_ff @(posedge clk_core) begin
+    negative_sum_q  <= negative_sum;
+    zero_hop_sum_q  <= zero_hop_sum[3:0];
+    malformed_sum_q <= malformed_sum[3:0];
+  end
+
+  assign negative_total = negative_sum_q + negative_carry;
 
   // Eight lanes can report 16 negative delays in one cycle, one more than a
   // counter input takes, so the excess is carried into the next cycle.
   always_ff @(posedge clk_core) begin
-    if (!rst_core_n)
+    if (!rst_core_n) begin
       negative_carry <= '0;
-    else
+      global_inc_q   <= '0;
+    end else begin
       negative_carry <= negative_total > 5'd15 ? negative_total - 5'd15 : 5'd0;
+      global_inc_q   <= global_inc;
+    end
   end
 
   always_comb begin
@@ -522,12 +537,12 @@ module tsa_top
     global_inc[GC_TRACKER_UNMATCHED] = 4'(tracker_unmatched);
     global_inc[GC_NEGATIVE_DELAY]    = negative_total > 5'd15 ? 4'd15 : negative_total[3:0];
     global_inc[GC_BIN_SATURATED]     = 4'(bin_saturated[0]) + 4'(bin_saturated[1]);
-    global_inc[GC_ZERO_HOP]          = zero_hop_sum[3:0];
+    global_inc[GC_ZERO_HOP]          = zero_hop_sum_q;
     global_inc[GC_FORWARDED_0]       = 4'(forwarded[0]);
     global_inc[GC_FORWARDED_1]       = 4'(forwarded[1]);
     global_inc[GC_RMW_0]             = 4'(rmw_done[0]);
     global_inc[GC_RMW_1]             = 4'(rmw_done[1]);
-    global_inc[GC_MALFORMED_LENGTH]  = malformed_sum[3:0];
+    global_inc[GC_MALFORMED_LENGTH]  = malformed_sum_q;
   end
 
   // ==========================================================================
@@ -562,7 +577,7 @@ module tsa_top
     .group_mask       (group_mask),
     .port_events      (port_events),
     .port_bytes       (port_bytes),
-    .global_inc       (global_inc),
+    .global_inc       (global_inc_q),
     .pkt_tagged       (pkt_tagged),
     .pkt_tagged_tag   (pkt_tagged_tag),
     .pkt_done         (pkt_done),
