@@ -46,6 +46,7 @@ module forward_rx #(
   logic [3:0]  ihl;
   logic [16:0] remaining;
   logic [7:0]  beyond;
+  logic        at_line, past_floor;
   logic        line_full;
   logic        error_seen;
   logic        hold_valid;
@@ -63,8 +64,8 @@ module forward_rx #(
   assign arrive     = active && byte_valid;
   assign l3         = vlan ? 5'd18 : 5'd14;
   assign exit_byte  = arrive && line_full;
-  assign strip_now  = strip || (signature_ok && beyond == 8'(LINE));
-  assign emit_zero  = arrive && strip && beyond >= 8'(STRIP_FLOOR);
+  assign strip_now  = strip || (signature_ok && at_line);
+  assign emit_zero  = arrive && strip && past_floor;
   assign emit       = (exit_byte && !strip_now) || emit_zero;
   assign emit_value = emit_zero ? 8'h00 : line[LINE-1];
   assign frame_bad  = !fcs_ok || error_seen;
@@ -179,12 +180,18 @@ module forward_rx #(
     end
   end
 
-  // byte position after the shim start, saturating
+  // byte position after the shim start, saturating. Its two compares are
+  // registered with it, which keeps the carry chain off the path into the
+  // data FIFO.
   always_ff @(posedge clk) begin
     if (frame_start) begin
-      beyond <= '0;
+      beyond     <= '0;
+      at_line    <= LINE == 0;
+      past_floor <= STRIP_FLOOR == 0;
     end else if (arrive && candidate && remaining == '0 && beyond != '1) begin
-      beyond <= beyond + 1'b1;
+      beyond     <= beyond + 1'b1;
+      at_line    <= beyond + 1'b1 == 8'(LINE);
+      past_floor <= beyond + 1'b1 >= 8'(STRIP_FLOOR);
     end
   end
 

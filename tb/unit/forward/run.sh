@@ -16,7 +16,7 @@ RTL="rtl/tsa_pkg.sv rtl/shell/sync_bit.sv rtl/shell/reset_sync.sv rtl/shell/asyn
   $RTL_DIR/forward_rx.sv $RTL_DIR/forward_tx.sv $RTL_DIR/forward_unit.sv"
 
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --timescale-override 1ns/1fs \
-  --top-module tb_forward -Mdir "$OUT/obj" $RTL tb/unit/shell/ecp5_models.sv \
+  --top-module tb_forward -Mdir "$OUT/obj" $RTL tb/unit/shell/ecp5_models.sv tb/models/io_reg.sv \
   $TB_DIR/tb_forward.sv > "$OUT/build.log" 2>&1 || { tail -20 "$OUT/build.log"; exit 1; }
 
 # Cases, three at a time
