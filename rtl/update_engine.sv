@@ -97,21 +97,45 @@ module update_engine
     else        running <= 1'b1;
   end
 
+  // Two entries, so that ready is a register and the arbiter's grant does
+  // not wait for the slot decision. held issues next, and spare takes a
+  // request that arrives while held waits. rmw_accepted is formed from a
+  // kept copy of spare_valid, which keeps the arbiter's own handshake gate
+  // apart from the one that runs to the host.
+  logic     spare_valid;
+  logic     spare_copy;
+  rmw_req_t spare_req;
+  logic     advance;
+
   assign issue            = held & slot_ready;
-  assign req_ready        = running & (!held | issue);
-  assign rmw_accepted     = req_valid & req_ready;
+  assign advance          = !held | issue;
+  assign req_ready        = running & !spare_valid;
+  assign rmw_accepted     = req_valid & running & !spare_copy;
   assign rmw_accepted_tag = req.addr[SRAM_AW-1];
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      held <= 1'b0;
-    else if (req_ready)
-      held <= req_valid;
+    if (!rst_n) begin
+      held        <= 1'b0;
+      spare_valid <= 1'b0;
+    end else if (advance) begin
+      held        <= spare_valid | rmw_accepted;
+      spare_valid <= 1'b0;
+    end else if (rmw_accepted) begin
+      spare_valid <= 1'b1;
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (!rst_n)            spare_copy <= 1'b0;
+    else if (advance)      spare_copy <= 1'b0;
+    else if (rmw_accepted) spare_copy <= 1'b1;
   end
 
   always_ff @(posedge clk) begin
-    if (rmw_accepted)
-      held_req <= req;
+    if (advance && (spare_valid || rmw_accepted))
+      held_req <= spare_valid ? spare_req : req;
+    if (!advance && rmw_accepted)
+      spare_req <= req;
   end
 
   assign rd_valid = issue;

@@ -83,6 +83,7 @@ var
   request    : array [lane_t] of request_t;
   last_grant : lane_t;
   stage      : array [stage_t] of stage_rec_t;
+  spare      : stage_rec_t;          -- second input entry, taken while stage 0 waits
 
   -- ============================================================ controller and I/O registers
   phase      : 0..PERIOD-1;          -- read slots first, then idle, writes, idle
@@ -180,6 +181,7 @@ function drained(): boolean;
 begin
   for l: lane_t do if request[l].valid then return false; end; end;
   for s: stage_t do if stage[s].valid then return false; end; end;
+  if spare.valid then return false; end;
   for k: 1..VISIBLE do if ro_pipe[k].valid then return false; end; end;
   for i: 1..2 do
     if sram_read[i].valid | sram_write[i].valid then return false; end;
@@ -204,6 +206,7 @@ begin
   end;
   last_grant := LANES - 1;
   for s: stage_t do clear_stage(stage[s]); end;
+  clear_stage(spare);
   phase    := 0;
   reserved := false;
   ro_wait  := 0;
@@ -307,6 +310,8 @@ var
   sampled    : beat_t;
   granted    : boolean;
   grant      : lane_t;
+  taken      : stage_rec_t;
+  spare_full : boolean;
   base       : data_t;
   write_at    : stage_t;
   write_first : 0..PERIOD-1;
@@ -315,6 +320,7 @@ var
   write_slot : boolean;
 begin
   granted := false;
+  clear_stage(taken);
 
   -- slot decision
   write_at    := WRITE;
@@ -485,10 +491,17 @@ begin
     next[1].fwd := fwd;
   end;
 
-  -- input register and round-robin arbiter
+  -- input register, spare entry and round-robin arbiter. The arbiter sees
+  -- ready while the spare entry is free, and a request taken while stage 0
+  -- waits lands in the spare entry.
+  spare_full := spare.valid;
   if stage[0].valid & !engine_rd then
     next[0] := stage[0];
-  else
+  elsif spare_full then
+    next[0] := spare;
+    clear_stage(spare);
+  end;
+  if !spare_full then
     granted := false;
     for i: lane_t do
       if !granted & request[(last_grant + 1 + i) % LANES].valid then
@@ -499,17 +512,22 @@ begin
     if granted then
       if owner[request[grant].addr] != OWN_ENGINE then error "RMW accepted for a word under readout"; end;
       reference[request[grant].addr] := apply(request[grant].op, request[grant].code, reference[request[grant].addr]);
-      next[0].valid    := true;
-      next[0].addr     := request[grant].addr;
-      next[0].op       := request[grant].op;
-      if request[grant].op = OP_MAX then next[0].code := request[grant].code; end;
-      next[0].expected := reference[request[grant].addr];
+      taken.valid    := true;
+      taken.addr     := request[grant].addr;
+      taken.op       := request[grant].op;
+      if request[grant].op = OP_MAX then taken.code := request[grant].code; end;
+      taken.expected := reference[request[grant].addr];
       in_flight[request[grant].addr] := in_flight[request[grant].addr] + 1;
       request[grant].valid := false;
       undefine request[grant].addr;
       undefine request[grant].op;
       undefine request[grant].code;
       last_grant := grant;
+      if stage[0].valid & !engine_rd then
+        spare := taken;
+      else
+        next[0] := taken;
+      end;
     end;
   end;
   stage := next;
@@ -542,7 +560,7 @@ begin
   -- some input taken within STALL_LIMIT cycles on every path. This bounded
   -- check replaces a liveness property, whose proof ran past the time limit
   -- at this pipeline depth.
-  if granted | engine_rd | ro_issue | !(stage[0].valid | ro.valid | exists l: lane_t do request[l].valid end) then
+  if granted | engine_rd | ro_issue | !(stage[0].valid | spare.valid | ro.valid | exists l: lane_t do request[l].valid end) then
     stalled := 0;
   else
     if stalled = STALL_LIMIT then error "the pipeline stopped making progress"; end;
