@@ -20,7 +20,9 @@ plan made after the first review (one flow table per tag, in-order index
 allocation with the readout over the allocated flows, the parser slot at
 word 4 with a key store, the shared group matcher, counter reads from a
 shadow copy, the end-to-end sum and the clear after every reset) were
-reviewed in the same way, and rows C8 to C13 are the result. The covering
+reviewed in the same way, and rows C8 to C13 are the result. Row C14
+reviews the flow-table stash before its RTL, and rows C15 to C19 were found
+while the board interfaces, hold and the place and route flow were closed. The covering
 column names the test or run that exercises each case. The result of that
 test is recorded with its run.
 
@@ -103,7 +105,8 @@ The findings are listed in the next table.
        a post-route check reads the routed delays of each build and fails if
        a sampling window does not close. A PLL used as a zero-delay buffer is
        the alternative where its lock time fits the 1 ms rejoin.
-     - io_window on four seeds of both variants
+     - io_window on four seeds of both variants, with RX_DELAY set per port
+       (I/O Timing Budget, section 3)
    * - C1
      - Nothing clears the SRAMs, the flow tables or the heaps after power-up
        or a core reset. The first two epochs then report whatever the SRAMs
@@ -240,3 +243,55 @@ The findings are listed in the next table.
      - ``tools/flow_capacity.py`` over 1,000,000 sets, model stash tests,
        flow_table_tb crowded buckets, flows_overflow with 13 keys on one
        bucket pair
+   * - C15
+     - ZBT turnaround with read and write slots alternating every cycle. The
+       SRAM drives a read word from tCLZ (1.0) after its edge until tCHZ
+       (3.0) after the next, so between two reads the FPGA may drive for at
+       most T - 2.0 and must stop between tH (0.4) and tCLZ (1.0) after the
+       SRAM edge. With the enables in fabric flops the budget showed both
+       drivers on the bus by 1.89 ns (read then write) and 4.78 ns (write
+       then read).
+     - high
+     - Each bank runs three read slots, an idle cycle, three write slots and
+       an idle cycle in every eight cycles (75%, above the 70% of the
+       requirement), and every SRAM register, the tristate enables included,
+       is in its I/O cell. Both turnarounds close with 9.78 and 6.64 ns at
+       SRAM_PHASE = 38 (I/O Timing Budget, section 5.4).
+     - engine unit bench overlap check, pipeline Murphi model, io_window on
+       every seed, rate and overload runs
+   * - C16
+     - USB FIFO interface with its flops in the fabric. usb_clk reaches the
+       capture flops through its pin and the global network later than the
+       bridge's data, so receive hold fails by 1.2 ns and transmit setup
+       keeps 0.27 ns with the assumed figures.
+     - medium
+     - The data, enable and strobe registers are in the I/O cells, and every
+       input passes a DELAYG (96 taps on the data, 40 on RXF# and TXE#).
+     - io_window on every seed, the 32 short cases
+   * - C17
+     - The release of por_n reaches the receive and USB clock dividers
+       without a synchronizer, so a release near an edge of an unrelated
+       clock is an unbounded crossing.
+     - low
+     - Each divider takes por_n through a reset_sync of its own clock.
+     - check_crossings, single-bit and reset rows, on every seed
+   * - C18
+     - Hold is not checked. nextpnr-ecp5 0.11.1 did not report a planted
+       violation: a flop clocked through sixteen LUT buffers, 2.88 ns late,
+       capturing data that arrives 0.95 ns after the launch edge.
+     - medium
+     - flow/check_hold.py does a min-delay analysis of the routed SDF with
+       the clock arrival of every flop traced to its root.
+     - hold_plant in CI, check_hold on every seed
+   * - C19
+     - A place and route run that does not end. With the shell flip-flops
+       in their regions, strict legalisation of the static placer did not
+       end on some seeds (seed 2 of one netlist, seeds 1 and 4 of another).
+       nextpnr admits one LSR net and one clock net per logic tile, and the
+       shell regions hold up to 190 distinct LSR nets.
+     - medium
+     - Every run has a time limit that fails the build (3,600 s by
+       default), and every seed is reported. Moving the synchronous resets
+       into LUTs let the stalled seed legalise, but it added 8,000 LUT4 and
+       missed 90 MHz, so it was not kept (Floorplan, section 4).
+     - flow/pnr.sh on four seeds of both variants

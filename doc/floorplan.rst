@@ -119,10 +119,16 @@ static                          LSR in     kept out     strict legalisation, sto
                                 LUTs                    30 min
 static                          LSR in     free         strict legalisation, stopped at
                                 LUTs                    15 min
-simulated annealing             as built   kept out     stopped by the 55 min limit
+simulated annealing             as built   kept out     stopped at 62 min with a wire
+                                                        length of 3.75 M, against
+                                                        0.34 M for a routed build
 ==============================  =========  ===========  ================================
 
-A normal build legalises in about 3 min. Removing the LSR nets did not help
+A normal build legalises in about 3 min, but the flip-flop constraint alone
+is fragile too. On one netlist seed 2 stalled and seeds 1, 3 and 4
+legalised. On a later netlist seeds 2 and 3 legalised and seeds 1 and 4 had
+not left strict legalisation after 15 min. On the netlist after that all
+four seeds of both variants legalised. Removing the LSR nets did not help
 once the LUTs were held too, so the LSR rule is not the only obstacle for
 LUT clusters. The cause for them was not found without the placer's source,
 which is not on this machine. The flip-flop and block RAM constraint stays,

@@ -20,13 +20,31 @@ for variant in a b; do
 done
 
 # ---------------------------------------------------------------- long runs
-python3 -m model.gen rate_256b_5hop rate_448b_8hop parity_256b_5hop --out build/model/full
-python3 tb/run.py --variant A --jobs 3 --cases-dir build/model/full \
-    rate_256b_5hop rate_448b_8hop parity_256b_5hop > build/full/long_runs.txt 2>&1 || status=1
+# Full-length cases, run three at a time beside the place and route. Each
+# takes 20 minutes to a few hours of simulation.
+long=build/model/full
+python3 -m model.gen rate_256b_5hop rate_448b_8hop parity_256b_5hop parity_448b_8hop \
+    overload_sustained fwd_line_rate_b flows_4096 churn_3000 swap_full_table --out "$long"
+python3 tb/run.py --variant A --jobs 3 --cases-dir "$long" \
+    rate_256b_5hop rate_448b_8hop parity_256b_5hop parity_448b_8hop \
+    > build/full/long_rate.txt 2>&1 || status=1
+python3 tb/run.py --variant both --jobs 3 --cases-dir "$long" \
+    overload_sustained flows_4096 churn_3000 swap_full_table \
+    > build/full/long_flows.txt 2>&1 || status=1
+python3 tb/run.py --variant B --cases-dir "$long" fwd_line_rate_b \
+    > build/full/long_forward.txt 2>&1 || status=1
+for case in rate_256b_5hop rate_448b_8hop parity_448b_8hop; do
+    python3 tools/bank_load.py "$long/$case" "build/tb/run/$case" || status=1
+done > build/full/bank_load.txt
 
 # ---------------------------------------------------------------- coverage, netlist, four-state
-python3 tb/run.py --variant A --jobs 8 --coverage > build/full/coverage.txt 2>&1 || status=1
-python3 tb/run.py --variant A --netlist > build/full/netlist.txt 2>&1 || status=1
+for variant in A B; do
+    python3 tb/run.py --variant "$variant" --jobs 3 --coverage \
+        > "build/full/coverage_$variant.txt" 2>&1 || status=1
+    rm -rf "build/tb/coverage_$variant"
+    cp -r build/tb/coverage "build/tb/coverage_$variant"
+done
+python3 tb/run.py --variant both --netlist > build/full/netlist.txt 2>&1 || status=1
 python3 tb/run.py --variant both --icarus > build/full/icarus.txt 2>&1 || status=1
 
 wait
@@ -35,6 +53,7 @@ for variant in a b; do
         [ "$(cat "build/full/pnr_${variant}_s$seed.rc")" = 0 ] || status=1
     done
 done
+python3 tools/pnr_table.py > build/full/pnr_table.md || status=1
 
 # ---------------------------------------------------------------- pictures and flash image
 for variant in a b; do
