@@ -408,10 +408,12 @@ request counts ``rmw_0`` or ``rmw_1``. The engine pulses ``rmw_accepted`` when
 it accepts a request and ``rmw_visible`` when the write of that request is
 visible, both with the tag.
 
-Accepted requests wait in two input entries until their read slot. The
-engine is ready while its second entry is free, so its ready is a register.
-A request accepted while the first entry waits for a slot takes the second
-entry and issues after it, in the order of acceptance.
+The arbiter of each bank takes a granted request from its lane into an
+output register, and that lane handshake is the acceptance that
+``rmw_accepted`` reports. The engine takes the request from the register
+into one of two input entries, where it waits for its read slot. The engine
+is ready while its second entry is free, so its ready is a register, and
+requests issue in the order of acceptance.
 
 The in-flight table reads shared state and writes it later, so its ordering
 rules are model-checked cycle by cycle before the RTL is written. The model

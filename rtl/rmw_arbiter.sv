@@ -14,40 +14,57 @@ module rmw_arbiter
 
   output logic                 out_valid,
   input  logic                 out_ready,
-  output rmw_req_t             out_req
+  output rmw_req_t             out_req,
+
+  output logic                 accepted,
+  output logic                 accepted_tag
 );
 
   localparam int SEL_BITS = $clog2(PORTS);
 
   // The grant is chosen one cycle ahead and held in a register, which keeps
-  // the priority search off the path from the lanes into the engine. The
-  // handshake itself still passes straight through, so rmw_accepted at the
-  // engine falls in the same cycle as the lane's own handshake. A granted lane
-  // keeps its grant until it is taken, as valid may not drop before ready.
+  // the priority search off the path from the lanes. A granted request is
+  // taken from its lane into an output register and offered to the engine
+  // from there, so neither the engine's capture nor the grant update waits
+  // for the other across the chip. The lane handshake is the acceptance that
+  // the epoch balance counts, so it leaves as accepted in the same cycle. A
+  // granted lane keeps its grant until it is taken, as valid may not drop
+  // before ready.
   logic [PORTS-1:0]    grant;
   logic [SEL_BITS-1:0] granted;
   logic [SEL_BITS-1:0] last;
   logic [PORTS-1:0]    after_granted;
   logic [PORTS-1:0]    after_last;
+  logic                lane_valid;
+  logic                room;
   logic                taken;
+  logic                full;
+  rmw_req_t            lane_req;
 
   // ---------------------------------------------------------------- data path
   always_comb begin
-    out_req = '0;
+    lane_req = '0;
     for (int i = 0; i < PORTS; i++)
-      out_req |= {$bits(rmw_req_t){grant[i]}} & in_req[i];
+      lane_req |= {$bits(rmw_req_t){grant[i]}} & in_req[i];
   end
 
-  assign out_valid = |(grant & in_valid);
-  assign in_ready  = grant & {PORTS{out_ready}};
+  assign lane_valid   = |(grant & in_valid);
+  assign room         = !full | out_ready;
+  assign taken        = lane_valid & room;
+  assign in_ready     = grant & {PORTS{room}};
+  assign accepted     = taken;
+  assign accepted_tag = lane_req.addr[SRAM_AW-1];
 
-  // The engine forms the same handshake for rmw_accepted far away. A copy of
-  // its own, taken lane by lane and kept, stops synthesis from sharing that
-  // gate, so the grant update does not route out to the engine and back.
-  (* keep *) logic [PORTS-1:0] taken_lane;
+  always_ff @(posedge clk) begin
+    if (!rst_n)    full <= 1'b0;
+    else if (room) full <= lane_valid;
+  end
 
-  assign taken_lane = grant & in_valid & {PORTS{out_ready}};
-  assign taken      = |taken_lane;
+  always_ff @(posedge clk) begin
+    if (taken) out_req <= lane_req;
+  end
+
+  assign out_valid = full;
 
   // ---------------------------------------------------------------- next grant
   // Both candidates are searched from registers only and combined by AND-OR,
@@ -86,8 +103,8 @@ module rmw_arbiter
 
   assign after_granted = first_after(in_valid, granted);
   assign after_last    = first_after(in_valid, last);
-  assign keep_grant    = out_valid & !out_ready;
-  assign search        = !out_valid;
+  assign keep_grant    = lane_valid & !room;
+  assign search        = !lane_valid;
   assign next_grant    = ({PORTS{taken}}      & after_granted)
                        | ({PORTS{search}}     & after_last)
                        | ({PORTS{keep_grant}} & grant);

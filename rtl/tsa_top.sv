@@ -427,9 +427,11 @@ module tsa_top
       .in_valid  (rmw_valid[b]),
       .in_ready  (rmw_ready[b]),
       .in_req    (rmw_req[b]),
-      .out_valid (arb_valid[b]),
-      .out_ready (arb_ready[b]),
-      .out_req   (arb_req[b])
+      .out_valid    (arb_valid[b]),
+      .out_ready    (arb_ready[b]),
+      .out_req      (arb_req[b]),
+      .accepted     (rmw_accepted[b]),
+      .accepted_tag (rmw_accepted_tag[b])
     );
   end
 
@@ -440,8 +442,8 @@ module tsa_top
     .req_valid        (arb_valid[0]),
     .req_ready        (arb_ready[0]),
     .req              (arb_req[0]),
-    .rmw_accepted     (rmw_accepted[0]),
-    .rmw_accepted_tag (rmw_accepted_tag[0]),
+    .rmw_accepted     (),
+    .rmw_accepted_tag (),
     .rmw_visible      (rmw_visible[0]),
     .rmw_visible_tag  (rmw_visible_tag[0]),
     .bin_saturated    (bin_saturated[0]),
@@ -467,8 +469,8 @@ module tsa_top
     .req_valid        (arb_valid[1]),
     .req_ready        (arb_ready[1]),
     .req              (arb_req[1]),
-    .rmw_accepted     (rmw_accepted[1]),
-    .rmw_accepted_tag (rmw_accepted_tag[1]),
+    .rmw_accepted     (),
+    .rmw_accepted_tag (),
     .rmw_visible      (rmw_visible[1]),
     .rmw_visible_tag  (rmw_visible_tag[1]),
     .bin_saturated    (bin_saturated[1]),

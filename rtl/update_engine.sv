@@ -97,20 +97,17 @@ module update_engine
     else        running <= 1'b1;
   end
 
-  // Two entries, so that ready is a register and the arbiter's grant does
-  // not wait for the slot decision. held issues next, and spare takes a
-  // request that arrives while held waits. rmw_accepted is formed from a
-  // kept copy of spare_valid, which keeps the arbiter's own handshake gate
-  // apart from the one that runs to the host.
+  // Two entries, so that ready is a register and the arbiter does not wait
+  // for the slot decision. held issues next, and spare takes a request that
+  // arrives while held waits.
   logic     spare_valid;
-  logic     spare_copy;
   rmw_req_t spare_req;
   logic     advance;
 
   assign issue            = held & slot_ready;
   assign advance          = !held | issue;
   assign req_ready        = running & !spare_valid;
-  assign rmw_accepted     = req_valid & running & !spare_copy;
+  assign rmw_accepted     = req_valid & req_ready;
   assign rmw_accepted_tag = req.addr[SRAM_AW-1];
 
   always_ff @(posedge clk) begin
@@ -123,12 +120,6 @@ module update_engine
     end else if (rmw_accepted) begin
       spare_valid <= 1'b1;
     end
-  end
-
-  (* keep *) always_ff @(posedge clk) begin
-    if (!rst_n)            spare_copy <= 1'b0;
-    else if (advance)      spare_copy <= 1'b0;
-    else if (rmw_accepted) spare_copy <= 1'b1;
   end
 
   always_ff @(posedge clk) begin

@@ -84,6 +84,7 @@ var
   last_grant : lane_t;
   stage      : array [stage_t] of stage_rec_t;
   spare      : stage_rec_t;          -- second input entry, taken while stage 0 waits
+  arb        : stage_rec_t;          -- arbiter output register
 
   -- ============================================================ controller and I/O registers
   phase      : 0..PERIOD-1;          -- read slots first, then idle, writes, idle
@@ -181,7 +182,7 @@ function drained(): boolean;
 begin
   for l: lane_t do if request[l].valid then return false; end; end;
   for s: stage_t do if stage[s].valid then return false; end; end;
-  if spare.valid then return false; end;
+  if spare.valid | arb.valid then return false; end;
   for k: 1..VISIBLE do if ro_pipe[k].valid then return false; end; end;
   for i: 1..2 do
     if sram_read[i].valid | sram_write[i].valid then return false; end;
@@ -207,6 +208,7 @@ begin
   last_grant := LANES - 1;
   for s: stage_t do clear_stage(stage[s]); end;
   clear_stage(spare);
+  clear_stage(arb);
   phase    := 0;
   reserved := false;
   ro_wait  := 0;
@@ -310,8 +312,8 @@ var
   sampled    : beat_t;
   granted    : boolean;
   grant      : lane_t;
-  taken      : stage_rec_t;
   spare_full : boolean;
+  arb_full   : boolean;
   base       : data_t;
   write_at    : stage_t;
   write_first : 0..PERIOD-1;
@@ -320,7 +322,6 @@ var
   write_slot : boolean;
 begin
   granted := false;
-  clear_stage(taken);
 
   -- slot decision
   write_at    := WRITE;
@@ -491,17 +492,27 @@ begin
     next[1].fwd := fwd;
   end;
 
-  -- input register, spare entry and round-robin arbiter. The arbiter sees
-  -- ready while the spare entry is free, and a request taken while stage 0
-  -- waits lands in the spare entry.
+  -- arbiter output register, engine input entries and round-robin
+  -- arbiter. The engine takes the arbiter register while its spare entry is
+  -- free, into stage 0 when that moves on and into the spare entry when it
+  -- waits. The arbiter grants a lane while its register is empty or moves.
   spare_full := spare.valid;
+  arb_full   := arb.valid;
   if stage[0].valid & !engine_rd then
     next[0] := stage[0];
   elsif spare_full then
     next[0] := spare;
     clear_stage(spare);
   end;
-  if !spare_full then
+  if arb_full & !spare_full then
+    if stage[0].valid & !engine_rd then
+      spare := arb;
+    else
+      next[0] := arb;
+    end;
+    clear_stage(arb);
+  end;
+  if !arb_full | !spare_full then
     granted := false;
     for i: lane_t do
       if !granted & request[(last_grant + 1 + i) % LANES].valid then
@@ -512,22 +523,17 @@ begin
     if granted then
       if owner[request[grant].addr] != OWN_ENGINE then error "RMW accepted for a word under readout"; end;
       reference[request[grant].addr] := apply(request[grant].op, request[grant].code, reference[request[grant].addr]);
-      taken.valid    := true;
-      taken.addr     := request[grant].addr;
-      taken.op       := request[grant].op;
-      if request[grant].op = OP_MAX then taken.code := request[grant].code; end;
-      taken.expected := reference[request[grant].addr];
+      arb.valid    := true;
+      arb.addr     := request[grant].addr;
+      arb.op       := request[grant].op;
+      if request[grant].op = OP_MAX then arb.code := request[grant].code; end;
+      arb.expected := reference[request[grant].addr];
       in_flight[request[grant].addr] := in_flight[request[grant].addr] + 1;
       request[grant].valid := false;
       undefine request[grant].addr;
       undefine request[grant].op;
       undefine request[grant].code;
       last_grant := grant;
-      if stage[0].valid & !engine_rd then
-        spare := taken;
-      else
-        next[0] := taken;
-      end;
     end;
   end;
   stage := next;
@@ -560,7 +566,7 @@ begin
   -- some input taken within STALL_LIMIT cycles on every path. This bounded
   -- check replaces a liveness property, whose proof ran past the time limit
   -- at this pipeline depth.
-  if granted | engine_rd | ro_issue | !(stage[0].valid | spare.valid | ro.valid | exists l: lane_t do request[l].valid end) then
+  if granted | engine_rd | ro_issue | !(stage[0].valid | spare.valid | arb.valid | ro.valid | exists l: lane_t do request[l].valid end) then
     stalled := 0;
   else
     if stalled = STALL_LIMIT then error "the pipeline stopped making progress"; end;

@@ -347,7 +347,7 @@ module engine_tb;
     while (n < limit) begin
       @(posedge clk);
       n++;
-      if (lane_valid == '0 && ro_list.size() == 0 && !ro_valid && !u_engine.held
+      if (lane_valid == '0 && ro_list.size() == 0 && !ro_valid && !u_arbiter.full && !u_engine.held && !u_engine.spare_valid
           && u_engine.valid == '0 && u_ctrl.ro_slot == '0 && u_ctrl.wvalid == '0
           && !io_ce && u_io.sram_ce_n && (head[0] == tail[0]) && (head[1] == tail[1])
           && (head[2] == tail[2]) && (head[3] == tail[3]) && (head[4] == tail[4])

@@ -16,28 +16,28 @@ The script also runs every planted bug of section 3 and fails unless each one is
 
 ## 2 Results
 
-The pipeline model was rebuilt for the controller's period of eight cycles with three read slots, an idle cycle, three write slots and an idle cycle, and both models were rerun. The model was changed together with the RTL of that schedule, not before it. It was then given the engine's second input entry, which takes a request while the entry that issues next waits, and rerun. The script printed the following lines and took 3 min 10 s in total, while other jobs shared the machine.
+The pipeline model was rebuilt for the controller's period of eight cycles with three read slots, an idle cycle, three write slots and an idle cycle, and both models were rerun. The model was changed together with the RTL of that schedule, not before it. It was then given the engine's second input entry, which takes a request while the entry that issues next waits, and the arbiter's output register, and rerun. The script printed the following lines, while other jobs shared the machine.
 
 ```
-ok   message_bug0:  2056095 states, 10836848 rules fired in 20s.
-ok   message_bug1:  4997 states, 15911 rules fired in 0s.
+ok   message_bug0:  2056095 states, 10836848 rules fired in 18s.
+ok   message_bug1:  30470 states, 127541 rules fired in 0s.
 ok   message_bug2:  181 states, 344 rules fired in 0s.
-ok   pipeline_bug0:  8594920 states, 16535628 rules fired in 141s.
-ok   pipeline_bug1:  17382 states, 28179 rules fired in 0s.
-ok   pipeline_bug2:  10637 states, 16298 rules fired in 0s.
-ok   pipeline_bug3:  522140 states, 948382 rules fired in 7s.
-ok   pipeline_bug4:  5190 states, 8227 rules fired in 0s.
-ok   pipeline_bug5:  66298 states, 107962 rules fired in 0s.
-ok   pipeline_bug6:  84843 states, 147629 rules fired in 0s.
-ok   pipeline_bug7:  4994 states, 7590 rules fired in 0s.
+ok   pipeline_bug0:  10151716 states, 19382184 rules fired in 168s.
+ok   pipeline_bug1:  98400 states, 172580 rules fired in 1s.
+ok   pipeline_bug2:  500265 states, 923003 rules fired in 7s.
+ok   pipeline_bug3:  16750 states, 26501 rules fired in 1s.
+ok   pipeline_bug4:  10913 states, 17365 rules fired in 0s.
+ok   pipeline_bug5:  58229 states, 97754 rules fired in 1s.
+ok   pipeline_bug6:  221516 states, 396293 rules fired in 2s.
+ok   pipeline_bug7:  8189 states, 13450 rules fired in 1s.
 ```
 
 The clean runs (planted bug 0) are summarized in the next table.
 
 | Model | Size | States | Rules fired | Time | Result |
 |---|---|---|---|---|---|
-| message.m | 2 lanes, 2 banks, 2 words per half, 2 packets, 2 swaps, 1 reset | 2,056,095 | 10,836,848 | 16 s | no error, deadlock check "stuck" |
-| pipeline.m | 2 lanes, 2 words, values 0 to 2, 3 RMWs, 2 readout words | 8,594,920 | 16,535,628 | 141 s | no error, bounded progress check |
+| message.m | 2 lanes, 2 banks, 2 words per half, 2 packets, 2 swaps, 1 reset | 2,056,095 | 10,836,848 | 18 s | no error, deadlock check "stuck" |
+| pipeline.m | 2 lanes, 2 words, values 0 to 2, 3 RMWs, 2 readout words | 10,151,716 | 19,382,184 | 168 s | no error, bounded progress check |
 
 The message model is unchanged by the new schedule, because it abstracts each engine as an ordered queue. It checks ownership by rejecting any RMW, tracker insert or readout word that reaches a half not owned by the epoch of the packet, and any readout that finds an RMW of its tag still in an engine. It checks data by comparing every readout word and tracker list with the packets tagged in that epoch, and the active half with its packets once traffic has finished. It checks order by requiring each epoch to be read out once and in increasing order, and it rejects a balance that would go below zero. Deadlock is a state with no enabled rule before traffic has finished.
 
@@ -110,6 +110,7 @@ The first sizes of both models ran too long and were cut down. The pipeline mode
 | pipeline.m, idle cycles, liveness | 3 RMWs | 6,000,000 explored in 130 s | over 300 s | liveness pass not finished |
 | pipeline.m, idle cycles, 32 cycles to drain | 3 RMWs | 10,640,000 explored in 162 s | stopped | counter multiplied the states |
 | pipeline.m, idle cycles, 8 cycles of waiting | 3 RMWs | 8,070,292 | 107 s to 138 s | no error |
-| pipeline.m, second input entry | 3 RMWs | 8,594,920 | 141 s | kept |
+| pipeline.m, second input entry | 3 RMWs | 8,594,920 | 141 s | no error |
+| pipeline.m, second input entry and arbiter output register | 3 RMWs | 10,151,716 | 168 s | kept |
 
 The 4-RMW run found no safety error in its 93 s of search, but its liveness pass was cut off, so that size is unchecked. With the schedule of idle cycles, the liveness pass of "the pipeline drains" proved only about a thousand states per second and was cut off at 300 s with 5.9 million left. The search itself had found no error. A counter of cycles without progress, reset when the pipeline drained, counted the same contents in many states and was stopped by hand. The kept check counts only cycles in which an input waits and none is taken, which stays at zero in most states.
