@@ -44,12 +44,20 @@ module rgmii_tx #(
   logic [7:0]  out_byte;
   logic        out_en, out_er;
 
+  // The domain reset is registered at each port, because one net reaching
+  // all eight ports across the chip missed 125 MHz. The keep stops synthesis
+  // from merging the eight copies.
+  logic rst_local_n;
+
+  (* keep *) always_ff @(posedge clk)
+    rst_local_n <= rst_n;
+
   // A frame that has started must be fed one byte per cycle. A missing byte
   // ends the frame with TX_ER, and the rest of it is discarded.
   assign tx_ready = state == DATA || state == DISCARD;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_local_n) begin
       state    <= GAP;
       count    <= '0;
       out_en   <= 1'b0;
