@@ -60,6 +60,21 @@ module rmw_arbiter
     else if (room) full <= lane_valid;
   end
 
+  // accepted runs to the epoch balance in the host, and sharing its gates
+  // pulled them away from the grant logic. The grant update therefore forms
+  // the same handshake from kept copies of grant and full, which synthesis
+  // cannot merge with the originals.
+  logic [PORTS-1:0] grant_copy;
+  logic             full_copy;
+  logic             taken_local;
+
+  assign taken_local = |(grant_copy & in_valid) & (!full_copy | out_ready);
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (!rst_n)    full_copy <= 1'b0;
+    else if (room) full_copy <= lane_valid;
+  end
+
   always_ff @(posedge clk) begin
     if (taken) out_req <= lane_req;
   end
@@ -103,11 +118,16 @@ module rmw_arbiter
 
   assign after_granted = first_after(in_valid, granted);
   assign after_last    = first_after(in_valid, last);
-  assign keep_grant    = lane_valid & !room;
-  assign search        = !lane_valid;
-  assign next_grant    = ({PORTS{taken}}      & after_granted)
+  assign keep_grant    = |(grant_copy & in_valid) & !(!full_copy | out_ready);
+  assign search        = !(|(grant_copy & in_valid));
+  assign next_grant    = ({PORTS{taken_local}} & after_granted)
                        | ({PORTS{search}}     & after_last)
                        | ({PORTS{keep_grant}} & grant);
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (!rst_n) grant_copy <= '0;
+    else        grant_copy <= next_grant;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -117,7 +137,7 @@ module rmw_arbiter
     end else begin
       grant   <= next_grant;
       granted <= index_of(next_grant);
-      if (taken) last <= granted;
+      if (taken_local) last <= granted;
     end
   end
 
