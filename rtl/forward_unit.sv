@@ -38,16 +38,44 @@ module forward_unit #(
   logic       rx_data_valid, rx_data_ready;
   logic [9:0] rx_data_entry;
 
+  // The byte stream of the MAC is registered as a whole before the strip
+  // logic, which takes the MAC's decode off the path into the FIFO write.
+  // Every input moves by the same cycle, so the lag between the start event
+  // and the data is unchanged.
+  logic       in_frame_start, in_frame_abort, in_byte_valid, in_byte_er;
+  logic       in_frame_end, in_fcs_ok;
+  logic [7:0] in_byte;
+
+  always_ff @(posedge rx_clk) begin
+    if (!rx_rst_n) begin
+      in_frame_start <= 1'b0;
+      in_frame_abort <= 1'b0;
+      in_byte_valid  <= 1'b0;
+      in_frame_end   <= 1'b0;
+    end else begin
+      in_frame_start <= rx_frame_start;
+      in_frame_abort <= rx_frame_abort;
+      in_byte_valid  <= rx_byte_valid;
+      in_frame_end   <= rx_frame_end;
+    end
+  end
+
+  always_ff @(posedge rx_clk) begin
+    in_byte    <= rx_byte;
+    in_byte_er <= rx_byte_er;
+    in_fcs_ok  <= rx_fcs_ok;
+  end
+
   forward_rx #(.STRIP_FLOOR(STRIP_FLOOR)) u_rx (
     .clk         (rx_clk),
     .rst_n       (rx_rst_n),
-    .frame_start (rx_frame_start),
-    .frame_abort (rx_frame_abort),
-    .byte_valid  (rx_byte_valid),
-    .byte_data   (rx_byte),
-    .byte_error  (rx_byte_er),
-    .frame_end   (rx_frame_end),
-    .fcs_ok      (rx_fcs_ok),
+    .frame_start (in_frame_start),
+    .frame_abort (in_frame_abort),
+    .byte_valid  (in_byte_valid),
+    .byte_data   (in_byte),
+    .byte_error  (in_byte_er),
+    .frame_end   (in_frame_end),
+    .fcs_ok      (in_fcs_ok),
     .event_valid (rx_event_valid),
     .event_ready (rx_event_ready),
     .event_drop  (rx_event_drop),
