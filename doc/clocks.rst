@@ -122,10 +122,17 @@ bound keeps the skew across the bus below one source period, so the
 synchronizer never sees two pointer steps at once. flow/check_crossings.py
 checks it after routing (section 4).
 
-A single-bit synchronizer (sync_bit, two flops, or reset_sync, three flops)
-has no bound beyond the destination period. Where one sync_bit carries
-several bits, each bit is used on its own. A quasi-static value is held stable by a handshake while it is
-sampled and needs no bound.
+A single-bit synchronizer (sync_bit, two flops) must be reached within one
+period of the faster of its two clocks, so the sampled value is never older
+than one cycle of either side. A reset request is asserted asynchronously
+and released through a reset_sync of three flops, so it must reach the LSR
+pins of the chain within one period of its own clock, the least time between
+two changes of the request; a request from a PLL lock takes the destination
+period. Where one sync_bit carries several bits, each bit is used on its own.
+A quasi-static value is held stable by a handshake while it is sampled. The
+mdio input comes from a pin and is bounded by the I/O Timing Budget,
+section 7. flow/check_crossings.py checks every one of these bounds after
+routing (section 4).
 
 3.2 List
 --------
@@ -144,26 +151,29 @@ has passed the synchronizer.
 4    u_command_fifo.rgray, 10 bits         core to usb   u_command_fifo.u_sync_rgray       8.9 ns
 5    u_response_fifo.wgray, 12 bits        core to usb   u_response_fifo.u_sync_wgray      8.9 ns
 6    u_response_fifo.rgray, 12 bits        usb to core   u_response_fifo.u_sync_rgray      13.3 ns
-7    wreq, wack of every FIFO              write to      u_sync_w2r_handshake              none
+7    wreq, wack of every FIFO              write to      u_sync_w2r_handshake              faster
                                            read side
-8    rreq, rack of every FIFO              read to       u_sync_r2w_handshake              none
+8    rreq, rack of every FIFO              read to       u_sync_r2w_handshake              faster
                                            write side
-9    g_port[n].u_mac.u_monitor.divider[2]  rx n to core  u_monitor.u_sync_toggle           none
-10   rst_rx_n[n]                           rx n to core  g_port[n].u_mac.u_sync_rx_reset   none
-11   u_resets.usb_divider[1]               usb to core   u_resets.u_sync_usb_toggle        none
-12   rst_usb_n                             usb to core   u_usb_bridge.u_sync_usb_reset     none
-13   mdio pin                              pin to core   u_mdio_master.u_sync_mdio         none
-14   lock_core                             PLL to ref    u_resets.u_ref_reset              none
-15   rst_req_core (por_n, lock_core)       to core       u_resets.u_core_reset             none
-16   rst_req_tx (por_n, lock_tx)           to tx         u_resets.u_tx_reset               none
-17   rst_req_usb (por_n, core check)       to usb        u_resets.u_usb_reset              none
-18   rst_req_rx[n] (por_n, core monitor)   to rx n       u_resets.g_rx[n].u_rx_reset       none
-19   por_n as reset of the clock dividers  ref to rx n,  u_monitor.u_divider_reset,        none
+9    g_port[n].u_mac.u_monitor.divider[2]  rx n to core  u_monitor.u_sync_toggle           8.0 ns
+10   rst_rx_n[n]                           rx n to core  g_port[n].u_mac.u_sync_rx_reset   8.0 ns
+11   u_resets.usb_divider[1]               usb to core   u_resets.u_sync_usb_toggle        11.1 ns
+12   rst_usb_n                             usb to core   u_usb_bridge.u_sync_usb_reset     11.1 ns
+13   mdio pin                              pin to core   u_mdio_master.u_sync_mdio         budget
+14   lock_core                             PLL to ref    u_resets.u_ref_reset              40.0 ns
+15   rst_req_core (por_n, lock_core)       to core       u_resets.u_core_reset             source
+16   rst_req_tx (por_n, lock_tx)           to tx         u_resets.u_tx_reset               source
+17   rst_req_usb (por_n, core check)       to usb        u_resets.u_usb_reset              source
+18   rst_req_rx[n] (por_n, core monitor)   to rx n       u_resets.g_rx[n].u_rx_reset       source
+19   por_n as reset of the clock dividers  ref to rx n,  u_monitor.u_divider_reset,        40.0 ns
                                            ref to usb    u_resets.u_usb_divider_reset
 ===  ====================================  ============  ================================  =======
 
 The command and response FIFOs are in u_host.u_usb_bridge, and the MDIO
-master is u_host.u_mdio_master.
+master is u_host.u_mdio_master. In the bound column, faster stands for the
+period of the faster of the two clocks of the FIFO and source for the period
+of the clock of each request source (40 ns from por_n, 11.1 ns from the
+core), as section 3.1 gives.
 
 por_n clears u_resets.usb_divider and the divider of every receive clock
 monitor. It reaches each of them through a reset_sync of the divider's own
@@ -203,7 +213,12 @@ The check fails when any of the following holds.
 * The clock of a pointer flop has no known period.
 * No Gray bus is found, or fewer than ``--min-buses``.
 
-A build of variant A has 20 Gray buses.
+The same check follows every single-bit synchronizer flop (``u_sync_*.meta``
+outside the Gray pointers) and every reset_sync chain flop back through at
+most four LUTs to its launching flops and PLL outputs, and fails when a
+routed path reaches the bound of section 3.1 or when no source is found. A
+pin source is reported and left to the I/O budget. A build of variant A has
+20 Gray buses and 101 single-bit and reset crossings, variant B 36 and 137.
 
 .. code-block:: sh
 

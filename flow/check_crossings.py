@@ -340,9 +340,10 @@ def sources_of(module, driver, cell, ports, depth=0, found=None):
 
 def check_single_bits(module, names, driver, interconnect, iopath, clocks, minimum):
     # Each single-bit crossing must reach its first flop within one period of
-    # the faster of its two clocks. A reset request reaches the LSR pins of
-    # its synchronizer chain under the same bound, so the release lands in
-    # one destination cycle.
+    # the faster of its two clocks. A reset request is asserted asynchronously
+    # and its release is retimed by the chain, so it must only reach the LSR
+    # pins of the chain within one period of its own clock, the least time
+    # between two changes of the request.
     count, failed = 0, 0
     for name, cell in sorted(module["cells"].items()):
         single = SINGLE_META.match(name)
@@ -366,22 +367,24 @@ def check_single_bits(module, names, driver, interconnect, iopath, clocks, minim
             failed += 1
             print(f"FAIL {label:70s} {error}")
             continue
-        worst, bound, origin_name, problem = None, destination, None, None
+        # the source with the least margin against its own bound
+        worst, bound, problem = None, None, None
         for source in sources:
             kind = source[1]["type"]
             if kind in ("TRELLIS_IO", "$_TBUF_"):
                 continue
             pin = "Q" if is_flop(source) else source[2]
+            limit = destination
             if is_flop(source):
                 origin, _ = clock_period(module, names, driver, source[1]["connections"]["CLK"][0],
                                          clocks)
-                bound = min(bound, origin)
+                limit = min(origin, destination) if single else origin
             delay = worst_path(interconnect, iopath, source[0], name, source_pin=pin)
             if delay is None:
                 problem = f"no routed path from {source[0]}/{pin}"
                 break
-            if worst is None or delay > worst:
-                worst, origin_name = delay, source[0]
+            if worst is None or limit - delay < bound - worst:
+                worst, bound = delay, limit
         if problem:
             failed += 1
             print(f"FAIL {label:70s} {problem}")
