@@ -109,19 +109,18 @@ times RX_DELAY. Ports 0, 1, 4 and 5 take their clocks on PCLK pins. Ports 2,
 3, 6 and 7 take them on GR_PCLK pins (K2, K3, K25, K24), which reach the
 global network through general routing, so their insertion changes with
 placement. RX_DELAY centers each port on the routed figures of the seed 1
-builds of both variants. The margins of the seed 1 build of variant B are
-given in the next table. The tables of runs/pnr give every seed.
+builds of both variants. The margins over the eight builds of commit 027678a
+(both variants, seeds 1 to 4, runs/pnr) are given in the next table.
 
-======  ========  ==========  ==========  =======  =======
-Port    RX_DELAY  Clock       Data        Setup    Hold
-======  ========  ==========  ==========  =======  =======
-0, 1    6         0.25        0.30        0.60     0.60
-2       25        0.96-1.15   0.78        0.83     0.18
-3       33        0.83-1.03   0.98        0.51     0.50
-4, 5    6         0.25        0.30        0.60     0.60
-6       18        0.56-0.70   0.60        0.61     0.45
-7       18        0.50-0.58   0.60        0.55     0.58
-======  ========  ==========  ==========  =======  =======
+======  ========  ===========  ===========
+Port    RX_DELAY  Setup        Hold
+======  ========  ===========  ===========
+0, 1    6         0.60         0.60
+2       25        0.52-0.83    0.18-0.51
+3       33        0.51-0.69    0.32-0.50
+4, 5    6         0.60         0.60
+6, 7    18        0.55-0.61    0.45-0.57
+======  ========  ===========  ===========
 
 =============================================================================
 4 RGMII Transmit
@@ -286,7 +285,11 @@ Read, idle, write      2T + t_on min + 0.40 - s max - tCHZ             9.78
 Write, idle, read      s min + tCLZ - t_off max - 0.80                 6.64
 =====================  ==============================================  ========
 
-The first margin falls as phi grows and the second as it shrinks. At the ends
+flow/check_io_window.py computes the same rows from the routed clock
+insertion of every I/O register and the slot pattern RRR-WWW-. Over the eight
+builds of commit 027678a the smallest margins were 9.38 (read, idle, write),
+7.44 (write, idle, read), 1.27 (hold of the last write), 1.28 (read hold) and
+2.77 (address hold). The first margin falls as phi grows and the second as it shrinks. At the ends
 of the phase window they are 8.51 (phi = 8.81) and 5.41 (phi = 6.31), so both
 turnarounds close for any phase in the window.
 
@@ -320,7 +323,7 @@ The bridge is an FT232H in synchronous 245 FIFO mode and drives usb_clk at
 are launched and sampled at its rising edge. The output byte, its enable,
 RD#, WR# and OE# leave from registers in the I/O cells, and the input byte
 is captured in the I/O cells. RXF# and TXE# feed the state machine in the
-fabric. Every input passes a DELAYG, 96 taps on the data and 40 on RXF# and
+fabric. Every input passes a DELAYG, 96 taps on the data and 24 on RXF# and
 TXE# (rtl/host/usb_fifo_phy.sv), because usb_clk reaches the flops through
 its pin and the global network later than the data reaches them. The bridge
 figures are listed in the next table.
@@ -336,16 +339,15 @@ Hold of data, RD#, WR# and OE# after CLKOUT           0.00            assumed
 flow/check_io_window.py times both directions after routing, from the routed
 clock insertion and pad-to-register delays, the DELAYG taps at the assumed
 step of section 3, and these figures with the traces of section 2.2. The
-margins of the seed 1 build of variant B (b_s1_r1) are given in the next
-table. The RXF# and TXE# rows were routed with 96 taps and are given for the
-40 taps of the RTL, which move both margins by 1.40.
+smallest margins over the eight builds of commit 027678a are given in the
+next table.
 
 ===================================================  =======  =======
 Path                                                  Setup    Hold
 ===================================================  =======  =======
 Bridge to FPGA, usb_data into the I/O registers      6.67     2.85
-Bridge to FPGA, RXF# into the fabric                 1.26     2.45
-Bridge to FPGA, TXE# into the fabric                 3.02     2.05
+Bridge to FPGA, RXF# into the fabric                 0.36     2.20
+Bridge to FPGA, TXE# into the fabric                 2.42     1.57
 FPGA to bridge, every output from an I/O register    1.92     3.95
 ===================================================  =======  =======
 
@@ -390,8 +392,6 @@ The items in the next table keep the budgets from sign-off.
     clock insertion of nextpnr, which has no delay for the global network.
     Both must be confirmed from the data sheet before the windows can be
     signed off.
-2   The SRAM data pins show driver overlap at both turnarounds with the
-    assumed figures.
-3   Every assumed figure, the PHY delay mode and the trace delays included,
+2   Every assumed figure, the PHY delay mode and the trace delays included,
     must be replaced by the data sheet or board value.
 ==  =========================================================================

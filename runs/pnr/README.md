@@ -2,33 +2,42 @@
 
 ## 1 Builds
 
-Both variants were synthesized at commit 6b58279 (`make synth-a synth-b`) and placed and routed with nextpnr-ecp5 0.11.1 on four seeds each:
+Both variants were synthesized at commit 027678a (`make synth-a synth-b`) and placed and routed with nextpnr-ecp5 0.11.1 on four seeds each:
 
-    PLACER=static RUN_SUFFIX=_static flow/pnr.sh <a|b> <seed>
+    RUN_SUFFIX=_r6 PNR_TIME_LIMIT=2700 flow/pnr.sh <a|b> <seed>
 
-which is `flow/pnr.sh <a|b> <seed>` from commit b235318 on (its placer default became static, and nothing else changed). Each run is `nextpnr-ecp5 --85k --package CABGA554 --speed 8 --placer static --seed N` with `constraints/tsa.lpf`, `flow/floorplan.py` before placement and `flow/dump_placement.py` after routing, and no allow-fail or allow-unconstrained option. The committed seed is 1. After routing, `flow/check_timing.py` compares every clock with its target, `flow/check_crossings.py` bounds every Gray pointer bus by 80% of its source period in the routed SDF, and `flow/check_fill.py` checks every shell region against 70%.
+Each run is `nextpnr-ecp5 --85k --package CABGA554 --speed 8 --placer static --seed N` with `constraints/tsa.lpf`, `flow/floorplan.py` before placement and `flow/dump_placement.py` after routing, and no allow-fail or allow-unconstrained option. The committed seed is 1. nextpnr stops without writing a routed design when a clock misses its target, so such a row gives only the failing clock. After routing, `flow/pnr.sh` runs five checks on the routed SDF and reports: `check_timing.py` (every clock against its target), `check_hold.py` (min-delay hold per clock root), `check_crossings.py` (every Gray pointer bus under 80% of its source period, every single-bit crossing and reset release under the faster period), `check_io_window.py` (RGMII receive windows per port, SRAM phase window and turnarounds, USB setup and hold, with the assumed figures of the I/O Timing Budget) and `check_fill.py` (every shell region at most 70% full). The table is written by `python3 tools/pnr_table.py --suffix _r6`; each interface column gives the smallest margin, and fill gives the fullest region.
 
-The results per seed are listed in the next table, in MHz for the clocks. The receive column gives the slowest of the eight receive clocks.
+The results per seed are listed in the next table, in MHz for the clocks and in ns for the margins. The single-bit column counts the crossings that passed besides the mdio pin, which is left to the I/O budget.
 
-| Variant | Seed | clk_core (90) | clk_tx (125) | rx slowest (125) | usb_clk (60) | Gray buses | Region fill, worst | Result |
-|---|---|---|---|---|---|---|---|---|
-| A | 1 | 94.43 | 192.72 | 156.27 | 146.31 | 20 of 20 pass | 67.0% (host, LUT) | every check met |
-| A | 2 | not finished | | | | | | still in strict legalisation after 55 min, stopped |
-| A | 3 | 97.74 | 178.95 | 151.91 | 148.46 | 20 of 20 pass | 70.3% (mac_right, LUT) | timing met, region fill over 70% |
-| A | 4 | 100.93 | 193.80 | 160.57 | 140.88 | 20 of 20 pass | 65.4% (host, LUT) | every check met |
-| B | 1 | 97.90 | 136.89 | 144.95 | 157.80 | 36 of 36 pass | 60.9% (mac_right, LUT) | every check met |
-| B | 2 | 102.25 | 146.80 | 133.94 | 150.17 | 36 of 36 pass | 62.0% (host, LUT) | every check met |
-| B | 3 | 105.91 | 153.00 | 136.71 | 148.68 | 36 of 36 pass | 68.0% (mac_right, LUT) | every check met |
-| B | 4 | 96.01 | 147.15 | 136.82 | 149.52 | 36 of 36 pass | 60.6% (mac_right, LUT) | every check met |
+| Build | core MHz | tx MHz | usb MHz | rx MHz, worst | hold, ns | Gray buses / worst ns | single-bit | RGMII, ns | SRAM, ns | turnaround, ns | USB, ns | fill | seconds | result |
+|---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|
+| A seed 1 | 92.4 | 182.5 | 124.6 | 156.4 | 0.359 | 20 / 1.91 | 100 | 0.32 | 1.27 | 7.44 | 0.76 | 81.3% | 1498 | 1 failed |
+| A seed 2 | 96.4 | 183.9 | 121.8 | 156.7 | 0.359 | 20 / 1.82 | 100 | 0.45 | 1.27 | 7.44 | 0.69 | 76.2% | 1386 | 1 failed |
+| A seed 3 | 96.6 | 197.9 | 118.4 | 150.8 | 0.359 | 20 / 1.87 | 100 | 0.32 | 1.27 | 7.44 | 0.66 | 80.4% | 1395 | 1 failed |
+| A seed 4 | 93.4 | 178.9 | 117.4 | 170.6 | 0.359 | 20 / 1.68 | 100 | 0.18 | 1.27 | 7.44 | 1.16 | 77.8% | 2060 | 1 failed |
+| B seed 1 | 90.6 | 129.2 | 126.5 | 150.2 | 0.359 | 36 / 1.51 | 136 | 0.45 | 1.27 | 7.44 | 1.13 | 65.6% | 1432 | pass |
+| B seed 2 | 95.7 | 136.1 | 128.4 | 142.1 | 0.317 | 36 / 1.65 | 136 | 0.18 | 1.27 | 7.44 | 1.03 | 72.3% | 1169 | 1 failed |
+| B seed 3 | 104.8 | 144.5 | 116.7 | 151.7 | 0.317 | 36 / 1.68 | 136 | 0.45 | 1.27 | 7.44 | 0.36 | 65.0% | 1289 | pass |
+| B seed 4 | 101.4 | 139.2 | 127.8 | 157.9 | 0.317 | 36 / 1.69 | 136 | 0.45 | 1.27 | 7.44 | 1.18 | 65.1% | 1461 | pass |
 
-The utilization of the seed-1 builds, as nextpnr reports it, is given in the next table.
+Every clock meets its target on all eight builds, hold is positive everywhere, and every crossing and interface margin passes. The only failing check is region fill: application LUTs fill the host region to 76.2 to 81.3% of its LUT sites on every seed of variant A and to 72.3% on variant B seed 2 (Floorplan, section 4). The crossing check was rerun on all eight routed builds with the script of e020432, which bounds a reset release by the period of its request's clock; with the earlier bound the 40 ns por_n paths of variant A (9.6 ns) had failed against 8 ns. The variant A netlist of 027678a is byte-identical to that of 436c147, because the last RTL change touches only the forwarding units of variant B.
+
+The utilization of the seed 1 builds, as nextpnr reports it, is given in the next table.
 
 | Variant | TRELLIS_COMB | TRELLIS_FF | TRELLIS_RAMW | DP16KD | IOLOGIC + SIOLOGIC | EHXPLLL |
 |---|---|---|---|---|---|---|
-| A | 37,984 of 83,640 (45%) | 33,753 (40%) | 390 | 138 of 208 (66%) | 206 | 2 |
-| B | 32,724 of 83,640 (39%) | 27,437 (32%) | 238 | 130 of 208 (62%) | 206 | 2 |
+| A | 39,643 of 83,640 (47%) | 35,580 (42%) | 390 | 138 of 208 (66%) | 133 + 86 | 2 |
+| B | 34,272 of 83,640 (40%) | 29,324 (35%) | 238 | 130 of 208 (62%) | 133 + 86 | 2 |
 
-The placement of each seed-1 build is drawn in `placement_a.png` and `placement_b.png` by `tools/placement_png.py`. Orange is the receive MACs, red the host side, grey the SRAM controllers and pins, purple the update engines, green the flow table, dark orange the trackers, light and dark blue the parsers and hop lanes, and pink the forwarding units of variant B.
+The placement of each seed 1 build is drawn in `placement_a.png` and `placement_b.png` by `tools/placement_png.py`. Orange is the receive MACs, red the host side, grey the SRAM controllers and pins, purple the update engines, green the flow table, dark orange the trackers, light and dark blue the parsers and hop lanes, and pink the forwarding units of variant B.
+
+The seed 1 bitstreams were packed with USERCODE and boot address into the dual-boot image, which `tools/check_flash.py` passed:
+
+    ok   primary: 13294 of 13294 frames close with a CRC check
+    ok   primary CNTRL0 has the multi-boot bit 20 set
+    21 passed, 0 failed
+
 
 ## 2 How the Flow Got Here
 
@@ -42,23 +51,26 @@ The first runs failed, and each failure decided part of the flow. The runs are l
 | 89fd23c | static, no regions | routed, every clock met, clk_core 94.52 MHz, 20 Gray buses pass | (not a floorplanned build) | none |
 | 89fd23c | static, flip-flops and block RAMs in regions | clk_core 69.03 MHz, FAIL | 11.3 ns of routing on a path from the host's readout engine through bank B's combinational ready and back, across the chip | readout port of each bank registered in both directions (6b58279) |
 | 6b58279 (variant B) | heap, flip-flops and block RAMs | no legal site for a carry-chain LUT on all four seeds | the analytic placer's legaliser | static placer for every build (b235318) |
-| 6b58279 | static, flip-flops and block RAMs | the builds of section 1 | | |
+| 6b58279 | static, flip-flops and block RAMs | A seeds 1, 3, 4 and B seeds 1 to 4 met every clock (clk_core 94.4 to 105.9 MHz); A seed 2 stalled in strict legalisation; A seed 3 filled mac_right to 70.3% | | the runs below |
+| 60efd06 (A seed 2) | static, flip-flops and block RAMs | strict legalisation did not end in 36 min, stopped | one LSR net and one clock net per logic tile (Floorplan, section 4.1) | time limit on every run |
+| 60efd06 (A seed 2) | static, no regions | routed in 1,536 s, clk_core 89.73 MHz | (not a floorplanned build) | none |
+| 60efd06 with synchronous resets in LUTs (A seed 2) | static, flip-flops and block RAMs | legalised and routed in 1,577 s, clk_core 89.42 MHz, 32,765 LUT4 | fewer LSR nets, but 8,000 more LUT4 | not kept |
+| 60efd06 and later, 6 runs (A seed 1) | whole shell in regions, LUTs included, with and without the application held out | none left legalisation (Floorplan, section 4.2) | not found for LUT clusters | flip-flop and block RAM constraint kept |
+| working tree of 7ff4f92 to c2c1fcf (A and B seed 1, `_r1`) | static, flip-flops and block RAMs | B: every clock met (clk_core 96.39 MHz), every RGMII port closed; A: clk_core 88.83 MHz | the RMW arbiter's grant update waited for the engine's handshake gate, 7.2 ns of routing | arbiter's own handshake gate (0a9913a) |
+| 0a9913a (A seeds 1 to 4, B seed 2, `_r2`) | static, flip-flops and block RAMs | A seeds 1 and 4 had not left strict legalisation after 15 min; the others were stopped when the next netlist was ready | as for seed 2 above | none |
+| 59c7911 (`_r3`) | static, flip-flops and block RAMs | every seed legalised; A clk_core 81.87 to 84.11 MHz on all four seeds; B seed 1 88.88, seed 3 88.07, seed 4 rgmii_rxc[0] 124.64 MHz; B seed 2 met every clock but filled host to 70.0% and kept -0.02 ns setup on RXF# | counter sum over eight lanes into the counter add (11.9 ns); arbiter grant through the engine's ready (11.35 ns); forwarding strip compare into the FIFO write enable (8.02 ns at 125 MHz); 40 delay taps on RXF# | b37688c, e3f6b20, 4beadc3, 9b632a3 |
+| 9b632a3 (`_r4`, six seeds) | static, flip-flops and block RAMs | A seed 3 clk_tx 121.09 MHz; A seeds 1 and 4 clk_core 86.60 and 79.00 MHz, B seed 1 85.72 MHz; B seeds 3 and 4 met every clock | transmit reset net across the chip (7.4 ns of routing); the lane request through the arbiter's gate to the engine's capture enable (up to 11.2 ns of routing) | 4b885da, 1e9b7e6 |
+| 4b885da (`_r5`) | static, flip-flops and block RAMs | A seeds 1, 3, 4 clk_core 85.11 to 87.27 MHz; B seed 2 rgmii_rxc[0] 114.42 MHz; B seeds 3 and 4 met every clock | the arbiter's grant logic pulled toward the host by the shared acceptance gate (3 ns routes); the MAC decode into the forwarding FIFO write (8.74 ns) | 436c147, 027678a |
+| 027678a (`_r6`) | static, flip-flops and block RAMs | the builds of section 1 | | |
 
-The critical path of the failing floorplanned build, from its report:
+The critical path of variant A seed 2 on 59c7911, from its report:
 
-    Info:   clk-to-q  0.40  0.40 Source u_host.u_readout_engine.state_TRELLIS_FF_Q.Q
-    Info:    routing  2.99  8.31 Net u_bank_a.u_ctrl.read_slot_..._Z[3] (54,16) -> (112,26)
-    Info:    routing  3.42 11.90 Net u_bank_b.io_we_TRELLIS_FF_Q_DI[2] (112,26) -> (34,28)
-    Info: 3.20 ns logic, 11.29 ns routing
-    ERROR: Max frequency for clock '$glbnet$clk_core': 69.03 MHz (FAIL at 90.00 MHz)
-
-The last lines of the seed-1 build of variant B:
-
-    Info: Max frequency for clock '$glbnet$clk_core': 97.90 MHz (PASS at 90.00 MHz)
-    Info: Max delay posedge $glbnet$rgmii_rxc[7]$TRELLIS_IO_IN -> posedge $glbnet$clk_core : 1.40 ns
-    Info: Max delay posedge $glbnet$usb_clk$TRELLIS_IO_IN -> posedge $glbnet$clk_core : 1.36 ns
-    Info: Router1 time 464.41s
+    Info:   clk-to-q  0.40  0.40 Source g_port[1].g_analyzed.u_lane.negative_delay_TRELLIS_FF_Q.Q
+    Info:    routing  2.01 10.30 Net negative_carry_..._CCU2C_COUT_S0_LUT4_D_Z[3]
+    Info:      setup  0.00 12.22 Source u_host.u_counter_block.pending_global[2]_TRELLIS_FF_Q_11.DI
+    Info: 3.81 ns logic, 8.40 ns routing
+    ERROR: Max frequency for clock '$glbnet$clk_core': 81.87 MHz (FAIL at 90.00 MHz)
 
 ## 3 Not Checked
 
-nextpnr-ecp5 reports setup timing only, so hold was not analyzed. The receive sampling windows of the GR_PCLK ports were not checked, because the post-route window check is not built. The interface budgets of `doc/io_budget.rst` are not part of the nextpnr timing, and the SRAM turnaround and the USB receive hold do not close with their assumed figures.
+nextpnr-ecp5 0.11.1 did not report a planted hold violation, so hold is checked by `flow/check_hold.py` alone. The interface checks rest on assumed external figures and on nextpnr's timing model, which gives the global clock network no delay and a DELAYG packed into an I/O cell a fixed 0.10 ns whatever its taps; the tap step is an assumed 25 ps.
