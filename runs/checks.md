@@ -28,6 +28,14 @@ Every check that the project runs was given a bad input once and seen to fail. T
 | `tools/check_flash.py` | flash image cut 600,000 bytes into the primary | exit 1: "image truncated in frame 9458 of 13294", 9 passed, 1 failed |
 | `tools/check_flash.py` | one flipped frame CRC, an unknown command byte, the IDCODE of another device, a jump to 0x800100, no jump, a stray byte in a gap, an image without the multi-boot bit, ecpmulti's own output | exit 1 in each case |
 | `tools/tsa_readout.py` | a stream with an unknown record type; a tool with its host sort removed | exit 1: "unknown record type 0xC7 at byte 8"; two tests of `tests/model/test_readout_cli.py` failed |
+| `flow/check_io_window.py`, hold of the last write of a group | `--only sram --set sram_th=2.0` on a_s1_r6 | exit 1: "sram a write data hold, last write margin -0.329", 18 passed, 2 failed |
+| `tools/pnr_table.py` | the `_r1` folders, where six builds are missing and two have failing checks | exit 1, each missing file or failed check named in its row |
+| `model/overload.py` (overload invariants) | an ideal run of overload_sustained with one hop-5 link bin decremented; unit tests with `overload_drop` one short, a tracker latency and a maximum that no packet produced, a counter going back, an extra RMW, packets binned before they were offered | exit 1: "epoch 0 flow ... hop 5: 139 queue counts, 138 link counts", 4548 passed, 1 failed; each unit test failed |
+| `model/check.py`, variant B forwarding from the PHY records | smoke_short B with one input frame moved 80 ns early; a cut input; an unparsed `port3_sent.txt` line | exit 1: "port 1: latency varies by 80 ns", 652 passed, 1 failed; the others failed with their own lines |
+| `tools/bank_load.py` | a run folder without `sram_b_bins.txt`; an unparsed bin line; a wrong cycle rate | exit 1: "missing file .../sram_b_bins.txt"; the others failed in `tests/model/test_bank_load.py` |
+| `tb/models/mdio_phy.sv` and the MDIO compare of `model/check.py` | a wrong reset value in the reference; an MDIO write moved onto the end of the previous transaction; a PHY model answering one bit late; a master releasing mdio two bits late; each frame and timing fault of the PHY model from a driver bench | exit 1 in each case, for example "MDIO read at 228000.0: 0x04435C02, expected 0x04435C12" and "ERROR mdio_phy contention, mdio is 1 while the PHY side drives 0" |
+| `tb/unit/engine` bus overlap check | the enable one cycle early; the old alternating schedule; four reads and four writes with no idle cycle | exit 1: "ERROR drivers overlap on dq: ... by 4.10 ns" and, for the old schedule, overlaps of 4.10 and 5.70 ns |
+| `tools/flow_capacity.py` cross-check | a model that ignores the stash size; a model that never inserts into the stash; a stash of 4, where no set loses a flow to compare | exit 1: "the model's table has 4 stash entries, not 0", "set 18 leaves 1 flows unplaced in the model, the placement predicts 0", "no set of the first batch loses a flow" |
 | `tools/stage.py` | an input pattern that matches no file | exit: "input ... matches no file" |
 
 The last row was run by hand: `python3 tools/stage.py --name x --inputs nothing/*.sv -- true`.
