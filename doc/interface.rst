@@ -313,8 +313,10 @@ Readout and update on one word
 
 Two new flows in one bucket
    Lookups are served one at a time, and their order of admission decides the
-   indices and the ways. Lookups from two lanes in the same cycle are admitted
-   in round-robin order, which is free. A new key looked up by two lanes at
+   indices and the ways. Lookups that wait at the same time, at most one per
+   lane, are admitted in round-robin order, which is free, so a new flow's
+   index can differ by up to seven places from the order in which its first
+   packet arrived. A new key looked up by two lanes at
    once is inserted by the first, and the second finds it and receives the
    same index. When both buckets are full, the admission order also decides
    which new flows take the stash entries of the tag, and a later new flow

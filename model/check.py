@@ -24,6 +24,10 @@ RECORD_WORDS = 32
 MAX_LATENCY_NS = 1500
 MAX_VARIATION_NS = 64
 SHOWN_FAILURES = 20
+# Lookups that wait together, at most one per lane, are admitted in a free
+# round-robin order, so a new flow's index may move by up to seven places
+# (Interface document, section 7).
+LOOKUP_REORDER = 7
 
 
 class Report:
@@ -107,6 +111,21 @@ def compare_counters(report, label, values, low, high, cut, bank_sum=False):
     report.check(not wrong, f"{label}: counters {'; '.join(wrong[:4])}")
 
 
+def misplaced_keys(device_keys, model_keys, complete=True):
+    """Indices whose KEY record the reference cannot place within the free
+    admission order; every device key must be a model key."""
+    model_index = {key: flow for flow, key in model_keys.items()}
+    bad = []
+    for flow, key in device_keys.items():
+        if key == model_keys.get(flow):
+            continue
+        if key not in model_index or abs(model_index[key] - flow) > LOOKUP_REORDER:
+            bad.append(flow)
+    if complete:
+        bad += [flow for flow in model_keys if flow not in device_keys]
+    return sorted(set(bad))
+
+
 def check_epoch(report, device, model, allowed_incomplete, conservation=False):
     label = f"epoch {model.epoch}"
     report.check(not device.errors, f"{label}: {'; '.join(device.errors)}")
@@ -118,7 +137,7 @@ def check_epoch(report, device, model, allowed_incomplete, conservation=False):
         report.check(model.epoch in allowed_incomplete, f"{label}: flagged incomplete")
         sent = device.banks_order
         report.check(sent == model.banks_order[:len(sent)], f"{label}: BANKS records out of order")
-        report.check(all(model.keys.get(flow) == key for flow, key in device.keys.items()),
+        report.check(not misplaced_keys(device.keys, model.keys, complete=False),
                      f"{label}: KEY records sent before the deadline differ")
         report.check(not device.trackers and device.counters is None,
                      f"{label}: incomplete epoch still sends TRACKER or COUNTERS")
@@ -132,9 +151,10 @@ def check_epoch(report, device, model, allowed_incomplete, conservation=False):
     report.check(device.flags == 0, f"{label}: EPOCH_END flags {device.flags}")
     if conservation:
         return True
-    differ = sorted(flow for flow in set(device.keys) | set(model.keys) if device.keys.get(flow) != model.keys.get(flow))
-    report.check(not differ, f"{label}: KEY records differ at indices {differ[:8]} "
-                             f"({len(device.keys)} sent, model {len(model.keys)})")
+    differ = misplaced_keys(device.keys, model.keys)
+    report.check(not differ and len(device.keys) == len(model.keys),
+                 f"{label}: KEY records differ at indices {differ[:8]} "
+                 f"({len(device.keys)} sent, model {len(model.keys)})")
     return True
 
 

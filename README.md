@@ -37,7 +37,7 @@ The requirements and sign-off items stand as follows.
 | Full-length rate points (variant A) | met | rate_256b_5hop, rate_448b_8hop, parity_256b_5hop and parity_448b_8hop match the model word for word with no drop, on 4b885da, `runs/tests.md` |
 | Overload counted, no counter corrupted | met | overload_sustained on 9b632a3: A 8,949 frames offered, 3,916 binned, 5,033 overload_drop; B 4,476, 3,656 and 820; banks 75.0% busy (every data slot); every invariant holds (`model/overload.py`) |
 | Variant B forwarding: stack stripped, at most 1.5 us added, under 64 ns of variation | met | fwd_line_rate_b on 9b632a3: 1,884 frames on four pairs for 3 ms at +200 and -200 ppm, none dropped, cut or underrun, 1,282 to 1,290 ns pin to pin, 8 ns of variation; the unit bench gives 1,290 to 1,298 ns on 027678a |
-| Full-size flow-table cases (flows_4096, churn_3000, swap_full_table) | not finished | flows_4096 (A and B), churn_3000 (A) and swap_full_table (A) were running on 9b632a3 when these figures were taken, at 45 to 100 device-us per second; the B runs of churn_3000 and swap_full_table were stopped to free the machine. flows_4096 passed in variant A on the RTL of 18c6711 (33,145 checks) |
+| Full-size flow-table cases (flows_4096, churn_3000, swap_full_table) | met in A, partly in B | on 9b632a3: flows_4096 passes in A (33,145 checks) and B (25,101), churn_3000 (72,489) and swap_full_table (65,969) in A; swap_full_table passes with the checker that accepts the free admission order of waiting lookups (`runs/tests.md`); churn_3000 and swap_full_table in B were stopped to free the machine and not finished |
 | Bank load of requirement 1 measured | met | over the line-rate window on 4b885da: 56.35% of the bank cycles at 256 bytes (80.51% of the 63 M useful cycles, 80.5% derived) and 56.09% on the busier bank of parity_448b_8hop (80.13%, 81.4% derived), `tools/bank_load.py` |
 | Flow-table capacity, 4,096 flows per epoch (review C6, C14) | met | stash of four entries per tag; no flow lost in 1,000,000 random sets (3.0e-6 per set at 95%, 1.7e-8 computed), `runs/model/flow_capacity.txt` |
 | Every port has its pin and I/O standard | met | 236 ports, 246 checks, `tools/check_constraints.py` |
@@ -80,7 +80,7 @@ The placement pictures of the seed 1 builds are `runs/pnr/placement_a.png` and `
 Each item has its reason. A target missed here is not eased.
 
 1. Only the flip-flops and block RAMs of the shell are held in its regions, so application LUTs land in them and the fill of a region depends on the seed (76.2 to 81.3% of the host region's LUT sites on variant A, 72.3% on variant B seed 2, against the 70% limit). nextpnr-ecp5 admits one LSR net and one clock net per logic tile, and six attempts to hold the whole shell with its LUTs did not leave legalisation (`doc/floorplan.rst`, section 4). The cause for LUT clusters was not found without the placer's source.
-2. Release 1.0 is not made. `make full` was not run from a clean clone in one sitting; its parts were run at the commits named in section 2 and `runs/`, and the full-length flow-table runs on 9b632a3 were still running when these figures were taken.
+2. Release 1.0 is not made. `make full` was not run from a clean clone in one sitting; its parts were run at the commits named in section 2 and `runs/`. churn_3000 and swap_full_table were not finished in variant B, and swap_full_table was checked again with the corrected KEY order rule rather than simulated again.
 3. The core clock keeps 0.7% to 16% over 90 MHz on the eight builds (90.6 MHz on variant B seed 1), so a later change can tip a seed over. The units changed in the last rounds (tracker heap, RMW arbiter, engine input entries, forwarding input) were not timed alone again: the out-of-context run of the tracker array congested and did not finish routing. A run can still stay in strict legalisation, which the time limit turns into a failure; the last three netlists legalised on every seed.
 4. The full-length flow, overload and forwarding runs were made on 9b632a3, and the rate points, coverage, netlist and four-state runs on 4b885da. The later commits register the RMW arbiter's output, the transmit reset of each port and the forwarding input; the 32 short cases pass on them, but the full-length cases were not repeated.
 5. The interface checks rest on assumed external figures (PHY, SRAM, USB bridge, board) and on nextpnr's timing model, which gives the global clock network no delay and a DELAYG a fixed 0.10 ns; the DELAYG step is an assumed 25 ps. Every assumed figure must be replaced by its data sheet or board value (`doc/io_budget.rst`, section 8).

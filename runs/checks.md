@@ -36,6 +36,7 @@ Every check that the project runs was given a bad input once and seen to fail. T
 | `tb/models/mdio_phy.sv` and the MDIO compare of `model/check.py` | a wrong reset value in the reference; an MDIO write moved onto the end of the previous transaction; a PHY model answering one bit late; a master releasing mdio two bits late; each frame and timing fault of the PHY model from a driver bench | exit 1 in each case, for example "MDIO read at 228000.0: 0x04435C02, expected 0x04435C12" and "ERROR mdio_phy contention, mdio is 1 while the PHY side drives 0" |
 | `tb/unit/engine` bus overlap check | the enable one cycle early; the old alternating schedule; four reads and four writes with no idle cycle | exit 1: "ERROR drivers overlap on dq: ... by 4.10 ns" and, for the old schedule, overlaps of 4.10 and 5.70 ns |
 | `tools/flow_capacity.py` cross-check | a model that ignores the stash size; a model that never inserts into the stash; a stash of 4, where no set loses a flow to compare | exit 1: "the model's table has 4 stash entries, not 0", "set 18 leaves 1 flows unplaced in the model, the placement predicts 0", "no set of the first batch loses a flow" |
+| `model/check.py`, KEY order within the free admission order | the swap_full_table A run with `LOOKUP_REORDER` set to 0 (the exact comparison of before); a KEY record moved by eight places; an unknown key; a missing key | exit 1: "epoch 1: KEY records differ at indices [4085, 4086]", 65968 passed, 1 failed; the tests of `tests/model/test_key_order.py` fail on the others |
 | `tools/stage.py` | an input pattern that matches no file | exit: "input ... matches no file" |
 
 The last row was run by hand: `python3 tools/stage.py --name x --inputs nothing/*.sv -- true`.

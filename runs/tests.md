@@ -36,9 +36,10 @@ The rate cases ran on 4b885da, the others on 9b632a3. The define only gives the 
 | overload_sustained | A | 9b632a3 | 114-byte frames, eight hops, all 8 ports at line rate for 1.2 ms across a swap | 4,549 invariants | pass: 8,949 offered, 3,916 binned, 5,033 overload_drop | 676 s |
 | overload_sustained | B | 9b632a3 | the same on ports 0 to 3 | 11,429 | pass: 4,476 offered, 3,656 binned, 820 overload_drop; every frame forwarded whole, 1,282 to 1,290 ns | 807 s |
 | fwd_line_rate_b | B | 9b632a3 | 64-byte and 2,048-byte frames on four pairs for 3 ms at +200 and -200 ppm | 4,285 | pass: 1,884 frames, 1,282 to 1,290 ns, 8 ns of variation, none dropped, cut or underrun | 807 s |
-| flows_4096 | A and B | 9b632a3 | 4,096 random flows in one epoch, 370 ms | | running | |
-| churn_3000 | A | 9b632a3 | 3,000 flows leaving and arriving over two swaps, 615 ms | | running | |
-| swap_full_table | A | 9b632a3 | a full table read out and cleared while line-rate traffic runs, 590 ms | | running | |
+| flows_4096 | A | 9b632a3 | 4,096 flows in one epoch, 401 ms of device time | 33,145 | pass | 5,559 s |
+| flows_4096 | B | 9b632a3 | the same on ports 0 to 3 | 25,101 | pass | 6,303 s |
+| churn_3000 | A | 9b632a3 | 3,000 flows leaving and arriving over two swaps, 646 ms | 72,489 | pass | 7,992 s |
+| swap_full_table | A | 9b632a3 | a full table read out and cleared while traffic runs, 590 ms | 65,969 | pass with the checker of this commit; failed one check with the earlier checker (below) | 7,797 s |
 | churn_3000, swap_full_table | B | 9b632a3 | | | stopped at 27% and 37% of their device time to free the machine | |
 
 The rate points match the model word for word with no drop. Their bank load over the line-rate window (`tools/bank_load.py`, from the first frame to the end of the last, in 10 us bins of the SRAM models) is given in the next table, against the derivation (Derivations, section 1), which counts 63 M useful cycles per bank.
@@ -49,6 +50,8 @@ The rate points match the model word for word with no drop. Their bank load over
 | rate_448b_8hop | 54.60% | 78.00% | 78.0% (flows of both parities, 11.5 of the 12 RMWs of the worse bank) |
 | parity_256b_5hop | 55.45% | 79.22% | 80.5% |
 | parity_448b_8hop | 56.09% | 80.13% | 81.4% |
+
+swap_full_table failed one check when it ended: "epoch 1: KEY records differ at indices [4085, 4086]". Every histogram, maximum and tracker list matched by flow key, but the two flows had swapped indices. Their first packets arrived 100 ns apart on ports 5 and 6 while the flow table was busy with new flows, and the lookup of port 6 was admitted first, because waiting lookups are served in round-robin order. The checker had compared KEY indices exactly and the Interface document had called the order free only for lookups of one cycle. Lookups that wait together, at most one per lane, can be reordered, so the Interface document now says so and the checker accepts an index that moves by up to seven places (`LOOKUP_REORDER`, tested in `tests/model/test_key_order.py`). The same run folder then passed all 65,969 checks; the case was not simulated again.
 
 With three read and three write slots in eight cycles a bank carries data on at most 75% of its cycles, and overload_sustained held both banks at 75.0% in both variants, so the slot schedule was saturated while every counter stayed consistent. In variant B the idle cycles leave four ports enough load to overload a bank, which the alternating schedule had not.
 
