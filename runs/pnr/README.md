@@ -63,6 +63,18 @@ The first runs failed, and each failure decided part of the flow. The runs are l
 | 4b885da (`_r5`) | static, flip-flops and block RAMs | A seeds 1, 3, 4 clk_core 85.11 to 87.27 MHz; B seed 2 rgmii_rxc[0] 114.42 MHz; B seeds 3 and 4 met every clock | the arbiter's grant logic pulled toward the host by the shared acceptance gate (3 ns routes); the MAC decode into the forwarding FIFO write (8.74 ns) | 436c147, 027678a |
 | 027678a (`_r6`) | static, flip-flops and block RAMs | the builds of section 1 | | |
 
+A normal build leaves strict legalisation within minutes and goes on to the annealing refinement (a_s1 of 60efd06):
+
+    Info: overlap: COMB=10.0%, FF=3.1%, RAM=0.0%, MUL=0.0%
+    Info: Strict legalising 47861 cells...
+    Info: HPWL after legalise: 380267.000000 (delta: 47836.718750)
+    Info: Running simulated annealing placer for refinement.
+
+With the whole shell held in its regions, LUTs included (the third attempt of the floorplan, 275 clusters given the region of their majority, 5,970 LUT cells in host), the log ends at the same step and nothing follows for 37 min, when the run was stopped:
+
+    Info: overlap: COMB=9.8%, FF=3.8%, RAM=0.0%, MUL=0.0%
+    Info: Strict legalising 47903 cells...
+
 The critical path of variant A seed 2 on 59c7911, from its report:
 
     Info:   clk-to-q  0.40  0.40 Source g_port[1].g_analyzed.u_lane.negative_delay_TRELLIS_FF_Q.Q
