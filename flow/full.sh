@@ -2,82 +2,128 @@
 # ============================================================================
 # full.sh : full-size results of both variants from committed files
 # ============================================================================
-set -euo pipefail
+# Three groups run side by side, so that the whole set ends in about three
+# hours on a machine of 15 cores:
+#   - the eight place and route builds (one core each, time-limited),
+#   - the eight long flow-table and overload runs (one core each, up to
+#     about 2.5 hours of simulation),
+#   - everything else, one step after the other at low priority, so that it
+#     takes only the cores the first two groups leave.
+# Every step writes its output to build/full/ and its exit status to a .rc
+# file there; the script fails when any step fails or is missing.
+set -uo pipefail
 export TMPDIR=/tmp
-mkdir -p build/full
-status=0
+OUT=build/full
+LONG=build/model/full
+rm -rf "$OUT"
+mkdir -p "$OUT"
 
-# ---------------------------------------------------------------- synthesis
-make -j2 synth-a synth-b
+# step <name> <command...> : run a command, log it and keep its exit status
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    "$@" > "$OUT/$name.txt" 2>&1
+    local rc=$?
+    echo "$rc" > "$OUT/$name.rc"
+    echo "full: $name ended with status $rc after $((SECONDS - start)) s"
+}
+
+echo "full: commit $(git rev-parse HEAD 2>/dev/null || echo unknown), started $(date -u +%FT%TZ)"
+
+# ---------------------------------------------------------------- synthesis and cases
+step synth make -j2 synth-a synth-b
+step gen python3 -m model.gen rate_256b_5hop rate_448b_8hop parity_256b_5hop parity_448b_8hop \
+    overload_sustained fwd_line_rate_b flows_4096 churn_3000 swap_full_table --out "$LONG"
 
 # ---------------------------------------------------------------- place and route
 # nextpnr runs on one core, so the eight builds run side by side.
 for variant in a b; do
     for seed in 1 2 3 4; do
-        ( flow/pnr.sh "$variant" "$seed" > "build/full/pnr_${variant}_s$seed.txt" 2>&1
-          echo $? > "build/full/pnr_${variant}_s$seed.rc" ) &
+        step "pnr_${variant}_s$seed" flow/pnr.sh "$variant" "$seed" &
     done
 done
 
 # ---------------------------------------------------------------- long runs
-# Full-length cases, run three at a time beside the place and route. Each
-# takes 20 minutes to a few hours of simulation.
-long=build/model/full
-python3 -m model.gen rate_256b_5hop rate_448b_8hop parity_256b_5hop parity_448b_8hop \
-    overload_sustained fwd_line_rate_b flows_4096 churn_3000 swap_full_table --out "$long"
-python3 tb/run.py --variant A --jobs 3 --cases-dir "$long" \
-    rate_256b_5hop rate_448b_8hop parity_256b_5hop parity_448b_8hop \
-    > build/full/long_rate.txt 2>&1 || status=1
-python3 tb/run.py --variant both --jobs 3 --cases-dir "$long" \
-    overload_sustained flows_4096 churn_3000 swap_full_table \
-    > build/full/long_flows.txt 2>&1 || status=1
-python3 tb/run.py --variant B --cases-dir "$long" fwd_line_rate_b \
-    > build/full/long_forward.txt 2>&1 || status=1
-for case in rate_256b_5hop rate_448b_8hop parity_448b_8hop; do
-    python3 tools/bank_load.py "$long/$case" "build/tb/run/$case" || status=1
-done > build/full/bank_load.txt
+# The flow-table and overload cases of both variants, all at once. The
+# longest, churn_3000 and swap_full_table of variant B, simulate for about
+# two and a half hours.
+step long_flows python3 tb/run.py --variant both --jobs 8 --wall-timeout 20000 --cases-dir "$LONG" \
+    overload_sustained flows_4096 churn_3000 swap_full_table &
 
-# ---------------------------------------------------------------- coverage, netlist, four-state
-for variant in A B; do
-    python3 tb/run.py --variant "$variant" --jobs 3 --coverage \
-        > "build/full/coverage_$variant.txt" 2>&1 || status=1
-    rm -rf "build/tb/coverage_$variant"
-    cp -r build/tb/coverage "build/tb/coverage_$variant"
-done
-python3 tb/run.py --variant both --netlist > build/full/netlist.txt 2>&1 || status=1
-python3 tb/run.py --variant both --icarus > build/full/icarus.txt 2>&1 || status=1
+# ---------------------------------------------------------------- the rest, at low priority
+# The define TSA_BUILD_TAG only gives a build its own folder, because the
+# long runs above build the same variant and clear span.
+(
+    step short nice -n 19 python3 tb/run.py --variant both --jobs 4 --misses tests/known_misses.txt
+    step long_rate nice -n 19 python3 tb/run.py --variant A --jobs 4 --wall-timeout 20000 \
+        --define TSA_BUILD_TAG=rate --cases-dir "$LONG" \
+        rate_256b_5hop rate_448b_8hop parity_256b_5hop parity_448b_8hop
+    step long_forward nice -n 19 python3 tb/run.py --variant B --wall-timeout 20000 \
+        --define TSA_BUILD_TAG=forward --cases-dir "$LONG" fwd_line_rate_b
+    for variant in A B; do
+        step "coverage_$variant" nice -n 19 python3 tb/run.py --variant "$variant" --jobs 4 --coverage
+        rm -rf "build/tb/coverage_$variant"
+        cp -r build/tb/coverage "build/tb/coverage_$variant"
+    done
+    step netlist nice -n 19 python3 tb/run.py --variant both --netlist
+    step icarus nice -n 19 python3 tb/run.py --variant both --icarus
+    step model nice -n 19 env MODEL_TIME_LIMIT=900 make model
+) &
 
 wait
-for variant in a b; do
-    for seed in 1 2 3 4; do
-        [ "$(cat "build/full/pnr_${variant}_s$seed.rc")" = 0 ] || status=1
-    done
-done
-python3 tools/pnr_table.py > build/full/pnr_table.md || status=1
 
-# ---------------------------------------------------------------- pictures and flash image
+# ---------------------------------------------------------------- bank load
+{
+    for case in rate_256b_5hop rate_448b_8hop parity_256b_5hop parity_448b_8hop; do
+        python3 tools/bank_load.py "$LONG/$case" "build/tb/run/$case" || exit 1
+    done
+    for variant in A B; do
+        python3 tools/bank_load.py --bursts --variant "$variant" "$LONG/swap_full_table" \
+            "build/tb/run/swap_full_table_$variant" || exit 1
+    done
+} > "$OUT/bank_load.txt" 2>&1
+echo $? > "$OUT/bank_load.rc"
+
+# ---------------------------------------------------------------- table, pictures and flash image
+step pnr_table python3 tools/pnr_table.py
 for variant in a b; do
-    if [ -f "build/pnr/${variant}_s1/placement.csv" ]; then
-        python3 tools/placement_png.py "build/pnr/${variant}_s1/placement.csv" "build/full/placement_$variant.png"
-    fi
+    step "placement_$variant" python3 tools/placement_png.py "build/pnr/${variant}_s1/placement.csv" \
+        "$OUT/placement_$variant.png"
 done
 # Variant A is the golden image behind the jump header at address 0 and
 # variant B the primary at 8 MB. ecpmulti --golden aborts and writes no jump,
 # so tools/multiboot.py builds the image. USERCODE is 0x7E1A0000 for A and
 # 0x7E1A0001 for B, given in decimal because ecppack takes no hex there.
-if [ -f build/pnr/a_s1/design.config ] && [ -f build/pnr/b_s1/design.config ]; then
-    ecppack --compress --bootaddr 0x800000 --usercode 2115633152 \
-        build/pnr/a_s1/design.config build/full/golden_a.bit
-    ecppack --compress --bootaddr 0x000000 --usercode 2115633153 \
-        build/pnr/b_s1/design.config build/full/primary_b.bit
-    python3 tools/multiboot.py --golden build/full/golden_a.bit \
-        --primary build/full/primary_b.bit --primary-address 0x800000 \
-        --output build/full/flash.bin
-    python3 tools/check_flash.py build/full/flash.bin --golden build/full/golden_a.bit \
-        --primary build/full/primary_b.bit > build/full/check_flash.txt || status=1
-else
-    echo "full: a routed configuration is missing, no flash image"
-    status=1
-fi
+step pack_a ecppack --compress --bootaddr 0x800000 --usercode 2115633152 \
+    build/pnr/a_s1/design.config "$OUT/golden_a.bit"
+step pack_b ecppack --compress --bootaddr 0x000000 --usercode 2115633153 \
+    build/pnr/b_s1/design.config "$OUT/primary_b.bit"
+step multiboot python3 tools/multiboot.py --golden "$OUT/golden_a.bit" \
+    --primary "$OUT/primary_b.bit" --primary-address 0x800000 --output "$OUT/flash.bin"
+step check_flash python3 tools/check_flash.py "$OUT/flash.bin" --golden "$OUT/golden_a.bit" \
+    --primary "$OUT/primary_b.bit"
 
+# ---------------------------------------------------------------- verdict
+# Every step listed here must have left a status of 0.
+status=0
+expected="synth gen short long_flows long_rate long_forward coverage_A coverage_B netlist icarus model
+          bank_load pnr_table placement_a placement_b pack_a pack_b multiboot check_flash"
+for variant in a b; do
+    for seed in 1 2 3 4; do
+        expected="$expected pnr_${variant}_s$seed"
+    done
+done
+for name in $expected; do
+    if [ ! -f "$OUT/$name.rc" ]; then
+        echo "full: FAIL $name: no status, the step did not run"
+        status=1
+    elif [ "$(cat "$OUT/$name.rc")" != 0 ]; then
+        echo "full: FAIL $name: status $(cat "$OUT/$name.rc"), see $OUT/$name.txt"
+        status=1
+    else
+        echo "full: pass $name"
+    fi
+done
+echo "full: ended $(date -u +%FT%TZ) with status $status"
 exit $status

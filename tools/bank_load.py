@@ -42,17 +42,24 @@ def read_bins(path):
     return rows, width
 
 
-def traffic_window(case, sent):
+def traffic_windows(case, sent, gap_ns=None):
     """First preamble to the end of the last frame, from the PHY records
-    where present."""
-    starts, ends = [], []
+    where present. With gap_ns, one window per burst: a frame that starts
+    more than gap_ns after the end of every earlier frame opens a new one."""
+    spans = []
     for frame in case.frames:
         start = sent.get(frame.port, {}).get(frame.line, (frame.start,))[0]
-        starts.append(start)
-        ends.append(start + frame.wire_ns)
-    if not starts:
+        spans.append((start, start + frame.wire_ns))
+    if not spans:
         raise CaseError("the case has no frames")
-    return min(starts), max(ends)
+    spans.sort()
+    windows = [list(spans[0])]
+    for start, end in spans[1:]:
+        if gap_ns is not None and start > windows[-1][1] + gap_ns:
+            windows.append([start, end])
+        else:
+            windows[-1][1] = max(windows[-1][1], end)
+    return [tuple(window) for window in windows]
 
 
 def offered_rmw(case, variant, begin, end):
@@ -78,20 +85,36 @@ def main(argv=None):
     parser.add_argument("--variant", choices=("A", "B"), default="A")
     parser.add_argument("--begin-ns", type=float, help="window start instead of the first preamble")
     parser.add_argument("--end-ns", type=float, help="window end instead of the end of the last frame")
+
+    parser.add_argument("--bursts", action="store_true",
+                        help="one window per burst of traffic (gaps over 100 us)")
     args = parser.parse_args(argv)
 
     try:
         case = read_case(args.case_dir)
-        begin, end = traffic_window(case, read_sent(args.run_dir))
-        begin = begin if args.begin_ns is None else args.begin_ns
-        end = end if args.end_ns is None else args.end_ns
+        windows = traffic_windows(case, read_sent(args.run_dir), 100_000 if args.bursts else None)
         banks = [read_bins(os.path.join(args.run_dir, f"sram_{name}_bins.txt")) for name in ("a", "b")]
     except CaseError as error:
         print(f"error: {error}")
         return 1
-    rmw = offered_rmw(case, args.variant, begin - 1000, end + 1000)
+    if args.begin_ns is not None or args.end_ns is not None:
+        if len(windows) != 1:
+            print("error: --begin-ns and --end-ns take one window, not --bursts")
+            return 1
+        begin, end = windows[0]
+        windows = [(begin if args.begin_ns is None else args.begin_ns,
+                    end if args.end_ns is None else args.end_ns)]
+    status = 0
+    for begin, end in windows:
+        status |= report(case, args.variant, banks, begin, end)
+    return status
 
-    print(f"{case.name}, variant {args.variant}: window from {begin:.0f} to {end:.0f} ns")
+
+def report(case, variant, banks, begin, end):
+    """Print the occupancy of both banks between begin and end; 1 on error."""
+    rmw = offered_rmw(case, variant, begin - 1000, end + 1000)
+
+    print(f"{case.name}, variant {variant}: window from {begin:.0f} to {end:.0f} ns")
     print(f"{'Bank':6}{'Window (ns)':>24}{'Cycles':>10}{'Reads':>10}{'Writes':>10}"
           f"{'Occupancy':>11}{'Read share':>12}{'Per 63 M':>10}{'Model':>9}")
     for bank, (name, (rows, width)) in enumerate(zip(("a", "b"), banks)):
@@ -112,7 +135,6 @@ def main(argv=None):
             print(f"error: bank {name} counted {cycles / span / 1e6:.2f} M cycles/s, not 90 M")
             return 1
     return 0
-
 
 if __name__ == "__main__":
     sys.exit(main())

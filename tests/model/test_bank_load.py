@@ -79,3 +79,58 @@ def test_wrong_cycle_rate_fails(folders):
     path.write_text(path.read_text().replace(" 900 ", " 800 "))
     code, text = report(case_dir, run_dir)
     assert code == 1 and "not 90 M" in text
+
+
+@pytest.fixture
+def bursts(tmp_path):
+    """Two bursts of frames, 40 to 120 us and 250 to 330 us, with bank a
+    full in the first and half busy in the second."""
+    builder = Builder("load_bursts", 4)
+    flow = builder.flows(1)[0]
+    for first, last in ((40000.0, 120000), (250000.0, 330000)):
+        start = first
+        while start < last:
+            data = telemetry_frame(flow, random_hops(builder.rng, 5, lengths=(3,)), 256)
+            start = builder.send(0, data, start) + line_rate_gap(256)
+    case_dir = tmp_path / "case"
+    write_case(builder.finish(readouts=1), str(case_dir))
+    run_dir = tmp_path / "run"
+    run_dir.mkdir()
+    for name in ("a", "b"):
+        with open(run_dir / f"sram_{name}_bins.txt", "w") as out:
+            out.write(f"# zbt_sram.sv commands per {BIN_NS} ns bin from t0: start_ns cycles reads writes\n")
+            for index in range(40):
+                busy = 450 if 40000 <= index * BIN_NS < 130000 else 225 if 250000 <= index * BIN_NS < 340000 else 0
+                out.write(f"{index * BIN_NS} 900 {busy} {busy}\n")
+    return str(case_dir), run_dir
+
+
+def test_bursts_reported_apart(bursts):
+    case_dir, run_dir = bursts
+    text = io.StringIO()
+    with redirect_stdout(text):
+        code = bank_load.main(["--bursts", case_dir, str(run_dir)])
+    text = text.getvalue()
+    assert code == 0, text
+    rows = [line.split() for line in text.splitlines() if line.startswith("a ")]
+    assert len(rows) == 2
+    assert rows[0][5] == "100.00%" and rows[1][5] == "50.00%"
+
+
+def test_one_window_without_bursts(bursts):
+    code, text = report(*bursts)
+    assert code == 0, text
+    rows = [line.split() for line in text.splitlines() if line.startswith("a ")]
+    assert len(rows) == 1
+
+
+def test_burst_without_bins_fails(bursts):
+    case_dir, run_dir = bursts
+    for name in ("a", "b"):
+        path = run_dir / f"sram_{name}_bins.txt"
+        lines = path.read_text().splitlines(True)
+        path.write_text("".join(lines[:20]))
+    text = io.StringIO()
+    with redirect_stdout(text):
+        code = bank_load.main(["--bursts", case_dir, str(run_dir)])
+    assert code == 1 and "no whole bin" in text.getvalue()
