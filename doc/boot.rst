@@ -124,9 +124,12 @@ aborts with an out_of_range error in the installed Trellis, and without it
 ecpmulti places every image behind 256 erased bytes, with no JUMP at address
 0, and rewrites the images uncompressed.
 
-tools/check_flash.py decodes the image without any Trellis library and fails
-in the cases of the next table. A command byte it does not know, or a
-preamble preceded by anything but dummy bytes, is a failure too.
+tools/check_flash.py decodes the command streams of the image itself and
+fails in the cases of the next table. A command byte it does not know, or a
+preamble preceded by anything but dummy bytes, is a failure too. Only the
+next boot address is read through Trellis: each stream is cut from the image
+and unpacked with ecpunpack, whose text gives the BOOTADDR word of tile
+EFB1_PICB1 in 64 KB units and leaves the word out when it is zero.
 
 =======================================  ===================================
 Check                                    Fails when
@@ -148,6 +151,9 @@ Erased gaps                              a byte outside the three regions is
                                          not 0xFF
 Multi-boot bit                           bit 20 of control register 0 is
                                          clear in either image
+Next boot address                        the golden stream's is not the jump
+                                         target or the primary's is not 0,
+                                         or ecpunpack fails or is missing
 =======================================  ===================================
 
 =============================================================================
@@ -157,7 +163,6 @@ Multi-boot bit                           bit 20 of control register 0 is
 The boot was not tried on a device. The fallback of section 2.2, in which the
 device passes over the JUMP on its second read of address 0, is taken from the
 sysCONFIG Usage Guide and has not been observed, and neither has the effect
-of the next boot addresses (section 2.3) on PROGRAMN and REFRESH. Those
-addresses sit in the configuration frames and are not decoded by
-tools/check_flash.py, which compares the frames with the given bitstreams
-instead.
+of the next boot addresses (section 2.3) on PROGRAMN and REFRESH. The
+addresses are decoded from the image, but their meaning on a device rests on
+the Trellis database and the usage guide alone.

@@ -4,12 +4,20 @@
 # ============================================================================
 
 import argparse
+import os
+import shutil
+import subprocess
 import sys
+import tempfile
 from dataclasses import dataclass, field
 
 PREAMBLE = b"\xFF\xFF\xBD\xB3"
 SECTOR = 0x10000
 MULTIBOOT = 1 << 20
+
+# Next boot address word of the configuration frames, in 64 KB units
+BOOTADDR_TILE = "EFB1_PICB1"
+BOOTADDR_UNIT = 0x10000
 
 # USERCODE of each variant, equal to its ID register
 USERCODE = {"A": 0x7E1A0000, "B": 0x7E1A0001}
@@ -308,6 +316,35 @@ def read_bitstream(path):
     return data, parse_stream(data, start, path)
 
 
+def boot_address(payload, label):
+    """Next boot address held in the frames of one stream, read back by
+    ecpunpack. The word is left out of the text when it is zero."""
+    if shutil.which("ecpunpack") is None:
+        raise FlashError("ecpunpack not found, the boot address cannot be decoded")
+    with tempfile.TemporaryDirectory() as folder:
+        bit = os.path.join(folder, "stream.bit")
+        text = os.path.join(folder, "stream.config")
+        with open(bit, "wb") as handle:
+            handle.write(b"\xFF\x00\x00\xFF" + PREAMBLE + b"\xFF" * 4 + payload)
+        run = subprocess.run(["ecpunpack", bit, text], capture_output=True, text=True)
+        if run.returncode != 0 or not os.path.exists(text):
+            raise FlashError(f"{label}: ecpunpack failed: {run.stderr.strip()[-200:]}")
+        with open(text) as handle:
+            lines = handle.read().splitlines()
+    tile = [number for number, line in enumerate(lines) if line.startswith(".tile ") and line.endswith(BOOTADDR_TILE)]
+    if len(tile) != 1:
+        raise FlashError(f"{label}: {len(tile)} {BOOTADDR_TILE} tiles in the unpacked frames, 1 expected")
+    for line in lines[tile[0] + 1:]:
+        if line.startswith(".") or not line:
+            return 0
+        fields = line.split()
+        if fields[:2] == ["word:", "BOOTADDR"]:
+            if len(fields) != 3 or set(fields[2]) - {"0", "1"}:
+                raise FlashError(f"{label}: unparsed BOOTADDR line '{line}'")
+            return int(fields[2], 2) * BOOTADDR_UNIT
+    return 0
+
+
 # ============================================================================
 # Flash layout
 # ============================================================================
@@ -386,6 +423,14 @@ def check_flash(flash, golden_bit, primary_bit, flash_bytes, results):
               f"{role}: {stream.frame_checks} of {stream.frames} frames close with a CRC check")
         check(stream.control and stream.control[-1] & MULTIBOOT,
               f"{role} CNTRL0 has the multi-boot bit 20 set")
+
+    # ---------------------------------------------------------------- next boot addresses
+    # A reconfiguration from the fallback loads the primary, and one from the
+    # primary reads address 0 and follows the jump.
+    for role, stream, expected in (("golden", boot, target), ("primary", primary, 0)):
+        address = boot_address(stream.payload(flash), f"flash {role}")
+        print(f"{role:<8} next boot address 0x{address:06X}")
+        check(address == expected, f"{role} next boot address 0x{address:06X} is 0x{expected:06X}")
 
 
 def main(argv=None):

@@ -90,6 +90,6 @@ Each item has its reason. A target missed here is not eased.
 9. The unit benches `tb_counter_block` and `tb_host_top` of `tb/unit/host/` fail: the first still expects counter reads without the shadow-copy lag, and the second does not build since host_top took the allocated flow count. They are not part of CI, and the top-level cases cover both units.
 10. A core reset in the middle of an MDIO transaction cuts the frame, so the PHY may take the next preamble as the rest of it, and a write issued within about 100 ns after a read completes could drive mdio while a PHY still does. Neither case is tested.
 11. Counter reads lag their events by up to 149 core cycles (Interface document, section 6).
-12. The boot from the flash image and the fallback to variant A were not tried on a device, and tools/check_flash.py compares the frames with the given bitstreams rather than decoding the next-boot address inside them.
+12. The boot from the flash image and the fallback to variant A were not tried on a device. tools/check_flash.py decodes the jump, the CRCs and the next boot address of each image, but what the device does with them rests on the Trellis database and the sysCONFIG usage guide.
 13. The testbench runs at 45 to 100 device-us per second, so churn_3000 and swap_full_table take about two hours each, over the 90 minutes aimed at.
 14. Double-tagged VLAN frames are not parsed yet; they count as `not_ipv4`.

@@ -38,6 +38,7 @@ Every check that the project runs was given a bad input once and seen to fail. T
 | `tools/flow_capacity.py` cross-check | a model that ignores the stash size; a model that never inserts into the stash; a stash of 4, where no set loses a flow to compare | exit 1: "the model's table has 4 stash entries, not 0", "set 18 leaves 1 flows unplaced in the model, the placement predicts 0", "no set of the first batch loses a flow" |
 | `model/check.py`, KEY order within the free admission order | the swap_full_table A run with `LOOKUP_REORDER` set to 0 (the exact comparison of before); a KEY record moved by eight places; an unknown key; a missing key | exit 1: "epoch 1: KEY records differ at indices [4085, 4086]", 65968 passed, 1 failed; the tests of `tests/model/test_key_order.py` fail on the others |
 | `tools/bank_load.py --bursts` | the option ignored, so that the two bursts of a case make one window; a burst with no bin of the SRAM models | `test_bursts_reported_apart` and `test_burst_without_bins_fails` of `tests/model/test_bank_load.py` failed, 2 failed, 5 passed |
+| `tools/check_flash.py`, next boot addresses | an image built from A packed with `--bootaddr 0x000000` and B with `--bootaddr 0x800000` (swapped) from the 027678a seed 1 builds | exit 1: "golden next boot address 0x000000 is 0x800000" and "primary next boot address 0x800000 is 0x000000", 21 passed, 2 failed |
 | `tools/stage.py` | an input pattern that matches no file | exit: "input ... matches no file" |
 
 The last row was run by hand: `python3 tools/stage.py --name x --inputs nothing/*.sv -- true`.
