@@ -12,12 +12,12 @@ LPF       := constraints/tsa.lpf
 RTL_FILES := $(shell sed -e 's/\#.*//' flow/files.f)
 PRIMITIVES := tb/models/ehxplll.sv tb/models/iddrx1f.sv tb/models/oddrx1f.sv tb/models/io_reg.sv tb/models/bb.sv
 
-.PHONY: ci lint test-model test-tb synth pack constraints faults hold-plant \
+.PHONY: ci lint test-model test-tb test-unit synth pack constraints faults hold-plant \
         fault-check-rtl fault-check-constraints model full pnr
 
 # ================================================================ CI
 ci: constraints lint test-model
-	$(MAKE) -j3 test-tb synth-a synth-b
+	$(MAKE) -j4 test-tb test-unit synth-a synth-b
 	$(MAKE) pack faults hold-plant
 
 # ---------------------------------------------------------------- constraints
@@ -37,6 +37,9 @@ test-model:
 
 test-tb:
 	$(PYTHON) tb/run.py --variant both --jobs $(JOBS) --misses tests/known_misses.txt
+
+test-unit:
+	tb/unit/run_all.sh
 
 # ---------------------------------------------------------------- synthesis
 synth-a: build/synth/a.json

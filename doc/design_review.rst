@@ -205,8 +205,8 @@ The findings are listed in the next table.
        reset wait for the first sweep. The Interface document stated neither.
      - low
      - The counter section states that a read includes every event at least
-       147 core cycles old and that reads wait about 146 cycles after a core
-       reset.
+       149 core cycles old (147 before the increments were registered) and
+       that reads wait about 146 cycles after a core reset.
      - read windows of the case checker, reset_core
    * - C12
      - Eight lanes ask the flow table together and each lookup has eight

@@ -601,8 +601,9 @@ handled in step 3, (n_O x 8 - BANKS records done) x 16. When the first value
 reaches the second, the rest of the readout becomes clear-only.
 
 * Any remaining KEY records are skipped.
-* The remaining words of step 3 are cleared without being read or sent, and
-  ``readout_words`` does not count them.
+* The remaining words of step 3 are cleared without being sent, and
+  ``readout_words`` does not count them. A word pair that was already read
+  for a BANKS record not yet sent is among them.
 * Step 4 clears the lists of O without sending them.
 * Step 5 sends no COUNTERS record but still empties the table of O.
 * EPOCH_END is sent with flags bit 0 set, and ``epoch_incomplete`` is counted.

@@ -1,5 +1,5 @@
 // ============================================================================
-// flow_table_model.sv : flow table key port and empty stand-in
+// flow_table_model.sv : flow table key port, allocation and empty stand-in
 // ============================================================================
 
 `timescale 1ns/1ps
@@ -7,25 +7,25 @@
 module flow_table_model #(
   parameter int LATENCY = 2
 ) (
-  input  logic         clk,
-  input  logic         ft_key_rd_valid,
-  input  logic         ft_key_rd_tag,
-  input  logic [11:0]  ft_key_rd_index,
-  output logic         ft_key_rd_hit,
-  output logic [103:0] ft_key_rd_key,
-  input  logic         ft_init_start,
-  input  logic         ft_empty_start,
-  input  logic         ft_empty_tag,
-  output logic         ft_empty_done,
-  output logic         ft_init_done,
-  input  logic [12:0]  flow_limit
+  input  logic             clk,
+  input  logic             ft_key_rd_valid,
+  input  logic             ft_key_rd_tag,
+  input  logic [11:0]      ft_key_rd_index,
+  output logic             ft_key_rd_hit,
+  output logic [103:0]     ft_key_rd_key,
+  input  logic             ft_init_start,
+  input  logic             ft_empty_start,
+  input  logic             ft_empty_tag,
+  output logic             ft_empty_done,
+  output logic             ft_init_done,
+  output logic [1:0][12:0] ft_allocated
 );
 
+  // Indices below allocated[t] are taken, as in the table
   logic [103:0] keys [2][4096];
-  bit           valid [2][4096];
+  int           allocated [2];
   int           empties [2];
   int           inits = 0;
-  logic [12:0]  sampled [2];
 
   logic [LATENCY:0] pipe_valid;
   logic [104:0]     pipe [LATENCY+1];
@@ -33,7 +33,8 @@ module flow_table_model #(
 
   initial begin
     ft_init_done = 1'b1;
-    foreach (valid[t, i]) valid[t][i] = 1'b0;
+    allocated[0] = 0;
+    allocated[1] = 0;
     empties[0] = 0;
     empties[1] = 0;
   end
@@ -41,21 +42,19 @@ module flow_table_model #(
   // Result appears LATENCY cycles after the request cycle
   always @(posedge clk) begin
     cycle++;
-    pipe[0] <= {valid[ft_key_rd_tag][ft_key_rd_index], keys[ft_key_rd_tag][ft_key_rd_index]};
+    pipe[0] <= {int'(ft_key_rd_index) < allocated[ft_key_rd_tag], keys[ft_key_rd_tag][ft_key_rd_index]};
     for (int i = 1; i <= LATENCY; i++) pipe[i] <= pipe[i-1];
     ft_empty_done <= 1'b0;
     if (cycle == init_at) ft_init_done <= 1'b1;
     if (ft_init_start) begin
       ft_init_done <= 1'b0;
       init_at = cycle + 200 + $urandom % 600;
-      foreach (valid[t, i]) valid[t][i] = 1'b0;
-      sampled[0] = flow_limit;
-      sampled[1] = flow_limit;
+      allocated[0] = 0;
+      allocated[1] = 0;
       inits++;
     end
     if (ft_empty_start) begin
-      for (int i = 0; i < 4096; i++) valid[ft_empty_tag][i] = 1'b0;
-      sampled[ft_empty_tag] = flow_limit;
+      allocated[ft_empty_tag] = 0;
       empties[ft_empty_tag]++;
       done_at = cycle + 5 + $urandom % 20;
     end
@@ -63,5 +62,7 @@ module flow_table_model #(
   end
 
   assign {ft_key_rd_hit, ft_key_rd_key} = pipe[LATENCY-1];
+  assign ft_allocated[0] = 13'(allocated[0]);
+  assign ft_allocated[1] = 13'(allocated[1]);
 
 endmodule

@@ -38,14 +38,29 @@ plant arbiter_splits_records usb_bridge.sv tb_usb_bridge \
   "if ((out_taken && out_last) || !rec_request)" "if (out_taken || !rec_request)"
 plant swept_counter_drops_event counter_block.sv tb_counter_block \
   "pending_event[p][i] <= EVENT_BITS'(port_events[p][i]);" "pending_event[p][i] <= '0;"
+plant shadow_two_cycles_late counter_block.sv tb_counter_block \
+  "  always_ff @(posedge clk) begin
+    if (valid_s2) shadow[index_s2] <= sum;
+  end" "  logic [1:0]                 late_valid;
+  logic [1:0][INDEX_BITS-1:0] late_index;
+  logic [1:0][31:0]           late_sum;
+
+  always_ff @(posedge clk) begin
+    late_valid <= {late_valid[0], valid_s2};
+    late_index <= {late_index[0], index_s2};
+    late_sum   <= {late_sum[0], sum};
+    if (late_valid[1]) shadow[late_index[1]] <= late_sum[1];
+  end"
 plant quiescence_ignores_rmw epoch_ctrl.sv tb_epoch_ctrl \
   "idle[t]        <= pkt_balance[t] == '0 && rmw_balance[t] == '0" "idle[t]        <= pkt_balance[t] == '0"
 plant banks_swapped readout_engine.sv tb_host_top \
   "assign word_data  = buffered[slot[4]];" "assign word_data  = buffered[!slot[4]];"
 plant deadline_ignored readout_engine.sv tb_host_top \
   "assign trip = deadline && !clear_only;" "assign trip = 1'b0;"
+plant allocation_of_other_tag readout_engine.sv tb_host_top \
+  "flows         <= ft_allocated[pending_tag];" "flows         <= ft_allocated[!pending_tag];"
 plant oe_not_reset usb_fifo_phy.sv tb_host_xcheck \
-  "      usb_oe_n  <= 1'b1;
-      usb_rd_n  <= 1'b1;" "      usb_rd_n  <= 1'b1;"
+  "      state     <= IDLE;
+      oe_n      <= 1'b1;" "      state     <= IDLE;"
 
 exit $status

@@ -37,6 +37,7 @@ module tb_host_top;
   logic [GROUPS-1:0] trk_inserted = '0, trk_inserted_tag = '0;
   logic [1:0]        ro_valid, ro_ready, ro_mode, ro_rdata_valid;
   logic [1:0][19:0]  ro_addr;
+  logic [1:0][12:0]  ft_allocated;
   logic [1:0][35:0]  ro_rdata;
   logic         ft_key_rd_valid, ft_key_rd_tag, ft_key_rd_hit, ft_init_start, ft_empty_start, ft_empty_tag, ft_empty_done;
   logic         ft_init_done;
@@ -94,6 +95,7 @@ module tb_host_top;
   Record       readout [$];
   logic [31:0] last_read;
   int          responses_seen = 0;
+  int          banks_received = 0;
 
   task automatic write_reg(input logic [15:0] addr, input logic [31:0] data);
     response_t response;
@@ -151,6 +153,7 @@ module tb_host_top;
           end
         end else if (partial[0] >= 8'hB0 && partial[0] <= 8'hBF && partial[0] != 8'hB5) begin
           Record record;
+          if (partial[0] == 8'hB2) banks_received++;
           record = new;
           record.bytes = partial;
           readout.push_back(record);
@@ -212,7 +215,8 @@ module tb_host_top;
     if (c == PORTS*PORT_CNT + GC_SWAP_DELAYED)     return 0;
     if (c == PORTS*PORT_CNT + GC_EPOCH_INCOMPLETE) return incomplete_readouts;
     if (c == PORTS*PORT_CNT + GC_EPOCHS)           return finished_readouts;
-    if (c == PORTS*PORT_CNT + GC_READOUT_WORDS)    return g_sram[0].u_sram.reads + g_sram[1].u_sram.reads;
+    // A pair read but not sent before the deadline does not count
+    if (c == PORTS*PORT_CNT + GC_READOUT_WORDS)    return 32 * banks_received;
     return totals[c];
   endfunction
 
@@ -228,11 +232,9 @@ module tb_host_top;
     expected.push_back(record);
 
     for (int i = 0; i < flows; i++) begin
-      if (u_flows.valid[tag][i]) begin
-        record = new;
-        put(record.bytes, {8'hB1, 16'(i), u_flows.keys[tag][i]}, 16);
-        expected.push_back(record);
-      end
+      record = new;
+      put(record.bytes, {8'hB1, 16'(i), u_flows.keys[tag][i]}, 16);
+      expected.push_back(record);
     end
 
     for (int pair = 0; pair < flows * 8; pair++) begin
@@ -302,11 +304,23 @@ module tb_host_top;
   // Content of one epoch
   // ==========================================================================
 
-  task automatic fill_epoch(input bit tag, input int keys, input int flows);
-    for (int i = 0; i < keys; i++) begin
-      u_flows.valid[tag][i] = 1'b1;
-      u_flows.keys[tag][i]  = {$urandom, $urandom, $urandom, 8'($urandom)};
+  // Accesses to words above the allocated flows of each tag, taken at the fill
+  int accesses_above [2];
+
+  function automatic int touched_above(input bit tag, input int flows);
+    int count = 0;
+    for (int a = flows * 128; a < (1 << 19); a++) begin
+      if (g_sram[0].u_sram.touched.exists({tag, 19'(a)})) count += g_sram[0].u_sram.touched[{tag, 19'(a)}];
+      if (g_sram[1].u_sram.touched.exists({tag, 19'(a)})) count += g_sram[1].u_sram.touched[{tag, 19'(a)}];
     end
+    return count;
+  endfunction
+
+  // Flows 0 to flows - 1 are allocated, and only their words hold data
+  task automatic fill_epoch(input bit tag, input int flows);
+    u_flows.allocated[tag] = flows;
+    for (int i = 0; i < flows; i++) u_flows.keys[tag][i] = {$urandom, $urandom, $urandom, 8'($urandom)};
+    accesses_above[tag] = touched_above(tag, flows);
     for (int b = 0; b < 2; b++)
       for (int a = 0; a < flows * 128; a++)
         if (($urandom % 4) != 0) begin
@@ -329,6 +343,21 @@ module tb_host_top;
     end
     return count;
   endfunction
+
+  task automatic check_clean(input bit tag, input int flows, input string name);
+    if (nonzero_words(tag, flows) != 0) fail($sformatf("%s half not clean", name));
+    if (touched_above(tag, flows) != accesses_above[tag])
+      fail($sformatf("%s touched words of flow %0d or above", name, flows));
+  endtask
+
+  task automatic full_epoch(input bit tag, input int epoch, input int flows);
+    string name;
+    name = $sformatf("epoch %0d", epoch);
+    build_expected(tag, epoch, flows);
+    compare_epoch(name);
+    finished_readouts++;
+    check_clean(tag, flows, name);
+  endtask
 
   // One packet of the old tag finishes only after the swap
   int done_cycle = 0, cycle = 0;
@@ -364,7 +393,6 @@ module tb_host_top;
   // ==========================================================================
 
   initial begin
-    int flows;
     void'($urandom(SEED));
     #300;
     core_rst_n = 1'b1;
@@ -394,10 +422,15 @@ module tb_host_top;
     read_reg(REG_CONTROL, 32'h3);
     write_reg(REG_EPOCH_PERIOD, PERIOD);
     read_reg(REG_EPOCH_PERIOD, PERIOD);
+    read_reg(REG_FLOW_LIMIT, SPAN_FLOWS);
     write_reg(REG_FLOW_LIMIT, 0);
-    read_reg(REG_FLOW_LIMIT, 1);
+    read_reg(REG_FLOW_LIMIT, SPAN_FLOWS);
     write_reg(REG_FLOW_LIMIT, 5000);
-    read_reg(REG_FLOW_LIMIT, 4096);
+    read_reg(REG_FLOW_LIMIT, SPAN_FLOWS);
+    write_reg(REG_FLOW_LIMIT, SPAN_FLOWS + 1);
+    read_reg(REG_FLOW_LIMIT, SPAN_FLOWS);
+    write_reg(REG_FLOW_LIMIT, 1);
+    read_reg(REG_FLOW_LIMIT, 1);
     write_reg(REG_FLOW_LIMIT, 2);
     read_reg(REG_FLOW_LIMIT, 2);
     read_reg(REG_CLEAR_MARGIN, 1048576);
@@ -442,20 +475,18 @@ module tb_host_top;
     read_reg(REG_GLOBAL_CNT + 16'(GC_USB_BAD_COMMAND), 2);
 
     // ------------------------------------------------------------ epoch 0
-    // Tag 0 was sampled at init, so the span limits its readout
-    fill_epoch(1'b0, 3, SPAN_FLOWS);
+    // FLOW_LIMIT stays at 2, below most allocation counts used here, as after
+    // a write that lowers it during an epoch. The readout follows the count.
+    fill_epoch(1'b0, 3);
     fork packet_across_swap(); join_none
     wait (dut.readout_start);
     if (done_cycle == 0 || cycle <= done_cycle) fail("readout started before the old tag drained");
-    build_expected(1'b0, 0, SPAN_FLOWS);
-    compare_epoch("epoch 0");
-    finished_readouts++;
-    if (nonzero_words(1'b0, SPAN_FLOWS) != 0) fail("epoch 0 half not clean");
+    full_epoch(1'b0, 0, 3);
     if (u_trackers.clears[0] != 2 || u_flows.empties[0] != 1) fail("epoch 0 trackers or table not emptied");
 
     // ------------------------------------------------------------ epoch 1
     // The host stops reading, so the deadline turns the rest clear-only
-    fill_epoch(1'b1, 2, SPAN_FLOWS);
+    fill_epoch(1'b1, SPAN_FLOWS);
     counter_burst(10);
     wait (dut.readout_start);
     u_host.host_reading = 1'b0;
@@ -463,7 +494,8 @@ module tb_host_top;
     wait (dut.u_readout_engine.incomplete);
     incomplete_readouts++;
     wait (dut.readout_clean);
-    if (nonzero_words(1'b1, SPAN_FLOWS) != 0) fail("epoch 1 half not clean after clear-only");
+    check_clean(1'b1, SPAN_FLOWS, "epoch 1");
+    if (u_flows.empties[1] != 1) fail("epoch 1 table not emptied");
     repeat (PERIOD / 4) @(posedge clk_core);
     u_host.host_reading = 1'b1;
     begin
@@ -484,41 +516,53 @@ module tb_host_top;
     finished_readouts++;
 
     // ------------------------------------------------------------ epoch 2
-    // Tag 0 sampled FLOW_LIMIT = 2 when it was emptied
-    flows = 2;
-    fill_epoch(1'b0, 2, flows);
+    fill_epoch(1'b0, 5);
     counter_burst(10);
     wait (dut.readout_start);
-    build_expected(1'b0, 2, flows);
-    compare_epoch("epoch 2");
-    finished_readouts++;
-    if (nonzero_words(1'b0, flows) != 0) fail("epoch 2 half not clean");
+    full_epoch(1'b0, 2, 5);
 
     // ------------------------------------------------------------ epoch 3
     // Readout disabled, the half is cleared without records
     write_reg(REG_CONTROL, 32'h1);
-    fill_epoch(1'b1, 2, flows);
+    fill_epoch(1'b1, 4);
     wait (dut.readout_start);
     wait (dut.readout_clean);
-    if (nonzero_words(1'b1, flows) != 0) fail("epoch 3 half not clean");
+    check_clean(1'b1, 4, "epoch 3");
     repeat (2000) @(posedge clk_core);
     if (readout.size() != 0) fail("records sent with readout disabled");
     finished_readouts++;
+    write_reg(REG_CONTROL, 32'h3);
+
+    // ------------------------------------------------------------ epoch 4
+    // No flow allocated
+    fill_epoch(1'b0, 0);
+    wait (dut.readout_start);
+    full_epoch(1'b0, 4, 0);
+
+    // ------------------------------------------------------------ epoch 5
+    // Every flow of the span allocated
+    fill_epoch(1'b1, SPAN_FLOWS);
+    counter_burst(10);
+    wait (dut.readout_start);
+    full_epoch(1'b1, 5, SPAN_FLOWS);
 
     read_reg(REG_GLOBAL_CNT + 16'(GC_EPOCH_INCOMPLETE), 1);
     read_reg(REG_GLOBAL_CNT + 16'(GC_SWAP_DELAYED), 0);
-    read_reg(REG_GLOBAL_CNT + 16'(GC_EPOCHS), 4);
-    read_reg(REG_GLOBAL_CNT + 16'(GC_READOUT_WORDS), g_sram[0].u_sram.reads + g_sram[1].u_sram.reads);
-    read_reg(REG_EPOCH_NUMBER, 4);
+    read_reg(REG_GLOBAL_CNT + 16'(GC_EPOCHS), 6);
+    read_reg(REG_GLOBAL_CNT + 16'(GC_READOUT_WORDS), 32 * banks_received);
+    read_reg(REG_EPOCH_NUMBER, 6);
 
-    $display("tb_host_top: %0d responses, %0d errors", responses_seen, errors);
+    // Bus errors of the FIFO bridge model count as well
+    errors += u_host.errors;
+    $display("tb_host_top: %0d responses, %0d BANKS records, %0d SRAM words read, %0d errors", responses_seen,
+             banks_received, g_sram[0].u_sram.reads + g_sram[1].u_sram.reads, errors);
     if (errors != 0) $fatal(1, "tb_host_top FAILED");
     $display("tb_host_top PASSED");
     $finish;
   end
 
   initial begin
-    #8ms;
+    #12ms;
     $fatal(1, "tb_host_top TIMEOUT");
   end
 

@@ -43,7 +43,8 @@ module tb_host_xcheck;
     .trk_pushed(1'b0), .trk_pushed_tag(1'b0), .trk_inserted(16'h0000), .trk_inserted_tag(16'h0000),
     .ro_valid, .ro_ready(2'b11), .ro_addr, .ro_mode, .ro_rdata_valid(2'b00), .ro_rdata('0),
     .ft_key_rd_valid, .ft_key_rd_tag, .ft_key_rd_index, .ft_key_rd_hit(1'b0), .ft_key_rd_key('0),
-    .ft_init_start, .ft_empty_start, .ft_empty_tag, .ft_empty_done(1'b0), .ft_init_done(1'b1),
+    .ft_init_start, .ft_empty_start, .ft_empty_tag, .ft_empty_done(1'b0), .ft_allocated('0),
+    .ft_init_done(1'b1),
     .trk_rd_valid, .trk_rd_tag, .trk_rd_group, .trk_rd_index, .trk_rd_entry('0), .trk_rd_count(7'd0),
     .trk_clear_valid, .trk_clear_tag);
 
@@ -72,9 +73,11 @@ module tb_host_xcheck;
   end
 
   initial begin
+    // Release each reset at a falling edge. A release on the rising edge
+    // races the flops, and the race can hide a register left unreset.
     #100;
-    @(posedge clk_core) core_rst_n = 1'b1;
-    @(posedge usb_clk) usb_rst_n = 1'b1;
+    @(negedge clk_core) core_rst_n = 1'b1;
+    @(negedge usb_clk) usb_rst_n = 1'b1;
     repeat (2000) @(posedge clk_core);
     if (!init_done) begin
       $display("ERROR init not done");

@@ -10,7 +10,7 @@ The CI test command is:
 
     $ make ci
 
-It checks the pin plan against the Trellis database, lints both variants with Verilator, runs the model's unit tests, runs the sixteen short top-level cases of both variants under Verilator against the reference model, synthesizes both variants with yosys (`read_slang`, `synth_ecp5 -nowidelut`), packs both for the device with nextpnr-ecp5, plants the seeded faults of `tests/faults/faults.tsv`, each of which must be caught, and routes the hold plant of `tests/cases/hold_plant/`, on which the hold check must fail. `.ci/run` installs what this needs from Debian (make, Python with pytest, g++) and expects yosys, nextpnr-ecp5 and Verilator on the PATH.
+It checks the pin plan against the Trellis database, lints both variants with Verilator, runs the model's unit tests, runs the sixteen short top-level cases of both variants under Verilator against the reference model, runs the eleven unit testbenches of `tb/unit/` (`make test-unit`, Verilator and Icarus Verilog), synthesizes both variants with yosys (`read_slang`, `synth_ecp5 -nowidelut`), packs both for the device with nextpnr-ecp5, plants the seeded faults of `tests/faults/faults.tsv`, each of which must be caught, and routes the hold plant of `tests/cases/hold_plant/`, on which the hold check must fail. `.ci/run` installs what this needs from Debian (make, Python with pytest, g++, Icarus Verilog where no newer one is on the PATH) and expects yosys, nextpnr-ecp5 and Verilator on the PATH.
 
 The following targets run outside CI.
 
@@ -87,9 +87,8 @@ Each item has its reason. A target missed here is not eased.
 6. flow/check_hold.py does not credit the shared part of two fabric-routed clock paths, treats 133 logic outputs without an SDF arc as constants, matches no clock edges and does not check paths between two outputs of one PLL.
 7. fwd_line_rate_b stands for the clock pairing of +100 ppm against -100 ppm by receive offsets of +200 and -200 ppm against the nominal transmit clock, because the testbench cannot offset the reference.
 8. Several units are larger than their estimate: the host side measures about 5,300 LUTs against 2,500, the flow table 2,770 against 2,500 with its stash, a tracker about 530 against 400 and a hop lane about 640 against 600. Others are smaller, and the totals stay under the estimate.
-9. The unit benches `tb_counter_block` and `tb_host_top` of `tb/unit/host/` fail: the first still expects counter reads without the shadow-copy lag, and the second does not build since host_top took the allocated flow count. They are not part of CI, and the top-level cases cover both units.
-10. A core reset in the middle of an MDIO transaction cuts the frame, so the PHY may take the next preamble as the rest of it, and a write issued within about 100 ns after a read completes could drive mdio while a PHY still does. Neither case is tested.
-11. Counter reads lag their events by up to 149 core cycles (Interface document, section 6).
-12. The boot from the flash image and the fallback to variant A were not tried on a device. tools/check_flash.py decodes the jump, the CRCs and the next boot address of each image, but what the device does with them rests on the Trellis database and the sysCONFIG usage guide.
-13. The testbench runs at 45 to 100 device-us per second, so churn_3000 and swap_full_table take about two hours each, over the 90 minutes aimed at.
-14. Double-tagged VLAN frames are not parsed yet; they count as `not_ipv4`.
+9. A core reset in the middle of an MDIO transaction cuts the frame, so the PHY may take the next preamble as the rest of it, and a write issued within about 100 ns after a read completes could drive mdio while a PHY still does. Neither case is tested.
+10. Counter reads lag their events by up to 149 core cycles (Interface document, section 6).
+11. The boot from the flash image and the fallback to variant A were not tried on a device. tools/check_flash.py decodes the jump, the CRCs and the next boot address of each image, but what the device does with them rests on the Trellis database and the sysCONFIG usage guide.
+12. The testbench runs at 45 to 100 device-us per second, so churn_3000 and swap_full_table take about two hours each, over the 90 minutes aimed at.
+13. Double-tagged VLAN frames are not parsed yet; they count as `not_ipv4`.
