@@ -39,6 +39,9 @@ Every check that the project runs was given a bad input once and seen to fail. T
 | `model/check.py`, KEY order within the free admission order | the swap_full_table A run with `LOOKUP_REORDER` set to 0 (the exact comparison of before); a KEY record moved by eight places; an unknown key; a missing key | exit 1: "epoch 1: KEY records differ at indices [4085, 4086]", 65968 passed, 1 failed; the tests of `tests/model/test_key_order.py` fail on the others |
 | `tools/bank_load.py --bursts` | the option ignored, so that the two bursts of a case make one window; a burst with no bin of the SRAM models | `test_bursts_reported_apart` and `test_burst_without_bins_fails` of `tests/model/test_bank_load.py` failed, 2 failed, 5 passed |
 | `tools/check_flash.py`, next boot addresses | an image built from A packed with `--bootaddr 0x000000` and B with `--bootaddr 0x800000` (swapped) from the 027678a seed 1 builds | exit 1: "golden next boot address 0x000000 is 0x800000" and "primary next boot address 0x800000 is 0x000000", 21 passed, 2 failed |
+| `tb/unit/host/tb_counter_block.sv`, lag bound | a shadow copy written two cycles late (`shadow_two_cycles_late` of `tb/unit/host/mutants.sh`); a read value plus one; a counter block that never answers | "ERROR register read of counter 0: 00001660, expected 00001661 to 00001678"; "... is no total of the last 149 cycles"; "... not answered in 1000 cycles" |
+| `tb/unit/host/tb_host_top.sv`, readout over the allocated flows | the allocated count of the other tag (`allocation_of_other_tag`); a readout of one flow too many | "ERROR epoch 0: 19 records, 46 expected"; "ERROR epoch 1 touched words of flow 16 or above" |
+| `tb/unit/run_all.sh` (`make test-unit`) | the two host benches before their update; `UNIT_LIMIT=5` | "FAIL counter_block" and "FAIL host_top", make stopped with Error 1; five benches failed on the time limit |
 | `tools/stage.py` | an input pattern that matches no file | exit: "input ... matches no file" |
 
 The last row was run by hand: `python3 tools/stage.py --name x --inputs nothing/*.sv -- true`.
