@@ -13,7 +13,7 @@ RTL_FILES := $(shell sed -e 's/\#.*//' flow/files.f)
 PRIMITIVES := tb/models/ehxplll.sv tb/models/iddrx1f.sv tb/models/oddrx1f.sv tb/models/io_reg.sv tb/models/bb.sv
 
 .PHONY: ci lint test-model test-tb test-unit synth pack constraints faults hold-plant \
-        fault-check-rtl fault-check-constraints model full pnr
+        fault-check-rtl fault-check-constraints model full pnr ooc
 
 # ================================================================ CI
 ci: constraints lint test-model
@@ -75,5 +75,15 @@ pnr: build/synth/a.json
 
 full:
 	flow/full.sh
+
+# ---------------------------------------------------------------- units out of context
+OOC_UNITS := parser hop_lane lane_event_arbiter rmw_arbiter update_engine engine_path sram_ctrl \
+             sram_bank flow_table tracker_array host_top mac_port rgmii_tx forward_unit
+
+ooc:
+	$(MAKE) -k -j3 $(addprefix ooc-,$(OOC_UNITS))
+
+ooc-%: FORCE
+	flow/ooc.sh $*
 
 FORCE:

@@ -17,6 +17,7 @@ The following targets run outside CI.
 | Target | What it does |
 |---|---|
 | `make model` | runs the two Murphi models with rumur (Debian package `rumur`) |
+| `make ooc` | places and routes each core unit alone, out of context, against a target a third above its clock |
 | `make pnr` | places and routes variant A on seed 1 with the shell floorplan and runs every post-route check |
 | `make full` | every full-size result: both variants on four seeds with the post-route checks, the full-length cases, coverage, netlist and four-state runs, and the flash image |
 
@@ -81,7 +82,7 @@ Each item has its reason. A target missed here is not eased.
 
 1. Only the flip-flops and block RAMs of the shell are held in its regions, so application LUTs land in them and the fill of a region depends on the seed (76.2 to 81.3% of the host region's LUT sites on variant A, 72.3% on variant B seed 2, against the 70% limit). nextpnr-ecp5 admits one LSR net and one clock net per logic tile, and six attempts to hold the whole shell with its LUTs did not leave legalisation (`doc/floorplan.rst`, section 4). The cause for LUT clusters was not found without the placer's source.
 2. Release 1.0 is not made. `make full` was not run from a clean clone in one sitting; its parts were run at the commits named in section 2 and `runs/`. churn_3000 and swap_full_table were not finished in variant B, and swap_full_table was checked again with the corrected KEY order rule rather than simulated again.
-3. The core clock keeps 0.7% to 16% over 90 MHz on the eight builds (90.6 MHz on variant B seed 1), so a later change can tip a seed over. The units changed in the last rounds (tracker heap, RMW arbiter, engine input entries, forwarding input) were not timed alone again: the out-of-context run of the tracker array congested and did not finish routing. A run can still stay in strict legalisation, which the time limit turns into a failure; the last three netlists legalised on every seed.
+3. The core clock keeps 0.7% to 16% over 90 MHz on the eight builds (90.6 MHz on variant B seed 1), so a later change can tip a seed over. Out of context at 8a333d7 (`make ooc`, `runs/units.md`), tracker_array reaches 105.0 to 111.4 MHz and the core side of host_top 110.5 to 117.4 MHz on three seeds, against the 120 MHz that a third of margin asks; every other unit passes. The tracker's worst path is the 72-bit heap compare behind the block RAM output, and the host's the register read decode and the counter selection. A run can still stay in strict legalisation, which the time limit turns into a failure; the last three netlists legalised on every seed.
 4. The full-length flow, overload and forwarding runs were made on 9b632a3, and the rate points, coverage, netlist and four-state runs on 4b885da. The later commits register the RMW arbiter's output, the transmit reset of each port and the forwarding input; the 32 short cases pass on them, but the full-length cases were not repeated.
 5. The interface checks rest on assumed external figures (PHY, SRAM, USB bridge, board) and on nextpnr's timing model, which gives the global clock network no delay and a DELAYG a fixed 0.10 ns; the DELAYG step is an assumed 25 ps. Every assumed figure must be replaced by its data sheet or board value (`doc/io_budget.rst`, section 8).
 6. flow/check_hold.py does not credit the shared part of two fabric-routed clock paths, treats 133 logic outputs without an SDF arc as constants, matches no clock edges and does not check paths between two outputs of one PLL.

@@ -1,6 +1,130 @@
 # Units Timed Alone
 
-Each unit was synthesized alone and placed and routed out of context, with the target a third above its clock: 120 MHz for the 90 MHz core units, 166 MHz for the 125 MHz units and 80 MHz for the 60 MHz USB side. The commands were:
+## 1 Method
+
+Each unit is synthesized alone and placed and routed out of context by `flow/ooc.sh <unit> [seed]`, with the target a third above its clock: 120 MHz for the 90 MHz core clock, 166 MHz for the 125 MHz receive and transmit clocks and 80 MHz for the 60 MHz USB clock. `make ooc` runs the fourteen units of table 2.1, three at a time. The two tool steps are:
+
+    yosys -p "read_verilog -lib +/ecp5/cells_sim.v" \
+          -p "read_slang <yosys datdir>/ecp5/cells_bb.v rtl/tsa_pkg.sv <unit files> --top <unit>" \
+          -p "synth_ecp5 -nowidelut -top <unit> -json netlist.json"
+    nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --seed <N> \
+          --threads 1 --lpf unit.lpf --lpf-allow-unconstrained --freq <target> --report report.json
+
+A unit with I/O cell primitives (DELAYG, IDDRX1F, ODDRX1F, I/O register flops, bidirectional pins) cannot be placed with bare ports. Its I/O cell ports are given pads by `iopadmap` before synthesis and their sites and I/O standards from `constraints/tsa.lpf`, renamed to the unit's ports. These are the USB data, RXF#, TXE#, RD#, WR#, OE# and MDIO pins of host_top, the receive data and control of port 0 for mac_port, the transmit pins of port 0 for rgmii_tx and the SRAM A pins for sram_bank. Clock ports stay top-level ports, because a pad in front of a clock moves its FREQUENCY constraint to the pad side. On host_top this left usb_clk at nextpnr's default of 12 MHz in a trial run.
+
+With an LPF, nextpnr checks every port for a pin, also the ports that stay ports out of context, so the runs need `--lpf-allow-unconstrained`. The script checks instead that the number of placed TRELLIS_IO equals the number of LOCATE lines. It fails when synthesis fails, when nextpnr stops before routing is complete or passes 2,400 s (`OOC_TIME_LIMIT`), when the pad count differs, when a listed clock has no Max frequency line after routing, is constrained at another figure or misses its target, when nextpnr times a clock that is not listed, and when nextpnr ends with an error although every clock passed.
+
+A path from or to a top-level port is not timed out of context. The pair of rmw_arbiter and update_engine is therefore timed as `engine_path` (`flow/engine_path.sv`), which takes the lane requests, the slot signal and the read data through flops, as they arrive in the chip.
+
+## 2 Results
+
+### 2.1 Runs at 8a333d7
+
+All runs were made on commit 8a333d7 with yosys 0.69 and nextpnr-ecp5 0.11.1. Seed 1 is the run of `make ooc`, and seeds 2 and 3 were run for the two units that missed. The results are listed in the next table. LUT4 and CCU2C are yosys cell counts, and a CCU2C holds two LUTs.
+
+| Unit | LUT4 | CCU2C | FF | DP16KD | Target | Achieved | Seed | Commit |
+|---|---|---|---|---|---|---|---|---|
+| parser | 640 | 84 | 1,025 | 3 | 120 MHz | 145.6 MHz | 1 | 8a333d7 |
+| hop_lane | 540 | 83 | 912 | 0 | 120 MHz | 189.3 MHz | 1 | 8a333d7 |
+| lane_event_arbiter | 1,253 | 0 | 140 | 0 | 120 MHz | 169.6 MHz | 1 | 8a333d7 |
+| rmw_arbiter | 387 | 0 | 74 | 0 | 120 MHz | 192.8 MHz | 1 | 8a333d7 |
+| update_engine | 631 | 37 | 1,243 | 0 | 120 MHz | 164.6 MHz | 1 | 8a333d7 |
+| engine_path (rmw_arbiter with update_engine) | 1,021 | 37 | 1,834 | 0 | 120 MHz | 160.5 MHz | 1 | 8a333d7 |
+| sram_ctrl | 81 | 0 | 435 | 0 | 120 MHz | 273.3 MHz | 1 | 8a333d7 |
+| sram_bank, 59 pins | 747 | 37 | 1,888 | 0 | 120 MHz | 157.7 MHz | 1 | 8a333d7 |
+| flow_table | 2,698 | 36 | 2,111 | 70 | 120 MHz | 151.5 MHz | 1 | 8a333d7 |
+| tracker_array | 5,120 | 1,411 | 6,867 | 32 | 120 MHz | **111.4 MHz** | 1 | 8a333d7 |
+| tracker_array | (same) | | | | 120 MHz | **105.0 MHz** | 2 | 8a333d7 |
+| tracker_array | (same) | | | | 120 MHz | **108.0 MHz** | 3 | 8a333d7 |
+| host_top, core side, 14 pins | 3,513 | 890 | 3,888 | 4 | 120 MHz | **117.4 MHz** | 1 | 8a333d7 |
+| host_top, USB side | (same) | | | | 80 MHz | 87.6 MHz | 1 | 8a333d7 |
+| host_top, core side | (same) | | | | 120 MHz | **110.5 MHz** | 2 | 8a333d7 |
+| host_top, USB side | (same) | | | | 80 MHz | 81.9 MHz | 2 | 8a333d7 |
+| host_top, core side | (same) | | | | 120 MHz | **115.3 MHz** | 3 | 8a333d7 |
+| host_top, USB side | (same) | | | | 80 MHz | 87.8 MHz | 3 | 8a333d7 |
+| mac_port, receive clock, 5 pins | 316 | 54 | 419 | 1 | 166 MHz | 213.3 MHz | 1 | 8a333d7 |
+| mac_port, core side | (same) | | | | 120 MHz | 195.7 MHz | 1 | 8a333d7 |
+| rgmii_tx, 6 pins | 207 | 6 | 61 | 0 | 166 MHz | 276.9 MHz | 1 | 8a333d7 |
+| forward_unit, receive clock | 395 | 88 | 391 | 1 | 166 MHz | 206.7 MHz | 1 | 8a333d7 |
+| forward_unit, transmit clock | (same) | | | | 166 MHz | 196.5 MHz | 1 | 8a333d7 |
+
+Since the runs of section 5, `git log` shows changes to the tracker heap (c2c1fcf), the RMW arbiter (1e9b7e6, 436c147), the update engine (e3f6b20, 1e9b7e6), and so sram_bank, which holds it, the host side (7ff4f92, 9b632a3, 40dd198, fe2cab0), the transmit MAC (4b885da), the receive MAC and its clock monitor (785262f, 40b38df, 5901c0d) and the hop lane (16c6ff3). The forwarding unit (785262f to 027678a) had not been timed alone before. Parser, lane_event_arbiter, sram_ctrl and flow_table have not changed since their last runs and were timed again by `make ooc`. The unchanged parser and event arbiter now give 145.6 and 169.6 MHz against 164.7 and 178.3 MHz in section 5, whose synthesis command read no cell library. That difference was not looked into.
+
+Every unit but two meets its target on seed 1. tracker_array misses on all three seeds, and host_top misses on the core side on all three seeds.
+
+## 3 Misses
+
+### 3.1 tracker_array
+
+Since c2c1fcf both heap compares (`data_less`, `right_first`) are taken from `memory_data`, the block RAM output, one cycle early and registered. The worst path of every seed runs from a DP16KD output through the 72-bit compare chain into one of these flops. Seed 1 reports:
+
+    clk-to-q  4.10  4.10 Source g_tracker[2].u_heap.heap.0.0.DOA2
+     routing  1.14  5.24 Net g_tracker[2].u_heap.memory_data[2] (13,46) -> (10,47)
+       logic  0.33  7.83 Source $nextpnr_CCU2C_169$CCU2_COMB0.F
+     routing  0.85  8.68 Net g_tracker[2].u_heap.right_first_TRELLIS_FF_Q_DI_LUT4_Z_D (19,47) -> (19,56)
+       setup  0.00  8.98 Source g_tracker[2].u_heap.right_first_TRELLIS_FF_Q.DI
+    6.87 ns logic, 2.11 ns routing
+
+The path holds the block RAM, one carry chain of 37 CCU2C and one LUT4. Routing takes 23%, 28% and 37% of the path on seeds 1 to 3, so the miss is one of logic depth, not congestion: the block RAM clock-to-output of 4.10 ns alone is half of the 8.33 ns period. Seed 3 starts at bit 39 and runs 17 cells, with 2.91 ns of routing from the block RAM. All three seeds routed, in 492 to 1,003 s. The earlier run that did not finish routing had given 103.1 MHz after placement.
+
+The proposed change splits each compare at bit 16. The low 16 bits are still compared from the memory output and registered, and that result enters a 57-bit compare of the high bits of `data` as its least significant bit in the next cycle. The state terms of the write select are registered a cycle ahead (`up_compare`, `deciding`), and every choice that no compare of the cycle makes is held in a `fallback` word, so the compares no longer pass the state decode. Heap operations keep their cycle counts. The change was first tried on a copy outside the RTL, which gave the figures of the next table, in MHz, with the first attempt and a rejected variant.
+
+| RTL | LUT4 | CCU2C | FF | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|---|---|
+| 8a333d7 | 5,120 | 1,411 | 6,867 | 111.4 | 105.0 | 108.0 |
+| compare split at bit 16 | 5,156 | 1,411 | 6,867 | 120.8 | 112.8 | not run |
+| split and state terms registered (proposed) | 5,128 | 1,411 | 6,899 | 120.4 | 122.3 | 120.3 |
+| as proposed, with two kept selects in front of `write_data` | 6,266 | 1,411 | 6,899 | 126.7 | 118.4 | 127.9 |
+
+With the split alone, seed 2 ran from the registered low result through the high chain and five LUT4 of state decode into `write_data`. With the proposed change the worst path (8.18 to 8.31 ns) runs from the low result through one LUT4, the high chain and four LUT4 into `write_data`, with 57% to 58% routing. The margin of 0.2% to 1.9% is thin. The kept selects cost 1,138 LUT4 and missed on seed 2, so they were dropped. The tracker unit bench (`make -C tb/unit/flow tracker_array` on the copy) passed 43,011 checks with the longest heap operation at 22 cycles, the bench's limit. An inverted low bit planted in a copy gave 34 errors, and a `fallback` without its state term gave 155.
+
+### 3.2 host_top
+
+On seeds 1 and 2 the worst path runs from the bridge's `is_write` flop, which selects `reg_addr`, through the range decode of the register file and the read of the group copy into `reg_rdata`. Seed 1 reports:
+
+    clk-to-q  0.40  0.40 Source u_usb_bridge.is_write_TRELLIS_FF_Q.Q
+     routing  0.99  1.38 Net reg_write (57,47) -> (58,44)
+       logic  0.33  3.15 Source $nextpnr_CCU2C_29$CCU2_COMB0.F
+     routing  1.14  4.29 Net u_register_file.reg_done_TRELLIS_FF_Q_DI_LUT4_Z_D_LUT4_Z_B[1] (58,45) -> (59,37)
+       setup  0.00  8.52 Source u_register_file.reg_rdata_TRELLIS_FF_Q_17.DI
+    2.21 ns logic, 6.31 ns routing
+
+The path holds one short carry chain and six LUT4 on seed 1, seven on seed 2, with 73% to 74% routing. On seed 3 the worst path runs from `sweep[0]` of the counter block through eight LUT4 of the 144-way selection of pending sums into `taken`, with 79% routing (1.84 ns logic, 6.84 ns routing). The USB side passes at 81.9 to 87.8 MHz, against 140.7 MHz before its pins moved into I/O cells. Its path runs from the command FIFO level to the FIFO state machine beside the pins and back to the response FIFO address, with 80% routing.
+
+The proposed change has two parts. The register file registers its read decode and the group copy in the cycle before `reg_valid`, when the bridge already holds `reg_addr` (state CMD_ACCESS), and the access cycle only ORs the selected register. Named registers are still read live. The counter block runs a second sweep register one step ahead, picks each port's next counter with this cycle's events added one cycle early, and picks the port in the second step. The global counters keep their one-step selection, because the host's own counters take increments that come late from the readout engine and the epoch control. The change was first tried on a copy outside the RTL, which gave the figures of the next table, in MHz for the core side.
+
+| RTL | LUT4 | CCU2C | FF | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|---|---|
+| 8a333d7 | 3,513 | 890 | 3,888 | 117.4 | 110.5 | 115.3 |
+| `reg_addr` registered in the bridge | 3,505 | 896 | 3,909 | 115.6 | not run | not run |
+| read decode registered, all counters selected in two steps | 3,880 | 1,038 | 4,159 | 115.1 | 123.1 | 121.1 |
+| read decode registered, port counters in two steps | 3,805 | 1,032 | 4,147 | 122.7 | 129.2 | 128.4 |
+| as above, byte sum shared with the pending update (proposed) | 3,853 | 944 | 4,147 | 128.9 | 137.8 | 131.2 |
+
+Registering `reg_addr` only moved the start of the same path to the new flop. With the global counters in two steps, seed 1 ran from the readout engine's `stage_bytes` through nine LUT4 and the adder behind the new global select into `global_next` (8.69 ns). The proposed change keeps the USB side at 84.7, 83.6 and 89.8 MHz and costs 340 LUT4, 54 CCU2C and 259 FF. Its counter selection now stands behind `port_events` and `port_bytes`, which are ports of host_top and so are not timed here. In the chip they come from the parser and `rx_status_count` of each port, and only a full build times that path.
+
+### 3.3 Checks of the proposed changes
+
+Both changes together were run through the top-level testbench with `python3 tb/run.py --variant both --jobs 2 --filelist <list with the three patched files>`, and all 32 short runs passed. Verilator lint with `flow/lint.vlt` is clean on both variants with the patched files. The host unit benches `tb_counter_block` and `tb_host_top` did not pass on 8a333d7 before they were brought up to date and were not used here. Neither change was placed in a full build.
+
+## 4 Check Seen Failing
+
+The script was given a bad input for each of its failure paths. The first four were made in copies of the tree, and the results are listed in the next table.
+
+| Bad input | Command | Output, exit status 1 in every case |
+|---|---|---|
+| rmw_arbiter target raised to 400 MHz | `flow/ooc.sh rmw_arbiter 1` | `clk  192.83 MHz  target 400 MHz, constrained at 400.00  FAIL` |
+| rmw_arbiter clock listed as `clock` | `flow/ooc.sh rmw_arbiter 1` | `clock  no Max frequency line  FAIL` and `clk  timed but not listed for the unit  FAIL` |
+| one LOCATE line too many for rgmii_tx (`rgmii_txd[4]`) | `flow/ooc.sh rgmii_tx 1` | `ooc: rgmii_tx has 6 pads placed against 7 located pins, FAIL` |
+| a missing semicolon in `rtl/rmw_arbiter.sv` | `flow/ooc.sh rmw_arbiter 1` | `ooc: rmw_arbiter synthesis failed, see build/ooc/rmw_arbiter_s1/synth.log` |
+| a time limit of 5 s | `OOC_TIME_LIMIT=5 flow/ooc.sh rmw_arbiter 9` | `ooc: rmw_arbiter seed 9 passed the time limit of 5 s, FAIL` |
+| an unknown unit | `flow/ooc.sh no_such_unit` | `ooc: unknown unit no_such_unit` |
+
+The misses of section 3 are real failures of the same check, and `make ooc` ended with status 2 for them.
+
+## 5 Earlier Runs
+
+The earlier runs are kept as they were recorded. Each unit was synthesized alone and placed and routed out of context with the same targets. The commands were:
 
     yosys -p "read_slang rtl/tsa_pkg.sv <unit files> --top <unit>; synth_ecp5 -nowidelut -top <unit> -json <unit>.json"
     nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --json <unit>.json --freq <target>
@@ -29,15 +153,14 @@ The runs were made on the unit sources as first committed: the parser, lane and 
 | async_fifo | 91 | 0 | 125 | 1 | | |
 | rgmii_tx | 204 | 0 | 60 | 0 | | |
 
-The rows marked with the stash, the idle-cycle schedule or the I/O cells were
-run on the later RTL of those changes (the flow table with the placer of
-runs/units.md and with the default placer, 136.9 and 137.4 MHz). sram_bank
-cannot be placed fully out of context, because its I/O cell flops need pins,
-so it was placed with its SRAM pins on the sites of bank A and the other
-ports unconstrained.
+The rows marked with the stash, the idle-cycle schedule or the I/O cells were run on the later RTL of those changes (the flow table with the placer of runs/units.md and with the default placer, 136.9 and 137.4 MHz). sram_bank cannot be placed fully out of context, because its I/O cell flops need pins, so it was placed with its SRAM pins on the sites of bank A and the other ports unconstrained.
 
 Notes on these figures:
 
 * mac_port could not be placed fully out of context, because nextpnr refuses an IDDRX1F whose pin is not constrained. It was placed with the receive pins of port 0 (a PCLKT clock pin) and of port 2 (a GR_PCLK pin) from `constraints/tsa.lpf`, with the other pins left unconstrained. Both gave the same figures within 0.3 MHz.
 * The tracker array reached 119.1 MHz in one earlier run and 129.9 MHz after keep attributes were put on its compare-to-address path. Its margin is the thinnest of the core units, with host_top's at 3%.
 * The unit testbenches under `tb/unit/` each planted between four and ten faults in copies of their RTL, and every fault was caught. They were run by the scripts in those folders and are not part of CI.
+
+## 6 Not Run or Not Checked
+
+Out of context, no path from or to a top-level port and no clock crossing is timed, and clk_sram of sram_bank has no path at all (it clocks only the ODDRX1F of the SRAM clock pin). The clock pins are not placed, so the insertion delay of a clock pin is not in these figures. async_fifo, rx_status_count, reset_ctrl and clocks were not timed alone, although rx_status_count (2f48ddf) and reset_ctrl (5901c0d) changed. Units that passed on seed 1 were not run on other seeds. The proposed changes of section 3 were run only as patched copies, out of context and in the short top-level cases, and not in a full build or the full-length cases.
