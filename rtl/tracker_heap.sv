@@ -79,20 +79,32 @@ module tracker_heap
   logic [5:0] right_child;
   logic       data_less;
   logic       right_first;
+  logic       low_less;
+  logic       low_right_first;
   logic       full;
   logic       read_pending;
 
   assign parent      = 6'((position - 6'd1) >> 1);
   assign left_child  = {position[4:0], 1'b1};
   assign right_child = 6'({position[4:0], 1'b0} + 6'd2);
-  // Both compares are taken from the memory output one cycle early and
-  // registered beside data, which keeps the 72-bit compare off the path to
-  // write_data. value is stable from ROOT_WAIT on, and left is the previous
-  // data, so each flop equals the compare of the current data.
+
+  // Each compare is split at LOW_BITS. The low part is taken from the memory
+  // output one cycle early and registered beside data, and it enters the
+  // high part as its least significant bit, so neither cycle holds the whole
+  // 72-bit chain and the slow block RAM output feeds only a short one. value
+  // is stable from ROOT_WAIT on, and right_first is used only in DOWN_DECIDE,
+  // where left holds the previous data.
+  localparam int LOW_BITS = 16;
+
   always_ff @(posedge clk) begin
-    data_less   <= memory_data < value;
-    right_first <= memory_data < data;
+    low_less        <= memory_data[LOW_BITS-1:0] < value[LOW_BITS-1:0];
+    low_right_first <= memory_data[LOW_BITS-1:0] < data[LOW_BITS-1:0];
   end
+
+  assign data_less   = {data[ENTRY_BITS-1:LOW_BITS], !low_less}
+                     < {value[ENTRY_BITS-1:LOW_BITS], 1'b1};
+  assign right_first = {data[ENTRY_BITS-1:LOW_BITS], !low_right_first}
+                     < {left[ENTRY_BITS-1:LOW_BITS], 1'b1};
   assign full        = count[tag] == 7'd64;
 
   // A pending host read is served before the next event starts. An event is
@@ -187,30 +199,35 @@ module tracker_heap
   // ==========================================================================
 
   // Writes are registered and land one cycle after the decision, which keeps
-  // the 72-bit compare off the memory write path.
-  logic take_value;
-  logic take_left;
+  // the 72-bit compare off the memory write path. The state terms of the
+  // select are registered a cycle ahead, so the compares no longer wait for
+  // the state decode. Every choice that no compare of this cycle makes (all
+  // but UP_COMPARE and a right child in DOWN_DECIDE) is known from registers
+  // and held in fallback.
+  logic                  up_compare;
+  logic                  deciding;
+  logic                  right_taken;
+  logic                  use_data;
+  logic [ENTRY_BITS-1:0] fallback;
+  logic [ENTRY_BITS-1:0] other;
 
-  always_comb begin
-    take_value = 1'b1;
-    take_left  = 1'b0;
-    if (state == UP_COMPARE) begin
-      take_value = data_less;
-    end else if (state == DOWN_DECIDE) begin
-      if (position == 6'd31) begin
-        take_value = !left_less;
-        take_left  = 1'b1;
-      end else if (right_first) begin
-        take_value = !data_less;
-      end else begin
-        take_value = !left_less;
-        take_left  = 1'b1;
-      end
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      up_compare <= 1'b0;
+      deciding   <= 1'b0;
+    end else begin
+      up_compare <= state == UP_WAIT;
+      deciding   <= state == DOWN_WAIT;
     end
   end
 
+  assign right_taken = right_allowed && right_first;
+  assign use_data    = up_compare ? !data_less : right_taken && data_less;
+  assign fallback    = deciding && left_less ? left : value;
+  assign other       = right_taken ? value : fallback;
+
   always_ff @(posedge clk)
-    write_data <= take_value ? value : take_left ? left : data;
+    write_data <= use_data ? data : other;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -44,22 +44,26 @@ module counter_block
   // Sweep
   // ==========================================================================
 
-  logic [INDEX_BITS-1:0] sweep, index_s1, index_s2;
+  logic [INDEX_BITS-1:0] sweep, ahead, index_s1, index_s2;
   logic                  valid_s1, valid_s2, primed;
   logic [INDEX_BITS:0]   stepped;
   logic [INDEX_BITS:0]   written;
 
-  assign stepped = {1'b0, sweep} + (INDEX_BITS+1)'(STEP);
+  // ahead runs one step in front of sweep, so the selection below can start
+  // a cycle early from a register.
+  assign stepped = {1'b0, ahead} + (INDEX_BITS+1)'(STEP);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sweep    <= '0;
+      ahead    <= INDEX_BITS'(STEP);
       valid_s1 <= 1'b0;
       valid_s2 <= 1'b0;
       written  <= '0;
       primed   <= 1'b0;
     end else begin
-      sweep    <= stepped >= (INDEX_BITS+1)'(COUNTERS) ? INDEX_BITS'(stepped - (INDEX_BITS+1)'(COUNTERS))
+      sweep    <= ahead;
+      ahead    <= stepped >= (INDEX_BITS+1)'(COUNTERS) ? INDEX_BITS'(stepped - (INDEX_BITS+1)'(COUNTERS))
                                                        : stepped[INDEX_BITS-1:0];
       valid_s1 <= 1'b1;
       valid_s2 <= valid_s1;
@@ -114,14 +118,29 @@ module counter_block
     end
   end
 
-  // Selection
+  // Port counters are selected in two steps. The first picks, for every
+  // port, the counter that the sweep reaches next, with this cycle's events
+  // added. That sum is exact because the counter is not the one swept now.
+  // The second picks the port. Global counters are selected in one step,
+  // because some of their increments come late from the readout engine.
+  logic [BYTES_BITS-1:0] port_next [PORTS];
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_next
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        port_next[p] <= '0;
+      else if (ahead[3:0] == 4'(PC_RX_BYTES))
+        port_next[p] <= port_events[p][PC_RX_BYTES] ? pending_bytes[p] + BYTES_BITS'(port_bytes[p]) : pending_bytes[p];
+      else
+        port_next[p] <= BYTES_BITS'(EVENT_BITS'(pending_event[p][ahead[3:0]] + EVENT_BITS'(port_events[p][ahead[3:0]])));
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (sweep >= INDEX_BITS'(PORTS * PORT_CNT))
       taken <= BYTES_BITS'(pending_global[4'(sweep - INDEX_BITS'(PORTS * PORT_CNT))]);
-    else if (sweep[3:0] == 4'(PC_RX_BYTES))
-      taken <= pending_bytes[sweep[6:4]];
     else
-      taken <= BYTES_BITS'(pending_event[sweep[6:4]][sweep[3:0]]);
+      taken <= port_next[sweep[6:4]];
   end
 
   // ==========================================================================

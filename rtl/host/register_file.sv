@@ -114,7 +114,6 @@ module register_file
   // through a reset, so a rule not written since then reads as its reset 0.
   logic [31:0] group_copy [32];
   logic [31:0] group_written;
-  logic [31:0] value;
 
   always_ff @(posedge clk) begin
     if (reg_valid && reg_write && is_group) group_copy[reg_addr[4:0]] <= reg_wdata;
@@ -122,23 +121,41 @@ module register_file
     else if (reg_valid && reg_write && is_group) group_written[reg_addr[4:0]] <= 1'b1;
   end
 
+  // The bridge holds reg_addr from the cycle before reg_valid, so the read
+  // decode and the group copy are registered in that cycle and the access
+  // cycle only ORs the selected register. Named registers are read live and
+  // listed by address, REG_PHY_CONTROL first and REG_ID last.
+  localparam int NAMED = 10;
+
+  logic [NAMED-1:0]       named_select;
+  logic [NAMED-1:0][31:0] named_value;
+  logic                   group_select;
+  logic [31:0]            group_value;
+  logic [31:0]            value;
+
+  assign named_value = {
+    {31'd0, phy_reset},
+    mdio_status,
+    32'(group_enable),
+    epoch_number,
+    clear_margin,
+    32'(flow_limit),
+    epoch_period,
+    {16'd0, ports_up, 5'd0, readout_busy, current_tag, init_done},
+    {30'd0, readout_enable, admit},
+    ID_VALUE | 32'(VARIANT)
+  };
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < NAMED; k++) named_select[k] <= reg_addr == REG_ID + 16'(k);
+    group_select <= is_group && group_written[reg_addr[4:0]];
+    group_value  <= group_copy[reg_addr[4:0]];
+  end
+
   always_comb begin
-    value = 32'h0000_0000;
-    case (reg_addr)
-      REG_ID:           value = ID_VALUE | 32'(VARIANT);
-      REG_CONTROL:      value = {30'd0, readout_enable, admit};
-      REG_STATUS:       value = {16'd0, ports_up, 5'd0, readout_busy, current_tag, init_done};
-      REG_EPOCH_PERIOD: value = epoch_period;
-      REG_FLOW_LIMIT:   value = 32'(flow_limit);
-      REG_CLEAR_MARGIN: value = clear_margin;
-      REG_EPOCH_NUMBER: value = epoch_number;
-      REG_GROUP_ENABLE: value = 32'(group_enable);
-      REG_MDIO:         value = mdio_status;
-      REG_PHY_CONTROL:  value = {31'd0, phy_reset};
-      default: begin
-        if (is_group && group_written[reg_addr[4:0]]) value = group_copy[reg_addr[4:0]];
-      end
-    endcase
+    value = group_select ? group_value : 32'h0000_0000;
+    for (int k = 0; k < NAMED; k++)
+      if (named_select[k]) value |= named_value[k];
   end
 
   // Counter reads wait for the sweep to pass the counter, at most one
