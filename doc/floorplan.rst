@@ -122,7 +122,20 @@ static                          LSR in     free         strict legalisation, sto
 simulated annealing             as built   kept out     stopped at 62 min with a wire
                                                         length of 3.75 M, against
                                                         0.34 M for a routed build
+static, shell LUTs free         as built   kept out     strict legalisation, stopped by
+                                                        the 45 min limit
+static, shell LUTs free         as built   flip-flops   legalised; routing had 78,063
+(seeds 1 and 2)                            and block    and 95,304 arcs left at the
+                                           RAMs kept    45 min limit
+                                           out
 ==============================  =========  ===========  ================================
+
+The last two rows were run on the netlist of 8a333d7 and kept the shell
+constraint of section 3. With only the application's flip-flops and block
+RAMs held in the complement of the shell regions, both seeds legalised, but
+the wire length after legalisation rose to 473 k and 451 k, against 380 k
+for the same seed without the complement, and routing did not converge. The
+routed build of that netlist completes routing in 761 s.
 
 A normal build legalises in about 3 min, but the flip-flop constraint alone
 is fragile too. On one netlist seed 2 stalled and seeds 1, 3 and 4
@@ -131,6 +144,8 @@ not left strict legalisation after 15 min. On the netlist after that all
 four seeds of both variants legalised. Removing the LSR nets did not help
 once the LUTs were held too, so the LSR rule is not the only obstacle for
 LUT clusters. The cause for them was not found without the placer's source,
-which is not on this machine. The flip-flop and block RAM constraint stays,
+which is not on this machine. Holding only the application's flip-flops out
+of the shell regions legalises but leaves the rest of the device too
+crowded to route. The flip-flop and block RAM constraint stays,
 and the fill of the shell regions depends on the seed.
 
