@@ -21,8 +21,9 @@ allocation with the readout over the allocated flows, the parser slot at
 word 4 with a key store, the shared group matcher, counter reads from a
 shadow copy, the end-to-end sum and the clear after every reset) were
 reviewed in the same way, and rows C8 to C13 are the result. Row C14
-reviews the flow-table stash before its RTL, and rows C15 to C19 were found
-while the board interfaces, hold and the place and route flow were closed. The covering
+reviews the flow-table stash before its RTL, and rows C15 to C21 were found
+while the board interfaces, hold, the place and route flow and the unit
+margins were closed. The covering
 column names the test or run that exercises each case. The result of that
 test is recorded with its run.
 
@@ -295,3 +296,26 @@ The findings are listed in the next table.
        into LUTs let the stalled seed legalise, but it added 8,000 LUT4 and
        missed 90 MHz, so it was not kept (Floorplan, section 4).
      - flow/pnr.sh on four seeds of both variants
+   * - C20
+     - The tracker array timed alone at 105.0 to 111.4 MHz on three seeds
+       against the 120 MHz of a third of margin. Both heap compares ran from
+       the block RAM output (4.10 ns clock to output) through a 72-bit carry
+       chain, 6.87 ns of logic on seed 1, so the full device met 90 MHz
+       only with the margin the unit was meant to keep.
+     - medium
+     - Each compare is split at bit 16, with the low part registered from
+       the memory output, and the state terms of the write select are
+       registered a cycle ahead. Heap operations keep their cycle counts.
+     - flow/ooc.sh tracker_array on three seeds, tracker_array_tb, the
+       short cases
+   * - C21
+     - The core side of the host timed alone at 110.5 to 117.4 MHz against
+       120 MHz. The register read decode with the group copy read, and on
+       one seed the 144-way select of pending counter sums, were 73 to 79%
+       routing.
+     - medium
+     - The register file registers its read decode and group copy in the
+       cycle before the access, while the bridge holds the address, and the
+       counter block picks each port's next counter one step ahead.
+     - flow/ooc.sh host_top on three seeds, tb_counter_block, tb_host_top,
+       the short cases

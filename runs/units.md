@@ -107,6 +107,28 @@ Registering `reg_addr` only moved the start of the same path to the new flop. Wi
 
 Both changes together were run through the top-level testbench with `python3 tb/run.py --variant both --jobs 2 --filelist <list with the three patched files>`, and all 32 short runs passed. Verilator lint with `flow/lint.vlt` is clean on both variants with the patched files. The host unit benches `tb_counter_block` and `tb_host_top` did not pass on 8a333d7 before they were brought up to date and were not used here. Neither change was placed in a full build.
 
+### 3.4 The changes in the RTL
+
+Both changes went into the RTL at cd96cb0, with the counter block's
+next-counter select written as a generate loop, because Icarus Verilog
+rejected the loop index as an array index in a procedural loop. The two
+units were then timed again from the RTL with `flow/ooc.sh <unit> <seed>` on
+a tree whose RTL equals that of cd96cb0 (the script prints the tree's commit,
+98b7d8e). The results are listed in the next table, in MHz.
+
+| Unit | Clock | Target | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|---|
+| tracker_array | clk | 120 | 120.41 | 122.25 | 120.28 |
+| host_top | clk_core | 120 | 128.90 | 137.80 | 131.15 |
+| host_top | usb_clk | 80 | 84.72 | 83.62 | 89.81 |
+
+Every clock meets its target. The tracker keeps only 0.2% to 1.9% over
+120 MHz, so its margin is the thinnest of the core units. In the full
+builds of cd96cb0 (`runs/pnr/README.md`) clk_core reaches 92.0 to 96.8 MHz
+in variant A and 94.5 to 103.0 MHz in variant B. The host unit benches,
+updated since 8a333d7, pass on this RTL (`make test-unit`), and so do the
+32 short cases.
+
 ## 4 Check Seen Failing
 
 The script was given a bad input for each of its failure paths. The first four were made in copies of the tree, and the results are listed in the next table.
@@ -163,4 +185,4 @@ Notes on these figures:
 
 ## 6 Not Run or Not Checked
 
-Out of context, no path from or to a top-level port and no clock crossing is timed, and clk_sram of sram_bank has no path at all (it clocks only the ODDRX1F of the SRAM clock pin). The clock pins are not placed, so the insertion delay of a clock pin is not in these figures. async_fifo, rx_status_count, reset_ctrl and clocks were not timed alone, although rx_status_count (2f48ddf) and reset_ctrl (5901c0d) changed. Units that passed on seed 1 were not run on other seeds. The proposed changes of section 3 were run only as patched copies, out of context and in the short top-level cases, and not in a full build or the full-length cases.
+Out of context, no path from or to a top-level port and no clock crossing is timed, and clk_sram of sram_bank has no path at all (it clocks only the ODDRX1F of the SRAM clock pin). The clock pins are not placed, so the insertion delay of a clock pin is not in these figures. async_fifo, rx_status_count, reset_ctrl and clocks were not timed alone, although rx_status_count (2f48ddf) and reset_ctrl (5901c0d) changed. Units that passed on seed 1 were not run on other seeds. The changes of section 3 are in the RTL from cd96cb0 on, and their full builds and full-length runs are recorded with that commit.
