@@ -21,50 +21,51 @@ The following targets run outside CI.
 | `make pnr` | places and routes variant A on seed 1 with the shell floorplan and runs every post-route check |
 | `make full` | every full-size result: both variants on four seeds with the post-route checks, the full-length cases, coverage, netlist and four-state runs, and the flash image |
 
-`build/` holds every output. A stage reruns only when the content of its inputs changes (`tools/stage.py`). Every place and route run fails when it passes its time limit (`PNR_TIME_LIMIT`, 3,600 s by default).
+`build/` holds every output. A stage reruns only when the content of its inputs changes (`tools/stage.py`). Every place and route run fails when it passes its time limit (`PNR_TIME_LIMIT`, 3,600 s by default). `make full` takes about three hours on 15 cores and writes one status file per step under `build/full/`. It ends with status 1 while any check fails, which at present is the region fill of section 2.
 
 ## 2 Status
 
-Each figure below names the commit it was made on, and each run is recorded in `runs/` with its command. The RTL of the last place and route round and of the final short-case runs is that of commit 027678a; the later commits change only checks and documents.
+Release 1.0 is tagged `v1.0`. Every figure in this section comes from `make full`, run from a clean clone of commit cd96cb0 (`runs/release.md`), or, where the row says so, from CI, `make ooc` or the capacity model. The commits from cd96cb0 to the tag change only documents and run records.
 
 The requirements and sign-off items stand as follows.
 
 | Item | State | Figure or reason |
 |---|---|---|
-| Short top-level cases, both variants, against the bit-exact model | met | 32 of 32 pass (16 cases x 2 variants) on 436c147, and the 16 of variant B again on 027678a; CI reruns them on every landing |
-| Model unit tests written from the specification | met | 448 pass, `make test-model` |
+| Short top-level cases, both variants, against the bit-exact model | met | 32 of 32 pass (16 cases x 2 variants); CI reruns them on every landing |
+| Unit testbenches | met | all eleven benches of `tb/unit/` pass (`make test-unit`, in CI) |
+| Model unit tests written from the specification | met | 457 pass in CI, `make test-model` |
 | Planted faults caught in CI | met | 3 of 3 (two RTL, one pin plan), `tests/faults/faults.tsv`; the hold plant fails `check_hold.py` in CI |
-| Protocol models | met | message model 2,056,095 states, pipeline model 10,151,716 states, no error, every planted bug caught, on 1e9b7e6, `runs/model/README.md` |
-| Full-length rate points (variant A) | met | rate_256b_5hop, rate_448b_8hop, parity_256b_5hop and parity_448b_8hop match the model word for word with no drop, on 4b885da, `runs/tests.md` |
-| Overload counted, no counter corrupted | met | overload_sustained on 9b632a3: A 8,949 frames offered, 3,916 binned, 5,033 overload_drop; B 4,476, 3,656 and 820; banks 75.0% busy (every data slot); every invariant holds (`model/overload.py`) |
-| Variant B forwarding: stack stripped, at most 1.5 us added, under 64 ns of variation | met | fwd_line_rate_b on 9b632a3: 1,884 frames on four pairs for 3 ms at +200 and -200 ppm, none dropped, cut or underrun, 1,282 to 1,290 ns pin to pin, 8 ns of variation; the unit bench gives 1,290 to 1,298 ns on 027678a |
-| Full-size flow-table cases (flows_4096, churn_3000, swap_full_table) | met in A, partly in B | on 9b632a3: flows_4096 passes in A (33,145 checks) and B (25,101), churn_3000 (72,489) and swap_full_table (65,969) in A; swap_full_table passes with the checker that accepts the free admission order of waiting lookups (`runs/tests.md`); churn_3000 and swap_full_table in B were stopped to free the machine and not finished |
-| Bank load of requirement 1 measured | met | over the line-rate window on 4b885da: 56.35% of the bank cycles at 256 bytes (80.51% of the 63 M useful cycles, 80.5% derived) and 56.09% on the busier bank of parity_448b_8hop (80.13%, 81.4% derived), `tools/bank_load.py` |
-| Flow-table capacity, 4,096 flows per epoch (review C6, C14) | met | stash of four entries per tag; no flow lost in 1,000,000 random sets (3.0e-6 per set at 95%, 1.7e-8 computed), `runs/model/flow_capacity.txt` |
-| Every port has its pin and I/O standard | met | 236 ports, 246 checks, `tools/check_constraints.py` |
+| Protocol models | met | message model 2,056,095 states, pipeline model 10,151,716 states, no error, every planted bug caught (`make model`, `runs/model/README.md`) |
+| Full-length rate points (variant A) | met | rate_256b_5hop, rate_448b_8hop, parity_256b_5hop and parity_448b_8hop match the model word for word with no drop |
+| Overload counted, no counter corrupted | met | overload_sustained: A 8,949 frames offered, 3,915 binned, 5,034 overload_drop; B 4,476, 3,657 and 819, every frame forwarded whole; both banks at 75.0% (every data slot) and every invariant holds (`model/overload.py`) |
+| Variant B forwarding: stack stripped, at most 1.5 us added, under 64 ns of variation | met | fwd_line_rate_b: 1,884 frames on four pairs for 3 ms at +200 and -200 ppm, none dropped, cut or underrun, 1,290 to 1,298 ns pin to pin with 8 ns of variation |
+| Full-size flow-table cases (flows_4096, churn_3000, swap_full_table) | met | all six runs exact against the model: flows_4096 33,145 and 25,101 checks, churn_3000 72,489 and 54,957, swap_full_table 65,969 and 62,181 (A, then B) |
+| Bank load of requirement 1 measured | met | over the line-rate window: 56.35% of the bank cycles at 256 bytes (80.51% of the 63 M useful cycles, 80.5% derived), 56.09% on the busier bank of parity_448b_8hop (80.13%, 81.4% derived), and 60.23% (86.05% of the 63 M) across the readout and clear of a full half in swap_full_table A, where the RMWs alone take 56.00%, `tools/bank_load.py` |
+| Flow-table capacity, 4,096 flows per epoch (review C6, C14) | met | stash of four entries per tag; no flow lost in 1,000,000 random sets of the model (3.0e-6 per set at 95%, 1.7e-8 computed), `runs/model/flow_capacity.txt`, generated on 237d2a5 by `tools/flow_capacity.py`, whose model has not changed since |
+| Every port has its pin and I/O standard | met | 236 ports, 246 checks, `tools/check_constraints.py` in CI |
 | Shell region constraints identical in both builds | met | one `flow/floorplan.py` with `flow/regions.py`; flip-flops and block RAMs only (known issue 1) |
-| Every clock met on the committed seed and one of three others, both variants | met | every clock on all four seeds of both variants at 027678a: clk_core 92.4 to 96.6 MHz (A) and 90.6 to 104.8 MHz (B), `runs/pnr/README.md` |
-| Hold | met | `flow/check_hold.py` on the routed SDF, worst slack 0.317 ns over all eight builds; nextpnr-ecp5 did not report a planted violation, so the project's own check decides |
-| Every clock crossing listed, synchronized and bounded in the routed delays | met | 20 (A) or 36 (B) Gray buses, worst 2.11 ns, and 100 (A) or 136 (B) single-bit and reset crossings pass on all eight builds; the mdio pin is left to the I/O budget (`doc/clocks.rst`) |
-| RGMII receive windows, all eight ports | met with assumed figures | DELAYG per port; smallest margin 0.18 ns (port 2) over the eight builds (`doc/io_budget.rst`, section 3) |
+| Every clock met on the committed seed and one of three others, both variants | met | every clock on all four seeds of both variants: clk_core 92.0 to 96.8 MHz (A) and 94.5 to 103.0 MHz (B), `runs/pnr/README.md` |
+| Hold | met | `flow/check_hold.py` on the routed SDF, worst slack 0.263 ns over the eight builds |
+| Every clock crossing listed, synchronized and bounded in the routed delays | met | 20 (A) or 36 (B) Gray buses, longest 2.31 ns, and 100 (A) or 136 (B) single-bit and reset crossings pass on all eight builds; the mdio pin is left to the I/O budget (`doc/clocks.rst`) |
+| Units timed alone at a third over their clocks | met | every unit of `make ooc` (tracker array and host side on the RTL of cd96cb0, the others, unchanged since, on 8a333d7); the tracker array has the least margin, 120.28 to 122.25 MHz against 120 MHz (`runs/units.md`) |
+| RGMII receive windows, all eight ports | met with assumed figures | DELAYG per port; smallest margin 0.32 ns (port 3 hold) over the eight builds (`doc/io_budget.rst`, section 3) |
 | SRAM bus turnaround and phase window | met with assumed figures | idle cycle at each turnaround and every pin in its I/O cell: 9.38 and 7.44 ns at the turnarounds, smallest window margin 1.27 ns (section 5) |
 | USB FIFO interface | met with assumed figures | I/O cell registers and input delays; smallest margin 0.36 ns (RXF# setup) over the eight builds (section 6) |
-| Shell regions filled at most 70% | not met | application LUTs fill the host region to 76.2 to 81.3% on every seed of variant A and 72.3% on variant B seed 2, because only shell flip-flops and block RAMs are held (known issue 1) |
-| Line coverage of 90% | met | 96.4% of RTL lines in variant A (2,226 of 2,309) and 96.2% in variant B (2,387 of 2,481), forwarding units included, over the 16 short cases on 4b885da |
-| Smoke test on the synthesized netlist | met | smoke_short passes on the synth_ecp5 netlist of both variants on 4b885da (622 s and 519 s) |
-| Four-state Icarus run, no unknown control output after reset | met | both variants on 4b885da |
-| Bitstreams and multi-boot flash image | met, not tried on a device | both variants pack; `tools/multiboot.py` puts A behind a jump header at address 0 as the golden image and B at 8 MB as the primary, and `tools/check_flash.py` passes the image of the 027678a seed 1 builds (21 checks); `doc/boot.rst` |
-| Host readout tool | met | `tools/tsa_readout.py`, 15 tests (section 3) |
+| Shell regions filled at most 70% | not met in A | application LUTs fill the host region to 70.7 to 75.0% on the four seeds of variant A; variant B stays at 64.5 to 67.0%, because only shell flip-flops and block RAMs are held (known issue 1) |
+| Line coverage of 90% | met | 96.4% (2,228 of 2,311) of RTL lines in variant A and 96.3% (2,406 of 2,498) in variant B, forwarding units included, over the 16 short cases |
+| Smoke test on the synthesized netlist | met | smoke_short passes on the synth_ecp5 netlist of both variants |
+| Four-state Icarus run, no unknown control output after reset | met | both variants |
+| Bitstreams and multi-boot flash image | met, not tried on a device | both variants pack; `tools/multiboot.py` puts A behind a jump header at address 0 as the golden image and B at 8 MB as the primary, and `tools/check_flash.py` passes the image of the seed 1 builds (23 checks, next boot addresses included); `doc/boot.rst` |
+| Host readout tool | met | `tools/tsa_readout.py`, 15 tests in CI (section 3) |
 | MDIO at the top level | met | `tb/models/mdio_phy.sv` and the case mdio_access, both variants |
 | Double-tagged VLAN parsing (later requirement) | not built | frames with a second tag count as `not_ipv4` |
-| Release 1.0 | not made | `make full` was not run from a clean clone (known issue 2) |
 
-Synthesis at commit 027678a (yosys `synth_ecp5 -nowidelut`) gives the cell counts below. The requirement's estimate of about 52,000 LUTs per variant is larger than what the RTL needs, and no logic was added to reach it.
+Synthesis (yosys `synth_ecp5 -nowidelut`) gives the cell counts below. The requirement's estimate of about 52,000 LUTs per variant is larger than what the RTL needs, and no logic was added to reach it.
 
 | Variant | LUT4 | CCU2C | DPR16X4 | FF | DP16KD |
 |---|---|---|---|---|---|
-| A | 26,524 | 4,225 | 390 | 35,867 | 138 |
-| B | 23,059 | 3,833 | 238 | 29,611 | 130 |
+| A | 26,976 | 4,273 | 390 | 36,158 | 138 |
+| B | 23,448 | 3,876 | 238 | 29,902 | 130 |
 
 The placement pictures of the seed 1 builds are `runs/pnr/placement_a.png` and `runs/pnr/placement_b.png`.
 
@@ -80,16 +81,15 @@ The placement pictures of the seed 1 builds are `runs/pnr/placement_a.png` and `
 
 Each item has its reason. A target missed here is not eased.
 
-1. Only the flip-flops and block RAMs of the shell are held in its regions, so application LUTs land in them and the fill of a region depends on the seed (76.2 to 81.3% of the host region's LUT sites on variant A, 72.3% on variant B seed 2, against the 70% limit). nextpnr-ecp5 admits one LSR net and one clock net per logic tile, and six attempts to hold the whole shell with its LUTs did not leave legalisation (`doc/floorplan.rst`, section 4). The cause for LUT clusters was not found without the placer's source.
-2. Release 1.0 is not made. `make full` was not run from a clean clone in one sitting; its parts were run at the commits named in section 2 and `runs/`. churn_3000 and swap_full_table were not finished in variant B, and swap_full_table was checked again with the corrected KEY order rule rather than simulated again.
-3. The core clock keeps 0.7% to 16% over 90 MHz on the eight builds (90.6 MHz on variant B seed 1), so a later change can tip a seed over. Out of context at 8a333d7 (`make ooc`, `runs/units.md`), tracker_array reaches 105.0 to 111.4 MHz and the core side of host_top 110.5 to 117.4 MHz on three seeds, against the 120 MHz that a third of margin asks; every other unit passes. The tracker's worst path is the 72-bit heap compare behind the block RAM output, and the host's the register read decode and the counter selection. A run can still stay in strict legalisation, which the time limit turns into a failure; the last three netlists legalised on every seed.
-4. The full-length flow, overload and forwarding runs were made on 9b632a3, and the rate points, coverage, netlist and four-state runs on 4b885da. The later commits register the RMW arbiter's output, the transmit reset of each port and the forwarding input; the 32 short cases pass on them, but the full-length cases were not repeated.
-5. The interface checks rest on assumed external figures (PHY, SRAM, USB bridge, board) and on nextpnr's timing model, which gives the global clock network no delay and a DELAYG a fixed 0.10 ns; the DELAYG step is an assumed 25 ps. Every assumed figure must be replaced by its data sheet or board value (`doc/io_budget.rst`, section 8).
-6. flow/check_hold.py does not credit the shared part of two fabric-routed clock paths, treats 133 logic outputs without an SDF arc as constants, matches no clock edges and does not check paths between two outputs of one PLL.
-7. fwd_line_rate_b stands for the clock pairing of +100 ppm against -100 ppm by receive offsets of +200 and -200 ppm against the nominal transmit clock, because the testbench cannot offset the reference.
-8. Several units are larger than their estimate: the host side measures about 5,300 LUTs against 2,500, the flow table 2,770 against 2,500 with its stash, a tracker about 530 against 400 and a hop lane about 640 against 600. Others are smaller, and the totals stay under the estimate.
-9. A core reset in the middle of an MDIO transaction cuts the frame, so the PHY may take the next preamble as the rest of it, and a write issued within about 100 ns after a read completes could drive mdio while a PHY still does. Neither case is tested.
-10. Counter reads lag their events by up to 149 core cycles (Interface document, section 6).
-11. The boot from the flash image and the fallback to variant A were not tried on a device. tools/check_flash.py decodes the jump, the CRCs and the next boot address of each image, but what the device does with them rests on the Trellis database and the sysCONFIG usage guide.
-12. The testbench runs at 45 to 100 device-us per second, so churn_3000 and swap_full_table take about two hours each, over the 90 minutes aimed at.
-13. Double-tagged VLAN frames are not parsed yet; they count as `not_ipv4`.
+1. Only the flip-flops and block RAMs of the shell are held in its regions, so application LUTs land in them and the fill of a region depends on the seed (70.7 to 75.0% of the host region's LUT sites on the four seeds of variant A, against the 70% limit; variant B passes). nextpnr-ecp5 admits one LSR net and one clock net per logic tile, and six attempts to hold the whole shell with its LUTs did not leave legalisation. Two more attempts kept the application out of the shell regions: with all its cells held out legalisation did not end, and with only its flip-flops and block RAMs held out the build legalised with about a fifth more wire and did not finish routing (`doc/floorplan.rst`, section 4). The cause for LUT clusters was not found without the placer's source.
+2. The core clock keeps 2.2% to 14% over 90 MHz on the eight builds (92.0 MHz on variant A seed 3), and out of context the tracker array keeps only 0.2% to 1.9% over 120 MHz, so a later change can tip a seed over. A run can still stay in strict legalisation, which the time limit turns into a failure; the last four netlists legalised on every seed.
+3. The interface checks rest on assumed external figures (PHY, SRAM, USB bridge, board) and on nextpnr's timing model, which gives the global clock network no delay and a DELAYG a fixed 0.10 ns; the DELAYG step is an assumed 25 ps. Every assumed figure must be replaced by its data sheet or board value (`doc/io_budget.rst`, section 8).
+4. flow/check_hold.py does not credit the shared part of two fabric-routed clock paths, treats 133 logic outputs without an SDF arc as constants, matches no clock edges and does not check paths between two outputs of one PLL.
+5. fwd_line_rate_b stands for the clock pairing of +100 ppm against -100 ppm by receive offsets of +200 and -200 ppm against the nominal transmit clock, because the testbench cannot offset the reference.
+6. Several units are larger than their estimate: the host side measures about 5,700 LUTs against 2,500, the flow table 2,770 against 2,500 with its stash, a tracker about 500 against 400 and a hop lane about 700 against 600. Others are smaller, and the totals stay under the estimate.
+7. A core reset in the middle of an MDIO transaction cuts the frame, so the PHY may take the next preamble as the rest of it, and a write issued within about 100 ns after a read completes could drive mdio while a PHY still does. Neither case is tested.
+8. Counter reads lag their events by up to 149 core cycles (Interface document, section 6).
+9. The boot from the flash image and the fallback to variant A were not tried on a device. tools/check_flash.py decodes the jump, the CRCs and the next boot address of each image, but what the device does with them rests on the Trellis database and the sysCONFIG usage guide.
+10. The testbench runs at 70 to 85 device-us per second on a free core, so churn_3000 and swap_full_table take two to two and a half hours each, over the 90 minutes aimed at, and `make full` about three hours.
+11. Out of context, paths from and to a unit's ports are not timed, so the host's new counter select behind the parser's event ports is timed only in the full builds, where it passes.
+12. Double-tagged VLAN frames are not parsed yet; they count as `not_ipv4`.

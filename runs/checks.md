@@ -43,6 +43,7 @@ Every check that the project runs was given a bad input once and seen to fail. T
 | `tb/unit/host/tb_host_top.sv`, readout over the allocated flows | the allocated count of the other tag (`allocation_of_other_tag`); a readout of one flow too many | "ERROR epoch 0: 19 records, 46 expected"; "ERROR epoch 1 touched words of flow 16 or above" |
 | `tb/unit/run_all.sh` (`make test-unit`) | the two host benches before their update; `UNIT_LIMIT=5` | "FAIL counter_block" and "FAIL host_top", make stopped with Error 1; five benches failed on the time limit |
 | `flow/ooc.sh` (`make ooc`) | rmw_arbiter with a 400 MHz target; its clock listed under another name; one LOCATE line too many for rgmii_tx; a missing semicolon in the RTL; a 5 s time limit; an unknown unit (`runs/units.md`, section 4) | exit 1 in each case, for example "clk  192.83 MHz  target 400 MHz, constrained at 400.00  FAIL" and "ooc: rgmii_tx has 6 pads placed against 7 located pins, FAIL" |
+| `flow/full.sh` verdict | the builds of variant A, whose region fill fails, in the runs of 8a333d7 and cd96cb0 | exit 1: "full: FAIL pnr_a_s1: status 1, see build/full/pnr_a_s1.txt" for each failing build and for pnr_table (`runs/release.md`) |
 | `tools/stage.py` | an input pattern that matches no file | exit: "input ... matches no file" |
 
 The last row was run by hand: `python3 tools/stage.py --name x --inputs nothing/*.sv -- true`.

@@ -2,11 +2,11 @@
 
 ## 1 Short Cases
 
-The sixteen short cases of `tests/cases/` were run in both variants under Verilator 5.046 with the CI command:
+The sixteen short cases of `tests/cases/` are run in both variants under Verilator 5.046 by CI and by `make full` with:
 
-    python3 tb/run.py --variant both --jobs 5
+    python3 tb/run.py --variant both --jobs 4 --misses tests/known_misses.txt
 
-All 32 runs passed against the reference model on 436c147, and the 16 runs of variant B again on 027678a, whose change touches only variant B; `tests/known_misses.txt` lists no run. The same command passed on the trees that became 7ff4f92, 237d2a5, 0a9913a, 4beadc3, e3f6b20 and 4b885da, and CI runs it again, with the misses file, on a clean clone of each landing. Each case simulates 1.1 to 1.5 ms of device time and took 17 to 50 s. The checker compares every epoch's histograms and maxima per flow key and hop, the KEY records, the sorted tracker lists, every register and counter read, every MDIO read, the EPOCH_END flags and, in variant B, every forwarded frame byte for byte with its latency.
+All 32 runs passed against the reference model in `make full` on cd96cb0 and on 8a333d7, and in CI on a clean clone of every landing since; `tests/known_misses.txt` lists no run. Each case simulates 1.1 to 2.1 ms of device time and takes 17 to 50 s on a free core. The checker compares every epoch's histograms and maxima per flow key and hop, the KEY records, the sorted tracker lists, every register and counter read, every MDIO read, the EPOCH_END flags and, in variant B, every forwarded frame byte for byte with its latency.
 
 Earlier runs on the way there failed, and each failure led to a fix that is in the history.
 
@@ -19,37 +19,63 @@ Earlier runs on the way there failed, and each failure led to a fix that is in t
 
 ## 2 Full-Length Runs
 
-The full-length cases are written by `python3 -m model.gen <names> --out build/model/full` and run with the full clear span of 20, as in `flow/full.sh`:
+### 2.1 Runs of cd96cb0 and 8a333d7
 
-    python3 tb/run.py --variant both --jobs 6 --wall-timeout 20000 --cases-dir build/model/full swap_full_table churn_3000 flows_4096 overload_sustained
-    python3 tb/run.py --variant B --wall-timeout 20000 --cases-dir build/model/full fwd_line_rate_b
+The full-length cases are written by `python3 -m model.gen <names> --out build/model/full` and run with the full clear span of 20 by `flow/full.sh`:
+
+    python3 tb/run.py --variant both --jobs 8 --wall-timeout 20000 --cases-dir build/model/full overload_sustained flows_4096 churn_3000 swap_full_table
     python3 tb/run.py --variant A --jobs 4 --wall-timeout 20000 --define TSA_BUILD_TAG=rate --cases-dir build/model/full rate_256b_5hop rate_448b_8hop parity_256b_5hop parity_448b_8hop
+    python3 tb/run.py --variant B --wall-timeout 20000 --define TSA_BUILD_TAG=forward --cases-dir build/model/full fwd_line_rate_b
 
-The rate cases ran on 4b885da, the others on 9b632a3. The define only gives the rate build a folder of its own, because the first command was still running from the same build folder. The results are listed in the next table.
+The define only gives a build a folder of its own, because the first command builds the same variant and clear span at the same time. Both runs were made by `make full` from a clean clone (`runs/release.md`), first on 8a333d7 and then on cd96cb0, which holds the tracker and host changes of the out-of-context runs. The results are listed in the next table. The wall times were taken with 15 to 30 jobs on 15 cores.
 
-| Case | Variant | Commit | Traffic | Checks | Result | Wall time |
-|---|---|---|---|---|---|---|
-| rate_256b_5hop | A | 4b885da | 10,864 frames of 256 bytes, 5 hops, 3 ms on 8 ports | 889 | pass, overload_drop 0 | 1,354 s |
-| rate_448b_8hop | A | 4b885da | 6,408 frames of 448 bytes, 8 hops | 889 | pass, overload_drop 0 | 1,365 s |
-| parity_256b_5hop | A | 4b885da | 10,880 frames, flows of one parity | 505 | pass, overload_drop 0 | 1,310 s |
-| parity_448b_8hop | A | 4b885da | 6,424 frames, flows of one parity | 505 | pass, overload_drop 0 | 1,337 s |
-| overload_sustained | A | 9b632a3 | 114-byte frames, eight hops, all 8 ports at line rate for 1.2 ms across a swap | 4,549 invariants | pass: 8,949 offered, 3,916 binned, 5,033 overload_drop | 676 s |
-| overload_sustained | B | 9b632a3 | the same on ports 0 to 3 | 11,429 | pass: 4,476 offered, 3,656 binned, 820 overload_drop; every frame forwarded whole, 1,282 to 1,290 ns | 807 s |
-| fwd_line_rate_b | B | 9b632a3 | 64-byte and 2,048-byte frames on four pairs for 3 ms at +200 and -200 ppm | 4,285 | pass: 1,884 frames, 1,282 to 1,290 ns, 8 ns of variation, none dropped, cut or underrun | 807 s |
-| flows_4096 | A | 9b632a3 | 4,096 flows in one epoch, 401 ms of device time | 33,145 | pass | 5,559 s |
-| flows_4096 | B | 9b632a3 | the same on ports 0 to 3 | 25,101 | pass | 6,303 s |
-| churn_3000 | A | 9b632a3 | 3,000 flows leaving and arriving over two swaps, 646 ms | 72,489 | pass | 7,992 s |
-| swap_full_table | A | 9b632a3 | a full table read out and cleared while traffic runs, 590 ms | 65,969 | pass with the checker of this commit; failed one check with the earlier checker (below) | 7,797 s |
-| churn_3000, swap_full_table | B | 9b632a3 | | | stopped at 27% and 37% of their device time to free the machine | |
+| Case | Variant | Traffic | Checks | Result at cd96cb0 | Wall time | Result at 8a333d7 | Wall time |
+|---|---|---|---|---|---|---|---|
+| rate_256b_5hop | A | 10,864 frames of 256 bytes, 5 hops, 3 ms on 8 ports | 889 | pass: overload_drop 0 | 1,019 s | the same | 599 s |
+| rate_448b_8hop | A | 6,408 frames of 448 bytes, 8 hops | 889 | pass: overload_drop 0 | 998 s | the same | 592 s |
+| parity_256b_5hop | A | 10,880 frames, flows of one parity | 505 | pass: overload_drop 0 | 981 s | the same | 608 s |
+| parity_448b_8hop | A | 6,424 frames, flows of one parity | 505 | pass: overload_drop 0 | 991 s | the same | 607 s |
+| overload_sustained | A | 114-byte frames, eight hops, all 8 ports at line rate for 1.2 ms across a swap | 4,549 | pass: 8,949 offered, 3,915 binned, 5,034 overload_drop | 922 s | the same | 1,118 s |
+| overload_sustained | B | the same on ports 0 to 3 | 11,429 | pass: 4,476 offered, 3,657 binned, 819 overload_drop; 4,476 frames forwarded whole, 1,290 to 1,298 ns | 1,031 s | the same | 1,224 s |
+| fwd_line_rate_b | B | 64-byte and 2,048-byte frames on four pairs for 3 ms at +200 and -200 ppm | 4,285 | pass: 1,884 frames forwarded whole, 1,290 to 1,298 ns | 682 s | the same | 540 s |
+| flows_4096 | A | 4,096 flows in one epoch, 401 ms of device time | 33,145 | pass | 4,676 s | the same | 4,754 s |
+| flows_4096 | B | the same on ports 0 to 3 | 25,101 | pass: 4,164 frames forwarded whole, 1,290 to 1,298 ns | 5,472 s | the same | 5,502 s |
+| churn_3000 | A | 3,000 flows leaving and arriving over two swaps, 646 ms | 72,489 | pass | 7,232 s | the same | 7,848 s |
+| churn_3000 | B | the same on ports 0 to 3 | 54,957 | pass: 9,228 frames forwarded whole, 1,290 to 1,298 ns | 8,433 s | the same | 9,232 s |
+| swap_full_table | A | a full table read out and cleared while line-rate traffic runs, 621 ms | 65,969 | pass | 6,991 s | the same | 7,686 s |
+| swap_full_table | B | the same on ports 0 to 3 | 62,181 | pass: 14,484 frames forwarded whole, 1,290 to 1,298 ns | 8,153 s | the same | 8,830 s |
 
-The rate points match the model word for word with no drop. Their bank load over the line-rate window (`tools/bank_load.py`, from the first frame to the end of the last, in 10 us bins of the SRAM models) is given in the next table, against the derivation (Derivations, section 1), which counts 63 M useful cycles per bank.
+Every run matches the model exactly: histograms and maxima per flow key and hop, KEY records, sorted tracker lists, every register, counter and MDIO read and, in variant B, every forwarded frame byte for byte with its latency. churn_3000 and swap_full_table of variant B ran to the end for the first time on 8a333d7. The overload figures are the same in both runs, and both banks were busy on 75.0% of their cycles over the traffic window in both variants (`python3 tools/bank_load.py --variant <A|B> build/model/full/overload_sustained build/tb/run/overload_sustained_<A|B>` on the run of cd96cb0), which is every data slot of the schedule.
 
-| Case | Busier bank, share of cycles | Per 63 M | Derived |
-|---|---|---|---|
-| rate_256b_5hop | 56.35% | 80.51% | 80.5% |
-| rate_448b_8hop | 54.60% | 78.00% | 78.0% (flows of both parities, 11.5 of the 12 RMWs of the worse bank) |
-| parity_256b_5hop | 55.45% | 79.22% | 80.5% |
-| parity_448b_8hop | 56.09% | 80.13% | 81.4% |
+The bank load over the line-rate window (`tools/bank_load.py`, in 10 us bins of the SRAM models) is given in the next table for cd96cb0, against the derivation (Derivations, section 1), which counts 63 M useful cycles per bank. swap_full_table is measured per burst (`--bursts`): the first 2 ms of traffic, and the 6 ms from 2 ms before the first swap to 4 ms after it, in which the readout and clear of the full half run beside line-rate traffic. The figures of 8a333d7 are the same to the last digit.
+
+| Case | Window | Busier bank, share of cycles | Per 63 M | RMWs alone (model) | Derived |
+|---|---|---|---|---|---|
+| rate_256b_5hop | 3 ms | 56.35% | 80.51% | 56.35% | 80.5% |
+| rate_448b_8hop | 3 ms | 54.60% | 78.00% | 54.59% | 78.0% (flows of both parities, 11.5 of the 12 RMWs of the worse bank) |
+| parity_256b_5hop | 3 ms | 55.45% | 79.22% | 55.32% | 80.5% |
+| parity_448b_8hop | 3 ms | 56.09% | 80.13% | 55.98% | 81.4% |
+| swap_full_table, A | first 2 ms | 56.35% | 80.51% | 56.34% | 80.5% |
+| swap_full_table, A | across the swap, with readout | 60.23% | 86.05% | 56.00% | |
+| swap_full_table, B | first 2 ms | 28.17% | 40.24% | 28.17% | |
+| swap_full_table, B | across the swap, with readout | 34.29% | 48.99% | 28.00% | |
+
+The readout and clear of a full half add 4.2 points of bank occupancy in variant A and 6.3 in variant B over the 6 ms window, and the line-rate traffic of that window was still binned without a drop.
+
+### 2.2 Earlier Runs
+
+The rate cases ran on 4b885da and the others on 9b632a3 with the commands of section 2.1 and six jobs, before the tracker and host changes and the registered forwarding input. The results are listed in the next table.
+
+| Case | Variant | Commit | Checks | Result | Wall time |
+|---|---|---|---|---|---|
+| rate_256b_5hop, rate_448b_8hop, parity_256b_5hop, parity_448b_8hop | A | 4b885da | 889, 889, 505, 505 | pass, overload_drop 0 | 1,310 to 1,365 s |
+| overload_sustained | A | 9b632a3 | 4,549 invariants | pass: 8,949 offered, 3,916 binned, 5,033 overload_drop | 676 s |
+| overload_sustained | B | 9b632a3 | 11,429 | pass: 4,476 offered, 3,656 binned, 820 overload_drop; every frame forwarded whole, 1,282 to 1,290 ns | 807 s |
+| fwd_line_rate_b | B | 9b632a3 | 4,285 | pass: 1,884 frames, 1,282 to 1,290 ns | 807 s |
+| flows_4096 | A, B | 9b632a3 | 33,145, 25,101 | pass | 5,559 s, 6,303 s |
+| churn_3000 | A | 9b632a3 | 72,489 | pass | 7,992 s |
+| swap_full_table | A | 9b632a3 | 65,969 | pass with the checker of 16fa15d; failed one check with the earlier checker (below) | 7,797 s |
+| churn_3000, swap_full_table | B | 9b632a3 | | stopped at 27% and 37% of their device time to free the machine | |
 
 swap_full_table failed one check when it ended: "epoch 1: KEY records differ at indices [4085, 4086]". Every histogram, maximum and tracker list matched by flow key, but the two flows had swapped indices. Their first packets arrived 100 ns apart on ports 5 and 6 while the flow table was busy with new flows, and the lookup of port 6 was admitted first, because waiting lookups are served in round-robin order. The checker had compared KEY indices exactly and the Interface document had called the order free only for lookups of one cycle. Lookups that wait together, at most one per lane, can be reordered, so the Interface document now says so and the checker accepts an index that moves by up to seven places (`LOOKUP_REORDER`, tested in `tests/model/test_key_order.py`). The same run folder then passed all 65,969 checks; the case was not simulated again.
 
@@ -69,13 +95,15 @@ Earlier full-length runs, made on the RTL of 18c6711 before the slot schedule wi
 
 ## 3 Coverage, Netlist and Four-State Runs
 
-The commands and results on 4b885da are listed in the next table.
+The commands of `flow/full.sh` and their results in the runs of cd96cb0 and 8a333d7 are listed in the next table. Both coverage figures count the 16 short cases.
 
-| Run | Command | Result |
-|---|---|---|
-| Line coverage, variant A | `python3 tb/run.py --variant A --jobs 3 --coverage` | 96.4% (2,226 of 2,309 RTL lines), 16 cases pass |
-| Line coverage, variant B | `python3 tb/run.py --variant B --jobs 3 --coverage` | 96.2% (2,387 of 2,481), forwarding units included, 16 cases pass |
-| Netlist smoke run | `python3 tb/run.py --variant both --netlist` | smoke_short passes on the synth_ecp5 netlist of A (622 s) and B (519 s) |
-| Four-state run | `python3 tb/run.py --variant both --icarus` | no unknown control output after reset, A (717 s) and B (621 s) |
+| Run | Command | cd96cb0 | 8a333d7 |
+|---|---|---|---|
+| Line coverage, variant A | `python3 tb/run.py --variant A --jobs 4 --coverage` | 96.4% (2,228 of 2,311 RTL lines) | 96.4% (2,232 of 2,315) |
+| Line coverage, variant B | `python3 tb/run.py --variant B --jobs 4 --coverage` | 96.3% (2,406 of 2,498), forwarding units included | 96.2% (2,408 of 2,502) |
+| Netlist smoke run | `python3 tb/run.py --variant both --netlist` | smoke_short passes on the synth_ecp5 netlist of A (608 s) and B (555 s) | A (622 s), B (2,885 s on a loaded machine) |
+| Four-state run | `python3 tb/run.py --variant both --icarus` | no unknown control output after reset, A (346 s) and B (304 s) | A (742 s), B (308 s) |
+
+On 4b885da the same commands gave 96.4% (2,226 of 2,309) and 96.2% (2,387 of 2,481), and both the netlist and the four-state runs passed.
 
 The netlist run had never finished before: the flat netlist took 40 min to compile, and once it compiled the smoke case failed because the yosys DP16KD model has no behaviour, so every block RAM read zero. The netlist now builds at -O0 with split functions and runs with `tb/models/dp16kd.sv`.

@@ -32,6 +32,8 @@ ok   pipeline_bug6:  221516 states, 396293 rules fired in 2s.
 ok   pipeline_bug7:  8189 states, 13450 rules fired in 1s.
 ```
 
+`make full` ran the script again from clean clones of 8a333d7 and cd96cb0 (`runs/release.md`). Both clean models explored the same state counts, 2,056,095 and 10,151,716, with no error, and every planted bug was caught. A planted bug stops the search at its first error, so the state counts of those runs vary with the thread order.
+
 The clean runs (planted bug 0) are summarized in the next table.
 
 | Model | Size | States | Rules fired | Time | Result |

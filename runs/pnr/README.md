@@ -2,13 +2,49 @@
 
 ## 1 Builds
 
-Both variants were synthesized at commit 027678a (`make synth-a synth-b`) and placed and routed with nextpnr-ecp5 0.11.1 on four seeds each:
+Both variants were synthesized and placed and routed at commit cd96cb0 by `make full`, run from a clean clone (`runs/release.md`), on four seeds each. Each build is
 
-    RUN_SUFFIX=_r6 PNR_TIME_LIMIT=2700 flow/pnr.sh <a|b> <seed>
+    flow/pnr.sh <a|b> <seed>
 
-Each run is `nextpnr-ecp5 --85k --package CABGA554 --speed 8 --placer static --seed N` with `constraints/tsa.lpf`, `flow/floorplan.py` before placement and `flow/dump_placement.py` after routing, and no allow-fail or allow-unconstrained option. The committed seed is 1. nextpnr stops without writing a routed design when a clock misses its target, so such a row gives only the failing clock. After routing, `flow/pnr.sh` runs five checks on the routed SDF and reports: `check_timing.py` (every clock against its target), `check_hold.py` (min-delay hold per clock root), `check_crossings.py` (every Gray pointer bus under 80% of its source period, every single-bit crossing and reset release under the faster period), `check_io_window.py` (RGMII receive windows per port, SRAM phase window and turnarounds, USB setup and hold, with the assumed figures of the I/O Timing Budget) and `check_fill.py` (every shell region at most 70% full). The table is written by `python3 tools/pnr_table.py --suffix _r6`; each interface column gives the smallest margin, and fill gives the fullest region.
+which runs `nextpnr-ecp5 --85k --package CABGA554 --speed 8 --placer static --seed N` with `constraints/tsa.lpf`, `flow/floorplan.py` before placement and `flow/dump_placement.py` after routing, and no allow-fail or allow-unconstrained option. The committed seed is 1. The time limit was raised to 5,400 s (`PNR_TIME_LIMIT`) for this run, because it shared the machine with the last 75 minutes of the run at 8a333d7; the longest build took 2,638 s. nextpnr stops without writing a routed design when a clock misses its target, so such a row would give only the failing clock. After routing, `flow/pnr.sh` runs five checks on the routed SDF and reports: `check_timing.py` (every clock against its target), `check_hold.py` (min-delay hold per clock root), `check_crossings.py` (every Gray pointer bus under 80% of its source period, every single-bit crossing and reset release under the faster period), `check_io_window.py` (RGMII receive windows per port, SRAM phase window and turnarounds, USB setup and hold, with the assumed figures of the I/O Timing Budget) and `check_fill.py` (every shell region at most 70% full). The table is written by `python3 tools/pnr_table.py`; each interface column gives the smallest margin, and fill gives the fullest region.
 
 The results per seed are listed in the next table, in MHz for the clocks and in ns for the margins. The single-bit column counts the crossings that passed besides the mdio pin, which is left to the I/O budget.
+
+| Build | core MHz | tx MHz | usb MHz | rx MHz, worst | hold, ns | Gray buses / worst ns | single-bit | RGMII, ns | SRAM, ns | turnaround, ns | USB, ns | fill | seconds | result |
+|---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|
+| A seed 1 | 96.8 | 195.4 | 112.4 | 173.2 | 0.359 | 20 / 2.04 | 100 | 0.45 | 1.27 | 7.44 | 0.36 | 75.0% | 2181 | 1 failed |
+| A seed 2 | 96.7 | 188.2 | 114.2 | 171.2 | 0.263 | 20 / 2.11 | 100 | 0.45 | 1.27 | 7.44 | 0.45 | 74.1% | 2404 | 1 failed |
+| A seed 3 | 92.0 | 206.4 | 124.2 | 153.9 | 0.317 | 20 / 2.16 | 100 | 0.45 | 1.27 | 7.44 | 0.79 | 70.7% | 2312 | 1 failed |
+| A seed 4 | 95.9 | 204.0 | 128.4 | 161.3 | 0.263 | 20 / 2.05 | 100 | 0.50 | 1.27 | 7.44 | 1.57 | 71.9% | 2638 | 1 failed |
+| B seed 1 | 94.5 | 133.5 | 110.1 | 159.5 | 0.359 | 36 / 2.15 | 136 | 0.50 | 1.27 | 7.44 | 1.07 | 64.5% | 1476 | pass |
+| B seed 2 | 102.7 | 142.2 | 124.2 | 151.3 | 0.359 | 36 / 2.21 | 136 | 0.45 | 1.27 | 7.44 | 1.13 | 66.9% | 1518 | pass |
+| B seed 3 | 102.4 | 137.1 | 112.3 | 148.1 | 0.359 | 36 / 1.89 | 136 | 0.32 | 1.27 | 7.44 | 0.72 | 65.1% | 1545 | pass |
+| B seed 4 | 103.0 | 140.1 | 130.8 | 154.7 | 0.358 | 36 / 2.31 | 136 | 0.45 | 1.27 | 7.44 | 1.50 | 67.0% | 1595 | pass |
+
+Every clock meets its target on all eight builds, hold is positive everywhere, and every crossing and interface margin passes. The only failing check is region fill in variant A: application LUTs fill the host region to 70.7 to 75.0% of its LUT sites (Floorplan, section 4). Variant B passes every check on every seed.
+
+The utilization of the seed 1 builds, as nextpnr reports it, is given in the next table.
+
+| Variant | TRELLIS_COMB | TRELLIS_FF | TRELLIS_RAMW | DP16KD | IOLOGIC + SIOLOGIC | EHXPLLL |
+|---|---|---|---|---|---|---|
+| A | 40,381 of 83,640 (48%) | 35,871 (42%) | 390 | 138 of 208 (66%) | 133 + 86 | 2 |
+| B | 34,935 of 83,640 (41%) | 29,615 (35%) | 238 | 130 of 208 (62%) | 133 + 86 | 2 |
+
+The placement of each seed 1 build is drawn in `placement_a.png` and `placement_b.png` by `tools/placement_png.py`. Orange is the receive MACs, red the host side, grey the SRAM controllers and pins, purple the update engines, green the flow table, dark orange the trackers, light and dark blue the parsers and hop lanes, and pink the forwarding units of variant B.
+
+The seed 1 bitstreams were packed with USERCODE and boot address into the dual-boot image, which `tools/check_flash.py` passed:
+
+    golden   next boot address 0x800000
+    primary  next boot address 0x000000
+    ok   golden: 13294 of 13294 frames close with a CRC check
+    ok   primary: 13294 of 13294 frames close with a CRC check
+    ok   golden next boot address 0x800000 is 0x800000
+    ok   primary next boot address 0x000000 is 0x000000
+    23 passed, 0 failed
+
+### 1.1 Builds of 027678a and 8a333d7
+
+The round before the tracker and host changes was run on commit 027678a with `RUN_SUFFIX=_r6 PNR_TIME_LIMIT=2700 flow/pnr.sh <a|b> <seed>`. Its results are listed in the next table. `make full` at 8a333d7, whose netlists are byte-identical to those of 027678a, reproduced every figure of the table; only the run times differ (1,885 to 2,798 s on a loaded machine).
 
 | Build | core MHz | tx MHz | usb MHz | rx MHz, worst | hold, ns | Gray buses / worst ns | single-bit | RGMII, ns | SRAM, ns | turnaround, ns | USB, ns | fill | seconds | result |
 |---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|
@@ -21,23 +57,7 @@ The results per seed are listed in the next table, in MHz for the clocks and in 
 | B seed 3 | 104.8 | 144.5 | 116.7 | 151.7 | 0.317 | 36 / 1.68 | 136 | 0.45 | 1.27 | 7.44 | 0.36 | 65.0% | 1289 | pass |
 | B seed 4 | 101.4 | 139.2 | 127.8 | 157.9 | 0.317 | 36 / 1.69 | 136 | 0.45 | 1.27 | 7.44 | 1.18 | 65.1% | 1461 | pass |
 
-Every clock meets its target on all eight builds, hold is positive everywhere, and every crossing and interface margin passes. The only failing check is region fill: application LUTs fill the host region to 76.2 to 81.3% of its LUT sites on every seed of variant A and to 72.3% on variant B seed 2 (Floorplan, section 4). The crossing check was rerun on all eight routed builds with the script of e020432, which bounds a reset release by the period of its request's clock; with the earlier bound the 40 ns por_n paths of variant A (9.6 ns) had failed against 8 ns. The variant A netlist of 027678a is byte-identical to that of 436c147, because the last RTL change touches only the forwarding units of variant B.
-
-The utilization of the seed 1 builds, as nextpnr reports it, is given in the next table.
-
-| Variant | TRELLIS_COMB | TRELLIS_FF | TRELLIS_RAMW | DP16KD | IOLOGIC + SIOLOGIC | EHXPLLL |
-|---|---|---|---|---|---|---|
-| A | 39,643 of 83,640 (47%) | 35,580 (42%) | 390 | 138 of 208 (66%) | 133 + 86 | 2 |
-| B | 34,272 of 83,640 (40%) | 29,324 (35%) | 238 | 130 of 208 (62%) | 133 + 86 | 2 |
-
-The placement of each seed 1 build is drawn in `placement_a.png` and `placement_b.png` by `tools/placement_png.py`. Orange is the receive MACs, red the host side, grey the SRAM controllers and pins, purple the update engines, green the flow table, dark orange the trackers, light and dark blue the parsers and hop lanes, and pink the forwarding units of variant B.
-
-The seed 1 bitstreams were packed with USERCODE and boot address into the dual-boot image, which `tools/check_flash.py` passed:
-
-    ok   primary: 13294 of 13294 frames close with a CRC check
-    ok   primary CNTRL0 has the multi-boot bit 20 set
-    21 passed, 0 failed
-
+Region fill failed on every seed of variant A and on variant B seed 2 there. The crossing check was rerun on all eight routed builds with the script of e020432, which bounds a reset release by the period of its request's clock; with the earlier bound the 40 ns por_n paths of variant A (9.6 ns) had failed against 8 ns.
 
 ## 2 How the Flow Got Here
 
@@ -61,7 +81,8 @@ The first runs failed, and each failure decided part of the flow. The runs are l
 | 59c7911 (`_r3`) | static, flip-flops and block RAMs | every seed legalised; A clk_core 81.87 to 84.11 MHz on all four seeds; B seed 1 88.88, seed 3 88.07, seed 4 rgmii_rxc[0] 124.64 MHz; B seed 2 met every clock but filled host to 70.0% and kept -0.02 ns setup on RXF# | counter sum over eight lanes into the counter add (11.9 ns); arbiter grant through the engine's ready (11.35 ns); forwarding strip compare into the FIFO write enable (8.02 ns at 125 MHz); 40 delay taps on RXF# | b37688c, e3f6b20, 4beadc3, 9b632a3 |
 | 9b632a3 (`_r4`, six seeds) | static, flip-flops and block RAMs | A seed 3 clk_tx 121.09 MHz; A seeds 1 and 4 clk_core 86.60 and 79.00 MHz, B seed 1 85.72 MHz; B seeds 3 and 4 met every clock | transmit reset net across the chip (7.4 ns of routing); the lane request through the arbiter's gate to the engine's capture enable (up to 11.2 ns of routing) | 4b885da, 1e9b7e6 |
 | 4b885da (`_r5`) | static, flip-flops and block RAMs | A seeds 1, 3, 4 clk_core 85.11 to 87.27 MHz; B seed 2 rgmii_rxc[0] 114.42 MHz; B seeds 3 and 4 met every clock | the arbiter's grant logic pulled toward the host by the shared acceptance gate (3 ns routes); the MAC decode into the forwarding FIFO write (8.74 ns) | 436c147, 027678a |
-| 027678a (`_r6`) | static, flip-flops and block RAMs | the builds of section 1 | | |
+| 027678a (`_r6`) and 8a333d7 | static, flip-flops and block RAMs | every clock met on every seed (section 1.1); out of context the tracker array and the host side missed 120 MHz | the heap compare behind the block RAM output; the register read decode and the counter select (`runs/units.md`) | cd96cb0 |
+| cd96cb0 | static, flip-flops and block RAMs | the builds of section 1 | | |
 
 A normal build leaves strict legalisation within minutes and goes on to the annealing refinement (a_s1 of 60efd06):
 
