@@ -83,10 +83,12 @@ runs from the first destination address byte to the last byte before the FCS.
 
 The headers are parsed by the following rules.
 
-* The EtherType is at bytes 12 and 13. If it is 0x8100, one VLAN tag follows
-  and the EtherType is taken from bytes 16 and 17, so layer 3 starts at byte
-  18 instead of 14. An outer EtherType of 0x88A8, or a second 0x8100, makes
-  the frame ``not_ipv4``.
+* A frame carries up to two VLAN tags. The type field at bytes 12 and 13 is
+  an outer tag when it holds 0x88A8, 0x8100 or 0x9100, and the next type
+  field is then at bytes 16 and 17. That field is an inner tag only when it
+  holds 0x8100, and the type field after it is at bytes 20 and 21. The first
+  type field that is not a tag by these rules is the EtherType, and layer 3
+  starts at byte 14, 18 or 22.
 * The frame is IPv4 when its EtherType is 0x0800, the version is 4 and the IHL
   is at least 5. Any other frame is ``not_ipv4``. The header checksum is not
   checked and options are skipped.
@@ -98,6 +100,29 @@ The headers are parsed by the following rules.
   whatever the total length. Otherwise both are zero.
 * The stack offset is the layer-3 offset plus the total length, counted in
   bytes from the start of the frame. It can have any byte alignment.
+
+The tag sequences are decided as in the next table. A TPID is any of 0x88A8,
+0x8100 and 0x9100.
+
+==============  ==============  ==============  ========  ==================
+Bytes 12 to 13  Bytes 16 to 17  Bytes 20 to 21  Layer 3   Result
+==============  ==============  ==============  ========  ==================
+0x0800          any             any             14        IPv4, no tag
+TPID            0x0800          any             18        IPv4, one tag
+TPID            0x8100          0x0800          22        IPv4, two tags
+TPID            0x8100          TPID            none      ``not_ipv4``, a
+                                                          third tag
+TPID            0x88A8, 0x9100  any             none      ``not_ipv4``, an
+                                                          inner TPID that is
+                                                          not 0x8100
+other           any             any             none      ``not_ipv4``
+==============  ==============  ==============  ========  ==================
+
+The VLAN IDs and priorities are not checked and do not enter the flow key.
+A frame that ends inside its tags is shorter than 26 bytes with its FCS, so
+the MAC flags it as a runt. It counts ``runt`` and the other counters of its
+status word (section 10), is never classified and, in variant B, is never
+forwarded.
 
 The flow key is 104 bits wide. Its fields are listed in the next table, and
 the key is taken as 13 bytes from bit 103 down wherever it is hashed or sent
@@ -112,6 +137,14 @@ Bits     Field
 23:8     destination port
 7:0      protocol
 =======  ========================
+
+The key leaves out the VLAN IDs. Two IDs would widen the key from 104 to 128
+bits, and the key store, the stash and the parser key words would grow by a
+quarter, which is beyond the growth of a tenth allowed for the change. Packets
+of one five-tuple that arrive under different tags therefore share one flow
+index. Where two customers reuse one five-tuple under different outer tags,
+their histograms, maxima and tracker entries are merged under that index, and
+the host cannot tell them apart from the readout.
 
 2.2 Shim and Records
 --------------------
@@ -669,6 +702,15 @@ The frames are edited by the following rules.
   sent with the transmit error asserted.
 * All other frames, including those above 2,048 bytes, are sent with their
   data unchanged.
+
+VLAN tags are forwarded unchanged, and only the stack is stripped. The strip
+point is found by the rules of section 2.1, so each tag moves it four bytes
+later than in an untagged frame with the same IPv4 packet. The new FCS is
+computed over the output frame with its tags. The strip is decided seven
+bytes after the stack offset, before any byte from the stack offset on enters
+the forwarding FIFO, while the output runs about 140 bytes behind the input.
+The tags therefore change neither the start of the output nor the added
+latency.
 
 Frames received on ports 4 to 7 are counted by their MACs and dropped. The
 transmit outputs of ports 0 to 3 stay idle.
