@@ -205,7 +205,11 @@ STATUS       15:8   ports_up         bit p is 1 while port p is not held by
 
 The MDIO register starts one clause 22 transaction when it is written while
 not busy, and a write while busy is ignored. Its fields are given in the next
-table. A transaction takes 64 periods of mdc (25.6 us).
+table. A transaction takes 65 periods of mdc (26.0 us). The 64 frame bits are
+followed by one idle period in which mdc stays low and mdio is released, and
+busy falls only at its end. A PHY may drive the last bit of a read for up to
+300 ns after the rising edge of mdc, so the idle period keeps a transaction
+started in the first cycle after busy falls from driving against it.
 
 =====  =========  ==============================================================
 Bits   Field      Meaning
@@ -220,10 +224,18 @@ Bits   Field      Meaning
 While a read runs, its data field is not defined. The eight PHYs share mdc and
 mdio. The board is assumed to strap the PHY of port p to address p + 1 and to
 pull mdio up, so a read of an address at which no PHY answers, or of any
-address while PHY_CONTROL holds the PHYs in reset, returns 0xFFFF. A core
-reset abandons a running transaction and clears the register to 0. The PHY
-addressed can then take the next preamble as the rest of the abandoned frame,
-so the first transaction after such a reset may be lost.
+address while PHY_CONTROL holds the PHYs in reset, returns 0xFFFF.
+
+A core reset abandons a running transaction and clears the register to 0.
+After the reset the master sends 64 periods of mdc with mdio released,
+followed by the idle period, before it accepts a transaction. Busy reads 1
+for these 26.0 us, and writes to the register are ignored. A PHY whose frame
+was cut by the reset takes the first of these bits, which the pull-up holds
+at 1, as the rest of that frame, and at least 32 of them remain as the
+preamble of the next frame. Every transaction after a reset therefore starts
+with a full preamble. A write cut by the reset can still complete in a PHY,
+with every bit that was not sent taken as 1. A read cut by the reset is
+answered to its end on a released line.
 
 =============================================================================
 6 Counters

@@ -729,7 +729,11 @@ or transmit clock. The command and record formats, the registers and the
 counters are given in the Interface document.
 
 The MDIO master drives mdc at 2.5 MHz (core clock divided by 36) and performs
-clause 22 transactions on request from the MDIO register. PHY_CONTROL bit 0
+clause 22 transactions on request from the MDIO register. Each frame has a
+preamble of 32 ones and is followed by one idle period of mdc with mdio
+released. After a core reset the master first clocks 64 released bits, so a
+PHY cut in the middle of a frame completes it and then sees a full preamble
+(Interface document, section 5). PHY_CONTROL bit 0
 drives phy_reset_n low while it is set. A core reset returns it to 0 and so
 does not reset the PHYs.
 
