@@ -277,8 +277,8 @@ The flags are those of the MAC status word (Specification, section 10), and
 the classification rules are given in section 2.3 of the same document.
 Frames with no tag, one tag or two tags before IPv4 are analyzed. A frame
 with a third tag or with an inner TPID other than 0x8100 counts
-``not_ipv4``, and a frame that ends inside its tags counts ``runt``
-(Specification, section 2.1). A
+``not_ipv4``. A frame that ends inside its tags is a runt or, when cut, is
+aborted, and is not classified (Specification, section 2.1). A
 forced reset of a receive domain counts ``aborted`` for a cut frame but not
 ``clock_lost``.
 

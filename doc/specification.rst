@@ -112,17 +112,22 @@ TPID            0x0800          any             18        IPv4, one tag
 TPID            0x8100          0x0800          22        IPv4, two tags
 TPID            0x8100          TPID            none      ``not_ipv4``, a
                                                           third tag
+TPID            0x8100          other           none      ``not_ipv4``
 TPID            0x88A8, 0x9100  any             none      ``not_ipv4``, an
                                                           inner TPID that is
                                                           not 0x8100
+TPID            other           any             none      ``not_ipv4``
 other           any             any             none      ``not_ipv4``
 ==============  ==============  ==============  ========  ==================
 
 The VLAN IDs and priorities are not checked and do not enter the flow key.
 A frame that ends inside its tags is shorter than 26 bytes with its FCS, so
-the MAC flags it as a runt. It counts ``runt`` and the other counters of its
-status word (section 10), is never classified and, in variant B, is never
-forwarded.
+the MAC flags it as a runt, unless a lost receive clock or a receive reset
+cut a longer frame there, which closes it with the aborted flag. Either way
+it counts the counters of its status word (section 10) and is never
+classified. A runt of five or more data words still claims a descriptor slot
+at word 4 and counts ``overload_drop`` when it finds none. In variant B a
+runt is never forwarded, and a cut frame is handled as section 8 states.
 
 The flow key is 104 bits wide. Its fields are listed in the next table, and
 the key is taken as 13 bytes from bit 103 down wherever it is hashed or sent
@@ -699,7 +704,8 @@ The frames are edited by the following rules.
   failed or RX_ER was seen in the frame, so a corrupted frame never leaves
   with a good FCS.
 * A frame cut by a lost receive clock or a receive reset ends with one byte
-  sent with the transmit error asserted.
+  sent with the transmit error asserted. A frame whose cut is seen before
+  its output has started is not sent.
 * All other frames, including those above 2,048 bytes, are sent with their
   data unchanged.
 
@@ -708,7 +714,7 @@ point is found by the rules of section 2.1, so each tag moves it four bytes
 later than in an untagged frame with the same IPv4 packet. The new FCS is
 computed over the output frame with its tags. The strip is decided seven
 bytes after the stack offset, before any byte from the stack offset on enters
-the forwarding FIFO, while the output runs about 140 bytes behind the input.
+the forwarding FIFO, while the output runs about 160 bytes behind the input.
 The tags therefore change neither the start of the output nor the added
 latency.
 
