@@ -23,7 +23,10 @@ shadow copy, the end-to-end sum and the clear after every reset) were
 reviewed in the same way, and rows C8 to C13 are the result. Row C14
 reviews the flow-table stash before its RTL, and rows C15 to C21 were found
 while the board interfaces, hold, the place and route flow and the unit
-margins were closed. The covering
+margins were closed. Rows C22 to C26 review the parsing of double-tagged VLAN
+frames before its RTL, with cases of 0 to 3 tags at every stack alignment run
+through a trial build of the planned parser and forwarding strip. Rows C27
+and C28 are faults of the MDIO master of the first release. The covering
 column names the test or run that exercises each case. The result of that
 test is recorded with its run.
 
@@ -319,3 +322,51 @@ The findings are listed in the next table.
        counter block picks each port's next counter one step ahead.
      - flow/ooc.sh host_top on three seeds, tb_counter_block, tb_host_top,
        the short cases
+   * - C22
+     - A frame with an 0x88A8 tag before an IPv4 telemetry packet
+       (bytes 12 to 17 of 88A8 0005 0800). The planned RTL classifies it
+       ``telemetry_ok``, but the reference model, the expected values of the
+       parser and forwarding unit benches and the committed malformed_stacks
+       case still count every second tag and every 0x88A8 tag as
+       ``not_ipv4``. The parser bench then fails at its first tagged frame
+       and every descriptor after it is shifted.
+     - high
+     - The model, both bench references and the case generator follow the
+       tag table of the Specification, section 2.1, in the same change as
+       the RTL, and the frames with two tags move to the legal cases.
+     - test_vlan, parser and forwarding unit benches, vlan_mixed,
+       vlan_malformed, malformed_stacks
+   * - C23
+     - A test frame built with the type fields 0x9100, 0x0800. The frame
+       builder adds a tag control word only after 0x8100 and 0x88A8, so
+       bytes 16 and 17 hold 0x4500 and the frame is ``not_ipv4`` in the
+       model and the RTL alike. A test of the 0x9100 tag then passes
+       without using it as a tag.
+     - medium
+     - The builder adds a tag control word after every TPID but the last
+       type field.
+     - test_vlan
+   * - C24
+     - A 1,500-byte frame with two tags whose receive clock stops, or whose
+       receive domain is reset, before byte 18. The MAC closes it with 8
+       bytes and the aborted flag, not as a runt. After the reset nothing is
+       transmitted in variant B, which the rule of one byte with the
+       transmit error did not allow.
+     - low
+     - The Specification, sections 2.1 and 8, states that such a frame is a
+       runt or aborted and is never classified, and that a frame whose cut
+       is seen before its output has started is not sent.
+     - vlan_malformed, reset_rx, forwarding unit bench
+   * - C25
+     - A TPID followed by 0x86DD, or two tags followed by 0x86DD, matched no
+       row of the tag table, while the RTL counts both ``not_ipv4``.
+     - low
+     - Rows for an unknown type after one tag and after two tags.
+     - test_vlan, parser unit bench
+   * - C26
+     - Forwarded frames leave 1,290 to 1,298 ns after they arrive, which is
+       161 to 162 byte times, not the 140 stated for the distance between
+       input and output.
+     - low
+     - The Specification, section 8, gives about 160 bytes.
+     - fwd_line_rate_b
