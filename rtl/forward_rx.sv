@@ -32,6 +32,8 @@ module forward_rx #(
   localparam int          MIN_FRAME   = 64;
   localparam logic [15:0] ETH_IPV4    = 16'h0800;
   localparam logic [15:0] ETH_VLAN    = 16'h8100;
+  localparam logic [15:0] ETH_QINQ    = 16'h88A8;
+  localparam logic [15:0] ETH_TAG     = 16'h9100;
   localparam logic [15:0] SIGNATURE   = 16'hB1D5;
 
   // ==========================================================================
@@ -42,7 +44,7 @@ module forward_rx #(
   logic [16:0] count;
   logic [7:0]  line [LINE];
   logic [7:0]  previous;
-  logic        vlan, ip_type, version_ok, candidate, signature_high, signature_ok, strip;
+  logic        outer_tag, inner_tag, ip_type, version_ok, candidate, signature_high, signature_ok, strip;
   logic [3:0]  ihl;
   logic [16:0] remaining;
   logic [7:0]  beyond;
@@ -59,10 +61,12 @@ module forward_rx #(
   logic        arrive, exit_byte, strip_now, emit_zero, emit;
   logic [7:0]  emit_value;
   logic [4:0]  l3;
+  logic [15:0] type_field;
   logic        frame_bad;
 
   assign arrive     = active && byte_valid;
-  assign l3         = vlan ? 5'd18 : 5'd14;
+  assign l3         = inner_tag ? 5'd22 : outer_tag ? 5'd18 : 5'd14;
+  assign type_field = {previous, byte_data};
   assign exit_byte  = arrive && line_full;
   assign strip_now  = strip || (signature_ok && at_line);
   assign emit_zero  = arrive && strip && past_floor;
@@ -146,7 +150,8 @@ module forward_rx #(
 
   always_ff @(posedge clk) begin
     if (frame_start) begin
-      vlan           <= 1'b0;
+      outer_tag      <= 1'b0;
+      inner_tag      <= 1'b0;
       ip_type        <= 1'b0;
       version_ok     <= 1'b0;
       candidate      <= 1'b0;
@@ -154,11 +159,16 @@ module forward_rx #(
       signature_ok   <= 1'b0;
       strip          <= 1'b0;
     end else if (arrive) begin
+      // VLAN tags
       if (count == 17'd13) begin
-        vlan    <= {previous, byte_data} == ETH_VLAN;
-        ip_type <= {previous, byte_data} == ETH_IPV4;
+        outer_tag <= type_field == ETH_QINQ || type_field == ETH_VLAN || type_field == ETH_TAG;
+        ip_type   <= type_field == ETH_IPV4;
       end
-      if (count == 17'd17 && vlan) ip_type <= {previous, byte_data} == ETH_IPV4;
+      if (count == 17'd17 && outer_tag) begin
+        inner_tag <= type_field == ETH_VLAN;
+        ip_type   <= type_field == ETH_IPV4;
+      end
+      if (count == 17'd21 && inner_tag) ip_type <= type_field == ETH_IPV4;
 
       if (count == 17'(l3)) begin
         version_ok <= byte_data[7:4] == 4'd4 && byte_data[3:0] >= 4'd5;

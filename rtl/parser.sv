@@ -61,7 +61,9 @@ module parser
 
   logic [10:0] word_count;
   logic [11:0] byte_count;
-  logic        vlan;
+  logic        outer_tag;
+  logic        inner_tag;
+  logic        tpid;
   logic        l3_valid;
   logic [4:0]  l3_index;
   logic        ipv4_ok;
@@ -90,10 +92,14 @@ module parser
   logic        slot_available;
   logic [5:0]  slot_offered;
 
+  // VLAN tags
+  assign tpid = word[31:16] == 16'h88A8 || word[31:16] == 16'h8100 || word[31:16] == 16'h9100;
+
   // first L3 word carries the EtherType in its upper half
   assign l3_first = data_word
-                 && ((word_count == 11'd3 && word[31:16] != 16'h8100)
-                  || (word_count == 11'd4 && vlan));
+                 && ((word_count == 11'd3 && !tpid)
+                  || (word_count == 11'd4 && outer_tag && word[31:16] != 16'h8100)
+                  || (word_count == 11'd5 && inner_tag));
 
   assign allocate = data_word && word_count == 11'd4;
 
@@ -101,7 +107,8 @@ module parser
     if (!rst_n || status_word) begin
       word_count    <= '0;
       byte_count    <= '0;
-      vlan          <= 1'b0;
+      outer_tag     <= 1'b0;
+      inner_tag     <= 1'b0;
       l3_valid      <= 1'b0;
       l3_index      <= '0;
       ipv4_ok       <= 1'b0;
@@ -115,7 +122,8 @@ module parser
       previous_word <= word;
 
       // Ethernet and VLAN
-      if (word_count == 11'd3 && word[31:16] == 16'h8100) vlan <= 1'b1;
+      if (word_count == 11'd3 && tpid) outer_tag <= 1'b1;
+      if (word_count == 11'd4 && outer_tag && word[31:16] == 16'h8100) inner_tag <= 1'b1;
 
       // IPv4 header
       if (l3_first) begin
@@ -132,7 +140,7 @@ module parser
         case (l3_index)
           5'd1: begin
             length_short <= word[31:16] < {10'd0, ihl, 2'b00};
-            stack_offset <= {1'b0, word[31:16]} + (vlan ? 17'd18 : 17'd14);
+            stack_offset <= {1'b0, word[31:16]} + (inner_tag ? 17'd22 : outer_tag ? 17'd18 : 17'd14);
             stack_known  <= ipv4_ok;
           end
           5'd2: begin
