@@ -2,7 +2,7 @@
 
 ## 1 Release 1.0
 
-Release 1.0 is tagged `v1.0`. Its design is that of commit cd96cb0, and the commits after it up to the tag change only documents and run records (`git diff --stat cd96cb0 v1.0` lists only files under `doc/`, `runs/` and `README.md`). Every result of the release was made by `make full` from a clean clone of cd96cb0, with an empty home folder and the system PATH:
+Release 1.0 is commit 4503d7b on main. Its design is that of commit cd96cb0, and the commits after it up to 4503d7b change only documents and run records (`git diff --stat cd96cb0 4503d7b` lists only files under `doc/`, `runs/` and `README.md`). The repository has no tags, and releases are named by commit. Every result of the release was made by `make full` from a clean clone of cd96cb0, with an empty home folder and the system PATH:
 
     git clone <repository> tsa && cd tsa
     env -i PATH=/usr/local/bin:/usr/bin:/bin HOME=<empty> TMPDIR=/tmp PNR_TIME_LIMIT=5400 make full
