@@ -20,7 +20,7 @@ module mdio_master #(
 
   logic        busy, is_read;
   logic [63:0] frame;
-  logic [5:0]  bit_count;
+  logic [6:0]  bit_count;
   logic [$clog2(HALF_PERIOD)-1:0] divider;
   logic        drive, mdio_out;
   logic [15:0] data;
@@ -43,20 +43,26 @@ module mdio_master #(
 
   // MDC low and high phases are HALF_PERIOD core cycles each. Bits change on
   // the falling edge and are sampled in the last cycle before the rising one.
+  // A PHY may drive the last bit of a read until 300 ns after its rising
+  // edge. The frame is therefore followed by an idle period with mdc low,
+  // whose two phases count as bits 64 and 65, and busy falls at its end.
   logic phase_end;
 
   assign phase_end = divider == $bits(divider)'(HALF_PERIOD - 1);
 
+  // A reset starts a frame with mdio released. A PHY whose frame was cut
+  // takes the rest of it from the pull-up and then sees at least 32 ones.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      busy     <= 1'b0;
-      is_read  <= 1'b0;
-      mdc      <= 1'b0;
-      drive    <= 1'b0;
-      mdio_out <= 1'b1;
-      divider  <= '0;
-      data     <= '0;
-      target   <= '0;
+      busy      <= 1'b1;
+      is_read   <= 1'b0;
+      mdc       <= 1'b0;
+      drive     <= 1'b0;
+      mdio_out  <= 1'b1;
+      divider   <= '0;
+      bit_count <= '0;
+      data      <= '0;
+      target    <= '0;
     end else if (!busy) begin
       if (start) begin
         busy      <= 1'b1;
@@ -74,21 +80,17 @@ module mdio_master #(
     end else begin
       divider <= phase_end ? '0 : divider + 1'b1;
 
-      if (phase_end && !mdc) begin
+      if (phase_end && !mdc && !bit_count[6]) begin
         mdc <= 1'b1;
-        if (is_read && bit_count >= 6'd48) data <= {data[14:0], mdio_in};
+        if (is_read && bit_count >= 7'd48) data <= {data[14:0], mdio_in};
       end
 
-      if (phase_end && mdc) begin
+      if (phase_end && (mdc || bit_count[6])) begin
         mdc       <= 1'b0;
         bit_count <= bit_count + 1'b1;
         frame     <= {frame[62:0], 1'b1};
-        if (bit_count == 6'(FRAME_BITS - 1)) begin
-          busy  <= 1'b0;
-          drive <= 1'b0;
-        end else if (is_read && bit_count == 6'd45) begin
-          drive <= 1'b0;
-        end
+        if (bit_count == 7'(FRAME_BITS + 1)) busy <= 1'b0;
+        if (bit_count == 7'(FRAME_BITS - 1) || (is_read && bit_count == 7'd45)) drive <= 1'b0;
       end
 
       mdio_out <= frame[63];
