@@ -1,5 +1,5 @@
 // ============================================================================
-// tb_host_top.sv : registers, init clear and byte-exact epoch readout
+// tb_host_top.sv : registers, init clear, MDIO and epoch readout
 // ============================================================================
 
 `timescale 1ns/1ps
@@ -67,7 +67,7 @@ module tb_host_top;
 
   flow_table_model u_flows (.clk(clk_core), .*);
   tracker_model #(.LATENCY(7)) u_trackers (.clk(clk_core), .*);
-  mdio_phy_model   u_phy (.mdc, .mdio, .frame_start(dut.u_mdio_master.busy));
+  mdio_phy_model   u_phy (.mdc, .mdio);
 
   int errors = 0;
 
@@ -389,6 +389,79 @@ module tb_host_top;
   endtask
 
   // ==========================================================================
+  // MDIO timing
+  // ==========================================================================
+
+  // Every transaction, and the released frame after a core reset, holds busy
+  // for 65 periods of mdc with 64 rising edges. Signals are taken before
+  // each edge.
+  localparam int MDIO_CYCLES = 65 * 36;
+
+  int   mdio_frames = 0, busy_cycles = 0, mdc_rises = 0, reset_edges = 0;
+  bit   released = 1'b0;
+  logic mdc_before = 1'b0;
+
+  always @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      reset_edges++;
+      if (reset_edges > 1 && (mdc || dut.u_mdio_master.drive)) fail("mdc high or mdio driven in a core reset");
+      released    = 1'b1;
+      busy_cycles = 0;
+      mdc_rises   = 0;
+    end else begin
+      reset_edges = 0;
+      if (dut.u_mdio_master.busy) begin
+        busy_cycles++;
+        if (mdc && !mdc_before) mdc_rises++;
+        if (released && dut.u_mdio_master.drive) fail("mdio driven in the released frame after a core reset");
+      end else if (busy_cycles != 0) begin
+        if (busy_cycles != MDIO_CYCLES || mdc_rises != 64)
+          fail($sformatf("MDIO busy for %0d cycles with %0d mdc rises, %0d and 64 expected",
+                         busy_cycles, mdc_rises, MDIO_CYCLES));
+        mdio_frames++;
+        released    = 1'b0;
+        busy_cycles = 0;
+        mdc_rises   = 0;
+      end
+    end
+    mdc_before = mdc;
+  end
+
+  always @(negedge clk_core)
+    if (u_phy.drive && dut.u_mdio_master.drive) fail("contention on mdio");
+
+  // The master drives mdio no earlier than 300 ns after a rising edge of mdc
+  realtime mdc_rise_time = -1.0e9, drive_gap = 1.0e9;
+
+  always @(posedge mdc) mdc_rise_time = $realtime;
+
+  always @(posedge dut.u_mdio_master.drive) begin
+    if ($realtime - mdc_rise_time < drive_gap) drive_gap = $realtime - mdc_rise_time;
+    if ($realtime - mdc_rise_time < 300.0)
+      fail($sformatf("mdio driven %0.1f ns after a rising edge of mdc", $realtime - mdc_rise_time));
+  end
+
+  // A start in the first cycle after busy falls, or after a core reset ends,
+  // is forced here, because host commands can't be placed on a given cycle.
+  // The command is the last one written to the MDIO register.
+  task automatic force_start();
+    @(negedge clk_core);
+    force dut.mdio_start = 1'b1;
+    @(negedge clk_core);
+    release dut.mdio_start;
+  endtask
+
+  task automatic core_reset();
+    @(negedge clk_core);
+    core_rst_n = 1'b0;
+    repeat (20) @(negedge clk_core);
+    core_rst_n = 1'b1;
+    force dut.mdio_start = 1'b1;
+    @(negedge clk_core);
+    release dut.mdio_start;
+  endtask
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
 
@@ -397,6 +470,11 @@ module tb_host_top;
     #300;
     core_rst_n = 1'b1;
     usb_rst_n  = 1'b1;
+
+    // MDIO busy with the released frame, and a write then ignored
+    read_reg(REG_MDIO, 32'h8000_0000);
+    write_reg(REG_MDIO, {5'd0, 1'b0, 5'd1, 5'd6, 16'h1234});
+    if (!dut.u_mdio_master.busy) fail("MDIO write after reset came too late");
 
     // Init clear
     do read_reg(REG_STATUS, 32'd0, 32'd0); while (!last_read[0]);
@@ -457,6 +535,9 @@ module tb_host_top;
     if (!flow_admit || !led[0]) fail("admit or init LED");
 
     // MDIO write, then read back through the PHY model
+    do read_reg(REG_MDIO, 32'd0, 32'd0); while (last_read[31]);
+    read_reg(REG_MDIO, 32'd0);
+    if (u_phy.writes != 0 || u_phy.registers[6] != 16'h1006) fail("MDIO write in the released frame acted");
     write_reg(REG_MDIO, {5'd0, 1'b0, 5'd1, 5'd4, 16'hBEEF});
     do read_reg(REG_MDIO, 32'd0, 32'd0); while (last_read[31]);
     write_reg(REG_MDIO, {5'd0, 1'b1, 5'd1, 5'd4, 16'h0000});
@@ -465,6 +546,17 @@ module tb_host_top;
     write_reg(REG_MDIO, {5'd0, 1'b1, 5'd1, 5'd9, 16'h0000});
     do read_reg(REG_MDIO, 32'd0, 32'd0); while (last_read[31]);
     read_reg(REG_MDIO, {5'd0, 1'b1, 5'd1, 5'd9, 16'h1009});
+
+    // A write started in the first cycle after a read. The PHY still holds
+    // the last read bit, and the master must not drive mdio yet.
+    write_reg(REG_MDIO, {5'd0, 1'b1, 5'd1, 5'd4, 16'h0000});
+    write_reg(REG_MDIO, {5'd0, 1'b0, 5'd1, 5'd7, 16'h5A5A});
+    read_reg(REG_MDIO, {5'h10, 1'b1, 5'd1, 5'd4, 16'h0000}, 32'hFFFF_0000);
+    @(negedge dut.u_mdio_master.busy);
+    force_start();
+    read_reg(REG_MDIO, {5'h10, 1'b0, 5'd1, 5'd7, 16'h5A5A});
+    do read_reg(REG_MDIO, 32'd0, 32'd0); while (last_read[31]);
+    if (u_phy.registers[7] != 16'h5A5A) fail("MDIO write after a read not taken by the PHY");
 
     // Counters from many sources in one cycle, read back
     counter_burst(40);
@@ -552,10 +644,34 @@ module tb_host_top;
     read_reg(REG_GLOBAL_CNT + 16'(GC_READOUT_WORDS), 32 * banks_received);
     read_reg(REG_EPOCH_NUMBER, 6);
 
+    // ------------------------------------------------------------ core resets in MDIO frames
+    // A write cut after 8 data bits is completed by the PHY with ones. A read
+    // cut after 4 data bits is answered to its end on the released line. The
+    // next frames need the full preamble, and a start in the first cycle
+    // after each reset is ignored.
+    write_reg(REG_MDIO, {5'd0, 1'b0, 5'd1, 5'd8, 16'h0000});
+    wait (dut.u_mdio_master.bit_count == 7'd56);
+    core_reset();
+    read_reg(REG_MDIO, 32'h8000_0000);
+    do read_reg(REG_MDIO, 32'd0, 32'd0); while (last_read[31]);
+    if (u_phy.registers[8] != 16'h00FF) fail($sformatf("cut MDIO write left %04x", u_phy.registers[8]));
+    write_reg(REG_MDIO, {5'd0, 1'b1, 5'd1, 5'd8, 16'h0000});
+    wait (dut.u_mdio_master.bit_count == 7'd52);
+    core_reset();
+    do read_reg(REG_MDIO, 32'd0, 32'd0); while (last_read[31]);
+    write_reg(REG_MDIO, {5'd0, 1'b1, 5'd1, 5'd8, 16'h0000});
+    do read_reg(REG_MDIO, 32'd0, 32'd0); while (last_read[31]);
+    read_reg(REG_MDIO, {5'd0, 1'b1, 5'd1, 5'd8, 16'h00FF});
+    if (u_phy.short_preambles != 0) fail($sformatf("%0d MDIO frames with a short preamble", u_phy.short_preambles));
+    if (u_phy.writes != 3 || u_phy.reads != 5) fail($sformatf("PHY saw %0d writes and %0d reads, 3 and 5 expected",
+                                                              u_phy.writes, u_phy.reads));
+    if (mdio_frames != 9) fail($sformatf("%0d MDIO frames timed, 9 expected", mdio_frames));
+
     // Bus errors of the FIFO bridge model count as well
     errors += u_host.errors;
-    $display("tb_host_top: %0d responses, %0d BANKS records, %0d SRAM words read, %0d errors", responses_seen,
-             banks_received, g_sram[0].u_sram.reads + g_sram[1].u_sram.reads, errors);
+    $display("tb_host_top: %0d responses, %0d BANKS records, %0d SRAM words read, %0d MDIO frames, %s, %0d errors",
+             responses_seen, banks_received, g_sram[0].u_sram.reads + g_sram[1].u_sram.reads, mdio_frames,
+             $sformatf("mdio driven %0.1f ns or more after mdc rises", drive_gap), errors);
     if (errors != 0) $fatal(1, "tb_host_top FAILED");
     $display("tb_host_top PASSED");
     $finish;
