@@ -62,5 +62,17 @@ plant allocation_of_other_tag readout_engine.sv tb_host_top \
 plant oe_not_reset usb_fifo_phy.sv tb_host_xcheck \
   "      state     <= IDLE;
       oe_n      <= 1'b1;" "      state     <= IDLE;"
+plant mdio_no_idle_period mdio_master.sv tb_host_top \
+  "if (bit_count == 7'(FRAME_BITS + 1)) busy <= 1'b0;" "if (bit_count == 7'(FRAME_BITS - 1)) busy <= 1'b0;"
+plant mdio_not_busy_after_reset mdio_master.sv tb_host_top \
+  "      busy      <= 1'b1;
+      is_read   <= 1'b0;" "      busy      <= 1'b0;
+      is_read   <= 1'b0;"
+plant mdio_driven_after_reset mdio_master.sv tb_host_top \
+  "      drive     <= 1'b0;
+      mdio_out  <= 1'b1;
+      divider   <= '0;" "      drive     <= 1'b1;
+      mdio_out  <= 1'b1;
+      divider   <= '0;"
 
 exit $status
