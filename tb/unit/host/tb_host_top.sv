@@ -474,7 +474,7 @@ module tb_host_top;
     // MDIO busy with the released frame, and a write then ignored
     read_reg(REG_MDIO, 32'h8000_0000);
     write_reg(REG_MDIO, {5'd0, 1'b0, 5'd1, 5'd6, 16'h1234});
-    if (!dut.u_mdio_master.busy) fail("MDIO write after reset came too late");
+    if (mdio_frames != 0) fail("MDIO write after reset came after the released frame");
 
     // Init clear
     do read_reg(REG_STATUS, 32'd0, 32'd0); while (!last_read[0]);
