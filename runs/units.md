@@ -52,6 +52,34 @@ Since the runs of section 5, `git log` shows changes to the tracker heap (c2c1fc
 
 Every unit but two meets its target on seed 1. tracker_array misses on all three seeds, and host_top misses on the core side on all three seeds.
 
+### 2.2 MDIO master with idle period and released frame
+
+The MDIO master of 5d332ec follows every frame with an idle period of mdc
+and clocks a released frame after each core reset. host_top was timed with
+`flow/ooc.sh host_top <seed>` on seeds 1 to 3 on this tree (6e75cc0, whose
+RTL equals that of 5d332ec) and on a tree at 99a4f6a, the RTL before the
+change, with yosys 0.69 and nextpnr-ecp5 0.11.1. The results are listed in
+the next table.
+
+| Figure | 99a4f6a | 5d332ec |
+|---|---|---|
+| LUT4 | 3,853 | 3,865 |
+| CCU2C | 944 | 945 |
+| FF | 4,147 | 4,148 |
+| DP16KD | 4 | 4 |
+| LUTs, with two per CCU2C | 5,741 | 5,755 |
+| clk_core, seeds 1, 2, 3 (MHz) | 128.90, 137.80, 131.15 | 129.18, 126.31, 125.74 |
+| usb_clk, seeds 1, 2, 3 (MHz) | 84.72, 83.62, 89.81 | 116.39, 117.54, 115.38 |
+
+The change costs 14 LUTs (0.24%) and one flop. The figures of 99a4f6a are
+those of section 3.4, so the older tree reproduces them. Every clock meets
+its target on every seed. The worst clk_core path lies in u_epoch_ctrl or
+u_readout_engine and the worst usb_clk path in u_usb_bridge on all six runs.
+None of them passes through the MDIO master, and the spread between the
+trees comes from placement. The USB side gains about 30 MHz although its RTL
+did not change. Its worst path has 9.1 to 9.8 ns of routing in 99a4f6a and
+6.1 to 6.2 ns in 5d332ec, and the cause was not looked into.
+
 ## 3 Misses
 
 ### 3.1 tracker_array
