@@ -87,7 +87,7 @@ Each item has its reason. A target missed here is not eased.
 4. flow/check_hold.py does not credit the shared part of two fabric-routed clock paths, treats 133 logic outputs without an SDF arc as constants, matches no clock edges and does not check paths between two outputs of one PLL.
 5. fwd_line_rate_b stands for the clock pairing of +100 ppm against -100 ppm by receive offsets of +200 and -200 ppm against the nominal transmit clock, because the testbench cannot offset the reference.
 6. Several units are larger than their estimate: the host side measures about 5,700 LUTs against 2,500, the flow table 2,770 against 2,500 with its stash, a tracker about 500 against 400 and a hop lane about 700 against 600. Others are smaller, and the totals stay under the estimate.
-7. A core reset in the middle of an MDIO transaction cuts the frame, so the PHY may take the next preamble as the rest of it, and a write issued within about 100 ns after a read completes could drive mdio while a PHY still does. Neither case is tested.
+7. The MDIO idle period and the released frame after a core reset are checked in the host unit bench only (`tb/unit/host/tb_host_top.sv`). The reference model still predicts a transaction of 64 periods of mdc and no released frame, and no top-level case places an MDIO access where the two differ. A core reset that falls in a high phase of mdc ends that phase at once, because mdc is low during a core reset, and the phase can then be shorter than the 160 ns high time of clause 22.
 8. Counter reads lag their events by up to 149 core cycles (Interface document, section 6).
 9. The boot from the flash image and the fallback to variant A were not tried on a device. tools/check_flash.py decodes the jump, the CRCs and the next boot address of each image, but what the device does with them rests on the Trellis database and the sysCONFIG usage guide.
 10. The testbench runs at 70 to 85 device-us per second on a free core, so churn_3000 and swap_full_table take two to two and a half hours each, over the 90 minutes aimed at, and `make full` about three hours.

@@ -56,9 +56,10 @@ Every unit but two meets its target on seed 1. tracker_array misses on all three
 
 The MDIO master of 5d332ec follows every frame with an idle period of mdc
 and clocks a released frame after each core reset. host_top was timed with
-`flow/ooc.sh host_top <seed>` on seeds 1 to 3 on this tree (6e75cc0, whose
-RTL equals that of 5d332ec) and on a tree at 99a4f6a, the RTL before the
-change, with yosys 0.69 and nextpnr-ecp5 0.11.1. The results are listed in
+`flow/ooc.sh host_top <seed>` on seeds 1 to 3, at 5d332ec for seed 1 and
+at 6e75cc0, whose RTL is the same, for seeds 2 and 3. The RTL before the
+change was timed on a tree at 99a4f6a. The tools were yosys 0.69 and
+nextpnr-ecp5 0.11.1. The results are listed in
 the next table.
 
 | Figure | 99a4f6a | 5d332ec |
