@@ -11,3 +11,5 @@ lint_off -rule PINCONNECTEMPTY
 lint_off -rule SYNCASYNCNET -file "*rtl/shell/reset_ctrl.sv"
 // I/O cell flops take their power-on value from an initializer.
 lint_off -rule PROCASSINIT -file "*rtl/host/usb_fifo_phy.sv"
+// mdc runs through a core reset and takes its power-on value from an initializer.
+lint_off -rule PROCASSINIT -file "*rtl/host/mdio_master.sv"
