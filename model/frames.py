@@ -10,8 +10,11 @@ SIGNATURE = 0xB1D5
 ETH_IPV4 = 0x0800
 ETH_VLAN = 0x8100
 ETH_QINQ = 0x88A8
+ETH_QINQ_LEGACY = 0x9100
 ETH_IPV6 = 0x86DD
 ETH_ARP = 0x0806
+OUTER_TPIDS = (ETH_QINQ, ETH_VLAN, ETH_QINQ_LEGACY)
+INNER_TPID = ETH_VLAN
 MIN_FRAME = 64
 
 
@@ -98,31 +101,42 @@ def ip_address(text):
 
 
 def frame_bytes(src_ip, dst_ip, protocol=17, src_port=0, dst_port=0, stack=b"",
-                size=MIN_FRAME, payload=None, vlan=None, ethertypes=None,
-                ip_options=b"", ihl=None, version=4, total_length=None,
-                fragment_offset=0, dst_mac=b"\x02\x00\x00\x00\x00\x01",
+                size=MIN_FRAME, payload=None, vlan=None, tags=None, ethertype=ETH_IPV4,
+                ethertypes=None, ip_options=b"", ihl=None, version=4, total_length=None,
+                fragment_offset=0, l4_length=8, dst_mac=b"\x02\x00\x00\x00\x00\x01",
                 src_mac=b"\x02\x00\x00\x00\x00\x02", bad_fcs=False, tail=b""):
     """A complete frame from the destination MAC through the FCS.
 
-    The IPv4 packet (header, 8 bytes of L4 header, payload) is followed by
-    `stack` and then `tail`, so the stack ends exactly at the FCS when `tail`
-    is empty. Without an explicit `payload` the payload is sized so that the
-    frame is `size` bytes long including the FCS. `vlan` adds one 0x8100 tag;
-    `ethertypes` replaces the whole type field sequence (for example
-    [0x8100, 0x8100, 0x0800] for a double tag). `total_length` overrides the
-    IPv4 total length, `bad_fcs` inverts the FCS.
+    The IPv4 packet (header, the first `l4_length` bytes of an 8-byte L4
+    header, payload) is followed by `stack` and then `tail`, so the stack
+    ends exactly at the FCS when `tail` is empty. Without an explicit
+    `payload` the payload is sized so that the frame is `size` bytes long
+    including the FCS.
+
+    `tags` lists (TPID, TCI) pairs sent in order before `ethertype`, for
+    example [(0x88A8, 100), (0x8100, 200)] for a double tag. `vlan` is short
+    for one 0x8100 tag with that VLAN ID. `ethertypes` replaces the whole
+    type field sequence, and a TCI holding the VLAN ID `vlan` (1 when None)
+    follows every field but the last. `total_length` overrides the IPv4
+    total length, `bad_fcs` inverts the FCS.
     """
-    if ethertypes is None:
-        ethertypes = [ETH_IPV4] if vlan is None else [ETH_VLAN, ETH_IPV4]
+    if ethertypes is not None:
+        if tags is not None:
+            raise ValueError("give either tags or ethertypes")
+        tags = [(value, (vlan or 1) & 0x0FFF) for value in ethertypes[:-1]]
+        ethertype = ethertypes[-1]
+    elif tags is None:
+        tags = [] if vlan is None else [(ETH_VLAN, (vlan or 1) & 0x0FFF)]
+    elif vlan is not None:
+        raise ValueError("give either tags or vlan")
     header = bytearray(dst_mac + src_mac)
-    for position, ethertype in enumerate(ethertypes):
-        header += struct.pack(">H", ethertype)
-        if ethertype in (ETH_VLAN, ETH_QINQ) and position < len(ethertypes) - 1:
-            header += struct.pack(">H", (vlan or 1) & 0x0FFF)
+    for tpid, tci in tags:
+        header += struct.pack(">HH", tpid & 0xFFFF, tci & 0xFFFF)
+    header += struct.pack(">H", ethertype & 0xFFFF)
 
     if ihl is None:
         ihl = 5 + len(ip_options) // 4
-    l4_header = struct.pack(">HHHH", src_port, dst_port, 0, 0)
+    l4_header = struct.pack(">HHHH", src_port, dst_port, 0, 0)[:l4_length]
     fixed = len(header) + 20 + len(ip_options) + len(l4_header) + len(stack) + len(tail) + 4
     if payload is None:
         payload = bytes((index * 7 + 3) & 0xFF for index in range(max(0, size - fixed)))
@@ -142,6 +156,12 @@ def frame_bytes(src_ip, dst_ip, protocol=17, src_port=0, dst_port=0, stack=b"",
     if bad_fcs:
         check = bytes(byte ^ 0xFF for byte in check)
     return data + check
+
+
+def payload_room(size, **fields):
+    """Payload bytes of a `size`-byte frame_bytes frame with these fields,
+    negative when the frame cannot be that short."""
+    return size - len(frame_bytes(**fields, payload=b""))
 
 
 def raw_frame(data, bad_fcs=False):

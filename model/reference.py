@@ -7,7 +7,7 @@ import struct
 import zlib
 from dataclasses import dataclass, field
 
-from model.frames import SIGNATURE, ETH_IPV4, ETH_VLAN, fcs, fcs_ok
+from model.frames import SIGNATURE, ETH_IPV4, INNER_TPID, OUTER_TPIDS, fcs, fcs_ok
 
 # ----------------------------------------------------------------------------
 # Sizes and register map
@@ -144,21 +144,29 @@ def parse_frame(data):
 
     Only frames with a good receive status are classified. The result kind is
     one of the module constants NOT_IPV4 ... TELEMETRY_OK; the first matching
-    rule wins. MALFORMED_LENGTH (IPv4 total length below IHL*4) is tested
-    after NOT_IPV4. Records are walked in order: a record whose first word
-    lies outside the L stack words, or a walk that does not end exactly at
-    L words, gives TRUNCATED, and an R field outside 2..8 met during the walk
-    gives BAD_RECORD_LENGTH.
+    rule wins. An outer tag (any of OUTER_TPIDS) may be followed by one inner
+    0x8100 tag, so layer 3 starts at byte 14, 18 or 22. A third tag or an
+    inner TPID other than 0x8100 leaves a type field other than 0x0800 and
+    gives NOT_IPV4. MALFORMED_LENGTH (IPv4 total length below IHL*4) is
+    tested after NOT_IPV4. Records are walked in order: a record whose first
+    word lies outside the L stack words, or a walk that does not end exactly
+    at L words, gives TRUNCATED, and an R field outside 2..8 met during the
+    walk gives BAD_RECORD_LENGTH.
     """
     if len(data) < 14:
         return Parsed(NOT_IPV4)
-    ethertype = (data[12] << 8) | data[13]
     l3 = 14
-    if ethertype == ETH_VLAN:
+    ethertype = (data[12] << 8) | data[13]
+    if ethertype in OUTER_TPIDS:
         if len(data) < 18:
             return Parsed(NOT_IPV4)
-        ethertype = (data[16] << 8) | data[17]
         l3 = 18
+        ethertype = (data[16] << 8) | data[17]
+        if ethertype == INNER_TPID:
+            if len(data) < 22:
+                return Parsed(NOT_IPV4)
+            l3 = 22
+            ethertype = (data[20] << 8) | data[21]
     if ethertype != ETH_IPV4 or len(data) < l3 + 20:
         return Parsed(NOT_IPV4)
     version, ihl = data[l3] >> 4, data[l3] & 0xF
@@ -905,7 +913,8 @@ def forward_frame(frame, rxer_pos=-1):
 
     Returns the output bytes (destination MAC through FCS) or None for a
     runt. A frame whose IPv4 packet is followed by a shim with the right
-    signature loses everything from the shim to the FCS. The output data is
+    signature loses everything from the shim to the FCS. Its VLAN tags are
+    kept, and the shim is found after them as in parse_frame. The output data is
     zero padded to at least 60 bytes and to at least N - 146 bytes, N being
     the input length with its FCS. The new FCS is inverted when the input
     FCS failed or RX_ER was seen.
