@@ -11,13 +11,14 @@ import zlib
 
 from model.case import (Case, Command, Event, Frame, CORE_NS, BYTE_NS, PREAMBLE_BYTES, IFG_BYTES,
                         place_frames, write_case)
-from model.frames import (Hop, stack_bytes, frame_bytes, ip_address,
-                          ETH_ARP, ETH_IPV6, ETH_QINQ, ETH_VLAN, ETH_IPV4)
+from model.frames import (Hop, stack_bytes, frame_bytes, ip_address, payload_room, raw_frame,
+                          ETH_ARP, ETH_IPV6, ETH_QINQ, ETH_QINQ_LEGACY, ETH_VLAN, ETH_IPV4,
+                          INNER_TPID, OUTER_TPIDS)
 from model.reference import (REG_ID, REG_CONTROL, REG_STATUS, REG_EPOCH_PERIOD, REG_FLOW_LIMIT,
                              REG_CLEAR_MARGIN, REG_EPOCH_NUMBER, REG_GROUP_ENABLE, REG_GROUP_BASE, REG_MDIO,
                              REG_PHY_CONTROL,
                              REG_PORT_COUNTERS, REG_GLOBAL_COUNTERS, EpochBegin, FlowTable,
-                             flow_hash, flow_limit_reset)
+                             flow_hash, flow_limit_reset, parse_frame)
 from model.timeline import ADMIT_NS, predict_swaps, run_reference
 
 # ----------------------------------------------------------------------------
@@ -36,6 +37,7 @@ GEN_MARGIN_NS = 5000
 READOUT_ALLOWANCE_NS = 200000
 TRAFFIC_START_NS = 20000
 GROUP_COUNT = 4
+TAG_COUNTS = (0, 1, 2)
 
 
 def wire_ns(size):
@@ -85,6 +87,13 @@ def random_hops(rng, count, lengths=(2, 2, 3, 3, 4, 5, 6, 7, 8), max_exponent=19
 
 def telemetry_frame(spec, hops, size=128, **options):
     return frame_bytes(stack=stack_bytes(hops), size=size, **spec, **options)
+
+
+def random_tags(rng, count):
+    """`count` legal VLAN tags, at most two, with random TCIs (VLAN ID,
+    priority and DEI)."""
+    tpids = [rng.choice(OUTER_TPIDS), INNER_TPID][:count]
+    return [(tpid, rng.randrange(1 << 16)) for tpid in tpids]
 
 
 def colliding_keys(base, count, same_tag=False):
@@ -141,12 +150,16 @@ def key_spec(key):
 
 class Builder:
     """Collects frames, host commands and events of one case, and keeps
-    every frame admission clear of the expected swaps."""
+    every frame admission clear of the expected swaps. Frames made by
+    tagged() and telemetry() carry a number of VLAN tags drawn from
+    `tag_counts`, where their payload has room for them."""
 
     def __init__(self, name, seed, epoch_period=SHORT_PERIOD, clear_margin=SHORT_CLEAR_MARGIN,
-                 clear_span_log2=TB_CLEAR_SPAN_LOG2, groups=GROUP_COUNT, **params):
+                 clear_span_log2=TB_CLEAR_SPAN_LOG2, groups=GROUP_COUNT, tag_counts=TAG_COUNTS, **params):
         self.name = name
         self.rng = random.Random(seed)
+        self.tag_rng = random.Random(f"tags {seed}")
+        self.tag_counts = tag_counts
         self.frames = []
         self.commands = []
         self.events = []
@@ -191,6 +204,27 @@ class Builder:
         horizon = max(1e7, 8 * self.params["epoch_period"] * CORE_NS)
         probe = Case(self.name, self.params, [], list(self.commands) + [Command(horizon, "END")], list(self.events))
         return predict_swaps(probe, init_ns)
+
+    # ---------------------------------------------------------------- tags
+
+    def draw_tags(self, room, counts=None):
+        """Tags for a frame with `room` spare payload bytes. A frame without
+        room can still go untagged. The tags come from their own random
+        stream, so the rest of a case is drawn as it was without them."""
+        counts = self.tag_counts if counts is None else counts
+        fitting = [count for count in counts if count == 0 or 4 * count <= room]
+        if not fitting:
+            raise ValueError(f"{self.name}: no room for {counts} tags in {room} payload bytes")
+        return random_tags(self.tag_rng, self.tag_rng.choice(fitting))
+
+    def tagged(self, size, counts=None, **fields):
+        """frame_bytes of `size` bytes with as many drawn tags as its payload
+        has room for, so the tags never change the frame size."""
+        tags = self.draw_tags(payload_room(size, **fields), counts)
+        return frame_bytes(size=size, tags=tags, **fields)
+
+    def telemetry(self, spec, hops, size=128, counts=None, **options):
+        return self.tagged(size, counts, stack=stack_bytes(hops), **spec, **options)
 
     # ---------------------------------------------------------------- traffic
 
@@ -295,7 +329,7 @@ class Builder:
             for _ in range(per_port):
                 spec = self.rng.choice(flows)
                 hops = random_hops(self.rng, self.rng.randint(*hop_range))
-                frames.append(telemetry_frame(spec, hops, self.rng.randint(*size_range)))
+                frames.append(self.telemetry(spec, hops, self.rng.randint(*size_range)))
             self.spread(epoch, port, frames)
 
 
@@ -307,7 +341,8 @@ def case_smoke_short():
     """Mixed telemetry on all eight ports over two epochs.
 
     Four flows (three in groups, one matching no rule), one to eight hops,
-    records of every length, frames of 64 to 400 bytes. Checks: every
+    records of every length, frames of 64 to 400 bytes with up to two VLAN
+    tags where they have room. Checks: every
     epoch's KEY set,
     histograms and maxima per key and hop, sorted tracker lists, EPOCH_END
     flags, register reads and the counters at the end, all exact. Variant B
@@ -327,7 +362,8 @@ def case_errors_fcs_rxer():
     records) are sent good, with a bad FCS, and with RX_ER at byte 0, in the
     IPv4 header, in the payload, in the stack and in the FCS. Runts with good
     and bad FCS go to ports 0 and 5, frames of 2,048 bytes and oversize
-    frames to ports 5 and 6. Checks: all exact; errored frames are counted
+    frames to ports 5 and 6. Frames with room for them carry up to two
+    VLAN tags. Checks: all exact; errored frames are counted
     and never binned. Variant B checks that each errored frame leaves with
     an inverted FCS and that runts are dropped.
     """
@@ -340,13 +376,14 @@ def case_errors_fcs_rxer():
             for kind in range(8):
                 spec = flows[(port + kind) % 4]
                 hops = random_hops(rng, 8, lengths=(8,)) if kind % 2 else random_hops(rng, rng.randint(1, 6))
-                data = telemetry_frame(spec, hops, rng.randint(64, 200))
+                data = builder.telemetry(spec, hops, rng.randint(64, 200))
                 frames.append((data, -1))
                 stack_start = len(data) - 4 - len(stack_bytes(hops))
-                positions = [0, 14 + 8, 50, stack_start + 5, len(data) - 2, -1]
+                l3 = parse_frame(data[:-4]).l3_offset
+                positions = [0, l3 + 8, l3 + 36, stack_start + 5, len(data) - 2, -1]
                 position = positions[kind % len(positions)]
                 if position == -1:
-                    frames.append((telemetry_frame(spec, hops, len(data), bad_fcs=True), -1))
+                    frames.append((raw_frame(data[:-4], bad_fcs=True), -1))
                 else:
                     frames.append((data, position))
             begin, end = builder.window(epoch)
@@ -356,12 +393,12 @@ def case_errors_fcs_rxer():
         begin, _ = builder.window(epoch)
         plain = flow_spec(40, unmatched=True)
         for port in (0, 5):
-            builder.send(port, frame_bytes(**plain, size=60), begin + 50000)
-            builder.send(port, frame_bytes(**plain, size=48, bad_fcs=True), begin + 60000)
+            builder.send(port, builder.tagged(**plain, size=60), begin + 50000)
+            builder.send(port, builder.tagged(**plain, size=48, bad_fcs=True), begin + 60000)
         for port in (5, 6):
-            builder.send(port, frame_bytes(**plain, size=2100), begin + 80000)
-            builder.send(port, frame_bytes(**plain, size=2048), begin + 100000)
-            builder.send(port, frame_bytes(**plain, size=2049, bad_fcs=True), begin + 120000)
+            builder.send(port, builder.tagged(**plain, size=2100), begin + 80000)
+            builder.send(port, builder.tagged(**plain, size=2048), begin + 100000)
+            builder.send(port, builder.tagged(**plain, size=2049, bad_fcs=True), begin + 120000)
         builder.mixed_traffic(epoch, flows, per_port=4, ports=range(4, 8))
     return builder.finish(readouts=2)
 
@@ -372,47 +409,61 @@ def case_malformed_stacks():
     Malformed: bad signature, stack shorter than a shim, stack offset past
     the frame end, hop count 9 and 15, stack length too long and too short,
     record length 0, 1, 9 and 15, records that overrun or underfill the
-    stack, ARP, IPv6, IPv4 version 6, IHL 4, double 0x8100 tag, 0x88A8 tag,
+    stack, ARP, IPv6, IPv4 version 6, IHL 4, three 0x8100 tags, inner tags
+    of 0x88A8 and 0x9100, a 0x9100 tag after two tags, IPv6 after two tags,
     total length below IHL*4. Legal: zero hops, one VLAN tag, IPv4 options,
     a fragment (ports taken as zero) and TCP in epoch 0, ICMP and records of
-    every length in epoch 1.
+    every length in epoch 1, and in both epochs two 0x8100 tags, 0x88A8 and
+    0x9100 outer tags alone and over 0x8100, all of one flow. Every frame
+    with the default type fields also draws up to two tags where its
+    payload has room, afresh in each epoch. The frames move by four ports
+    in epoch 1, so the parsers of variant B see each of them once.
     Checks: all exact (each class counter, zero_hop, malformed_length, and
     no histogram entry from a malformed frame).
     """
     builder = Builder("malformed_stacks", 13)
     rng = builder.rng
+    tagged = builder.tagged
     spec = flow_spec(0, group=1)
     good_hops = [Hop(0x200, 1000, 1500, length=3), Hop(0x201, 2500, 4000, length=2)]
 
     def hops(count, length=3):
         return [Hop(0x300 + index, 1000 * index, 1000 * index + 700, length=length) for index in range(count)]
 
-    malformed = [
-        frame_bytes(**spec, stack=stack_bytes(good_hops, signature=0xB1D4), size=128),
-        frame_bytes(**spec, stack=b"\xB1\xD5\x10", size=128),
-        frame_bytes(**spec, total_length=400, stack=stack_bytes(good_hops), size=128),
-        frame_bytes(**spec, stack=stack_bytes(hops(9)), size=200),
-        frame_bytes(**spec, stack=stack_bytes(hops(2), hop_count=15), size=200),
-        frame_bytes(**spec, stack=stack_bytes(good_hops, stack_words=6), size=128),
-        frame_bytes(**spec, stack=stack_bytes(good_hops, stack_words=4), size=128),
-        frame_bytes(**spec, stack=stack_bytes([Hop(1, 0, 5, length=3, length_field=0)] + good_hops), size=128),
-        frame_bytes(**spec, stack=stack_bytes([good_hops[0], Hop(1, 0, 5, length=2, length_field=1)]), size=128),
-        frame_bytes(**spec, stack=stack_bytes([Hop(1, 0, 5, length=8, length_field=9)]), size=128),
-        frame_bytes(**spec, stack=stack_bytes([Hop(1, 0, 5, length=3, length_field=15)]), size=128),
-        frame_bytes(**spec, stack=stack_bytes(good_hops, hop_count=3), size=128),
-        frame_bytes(**spec, stack=stack_bytes(good_hops, hop_count=1), size=128),
-        frame_bytes(**spec, stack=stack_bytes([Hop(1, 0, 5, length=4, length_field=6)]), size=128),
-        frame_bytes(**spec, stack=stack_bytes(good_hops), ethertypes=[ETH_ARP], size=128),
-        frame_bytes(**spec, stack=stack_bytes(good_hops), ethertypes=[ETH_IPV6], size=128),
-        frame_bytes(**spec, stack=stack_bytes(good_hops), version=6, size=128),
-        frame_bytes(**spec, stack=stack_bytes(good_hops), ihl=4, size=128),
-        frame_bytes(**spec, stack=stack_bytes(good_hops), ethertypes=[ETH_VLAN, ETH_VLAN, ETH_IPV4], size=128),
-        frame_bytes(**spec, stack=stack_bytes(good_hops), ethertypes=[ETH_QINQ, ETH_VLAN, ETH_IPV4], size=128),
-        frame_bytes(**spec, stack=stack_bytes(good_hops), ethertypes=[ETH_QINQ, ETH_IPV4], size=128),
-        frame_bytes(**spec, stack=stack_bytes(good_hops), total_length=16, size=128),
-        frame_bytes(**spec, stack=stack_bytes(good_hops), ip_options=bytes(8), total_length=24, size=128),
-        frame_bytes(**spec, size=128),
-    ]
+    def malformed():
+        return [
+            tagged(**spec, stack=stack_bytes(good_hops, signature=0xB1D4), size=128),
+            tagged(**spec, stack=b"\xB1\xD5\x10", size=128),
+            tagged(**spec, total_length=400, stack=stack_bytes(good_hops), size=128),
+            tagged(**spec, stack=stack_bytes(hops(9)), size=200),
+            tagged(**spec, stack=stack_bytes(hops(2), hop_count=15), size=200),
+            tagged(**spec, stack=stack_bytes(good_hops, stack_words=6), size=128),
+            tagged(**spec, stack=stack_bytes(good_hops, stack_words=4), size=128),
+            tagged(**spec, stack=stack_bytes([Hop(1, 0, 5, length=3, length_field=0)] + good_hops), size=128),
+            tagged(**spec, stack=stack_bytes([good_hops[0], Hop(1, 0, 5, length=2, length_field=1)]), size=128),
+            tagged(**spec, stack=stack_bytes([Hop(1, 0, 5, length=8, length_field=9)]), size=128),
+            tagged(**spec, stack=stack_bytes([Hop(1, 0, 5, length=3, length_field=15)]), size=128),
+            tagged(**spec, stack=stack_bytes(good_hops, hop_count=3), size=128),
+            tagged(**spec, stack=stack_bytes(good_hops, hop_count=1), size=128),
+            tagged(**spec, stack=stack_bytes([Hop(1, 0, 5, length=4, length_field=6)]), size=128),
+            frame_bytes(**spec, stack=stack_bytes(good_hops), ethertypes=[ETH_ARP], size=128),
+            frame_bytes(**spec, stack=stack_bytes(good_hops), ethertypes=[ETH_IPV6], size=128),
+            tagged(**spec, stack=stack_bytes(good_hops), version=6, size=128),
+            tagged(**spec, stack=stack_bytes(good_hops), ihl=4, size=128),
+            frame_bytes(**spec, stack=stack_bytes(good_hops), size=128,
+                        tags=[(ETH_VLAN, 0x0011), (ETH_VLAN, 0x0012), (ETH_VLAN, 0x0013)]),
+            frame_bytes(**spec, stack=stack_bytes(good_hops), size=128, tags=[(ETH_QINQ, 0x0021), (ETH_QINQ, 0x0022)]),
+            frame_bytes(**spec, stack=stack_bytes(good_hops), size=128,
+                        tags=[(ETH_QINQ_LEGACY, 0x0031), (ETH_QINQ_LEGACY, 0x0032)]),
+            frame_bytes(**spec, stack=stack_bytes(good_hops), size=128,
+                        tags=[(ETH_QINQ, 0x0041), (ETH_VLAN, 0x0042), (ETH_QINQ_LEGACY, 0x0043)]),
+            frame_bytes(**spec, stack=stack_bytes(good_hops), size=128, ethertype=ETH_IPV6,
+                        tags=[(ETH_QINQ, 0x0051), (ETH_VLAN, 0x0052)]),
+            tagged(**spec, stack=stack_bytes(good_hops), total_length=16, size=128),
+            tagged(**spec, stack=stack_bytes(good_hops), ip_options=bytes(8), total_length=24, size=128),
+            tagged(**spec, size=128),
+        ]
+
     zero_hop = frame_bytes(**spec, stack=stack_bytes([]), size=100)
     vlan = frame_bytes(**flow_spec(1, group=2), stack=stack_bytes(good_hops), vlan=42, size=128)
     options = frame_bytes(**flow_spec(2, group=3), stack=stack_bytes(good_hops), ip_options=bytes([1] * 12), size=160)
@@ -422,11 +473,17 @@ def case_malformed_stacks():
     every_length = frame_bytes(**flow_spec(3, group=0), size=256,
                                stack=stack_bytes([Hop(0x400 + n, 500 * n, 500 * n + 300 + n, length=n) for n in range(2, 9)]))
 
+    # legal tag sequences, all of the key of the one-tag frame
+    stacked = [frame_bytes(**flow_spec(1, group=2), stack=stack_bytes(good_hops), size=128, tags=tags)
+               for tags in ([(ETH_VLAN, 0x0064), (ETH_VLAN, 0x00C8)], [(ETH_QINQ, 0x012C), (ETH_VLAN, 0x0190)],
+                            [(ETH_QINQ, 0x01F4)], [(ETH_QINQ_LEGACY, 0xE258), (ETH_VLAN, 0x02BC)],
+                            [(ETH_QINQ_LEGACY, 0x1320)])]
+
     # four flows per epoch keep the readout short
     legal = {0: [zero_hop, vlan, options, fragment, tcp], 1: [zero_hop, icmp, every_length, vlan, options]}
     for epoch in (0, 1):
-        for index, data in enumerate(malformed + legal[epoch]):
-            port = index % 8
+        for index, data in enumerate(malformed() + legal[epoch] + stacked):
+            port = (index + 4 * epoch) % 8
             builder.send(port, data, builder.window(epoch)[0] + 8000 * index + rng.uniform(0, 1000))
     return builder.finish(readouts=2)
 
@@ -450,10 +507,10 @@ def case_forwarding_same_flow():
             hops = [Hop(0x10, 1000, 1300), Hop(0x11, 1800, 2400), Hop(0x12, 3000, 3100)][:1 + burst % 3]
             for port in range(8):
                 start = begin + burst * step + port * 40
-                builder.send(port, telemetry_frame(main, hops, 64 + 4 * (burst % 3)), start)
-                builder.send(port, telemetry_frame(main, hops, 64 + 4 * (burst % 3)), start)
+                builder.send(port, builder.telemetry(main, hops, 64 + 4 * (burst % 3)), start)
+                builder.send(port, builder.telemetry(main, hops, 64 + 4 * (burst % 3)), start)
                 if port % 4 == 0:
-                    builder.send(port, telemetry_frame(other, random_hops(builder.rng, 2), 96), start)
+                    builder.send(port, builder.telemetry(other, random_hops(builder.rng, 2), 96), start)
     return builder.finish(readouts=2)
 
 
@@ -472,14 +529,14 @@ def case_swap_traffic():
         order = flows[epoch:] + flows[:epoch]
         begin, end = builder.window(epoch)
         for index, spec in enumerate(order):
-            builder.send(index, telemetry_frame(spec, random_hops(rng, 3), 128), begin + 2000 * index)
+            builder.send(index, builder.telemetry(spec, random_hops(rng, 3), 128), begin + 2000 * index)
         for port in range(8):
             for index in range(7):
                 start = begin + 10000 + (end - begin - 20000) * index / 6 + port * 300
                 spec = rng.choice(flows)
-                builder.send(port, telemetry_frame(spec, random_hops(rng, rng.randint(1, 8)), rng.randint(64, 300)), start)
+                builder.send(port, builder.telemetry(spec, random_hops(rng, rng.randint(1, 8)), rng.randint(64, 300)), start)
         for index, spec in enumerate(order):
-            builder.send(4 + index, telemetry_frame(spec, random_hops(rng, 2), 96), end - 1000)
+            builder.send(4 + index, builder.telemetry(spec, random_hops(rng, 2), 96), end - 1000)
     return builder.finish(readouts=3)
 
 
@@ -520,7 +577,7 @@ def case_e2e_wrap_16bit():
             for stack in stacks:
                 port = index % 8
                 spec = flows[index % 4]
-                builder.send(port, telemetry_frame(spec, stack, 160 + 4 * repeat), begin + 9000 * index)
+                builder.send(port, builder.telemetry(spec, stack, 160 + 4 * repeat), begin + 9000 * index)
                 index += 1
     return builder.finish(readouts=2)
 
@@ -550,12 +607,12 @@ def case_reset_core():
     plain = flow_spec(50, unmatched=True)
     for port in range(8):
         for index in range(4):
-            builder.send(port, telemetry_frame(rng.choice(flows), random_hops(rng, 3), 128),
+            builder.send(port, builder.telemetry(rng.choice(flows), random_hops(rng, 3), 128),
                          builder.swaps[0] + 40000 + 30000 * index + 500 * port)
         for index in range(3):
-            builder.send(port, frame_bytes(**plain, size=100), reset_time - 3000 + 2500 * index + 100 * port)
+            builder.send(port, builder.tagged(**plain, size=100), reset_time - 3000 + 2500 * index + 100 * port)
         for index in range(5):
-            builder.send(port, telemetry_frame(rng.choice(flows), random_hops(rng, 4), 160),
+            builder.send(port, builder.telemetry(rng.choice(flows), random_hops(rng, 4), 160),
                          reset_time + 350000 + 40000 * index + 700 * port)
     time = reset_time + 320000
     for addr in (REG_ID, REG_CONTROL, REG_EPOCH_PERIOD, REG_FLOW_LIMIT, REG_EPOCH_NUMBER, REG_GROUP_ENABLE):
@@ -615,12 +672,12 @@ def case_reset_rx():
     builder.event(reset_time, "reset", "rx2", 1000)
     plain = flow_spec(60, unmatched=True)
     rng = builder.rng
-    builder.send(2, telemetry_frame(flows[0], random_hops(rng, 3), 200), builder.swaps[0] + 40000)
+    builder.send(2, builder.telemetry(flows[0], random_hops(rng, 3), 200), builder.swaps[0] + 40000)
     for index in range(4):
-        builder.send(2, frame_bytes(**plain, size=400), reset_time - 600 + 400 * index)
-    builder.send(2, frame_bytes(**plain, size=64), reset_time + 1000)
+        builder.send(2, builder.tagged(**plain, size=400), reset_time - 600 + 400 * index)
+    builder.send(2, builder.tagged(**plain, size=64), reset_time + 1000)
     for index in range(3):
-        builder.send(2, telemetry_frame(flows[index], random_hops(rng, 3), 200), reset_time + 20000 + 20000 * index)
+        builder.send(2, builder.telemetry(flows[index], random_hops(rng, 3), 200), reset_time + 20000 + 20000 * index)
     return builder.finish(readouts=2)
 
 
@@ -642,9 +699,9 @@ def case_clock_loss_rejoin():
     plain = flow_spec(61, unmatched=True)
     rng = builder.rng
     for index in range(6):
-        builder.send(3, frame_bytes(**plain, size=1000), stop - 5000 + 20000 * index)
+        builder.send(3, builder.tagged(**plain, size=1000), stop - 5000 + 20000 * index)
     for index in range(4):
-        builder.send(3, telemetry_frame(flows[index], random_hops(rng, 5), 240), stop + 150000 + 15000 * index)
+        builder.send(3, builder.telemetry(flows[index], random_hops(rng, 5), 240), stop + 150000 + 15000 * index)
     return builder.finish(readouts=2)
 
 
@@ -666,7 +723,7 @@ def case_drift_ppm():
             start = begin + 20000 + port * 1000
             for index in range(7):
                 spec = flows[(port + index) % 4]
-                start = builder.send(port, telemetry_frame(spec, random_hops(rng, rng.randint(1, 8)), 1000), start)
+                start = builder.send(port, builder.telemetry(spec, random_hops(rng, rng.randint(1, 8)), 1000), start)
     return builder.finish(readouts=2)
 
 
@@ -692,7 +749,7 @@ def case_lane_backpressure_swap():
         for index in range(16):
             hops = random_hops(rng, 8, lengths=(2,))
             spec = flows[(port + index) % 4]
-            start = builder.send(port, telemetry_frame(spec, hops, 120), start, near_swap=True)
+            start = builder.send(port, builder.telemetry(spec, hops, 120), start, near_swap=True)
             start += line_rate_gap(120)
     standard_traffic(builder, [1], flows, per_port=3)
     return builder.finish(readouts=2)
@@ -748,7 +805,7 @@ def case_flows_overflow():
     # epoch 0, bucket overflow
     begin, end = builder.window(0)
     for index, key in enumerate(keys):
-        builder.send(index % 8, telemetry_frame(key_spec(key), random_hops(rng, 2), 128), begin + 3000 * index)
+        builder.send(index % 8, builder.telemetry(key_spec(key), random_hops(rng, 2), 128), begin + 3000 * index)
 
     # limit below the indices in use, and ignored writes
     time = begin + 40000
@@ -762,21 +819,21 @@ def case_flows_overflow():
     for repeat in range(3):
         for index, key in enumerate(keys):
             start = begin + 70000 + repeat * 80000 + 4000 * index
-            builder.send((index + repeat) % 8, telemetry_frame(key_spec(key), random_hops(rng, 3), 160), start)
+            builder.send((index + repeat) % 8, builder.telemetry(key_spec(key), random_hops(rng, 3), 160), start)
     late = flow_spec(20, group=1)
-    builder.send(3, telemetry_frame(late, random_hops(rng, 2), 128), begin + 320000)
+    builder.send(3, builder.telemetry(late, random_hops(rng, 2), 128), begin + 320000)
 
     # epoch 1, limit of four, then five
     flows = builder.flows(6, first=30)
     begin, end = builder.window(1)
     for index, spec in enumerate(flows):
-        builder.send(index % 8, telemetry_frame(spec, random_hops(rng, 2), 128), begin + 3000 * index)
+        builder.send(index % 8, builder.telemetry(spec, random_hops(rng, 2), 128), begin + 3000 * index)
     for repeat in range(3):
         if repeat == 2:
             builder.write(begin + 200000, REG_FLOW_LIMIT, 5)
             builder.read(begin + 210000, REG_FLOW_LIMIT)
         for index, spec in enumerate(flows):
-            builder.send((index + 3) % 8, telemetry_frame(spec, random_hops(rng, 4), 200),
+            builder.send((index + 3) % 8, builder.telemetry(spec, random_hops(rng, 4), 200),
                          begin + 60000 + repeat * 80000 + 4000 * index)
     return builder.finish(readouts=2)
 
@@ -872,7 +929,7 @@ def readout_period(flows, clear_margin):
 
 def line_rate(builder, begin, end, flows, size, hops, ports=range(8)):
     """Back-to-back frames on every port from `begin` to `end`, cycling
-    through `flows`."""
+    through `flows`, with the tag counts of the builder."""
     rng = builder.rng
     cursor = 0
     starts = {port: max(begin + 100 * port, builder.next_free[port]) for port in ports}
@@ -883,7 +940,7 @@ def line_rate(builder, begin, end, flows, size, hops, ports=range(8)):
         for port in active:
             spec = flows[cursor % len(flows)]
             cursor += 1
-            data = telemetry_frame(spec, random_hops(rng, hops, lengths=(3,), max_exponent=16), size)
+            data = builder.telemetry(spec, random_hops(rng, hops, lengths=(3,), max_exponent=16), size)
             starts[port] = builder.send(port, data, starts[port]) + line_rate_gap(size)
 
 
@@ -897,8 +954,8 @@ def case_flows_4096():
     """4,096 concurrent flows at the 256-byte, five-hop rate point.
 
     Every port runs at line rate for 2.3 ms, cycling through 4,096 flows,
-    so each flow is seen about twice. Checks: all exact, with flow_unplaced
-    and overload_drop zero.
+    so each flow is seen about twice, under no, one or two VLAN tags.
+    Checks: all exact, with flow_unplaced and overload_drop zero.
     """
     builder = full_case("flows_4096", 31, 4096)
     begin, _ = builder.window(0)
@@ -910,8 +967,9 @@ def case_churn_3000():
     """3,000 new flows in every epoch over three epochs.
 
     Each epoch sees its own 3,000 flows at the 256-byte, five-hop point, so
-    every epoch's table must be emptied for the next use of its tag.
-    Checks: all exact, with flow_unplaced zero.
+    every epoch's table must be emptied for the next use of its tag. The
+    frames carry no, one or two VLAN tags. Checks: all exact, with
+    flow_unplaced zero.
     """
     builder = full_case("churn_3000", 32, 3072)
     for epoch in range(3):
@@ -925,14 +983,14 @@ def case_parity_256b_5hop():
 
     Sixteen flows are first admitted one at a time (indices 0 to 15), then
     only the eight of even index run at line rate on all ports for 3 ms,
-    which puts the most load on one bank pairing. Checks: all exact, with
-    overload_drop zero.
+    which puts the most load on one bank pairing. Every frame carries two
+    VLAN tags. Checks: all exact, with overload_drop zero.
     """
-    builder = full_case("parity_256b_5hop", 33, 64, clear_margin=100_000)
+    builder = full_case("parity_256b_5hop", 33, 64, clear_margin=100_000, tag_counts=(2,))
     flows = builder.flows(16)
     begin, _ = builder.window(0)
     for index, spec in enumerate(flows):
-        builder.send(0, telemetry_frame(spec, random_hops(builder.rng, 5), 256), begin + 3000 * index)
+        builder.send(0, builder.telemetry(spec, random_hops(builder.rng, 5), 256), begin + 3000 * index)
     line_rate(builder, begin + 60000, begin + 3_060_000, flows[0::2], 256, 5)
     return builder.finish(readouts=1)
 
@@ -942,30 +1000,33 @@ def case_parity_448b_8hop():
 
     As parity_256b_5hop, but at eight hops the split of the even flows is 11
     to 12, so bank 1 carries the worst-bank load of the SRAM Load
-    derivation. Checks: all exact, with overload_drop zero.
+    derivation. Every frame carries two VLAN tags. Checks: all exact, with
+    overload_drop zero.
     """
-    builder = full_case("parity_448b_8hop", 37, 64, clear_margin=100_000)
+    builder = full_case("parity_448b_8hop", 37, 64, clear_margin=100_000, tag_counts=(2,))
     flows = builder.flows(16)
     begin, _ = builder.window(0)
     for index, spec in enumerate(flows):
-        builder.send(0, telemetry_frame(spec, random_hops(builder.rng, 8), 448), begin + 3000 * index)
+        builder.send(0, builder.telemetry(spec, random_hops(builder.rng, 8), 448), begin + 3000 * index)
     line_rate(builder, begin + 60000, begin + 3_060_000, flows[0::2], 448, 8)
     return builder.finish(readouts=1)
 
 
 def case_rate_256b_5hop():
-    """256-byte frames with five hops at line rate on all eight ports for
-    3 ms over 64 flows. Checks: all exact, with overload_drop zero."""
-    builder = full_case("rate_256b_5hop", 34, 64, clear_margin=100_000)
+    """256-byte frames with five hops and two VLAN tags at line rate on all
+    eight ports for 3 ms over 64 flows. Checks: all exact, with
+    overload_drop zero."""
+    builder = full_case("rate_256b_5hop", 34, 64, clear_margin=100_000, tag_counts=(2,))
     begin, _ = builder.window(0)
     line_rate(builder, begin, begin + 3_000_000, builder.flows(64), 256, 5)
     return builder.finish(readouts=1)
 
 
 def case_rate_448b_8hop():
-    """448-byte frames with eight hops at line rate on all eight ports for
-    3 ms over 64 flows. Checks: all exact, with overload_drop zero."""
-    builder = full_case("rate_448b_8hop", 35, 64, clear_margin=100_000)
+    """448-byte frames with eight hops and two VLAN tags at line rate on
+    all eight ports for 3 ms over 64 flows. Checks: all exact, with
+    overload_drop zero."""
+    builder = full_case("rate_448b_8hop", 35, 64, clear_margin=100_000, tag_counts=(2,))
     begin, _ = builder.window(0)
     line_rate(builder, begin, begin + 3_000_000, builder.flows(64), 448, 8)
     return builder.finish(readouts=1)
@@ -976,7 +1037,8 @@ def case_swap_full_table():
 
     Line-rate traffic over 4,096 flows runs up to the guard before the first
     swap and resumes right after it, so the readout and clear of a full half
-    run while the other half fills. Checks: all exact for both epochs.
+    run while the other half fills. The frames carry no, one or two VLAN
+    tags. Checks: all exact for both epochs.
     """
     builder = full_case("swap_full_table", 36, 4096)
     flows = builder.flows(4096)
@@ -996,8 +1058,11 @@ def case_overload_sustained():
     each costs 23 RMWs, 11 or 12 in one bank. Eight ports offer 7.46 M
     packets/s, 1.9 times the command rate of a bank and 2.7 times the 63 M
     useful cycles of the SRAM Load derivation. The four analyzed ports of
-    variant B offer 0.95 and 1.36 times. Each port has its own four flows. Which frames are dropped is not predictable, so the case is
-    checked by the overload invariants of model/overload.py.
+    variant B offer 0.95 and 1.36 times. Each port has its own four flows.
+    Half of the frames carry one VLAN tag and only the port fields of their
+    UDP header, which keeps them at 114 bytes with the same flow keys.
+    Which frames are dropped is not predictable, so the case is checked by
+    the overload invariants of model/overload.py.
     """
     builder = full_case("overload_sustained", 41, 32, clear_margin=100_000, epoch_check="overload")
     swap = builder.swaps[0]
@@ -1009,7 +1074,10 @@ def case_overload_sustained():
         index = 0
         while start + line_rate_gap(size) < swap + 600_000:
             hops = random_hops(rng, 8, lengths=(2,))
-            data = telemetry_frame(flows[index % 4], hops, size)
+            if builder.tag_rng.random() < 0.5:
+                data = builder.telemetry(flows[index % 4], hops, size, counts=(1,), l4_length=4)
+            else:
+                data = builder.telemetry(flows[index % 4], hops, size, counts=(0,))
             start = builder.send(port, data, start, near_swap=True) + line_rate_gap(size)
             index += 1
     return builder.finish(readouts=2)
@@ -1024,6 +1092,8 @@ def case_fwd_line_rate_b():
     so the pairing of receive +100 ppm against transmit -100 ppm is set as
     +200 ppm on ports 0 and 1, and the reverse as -200 ppm on ports 2 and 3.
     Frames are due slightly early, so every PHY sends at its own line rate.
+    The 2,048-byte frames carry no, one or two VLAN tags, and a 64-byte
+    frame with a narrow record carries no tag or one.
     Checks: all exact, and every forwarded frame whole, with its latency
     taken from the PHY records.
     """
@@ -1040,9 +1110,9 @@ def case_fwd_line_rate_b():
         index = 0
         while True:
             if rng.random() < 0.35:
-                data = telemetry_frame(flows[index % 4], random_hops(rng, rng.randint(1, 8)), 2048)
+                data = builder.telemetry(flows[index % 4], random_hops(rng, rng.randint(1, 8)), 2048)
             else:
-                data = telemetry_frame(flows[index % 4], random_hops(rng, 1, lengths=(2, 3)), 64)
+                data = builder.telemetry(flows[index % 4], random_hops(rng, 1, lengths=(2, 3)), 64)
             if due + line_rate_gap(len(data)) > end:
                 break
             frame = Frame(port, float(round(due)), -1, data, line=builder.lines[port])
