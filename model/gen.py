@@ -896,6 +896,163 @@ def case_mdio_access():
     return builder.finish(readouts=2)
 
 
+TAG_PATTERNS = [()] + [(tpid,) for tpid in OUTER_TPIDS] + [(tpid, INNER_TPID) for tpid in OUTER_TPIDS]
+
+
+def case_vlan_mixed():
+    """Tagged and untagged frames back to back at line rate on all ports
+    across the first swap.
+
+    Each port sends 112 frames back to back from 150 us before the first
+    swap. Frames that would be admitted within the guard of the swap start
+    after it, so the stream pauses there and both epochs stay exact. Each
+    block of 28 frames of a port takes every tag sequence (none, an outer
+    0x88A8, 0x8100 or 0x9100 tag alone, and each of these over an inner
+    0x8100 tag) at every byte alignment of the stack offset once, in random
+    order and with random TCIs. One frame in eight is of 64 to 160 bytes
+    with one or two hops, the others of 220 to 420 bytes with one to five,
+    which keeps the packet and RMW rates below those of the 256-byte rate
+    point. Four flows (one matching no rule) arrive under every tag
+    sequence and keep one flow index each. Checks: all exact. Variant B
+    also checks every forwarded frame, with its tags kept and its stack
+    stripped, and its latency.
+    """
+    builder = Builder("vlan_mixed", 27)
+    rng = builder.rng
+    flows = builder.flows(4, unmatched_every=4)
+    kinds = [(pattern, alignment) for pattern in TAG_PATTERNS for alignment in range(4)]
+    swap = builder.swaps[0]
+    for port in range(8):
+        start = swap - 150000 + 97 * port
+        for _ in range(4):
+            for pattern, alignment in rng.sample(kinds, len(kinds)):
+                short = rng.random() < 0.125
+                if short:
+                    hops = random_hops(rng, rng.randint(1, 2), lengths=(2, 2, 3))
+                    size = rng.randint(64, 160)
+                else:
+                    hops = random_hops(rng, rng.randint(1, 5))
+                    size = rng.randint(220, 420)
+                fields = dict(rng.choice(flows), stack=stack_bytes(hops),
+                              tags=[(tpid, builder.tag_rng.randrange(1 << 16)) for tpid in pattern])
+                size = max(size, size - payload_room(size, **fields))
+                size += (alignment - size) % 4
+                data = frame_bytes(size=size, **fields)
+                start = builder.send(port, data, start) + line_rate_gap(len(data))
+    return builder.finish(readouts=2)
+
+
+def case_vlan_malformed():
+    """Every malformed tag sequence, runts that end inside their tags and
+    tagged frames of every stack class.
+
+    Not IPv4, for every outer TPID: a third tag of each TPID at bytes 20
+    and 21, an inner tag of 0x88A8 or 0x9100, an inner type field next to
+    a TPID (0x8101, 0x88A9, 0x9101), IPv6 and ARP after one and after two
+    tags, and IPv4 version 6 and IHL 4 after two tags. The same near values
+    and 0x9200 are sent as the outer type field. Runts: frames of 13 to 21
+    data bytes under two tags and of 13 to 17 under one, which end inside
+    their type fields, each with a good and a bad FCS, and tagged runts of
+    30 and 60 bytes.
+    Tagged frames under one and under two tags, each of a random outer
+    TPID: bad signature, stack shorter than a shim, stack offset past the
+    frame end, hop count 9, stack length too long and too short, record
+    length 0 and 9, records that overrun or underfill the stack, total
+    length below IHL*4, zero hops and no stack. A tagged frame with RX_ER
+    inside its tags and one with a bad FCS. Legal frames of three flows
+    under every tag sequence. Each epoch sends the whole set with fresh
+    TCIs, and every frame goes to one of ports 0 to 3 in one epoch and to
+    one of ports 4 to 7 in the other. Checks: all exact (each class and status counter, zero_hop,
+    malformed_length, and no histogram entry from a malformed frame).
+    Variant B checks that no runt is forwarded and that every other frame
+    leaves as the model gives it.
+    """
+    builder = Builder("vlan_malformed", 28)
+    rng = builder.rng
+    spec = flow_spec(5, group=1)
+    good_hops = [Hop(0x210, 1000, 1800, length=3), Hop(0x211, 2600, 2900, length=2)]
+
+    def tag(tpid):
+        return tpid, builder.tag_rng.randrange(1 << 16)
+
+    def tags(*tpids):
+        return [tag(tpid) for tpid in tpids]
+
+    def outer():
+        return builder.tag_rng.choice(OUTER_TPIDS)
+
+    def plain(tag_list, size=128, **options):
+        return frame_bytes(**spec, stack=stack_bytes(good_hops), size=size, tags=tag_list, **options)
+
+    def frames():
+        result = []
+
+        # not IPv4
+        for first in OUTER_TPIDS:
+            for third in OUTER_TPIDS:
+                result.append(plain(tags(first, INNER_TPID, third)))
+            for inner in (ETH_QINQ, ETH_QINQ_LEGACY, 0x8101, 0x88A9, 0x9101):
+                result.append(plain(tags(first, inner)))
+            result.append(plain(tags(first), ethertype=ETH_IPV6))
+            result.append(plain(tags(first, INNER_TPID), ethertype=ETH_ARP))
+            result.append(plain(tags(first, INNER_TPID), version=6))
+            result.append(plain(tags(first, INNER_TPID), ihl=4))
+        for value in (0x8101, 0x88A9, 0x9101, 0x9200):
+            result.append(plain([], ethertype=value))
+
+        # runts that end inside their tags, and tagged runts
+        for end in range(13, 22):
+            data = plain(tags(outer(), INNER_TPID))[:end]
+            result += [raw_frame(data), raw_frame(data, bad_fcs=True)]
+        for end in range(13, 18):
+            data = plain(tags(outer()))[:end]
+            result += [raw_frame(data), raw_frame(data, bad_fcs=True)]
+        for size in (30, 60):
+            data = plain(tags(outer(), INNER_TPID))[:size - 4]
+            result.append(raw_frame(data))
+
+        # stack classes under one and two tags
+        nine_hops = [Hop(0x300 + n, 1000 * n, 1000 * n + 700) for n in range(9)]
+        stacks = [
+            (stack_bytes(good_hops, signature=0xB1D4), {}),
+            (b"\xB1\xD5\x10", {}),
+            (stack_bytes(good_hops), dict(total_length=400)),
+            (stack_bytes(nine_hops), dict(size=200)),
+            (stack_bytes(good_hops, stack_words=6), {}),
+            (stack_bytes(good_hops, stack_words=4), {}),
+            (stack_bytes([Hop(1, 0, 5, length=3, length_field=0)] + good_hops), {}),
+            (stack_bytes([Hop(1, 0, 5, length=8, length_field=9)]), {}),
+            (stack_bytes(good_hops, hop_count=3), {}),
+            (stack_bytes(good_hops, hop_count=1), {}),
+            (stack_bytes(good_hops), dict(total_length=16)),
+            (stack_bytes([]), {}),
+            (b"", {}),
+        ]
+        for count in (1, 2):
+            for stack, options in stacks:
+                options = {"size": 128, **options}
+                result.append(frame_bytes(**spec, stack=stack, tags=tags(outer(), INNER_TPID)[:count], **options))
+        return result
+
+    for epoch in (0, 1):
+        begin, end = builder.window(epoch)
+        errored = plain(tags(outer(), INNER_TPID), size=160)
+        schedule = [(data, -1) for data in frames()]
+        schedule += [(errored, 15), (raw_frame(errored[:-4], bad_fcs=True), -1)]
+        for index, pattern in enumerate(TAG_PATTERNS):
+            tag_list = [tag(tpid) for tpid in pattern]
+            spec_index = (index + epoch) % 3
+            hops = random_hops(rng, rng.randint(1, 4))
+            schedule.append((frame_bytes(**flow_spec(spec_index, group=spec_index), stack=stack_bytes(hops),
+                                         size=rng.randint(160, 300), tags=tag_list), -1))
+        # each frame meets an analyzed port of variant B in one of the epochs
+        step = (end - begin) / len(schedule)
+        for index, (data, position) in enumerate(schedule):
+            port = index % 4 + 4 * ((index // 4 + epoch) % 2)
+            builder.send(port, data, begin + step * index + rng.uniform(0, step / 4), rxer_pos=position)
+    return builder.finish(readouts=2)
+
+
 CI_CASES = {
     "smoke_short": case_smoke_short,
     "errors_fcs_rxer": case_errors_fcs_rxer,
@@ -913,6 +1070,8 @@ CI_CASES = {
     "host_stall_swap": case_host_stall_swap,
     "flows_overflow": case_flows_overflow,
     "mdio_access": case_mdio_access,
+    "vlan_mixed": case_vlan_mixed,
+    "vlan_malformed": case_vlan_malformed,
 }
 
 
