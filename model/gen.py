@@ -904,15 +904,18 @@ def case_vlan_mixed():
     across the first swap.
 
     Each port sends 112 frames back to back from 150 us before the first
-    swap. Frames that would be admitted within the guard of the swap start
-    after it, so the stream pauses there and both epochs stay exact. Each
+    swap. The stream pauses for the guard of the swap, so both epochs stay
+    exact, and resumes after the four flows of epoch 1 have been admitted.
+    Each epoch admits its flows one at a time on port 0 before the streams
+    start, because lookups of new flows that wait together are admitted in
+    a free order and the parity of a flow index picks the bank split. Each
     block of 28 frames of a port takes every tag sequence (none, an outer
     0x88A8, 0x8100 or 0x9100 tag alone, and each of these over an inner
     0x8100 tag) at every byte alignment of the stack offset once, in random
     order and with random TCIs. One frame in eight is of 64 to 160 bytes
     with one or two hops, the others of 220 to 420 bytes with one to five,
     which keeps the packet and RMW rates below those of the 256-byte rate
-    point. Four flows (one matching no rule) arrive under every tag
+    point. The four flows (one matching no rule) arrive under every tag
     sequence and keep one flow index each. Checks: all exact. Variant B
     also checks every forwarded frame, with its tags kept and its stack
     stripped, and its latency.
@@ -922,8 +925,16 @@ def case_vlan_mixed():
     flows = builder.flows(4, unmatched_every=4)
     kinds = [(pattern, alignment) for pattern in TAG_PATTERNS for alignment in range(4)]
     swap = builder.swaps[0]
+    stream = swap - 150000
+    resume = builder.window(1)[0] + 4 * 3000
+
+    def admit(begin):
+        for index, spec in enumerate(flows):
+            builder.send(0, builder.telemetry(spec, random_hops(rng, 2), 128), begin + 3000 * index)
+
+    admit(stream - 20000)
     for port in range(8):
-        start = swap - 150000 + 97 * port
+        start = stream + 97 * port
         for _ in range(4):
             for pattern, alignment in rng.sample(kinds, len(kinds)):
                 short = rng.random() < 0.125
@@ -938,6 +949,11 @@ def case_vlan_mixed():
                 size = max(size, size - payload_room(size, **fields))
                 size += (alignment - size) % 4
                 data = frame_bytes(size=size, **fields)
+                start = max(start, builder.next_free[port])
+                if start < swap and builder.clear_of_swaps(start, len(data)) != start:
+                    if port == 0:
+                        admit(builder.window(1)[0])
+                    start = resume + 97 * port
                 start = builder.send(port, data, start) + line_rate_gap(len(data))
     return builder.finish(readouts=2)
 
