@@ -12,7 +12,7 @@ import zlib
 from model.case import (Case, Command, Event, Frame, CORE_NS, BYTE_NS, PREAMBLE_BYTES, IFG_BYTES,
                         place_frames, write_case)
 from model.frames import (Hop, stack_bytes, frame_bytes, ip_address, payload_room, raw_frame,
-                          ETH_ARP, ETH_IPV6, ETH_QINQ, ETH_QINQ_LEGACY, ETH_VLAN, ETH_IPV4,
+                          ETH_ARP, ETH_IPV6, ETH_QINQ, ETH_QINQ_LEGACY, ETH_VLAN,
                           INNER_TPID, OUTER_TPIDS)
 from model.reference import (REG_ID, REG_CONTROL, REG_STATUS, REG_EPOCH_PERIOD, REG_FLOW_LIMIT,
                              REG_CLEAR_MARGIN, REG_EPOCH_NUMBER, REG_GROUP_ENABLE, REG_GROUP_BASE, REG_MDIO,
