@@ -121,6 +121,15 @@ def ipv4_data(src_ip=0x0A000001, dst_ip=0x0A010002, protocol=17, src_port=1000, 
     return ethernet + header + l4 + payload + telemetry + tail
 
 
+def tag(tpid, vlan_id=0x064, priority=0, drop_eligible=0):
+    return struct.pack(">HH", tpid, (priority << 13) | (drop_eligible << 12) | vlan_id)
+
+
+def tagged(data, *tags):
+    """Frame data with the given tags placed after the source address."""
+    return data[:12] + b"".join(tags) + data[12:]
+
+
 def frame(**options):
     bad_fcs = options.pop("bad_fcs", False)
     return with_fcs(ipv4_data(**options), bad_fcs)
