@@ -60,8 +60,9 @@ def test_short_output_padded_to_60():
     assert result[48:60] == bytes(12)
 
 
-def test_vlan_frame_stripped():
-    data = build.ipv4_data(ethertypes=(0x8100, 0x0800), telemetry=TWO_HOPS, size=200)
+@pytest.mark.parametrize("ethertypes", [(0x8100, 0x0800), (0x88A8, 0x8100, 0x0800)])
+def test_vlan_frame_stripped(ethertypes):
+    data = build.ipv4_data(ethertypes=ethertypes, telemetry=TWO_HOPS, size=200)
     assert reference.forward_frame(build.with_fcs(data)) == stripped(data, len(TWO_HOPS))
 
 
@@ -88,7 +89,8 @@ def test_any_shim_stripped(telemetry):
     build.ipv4_data(tail=bytes.fromhex("B1D510"), size=80),
     build.ipv4_data(telemetry=build.stack([(1, 2, 2)], signature=0xB1D4), size=80),
     build.ipv4_data(ethertypes=(0x86DD,), telemetry=TWO_HOPS, size=120),
-    build.ipv4_data(ethertypes=(0x8100, 0x8100, 0x0800), telemetry=TWO_HOPS, size=120),
+    build.ipv4_data(ethertypes=(0x8100, 0x8100, 0x8100, 0x0800), telemetry=TWO_HOPS, size=120),
+    build.ipv4_data(ethertypes=(0x88A8, 0x9100, 0x0800), telemetry=TWO_HOPS, size=120),
     build.ipv4_data(total_length=19, telemetry=TWO_HOPS, size=120),
     build.ipv4_data(total_length=400, telemetry=TWO_HOPS, size=120),
     build.ipv4_data(size=2100),

@@ -182,12 +182,10 @@ CASES = {
     "version_6": (build.ipv4_data(version=6, telemetry=good_stack()), "not_ipv4"),
     "ihl_4": (build.ipv4_data(ihl=4, telemetry=good_stack()), "not_ipv4"),
     "ihl_4_short_length": (build.ipv4_data(ihl=4, total_length=3), "not_ipv4"),
-    "outer_88a8": (build.ipv4_data(ethertypes=(0x88A8, 0x0800), telemetry=good_stack()),
-                   "not_ipv4"),
-    "qinq": (build.ipv4_data(ethertypes=(0x88A8, 0x8100, 0x0800), telemetry=good_stack()),
-             "not_ipv4"),
-    "double_8100": (build.ipv4_data(ethertypes=(0x8100, 0x8100, 0x0800), telemetry=good_stack()),
-                    "not_ipv4"),
+    "qinq_inner_88a8": (build.ipv4_data(ethertypes=(0x88A8, 0x88A8, 0x0800), telemetry=good_stack()),
+                        "not_ipv4"),
+    "third_tag": (build.ipv4_data(ethertypes=(0x8100, 0x8100, 0x8100, 0x0800),
+                                  telemetry=good_stack()), "not_ipv4"),
     "vlan_ipv6": (build.ipv4_data(ethertypes=(0x8100, 0x86DD), telemetry=good_stack()), "not_ipv4"),
     # after rule 1
     "length_19": (build.ipv4_data(total_length=19, telemetry=good_stack()), "malformed_length"),
@@ -235,6 +233,9 @@ CASES = {
     "two_hops": (build.ipv4_data(telemetry=good_stack()), OK),
     "every_length": (build.ipv4_data(telemetry=build.stack([(10, 20, r) for r in range(2, 9)])), OK),
     "vlan": (build.ipv4_data(ethertypes=(0x8100, 0x0800), telemetry=good_stack()), OK),
+    "outer_88a8": (build.ipv4_data(ethertypes=(0x88A8, 0x0800), telemetry=good_stack()), OK),
+    "qinq": (build.ipv4_data(ethertypes=(0x88A8, 0x8100, 0x0800), telemetry=good_stack()), OK),
+    "double_8100": (build.ipv4_data(ethertypes=(0x8100, 0x8100, 0x0800), telemetry=good_stack()), OK),
     "length_20": (length_20_frame(), OK),
 }
 
