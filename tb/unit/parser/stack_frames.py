@@ -14,6 +14,9 @@ import struct
 
 SIGNATURE = 0xB1D5
 MAXIMA_WORD = 14
+ETH_IPV4 = 0x0800
+INNER_TPID = 0x8100
+TPIDS = (0x88A8, 0x8100, 0x9100)
 
 # port counter bits
 RX_FRAMES, RX_BYTES, FCS_BAD, RX_ER, RUNT, OVERSIZE, ABORTED = range(7)
@@ -53,13 +56,19 @@ def stack(records, hops=None, words=None, signature=SIGNATURE):
 def frame(stack_bytes=b"", payload=40, vlan=False, ethertype=0x0800,
           version=4, ihl=5, total_length=None, protocol=17, fragment=0,
           src_ip=0x0A000001, dst_ip=0xC0A80101, ports=(1234, 5678),
-          outer_tag=None, trailer=b""):
-    """Ethernet frame without FCS; the stack follows the IPv4 packet."""
+          tags=None, vlan_ids=None, trailer=b""):
+    """Ethernet frame without FCS; the stack follows the IPv4 packet.
+
+    `tags` lists the TPID of each tag from the outer one in, and `vlan`
+    alone gives one 0x8100 tag.
+    """
+    if tags is None:
+        tags = [0x8100] if vlan else []
+    if vlan_ids is None:
+        vlan_ids = [0x064 + 0x111 * index for index in range(len(tags))]
     eth = bytes.fromhex("020000000001") + bytes.fromhex("020000000002")
-    if outer_tag is not None:
-        eth += struct.pack(">HH", outer_tag, 0x0005)
-    elif vlan:
-        eth += struct.pack(">HH", 0x8100, 0x0064)
+    for tpid, vlan_id in zip(tags, vlan_ids):
+        eth += struct.pack(">HH", tpid, vlan_id)
     eth += struct.pack(">H", ethertype)
     options = bytes((0x01 + n) & 0xFF for n in range(max(ihl - 5, 0) * 4))
     l4 = struct.pack(">HH", *ports) + bytes((0x40 + n) & 0xFF for n in range(payload))
@@ -95,13 +104,19 @@ def classify(data, errors=0, dropped=False):
     if errors:
         return events, 0, 0, None
 
+    # up to two tags, the inner one only 0x8100
     l3 = 14
     ethertype = be16(data, 12)
-    if ethertype == 0x8100:
+    if ethertype in TPIDS:
         l3 = 18
         ethertype = be16(data, 16)
+        if ethertype == INNER_TPID:
+            l3 = 22
+            ethertype = be16(data, 20)
+    if ethertype != ETH_IPV4:
+        return events | (1 << NOT_IPV4), 0, 0, None
     version, ihl = data[l3] >> 4, data[l3] & 0xF
-    if ethertype != 0x0800 or version != 4 or ihl < 5:
+    if version != 4 or ihl < 5:
         return events | (1 << NOT_IPV4), 0, 0, None
     total_length = be16(data, l3 + 2)
     if total_length < ihl * 4:
