@@ -7,6 +7,7 @@ import argparse
 import random
 import struct
 import sys
+import zlib
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[3]))
@@ -28,7 +29,14 @@ CASES = {
     "mix_m200":   dict(seed=16, frames=120, ppm=-200.0),
     "short_gap":  dict(seed=17, frames=100, ppm=-200.0),
     "disturb":    dict(seed=14, frames=90, ppm=37.0),
+    "tags":       dict(seed=18, frames=160, ppm=-100.0),
 }
+
+ETH_STAG = 0x9100
+TAG_SETS = [(), (ETH_QINQ,), (ETH_VLAN,), (ETH_STAG,), (ETH_QINQ, ETH_VLAN), (ETH_VLAN, ETH_VLAN),
+            (ETH_STAG, ETH_VLAN)]
+UNTAGGED_SETS = [(ETH_QINQ, ETH_VLAN, ETH_VLAN), (ETH_VLAN, ETH_VLAN, ETH_STAG),
+                 (ETH_QINQ, ETH_QINQ), (ETH_VLAN, ETH_STAG), (ETH_STAG, ETH_QINQ, ETH_VLAN)]
 
 NO_EVENT = (0, 0, 0)
 CLOCK_STOP = 1
@@ -98,9 +106,9 @@ def make_frame(rng, kind):
         stack = stack_bytes(random_hops(rng, 2))
         variant = rng.randrange(6)
         if variant == 0:
-            options = dict(ethertypes=[ETH_QINQ, ETH_IPV4])
+            options = dict(ethertypes=[ETH_QINQ, ETH_QINQ, ETH_IPV4])
         elif variant == 1:
-            options = dict(ethertypes=[ETH_VLAN, ETH_VLAN, ETH_IPV4])
+            options = dict(ethertypes=[ETH_VLAN, ETH_VLAN, ETH_VLAN, ETH_IPV4])
         elif variant == 2:
             options = dict(ethertypes=[rng.choice([ETH_IPV6, ETH_ARP])])
         elif variant == 3:
@@ -129,18 +137,87 @@ def make_frame(rng, kind):
     raise ValueError(kind)
 
 
+# ----------------------------------------------------------------------------
+# Tagged frames
+# ----------------------------------------------------------------------------
+
+def with_tags(data, tpids, rng):
+    tags = b"".join(struct.pack(">HH", tpid, rng.randrange(1 << 16)) for tpid in tpids)
+    return data[:12] + tags + data[12:]
+
+
+def tagged_frame(rng, index):
+    """A frame with its tags and the number of data bytes that its output
+    keeps. The count is None for a frame that is sent whole or, as a runt cut
+    inside its tags, not at all."""
+    bad = rng.random() < 0.1
+    fields = addresses(rng)
+    if index % 9 == 8:
+        tpids = rng.choice(UNTAGGED_SETS)
+        stack = stack_bytes(random_hops(rng, rng.randrange(1, 9)))
+        data = frame_bytes(stack=stack, size=rng.choice([64, 200, 700]), **fields)[:-4]
+        return raw_frame(with_tags(data, tpids, rng), bad_fcs=bad), None
+    if index % 13 == 12:
+        tpids = rng.choice(TAG_SETS[1:] + UNTAGGED_SETS)
+        data = with_tags(frame_bytes(size=64, **fields)[:-4], tpids, rng)
+        return raw_frame(data[:rng.randrange(13, 13 + 4 * len(tpids))], bad_fcs=bad), None
+
+    tpids = TAG_SETS[index % len(TAG_SETS)]
+    shape = rng.choice(["short", "short", "medium", "long_stack", "no_shim", "large"])
+    if shape == "short":
+        # kept part below 60 bytes with any tags, so the output is padded
+        stack = stack_bytes(random_hops(rng, rng.randrange(2, 9)))
+        payload = bytes(rng.randrange(256) for _ in range(rng.randrange(0, 4)))
+        data = frame_bytes(stack=stack, payload=payload, **fields)[:-4]
+    elif shape == "long_stack":
+        # eight records of eight words, so the output length is set by N - 146
+        stack = stack_bytes(random_hops(rng, 8, lengths=[8]))
+        payload = bytes(rng.randrange(256) for _ in range(rng.choice([0, 1, 2, 3, 37, 400])))
+        data = frame_bytes(stack=stack, payload=payload, **fields)[:-4]
+    elif shape == "no_shim":
+        stack = b""
+        data = frame_bytes(size=rng.choice([64, 128, 1000]), **fields)[:-4]
+    else:
+        stack = stack_bytes(random_hops(rng, rng.randrange(0, 9)))
+        size = rng.randrange(100, 400) if shape == "medium" else rng.choice([1518, 2040])
+        data = frame_bytes(stack=stack, size=size, **fields)[:-4]
+    kept = len(data) - len(stack) + 4 * len(tpids) if stack else None
+    return raw_frame(with_tags(data, tpids, rng), bad_fcs=bad), kept
+
+
+def stripped_output(frame, kept, rxer_pos):
+    """Output frame for a known kept count, worked out from the frame rules alone."""
+    if len(frame) < 64:
+        return None
+    data = frame[:-4]
+    if kept is None:
+        kept = len(data)
+    length = max(kept, 60, len(frame) - 146)
+    body = data[:kept] + bytes(length - kept)
+    check = struct.pack("<I", zlib.crc32(body) & 0xFFFFFFFF)
+    if struct.pack("<I", zlib.crc32(data) & 0xFFFFFFFF) != frame[-4:] or 0 <= rxer_pos < len(frame):
+        check = bytes(byte ^ 0xFF for byte in check)
+    return body + check
+
+
 KINDS = (["telemetry"] * 10 + ["long_stack"] * 3 + ["short_kept"] * 2 + ["malformed_stack"] * 2
          + ["plain"] * 3 + ["bad_signature"] + ["not_ipv4"] * 2 + ["shim_at_end"] * 2 + ["jumbo"]
          + ["runt"] * 2)
 
 
 def build_case(name):
+    """Frames of a case, and the kept count of each frame whose output is
+    also worked out apart from the model."""
     setting = CASES[name]
     rng = random.Random(setting["seed"])
     frames = []
+    kept_counts = {}
     for index in range(setting["frames"]):
-        kind = KINDS[index % len(KINDS)] if index < len(KINDS) else rng.choice(KINDS)
-        frame = make_frame(rng, kind)
+        if name == "tags":
+            frame, kept_counts[index] = tagged_frame(rng, index)
+        else:
+            kind = KINDS[index % len(KINDS)] if index < len(KINDS) else rng.choice(KINDS)
+            frame = make_frame(rng, kind)
         rxer_pos = -1
         if rng.random() < 0.08 and len(frame) > 0:
             rxer_pos = rng.choice([0, 13, len(frame) // 2, len(frame) - 5, len(frame) - 1])
@@ -159,11 +236,11 @@ def build_case(name):
             frames[position][3] = frame_bytes(size=size, **addresses(rng))
             frames[position][1] = -1
             frames[position][2] = event
-    return setting, frames
+    return setting, frames, kept_counts
 
 
 def write_case(name, folder):
-    setting, frames = build_case(name)
+    setting, frames, _ = build_case(name)
     folder.mkdir(parents=True, exist_ok=True)
     with open(folder / "frames.txt", "w") as descriptor, open(folder / "bytes.hex", "w") as stream:
         stream.write(f"// generated by tb/unit/forward/forward_cases.py gen {name}\n")
@@ -226,7 +303,7 @@ def disturbed_windows(resets, events):
 
 
 def check_case(name, run_file, report):
-    _, frames = build_case(name)
+    _, frames, kept_counts = build_case(name)
     try:
         inputs, outputs, resets, events, done = read_run(run_file)
     except (OSError, ValueError) as error:
@@ -240,8 +317,11 @@ def check_case(name, run_file, report):
     windows = disturbed_windows(resets, events)
     lag_ns = (FORWARD_LAG + 40) * BYTE_NS
     wanted = [forward_frame(frame, rxer_pos) for _, rxer_pos, _, frame in frames]
+    stripped = {index: stripped_output(frames[index][3], kept, frames[index][1])
+                for index, kept in kept_counts.items()}
     position = 0
     content_errors, count_errors, latency_errors, error_flags, cut_errors = [], [], [], [], []
+    strip_errors = []
     latencies = []
     for index, ((start, end), (_, _, event, _)) in enumerate(zip(inputs, frames)):
         disturbed = any(start < stop and end + lag_ns > begin for begin, stop in windows)
@@ -254,6 +334,8 @@ def check_case(name, run_file, report):
                 cut_errors.append(index)
             continue
         if wanted[index] is None:
+            if stripped.get(index) is not None:
+                strip_errors.append(f"frame {index}: no output in the model")
             continue
         if position >= len(outputs):
             count_errors.append(f"frame {index} not forwarded")
@@ -263,6 +345,10 @@ def check_case(name, run_file, report):
         latency = output["start"] - start
         if output["data"] != wanted[index]:
             content_errors.append(f"frame {index}: {len(output['data'])} bytes, model {len(wanted[index])}")
+        if index in stripped and output["data"] != stripped[index]:
+            want = stripped[index]
+            strip_errors.append(f"frame {index}: {len(output['data'])} bytes, "
+                                f"{'no output' if want is None else f'{len(want)} expected'}")
         if output["txer"]:
             error_flags.append(index)
         if not 0 <= latency <= MAX_LATENCY_NS:
@@ -275,6 +361,10 @@ def check_case(name, run_file, report):
     report.check(f"{name} count", not count_errors, "; ".join(count_errors[:3]) or f"{checked} frames matched in order")
     report.check(f"{name} bytes", not content_errors,
                  "; ".join(content_errors[:3]) or f"{checked} frames equal to forward_frame")
+    if kept_counts:
+        report.check(f"{name} strip", not strip_errors,
+                     f"{len(strip_errors)} of {len(kept_counts)} frames differ: " + "; ".join(strip_errors[:3])
+                     if strip_errors else f"{len(kept_counts)} frames stripped at their tags")
     report.check(f"{name} txer", not error_flags, f"TX_ER on frames {error_flags[:5]}" if error_flags
                  else "no TX_ER on undisturbed frames")
     if latencies:
