@@ -74,6 +74,17 @@ for outer in TPIDS:
         TABLE[f"{outer:04X} {inner:04X} 8100"] = (tagged([outer, inner, 0x8100], telemetry=STACK),
                                                   "not_ipv4", None)
 
+# the same with an IPv4 header right after the offending TPID
+for outer in TPIDS:
+    for tpid in TPIDS:
+        TABLE[f"{outer:04X} 8100 {tpid:04X} then IPv4"] = (
+            build.tagged(build.ipv4_data(ethertypes=(tpid,), telemetry=STACK), *tags_of(outer, 0x8100)),
+            "not_ipv4", None)
+    for inner in (0x88A8, 0x9100):
+        TABLE[f"{outer:04X} {inner:04X} then IPv4"] = (
+            build.tagged(build.ipv4_data(ethertypes=(inner,), telemetry=STACK), *tags_of(outer)),
+            "not_ipv4", None)
+
 # other outer type fields, with a valid frame behind them
 for other in (0x86DD, 0x0806, 0x8847, 0x0000, 0xFFFF, 0x0801, 0x8101, 0x88A9, 0x9200, 0x9101):
     TABLE[f"other {other:04X}"] = (tagged([other], telemetry=STACK), "not_ipv4", None)

@@ -156,6 +156,10 @@ def tagged_frame(rng, index):
         tpids = rng.choice(UNTAGGED_SETS)
         stack = stack_bytes(random_hops(rng, rng.randrange(1, 9)))
         data = frame_bytes(stack=stack, size=rng.choice([64, 200, 700]), **fields)[:-4]
+        if rng.random() < 0.5:
+            # the offending TPID takes the place of the EtherType, right before an IPv4 header
+            data = data[:12] + struct.pack(">H", tpids[-1]) + data[14:]
+            tpids = tpids[:-1]
         return raw_frame(with_tags(data, tpids, rng), bad_fcs=bad), None
     if index % 13 == 12:
         tpids = rng.choice(TAG_SETS[1:] + UNTAGGED_SETS)

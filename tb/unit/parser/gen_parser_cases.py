@@ -133,6 +133,11 @@ def build(rng):
         for inner in (0x88A8, 0x9100, 0x8101, 0x0800):
             b.add(f"inner {inner:04x} behind {outer:04x}",
                   sf.frame(stack, tags=[outer, inner], payload=37))
+        for tpid in sf.TPIDS:
+            b.add(f"ipv4 header after {outer:04x} {tpid:04x}",
+                  sf.frame(stack, tags=[outer], ethertype=tpid, payload=38))
+            b.add(f"ipv4 header after {outer:04x} 8100 {tpid:04x}",
+                  sf.frame(stack, tags=[outer, 0x8100], ethertype=tpid, payload=39))
         b.add(f"ipv6 behind {outer:04x}", sf.frame(stack, tags=[outer], ethertype=0x86DD))
         b.add(f"ipv6 behind {outer:04x} 8100", sf.frame(stack, tags=[outer, 0x8100], ethertype=0x86DD))
     for other in (0x8101, 0x88A9, 0x9200, 0x0000):
