@@ -326,6 +326,7 @@ def check_case(name, run_file, report):
     position = 0
     content_errors, count_errors, latency_errors, error_flags, cut_errors = [], [], [], [], []
     strip_errors = []
+    strip_checked = 0
     latencies = []
     for index, ((start, end), (_, _, event, _)) in enumerate(zip(inputs, frames)):
         disturbed = any(start < stop and end + lag_ns > begin for begin, stop in windows)
@@ -349,6 +350,7 @@ def check_case(name, run_file, report):
         latency = output["start"] - start
         if output["data"] != wanted[index]:
             content_errors.append(f"frame {index}: {len(output['data'])} bytes, model {len(wanted[index])}")
+        strip_checked += index in stripped
         if index in stripped and output["data"] != stripped[index]:
             want = stripped[index]
             strip_errors.append(f"frame {index}: {len(output['data'])} bytes, "
@@ -367,8 +369,8 @@ def check_case(name, run_file, report):
                  "; ".join(content_errors[:3]) or f"{checked} frames equal to forward_frame")
     if kept_counts:
         report.check(f"{name} strip", not strip_errors,
-                     f"{len(strip_errors)} of {len(kept_counts)} frames differ: " + "; ".join(strip_errors[:3])
-                     if strip_errors else f"{len(kept_counts)} frames stripped at their tags")
+                     f"{len(strip_errors)} of {strip_checked} outputs differ: " + "; ".join(strip_errors[:3])
+                     if strip_errors else f"{strip_checked} outputs equal to the frame cut after its tags")
     report.check(f"{name} txer", not error_flags, f"TX_ER on frames {error_flags[:5]}" if error_flags
                  else "no TX_ER on undisturbed frames")
     if latencies:

@@ -16,6 +16,8 @@ MUTANTS=(
   "jitter@rtl/forward_tx.sv@s/<= now + 12'(LAG);/<= now + 12'(LAG) + {8'd0, now[2:0], 1'b0};/@variation"
   "short_ifg@tb/unit/forward/tb_forward.sv@s/rgmii_tx #(.IFG_BYTES(7))/rgmii_tx #(.IFG_BYTES(3))/@framing"
   "no_abort@rtl/forward_tx.sv@s/tx_valid  = !tx_ready || head_valid;/tx_valid  = 1'b1;/@cut"
+  "no_9100@rtl/forward_rx.sv@s/ || type_field == ETH_TAG;/;/@strip"
+  "third_tag@rtl/forward_rx.sv@s/inner_tag) ip_type <= type_field == ETH_IPV4;/inner_tag) ip_type <= type_field != ETH_VLAN;/@strip"
 )
 
 survivors=0
