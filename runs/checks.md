@@ -45,5 +45,8 @@ Every check that the project runs was given a bad input once and seen to fail. T
 | `flow/ooc.sh` (`make ooc`) | rmw_arbiter with a 400 MHz target; its clock listed under another name; one LOCATE line too many for rgmii_tx; a missing semicolon in the RTL; a 5 s time limit; an unknown unit (`runs/units.md`, section 4) | exit 1 in each case, for example "clk  192.83 MHz  target 400 MHz, constrained at 400.00  FAIL" and "ooc: rgmii_tx has 6 pads placed against 7 located pins, FAIL" |
 | `flow/full.sh` verdict | the builds of variant A, whose region fill fails, in the runs of 8a333d7 and cd96cb0 | exit 1: "full: FAIL pnr_a_s1: status 1, see build/full/pnr_a_s1.txt" for each failing build and for pnr_table (`runs/release.md`) |
 | `tools/stage.py` | an input pattern that matches no file | exit: "input ... matches no file" |
+| `tests/model/test_vlan.py` | the model of 99a4f6a, which takes one 0x8100 tag only | 139 failed, 191 passed, each failure on an outer 0x88A8 or 0x9100 or a second tag (`runs/vlan.md`) |
+| `tb/unit/parser/run_unit.sh`, tag cases | the parser of 99a4f6a; five tag faults planted by hand | "FAIL E[60] malformed length two tags", 100 event lines differ; each fault caught (`runs/vlan.md`) |
+| `tb/unit/forward/forward_cases.py`, strip check | the strip logic of 99a4f6a; the faults no_9100 and third_tag of `tb/unit/forward/mutants.sh` | "FAIL tags strip: 74 of 149 outputs differ"; "27 of 149" and "2 of 149" |
 
 The last row was run by hand: `python3 tools/stage.py --name x --inputs nothing/*.sv -- true`.
