@@ -26,7 +26,8 @@ while the board interfaces, hold, the place and route flow and the unit
 margins were closed. Rows C22 to C26 review the parsing of double-tagged VLAN
 frames before its RTL, with cases of 0 to 3 tags at every stack alignment run
 through a trial build of the planned parser and forwarding strip. Rows C27
-and C28 are faults of the MDIO master of the first release. The covering
+to C29 are faults of the MDIO master of the first release, and row C30 a
+fault of the testbench checker found with the VLAN cases. The covering
 column names the test or run that exercises each case. The result of that
 test is recorded with its run.
 
@@ -370,3 +371,43 @@ The findings are listed in the next table.
      - low
      - The Specification, section 8, gives about 160 bytes.
      - fwd_line_rate_b
+   * - C27
+     - A core reset in the PHY address bits of a write. The PHY addressed
+       has taken 40 bits, so it takes the first 23 ones of the next
+       preamble as the rest of the frame and then sees a start bit after 9
+       ones, and the next transaction is lost or misread.
+     - medium
+     - After a reset the master clocks a frame of 64 bits with mdio released
+       and an idle period before it accepts a transaction, so a cut frame
+       ends on the pull-up and at least 32 ones follow. A cut write can
+       still complete with its missing bits taken as 1 (Interface document,
+       section 5).
+     - mdio_reset, tb_host_top, host unit mutants
+   * - C28
+     - A write started in the first cycle after a read. busy fell 200 ns
+       after the last rising edge of mdc, so the master drove the preamble
+       211 ns after it while the PHY may drive the last data bit for 300 ns.
+     - medium
+     - Each frame ends with one idle period of mdc with mdio released, and
+       busy falls at its end. The first drive after a read comes 611 ns
+       after the last rising edge.
+     - mdio_turnaround, tb_host_top, host unit mutants
+   * - C29
+     - A core reset in a high phase of mdc. mdc was reset with the core, so
+       the high phase ended at once, below the 160 ns of clause 22, and
+       after a short reset the next rising edge could follow within a cycle.
+     - low
+     - mdc is driven by a pin stage that is not reset with the core and
+       holds every level for at least 18 core cycles. The lag it can leave
+       after a reset ends in the idle period of the released frame.
+     - mdio_reset, tb_host_top
+   * - C30
+     - Two new flows first seen 2 ns apart on two ports. The device gives
+       them indices 3 and 2 where the model gives 2 and 3, which the
+       Interface document, section 7, allows, but index parity picks the
+       bank, so the checker failed the exact split of rmw_0 and rmw_1.
+     - low
+     - From the first epoch whose keys were taken in another order, the
+       checker compares only the sum of the two bank counters.
+     - vlan_mixed of an earlier generator with its flows started together,
+       variant A

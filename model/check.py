@@ -342,6 +342,11 @@ def check(case_dir, run_dir, variant):
         else:
             flagged += 1
             cut_short.append((device.end_time, unread_words(device, model), readout.segment))
+    # Lookups that wait together take their indices in a free order, and the
+    # parity of an index picks the bank, so from the first epoch whose keys
+    # were taken in another order only the sum of the bank counters is fixed.
+    reordered = [device.begin_time for device, model, _, _ in complete_pairs if device.keys != model.keys]
+    reordered_from = min(reordered, default=float("inf"))
     for device, model, readout, cut in complete_pairs:
         label = f"epoch {model.epoch}"
         if not conservation:
@@ -350,7 +355,7 @@ def check(case_dir, run_dir, variant):
         if device.counters_time is not None:
             compare_counters(report, label, device.counters, readout.counters_low,
                              expected.snapshots[device.counters_time + ADMIT_NS][1], cut,
-                             bank_sum=conservation)
+                             bank_sum=conservation or device.begin_time >= reordered_from)
         else:
             report.fail(f"{label}: no COUNTERS record")
     if conservation:
@@ -385,7 +390,7 @@ def check(case_dir, run_dir, variant):
                          f"{' or '.join(masked_hex(*item) for item in allowed)}")
         elif global_index in UNCHECKED_GLOBALS:
             report.passed += 1
-        elif conservation and global_index in BANK_SPLIT:
+        elif (conservation or time >= reordered_from) and global_index in BANK_SPLIT:
             bank_reads.append((value, wanted.low, wanted.high))
         elif global_index == INCOMPLETE_INDEX:
             report.check(value == len(before), f"epoch_incomplete read {value}, {len(before)} epochs flagged before it")

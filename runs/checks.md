@@ -49,5 +49,6 @@ Every check that the project runs was given a bad input once and seen to fail. T
 | `tests/model/test_vlan.py` | the model of 99a4f6a, which takes one 0x8100 tag only | 139 failed, 191 passed, each failure on an outer 0x88A8 or 0x9100 or a second tag (`runs/vlan.md`) |
 | `tb/unit/parser/run_unit.sh`, tag cases | the parser of 99a4f6a; five tag faults planted by hand | "FAIL E[60] malformed length two tags", 100 event lines differ; each fault caught (`runs/vlan.md`) |
 | `tb/unit/forward/forward_cases.py`, strip check | the strip logic of 99a4f6a; the faults no_9100 and third_tag of `tb/unit/forward/mutants.sh` | "FAIL tags strip: 74 of 149 outputs differ"; "27 of 149" and "2 of 149" |
+| `python3 -m model.check`, bank split after reordered keys | a run of vlan_mixed from an earlier generator (f64ac3e) whose first flows start together, where the device took indices 2 and 3 in the other order; the checker of 1bf9853 | old checker: "FAIL read 0x018B at 1066044.0: 3321, expected 3308..3308", 494 passed, 3 failed; the checker of this change passes the same run folder, 496 passed, 0 failed |
 
-The last row was run by hand: `python3 tools/stage.py --name x --inputs nothing/*.sv -- true`.
+The `tools/stage.py` row was run by hand: `python3 tools/stage.py --name x --inputs nothing/*.sv -- true`.
