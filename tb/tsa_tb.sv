@@ -234,8 +234,14 @@ module tsa_tb #(
   real event_amount  [$];
   bit  events_loaded = 1'b0;
 
+  // First-cycle offers, set while a reset runs and checked at its release
+  bit  offer_command [11];
+  bit  offer_frame   [11];
+  int  offer_line    [11];
+
   task automatic run_reset(input int domain, input real duration_ps);
-    bit usb_early;
+    real queue_ps;
+    bit  early;
 
     note($realtime, $sformatf("reset %s for %0.0f ns", domain_name(domain), duration_ps / 1000.0));
     force_reset(domain, 1'b1);
@@ -244,32 +250,67 @@ module tsa_tb #(
       core_in_reset = 1'b1;
     end
 
-    // A usb read is queued before the release, so the bridge must take it in
-    // its first cycle out of reset and in none before. Strobes are checked
-    // from three usb cycles after the assertion.
-    usb_early = domain == D_USB && duration_ps > 3.0 * USB_CYCLE_PS;
-    if (usb_early) begin
+    // The read of ID that follows a core or usb reset is queued once the
+    // command port has closed, so it waits at the port through the release
+    // and is offered in the first cycle after it.
+    queue_ps = (domain == D_USB ? 3.0 : 8.0) * USB_CYCLE_PS;
+    early    = (domain == D_USB || domain == D_CORE) && duration_ps > queue_ps + USB_CYCLE_PS;
+    offer_command[domain] = early;
+    if (early) begin
+      #(queue_ps);
       host_inject++;
-      #(3.0 * USB_CYCLE_PS);
-      usb_in_reset = 1'b1;
-      #(duration_ps - 3.0 * USB_CYCLE_PS);
-      usb_in_reset = 1'b0;
+      #(duration_ps - queue_ps);
     end else begin
       #(duration_ps);
     end
 
+    offer_line[domain] = -1;
+`ifndef TSA_NO_FORCE
+    // A receive port is released just after an RXC rise, so a frame due
+    // then starts at the next rise, the first edge of the reset
+    // synchronizer. Its first preamble byte reaches the MAC registers at the
+    // third edge, which releases the MAC.
+    if (domain < 8) begin
+      @(posedge `TSA_RESETS.rx_clk[domain]);
+      #1;
+    end
+
+    // In variant B the frame due on port 0 is started first and the tx
+    // domain is released just after the TXC rise that follows its first
+    // preamble byte. The start event of the frame comes four RXC cycles
+    // after that byte and so meets the forwarding FIFO at the first RXC edge
+    // after the release.
+    if (domain == D_TX && VARIANT == 1) begin
+      phy_kick_line[0] = -1;
+      phy_kick[0]++;
+      for (int step = 0; step < 16 && phy_kick_line[0] < 0; step++)
+        #1000;
+      if (phy_kick_line[0] >= 0) begin
+        offer_line[domain] = phy_kick_line[0];
+        if (phy_kick_rise[0] > $realtime)
+          #(phy_kick_rise[0] - $realtime);
+        @(posedge `TSA_RESETS.clk_tx);
+        #1;
+      end
+    end
+`endif
+
     force_reset(domain, 1'b0);
     core_in_reset = core_in_reset && domain != D_CORE;
-    if (!usb_early)
+    if (!early)
       host_inject++;
     if (domain == D_CORE || domain == D_USB)
       host_resync++;
 
     if (domain < 8) begin
+      phy_kick_line[domain] = -1;
       phy_kick[domain]++;
+      offer_frame[domain] = 1'b1;
     end else if (domain == D_CORE || domain == D_TX) begin
       for (int p = 0; p < 8; p++)
-        phy_kick[p]++;
+        if (!(domain == D_TX && VARIANT == 1 && p == 0))
+          phy_kick[p]++;
+      offer_frame[domain] = domain == D_TX && offer_line[domain] >= 0;
     end
   endtask
 
@@ -371,6 +412,258 @@ module tsa_tb #(
     @(posedge `TSA_INIT_DONE);
     if (t0_valid && $realtime > t0_ps)
       event_line($realtime, "init_done");
+  end
+`endif
+
+  // ---------------------------------------------------------------- reset releases
+  // Each domain reset is watched at the output of its synchronizer. The
+  // release edge is the domain clock edge at which the reset goes high, and
+  // the first cycle ends at the next edge of that clock. resets.txt gets one
+  // line per item as <ns from t0> <domain> <item>: the release, the first
+  // cycle, the transfer offered in it and the first transfers accepted.
+`ifndef TSA_NO_FORCE
+  localparam real TX_SAMPLE_PS = 2000.0;
+
+  integer resets_fd = 0;
+  event   core_released;
+  event   tx_released;
+  bit     tx_quiet  = 1'b0;
+
+  initial begin
+    open_events();
+    if (run_dir != "")
+      resets_fd = $fopen(path("resets.txt"), "w");
+    if (resets_fd != 0)
+      $fdisplay(resets_fd, "# written by tb/tsa_tb.sv");
+  end
+
+  function automatic void reset_line(input real t_ps, input int domain, input string text);
+    if (resets_fd == 0 || !t0_valid)
+      return;
+    $fdisplay(resets_fd, "%0.3f %s %s", (t_ps - t0_ps) / 1000.0, domain_name(domain), text);
+    $fflush(resets_fd);
+  endfunction
+
+  always @(`TSA_RESETS.rst_usb_n)  usb_domain_up  = `TSA_RESETS.rst_usb_n === 1'b1;
+  always @(`TSA_RESETS.rst_core_n) core_domain_up = `TSA_RESETS.rst_core_n === 1'b1;
+
+  // Command waiting at the usb pins in the first cycle of a usb or core
+  // release. The host drives its byte only while OE# is low, so the byte
+  // it holds is taken from the model.
+  task automatic command_offer(input int domain);
+    bit waiting;
+    waiting = usb_rxf_n === 1'b0 && u_host.data_out === 8'h52;
+    if (waiting)
+      reset_line($realtime, domain, "offer command 52");
+    else if (offer_command[domain])
+      error($realtime, $sformatf("%s: no command waiting at the usb pins in the first cycle after the release",
+                                 domain_name(domain)));
+    offer_command[domain] = 1'b0;
+  endtask
+
+  // usb
+  initial forever begin
+    @(posedge `TSA_RESETS.rst_usb_n);
+    if (!t0_valid)
+      continue;
+    reset_line($realtime, D_USB, "release");
+    fork
+      begin
+        @(posedge usb_clk);
+        reset_line($realtime, D_USB, $sformatf("first rxf_n %b txe_n %b rd_n %b wr_n %b oe_n %b",
+                                               usb_rxf_n, usb_txe_n, usb_rd_n, usb_wr_n, usb_oe_n));
+        command_offer(D_USB);
+      end
+      begin
+        do @(posedge usb_clk); while (!(usb_rd_n === 1'b0 && usb_rxf_n === 1'b0));
+        reset_line($realtime, D_USB, $sformatf("accept read %02x", usb_data));
+      end
+      begin
+        do @(posedge usb_clk); while (!(usb_wr_n === 1'b0 && usb_txe_n === 1'b0));
+        reset_line($realtime, D_USB, $sformatf("accept write %02x", usb_data));
+      end
+    join_none
+  end
+
+  // core
+  initial forever begin
+    @(posedge `TSA_RESETS.rst_core_n);
+    if (!t0_valid)
+      continue;
+    reset_line($realtime, D_CORE, "release");
+    -> core_released;
+    fork
+      begin
+        @(posedge `TSA_RESETS.clk_core);
+        reset_line($realtime, D_CORE, $sformatf("first rxf_n %b command_valid %b ports_up %08b",
+                                                usb_rxf_n, dut.u_host.u_usb_bridge.fifo_valid, dut.port_up));
+        command_offer(D_CORE);
+      end
+      begin
+        do @(posedge usb_clk); while (!(usb_rd_n === 1'b0 && usb_rxf_n === 1'b0));
+        reset_line($realtime, D_CORE, $sformatf("accept usb_read %02x", usb_data));
+      end
+      begin
+        do @(posedge `TSA_RESETS.clk_core); while (dut.u_host.u_usb_bridge.reg_valid !== 1'b1);
+        if (dut.u_host.u_usb_bridge.reg_write)
+          reset_line($realtime, D_CORE, $sformatf("accept register_write 0x%04x", dut.u_host.u_usb_bridge.reg_addr));
+        else
+          reset_line($realtime, D_CORE, $sformatf("accept register_read 0x%04x", dut.u_host.u_usb_bridge.reg_addr));
+      end
+    join_none
+  end
+
+  // tx
+  initial forever begin
+    @(posedge `TSA_RESETS.rst_tx_n);
+    if (!t0_valid)
+      continue;
+    reset_line($realtime, D_TX, "release");
+    -> tx_released;
+    @(posedge `TSA_RESETS.clk_tx);
+    reset_line($realtime, D_TX, $sformatf("first tx_ctl %08b", rgmii_tx_ctl));
+  end
+
+  // Start event of the frame on port 0 that the release was timed to. It
+  // is written at the RXC edge that ends its cycle.
+  if (VARIANT == 1) begin : g_tx_offer
+    initial forever begin
+      real released;
+      real first_edge;
+      real start_edge;
+      bit  ready;
+
+      @(tx_released);
+      if (!offer_frame[D_TX])
+        continue;
+      released   = $realtime;
+      start_edge = -1.0;
+      fork
+        begin
+          @(posedge `TSA_RESETS.clk_tx);
+          first_edge = $realtime;
+        end
+        for (int edge_count = 0; edge_count < 4 && start_edge < 0.0; edge_count++) begin
+          @(posedge `TSA_RESETS.rx_clk[0]);
+          if (dut.g_port[0].g_forward.u_forward.in_frame_start === 1'b1) begin
+            start_edge = $realtime;
+            ready      = dut.g_port[0].g_forward.u_forward.rx_data_ready;
+          end
+        end
+      join
+      if (start_edge > released && start_edge <= first_edge)
+        reset_line(start_edge, D_TX, $sformatf("offer forward0 frame %0d fifo_ready %b", offer_line[D_TX], ready));
+      else
+        error($realtime, $sformatf("tx: start event of port 0 line %0d not in the first tx cycle after the release",
+                                   offer_line[D_TX]));
+      offer_frame[D_TX] = 1'b0;
+    end
+  end
+
+  // TX_CTL is low from the third TXC edge after the tx reset asserts (the
+  // port's reset register, the MAC state and the output DDR register) until
+  // the end of the MAC's first cycle, one edge after the release.
+  initial forever begin
+    @(negedge `TSA_RESETS.rst_tx_n);
+    repeat (3) @(posedge `TSA_RESETS.clk_tx);
+    tx_quiet = 1'b1;
+    @(posedge `TSA_RESETS.rst_tx_n);
+    repeat (2) @(posedge `TSA_RESETS.clk_tx);
+    #(TX_SAMPLE_PS + 1);
+    tx_quiet = 1'b0;
+  end
+
+  always @(`TSA_RESETS.clk_tx) begin
+    if (t0_valid && tx_quiet) begin
+      #(TX_SAMPLE_PS);
+      for (int p = 0; p < 8; p++)
+        if (rgmii_tx_ctl[p] !== 1'b0)
+          error($realtime, $sformatf("port%0d tx_ctl %b while the tx domain is in reset", p, rgmii_tx_ctl[p]));
+    end
+  end
+
+  for (genvar p = 0; p < 8; p++) begin : g_watch
+    // rx p. The PHY places the first preamble byte of a frame due at the
+    // release on the RXC rise after it, and the MAC registers take it two
+    // rises later. The byte is in the MAC's first cycle when that second
+    // rise is the release edge.
+    initial forever begin
+      real released;
+      real period;
+      int  line;
+
+      @(posedge `TSA_RESETS.rst_rx_n[p]);
+      if (!t0_valid)
+        continue;
+      released = $realtime;
+      period   = 8000.0 / (1.0 + phy_ppm[p] * 1.0e-6);
+      reset_line(released, p, "release");
+      fork
+        begin
+          @(posedge `TSA_RESETS.rx_clk[p]);
+          reset_line($realtime, p, $sformatf("first rx_dv %b rx_byte %02x",
+                                             dut.g_port[p].u_mac.u_mac_rx.rx_dv,
+                                             dut.g_port[p].u_mac.u_mac_rx.rx_byte));
+          line = phy_kick_line[p];
+          if (offer_frame[p] && line >= 0) begin
+            if (dut.g_port[p].u_mac.u_mac_rx.rx_dv === 1'b1 && dut.g_port[p].u_mac.u_mac_rx.rx_byte === 8'h55 &&
+                released - phy_kick_rise[p] > 1.5 * period && released - phy_kick_rise[p] < 2.5 * period)
+              reset_line($realtime, p, $sformatf("offer frame %0d", line));
+            else
+              error($realtime, $sformatf("rx%0d: first byte of line %0d not in the first cycle after the release",
+                                         p, line));
+          end
+          offer_frame[p] = 1'b0;
+        end
+        begin
+          do @(posedge `TSA_RESETS.rx_clk[p]); while (dut.g_port[p].u_mac.u_fifo.wready !== 1'b1);
+          reset_line($realtime, p, "open fifo");
+        end
+        begin
+          do @(posedge `TSA_RESETS.rx_clk[p]); while (dut.g_port[p].u_mac.u_mac_rx.frame_start !== 1'b1);
+          reset_line($realtime, p, "accept frame_start");
+        end
+        begin
+          do @(posedge `TSA_RESETS.rx_clk[p]); while (dut.g_port[p].u_mac.u_fifo.wpush !== 1'b1);
+          reset_line($realtime, p, "accept word");
+        end
+      join_none
+    end
+
+    // first word of port p into the core after a core release
+    initial forever begin
+      @(core_released);
+      do @(posedge `TSA_RESETS.clk_core);
+      while (!(dut.g_port[p].u_mac.fifo_rvalid === 1'b1 && dut.g_port[p].u_mac.fifo_rready === 1'b1));
+      reset_line($realtime, D_CORE, $sformatf("accept port%0d word", p));
+    end
+
+    // forwarding of variant B
+    if (VARIANT == 1 && p >= 4) begin : g_transmit
+      initial forever begin
+        @(tx_released);
+        do @(posedge `TSA_RESETS.clk_tx); while (rgmii_tx_ctl[p] !== 1'b1);
+        reset_line($realtime, D_TX, $sformatf("accept port%0d tx_ctl", p));
+      end
+    end
+
+    if (VARIANT == 1 && p < 4) begin : g_forward
+      initial forever begin
+        @(tx_released);
+        fork
+          begin
+            do @(posedge `TSA_RESETS.clk_tx);
+            while (dut.g_port[p].g_forward.u_forward.tx_event_valid !== 1'b1);
+            reset_line($realtime, D_TX, $sformatf("accept forward%0d event", p));
+          end
+          begin
+            do @(posedge `TSA_RESETS.rx_clk[p]);
+            while (dut.g_port[p].g_forward.u_forward.rx_data_ready !== 1'b1);
+            reset_line($realtime, D_TX, $sformatf("open forward%0d", p));
+          end
+        join_none
+      end
+    end
   end
 `endif
 

@@ -120,6 +120,8 @@ module rgmii_phy #(
   typedef enum int {S_IDLE, S_PREAMBLE, S_DATA} state_e;
 
   state_e     state      = S_IDLE;
+  real        period_ps;
+  real        rise_ps;
   int         index      = 0;
   int         ifg        = MIN_IFG;
   int         kick_seen  = 0;
@@ -141,10 +143,13 @@ module rgmii_phy #(
     bit  start_due;
     real due;
 
-    // A frame due shortly after a reset release is sent at once
+    // A frame due shortly after a reset release is sent at once. Its line
+    // and the RXC rise of its first preamble byte are left for the
+    // testbench, which checks where that byte meets the MAC.
     if (phy_kick[PORT] != kick_seen) begin
-      kick_seen = phy_kick[PORT];
-      kick_at   = data_time;
+      kick_seen           = phy_kick[PORT];
+      kick_at             = data_time;
+      phy_kick_line[PORT] = -1;
     end
 
     symbol    = 8'h00;
@@ -162,6 +167,10 @@ module rgmii_phy #(
         state      = S_PREAMBLE;
         index      = 0;
         frame_time = data_time;
+        if (kick_at >= 0.0 && phy_kick_line[PORT] < 0) begin
+          phy_kick_line[PORT] = frame_line;
+          phy_kick_rise[PORT] = rise_ps;
+        end
       end else if (ifg < 1000000) begin
         ifg++;
       end
@@ -190,8 +199,6 @@ module rgmii_phy #(
   endtask
 
   // ---------------------------------------------------------------- receive clock and data
-  real period_ps;
-  real rise_ps;
   real stop_end;
 
   task automatic wait_until(input real t);
@@ -223,6 +230,7 @@ module rgmii_phy #(
     if (sent_fd != 0)
       $fdisplay(sent_fd, "# written by tb/models/rgmii_phy.sv: start_ns, line of port%0d.txt, full or cut", PORT);
     load_next();
+    phy_kick_line[PORT] = -1;
 
     period_ps = period_now();
     rise_ps   = real'(phase) + period_ps;

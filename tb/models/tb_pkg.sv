@@ -21,13 +21,20 @@ package tb_pkg;
   real    phy_stop_from [8];
   real    phy_stop_to   [8];
   int     phy_kick      [8];
+  int     phy_kick_line [8];
+  real    phy_kick_rise [8];
 
   // ---------------------------------------------------------------- host controls
   int     host_inject   = 0;
   int     host_resync   = 0;
-  bit     usb_in_reset  = 1'b0;
   real    core_reset_ps = -1.0e12;
   bit     core_in_reset = 1'b0;
+
+  // ---------------------------------------------------------------- domain reset levels
+  // Copies of the synchronized resets, 1 while the domain runs. Builds
+  // without reset probes leave them at 1.
+  bit     usb_domain_up  = 1'b1;
+  bit     core_domain_up = 1'b1;
 
   // ---------------------------------------------------------------- time helpers
   function automatic longint rel_ns(input real t_ps);

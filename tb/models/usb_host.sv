@@ -212,6 +212,18 @@ module usb_host #(
   int  inject_seen = 0;
   int  resync_seen = 0;
 
+  // The strobes leave I/O flops, so a transfer seen at an edge was set up in
+  // the cycle before it. The usb domain may still strobe at the first edge
+  // after its reset asserts and not before the second edge after the
+  // release. A core reset closes the command FIFO through its reset
+  // handshake, which ends a read burst by the fifth usb edge after the
+  // assertion (one core edge, two synchronizer stages, the closed port and
+  // the strobe flop).
+  localparam int CORE_CLOSE_EDGES = 5;
+
+  bit  usb_up_before = 1'b1;
+  int  core_down     = 0;
+
   always @(posedge usb_clk) begin
     logic       rd;
     logic       wr;
@@ -241,9 +253,13 @@ module usb_host #(
         error($realtime, "usb wr_n and oe_n low together");
     end
 
-    // strobes while the usb domain is held in reset
-    if (usb_in_reset && ((wr === 1'b0 && txe_n === 1'b0) || (rd === 1'b0 && rxf_n === 1'b0)))
+    // transfers while the logic behind the port is in reset
+    if (t0_valid && !usb_up_before && ((wr === 1'b0 && txe_n === 1'b0) || (rd === 1'b0 && rxf_n === 1'b0)))
       error($realtime, "usb transfer accepted while the usb domain is in reset");
+    if (t0_valid && core_down >= CORE_CLOSE_EDGES && rd === 1'b0 && rxf_n === 1'b0)
+      error($realtime, $sformatf("usb byte read %0d usb cycles into a core reset", core_down + 1));
+    usb_up_before = usb_domain_up;
+    core_down     = core_domain_up ? 0 : core_down + 1;
 
     // write toward the host
     if (armed && wr === 1'b0 && txe_n === 1'b0) begin
@@ -459,6 +475,8 @@ module usb_host #(
           $realtime - last_rx_time >= quiet_ps && $realtime >= stall_until)
         break;
     end
+    if (injected != 0)
+      error($realtime, $sformatf("%0d of the ID reads issued after resets not answered", injected));
     done = 1'b1;
   end
 
