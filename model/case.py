@@ -229,10 +229,12 @@ class Run:
     init_done: list
     errors: list
     transmitted: dict
+    resets: list = None
 
 
 def read_run(folder, variant="A"):
-    """Read usb_rx.txt, events_out.txt and, for variant B, tx4..tx7.txt.
+    """Read usb_rx.txt, events_out.txt, resets.txt where written and, for
+    variant B, tx4..tx7.txt.
 
     A transmit file holds one forwarded frame per line as
     `<start_ns> <txer> <hex>`: the time of the first preamble bit at the
@@ -264,6 +266,16 @@ def read_run(folder, variant="A"):
         else:
             raise CaseError(f"{path}:{number}: cannot parse {' '.join(fields)!r}")
 
+    # `<time_ns> <domain> <item> ...` per line, or None without the file
+    resets = None
+    path = os.path.join(folder, "resets.txt")
+    if os.path.exists(path):
+        resets = []
+        for number, fields in _lines(path):
+            if len(fields) < 3:
+                raise CaseError(f"{path}:{number}: expected '<time_ns> <domain> <item>'")
+            resets.append((_float(fields[0], path, number), fields[1], fields[2:]))
+
     transmitted = {}
     if variant == "B":
         for port in range(4, 8):
@@ -278,4 +290,4 @@ def read_run(folder, variant="A"):
                     raise CaseError(f"{path}:{number}: bad hex") from None
                 frames.append((_float(fields[0], path, number), _int(fields[1], path, number), data))
             transmitted[port] = frames
-    return Run(times, bytes(values), swaps, init_done, errors, transmitted)
+    return Run(times, bytes(values), swaps, init_done, errors, transmitted, resets)

@@ -11,7 +11,7 @@ from model.reference import (COUNTER_WORDS, GLOBAL_COUNTER, INCOMPLETE, REG_GLOB
                              REG_MDIO, REG_STATUS, CountersRecord, ReadData, StreamError, WriteAck, assemble,
                              decode_stream, forward_frame, is_min_heap, predict_mdio, GROUPS)
 from model.overload import check_overload, read_sent
-from model.timeline import ADMIT_NS, core_resets, disturbed_forwarding, run_reference
+from model.timeline import ADMIT_NS, core_resets, disturbed_forwarding, dropped_frames, run_reference
 
 # Forwarding depends on engine timing, so these are read but not compared
 UNCHECKED_GLOBALS = {GLOBAL_COUNTER[name] for name in ("forwarded_0", "forwarded_1")}
@@ -208,12 +208,13 @@ def check_conservation(report, device_epochs, model_epochs):
 # Variant B forwarding
 # ----------------------------------------------------------------------------
 
-def check_forwarding(report, case, run, disturbed, sent=None):
+def check_forwarding(report, case, run, disturbed, sent=None, silent=()):
     """Outputs keep the input order, so they are matched in sequence. A
     disturbed input may leave zero or one output of any content; an output
-    is given to it only when it cannot be the next undisturbed frame's.
-    Input times are taken from the PHY records in `sent` where given,
-    because a PHY off its nominal rate drifts from the case times."""
+    is given to it only when it cannot be the next undisturbed frame's. An
+    input in `silent` must leave none. Input times are taken from the PHY
+    records in `sent` where given, because a PHY off its nominal rate
+    drifts from the case times."""
     for port in range(4):
         inputs = sorted(case.port_frames(port), key=lambda frame: frame.start)
         played = (sent or {}).get(port, {})
@@ -224,7 +225,8 @@ def check_forwarding(report, case, run, disturbed, sent=None):
                and (frame.port, frame.line) not in disturbed]
         report.check(not cut, f"port {port}: lines {cut[:4]} were cut by the PHY")
         outputs = run.transmitted.get(port + 4, [])
-        wanted = [forward_frame(frame.data, frame.rxer_pos) for frame in inputs]
+        wanted = [None if (frame.port, frame.line) in silent else forward_frame(frame.data, frame.rxer_pos)
+                  for frame in inputs]
         position = 0
         latencies = []
         for index, frame in enumerate(inputs):
@@ -259,6 +261,39 @@ def check_forwarding(report, case, run, disturbed, sent=None):
 
 
 # ----------------------------------------------------------------------------
+# First cycle after a reset
+# ----------------------------------------------------------------------------
+
+def first_cycle_offers(report, case, run, variant):
+    """Transfers that the testbench offered in the first cycle after each
+    reset of the domains named by `first_cycle` in case.json. Returns the
+    offered frames, which are handled like any other, and the frames whose
+    start met a closed forwarding FIFO, which must not be forwarded."""
+    offered, closed = set(), set()
+    domains = case.params.get("first_cycle", [])
+    if not domains:
+        return offered, closed
+    if not report.check(run.resets is not None, "resets.txt missing, first-cycle offers not checked"):
+        return offered, closed
+    for domain in domains:
+        # Variant A forwards nothing, so a tx release has no offer
+        if domain == "tx" and variant == "A":
+            continue
+        resets = [event for event in case.events if event.kind == "reset" and event.target == domain]
+        offers = [(time, words) for time, name, words in run.resets if name == domain and words[0] == "offer"]
+        report.check(len(offers) == len(resets),
+                     f"{domain}: {len(offers)} transfers offered in the first cycle after {len(resets)} resets")
+        for time, words in offers:
+            print(f"first cycle: {time:.3f} ns {domain} {' '.join(words)}")
+            if domain.startswith("rx") and words[1:2] == ["frame"]:
+                offered.add((int(domain[2:]), int(words[2])))
+            elif domain == "tx" and words[1:3] == ["forward0", "frame"]:
+                frame = (0, int(words[3]))
+                (closed if words[4:6] == ["fifo_ready", "0"] else offered).add(frame)
+    return offered, closed
+
+
+# ----------------------------------------------------------------------------
 # Main check
 # ----------------------------------------------------------------------------
 
@@ -282,6 +317,8 @@ def check(case_dir, run_dir, variant):
     for time, text in run.errors:
         report.fail(f"testbench error at {time} ns: {text}")
     end = case.end_time()
+    offered, closed = first_cycle_offers(report, case, run, variant)
+    silent = closed | dropped_frames(case)
 
     # swap instants
     resets = core_resets(case)
@@ -311,14 +348,15 @@ def check(case_dir, run_dir, variant):
         check_overload(report, case, sent, variant, swaps, run.init_done, device_epochs, responses,
                        response_times)
         if variant == "B":
-            check_forwarding(report, case, run, disturbed_forwarding(case, run.init_done), sent)
+            check_forwarding(report, case, run, disturbed_forwarding(case, run.init_done, offered, silent), sent,
+                             silent)
         late = [time for time in swaps if time > end]
         report.check(not late, f"swaps after END at {late}")
         print(f"{case.name}: variant {variant}, {len(case.frames)} frames, {len(swaps)} swaps, "
               f"{len(device_epochs)} epochs read, checked by overload invariants")
         return report
     expected = run_reference(case, swaps, run.init_done, variant, checkpoints, guard_check=not conservation,
-                             response_times=response_times)
+                             response_times=response_times, offered=offered)
     for frame, swap in expected.ambiguous:
         report.fail(f"port {frame.port} line {frame.line}: admitted at {frame.end + ADMIT_NS:.0f} ns, "
                     f"within the guard of the swap at {swap:.0f} ns")
@@ -407,7 +445,7 @@ def check(case_dir, run_dir, variant):
                      f"rmw bank reads sum to {total}, expected {low}..{high}")
 
     if variant == "B":
-        check_forwarding(report, case, run, disturbed_forwarding(case, run.init_done), sent)
+        check_forwarding(report, case, run, disturbed_forwarding(case, run.init_done, offered, silent), sent, silent)
 
     late = [time for time in swaps if time > end]
     report.check(not late, f"swaps after END at {late}")

@@ -13,6 +13,12 @@ WRITE_EFFECT_NS = 1000
 READ_WINDOW_NS = 5000
 RESET_MARGIN_NS = 5000
 RX_MARGIN_NS = 2000
+# A frame whose preamble starts this long after a receive or transmit reset
+# request ends meets FIFOs that are open again (the synchronizer and the
+# FIFO reset handshake take about 100 ns).
+JOIN_NS = 200
+# The PHY starts a frame up to one RXC period after its case time
+PLAYER_SLACK_NS = 50
 REJOIN_NS = 40000
 CLOCK_LOST_DELAY_NS = 10000
 
@@ -61,38 +67,59 @@ def predict_swaps(case, init_ns=0.0):
 # Disturbed frames
 # ----------------------------------------------------------------------------
 
-def disturbed_frames(case, init_done):
+def rx_resets(case):
+    """(port, start, end) of every forced receive reset."""
+    return [(int(event.target[2:]), event.time, event.time + event.value) for event in case.events
+            if event.kind == "reset" and event.target.startswith("rx")]
+
+
+def dropped_frames(case):
+    """Frames played wholly inside a forced receive reset of their port,
+    which the port must not receive, as a set of (port, line)."""
+    result = set()
+    for port, start, stop in rx_resets(case):
+        for frame in case.port_frames(port):
+            if frame.start > start + PLAYER_SLACK_NS and frame.end < stop - PLAYER_SLACK_NS:
+                result.add((frame.port, frame.line))
+    return result
+
+
+def disturbed_frames(case, init_done, offered=()):
     """Frames whose fate depends on a reset or clock loss, as a set of
-    (port, line). `init_done` lists the init_done instants of the run."""
+    (port, line). `init_done` lists the init_done instants of the run.
+    `offered` holds the frames that the testbench placed in the first cycle
+    after a receive release; they are handled like any other frame."""
     windows = []
     for event in case.events:
         if event.kind == "reset" and event.target == "core":
             after = [time for time in init_done if time > event.time]
             stop = (after[0] if after else float("inf")) + RESET_MARGIN_NS
             windows += [(port, event.time - RESET_MARGIN_NS, stop) for port in range(PORTS)]
-        elif event.kind == "reset" and event.target.startswith("rx"):
-            port = int(event.target[2:])
-            windows.append((port, event.time - RX_MARGIN_NS, event.time + event.value + RX_MARGIN_NS))
         elif event.kind == "clockstop":
             port = int(event.target)
             windows.append((port, event.time - RX_MARGIN_NS, event.time + event.value + REJOIN_NS))
+    for port, start, stop in rx_resets(case):
+        windows.append((port, start - RX_MARGIN_NS, stop + JOIN_NS))
+    skipped = dropped_frames(case) | set(offered)
     result = set()
     for frame in case.frames:
         for port, start, stop in windows:
             if frame.port == port and frame.end > start and frame.start < stop:
                 result.add((frame.port, frame.line))
-    return result
+    return result - skipped
 
 
-def disturbed_forwarding(case, init_done):
-    """Frames whose forwarded copy depends on a reset or clock loss."""
-    result = disturbed_frames(case, init_done)
+def disturbed_forwarding(case, init_done, offered=(), silent=()):
+    """Frames whose forwarded copy depends on a reset or clock loss. The
+    frames in `offered` are forwarded like any other, and those in `silent`
+    or dropped by a receive reset must leave no copy."""
+    result = disturbed_frames(case, init_done, offered)
     for event in case.events:
         if event.kind == "reset" and event.target == "tx":
             for frame in case.frames:
-                if frame.end + 2 * RX_MARGIN_NS > event.time and frame.start < event.time + event.value + RX_MARGIN_NS:
+                if frame.end + 2 * RX_MARGIN_NS > event.time and frame.start < event.time + event.value + JOIN_NS:
                     result.add((frame.port, frame.line))
-    return result
+    return result - set(silent) - set(offered) - dropped_frames(case)
 
 
 # ----------------------------------------------------------------------------
@@ -126,7 +153,7 @@ class Expected:
 
 
 def run_reference(case, swaps, init_done, variant="A", checkpoints=(), guard_check=True,
-                  response_times=None):
+                  response_times=None, offered=()):
     """Drive the reference through a case.
 
     `swaps` are the swap instants in ns, `init_done` the init_done instants
@@ -137,10 +164,14 @@ def run_reference(case, swaps, init_done, variant="A", checkpoints=(), guard_che
     Expected.snapshots as (low, high). `response_times` maps a command's
     index to the time its answer arrived; a read is taken somewhere between
     its command and its answer, so its window closes after the answer.
+    `offered` lists the frames placed in the first cycle after a receive
+    release, which are not disturbed. Frames wholly inside a receive reset
+    reach neither analyzer.
     """
     guard = case.params.get("guard_ns", 10000)
     span = case.params.get("clear_span_log2", CLEAR_SPAN_LOG2)
-    disturbed = disturbed_frames(case, init_done)
+    disturbed = disturbed_frames(case, init_done, offered)
+    dropped = dropped_frames(case)
     expected = Expected()
 
     events = []
@@ -149,7 +180,8 @@ def run_reference(case, swaps, init_done, variant="A", checkpoints=(), guard_che
     for time in swaps:
         events.append((time, 1, "swap", None))
     for frame in case.frames:
-        events.append((frame.end + ADMIT_NS, 3, "frame", frame))
+        if (frame.port, frame.line) not in dropped:
+            events.append((frame.end + ADMIT_NS, 3, "frame", frame))
     for event in case.events:
         if event.kind == "clockstop":
             events.append((event.time + CLOCK_LOST_DELAY_NS, 3, "clock_lost", int(event.target)))
