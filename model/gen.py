@@ -36,6 +36,9 @@ GEN_MARGIN_NS = 5000
 READOUT_ALLOWANCE_NS = 200000
 TRAFFIC_START_NS = 20000
 GROUP_COUNT = 4
+# A frame placed this long after a reset ends is left for the testbench to
+# start at the release, which the player does for a frame due within 1 us.
+KICK_LEAD_NS = 100
 
 
 def wire_ns(size):
@@ -535,12 +538,15 @@ def case_reset_core():
 
     Epoch 0 is read out normally. The core is reset 200 us after the first
     swap for 2 us; frames near the reset and the following clear are plain
-    UDP frames whose counts are only bounded. The host reads the registers
-    after the reset (reset values, epoch number 0) and the counters at the
-    end, which hold only frames after the reset. Checks: epoch 0 exact,
-    register reads exact, counters exact except the bounded ones.
+    UDP frames whose counts are only bounded. The testbench queues a read of
+    ID during the reset, so it waits at the usb pins in the first core cycle
+    after the release. The host reads the registers after the reset (reset
+    values, epoch number 0) and the counters at the end, which hold only
+    frames after the reset. Checks: no command byte read during the reset,
+    the read of ID answered once, epoch 0 exact, register reads exact,
+    counters exact except the bounded ones.
     """
-    builder = Builder("reset_core", 17, init_estimate_ns=100000)
+    builder = Builder("reset_core", 17, init_estimate_ns=100000, first_cycle=["core"])
     flows = builder.flows(4)
     standard_traffic(builder, [0], flows)
     reset_time = builder.swaps[0] + 200000
@@ -573,10 +579,13 @@ def case_reset_usb():
     """USB domain reset in mid-traffic, with a read right after it.
 
     The USB domain is reset for 1 us when neither a readout nor a response
-    is in flight; traffic continues on all ports and a read of the ID
-    register is issued at the instant the reset ends. Checks: all exact.
+    is in flight; traffic continues on all ports. The testbench queues a
+    read of ID during the reset, so RXF# is low with its first byte at the
+    first usb_clk edge after the release, and the case reads ID and
+    EPOCH_NUMBER as the reset ends. Checks: no transfer during the reset,
+    each read answered once, all exact.
     """
-    builder = Builder("reset_usb", 18)
+    builder = Builder("reset_usb", 18, first_cycle=["usb"])
     standard_traffic(builder, [0, 1], builder.flows(4))
     reset_time = builder.swaps[0] + 250000
     builder.event(reset_time, "reset", "usb", 1000)
@@ -588,37 +597,62 @@ def case_reset_usb():
 def case_reset_tx():
     """Transmit domain reset in mid-traffic.
 
-    The tx domain is reset for 1 us in epoch 1 while all ports receive.
-    Analysis is not affected, so every check is exact. In variant B, frames
-    forwarded around the reset are not compared; all others are.
+    The tx domain is reset for 1 us in epoch 1 while all ports receive. A
+    400-byte frame on port 0 is being forwarded as the reset asserts. A
+    128-byte telemetry frame on port 0 is due just after the reset ends, and
+    in variant B the testbench times the release so that its start event meets
+    the closed forwarding FIFO in the first tx cycle; the next frame follows
+    at the minimum gap. Analysis is not affected, so every analysis check is
+    exact. In variant B the frame of the first tx cycle must not be
+    forwarded, the next one must be forwarded whole, TX_CTL must stay low
+    during the reset, and the other frames forwarded around the reset are
+    not compared.
     """
-    builder = Builder("reset_tx", 19)
-    standard_traffic(builder, [0, 1], builder.flows(4))
-    builder.event(builder.swaps[0] + 250000, "reset", "tx", 1000)
+    builder = Builder("reset_tx", 19, first_cycle=["tx"])
+    flows = builder.flows(4)
+    standard_traffic(builder, [0], flows)
+    standard_traffic(builder, [1], flows, ports=range(1, 8))
+    reset_time = builder.swaps[0] + 250000
+    builder.event(reset_time, "reset", "tx", 1000)
+    rng = builder.rng
+    plain = flow_spec(62, unmatched=True)
+    builder.send(0, telemetry_frame(flows[0], random_hops(rng, 3), 200), builder.swaps[0] + 40000)
+    builder.send(0, frame_bytes(**plain, size=400), reset_time - 2500)
+    for index in range(2):
+        builder.send(0, telemetry_frame(flows[index], random_hops(rng, 3), 128), reset_time + 1000 + KICK_LEAD_NS)
+    for index in range(3):
+        builder.send(0, telemetry_frame(flows[index], random_hops(rng, 3), 200), reset_time + 20000 + 20000 * index)
     return builder.finish(readouts=2)
 
 
 def case_reset_rx():
     """Receive domain reset of port 2 in mid-traffic.
 
-    Port 2 is reset for 1 us in epoch 1 while it and every other port
-    receive. Frames of port 2 near the reset are plain UDP frames; the first
-    starts as the reset ends. Checks: histograms, trackers and global
-    counters exact; port 2 counters bounded between the counts without and
-    with the disturbed frames (aborted at most their number).
+    Port 2 is reset for 2 us in epoch 1 while it and every other port
+    receive. A 200-byte plain UDP frame is cut by the assertion, and a
+    100-byte telemetry frame lies wholly inside the reset, so its
+    acceptance would show in the histograms. A 200-byte telemetry frame is
+    due just after the reset ends; the testbench releases the port after an
+    RXC rise so that the first preamble byte of that frame reaches the MAC
+    in its first cycle. A plain frame follows at the minimum gap.
+    Checks: the frame inside the reset not received, the frame of the first
+    cycle and all later ones exact, histograms, trackers and global counters
+    exact; port 2 counters bounded between the counts without and with the
+    cut frame (aborted at most once).
     """
-    builder = Builder("reset_rx", 20)
+    builder = Builder("reset_rx", 20, first_cycle=["rx2"])
     flows = builder.flows(4)
     standard_traffic(builder, [0], flows)
     standard_traffic(builder, [1], flows, ports=[0, 1, 3, 4, 5, 6, 7])
     reset_time = builder.swaps[0] + 250000
-    builder.event(reset_time, "reset", "rx2", 1000)
+    builder.event(reset_time, "reset", "rx2", 2000)
     plain = flow_spec(60, unmatched=True)
     rng = builder.rng
     builder.send(2, telemetry_frame(flows[0], random_hops(rng, 3), 200), builder.swaps[0] + 40000)
-    for index in range(4):
-        builder.send(2, frame_bytes(**plain, size=400), reset_time - 600 + 400 * index)
-    builder.send(2, frame_bytes(**plain, size=64), reset_time + 1000)
+    builder.send(2, frame_bytes(**plain, size=200), reset_time - 1000)
+    builder.send(2, telemetry_frame(flows[2], random_hops(rng, 2), 100), reset_time + 800)
+    builder.send(2, telemetry_frame(flows[1], random_hops(rng, 3), 200), reset_time + 2000 + KICK_LEAD_NS)
+    builder.send(2, frame_bytes(**plain, size=64), reset_time + 2000)
     for index in range(3):
         builder.send(2, telemetry_frame(flows[index], random_hops(rng, 3), 200), reset_time + 20000 + 20000 * index)
     return builder.finish(readouts=2)

@@ -31,9 +31,10 @@ The requirements and sign-off items stand as follows.
 
 | Item | State | Figure or reason |
 |---|---|---|
-| Short top-level cases, both variants, against the bit-exact model | met | 32 of 32 pass (16 cases x 2 variants); CI reruns them on every landing |
+| Short top-level cases, both variants, against the bit-exact model | not met | 30 of 32 pass (16 cases x 2 variants); reset_rx fails in both variants and is listed in `tests/known_misses.txt` (known issue 13); CI reruns them on every landing |
+| Each domain reset alone, in mid-traffic, with a transfer in the first cycle after it | not met for rx | the core, usb and tx releases meet a transfer offered in their first cycle and pass; a frame whose first byte is in the first cycle after a receive release is dropped (known issue 13, `runs/tests.md`, section 4) |
 | Unit testbenches | met | all eleven benches of `tb/unit/` pass (`make test-unit`, in CI) |
-| Model unit tests written from the specification | met | 457 pass in CI, `make test-model` |
+| Model unit tests written from the specification | met | 465 pass in CI, `make test-model` |
 | Planted faults caught in CI | met | 3 of 3 (two RTL, one pin plan), `tests/faults/faults.tsv`; the hold plant fails `check_hold.py` in CI |
 | Protocol models | met | message model 2,056,095 states, pipeline model 10,151,716 states, no error, every planted bug caught (`make model`, `runs/model/README.md`) |
 | Full-length rate points (variant A) | met | rate_256b_5hop, rate_448b_8hop, parity_256b_5hop and parity_448b_8hop match the model word for word with no drop |
@@ -93,3 +94,4 @@ Each item has its reason. A target missed here is not eased.
 10. The testbench runs at 70 to 85 device-us per second on a free core, so churn_3000 and swap_full_table take two to two and a half hours each, over the 90 minutes aimed at, and `make full` about three hours.
 11. Out of context, paths from and to a unit's ports are not timed, so the host's new counter select behind the parser's event ports is timed only in the full builds, where it passes.
 12. Double-tagged VLAN frames are not parsed yet; they count as `not_ipv4`.
+13. A receive port drops, and does not count, a frame whose first preamble byte reaches the MAC before the port's FIFO has opened after a release of its domain (80 ns, ten RXC cycles, in reset_rx). The MAC leaves reset in its skip state, which waits for a cycle without RX_DV, and it starts a frame only once its FIFO has been ready. The Specification, section 11.2, says that the first transfer offered after a release is handled like any other and that the port joins at the next frame start, so reset_rx, which places a frame in the first cycle after the release, fails in both variants. The RTL or the specification must change before it can pass.
