@@ -49,6 +49,8 @@ module usb_host #(
   integer     rx_fd        = 0;
   real        last_rx_time = 0.0;
   int         pending      = 0;
+  int         id_reads     = 0;
+  int         id_answers   = 0;
 
   initial begin
     rxf_n = 1'b1;
@@ -56,6 +58,8 @@ module usb_host #(
   end
 
   task automatic send_command(input logic [7:0] op, input logic [15:0] addr, input logic [31:0] data);
+    if (op == 8'h52 && addr == 16'h0000)
+      id_reads++;
     rx_queue.push_back(op);
     rx_queue.push_back(addr[15:8]);
     rx_queue.push_back(addr[7:0]);
@@ -143,6 +147,8 @@ module usb_host #(
           pending--;
         if (addr == 16'h0000 && data != ID_VALUE)
           error($realtime, $sformatf("ID read returned %08x", data));
+        if (addr == 16'h0000)
+          id_answers++;
         if (addr == 16'h0000 && injected > 0) begin
           injected--;
           release_held(injected_fd);
@@ -475,8 +481,10 @@ module usb_host #(
           $realtime - last_rx_time >= quiet_ps && $realtime >= stall_until)
         break;
     end
-    if (injected != 0)
-      error($realtime, $sformatf("%0d of the ID reads issued after resets not answered", injected));
+    // The answer to a read of ID after a reset goes to the first ID read
+    // still open, so a lost or repeated one shows only in the totals.
+    if (id_answers != id_reads)
+      error($realtime, $sformatf("%0d reads of ID sent, %0d answered", id_reads, id_answers));
     done = 1'b1;
   end
 
