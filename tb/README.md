@@ -20,7 +20,7 @@ The models and their checks are listed in the next table.
 | `models/dp16kd.sv` | DP16KD block RAM, netlist runs only, in the modes that synth_ecp5 uses here | stops the run on any other mode |
 | `models/rgmii_phy.sv` | PHY receive side with its own ppm offset and phase, transmit capture on transmitting ports | transmit preamble, IFG of 8 bytes or more, TX_CTL asserted or unknown on a receive-only port, unknown TX_CTL |
 | `models/zbt_sram.sv` | 1M x 36 pipelined ZBT SRAM, random initial contents | bus contention, unknown control or write data, setup and hold, reads of never-written words |
-| `models/usb_host.sv` | Synchronous 245 FIFO host, 60 MHz clock, 1 KB transmit buffer drained in 512-byte packets | contention while OE# is low, unknown strobes, transfers during a usb reset, ID value, record framing |
+| `models/usb_host.sv` | Synchronous 245 FIFO host, 60 MHz clock, 1 KB transmit buffer drained in 512-byte packets | contention while OE# is low, unknown strobes, transfers during a usb reset, reads late in a core reset, reads of ID lost or answered twice, ID value, record framing |
 | `models/mdio_phy.sv` | Clause 22 management side of the PHYs at addresses 1 to 8, registers 0 to 4, 9 and 31 as in `model/reference.py`, held at their reset values while phy_reset_n is low, read data undefined until 300 ns after the rising edge of mdc | preamble of 32 ones, start and opcode, turnaround, mdc high and low of 160 ns and period of 400 ns, mdio setup and hold of 10 ns, unknown mdc or mdio, contention |
 
 Receive data changes on each RXC edge through a nonblocking assignment, so the IDDRX1F samples the value of the previous half period. The I/O models have no setup or hold time, so this gives the same samples as a PHY with internal delay and needs half the time steps. A receive-only port is checked whenever TX_CTL changes. A transmitting port is sampled 2 ns after each TXC edge. The default offsets are +37, -58, +81, -23, +64, -91, +12 and -45 ppm for ports 0 to 7, and `ppm` events change them. The SRAM drives its read data weakly and inverts it for 1 ps in the middle of the data window, so a strong FPGA driver is found even when both drive the same word.
@@ -51,7 +51,7 @@ The netlist run synthesizes each variant with a clear span of 12 into `build/tb/
 
 The Icarus run clears only 2^10 words per half (CLEAR_SPAN_LOG2 = 10) to stay short, and it checks every control output for unknown values from 20 us on. It cannot force reset requests, so its case must have no reset events. The case folder may set `variant`, `clear_span_log2`, `drain_ns`, `tb_check_unwritten` and `tb_plusargs` in `case.json`. The run ends when the host has passed END, every command has its answer, no epoch readout is open and the link has been quiet for 20 us. A run that has not ended 5 ms after the last case time is a time-out.
 
-After every reset event the host model issues a read of ID in the first usb cycle that the bridge can accept, and a PHY whose next frame is due within 1 us of the release sends it at once. The answers to these reads go to `usb_injected.txt`, so `usb_rx.txt` holds only the case traffic.
+After every reset event the host model issues a read of ID, and a PHY whose next frame is due within 1 us of the release sends it at once. The answers to these reads go to `usb_injected.txt`, so `usb_rx.txt` holds only the case traffic. Section 8 gives the transfers that are placed in the first cycle after a release.
 
 ## 4 Design Probes
 
@@ -59,7 +59,7 @@ The testbench relies on the hierarchical paths below. Each one is a macro at the
 
 | Macro | Default path | Use |
 |---|---|---|
-| `TSA_RESETS` | `dut.u_resets` | forcing `rst_req_core`, `rst_req_tx`, `rst_req_usb`, `rst_req_rx[7:0]` |
+| `TSA_RESETS` | `dut.u_resets` | forcing `rst_req_core`, `rst_req_tx`, `rst_req_usb`, `rst_req_rx[7:0]`, and watching `rst_core_n`, `rst_tx_n`, `rst_usb_n`, `rst_rx_n[7:0]` with their clocks (section 8) |
 | `TSA_SWAP_TAG` | `dut.u_host.current_tag` | a change with the core out of reset is a swap, logged with the new tag |
 | `TSA_INIT_DONE` | `dut.u_host.init_done` | init_done after a core reset |
 
@@ -74,6 +74,7 @@ The testbench writes the files below into the run folder.
 | `usb_rx.txt` | `<time_ns> <hex>` for every byte from the device, STATUS polls before t0 with negative times |
 | `usb_injected.txt` | bytes of the answers to the reads issued after resets |
 | `events_out.txt` | `<time_ns> init_done`, `<time_ns> swap <tag>`, `<time_ns> ERROR <text>` |
+| `resets.txt` | `<time_ns> <domain> <item>` with the time to the picosecond, for every domain release after t0 (section 8) |
 | `tx<p>.txt` | variant B, ports 4 to 7: `<start_ns> <txer> <hex>`, bytes after the SFD, txer 1 when TX_ER was seen |
 | `port<p>_sent.txt` | `<start_ns> <line> full` or `cut` for every frame sent |
 | `sram_a.txt`, `sram_b.txt` | cycles, reads and writes per half of the word address from t0 |
@@ -127,3 +128,28 @@ The rates measured before and after these changes are given in the next table. E
 The whole `flows_4096` case (variant A, clear span 20, 393 ms of device time) passed in 3862 s, at 101.8 us/s. At that rate `churn_3000` and `swap_full_table` would need about 105 and 100 minutes, and more if their heavier traffic slows the steps. They were not run.
 
 Every run has a wall-clock limit of `--wall-timeout` seconds (3600 by default), so the full-size cases must raise it (the `flows_4096` run used 20000).
+
+## 8 Domain Resets
+
+A reset event forces the request net of one domain (section 4) and releases it after the given time. The testbench watches the synchronized reset of every domain. The release edge is the domain clock edge at which that reset goes high, and the first cycle of the domain ends at the next edge of the same clock. `resets.txt` gets the items listed in the next table.
+
+| Item | Written |
+|---|---|
+| `release` | at the release edge |
+| `first ...` | at the end of the first cycle, with the port signals seen in it |
+| `offer ...` | for the transfer placed in the first cycle, when it is in place |
+| `open ...` | when a FIFO port behind the domain is ready again |
+| `accept ...` | at the first transfer of each kind after the release |
+
+The transfer placed in the first cycle of each domain and its checks are given in the next table. A case names the domains whose releases must carry an offer in `first_cycle` of `case.json`, and `model/check.py` fails when an offer is missing. The release of the core and tx domains cannot meet a transfer that is already waiting behind it, because a reset empties both sides of every FIFO at its edge and each side stays closed until the reset handshake (Specification, section 11.3) has passed.
+
+| Domain | Transfer in the first cycle | Placement | Checks |
+|---|---|---|---|
+| usb | RXF# low with 0x52, the first byte of a read of ID | read queued three usb cycles after the assertion | no transfer from the second usb edge after the assertion to the first edge after the release, as many answers to reads of ID as reads |
+| core | RXF# low with 0x52 at the first core edge, while the command FIFO is closed | read queued eight usb cycles after the assertion | no read from the sixth usb edge of the reset to the release, as many answers to reads of ID as reads |
+| rx n | first preamble byte of the frame due at the release, in the MAC byte register | request released 1 ps after an RXC rise, so the PHY starts the frame at the next rise and the byte reaches the MAC at the release edge | byte in place, the frame compared like any other, a frame played wholly inside the reset not received |
+| tx, variant B | start event of the frame due on port 0, at the write port of the forwarding FIFO | frame started first, request released 1 ps after the TXC rise that follows its first preamble byte | event written at the first RXC edge after the release, no copy of the frame while the FIFO is closed, TX_CTL low from the third TXC edge after the assertion to the second after the release |
+
+The usb strobes leave I/O flops, so a transfer seen at an edge was set up at the edge before it. A read burst into a core reset ends by the fifth usb edge after the assertion: one core edge to raise the reset request of the command FIFO, two synchronizer stages, the closed write port and the strobe flop. A frame on a receive port whose first byte reaches the MAC in its first cycle is dropped by the RTL (README, known issue 13), so reset_rx fails in both variants.
+
+The monitors read the following design nets besides those of section 4: `dut.u_host.u_usb_bridge` (`fifo_valid`, `reg_valid`, `reg_write`, `reg_addr`), `dut.g_port[p].u_mac` (`u_mac_rx.rx_dv`, `u_mac_rx.rx_byte`, `u_mac_rx.frame_start`, `u_fifo.wready`, `u_fifo.wpush`, `fifo_rvalid`, `fifo_rready`) and, in variant B, `dut.g_port[p].g_forward.u_forward` (`in_frame_start`, `rx_data_ready`, `tx_event_valid`). The netlist and Icarus runs build without them.
