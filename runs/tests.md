@@ -6,7 +6,7 @@ The sixteen short cases of `tests/cases/` are run in both variants under Verilat
 
     python3 tb/run.py --variant both --jobs 4 --misses tests/known_misses.txt
 
-All 32 runs passed against the reference model in `make full` on cd96cb0 and on 8a333d7, and in CI on a clean clone of every landing since; `tests/known_misses.txt` lists no run. Each case simulates 1.1 to 2.1 ms of device time and takes 17 to 50 s on a free core. The checker compares every epoch's histograms and maxima per flow key and hop, the KEY records, the sorted tracker lists, every register and counter read, every MDIO read, the EPOCH_END flags and, in variant B, every forwarded frame byte for byte with its latency.
+All 32 runs passed against the reference model in `make full` on cd96cb0 and on 8a333d7, and in CI on a clean clone of every landing since, with no run in `tests/known_misses.txt`. From a732016 on, reset_rx fails in both variants and is listed there (section 4). Each case simulates 1.1 to 2.1 ms of device time and takes 17 to 50 s on a free core. The checker compares every epoch's histograms and maxima per flow key and hop, the KEY records, the sorted tracker lists, every register and counter read, every MDIO read, the EPOCH_END flags and, in variant B, every forwarded frame byte for byte with its latency.
 
 Earlier runs on the way there failed, and each failure led to a fix that is in the history.
 
@@ -107,3 +107,50 @@ The commands of `flow/full.sh` and their results in the runs of cd96cb0 and 8a33
 On 4b885da the same commands gave 96.4% (2,226 of 2,309) and 96.2% (2,387 of 2,481), and both the netlist and the four-state runs passed.
 
 The netlist run had never finished before: the flat netlist took 40 min to compile, and once it compiled the smoke case failed because the yosys DP16KD model has no behaviour, so every block RAM read zero. The netlist now builds at -O0 with split functions and runs with `tb/models/dp16kd.sv`.
+
+## 4 Domain Resets and the First Cycle
+
+Each of the four reset cases resets one domain alone in mid-traffic, and the testbench now places a transfer in the first cycle after the release (`tb/README.md`, section 8). The release edge is the domain clock edge at which the synchronized reset goes high, and the first cycle ends at the next edge. Before this change the monitor, run on the cases of 99a4f6a, showed no exact first-cycle transfer at a receive or transmit release. The MAC of port 2 saw the middle of a 400-byte frame (byte 0x1d) in its first cycle and took its next frame start 1,768 ns after the release, and the forwarding units of variant B took their first start event 3.5 us after the tx release. The read of ID after a core reset was queued at the release of the request and was waiting at the first core edge only because the synchronizer takes three core cycles.
+
+The runs of the next table were made on 8ee5dd1 with
+
+    python3 tb/run.py --variant both --jobs 3 --misses tests/known_misses.txt
+
+which ran all 16 short cases, 30 passed and the 2 listed misses failed. Times are from `resets.txt` of the run folders, in ns after the release edge, with the release edge itself in ns after t0.
+
+| Case | Domain | Release edge | Transfer in the first cycle | Then | Checks | A | B |
+|---|---|---|---|---|---|---|---|
+| reset_usb | usb | 673,266.666 | RXF# low with 0x52 at the usb pins at the first usb_clk edge (+16.667), the first byte of the read of ID queued during the reset, and TXE# low with nothing to send | first RD# transfer (0x52) at +133.334, first WR# (0xA1) at +366.667 | no transfer from the second usb edge after the assertion to the first edge after the release, as many answers to reads of ID as reads, command in place, one offer per reset, all exact | pass | pass |
+| reset_core | core | 624,247.333 | RXF# low with 0x52 at the usb pins at the first core edge (+11.111), with the command FIFO not valid | first RD# transfer at +119.333 and register read of 0x0000 at +244.444, receive ports released by their clock monitors 20.016 to 20.023 us later and their FIFOs open 72 to 80 ns after that | no read from the sixth usb edge of the reset to the release, as many answers to reads of ID as reads, command in place, one offer, epoch 0 and registers exact | pass | pass |
+| reset_rx | rx2 | 674,251.624 | RX_DV 1 and 0x55 in the MAC byte register of port 2 in its first cycle (edge at +7.999), the first preamble byte of line 10, whose first RXC rise was two periods before the release | FIFO open at +79.994, next frame start taken at +1,863.849 (line 11), line 10 lost | byte in place, line 10 compared like any frame, the frame inside the reset (line 9) not received, later frames exact | fail, 490 passed, 9 failed | fail, 577 passed, 15 failed |
+| reset_tx | tx | 673,243.333 (A), 673,259.333 (B) | TX_CTL low on all ports at the first TXC edge (+8.000), and in B the start event of port 0 line 9 at the write port of the forwarding FIFO at the RXC edge +0.730, with the port not ready | in B the FIFO write side opens at +56.728 and the start event of line 10 reaches the transmit side at +1,312.000 | TX_CTL low from the third TXC edge after the assertion to the second after the release, event in place, line 9 analyzed exactly and not forwarded, line 10 forwarded whole | pass | pass |
+
+The host model checks the usb transfers, the testbench checks that the offered transfer is in place and that TX_CTL stays low, and `model/check.py` checks the offers and every frame and register. The same four cases without the list of misses, `python3 tb/run.py --variant both --jobs 3 reset_core reset_rx reset_tx reset_usb`, gave 6 passed and 2 failed on 8ee5dd1.
+
+All reset_rx failures come from line 10. In variant A its histograms (flow 0a0000010a010102040112b711, hops 0 to 2), its tracker entry in group 1, the port 2 `rx_bytes` and `telemetry_ok` counters and the `rmw_0` and `rmw_1` counters differ, for example:
+
+    first cycle: 674259.623 ns rx2 offer frame 10
+    FAIL epoch 1 group 1: 12 entries, model 13, 1 differ
+    FAIL read 0x012F at 1052244.0: 9, expected 10..10
+
+In variant B line 10 is also not forwarded, and the checker, which matches the outputs of a port in sequence, then reports each later output of port 2 against the frame before it. The cause is in the receive MAC, which leaves reset in its skip state, which waits for a cycle without RX_DV, and it starts a frame only once its FIFO has been ready, 80 ns after the release here. The forwarding unit of variant B closes its FIFOs at the same release, so a copy of `rtl/shell/mac_rx.sv` that leaves reset in its idle state with the FIFO taken as seen passed reset_rx in variant A but still failed it in variant B (port 2 line 10 not forwarded). The Specification, section 11.2, says that the first transfer offered after a release is handled like any other, so the RTL contradicts it (README, known issue 13). The RTL was not changed.
+
+A reset of the core or tx domain empties both sides of every FIFO behind it, and each side stays closed until the reset handshake of the Specification, section 11.3, has passed. No transfer can therefore be taken in their first cycle. The core takes its first command byte 119 ns after the release and the first MAC word only after its receive ports have rejoined, and in variant B no forwarded frame is ready in the first tx cycle. The table records the transfer offered at the port in that cycle and what happens to it.
+
+Each new check was seen to fail on a planted change in a copy of the worktree at the commit given, with `python3 tb/run.py --variant <A|B> --jobs 3 <case>`. None of the plants was committed.
+
+| Plant | Case, variant | Commit | First failure |
+|---|---|---|---|
+| `usb_bridge.sv`, bus interface and command FIFO write side not reset by the usb reset | reset_usb A | a732016 | `usb transfer accepted while the usb domain is in reset`, 111 ns into the reset |
+| `usb_bridge.sv`, read burst ignores a closed command FIFO once the FIFO has opened | reset_core A | 8ee5dd1 | `usb byte read 12 usb cycles into a core reset`, then `core: no command waiting at the usb pins in the first cycle after the release` and `4 reads of ID sent, 3 answered` |
+| `usb_host.sv`, the read after a reset reaches the device twice | reset_usb A | 8ee5dd1 | `4 reads of ID sent, 5 answered` |
+| `tsa_tb.sv`, no read queued for a core reset | reset_core A | a732016 | checker, `core: 0 transfers offered in the first cycle after 1 resets` |
+| `tsa_tb.sv`, receive request released 1 ns before an RXC rise | reset_rx A | a732016 | `rx2: first byte of line 10 not in the first cycle after the release` |
+| `mac_port.sv`, MAC, FIFO write side and receive-running flag not reset by the receive reset | reset_rx A | a732016 | checker, the frame inside the reset is binned (flow 0a0000020a010203040212b711, hops 0 and 1), port 2 `rx_frames` 13 against 11..12 |
+| `tsa_tb.sv`, tx request released one TXC edge later | reset_tx B | a732016 | `tx: start event of port 0 line 9 not in the first tx cycle after the release` |
+| `forward_rx.sv`, start event written and frame kept whatever the FIFO state | reset_tx B | a732016 | checker, `port 0 line 10: forwarded frame differs or late (latency 1297 ns, txer 0, 64 bytes, model 76)` and three more |
+| `rgmii_tx.sv`, TX_EN not cleared in reset | reset_tx B | a732016 | `port4 tx_ctl 1 while the tx domain is in reset`, 23 ns into the reset |
+
+The reset windows of the checker are covered by `tests/model/test_reset_windows.py`, whose cases include a missing offer and a missing `resets.txt`, both of which must fail.
+
+Some parts were not placed or not run. No frame is placed in the first cycle of a receive release that follows a core reset, because those releases come from the clock monitors about 20 us later and the frames near a core reset are only bounded. TXE# is low at the first usb edge, but no response is pending then: a usb reset ends the command parser's response, and a readout running through a usb reset would lose bytes, which the host model writes into `usb_rx.txt` as a cut record that the checker cannot decode, so the case "Readout and a usb reset" of the Interface document, section 7, is still untested. A read burst running into a core reset can still take bytes up to the fifth usb edge, and they are lost with the FIFO contents, against the Interface document, section 2 ("no byte is read"). This follows from the RTL and was not simulated, because no case has a command in flight at a core reset. The four-state run (`python3 tb/run.py --variant both --icarus`), which builds without the reset probes, passed in both variants on 8ee5dd1 (167 s and 118 s). The netlist run was not repeated.
