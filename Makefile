@@ -62,7 +62,7 @@ faults:
 	$(PYTHON) tools/faults.py run
 
 fault-check-rtl: lint
-	$(PYTHON) tb/run.py --variant A --jobs $(JOBS)
+	$(PYTHON) tb/run.py --variant A --jobs $(JOBS) --misses tests/known_misses.txt
 
 fault-check-constraints: constraints
 

@@ -94,4 +94,4 @@ Each item has its reason. A target missed here is not eased.
 10. The testbench runs at 70 to 85 device-us per second on a free core, so churn_3000 and swap_full_table take two to two and a half hours each, over the 90 minutes aimed at, and `make full` about three hours.
 11. Out of context, paths from and to a unit's ports are not timed, so the host's new counter select behind the parser's event ports is timed only in the full builds, where it passes.
 12. Double-tagged VLAN frames are not parsed yet; they count as `not_ipv4`.
-13. A receive port drops, and does not count, a frame whose first preamble byte reaches the MAC before the port's FIFO has opened after a release of its domain (80 ns, ten RXC cycles, in reset_rx). The MAC leaves reset in its skip state, which waits for a cycle without RX_DV, and it starts a frame only once its FIFO has been ready. The Specification, section 11.2, says that the first transfer offered after a release is handled like any other and that the port joins at the next frame start, so reset_rx, which places a frame in the first cycle after the release, fails in both variants. The RTL or the specification must change before it can pass.
+13. A receive port drops, and does not count, a frame whose first preamble byte reaches the MAC before the port's FIFO has opened after a release of its domain (80 ns, ten RXC cycles, in reset_rx). The MAC leaves reset in its skip state, which waits for a cycle without RX_DV, and it starts a frame only once its FIFO has been ready. The Specification, section 11.2, says that the first transfer offered after a release is handled like any other and that the port joins at the next frame start, so reset_rx, which places a frame in the first cycle after the release, fails in both variants. In variant B the forwarding unit closes its FIFOs at the same release, so that frame would not be forwarded even with the MAC changed. The RTL or the specification must change before the case can pass.
