@@ -151,6 +151,8 @@ Each new check was seen to fail on a planted change in a copy of the worktree at
 | `forward_rx.sv`, start event written and frame kept whatever the FIFO state | reset_tx B | a732016 | checker, `port 0 line 10: forwarded frame differs or late (latency 1297 ns, txer 0, 64 bytes, model 76)` and three more |
 | `rgmii_tx.sv`, TX_EN not cleared in reset | reset_tx B | a732016 | `port4 tx_ctl 1 while the tx domain is in reset`, 23 ns into the reset |
 
+Because reset_rx A fails on the unplanted tree, `make fault-check-rtl` now runs the short cases with `--misses tests/known_misses.txt` (40a09a1). Without the list every planted RTL fault would count as caught. On copies of 40a09a1, `make fault-check-rtl JOBS=3` passed on the unplanted tree (15 passed, 1 listed miss) and failed with fault F002 of `tests/faults/faults.tsv` planted (0 passed, 15 failed).
+
 The reset windows of the checker are covered by `tests/model/test_reset_windows.py`, whose cases include a missing offer and a missing `resets.txt`, both of which must fail.
 
 Some parts were not placed or not run. No frame is placed in the first cycle of a receive release that follows a core reset, because those releases come from the clock monitors about 20 us later and the frames near a core reset are only bounded. TXE# is low at the first usb edge, but no response is pending then: a usb reset ends the command parser's response, and a readout running through a usb reset would lose bytes, which the host model writes into `usb_rx.txt` as a cut record that the checker cannot decode, so the case "Readout and a usb reset" of the Interface document, section 7, is still untested. A read burst running into a core reset can still take bytes up to the fifth usb edge, and they are lost with the FIFO contents, against the Interface document, section 2 ("no byte is read"). This follows from the RTL and was not simulated, because no case has a command in flight at a core reset. The four-state run (`python3 tb/run.py --variant both --icarus`), which builds without the reset probes, passed in both variants on 8ee5dd1 (167 s and 118 s). The netlist run was not repeated.
