@@ -872,12 +872,16 @@ usb     The command parser and the bus         The readout engine waits while
                                                counted.
 rx n    The receive front end of port n        The partial frame on the core
         restarts and joins at the next frame   side is closed with the aborted
-        start.                                 flag. In variant B the forwarded
-                                               frame ends with a transmit error.
+        start, also one whose preamble         flag. In variant B the forwarded
+        starts in the first cycle after the    frame ends with a transmit error,
+        release. No word of it is written      and frames that start while the
+        before the FIFO has opened (section    forwarding FIFO is closed are
+        11.3).                                 analyzed but not forwarded.
 ======  =====================================  ==================================
 
 During a core reset the SRAM controllers hold ce_n and we_n high and release
-the data pins, mdc is low and mdio is released, and the LEDs are dark.
+the data pins, mdc ends a high phase that has begun and then stays low, mdio
+is released, and the LEDs are dark.
 
 11.3 Asynchronous FIFOs
 -----------------------
