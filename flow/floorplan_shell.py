@@ -180,6 +180,9 @@ print(f"floorplan: {len(members)} clusters, {sum(split.values())} with cells of 
       f"constrained by {CLUSTERS}")
 for (kind, owners), count in sorted(split.items()):
     print(f"floorplan: split {kind:5s} {owners:28s} {count:4d}  {' '.join(examples[(kind, owners)])}")
+moved = Counter((owner[name], region) for name, region in region_of_cell.items() if owner[name] != region)
+for (own, region), count in sorted(moved.items()):
+    print(f"floorplan: moved {own:11s} to {region:11s} {count:4d} cells")
 
 # ---------------------------------------------------------------- report
 # A logic tile takes flip-flops of one clock and one LSR net, and the two
