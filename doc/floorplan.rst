@@ -128,11 +128,16 @@ static, shell LUTs free         as built   flip-flops   legalised; routing had 7
 (seeds 1 and 2)                            and block    and 95,304 arcs left at the
                                            RAMs kept    45 min limit
                                            out
+static, each packed cluster     as built   kept out     legalised (under 20 s on A seed
+in one region (A seeds 1 and                            2); routing had 121,209, 137,033
+2, B seed 1, section 4.4)                               and 91,104 arcs left at the 45
+                                                        min limit
 ==============================  =========  ===========  ================================
 
-The last two rows were run on the netlist of 8a333d7 and kept the shell
-constraint of section 3. With only the application's flip-flops and block
-RAMs held in the complement of the shell regions, both seeds legalised, but
+The two rows before the last were run on the netlist of 8a333d7 and kept
+the shell constraint of section 3. With only the application's flip-flops
+and block RAMs held in the complement of the shell regions, both seeds
+legalised, but
 the wire length after legalisation rose to 473 k and 451 k, against 380 k
 for the same seed without the complement, and routing did not converge. The
 routed build of that netlist completes routing in 761 s.
@@ -143,9 +148,186 @@ legalised. On a later netlist seeds 2 and 3 legalised and seeds 1 and 4 had
 not left strict legalisation after 15 min. On the netlist after that all
 four seeds of both variants legalised. Removing the LSR nets did not help
 once the LUTs were held too, so the LSR rule is not the only obstacle for
-LUT clusters. The cause for them was not found without the placer's source,
-which is not on this machine. Holding only the application's flip-flops out
-of the shell regions legalises but leaves the rest of the device too
-crowded to route. The flip-flop and block RAM constraint stays,
-and the fill of the shell regions depends on the seed.
+LUT clusters. Section 4.3 gives the cause for them from the placer's source.
+Holding the application out of the shell regions legalises once every
+cluster has one region, but leaves the rest of the device too crowded to
+route (section 4.4). The flip-flop and block RAM constraint stays, and the
+fill of the shell regions depends on the seed.
 
+
+4.3 Legaliser Source
+--------------------
+
+The source of nextpnr-ecp5 0.11.1 was read where the static placer
+legalises (legalise_placement_strict in common/place/placer_static.cc), where
+the ECP5 packer builds clusters (ecp5/pack.cc) and where the tile rules are
+checked (ecp5/arch_place.cc). The properties that had been reported for the
+legaliser are listed in the next table with the lines of placer_static.cc
+that decide them. All four were confirmed.
+
+=================================  ===========  ==================================
+Property                           Lines        Finding
+=================================  ===========  ==================================
+The loop that seeks a site for     1380-1409,   Confirmed. The site loop (1409)
+one cell has no bound, only the    1497, 1564,  ends only where the cell is placed
+cells taken from the queue are     1629         (1497, 1564, 1629). The bound
+counted                                         max(5000, 8 x cells) of 1405-1407
+                                                counts cells taken from the queue
+                                                and is tested only between two
+                                                cells, so a cell without a legal
+                                                site circles and the error is
+                                                never reached.
+A cluster is placed only where     1571-1631    Confirmed. Each member's bel must
+every member passes its own                     pass that member's region (1582),
+region and displaces no cluster                 no member may displace a cluster
+cell and nothing bound above WEAK               cell or a cell bound above WEAK
+                                                (1586-1588), and the members are
+                                                bound STRONG (1595). A cluster may
+                                                displace a WEAK single cell at any
+                                                radius.
+A single cell takes an occupied    1377,        Confirmed. An occupied bel is tried
+site only beyond the rip-up        1400-1403,   only where the radius exceeds the
+radius, apart from a rare random   1515-1520    rip-up radius, which starts at 2
+try                                             and doubles each time the count
+                                                passes the number of placer cells,
+                                                or on a 1 in 2,000 draw. A cluster
+                                                cell is never taken.
+The search box and the solver's    288-329,     Confirmed. Each region is reduced
+clamp use each region's bounding   482-486,     to the bounding box of its bels,
+box                                508-515,     which places new cells at its
+                                   1265-1268,   centre, clamps the solver and
+                                   1431-1442    clamps the search box. For the
+                                                complement of the shell regions
+                                                the box is the whole device, so
+                                                only the region tests of 1511 and
+                                                1582 keep the application out.
+=================================  ===========  ==================================
+
+Two rules outside the legaliser decide which clusters exist and when they
+are placed. The packer joins every flip-flop whose DI is driven by a LUT
+output to that LUT's cluster (pack.cc, 243-271), and to the LUT's carry chain
+or RAM where the tile check of 192-227 allows it. A flip-flop that cannot
+join takes its input on M instead (273-278). The queue is ordered by the
+number of offset and group entries of a cluster (placer_static.cc,
+1349-1360 and 543-552), and a single cell counts one, so every cluster,
+each LUT with its flip-flop included, is placed and bound STRONG before any
+single cell. arch_place.cc admits in one tile only flip-flops of one clock
+net and one LSR net with the same inversions and reset mode (132-170) and in
+one slice only one CE net (96-109), which confirms the plants of section 4.1.
+A carry chain takes whole tiles along one row (pack.cc, 794-806).
+
+The earlier attempts gave each cell the region of its name. yosys names a
+LUT after a net beside it, so a LUT that computes a host counter can carry a
+MAC name. On the variant A netlist 380 clusters contain cells of two owners
+by name, as listed in the next table (399 on variant B). With regions by
+name the members of such a cluster lie in two disjoint regions, no root site
+passes the test of line 1582 for every member, and the first of them taken
+from the queue circles in the loop of line 1409. The queue takes the largest
+cluster first, so this is one of the split carry chains. 313 of the 380 join
+two shell regions, so they stall every earlier attempt, whether the
+application was kept out or free and whether the LSR nets were in LUTs. The
+other 67 stall only the attempts that kept the application out. Those in
+which an application LUT feeds a shell flip-flop also stall the attempt with
+the shell LUTs free and the application kept out. The earlier netlists
+were not rebuilt to count their clusters, and the heap and annealing rows
+use other legalisers, which were not read.
+
+=====  =========================  ========  ========================================
+Kind   Owners                     Clusters  Example
+=====  =========================  ========  ========================================
+pair   host, mac_left             148       LUT clock_lost_LUT4_B_Z_... of
+                                            g_port[3].u_mac.u_monitor on flip-flop
+                                            pending_bytes[0] of u_host.u_counter_block
+pair   host, mac_right            148       as above, ports 4 to 7
+chain  host, mac_left             8
+chain  host, mac_right            8
+pair   host, sram_a               1         LUT u_bank_a.u_io.reset_LUT4_Z on
+                                            u_host.u_readout_engine.state
+pair   application, host          18
+pair   application, sram_a        23        LUT u_bank_a.u_ctrl.eng_rd_valid_LUT4_Z
+                                            on u_bank_a.u_engine.valid
+pair   application, sram_b        24
+chain  application, host          2
+=====  =========================  ========  ========================================
+
+The cause was measured on variant A seed 1 with the script of section 4.4.
+With the regions given by cell name (``FLOORPLAN_CLUSTERS=cell``) strict
+legalisation had not ended after 15 min and the run was stopped. With the
+same netlist, seed and capacities but one region per cluster, which moves
+the 670 cells of these clusters, strict legalisation ended in under
+2.4 min from the start of the run, packing included. The cell-name run gives
+the unnamed cells the owner that the script finds for them, where the
+earlier attempts left them to the application. The flip-flop constraint of
+section 1 has no cluster with flip-flops of two shell regions on either
+netlist, so the seed-dependent stalls of section 4.2 are not explained by
+this cause.
+
+4.4 Whole Shell by Cluster
+--------------------------
+
+flow/floorplan_shell.py (selected by ``FLOORPLAN=flow/floorplan_shell.py``)
+rebuilds the packer's clusters from the packed netlist and gives each cluster
+the region of the owner of its flip-flops. A cluster without flip-flops takes
+the owner of most of its cells, and the 2,518 cells without hierarchy in
+their names ($abc$, $nextpnr_CCU2C_) take the owner of their cluster or of
+the named cells on their nets. Every application cell is held in the
+complement of the shell regions, and the shell rectangles are those of
+section 1. 670 cells are held away from the region of their owner, 584 of
+them MAC cells held in host. The script is kept as the record of this
+attempt; the committed constraint is still flow/floorplan.py.
+
+Before placement the script reports the demand of each region, as given in
+the next table for variant A. The least tile count assumes that each tile
+holds flip-flops of one clock and LSR set and each slice one CE net. Every
+region passes its limit, and every chain fits the longest free run of its
+region.
+
+===========  ==============  ==========  ====  ==============  ===========  ==========
+Region       LUTs            Flip-flops  Sets  Least tiles     Chains       Longest
+                                               of tiles        (tiles)      chain, run
+===========  ==============  ==========  ====  ==============  ===========  ==========
+mac_left     2,274, 49.7%    36.6%       82    257 of 572      48 (99)      3, 13
+mac_right    2,257, 49.3%    36.6%       82    257 of 572      48 (100)     3, 13
+sram_a       38, 0.4%        4.9%        3     55 of 1,090     0            0, 109
+sram_b       36, 1.1%        13.4%       3     55 of 403       0            0, 13
+host         5,946, 61.5%    42.1%       192   614 of 1,209    202 (454)    5, 39
+application  29,830, 56.4%   52.2%       352   3,713 of 6,609  331 (1,051)  8, 97
+===========  ==============  ==========  ====  ==============  ===========  ==========
+
+The runs with the limit of 45 min are listed in the next table. The
+placement of the committed floorplan was taken from a run of the same seed
+that stopped before routing.
+
+=======================  ============  ==========  ==========  ========  ============================
+Build                    Strict        Wire after  Wire after  clk_core  Routing at the limit
+                         legalisation  legalising  annealing   estimate
+=======================  ============  ==========  ==========  ========  ============================
+A seed 1, floorplan.py   not timed     396,323     336,497     62.79     routed in the builds of
+                                                                         section 1
+A seed 1, by name        stopped at    none        none        none      none
+                         15 min
+A seed 1, by cluster     not timed     524,744     404,845     38.59     121,209 of 187,091 arcs left
+A seed 2, by cluster     under 20 s    548,287     424,442     38.59     137,033 of 187,004 arcs left
+B seed 1, by cluster     under 1 min   431,935     336,528     49.92     91,104 of 157,823 arcs left
+=======================  ============  ==========  ==========  ========  ============================
+
+The clk_core estimate is nextpnr's figure after placement in MHz. It is far
+below the routed figure (62.79 MHz against 96.8 MHz routed for the committed
+floorplan), so it only ranks the placements. No run by cluster completed
+routing, so no routed Fmax, timing check or fill after routing exists for
+it. In the placement of variant A seed 1 the shell regions hold only their
+own cells, and flow/check_fill.py passes it (host 61.5% of LUT sites,
+against 75.0% for the committed floorplan on the same seed).
+
+The measurements point to crowding outside the shell regions. The
+application holds 29,830 LUTs in the 6,609 tiles outside them, while sram_a
+and sram_b, 1,493 tiles, hold 74 LUTs of the shell. The placer filled 2,302
+tiles with eight LUTs, against 1,585 with the committed floorplan, and the
+arcs of 60 tiles or more rose from 3,856 to 5,362 (driver to user, global
+clock nets excluded). Most of the rise lies
+within the application (537 to 1,610) and between host and mac_right (330
+to 1,187), which matches the 292 cells of mac_right held in host. The
+router's congestion was not mapped, so which area overflowed first is not
+known. Holding the application out only of host and the MAC regions, where
+the fill limit binds, and letting it into sram_a and sram_b would return
+those tiles to it. That attempt has not been run.
