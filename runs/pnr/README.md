@@ -83,6 +83,7 @@ The first runs failed, and each failure decided part of the flow. The runs are l
 | 4b885da (`_r5`) | static, flip-flops and block RAMs | A seeds 1, 3, 4 clk_core 85.11 to 87.27 MHz; B seed 2 rgmii_rxc[0] 114.42 MHz; B seeds 3 and 4 met every clock | the arbiter's grant logic pulled toward the host by the shared acceptance gate (3 ns routes); the MAC decode into the forwarding FIFO write (8.74 ns) | 436c147, 027678a |
 | 027678a (`_r6`) and 8a333d7 | static, flip-flops and block RAMs | every clock met on every seed (section 1.1); out of context the tracker array and the host side missed 120 MHz | the heap compare behind the block RAM output; the register read decode and the counter select (`runs/units.md`) | cd96cb0 |
 | cd96cb0 | static, flip-flops and block RAMs | the builds of section 1 | | |
+| netlist of cd96cb0, built at 99a4f6a (A seeds 1 and 2, B seed 1, `_shell`) | static, whole shell with one region per packed cluster, application kept out | legalised in under a minute where timed; no build routed within 2,700 s | regions by cell name split 380 packed clusters across disjoint regions (section 3); with one region per cluster the placement is crowded outside the shell regions and does not route | flip-flop and block RAM constraint kept |
 
 A normal build leaves strict legalisation within minutes and goes on to the annealing refinement (a_s1 of 60efd06):
 
@@ -104,6 +105,47 @@ The critical path of variant A seed 2 on 59c7911, from its report:
     Info: 3.81 ns logic, 8.40 ns routing
     ERROR: Max frequency for clock '$glbnet$clk_core': 81.87 MHz (FAIL at 90.00 MHz)
 
-## 3 Not Checked
+## 3 Whole Shell by Cluster
+
+The stall of the whole-shell attempts was traced in the source of nextpnr-ecp5 0.11.1 (Floorplan, section 4.3). The packer puts every flip-flop in one cluster with the LUT on its DI, a cluster is placed only where each member passes its own region, and the legaliser's site loop has no bound. The earlier attempts gave each cell the region of its name, and 380 clusters of variant A hold cells of two owners by name, mostly MAC-named LUTs on the host's counter flip-flops. Such a cluster has no legal site and circles.
+
+`flow/floorplan_shell.py` (fd0595d, with a report line added in 51a4b19 that leaves the constraint unchanged) gives each packed cluster the region of its flip-flops and holds the application in the complement of the shell regions. The netlists were built at 99a4f6a, whose RTL and synthesis script are those of cd96cb0. The runs were
+
+    make synth-a synth-b
+    FLOORPLAN=flow/floorplan_shell.py FLOORPLAN_CLUSTERS=cell RUN_SUFFIX=_shell_cell PNR_TIME_LIMIT=1800 flow/pnr.sh a 1
+    FLOORPLAN=flow/floorplan_shell.py RUN_SUFFIX=_shell PNR_TIME_LIMIT=2700 flow/pnr.sh <a 1|a 2|b 1>
+
+The first run gives each cell the region of its owner, as the earlier attempts did, and was stopped after 15 min in strict legalisation. Its log ends at
+
+    floorplan: 51352 clusters, 380 with cells of more than one owner, constrained by cell
+    floorplan: split pair  host+mac_right                148  g_port[6].u_mac.u_monitor.clock_lost_..._9 u_host.u_counter_block.pending_bytes[1]_TRELLIS_FF_Q_2
+    Info: overlap: COMB=10.0%, FF=3.1%, RAM=0.0%, MUL=0.0%
+    Info: Strict legalising 51684 cells...
+
+nextpnr logs nothing inside the site loop (its trace line is commented out), so the circling cell was not seen. It follows from the source that it is the first split cluster taken from the queue. With one region per cluster, variant A seed 1 went on at once:
+
+    floorplan: region host        luts   5946 of   9672  61.5%  flip-flops   4076  42.1%  ram   4 of  17  sets  192  tiles   614 of  1209  chains  202 in   454 tiles, longest   5 of run  39  ok
+    Info: Strict legalising 51684 cells...
+    Info: HPWL after legalise: 524744.000000 (delta: 154453.937500)
+    Info:     105000 |    19550      85318 |  241   751 |    121209|     115.36    2001.12|
+    pnr: a seed 1 passed the time limit of 2700 s, FAIL
+
+The results are compared with the committed floorplan in the next table. The placement figures of the first row come from a rerun of the same seed with `flow/floorplan.py` that was stopped before routing. It reproduced the host fill of 75.0% of the routed build of section 1. The fill by cluster was measured on a placement of variant A seed 1 stopped in the same way, and for the other builds it is the demand that the script reports, which is the fill because only the shell's own cells may enter its regions.
+
+| Build | strict legalisation | wire after legalising | wire after annealing | clk_core estimate, MHz | routing | host LUT fill | clk_core routed, MHz |
+|---|---|---|---|---|---|---|---|
+| A seed 1, `floorplan.py` | not timed | 396,323 | 336,497 | 62.79 | routed (2,181 s, section 1) | 75.0% | 96.8 |
+| A seed 1, by name | stopped at 15 min | | | | | | |
+| A seed 1, by cluster | under 2.4 min from the start | 524,744 | 404,845 | 38.59 | 121,209 of 187,091 arcs left at 2,700 s | 61.5% | none |
+| A seed 2, by cluster | under 20 s | 548,287 | 424,442 | 38.59 | 137,033 of 187,004 arcs left at 2,700 s | 61.5% | none |
+| B seed 1, by cluster | under 1 min | 431,935 | 336,528 | 49.92 | 91,104 of 157,823 arcs left at 2,700 s | 56.0% | none |
+
+Legalisation is fixed, and routing is the next obstacle. Both placements of variant A seed 1 were dumped before routing (`flow/dump_placement.py` run through `--pre-route` by a wrapper outside the repository, which also listed every arc of 20 tiles or more between driver and user, global clock nets excluded). By cluster the placer filled 2,302 tiles outside the shell regions with eight LUTs, against 1,585, and the arcs of 60 tiles or more rose from 3,856 to 5,362. The 1,493 tiles of sram_a and sram_b hold 74 LUTs and are closed to the application.
+
+The region report of the script was seen to fail once: with the host rectangle cut to x 1 to 20 in a copy of `flow/regions.py` outside the worktree, `FLOORPLAN_CHECK_ONLY=1` printed `floorplan: region host luts 5946 of 4712 126.2% ... tiles 614 of 589 ... OVER` and exited with 1. `flow/check_fill.py` failed the placement of the committed floorplan (`host TRELLIS_COMB 7256 of 9672 75.0% OVER`, `9 passed, 1 failed`) and passed that by cluster.
+
+No build by cluster routed, so timing, hold, the crossings, the I/O windows and the fill after routing were not checked for it, and A seeds 3 and 4 and B seeds 2 to 4 were not run. The legalisation of A seed 1 was not timed on its own, and the times given come from polling the logs every 10 s. The router's congestion was not mapped. The least tile count of the report is a lower bound and not what the greedy legaliser reaches. The script rebuilds the packer's clusters from the nets (carry and RAM ports, and DI driven by a LUT), because the Python interface of nextpnr does not expose them; that this matches the packer is shown only by the legalisation that followed. The owner of a cell without hierarchy in its name is a vote of its cluster or its nets. The next attempt proposed, which lets the application into sram_a and sram_b, has not been run.
+
+## 4 Not Checked
 
 nextpnr-ecp5 0.11.1 did not report a planted hold violation, so hold is checked by `flow/check_hold.py` alone. The interface checks rest on assumed external figures and on nextpnr's timing model, which gives the global clock network no delay and a DELAYG packed into an I/O cell a fixed 0.10 ns whatever its taps; the tap step is an assumed 25 ps.
