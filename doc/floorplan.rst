@@ -274,7 +274,7 @@ the named cells on their nets. Every application cell is held in the
 complement of the shell regions, and the shell rectangles are those of
 section 1. 670 cells are held away from the region of their owner, 584 of
 them MAC cells held in host. The script is kept as the record of this
-attempt; the committed constraint is still flow/floorplan.py.
+attempt, and the committed constraint is still flow/floorplan.py.
 
 Before placement the script reports the demand of each region, as given in
 the next table for variant A. The least tile count assumes that each tile

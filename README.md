@@ -81,7 +81,7 @@ The placement pictures of the seed 1 builds are `runs/pnr/placement_a.png` and `
 
 Each item has its reason. A target missed here is not eased.
 
-1. Only the flip-flops and block RAMs of the shell are held in its regions, so application LUTs land in them and the fill of a region depends on the seed (70.7 to 75.0% of the host region's LUT sites on the four seeds of variant A, against the 70% limit; variant B passes). nextpnr-ecp5 admits one LSR net and one clock net per logic tile, and six attempts to hold the whole shell with its LUTs did not leave legalisation. Two more attempts kept the application out of the shell regions: with all its cells held out legalisation did not end, and with only its flip-flops and block RAMs held out the build legalised with about a fifth more wire and did not finish routing (`doc/floorplan.rst`, section 4). The placer's source gives the cause: the packer clusters each flip-flop with the LUT on its DI, the regions given by cell name split 380 of these clusters between two disjoint regions, and the legaliser circles on a cluster without a legal site. With one region per packed cluster and the application held out, the build legalises in under a minute, but no build routed within 45 min (variant A seeds 1 and 2, variant B seed 1), so the whole-shell constraint is not used.
+1. Only the flip-flops and block RAMs of the shell are held in its regions, so application LUTs land in them and the fill of a region depends on the seed (70.7 to 75.0% of the host region's LUT sites on the four seeds of variant A, against the 70% limit; variant B passes). nextpnr-ecp5 admits one LSR net and one clock net per logic tile, and six attempts to hold the whole shell with its LUTs did not leave legalisation. Two more attempts kept the application out of the shell regions: with all its cells held out legalisation did not end, and with only its flip-flops and block RAMs held out the build legalised with about a fifth more wire and did not finish routing (`doc/floorplan.rst`, section 4). The placer's source gives the cause: the packer clusters each flip-flop with the LUT on its DI, the regions given by cell name split 380 of these clusters between two disjoint regions, and the legaliser circles on a cluster without a legal site. With one region per packed cluster and the application held out, the build legalises (under 20 s on variant A seed 2), but no build routed within 45 min (variant A seeds 1 and 2, variant B seed 1), so the whole-shell constraint is not used.
 2. The core clock keeps 2.2% to 14% over 90 MHz on the eight builds (92.0 MHz on variant A seed 3), and out of context the tracker array keeps only 0.2% to 1.9% over 120 MHz, so a later change can tip a seed over. A run can still stay in strict legalisation, which the time limit turns into a failure; the last four netlists legalised on every seed.
 3. The interface checks rest on assumed external figures (PHY, SRAM, USB bridge, board) and on nextpnr's timing model, which gives the global clock network no delay and a DELAYG a fixed 0.10 ns; the DELAYG step is an assumed 25 ps. Every assumed figure must be replaced by its data sheet or board value (`doc/io_budget.rst`, section 8).
 4. flow/check_hold.py does not credit the shared part of two fabric-routed clock paths, treats 133 logic outputs without an SDF arc as constants, matches no clock edges and does not check paths between two outputs of one PLL.
