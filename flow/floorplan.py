@@ -24,10 +24,12 @@ for bel in ctx.getBels():
             capacity[name] += 1
 
 # ---------------------------------------------------------------- clusters
-# Only flip-flops and block RAMs are held in the regions. A region constraint
-# on LUTs stalls the static placer in strict legalisation and leaves the
-# analytic placer without a legal site for carry-chain and controller LUTs,
-# so every LUT is left free and follows its flip-flops by wirelength.
+# Only flip-flops and block RAMs are held in the regions. The packer joins a
+# LUT and the flip-flop it drives in one cluster, and a cluster whose cells
+# name two regions has no legal site, which stalls strict legalisation.
+# Holding each cluster whole legalises but leaves the application too
+# crowded to route, so every LUT is left free and follows its flip-flops by
+# wirelength.
 # Variant B also defeats the analytic placer this way, so builds use the
 # static placer.
 CLUSTER_PORTS = {"FCI", "FCO", "WDO0", "WDO1", "WDO2", "WDO3",
