@@ -22,7 +22,6 @@ module mdio_phy #(
   localparam real SETUP_PS      = 10000.0;
   localparam real HOLD_PS       = 10000.0;
   localparam real OUTPUT_PS     = 300000.0;
-  localparam real PROBE_PS      = 250000.0;
 
   function automatic void fail(input string text);
     error($realtime, {"mdio_phy ", text});
@@ -72,35 +71,61 @@ module mdio_phy #(
   endfunction
 
   // ---------------------------------------------------------------- bus driver
-  // The PHY drives strongly. In every bit of a read from the turnaround on it
-  // also drives 0 for 1 ps, which shows any other driver of 1 in two-state
-  // simulation as well as in four-state.
+  // The PHY drives strongly. From each rising edge of a read from the
+  // turnaround on it probes the line every 5 ns, driving 0 for 1 ps and then
+  // releasing it for 1 ps. The first step shows another driver of 1 and the
+  // second another driver of 0 against the pull-up, in two-state simulation,
+  // where two drivers resolve as an OR, as well as in four-state. Probes stop
+  // 50 ns before the next rising edge to stay clear of the instant at which
+  // the FPGA takes the bit. Any other change of mdio while the PHY drives is
+  // checked as it happens.
+  localparam real PROBE_STEP_PS = 5000.0;
+  localparam real PROBE_END_PS  = 350000.0;
+
   logic drive          = 1'b0;
   logic value          = 1'b1;
   bit   probing        = 1'b0;
   logic launch_value   = 1'b1;
   bit   launch_answer  = 1'b0;
   bit   launch_release = 1'b0;
+  int   window         = 0;
+  int   window_failed  = -1;
   event launch;
 
   assign mdio = drive ? value : 1'bz;
 
+  function automatic void contention(input string text);
+    if (window_failed != window)
+      fail($sformatf("contention, %s", text));
+    window_failed = window;
+  endfunction
+
+  // The PHY's own changes set value before drive, so mdio never shows a
+  // mix of old and new.
   task automatic probe();
     logic kept_drive;
     logic kept_value;
     kept_drive = drive;
     kept_value = value;
     probing    = 1'b1;
-    drive      = 1'b1;
     value      = 1'b0;
+    drive      = 1'b1;
     #1;
     if (mdio !== 1'b0)
-      fail($sformatf("contention, mdio is %b while the PHY side drives 0", mdio));
-    drive = kept_drive;
+      contention($sformatf("mdio is %b while the PHY side drives 0", mdio));
+    drive = 1'b0;
+    #1;
+    if (mdio !== 1'b1)
+      contention($sformatf("mdio is %b while the PHY side is released", mdio));
     value = kept_value;
+    drive = kept_drive;
     #1;
     probing = 1'b0;
   endtask
+
+  always @(mdio)
+    if (drive && !probing && mdio !== value)
+      contention($sformatf("mdio is %b while the PHY drives %b", mdio, value));
 
   // The output is undefined from the rising edge of mdc until 300 ns after it,
   // so the model drives the inverse of the next bit in that window.
@@ -108,20 +133,33 @@ module mdio_phy #(
     logic next;
     bit   driven;
     bit   last;
-    next   = launch_value;
-    driven = launch_answer;
-    last   = launch_release;
+    real  begin_ps;
+    next     = launch_value;
+    driven   = launch_answer;
+    last     = launch_release;
+    begin_ps = $realtime;
+    window++;
     if (driven) begin
-      drive = 1'b1;
       value = last ? ~value : ~next;
+      drive = 1'b1;
     end
-    #(PROBE_PS);
-    probe();
-    #(OUTPUT_PS - PROBE_PS - 2.0);
+
+    // undefined output
+    while ($realtime + PROBE_STEP_PS < begin_ps + OUTPUT_PS - 4.0) begin
+      #(PROBE_STEP_PS);
+      probe();
+    end
+    #(begin_ps + OUTPUT_PS - 2.0 - $realtime);
     if (driven && !last)
       value = next;
     else
       drive = 1'b0;
+
+    // valid output, up to the release after the last bit
+    while (!last && $realtime + PROBE_STEP_PS < begin_ps + PROBE_END_PS) begin
+      #(PROBE_STEP_PS);
+      probe();
+    end
   end
 
   // ---------------------------------------------------------------- mdc timing
@@ -165,10 +203,18 @@ module mdio_phy #(
 
   // ---------------------------------------------------------------- frame
   // position is the frame bit of the last sample, 32 for the first start bit
-  // and 63 for the last data bit, or -1 between frames.
-  int          ones      = 0;
-  int          position  = -1;
-  bit          valid     = 1'b0;
+  // and 63 for the last data bit, or -1 between frames. A core reset of the
+  // FPGA does not reach the PHY, so a frame that it cuts goes on with the
+  // next bits on the line. The testbench knows of the reset, and from the
+  // cut on the master's format is not checked. The bits must then read as
+  // the released 1 instead, and the next start bit still needs 32 ones
+  // after the end of the cut frame.
+  int          ones        = 0;
+  int          position    = -1;
+  bit          valid       = 1'b0;
+  bit          cut         = 1'b0;
+  bit          after_cut   = 1'b0;
+  real         last_sample = -1.0e12;
   logic [1:0]  opcode    = 2'b00;
   logic [4:0]  phy       = '0;
   logic [4:0]  register  = '0;
@@ -193,13 +239,21 @@ module mdio_phy #(
       ones      = 0;
       position  = -1;
       answering = 1'b0;
+      cut       = 1'b0;
+      after_cut = 1'b0;
     end else begin
+      if (position >= 32 && core_reset_ps > last_sample) begin
+        cut = 1'b1;
+        note($realtime, $sformatf("mdio frame cut by a core reset after bit %0d", position));
+      end
       if (from_master && $realtime - last_change < SETUP_PS)
         fail($sformatf("mdio setup violated by %0.1f ns", (SETUP_PS - ($realtime - last_change)) / 1000.0));
       if (from_master && $isunknown(sample))
         fail($sformatf("mdio unknown at frame bit %0d", position < 0 ? 0 : position + 1));
       if (drive && !probing && sample !== value)
         fail($sformatf("contention, mdio is %b while the PHY drives %b", sample, value));
+      if (cut && from_master && sample !== 1'b1)
+        fail($sformatf("frame bit %0d after a core reset cut the frame is %b, not released", position + 1, sample));
 
       if (position < 0) begin
         // preamble and first start bit
@@ -207,11 +261,14 @@ module mdio_phy #(
           ones++;
         end else if (sample === 1'b0) begin
           valid = ones >= 32;
-          if (!valid)
+          if (!valid && after_cut)
+            fail($sformatf("start bit after a preamble of %0d ones, following a frame cut by a core reset", ones));
+          else if (!valid)
             fail($sformatf("start bit after a preamble of %0d ones", ones));
-          ones     = 0;
-          position = 32;
-          opcode   = 2'b00;
+          ones      = 0;
+          position  = 32;
+          opcode    = 2'b00;
+          after_cut = 1'b0;
         end else begin
           ones = 0;
         end
@@ -228,7 +285,10 @@ module mdio_phy #(
           35: begin
             opcode = {opcode[0], sample};
             if (opcode != 2'b01 && opcode != 2'b10) begin
-              fail($sformatf("opcode %b", opcode));
+              if (cut)
+                note($realtime, $sformatf("mdio opcode %b of a cut frame, frame ignored", opcode));
+              else
+                fail($sformatf("opcode %b", opcode));
               valid = 1'b0;
             end
           end
@@ -244,6 +304,8 @@ module mdio_phy #(
                 note($realtime, $sformatf("mdio read phy %0d register %0d, no PHY there", phy, register));
             end
           end
+          // The PHY takes a write whatever its turnaround bits, as a cut
+          // write does, and only the master's format is checked here.
           46: begin
             if (opcode == 2'b01 && sample !== 1'b1)
               fail($sformatf("first turnaround bit of a write is %b", sample));
@@ -251,7 +313,7 @@ module mdio_phy #(
               fail($sformatf("mdio driven to %b in the first turnaround bit of a read", sample));
           end
           47: begin
-            if (opcode == 2'b01 && sample !== 1'b0)
+            if (opcode == 2'b01 && !cut && sample !== 1'b0)
               fail($sformatf("second turnaround bit of a write is %b", sample));
           end
           default: if (opcode == 2'b01) data = {data[14:0], sample};
@@ -265,13 +327,26 @@ module mdio_phy #(
           if (valid && opcode == 2'b01 && present(phy)) begin
             registers[int'(phy) - FIRST_ADDRESS][register] =
               (registers[int'(phy) - FIRST_ADDRESS][register] & ~writable(int'(register))) | (data & writable(int'(register)));
-            note($realtime, $sformatf("mdio write phy %0d register %0d = %04x", phy, register, data));
+            if (cut)
+              note($realtime, $sformatf("mdio write phy %0d register %0d = %04x, frame cut by a core reset",
+                                        phy, register, data));
+            else
+              note($realtime, $sformatf("mdio write phy %0d register %0d = %04x", phy, register, data));
           end
           position  = -1;
           answering = 1'b0;
+          after_cut = cut;
+          cut       = 1'b0;
         end
       end
     end
+    last_sample = $realtime;
   end
+
+  // frame position at each core reset, for the run log
+  always @(posedge core_in_reset)
+    if (armed)
+      note($realtime, position < 0 ? $sformatf("mdio core reset between frames after %0d ones", ones)
+                                   : $sformatf("mdio core reset after frame bit %0d", position));
 
 endmodule

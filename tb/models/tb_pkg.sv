@@ -11,6 +11,7 @@ package tb_pkg;
   bit     t0_valid   = 1'b0;
   bit     done       = 1'b0;
   int     errors     = 0;
+  string  error_texts [$];
   int     max_lines  = 200;
   integer events_fd  = 0;
   string  case_dir   = "";
@@ -78,6 +79,7 @@ package tb_pkg;
   function automatic void error(input real t_ps, input string text);
     errors++;
     if (errors <= max_lines) begin
+      error_texts.push_back(text);
       $display("[%0d ns] ERROR %s", rel_ns(t_ps), text);
       event_line_at(t_ps, {"ERROR ", text});
     end else if (errors == max_lines + 1) begin

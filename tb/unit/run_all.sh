@@ -48,6 +48,7 @@ bench host_top         sh tb/unit/host/run.sh rtl/host build/host/unit tb_host_t
 bench host_xcheck      sh tb/unit/host/run.sh rtl/host build/host/unit tb_host_xcheck
 bench parser           bash tb/unit/parser/run_unit.sh
 bench shell            sh tb/unit/shell/run.sh
+bench mdio_phy         sh tb/unit/models/run.sh
 
 printf 'unit benches: %d s in total\n' "$total"
 exit $status

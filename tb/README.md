@@ -21,7 +21,9 @@ The models and their checks are listed in the next table.
 | `models/rgmii_phy.sv` | PHY receive side with its own ppm offset and phase, transmit capture on transmitting ports | transmit preamble, IFG of 8 bytes or more, TX_CTL asserted or unknown on a receive-only port, unknown TX_CTL |
 | `models/zbt_sram.sv` | 1M x 36 pipelined ZBT SRAM, random initial contents | bus contention, unknown control or write data, setup and hold, reads of never-written words |
 | `models/usb_host.sv` | Synchronous 245 FIFO host, 60 MHz clock, 1 KB transmit buffer drained in 512-byte packets | contention while OE# is low, unknown strobes, transfers during a usb reset, ID value, record framing |
-| `models/mdio_phy.sv` | Clause 22 management side of the PHYs at addresses 1 to 8, registers 0 to 4, 9 and 31 as in `model/reference.py`, held at their reset values while phy_reset_n is low, read data undefined until 300 ns after the rising edge of mdc | preamble of 32 ones, start and opcode, turnaround, mdc high and low of 160 ns and period of 400 ns, mdio setup and hold of 10 ns, unknown mdc or mdio, contention |
+| `models/mdio_phy.sv` | Clause 22 management side of the PHYs at addresses 1 to 8, registers 0 to 4, 9 and 31 as in `model/reference.py`, held at their reset values while phy_reset_n is low, read data undefined until 300 ns after the rising edge of mdc, frame state kept through a core reset | preamble of 32 ones after the end of the previous frame, start and opcode, turnaround, mdc high and low of 160 ns and period of 400 ns, mdio setup and hold of 10 ns, unknown mdc or mdio, contention while a read answer may be driven, released bits after a core reset cuts a frame |
+
+The PHY model probes mdio every 5 ns from each rising edge of mdc in a read from the turnaround on, driving 0 for 1 ps and then releasing the line for 1 ps, and checks every other change of mdio while it drives. This finds a second driver of either value in two-state simulation, where Verilator resolves two drivers as an OR. The probes stop 50 ns before the next rising edge, clear of the instant at which the master takes the bit, and after the last bit they stop at the release 298 ns after the edge. The FPGA's core reset does not reach the PHYs, so a frame that it cuts goes on with the following bits. From the cut on, the model checks that those bits read as the released 1 instead of checking the frame format, and it takes a cut write whatever its turnaround bits. `unit/models/tb_mdio_phy.sv` (run by `tb/unit/run_all.sh`) plays frames with a second driver at 60, 211, 260 and 310 ns after a rising edge, a preamble of 31 ones, cut writes and cut reads, and requires each check to fire or stay quiet as it should.
 
 Receive data changes on each RXC edge through a nonblocking assignment, so the IDDRX1F samples the value of the previous half period. The I/O models have no setup or hold time, so this gives the same samples as a PHY with internal delay and needs half the time steps. A receive-only port is checked whenever TX_CTL changes. A transmitting port is sampled 2 ns after each TXC edge. The default offsets are +37, -58, +81, -23, +64, -91, +12 and -45 ppm for ports 0 to 7, and `ppm` events change them. The SRAM drives its read data weakly and inverts it for 1 ps in the middle of the data window, so a strong FPGA driver is found even when both drive the same word.
 
