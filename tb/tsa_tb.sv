@@ -14,6 +14,9 @@
 `ifndef TSA_INIT_DONE
   `define TSA_INIT_DONE dut.u_host.init_done
 `endif
+`ifndef TSA_MDIO
+  `define TSA_MDIO dut.u_host.u_mdio_master
+`endif
 
 // Icarus cannot force a variable that has a continuous assignment, and a
 // netlist has no reset request nets, so both builds leave the forces out.
@@ -371,6 +374,32 @@ module tsa_tb #(
     @(posedge `TSA_INIT_DONE);
     if (t0_valid && $realtime > t0_ps)
       event_line($realtime, "init_done");
+  end
+`endif
+
+  // ---------------------------------------------------------------- MDIO starts
+  // Every start pulse that the MDIO master samples is written with the
+  // number of cycles for which busy had been low, 1 for the first cycle
+  // after it fell and 0 while busy. The master's ports are read before the
+  // edge updates them, so the values are those that the master sees.
+`ifndef TSA_NETLIST
+  integer mdio_starts_fd = 0;
+  int     mdio_idle      = 0;
+
+  initial begin
+    wait (t0_valid);
+    if (run_dir != "") begin
+      mdio_starts_fd = $fopen(path("mdio_starts.txt"), "w");
+      $fdisplay(mdio_starts_fd, "# written by tb/tsa_tb.sv, <time_ns> <cycles busy was low>");
+    end
+  end
+
+  always @(posedge `TSA_MDIO.clk) begin
+    if (mdio_starts_fd != 0 && `TSA_MDIO.start === 1'b1) begin
+      $fdisplay(mdio_starts_fd, "%0d %0d", rel_ns($realtime), `TSA_MDIO.status[31] === 1'b0 ? mdio_idle + 1 : 0);
+      $fflush(mdio_starts_fd);
+    end
+    mdio_idle = `TSA_MDIO.status[31] === 1'b0 ? mdio_idle + 1 : 0;
   end
 `endif
 

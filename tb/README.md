@@ -64,8 +64,9 @@ The testbench relies on the hierarchical paths below. Each one is a macro at the
 | `TSA_RESETS` | `dut.u_resets` | forcing `rst_req_core`, `rst_req_tx`, `rst_req_usb`, `rst_req_rx[7:0]` |
 | `TSA_SWAP_TAG` | `dut.u_host.current_tag` | a change with the core out of reset is a swap, logged with the new tag |
 | `TSA_INIT_DONE` | `dut.u_host.init_done` | init_done after a core reset |
+| `TSA_MDIO` | `dut.u_host.u_mdio_master` | the start input and busy (status bit 31) of the MDIO master, for `mdio_starts.txt` |
 
-The netlist run has no reset forcing. Its swap and init_done probes use the escaped netlist names `dut.\u_host.current_tag ` and `dut.\u_host.init_done ` (the trailing space ends the name). A `TSA_SWAP_TAG` given with `--define` drops both defaults, so `TSA_INIT_DONE` must then be given too.
+The netlist run has no reset forcing and no MDIO probe. Its swap and init_done probes use the escaped netlist names `dut.\u_host.current_tag ` and `dut.\u_host.init_done ` (the trailing space ends the name). A `TSA_SWAP_TAG` given with `--define` drops both defaults, so `TSA_INIT_DONE` must then be given too.
 
 ## 5 Run Folder
 
@@ -76,6 +77,7 @@ The testbench writes the files below into the run folder.
 | `usb_rx.txt` | `<time_ns> <hex>` for every byte from the device, STATUS polls before t0 with negative times |
 | `usb_injected.txt` | bytes of the answers to the reads issued after resets |
 | `events_out.txt` | `<time_ns> init_done`, `<time_ns> swap <tag>`, `<time_ns> ERROR <text>` |
+| `mdio_starts.txt` | `<time_ns> <cycles>` for every start pulse that the MDIO master samples, with the number of core cycles for which busy had been low (1 in the first cycle after it fell, 0 while busy) |
 | `tx<p>.txt` | variant B, ports 4 to 7: `<start_ns> <txer> <hex>`, bytes after the SFD, txer 1 when TX_ER was seen |
 | `port<p>_sent.txt` | `<start_ns> <line> full` or `cut` for every frame sent |
 | `sram_a.txt`, `sram_b.txt` | cycles, reads and writes per half of the word address from t0 |
