@@ -279,3 +279,15 @@ def read_run(folder, variant="A"):
                 frames.append((_float(fields[0], path, number), _int(fields[1], path, number), data))
             transmitted[port] = frames
     return Run(times, bytes(values), swaps, init_done, errors, transmitted)
+
+
+def read_mdio_starts(folder):
+    """mdio_starts.txt of a run folder as (time_ns, cycles) pairs, cycles
+    being the core cycles for which busy had been low, 0 while busy."""
+    path = os.path.join(folder, "mdio_starts.txt")
+    starts = []
+    for number, fields in _lines(path):
+        if len(fields) != 2:
+            raise CaseError(f"{path}:{number}: expected '<time_ns> <cycles>'")
+        starts.append((_float(fields[0], path, number), _int(fields[1], path, number)))
+    return starts

@@ -6,7 +6,7 @@ import argparse
 import sys
 from collections import Counter
 
-from model.case import CaseError, read_case, read_run
+from model.case import CaseError, read_case, read_mdio_starts, read_run
 from model.reference import (COUNTER_WORDS, GLOBAL_COUNTER, INCOMPLETE, REG_GLOBAL_COUNTERS,
                              REG_MDIO, REG_STATUS, CountersRecord, ReadData, StreamError, WriteAck, assemble,
                              decode_stream, forward_frame, is_min_heap, predict_mdio, GROUPS)
@@ -359,11 +359,27 @@ def check(case_dir, run_dir, variant):
     # register responses
     report.check(len(responses) == len(expected.responses),
                  f"{len(responses)} register responses, {len(expected.responses)} commands")
+    # MDIO register, with the start pulses of the run where the case needs them
+    mdio_values = {index: record.data for index, (_, record) in zip(commands, responses)
+                   if isinstance(record, ReadData) and record.addr == REG_MDIO}
+    try:
+        starts = read_mdio_starts(run_dir) if case.params.get("mdio_starts") else None
+    except CaseError as error:
+        report.fail(str(error))
+        starts = []
     mdio = predict_mdio(case.commands, response_times,
                         [(event.time, event.time + event.value) for event in case.events
-                         if event.kind == "reset" and event.target == "core"])
+                         if event.kind == "reset" and event.target == "core"],
+                        values=mdio_values, starts=starts)
     for problem in mdio.problems:
         report.fail(problem)
+    for note in mdio.notes:
+        print(note)
+    if case.params.get("mdio_first_cycle"):
+        first = [case.commands[index].time for index, cycles in mdio.landed.items() if cycles == 1]
+        report.check(bool(first), "no MDIO write landed in the first cycle after busy fell")
+        print(f"MDIO writes taken in the first cycle after busy fell: {len(first)}, host times "
+              f"{', '.join(f'{time:.0f}' for time in first)} ns")
     bank_reads = []
     for index, (time, record), wanted in zip(commands, responses, expected.responses):
         command = wanted.command

@@ -933,9 +933,14 @@ def forward_frame(frame, rxer_pos=-1):
 MDIO_BUSY = 1 << 31
 MDIO_READ = 1 << 26
 MDIO_TARGET = 0x03FF0000
-MDIO_CYCLES = 64 * 36
+MDIO_FIELDS = 0x07FFFFFF
+MDIO_PERIOD_NS = 36 * 1e9 / CORE_HZ
+MDIO_FRAME_BITS = 64
+MDIO_CYCLES = 65 * 36
 MDIO_NS = MDIO_CYCLES * 1e9 / CORE_HZ
+MDIO_RESYNC_NS = MDIO_NS
 MDIO_SLACK_NS = 100
+MDIO_EDGE_NS = 25
 PHY_FIRST_ADDRESS = 1
 PHY_COUNT = 8
 PHY_ABSENT = 0xFFFF
@@ -978,6 +983,15 @@ class PhyBus:
             self.reset()
         self.held = held
 
+    def clone(self):
+        other = PhyBus.__new__(PhyBus)
+        other.held = self.held
+        other.registers = {address: dict(values) for address, values in self.registers.items()}
+        return other
+
+    def key(self):
+        return self.held, tuple(tuple(sorted(values.items())) for _, values in sorted(self.registers.items()))
+
     def transfer(self, command):
         """Run the frame of MDIO bits 26:0 and return the data field that the
         MDIO register holds when the frame has finished."""
@@ -991,55 +1005,169 @@ class PhyBus:
         return data
 
 
+# ----------------------------------------------------------------------------
+# Frames cut by a core reset
+# ----------------------------------------------------------------------------
+
+def mdio_frame(command):
+    """The 64 frame bits of MDIO bits 26:0, frame bit 0 in bit 63."""
+    read = bool(command & MDIO_READ)
+    return (0xFFFFFFFF << 32 | 0b01 << 30 | (0b10 if read else 0b01) << 28
+            | (command >> 16 & 0x3FF) << 18 | (0b11 if read else 0b10) << 16 | command & 0xFFFF)
+
+
+def cut_write(command, sent):
+    """The command that a PHY completes when only the first `sent` bits of
+    the frame of `command` were clocked and every later bit read as the
+    released 1, or None when it sees no frame or no write. A PHY takes a
+    write whatever its turnaround bits."""
+    bits = mdio_frame(command) | (1 << (MDIO_FRAME_BITS - min(sent, MDIO_FRAME_BITS))) - 1
+    if bits >> 30 & 0b11 != 0b01 or bits >> 28 & 0b11 != 0b01:
+        return None
+    return (bits >> 18 & 0x3FF) << 16 | bits & 0xFFFF
+
+
+def sent_bits(frame_start, cut):
+    """Frame bits clocked from a start at `frame_start` before a reset that
+    reaches the master at `cut`. Bit k is sampled by the rising edge of mdc
+    half a period into period k."""
+    span = cut - frame_start - MDIO_PERIOD_NS / 2
+    if span <= 0:
+        return 0
+    return min(MDIO_FRAME_BITS, int(-(-span // MDIO_PERIOD_NS)))
+
+
+def cut_range(start, acked, reset):
+    """Fewest and most frame bits that a transaction started between `start`
+    and `acked` can have clocked before a core reset at `reset`. The edges of
+    mdc and the reset's reach of the master are taken within MDIO_EDGE_NS."""
+    return (sent_bits(acked + MDIO_EDGE_NS, reset),
+            sent_bits(start - MDIO_EDGE_NS, reset + MDIO_EDGE_NS))
+
+
+# ----------------------------------------------------------------------------
+# MDIO register prediction
+# ----------------------------------------------------------------------------
+
 @dataclass
 class MdioTransaction:
     start: float
     acked: float
     busy: tuple
-    done: tuple
+    kind: str = "write"
+    command: int = 0
+    before: list = None
+    length: float = MDIO_NS
 
     @property
     def end_low(self):
-        return self.start + MDIO_NS
+        return self.start + self.length
 
     @property
     def end_high(self):
-        return self.acked + MDIO_NS + MDIO_SLACK_NS
+        return self.acked + self.length + MDIO_SLACK_NS
+
+
+@dataclass
+class MdioWorld:
+    """One outcome of the cut writes so far: the PHY registers and the value
+    that the MDIO register holds once no transaction runs."""
+    phys: PhyBus
+    done: tuple
+
+    def clone(self):
+        return MdioWorld(self.phys.clone(), self.done)
+
+    def key(self):
+        return self.phys.key(), self.done
 
 
 @dataclass
 class MdioPrediction:
     reads: dict = field(default_factory=dict)
     problems: list = field(default_factory=list)
+    notes: list = field(default_factory=list)
+    landed: dict = field(default_factory=dict)
 
 
-def mdio_transaction(phys, command, start, acked):
-    command &= 0x07FFFFFF
-    fields = command & (MDIO_READ | MDIO_TARGET)
-    if command & MDIO_READ:
-        busy = (MDIO_BUSY | fields, 0xFFFF0000)
-    else:
-        busy = (MDIO_BUSY | command, FULL_MASK)
-    return MdioTransaction(start, acked, busy, (fields | phys.transfer(command), FULL_MASK))
+def distinct(worlds):
+    seen = {}
+    for world in worlds:
+        seen.setdefault(world.key(), world)
+    return list(seen.values())
 
 
-def predict_mdio(commands, answers, resets=()):
+def matches(value, allowed):
+    return any((value ^ expected) & mask == 0 for expected, mask in allowed)
+
+
+def predict_mdio(commands, answers, resets=(), values=None, starts=None):
     """Values that each read of the MDIO register may return, as a list of
     (value, mask) per command index.
 
     Commands act in order, each after its host time and before its answer
     arrives (`answers` maps a command index to that time). A transaction
-    ends MDIO_NS after its write has acted. A read whose window meets that
-    end may return the running or the finished value, and the data field of
-    a running read is not compared. A write of MDIO or PHY_CONTROL whose
-    outcome depends on such a meeting, or on a core reset (start, stop), is
-    reported in `problems` instead of being guessed.
+    ends MDIO_NS after its write has acted, and a core reset (start, stop)
+    keeps the master busy until MDIO_RESYNC_NS after its stop. A read whose
+    window meets the end of a transaction may return the running or the
+    finished value, and the data field of a running read is not compared.
+
+    A write cut by a core reset completes in the PHY with the bits not sent
+    taken as 1. The bits sent are known only to within the time that the
+    write took to reach the master, so every outcome of that range is kept,
+    and a later read accepts the value of any of them. `values` (index to
+    the value read) drops the outcomes that a read rules out.
+
+    A write of MDIO that may meet the end of a transaction is taken or
+    ignored as `starts` shows, a list of (time, cycles) for every start
+    pulse that the master sampled, cycles being 0 while busy. Without
+    `starts`, that write is reported in `problems`, as is a write of MDIO or
+    PHY_CONTROL whose outcome depends on a core reset. With `starts`, a
+    pulse that the timing of the specification rules out is reported too,
+    and `landed` maps each MDIO write to the cycles of its pulse.
     """
     prediction = MdioPrediction()
     problems = prediction.problems
-    phys = PhyBus()
+    worlds = [MdioWorld(PhyBus(), (0, FULL_MASK))]
     current = None
     pending = sorted(resets)
+    pulses = sorted(starts) if starts is not None else None
+    used = set()
+
+    def cut(reset):
+        nonlocal worlds
+        if current is None or reset >= current.end_high:
+            return
+        if current.kind == "write":
+            fewest, most = cut_range(current.start, current.acked, reset)
+            outcomes = {sent: cut_write(current.command, sent) for sent in range(fewest, most + 1)}
+            branched = []
+            for world in current.before:
+                for outcome in outcomes.values():
+                    copy = world.clone()
+                    if outcome is not None:
+                        copy.phys.transfer(outcome)
+                    branched.append(copy)
+            worlds = distinct(branched)
+            effects = sorted({"none" if outcome is None else f"0x{outcome:07X}" for outcome in outcomes.values()})
+            prediction.notes.append(f"core reset at {reset:.0f} ns cuts the MDIO write 0x{current.command:07X} "
+                                    f"after {fewest} to {most} frame bits, PHYs take {', '.join(effects)}")
+        elif current.kind == "read":
+            fewest, most = cut_range(current.start, current.acked, reset)
+            prediction.notes.append(f"core reset at {reset:.0f} ns cuts the MDIO read 0x{current.command:07X} "
+                                    f"after {fewest} to {most} frame bits")
+
+    def pulse(index, low, high):
+        """The start pulse of the MDIO write at `index`, or None."""
+        found = [position for position, (time, _) in enumerate(pulses)
+                 if position not in used and low - 1 <= time <= high + 1]
+        if len(found) != 1:
+            problems.append(f"MDIO write at {low:.0f} ns: {len(found)} start pulses between its host time "
+                            f"and its answer")
+            return None
+        used.add(found[0])
+        return pulses[found[0]]
+
     for index, command in enumerate(commands):
         if command.kind not in ("W", "R"):
             continue
@@ -1047,12 +1175,12 @@ def predict_mdio(commands, answers, resets=()):
         high = answers.get(index, float("inf"))
         relevant = command.addr in (REG_MDIO, REG_PHY_CONTROL)
         while pending and pending[0][0] <= low:
-            start, _ = pending.pop(0)
-            if current is not None and current.end_high > start:
-                problems.append(f"core reset at {start:.0f} ns may cut the MDIO transaction "
-                                f"written at {current.start:.0f} ns")
-            current = None
-            phys.hold(False)
+            start, stop = pending.pop(0)
+            cut(start)
+            for world in worlds:
+                world.phys.hold(False)
+                world.done = (0, FULL_MASK)
+            current = MdioTransaction(stop, stop, (MDIO_BUSY, FULL_MASK), "resync", length=MDIO_RESYNC_NS)
         if not relevant:
             continue
         if pending and pending[0][0] < high:
@@ -1062,20 +1190,60 @@ def predict_mdio(commands, answers, resets=()):
         finished = current is None or high + MDIO_SLACK_NS > current.end_low
 
         if command.kind == "R" and command.addr == REG_MDIO:
-            if current is None:
-                prediction.reads[index] = [(0, FULL_MASK)]
-            else:
-                prediction.reads[index] = ([current.busy] if running else []) + ([current.done] if finished else [])
+            allowed = []
+            for world in worlds:
+                for item in ([current.busy] if running else []) + ([world.done] if finished else []):
+                    if item not in allowed:
+                        allowed.append(item)
+            prediction.reads[index] = allowed
+            if values is not None and index in values:
+                kept = [world for world in worlds
+                        if matches(values[index], ([current.busy] if running else [])
+                                   + ([world.done] if finished else []))]
+                worlds = kept or worlds
         elif command.kind == "W" and command.addr == REG_MDIO:
-            if running and finished:
+            taken = not running
+            if pulses is not None:
+                found = pulse(index, low, high)
+                if found is not None:
+                    time, cycles = found
+                    prediction.landed[index] = cycles
+                    if cycles and not finished:
+                        problems.append(f"MDIO write at {low:.0f} ns taken at {time:.0f} ns, while the "
+                                        f"transaction started at {current.start:.0f} ns still runs")
+                    elif not cycles and not running:
+                        problems.append(f"MDIO write at {low:.0f} ns ignored as busy at {time:.0f} ns, after "
+                                        f"the transaction started at {current.start:.0f} ns has ended")
+                    taken = cycles > 0
+                    low = high = time
+            elif running and finished:
                 problems.append(f"MDIO write at {low:.0f} ns may meet the end of the transaction "
                                 f"written at {current.start:.0f} ns")
-            if not running:
-                current = mdio_transaction(phys, command.data, low, high)
+            if taken:
+                current = mdio_transaction(worlds, command.data, low, high)
         elif command.kind == "W":
             held = bool(command.data & 1)
-            if running and held != phys.held:
+            if running and any(held != world.phys.held for world in worlds):
                 problems.append(f"PHY_CONTROL write at {low:.0f} ns may meet the MDIO transaction "
                                 f"written at {current.start:.0f} ns")
-            phys.hold(held)
+            for world in worlds:
+                world.phys.hold(held)
+
+    if pulses is not None:
+        for position, (time, _) in enumerate(pulses):
+            if position not in used:
+                problems.append(f"MDIO start pulse at {time:.0f} ns without a write of MDIO")
     return prediction
+
+
+def mdio_transaction(worlds, command, start, acked):
+    """Start a transaction in every world and return it. The worlds before
+    a write are kept in case a core reset cuts it."""
+    command &= MDIO_FIELDS
+    fields = command & (MDIO_READ | MDIO_TARGET)
+    read = bool(command & MDIO_READ)
+    before = None if read else [world.clone() for world in worlds]
+    for world in worlds:
+        world.done = (fields | world.phys.transfer(command), FULL_MASK)
+    busy = (MDIO_BUSY | fields, 0xFFFF0000) if read else (MDIO_BUSY | command, FULL_MASK)
+    return MdioTransaction(start, acked, busy, "read" if read else "write", command, before)
