@@ -839,6 +839,135 @@ def case_mdio_access():
     return builder.finish(readouts=2)
 
 
+# A write of MDIO reaches the master 247 ns after its host time on a quiet
+# link (mdio_starts.txt of mdio_access). The reset and sweep cases aim their
+# times with it, and their checks take the start pulses of the run instead.
+MDIO_LAG_NS = 250
+MDIO_BIT_NS = 400
+MDIO_FRAME_NS = 64 * MDIO_BIT_NS
+MDIO_TRANSACTION_NS = 65 * MDIO_BIT_NS
+MDIO_SETTLE_NS = 27000
+MDIO_RESET_NS = 2000
+MDIO_SLOT_NS = 160000
+# no swap, so no readout shares the link with the MDIO writes
+MDIO_QUIET_PERIOD = 90_000_000
+
+
+def case_mdio_reset():
+    """Core resets in every phase of an MDIO read and of an MDIO write.
+
+    Each of twelve slots starts a transaction and resets the core for 2 us,
+    100 ns into the low phase of mdc before the frame bit that follows the
+    bits sent: 16 (preamble), 34 (opcode), 38 or 39 (PHY address), 43
+    (register address), 47 (second turnaround bit), 55 or 54 (data). The
+    cut writes are chosen so that the released bits give a visible result:
+    PHY 6 becomes PHY 7, register 28 becomes 31, the turnaround cut writes
+    0xFFFF and the data cut turns 0x0F00 into 0x0FFF, while the preamble
+    and opcode cuts write nothing. After the reset the host reads MDIO,
+    writes it during the resync (ignored), reads it again and reads it
+    after the resync. A read slot then writes register 31 of the PHY it
+    read and reads it back, and a write slot reads the register that the
+    cut write reached and then the one that it addressed. Slots are 160 us
+    apart, clear of the clear that follows each reset.
+    Checks: MDIO reads 0x80000000 from the reset until 26.0 us after its
+    end and 0 after that, every MDIO read as the reference predicts from
+    the start pulses of the run, a start pulse while busy for every write
+    in the resync, and no PHY model error (preamble, released bits,
+    contention).
+    """
+    builder = Builder("mdio_reset", 27, epoch_period=MDIO_QUIET_PERIOD, mdio_starts=True,
+                      init_estimate_ns=120000)
+    slots = [
+        # read, phy, register, data, bits sent, register reached
+        (True, 1, 2, 0, 16, None),
+        (True, 2, 3, 0, 34, None),
+        (True, 3, 2, 0, 38, None),
+        (True, 4, 3, 0, 43, None),
+        (True, 5, 2, 0, 47, None),
+        (True, 6, 3, 0, 55, None),
+        (False, 1, 31, 0x1111, 16, (1, 31)),
+        (False, 2, 31, 0x2222, 34, (2, 31)),
+        (False, 6, 31, 0x3333, 39, (7, 31)),
+        (False, 5, 28, 0x4444, 43, (5, 31)),
+        (False, 8, 4, 0x0101, 47, (8, 4)),
+        (False, 2, 31, 0x0F00, 54, (2, 31)),
+    ]
+
+    time = 20000
+    for slot, (read, phy, register, data, sent, reached) in enumerate(slots):
+        builder.write(time, REG_MDIO, mdio_command(read, phy, register, data))
+        reset = time + MDIO_LAG_NS + MDIO_BIT_NS * sent + 100
+        builder.event(reset, "reset", "core", MDIO_RESET_NS)
+
+        # resync
+        stop = reset + MDIO_RESET_NS
+        builder.read(stop + 500, REG_MDIO)
+        builder.write(stop + 4000, REG_MDIO, mdio_command(False, 8, 31, 0xA000 + slot))
+        builder.read(stop + 6000, REG_MDIO)
+        builder.read(stop + MDIO_SETTLE_NS, REG_MDIO)
+
+        # transactions after it
+        if read:
+            steps = [mdio_command(False, phy, 31, 0x5000 + slot), mdio_command(True, phy, 31)]
+        else:
+            steps = [mdio_command(True, *reached), mdio_command(True, phy, register)]
+        follow = stop + MDIO_SETTLE_NS + 1000
+        for command in steps:
+            builder.write(follow, REG_MDIO, command)
+            builder.read(follow + MDIO_SETTLE_NS, REG_MDIO)
+            follow += MDIO_SETTLE_NS + 1000
+        time += MDIO_SLOT_NS
+
+    builder.write(time, REG_MDIO, mdio_command(True, 8, 31))
+    builder.read(time + MDIO_SETTLE_NS, REG_MDIO)
+    builder.swaps = builder.predict(init_ns=120000)
+    return builder.finish(readouts=0, time=time + 40000)
+
+
+def case_mdio_turnaround():
+    """MDIO writes swept across the end of a read, down to the first core
+    cycle after busy falls.
+
+    Each of 48 steps starts a read of register 31 of one PHY and writes
+    register 31 of the next PHY at the end of the read. The first 24 writes
+    come 25.6 us after the read, at the end of its 64 frame bits, where the
+    master must still be busy, because the PHY may drive the last bit until
+    300 ns after its rising edge. The next 24 come at the end of the idle
+    period, 26.0 us after the read. Within each group the write moves from
+    40 ns before that instant to 56 ns after it in steps of about 4 ns, and
+    the read moves through 34 ns in steps of 11 ns, so that the USB clock
+    and the core clock meet in every phase and some write lands in the
+    first cycle after busy falls. The host reads MDIO 3 us after each
+    write, which shows the write running or the read finished, and reads
+    register 31 of every PHY at the end.
+    Checks: every write in the first group ignored, at least one write of
+    the second group taken in the first cycle after busy fell (start pulse
+    with 1 cycle), every MDIO read as the reference predicts from the start
+    pulses, and no contention seen by the PHY model.
+    """
+    builder = Builder("mdio_turnaround", 28, epoch_period=MDIO_QUIET_PERIOD, mdio_starts=True,
+                      mdio_first_cycle=True)
+    count = 24
+    time = 20000
+    step = 0
+    for offset in (MDIO_FRAME_NS, MDIO_TRANSACTION_NS):
+        for index in range(count):
+            start = time + index * 11 % 34
+            builder.write(start, REG_MDIO, mdio_command(True, (step + 7) % 8 + 1, 31))
+            at = start + offset - 40 + index * 100 // count
+            builder.write(at, REG_MDIO, mdio_command(False, step % 8 + 1, 31, 0x6000 + step))
+            builder.read(at + 3000, REG_MDIO)
+            time = -(-(at + MDIO_TRANSACTION_NS + 4000) // 100) * 100
+            step += 1
+
+    # register 31 of every PHY
+    for phy in range(1, 9):
+        builder.write(time, REG_MDIO, mdio_command(True, phy, 31))
+        builder.read(time + MDIO_SETTLE_NS, REG_MDIO)
+        time += MDIO_SETTLE_NS + 1000
+    return builder.finish(readouts=0, time=time)
+
+
 CI_CASES = {
     "smoke_short": case_smoke_short,
     "errors_fcs_rxer": case_errors_fcs_rxer,
@@ -856,6 +985,8 @@ CI_CASES = {
     "host_stall_swap": case_host_stall_swap,
     "flows_overflow": case_flows_overflow,
     "mdio_access": case_mdio_access,
+    "mdio_reset": case_mdio_reset,
+    "mdio_turnaround": case_mdio_turnaround,
 }
 
 
