@@ -251,7 +251,7 @@ module mdio_phy #(
       if (from_master && $isunknown(sample))
         fail($sformatf("mdio unknown at frame bit %0d", position < 0 ? 0 : position + 1));
       if (drive && !probing && sample !== value)
-        fail($sformatf("contention, mdio is %b while the PHY drives %b", sample, value));
+        contention($sformatf("mdio is %b while the PHY drives %b at the rising edge", sample, value));
       if (cut && from_master && sample !== 1'b1)
         fail($sformatf("frame bit %0d after a core reset cut the frame is %b, not released", position + 1, sample));
 
