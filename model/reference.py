@@ -1123,8 +1123,9 @@ def predict_mdio(commands, answers, resets=(), values=None, starts=None):
     pulse that the master sampled, cycles being 0 while busy. Without
     `starts`, that write is reported in `problems`, as is a write of MDIO or
     PHY_CONTROL whose outcome depends on a core reset. With `starts`, a
-    pulse that the timing of the specification rules out is reported too,
-    and `landed` maps each MDIO write to the cycles of its pulse.
+    write acts at the time of its pulse, a pulse that the timing of the
+    specification rules out is reported too, and `landed` maps each MDIO
+    write to the cycles of its pulse.
     """
     prediction = MdioPrediction()
     problems = prediction.problems
@@ -1208,6 +1209,8 @@ def predict_mdio(commands, answers, resets=(), values=None, starts=None):
                 if found is not None:
                     time, cycles = found
                     prediction.landed[index] = cycles
+                    running = current is not None and time - MDIO_SLACK_NS < current.end_high
+                    finished = current is None or time + MDIO_SLACK_NS > current.end_low
                     if cycles and not finished:
                         problems.append(f"MDIO write at {low:.0f} ns taken at {time:.0f} ns, while the "
                                         f"transaction started at {current.start:.0f} ns still runs")

@@ -225,6 +225,9 @@ def test_start_pulse_against_the_timing_is_a_problem():
     assert len(early.problems) == 1 and "still runs" in early.problems[0]
     late = predict(end_write(2000), starts=[(250, 28664), (28250, 0)])
     assert len(late.problems) == 1 and "ignored as busy" in late.problems[0]
+    # the host window meets the end, the pulse does not
+    close = predict(end_write(-400), starts=[(250, 28664), (25850, 1)])
+    assert len(close.problems) == 1 and "still runs" in close.problems[0]
 
 
 def test_missing_or_extra_start_pulse_is_a_problem():
@@ -359,8 +362,9 @@ def test_reset_case_cuts_the_bits_it_names():
     case = gen.case_mdio_reset()
     resets = [(event.time, event.time + event.value) for event in case.events]
     writes = [item for item in case.commands if item.kind == "W" and item.addr == MDIO]
-    in_resync = [any(stop < item.time < stop + reference.MDIO_RESYNC_NS for _, stop in resets) for item in writes]
-    starts = [(item.time + gen.MDIO_LAG_NS, 0 if busy else 1000) for item, busy in zip(writes, in_resync)]
+    landing = [item.time + gen.MDIO_LAG_NS for item in writes]
+    busy = [any(stop < time < stop + reference.MDIO_RESYNC_NS + 40 for _, stop in resets) for time in landing]
+    starts = [(time, 0 if held else 1000) for time, held in zip(landing, busy)]
     result = predict(case.commands, latency=400, resets=resets, starts=starts)
     assert not result.problems
     sent = [int(note.split(" after ")[1].split()[0]) for note in result.notes]
