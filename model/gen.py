@@ -864,16 +864,19 @@ def case_mdio_reset():
     PHY 6 becomes PHY 7, register 28 becomes 31, the turnaround cut writes
     0xFFFF and the data cut turns 0x0F00 into 0x0FFF, while the preamble
     and opcode cuts write nothing. After the reset the host reads MDIO,
-    writes it during the resync (ignored), reads it again and reads it
-    after the resync. A read slot then writes register 31 of the PHY it
+    writes it (ignored) and reads it again. It then writes a read of PHY 1
+    from 500 ns before the end of the resync in the first slot to 60 ns
+    before it in the last, in steps of 40 ns, so that the write reaches the
+    master from 250 ns before the end to 190 ns after it, and reads MDIO
+    once that read would have ended. A read slot then writes register 31 of the PHY it
     read and reads it back, and a write slot reads the register that the
     cut write reached and then the one that it addressed. Slots are 160 us
     apart, clear of the clear that follows each reset.
     Checks: MDIO reads 0x80000000 from the reset until 26.0 us after its
     end and 0 after that, every MDIO read as the reference predicts from
     the start pulses of the run, a start pulse while busy for every write
-    in the resync, and no PHY model error (preamble, released bits,
-    contention).
+    that the resync must ignore, and no PHY model error (preamble, released
+    bits, contention).
     """
     builder = Builder("mdio_reset", 27, epoch_period=MDIO_QUIET_PERIOD, mdio_starts=True,
                       init_estimate_ns=120000)
@@ -899,19 +902,20 @@ def case_mdio_reset():
         reset = time + MDIO_LAG_NS + MDIO_BIT_NS * sent + 100
         builder.event(reset, "reset", "core", MDIO_RESET_NS)
 
-        # resync
+        # resync, and a write at its end
         stop = reset + MDIO_RESET_NS
         builder.read(stop + 500, REG_MDIO)
         builder.write(stop + 4000, REG_MDIO, mdio_command(False, 8, 31, 0xA000 + slot))
         builder.read(stop + 6000, REG_MDIO)
-        builder.read(stop + MDIO_SETTLE_NS, REG_MDIO)
+        builder.write(stop + MDIO_TRANSACTION_NS - 500 + 40 * slot, REG_MDIO, mdio_command(True, 1, 2))
+        builder.read(stop + 2 * MDIO_TRANSACTION_NS + 1000, REG_MDIO)
 
         # transactions after it
         if read:
             steps = [mdio_command(False, phy, 31, 0x5000 + slot), mdio_command(True, phy, 31)]
         else:
             steps = [mdio_command(True, *reached), mdio_command(True, phy, register)]
-        follow = stop + MDIO_SETTLE_NS + 1000
+        follow = stop + 2 * MDIO_TRANSACTION_NS + 2000
         for command in steps:
             builder.write(follow, REG_MDIO, command)
             builder.read(follow + MDIO_SETTLE_NS, REG_MDIO)
