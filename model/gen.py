@@ -868,10 +868,11 @@ def case_mdio_reset():
     from 500 ns before the end of the resync in the first slot to 60 ns
     before it in the last, in steps of 40 ns, so that the write reaches the
     master from 250 ns before the end to 190 ns after it, and reads MDIO
-    once that read would have ended. A read slot then writes register 31 of the PHY it
-    read and reads it back, and a write slot reads the register that the
-    cut write reached and then the one that it addressed. Slots are 160 us
-    apart, clear of the clear that follows each reset.
+    once that read would have ended. A read slot then writes register 31
+    of the PHY it read and reads it back, and a write slot reads the
+    register that the cut write reached and then the one that it
+    addressed. Slots are 160 us apart, clear of the clear that follows
+    each reset.
     Checks: MDIO reads 0x80000000 from the reset until 26.0 us after its
     end and 0 after that, every MDIO read as the reference predicts from
     the start pulses of the run, a start pulse while busy for every write
@@ -932,16 +933,17 @@ def case_mdio_turnaround():
     """MDIO writes swept across the end of a read, down to the first core
     cycle after busy falls.
 
-    Each of 48 steps starts a read of register 31 of one PHY and writes
-    register 31 of the next PHY at the end of the read. The first 24 writes
+    Each of 48 steps starts a read of register 31 of the PHY that the step
+    before wrote and writes register 31 of the next PHY at the end of the
+    read. The first 24 writes
     come 25.6 us after the read, at the end of its 64 frame bits, where the
     master must still be busy, because the PHY may drive the last bit until
     300 ns after its rising edge. The next 24 come at the end of the idle
     period, 26.0 us after the read. Within each group the write moves from
     40 ns before that instant to 56 ns after it in steps of about 4 ns, and
-    the read moves through 34 ns in steps of 11 ns, so that the USB clock
-    and the core clock meet in every phase and some write lands in the
-    first cycle after busy falls. The host reads MDIO 3 us after each
+    the start of the read moves by 11 ns modulo 34 ns, so that the USB
+    clock and the core clock meet in every phase and some write lands in
+    the first cycle after busy falls. The host reads MDIO 3 us after each
     write, which shows the write running or the read finished, and reads
     register 31 of every PHY at the end.
     Checks: every write in the first group ignored, at least one write of
