@@ -31,9 +31,9 @@ The requirements and sign-off items stand as follows.
 
 | Item | State | Figure or reason |
 |---|---|---|
-| Short top-level cases, both variants, against the bit-exact model | met | 32 of 32 pass (16 cases x 2 variants); CI reruns them on every landing |
-| Unit testbenches | met | all eleven benches of `tb/unit/` pass (`make test-unit`, in CI) |
-| Model unit tests written from the specification | met | 457 pass in CI, `make test-model` |
+| Short top-level cases, both variants, against the bit-exact model | met | 36 of 36 pass (18 cases x 2 variants); CI reruns them on every landing |
+| Unit testbenches | met | all twelve benches of `tb/unit/` pass (`make test-unit`, in CI) |
+| Model unit tests written from the specification | met | 484 pass in CI, `make test-model` |
 | Planted faults caught in CI | met | 3 of 3 (two RTL, one pin plan), `tests/faults/faults.tsv`; the hold plant fails `check_hold.py` in CI |
 | Protocol models | met | message model 2,056,095 states, pipeline model 10,151,716 states, no error, every planted bug caught (`make model`, `runs/model/README.md`) |
 | Full-length rate points (variant A) | met | rate_256b_5hop, rate_448b_8hop, parity_256b_5hop and parity_448b_8hop match the model word for word with no drop |
@@ -57,7 +57,7 @@ The requirements and sign-off items stand as follows.
 | Four-state Icarus run, no unknown control output after reset | met | both variants |
 | Bitstreams and multi-boot flash image | met, not tried on a device | both variants pack; `tools/multiboot.py` puts A behind a jump header at address 0 as the golden image and B at 8 MB as the primary, and `tools/check_flash.py` passes the image of the seed 1 builds (23 checks, next boot addresses included); `doc/boot.rst` |
 | Host readout tool | met | `tools/tsa_readout.py`, 15 tests in CI (section 3) |
-| MDIO at the top level | met | `tb/models/mdio_phy.sv` and the case mdio_access, both variants |
+| MDIO at the top level | met | `tb/models/mdio_phy.sv` and the cases mdio_access, mdio_reset (a core reset in each frame phase of a read and a write) and mdio_turnaround (a write in the first cycle after a read), both variants (`runs/tests.md`, section 1.1) |
 | Double-tagged VLAN parsing (later requirement) | not built | frames with a second tag count as `not_ipv4` |
 
 Synthesis (yosys `synth_ecp5 -nowidelut`) gives the cell counts below. The requirement's estimate of about 52,000 LUTs per variant is larger than what the RTL needs, and no logic was added to reach it.
@@ -87,7 +87,7 @@ Each item has its reason. A target missed here is not eased.
 4. flow/check_hold.py does not credit the shared part of two fabric-routed clock paths, treats 133 logic outputs without an SDF arc as constants, matches no clock edges and does not check paths between two outputs of one PLL.
 5. fwd_line_rate_b stands for the clock pairing of +100 ppm against -100 ppm by receive offsets of +200 and -200 ppm against the nominal transmit clock, because the testbench cannot offset the reference.
 6. Several units are larger than their estimate: the host side measures about 5,700 LUTs against 2,500, the flow table 2,770 against 2,500 with its stash, a tracker about 500 against 400 and a hop lane about 700 against 600. Others are smaller, and the totals stay under the estimate.
-7. The MDIO idle period and the released frame after a core reset are checked in the host unit bench only (`tb/unit/host/tb_host_top.sv`). The reference model still predicts a transaction of 64 periods of mdc and no released frame, and no top-level case places an MDIO access where the two differ. A core reset that falls in a high phase of mdc ends that phase at once, because mdc is low during a core reset, and the phase can then be shorter than the 160 ns high time of clause 22.
+7. A core reset that falls in a high phase of mdc ends that phase at once, because mdc is low during a core reset, and the phase can then be shorter than the 160 ns high time of clause 22. The PHY model fails on such a phase, so mdio_reset places each reset 100 ns into a low phase, and this case is not tested.
 8. Counter reads lag their events by up to 149 core cycles (Interface document, section 6).
 9. The boot from the flash image and the fallback to variant A were not tried on a device. tools/check_flash.py decodes the jump, the CRCs and the next boot address of each image, but what the device does with them rests on the Trellis database and the sysCONFIG usage guide.
 10. The testbench runs at 70 to 85 device-us per second on a free core, so churn_3000 and swap_full_table take two to two and a half hours each, over the 90 minutes aimed at, and `make full` about three hours.

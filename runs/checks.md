@@ -42,6 +42,10 @@ Every check that the project runs was given a bad input once and seen to fail. T
 | `tb/unit/host/tb_counter_block.sv`, lag bound | a shadow copy written two cycles late (`shadow_two_cycles_late` of `tb/unit/host/mutants.sh`); a read value plus one; a counter block that never answers | "ERROR register read of counter 0: 00001660, expected 00001661 to 00001678"; "... is no total of the last 149 cycles"; "... not answered in 1000 cycles" |
 | `tb/unit/host/tb_host_top.sv`, readout over the allocated flows | the allocated count of the other tag (`allocation_of_other_tag`); a readout of one flow too many | "ERROR epoch 0: 19 records, 46 expected"; "ERROR epoch 1 touched words of flow 16 or above" |
 | `tb/unit/host/tb_host_top.sv`, MDIO idle period and released frame | the host RTL of 99a4f6a; the faults `mdio_no_idle_period`, `mdio_not_busy_after_reset` and `mdio_driven_after_reset` of `tb/unit/host/mutants.sh`; by hand, a released frame of the idle period alone, a master that takes no start after a frame has ended and one that leaves mdio released in a write after a read | "ERROR MDIO busy for 2304 cycles with 64 mdc rises, 2340 and 64 expected", "ERROR mdio driven 211.1 ns after a rising edge of mdc", "ERROR contention on mdio", "ERROR read 0008 gave 00000000, expected 80000000", "ERROR 37 MDIO frames with a short preamble", "ERROR mdc high or mdio driven in a core reset", "ERROR MDIO write after reset came after the released frame", "ERROR 10 MDIO frames timed, 9 expected", "ERROR MDIO write after a read not taken by the PHY" and a time-out |
+| `tb/models/mdio_phy.sv`, contention, preamble and cut frames (`tb/unit/models/tb_mdio_phy.sv`) | a second driver of 1 at 60 to 90 ns and at 211 and 260 ns after a rising edge, a driver of 0 at 310 to 340 ns, a preamble of 31 ones, a write cut after bit 54 followed by a normal frame, a cut write whose rest is driven, a cut read followed by a normal frame | "contention, mdio is 1 while the PHY side drives 0", "contention, mdio is 0 while the PHY side is released", "start bit after a preamble of 31 ones", "start bit after a preamble of 23 ones, following a frame cut by a core reset", "frame bit 51 after a core reset cut the frame is 0, not released"; the model of 99a4f6a missed the drivers at 60, 260 and 310 ns and the driven rest, and failed a write cut after bit 38 on its turnaround |
+| `model/reference.py` predict_mdio (`tests/model/test_mdio.py`) | six faults planted in the prediction: a resync of 0 ns, bits not sent taken as 0, writes taken while busy, no check of a start pulse against the timing, a transaction of 64 periods, cut writes left uncut | 4, 11, 2, 1, 3 and 4 tests failed |
+| `python3 -m model.check`, MDIO start pulses | `mdio_starts.txt` of the mdio_turnaround run with every 1 made 2, with one pulse of 1 made 0, with one pulse deleted, and with the file removed | "no MDIO write landed in the first cycle after busy fell"; "MDIO read at 2114121.0: 0x80DF6025, expected 0x04BF6024"; "MDIO write at 2111121 ns: 0 start pulses between its host time and its answer"; "missing file .../mdio_starts.txt" |
+| mdio_reset, mdio_turnaround | the shipped mdio_master.sv of 99a4f6a and the three MDIO faults of `tb/unit/host/mutants.sh` | see `runs/tests.md`, section 1.1 |
 | `tb/unit/run_all.sh` (`make test-unit`) | the two host benches before their update; `UNIT_LIMIT=5` | "FAIL counter_block" and "FAIL host_top", make stopped with Error 1; five benches failed on the time limit |
 | `flow/ooc.sh` (`make ooc`) | rmw_arbiter with a 400 MHz target; its clock listed under another name; one LOCATE line too many for rgmii_tx; a missing semicolon in the RTL; a 5 s time limit; an unknown unit (`runs/units.md`, section 4) | exit 1 in each case, for example "clk  192.83 MHz  target 400 MHz, constrained at 400.00  FAIL" and "ooc: rgmii_tx has 6 pads placed against 7 located pins, FAIL" |
 | `flow/full.sh` verdict | the builds of variant A, whose region fill fails, in the runs of 8a333d7 and cd96cb0 | exit 1: "full: FAIL pnr_a_s1: status 1, see build/full/pnr_a_s1.txt" for each failing build and for pnr_table (`runs/release.md`) |
