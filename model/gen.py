@@ -916,11 +916,13 @@ def case_mdio_reset():
     Each of twelve slots starts a transaction and resets the core for 2 us,
     100 ns into the low phase of mdc before the frame bit that follows the
     bits sent: 16 (preamble), 34 (opcode), 38 or 39 (PHY address), 43
-    (register address), 47 (second turnaround bit), 55 or 54 (data). The
-    cut writes are chosen so that the released bits give a visible result:
-    PHY 6 becomes PHY 7, register 28 becomes 31, the turnaround cut writes
-    0xFFFF and the data cut turns 0x0F00 into 0x0FFF, while the preamble
-    and opcode cuts write nothing. After the reset the host reads MDIO,
+    (register address), 47 (second turnaround bit), 55 or 54 (data). Two
+    more slots reset it 100 ns into the high phase of the last bit sent,
+    after 51 bits of a read and 56 of a write. The cut writes are chosen
+    so that the released bits give a visible result: PHY 6 becomes PHY 7,
+    register 28 becomes 31, the turnaround cut writes 0xFFFF and the data
+    cuts turn 0x0F00 and 0x0F0F into 0x0FFF, while the preamble and opcode
+    cuts write nothing. After the reset the host reads MDIO,
     writes it (ignored) and reads it again. It then writes a read of PHY 1
     from 500 ns before the end of the resync in the first slot to 60 ns
     before it in the last, in steps of 40 ns, so that the write reaches the
@@ -934,30 +936,32 @@ def case_mdio_reset():
     end and 0 after that, every MDIO read as the reference predicts from
     the start pulses of the run, a start pulse while busy for every write
     that the resync must ignore, and no PHY model error (preamble, released
-    bits, contention).
+    bits, contention, an mdc high phase cut short by a reset).
     """
     builder = Builder("mdio_reset", 27, epoch_period=MDIO_QUIET_PERIOD, mdio_starts=True,
                       init_estimate_ns=120000)
     slots = [
-        # read, phy, register, data, bits sent, register reached
-        (True, 1, 2, 0, 16, None),
-        (True, 2, 3, 0, 34, None),
-        (True, 3, 2, 0, 38, None),
-        (True, 4, 3, 0, 43, None),
-        (True, 5, 2, 0, 47, None),
-        (True, 6, 3, 0, 55, None),
-        (False, 1, 31, 0x1111, 16, (1, 31)),
-        (False, 2, 31, 0x2222, 34, (2, 31)),
-        (False, 6, 31, 0x3333, 39, (7, 31)),
-        (False, 5, 28, 0x4444, 43, (5, 31)),
-        (False, 8, 4, 0x0101, 47, (8, 4)),
-        (False, 2, 31, 0x0F00, 54, (2, 31)),
+        # read, phy, register, data, bits sent, register reached, reset in a high phase
+        (True, 1, 2, 0, 16, None, False),
+        (True, 2, 3, 0, 34, None, False),
+        (True, 3, 2, 0, 38, None, False),
+        (True, 4, 3, 0, 43, None, False),
+        (True, 5, 2, 0, 47, None, False),
+        (True, 6, 3, 0, 55, None, False),
+        (False, 1, 31, 0x1111, 16, (1, 31), False),
+        (False, 2, 31, 0x2222, 34, (2, 31), False),
+        (False, 6, 31, 0x3333, 39, (7, 31), False),
+        (False, 5, 28, 0x4444, 43, (5, 31), False),
+        (False, 8, 4, 0x0101, 47, (8, 4), False),
+        (False, 2, 31, 0x0F00, 54, (2, 31), False),
+        (True, 7, 2, 0, 51, None, True),
+        (False, 3, 31, 0x0F0F, 56, (3, 31), True),
     ]
 
     time = 20000
-    for slot, (read, phy, register, data, sent, reached) in enumerate(slots):
+    for slot, (read, phy, register, data, sent, reached, high) in enumerate(slots):
         builder.write(time, REG_MDIO, mdio_command(read, phy, register, data))
-        reset = time + MDIO_LAG_NS + MDIO_BIT_NS * sent + 100
+        reset = time + MDIO_LAG_NS + MDIO_BIT_NS * sent + (-100 if high else 100)
         builder.event(reset, "reset", "core", MDIO_RESET_NS)
 
         # resync, and a write at its end

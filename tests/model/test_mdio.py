@@ -368,6 +368,6 @@ def test_reset_case_cuts_the_bits_it_names():
     result = predict(case.commands, latency=400, resets=resets, starts=starts)
     assert not result.problems
     sent = [int(note.split(" after ")[1].split()[0]) for note in result.notes]
-    assert sent == [16, 34, 38, 43, 47, 55, 16, 34, 39, 43, 47, 54]
+    assert sent == [16, 34, 38, 43, 47, 55, 16, 34, 39, 43, 47, 54, 51, 56]
     assert [note.split("PHYs take ")[1] for note in result.notes if "PHYs take" in note] == \
-        ["none", "none", "0x0FFFFFF", "0x0BFFFFF", "0x104FFFF", "0x05F0FFF"]
+        ["none", "none", "0x0FFFFFF", "0x0BFFFFF", "0x104FFFF", "0x05F0FFF", "0x07F0FFF"]
