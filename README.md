@@ -31,9 +31,9 @@ The requirements and sign-off items stand as follows.
 
 | Item | State | Figure or reason |
 |---|---|---|
-| Short top-level cases, both variants, against the bit-exact model | met | 36 of 36 pass (18 cases x 2 variants); CI reruns them on every landing |
+| Short top-level cases, both variants, against the bit-exact model | met | 40 of 40 pass (20 cases x 2 variants); CI reruns them on every landing |
 | Unit testbenches | met | all twelve benches of `tb/unit/` pass (`make test-unit`, in CI) |
-| Model unit tests written from the specification | met | 484 pass in CI, `make test-model` |
+| Model unit tests written from the specification | met | 850 pass in CI, `make test-model` |
 | Planted faults caught in CI | met | 3 of 3 (two RTL, one pin plan), `tests/faults/faults.tsv`; the hold plant fails `check_hold.py` in CI |
 | Protocol models | met | message model 2,056,095 states, pipeline model 10,151,716 states, no error, every planted bug caught (`make model`, `runs/model/README.md`) |
 | Full-length rate points (variant A) | met | rate_256b_5hop, rate_448b_8hop, parity_256b_5hop and parity_448b_8hop match the model word for word with no drop |
@@ -87,7 +87,7 @@ Each item has its reason. A target missed here is not eased.
 4. flow/check_hold.py does not credit the shared part of two fabric-routed clock paths, treats 133 logic outputs without an SDF arc as constants, matches no clock edges and does not check paths between two outputs of one PLL.
 5. fwd_line_rate_b stands for the clock pairing of +100 ppm against -100 ppm by receive offsets of +200 and -200 ppm against the nominal transmit clock, because the testbench cannot offset the reference.
 6. Several units are larger than their estimate: the host side measures about 5,700 LUTs against 2,500, the flow table 2,770 against 2,500 with its stash, a tracker about 500 against 400 and a hop lane about 700 against 600. Others are smaller, and the totals stay under the estimate.
-7. A core reset that falls in a high phase of mdc ends that phase at once, because mdc is low during a core reset, and the phase can then be shorter than the 160 ns high time of clause 22. The PHY model fails on such a phase, so mdio_reset places each reset 100 ns into a low phase, and this case is not tested.
+7. The master keeps an mdc high phase whole through a core reset, while the Specification, section 11.2, says that mdc is low during a core reset. mdio_reset resets the core twice in a high phase, and the PHY model fails a high phase shorter than the 160 ns of clause 22.
 8. Counter reads lag their events by up to 149 core cycles (Interface document, section 6).
 9. The boot from the flash image and the fallback to variant A were not tried on a device. tools/check_flash.py decodes the jump, the CRCs and the next boot address of each image, but what the device does with them rests on the Trellis database and the sysCONFIG usage guide.
 10. The testbench runs at 70 to 85 device-us per second on a free core, so churn_3000 and swap_full_table take two to two and a half hours each, over the 90 minutes aimed at, and `make full` about three hours.

@@ -19,35 +19,36 @@ Earlier runs on the way there failed, and each failure led to a fix that is in t
 
 ### 1.1 MDIO Cases
 
-mdio_reset and mdio_turnaround test the idle period after each MDIO frame and the released frame after a core reset (Interface document, section 5). mdio_reset resets the core in each phase of a read and of a write and checks the resync and a transaction after it. mdio_turnaround sweeps a write across the end of a read until one lands in the first core cycle after busy falls. That cycle is taken from `mdio_starts.txt`, which records the cycles since busy fell for every start pulse at the master's ports. In the run of the fixed master, the two writes that landed with 1 cycle started 2,341 core cycles after their read, one cycle after its 2,340 cycles (65 periods of 36) of busy.
+mdio_reset and mdio_turnaround test the idle period after each MDIO frame and the released frame after a core reset (Interface document, section 5). mdio_reset resets the core in each phase of a read and of a write, twelve times in a low phase of mdc and twice in a high phase, and checks the resync and a transaction after it. mdio_turnaround sweeps a write across the end of a read until one lands in the first core cycle after busy falls. That cycle is taken from `mdio_starts.txt`, which records the cycles since busy fell for every start pulse at the master's ports. In the passing runs, the two writes that landed with 1 cycle started 2,341 core cycles after their read, one cycle after its 2,340 cycles (65 periods of 36) of busy.
 
 The three MDIO cases were run with:
 
     python3 tb/run.py --variant both --jobs 3 mdio_reset mdio_turnaround mdio_access
 
-The shipped master is the mdio_master.sv of 99a4f6a, given with `--filelist` over a copy of rtl/ in the last run of the cases, and the fixed master is that of 5d332ec, merged from its branch. The results are given in the next table, wall times with three jobs on a shared machine.
+on three masters: the shipped mdio_master.sv of 99a4f6a and the first fix of 5d332ec, each given with `--filelist` over a copy of rtl/, and the master of fcfca78 on the tree merged with main, which keeps an mdc high phase whole through a core reset. The results are given in the next table, with the wall times of three jobs on a shared machine.
 
-| Case | Device time | Shipped master | Wall time | Fixed master | Wall time |
-|---|---|---|---|---|---|
-| mdio_reset A | 2,318 us | FAIL, 74 PHY model errors, 99 checker failures | 14.1 s | pass, 516 checks | 13.7 s |
-| mdio_reset B | 2,318 us | FAIL, the same | 18.1 s | pass, 524 checks | 15.9 s |
-| mdio_turnaround A | 3,264 us | FAIL, 12 PHY model errors, 24 checker failures | 19.4 s | pass, 538 checks | 18.0 s |
-| mdio_turnaround B | 3,264 us | FAIL, the same | 23.7 s | pass, 546 checks | 22.5 s |
-| mdio_access A | 1,383 us | pass | 11.0 s | pass | 8.9 s |
-| mdio_access B | 1,383 us | pass | 11.1 s | pass | 10.5 s |
+| Case | Device time | 99a4f6a | Wall time | 5d332ec | Wall time | fcfca78 | Wall time |
+|---|---|---|---|---|---|---|---|
+| mdio_reset A | 2,638 us | FAIL, 91 PHY model errors, 120 checker failures | 16.6 s | FAIL, 2 PHY model errors | 16.2 s | pass, 548 checks | 17.8 s |
+| mdio_reset B | 2,638 us | FAIL, the same | 19.3 s | FAIL, the same | 19.5 s | pass, 556 checks | 24.0 s |
+| mdio_turnaround A | 3,264 us | FAIL, 12 PHY model errors, 24 checker failures | 19.6 s | pass, 538 checks | 18.7 s | pass, 538 checks | 21.4 s |
+| mdio_turnaround B | 3,264 us | FAIL, the same | 25.0 s | pass, 546 checks | 22.7 s | pass, 546 checks | 22.7 s |
+| mdio_access A | 1,383 us | pass | 13.9 s | pass | 9.7 s | pass, 555 checks | 9.5 s |
+| mdio_access B | 1,383 us | pass | 11.8 s | pass | 10.8 s | pass, 647 checks | 12.4 s |
 
-The first failures on the shipped master were:
+The first failures were:
 
-    FAIL  mdio_reset  A  14.1 s  testbench: [213202 ns] ERROR mdio_phy start bit after a preamble of 2 ones, following a frame cut by a core reset
-    FAIL  mdio_turnaround  A  19.4 s  testbench: [713805 ns] ERROR mdio_phy contention, mdio is 1 while the PHY side drives 0
-    FAIL MDIO write at 713540 ns taken at 713802 ns, while the transaction started at 688180 ns still runs
-    FAIL MDIO read at 29250.0: 0x00000000, expected 0x80000000
+    99a4f6a  FAIL  mdio_reset  A  16.6 s  testbench: [213202 ns] ERROR mdio_phy start bit after a preamble of 2 ones, following a frame cut by a core reset
+    99a4f6a  FAIL  mdio_turnaround  A  19.6 s  testbench: [713805 ns] ERROR mdio_phy contention, mdio is 1 while the PHY side drives 0
+    99a4f6a  FAIL MDIO write at 713540 ns taken at 713802 ns, while the transaction started at 688180 ns still runs
+    99a4f6a  FAIL MDIO read at 29250.0: 0x00000000, expected 0x80000000
+    5d332ec  FAIL  mdio_reset  A  16.2 s  testbench: [1960558 ns] ERROR mdio_phy mdc high for 111.1 ns
 
-In mdio_reset the shipped master starts the next frame at once after the reset, so a PHY cut after the start bits eats its preamble, and a PHY cut in a read answers over the next preamble (64 contention errors). The master reads 0 instead of busy after every reset and takes every write of the resync. In mdio_turnaround it drops busy 200 ns after the last rising edge, and the twelve writes that landed 1 to 6 cycles later drove mdio while the PHY model still drove the last bit.
+The shipped master starts the next frame at once after a reset, so a PHY cut after the start bits eats its preamble, and a PHY cut in a read answers over the next preamble. It reads 0 instead of busy after every reset and takes every write of the resync. It drops busy 200 ns after the last rising edge of a frame, and in mdio_turnaround the twelve writes that landed 1 to 6 cycles later drove mdio while the PHY model still drove the last bit. The first fix passes every slot with the reset in a low phase, and fails the two with the reset in a high phase, which its reset cuts to 111 ns. The master of fcfca78 passes both.
 
-The three faults that the host bench plants in the fixed master (`tb/unit/host/mutants.sh`) were run through the two cases in variant A. Without the idle period, mdio_turnaround failed with the same contention and mdio_reset failed on four writes taken before the end of the resync ("MDIO write at 54250 ns taken at 54502 ns, while the transaction started at 28750 ns still runs"). Before the writes across the end of the resync were added, mdio_reset passed on this fault. With busy low after a reset, mdio_reset failed on a short preamble at 213202 ns, and with mdio driven in the resync it failed on contention at 40985 ns. mdio_turnaround has no reset and passed on both.
+The three faults that the host bench plants in the fixed master (`tb/unit/host/mutants.sh`) were run through the two cases in variant A, on the master of 5d332ec. Without the idle period, mdio_turnaround failed with the same contention, and mdio_reset failed on four writes taken before the end of the resync ("MDIO write at 54250 ns taken at 54502 ns, while the transaction started at 28750 ns still runs"). Before the writes across the end of the resync were added, mdio_reset passed on this fault. With busy low after a reset, mdio_reset failed on a short preamble at 213202 ns, and with mdio driven in the resync it failed on contention at 40985 ns. mdio_turnaround has no reset and passed on both. These three runs were made before the two high-phase slots were added.
 
-On the merged tree the CI set of 18 cases passed in both variants (36 runs, 180 s with three jobs, `tests/known_misses.txt` empty), and so did the Icarus run of both variants and the twelve unit benches (`make test-unit`, 216 s). The netlist run was not made.
+On the tree merged with main, the CI set of 20 cases passed in both variants (40 runs, 154 s with three jobs, `tests/known_misses.txt` empty). Before that merge, the Icarus run of both variants and the twelve unit benches (`make test-unit`, 216 s) passed on the tree with 5d332ec. The netlist run was not made.
 
 ## 2 Full-Length Runs
 
