@@ -49,6 +49,8 @@ module usb_host #(
   integer     rx_fd        = 0;
   real        last_rx_time = 0.0;
   int         pending      = 0;
+  int         id_reads     = 0;
+  int         id_answers   = 0;
 
   initial begin
     rxf_n = 1'b1;
@@ -56,6 +58,8 @@ module usb_host #(
   end
 
   task automatic send_command(input logic [7:0] op, input logic [15:0] addr, input logic [31:0] data);
+    if (op == 8'h52 && addr == 16'h0000)
+      id_reads++;
     rx_queue.push_back(op);
     rx_queue.push_back(addr[15:8]);
     rx_queue.push_back(addr[7:0]);
@@ -143,6 +147,8 @@ module usb_host #(
           pending--;
         if (addr == 16'h0000 && data != ID_VALUE)
           error($realtime, $sformatf("ID read returned %08x", data));
+        if (addr == 16'h0000)
+          id_answers++;
         if (addr == 16'h0000 && injected > 0) begin
           injected--;
           release_held(injected_fd);
@@ -212,6 +218,18 @@ module usb_host #(
   int  inject_seen = 0;
   int  resync_seen = 0;
 
+  // The strobes leave I/O flops, so a transfer seen at an edge was set up in
+  // the cycle before it. The usb domain may still strobe at the first edge
+  // after its reset asserts and not before the second edge after the
+  // release. A core reset closes the command FIFO through its reset
+  // handshake, which ends a read burst by the fifth usb edge after the
+  // assertion (one core edge, two synchronizer stages, the closed port and
+  // the strobe flop).
+  localparam int CORE_CLOSE_EDGES = 5;
+
+  bit  usb_up_before = 1'b1;
+  int  core_down     = 0;
+
   always @(posedge usb_clk) begin
     logic       rd;
     logic       wr;
@@ -241,9 +259,13 @@ module usb_host #(
         error($realtime, "usb wr_n and oe_n low together");
     end
 
-    // strobes while the usb domain is held in reset
-    if (usb_in_reset && ((wr === 1'b0 && txe_n === 1'b0) || (rd === 1'b0 && rxf_n === 1'b0)))
+    // transfers while the logic behind the port is in reset
+    if (t0_valid && !usb_up_before && ((wr === 1'b0 && txe_n === 1'b0) || (rd === 1'b0 && rxf_n === 1'b0)))
       error($realtime, "usb transfer accepted while the usb domain is in reset");
+    if (t0_valid && core_down >= CORE_CLOSE_EDGES && rd === 1'b0 && rxf_n === 1'b0)
+      error($realtime, $sformatf("usb byte read %0d usb cycles into a core reset", core_down + 1));
+    usb_up_before = usb_domain_up;
+    core_down     = core_domain_up ? 0 : core_down + 1;
 
     // write toward the host
     if (armed && wr === 1'b0 && txe_n === 1'b0) begin
@@ -459,6 +481,10 @@ module usb_host #(
           $realtime - last_rx_time >= quiet_ps && $realtime >= stall_until)
         break;
     end
+    // The answer to a read of ID after a reset goes to the first ID read
+    // still open, so a lost or repeated one shows only in the totals.
+    if (id_answers != id_reads)
+      error($realtime, $sformatf("%0d reads of ID sent, %0d answered", id_reads, id_answers));
     done = 1'b1;
   end
 
