@@ -930,6 +930,145 @@ def case_mdio_access():
     return builder.finish(readouts=2)
 
 
+# A write of MDIO reaches the master 247 ns after its host time on a quiet
+# link (mdio_starts.txt of mdio_access). The reset and sweep cases aim their
+# times with it, and their checks take the start pulses of the run instead.
+MDIO_LAG_NS = 250
+MDIO_BIT_NS = 400
+MDIO_FRAME_NS = 64 * MDIO_BIT_NS
+MDIO_TRANSACTION_NS = 65 * MDIO_BIT_NS
+MDIO_SETTLE_NS = 27000
+MDIO_RESET_NS = 2000
+MDIO_SLOT_NS = 160000
+# no swap, so no readout shares the link with the MDIO writes
+MDIO_QUIET_PERIOD = 90_000_000
+
+
+def case_mdio_reset():
+    """Core resets in every phase of an MDIO read and of an MDIO write.
+
+    Each of twelve slots starts a transaction and resets the core for 2 us,
+    100 ns into the low phase of mdc before the frame bit that follows the
+    bits sent: 16 (preamble), 34 (opcode), 38 or 39 (PHY address), 43
+    (register address), 47 (second turnaround bit), 55 or 54 (data). Two
+    more slots reset it 100 ns into the high phase of the last bit sent,
+    after 51 bits of a read and 56 of a write. The cut writes are chosen
+    so that the released bits give a visible result: PHY 6 becomes PHY 7,
+    register 28 becomes 31, the turnaround cut writes 0xFFFF and the data
+    cuts turn 0x0F00 and 0x0F0F into 0x0FFF, while the preamble and opcode
+    cuts write nothing. After the reset the host reads MDIO,
+    writes it (ignored) and reads it again. It then writes a read of PHY 1
+    from 500 ns before the end of the resync in the first slot to 60 ns
+    before it in the last, in steps of 40 ns, so that the write reaches the
+    master from 250 ns before the end to 190 ns after it, and reads MDIO
+    once that read would have ended. A read slot then writes register 31
+    of the PHY it read and reads it back, and a write slot reads the
+    register that the cut write reached and then the one that it
+    addressed. Slots are 160 us apart, clear of the clear that follows
+    each reset.
+    Checks: MDIO reads 0x80000000 from the reset until 26.0 us after its
+    end and 0 after that, every MDIO read as the reference predicts from
+    the start pulses of the run, a start pulse while busy for every write
+    that the resync must ignore, and no PHY model error (preamble, released
+    bits, contention, an mdc high phase cut short by a reset).
+    """
+    builder = Builder("mdio_reset", 27, epoch_period=MDIO_QUIET_PERIOD, mdio_starts=True,
+                      init_estimate_ns=120000)
+    slots = [
+        # read, phy, register, data, bits sent, register reached, reset in a high phase
+        (True, 1, 2, 0, 16, None, False),
+        (True, 2, 3, 0, 34, None, False),
+        (True, 3, 2, 0, 38, None, False),
+        (True, 4, 3, 0, 43, None, False),
+        (True, 5, 2, 0, 47, None, False),
+        (True, 6, 3, 0, 55, None, False),
+        (False, 1, 31, 0x1111, 16, (1, 31), False),
+        (False, 2, 31, 0x2222, 34, (2, 31), False),
+        (False, 6, 31, 0x3333, 39, (7, 31), False),
+        (False, 5, 28, 0x4444, 43, (5, 31), False),
+        (False, 8, 4, 0x0101, 47, (8, 4), False),
+        (False, 2, 31, 0x0F00, 54, (2, 31), False),
+        (True, 7, 2, 0, 51, None, True),
+        (False, 3, 31, 0x0F0F, 56, (3, 31), True),
+    ]
+
+    time = 20000
+    for slot, (read, phy, register, data, sent, reached, high) in enumerate(slots):
+        builder.write(time, REG_MDIO, mdio_command(read, phy, register, data))
+        reset = time + MDIO_LAG_NS + MDIO_BIT_NS * sent + (-100 if high else 100)
+        builder.event(reset, "reset", "core", MDIO_RESET_NS)
+
+        # resync, and a write at its end
+        stop = reset + MDIO_RESET_NS
+        builder.read(stop + 500, REG_MDIO)
+        builder.write(stop + 4000, REG_MDIO, mdio_command(False, 8, 31, 0xA000 + slot))
+        builder.read(stop + 6000, REG_MDIO)
+        builder.write(stop + MDIO_TRANSACTION_NS - 500 + 40 * slot, REG_MDIO, mdio_command(True, 1, 2))
+        builder.read(stop + 2 * MDIO_TRANSACTION_NS + 1000, REG_MDIO)
+
+        # transactions after it
+        if read:
+            steps = [mdio_command(False, phy, 31, 0x5000 + slot), mdio_command(True, phy, 31)]
+        else:
+            steps = [mdio_command(True, *reached), mdio_command(True, phy, register)]
+        follow = stop + 2 * MDIO_TRANSACTION_NS + 2000
+        for command in steps:
+            builder.write(follow, REG_MDIO, command)
+            builder.read(follow + MDIO_SETTLE_NS, REG_MDIO)
+            follow += MDIO_SETTLE_NS + 1000
+        time += MDIO_SLOT_NS
+
+    builder.write(time, REG_MDIO, mdio_command(True, 8, 31))
+    builder.read(time + MDIO_SETTLE_NS, REG_MDIO)
+    builder.swaps = builder.predict(init_ns=120000)
+    return builder.finish(readouts=0, time=time + 40000)
+
+
+def case_mdio_turnaround():
+    """MDIO writes swept across the end of a read, down to the first core
+    cycle after busy falls.
+
+    Each of 48 steps starts a read of register 31 of the PHY that the step
+    before wrote and writes register 31 of the next PHY at the end of the
+    read. The first 24 writes
+    come 25.6 us after the read, at the end of its 64 frame bits, where the
+    master must still be busy, because the PHY may drive the last bit until
+    300 ns after its rising edge. The next 24 come at the end of the idle
+    period, 26.0 us after the read. Within each group the write moves from
+    40 ns before that instant to 56 ns after it in steps of about 4 ns, and
+    the start of the read moves by 11 ns modulo 34 ns, so that the USB
+    clock and the core clock meet in every phase and some write lands in
+    the first cycle after busy falls. The host reads MDIO 3 us after each
+    write, which shows the write running or the read finished, and reads
+    register 31 of every PHY at the end.
+    Checks: every write in the first group ignored, at least one write of
+    the second group taken in the first cycle after busy fell (start pulse
+    with 1 cycle), every MDIO read as the reference predicts from the start
+    pulses, and no contention seen by the PHY model.
+    """
+    builder = Builder("mdio_turnaround", 28, epoch_period=MDIO_QUIET_PERIOD, mdio_starts=True,
+                      mdio_first_cycle=True)
+    count = 24
+    time = 20000
+    step = 0
+    for offset in (MDIO_FRAME_NS, MDIO_TRANSACTION_NS):
+        for index in range(count):
+            start = time + index * 11 % 34
+            builder.write(start, REG_MDIO, mdio_command(True, (step + 7) % 8 + 1, 31))
+            at = start + offset - 40 + index * 100 // count
+            builder.write(at, REG_MDIO, mdio_command(False, step % 8 + 1, 31, 0x6000 + step))
+            builder.read(at + 3000, REG_MDIO)
+            time = -(-(at + MDIO_TRANSACTION_NS + 4000) // 100) * 100
+            step += 1
+
+    # register 31 of every PHY
+    for phy in range(1, 9):
+        builder.write(time, REG_MDIO, mdio_command(True, phy, 31))
+        builder.read(time + MDIO_SETTLE_NS, REG_MDIO)
+        time += MDIO_SETTLE_NS + 1000
+    return builder.finish(readouts=0, time=time)
+
+
 TAG_PATTERNS = [()] + [(tpid,) for tpid in OUTER_TPIDS] + [(tpid, INNER_TPID) for tpid in OUTER_TPIDS]
 
 
@@ -1120,6 +1259,8 @@ CI_CASES = {
     "host_stall_swap": case_host_stall_swap,
     "flows_overflow": case_flows_overflow,
     "mdio_access": case_mdio_access,
+    "mdio_reset": case_mdio_reset,
+    "mdio_turnaround": case_mdio_turnaround,
     "vlan_mixed": case_vlan_mixed,
     "vlan_malformed": case_vlan_malformed,
 }

@@ -21,7 +21,9 @@ The models and their checks are listed in the next table.
 | `models/rgmii_phy.sv` | PHY receive side with its own ppm offset and phase, transmit capture on transmitting ports | transmit preamble, IFG of 8 bytes or more, TX_CTL asserted or unknown on a receive-only port, unknown TX_CTL |
 | `models/zbt_sram.sv` | 1M x 36 pipelined ZBT SRAM, random initial contents | bus contention, unknown control or write data, setup and hold, reads of never-written words |
 | `models/usb_host.sv` | Synchronous 245 FIFO host, 60 MHz clock, 1 KB transmit buffer drained in 512-byte packets | contention while OE# is low, unknown strobes, transfers during a usb reset, reads late in a core reset, reads of ID lost or answered twice, ID value, record framing |
-| `models/mdio_phy.sv` | Clause 22 management side of the PHYs at addresses 1 to 8, registers 0 to 4, 9 and 31 as in `model/reference.py`, held at their reset values while phy_reset_n is low, read data undefined until 300 ns after the rising edge of mdc | preamble of 32 ones, start and opcode, turnaround, mdc high and low of 160 ns and period of 400 ns, mdio setup and hold of 10 ns, unknown mdc or mdio, contention |
+| `models/mdio_phy.sv` | Clause 22 management side of the PHYs at addresses 1 to 8, registers 0 to 4, 9 and 31 as in `model/reference.py`, held at their reset values while phy_reset_n is low, read data undefined until 300 ns after the rising edge of mdc, frame state kept through a core reset | preamble of 32 ones after the end of the previous frame, start and opcode, turnaround, mdc high and low of 160 ns and period of 400 ns, mdio setup and hold of 10 ns, unknown mdc or mdio, contention while a read answer may be driven, released bits after a core reset cuts a frame |
+
+The PHY model probes mdio every 5 ns from each rising edge of mdc in a read from the turnaround on, driving 0 for 1 ps and then releasing the line for 1 ps, and checks every other change of mdio while it drives. This finds a second driver of either value in two-state simulation, where Verilator resolves two drivers as an OR. The probes stop 50 ns before the next rising edge, clear of the instant at which the master takes the bit, and after the last bit they stop at the release 298 ns after the edge. The FPGA's core reset does not reach the PHYs, so a frame that it cuts goes on with the following bits. From the cut on, the model checks that those bits read as the released 1 instead of checking the frame format, and it takes a cut write whatever its turnaround bits. `unit/models/tb_mdio_phy.sv` (run by `tb/unit/run_all.sh`) plays frames with a second driver at 60, 211, 260 and 310 ns after a rising edge, a preamble of 31 ones, cut writes and cut reads, and requires each check to fire or stay quiet as it should.
 
 Receive data changes on each RXC edge through a nonblocking assignment, so the IDDRX1F samples the value of the previous half period. The I/O models have no setup or hold time, so this gives the same samples as a PHY with internal delay and needs half the time steps. A receive-only port is checked whenever TX_CTL changes. A transmitting port is sampled 2 ns after each TXC edge. The default offsets are +37, -58, +81, -23, +64, -91, +12 and -45 ppm for ports 0 to 7, and `ppm` events change them. The SRAM drives its read data weakly and inverts it for 1 ps in the middle of the data window, so a strong FPGA driver is found even when both drive the same word.
 
@@ -62,8 +64,9 @@ The testbench relies on the hierarchical paths below. Each one is a macro at the
 | `TSA_RESETS` | `dut.u_resets` | forcing `rst_req_core`, `rst_req_tx`, `rst_req_usb`, `rst_req_rx[7:0]`, and watching `rst_core_n`, `rst_tx_n`, `rst_usb_n`, `rst_rx_n[7:0]` with their clocks (section 8) |
 | `TSA_SWAP_TAG` | `dut.u_host.current_tag` | a change with the core out of reset is a swap, logged with the new tag |
 | `TSA_INIT_DONE` | `dut.u_host.init_done` | init_done after a core reset |
+| `TSA_MDIO` | `dut.u_host.u_mdio_master` | the start input and busy (status bit 31) of the MDIO master, for `mdio_starts.txt` |
 
-The netlist run has no reset forcing. Its swap and init_done probes use the escaped netlist names `dut.\u_host.current_tag ` and `dut.\u_host.init_done ` (the trailing space ends the name). A `TSA_SWAP_TAG` given with `--define` drops both defaults, so `TSA_INIT_DONE` must then be given too.
+The netlist run has no reset forcing and no MDIO probe. Its swap and init_done probes use the escaped netlist names `dut.\u_host.current_tag ` and `dut.\u_host.init_done ` (the trailing space ends the name). A `TSA_SWAP_TAG` given with `--define` drops both defaults, so `TSA_INIT_DONE` must then be given too.
 
 ## 5 Run Folder
 
@@ -74,6 +77,7 @@ The testbench writes the files below into the run folder.
 | `usb_rx.txt` | `<time_ns> <hex>` for every byte from the device, STATUS polls before t0 with negative times |
 | `usb_injected.txt` | bytes of the answers to the reads issued after resets |
 | `events_out.txt` | `<time_ns> init_done`, `<time_ns> swap <tag>`, `<time_ns> ERROR <text>` |
+| `mdio_starts.txt` | `<time_ns> <cycles>` for every start pulse that the MDIO master samples, with the number of core cycles for which busy had been low (1 in the first cycle after it fell, 0 while busy) |
 | `resets.txt` | `<time_ns> <domain> <item>` with the time to the picosecond, for every domain release after t0 (section 8) |
 | `tx<p>.txt` | variant B, ports 4 to 7: `<start_ns> <txer> <hex>`, bytes after the SFD, txer 1 when TX_ER was seen |
 | `port<p>_sent.txt` | `<start_ns> <line> full` or `cut` for every frame sent |
