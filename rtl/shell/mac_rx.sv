@@ -62,7 +62,6 @@ module mac_rx
   typedef enum logic [2:0] {SKIP, IDLE, PRE, DATA, STATUS} state_e;
 
   state_e      state;
-  logic        fifo_seen;
   logic [31:0] crc;
   logic [15:0] length;
   logic        er_seen, overflow, first_word;
@@ -89,7 +88,7 @@ module mac_rx
   // Outside a reset, every frame_start is followed by one frame_abort (no
   // SFD) or one frame_end. The FCS bytes are included and the 2,048-byte
   // limit of the core path does not apply.
-  assign frame_start  = state == IDLE && rx_dv && fifo_seen;
+  assign frame_start  = state == IDLE && rx_dv;
   assign frame_abort  = state == PRE && (!rx_dv || (rx_byte != SFD && rx_byte != PREAMBLE));
   assign byte_valid   = take_byte;
   assign byte_data    = rx_byte;
@@ -118,19 +117,19 @@ module mac_rx
     end
   end
 
-  // frame sequencing
+  // The skip rule runs through the reset, so a frame whose preamble starts
+  // in the first cycle after the release is taken whole, and one already
+  // running is skipped. The FIFO opens about ten cycles after the release,
+  // before the first data word of that frame. A word that still meets a
+  // closed FIFO aborts the frame like an overflow.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state     <= SKIP;
-      fifo_seen <= 1'b0;
+      if (rx_dv) state <= SKIP;
+      else       state <= IDLE;
     end else begin
-      if (wready) fifo_seen <= 1'b1;
       unique case (state)
         SKIP:   if (!rx_dv) state <= IDLE;
-        IDLE: begin
-          if (rx_dv && fifo_seen)       state <= PRE;
-          else if (rx_dv)               state <= SKIP;
-        end
+        IDLE:   if (rx_dv)  state <= PRE;
         PRE: begin
           if (!rx_dv)                   state <= IDLE;
           else if (rx_byte == SFD)      state <= DATA;
