@@ -268,7 +268,8 @@ def first_cycle_offers(report, case, run, variant):
     """Transfers that the testbench offered in the first cycle after each
     reset of the domains named by `first_cycle` in case.json. Returns the
     offered frames, which are handled like any other, and the frames whose
-    start met a closed forwarding FIFO, which must not be forwarded."""
+    start met a closed forwarding FIFO, which must not be forwarded. An
+    offered frame of a receive port can be in both."""
     offered, closed = set(), set()
     domains = case.params.get("first_cycle", [])
     if not domains:
@@ -290,6 +291,23 @@ def first_cycle_offers(report, case, run, variant):
             elif domain == "tx" and words[1:3] == ["forward0", "frame"]:
                 frame = (0, int(words[3]))
                 (closed if words[4:6] == ["fifo_ready", "0"] else offered).add(frame)
+
+        # frames offered at a receive release of a forwarding port
+        port = int(domain[2:]) if domain.startswith("rx") else None
+        if variant == "B" and port is not None and port < 4:
+            starts = [words for _, name, words in run.resets if name == domain and words[0] == "forward"]
+            lines = [line for (offer_port, line) in offered if offer_port == port]
+            report.check(len(starts) == len(lines),
+                         f"{domain}: {len(starts)} start events at the forwarding unit for {len(lines)} offers")
+            for words in starts:
+                print(f"first cycle: {domain} {' '.join(words)}")
+                # The write side was reset with the port, so it is still
+                # closed by its handshake one cycle after the release.
+                shut = words[3:5] == ["fifo_ready", "0"]
+                report.check(shut, f"{domain}: forwarding FIFO open at the start event of the offered frame "
+                                   f"({' '.join(words)})")
+                if shut:
+                    closed.add((port, int(words[2])))
     return offered, closed
 
 

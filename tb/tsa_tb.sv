@@ -238,6 +238,7 @@ module tsa_tb #(
   bit  offer_command [11];
   bit  offer_frame   [11];
   int  offer_line    [11];
+  bit  offer_taken   [8];
 
   task automatic run_reset(input int domain, input real duration_ps);
     real queue_ps;
@@ -608,7 +609,10 @@ module tsa_tb #(
           if (offer_frame[p] && line >= 0) begin
             if (dut.g_port[p].u_mac.u_mac_rx.rx_dv === 1'b1 && dut.g_port[p].u_mac.u_mac_rx.rx_byte === 8'h55 &&
                 released - phy_kick_rise[p] > 1.5 * period && released - phy_kick_rise[p] < 2.5 * period)
+            begin
               reset_line($realtime, p, $sformatf("offer frame %0d", line));
+              offer_taken[p] = 1'b1;
+            end
             else
               error($realtime, $sformatf("rx%0d: first byte of line %0d not in the first cycle after the release",
                                          p, line));
@@ -648,6 +652,31 @@ module tsa_tb #(
     end
 
     if (VARIANT == 1 && p < 4) begin : g_forward
+      // Start event of the frame offered in the first rx cycle, and whether
+      // both forwarding FIFOs were open to take it
+      initial forever begin
+        int  line;
+        bit  found;
+        bit  ready;
+
+        wait (offer_taken[p]);
+        offer_taken[p] = 1'b0;
+        line  = phy_kick_line[p];
+        found = 1'b0;
+        for (int edge_count = 0; edge_count < 4 && !found; edge_count++) begin
+          @(posedge `TSA_RESETS.rx_clk[p]);
+          if (dut.g_port[p].g_forward.u_forward.in_frame_start === 1'b1) begin
+            found = 1'b1;
+            ready = dut.g_port[p].g_forward.u_forward.rx_data_ready === 1'b1 &&
+                    dut.g_port[p].g_forward.u_forward.rx_event_ready === 1'b1;
+          end
+        end
+        if (found)
+          reset_line($realtime, p, $sformatf("forward frame %0d fifo_ready %b", line, ready));
+        else
+          error($realtime, $sformatf("rx%0d: no start event of line %0d at the forwarding unit", p, line));
+      end
+
       initial forever begin
         @(tx_released);
         fork

@@ -72,3 +72,27 @@ def test_closed_forwarding_fifo_gives_a_silent_frame():
     assert first_cycle_offers(report, case, run_with([(101000.0, "tx", line)]), "B") == ({(0, 9)}, set())
     assert first_cycle_offers(report, case, run_with([]), "A") == (set(), set())
     assert report.failed == 0
+
+
+def test_receive_offer_in_variant_b_is_analyzed_and_silent():
+    offer = (102008.0, "rx2", ["offer", "frame", "4"])
+    start = (102016.0, "rx2", ["forward", "frame", "4", "fifo_ready", "0"])
+    report = Report()
+    assert first_cycle_offers(report, receive_case(), run_with([offer, start]), "B") == ({(2, 4)}, {(2, 4)})
+    assert report.failed == 0
+    forwarded = disturbed_forwarding(receive_case(), [0.0], offered={(2, 4)}, silent={(2, 4)})
+    assert forwarded == {(2, 2)}
+
+
+def test_receive_offer_in_variant_b_without_its_start_event_fails():
+    report = Report()
+    first_cycle_offers(report, receive_case(), run_with([(102008.0, "rx2", ["offer", "frame", "4"])]), "B")
+    assert report.failed == 1
+
+
+def test_open_forwarding_fifo_at_a_receive_release_fails():
+    offer = (102008.0, "rx2", ["offer", "frame", "4"])
+    start = (102016.0, "rx2", ["forward", "frame", "4", "fifo_ready", "1"])
+    report = Report()
+    offered, closed = first_cycle_offers(report, receive_case(), run_with([offer, start]), "B")
+    assert (offered, closed, report.failed) == ({(2, 4)}, set(), 1)
