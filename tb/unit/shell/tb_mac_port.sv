@@ -312,6 +312,20 @@ module tb_mac_port;
 
   int      losses_expected [NPORTS];
   realtime event_time;
+  Frame    first_frame;
+
+  // first cycle after a release of port 1
+  bit first_cycle_watch  = 1'b0;
+  int first_cycle_offers = 0;
+
+  always @(posedge rx_rst_n[1]) begin
+    if (first_cycle_watch) begin
+      first_cycle_watch = 1'b0;
+      @(posedge rxc[1]);
+      if (g_port[1].dut.u_mac_rx.rx_dv === 1'b1 && g_port[1].dut.u_mac_rx.rx_byte === 8'h55) first_cycle_offers++;
+      else fail("port 1: first preamble byte not in the first cycle after the release");
+    end
+  end
 
   initial begin
     mac_ready = '1;
@@ -434,6 +448,25 @@ module tb_mac_port;
     join
     drain(0);
     drain(1);
+
+    // Receive reset of port 1 on an idle line, released just after an RXC
+    // rise with a frame queued, so its first preamble byte is in the MAC
+    // byte register in the first cycle after the release. That frame must
+    // arrive whole.
+    forced_rx_reset[1] = 1'b1;
+    #(200);
+    @(posedge rxc[1]);
+    #(1);
+    forced_rx_reset[1] = 1'b0;
+    event_time = $realtime;
+    first_cycle_watch = 1'b1;
+    first_frame = make_frame(1, 200, 1'b0, -1);
+    send(first_frame);
+    first_frame.may_drop = 1'b0;
+    wait_up(1, event_time, "first-cycle release");
+    traffic(1, 10, 64, 300);
+    drain(1);
+    if (first_cycle_offers != 1) fail($sformatf("port 1: %0d first-cycle frames placed, expected 1", first_cycle_offers));
 
     // overflow with the core side held on port 0
     fork
