@@ -27,7 +27,8 @@ margins were closed. Rows C22 to C26 review the parsing of double-tagged VLAN
 frames before its RTL, with cases of 0 to 3 tags at every stack alignment run
 through a trial build of the planned parser and forwarding strip. Rows C27
 to C29 are faults of the MDIO master of the first release, and row C30 a
-fault of the testbench checker found with the VLAN cases. The covering
+fault of the testbench checker found with the VLAN cases. Row C31 is a
+fault of the receive MAC found with the first-cycle reset cases. The covering
 column names the test or run that exercises each case. The result of that
 test is recorded with its run.
 
@@ -411,3 +412,16 @@ The findings are listed in the next table.
        checker compares only the sum of the two bank counters.
      - vlan_mixed of an earlier generator with its flows started together,
        variant A
+   * - C31
+     - A receive reset of port 2 released just after an RXC rise, with the
+       first preamble byte of a 200-byte frame in the MAC byte register in
+       the first cycle. The MAC left reset in its skip state, which waits
+       for a cycle without RX_DV, and started a frame only once its FIFO
+       had been ready (80 ns later), so the frame was lost and not counted.
+     - medium
+     - The skip rule runs through the reset, so the MAC leaves reset idle
+       when RX_DV was low in the last reset cycle. A FIFO that is still
+       closed at the first data word aborts the frame, which is counted.
+       In variant B the frame meets closed forwarding FIFOs and is
+       analyzed but not forwarded (Specification, section 11.2).
+     - reset_rx, mac_port unit bench

@@ -695,7 +695,8 @@ def case_reset_rx():
     Checks: the frame inside the reset not received, the frame of the first
     cycle and all later ones exact, histograms, trackers and global counters
     exact; port 2 counters bounded between the counts without and with the
-    cut frame (aborted at most once).
+    cut frame (aborted at most once). In variant B the frame of the first
+    cycle meets closed forwarding FIFOs, so it is analyzed but not forwarded.
     """
     builder = Builder("reset_rx", 20, first_cycle=["rx2"])
     flows = builder.flows(4)

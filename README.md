@@ -31,8 +31,8 @@ The requirements and sign-off items stand as follows.
 
 | Item | State | Figure or reason |
 |---|---|---|
-| Short top-level cases, both variants, against the bit-exact model | not met | 30 of 32 pass (16 cases x 2 variants); reset_rx fails in both variants and is listed in `tests/known_misses.txt` (known issue 13); CI reruns them on every landing |
-| Each domain reset alone, in mid-traffic, with a transfer in the first cycle after it | not met for rx | the core, usb and tx releases meet a transfer offered in their first cycle and pass; a frame whose first byte is in the first cycle after a receive release is dropped (known issue 13, `runs/tests.md`, section 4) |
+| Short top-level cases, both variants, against the bit-exact model | met | 36 of 36 pass (18 cases x 2 variants) on f60e6c8, with no run in `tests/known_misses.txt`; CI reruns them on every landing |
+| Each domain reset alone, in mid-traffic, with a transfer in the first cycle after it | met | the core, usb, tx and rx releases meet a transfer offered in their first cycle and pass; the frame whose first preamble byte is in the first cycle after a receive release is received whole, and in variant B analyzed but not forwarded (`runs/tests.md`, section 4) |
 | Unit testbenches | met | all eleven benches of `tb/unit/` pass (`make test-unit`, in CI) |
 | Model unit tests written from the specification | met | 465 pass in CI, `make test-model` |
 | Planted faults caught in CI | met | 3 of 3 (two RTL, one pin plan), `tests/faults/faults.tsv`; the hold plant fails `check_hold.py` in CI |
@@ -94,4 +94,4 @@ Each item has its reason. A target missed here is not eased.
 10. The testbench runs at 70 to 85 device-us per second on a free core, so churn_3000 and swap_full_table take two to two and a half hours each, over the 90 minutes aimed at, and `make full` about three hours.
 11. Out of context, paths from and to a unit's ports are not timed, so the host's new counter select behind the parser's event ports is timed only in the full builds, where it passes.
 12. Double-tagged VLAN frames are not parsed yet; they count as `not_ipv4`.
-13. A receive port drops, and does not count, a frame whose first preamble byte reaches the MAC before the port's FIFO has opened after a release of its domain (80 ns, ten RXC cycles, in reset_rx). The MAC leaves reset in its skip state, which waits for a cycle without RX_DV, and it starts a frame only once its FIFO has been ready. The Specification, section 11.2, says that the first transfer offered after a release is handled like any other and that the port joins at the next frame start, so reset_rx, which places a frame in the first cycle after the release, fails in both variants. In variant B the forwarding unit closes its FIFOs at the same release, so that frame would not be forwarded even with the MAC changed. The RTL or the specification must change before the case can pass.
+13. The abort of a frame whose first data word meets a receive FIFO that is still closed after a release of its domain is not exercised by any test. The FIFO opens 80 ns (ten RXC cycles) after the release and the first data word of a frame that starts in the first cycle is written 136 ns after it, so the abort can only follow a slower reset handshake. It takes the path of a word refused by a full FIFO, which the mac_port unit bench covers.

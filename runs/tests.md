@@ -6,7 +6,7 @@ The sixteen short cases of `tests/cases/` are run in both variants under Verilat
 
     python3 tb/run.py --variant both --jobs 4 --misses tests/known_misses.txt
 
-All 32 runs passed against the reference model in `make full` on cd96cb0 and on 8a333d7, and in CI on a clean clone of every landing since, with no run in `tests/known_misses.txt`. From a732016 on, reset_rx fails in both variants and is listed there (section 4). Each case simulates 1.1 to 2.1 ms of device time and takes 17 to 50 s on a free core. The checker compares every epoch's histograms and maxima per flow key and hop, the KEY records, the sorted tracker lists, every register and counter read, every MDIO read, the EPOCH_END flags and, in variant B, every forwarded frame byte for byte with its latency.
+All 32 runs passed against the reference model in `make full` on cd96cb0 and on 8a333d7, and in CI on a clean clone of every landing since, with no run in `tests/known_misses.txt`. From a732016 on, reset_rx failed in both variants and was listed there, and from f60e6c8 on it passes in both and the list is empty (section 4). Each case simulates 1.1 to 2.1 ms of device time and takes 17 to 50 s on a free core. The checker compares every epoch's histograms and maxima per flow key and hop, the KEY records, the sorted tracker lists, every register and counter read, every MDIO read, the EPOCH_END flags and, in variant B, every forwarded frame byte for byte with its latency.
 
 Earlier runs on the way there failed, and each failure led to a fix that is in the history.
 
@@ -116,24 +116,16 @@ The runs of the next table were made on 8ee5dd1 with
 
     python3 tb/run.py --variant both --jobs 3 --misses tests/known_misses.txt
 
-which ran all 16 short cases, 30 passed and the 2 listed misses failed. Times are from `resets.txt` of the run folders, in ns after the release edge, with the release edge itself in ns after t0.
+which ran all 16 short cases, 30 passed and the 2 listed misses failed. The reset_rx row was run again on f60e6c8, after the change of the receive MAC described below. Times are from `resets.txt` of the run folders, in ns after the release edge, with the release edge itself in ns after t0.
 
 | Case | Domain | Release edge | Transfer in the first cycle | Then | Checks | A | B |
 |---|---|---|---|---|---|---|---|
 | reset_usb | usb | 673,266.666 | RXF# low with 0x52 at the usb pins at the first usb_clk edge (+16.667), the first byte of the read of ID queued during the reset, and TXE# low with nothing to send | first RD# transfer (0x52) at +133.334, first WR# (0xA1) at +366.667 | no transfer from the second usb edge after the assertion to the first edge after the release, as many answers to reads of ID as reads, command in place, one offer per reset, all exact | pass | pass |
 | reset_core | core | 624,247.333 | RXF# low with 0x52 at the usb pins at the first core edge (+11.111), with the command FIFO not valid | first RD# transfer at +119.333 and register read of 0x0000 at +244.444, receive ports released by their clock monitors 20.016 to 20.023 us later and their FIFOs open 72 to 80 ns after that | no read from the sixth usb edge of the reset to the release, as many answers to reads of ID as reads, command in place, one offer, epoch 0 and registers exact | pass | pass |
-| reset_rx | rx2 | 674,251.624 | RX_DV 1 and 0x55 in the MAC byte register of port 2 in its first cycle (edge at +7.999), the first preamble byte of line 10, whose first RXC rise was two periods before the release | FIFO open at +79.994, next frame start taken at +1,863.849 (line 11), line 10 lost | byte in place, line 10 compared like any frame, the frame inside the reset (line 9) not received, later frames exact | fail, 490 passed, 9 failed | fail, 577 passed, 15 failed |
+| reset_rx | rx2 | 674,251.624 | RX_DV 1 and 0x55 in the MAC byte register of port 2 in its first cycle (edge at +7.999), the first preamble byte of line 10, whose first RXC rise was two periods before the release | frame start of line 10 taken in the first cycle, in B its start event at the forwarding unit at +15.999 with both forwarding FIFOs closed, FIFO open at +79.994, first word of line 10 written at +135.989 | byte in place, line 10 compared like any frame and in B not forwarded, the frame inside the reset (line 9) not received, later frames exact | pass, 499 checks | pass, 593 checks |
 | reset_tx | tx | 673,243.333 (A), 673,259.333 (B) | TX_CTL low on all ports at the first TXC edge (+8.000), and in B the start event of port 0 line 9 at the write port of the forwarding FIFO at the RXC edge +0.730, with the port not ready | in B the FIFO write side opens at +56.728 and the start event of line 10 reaches the transmit side at +1,312.000 | TX_CTL low from the third TXC edge after the assertion to the second after the release, event in place, line 9 analyzed exactly and not forwarded, line 10 forwarded whole | pass | pass |
 
 The host model checks the usb transfers, the testbench checks that the offered transfer is in place and that TX_CTL stays low, and `model/check.py` checks the offers and every frame and register. The same four cases without the list of misses, `python3 tb/run.py --variant both --jobs 3 reset_core reset_rx reset_tx reset_usb`, gave 6 passed and 2 failed on 8ee5dd1.
-
-All reset_rx failures come from line 10. In variant A its histograms (flow 0a0000010a010102040112b711, hops 0 to 2), its tracker entry in group 1, the port 2 `rx_bytes` and `telemetry_ok` counters and the `rmw_0` and `rmw_1` counters differ, for example:
-
-    first cycle: 674259.623 ns rx2 offer frame 10
-    FAIL epoch 1 group 1: 12 entries, model 13, 1 differ
-    FAIL read 0x012F at 1052244.0: 9, expected 10..10
-
-In variant B line 10 is also not forwarded, and the checker, which matches the outputs of a port in sequence, then reports each later output of port 2 against the frame before it. The cause is in the receive MAC, which leaves reset in its skip state, which waits for a cycle without RX_DV, and it starts a frame only once its FIFO has been ready, 80 ns after the release here. The forwarding unit of variant B closes its FIFOs at the same release, so a copy of `rtl/shell/mac_rx.sv` that leaves reset in its idle state with the FIFO taken as seen passed reset_rx in variant A but still failed it in variant B (port 2 line 10 not forwarded). The Specification, section 11.2, says that the first transfer offered after a release is handled like any other, so the RTL contradicts it (README, known issue 13). The RTL was not changed.
 
 A reset of the core or tx domain empties both sides of every FIFO behind it, and each side stays closed until the reset handshake of the Specification, section 11.3, has passed. No transfer can therefore be taken in their first cycle. The core takes its first command byte 119 ns after the release and the first MAC word only after its receive ports have rejoined, and in variant B no forwarded frame is ready in the first tx cycle. The table records the transfer offered at the port in that cycle and what happens to it.
 
@@ -151,8 +143,43 @@ Each new check was seen to fail on a planted change in a copy of the worktree at
 | `forward_rx.sv`, start event written and frame kept whatever the FIFO state | reset_tx B | a732016 | checker, `port 0 line 10: forwarded frame differs or late (latency 1297 ns, txer 0, 64 bytes, model 76)` and three more |
 | `rgmii_tx.sv`, TX_EN not cleared in reset | reset_tx B | a732016 | `port4 tx_ctl 1 while the tx domain is in reset`, 23 ns into the reset |
 
-Because reset_rx A fails on the unplanted tree, `make fault-check-rtl` now runs the short cases with `--misses tests/known_misses.txt` (40a09a1). Without the list every planted RTL fault would count as caught. On copies of 40a09a1, `make fault-check-rtl JOBS=3` passed on the unplanted tree (15 passed, 1 listed miss) and failed with fault F002 of `tests/faults/faults.tsv` planted (0 passed, 15 failed).
+Because reset_rx A failed on the unplanted tree at the time, `make fault-check-rtl` now runs the short cases with `--misses tests/known_misses.txt` (40a09a1). Without the list every planted RTL fault would count as caught. On copies of 40a09a1, `make fault-check-rtl JOBS=3` passed on the unplanted tree (15 passed, 1 listed miss) and failed with fault F002 of `tests/faults/faults.tsv` planted (0 passed, 15 failed).
 
 The reset windows of the checker are covered by `tests/model/test_reset_windows.py`, whose cases include a missing offer and a missing `resets.txt`, both of which must fail.
 
 Some parts were not placed or not run. No frame is placed in the first cycle of a receive release that follows a core reset, because those releases come from the clock monitors about 20 us later and the frames near a core reset are only bounded. TXE# is low at the first usb edge, but no response is pending then: a usb reset ends the command parser's response, and a readout running through a usb reset would lose bytes, which the host model writes into `usb_rx.txt` as a cut record that the checker cannot decode, so the case "Readout and a usb reset" of the Interface document, section 7, is still untested. A read burst running into a core reset can still take bytes up to the fifth usb edge, and they are lost with the FIFO contents, against the Interface document, section 2 ("no byte is read"). This follows from the RTL and was not simulated, because no case has a command in flight at a core reset. The four-state run (`python3 tb/run.py --variant both --icarus`), which builds without the reset probes, passed in both variants on 8ee5dd1 (167 s and 118 s). The netlist run was not repeated.
+
+### 4.1 Receive Join in the First Cycle
+
+On 8ee5dd1 reset_rx failed in both variants (A 490 checks passed and 9 failed, B 577 and 15), and all failures came from line 10. In variant A its histograms (flow 0a0000010a010102040112b711, hops 0 to 2), its tracker entry in group 1, the port 2 `rx_bytes` and `telemetry_ok` counters and the `rmw_0` and `rmw_1` counters differed, for example:
+
+    first cycle: 674259.623 ns rx2 offer frame 10
+    FAIL epoch 1 group 1: 12 entries, model 13, 1 differ
+    FAIL read 0x012F at 1052244.0: 9, expected 10..10
+
+The receive MAC left reset in its skip state, which waits for a cycle without RX_DV, and it started a frame only once its FIFO had been ready, 80 ns after the release here. Line 10 was therefore lost without a status word. The MAC now applies the skip rule through the reset. It leaves reset idle when RX_DV was low in the last reset cycle and in its skip state otherwise, so a frame whose preamble starts in the first cycle is taken and a frame already running is skipped. The `fifo_seen` flag was removed. The first data word of a frame comes 17 cycles after its first preamble byte, and a word that meets a FIFO that is still closed is refused and aborts the frame through the overflow flag, so its status word is written, marked aborted, once the FIFO opens. In variant B the forwarding FIFOs are reset with the port and are still closed at the start event of line 10, one cycle after the release. The Specification, section 11.2, now states that such a frame is analyzed but not forwarded. The testbench writes a `forward` line for the start event with the state of both FIFOs, and `model/check.py` requires one such line per offer on ports 0 to 3, requires the FIFOs to be closed, and then expects the frame analyzed and not forwarded.
+
+The figures before and after the change are given in the next table. The out-of-context figures come from `flow/ooc.sh mac_port 1` (receive clock at 166 MHz, core side at 120 MHz) on a copy of 6dcc704 and on ffbc812.
+
+| Run | Before (6dcc704) | After |
+|---|---|---|
+| reset_rx A | fail, 490 passed, 9 failed | pass, 499 passed (f60e6c8) |
+| reset_rx B | fail, 577 passed, 15 failed | pass, 593 passed (f60e6c8) |
+| short set, `--misses tests/known_misses.txt` | 30 passed, 2 listed misses (8ee5dd1) | 36 passed, 0 failed (f60e6c8) |
+| `tb/unit/shell/run.sh` | pass | pass, with the first-cycle release of port 1 added to the mac_port bench (d92f124) |
+| mac_port LUT4, CCU2C, FF, DP16KD | 316, 54, 419, 1 | 309, 58, 418, 1 (ffbc812) |
+| mac_port receive clock | 213.3 MHz | 242.0 MHz (ffbc812) |
+| mac_port core side | 195.7 MHz | 195.9 MHz (ffbc812) |
+
+The mac_port bench did not depend on the old join rule and passed unchanged on ffbc812. Its new step releases the receive reset of port 1 on an idle line just after an RXC rise with a 200-byte frame queued, checks that the first preamble byte is in the MAC byte register in the first cycle after the release, and requires the frame to arrive whole.
+
+Each new check was seen to fail once on a planted change in a copy of the worktree, with `python3 tb/run.py --variant B --jobs 1 reset_rx` for the top-level plants and `tb/unit/shell/run.sh`'s mac_port step for the bench. None of the plants was committed.
+
+| Plant | Run | Commit | First failure |
+|---|---|---|---|
+| MAC of 6dcc704 under the new mac_port bench | mac_port bench | d92f124 | `port 1 frame 583 lost` |
+| `tb_mac_port.sv`, frame queued one RXC cycle after the release | mac_port bench | d92f124 | `port 1: first preamble byte not in the first cycle after the release`, then `0 first-cycle frames placed, expected 1` |
+| MAC of 6dcc704 under the new testbench and checker | reset_rx B | c21c81e | `rx2: no start event of line 10 at the forwarding unit` |
+| `model/check.py`, a frame that met closed forwarding FIFOs is not taken as silent | reset_rx B | c21c81e | `port 2 line 10: forwarded frame differs or late (latency 3154 ns, txer 0, 64 bytes, model 164)`, 588 passed, 6 failed |
+
+The checker's new path is also covered by three cases of `tests/model/test_reset_windows.py`, two of which give it a missing start event and an open forwarding FIFO and must fail. `make test-model` passed with 834 tests on c21c81e.

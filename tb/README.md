@@ -140,6 +140,7 @@ A reset event forces the request net of one domain (section 4) and releases it a
 | `offer ...` | for the transfer placed in the first cycle, when it is in place |
 | `open ...` | when a FIFO port behind the domain is ready again |
 | `accept ...` | at the first transfer of each kind after the release |
+| `forward ...` | in variant B, at the start event of a frame offered at a receive release of ports 0 to 3, with the state of both forwarding FIFOs |
 
 The transfer placed in the first cycle of each domain and its checks are given in the next table. A case names the domains whose releases must carry an offer in `first_cycle` of `case.json`, and `model/check.py` fails when an offer is missing. The release of the core and tx domains cannot meet a transfer that is already waiting behind it, because a reset empties both sides of every FIFO at its edge and each side stays closed until the reset handshake (Specification, section 11.3) has passed.
 
@@ -147,9 +148,9 @@ The transfer placed in the first cycle of each domain and its checks are given i
 |---|---|---|---|
 | usb | RXF# low with 0x52, the first byte of a read of ID | read queued three usb cycles after the assertion | no transfer from the second usb edge after the assertion to the first edge after the release, as many answers to reads of ID as reads |
 | core | RXF# low with 0x52 at the first core edge, while the command FIFO is closed | read queued eight usb cycles after the assertion | no read from the sixth usb edge of the reset to the release, as many answers to reads of ID as reads |
-| rx n | first preamble byte of the frame due at the release, in the MAC byte register | request released 1 ps after an RXC rise, so the PHY starts the frame at the next rise and the byte reaches the MAC at the release edge | byte in place, the frame compared like any other, a frame played wholly inside the reset not received |
+| rx n | first preamble byte of the frame due at the release, in the MAC byte register | request released 1 ps after an RXC rise, so the PHY starts the frame at the next rise and the byte reaches the MAC at the release edge | byte in place, the frame compared like any other, a frame played wholly inside the reset not received, in variant B one start event with both forwarding FIFOs closed and no copy of the frame |
 | tx, variant B | start event of the frame due on port 0, at the write port of the forwarding FIFO | frame started first, request released 1 ps after the TXC rise that follows its first preamble byte | event written at the first RXC edge after the release, no copy of the frame while the FIFO is closed, TX_CTL low from the third TXC edge after the assertion to the second after the release |
 
-The usb strobes leave I/O flops, so a transfer seen at an edge was set up at the edge before it. A read burst into a core reset ends by the fifth usb edge after the assertion: one core edge to raise the reset request of the command FIFO, two synchronizer stages, the closed write port and the strobe flop. A frame on a receive port whose first byte reaches the MAC in its first cycle is dropped by the RTL (README, known issue 13), so reset_rx fails in both variants.
+The usb strobes leave I/O flops, so a transfer seen at an edge was set up at the edge before it. A read burst into a core reset ends by the fifth usb edge after the assertion: one core edge to raise the reset request of the command FIFO, two synchronizer stages, the closed write port and the strobe flop. The forwarding FIFOs of a receive port are reset with it, so they are still closed when the start event of the frame in the first cycle reaches them one RXC cycle after the release.
 
-The monitors read the following design nets besides those of section 4: `dut.u_host.u_usb_bridge` (`fifo_valid`, `reg_valid`, `reg_write`, `reg_addr`), `dut.g_port[p].u_mac` (`u_mac_rx.rx_dv`, `u_mac_rx.rx_byte`, `u_mac_rx.frame_start`, `u_fifo.wready`, `u_fifo.wpush`, `fifo_rvalid`, `fifo_rready`) and, in variant B, `dut.g_port[p].g_forward.u_forward` (`in_frame_start`, `rx_data_ready`, `tx_event_valid`). The netlist and Icarus runs build without them.
+The monitors read the following design nets besides those of section 4: `dut.u_host.u_usb_bridge` (`fifo_valid`, `reg_valid`, `reg_write`, `reg_addr`), `dut.g_port[p].u_mac` (`u_mac_rx.rx_dv`, `u_mac_rx.rx_byte`, `u_mac_rx.frame_start`, `u_fifo.wready`, `u_fifo.wpush`, `fifo_rvalid`, `fifo_rready`) and, in variant B, `dut.g_port[p].g_forward.u_forward` (`in_frame_start`, `rx_data_ready`, `rx_event_ready`, `tx_event_valid`). The netlist and Icarus runs build without them.
