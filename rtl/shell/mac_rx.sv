@@ -118,10 +118,9 @@ module mac_rx
   end
 
   // The skip rule runs through the reset, so a frame whose preamble starts
-  // in the first cycle after the release is taken whole, and one already
-  // running is skipped. The FIFO opens about ten cycles after the release,
-  // before the first data word of that frame. A word that still meets a
-  // closed FIFO aborts the frame like an overflow.
+  // in the first cycle after the release is taken and one already running
+  // is skipped. A first word that still meets the closed FIFO aborts the
+  // frame like an overflow.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       if (rx_dv) state <= SKIP;
