@@ -166,12 +166,12 @@ The figures before and after the change are given in the next table. The out-of-
 | reset_rx A | fail, 490 passed, 9 failed | pass, 499 passed (f60e6c8) |
 | reset_rx B | fail, 577 passed, 15 failed | pass, 593 passed (f60e6c8) |
 | short set, `--misses tests/known_misses.txt` | 30 passed, 2 listed misses (8ee5dd1) | 36 passed, 0 failed (f60e6c8) |
-| `tb/unit/shell/run.sh` | pass | pass, with the first-cycle release of port 1 added to the mac_port bench (d92f124) |
+| `tb/unit/shell/run.sh` | pass | pass, with the first-cycle release of port 1 added to the mac_port bench (9dd6c10) |
 | mac_port LUT4, CCU2C, FF, DP16KD | 316, 54, 419, 1 | 309, 58, 418, 1 (ffbc812) |
 | mac_port receive clock | 213.3 MHz | 242.0 MHz (ffbc812) |
 | mac_port core side | 195.7 MHz | 195.9 MHz (ffbc812) |
 
-The mac_port bench did not depend on the old join rule and passed unchanged on ffbc812. Its new step releases the receive reset of port 1 on an idle line just after an RXC rise with a 200-byte frame queued, checks that the first preamble byte is in the MAC byte register in the first cycle after the release, and requires the frame to arrive whole.
+The mac_port bench did not depend on the old join rule and passed unchanged on ffbc812. `tb/unit/shell/run.sh` passed in full on 9dd6c10, with the new step, and the four-state run (`python3 tb/run.py --variant both --icarus`) passed in both variants there (139 s and 113 s), so the reset state taken from the unreset RX_DV register leaves no unknown control output. `make lint` passed on ffbc812 and 9dd6c10. Its new step releases the receive reset of port 1 on an idle line just after an RXC rise with a 200-byte frame queued, checks that the first preamble byte is in the MAC byte register in the first cycle after the release, and requires the frame to arrive whole.
 
 Each new check was seen to fail once on a planted change in a copy of the worktree, with `python3 tb/run.py --variant B --jobs 1 reset_rx` for the top-level plants and `tb/unit/shell/run.sh`'s mac_port step for the bench. None of the plants was committed.
 
@@ -181,5 +181,7 @@ Each new check was seen to fail once on a planted change in a copy of the worktr
 | `tb_mac_port.sv`, frame queued one RXC cycle after the release | mac_port bench | d92f124 | `port 1: first preamble byte not in the first cycle after the release`, then `0 first-cycle frames placed, expected 1` |
 | MAC of 6dcc704 under the new testbench and checker | reset_rx B | c21c81e | `rx2: no start event of line 10 at the forwarding unit` |
 | `model/check.py`, a frame that met closed forwarding FIFOs is not taken as silent | reset_rx B | c21c81e | `port 2 line 10: forwarded frame differs or late (latency 3154 ns, txer 0, 64 bytes, model 164)`, 588 passed, 6 failed |
+
+With the list of misses now empty, fault F002 of `tests/faults/faults.tsv`, whose line in `rtl/shell/mac_rx.sv` is unchanged, was planted in a copy of ea6e04d and `python3 tb/run.py --variant A --jobs 4 --misses tests/known_misses.txt` failed all 18 short cases (0 passed, 18 failed, smoke_short with 97 failed checks). `make faults`, which runs seven jobs, was not run.
 
 The checker's new path is also covered by three cases of `tests/model/test_reset_windows.py`, two of which give it a missing start event and an open forwarding FIFO and must fail. `make test-model` passed with 834 tests on c21c81e.
