@@ -151,7 +151,7 @@ Some parts were not placed or not run. No frame is placed in the first cycle of 
 
 ### 4.1 Receive Join in the First Cycle
 
-On 8ee5dd1 reset_rx failed in both variants (A 490 checks passed and 9 failed, B 577 and 15), and all failures came from line 10. In variant A its histograms (flow 0a0000010a010102040112b711, hops 0 to 2), its tracker entry in group 1, the port 2 `rx_bytes` and `telemetry_ok` counters and the `rmw_0` and `rmw_1` counters differed, for example:
+On 8ee5dd1, and again on a copy of 6dcc704, reset_rx failed in both variants (A 490 checks passed and 9 failed, B 577 and 15), and all failures came from line 10. In variant A its histograms (flow 0a0000010a010102040112b711, hops 0 to 2), its tracker entry in group 1, the port 2 `rx_bytes` and `telemetry_ok` counters and the `rmw_0` and `rmw_1` counters differed, for example:
 
     first cycle: 674259.623 ns rx2 offer frame 10
     FAIL epoch 1 group 1: 12 entries, model 13, 1 differ
@@ -171,7 +171,7 @@ The figures before and after the change are given in the next table. The out-of-
 | mac_port receive clock | 213.3 MHz | 242.0 MHz (ffbc812) |
 | mac_port core side | 195.7 MHz | 195.9 MHz (ffbc812) |
 
-The mac_port bench did not depend on the old join rule and passed unchanged on ffbc812. `tb/unit/shell/run.sh` passed in full on 9dd6c10, with the new step, and the four-state run (`python3 tb/run.py --variant both --icarus`) passed in both variants there (139 s and 113 s), so the reset state taken from the unreset RX_DV register leaves no unknown control output. `make lint` passed on ffbc812 and 9dd6c10. Its new step releases the receive reset of port 1 on an idle line just after an RXC rise with a 200-byte frame queued, checks that the first preamble byte is in the MAC byte register in the first cycle after the release, and requires the frame to arrive whole.
+Only seed 1 was placed before and after, so the higher receive clock figure is not attributed to the change. The mac_port bench did not depend on the old join rule and passed unchanged on ffbc812. Its new step releases the receive reset of port 1 on an idle line just after an RXC rise with a 200-byte frame queued, checks that the first preamble byte is in the MAC byte register in the first cycle after the release, and requires the frame to arrive whole. `tb/unit/shell/run.sh` passed in full on 9dd6c10 with that step, and the four-state run (`python3 tb/run.py --variant both --icarus`) passed in both variants there (139 s and 113 s), so the reset state taken from the unreset RX_DV register leaves no unknown control output. `make lint` passed on ffbc812 and 9dd6c10.
 
 Each new check was seen to fail once on a planted change in a copy of the worktree, with `python3 tb/run.py --variant B --jobs 1 reset_rx` for the top-level plants and `tb/unit/shell/run.sh`'s mac_port step for the bench. None of the plants was committed.
 
