@@ -6,7 +6,7 @@ The sixteen short cases of `tests/cases/` are run in both variants under Verilat
 
     python3 tb/run.py --variant both --jobs 4 --misses tests/known_misses.txt
 
-All 32 runs passed against the reference model in `make full` on cd96cb0 and on 8a333d7, and in CI on a clean clone of every landing since, with no run in `tests/known_misses.txt`. From a732016 on, reset_rx failed in both variants and was listed there, and from f60e6c8 on it passes in both and the list is empty (section 4). Each case simulates 1.1 to 2.1 ms of device time and takes 17 to 50 s on a free core. The checker compares every epoch's histograms and maxima per flow key and hop, the KEY records, the sorted tracker lists, every register and counter read, every MDIO read, the EPOCH_END flags and, in variant B, every forwarded frame byte for byte with its latency.
+All 32 runs passed against the reference model in `make full` on cd96cb0 and on 8a333d7, and in CI on a clean clone of every landing since, with no run in `tests/known_misses.txt`. From a732016 on, reset_rx failed in both variants and was listed there, and from f60e6c8 on it passes in both and the list has no entry (section 4). Each case simulates 1.1 to 2.1 ms of device time and takes 17 to 50 s on a free core. The checker compares every epoch's histograms and maxima per flow key and hop, the KEY records, the sorted tracker lists, every register and counter read, every MDIO read, the EPOCH_END flags and, in variant B, every forwarded frame byte for byte with its latency.
 
 Earlier runs on the way there failed, and each failure led to a fix that is in the history.
 
