@@ -10,7 +10,7 @@ The CI test command is:
 
     $ make ci
 
-It checks the pin plan against the Trellis database, lints both variants with Verilator, runs the model's unit tests, runs the sixteen short top-level cases of both variants under Verilator against the reference model, runs the eleven unit testbenches of `tb/unit/` (`make test-unit`, Verilator and Icarus Verilog), synthesizes both variants with yosys (`read_slang`, `synth_ecp5 -nowidelut`), packs both for the device with nextpnr-ecp5, plants the seeded faults of `tests/faults/faults.tsv`, each of which must be caught, and routes the hold plant of `tests/cases/hold_plant/`, on which the hold check must fail. `.ci/run` installs what this needs from Debian (make, Python with pytest, g++, Icarus Verilog where no newer one is on the PATH) and expects yosys, nextpnr-ecp5 and Verilator on the PATH.
+It checks the pin plan against the Trellis database, lints both variants with Verilator, runs the model's unit tests, runs the twenty short top-level cases of both variants under Verilator against the reference model, runs the twelve unit testbenches of `tb/unit/` (`make test-unit`, Verilator and Icarus Verilog), synthesizes both variants with yosys (`read_slang`, `synth_ecp5 -nowidelut`), packs both for the device with nextpnr-ecp5, plants the seeded faults of `tests/faults/faults.tsv`, each of which must be caught, and routes the hold plant of `tests/cases/hold_plant/`, on which the hold check must fail. `.ci/run` installs what this needs from Debian (make, Python with pytest, g++, Icarus Verilog where no newer one is on the PATH) and expects yosys, nextpnr-ecp5 and Verilator on the PATH.
 
 The following targets run outside CI.
 
@@ -21,7 +21,7 @@ The following targets run outside CI.
 | `make pnr` | places and routes variant A on seed 1 with the shell floorplan and runs every post-route check |
 | `make full` | every full-size result: both variants on four seeds with the post-route checks, the full-length cases, coverage, netlist and four-state runs, and the flash image |
 
-`build/` holds every output. A stage reruns only when the content of its inputs changes (`tools/stage.py`). Every place and route run fails when it passes its time limit (`PNR_TIME_LIMIT`, 3,600 s by default). `make full` takes about three hours on 15 cores and writes one status file per step under `build/full/`. It ends with status 1 while any check fails, which at present is the region fill of section 2.
+`make model`, and so `make full`, needs rumur beyond what `.ci/run` installs (`apt-get install rumur`), and fails at its model step without it. `build/` holds every output. A stage reruns only when the content of its inputs changes (`tools/stage.py`). Every place and route run fails when it passes its time limit (`PNR_TIME_LIMIT`, 3,600 s by default). `make full` takes about three hours on 15 cores and writes one status file per step under `build/full/`. It ends with status 1 while any check fails, which at present is the region fill of section 2.
 
 ## 2 Status
 
