@@ -169,7 +169,8 @@ Address         Name              Access  Reset        Content
                                                        the clear-only sweep
 0x0006          EPOCH_NUMBER      RO      0            number of the current epoch
 0x0007          GROUP_ENABLE      RW      0x00000001   bit g enables rule g
-0x0008          MDIO              RW      0x00000000   see the MDIO table
+0x0008          MDIO              RW      0x80000000   see the MDIO table, busy
+                                                       for 26.0 us after a reset
 0x0009          PHY_CONTROL       RW      0x00000000   bit 0 holds the PHYs in
                                                        reset
 0x0010+2g       GROUP_PREFIX g    RW      0x00000000   prefix of rule g
@@ -226,8 +227,9 @@ mdio. The board is assumed to strap the PHY of port p to address p + 1 and to
 pull mdio up, so a read of an address at which no PHY answers, or of any
 address while PHY_CONTROL holds the PHYs in reset, returns 0xFFFF.
 
-A core reset abandons a running transaction and clears the register to 0.
-After the reset the master sends 64 periods of mdc with mdio released,
+A core reset abandons a running transaction and clears the register to
+0x80000000, and busy falls with the other fields at 0. After the reset the
+master sends 64 periods of mdc with mdio released,
 followed by the idle period, before it accepts a transaction. Busy reads 1
 for these 26.0 us, and writes to the register are ignored. A PHY whose frame
 was cut by the reset takes the first of these bits, which the pull-up holds

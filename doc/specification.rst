@@ -695,7 +695,8 @@ The frames are edited by the following rules.
   expires.
 * A frame that passes rules 1 and 2 of section 2.3 without counting
   ``malformed_length`` carries a shim. Its bytes from the stack offset to the
-  FCS are not sent, and no other stack check is applied.
+  FCS are not sent, and no other stack check is applied. This holds for
+  frames above 2,048 bytes too, whose bytes reach the forwarding unit whole.
 * The output frame carries D data bytes before its FCS. D is the largest of
   the number of bytes kept, 60, and the length of the input frame with its FCS
   less 146. Data bytes beyond those kept are zero, and receivers discard them
