@@ -21,52 +21,56 @@ The following targets run outside CI.
 | `make pnr` | places and routes variant A on seed 1 with the shell floorplan and runs every post-route check |
 | `make full` | every full-size result: both variants on four seeds with the post-route checks, the full-length cases, coverage, netlist and four-state runs, and the flash image |
 
-`make model`, and so `make full`, needs rumur beyond what `.ci/run` installs (`apt-get install rumur`), and fails at its model step without it. `build/` holds every output. A stage reruns only when the content of its inputs changes (`tools/stage.py`). Every place and route run fails when it passes its time limit (`PNR_TIME_LIMIT`, 3,600 s by default). `make full` takes about three hours on 15 cores and writes one status file per step under `build/full/`. It ends with status 1 while any check fails, which at present is the region fill of section 2.
+`make model`, and so `make full`, needs rumur beyond what `.ci/run` installs (`apt-get install rumur`), and fails at its model step without it. `build/` holds every output. A stage reruns only when the content of its inputs changes (`tools/stage.py`). Every place and route run fails when it passes its time limit (`PNR_TIME_LIMIT`, 3,600 s by default). `make full` took 2 h 9 min on 15 cores for release 1.1 and writes one status file per step under `build/full/`. It ends with status 1 while any check fails, which at present is the region fill of section 2.
 
 ## 2 Status
 
-Release 1.0 is tagged `v1.0`. Every figure in this section comes from `make full`, run from a clean clone of commit cd96cb0 (`runs/release.md`), or, where the row says so, from CI, `make ooc` or the capacity model. The commits from cd96cb0 to the tag change only documents and run records.
+Release 1.1 is commit 7b5f956 on main, and release 1.0 is commit 4503d7b (the design of cd96cb0). The repository carries no tags. Every figure in this section comes from `make full`, run from a clean clone of 7b5f956 (`runs/release.md`), or, where the row says so, from CI, `make ooc` or the capacity model. The commits after 7b5f956 change only documents and run records.
+
+Release 1.1 adds the later requirement: the parser and the forwarding strip take frames with up to two VLAN tags (Specification, section 2.1). It also fixes the MDIO master (an idle period after every frame, a released frame after a core reset and mdc high phases kept whole) and lets a receive port join at a frame that starts in its first cycle after a release.
 
 The requirements and sign-off items stand as follows.
 
 | Item | State | Figure or reason |
 |---|---|---|
-| Short top-level cases, both variants, against the bit-exact model | met | 36 of 36 pass (18 cases x 2 variants) on f60e6c8, with no run in `tests/known_misses.txt`; CI reruns them on every landing |
+| Short top-level cases, both variants, against the bit-exact model | met | 40 of 40 pass (20 cases x 2 variants), with no run in `tests/known_misses.txt`; CI reruns them on every landing |
 | Each domain reset alone, in mid-traffic, with a transfer in the first cycle after it | met | the core, usb, tx and rx releases meet a transfer offered in their first cycle and pass; the frame whose first preamble byte is in the first cycle after a receive release is received whole, and in variant B analyzed but not forwarded (`runs/tests.md`, section 4) |
 | Unit testbenches | met | all twelve benches of `tb/unit/` pass (`make test-unit`, in CI) |
-| Model unit tests written from the specification | met | 858 pass in CI, `make test-model` |
+| Model unit tests written from the specification | met | 861 pass in CI, `make test-model` |
 | Planted faults caught in CI | met | 3 of 3 (two RTL, one pin plan), `tests/faults/faults.tsv`; the hold plant fails `check_hold.py` in CI |
 | Protocol models | met | message model 2,056,095 states, pipeline model 10,151,716 states, no error, every planted bug caught (`make model`, `runs/model/README.md`) |
-| Full-length rate points (variant A) | met | rate_256b_5hop, rate_448b_8hop, parity_256b_5hop and parity_448b_8hop match the model word for word with no drop |
-| Overload counted, no counter corrupted | met | overload_sustained: A 8,949 frames offered, 3,915 binned, 5,034 overload_drop; B 4,476, 3,657 and 819, every frame forwarded whole; both banks at 75.0% (every data slot) and every invariant holds (`model/overload.py`) |
-| Variant B forwarding: stack stripped, at most 1.5 us added, under 64 ns of variation | met | fwd_line_rate_b: 1,884 frames on four pairs for 3 ms at +200 and -200 ppm, none dropped, cut or underrun, 1,290 to 1,298 ns pin to pin with 8 ns of variation |
-| Full-size flow-table cases (flows_4096, churn_3000, swap_full_table) | met | all six runs exact against the model: flows_4096 33,145 and 25,101 checks, churn_3000 72,489 and 54,957, swap_full_table 65,969 and 62,181 (A, then B) |
-| Bank load of requirement 1 measured | met | over the line-rate window: 56.35% of the bank cycles at 256 bytes (80.51% of the 63 M useful cycles, 80.5% derived), 56.09% on the busier bank of parity_448b_8hop (80.13%, 81.4% derived), and 60.23% (86.05% of the 63 M) across the readout and clear of a full half in swap_full_table A, where the RMWs alone take 56.00%, `tools/bank_load.py` |
+| Full-length rate points (variant A), two VLAN tags on every frame | met | rate_256b_5hop, rate_448b_8hop, parity_256b_5hop and parity_448b_8hop match the model word for word with no drop |
+| Overload counted, no counter corrupted | met | overload_sustained, half of its frames with one tag: A 8,949 frames offered, 3,915 binned, 5,034 overload_drop; B 4,476, 3,657 and 819, every frame forwarded whole; every invariant holds (`model/overload.py`) |
+| Variant B forwarding: stack stripped, at most 1.5 us added, under 64 ns of variation | met | fwd_line_rate_b with 0, 1 and 2 tags: 1,884 frames on four pairs for 3 ms at +200 and -200 ppm, none dropped, cut or underrun, 1,290 to 1,298 ns pin to pin with 8 ns of variation |
+| Full-size flow-table cases (flows_4096, churn_3000, swap_full_table), with tagged frames | met | all six runs exact against the model, a third of their frames untagged, a third with one tag and a third with two: flows_4096 33,145 and 25,101 checks, churn_3000 72,489 and 54,957, swap_full_table 65,968 and 62,181 (A, then B); in variant B 4,164, 9,228 and 14,484 frames forwarded whole at 1,290 to 1,298 ns |
+| Bank load of requirement 1 measured | met | over the line-rate window: 56.35% of the bank cycles at 256 bytes (80.51% of the 63 M useful cycles, 80.5% derived), 56.09% on the busier bank of parity_448b_8hop (80.13%, 81.4% derived), and 60.23% (86.05% of the 63 M) across the readout and clear of a full half in swap_full_table A, where the RMWs alone take 56.00%, `tools/bank_load.py`; the same figures as release 1.0 |
 | Flow-table capacity, 4,096 flows per epoch (review C6, C14) | met | stash of four entries per tag; no flow lost in 1,000,000 random sets of the model (3.0e-6 per set at 95%, 1.7e-8 computed), `runs/model/flow_capacity.txt`, generated on 237d2a5 by `tools/flow_capacity.py`, whose model has not changed since |
+| Double-tagged VLAN frames (later requirement) | met | 0, 1 and 2 tags with outer TPID 0x88A8, 0x8100 or 0x9100 and inner 0x8100; vlan_mixed and vlan_malformed in both variants, the parser and forwarding unit benches and 360 model tests; the VLAN IDs are not in the flow key (known issue 12) |
+| No unit grows by more than a tenth | met | parser +1.6%, forwarding unit +0.9%, host side +0.3%, receive MAC +0.2% in LUTs (LUT4 + 2 x CCU2C) from 4503d7b, all four at a third over their clocks on three seeds (`make ooc` units, `runs/units.md`, section 2.3) |
+| Both variants close again on the same floorplan | met | `flow/regions.py` and `constraints/tsa.lpf` unchanged from 4503d7b; every clock met on all eight builds (next rows) |
 | Every port has its pin and I/O standard | met | 236 ports, 246 checks, `tools/check_constraints.py` in CI |
 | Shell region constraints identical in both builds | met | one `flow/floorplan.py` with `flow/regions.py`; flip-flops and block RAMs only (known issue 1) |
-| Every clock met on the committed seed and one of three others, both variants | met | every clock on all four seeds of both variants: clk_core 92.0 to 96.8 MHz (A) and 94.5 to 103.0 MHz (B), `runs/pnr/README.md` |
-| Hold | met | `flow/check_hold.py` on the routed SDF, worst slack 0.263 ns over the eight builds |
-| Every clock crossing listed, synchronized and bounded in the routed delays | met | 20 (A) or 36 (B) Gray buses, longest 2.31 ns, and 100 (A) or 136 (B) single-bit and reset crossings pass on all eight builds; the mdio pin is left to the I/O budget (`doc/clocks.rst`) |
-| Units timed alone at a third over their clocks | met | every unit of `make ooc` (tracker array and host side on the RTL of cd96cb0, the others, unchanged since, on 8a333d7); the tracker array has the least margin, 120.28 to 122.25 MHz against 120 MHz (`runs/units.md`) |
-| RGMII receive windows, all eight ports | met with assumed figures | DELAYG per port; smallest margin 0.32 ns (port 3 hold) over the eight builds (`doc/io_budget.rst`, section 3) |
+| Every clock met on the committed seed and one of three others, both variants | met | every clock on all four seeds of both variants: clk_core 92.7 to 101.7 MHz (A) and 98.0 to 105.2 MHz (B), `runs/pnr/README.md` |
+| Hold | met | `flow/check_hold.py` on the routed SDF, worst slack 0.317 ns over the eight builds |
+| Every clock crossing listed, synchronized and bounded in the routed delays | met | 20 (A) or 36 (B) Gray buses, longest 2.36 ns, and 100 (A) or 136 (B) single-bit and reset crossings pass on all eight builds; the mdio pin is left to the I/O budget (`doc/clocks.rst`) |
+| Units timed alone at a third over their clocks | met | every unit of `make ooc`: parser, forwarding unit, host side and receive MAC on the RTL of release 1.1, the tracker array on that of cd96cb0 and the others, unchanged since, on 8a333d7; the tracker array has the least margin, 120.28 to 122.25 MHz against 120 MHz (`runs/units.md`) |
+| RGMII receive windows, all eight ports | met with assumed figures | DELAYG per port; smallest margin 0.18 ns (port 2 hold, variant A seed 4) over the eight builds (`doc/io_budget.rst`, section 3) |
 | SRAM bus turnaround and phase window | met with assumed figures | idle cycle at each turnaround and every pin in its I/O cell: 9.38 and 7.44 ns at the turnarounds, smallest window margin 1.27 ns (section 5) |
-| USB FIFO interface | met with assumed figures | I/O cell registers and input delays; smallest margin 0.36 ns (RXF# setup) over the eight builds (section 6) |
-| Shell regions filled at most 70% | not met in A | application LUTs fill the host region to 70.7 to 75.0% on the four seeds of variant A; variant B stays at 64.5 to 67.0%, because only shell flip-flops and block RAMs are held (known issue 1) |
-| Line coverage of 90% | met | 96.4% (2,228 of 2,311) of RTL lines in variant A and 96.3% (2,406 of 2,498) in variant B, forwarding units included, over the 16 short cases |
+| USB FIFO interface | met with assumed figures | I/O cell registers and input delays; smallest margin 0.87 ns (RXF# setup) over the eight builds (section 6) |
+| Shell regions filled at most 70% | not met in A | application LUTs fill the host region to 71.9 to 75.7% on the four seeds of variant A; variant B stays at 64.3 to 66.9%, because only shell flip-flops and block RAMs are held (known issue 1) |
+| Line coverage of 90% | met | 96.5% (2,243 of 2,324) of RTL lines in variant A and 96.3% (2,423 of 2,515) in variant B, forwarding units included, over the 20 short cases |
 | Smoke test on the synthesized netlist | met | smoke_short passes on the synth_ecp5 netlist of both variants |
 | Four-state Icarus run, no unknown control output after reset | met | both variants |
 | Bitstreams and multi-boot flash image | met, not tried on a device | both variants pack; `tools/multiboot.py` puts A behind a jump header at address 0 as the golden image and B at 8 MB as the primary, and `tools/check_flash.py` passes the image of the seed 1 builds (23 checks, next boot addresses included); `doc/boot.rst` |
 | Host readout tool | met | `tools/tsa_readout.py`, 15 tests in CI (section 3) |
-| MDIO at the top level | met | `tb/models/mdio_phy.sv` and the cases mdio_access, mdio_reset (a core reset in each frame phase of a read and a write) and mdio_turnaround (a write in the first cycle after a read), both variants (`runs/tests.md`, section 1.1) |
-| Double-tagged VLAN parsing (later requirement) | not built | frames with a second tag count as `not_ipv4` |
+| MDIO at the top level | met | `tb/models/mdio_phy.sv` and the cases mdio_access, mdio_reset (a core reset in each frame phase of a read and a write, and two in a high phase of mdc) and mdio_turnaround (a write in the first cycle after a read), both variants (`runs/tests.md`, section 1.1) |
 
 Synthesis (yosys `synth_ecp5 -nowidelut`) gives the cell counts below. The requirement's estimate of about 52,000 LUTs per variant is larger than what the RTL needs, and no logic was added to reach it.
 
 | Variant | LUT4 | CCU2C | DPR16X4 | FF | DP16KD |
 |---|---|---|---|---|---|
-| A | 26,976 | 4,273 | 390 | 36,158 | 138 |
-| B | 23,448 | 3,876 | 238 | 29,902 | 130 |
+| A | 26,998 | 4,276 | 390 | 36,168 | 138 |
+| B | 23,585 | 3,886 | 238 | 29,912 | 130 |
 
 The placement pictures of the seed 1 builds are `runs/pnr/placement_a.png` and `runs/pnr/placement_b.png`.
 
@@ -82,16 +86,18 @@ The placement pictures of the seed 1 builds are `runs/pnr/placement_a.png` and `
 
 Each item has its reason. A target missed here is not eased.
 
-1. Only the flip-flops and block RAMs of the shell are held in its regions, so application LUTs land in them and the fill of a region depends on the seed (70.7 to 75.0% of the host region's LUT sites on the four seeds of variant A, against the 70% limit; variant B passes). nextpnr-ecp5 admits one LSR net and one clock net per logic tile, and six attempts to hold the whole shell with its LUTs did not leave legalisation. Two more attempts kept the application out of the shell regions: with all its cells held out legalisation did not end, and with only its flip-flops and block RAMs held out the build legalised with about a fifth more wire and did not finish routing (`doc/floorplan.rst`, section 4). The placer's source gives the cause: the packer clusters each flip-flop with the LUT on its DI, the regions given by cell name split 380 of these clusters between two disjoint regions, and the legaliser circles on a cluster without a legal site. With one region per packed cluster and the application held out, the build legalises (under 20 s on variant A seed 2), but no build routed within 45 min (variant A seeds 1 and 2, variant B seed 1), so the whole-shell constraint is not used.
-2. The core clock keeps 2.2% to 14% over 90 MHz on the eight builds (92.0 MHz on variant A seed 3), and out of context the tracker array keeps only 0.2% to 1.9% over 120 MHz, so a later change can tip a seed over. A run can still stay in strict legalisation, which the time limit turns into a failure; the last four netlists legalised on every seed.
-3. The interface checks rest on assumed external figures (PHY, SRAM, USB bridge, board) and on nextpnr's timing model, which gives the global clock network no delay and a DELAYG a fixed 0.10 ns; the DELAYG step is an assumed 25 ps. Every assumed figure must be replaced by its data sheet or board value (`doc/io_budget.rst`, section 8).
+1. Only the flip-flops and block RAMs of the shell are held in its regions, so application LUTs land in them and the fill of a region depends on the seed (71.9 to 75.7% of the host region's LUT sites on the four seeds of variant A at 7b5f956, against the 70% limit; variant B passes). Nine attempts to hold the whole shell failed (`doc/floorplan.rst`, section 4). The placer's source gives the cause: the packer clusters each flip-flop with the LUT on its DI, regions given by cell name split 380 of these clusters between two disjoint regions, and the strict legaliser circles without end on a cluster that has no legal site. With one region per packed cluster and the application held out, the build legalises within minutes, but no build routed within 45 min (variant A seeds 1 and 2, variant B seed 1), because the application is too crowded outside the shell. The seed-dependent stalls of the flip-flop constraint alone are not explained by the split clusters, which that constraint does not have.
+2. The core clock keeps 3.0% to 17% over 90 MHz on the eight builds of 7b5f956 (92.7 MHz on variant A seed 3), and out of context the tracker array keeps only 0.2% to 1.9% over 120 MHz, so a later change can tip a seed over. A run can still stay in strict legalisation, which the time limit turns into a failure; the last five netlists legalised on every seed.
+3. The interface checks rest on assumed external figures (PHY, SRAM, USB bridge, board) and on nextpnr's timing model, which gives the global clock network no delay and a DELAYG a fixed 0.10 ns; the DELAYG step is an assumed 25 ps. Every assumed figure must be replaced by its data sheet or board value (`doc/io_budget.rst`, section 8). The RGMII hold margin of port 2 fell to 0.18 ns on variant A seed 4, whose routed clock insertion of that port is about 0.31 ns later than on the other builds.
 4. flow/check_hold.py does not credit the shared part of two fabric-routed clock paths, treats 133 logic outputs without an SDF arc as constants, matches no clock edges and does not check paths between two outputs of one PLL.
 5. fwd_line_rate_b stands for the clock pairing of +100 ppm against -100 ppm by receive offsets of +200 and -200 ppm against the nominal transmit clock, because the testbench cannot offset the reference.
-6. Several units are larger than their estimate: the host side measures about 5,700 LUTs against 2,500, the flow table 2,770 against 2,500 with its stash, a tracker about 500 against 400 and a hop lane about 700 against 600. Others are smaller, and the totals stay under the estimate.
-7. The master keeps an mdc high phase whole through a core reset, while the Specification, section 11.2, says that mdc is low during a core reset. mdio_reset resets the core twice in a high phase, and the PHY model fails a high phase shorter than the 160 ns of clause 22.
+6. Several units are larger than their estimate: the host side measures about 5,760 LUTs against 2,500, the flow table 2,770 against 2,500 with its stash, a tracker about 500 against 400 and a hop lane about 700 against 600. Others are smaller, and the totals stay under the estimate.
+7. A write cut by a core reset can still complete in a PHY with every bit that was not sent taken as 1, which can also change its PHY or register address (Interface document, section 5). The FPGA cannot prevent this, because the PHY is not reset with the core. mdio_reset aims its resets with a host-to-master lag of 250 ns measured on a quiet link, so a change of that lag moves the resets to other frame bits without a failing check. The MDIO cases read the start pulses at the master's ports, so they cannot run on the netlist, and the PHY model does not see a second driver of its own value in the last 50 ns before a rising edge of mdc.
 8. Counter reads lag their events by up to 149 core cycles (Interface document, section 6).
 9. The boot from the flash image and the fallback to variant A were not tried on a device. tools/check_flash.py decodes the jump, the CRCs and the next boot address of each image, but what the device does with them rests on the Trellis database and the sysCONFIG usage guide.
-10. The testbench runs at 70 to 85 device-us per second on a free core, so churn_3000 and swap_full_table take two to two and a half hours each, over the 90 minutes aimed at, and `make full` about three hours.
-11. Out of context, paths from and to a unit's ports are not timed, so the host's new counter select behind the parser's event ports is timed only in the full builds, where it passes.
-12. Double-tagged VLAN frames are not parsed yet; they count as `not_ipv4`.
+10. The testbench ran at 60 to 130 device-us per second in the runs of 7b5f956, depending on the load, so churn_3000 and swap_full_table take two to two and a half hours each, over the 90 minutes aimed at, and `make full` about three hours.
+11. Out of context, paths from and to a unit's ports are not timed, so the host's counter select behind the parser's event ports is timed only in the full builds, where it passes.
+12. The VLAN IDs do not enter the flow key, because two IDs would grow the key store, the stash and the parser key words by a quarter, beyond the growth of a tenth allowed for the change. Packets of one five-tuple under different tags share one flow index, so two customers that reuse a five-tuple under different outer tags are merged in the histograms, maxima and tracker lists (Specification, section 2.1). vlan_mixed pauses its line-rate stream for the guard time around its swap, and several cases leave frames without a tag where their size has no room for one (most of forwarding_same_flow, the 64-byte frames of fwd_line_rate_b).
 13. The abort of a frame whose first data word meets a receive FIFO that is still closed after a release of its domain is not exercised by any test. The FIFO opens 80 ns (ten RXC cycles) after the release and the first data word of a frame that starts in the first cycle is written 136 ns after it, so the abort can only follow a slower reset handshake. It takes the path of a word refused by a full FIFO, which the mac_port unit bench covers.
+14. Reading the RTL shows that a read burst of the USB bridge can still take bytes up to about the fifth usb_clk edge into a core reset, and those bytes are lost, while the Interface document, section 2, says that no byte is read. This was not simulated. The readout through a usb reset (Interface document, section 7) and TXE# low with a response pending at a usb release are not tested either.
+15. The planted-fault scripts of the unit benches (`tb/unit/host/mutants.sh`, `tb/unit/forward/mutants.sh`, `tb/unit/flow/mutants.sh`) are run by hand and not in CI, where only `tools/faults.py` plants faults.

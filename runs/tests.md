@@ -2,11 +2,11 @@
 
 ## 1 Short Cases
 
-The sixteen short cases of `tests/cases/` are run in both variants under Verilator 5.046 by CI and by `make full` with:
+The twenty short cases of `tests/cases/` are run in both variants under Verilator 5.046 by CI and by `make full` with:
 
     python3 tb/run.py --variant both --jobs 4 --misses tests/known_misses.txt
 
-All 32 runs passed against the reference model in `make full` on cd96cb0 and on 8a333d7, and in CI on a clean clone of every landing since, with no run in `tests/known_misses.txt`. From a732016 on, reset_rx failed in both variants and was listed there, and from f60e6c8 on it passes in both and the list has no entry (section 4). Each case simulates 1.1 to 2.1 ms of device time and takes 17 to 50 s on a free core. The checker compares every epoch's histograms and maxima per flow key and hop, the KEY records, the sorted tracker lists, every register and counter read, every MDIO read, the EPOCH_END flags and, in variant B, every forwarded frame byte for byte with its latency.
+All 40 runs passed against the reference model in `make full` on 7b5f956, release 1.1, with no run in `tests/known_misses.txt`, and in CI (`.ci/run`) on a clean clone of d3761e6, whose design is that of 7b5f956. The release 1.1 set adds vlan_mixed and vlan_malformed (VLAN tags), mdio_reset and mdio_turnaround (section 1.1), and the other cases now draw 0, 1 or 2 tags where their frames have room. The sixteen cases of release 1.0 passed in all 32 runs in `make full` on cd96cb0 and on 8a333d7. From a732016 on, reset_rx failed in both variants and was listed as a known miss, and from f60e6c8 on it passes in both and the list has no entry (section 4). Each case simulates 1.4 to 3.3 ms of device time and takes 13 to 40 s on a lightly loaded machine (14 to 340 s in `make full`, beside the eight builds). The checker compares every epoch's histograms and maxima per flow key and hop, the KEY records, the sorted tracker lists, every register and counter read, every MDIO read, the EPOCH_END flags and, in variant B, every forwarded frame byte for byte with its latency.
 
 Earlier runs on the way there failed, and each failure led to a fix that is in the history.
 
@@ -52,7 +52,29 @@ On the tree merged with main at d6fd721, 38 of the 40 CI runs passed (280 s with
 
 ## 2 Full-Length Runs
 
-### 2.1 Runs of cd96cb0 and 8a333d7
+### 2.1 Runs of 7b5f956, release 1.1
+
+The full-length cases were written and run by `make full` from a clean clone of 7b5f956 (`runs/release.md`), with the commands of section 2.2. The generator now draws VLAN tags: every frame of the four rate points carries two tags (outer TPID 0x88A8, 0x8100 or 0x9100 about equally, inner 0x8100), fwd_line_rate_b, flows_4096, churn_3000 and swap_full_table draw 0, 1 or 2 tags, and half of the 114-byte frames of overload_sustained carry one tag in place of their UDP length and checksum, because they have no room for more. Frame sizes, times and flow keys are those of release 1.0. The results are listed in the next table. The wall times were taken with the eight place and route builds and up to 20 jobs on 15 cores.
+
+| Case | Variant | Tags (none / one / two) | Checks | Result | Wall time |
+|---|---|---|---|---|---|
+| rate_256b_5hop | A | 0 / 0 / 10,864 | 889 | pass: overload_drop 0 | 624 s |
+| rate_448b_8hop | A | 0 / 0 / 6,408 | 889 | pass: overload_drop 0 | 610 s |
+| parity_256b_5hop | A | 0 / 0 / 10,880 | 505 | pass: overload_drop 0 | 569 s |
+| parity_448b_8hop | A | 0 / 0 / 6,424 | 505 | pass: overload_drop 0 | 583 s |
+| overload_sustained | A | 4,559 / 4,390 / 0 | 4,549 | pass: 8,949 offered, 3,915 binned, 5,034 overload_drop | 647 s |
+| overload_sustained | B | the same on ports 0 to 3 | 11,429 | pass: 4,476 offered, 3,657 binned, 819 overload_drop; 4,476 frames forwarded whole, 1,290 to 1,298 ns | 732 s |
+| fwd_line_rate_b | B | 1,103 / 563 / 218 | 4,285 | pass: 1,884 frames forwarded whole, 1,290 to 1,298 ns, 8 ns of variation | 599 s |
+| flows_4096 | A | 2,722 / 2,866 / 2,740 | 33,145 | pass | 3,902 s |
+| flows_4096 | B | the same on ports 0 to 3 | 25,101 | pass: 4,164 frames forwarded whole, 1,290 to 1,298 ns | 4,807 s |
+| churn_3000 | A | 6,094 / 6,199 / 6,163 | 72,489 | pass | 6,112 s |
+| churn_3000 | B | the same on ports 0 to 3 | 54,957 | pass: 9,228 frames forwarded whole, 1,290 to 1,298 ns | 7,426 s |
+| swap_full_table | A | 9,730 / 9,669 / 9,569 | 65,968 | pass | 5,970 s |
+| swap_full_table | B | the same on ports 0 to 3 | 62,181 | pass: 14,484 frames forwarded whole, 1,290 to 1,298 ns | 7,289 s |
+
+Every run matches the model exactly, with the checks of section 2.2. The overload, forwarding and check counts equal those of release 1.0 but for swap_full_table A, which makes one check fewer. The bank load of `tools/bank_load.py` over the same windows equals the table of section 2.2 to the last digit, 56.35% (80.51% of 63 M) at 256 bytes, 56.09% (80.13%) on the busier bank of parity_448b_8hop and 60.23% (86.05%) across the readout and clear of a full half in swap_full_table A.
+
+### 2.2 Runs of cd96cb0 and 8a333d7
 
 The full-length cases are written by `python3 -m model.gen <names> --out build/model/full` and run with the full clear span of 20 by `flow/full.sh`:
 
@@ -95,7 +117,7 @@ The bank load over the line-rate window (`tools/bank_load.py`, in 10 us bins of 
 
 The readout and clear of a full half add 4.2 points of bank occupancy in variant A and 6.3 in variant B over the 6 ms window, and the line-rate traffic of that window was still binned without a drop.
 
-### 2.2 Earlier Runs
+### 2.3 Earlier Runs
 
 The rate cases ran on 4b885da and the others on 9b632a3 with the commands of section 2.1 and six jobs, before the tracker and host changes and the registered forwarding input. The results are listed in the next table.
 
@@ -128,14 +150,14 @@ Earlier full-length runs, made on the RTL of 18c6711 before the slot schedule wi
 
 ## 3 Coverage, Netlist and Four-State Runs
 
-The commands of `flow/full.sh` and their results in the runs of cd96cb0 and 8a333d7 are listed in the next table. Both coverage figures count the 16 short cases.
+The commands of `flow/full.sh` and their results in the runs of 7b5f956, cd96cb0 and 8a333d7 are listed in the next table. The coverage figures of 7b5f956 count the 20 short cases and those of the earlier runs the 16 of their time.
 
-| Run | Command | cd96cb0 | 8a333d7 |
-|---|---|---|---|
-| Line coverage, variant A | `python3 tb/run.py --variant A --jobs 4 --coverage` | 96.4% (2,228 of 2,311 RTL lines) | 96.4% (2,232 of 2,315) |
-| Line coverage, variant B | `python3 tb/run.py --variant B --jobs 4 --coverage` | 96.3% (2,406 of 2,498), forwarding units included | 96.2% (2,408 of 2,502) |
-| Netlist smoke run | `python3 tb/run.py --variant both --netlist` | smoke_short passes on the synth_ecp5 netlist of A (608 s) and B (555 s) | A (622 s), B (2,885 s on a loaded machine) |
-| Four-state run | `python3 tb/run.py --variant both --icarus` | no unknown control output after reset, A (346 s) and B (304 s) | A (742 s), B (308 s) |
+| Run | Command | 7b5f956 | cd96cb0 | 8a333d7 |
+|---|---|---|---|---|
+| Line coverage, variant A | `python3 tb/run.py --variant A --jobs 4 --coverage` | 96.5% (2,243 of 2,324 RTL lines) | 96.4% (2,228 of 2,311 RTL lines) | 96.4% (2,232 of 2,315) |
+| Line coverage, variant B | `python3 tb/run.py --variant B --jobs 4 --coverage` | 96.3% (2,423 of 2,515), forwarding units included | 96.3% (2,406 of 2,498), forwarding units included | 96.2% (2,408 of 2,502) |
+| Netlist smoke run | `python3 tb/run.py --variant both --netlist` | smoke_short passes on the synth_ecp5 netlist of A (340 s) and B (355 s) | smoke_short passes on the synth_ecp5 netlist of A (608 s) and B (555 s) | A (622 s), B (2,885 s on a loaded machine) |
+| Four-state run | `python3 tb/run.py --variant both --icarus` | no unknown control output after reset, A (187 s) and B (144 s) | no unknown control output after reset, A (346 s) and B (304 s) | A (742 s), B (308 s) |
 
 On 4b885da the same commands gave 96.4% (2,226 of 2,309) and 96.2% (2,387 of 2,481), and both the netlist and the four-state runs passed.
 

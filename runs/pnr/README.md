@@ -2,33 +2,35 @@
 
 ## 1 Builds
 
-Both variants were synthesized and placed and routed at commit cd96cb0 by `make full`, run from a clean clone (`runs/release.md`), on four seeds each. Each build is
+Both variants were synthesized and placed and routed at commit 7b5f956, release 1.1, by `make full`, run from a clean clone (`runs/release.md`), on four seeds each. Each build is
 
     flow/pnr.sh <a|b> <seed>
 
-which runs `nextpnr-ecp5 --85k --package CABGA554 --speed 8 --placer static --seed N` with `constraints/tsa.lpf`, `flow/floorplan.py` before placement and `flow/dump_placement.py` after routing, and no allow-fail or allow-unconstrained option. The committed seed is 1. The time limit was raised to 5,400 s (`PNR_TIME_LIMIT`) for this run, because it shared the machine with the last 75 minutes of the run at 8a333d7; the longest build took 2,638 s. nextpnr stops without writing a routed design when a clock misses its target, so such a row would give only the failing clock. After routing, `flow/pnr.sh` runs five checks on the routed SDF and reports: `check_timing.py` (every clock against its target), `check_hold.py` (min-delay hold per clock root), `check_crossings.py` (every Gray pointer bus under 80% of its source period, every single-bit crossing and reset release under the faster period), `check_io_window.py` (RGMII receive windows per port, SRAM phase window and turnarounds, USB setup and hold, with the assumed figures of the I/O Timing Budget) and `check_fill.py` (every shell region at most 70% full). The table is written by `python3 tools/pnr_table.py`; each interface column gives the smallest margin, and fill gives the fullest region.
+which runs `nextpnr-ecp5 --85k --package CABGA554 --speed 8 --placer static --seed N` with `constraints/tsa.lpf`, `flow/floorplan.py` before placement and `flow/dump_placement.py` after routing, and no allow-fail or allow-unconstrained option. The committed seed is 1, and the time limit was the default of 3,600 s (`PNR_TIME_LIMIT`). nextpnr stops without writing a routed design when a clock misses its target, so such a row would give only the failing clock. After routing, `flow/pnr.sh` runs five checks on the routed SDF and reports: `check_timing.py` (every clock against its target), `check_hold.py` (min-delay hold per clock root), `check_crossings.py` (every Gray pointer bus under 80% of its source period, every single-bit crossing and reset release under the faster period), `check_io_window.py` (RGMII receive windows per port, SRAM phase window and turnarounds, USB setup and hold, with the assumed figures of the I/O Timing Budget) and `check_fill.py` (every shell region at most 70% full). The table is written by `python3 tools/pnr_table.py`; each interface column gives the smallest margin, and fill gives the fullest region.
+
+The shell floorplan is that of release 1.0. `git diff 4503d7b 7b5f956 -- flow/regions.py constraints/tsa.lpf` prints nothing, and the only change to `flow/floorplan.py` is the comment that gives the cause of the whole-shell stall (section 3).
 
 The results per seed are listed in the next table, in MHz for the clocks and in ns for the margins. The single-bit column counts the crossings that passed besides the mdio pin, which is left to the I/O budget.
 
 | Build | core MHz | tx MHz | usb MHz | rx MHz, worst | hold, ns | Gray buses / worst ns | single-bit | RGMII, ns | SRAM, ns | turnaround, ns | USB, ns | fill | seconds | result |
 |---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|
-| A seed 1 | 96.8 | 195.4 | 112.4 | 173.2 | 0.359 | 20 / 2.04 | 100 | 0.45 | 1.27 | 7.44 | 0.36 | 75.0% | 2181 | 1 failed |
-| A seed 2 | 96.7 | 188.2 | 114.2 | 171.2 | 0.263 | 20 / 2.11 | 100 | 0.45 | 1.27 | 7.44 | 0.45 | 74.1% | 2404 | 1 failed |
-| A seed 3 | 92.0 | 206.4 | 124.2 | 153.9 | 0.317 | 20 / 2.16 | 100 | 0.45 | 1.27 | 7.44 | 0.79 | 70.7% | 2312 | 1 failed |
-| A seed 4 | 95.9 | 204.0 | 128.4 | 161.3 | 0.263 | 20 / 2.05 | 100 | 0.50 | 1.27 | 7.44 | 1.57 | 71.9% | 2638 | 1 failed |
-| B seed 1 | 94.5 | 133.5 | 110.1 | 159.5 | 0.359 | 36 / 2.15 | 136 | 0.50 | 1.27 | 7.44 | 1.07 | 64.5% | 1476 | pass |
-| B seed 2 | 102.7 | 142.2 | 124.2 | 151.3 | 0.359 | 36 / 2.21 | 136 | 0.45 | 1.27 | 7.44 | 1.13 | 66.9% | 1518 | pass |
-| B seed 3 | 102.4 | 137.1 | 112.3 | 148.1 | 0.359 | 36 / 1.89 | 136 | 0.32 | 1.27 | 7.44 | 0.72 | 65.1% | 1545 | pass |
-| B seed 4 | 103.0 | 140.1 | 130.8 | 154.7 | 0.358 | 36 / 2.31 | 136 | 0.45 | 1.27 | 7.44 | 1.50 | 67.0% | 1595 | pass |
+| A seed 1 | 96.3 | 184.0 | 125.3 | 168.1 | 0.317 | 20 / 2.17 | 100 | 0.32 | 1.27 | 7.44 | 1.00 | 72.8% | 1422 | 1 failed |
+| A seed 2 | 101.7 | 201.0 | 137.9 | 166.6 | 0.359 | 20 / 1.85 | 100 | 0.50 | 1.27 | 7.44 | 1.49 | 75.1% | 1084 | 1 failed |
+| A seed 3 | 92.7 | 184.7 | 126.5 | 161.0 | 0.359 | 20 / 2.27 | 100 | 0.32 | 1.27 | 7.44 | 1.24 | 71.9% | 1157 | 1 failed |
+| A seed 4 | 95.0 | 204.4 | 121.2 | 171.6 | 0.359 | 20 / 1.71 | 100 | 0.18 | 1.27 | 7.44 | 0.87 | 75.7% | 1106 | 1 failed |
+| B seed 1 | 98.6 | 135.5 | 123.4 | 153.8 | 0.359 | 36 / 1.74 | 136 | 0.50 | 1.27 | 7.44 | 1.45 | 66.9% | 674 | pass |
+| B seed 2 | 100.9 | 135.7 | 127.7 | 154.2 | 0.359 | 36 / 2.21 | 136 | 0.50 | 1.27 | 7.44 | 1.62 | 65.3% | 756 | pass |
+| B seed 3 | 98.0 | 133.2 | 121.7 | 155.8 | 0.359 | 36 / 2.36 | 136 | 0.50 | 1.27 | 7.44 | 1.57 | 64.3% | 735 | pass |
+| B seed 4 | 105.2 | 132.2 | 126.9 | 150.0 | 0.359 | 36 / 2.09 | 136 | 0.45 | 1.27 | 7.44 | 1.85 | 65.5% | 766 | pass |
 
-Every clock meets its target on all eight builds, hold is positive everywhere, and every crossing and interface margin passes. The only failing check is region fill in variant A: application LUTs fill the host region to 70.7 to 75.0% of its LUT sites (Floorplan, section 4). Variant B passes every check on every seed.
+Every clock meets its target on all eight builds, hold is positive everywhere, and every crossing and interface margin passes. clk_core runs from 92.7 to 101.7 MHz in A and from 98.0 to 105.2 MHz in B, against 92.0 to 96.8 and 94.5 to 103.0 MHz at release 1.0. The only failing check is region fill in variant A: application LUTs fill the host region to 71.9 to 75.7% of its LUT sites (Floorplan, section 4). Variant B passes every check on every seed. The seconds column is each build's own time; the eight builds ran side by side with the long simulations of `make full`.
 
 The utilization of the seed 1 builds, as nextpnr reports it, is given in the next table.
 
 | Variant | TRELLIS_COMB | TRELLIS_FF | TRELLIS_RAMW | DP16KD | IOLOGIC + SIOLOGIC | EHXPLLL |
 |---|---|---|---|---|---|---|
-| A | 40,381 of 83,640 (48%) | 35,871 (42%) | 390 | 138 of 208 (66%) | 133 + 86 | 2 |
-| B | 34,935 of 83,640 (41%) | 29,615 (35%) | 238 | 130 of 208 (62%) | 133 + 86 | 2 |
+| A | 40,413 of 83,640 (48%) | 35,881 (42%) | 390 | 138 of 208 (66%) | 133 + 86 | 2 |
+| B | 35,100 of 83,640 (41%) | 29,625 (35%) | 238 | 130 of 208 (62%) | 133 + 86 | 2 |
 
 The placement of each seed 1 build is drawn in `placement_a.png` and `placement_b.png` by `tools/placement_png.py`. Orange is the receive MACs, red the host side, grey the SRAM controllers and pins, purple the update engines, green the flow table, dark orange the trackers, light and dark blue the parsers and hop lanes, and pink the forwarding units of variant B.
 
@@ -42,7 +44,22 @@ The seed 1 bitstreams were packed with USERCODE and boot address into the dual-b
     ok   primary next boot address 0x000000 is 0x000000
     23 passed, 0 failed
 
-### 1.1 Builds of 027678a and 8a333d7
+### 1.1 Builds of cd96cb0, release 1.0
+
+The builds of release 1.0 were made by `make full` from a clean clone of cd96cb0 with the time limit raised to 5,400 s. Their results are listed in the next table.
+
+| Build | core MHz | tx MHz | usb MHz | rx MHz, worst | hold, ns | Gray buses / worst ns | single-bit | RGMII, ns | SRAM, ns | turnaround, ns | USB, ns | fill | seconds | result |
+|---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|
+| A seed 1 | 96.8 | 195.4 | 112.4 | 173.2 | 0.359 | 20 / 2.04 | 100 | 0.45 | 1.27 | 7.44 | 0.36 | 75.0% | 2181 | 1 failed |
+| A seed 2 | 96.7 | 188.2 | 114.2 | 171.2 | 0.263 | 20 / 2.11 | 100 | 0.45 | 1.27 | 7.44 | 0.45 | 74.1% | 2404 | 1 failed |
+| A seed 3 | 92.0 | 206.4 | 124.2 | 153.9 | 0.317 | 20 / 2.16 | 100 | 0.45 | 1.27 | 7.44 | 0.79 | 70.7% | 2312 | 1 failed |
+| A seed 4 | 95.9 | 204.0 | 128.4 | 161.3 | 0.263 | 20 / 2.05 | 100 | 0.50 | 1.27 | 7.44 | 1.57 | 71.9% | 2638 | 1 failed |
+| B seed 1 | 94.5 | 133.5 | 110.1 | 159.5 | 0.359 | 36 / 2.15 | 136 | 0.50 | 1.27 | 7.44 | 1.07 | 64.5% | 1476 | pass |
+| B seed 2 | 102.7 | 142.2 | 124.2 | 151.3 | 0.359 | 36 / 2.21 | 136 | 0.45 | 1.27 | 7.44 | 1.13 | 66.9% | 1518 | pass |
+| B seed 3 | 102.4 | 137.1 | 112.3 | 148.1 | 0.359 | 36 / 1.89 | 136 | 0.32 | 1.27 | 7.44 | 0.72 | 65.1% | 1545 | pass |
+| B seed 4 | 103.0 | 140.1 | 130.8 | 154.7 | 0.358 | 36 / 2.31 | 136 | 0.45 | 1.27 | 7.44 | 1.50 | 67.0% | 1595 | pass |
+
+### 1.2 Builds of 027678a and 8a333d7
 
 The round before the tracker and host changes was run on commit 027678a with `RUN_SUFFIX=_r6 PNR_TIME_LIMIT=2700 flow/pnr.sh <a|b> <seed>`. Its results are listed in the next table. `make full` at 8a333d7, whose netlists are byte-identical to those of 027678a, reproduced every figure of the table; only the run times differ (1,885 to 2,798 s on a loaded machine).
 
