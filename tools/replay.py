@@ -1,0 +1,131 @@
+#!/usr/bin/env python3
+# ============================================================================
+# replay.py : full-size readout streams paced at device rate
+# ============================================================================
+
+import argparse
+import random
+import sys
+import time
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
+
+from model.reference import (  # noqa: E402
+    BanksRecord, CountersRecord, EpochBegin, EpochEnd, KeyRecord, TrackerRecord, encode_record)
+from model.report import write_report  # noqa: E402
+from tools.tsa_readout import decode  # noqa: E402
+
+FLOWS = 4096
+HOPS = 8
+GROUPS = 16
+COUNTERS = 144
+
+# ============================================================================
+# Readout encoder
+# ============================================================================
+
+
+def epoch_records(epoch, flows, rng, trackers_first=True):
+    """Records of one whole readout, TRACKER ahead of KEY/BANKS by default."""
+    keys = [KeyRecord(flow, rng.randbytes(13)) for flow in range(flows)]
+    banks = []
+    for flow in range(flows):
+        for hop in range(HOPS):
+            words = [rng.randrange(1 << rng.randrange(1, 20)) for _ in range(32)]
+            banks.append(BanksRecord(flow, hop, tuple(words)))
+    trackers = []
+    for group in range(GROUPS):
+        entries = tuple((rng.randrange(1 << 32) << 40) | (rng.randrange(flows) << 27) | rng.randrange(1 << 27)
+                        for _ in range(64))
+        trackers.append(TrackerRecord(group, entries))
+    counters = CountersRecord(tuple(rng.randrange(1 << 20) for _ in range(COUNTERS)))
+
+    begin = EpochBegin(epoch, epoch & 1, flows)
+    body = trackers + keys + banks if trackers_first else keys + banks + trackers
+    return [begin] + body + [counters, EpochEnd(epoch, 0)]
+
+
+def encode_epochs(count, flows, seed, trackers_first=True):
+    rng = random.Random(seed)
+    return b"".join(b"".join(encode_record(record) for record in epoch_records(epoch, flows, rng, trackers_first))
+                    for epoch in range(count))
+
+
+# ============================================================================
+# Paced stand-in transport
+# ============================================================================
+
+class PacedTransport:
+    """Transport of the host API that hands out a stream at a fixed device rate.
+
+    Device time moves only inside read(), so the host's decoding and file
+    writing are charged to it as backlog rather than as device time."""
+
+    def __init__(self, stream, rate):
+        self.stream = stream
+        self.rate = rate
+        self.offset = 0
+        self.now = 0.0
+        self.started = time.monotonic()
+        self.backlog_max = 0
+        self.written = bytearray()
+
+    def device_time(self):
+        return self.now
+
+    def produced(self):
+        return min(len(self.stream), int(self.now * self.rate))
+
+    def write(self, data):
+        self.written += data
+
+    def read(self, limit, timeout):
+        # Device time follows wall time, so a slow host lets bytes pile up.
+        self.now = max(self.now, time.monotonic() - self.started)
+        if self.offset >= len(self.stream):
+            self.now += timeout
+            return b""
+        if self.produced() <= self.offset:
+            wait = (self.offset + 1) / self.rate - self.now
+            if wait > timeout:
+                self.now += timeout
+                return b""
+            time.sleep(max(0.0, wait))
+            self.now = max(self.now + wait, time.monotonic() - self.started)
+        self.backlog_max = max(self.backlog_max, self.produced() - self.offset)
+        end = min(self.produced(), self.offset + limit)
+        chunk = self.stream[self.offset:end]
+        self.offset = end
+        return chunk
+
+    def close(self):
+        pass
+
+
+# ============================================================================
+# Expected files
+# ============================================================================
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="Encode full-size readouts and write the files the model expects.")
+    parser.add_argument("--epochs", type=int, default=10)
+    parser.add_argument("--flows", type=int, default=FLOWS)
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args(argv)
+
+    started = time.monotonic()
+    stream = encode_epochs(args.epochs, args.flows, args.seed)
+    folder = Path(args.out)
+    folder.mkdir(parents=True, exist_ok=True)
+    (folder / "stream.bin").write_bytes(stream)
+    _, epochs = decode(stream, None)
+    write_report(folder / "expected", epochs)
+    print(f"{args.epochs} epochs of {args.flows} flows, {len(stream)} bytes, "
+          f"{len(stream) / args.epochs:.0f} per epoch, expected files in {time.monotonic() - started:.1f} s")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
