@@ -122,6 +122,12 @@ def main(argv=None):
     (folder / "stream.bin").write_bytes(stream)
     _, epochs = decode(stream, None)
     write_report(folder / "expected", epochs)
+    broken = [epoch for epoch in epochs if epoch["errors"] or epoch["incomplete"]]
+    for epoch in broken:
+        print(f"replay: epoch {epoch['epoch']}: {'; '.join(epoch['errors']) or 'incomplete'}", file=sys.stderr)
+    if len(epochs) != args.epochs or broken:
+        print(f"replay: the model decoded {len(epochs)} epochs, {len(broken)} with errors", file=sys.stderr)
+        return 1
     print(f"{args.epochs} epochs of {args.flows} flows, {len(stream)} bytes, "
           f"{len(stream) / args.epochs:.0f} per epoch, expected files in {time.monotonic() - started:.1f} s")
     return 0
