@@ -112,11 +112,13 @@ def main(argv=None):
     parser.add_argument("--epochs", type=int, default=10)
     parser.add_argument("--flows", type=int, default=FLOWS)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--order", choices=["trackers-first", "banks-first"], default="trackers-first",
+                        help="readout order of the encoded epochs")
     parser.add_argument("--out", required=True)
     args = parser.parse_args(argv)
 
     started = time.monotonic()
-    stream = encode_epochs(args.epochs, args.flows, args.seed)
+    stream = encode_epochs(args.epochs, args.flows, args.seed, args.order == "trackers-first")
     folder = Path(args.out)
     folder.mkdir(parents=True, exist_ok=True)
     (folder / "stream.bin").write_bytes(stream)
