@@ -13,7 +13,7 @@ RTL_FILES := $(shell sed -e 's/\#.*//' flow/files.f)
 PRIMITIVES := tb/models/ehxplll.sv tb/models/iddrx1f.sv tb/models/oddrx1f.sv tb/models/io_reg.sv tb/models/bb.sv
 
 .PHONY: ci lint test-model test-tb test-unit synth pack constraints faults hold-plant \
-        fault-check-rtl fault-check-constraints model full pnr ooc
+        fault-check-rtl fault-check-constraints model full pnr ooc replay
 
 # ================================================================ CI
 ci: constraints lint test-model
@@ -34,6 +34,9 @@ lint:
 # ---------------------------------------------------------------- tests
 test-model:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/model
+
+replay:
+	$(PYTHON) tools/replay.py --epochs 10 --flows 4096 --out build/replay
 
 test-tb:
 	$(PYTHON) tb/run.py --variant both --jobs $(JOBS) --misses tests/known_misses.txt
