@@ -4,6 +4,7 @@
 
 import csv
 import math
+from fractions import Fraction
 import sys
 from pathlib import Path
 
@@ -48,7 +49,8 @@ def percentile_bin(bins, fraction):
     total = sum(bins)
     if total == 0:
         return None
-    sample = max(1, math.ceil(fraction * total))
+    # Exact arithmetic, because bins reach 2^36 and 0.99 N in floats can round up past an integer.
+    sample = max(1, math.ceil(Fraction(str(fraction)) * total))
     seen = 0
     for index, count in enumerate(bins):
         seen += count
