@@ -26,8 +26,8 @@ COUNTERS = 144
 # ============================================================================
 
 
-def epoch_records(epoch, flows, rng, trackers_first=True):
-    """Records of one whole readout, TRACKER ahead of KEY/BANKS by default."""
+def epoch_records(epoch, flows, rng, trackers_first=False):
+    """Records of one whole readout in the order of Specification 7.4, or TRACKER first."""
     keys = [KeyRecord(flow, rng.randbytes(13)) for flow in range(flows)]
     banks = []
     for flow in range(flows):
@@ -46,7 +46,7 @@ def epoch_records(epoch, flows, rng, trackers_first=True):
     return [begin] + body + [counters, EpochEnd(epoch, 0)]
 
 
-def encode_epochs(count, flows, seed, trackers_first=True):
+def encode_epochs(count, flows, seed, trackers_first=False):
     rng = random.Random(seed)
     return b"".join(b"".join(encode_record(record) for record in epoch_records(epoch, flows, rng, trackers_first))
                     for epoch in range(count))
@@ -112,7 +112,7 @@ def main(argv=None):
     parser.add_argument("--epochs", type=int, default=10)
     parser.add_argument("--flows", type=int, default=FLOWS)
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--order", choices=["trackers-first", "banks-first"], default="trackers-first",
+    parser.add_argument("--order", choices=["trackers-first", "banks-first"], default="banks-first",
                         help="readout order of the encoded epochs")
     parser.add_argument("--out", required=True)
     args = parser.parse_args(argv)
