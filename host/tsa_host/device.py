@@ -1,0 +1,210 @@
+# ============================================================================
+# device.py : realignment, register commands and MDIO
+# ============================================================================
+
+import struct
+from collections import deque
+
+from . import registers as reg
+from .records import Parser, ReadData, StreamError, WriteAck
+from .transport import LinkClosed
+
+USAGE = 2
+NO_DEVICE = 3
+WRONG_ID = 4
+LOST_ANSWER = 5
+MDIO_STUCK = 6
+WRITE_IGNORED = 7
+LINK_CLOSED = 8
+INCOMPLETE = 9
+GAP = 10
+CORE_RESET = 11
+BEHIND = 12
+CUT = 13
+NO_READOUT = 14
+
+REALIGN_TIMEOUT = 0.5
+MDIO_TIMEOUT = 2e-3
+MDIO_BUSY = 1 << 31
+MDIO_READ = 1 << 26
+CHUNK = 65536
+
+
+class HostError(Exception):
+    def __init__(self, message, status):
+        super().__init__(message)
+        self.status = status
+
+
+class Device:
+    def __init__(self, transport, timeout=0.25, sink=None):
+        self.transport = transport
+        self.timeout = timeout
+        self.sink = sink
+        self.parser = None
+        self.responses = deque()
+        self.variant = None
+        self.realignments = 0
+        self.lost_step = None
+        self.raw = None
+        self.aligned = False
+
+    # ------------------------------------------------------------------------
+    # Stream
+    # ------------------------------------------------------------------------
+
+    def now(self):
+        return self.transport.device_time()
+
+    def pump(self, timeout):
+        """Read once, waiting at most `timeout` of device time; False on time-out."""
+        data = self.transport.read(CHUNK, max(timeout, 0.0))
+        if data:
+            self._keep(data)
+            self._take(data)
+        return bool(data)
+
+    def _keep(self, data):
+        if self.raw is not None and self.aligned:
+            self.raw.write(data)
+
+    def _take(self, data):
+        if self.parser is None:
+            return
+        self.parser.feed(data)
+        try:
+            records = self.parser.records()
+        except StreamError as error:
+            records = []
+            self.lost_step = str(error)
+        for offset, record in records:
+            if isinstance(record, (ReadData, WriteAck)):
+                self.responses.append(record)
+            elif self.sink is not None:
+                self.sink.record(offset, record)
+        if self.lost_step is not None:
+            reason, self.lost_step = self.lost_step, None
+            self.realign(f"stream out of step: {reason}")
+
+    def realign(self, reason=None):
+        """Read ID and drop every byte up to and including its READ_DATA."""
+        if reason is not None and self.sink is not None:
+            self.sink.cut(reason)
+        counted = 0
+        if self.parser is not None:
+            counted = self.parser.offset + self.parser.pending()
+        self.parser = None
+        self.responses.clear()
+        self.realignments += 1
+        self.transport.write(struct.pack(">BH", 0x52, reg.ID))
+
+        markers = [bytes((0xA1,)) + struct.pack(">HI", reg.ID, reg.ID_VALUE | variant) for variant in (0, 1)]
+        raw = bytearray()
+        deadline = self.now() + REALIGN_TIMEOUT
+        while True:
+            found = [(raw.find(marker), variant) for variant, marker in enumerate(markers)]
+            found = [(index, variant) for index, variant in found if index >= 0]
+            if found:
+                index, variant = min(found)
+                break
+            left = deadline - self.now()
+            data = self.transport.read(CHUNK, left) if left > 0 else b""
+            if not data:
+                answer = raw.rfind(bytes((0xA1, 0x00, 0x00)))
+                if 0 <= answer <= len(raw) - 7:
+                    value = struct.unpack(">I", raw[answer + 3:answer + 7])[0]
+                    raise HostError(f"device ID 0x{value:08X} is not 0x{reg.ID_VALUE:08X} or "
+                                    f"0x{reg.ID_VALUE | 1:08X}", WRONG_ID)
+                raise HostError(f"no READ_DATA for ID within {REALIGN_TIMEOUT} s", LOST_ANSWER)
+            self._keep(data)
+            raw += data
+
+        end = index + 7
+        if not self.aligned:
+            self.aligned = True
+            self._keep(raw[end:])
+        if self.variant is not None and variant != self.variant:
+            raise HostError(f"device variant changed from {'AB'[self.variant]} to {'AB'[variant]}", WRONG_ID)
+        self.variant = variant
+        self.parser = Parser(counted + end if reason is not None else 0)
+        self._take(bytes(raw[end:]))
+        return variant
+
+    # ------------------------------------------------------------------------
+    # Register commands
+    # ------------------------------------------------------------------------
+
+    def _answer(self, kind, addr, command):
+        generation = self.realignments
+        deadline = self.now() + self.timeout
+        while not self.responses:
+            if self.realignments != generation:
+                generation = self.realignments
+                self.transport.write(command)
+                deadline = self.now() + self.timeout
+            left = deadline - self.now()
+            if left <= 0 or not self.pump(left):
+                if self.responses:
+                    break
+                label = "READ_DATA" if kind is ReadData else "WRITE_ACK"
+                raise HostError(f"no {label} for 0x{addr:04X} ({reg.name(addr)}) within {self.timeout} s",
+                                LOST_ANSWER)
+        answer = self.responses.popleft()
+        if not isinstance(answer, kind) or answer.addr != addr:
+            raise HostError(f"answer {type(answer).__name__} for 0x{answer.addr:04X} to a command on "
+                            f"0x{addr:04X} ({reg.name(addr)})", LOST_ANSWER)
+        return answer
+
+    def read(self, addr):
+        command = struct.pack(">BH", 0x52, addr)
+        self.transport.write(command)
+        return self._answer(ReadData, addr, command).data
+
+    def write(self, addr, value):
+        command = struct.pack(">BHI", 0x57, addr, value & 0xFFFFFFFF)
+        self.transport.write(command)
+        self._answer(WriteAck, addr, command)
+
+    def write_checked(self, addr, value):
+        self.write(addr, value)
+        readback = self.read(addr)
+        if readback != value:
+            raise HostError(f"register 0x{addr:04X} ({reg.name(addr)}) reads 0x{readback:08X} after a write "
+                            f"of 0x{value:08X} (read-only or out of range, the write was ignored)",
+                            WRITE_IGNORED)
+
+    # ------------------------------------------------------------------------
+    # MDIO
+    # ------------------------------------------------------------------------
+
+    def _mdio_idle(self):
+        deadline = self.now() + MDIO_TIMEOUT
+        polls = 0
+        while True:
+            value = self.read(reg.MDIO)
+            polls += 1
+            if not value & MDIO_BUSY:
+                return value
+            if polls >= 3 and self.now() > deadline:
+                raise HostError(f"MDIO busy did not fall within {MDIO_TIMEOUT * 1e3:g} ms", MDIO_STUCK)
+
+    def _mdio(self, command):
+        self._mdio_idle()
+        self.write(reg.MDIO, command)
+        return self._mdio_idle()
+
+    def phy_read(self, phy, register):
+        return self._mdio(MDIO_READ | (phy & 0x1F) << 21 | (register & 0x1F) << 16) & 0xFFFF
+
+    def phy_write(self, phy, register, value):
+        self._mdio((phy & 0x1F) << 21 | (register & 0x1F) << 16 | (value & 0xFFFF))
+
+    def close(self):
+        self.transport.close()
+
+
+def closed_error(error):
+    return HostError(f"the link closed ({error})" if str(error) else "the link closed", LINK_CLOSED)
+
+
+__all__ = ["Device", "HostError", "LinkClosed", "closed_error"]
