@@ -19,6 +19,9 @@ APPLICATION = "application"
 LOGIC_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD")
 CLUSTERS = os.environ.get("FLOORPLAN_CLUSTERS", "whole")
 CHECK_ONLY = os.environ.get("FLOORPLAN_CHECK_ONLY", "0") == "1"
+# Shell regions named here stay open to the application, which otherwise is
+# held in the complement of every shell region.
+OPEN = set(os.environ.get("FLOORPLAN_OPEN", "").split())
 
 
 def region_of(x, y):
@@ -38,6 +41,10 @@ def param(cell, key, default=""):
 
 
 # ---------------------------------------------------------------- device
+unknown = OPEN - {name for name, *_ in REGIONS}
+if unknown:
+    sys.exit(f"floorplan: FLOORPLAN_OPEN names no region {' '.join(sorted(unknown))}")
+
 tiles = {name: set() for name, *_ in REGIONS}
 tiles[APPLICATION] = set()
 sites = defaultdict(Counter)
@@ -51,7 +58,11 @@ for bel in ctx.getBels():
     sites[region][kind] += 1
     if kind == "TRELLIS_FF":
         tiles[region].add((location.x, location.y))
-    if region == APPLICATION:
+    if region in OPEN:
+        sites[APPLICATION][kind] += 1
+        if kind == "TRELLIS_FF":
+            tiles[APPLICATION].add((location.x, location.y))
+    if region == APPLICATION or region in OPEN:
         outside.append(bel)
 
 # ---------------------------------------------------------------- owners
@@ -177,7 +188,7 @@ for root, names in members.items():
 
 print(f"floorplan: {len(unnamed)} unnamed cells given the owner of their cluster or nets")
 print(f"floorplan: {len(members)} clusters, {sum(split.values())} with cells of more than one owner, "
-      f"constrained by {CLUSTERS}")
+      f"constrained by {CLUSTERS}, open to the application: {' '.join(sorted(OPEN)) or 'none'}")
 for (kind, owners), count in sorted(split.items()):
     print(f"floorplan: split {kind:5s} {owners:28s} {count:4d}  {' '.join(examples[(kind, owners)])}")
 moved = Counter((owner[name], region) for name, region in region_of_cell.items() if owner[name] != region)
