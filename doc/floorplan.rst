@@ -331,3 +331,46 @@ router's congestion was not mapped, so which area overflowed first is not
 known. Holding the application out only of host and the MAC regions, where
 the fill limit binds, and letting it into sram_a and sram_b would return
 those tiles to it. That attempt has not been run.
+
+4.5 Whole Shell with the SRAM Regions Open
+------------------------------------------
+
+The attempt of section 4.4 is repeated with sram_a and sram_b open to the
+application. Every packed cluster of the shell keeps one region as before,
+and the application is held out of host, mac_left and mac_right only. The
+script is selected by ``FLOORPLAN=flow/floorplan_shell.py`` with
+``FLOORPLAN_OPEN="sram_a sram_b"``, and without FLOORPLAN_OPEN it gives the
+constraint of section 4.4. The committed constraint is still
+flow/floorplan.py.
+
+The demand that the script reports for variant A on the netlist of 5f54e55
+is given in the next table. The application row counts the sites of the
+open regions too.
+
+===========  ===============  ==========  ====  ==============
+Region       LUTs             Flip-flops  Sets  Least tiles
+===========  ===============  ==========  ====  ==============
+mac_left     2,064, 45.1%     36.5%       78    253 of 572
+mac_right    2,108, 46.1%     34.4%       82    247 of 572
+sram_a       36, 0.4%         4.9%        3     55 of 1,090
+sram_b       36, 1.1%         13.4%       3     55 of 403
+host         5,600, 57.9%     40.5%       161   581 of 1,209
+application  25,256, 39.0%    33.3%       319   2,915 of 8,102
+===========  ===============  ==========  ====  ==============
+
+Both seed 1 builds left strict legalisation within 5 min of the start, as
+listed in the next table. The wire after legalising lies between that of
+the committed floorplan and that of section 4.4.
+
+=======================  ============  ==========  ==========================
+Build                    Strict        Wire after  Wire in annealing
+                         legalisation  legalising  (iteration)
+=======================  ============  ==========  ==========================
+A seed 1, SRAM open      under 5 min   458,572     397,420 (10)
+B seed 1, SRAM open      under 5 min   396,927     331,106 (15)
+=======================  ============  ==========  ==========================
+
+Routing had not ended when this section was written, so no routed figure,
+check or fill after routing exists for this attempt yet, and the other
+six builds were not started. The cut of the SRAM regions to the I/O band
+and the controllers was not run.

@@ -86,7 +86,7 @@ The placement pictures of the seed 1 builds are `runs/pnr/placement_a.png` and `
 
 Each item has its reason. A target missed here is not eased.
 
-1. Only the flip-flops and block RAMs of the shell are held in its regions, so application LUTs land in them and the fill of a region depends on the seed (71.9 to 75.7% of the host region's LUT sites on the four seeds of variant A at 7b5f956, against the 70% limit; variant B passes). Nine attempts to hold the whole shell failed (`doc/floorplan.rst`, section 4). The placer's source gives the cause: the packer clusters each flip-flop with the LUT on its DI, regions given by cell name split 380 of these clusters between two disjoint regions, and the strict legaliser circles without end on a cluster that has no legal site. With one region per packed cluster and the application held out, the build legalises within minutes, but no build routed within 45 min (variant A seeds 1 and 2, variant B seed 1), because the application is too crowded outside the shell. The seed-dependent stalls of the flip-flop constraint alone are not explained by the split clusters, which that constraint does not have.
+1. Only the flip-flops and block RAMs of the shell are held in its regions, so application LUTs land in them and the fill of a region depends on the seed (71.9 to 75.7% of the host region's LUT sites on the four seeds of variant A at 7b5f956, against the 70% limit; variant B passes). Nine attempts to hold the whole shell failed (`doc/floorplan.rst`, section 4). The placer's source gives the cause: the packer clusters each flip-flop with the LUT on its DI, regions given by cell name split 380 of these clusters between two disjoint regions, and the strict legaliser circles without end on a cluster that has no legal site. With one region per packed cluster and the application held out, the build legalises within minutes, but no build routed within 45 min (variant A seeds 1 and 2, variant B seed 1), because the application is too crowded outside the shell. The seed-dependent stalls of the flip-flop constraint alone are not explained by the split clusters, which that constraint does not have. The attempt with sram_a and sram_b open to the application (`FLOORPLAN_OPEN`, run record section 3.1) legalised variant A and B seed 1 within 5 min with less wire than the attempt with them closed; its routing had not ended when it was recorded, so its outcome is open.
 2. The core clock keeps 3.0% to 17% over 90 MHz on the eight builds of 7b5f956 (92.7 MHz on variant A seed 3), and out of context the tracker array keeps only 0.2% to 1.9% over 120 MHz, so a later change can tip a seed over. A run can still stay in strict legalisation, which the time limit turns into a failure; the last five netlists legalised on every seed.
 3. The interface checks rest on assumed external figures (PHY, SRAM, USB bridge, board) and on nextpnr's timing model, which gives the global clock network no delay and a DELAYG a fixed 0.10 ns; the DELAYG step is an assumed 25 ps. Every assumed figure must be replaced by its data sheet or board value (`doc/io_budget.rst`, section 8). The RGMII hold margin of port 2 fell to 0.18 ns on variant A seed 4, whose routed clock insertion of that port is about 0.31 ns later than on the other builds.
 4. flow/check_hold.py does not credit the shared part of two fabric-routed clock paths, treats 133 logic outputs without an SDF arc as constants, matches no clock edges and does not check paths between two outputs of one PLL.

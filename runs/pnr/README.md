@@ -163,6 +163,32 @@ The region report of the script was seen to fail once: with the host rectangle c
 
 No build by cluster routed, so timing, hold, the crossings, the I/O windows and the fill after routing were not checked for it, and A seeds 3 and 4 and B seeds 2 to 4 were not run. The legalisation of A seed 1 was not timed on its own, and the times given come from polling the logs every 10 s. The router's congestion was not mapped. The least tile count of the report is a lower bound and not what the greedy legaliser reaches. The script rebuilds the packer's clusters from the nets (carry and RAM ports, and DI driven by a LUT), because the Python interface of nextpnr does not expose them; that this matches the packer is shown only by the legalisation that followed. The owner of a cell without hierarchy in its name is a vote of its cluster or its nets. The next attempt proposed, which lets the application into sram_a and sram_b, has not been run.
 
+### 3.1 Whole Shell with the SRAM Regions Open
+
+The attempt named above was made at 5f54e55, whose RTL is that of b3921ed. `flow/floorplan_shell.py` gained `FLOORPLAN_OPEN`, which names shell regions that stay open to the application. Every packed cluster keeps one region, and with `FLOORPLAN_OPEN="sram_a sram_b"` the application is held out of host, mac_left and mac_right only. `flow/regions.py` is unchanged. The runs were
+
+    make synth-a synth-b
+    FLOORPLAN=flow/floorplan_shell.py FLOORPLAN_OPEN="sram_a sram_b" RUN_SUFFIX=_open flow/pnr.sh <a|b> 1
+
+with the default time limit of 3,600 s, side by side. Both legalised and went on to annealing:
+
+    floorplan: 43672 clusters, 375 with cells of more than one owner, constrained by whole, open to the application: sram_a sram_b
+    floorplan: region application luts  25256 of  64816  39.0%  flip-flops  21600  33.3%  ram 118 of 173  sets  319  tiles  2915 of  8102  ...  ok
+    Info: Strict legalising 51710 cells...
+    Info: HPWL after legalise: 458572.000000 (delta: 89186.312500)
+    Info:   at iteration #10: temp = 0.000000, timing cost = 2232, wirelen = 397420
+
+The state of the two builds when this record was written is given in the next table, against the attempt of section 3 (netlist of cd96cb0, so the figures only rank the placements).
+
+| Build | strict legalisation | wire after legalising | wire in annealing (iteration) | routing | checks |
+|---|---|---|---|---|---|
+| A seed 1, by cluster, SRAM closed (section 3) | under 2.4 min | 524,744 | 404,845 (final) | 121,209 arcs left at 2,700 s | none |
+| A seed 1, SRAM open | under 5 min | 458,572 | 397,420 (10) | not reached | not run |
+| B seed 1, by cluster, SRAM closed (section 3) | under 1 min | 431,935 | 336,528 (final) | 91,104 arcs left at 2,700 s | none |
+| B seed 1, SRAM open | under 5 min | 396,927 | 331,106 (15) | not reached | not run |
+
+Neither build had reached routing, so whether it routes and meets every clock is not known, no per-seed figure of clk_core, hold or fill exists, and A seeds 2 to 4 and B seeds 2 to 4 were not started. The constraint of both variants stays `flow/floorplan.py`. The second choice, sram_a and sram_b cut to the I/O band and the controllers, was not run. The fill check of `flow/pnr.sh` reads every shell region whole, so application cells that enter sram_a and sram_b count against its limit of 70%.
+
 ## 4 Not Checked
 
 nextpnr-ecp5 0.11.1 did not report a planted hold violation, so hold is checked by `flow/check_hold.py` alone. The interface checks rest on assumed external figures and on nextpnr's timing model, which gives the global clock network no delay and a DELAYG packed into an I/O cell a fixed 0.10 ns whatever its taps; the tap step is an assumed 25 ps.
