@@ -360,15 +360,21 @@ application  25,256, 39.0%    33.3%       319   2,915 of 8,102
 
 Both seed 1 builds left strict legalisation within 5 min of the start, as
 listed in the next table. The wire after legalising lies between that of
-the committed floorplan and that of section 4.4.
+the committed floorplan and that of section 4.4, whose netlist is that of
+cd96cb0, so these comparisons only rank the placements. The clk_core estimate of
+variant A rose from 38.59 to 50.88 MHz, against 62.79 MHz for the committed
+floorplan, and that of variant B fell from 49.92 to 47.87 MHz (clk_tx
+110.63 MHz before routing).
 
-=======================  ============  ==========  ==========================
-Build                    Strict        Wire after  Wire in annealing
-                         legalisation  legalising  (iteration)
-=======================  ============  ==========  ==========================
-A seed 1, SRAM open      under 5 min   458,572     397,420 (10)
-B seed 1, SRAM open      under 5 min   396,927     331,106 (15)
-=======================  ============  ==========  ==========================
+=======================  ============  ==========  ==========  ========  ========================
+Build                    Strict        Wire after  Wire after  clk_core  Routing when recorded
+                         legalisation  legalising  annealing   estimate
+=======================  ============  ==========  ==========  ========  ========================
+A seed 1, SRAM open      under 5 min   458,572     387,942     50.88     181,957 of 187,316 arcs
+                                                                         left at 46 s
+B seed 1, SRAM open      under 5 min   396,927     327,978     47.87     112,021 of 158,364 arcs
+                                                                         left at 120 s
+=======================  ============  ==========  ==========  ========  ========================
 
 Routing had not ended when this section was written, so no routed figure,
 check or fill after routing exists for this attempt yet, and the other

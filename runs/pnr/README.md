@@ -170,7 +170,7 @@ The attempt named above was made at 5f54e55, whose RTL is that of b3921ed. `flow
     make synth-a synth-b
     FLOORPLAN=flow/floorplan_shell.py FLOORPLAN_OPEN="sram_a sram_b" RUN_SUFFIX=_open flow/pnr.sh <a|b> 1
 
-with the default time limit of 3,600 s, side by side. Both legalised and went on to annealing:
+with the default time limit of 3,600 s, side by side. Both legalised, annealed and began routing:
 
     floorplan: 43672 clusters, 375 with cells of more than one owner, constrained by whole, open to the application: sram_a sram_b
     floorplan: region application luts  25256 of  64816  39.0%  flip-flops  21600  33.3%  ram 118 of 173  sets  319  tiles  2915 of  8102  ...  ok
@@ -180,14 +180,14 @@ with the default time limit of 3,600 s, side by side. Both legalised and went on
 
 The state of the two builds when this record was written is given in the next table, against the attempt of section 3 (netlist of cd96cb0, so the figures only rank the placements).
 
-| Build | strict legalisation | wire after legalising | wire in annealing (iteration) | routing | checks |
-|---|---|---|---|---|---|
-| A seed 1, by cluster, SRAM closed (section 3) | under 2.4 min | 524,744 | 404,845 (final) | 121,209 arcs left at 2,700 s | none |
-| A seed 1, SRAM open | under 5 min | 458,572 | 397,420 (10) | not reached | not run |
-| B seed 1, by cluster, SRAM closed (section 3) | under 1 min | 431,935 | 336,528 (final) | 91,104 arcs left at 2,700 s | none |
-| B seed 1, SRAM open | under 5 min | 396,927 | 331,106 (15) | not reached | not run |
+| Build | strict legalisation | wire after legalising | wire after annealing | clk_core estimate, MHz | routing when recorded | checks |
+|---|---|---|---|---|---|---|
+| A seed 1, by cluster, SRAM closed (section 3) | under 2.4 min | 524,744 | 404,845 | 38.59 | 121,209 of 187,091 arcs left at 2,700 s | none |
+| A seed 1, SRAM open | under 5 min | 458,572 | 387,942 | 50.88 | 181,957 of 187,316 arcs left at 46 s | not run |
+| B seed 1, by cluster, SRAM closed (section 3) | under 1 min | 431,935 | 336,528 | 49.92 | 91,104 of 157,823 arcs left at 2,700 s | none |
+| B seed 1, SRAM open | under 5 min | 396,927 | 327,978 | 47.87 | 112,021 of 158,364 arcs left at 120 s | not run |
 
-Neither build had reached routing, so whether it routes and meets every clock is not known, no per-seed figure of clk_core, hold or fill exists, and A seeds 2 to 4 and B seeds 2 to 4 were not started. The constraint of both variants stays `flow/floorplan.py`. The second choice, sram_a and sram_b cut to the I/O band and the controllers, was not run. The fill check of `flow/pnr.sh` reads every shell region whole, so application cells that enter sram_a and sram_b count against its limit of 70%.
+Both builds had just begun routing, so whether they route and meets every clock is not known, no per-seed figure of clk_core, hold or fill exists, and A seeds 2 to 4 and B seeds 2 to 4 were not started. The constraint of both variants stays `flow/floorplan.py`. The second choice, sram_a and sram_b cut to the I/O band and the controllers, was not run. The fill check of `flow/pnr.sh` reads every shell region whole, so application cells that enter sram_a and sram_b count against its limit of 70%.
 
 ## 4 Not Checked
 
