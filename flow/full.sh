@@ -68,6 +68,9 @@ step long_flows python3 tb/run.py --variant both --jobs 8 --wall-timeout 20000 -
     done
     step netlist nice -n 19 python3 tb/run.py --variant both --netlist
     step icarus nice -n 19 python3 tb/run.py --variant both --icarus
+    step mutants_host nice -n 19 sh tb/unit/host/mutants.sh
+    step mutants_forward nice -n 19 bash tb/unit/forward/mutants.sh
+    step mutants_flow nice -n 19 sh tb/unit/flow/mutants.sh
     step model nice -n 19 env MODEL_TIME_LIMIT=900 make model
 ) &
 
@@ -109,6 +112,7 @@ step check_flash python3 tools/check_flash.py "$OUT/flash.bin" --golden "$OUT/go
 status=0
 expected="synth gen short long_flows long_rate long_forward coverage_A coverage_B netlist icarus model
           bank_load pnr_table placement_a placement_b pack_a pack_b multiboot check_flash"
+expected="$expected mutants_host mutants_forward mutants_flow"
 for variant in a b; do
     for seed in 1 2 3 4; do
         expected="$expected pnr_${variant}_s$seed"

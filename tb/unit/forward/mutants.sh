@@ -21,6 +21,19 @@ MUTANTS=(
 )
 
 survivors=0
+
+for tool in python3 verilator timeout; do
+  command -v "$tool" > /dev/null || { echo "ERROR $tool not found"; exit 1; }
+done
+
+# The unmodified bench must pass, and its output feeds the parser checks below
+clean="$ROOT/clean"
+rm -rf "$clean"
+if ! FORWARD_OUT="$clean" bash tb/unit/forward/run.sh > "$ROOT/clean.log" 2>&1; then
+  echo "ERROR the unmodified bench fails, see $ROOT/clean.log"
+  exit 1
+fi
+
 for entry in "${MUTANTS[@]}"; do
   IFS='@' read -r name file expression check <<< "$entry"
   folder="$ROOT/$name"
@@ -57,7 +70,7 @@ else
   echo "ERROR missing run file passed"
   survivors=$((survivors + 1))
 fi
-cp build/forward/unit/cases/mix_0ppm/out.txt "$folder/mix_0ppm/out.txt"
+cp "$clean/cases/mix_0ppm/out.txt" "$folder/mix_0ppm/out.txt" || exit 1
 echo "garbage line" >> "$folder/mix_0ppm/out.txt"
 python3 tb/unit/forward/forward_cases.py check --folder "$folder" mix_0ppm > "$folder/check.log" 2>&1
 if [ $? -ne 0 ] && grep -q "^FAIL mix_0ppm run: unparsed" "$folder/check.log"; then

@@ -10,6 +10,10 @@ mkdir -p "$OUT"
 
 status=0
 
+for tool in python3 verilator iverilog vvp timeout; do
+  command -v "$tool" > /dev/null || { echo "ERROR $tool not found"; exit 1; }
+done
+
 # name, file, testbench, original text, planted text
 plant() {
   name=$1 file=$2 bench=$3 original=$4 planted=$5
@@ -26,11 +30,16 @@ import os, sys
 path = sys.argv[1]
 text = open(path).read().replace(os.environ["ORIGINAL"], os.environ["PLANTED"], 1)
 open(path, "w").write(text)' "$OUT/$name/$file"
+  # A failed build, a missing tool or a time-out is not a catch, so the
+  # bench's own verdict line is required.
   if tb/unit/host/run.sh "$OUT/$name" "$OUT/$name/run" "$bench" > "$OUT/$name.log" 2>&1; then
     echo "ERROR $name: $bench passed with the planted bug"
     status=1
-  else
+  elif grep -q "$bench FAILED" "$OUT/$name/run/$bench.log" 2>/dev/null; then
     echo "caught $name by $bench"
+  else
+    echo "ERROR $name: $bench did not reach its checks, see $OUT/$name.log"
+    status=1
   fi
 }
 
