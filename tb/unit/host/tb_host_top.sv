@@ -583,7 +583,16 @@ module tb_host_top;
     wait (dut.readout_start);
     u_host.host_reading = 1'b0;
     build_expected(1'b1, 1, SPAN_FLOWS);
-    wait (dut.u_readout_engine.incomplete);
+
+    // A readout that the deadline never cuts stalls here for good, so the
+    // wait ends the run after one epoch period.
+    for (int waited = 0; !dut.u_readout_engine.incomplete; waited++) begin
+      if (waited == PERIOD) begin
+        fail("epoch 1 readout not cut at its deadline within an epoch period");
+        $fatal(1, "tb_host_top FAILED");
+      end
+      @(posedge clk_core);
+    end
     incomplete_readouts++;
     wait (dut.readout_clean);
     check_clean(1'b1, SPAN_FLOWS, "epoch 1");

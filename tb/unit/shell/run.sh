@@ -35,10 +35,10 @@ for config in "8.0 11.111 7" "11.111 8.0 8"; do
 done
 
 # receive path, clock monitor and resets
-$VERILATOR --top-module tb_mac_port -Mdir "$OUT/mac_port" $SHELL_RTL $MAC_RTL $MODELS \
-  tb/unit/shell/tb_mac_port.sv > "$OUT/mac_port.build.log" 2>&1
+$VERILATOR --top-module tb_mac_port -Mdir "$OUT/mac_port" $SHELL_RTL $MAC_RTL rtl/rx_status_count.sv \
+  rtl/host/counter_block.sv $MODELS tb/unit/shell/tb_mac_port.sv > "$OUT/mac_port.build.log" 2>&1
 "$OUT/mac_port/Vtb_mac_port" > "$OUT/mac_port.log"
-grep -E "^(port|PASS)| up " "$OUT/mac_port.log"
+grep -E "^(port|PASS)| up |FIFO" "$OUT/mac_port.log"
 
 # transmit MAC looped back into the receive MAC
 $VERILATOR --top-module tb_rgmii_tx -Mdir "$OUT/rgmii_tx" rtl/tsa_pkg.sv rtl/shell/mac_rx.sv \

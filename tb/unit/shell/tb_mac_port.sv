@@ -62,6 +62,45 @@ module tb_mac_port;
   end
 
   // ==========================================================================
+  // Port counters
+  // ==========================================================================
+
+  // Status words are counted as in a port of variant B that is not analyzed,
+  // so the aborted and rx_frames counters can be read back.
+  logic [PORTS-1:0][PORT_CNT-1:0] port_events;
+  logic [PORTS-1:0][15:0]         port_bytes;
+  logic                           counter_read = 1'b0;
+  logic [7:0]                     counter_index = '0;
+  logic                           counter_done;
+  logic [31:0]                    counter_data;
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_count
+    if (p < NPORTS) begin : g_used
+      rx_status_count u_count (
+        .rst_n, .mac_valid(mac_valid[p] && mac_ready[p]), .mac_ready(), .mac_word(mac_word[p]),
+        .clock_lost(clock_lost[p]), .port_events(port_events[p]), .port_bytes(port_bytes[p]));
+    end else begin : g_unused
+      assign port_events[p] = '0;
+      assign port_bytes[p]  = '0;
+    end
+  end
+
+  counter_block u_counters (
+    .clk, .rst_n, .port_events, .port_bytes, .global_inc('0),
+    .reg_rd_valid(counter_read), .reg_rd_index(counter_index), .reg_rd_done(counter_done),
+    .snap_rd_valid(1'b0), .snap_rd_index(8'd0), .snap_rd_done(),
+    .rd_data(counter_data));
+
+  task automatic read_counter(int port, port_counter_e index, output int unsigned value);
+    @(posedge clk);
+    counter_index <= 8'(PORT_CNT * port + int'(index));
+    counter_read  <= 1'b1;
+    do @(posedge clk); while (!counter_done);
+    value = counter_data;
+    counter_read <= 1'b0;
+  endtask
+
+  // ==========================================================================
   // PHY model
   // ==========================================================================
 
@@ -318,7 +357,10 @@ module tb_mac_port;
   bit first_cycle_watch  = 1'b0;
   int first_cycle_offers = 0;
 
+  realtime release_time;
+
   always @(posedge rx_rst_n[1]) begin
+    release_time = $realtime;
     if (first_cycle_watch) begin
       first_cycle_watch = 1'b0;
       @(posedge rxc[1]);
@@ -326,6 +368,41 @@ module tb_mac_port;
       else fail("port 1: first preamble byte not in the first cycle after the release");
     end
   end
+
+  // First data word of port 1 after a release with the FIFO opened late
+  bit late_open_watch = 1'b0;
+  int late_open_refusals = 0;
+
+  always @(posedge rxc[1]) begin
+    if (late_open_watch && g_port[1].dut.u_mac_rx.wvalid === 1'b1) begin
+      late_open_watch = 1'b0;
+      $display("%t port 1 first data word %0.0f ns after the release, FIFO ready %b", $time,
+               $realtime - release_time, g_port[1].dut.u_mac_rx.wready);
+      if (g_port[1].dut.u_mac_rx.word.sop !== 1'b1) fail("port 1: first word after the release is not a frame start");
+      else if (g_port[1].dut.u_mac_rx.wready !== 1'b0) fail("port 1: FIFO already open at the first data word");
+      else late_open_refusals++;
+    end
+  end
+
+  // Core side of port 1 up to the first status word after that release
+  bit          late_status_watch = 1'b0;
+  int          late_data_words = 0;
+  logic [31:0] late_status = '0;
+
+  always @(posedge clk) begin
+    if (late_status_watch && mac_valid[1] && mac_ready[1]) begin
+      if (!mac_word[1].status) begin
+        late_data_words++;
+      end else begin
+        late_status       = mac_word[1].data;
+        late_status_watch = 1'b0;
+      end
+    end
+  end
+
+  int unsigned aborted_before, aborted_after, counted_frames, counted_aborted;
+  int          ok_before, aborts_before;
+  Frame        late_frame, whole_frame;
 
   initial begin
     mac_ready = '1;
@@ -468,6 +545,59 @@ module tb_mac_port;
     drain(1);
     if (first_cycle_offers != 1) fail($sformatf("port 1: %0d first-cycle frames placed, expected 1", first_cycle_offers));
 
+    // Receive reset of port 1 as above, with the read side of its FIFO held
+    // in reset until 300 ns after the release. It stands for a reset
+    // handshake slower than that of the RTL, which always opens the FIFO
+    // before the first data word. The frame taken in the first cycle then
+    // meets the closed FIFO with its first word and must be aborted and
+    // counted, and the frame queued behind it must arrive whole.
+    #(2000);
+    read_counter(1, PC_ABORTED, aborted_before);
+    ok_before     = frames_ok[1];
+    aborts_before = frames_aborted[1];
+    forced_rx_reset[1] = 1'b1;
+    force g_port[1].dut.u_fifo.rrst_n = 1'b0;
+    #(200);
+    @(posedge rxc[1]);
+    #(1);
+    forced_rx_reset[1] = 1'b0;
+    event_time = $realtime;
+    first_cycle_watch = 1'b1;
+    late_open_watch   = 1'b1;
+    late_status_watch = 1'b1;
+    disturbed[1] = 1'b1;
+    late_frame = make_frame(1, 200, 1'b0, -1);
+    send(late_frame);
+    whole_frame = make_frame(1, 300, 1'b0, -1);
+    send(whole_frame);
+    whole_frame.may_drop = 1'b0;
+    #(300);
+    release g_port[1].dut.u_fifo.rrst_n;
+    wait (g_port[1].dut.u_fifo.wopen === 1'b1);
+    $display("%t port 1 FIFO open %0.0f ns after the release", $time, $realtime - release_time);
+    drain(1);
+    if (!port_up[1]) fail("port 1 down after the release with a late FIFO");
+    disturbed[1] = 1'b0;
+    traffic(1, 10, 64, 300);
+    drain(1);
+    #(2000);
+    read_counter(1, PC_ABORTED, aborted_after);
+    $display("port 1 late FIFO: %0d data words, status %h, aborted counter %0d to %0d", late_data_words,
+             late_status, aborted_before, aborted_after);
+    if (first_cycle_offers != 2) fail($sformatf("port 1: %0d first-cycle frames placed, expected 2", first_cycle_offers));
+    if (late_open_refusals != 1) fail("port 1: no first data word met the closed FIFO");
+    if (late_status_watch) fail("port 1: no status word after the release with a late FIFO");
+    if (late_data_words != 0) fail($sformatf("port 1: %0d data words of the cut frame passed", late_data_words));
+    if (!late_status[ST_ABORTED]) fail("port 1: frame cut at its first data word not marked aborted");
+    if (late_status[15:0] != 16'(late_frame.bytes.size()))
+      fail($sformatf("port 1: aborted status length %0d, expected %0d", late_status[15:0], late_frame.bytes.size()));
+    if (frames_aborted[1] - aborts_before != 1)
+      fail($sformatf("port 1: %0d frames aborted after the late FIFO, expected 1", frames_aborted[1] - aborts_before));
+    if (frames_ok[1] - ok_before != 11)
+      fail($sformatf("port 1: %0d whole frames after the late FIFO, expected 11", frames_ok[1] - ok_before));
+    if (aborted_after - aborted_before != 1)
+      fail($sformatf("port 1: aborted counter rose by %0d, expected 1", aborted_after - aborted_before));
+
     // overflow with the core side held on port 0
     fork
       traffic(1, 40, 64, 300);
@@ -486,6 +616,19 @@ module tb_mac_port;
     join
     drain(0);
     drain(1);
+
+    // counters against the checker, before a core reset clears them
+    #(2000);
+    for (int p = 0; p < NPORTS; p++) begin
+      read_counter(p, PC_RX_FRAMES, counted_frames);
+      read_counter(p, PC_ABORTED, counted_aborted);
+      $display("port %0d counters: rx_frames %0d  aborted %0d", p, counted_frames, counted_aborted);
+      if (counted_aborted != frames_aborted[p])
+        fail($sformatf("port %0d aborted counter %0d, %0d aborted frames seen", p, counted_aborted, frames_aborted[p]));
+      if (counted_frames != frames_ok[p] + frames_aborted[p])
+        fail($sformatf("port %0d rx_frames counter %0d, %0d frames seen", p, counted_frames,
+                       frames_ok[p] + frames_aborted[p]));
+    end
 
     // core reset alone in mid-traffic
     disturbed[0] = 1'b1;
