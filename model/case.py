@@ -293,6 +293,19 @@ def read_run(folder, variant="A"):
     return Run(times, bytes(values), swaps, init_done, errors, transmitted, resets)
 
 
+def read_mdio_resets(folder):
+    """mdio_resets.txt of a run folder as (time_ns, bit, phase, ns_into_phase)
+    tuples, bit being -1 outside a started frame and phase "low" or "high"."""
+    path = os.path.join(folder, "mdio_resets.txt")
+    resets = []
+    for number, fields in _lines(path):
+        if len(fields) != 4 or fields[2] not in ("low", "high"):
+            raise CaseError(f"{path}:{number}: expected '<time_ns> <bit> <low|high> <ns_into_phase>'")
+        resets.append((_float(fields[0], path, number), _int(fields[1], path, number), fields[2],
+                       _float(fields[3], path, number)))
+    return resets
+
+
 def read_mdio_starts(folder):
     """mdio_starts.txt of a run folder as (time_ns, cycles) pairs, cycles
     being the core cycles for which busy had been low, 0 while busy."""

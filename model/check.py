@@ -6,7 +6,7 @@ import argparse
 import sys
 from collections import Counter
 
-from model.case import CaseError, read_case, read_mdio_starts, read_run
+from model.case import CaseError, read_case, read_mdio_resets, read_mdio_starts, read_run
 from model.reference import (COUNTER_WORDS, GLOBAL_COUNTER, INCOMPLETE, REG_GLOBAL_COUNTERS,
                              REG_MDIO, REG_STATUS, CountersRecord, ReadData, StreamError, WriteAck, assemble,
                              decode_stream, forward_frame, is_min_heap, predict_mdio, GROUPS)
@@ -436,6 +436,8 @@ def check(case_dir, run_dir, variant):
         report.fail(problem)
     for note in mdio.notes:
         print(note)
+    if case.params.get("mdio_reset_aims") is not None:
+        check_mdio_aims(report, case.params["mdio_reset_aims"], run_dir)
     if case.params.get("mdio_first_cycle"):
         first = [case.commands[index].time for index, cycles in mdio.landed.items() if cycles == 1]
         report.check(bool(first), "no MDIO write landed in the first cycle after busy fell")
@@ -491,6 +493,28 @@ def check(case_dir, run_dir, variant):
     print(f"{case.name}: variant {variant}, {len(case.frames)} frames, {len(swaps)} swaps, "
           f"{len(device_epochs)} epochs read, {flagged} incomplete, {len(responses)} responses")
     return report
+
+
+def check_mdio_aims(report, aims, run_dir):
+    """Each core reset must meet the MDIO master in the frame bit and mdc
+    phase that the case aimed it at, because the aim rests on a host-to-master
+    lag measured on a quiet link."""
+    try:
+        resets = read_mdio_resets(run_dir)
+    except CaseError as error:
+        report.fail(str(error))
+        return
+    report.check(len(resets) == len(aims), f"{len(resets)} core resets met the MDIO master, {len(aims)} aimed")
+    hits = 0
+    for (time, bit, phase, into), (aimed_bit, aimed_phase) in zip(resets, aims):
+        if report.check((bit, phase) == (aimed_bit, aimed_phase),
+                        f"core reset at {time:.0f} ns met MDIO frame bit {bit} {phase}, {into:.0f} ns into "
+                        f"the phase, aimed at bit {aimed_bit} {aimed_phase}"):
+            hits += 1
+    if resets:
+        into = [item[3] for item in resets]
+        print(f"MDIO core resets on their aimed bit and phase: {hits} of {len(aims)}, "
+              f"{min(into):.0f} to {max(into):.0f} ns into the phase")
 
 
 def main(argv=None):

@@ -934,6 +934,8 @@ def case_mdio_access():
 # A write of MDIO reaches the master 247 ns after its host time on a quiet
 # link (mdio_starts.txt of mdio_access). The reset and sweep cases aim their
 # times with it, and their checks take the start pulses of the run instead.
+# A change of that lag moves the resets to other bits, so mdio_reset also
+# checks the frame bit and mdc phase that each of its resets meets.
 MDIO_LAG_NS = 250
 MDIO_BIT_NS = 400
 MDIO_FRAME_NS = 64 * MDIO_BIT_NS
@@ -967,11 +969,13 @@ def case_mdio_reset():
     register that the cut write reached and then the one that it
     addressed. Slots are 160 us apart, clear of the clear that follows
     each reset.
-    Checks: MDIO reads 0x80000000 from the reset until 26.0 us after its
-    end and 0 after that, every MDIO read as the reference predicts from
-    the start pulses of the run, a start pulse while busy for every write
-    that the resync must ignore, and no PHY model error (preamble, released
-    bits, contention, an mdc high phase cut short by a reset).
+    Checks: every reset meets the master in the frame bit and mdc phase
+    that it was aimed at, MDIO reads 0x80000000 from the reset until 26.0 us
+    after its end and 0 after that, every MDIO read as the reference
+    predicts from the start pulses of the run, a start pulse while busy for
+    every write that the resync must ignore, and no PHY model error
+    (preamble, released bits, contention, an mdc high phase cut short by a
+    reset).
     """
     builder = Builder("mdio_reset", 27, epoch_period=MDIO_QUIET_PERIOD, mdio_starts=True,
                       init_estimate_ns=120000)
@@ -994,10 +998,12 @@ def case_mdio_reset():
     ]
 
     time = 20000
+    aims = []
     for slot, (read, phy, register, data, sent, reached, high) in enumerate(slots):
         builder.write(time, REG_MDIO, mdio_command(read, phy, register, data))
         reset = time + MDIO_LAG_NS + MDIO_BIT_NS * sent + (-100 if high else 100)
         builder.event(reset, "reset", "core", MDIO_RESET_NS)
+        aims.append([sent - 1, "high"] if high else [sent, "low"])
 
         # resync, and a write at its end
         stop = reset + MDIO_RESET_NS
@@ -1021,6 +1027,7 @@ def case_mdio_reset():
 
     builder.write(time, REG_MDIO, mdio_command(True, 8, 31))
     builder.read(time + MDIO_SETTLE_NS, REG_MDIO)
+    builder.params["mdio_reset_aims"] = aims
     builder.swaps = builder.predict(init_ns=120000)
     return builder.finish(readouts=0, time=time + 40000)
 

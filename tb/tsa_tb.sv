@@ -443,6 +443,50 @@ module tsa_tb #(
     end
     mdio_idle = `TSA_MDIO.status[31] === 1'b0 ? mdio_idle + 1 : 0;
   end
+
+  // ---------------------------------------------------------------- MDIO frame state at core resets
+  // At the first core edge that the master sees in reset, the bit of the
+  // frame that runs and the mdc level are written, taken from the master's
+  // ports: the bit counts the mdc rises since the start that the master
+  // took, less one in a high phase. The time into the phase is that since
+  // the last mdc edge or the start, whichever is later.
+  integer mdio_resets_fd = 0;
+  bit     mdio_in_frame  = 1'b0;
+  bit     mdio_rst_q     = 1'b0;
+  int     mdio_rises     = 0;
+  real    mdio_phase_ps  = 0.0;
+  string  mdio_level;
+
+  initial begin
+    wait (t0_valid);
+    if (run_dir != "") begin
+      mdio_resets_fd = $fopen(path("mdio_resets.txt"), "w");
+      $fdisplay(mdio_resets_fd, "# written by tb/tsa_tb.sv, <time_ns> <frame bit, -1 outside a started frame> <mdc low or high> <ns into the phase>");
+    end
+  end
+
+  always @(posedge `TSA_MDIO.mdc or negedge `TSA_MDIO.mdc) begin
+    mdio_phase_ps = $realtime;
+    if (`TSA_MDIO.mdc === 1'b1) mdio_rises++;
+  end
+
+  always @(posedge `TSA_MDIO.clk) begin
+    if (`TSA_MDIO.rst_n !== 1'b1) begin
+      if (mdio_rst_q && mdio_resets_fd != 0) begin
+        mdio_level = `TSA_MDIO.mdc === 1'b1 ? "high" : "low";
+        $fdisplay(mdio_resets_fd, "%0d %0d %s %0.0f", rel_ns($realtime),
+                  mdio_in_frame && `TSA_MDIO.status[31] === 1'b1 ? mdio_rises - (`TSA_MDIO.mdc === 1'b1 ? 1 : 0) : -1,
+                  mdio_level, ($realtime - mdio_phase_ps) / 1000.0);
+        $fflush(mdio_resets_fd);
+      end
+      mdio_in_frame = 1'b0;
+    end else if (`TSA_MDIO.start === 1'b1 && `TSA_MDIO.status[31] === 1'b0) begin
+      mdio_in_frame = 1'b1;
+      mdio_rises    = 0;
+      mdio_phase_ps = $realtime;
+    end
+    mdio_rst_q = `TSA_MDIO.rst_n === 1'b1;
+  end
 `endif
 
   // ---------------------------------------------------------------- reset releases
