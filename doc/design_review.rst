@@ -28,7 +28,8 @@ frames before its RTL, with cases of 0 to 3 tags at every stack alignment run
 through a trial build of the planned parser and forwarding strip. Rows C27
 to C29 are faults of the MDIO master of the first release, and row C30 a
 fault of the testbench checker found with the VLAN cases. Row C31 is a
-fault of the receive MAC found with the first-cycle reset cases. The covering
+fault of the receive MAC found with the first-cycle reset cases. Rows C35 to
+C37 are checks that could lose their aim or miss a fault. The covering
 column names the test or run that exercises each case. The result of that
 test is recorded with its run.
 
@@ -425,3 +426,41 @@ The findings are listed in the next table.
        In variant B the frame meets closed forwarding FIFOs and is
        analyzed but not forwarded (Specification, section 11.2).
      - reset_rx, mac_port unit bench
+   * - C35
+     - A receive release whose FIFO handshake ends after the first data
+       word of a frame taken in the first cycle, 136 ns after the release
+       against 80 ns for the handshake. The abort of that frame was on no
+       test's path, so no test showed that it is closed with the aborted
+       flag and counted, and that the next frame is received.
+     - low
+     - The mac_port unit bench holds the read side of a FIFO in reset until
+       320 ns after a receive release. The first data word must meet the
+       closed FIFO, the frame must close with the aborted flag, its full
+       length and no data word, the aborted counter must rise by one and
+       the next frame must arrive whole. The aborted and rx_frames counters
+       of both ports are compared with the frames seen.
+     - mac_port unit bench, with the abort removed from the MAC
+   * - C36
+     - The resets of mdio_reset are placed with a host-to-master lag of
+       250 ns measured on a quiet link. With that lag 200 ns longer every
+       reset lands in the high phase of its bit, or in the next bit at
+       400 ns, and the other 549 checks of the case still pass.
+     - low
+     - The testbench records the frame bit and mdc level at the master's
+       ports at each core reset, the case carries the bit and phase that
+       each reset is aimed at, and the checker fails every reset that
+       misses them.
+     - mdio_reset, both variants, test_mdio_aims, the case generated with
+       lags of 450 and 650 ns
+   * - C37
+     - The planted faults of the host, forwarding and flow-table unit
+       benches were run only by hand. The host script took any failure as
+       a catch, a failed build or a missing tool too, and its readout
+       deadline fault was caught only by the bench's overall time-out.
+     - low
+     - make full runs the three scripts in its low-priority group. A fault
+       counts as caught only on the bench's own failure verdict, a missing
+       tool fails the script, the forwarding script first requires the
+       unmodified bench to pass, and tb_host_top bounds its wait for the
+       deadline to one epoch period.
+     - make full steps mutants_host, mutants_forward and mutants_flow
