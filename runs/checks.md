@@ -56,5 +56,9 @@ Every check that the project runs was given a bad input once and seen to fail. T
 | `python3 -m model.check`, bank split after reordered keys | a run of vlan_mixed from an earlier generator (f64ac3e) whose first flows start together, where the device took indices 2 and 3 in the other order; the checker of 1bf9853 | old checker: "FAIL read 0x018B at 1066044.0: 3321, expected 3308..3308", 494 passed, 3 failed; the checker of this change passes the same run folder, 496 passed, 0 failed |
 | `tests/model/test_report.py` (model of the capture report) | percentile sample floor(pN) instead of ceil(pN); a Below edge on bin 13; tied flows ranked descending; a link side on hop 0; every nonzero counter listed as lost; packets clipped at 2^36 - 1; the hop 0 maximum taken from the queue bank in `hop_stats` | each planted by hand in a copy of `model/report.py` or `model/reference.py`, each gave 1 or 2 failed of 9 (for example "FAILED test_percentile_takes_sample_ceil_p_n", "FAILED test_hop_0_maxima_come_from_the_link_bank") |
 | `tools/replay.py` (expected files of the full-size replay) | the TRACKER-first readout order fed to the decoder of `model/reference.py`, which still expects KEY and BANKS first | exit 1: "replay: epoch 0: KeyRecord after a later record type", "the model decoded 1 epochs, 1 with errors"; `--order banks-first` gives exit 0 |
+| `tb/unit/shell/tb_mac_port.sv`, receive FIFO closed at the first data word | on the tree committed as 87d2baa, the abort removed from `rtl/shell/mac_rx.sv` by a temporary edit (the line that sets `overflow` on a refused word deleted, then restored); the bench with the force on the FIFO's read reset left out | exit 1, 6 errors: "ERROR port 1 unexpected empty frame, status 000000c8", "ERROR port 1: frame cut at its first data word not marked aborted", "ERROR port 1: aborted counter rose by 0, expected 1", "ERROR port 1 rx_frames counter 380, 379 frames seen", and in the overflow step "port 0 frame 608 has 556 data bytes, expected 1496"; without the force, 7 errors, the first "ERROR port 1: FIFO already open at the first data word" (`runs/tests.md`, section 4.2) |
+| `model/check.py`, aim of the mdio_reset resets | on the tree committed as f63c0e6, mdio_reset generated with `MDIO_LAG_NS` at 450 and at 650 in place of 250 (`--out build/lag_450`, `build/lag_650`), variant A; `tests/model/test_mdio_aims.py` against a check of the bit alone | exit 1, 549 passed, 14 failed in each: "core reset at 26958 ns met MDIO frame bit 16 high, 100 ns into the phase, aimed at bit 16 low" and "core reset at 27158 ns met MDIO frame bit 17 low, 100 ns into the phase, aimed at bit 16 low"; 1 test failed, 7 passed (`runs/tests.md`, section 1.2) |
+| `tb/unit/host/mutants.sh`, `tb/unit/forward/mutants.sh`, `tb/unit/flow/mutants.sh` | a PATH without verilator, iverilog and vvp; the host script on 33584ec, before tb_host_top bounded its wait for the deadline | exit 1 each: "ERROR verilator not found" (host, forward) and "MISSED, the build failed" for all 15 rows (flow); "ERROR deadline_ignored: tb_host_top did not reach its checks", where the bench had stopped at its 12 ms time-out |
+| `tb/unit/host/tb_host_top.sv`, readout deadline | `deadline_ignored` of `tb/unit/host/mutants.sh` on 87d2baa | "ERROR epoch 1 readout not cut at its deadline within an epoch period" at 2,732,602 ns, then "tb_host_top FAILED" |
 
 The `tools/stage.py` row was run by hand: `python3 tools/stage.py --name x --inputs nothing/*.sv -- true`.
