@@ -50,6 +50,25 @@ The three faults that the host bench plants in the fixed master (`tb/unit/host/m
 
 On the tree merged with main at d6fd721, 38 of the 40 CI runs passed (280 s with three jobs), and reset_rx failed in both variants as `tests/known_misses.txt` lists it (known issue 13). With main at 041917d the twelve unit benches and the Icarus run of both variants passed, and with 5d332ec before that. The netlist run was not made.
 
+### 1.2 Aim of the mdio_reset Resets
+
+mdio_reset places each core reset from the host time of its MDIO write with a host-to-master lag of 250 ns, which was measured on a quiet link. A change of that lag moves the resets to other frame bits, and until f63c0e6 no check of the case noticed. The testbench now writes `mdio_resets.txt`, which holds, for every core reset, the frame bit and the mdc level at the master's ports at the first core edge that the master sees in reset, with the time since the last mdc edge. The bit is the number of mdc rises since the start that the master took, less one in a high phase. The case carries the bit and phase that each reset was aimed at (`mdio_reset_aims` of `case.json`, written by `model/gen.py`), and `model/check.py` fails each reset that misses them and a count that differs.
+
+On f63c0e6, `python3 tb/run.py --variant both --jobs 2 mdio_reset` passed in both variants (A 563 checks, B 571), with all 14 resets on their aimed bit and phase and each 100 ns into its phase. The same case generated with the lag at 450 ns and at 650 ns (`python3 -m model.gen mdio_reset --out build/lag_450` with `MDIO_LAG_NS` changed by hand, then `python3 tb/run.py --variant A --cases-dir build/lag_450 mdio_reset`) failed as listed in the next table.
+
+| Lag | Where the resets landed | Result |
+|---|---|---|
+| 250 ns (committed) | every reset on its aim, 100 ns into the phase | pass, 563 checks |
+| 450 ns | the 12 aimed at a low phase in the high phase of the same bit, the 2 aimed at a high phase in the low phase of the next bit | 549 passed, 14 failed |
+| 650 ns | every reset one bit later than aimed, in the aimed phase | 549 passed, 14 failed |
+
+The first failures were:
+
+    FAIL core reset at 26958 ns met MDIO frame bit 16 high, 100 ns into the phase, aimed at bit 16 low
+    FAIL core reset at 27158 ns met MDIO frame bit 17 low, 100 ns into the phase, aimed at bit 16 low
+
+Every other check of the case passed with the lag moved by 200 or 400 ns, so the aim check is the only one that sees such a change. The recording reads the master's ports by their hierarchical names, like `mdio_starts.txt`, so the case still cannot run on the netlist. The reset must land in the aimed phase, but no margin to the edges of the phase is required, so a lag that moves by less than 100 ns goes unnoticed.
+
 ## 2 Full-Length Runs
 
 ### 2.1 Runs of 7b5f956, release 1.1
@@ -240,3 +259,33 @@ Each new check was seen to fail once on a planted change in a copy of the worktr
 With the list of misses now empty, fault F002 of `tests/faults/faults.tsv`, whose line in `rtl/shell/mac_rx.sv` is unchanged, was planted in a copy of ea6e04d and `python3 tb/run.py --variant A --jobs 4 --misses tests/known_misses.txt` failed all 18 short cases (0 passed, 18 failed, smoke_short with 97 failed checks). `make faults`, which runs seven jobs, was not run.
 
 The checker's new path is also covered by three cases of `tests/model/test_reset_windows.py`, two of which give it a missing start event and an open forwarding FIFO and must fail. `make test-model` passed with 834 tests on c21c81e.
+
+### 4.2 Receive FIFO Closed at the First Data Word
+
+After a receive release the FIFO of the port opens about 80 ns after the release, and the first data word of a frame taken in the first cycle is written 136 ns after it. A frame whose first word meets a FIFO that is still closed must be aborted, counted and followed by a whole frame, but the reset handshake never left the FIFO closed that long, so no test reached this path. The mac_port unit bench now takes that path on port 1. It forces the FIFO's read reset (`g_port[1].dut.u_fifo.rrst_n`) low from the receive reset until 300 ns after its request ends, which stands for a slower handshake and leaves the port state, the frame tracking and the clock monitor alone, as a force on `port_up` would not. The release is placed as in the first-cycle step of section 4.1, with a 200-byte frame and a 300-byte frame queued. The step requires the following:
+
+- the first data word meets the closed FIFO,
+- the first status word after the release comes with no data word, with the aborted flag and the full length of 200,
+- one frame more is aborted and the next eleven arrive whole,
+- the `aborted` counter of port 1 rises by exactly one.
+
+The counters come from `rx_status_count` and `counter_block` instances in the bench, read through the register read port. Before the core reset step, the `aborted` and `rx_frames` counters of both ports are also compared with the frames that the checker saw.
+
+`sh tb/unit/shell/run.sh` passed in full on 87d2baa (90 s). The mac_port log shows:
+
+    1047332000 port 1 first data word 136 ns after the release, FIFO ready 0
+    1047516000 port 1 FIFO open 320 ns after the release
+    port 1 late FIFO: 0 data words, status 000400c8, aborted counter 1 to 2
+    port 0 counters: rx_frames 234  aborted 3
+    port 1 counters: rx_frames 380  aborted 2
+
+With the abort removed from `rtl/shell/mac_rx.sv` by a temporary edit (the line that sets `overflow` on a refused word deleted, and restored before the commit), the bench failed with 6 errors. The first word was lost, the later words were dropped as orphans and the status word came without the aborted flag:
+
+    1048945000 ERROR port 1 unexpected empty frame, status 000000c8
+    1071747000 ERROR port 1: frame cut at its first data word not marked aborted
+    1071747000 ERROR port 1: 0 frames aborted after the late FIFO, expected 1
+    1071747000 ERROR port 1: aborted counter rose by 0, expected 1
+    1105538000 ERROR port 0 frame 608 has 556 data bytes, expected 1496
+    1139997000 ERROR port 1 rx_frames counter 380, 379 frames seen
+
+The fifth error comes from the overflow step, whose abort the edit also removed. Without the force the step lost its aim and failed with 7 errors, the first "ERROR port 1: FIFO already open at the first data word". The force stands for a handshake that the RTL does not produce, so the top-level cases still do not reach this path.
