@@ -289,3 +289,21 @@ With the abort removed from `rtl/shell/mac_rx.sv` by a temporary edit (the line 
     1139997000 ERROR port 1 rx_frames counter 380, 379 frames seen
 
 The fifth error comes from the overflow step, whose abort the edit also removed. Without the force the step lost its aim and failed with 7 errors, the first "ERROR port 1: FIFO already open at the first data word". The force stands for a handshake that the RTL does not produce, so the top-level cases still do not reach this path.
+
+## 5 Planted Faults of the Unit Benches
+
+Three unit benches plant their own faults in copies of their RTL: `tb/unit/host/mutants.sh` (11 faults), `tb/unit/forward/mutants.sh` (9 faults and 2 unreadable checker inputs) and `tb/unit/flow/mutants.sh` (15 faults). `make full` now runs them one after the other in its low-priority group, as the steps mutants_host, mutants_forward and mutants_flow. Each script exits 1 when a fault is not caught or a tool is missing. A fault counts as caught only on the bench's own failure verdict. The host script requires the line `<bench> FAILED`, so a failed build, a missing tool or a time-out no longer counts, the forwarding script requires a FAIL line of the check named for the fault, and the flow script requires exit code 1 of the bench. The forwarding script first runs the unmodified bench, which must pass and gives the output that its parser checks alter.
+
+With the stricter verdict, `deadline_ignored` was no longer counted as caught: the readout that its deadline never cut stalled tb_host_top until the bench's 12 ms time-out. tb_host_top now waits at most one epoch period for the cut and then fails with "ERROR epoch 1 readout not cut at its deadline within an epoch period".
+
+The scripts were run one after the other on 87d2baa, whose RTL and benches are those of this record, beside the work of other jobs (load average 7 to 11 on 15 cores). The results are given in the next table.
+
+| Script | Faults | Result | Time |
+|---|---|---|---|
+| `sh tb/unit/host/mutants.sh` | 11 | 11 caught | 140 s |
+| `bash tb/unit/forward/mutants.sh` | 9 and 2 checker inputs | 11 caught, after the unmodified bench passed | 102 s |
+| `sh tb/unit/flow/mutants.sh` | 15 | 15 caught | 320 s |
+
+Together they take 562 s here. A first run on 33584ec, before the bounded wait, took 194, 132 and 404 s, and the host script failed on `deadline_ignored` as described above. In `make full` they run at the lowest priority beside the eight builds and the long runs, so they will take longer. In the run of release 1.1 the low-priority group took 4,668 s and the long flow-table runs 7,514 s, so the three steps are expected to fit in that gap. `make full` was not run with them.
+
+With a PATH that holds no verilator, iverilog or vvp, the host and forwarding scripts stopped with "ERROR verilator not found" and the flow script reported "MISSED, the build failed" for all 15 faults, each with exit 1.

@@ -48,4 +48,4 @@ The commands are listed in the next table. Both print one line per check and end
 | Command | Purpose |
 |---|---|
 | `bash tb/unit/forward/run.sh` | build under `build/forward/unit/` and run all cases, three at a time |
-| `bash tb/unit/forward/mutants.sh` | plant one fault per check and require that check to fail |
+| `bash tb/unit/forward/mutants.sh` | run the unmodified bench, which must pass, then plant one fault per check and require that check to fail |
