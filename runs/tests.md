@@ -296,7 +296,7 @@ Three unit benches plant their own faults in copies of their RTL: `tb/unit/host/
 
 With the stricter verdict, `deadline_ignored` was no longer counted as caught: the readout that its deadline never cut stalled tb_host_top until the bench's 12 ms time-out. tb_host_top now waits at most one epoch period for the cut and then fails with "ERROR epoch 1 readout not cut at its deadline within an epoch period".
 
-The scripts were run one after the other on 87d2baa, whose RTL and benches are those of this record, beside the work of other jobs (load average 7 to 11 on 15 cores). The results are given in the next table.
+The scripts were run one after the other on f63c0e6, whose RTL, benches and scripts are those of this record, beside the work of other jobs (load average 7 to 11 on 15 cores). The results are given in the next table.
 
 | Script | Faults | Result | Time |
 |---|---|---|---|
