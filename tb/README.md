@@ -64,7 +64,7 @@ The testbench relies on the hierarchical paths below. Each one is a macro at the
 | `TSA_RESETS` | `dut.u_resets` | forcing `rst_req_core`, `rst_req_tx`, `rst_req_usb`, `rst_req_rx[7:0]`, and watching `rst_core_n`, `rst_tx_n`, `rst_usb_n`, `rst_rx_n[7:0]` with their clocks (section 8) |
 | `TSA_SWAP_TAG` | `dut.u_host.current_tag` | a change with the core out of reset is a swap, logged with the new tag |
 | `TSA_INIT_DONE` | `dut.u_host.init_done` | init_done after a core reset |
-| `TSA_MDIO` | `dut.u_host.u_mdio_master` | the start input and busy (status bit 31) of the MDIO master, for `mdio_starts.txt` |
+| `TSA_MDIO` | `dut.u_host.u_mdio_master` | the start input, busy (status bit 31), reset and mdc of the MDIO master, for `mdio_starts.txt` and `mdio_resets.txt` |
 
 The netlist run has no reset forcing and no MDIO probe. Its swap and init_done probes use the escaped netlist names `dut.\u_host.current_tag ` and `dut.\u_host.init_done ` (the trailing space ends the name). A `TSA_SWAP_TAG` given with `--define` drops both defaults, so `TSA_INIT_DONE` must then be given too.
 
@@ -78,6 +78,7 @@ The testbench writes the files below into the run folder.
 | `usb_injected.txt` | bytes of the answers to the reads issued after resets |
 | `events_out.txt` | `<time_ns> init_done`, `<time_ns> swap <tag>`, `<time_ns> ERROR <text>` |
 | `mdio_starts.txt` | `<time_ns> <cycles>` for every start pulse that the MDIO master samples, with the number of core cycles for which busy had been low (1 in the first cycle after it fell, 0 while busy) |
+| `mdio_resets.txt` | `<time_ns> <bit> <low or high> <ns>` for every core reset, at the first core edge that the MDIO master sees in reset: the frame bit (mdc rises since the start that the master took, less one in a high phase, or -1 outside a started frame), the mdc level and the time since the last mdc edge or the start. A case with `mdio_reset_aims` in `case.json` fails each reset whose bit and level differ from its aim |
 | `resets.txt` | `<time_ns> <domain> <item>` with the time to the picosecond, for every domain release after t0 (section 8) |
 | `tx<p>.txt` | variant B, ports 4 to 7: `<start_ns> <txer> <hex>`, bytes after the SFD, txer 1 when TX_ER was seen |
 | `port<p>_sent.txt` | `<start_ns> <line> full` or `cut` for every frame sent |
