@@ -21,6 +21,31 @@ SOURCES = {"TRELLIS_IO", "EHXPLLL"}
 # cell types that carry no arc in the SDF
 QUIET = {"TRELLIS_IO", "EHXPLLL", "top"}
 
+# ---------------------------------------------------------------- outputs without an arc
+# nextpnr writes an arc only from a connected input that has an entry in its
+# timing table, and none into a LUT output whose A to D and FCI are all
+# unconnected. These are the inputs that reach each output in the slice.
+LUT_INPUTS = ("A", "B", "C", "D", "FCI")
+REACH = {
+    ("TRELLIS_COMB", "F"):     LUT_INPUTS,
+    ("TRELLIS_COMB", "FCO"):   LUT_INPUTS,
+    ("TRELLIS_COMB", "OFX"):   ("A", "B", "C", "D", "M", "F1", "FXA", "FXB"),
+    ("TRELLIS_RAMW", "WADO3"): ("A0",),
+    ("TRELLIS_RAMW", "WDO1"):  ("A1",),
+    ("TRELLIS_RAMW", "WADO1"): ("B0",),
+    ("TRELLIS_RAMW", "WDO3"):  ("B1",),
+    ("TRELLIS_RAMW", "WADO2"): ("C0",),
+    ("TRELLIS_RAMW", "WDO0"):  ("C1",),
+    ("TRELLIS_RAMW", "WADO0"): ("D0",),
+    ("TRELLIS_RAMW", "WDO2"):  ("D1",),
+    ("DCCA", "CLKO"):          ("CLKI",),
+}
+RAM_WRITE = {"WCK", "WRE", "WD", "WAD0", "WAD1", "WAD2", "WAD3"}
+REACH_BY_INPUT = {}
+for (kind, output), sources in REACH.items():
+    for source in sources:
+        REACH_BY_INPUT.setdefault((kind, source), []).append(output)
+
 
 class CheckError(Exception):
     pass
@@ -55,9 +80,33 @@ class Graph:
             for kind, data, reference, setup, hold in checks:
                 self.clock_pins.setdefault(cell, set()).add(reference)
 
+        # connected inputs by cell, and the fanout of every output
+        self.inputs = {}
+        self.fanout = {}
+        for (sink_cell, sink_pin), (source_cell, source_pin, low, _) in self.driver.items():
+            self.inputs.setdefault(sink_cell, set()).add(sink_pin)
+            self.fanout.setdefault((source_cell, source_pin), []).append((sink_cell, sink_pin, low))
+
+        # arcs by cell and output, and the data pins of the hold checks
+        self.cell_arcs = {}
+        for (cell, sink), entries in self.arcs.items():
+            self.cell_arcs.setdefault(cell, {})[sink] = entries
+        self.data_pins = {}
+        for cell, checks in delays.checks.items():
+            for check_kind, data, _, _, _ in checks:
+                if check_kind not in ("WIDTH", "PERIOD", "SETUP"):
+                    self.data_pins.setdefault(cell, set()).add(data)
+
+        # smallest arc into each output pin, by cell type
+        self.smallest = {}
+        for (cell, sink), entries in self.arcs.items():
+            key = (delays.celltype.get(cell), sink)
+            low = min(entry[1] for entry in entries)
+            self.smallest[key] = min(low, self.smallest.get(key, low))
+
         self.nodes = {}
         self.arrivals = {}
-        self.constants = 0
+        self.arcless = {}
         self.untraced = set()
 
     def celltype(self, cell):
@@ -186,10 +235,11 @@ class Graph:
         if kind not in COMBINATIONAL:
             raise CheckError(f"data passes through {kind} {cell}, which is not understood")
         if not arcs:
-            # nextpnr writes no arc into an output whose inputs are all
-            # unconnected (constant LUTs, unused RAM write bits).
-            self.constants += 1
-            return {}
+            outcome, reason, bound = self.classify(cell, kind, pin)
+            self.arcless[(cell, pin)] = (kind, outcome, reason, bound)
+            if outcome != "bounded":
+                return {}
+            arcs = [(source, bound, bound) for source in self.reaching(cell, kind, pin)]
         for source, low, high in arcs:
             upstream = self.driver.get((cell, source))
             if upstream is None:
@@ -197,6 +247,57 @@ class Graph:
             for node, (early, late, launch) in self.arrival(upstream[0], upstream[1]).items():
                 merge(result, node, early + upstream[2] + low, late + upstream[3] + high, launch)
         return result
+
+
+    # ------------------------------------------------------------ outputs without an arc
+    def reaching(self, cell, kind, pin):
+        return sorted(self.inputs.get(cell, set()) & set(REACH.get((kind, pin), ())))
+
+    def classify(self, cell, kind, pin):
+        # (constant | bounded | unchecked | unknown, reason, bound in ns)
+        if (kind, pin) not in REACH:
+            return "unknown", f"no rule for output {pin} of {kind}", None
+        if kind == "TRELLIS_COMB" and self.inputs.get(cell, set()) & RAM_WRITE:
+            return ("unchecked", "distributed RAM output, which follows the write port "
+                    "without an arc", None)
+        if not self.reaching(cell, kind, pin):
+            reach = REACH[(kind, pin)]
+            plural = "s" if len(reach) > 1 else ""
+            return "constant", f"input{plural} {' '.join(reach)} unconnected", None
+        bound = self.smallest.get((kind, pin))
+        if bound is None:
+            return "unchecked", f"input connected, no {kind} {pin} arc in the SDF to bound it", None
+        return ("bounded", f"input connected without a table entry, smallest {kind} {pin} "
+                "arc of the SDF taken", max(bound, 0.0))
+
+    def downstream(self, cell, pin):
+        # Least delay from an output pin to every hold endpoint it reaches,
+        # {(cell, data pin): delay}, with the bound of each bounded output
+        best = {}
+        reached = {}
+        stack = [(cell, pin, 0.0)]
+        while stack:
+            source_cell, source_pin, delay = stack.pop()
+            if delay >= best.get((source_cell, source_pin), float("inf")):
+                continue
+            best[(source_cell, source_pin)] = delay
+            for sink_cell, sink_pin, wire in self.fanout.get((source_cell, source_pin), []):
+                arrival = delay + wire
+                if sink_pin in self.data_pins.get(sink_cell, ()):
+                    key = (sink_cell, sink_pin)
+                    reached[key] = min(arrival, reached.get(key, arrival))
+                kind = self.delays.celltype.get(sink_cell)
+                if kind not in COMBINATIONAL:
+                    continue
+                for output, entries in self.cell_arcs.get(sink_cell, {}).items():
+                    for source, low, _ in entries:
+                        if source == sink_pin:
+                            stack.append((sink_cell, output, arrival + low))
+                for output in REACH_BY_INPUT.get((kind, sink_pin), ()):
+                    entry = self.arcless.get((sink_cell, output))
+                    if entry and entry[1] == "bounded":
+                        stack.append((sink_cell, output, arrival + entry[3]))
+        return reached
 
 
 def merge(result, node, early, late, launch):
@@ -217,6 +318,15 @@ def key_name(cell, pin):
 # ============================================================================
 # Check
 # ============================================================================
+
+def capture_of(graph, cell, reference, hold):
+    # (capture clock node, root, required arrival), or None when untraced
+    capture = graph.clock_arrival(cell, reference)
+    if capture is None:
+        return None
+    node, root, _, high = capture
+    return node, root, high + hold[1]
+
 
 def check(arguments):
     started = time.time()
@@ -239,6 +349,7 @@ def check(arguments):
     worst = {}
     counts = {}
     untraced = []
+    endpoints_by_pin = {}
     skipped_other = skipped_external = 0
     endpoints = 0
 
@@ -252,6 +363,7 @@ def check(arguments):
             if kind not in REGISTERS and kind != "TRELLIS_COMB":
                 raise CheckError(f"timing check on {kind} {cell} is not understood")
             endpoints += 1
+            endpoints_by_pin.setdefault((cell, data), []).append((reference, hold))
             upstream = graph.driver.get((cell, data))
             if upstream is None:
                 skipped_external += 1
@@ -260,12 +372,11 @@ def check(arguments):
             if not arrivals:
                 skipped_external += 1
                 continue
-            capture = graph.clock_arrival(cell, reference)
+            capture = capture_of(graph, cell, reference, hold)
             if capture is None:
                 untraced.append(f"{cell}/{reference}")
                 continue
-            capture_node, root, _, capture_high = capture
-            required = capture_high + hold[1]
+            capture_node, root, required = capture
             domain = [(node, value) for node, value in arrivals.items()
                       if graph.nodes[node][0] == root]
             if not domain:
@@ -278,7 +389,6 @@ def check(arguments):
                 if root not in worst or slack < worst[root][0]:
                     worst[root] = (slack, f"{cell}/{data}", launch)
 
-    elapsed = time.time() - started
     for root in sorted(worst):
         slack, endpoint, launch = worst[root]
         verdict = "ok  " if slack >= 0 else "FAIL"
@@ -301,10 +411,64 @@ def check(arguments):
         print("FAIL no same-domain register to register path found")
         failed += 1
 
+    # ------------------------------------------------------------ outputs without an arc
+    # Every logic output met without an arc is listed by cell type, pin and
+    # reason. Each bounded or unchecked output is also listed by name with
+    # the hold endpoints it reaches.
+    groups = {}
+    for (cell, pin), (kind, outcome, reason, bound) in graph.arcless.items():
+        groups.setdefault((outcome, kind, pin, reason), []).append(cell)
+    tally = {"constant": 0, "bounded": 0, "unchecked": 0, "unknown": 0}
+    print("# outputs without an SDF arc")
+    for (outcome, kind, pin, reason), cells in sorted(groups.items()):
+        tally[outcome] += len(cells)
+        print(f"arcless {outcome:9s} {kind:12s} {pin:5s} {len(cells):6d}  {reason}")
+    for (cell, pin), (kind, outcome, reason, bound) in sorted(graph.arcless.items()):
+        if outcome == "constant":
+            continue
+        if outcome == "unknown":
+            print(f"FAIL unknown   {cell}/{pin}  {reason}")
+            failed += 1
+            continue
+        reached = graph.downstream(cell, pin)
+        inputs = " ".join(graph.reaching(cell, kind, pin)) or "none"
+        if outcome == "unchecked":
+            print(f"open unchecked {cell}/{pin}  inputs {inputs}  {len(reached)} endpoints")
+            continue
+        arrivals = graph.arrival(cell, pin)
+        lowest = None
+        for (sink_cell, data), delay in reached.items():
+            for reference, hold in endpoints_by_pin.get((sink_cell, data), []):
+                capture = capture_of(graph, sink_cell, reference, hold)
+                if capture is None:
+                    continue
+                capture_node, root, required = capture
+                for node, (value, _, _) in arrivals.items():
+                    if graph.nodes[node][0] != root:
+                        continue
+                    credit = graph.credit(node, capture_node) if arguments.credit else 0.0
+                    slack = value + delay - required + credit
+                    if lowest is None or slack < lowest[0]:
+                        lowest = (slack, f"{sink_cell}/{data}")
+        if lowest is None:
+            print(f"ok   bounded   {cell}/{pin}  inputs {inputs}  bound {bound:.3f} ns  "
+                  f"{len(reached)} endpoints, none in its clock root")
+            passed += 1
+            continue
+        verdict = "ok  " if lowest[0] >= 0 else "FAIL"
+        if lowest[0] >= 0:
+            passed += 1
+        else:
+            failed += 1
+        print(f"{verdict} bounded   {cell}/{pin}  inputs {inputs}  bound {bound:.3f} ns  "
+              f"{len(reached)} endpoints  worst hold slack {lowest[0]:7.3f} ns  at {lowest[1]}")
+    print(f"# end of outputs without an SDF arc: {tally['constant']} constant, "
+          f"{tally['bounded']} bounded, {tally['unchecked']} unchecked, {tally['unknown']} unknown")
+
+    elapsed = time.time() - started
     print(f"# {endpoints} hold checks in the SDF, {sum(counts.values())} timed, "
           f"{skipped_other} fed from other clock roots only, "
-          f"{skipped_external} fed from pads, PLLs or constants only, "
-          f"{graph.constants} logic outputs without an input arc")
+          f"{skipped_external} fed from pads, PLLs or constants only")
     print(f"# SDF read in {parsed:.1f} s, analysis done in {elapsed:.1f} s")
     print(f"{passed} passed, {failed} failed")
     return 0 if failed == 0 and passed else 1

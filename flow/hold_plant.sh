@@ -29,3 +29,24 @@ if [ "$status" -eq 0 ] || ! grep -q "^FAIL .* at late_TRELLIS_FF_Q/M" "$run/chec
     exit 1
 fi
 echo "hold_plant: check_hold caught the planted violation"
+
+# ---------------------------------------------------------------- output without an arc
+# Deleting the arcs of u_invert leaves a logic output with a connected input
+# and no arc, as nextpnr writes for a pin pair missing from its tables. The
+# check must bound that output and fail the path it starts at the late flop.
+awk '/\(INSTANCE /{inside = ($2 == "u_invert)")} !(inside && /\(IOPATH /)' \
+    "$run/hold_plant.sdf" > "$run/arcless.sdf"
+if grep -A4 "(INSTANCE u_invert)" "$run/arcless.sdf" | grep -q IOPATH \
+        || ! grep -q "(INSTANCE u_invert)" "$run/arcless.sdf"; then
+    echo "hold_plant: the arcs of u_invert were not found and deleted"
+    exit 1
+fi
+status=0
+python3 flow/check_hold.py "$run/arcless.sdf" > "$run/check_hold_arcless.txt" || status=$?
+cat "$run/check_hold_arcless.txt"
+if [ "$status" -eq 0 ] || ! grep -q "^FAIL bounded   u_invert/F .* at inverted_TRELLIS_FF_Q/DI" \
+        "$run/check_hold_arcless.txt"; then
+    echo "hold_plant: check_hold did not bound the output without an arc"
+    exit 1
+fi
+echo "hold_plant: check_hold bounded the output without an arc and caught its path"

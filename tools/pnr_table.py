@@ -61,7 +61,43 @@ def hold(run):
     _, failed = verdict(text, run / "check_hold.txt")
     if not slacks:
         raise TableError(f"{run}: check_hold.txt has no slack")
-    return f"{min(slacks):.3f}", failed
+    unchecked = arcless(run, text)
+    hold_cell = f"{min(slacks):.3f}"
+    if unchecked:
+        hold_cell += f", {unchecked} outputs unchecked"
+    return hold_cell, failed
+
+
+def arcless(run, text):
+    # The section of logic outputs without an SDF arc must be there and
+    # agree with its own totals. Returns the number left unchecked.
+    found = re.search(r"^# outputs without an SDF arc\n(.*?)^# end of outputs without an SDF arc: "
+                      r"(\d+) constant, (\d+) bounded, (\d+) unchecked, (\d+) unknown$",
+                      text, flags=re.MULTILINE | re.DOTALL)
+    if not found:
+        raise TableError(f"{run}: check_hold.txt has no section of outputs without an SDF arc")
+    outcomes = ("constant", "bounded", "unchecked", "unknown")
+    listed = dict.fromkeys(outcomes, 0)
+    named = dict.fromkeys(outcomes, 0)
+    for line in found.group(1).splitlines():
+        group = re.match(r"arcless (\w+)\s+\S+\s+\S+\s+(\d+)  \S", line)
+        if group and group.group(1) in listed:
+            listed[group.group(1)] += int(group.group(2))
+            continue
+        name = re.match(r"(?:ok   bounded|FAIL bounded|open unchecked|FAIL unknown)\s+\S+/\S+  ", line)
+        if name:
+            named[line.split()[1]] += 1
+            continue
+        raise TableError(f"{run}: check_hold.txt line not understood: {line}")
+    totals = dict(zip(outcomes, map(int, found.groups()[1:])))
+    if listed != totals:
+        raise TableError(f"{run}: check_hold.txt lists {listed} outputs without an arc, "
+                         f"its total says {totals}")
+    for outcome in ("bounded", "unchecked", "unknown"):
+        if named[outcome] != totals[outcome]:
+            raise TableError(f"{run}: check_hold.txt names {named[outcome]} {outcome} outputs "
+                             f"of {totals[outcome]}")
+    return totals["unchecked"]
 
 
 def crossings(run):

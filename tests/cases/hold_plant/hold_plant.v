@@ -6,10 +6,11 @@ module hold_plant (
   input  clk,
   input  d,
   output q,
-  output q2
+  output q2,
+  output q3
 );
 
-  reg first, late, early;
+  reg first, late, early, inverted;
 
   // clock delay chain
   // keep stops synthesis from folding the sixteen buffers into one wire.
@@ -25,12 +26,20 @@ module hold_plant (
     end
   endgenerate
 
+  // inverter whose arc hold_plant.sh deletes
+  (* keep *) wire first_n;
+
+  LUT4 #(.INIT(16'h5555)) u_invert (
+    .A(first), .B(1'b0), .C(1'b0), .D(1'b0), .Z(first_n));
+
   // registers
-  always @(posedge clk)       first <= d;
-  always @(posedge chain[16]) late  <= first;
-  always @(posedge clk)       early <= first;
+  always @(posedge clk)       first    <= d;
+  always @(posedge chain[16]) late     <= first;
+  always @(posedge chain[16]) inverted <= first_n;
+  always @(posedge clk)       early    <= first;
 
   assign q  = late;
   assign q2 = early;
+  assign q3 = inverted;
 
 endmodule
