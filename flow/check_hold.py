@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import math
 import sys
 import threading
 import time
@@ -239,7 +240,9 @@ class Graph:
             self.arcless[(cell, pin)] = (kind, outcome, reason, bound)
             if outcome != "bounded":
                 return {}
-            arcs = [(source, bound, bound) for source in self.reaching(cell, kind, pin)]
+            # The bound is a least delay only, so the latest arrival through
+            # the output is unknown and taken as infinite.
+            arcs = [(source, bound, math.inf) for source in self.reaching(cell, kind, pin)]
         for source, low, high in arcs:
             upstream = self.driver.get((cell, source))
             if upstream is None:
@@ -247,7 +250,6 @@ class Graph:
             for node, (early, late, launch) in self.arrival(upstream[0], upstream[1]).items():
                 merge(result, node, early + upstream[2] + low, late + upstream[3] + high, launch)
         return result
-
 
     # ------------------------------------------------------------ outputs without an arc
     def reaching(self, cell, kind, pin):
@@ -268,7 +270,7 @@ class Graph:
         if bound is None:
             return "unchecked", f"input connected, no {kind} {pin} arc in the SDF to bound it", None
         return ("bounded", f"input connected without a table entry, smallest {kind} {pin} "
-                "arc of the SDF taken", max(bound, 0.0))
+                "arc of the SDF taken", bound)
 
     def downstream(self, cell, pin):
         # Least delay from an output pin to every hold endpoint it reaches,
