@@ -223,3 +223,61 @@ pin source is reported and left to the I/O budget. A build of variant A has
 .. code-block:: sh
 
    python3 flow/check_crossings.py build/pnr/a_s1/design.sdf build/synth/a.json --min-buses 20
+
+=============================================================================
+5 Hold Check
+=============================================================================
+
+flow/check_hold.py times hold after routing between the registers of one
+clock root, from the SDF that nextpnr-ecp5 writes. The clock of every
+register is traced back to its PLL output or clock pin, and the data arrival
+is the smallest sum of clock to Q, cell arcs and interconnect. The shared
+part of the launch and capture clock paths is credited. flow/pnr.sh runs the
+check on every build, and it fails on a negative slack, a clock that cannot
+be traced or a construct of the SDF that it does not understand.
+
+5.1 Logic Outputs Without an Arc
+--------------------------------
+
+nextpnr-ecp5 0.11.1 writes an IOPATH into a logic output only from a
+connected input whose pin pair is in its timing tables. A LUT output F whose
+inputs A to D and FCI are all unconnected gets no arc at all, because the
+tool marks it as a constant. Every output of TRELLIS_COMB, TRELLIS_RAMW and
+DCCA that the check meets without an arc is classed by the inputs that can
+reach it in the slice, as the next table gives.
+
+=====================  ==============================  ===========  ===========
+Cell type, output      Inputs that reach it            None         Connected
+=====================  ==============================  ===========  ===========
+TRELLIS_COMB F, FCO    A, B, C, D, FCI                 constant     bounded
+TRELLIS_COMB OFX       A, B, C, D, M, F1, FXA, FXB     constant     bounded
+TRELLIS_COMB in RAM    any, the write port connected   unchecked    unchecked
+TRELLIS_RAMW WDO0-3    C1, A1, D1, B1 (one each)       constant     bounded
+TRELLIS_RAMW WADO0-3   D0, B0, C0, A0 (one each)       constant     bounded
+DCCA CLKO              CLKI                            constant     bounded
+any other              none                            fails        fails
+=====================  ==============================  ===========  ===========
+
+A constant starts no path. A bounded output takes the smallest arc of the
+same cell type and output in the same SDF as its delay from each connected
+input, and its paths are timed with that figure. nextpnr draws every arc of
+a cell type and output from one table of the speed grade, with no term for
+the instance, so the bound assumes that a pin pair missing from the table is
+no faster than the fastest pair in it. On the -8 grade that is 0.153 ns for
+F, 0 ns for FCO (FCI of the upper half of a CCU2C) and 0 ns for the
+TRELLIS_RAMW and DCCA outputs. An output with no such arc in the SDF, or a
+distributed RAM output, whose path from the write clock has no arc at all,
+is unchecked. Its paths are not timed, and it is named in the report with
+its connected inputs and the number of hold endpoints that it reaches.
+
+The report has a section that begins with ``# outputs without an SDF arc``.
+It gives one line per class with its cell type, output, count and reason,
+and one line per bounded output with its bound and the worst slack of the
+endpoints it reaches, or per unchecked output. It ends with the totals.
+tools/pnr_table.py fails a build whose report lacks the section, has a line
+in it that does not parse, or whose lines disagree with the totals.
+
+5.2 Results
+-----------
+
+RESULTS_PLACEHOLDER

@@ -425,3 +425,18 @@ The findings are listed in the next table.
        In variant B the frame meets closed forwarding FIFOs and is
        analyzed but not forwarded (Specification, section 11.2).
      - reset_rx, mac_port unit bench
+   * - C38
+     - A logic output without an SDF arc was taken as a constant even with
+       an input connected. nextpnr-ecp5 0.11.1 writes no arc for a
+       connected pin pair missing from its tables, so such a path drops out
+       of the hold check. With the arcs of the hold plant's LUT u_invert
+       deleted, the check counted its output among the constants and left
+       a path from first to inverted untimed that violates hold by 7.9 ns.
+     - medium
+     - Each output without an arc is classed by cell type and pin. It stays
+       a constant only when no input that reaches it is connected; otherwise
+       its paths are timed with the smallest arc of its type and output in
+       the SDF, or it is named as unchecked in the report, whose section
+       tools/pnr_table.py requires. The seed 1 builds of both variants hold
+       constants only (Clock and Reset Plan, section 5.2).
+     - hold_plant in CI, check_hold on every seed
