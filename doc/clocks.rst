@@ -265,10 +265,11 @@ a cell type and output from one table of the speed grade, with no term for
 the instance, so the bound assumes that a pin pair missing from the table is
 no faster than the fastest pair in it. On the -8 grade that is 0.153 ns for
 F, 0 ns for FCO (FCI of the upper half of a CCU2C) and 0 ns for the
-TRELLIS_RAMW and DCCA outputs. An output with no such arc in the SDF, or a
-distributed RAM output, whose path from the write clock has no arc at all,
-is unchecked. Its paths are not timed, and it is named in the report with
-its connected inputs and the number of hold endpoints that it reaches.
+TRELLIS_RAMW and DCCA outputs. An output whose cell type and pin have no arc
+anywhere in the SDF is unchecked, and so is a distributed RAM output, whose
+path from the write clock has no arc at all. The paths of an unchecked
+output are not timed, and the report names it with its connected inputs and
+the number of hold endpoints that it reaches.
 
 The report has a section that begins with ``# outputs without an SDF arc``.
 It gives one line per class with its cell type, output, count and reason,
@@ -280,4 +281,35 @@ in it that does not parse, or whose lines disagree with the totals.
 5.2 Results
 -----------
 
-RESULTS_PLACEHOLDER
+The seed 1 builds of both variants, synthesized and routed from 3e0998e by
+``flow/pnr.sh a 1`` and ``flow/pnr.sh b 1``, were checked by the check of
+0b78e26 (``python3 flow/check_hold.py build/pnr/<variant>_s1/design.sdf``).
+Every output without an arc is a constant, as the next table gives by cell
+type and output.
+
+=====================  =====  =====  ==============================================
+Cell type, output      A      B      Cells and reason
+=====================  =====  =====  ==============================================
+TRELLIS_COMB F         2      2      $PACKER_GND and $PACKER_VCC, the packer's
+                                     constant drivers, A to D and FCI unconnected
+TRELLIS_RAMW WDO1      1      5      write data bit 1 unused: tracker queue, and
+                                     in B the event FIFO of each forwarding unit
+TRELLIS_RAMW WDO2      65     37     write data bit 2 unused: the parsers'
+                                     descriptor queues and free lists, tracker
+                                     queue, event FIFOs in B
+TRELLIS_RAMW WDO3      65     37     write data bit 3 unused, the same memories
+Total                  133    81
+=====================  =====  =====  ==============================================
+
+No output was bounded or left unchecked, so the worst hold slack with the
+bounds applied is the slack of the timed paths: 0.317 ns in variant A
+(clk_core, at the ADB13 pin of a flow-table key block RAM) and 0.359 ns in
+variant B. The constant drivers feed only tied inputs (carry inputs,
+flip-flop M inputs, RAM address bits, I/O logic and PLL control pins). Each
+TRELLIS_RAMW output feeds the WD pin of its own RAM slice, whose hold checks
+count among those fed from constants only.
+
+The path from the write clock of a distributed RAM through its read output F
+has no arc in the SDF whether or not the output has other arcs, so a write
+that changes the word being read is not timed for hold. This covers the
+1,560 RAM outputs of variant A and 952 of variant B.
