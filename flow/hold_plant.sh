@@ -36,9 +36,8 @@ echo "hold_plant: check_hold caught the planted violation"
 # check must bound that output and fail the path it starts at the late flop.
 awk '/\(INSTANCE /{inside = ($2 == "u_invert)")} !(inside && /\(IOPATH /)' \
     "$run/hold_plant.sdf" > "$run/arcless.sdf"
-if grep -A4 "(INSTANCE u_invert)" "$run/arcless.sdf" | grep -q IOPATH \
-        || ! grep -q "(INSTANCE u_invert)" "$run/arcless.sdf"; then
-    echo "hold_plant: the arcs of u_invert were not found and deleted"
+if cmp -s "$run/hold_plant.sdf" "$run/arcless.sdf"; then
+    echo "hold_plant: no arc of u_invert found to delete"
     exit 1
 fi
 status=0

@@ -56,7 +56,7 @@ Every check that the project runs was given a bad input once and seen to fail. T
 | `python3 -m model.check`, bank split after reordered keys | a run of vlan_mixed from an earlier generator (f64ac3e) whose first flows start together, where the device took indices 2 and 3 in the other order; the checker of 1bf9853 | old checker: "FAIL read 0x018B at 1066044.0: 3321, expected 3308..3308", 494 passed, 3 failed; the checker of this change passes the same run folder, 496 passed, 0 failed |
 | `tests/model/test_report.py` (model of the capture report) | percentile sample floor(pN) instead of ceil(pN); a Below edge on bin 13; tied flows ranked descending; a link side on hop 0; every nonzero counter listed as lost; packets clipped at 2^36 - 1; the hop 0 maximum taken from the queue bank in `hop_stats` | each planted by hand in a copy of `model/report.py` or `model/reference.py`, each gave 1 or 2 failed of 9 (for example "FAILED test_percentile_takes_sample_ceil_p_n", "FAILED test_hop_0_maxima_come_from_the_link_bank") |
 | `tools/replay.py` (expected files of the full-size replay) | the TRACKER-first readout order fed to the decoder of `model/reference.py`, which still expects KEY and BANKS first | exit 1: "replay: epoch 0: KeyRecord after a later record type", "the model decoded 1 epochs, 1 with errors"; `--order banks-first` gives exit 0 |
-| `flow/check_hold.py`, logic outputs without an SDF arc | the hold plant with a second flop (`inverted`) fed from `first` through the LUT `u_invert` on the delayed clock, its SDF copied with the arcs of `u_invert` deleted by `flow/hold_plant.sh` (in CI), which leaves a LUT output with input A connected and no arc | exit 1: "FAIL bounded   u_invert/F  inputs A  bound 0.153 ns  1 endpoints  worst hold slack  -7.884 ns  at inverted_TRELLIS_FF_Q/DI", 0 passed, 2 failed; the check of 3e0998e counted the output as a constant and timed 4 of the 8 hold checks, leaving the path to `inverted` out. The first plant line now reads -7.999 ns at `late_TRELLIS_FF_Q/M`, because the extra flop moved the placement |
+| `flow/check_hold.py`, logic outputs without an SDF arc | the hold plant with a second flop (`inverted`) fed from `first` through the LUT `u_invert` on the delayed clock, its SDF copied with the arcs of `u_invert` deleted by `flow/hold_plant.sh` (in CI), which leaves a LUT output with input A connected and no arc | exit 1: "FAIL bounded   u_invert/F  inputs A  bound 0.153 ns  1 endpoints  worst hold slack  -7.884 ns  at inverted_TRELLIS_FF_Q/DI", 0 passed, 2 failed; the check of 3e0998e, run by the same script, counted the output as a constant and timed 4 of the 8 hold checks, so the script failed with "hold_plant: check_hold did not bound the output without an arc". The first plant line now reads -7.999 ns at `late_TRELLIS_FF_Q/M`, because the extra flop moved the placement |
 | `tools/pnr_table.py`, section of outputs without an arc | `check_hold.txt` of variant B seed 1 (routed at 3e0998e) as the check of 3e0998e wrote it, with no section; the new report with the WDO2 count cut from 37 to 36; the new report with a class line whose count is a word | exit 1: "check_hold.txt has no section of outputs without an SDF arc"; "lists {'constant': 80, ...} outputs without an arc, its total says {'constant': 81, ...}"; "check_hold.txt line not understood: arcless constant TRELLIS_RAMW WDO1 five" |
 
 The `tools/stage.py` row was run by hand: `python3 tools/stage.py --name x --inputs nothing/*.sv -- true`.
