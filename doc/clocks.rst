@@ -251,7 +251,7 @@ Cell type, output      Inputs that reach it            None         Connected
 =====================  ==============================  ===========  ===========
 TRELLIS_COMB F, FCO    A, B, C, D, FCI                 constant     bounded
 TRELLIS_COMB OFX       A, B, C, D, M, F1, FXA, FXB     constant     bounded
-TRELLIS_COMB in RAM    any, the write port connected   unchecked    unchecked
+TRELLIS_COMB, RAM      WCK, WRE, WD or WAD connected   unchecked    unchecked
 TRELLIS_RAMW WDO0-3    C1, A1, D1, B1 (one each)       constant     bounded
 TRELLIS_RAMW WADO0-3   D0, B0, C0, A0 (one each)       constant     bounded
 DCCA CLKO              CLKI                            constant     bounded
@@ -272,9 +272,10 @@ output are not timed, and the report names it with its connected inputs and
 the number of hold endpoints that it reaches.
 
 The report has a section that begins with ``# outputs without an SDF arc``.
-It gives one line per class with its cell type, output, count and reason,
-and one line per bounded output with its bound and the worst slack of the
-endpoints it reaches, or per unchecked output. It ends with the totals.
+It gives one line per class with its cell type, output, count and reason.
+Each bounded output then gets a line with its bound and the worst slack of
+the endpoints it reaches, and each unchecked output a line with its
+connected inputs and endpoint count. The section ends with the totals.
 tools/pnr_table.py fails a build whose report lacks the section, has a line
 in it that does not parse, or whose lines disagree with the totals.
 
@@ -311,5 +312,5 @@ count among those fed from constants only.
 
 The path from the write clock of a distributed RAM through its read output F
 has no arc in the SDF whether or not the output has other arcs, so a write
-that changes the word being read is not timed for hold. This covers the
+that changes the word being read is not timed for hold. This concerns the
 1,560 RAM outputs of variant A and 952 of variant B.
