@@ -22,6 +22,9 @@ CHECK_ONLY = os.environ.get("FLOORPLAN_CHECK_ONLY", "0") == "1"
 # Shell regions named here stay open to the application, which otherwise is
 # held in the complement of every shell region.
 OPEN = set(os.environ.get("FLOORPLAN_OPEN", "").split())
+# "name" gives every cell the owner of its name, "registers" gives a LUT the
+# owner of the flip-flops and memories that its output reaches.
+OWNERS = os.environ.get("FLOORPLAN_OWNER", "name")
 
 
 def region_of(x, y):
@@ -142,6 +145,58 @@ for name in unnamed:
     votes = votes or neighbours[name]
     owner[name] = votes.most_common(1)[0][0] if votes else APPLICATION
 
+# ---------------------------------------------------------------- owners by register
+# yosys names a LUT after one of its nets, so a LUT that computes a host
+# counter can carry a MAC name. A flip-flop or block RAM is named after its
+# own output, so with FLOORPLAN_OWNER=registers a LUT takes the owner that
+# most of the registers it reaches within a few LUT levels have.
+STORAGE = ("TRELLIS_FF", "TRELLIS_RAMW", "DP16KD")
+REACH_DEPTH = 6
+if OWNERS not in ("name", "registers"):
+    sys.exit(f"floorplan: FLOORPLAN_OWNER is {OWNERS}, not name or registers")
+relabelled = Counter()
+if OWNERS == "registers":
+    sinks = defaultdict(list)
+    for name, net in ctx.nets:
+        driver = net.driver
+        if driver.cell is None or driver.cell.name not in cells:
+            continue
+        users = []
+        for user in net.users:
+            if user.cell is not None and user.cell.name in cells:
+                users.append(user.cell.name)
+        if len(users) <= 64:
+            sinks[driver.cell.name].extend(users)
+
+    register_owner = {name: owner[name] for name in cells if cells[name].type in STORAGE}
+    combinational = [name for name in cells if cells[name].type == "TRELLIS_COMB"
+                     and param(cells[name], "MODE") != "DPRAM"]
+    for name in combinational:
+        votes = Counter()
+        seen = {name}
+        front = [name]
+        for _ in range(REACH_DEPTH):
+            following = []
+            for cell in front:
+                for sink in sinks[cell]:
+                    if sink in seen:
+                        continue
+                    seen.add(sink)
+                    if sink in register_owner:
+                        votes[register_owner[sink]] += 1
+                    elif cells[sink].type == "TRELLIS_COMB":
+                        following.append(sink)
+            if votes:
+                break
+            front = following
+        if votes:
+            chosen = votes.most_common(1)[0][0]
+            if chosen != owner[name]:
+                relabelled[(owner[name], chosen)] += 1
+            owner[name] = chosen
+    for (old, new), count in sorted(relabelled.items()):
+        print(f"floorplan: owner of {count:5d} LUTs from {old} to {new} by the registers they reach")
+
 # ---------------------------------------------------------------- cluster regions
 # A cluster follows the owner of its flip-flops, so a LUT of one unit that
 # feeds the register of another is placed with the register.
@@ -188,7 +243,7 @@ for root, names in members.items():
 
 print(f"floorplan: {len(unnamed)} unnamed cells given the owner of their cluster or nets")
 print(f"floorplan: {len(members)} clusters, {sum(split.values())} with cells of more than one owner, "
-      f"constrained by {CLUSTERS}, open to the application: {' '.join(sorted(OPEN)) or 'none'}")
+      f"constrained by {CLUSTERS}, owners by {OWNERS}, open to the application: {' '.join(sorted(OPEN)) or 'none'}")
 for (kind, owners), count in sorted(split.items()):
     print(f"floorplan: split {kind:5s} {owners:28s} {count:4d}  {' '.join(examples[(kind, owners)])}")
 moved = Counter((owner[name], region) for name, region in region_of_cell.items() if owner[name] != region)
