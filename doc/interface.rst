@@ -145,8 +145,28 @@ The fields of the records are encoded as follows.
 * tag is 0 or 1, and flow_limit is the number n of flow indices allocated in
   the epoch. A complete readout carries n KEY records and 8n BANKS records.
 
-The sequence of records of one epoch is given in the Specification, section
-7.4.
+The records of one epoch readout are sent in the order of the next table,
+with n the flow_limit of its EPOCH_BEGIN. The Specification, section 7.4,
+gives the steps behind them.
+
+=====  ===========  =======================================================
+Order  Record       Count
+=====  ===========  =======================================================
+1      EPOCH_BEGIN  1
+2      TRACKER      16, groups 0 to 15 in order
+3      KEY          n, flows 0 to n - 1 in order
+4      BANKS        8n, flow by flow from 0, hops 0 to 7 within a flow
+5      COUNTERS     1
+6      EPOCH_END    1
+=====  ===========  =======================================================
+
+The flow field of a TRACKER entry refers to the KEY record of that index
+further on in the same epoch, so the host holds the lists until the KEY
+records have arrived. An epoch cut by the clear-only deadline keeps this
+order with records left out. It is sent as a prefix of the full sequence up
+to the last record started, then EPOCH_END with flags bit 0 set, and it
+carries no COUNTERS record. READ_DATA and WRITE_ACK records can come between
+any two records of a readout.
 
 =============================================================================
 5 Registers

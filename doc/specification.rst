@@ -608,47 +608,58 @@ The record formats are given in the Interface document, section 4.
 
 1. An EPOCH_BEGIN record with the epoch number, the tag and the allocation
    count n_O of the table of O in its flow_limit field.
-2. A KEY record for each flow from 0 to n_O - 1, in index order. Every one of
+2. A TRACKER record for each group from 0 to 15, after which the lists of O
+   are cleared.
+3. A KEY record for each flow from 0 to n_O - 1, in index order. Every one of
    these indices is allocated.
-3. For each flow from 0 to n_O - 1 and each hop from 0 to 7, a BANKS record
+4. For each flow from 0 to n_O - 1 and each hop from 0 to 7, a BANKS record
    with words 0 to 15 of bank 0 and then words 0 to 15 of bank 1. Each word is
    read and cleared, and ``readout_words`` counts it.
-4. A TRACKER record for each group from 0 to 15, after which the lists of O
-   are cleared.
 5. A COUNTERS record with all counters from address 0x0100 up, each value read
    once during this step. The table of O is then emptied.
 6. An EPOCH_END record with the epoch number and the flags. ``epochs`` is
    counted.
 
+The TRACKER records come first because the lists are kept for one epoch only,
+while the counters are cumulative and the bank words are the bulk of the
+stream. A host that falls behind loses BANKS records at the deadline of
+section 7.5, and it loses lists only when the deadline is reached before the
+last TRACKER record has started (Derivations, section 9). The
+lists of O are cleared only after the last TRACKER record has been loaded,
+and no event of O can reach a heap once O is quiescent, so the clear cannot
+meet a read or an insertion. A TRACKER entry names its flow by index, and the
+KEY record of that index follows in step 3.
+
 The COUNTERS record of an epoch therefore includes the ``readout_words`` of
-its own step 3 but not its own count in ``epochs``. The half of O is clean
+its own step 4 but not its own count in ``epochs``. The half of O is clean
 when step 6 has finished. Words above flow n_O - 1 are not touched, because
 no packet of the epoch was binned there. CONTROL.readout_enable is
 sampled when a readout starts. With it at 0, the readout sends no records but
-still clears the half and the lists and empties the table, at the pace of the
+still clears the lists and the half and empties the table, at the pace of the
 clear-only sweep (section 7.5). It then counts ``epochs`` but no
 ``readout_words``.
 
 7.5 Clear-Only Deadline
 -----------------------
 
-From the start of a readout until the end of step 3, the readout engine
+From the start of a readout until the end of step 4, the readout engine
 compares (words left) x 32 + CLEAR_MARGIN with the cycles left before the
 timer next expires. Words left is the number of words per bank still to be
-handled in step 3, (n_O x 8 - BANKS records done) x 16. When the first value
+handled in step 4, (n_O x 8 - BANKS records done) x 16. When the first value
 reaches the second, the rest of the readout becomes clear-only.
 
+* Any remaining TRACKER records are skipped, and the lists of O are cleared.
 * Any remaining KEY records are skipped.
-* The remaining words of step 3 are cleared without being sent, and
+* The remaining words of step 4 are cleared without being sent, and
   ``readout_words`` does not count them. A word pair that was already read
   for a BANKS record not yet sent is among them.
-* Step 4 clears the lists of O without sending them.
 * Step 5 sends no COUNTERS record but still empties the table of O.
 * EPOCH_END is sent with flags bit 0 set, and ``epoch_incomplete`` is counted.
 
-EPOCH_BEGIN and EPOCH_END are always sent while readout is enabled, which lets
-the host see each epoch. A readout that is still running when a swap is
-deferred has no cycles left and becomes clear-only at once.
+A record that has started is always finished. EPOCH_BEGIN and EPOCH_END are
+always sent while readout is enabled, which lets the host see each epoch. A
+readout that is still running when a swap is deferred has no cycles left and
+becomes clear-only at once.
 
 7.6 Clear After Reset
 ---------------------

@@ -9,7 +9,7 @@ from collections import Counter
 from model.case import CaseError, read_case, read_mdio_starts, read_run
 from model.reference import (COUNTER_WORDS, GLOBAL_COUNTER, INCOMPLETE, REG_GLOBAL_COUNTERS,
                              REG_MDIO, REG_STATUS, CountersRecord, ReadData, StreamError, WriteAck, assemble,
-                             decode_stream, forward_frame, is_min_heap, predict_mdio, GROUPS)
+                             decode_stream, forward_frame, is_min_heap, predict_mdio, split_entry, GROUPS)
 from model.overload import check_overload, read_sent
 from model.timeline import ADMIT_NS, core_resets, disturbed_forwarding, dropped_frames, run_reference
 
@@ -74,14 +74,22 @@ def describe(name):
     return name.hex()
 
 
-def compare_trackers(report, label, device, model):
-    for group in range(GROUPS):
+def keyless(entry):
+    latency, unplaced, _, stamp = split_entry(entry)
+    return latency, unplaced, stamp
+
+
+def compare_trackers(report, label, device, model, groups=range(GROUPS)):
+    # Entries are named by the KEY records, which a cut epoch may lack.
+    named = len(device.keys) == len(model.keys)
+    for group in groups:
         entries = device.trackers.get(group)
         if not report.check(entries is not None, f"{label} group {group}: no TRACKER record"):
             continue
         report.check(is_min_heap(entries), f"{label} group {group}: entries not in min-heap order")
-        seen = sorted((device.canonical_entry(entry) for entry in entries), key=repr)
-        wanted = sorted((model.canonical_entry(entry) for entry in model.trackers.get(group, ())), key=repr)
+        name = (lambda epoch, entry: epoch.canonical_entry(entry)) if named else (lambda epoch, entry: keyless(entry))
+        seen = sorted((name(device, entry) for entry in entries), key=repr)
+        wanted = sorted((name(model, entry) for entry in model.trackers.get(group, ())), key=repr)
         report.check(seen == wanted, f"{label} group {group}: {len(seen)} entries, model {len(wanted)}, "
                                      f"{len(set(seen) ^ set(wanted))} differ")
 
@@ -126,7 +134,7 @@ def misplaced_keys(device_keys, model_keys, complete=True):
     return sorted(set(bad))
 
 
-def check_epoch(report, device, model, allowed_incomplete, conservation=False):
+def check_epoch(report, device, model, allowed_incomplete, conservation=False, lists_kept=()):
     label = f"epoch {model.epoch}"
     report.check(not device.errors, f"{label}: {'; '.join(device.errors)}")
     report.check((device.epoch, device.tag, device.flow_limit) == (model.epoch, model.tag, model.flow_limit),
@@ -139,8 +147,12 @@ def check_epoch(report, device, model, allowed_incomplete, conservation=False):
         report.check(sent == model.banks_order[:len(sent)], f"{label}: BANKS records out of order")
         report.check(not misplaced_keys(device.keys, model.keys, complete=False),
                      f"{label}: KEY records sent before the deadline differ")
-        report.check(not device.trackers and device.counters is None,
-                     f"{label}: incomplete epoch still sends TRACKER or COUNTERS")
+        report.check(device.counters is None, f"{label}: incomplete epoch still sends COUNTERS")
+        groups = list(device.trackers)
+        report.check(groups == list(range(len(groups))), f"{label}: TRACKER groups sent out of order {groups}")
+        if device.keys or device.banks_order or model.epoch in lists_kept:
+            groups = range(GROUPS)
+        compare_trackers(report, label, device, model, groups)
         device_view = device.flow_view()
         model_view = model.flow_view()
         for name, hops in device_view.items():
@@ -149,6 +161,7 @@ def check_epoch(report, device, model, allowed_incomplete, conservation=False):
                              f"{label} flow {describe(name)} hop {hop}: sent before the deadline but differs")
         return False
     report.check(device.flags == 0, f"{label}: EPOCH_END flags {device.flags}")
+    report.check(model.epoch not in lists_kept, f"{label}: not cut, so the lists kept in a cut epoch are untested")
     if conservation:
         return True
     differ = misplaced_keys(device.keys, model.keys)
@@ -386,6 +399,7 @@ def check(case_dir, run_dir, variant):
     report.check(len(device_epochs) == len(model_epochs),
                  f"{len(device_epochs)} epoch readouts received, {len(model_epochs)} expected")
     allowed = set(case.params.get("incomplete_allowed", []))
+    lists_kept = set(case.params.get("lists_kept", []))
     flagged = 0
     cut_short = []
     complete_pairs = []
@@ -393,7 +407,7 @@ def check(case_dir, run_dir, variant):
         report.check(device.begin_time >= readout.swap_time,
                      f"epoch {model.epoch}: EPOCH_BEGIN at {device.begin_time} ns before its swap")
         cut = (flagged, sum(words for _, words, segment in cut_short if segment == readout.segment))
-        if check_epoch(report, device, model, allowed, conservation):
+        if check_epoch(report, device, model, allowed, conservation, lists_kept):
             complete_pairs.append((device, model, readout, cut))
         else:
             flagged += 1

@@ -7,7 +7,7 @@ import os
 import sys
 
 from model.case import CORE_NS, USB_BYTE_NS, CaseError, read_case
-from model.reference import (BanksRecord, CountersRecord, EpochEnd, GLOBAL_COUNTER, INCOMPLETE,
+from model.reference import (BanksRecord, CountersRecord, EpochEnd, GLOBAL_COUNTER, INCOMPLETE, KeyRecord,
                              ReadData, REG_GLOBAL_COUNTERS, REG_STATUS, TrackerRecord, WriteAck,
                              encode_record, forward_frame, COUNTER_WORDS)
 from model.timeline import core_resets, predict_swaps, run_reference
@@ -98,14 +98,15 @@ def fake_run(case, variant, folder):
         clear_only = False
         for record in records:
             flush(engine)
-            if isinstance(record, BanksRecord):
+            if isinstance(record, (TrackerRecord, KeyRecord, BanksRecord)):
                 cycles_left = (next_swap - engine) / CORE_NS
                 if banks_left * BANK_WORDS * SLOT_CYCLES + margin >= cycles_left:
                     clear_only = True
+            if isinstance(record, BanksRecord):
                 banks_left -= 1
                 if clear_only:
                     unread_words += 32
-            if clear_only and isinstance(record, (BanksRecord, TrackerRecord, CountersRecord)):
+            if clear_only and isinstance(record, (TrackerRecord, KeyRecord, BanksRecord, CountersRecord)):
                 continue
             if isinstance(record, CountersRecord):
                 values = list(record.values)

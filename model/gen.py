@@ -796,13 +796,14 @@ def case_host_stall_swap():
     The host stalls from 20 us before the first swap until 50 us before the
     second. The 32 BANKS records of epoch 0 (5.2 kB) do not fit in the
     response buffers, so its readout runs into the clear-only deadline
-    while the host is stalled. Checks: epoch 0 either complete and exact, or
-    flagged incomplete with every BANKS record sent matching the reference
-    and no tracker or counter record; epoch_incomplete equal to the number
+    while the host is stalled. The TRACKER records go out ahead of the
+    BANKS records and fit. Checks: epoch 0 flagged incomplete with all 16
+    TRACKER records and every KEY and BANKS record sent matching the
+    reference, and no COUNTERS record; epoch_incomplete equal to the number
     of flagged epochs and readout_words short by the words not read; epochs
     1 and 2 exact, which shows the half of tag 0 was cleared.
     """
-    builder = Builder("host_stall_swap", 24, incomplete_allowed=[0])
+    builder = Builder("host_stall_swap", 24, incomplete_allowed=[0], lists_kept=[0])
     flows = builder.flows(4)
     standard_traffic(builder, [0, 1, 2], flows, per_port=4)
     builder.stall(builder.swaps[0] - 20000, builder.swaps[1] - builder.swaps[0] - 30000)

@@ -647,18 +647,24 @@ class EpochReadout:
         return view
 
 
-def assemble(timed_records):
+# Record types of one epoch in the order of Specification 7.4, and the order
+# of earlier devices, which sent KEY and BANKS ahead of TRACKER
+READOUT_ORDER = (EpochBegin, TrackerRecord, KeyRecord, BanksRecord, CountersRecord, EpochEnd)
+BANKS_FIRST_ORDER = (EpochBegin, KeyRecord, BanksRecord, TrackerRecord, CountersRecord, EpochEnd)
+
+
+def assemble(timed_records, readout_order=READOUT_ORDER):
     """Split a timed record list into register responses and epoch readouts.
 
     `timed_records` is a list of (time, record). Returns (responses, epochs),
     where responses is a list of (time, record) and epochs a list of
-    EpochReadout. Records out of the readout order are noted in the
-    epoch's `errors`.
+    EpochReadout. Records out of `readout_order` are noted in the epoch's
+    `errors`.
     """
     responses, epochs = [], []
     current = None
     stage = 0
-    order = {EpochBegin: 0, KeyRecord: 1, BanksRecord: 2, TrackerRecord: 3, CountersRecord: 4, EpochEnd: 5}
+    order = {kind: rank for rank, kind in enumerate(readout_order)}
     for time, record in timed_records:
         if isinstance(record, (ReadData, WriteAck)):
             responses.append((time, record))
@@ -865,9 +871,10 @@ class Analyzer:
     def swap(self):
         """Start the next epoch and return the readout records of the old one.
 
-        The readout covers the flows allocated in the old table: a KEY and
-        eight BANKS records for each of them. It clears the old half of both
-        banks and its trackers, then empties the old table. Nothing is
+        The readout sends the 16 tracker lists of the old tag and clears
+        them, then covers the flows allocated in the old table: a KEY record
+        for each, then eight BANKS records for each. It clears the old half
+        of both banks, then empties the old table. Nothing is
         returned while CONTROL.readout_enable is 0, but the old half is
         cleared all the same and the readout still counts in `epochs`.
         """
@@ -879,6 +886,9 @@ class Analyzer:
         enabled = bool(self.registers[REG_CONTROL] & 2)
 
         records = [EpochBegin(old_epoch, old_tag, allocated)]
+        for group in range(GROUPS):
+            records.append(TrackerRecord(group, tuple(self.trackers[old_tag][group].heap)))
+            self.trackers[old_tag][group].clear()
         for flow in range(allocated):
             records.append(KeyRecord(flow, table.keys[flow]))
         for flow in range(allocated):
@@ -890,9 +900,6 @@ class Analyzer:
                 records.append(BanksRecord(flow, hop, tuple(words)))
         if enabled:
             self.global_counters[GLOBAL_COUNTER["readout_words"]] += allocated * HOPS * 32
-        for group in range(GROUPS):
-            records.append(TrackerRecord(group, tuple(self.trackers[old_tag][group].heap)))
-            self.trackers[old_tag][group].clear()
         records.append(CountersRecord(self.counter_block()))
         records.append(EpochEnd(old_epoch, 0))
         self.global_counters[GLOBAL_COUNTER["epochs"]] += 1

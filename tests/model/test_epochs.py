@@ -44,8 +44,8 @@ def two_epochs():
 
 def test_record_order(two_epochs):
     first, _, _, _, _ = two_epochs
-    expected = ["EpochBegin"] + ["KeyRecord"] * 3 + ["BanksRecord"] * (3 * 8) + \
-        ["TrackerRecord"] * 16 + ["CountersRecord", "EpochEnd"]
+    expected = ["EpochBegin"] + ["TrackerRecord"] * 16 + ["KeyRecord"] * 3 + \
+        ["BanksRecord"] * (3 * 8) + ["CountersRecord", "EpochEnd"]
     assert first.kinds == expected
     assert first.key_order == [0, 1, 2]
     assert first.bank_order == [(flow, hop) for flow in range(3) for hop in range(8)]

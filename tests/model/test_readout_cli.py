@@ -224,8 +224,8 @@ def test_incomplete_epoch(tmp_path):
 # ============================================================================
 
 def test_unknown_record_type(tmp_path, model_stream, capsys):
-    _, data = model_stream
-    cut = len(ID_RESPONSE) + 8 + 16
+    records, data = model_stream
+    cut = len(ID_RESPONSE) + 8 + len(reference.encode_record(records[2]))
     capture = tmp_path / "capture.bin"
     capture.write_bytes(data[:cut] + b"\xC7" + data[cut:])
     code, out = run(tmp_path, capture)

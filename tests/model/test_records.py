@@ -131,6 +131,37 @@ def test_assemble(readout):
     assert len(expected.trackers[1]) == 46
 
 
+def test_trackers_lead_the_readout(readout):
+    kinds = [type(record).__name__ for record in readout]
+    assert kinds[:17] == ["EpochBegin"] + ["TrackerRecord"] * 16
+    assert [record.group for record in readout[1:17]] == list(range(16))
+    assert kinds[17:37] == ["KeyRecord"] * 20
+    assert kinds[-2:] == ["CountersRecord", "EpochEnd"]
+
+
+def test_tracker_flows_named_by_later_keys(readout):
+    timed = [(float(index), record) for index, record in enumerate(readout)]
+    _, epochs = reference.assemble(timed)
+    names = {epochs[0].canonical_entry(entry)[2] for group in range(16) for entry in epochs[0].trackers[group]}
+    assert names and all(isinstance(name, bytes) for name in names)
+
+
+def test_banks_first_order_is_an_error(readout):
+    records = [readout[0]] + list(readout[17:-2]) + list(readout[1:17]) + list(readout[-2:])
+    timed = [(float(index), record) for index, record in enumerate(records)]
+    _, epochs = reference.assemble(timed)
+    assert epochs[0].errors and "after a later record type" in epochs[0].errors[0]
+    _, epochs = reference.assemble(timed, reference.BANKS_FIRST_ORDER)
+    assert epochs[0].errors == []
+
+
+def test_key_before_tracker_is_an_error(readout):
+    records = [readout[0], readout[17]] + list(readout[1:17]) + list(readout[18:])
+    timed = [(float(index), record) for index, record in enumerate(records)]
+    _, epochs = reference.assemble(timed)
+    assert epochs[0].errors == ["TrackerRecord after a later record type"]
+
+
 def test_responses_between_records(readout):
     records = list(readout[:3]) + [reference.ReadData(0, 0x7E1A0000)] + list(readout[3:])
     records.append(reference.WriteAck(0x0001))
