@@ -79,10 +79,11 @@ module readout_engine
   typedef enum logic [4:0] {
     S_INIT, S_INIT_TRACKERS, S_INIT_CLEAR, S_IDLE,
     S_BEGIN,
+    S_TRK_READ, S_TRK_WAIT, S_TRK_HEADER, S_TRK_ENTRY_READ, S_TRK_ENTRY_WAIT, S_TRK_ENTRY_LOAD,
+    S_TRK_CLEAR,
     S_KEY_READ, S_KEY_WAIT, S_KEY_SEND,
     S_PAIR_START, S_PAIR_ISSUE, S_PAIR_SEND,
-    S_TRK_READ, S_TRK_WAIT, S_TRK_HEADER, S_TRK_ENTRY_READ, S_TRK_ENTRY_WAIT, S_TRK_ENTRY_LOAD,
-    S_TRK_CLEAR, S_CNT_HEADER, S_CNT_READ,
+    S_CNT_HEADER, S_CNT_READ,
     S_EMPTY, S_EMPTY_WAIT, S_END
   } state_e;
 
@@ -152,7 +153,8 @@ module readout_engine
   // The deadline applies until the bank sweep ends
   always_comb begin
     case (state)
-      S_BEGIN, S_KEY_READ, S_KEY_WAIT, S_KEY_SEND:
+      S_BEGIN, S_TRK_READ, S_TRK_WAIT, S_TRK_HEADER, S_TRK_ENTRY_READ, S_TRK_ENTRY_WAIT,
+      S_TRK_ENTRY_LOAD, S_TRK_CLEAR, S_KEY_READ, S_KEY_WAIT, S_KEY_SEND:
         words_left = 20'({total_pairs, 4'b0000});
       S_PAIR_START, S_PAIR_ISSUE, S_PAIR_SEND:
         words_left = 20'({total_pairs - pair, 4'b0000});
@@ -403,12 +405,13 @@ module readout_engine
             flagged       <= 1'b0;
             pair          <= '0;
             key_index     <= '0;
+            group         <= '0;
             header_loaded <= 1'b0;
             if (readout_enable) begin
               rec_request <= 1'b1;
               state       <= S_BEGIN;
             end else begin
-              state       <= S_PAIR_START;
+              state       <= S_TRK_CLEAR;
             end
           end
         end
@@ -419,9 +422,9 @@ module readout_engine
             flagged     <= 1'b1;
             incomplete  <= 1'b1;
             rec_request <= 1'b0;
-            state       <= S_PAIR_START;
+            state       <= S_TRK_CLEAR;
           end else if (sent_last) begin
-            state <= S_KEY_READ;
+            state <= S_TRK_READ;
           end
         end
 
@@ -476,8 +479,13 @@ module readout_engine
           header_loaded <= 1'b0;
           words_loaded  <= '0;
           if (pair == total_pairs) begin
-            group <= '0;
-            state <= S_TRK_READ;
+            counter_index <= '0;
+            if (clear_only) begin
+              state <= S_EMPTY;
+            end else begin
+              rec_request <= 1'b1;
+              state       <= S_CNT_HEADER;
+            end
           end else if (next_pair) begin
             if (trip) begin
               clear_only <= 1'b1;
@@ -587,17 +595,13 @@ module readout_engine
           end
         end
 
+        // Every tracker read of O has returned before this state, and O is
+        // quiescent, so the clear meets no read and no insertion.
         S_TRK_CLEAR: begin
           trk_clear_valid <= 1'b1;
           trk_clear_tag   <= tag;
           header_loaded   <= 1'b0;
-          counter_index   <= '0;
-          if (clear_only) begin
-            state <= S_EMPTY;
-          end else begin
-            rec_request <= 1'b1;
-            state       <= S_CNT_HEADER;
-          end
+          state           <= clear_only ? S_PAIR_START : S_KEY_READ;
         end
 
         // ---------------------------------------------------------------- counters
