@@ -12,7 +12,8 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
 
 from model.reference import (  # noqa: E402
-    BanksRecord, CountersRecord, EpochBegin, EpochEnd, KeyRecord, TrackerRecord, encode_record)
+    BANKS_FIRST_ORDER, INCOMPLETE, READOUT_ORDER, BanksRecord, CountersRecord, EpochBegin, EpochEnd, KeyRecord,
+    TrackerRecord, encode_record)
 from model.report import write_report  # noqa: E402
 from tools.tsa_readout import decode  # noqa: E402
 
@@ -21,13 +22,22 @@ HOPS = 8
 GROUPS = 16
 COUNTERS = 144
 
+# Reset values of EPOCH_PERIOD and CLEAR_MARGIN, core clock, and the bytes
+# that the engine can run ahead of the host (response FIFO less one record)
+EPOCH_PERIOD = 90_000_000
+CLEAR_MARGIN = 1_048_576
+CORE_HZ = 90e6
+SLOT_CYCLES = 32
+BANK_WORDS = 16
+AHEAD_BYTES = 2048 - 579
+
 # ============================================================================
 # Readout encoder
 # ============================================================================
 
 
-def epoch_records(epoch, flows, rng, trackers_first=False):
-    """Records of one whole readout in the order of Specification 7.4, or TRACKER first."""
+def epoch_records(epoch, flows, rng, trackers_first=True):
+    """Records of one whole readout in the order of Specification 7.4, or KEY and BANKS first."""
     keys = [KeyRecord(flow, rng.randbytes(13)) for flow in range(flows)]
     banks = []
     for flow in range(flows):
@@ -46,10 +56,49 @@ def epoch_records(epoch, flows, rng, trackers_first=False):
     return [begin] + body + [counters, EpochEnd(epoch, 0)]
 
 
-def encode_epochs(count, flows, seed, trackers_first=False):
+# ============================================================================
+# Clear-only deadline
+# ============================================================================
+
+def deadline_cut(records, rate, period=EPOCH_PERIOD, margin=CLEAR_MARGIN, ahead=AHEAD_BYTES):
+    """Index of the first record that the clear-only deadline drops for a host
+    that reads `rate` bytes per second from the readout start on, or None.
+
+    Before each record but EPOCH_BEGIN and EPOCH_END the engine compares
+    (words left) x 32 + CLEAR_MARGIN with the cycles left, at the time the
+    host has taken all but `ahead` bytes of the records before it. The SRAM pace is not
+    modelled, so the figures hold for a host below 28.8 MB/s."""
+    pairs = sum(isinstance(record, BanksRecord) for record in records)
+    sent = 0
+    for index, record in enumerate(records):
+        if not isinstance(record, (EpochBegin, EpochEnd)):
+            cycles = max(0, sent - ahead) / rate * CORE_HZ
+            if pairs * BANK_WORDS * SLOT_CYCLES + margin >= period - cycles:
+                return index
+        if isinstance(record, BanksRecord):
+            pairs -= 1
+        sent += len(encode_record(record))
+    return None
+
+
+def cut_records(records, index):
+    """The records sent when the deadline drops record `index` on."""
+    if index is None:
+        return records
+    end = records[-1]
+    return records[:index] + [EpochEnd(end.epoch, end.flags | INCOMPLETE)]
+
+
+def encode_epochs(count, flows, seed, trackers_first=True, rate=None):
     rng = random.Random(seed)
-    return b"".join(b"".join(encode_record(record) for record in epoch_records(epoch, flows, rng, trackers_first))
-                    for epoch in range(count))
+    stream = bytearray()
+    cuts = []
+    for epoch in range(count):
+        records = epoch_records(epoch, flows, rng, trackers_first)
+        cut = deadline_cut(records, rate) if rate else None
+        cuts.append((records, cut))
+        stream += b"".join(encode_record(record) for record in cut_records(records, cut))
+    return bytes(stream), cuts
 
 
 # ============================================================================
@@ -112,19 +161,30 @@ def main(argv=None):
     parser.add_argument("--epochs", type=int, default=10)
     parser.add_argument("--flows", type=int, default=FLOWS)
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--order", choices=["trackers-first", "banks-first"], default="banks-first",
+    parser.add_argument("--order", choices=["trackers-first", "banks-first"], default="trackers-first",
                         help="readout order of the encoded epochs")
+    parser.add_argument("--host-rate", type=float,
+                        help="host read rate in MB/s, cutting each epoch at the clear-only deadline")
     parser.add_argument("--out", required=True)
     args = parser.parse_args(argv)
 
     started = time.monotonic()
-    stream = encode_epochs(args.epochs, args.flows, args.seed, args.order == "trackers-first")
+    trackers_first = args.order == "trackers-first"
+    rate = args.host_rate * 1e6 if args.host_rate else None
+    stream, cuts = encode_epochs(args.epochs, args.flows, args.seed, trackers_first, rate)
     folder = Path(args.out)
     folder.mkdir(parents=True, exist_ok=True)
     (folder / "stream.bin").write_bytes(stream)
-    _, epochs = decode(stream, None)
+    _, epochs = decode(stream, None, readout_order=READOUT_ORDER if trackers_first else BANKS_FIRST_ORDER)
     write_report(folder / "expected", epochs)
-    broken = [epoch for epoch in epochs if epoch["errors"] or epoch["incomplete"]]
+    if rate:
+        for epoch, (records, cut) in zip(epochs, cuts):
+            banks = sum(isinstance(record, BanksRecord) for record in records)
+            sent = sum(isinstance(record, BanksRecord) for record in records[:cut])
+            print(f"epoch {epoch['epoch']}: {'complete' if cut is None else 'cut'} at {args.host_rate} MB/s, "
+                  f"{sent} of {banks} BANKS records, {len(epoch['trackers'])} TRACKER records, "
+                  f"COUNTERS {'sent' if epoch['counters'] else 'lost'}")
+    broken = [epoch for epoch in epochs if epoch["errors"] or (epoch["incomplete"] and not rate)]
     for epoch in broken:
         print(f"replay: epoch {epoch['epoch']}: {'; '.join(epoch['errors']) or 'incomplete'}", file=sys.stderr)
     if len(epochs) != args.epochs or broken:

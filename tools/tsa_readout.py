@@ -14,7 +14,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
 
 from model.reference import (  # noqa: E402
     BINS, GLOBAL_COUNTER_NAMES, ID_VALUE, PORT_COUNTER_NAMES, INCOMPLETE, REG_GLOBAL_COUNTERS,
-    REG_ID, REG_PORT_COUNTERS, StreamError, assemble, decode_stream, hop_stats, max_decode,
+    REG_ID, REG_PORT_COUNTERS, READOUT_ORDER, StreamError, assemble, decode_stream, hop_stats, max_decode,
     split_entry)
 
 
@@ -158,14 +158,14 @@ def epoch_view(readout, times):
             "counters": counters}
 
 
-def decode(data, times, start=0):
+def decode(data, times, start=0, readout_order=READOUT_ORDER):
     """(responses, epochs) of the stream from byte `start` on, each record
     placed by the capture offset of its type byte."""
     try:
         records = [(start + offset, record) for offset, record in decode_stream(data[start:])]
     except StreamError as error:
         raise CaptureError(f"stream cannot be parsed from byte {start} on: {error}") from None
-    responses, epochs = assemble(records)
+    responses, epochs = assemble(records, readout_order)
     return responses, [epoch_view(readout, times) for readout in epochs]
 
 
