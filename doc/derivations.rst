@@ -363,3 +363,71 @@ A bin saturates after 2^36 increments. Even at the longest epoch that
 EPOCH_PERIOD can set (2^32 - 1 core cycles, 47.7 s) and with all packets on
 one word, at most 1.7 x 10^8 increments arrive. ``bin_saturated`` can
 therefore only be reached by preloading an SRAM model after the clear.
+
+=============================================================================
+9 Readout Order
+=============================================================================
+
+The TRACKER records are sent right after EPOCH_BEGIN (Specification, section
+7.4). The lists exist for one epoch only, and a host that falls behind loses
+the end of the readout at the clear-only deadline, so the records at the end
+are the ones at risk. The figures below are for 4,096 flows with full lists,
+the reset EPOCH_PERIOD of 90,000,000 cycles and the reset CLEAR_MARGIN of
+1,048,576 cycles.
+
+The whole stream of 5,449,345 bytes (section 5) must be taken within
+EPOCH_PERIOD less CLEAR_MARGIN, 88,951,424 cycles or 0.9883 s, which needs
+5.514 MB/s. The last check of the deadline is made before COUNTERS, after
+5,448,760 bytes, so a readout is complete at 5.513 MB/s or more in either
+order. The bytes sent ahead of the first BANKS record are given in the next
+table, with their time at 5.51 MB/s.
+
+==============  ==========================  ===========  ================
+Order           Records before BANKS        Bytes        At 5.51 MB/s
+==============  ==========================  ===========  ================
+KEY first       EPOCH_BEGIN, 4,096 KEY      65,544       11.90 ms
+TRACKER first   EPOCH_BEGIN, 16 TRACKER,    74,808       13.58 ms
+                4,096 KEY
+==============  ==========================  ===========  ================
+
+For a host that reads R bytes per second, BANKS record k (from 0) starts
+once about B + 164k bytes have been taken, B being the bytes before the
+first BANKS record. The deadline drops it when (32,768 - k) x 512 +
+1,048,576 reaches 90,000,000 - (B + 164k) x 90 MHz / R. At 5.0 MB/s a byte
+takes 18 cycles, so the condition is 18B + 2,440k >= 72,174,208. Before the
+test the response FIFO of the bridge lets the engine run up to 1,469 bytes
+(2,048 less one record of 579) ahead of the host, which moves the cut about
+ten records later. The cut at 5.0 MB/s is given in the next table.
+
+==============  =====================  ======================  ==============
+Order           BANKS records sent,    BANKS records sent,     Lists and
+                host pace only         with the FIFO lead      COUNTERS
+==============  =====================  ======================  ==============
+KEY first       29,097 of 32,768       29,107 of 32,768        all lost
+TRACKER first   29,028 of 32,768       29,039 of 32,768        16 lists kept,
+                                                               COUNTERS lost
+==============  =====================  ======================  ==============
+
+The 9,264 bytes of lists cost 69 BANKS records at this rate, 0.2% of the
+bank data, and in exchange all 16 lists arrive at any host rate that takes
+the first 8,693 bytes (EPOCH_BEGIN and 15 TRACKER records) within the
+72,174,208 cycles before the reserve of 17,825,792 cycles is reached. That
+rate is 10.8 kB/s. Below 28.8 MB/s the SRAM slot (section 5) does not pace
+the readout, so it plays no part in these figures.
+
+COUNTERS stays last. The counters are cumulative and are cleared only by a
+core reset, so the values of a lost COUNTERS record are recovered from the
+next one or by register reads. The record also carries the
+``readout_words`` of its own readout, which lets the host check that every
+BANKS word of a complete epoch was delivered, and it is sent after the
+deadline check of the last BANKS record, where a cut no longer depends on
+the bank data.
+
+The figures of the two tables are computed by ``tests/model/test_replay.py``
+in closed form and checked against the deadline model of ``tools/replay.py``
+(``deadline_cut``). The run ``python3 tools/replay.py --epochs 1 --flows 4096
+--host-rate 5.0 --order banks-first`` and the same with the default order,
+at commit cb7632c, give 29,107 and 29,039 BANKS records with 0 and 16 TRACKER
+records. At 5.52 MB/s the default order is complete, and at 5.51 MB/s it is
+cut after 32,757 BANKS records. The drain before the readout starts and the
+USB bus limit of 60 MB/s are left out of these figures.
