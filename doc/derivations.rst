@@ -299,7 +299,8 @@ Total                                      5,449,345
 At the 60 MB/s limit of the bus this takes 90.8 ms. With idle engines the USB
 link paces the readout, and with saturated engines the SRAM slot does. With
 the default period and margin, and the engines saturated, a host that reads at
-5.5 MB/s or more on average does not reach the clear-only deadline.
+5.52 MB/s or more on average does not reach the clear-only deadline (section
+9).
 
 The readout covers the n flows allocated in the epoch, so the reserve at its
 start is n x 8 x 16 x 32 + CLEAR_MARGIN cycles. A test with short epochs must
