@@ -13,7 +13,8 @@ const
   FIFO_DEPTH  : 2;
   MAX_COUNT   : 3;     -- PACKETS + 1, the top value marks stale data
   STALE       : 3;
-  PLANTED_BUG : 0;     -- 0 none, 1 readout ignores rmw balance, 2 swap ignores standby state
+  PLANTED_BUG : 0;     -- 0 none, 1 readout ignores rmw balance, 2 swap ignores standby state,
+                       -- 3 lists read after the bank sweep
 
 type
   lane_t   : 0..LANES-1;
@@ -27,7 +28,7 @@ type
 
   half_state_t : enum { H_CLEAN, H_ACTIVE, H_DRAIN, H_READ, H_DIRTY };
   lane_state_t : enum { L_IDLE, L_LOOKUP, L_BUSY };
-  ro_state_t   : enum { R_IDLE, R_WAIT, R_ISSUE, R_RESPONSE, R_TRACKER };
+  ro_state_t   : enum { R_IDLE, R_WAIT, R_TRACKER, R_ISSUE, R_RESPONSE, R_FINISH };
 
   half_t : record
     state : half_state_t;
@@ -73,6 +74,7 @@ type
     bank       : bank_t;
     addr       : addr_t;
     incomplete : boolean;
+    lists_sent : boolean;
   end;
 
 var
@@ -170,6 +172,7 @@ begin
   undefine readout.bank;
   undefine readout.addr;
   undefine readout.incomplete;
+  undefine readout.lists_sent;
 end;
 
 procedure queue_empty(var queue: queue_t);
@@ -385,17 +388,45 @@ rule "readout starts on quiescence"
 ==>
 begin
   half[readout.tag].state := H_READ;
-  readout.state      := R_ISSUE;
   readout.bank       := 0;
   readout.addr       := 0;
   readout.incomplete := false;
+  readout.lists_sent := false;
+  if PLANTED_BUG = 3 then
+    readout.state := R_ISSUE;
+  else
+    readout.state := R_TRACKER;
+  end;
+end;
+
+-- A cut list stands for a deadline reached before the last TRACKER record.
+-- The lists are cleared in the same step, after they have been read.
+ruleset cut: boolean do
+  rule "readout reads and clears the tracker lists"
+    readout.state = R_TRACKER & (!readout.incomplete | cut)
+  ==>
+  begin
+    if holds_tag(tracker_fifo, readout.tag) then error "tracker list read with events pending"; end;
+    if readout.incomplete then error "tracker lists lost to a cut in the bank sweep"; end;
+    if !cut & heap_size[readout.tag] != expected_trk[readout.epoch] then
+      error "tracker list differs from the packets of its epoch";
+    end;
+    readout.lists_sent := !cut;
+    if cut then readout.incomplete := true; end;
+    heap_size[readout.tag] := 0;
+    if PLANTED_BUG = 3 then
+      readout.state := R_FINISH;
+    else
+      readout.state := R_ISSUE;
+    end;
+  end;
 end;
 
 -- Clear-only words stand for the deadline sweep of an epoch that the host
--- did not read in time.
+-- did not read in time. Once cut, a readout stays clear-only.
 ruleset clear_only: boolean do
   rule "readout issues a word"
-    readout.state = R_ISSUE & !ro_request.valid
+    readout.state = R_ISSUE & !ro_request.valid & (!readout.incomplete | clear_only)
   ==>
   begin
     ro_request.valid := true;
@@ -429,23 +460,23 @@ begin
   else
     undefine readout.bank;
     undefine readout.addr;
-    readout.state := R_TRACKER;
+    if PLANTED_BUG = 3 then
+      readout.state := R_TRACKER;
+    else
+      readout.state := R_FINISH;
+    end;
   end;
 end;
 
-rule "readout reads and clears the tracker lists"
-  readout.state = R_TRACKER
+rule "readout finishes"
+  readout.state = R_FINISH
 ==>
 begin
-  if holds_tag(tracker_fifo, readout.tag) then error "tracker list read with events pending"; end;
-  if !readout.incomplete & heap_size[readout.tag] != expected_trk[readout.epoch] then
-    error "tracker list differs from the packets of its epoch";
-  end;
+  if heap_size[readout.tag] != 0 then error "half made clean with its lists not cleared"; end;
   if read_out[readout.epoch] then error "epoch read out twice"; end;
   if readout.epoch < last_read then error "epochs read out of order"; end;
   read_out[readout.epoch] := true;
   last_read := readout.epoch;
-  heap_size[readout.tag]   := 0;
   half[readout.tag].state  := H_CLEAN;
   undefine half[readout.tag].epoch;
   readout_idle();
@@ -557,8 +588,11 @@ cover "readout waits for an RMW after its packet is done"
 cover "old-epoch packet still in a lane after the swap"
   readout.state = R_WAIT & exists l: lane_t do lane[l].state = L_BUSY & lane[l].tag = readout.tag end;
 
-cover "clear-only sweep"
-  readout.state = R_TRACKER & readout.incomplete;
+cover "clear-only sweep after the lists were sent"
+  readout.state = R_FINISH & readout.incomplete & readout.lists_sent;
+
+cover "lists cut by the deadline"
+  readout.state = R_ISSUE & !readout.lists_sent;
 
 cover "lookup waits for the init clear"
   !init_done & exists l: lane_t do lane[l].state = L_LOOKUP end;

@@ -49,6 +49,7 @@ run() {
 run model/murphi/message.m 0 stuck pass
 run model/murphi/message.m 1 stuck "RMW lands in a half under readout"
 run model/murphi/message.m 2 stuck "swap while a readout is running"
+run model/murphi/message.m 3 stuck "tracker lists lost to a cut in the bank sweep"
 
 # ============================================================================
 # Pipeline model

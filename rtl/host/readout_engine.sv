@@ -601,7 +601,8 @@ module readout_engine
           trk_clear_valid <= 1'b1;
           trk_clear_tag   <= tag;
           header_loaded   <= 1'b0;
-          state           <= clear_only ? S_PAIR_START : S_KEY_READ;
+          if (clear_only) state <= S_PAIR_START;
+          else            state <= S_KEY_READ;
         end
 
         // ---------------------------------------------------------------- counters

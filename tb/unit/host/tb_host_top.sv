@@ -231,6 +231,13 @@ module tb_host_top;
     put(record.bytes, {8'hB0, 32'(epoch), 8'(tag), 16'(flows)}, 8);
     expected.push_back(record);
 
+    for (int g = 0; g < GROUPS; g++) begin
+      record = new;
+      put(record.bytes, {8'hB3, 8'(g), 8'(u_trackers.count[tag][g])}, 3);
+      for (int i = 0; i < u_trackers.count[tag][g]; i++) put(record.bytes, u_trackers.entries[tag][g][i], 9);
+      expected.push_back(record);
+    end
+
     for (int i = 0; i < flows; i++) begin
       record = new;
       put(record.bytes, {8'hB1, 16'(i), u_flows.keys[tag][i]}, 16);
@@ -242,13 +249,6 @@ module tb_host_top;
       put(record.bytes, {8'hB2, 16'(pair / 8), 8'(pair % 8)}, 4);
       for (int w = 0; w < 16; w++) put(record.bytes, 40'(g_sram[0].u_sram.peek({tag, 15'(pair), 4'(w)})), 5);
       for (int w = 0; w < 16; w++) put(record.bytes, 40'(g_sram[1].u_sram.peek({tag, 15'(pair), 4'(w)})), 5);
-      expected.push_back(record);
-    end
-
-    for (int g = 0; g < GROUPS; g++) begin
-      record = new;
-      put(record.bytes, {8'hB3, 8'(g), 8'(u_trackers.count[tag][g])}, 3);
-      for (int i = 0; i < u_trackers.count[tag][g]; i++) put(record.bytes, u_trackers.entries[tag][g][i], 9);
       expected.push_back(record);
     end
 
@@ -592,18 +592,22 @@ module tb_host_top;
     u_host.host_reading = 1'b1;
     begin
       Record records [$];
-      int banks;
+      int banks, lists;
       banks = 0;
+      lists = 0;
       collect_epoch(records);
       foreach (records[i]) begin
-        if (records[i].bytes[0] == 8'hB3 || records[i].bytes[0] == 8'hB4) fail("epoch 1 sent a record after the deadline");
+        if (records[i].bytes[0] == 8'hB4) fail("epoch 1 sent COUNTERS after the deadline");
+        if (records[i].bytes[0] == 8'hB3) lists++;
         if (records[i].bytes[0] != 8'hBF && records[i].bytes != expected[i].bytes)
           fail($sformatf("epoch 1 record %0d differs: %s", i, show(records[i])));
         if (records[i].bytes[0] == 8'hB2) banks++;
       end
       if (records[$].bytes[5] != 8'h01) fail("epoch 1 EPOCH_END not flagged incomplete");
       if (banks == 0 || banks == SPAN_FLOWS * 8) fail($sformatf("epoch 1 sent %0d BANKS records", banks));
-      $display("%0t epoch 1: %0d BANKS records before the deadline, END flags %02x", $time, banks, records[$].bytes[5]);
+      if (lists != GROUPS) fail($sformatf("epoch 1 sent %0d TRACKER records ahead of the cut", lists));
+      $display("%0t epoch 1: %0d TRACKER and %0d BANKS records before the deadline, END flags %02x", $time,
+               lists, banks, records[$].bytes[5]);
     end
     finished_readouts++;
 
