@@ -425,3 +425,17 @@ The findings are listed in the next table.
        In variant B the frame meets closed forwarding FIFOs and is
        analyzed but not forwarded (Specification, section 11.2).
      - reset_rx, mac_port unit bench
+   * - C34
+     - A host that reads 5.0 MB/s against the 5.514 MB/s that a full
+       readout of 4,096 flows needs within EPOCH_PERIOD less CLEAR_MARGIN.
+       The swap does not wait, the clear-only deadline cuts the readout
+       after BANKS record 29,097 of 32,768, and with TRACKER sent after
+       BANKS every tracker list of the epoch and COUNTERS are lost.
+     - high
+     - The 16 TRACKER records are sent right after EPOCH_BEGIN, ahead of
+       KEY and BANKS, and the lists of the tag are cleared once they have
+       been read. The cut at 5.0 MB/s moves to BANKS record 29,028, and the
+       lists are lost only below 10.8 kB/s (Derivations, section 9).
+       COUNTERS stays last, because the counters are cumulative.
+     - host_stall_swap, both variants, tb_host_top, message model planted
+       bug 3, tests/model/test_replay.py
