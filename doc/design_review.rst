@@ -438,4 +438,4 @@ The findings are listed in the next table.
        lists are lost only below 10.8 kB/s (Derivations, section 9).
        COUNTERS stays last, because the counters are cumulative.
      - host_stall_swap, both variants, tb_host_top, message model planted
-       bug 3, tests/model/test_replay.py
+       bug 3, the full-size replay cut at 5.0 MB/s and its model tests

@@ -47,6 +47,19 @@ The pipeline model computes the expected result of every RMW at acceptance from 
 
 Every cover was reached. In the pipeline model, forwarding from distance 1 (taken at the update), from distance 2 and from distance 14 at the end of the window, a forward that hides an SRAM read of a write still in flight, and a reserved readout slot that stalls the engine were each hit at least 22,000 times. In the message model, a swap that waits for a dirty standby half, a readout that waits for an RMW after its packet is done, an old-epoch packet still in a lane after the swap, a clear-only sweep and a lookup that waits for the init clear were all reached.
 
+### 2.1 Readout with the lists first
+
+The message model was changed with the readout order of the Specification, section 7.4. After quiescence the readout reads and clears the tracker lists of its tag, then reads and clears the bank words, and only then makes the half clean. The deadline can cut the lists, in which case they are cleared unsent, and once a readout is cut every later word is clear-only, as in the RTL. A list that is sent must equal the packets of its epoch even when the bank sweep is cut later. Planted bug 3 restores the earlier order, with the lists after the bank sweep, and the model then reports a readout cut in its bank sweep that loses its lists. `model/murphi/run_models.sh` was run on a5f1a89 with Rumur v2025.02.02 and printed the following lines for the message model.
+
+```
+ok   message_bug0:  2491319 states, 12994010 rules fired in 18s.
+ok   message_bug1:  2750 states, 7975 rules fired in 0s.
+ok   message_bug2:  181 states, 344 rules fired in 0s.
+ok   message_bug3:  20224 states, 82169 rules fired in 0s.
+```
+
+The pipeline model is unchanged and gave the same 10,151,716 states in 115 s, with all seven planted bugs caught. The message model grows from 2,056,095 to 2,491,319 states, because the readout keeps one more flag and the cut is now a choice at the lists as well as at each word. Both new covers were reached: a readout cut in its bank sweep after its lists were sent, and lists cut by the deadline.
+
 ## 3 Planted Bugs
 
 Each model was shown to fail on planted bugs, which the script sets through the `PLANTED_BUG` constant. The next table lists them with the first error found.
@@ -55,6 +68,7 @@ Each model was shown to fail on planted bugs, which the script sets through the 
 |---|---|---|---|
 | message.m | readout waits only for the packet and tracker balances | RMW lands in a half under readout | 9,754 |
 | message.m | swap does not wait for a clean standby half | swap while a readout is running | 181 |
+| message.m | lists read after the bank sweep (the earlier readout order) | tracker lists lost to a cut in the bank sweep | 20,224 |
 | pipeline.m | no forwarding | update lost or applied twice | 35,742 |
 | pipeline.m | distance 14 left out of the compare | engine used SRAM data of a write still in flight | 308,816 |
 | pipeline.m | rmw_visible at stage 12 instead of 15 | readout word differs from the reference | 43,831 |
@@ -82,7 +96,7 @@ Each counterexample seen during development became a named scenario. The next ta
 
 ## 5 What the Models Leave Out
 
-The message model abstracts each engine as an ordered queue of two RMWs, so the pipeline timing is covered only by the pipeline model. A packet makes one RMW per bank on one of two words, so the ordering of the three RMWs of a hop is not checked. The flow table is reduced to tag assignment, so key readout, the freeing of entries and the flow limit are left out. The readout covers the banks and the tracker lists but not the key records or the counter snapshot. Clear-only words stand for the deadline sweep, whose timing is not modeled. The core reset is taken at most once and resets every core unit together, so resets of other domains are left out.
+The message model abstracts each engine as an ordered queue of two RMWs, so the pipeline timing is covered only by the pipeline model. A packet makes one RMW per bank on one of two words, so the ordering of the three RMWs of a hop is not checked. The flow table is reduced to tag assignment, so key readout, the freeing of entries and the flow limit are left out. The readout covers the tracker lists and the banks but not the key records or the counter snapshot. Clear-only words and a cut of the lists stand for the deadline, whose timing is not modeled, so the host rates at which a cut falls are derived in the Derivations document, section 9, and not here. The core reset is taken at most once and resets every core unit together, so resets of other domains are left out.
 
 The pipeline model gives the readout a slot after 1 lost read slot instead of 11, to keep the state count down. The round-robin arbiter is a combinational pick in the model, while the RTL holds a registered grant. Values are saturating counters from 0 to 2 with one maximum field, so the 36-bit saturation and the two 18-bit maxima are covered by the unit testbench only. The SRAM model returns an undefined word for any read that overlaps a pending write to the same address, which is stricter than a real ZBT part. The bus is modeled in whole cycles, so the model checks that an idle cycle separates the drivers but not the nanosecond overlap. That is checked by the unit SRAM model with the figures of the I/O Timing Budget, section 5. Progress is checked as a bound of 8 cycles on every path rather than as a liveness property (section 7).
 
@@ -97,6 +111,7 @@ The models fixed the following rules, which the RTL follows.
 5. rmw_accepted is pulsed in the cycle of the lane handshake, so a lane can report its packet done in the same cycle without a gap in the balances.
 6. The readout port gives no ordering between two slots on one word closer than the write visibility. A readout sweep touches each word once, so the port needs no compare.
 7. The readout is owed a slot after 11 lost read slots. It then waits at most 31 cycles.
+8. The readout reads the tracker lists of its tag before any bank word and clears them in the step after the last read. Nothing can insert into them by then, because the readout starts only when the tag is quiescent.
 
 ## 7 Earlier Runs
 
