@@ -56,5 +56,9 @@ Every check that the project runs was given a bad input once and seen to fail. T
 | `python3 -m model.check`, bank split after reordered keys | a run of vlan_mixed from an earlier generator (f64ac3e) whose first flows start together, where the device took indices 2 and 3 in the other order; the checker of 1bf9853 | old checker: "FAIL read 0x018B at 1066044.0: 3321, expected 3308..3308", 494 passed, 3 failed; the checker of this change passes the same run folder, 496 passed, 0 failed |
 | `tests/model/test_report.py` (model of the capture report) | percentile sample floor(pN) instead of ceil(pN); a Below edge on bin 13; tied flows ranked descending; a link side on hop 0; every nonzero counter listed as lost; packets clipped at 2^36 - 1; the hop 0 maximum taken from the queue bank in `hop_stats` | each planted by hand in a copy of `model/report.py` or `model/reference.py`, each gave 1 or 2 failed of 9 (for example "FAILED test_percentile_takes_sample_ceil_p_n", "FAILED test_hop_0_maxima_come_from_the_link_bank") |
 | `tools/replay.py` (expected files of the full-size replay) | the TRACKER-first readout order fed to the decoder of `model/reference.py`, which still expects KEY and BANKS first | exit 1: "replay: epoch 0: KeyRecord after a later record type", "the model decoded 1 epochs, 1 with errors"; `--order banks-first` gives exit 0 |
+| `python3 -m model.check`, lists of a cut epoch (`lists_kept` of host_stall_swap) | the readout engine of 3e0998e (KEY and BANKS first) under the testbench and checker of 3258b90, `python3 tb/run.py --variant A --jobs 1 host_stall_swap` in a copy | exit 1, 520 passed, 18 failed: "FAIL epoch 0 group 0: no TRACKER record" for all 16 groups, then "FAIL epoch 1: TrackerRecord after a later record type" for epochs 1 and 2; epoch 0 carried 4 KEY and 15 BANKS records and no TRACKER record |
+| `tb/unit/host/tb_host_top.sv`, lists ahead of the cut | the readout engine of 3e0998e with the other host RTL of a5f1a89, `tb/unit/host/run.sh <copy> <out> tb_host_top` | FAIL tb_host_top: "epoch 0: record 1 differs", "epoch 1 sent 0 TRACKER records ahead of the cut", "epoch 1: 0 TRACKER and 8 BANKS records before the deadline" |
+| `tests/model/test_replay.py` | `epoch_records` of `tools/replay.py` defaulting to the KEY and BANKS first order, planted by hand in a copy of cb7632c | 1 failed, 9 passed: "FAILED test_default_order_is_trackers_first" |
+| `model/murphi/run_models.sh`, message model | planted bug 3, the lists read after the bank sweep | caught as "tracker lists lost to a cut in the bank sweep" after 20,224 states (runs/model/README.md) |
 
 The `tools/stage.py` row was run by hand: `python3 tools/stage.py --name x --inputs nothing/*.sv -- true`.
