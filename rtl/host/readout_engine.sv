@@ -595,8 +595,8 @@ module readout_engine
           end
         end
 
-        // Every tracker read of O has returned before this state, and O is
-        // quiescent, so the clear meets no read and no insertion.
+        // Every tracker read of the tag has returned before this state, and
+        // the tag is quiescent, so the clear meets no read and no insertion.
         S_TRK_CLEAR: begin
           trk_clear_valid <= 1'b1;
           trk_clear_tag   <= tag;
