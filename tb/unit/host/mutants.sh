@@ -59,6 +59,12 @@ plant deadline_ignored readout_engine.sv tb_host_top \
   "assign trip = deadline && !clear_only;" "assign trip = 1'b0;"
 plant allocation_of_other_tag readout_engine.sv tb_host_top \
   "flows         <= ft_allocated[pending_tag];" "flows         <= ft_allocated[!pending_tag];"
+plant lists_cleared_before_read readout_engine.sv tb_host_top \
+  "          end else if (sent_last) begin
+            state <= S_TRK_READ;" "          end else if (sent_last) begin
+            trk_clear_valid <= 1'b1;
+            trk_clear_tag   <= tag;
+            state <= S_TRK_READ;"
 plant oe_not_reset usb_fifo_phy.sv tb_host_xcheck \
   "      state     <= IDLE;
       oe_n      <= 1'b1;" "      state     <= IDLE;"
