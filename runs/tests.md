@@ -240,3 +240,27 @@ Each new check was seen to fail once on a planted change in a copy of the worktr
 With the list of misses now empty, fault F002 of `tests/faults/faults.tsv`, whose line in `rtl/shell/mac_rx.sv` is unchanged, was planted in a copy of ea6e04d and `python3 tb/run.py --variant A --jobs 4 --misses tests/known_misses.txt` failed all 18 short cases (0 passed, 18 failed, smoke_short with 97 failed checks). `make faults`, which runs seven jobs, was not run.
 
 The checker's new path is also covered by three cases of `tests/model/test_reset_windows.py`, two of which give it a missing start event and an open forwarding FIFO and must fail. `make test-model` passed with 834 tests on c21c81e.
+
+## 5 Readout with the Lists First
+
+The readout now sends the 16 TRACKER records right after EPOCH_BEGIN, ahead of KEY and BANKS (Specification, section 7.4). Before the change a host that fell behind lost every list of the epoch at the clear-only deadline, because the lists came after the bank sweep. host_stall_swap stalls the host across the first swap, so epoch 0 runs into the deadline. Its case file now lists epoch 0 under `lists_kept`, and `model/check.py` requires such an epoch to be cut, to carry all 16 TRACKER records equal to the model, and to carry no COUNTERS record. Any cut epoch that sent a KEY or BANKS record must also carry all 16 lists, in group order.
+
+The case was run with `python3 tb/run.py --variant A --jobs 1 host_stall_swap` in a copy of 3258b90 whose readout engine was put back to that of 3e0998e, and failed with 520 passed and 18 failed:
+
+    FAIL epoch 0 group 0: no TRACKER record
+    ...
+    FAIL epoch 1: TrackerRecord after a later record type
+
+The runs of epoch 0 before and after the change are compared in the next table.
+
+| Run | Result | Epoch 0 records |
+|---|---|---|
+| engine of 3e0998e, checker of 3258b90, A | fail, 520 passed, 18 failed | EPOCH_BEGIN, 4 KEY, 15 BANKS, EPOCH_END flagged |
+| bde5adb, A | pass, 568 passed | EPOCH_BEGIN, 16 TRACKER, 4 KEY, 13 BANKS, EPOCH_END flagged |
+| bde5adb, B | pass, 677 passed | EPOCH_BEGIN, 16 TRACKER, 4 KEY, 14 BANKS, EPOCH_END flagged |
+
+The lists cost epoch 0 one or two BANKS records, which are cleared unsent and not counted in `readout_words`, and epochs 1 and 2 are exact. The short set, `python3 tb/run.py --variant both --jobs 2 --misses tests/known_misses.txt`, gave 40 passed and 0 failed on 3258b90 and again on bde5adb, whose RTL is that of a5f1a89 (the first run had the list clear written as a conditional expression, which Icarus refused and which was then written as an if). `make lint` passed on a5f1a89.
+
+`tb/unit/host/run.sh` passed all five benches on a5f1a89. tb_host_top builds its expected records in the new order and, for the epoch whose host stops at the readout start, requires all 16 TRACKER records ahead of the cut ("epoch 1: 16 TRACKER and 3 BANKS records before the deadline"). With the engine of 3e0998e it failed ("epoch 1 sent 0 TRACKER records ahead of the cut"). `make test-model` (`PATH=/usr/local/bin:/usr/bin:/bin python3 -m pytest -q -p no:cacheprovider tests/model`) passed with 884 tests on cb7632c, including the new tests of the order, of the decoder's order check and of the cut figures of the Derivations document, section 9.
+
+`make replay` wrote ten epochs of 4,096 flows in the new order, 54,493,450 bytes, and the model decoded all ten without error. The replay through the host program was not run in the new order, because the program still expects KEY and BANKS first. `host/check_replay.sh . <out> 3 20`, which encodes with `--order banks-first`, now fails: the model's own files of the received stream carry "TrackerRecord after a later record type" in the errors column of `epochs.csv`, because `model/report.py` decodes in the new order. The full-length cases and the coverage, netlist and four-state top-level runs were not repeated.

@@ -126,6 +126,20 @@ The receive MAC is listed in the next table.
 
 No unit grows by more than 1.6%, and every clock of every unit meets a third over its clock on every seed. The host figures of d3761e6 include the pin stage of mdc that keeps its high phases whole through a core reset, which came after the runs of section 2.2. The other units did not change from release 1.0 to release 1.1 and were not run again.
 
+### 2.4 Readout with the lists first
+
+The readout engine of a5f1a89 sends the TRACKER records right after EPOCH_BEGIN and keeps the deadline armed through the tracker states. host_top was run with `flow/ooc.sh host_top <seed>` on seeds 1 to 3 in the worktree at a5f1a89, and on seeds 1 to 3 in a copy of 3e0998e for the figures before. The tools were yosys 0.69 and nextpnr-ecp5 0.11.1. The results are given in the next table, with LUTs counting a CCU2C as two.
+
+| Figure | 3e0998e | a5f1a89 | Growth |
+|---|---|---|---|
+| LUTs (LUT4 + 2 x CCU2C) | 5,758 (3,862 + 2 x 948) | 5,780 (3,884 + 2 x 948) | +0.4% |
+| FF | 4,156 | 4,156 | 0 |
+| DP16KD | 4 | 4 | 0 |
+| clk_core, seeds 1, 2, 3, target 120 MHz | 125.53, 133.85, 128.72 | 121.36, 125.93, 120.79 | all pass |
+| usb_clk, seeds 1, 2, 3, target 80 MHz | 94.93, 82.49, 84.60 | 87.42, 82.26, 83.87 | all pass |
+
+The figures of 3e0998e equal those of d3761e6 in section 2.3, whose host RTL is the same. The change costs 22 LUT4 and no flop, far under the tenth allowed. Every clock meets its target on every seed, but the core side now passes by 0.7% to 4.9% against 4.6% to 11.5% before. On all three seeds the worst core path runs from the readout engine's `stage_bytes` through the `load` select into the record stage (`stage`, `counter_index`) or into `pending_global` of the counter block, with eight to nine LUT levels and about two thirds of the delay in routing. That path is the record stage that section 3.2 already names and is not changed by the new sequencing, so the loss is taken to come from placement and the 22 added LUTs. It was not looked into further. At the head of the change the engine differs from a5f1a89 in one comment only.
+
 ## 3 Misses
 
 ### 3.1 tracker_array
