@@ -261,6 +261,6 @@ The runs of epoch 0 before and after the change are compared in the next table.
 
 The lists cost epoch 0 one or two BANKS records, which are cleared unsent and not counted in `readout_words`, and epochs 1 and 2 are exact. The short set, `python3 tb/run.py --variant both --jobs 2 --misses tests/known_misses.txt`, gave 40 passed and 0 failed on 3258b90 and again on bde5adb, whose RTL is that of a5f1a89 (the first run had the list clear written as a conditional expression, which Icarus refused and which was then written as an if). `make lint` passed on a5f1a89.
 
-`tb/unit/host/run.sh` passed all five benches on a5f1a89. tb_host_top builds its expected records in the new order and, for the epoch whose host stops at the readout start, requires all 16 TRACKER records ahead of the cut ("epoch 1: 16 TRACKER and 3 BANKS records before the deadline"). With the engine of 3e0998e it failed ("epoch 1 sent 0 TRACKER records ahead of the cut"). `make test-model` (`PATH=/usr/local/bin:/usr/bin:/bin python3 -m pytest -q -p no:cacheprovider tests/model`) passed with 884 tests on cb7632c, including the new tests of the order, of the decoder's order check and of the cut figures of the Derivations document, section 9.
+`tb/unit/host/run.sh` passed all five benches on cbb4057, whose host RTL differs from a5f1a89 in one comment. tb_host_top builds its expected records in the new order and, for the epoch whose host stops at the readout start, requires all 16 TRACKER records ahead of the cut ("epoch 1: 16 TRACKER and 3 BANKS records before the deadline"). With the engine of 3e0998e it failed ("epoch 1 sent 0 TRACKER records ahead of the cut"). `tb/unit/host/mutants.sh` gained the fault lists_cleared_before_read, which clears the lists of the tag as EPOCH_BEGIN goes out, and tb_host_top caught it ("epoch 1 record 1 differs: b3 00 00"). All twelve faults of the script were caught on 5cb050c. `make test-model` (`PATH=/usr/local/bin:/usr/bin:/bin python3 -m pytest -q -p no:cacheprovider tests/model`) passed with 884 tests on cb7632c and again on cbb4057, including the new tests of the order, of the decoder's order check and of the cut figures of the Derivations document, section 9.
 
-`make replay` wrote ten epochs of 4,096 flows in the new order, 54,493,450 bytes, and the model decoded all ten without error. The replay through the host program was not run in the new order, because the program still expects KEY and BANKS first. `host/check_replay.sh . <out> 3 20`, which encodes with `--order banks-first`, now fails: the model's own files of the received stream carry "TrackerRecord after a later record type" in the errors column of `epochs.csv`, because `model/report.py` decodes in the new order. The full-length cases and the coverage, netlist and four-state top-level runs were not repeated.
+`make replay` wrote ten epochs of 4,096 flows in the new order, 54,493,450 bytes, and the model decoded all ten without error. The replay through the host program was not run in the new order, because the program still expects KEY and BANKS first. `host/check_replay.sh . <out> 3 20`, which encodes with `--order banks-first`, now fails: the model's own files of the received stream carry "TrackerRecord after a later record type" in the errors column of `epochs.csv`, because `model/report.py` decodes in the new order. `python3 -m model.selftest` found no wrong verdict on smoke_short and on host_stall_swap, whose ideal run is cut in the new order. The full-length cases and the coverage, netlist and four-state top-level runs were not repeated.
