@@ -642,11 +642,12 @@ clear-only sweep (section 7.5). It then counts ``epochs`` but no
 7.5 Clear-Only Deadline
 -----------------------
 
-From the start of a readout until the end of step 4, the readout engine
-compares (words left) x 32 + CLEAR_MARGIN with the cycles left before the
-timer next expires. Words left is the number of words per bank still to be
-handled in step 4, (n_O x 8 - BANKS records done) x 16. When the first value
-reaches the second, the rest of the readout becomes clear-only.
+From the start of a readout until the COUNTERS record starts, the readout
+engine compares (words left) x 32 + CLEAR_MARGIN with the cycles left before
+the timer next expires. Words left is the number of words per bank still to
+be handled in step 4, (n_O x 8 - BANKS records done) x 16, and is zero once
+step 4 has ended. When the first value reaches the second, the rest of the
+readout becomes clear-only.
 
 * Any remaining TRACKER records are skipped, and the lists of O are cleared.
 * Any remaining KEY records are skipped.
