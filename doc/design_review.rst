@@ -426,6 +426,20 @@ The findings are listed in the next table.
        In variant B the frame meets closed forwarding FIFOs and is
        analyzed but not forwarded (Specification, section 11.2).
      - reset_rx, mac_port unit bench
+   * - C34
+     - A host that reads 5.0 MB/s against the 5.514 MB/s that a full
+       readout of 4,096 flows needs within EPOCH_PERIOD less CLEAR_MARGIN.
+       The swap does not wait, the clear-only deadline cuts the readout
+       after BANKS record 29,097 of 32,768, and with TRACKER sent after
+       BANKS every tracker list of the epoch and COUNTERS are lost.
+     - high
+     - The 16 TRACKER records are sent right after EPOCH_BEGIN, ahead of
+       KEY and BANKS, and the lists of the tag are cleared once they have
+       been read. The cut at 5.0 MB/s moves to BANKS record 29,028, and the
+       lists are lost only below 10.8 kB/s (Derivations, section 9).
+       COUNTERS stays last, because the counters are cumulative.
+     - host_stall_swap, both variants, tb_host_top, message model planted
+       bug 3, the full-size replay cut at 5.0 MB/s and its model tests
    * - C35
      - A receive release whose FIFO handshake ends after the first data
        word of a frame taken in the first cycle, 136 ns after the release
@@ -464,3 +478,18 @@ The findings are listed in the next table.
        unmodified bench to pass, and tb_host_top bounds its wait for the
        deadline to one epoch period.
      - make full steps mutants_host, mutants_forward and mutants_flow
+   * - C38
+     - A logic output without an SDF arc was taken as a constant even with
+       an input connected. nextpnr-ecp5 0.11.1 writes no arc for a
+       connected pin pair missing from its tables, so such a path drops out
+       of the hold check. With the arcs of the hold plant's LUT u_invert
+       deleted, the check counted its output among the constants and left
+       a path from first to inverted untimed that violates hold by 7.9 ns.
+     - medium
+     - Each output without an arc is classed by cell type and pin. It stays
+       a constant only when no input that reaches it is connected; otherwise
+       its paths are timed with the smallest arc of its type and output in
+       the SDF, or it is named as unchecked in the report, whose section
+       tools/pnr_table.py requires. The seed 1 builds of both variants hold
+       constants only (Clock and Reset Plan, section 5.2).
+     - hold_plant in CI, check_hold on every seed
