@@ -316,18 +316,18 @@ The lists cost epoch 0 one or two BANKS records, which are cleared unsent and no
 
 ## 6 Planted Faults of the Unit Benches
 
-Three unit benches plant their own faults in copies of their RTL: `tb/unit/host/mutants.sh` (11 faults), `tb/unit/forward/mutants.sh` (9 faults and 2 unreadable checker inputs) and `tb/unit/flow/mutants.sh` (15 faults). `make full` now runs them one after the other in its low-priority group, as the steps mutants_host, mutants_forward and mutants_flow. Each script exits 1 when a fault is not caught or a tool is missing. A fault counts as caught only on the bench's own failure verdict. The host script requires the line `<bench> FAILED`, so a failed build, a missing tool or a time-out no longer counts, the forwarding script requires a FAIL line of the check named for the fault, and the flow script requires exit code 1 of the bench. The forwarding script first runs the unmodified bench, which must pass and gives the output that its parser checks alter.
+Three unit benches plant their own faults in copies of their RTL: `tb/unit/host/mutants.sh` (12 faults), `tb/unit/forward/mutants.sh` (9 faults and 2 unreadable checker inputs) and `tb/unit/flow/mutants.sh` (15 faults). `make full` now runs them one after the other in its low-priority group, as the steps mutants_host, mutants_forward and mutants_flow. Each script exits 1 when a fault is not caught or a tool is missing. A fault counts as caught only on the bench's own failure verdict. The host script requires the line `<bench> FAILED`, so a failed build, a missing tool or a time-out no longer counts, the forwarding script requires a FAIL line of the check named for the fault, and the flow script requires exit code 1 of the bench. The forwarding script first runs the unmodified bench, which must pass and gives the output that its parser checks alter.
 
-With the stricter verdict, `deadline_ignored` was no longer counted as caught: the readout that its deadline never cut stalled tb_host_top until the bench's 12 ms time-out. tb_host_top now waits at most one epoch period for the cut and then fails with "ERROR epoch 1 readout not cut at its deadline within an epoch period".
+With the stricter verdict, `deadline_ignored` was no longer counted as caught, because the readout that its deadline never cut stalled tb_host_top until the bench's 12 ms time-out. tb_host_top now waits at most one epoch period for the cut and then fails with "ERROR epoch 1 readout not cut at its deadline within an epoch period".
 
-The scripts were run one after the other on f63c0e6, whose RTL, benches and scripts are those of this record, beside the work of other jobs (load average 7 to 11 on 15 cores). The results are given in the next table.
+The scripts were run beside the work of other jobs, with load averages of 7 to 12 on 15 cores. The results are given in the next table. The forwarding and flow-table RTL and benches are the same on f63c0e6 and 1354e43.
 
-| Script | Faults | Result | Time |
-|---|---|---|---|
-| `sh tb/unit/host/mutants.sh` | 11 | 11 caught | 140 s |
-| `bash tb/unit/forward/mutants.sh` | 9 and 2 checker inputs | 11 caught, after the unmodified bench passed | 102 s |
-| `sh tb/unit/flow/mutants.sh` | 15 | 15 caught | 320 s |
+| Script | Commit | Faults | Result | Time |
+|---|---|---|---|---|
+| `sh tb/unit/host/mutants.sh` | 1354e43 | 12 | 12 caught | 150 s |
+| `bash tb/unit/forward/mutants.sh` | f63c0e6 | 9 and 2 checker inputs | 11 caught, after the unmodified bench passed | 102 s |
+| `sh tb/unit/flow/mutants.sh` | f63c0e6 | 15 | 15 caught | 320 s |
 
-Together they take 562 s here. A first run on 33584ec, before the bounded wait, took 194, 132 and 404 s, and the host script failed on `deadline_ignored` as described above. In `make full` they run at the lowest priority beside the eight builds and the long runs, so they will take longer. In the run of release 1.1 the low-priority group took 4,668 s and the long flow-table runs 7,514 s, so the three steps are expected to fit in that gap. `make full` was not run with them.
+Together they take about 570 s here. A first run on 33584ec, before the bounded wait, took 194, 132 and 404 s, and the host script failed on `deadline_ignored` as described above. In `make full` they run at the lowest priority beside the eight builds and the long runs, so they will take longer. In the run of release 1.1 the low-priority group took 4,668 s and the long flow-table runs 7,514 s, so the three steps are expected to fit in that gap. `make full` was not run with them.
 
 With a PATH that holds no verilator, iverilog or vvp, the host and forwarding scripts stopped with "ERROR verilator not found" and the flow script reported "MISSED, the build failed" for all 15 faults, each with exit 1.
