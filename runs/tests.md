@@ -69,6 +69,8 @@ The first failures were:
 
 Every other check of the case passed with the lag moved by 200 or 400 ns, so the aim check is the only one that sees such a change. The recording reads the master's ports by their hierarchical names, like `mdio_starts.txt`, so the case still cannot run on the netlist. The reset must land in the aimed phase, but no margin to the edges of the phase is required, so a lag that moves by less than 100 ns goes unnoticed.
 
+On 1354e43, with main merged, `python3 tb/run.py --variant both --jobs 3 --misses tests/known_misses.txt` passed all 40 runs in 313 s, mdio_reset with 563 (A) and 571 (B) checks. On the same commit `make test-unit` passed all twelve benches (183 s), `make test-model` passed 884 tests, and the four-state run (`python3 tb/run.py --variant both --icarus`), which writes `mdio_resets.txt` too, passed in both variants (168 s and 122 s). The netlist run and `make lint` were not repeated, because no RTL changed.
+
 ## 2 Full-Length Runs
 
 ### 2.1 Runs of 7b5f956, release 1.1
