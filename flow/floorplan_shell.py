@@ -165,8 +165,7 @@ if OWNERS == "registers":
         for user in net.users:
             if user.cell is not None and user.cell.name in cells:
                 users.append(user.cell.name)
-        if len(users) <= 64:
-            sinks[driver.cell.name].extend(users)
+        sinks[driver.cell.name].extend(users)
 
     register_owner = {name: owner[name] for name in cells if cells[name].type in STORAGE}
     combinational = [name for name in cells if cells[name].type == "TRELLIS_COMB"
