@@ -651,6 +651,42 @@ def case_reset_usb():
     return builder.finish(readouts=2)
 
 
+USB_CYCLE_NS = 1000.0 / 60.0
+BURST_OFFSETS = range(10)
+
+
+def case_reset_core_burst():
+    """A command burst cut by a core reset at ten offsets.
+
+    Each burst is queued half a usb cycle after an edge, so its first byte
+    is read at the fourth usb edge and byte k at edge 4 + k. The core reset
+    asserts half a cycle after the edge of byte k, for k from 0 to 9. The
+    burst begins with the write of GROUP_PREFIX 1 = 10.82.0.0
+    (57 00 12 0A 52 00 00), and its address and data bytes carry 0x52 and
+    0x57 at every other position, so a tail parsed as commands shows as a
+    wrong answer. Bursts are 200 us apart, which covers the init after each
+    reset. Checks: every command answered once and in order with its own
+    address, the values read back after each reset, the host realigned
+    after every reset, no read later than the third usb edge of a reset.
+    """
+    builder = Builder("reset_core_burst", 19, init_estimate_ns=100000)
+    cycle = USB_CYCLE_NS
+    for offset in BURST_OFFSETS:
+        start = (round((60000 + 200000 * offset) / cycle) + 0.5) * cycle
+        builder.write(start, REG_GROUP_BASE + 2, 0x0A520000)
+        builder.write(start, REG_GROUP_BASE + 3, 0x57525752)
+        builder.read(start, 0x5752)
+        builder.write(start, 0x5257, 0x52570057)
+        builder.write(start, REG_GROUP_BASE + 2, 0x57520A57)
+        builder.read(start, REG_GROUP_BASE + 2)
+        builder.read(start, REG_GROUP_BASE + 3)
+        builder.event(round(start + (4 + offset) * cycle, 3), "reset", "core", 2000)
+        for index, addr in enumerate((REG_GROUP_BASE + 2, REG_GROUP_BASE + 3, REG_EPOCH_NUMBER)):
+            builder.read(start + 20000 + 150 * index, addr)
+    builder.swaps = builder.predict(init_ns=100000)
+    return builder.finish(readouts=0, time=60000 + 200000 * len(BURST_OFFSETS))
+
+
 def case_reset_tx():
     """Transmit domain reset in mid-traffic.
 
@@ -1252,6 +1288,7 @@ CI_CASES = {
     "e2e_wrap_16bit": case_e2e_wrap_16bit,
     "reset_core": case_reset_core,
     "reset_usb": case_reset_usb,
+    "reset_core_burst": case_reset_core_burst,
     "reset_tx": case_reset_tx,
     "reset_rx": case_reset_rx,
     "clock_loss_rejoin": case_clock_loss_rejoin,
