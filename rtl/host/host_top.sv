@@ -98,7 +98,7 @@ module host_top
   logic [31:0] reg_wdata, reg_rdata;
   logic        rec_request, rec_grant, rec_valid, rec_last, rec_ready;
   logic [7:0]  rec_data;
-  logic        bad_command, usb_activity;
+  logic        bad_command, usb_activity, rec_lost;
 
   usb_bridge u_usb_bridge (
     .usb_clk     (usb_clk),
@@ -123,6 +123,7 @@ module host_top
     .rec_data    (rec_data),
     .rec_last    (rec_last),
     .rec_ready   (rec_ready),
+    .rec_lost    (rec_lost),
     .bad_command (bad_command),
     .activity    (usb_activity));
 
@@ -294,7 +295,8 @@ module host_top
     .rec_valid       (rec_valid),
     .rec_data        (rec_data),
     .rec_last        (rec_last),
-    .rec_ready       (rec_ready));
+    .rec_ready       (rec_ready),
+    .rec_lost        (rec_lost));
 
   // ==========================================================================
   // PHY management and LEDs

@@ -63,7 +63,8 @@ module readout_engine
   output logic                           rec_valid,
   output logic [7:0]                     rec_data,
   output logic                           rec_last,
-  input  logic                           rec_ready
+  input  logic                           rec_ready,
+  input  logic                           rec_lost
 );
 
   localparam int COUNTERS = PORTS * PORT_CNT + GLOBAL_CNT;
@@ -647,6 +648,13 @@ module readout_engine
 
         default: state <= S_IDLE;
       endcase
+
+      // A record lost on the usb side flags the epoch, counted once
+      if (flagged) incomplete <= 1'b0;
+      if (rec_lost && busy && !flagged) begin
+        flagged    <= 1'b1;
+        incomplete <= 1'b1;
+      end
     end
   end
 

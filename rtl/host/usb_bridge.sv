@@ -33,6 +33,7 @@ module usb_bridge #(
   input  logic        rec_last,
   output logic        rec_ready,
 
+  output logic        rec_lost,
   output logic        bad_command,
   output logic        activity
 );
@@ -51,10 +52,31 @@ module usb_bridge #(
   logic [RX_DEPTH_LOG2:0] rx_level;
   logic                  tx_valid, tx_ready;
   logic [7:0]            tx_data;
+  logic                  core_up;
+
+  // Reading stops while the core is in reset, from the third usb edge after
+  // the assertion on. Bytes already read stay in the command FIFO.
+  sync_bit u_sync_core_reset (
+    .clk(usb_clk), .rst_n(usb_rst_n), .d(core_rst_n), .q(core_up));
 
   // A read burst stops one edge after rx_room falls and the level lags the
   // pushes by two cycles, so four bytes of headroom are kept.
-  assign rx_room = rx_wready && rx_level <= (1 << RX_DEPTH_LOG2) - 4;
+  assign rx_room = core_up && rx_wready && rx_level <= (1 << RX_DEPTH_LOG2) - 4;
+
+  // Command start marks
+  logic [2:0] command_left;
+  logic       command_first;
+
+  assign command_first = command_left == '0;
+
+  always_ff @(posedge usb_clk) begin
+    if (!usb_rst_n)
+      command_left <= '0;
+    else if (rx_valid && command_first)
+      command_left <= rx_data == CMD_WRITE ? 3'd6 : rx_data == CMD_READ ? 3'd2 : 3'd0;
+    else if (rx_valid)
+      command_left <= command_left - 1'b1;
+  end
 
   usb_fifo_phy u_phy (
     .clk       (usb_clk),
@@ -77,20 +99,31 @@ module usb_bridge #(
   // ==========================================================================
 
   logic        fifo_valid, fifo_ready;
-  logic [7:0]  fifo_byte;
+  logic [8:0]  fifo_byte;
   logic        out_valid, out_ready;
   logic [7:0]  out_byte;
   logic [TX_DEPTH_LOG2:0] out_level;
 
-  async_fifo #(.WIDTH(8), .DEPTH_LOG2(RX_DEPTH_LOG2)) u_command_fifo (
+  // The core side tracks the USB reset itself so that a record cut by a USB
+  // reset is dropped to its end and a half-received command is discarded.
+  // The synchronizer is not cleared by a core reset, because it also
+  // resets the read side of the command FIFO.
+  logic usb_up;
+
+  sync_bit u_sync_usb_reset (
+    .clk(clk_core), .rst_n(1'b1), .d(usb_rst_n), .q(usb_up));
+
+  // A core reset leaves the command FIFO alone, so the commands waiting in
+  // it survive. Only a usb reset empties it.
+  async_fifo #(.WIDTH(9), .DEPTH_LOG2(RX_DEPTH_LOG2)) u_command_fifo (
     .wclk   (usb_clk),
     .wrst_n (usb_rst_n),
     .wvalid (rx_valid),
     .wready (rx_wready),
-    .wdata  (rx_data),
+    .wdata  ({command_first, rx_data}),
     .wlevel (rx_level),
     .rclk   (clk_core),
-    .rrst_n (core_rst_n),
+    .rrst_n (usb_up),
     .rvalid (fifo_valid),
     .rready (fifo_ready),
     .rdata  (fifo_byte));
@@ -108,13 +141,6 @@ module usb_bridge #(
     .rready (tx_ready),
     .rdata  (tx_data));
 
-  // The core side tracks the USB reset itself so that a record cut by a USB
-  // reset is dropped to its end and a half-received command is discarded.
-  logic usb_up;
-
-  sync_bit u_sync_usb_reset (
-    .clk(clk_core), .rst_n(core_rst_n), .d(usb_rst_n), .q(usb_up));
-
   // ==========================================================================
   // Command parser
   // ==========================================================================
@@ -130,18 +156,25 @@ module usb_bridge #(
   logic [55:0] response;
   logic [2:0]  response_left;
   logic        out_taken;
-  logic        cmd_valid, cmd_take;
+  logic        cmd_valid, cmd_take, cmd_first;
   logic [7:0]  cmd_byte;
+  logic        core_ok;
+
+  // The FIFO read pointer is not cleared by a core reset, so no pop may
+  // depend on the asynchronous assertion directly. core_ok is the reset
+  // taken through one flop, which gives the pop a whole cycle to settle.
+  always_ff @(posedge clk_core) core_ok <= core_rst_n;
 
   // The FIFO RAM output is unregistered, so each byte is registered here
-  // before it is decoded.
-  assign cmd_take   = cmd_valid && (cmd_state == CMD_IDLE || cmd_state == CMD_COLLECT) && !response_send;
-  assign fifo_ready = usb_up && (!cmd_valid || cmd_take);
+  // before it is decoded. A byte held here also survives a core reset.
+  assign cmd_take   = core_ok && cmd_valid && (cmd_state == CMD_IDLE || cmd_state == CMD_COLLECT) &&
+                      !response_send;
+  assign fifo_ready = usb_up && core_ok && (!cmd_valid || cmd_take);
 
   always_ff @(posedge clk_core) begin
-    if (!core_rst_n || !usb_up) cmd_valid <= 1'b0;
-    else if (fifo_ready)        cmd_valid <= fifo_valid;
-    if (fifo_ready && fifo_valid) cmd_byte <= fifo_byte;
+    if (!usb_up)         cmd_valid <= 1'b0;
+    else if (fifo_ready) cmd_valid <= fifo_valid;
+    if (fifo_ready && fifo_valid) {cmd_first, cmd_byte} <= fifo_byte;
   end
 
   assign reg_addr  = is_write ? collected[47:32] : collected[15:0];
@@ -161,8 +194,10 @@ module usb_bridge #(
       bad_command <= 1'b0;
 
       case (cmd_state)
+        // Bytes without a start mark are the tail of a command cut by a
+        // core reset. They are dropped without counting.
         CMD_IDLE: begin
-          if (cmd_take) begin
+          if (cmd_take && cmd_first) begin
             is_write <= cmd_byte == CMD_WRITE;
             if (cmd_byte == CMD_WRITE) begin
               remaining <= 3'd6;
@@ -272,6 +307,25 @@ module usb_bridge #(
   always_ff @(posedge clk_core) begin
     if (!core_rst_n || out_state == OUT_IDLE) dropping <= 1'b0;
     else if (!usb_up)                         dropping <= 1'b1;
+  end
+
+  // Lost records. The host discards everything from a usb reset up to the
+  // answer of its realignment read, a READ_DATA of address 0. A usb reset
+  // counts as a loss whether or not record bytes were still in the response
+  // FIFO, and so does every record byte dropped or sent until that answer.
+  logic usb_was_up, realigning;
+
+  always_ff @(posedge clk_core) begin
+    usb_was_up <= usb_up;
+    if (!core_rst_n)
+      realigning <= 1'b0;
+    else if (!usb_up)
+      realigning <= 1'b1;
+    else if (response_send && out_taken && response_left == 3'd7 && response[55:32] == {READ_DATA, 16'h0000})
+      realigning <= 1'b0;
+
+    if (!core_rst_n) rec_lost <= 1'b0;
+    else             rec_lost <= (usb_was_up && !usb_up) || (rec_grant && rec_valid && out_taken && (drop || realigning));
   end
 
   always_ff @(posedge clk_core) begin
