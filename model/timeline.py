@@ -164,9 +164,10 @@ def run_reference(case, swaps, init_done, variant="A", checkpoints=(), guard_che
     Expected.snapshots as (low, high). `response_times` maps a command's
     index to the time its answer arrived; a read is taken somewhere between
     its command and its answer, so its window closes after the answer.
-    `offered` lists the frames placed in the first cycle after a receive
-    release, which are not disturbed. Frames wholly inside a receive reset
-    reach neither analyzer.
+    A write whose answer comes after a core reset that followed its command
+    is applied at its answer. `offered` lists the frames placed in the
+    first cycle after a receive release, which are not disturbed. Frames
+    wholly inside a receive reset reach neither analyzer.
     """
     guard = case.params.get("guard_ns", 10000)
     span = case.params.get("clear_span_log2", CLEAR_SPAN_LOG2)
@@ -185,9 +186,14 @@ def run_reference(case, swaps, init_done, variant="A", checkpoints=(), guard_che
     for event in case.events:
         if event.kind == "clockstop":
             events.append((event.time + CLOCK_LOST_DELAY_NS, 3, "clock_lost", int(event.target)))
+    # A write that a core reset leaves unanswered is sent again after the
+    # realignment, so it takes effect at its answer.
+    resets = core_resets(case)
     for index, command in enumerate(case.commands):
         if command.kind == "W":
-            events.append((command.time, 2, "write", command))
+            answered = (response_times or {}).get(index, command.time)
+            cut = any(command.time <= reset < answered for reset in resets)
+            events.append((answered if cut else command.time, 2, "write", command))
         elif command.kind == "R":
             events.append((command.time - READ_WINDOW_NS, 4, "read_low", index))
             answered = (response_times or {}).get(index, command.time)

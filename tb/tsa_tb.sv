@@ -303,8 +303,6 @@ module tsa_tb #(
     core_in_reset = core_in_reset && domain != D_CORE;
     if (!early)
       host_inject++;
-    if (domain == D_CORE || domain == D_USB)
-      host_resync++;
 
     if (domain < 8) begin
       phy_kick_line[domain] = -1;
@@ -482,9 +480,9 @@ module tsa_tb #(
   // it holds is taken from the model.
   task automatic command_offer(input int domain);
     bit waiting;
-    waiting = usb_rxf_n === 1'b0 && u_host.data_out === 8'h52;
+    waiting = usb_rxf_n === 1'b0;
     if (waiting)
-      reset_line($realtime, domain, "offer command 52");
+      reset_line($realtime, domain, $sformatf("offer command %02x", u_host.data_out));
     else if (offer_command[domain])
       error($realtime, $sformatf("%s: no command waiting at the usb pins in the first cycle after the release",
                                  domain_name(domain)));

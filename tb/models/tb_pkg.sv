@@ -27,7 +27,6 @@ package tb_pkg;
 
   // ---------------------------------------------------------------- host controls
   int     host_inject   = 0;
-  int     host_resync   = 0;
   real    core_reset_ps = -1.0e12;
   bit     core_in_reset = 1'b0;
 

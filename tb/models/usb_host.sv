@@ -48,18 +48,31 @@ module usb_host #(
   logic       next_txe_n   = 1'b0;
   integer     rx_fd        = 0;
   real        last_rx_time = 0.0;
-  int         pending      = 0;
-  int         id_reads     = 0;
-  int         id_answers   = 0;
 
   initial begin
     rxf_n = 1'b1;
     txe_n = 1'b1;
   end
 
-  task automatic send_command(input logic [7:0] op, input logic [15:0] addr, input logic [31:0] data);
-    if (op == 8'h52 && addr == 16'h0000)
-      id_reads++;
+  // ---------------------------------------------------------------- commands
+  // Commands sent and not yet answered, oldest first
+  logic [7:0]  open_op     [$];
+  logic [15:0] open_addr   [$];
+  logic [31:0] open_data   [$];
+  bit          open_extra  [$];
+
+  // Commands left unanswered by a reset, sent again after the realignment
+  logic [7:0]  resend_op   [$];
+  logic [15:0] resend_addr [$];
+  logic [31:0] resend_data [$];
+  bit          resend_extra[$];
+
+  bit realigning      = 1'b0;
+  int realign_reads   = 0;
+  int realign_answers = 0;
+  int resent          = 0;
+
+  task automatic queue_bytes(input logic [7:0] op, input logic [15:0] addr, input logic [31:0] data);
     rx_queue.push_back(op);
     rx_queue.push_back(addr[15:8]);
     rx_queue.push_back(addr[7:0]);
@@ -69,7 +82,22 @@ module usb_host #(
       rx_queue.push_back(data[15:8]);
       rx_queue.push_back(data[7:0]);
     end
-    pending++;
+  endtask
+
+  // An extra command is the host's own, and its answer is not logged
+  task automatic send_command(input logic [7:0] op, input logic [15:0] addr, input logic [31:0] data,
+                              input bit extra = 1'b0);
+    queue_bytes(op, addr, data);
+    open_op.push_back(op);
+    open_addr.push_back(addr);
+    open_data.push_back(data);
+    open_extra.push_back(extra);
+  endtask
+
+  // The realignment read is a read of ID that no answer is matched to
+  task automatic send_realign();
+    queue_bytes(8'h52, 16'h0000, 32'h0);
+    realign_reads++;
   endtask
 
   // USB packets leave the transmit buffer one at a time unless the host stalls
@@ -102,22 +130,25 @@ module usb_host #(
 
   // ---------------------------------------------------------------- receive log
   // Bytes before t0 are kept and written with negative times once t0 is known.
-  // A READ_DATA record is held until complete, so the answer to an injected
-  // read can go to its own file and usb_rx.txt keeps only the case's traffic.
-  integer     injected_fd = 0;
-  int         injected    = 0;
+  // Every record is held until it is complete, so usb_rx.txt holds whole
+  // accepted records only. A record cut by a reset and the bytes discarded
+  // while realigning, up to the realignment answer, go to usb_discarded.txt.
+  localparam int HELD_MAX = 600;
+
+  integer     discard_fd = 0;
   real        early_time  [$];
   logic [7:0] early_value [$];
-  real        held_time   [8];
-  logic [7:0] held_value  [8];
-  int         held_count  = 0;
+  real        held_time   [HELD_MAX];
+  logic [7:0] held_value  [HELD_MAX];
+  int         held_count = 0;
+  logic [7:0] window      [7];
 
   task automatic write_byte(input integer fd, input real at, input logic [7:0] value);
-    if (!t0_valid) begin
+    if (!t0_valid && fd == rx_fd) begin
       early_time.push_back(at);
       early_value.push_back(value);
     end else if (fd != 0) begin
-      $fdisplay(fd, "%0d %02x", rel_ns(at), value);
+      $fdisplay(fd, "%0d %02x", t0_valid ? rel_ns(at) : 0, value);
     end
   endtask
 
@@ -136,6 +167,29 @@ module usb_host #(
     held_count = 0;
   endtask
 
+  function automatic string command_text(input logic [7:0] op, input logic [15:0] addr);
+    return $sformatf("%s 0x%04x", op == 8'h57 ? "write" : "read", addr);
+  endfunction
+
+  // An answer must match the oldest open command in kind and address
+  task automatic match_answer(input logic [7:0] kind, input logic [15:0] addr);
+    logic [7:0] wanted;
+    if (open_op.size() == 0) begin
+      error($realtime, $sformatf("answer %02x for 0x%04x with no command open", kind, addr));
+      release_held(rx_fd);
+      return;
+    end
+    wanted = open_op[0] == 8'h57 ? 8'hA2 : 8'hA1;
+    if (kind != wanted || addr != open_addr[0])
+      error($realtime, $sformatf("answer %02x for 0x%04x to the %s", kind, addr,
+                                 command_text(open_op[0], open_addr[0])));
+    release_held(open_extra[0] ? discard_fd : rx_fd);
+    void'(open_op.pop_front());
+    void'(open_addr.pop_front());
+    void'(open_data.pop_front());
+    void'(open_extra.pop_front());
+  endtask
+
   task automatic record_done();
     logic [15:0] addr;
     logic [31:0] data;
@@ -143,18 +197,9 @@ module usb_host #(
     data = {record[3], record[4], record[5], record[6]};
     case (record[0])
       8'hA1: begin
-        if (pending > 0)
-          pending--;
         if (addr == 16'h0000 && data != ID_VALUE)
           error($realtime, $sformatf("ID read returned %08x", data));
-        if (addr == 16'h0000)
-          id_answers++;
-        if (addr == 16'h0000 && injected > 0) begin
-          injected--;
-          release_held(injected_fd);
-        end else begin
-          release_held(rx_fd);
-        end
+        match_answer(8'hA1, addr);
         if (!t0_valid && addr == 16'h0002 && data[0]) begin
           t0_ps    = $realtime;
           t0_valid = 1'b1;
@@ -163,16 +208,69 @@ module usb_host #(
           note($realtime, $sformatf("init_done read, t0 set at %0.0f ns", $realtime / 1000.0));
         end
       end
-      8'hA2:   if (pending > 0) pending--;
-      8'hB0:   in_epoch = 1'b1;
-      8'hBF:   in_epoch = 1'b0;
-      default: ;
+      8'hA2: begin
+        match_answer(8'hA2, addr);
+      end
+      8'hB0: begin
+        in_epoch = 1'b1;
+        release_held(rx_fd);
+      end
+      8'hBF: begin
+        in_epoch = 1'b0;
+        release_held(rx_fd);
+      end
+      default: release_held(rx_fd);
     endcase
     record_pos = 0;
   endtask
 
+  // The realignment ends with the answer to the realignment read. The
+  // commands that a reset left unanswered are then sent again in order, and
+  // the script, held meanwhile, goes on behind them.
+  task automatic realign_byte(input logic [7:0] value);
+    bit found;
+    write_byte(discard_fd, $realtime, value);
+    for (int i = 0; i < 6; i++)
+      window[i] = window[i + 1];
+    window[6] = value;
+    found = {window[0], window[1], window[2], window[3], window[4], window[5], window[6]} ==
+            {8'hA1, 16'h0000, ID_VALUE};
+    if (!found || realign_answers >= realign_reads)
+      return;
+    realign_answers++;
+    realigning = 1'b0;
+    note($realtime, $sformatf("realigned, %0d commands sent again", resend_op.size()));
+    while (resend_op.size() > 0) begin
+      send_command(resend_op.pop_front(), resend_addr.pop_front(), resend_data.pop_front(),
+                   resend_extra.pop_front());
+      resent++;
+    end
+  endtask
+
+  // A reset can cut a record and loses the answers in flight, so the host
+  // drops its partial record and discards bytes until it has realigned.
+  task automatic begin_realign();
+    if (record_pos > 0)
+      note($realtime, $sformatf("record %02x cut after %0d bytes", record[0], record_pos));
+    release_held(discard_fd);
+    record_pos = 0;
+    in_epoch   = 1'b0;
+    window     = '{default: 8'h00};
+    realigning = 1'b1;
+    while (open_op.size() > 0) begin
+      resend_op.push_back(open_op.pop_front());
+      resend_addr.push_back(open_addr.pop_front());
+      resend_data.push_back(open_data.pop_front());
+      resend_extra.push_back(open_extra.pop_front());
+    end
+  endtask
+
   task automatic receive_byte(input logic [7:0] value);
     last_rx_time = $realtime;
+    if (realigning) begin
+      realign_byte(value);
+      return;
+    end
     if (desync) begin
       write_byte(rx_fd, $realtime, value);
       return;
@@ -182,16 +280,17 @@ module usb_host #(
       if (record_len == 0) begin
         error($realtime, $sformatf("usb record type %02x unknown, stream not parsed further", value));
         desync = 1'b1;
+        release_held(rx_fd);
         write_byte(rx_fd, $realtime, value);
         return;
       end
     end
-    if (value == 8'hA1 && record_pos == 0 || record[0] == 8'hA1 && record_pos > 0) begin
+    if (held_count < HELD_MAX) begin
       held_time[held_count]  = $realtime;
       held_value[held_count] = value;
       held_count++;
     end else begin
-      write_byte(rx_fd, $realtime, value);
+      error($realtime, $sformatf("usb record %02x longer than %0d bytes", record[0], HELD_MAX));
     end
     if (record_pos < 16)
       record[record_pos] = value;
@@ -204,31 +303,22 @@ module usb_host #(
       record_done();
   endtask
 
-  // A reset can cut a record, so the parser restarts at a record boundary
-  task automatic resync();
-    release_held(rx_fd);
-    record_pos = 0;
-    in_epoch   = 1'b0;
-    pending    = 0;
-  endtask
-
   // ---------------------------------------------------------------- bus cycle
   bit  armed       = 1'b0;
   int  quiet_edges = 0;
   int  inject_seen = 0;
-  int  resync_seen = 0;
 
   // The strobes leave I/O flops, so a transfer seen at an edge was set up in
   // the cycle before it. The usb domain may still strobe at the first edge
   // after its reset asserts and not before the second edge after the
-  // release. A core reset closes the command FIFO through its reset
-  // handshake, which ends a read burst by the fifth usb edge after the
-  // assertion (one core edge, two synchronizer stages, the closed port and
-  // the strobe flop).
-  localparam int CORE_CLOSE_EDGES = 5;
+  // release. The bridge stops reading on the core reset taken through two
+  // usb flops, so the last byte of a burst is read at the third usb edge
+  // after the assertion (two synchronizer stages and the strobe flop).
+  localparam int CORE_CLOSE_EDGES = 3;
 
-  bit  usb_up_before = 1'b1;
-  int  core_down     = 0;
+  bit  usb_up_before  = 1'b1;
+  bit  core_up_before = 1'b1;
+  int  core_down      = 0;
 
   always @(posedge usb_clk) begin
     logic       rd;
@@ -264,8 +354,12 @@ module usb_host #(
       error($realtime, "usb transfer accepted while the usb domain is in reset");
     if (t0_valid && core_down >= CORE_CLOSE_EDGES && rd === 1'b0 && rxf_n === 1'b0)
       error($realtime, $sformatf("usb byte read %0d usb cycles into a core reset", core_down + 1));
-    usb_up_before = usb_domain_up;
-    core_down     = core_domain_up ? 0 : core_down + 1;
+    // a reset of either domain starts a realignment
+    if (t0_valid && ((usb_up_before && !usb_domain_up) || (core_up_before && !core_domain_up)))
+      begin_realign();
+    usb_up_before  = usb_domain_up;
+    core_up_before = core_domain_up;
+    core_down      = core_domain_up ? 0 : core_down + 1;
 
     // write toward the host
     if (armed && wr === 1'b0 && txe_n === 1'b0) begin
@@ -282,16 +376,14 @@ module usb_host #(
       void'(rx_queue.pop_front());
     end
 
-    if (host_resync != resync_seen) begin
-      resync_seen = host_resync;
-      resync();
-    end
-
-    // injected read after a reset
+    // Read after a reset. It realigns after a usb or core reset, and after
+    // the others it is an extra read that places a command at the release.
     if (host_inject != inject_seen) begin
       inject_seen = host_inject;
-      injected++;
-      send_command(8'h52, 16'h0000, 32'h0);
+      if (realigning)
+        send_realign();
+      else
+        send_command(8'h52, 16'h0000, 32'h0, 1'b1);
     end
 
     next_rxf_n = (rx_queue.size() == 0);
@@ -437,6 +529,8 @@ module usb_host #(
     for (int i = 0; i < script_time.size(); i++) begin
       if (t0_ps + script_time[i] * 1000.0 > $realtime)
         #(t0_ps + script_time[i] * 1000.0 - $realtime);
+      if (script_kind[i] == C_WRITE || script_kind[i] == C_READ)
+        wait (!realigning);
       case (script_kind[i])
         C_WRITE: send_command(8'h57, 16'(script_addr[i]), 32'(script_data[i]));
         C_READ:  send_command(8'h52, 16'(script_addr[i]), 32'h0);
@@ -454,9 +548,9 @@ module usb_host #(
 
     if ($value$plusargs("run_dir=%s", run_arg)) begin
       rx_fd       = $fopen($sformatf("%s/usb_rx.txt", run_arg), "w");
-      injected_fd = $fopen($sformatf("%s/usb_injected.txt", run_arg), "w");
+      discard_fd  = $fopen($sformatf("%s/usb_discarded.txt", run_arg), "w");
       $fdisplay(rx_fd, "# written by tb/models/usb_host.sv");
-      $fdisplay(injected_fd, "# written by tb/models/usb_host.sv, answers to reads issued after resets");
+      $fdisplay(discard_fd, "# written by tb/models/usb_host.sv, bytes discarded while realigning after resets");
     end
     if ($value$plusargs("host_quiet_ns=%d", value))
       quiet_ps = value * 1000.0;
@@ -466,25 +560,24 @@ module usb_host #(
     // poll STATUS for init_done
     #(POLL_PS);
     while (!t0_valid) begin
-      if (pending == 0)
+      if (open_op.size() == 0)
         send_command(8'h52, 16'h0002, 32'h0);
       #(POLL_PS);
     end
-    pending = 0;
 
     run_script();
 
     // drain
     forever begin
       #(1.0e6);
-      if (end_seen && rx_queue.size() == 0 && record_pos == 0 && !in_epoch && pending == 0 &&
+      if (end_seen && rx_queue.size() == 0 && record_pos == 0 && !in_epoch && open_op.size() == 0 &&
+          !realigning &&
           $realtime - last_rx_time >= quiet_ps && $realtime >= stall_until)
         break;
     end
-    // The answer to a read of ID after a reset goes to the first ID read
-    // still open, so a lost or repeated one shows only in the totals.
-    if (id_answers != id_reads)
-      error($realtime, $sformatf("%0d reads of ID sent, %0d answered", id_reads, id_answers));
+    if (realign_answers != realign_reads)
+      error($realtime, $sformatf("%0d realignment reads sent, %0d answered", realign_reads, realign_answers));
+    note($realtime, $sformatf("%0d realignments, %0d commands sent again", realign_answers, resent));
     done = 1'b1;
   end
 
@@ -492,8 +585,8 @@ module usb_host #(
     flush_early();
     if (rx_fd != 0)
       $fclose(rx_fd);
-    if (injected_fd != 0)
-      $fclose(injected_fd);
+    if (discard_fd != 0)
+      $fclose(discard_fd);
   end
 
 endmodule
