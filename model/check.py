@@ -158,6 +158,41 @@ def check_epoch(report, device, model, allowed_incomplete, conservation=False):
     return True
 
 
+def usb_cuts(case, device):
+    """Start times of the usb resets that fall inside a readout, from its
+    EPOCH_BEGIN to its EPOCH_END as the host received them."""
+    end = device.end_time if device.end_time is not None else float("inf")
+    return [event.time for event in case.events if event.kind == "reset" and event.target == "usb"
+            and device.begin_time < event.time + event.value and event.time < end]
+
+
+def check_cut_epoch(report, device, model, cuts):
+    """A readout cut by a usb reset. The host keeps the records up to the
+    reset and those after its realignment, so records are missing in the
+    middle, and EPOCH_END must report the epoch incomplete. Every record that
+    arrived must equal the model's."""
+    label = f"epoch {model.epoch}"
+    report.check(not device.errors, f"{label}: {'; '.join(device.errors)}")
+    report.check((device.epoch, device.tag, device.flow_limit) == (model.epoch, model.tag, model.flow_limit),
+                 f"{label}: EPOCH_BEGIN {device.epoch}/{device.tag}/{device.flow_limit}, "
+                 f"model {model.epoch}/{model.tag}/{model.flow_limit}")
+    report.check(device.flags is not None and device.flags & INCOMPLETE,
+                 f"{label}: cut by the usb reset at {cuts[0]:.0f} ns, EPOCH_END flags {device.flags}")
+    sent = set(device.banks_order)
+    report.check(device.banks_order == [pair for pair in model.banks_order if pair in sent],
+                 f"{label}: BANKS records out of order")
+    report.check(not misplaced_keys(device.keys, model.keys, complete=False), f"{label}: KEY records differ")
+    model_view = model.flow_view()
+    for name, hops in device.flow_view().items():
+        for hop, stats in hops.items():
+            report.check(model_view.get(name, {}).get(hop) == stats,
+                         f"{label} flow {describe(name)} hop {hop}: sent around the usb reset but differs")
+    for group, entries in device.trackers.items():
+        seen = sorted((device.canonical_entry(entry) for entry in entries), key=repr)
+        wanted = sorted((model.canonical_entry(entry) for entry in model.trackers.get(group, ())), key=repr)
+        report.check(seen == wanted, f"{label} group {group}: {len(seen)} entries, model {len(wanted)}")
+
+
 def masked_hex(value, mask):
     return "0x" + "".join(f"{value >> shift & 0xF:X}" if mask >> shift & 0xF else "x" for shift in range(28, -4, -4))
 
@@ -337,6 +372,11 @@ def check(case_dir, run_dir, variant):
     end = case.end_time()
     offered, closed = first_cycle_offers(report, case, run, variant)
     silent = closed | dropped_frames(case)
+    if case.params.get("first_txe_low"):
+        firsts = [words for _, name, words in run.resets or [] if name == "usb" and words[0] == "first"]
+        report.check(bool(firsts) and all(words[words.index("txe_n") + 1] == "0" for words in firsts
+                                          if "txe_n" in words),
+                     f"usb: TXE# not low in the first cycle after every release ({len(firsts)} releases)")
 
     # swap instants
     resets = core_resets(case)
@@ -393,6 +433,18 @@ def check(case_dir, run_dir, variant):
         report.check(device.begin_time >= readout.swap_time,
                      f"epoch {model.epoch}: EPOCH_BEGIN at {device.begin_time} ns before its swap")
         cut = (flagged, sum(words for _, words, segment in cut_short if segment == readout.segment))
+        cuts = usb_cuts(case, device)
+        if cuts:
+            # Every word was loaded into a record, so readout_words counts
+            # them all, and the epoch is counted before its COUNTERS record.
+            check_cut_epoch(report, device, model, cuts)
+            flagged += 1
+            cut_short.append((device.end_time, 0, readout.segment))
+            if device.counters_time is not None:
+                compare_counters(report, f"epoch {model.epoch}", device.counters, readout.counters_low,
+                                 expected.snapshots[device.counters_time + ADMIT_NS][1], (cut[0] + 1, cut[1]),
+                                 bank_sum=conservation)
+            continue
         if check_epoch(report, device, model, allowed, conservation):
             complete_pairs.append((device, model, readout, cut))
         else:

@@ -661,30 +661,64 @@ def case_reset_core_burst():
     Each burst is queued half a usb cycle after an edge, so its first byte
     is read at the fourth usb edge and byte k at edge 4 + k. The core reset
     asserts half a cycle after the edge of byte k, for k from 0 to 9. The
-    burst begins with the write of GROUP_PREFIX 1 = 10.82.0.0
-    (57 00 12 0A 52 00 00), and its address and data bytes carry 0x52 and
-    0x57 at every other position, so a tail parsed as commands shows as a
-    wrong answer. Bursts are 200 us apart, which covers the init after each
-    reset. Checks: every command answered once and in order with its own
-    address, the values read back after each reset, the host realigned
-    after every reset, no read later than the third usb edge of a reset.
+    burst is the write of GROUP_PREFIX 1 = 10.82.0.0 (57 00 12 0A 52 00 00),
+    a write of 0x57525752 to the unmapped address 0x5752, whose bytes are
+    all 0x52 and 0x57, and a read of GROUP_PREFIX 1. A tail parsed as
+    commands shows as a wrong answer, or takes the realignment read as its
+    data. Bursts are 200 us apart, which covers the init after each reset.
+    Checks: every command answered once, in order and with its own address,
+    the values read back after each reset, one realignment per reset, no
+    read later than the third usb edge of a reset.
     """
     builder = Builder("reset_core_burst", 19, init_estimate_ns=100000)
     cycle = USB_CYCLE_NS
     for offset in BURST_OFFSETS:
         start = (round((60000 + 200000 * offset) / cycle) + 0.5) * cycle
         builder.write(start, REG_GROUP_BASE + 2, 0x0A520000)
-        builder.write(start, REG_GROUP_BASE + 3, 0x57525752)
-        builder.read(start, 0x5752)
-        builder.write(start, 0x5257, 0x52570057)
-        builder.write(start, REG_GROUP_BASE + 2, 0x57520A57)
+        builder.write(start, 0x5752, 0x57525752)
         builder.read(start, REG_GROUP_BASE + 2)
-        builder.read(start, REG_GROUP_BASE + 3)
         builder.event(round(start + (4 + offset) * cycle, 3), "reset", "core", 2000)
-        for index, addr in enumerate((REG_GROUP_BASE + 2, REG_GROUP_BASE + 3, REG_EPOCH_NUMBER)):
+        for index, addr in enumerate((REG_GROUP_BASE + 2, 0x5752, REG_EPOCH_NUMBER)):
             builder.read(start + 20000 + 150 * index, addr)
     builder.swaps = builder.predict(init_ns=100000)
     return builder.finish(readouts=0, time=60000 + 200000 * len(BURST_OFFSETS))
+
+
+def case_reset_usb_banks():
+    """USB domain reset in the middle of a BANKS record.
+
+    Four flows fill epoch 0, so its readout sends 32 BANKS records over
+    about 100 us. The usb domain is reset for 1 us 40 us after the first
+    swap, inside a BANKS record. The bridge drops the records it cannot
+    send, and the host discards the cut record and everything up to the
+    answer of its realignment read. Checks: the epoch reported incomplete
+    in EPOCH_END and counted once in epoch_incomplete, every record that
+    arrived equal to the model, epoch 1 exact, every command answered once.
+    """
+    builder = Builder("reset_usb_banks", 20, first_cycle=["usb"])
+    standard_traffic(builder, [0, 1], builder.flows(4))
+    builder.event(builder.swaps[0] + 40000, "reset", "usb", 1000)
+    return builder.finish(readouts=2)
+
+
+def case_reset_usb_txe():
+    """USB domain reset with a response pending, TXE# low at the release.
+
+    A read of EPOCH_NUMBER is sent 300 ns before a usb reset of 200 ns,
+    which falls 6 us after the first swap, early in the readout of epoch 0
+    while the host buffer still has room. The answer waits behind a record
+    when the reset asserts and is lost with it. At the first usb edge after
+    the release TXE# is low and the realignment read waits with RXF# low.
+    Checks: no transfer during the reset, TXE# low in the first cycle, the
+    read answered once after the host sends it again, epoch 0 reported
+    incomplete and counted once, epoch 1 exact.
+    """
+    builder = Builder("reset_usb_txe", 21, first_cycle=["usb"], first_txe_low=True)
+    standard_traffic(builder, [0, 1], builder.flows(4))
+    reset_time = builder.swaps[0] + 6000
+    builder.read(reset_time - 300, REG_EPOCH_NUMBER)
+    builder.event(reset_time, "reset", "usb", 200)
+    return builder.finish(readouts=2)
 
 
 def case_reset_tx():
@@ -1289,6 +1323,8 @@ CI_CASES = {
     "reset_core": case_reset_core,
     "reset_usb": case_reset_usb,
     "reset_core_burst": case_reset_core_burst,
+    "reset_usb_banks": case_reset_usb_banks,
+    "reset_usb_txe": case_reset_usb_txe,
     "reset_tx": case_reset_tx,
     "reset_rx": case_reset_rx,
     "clock_loss_rejoin": case_clock_loss_rejoin,
