@@ -23,7 +23,7 @@ module tb_usb_bridge;
   logic [31:0] reg_wdata, reg_rdata;
   logic        rec_request, rec_grant, rec_valid, rec_last, rec_ready;
   logic [7:0]  rec_data;
-  logic        bad_command, activity;
+  logic        bad_command, activity, rec_lost;
 
   always #(CORE_PERIOD/2) clk_core = !clk_core;
 
@@ -36,7 +36,26 @@ module tb_usb_bridge;
     .usb_data, .usb_rxf_n, .usb_txe_n, .usb_rd_n, .usb_wr_n, .usb_oe_n,
     .reg_valid, .reg_write, .reg_addr, .reg_wdata, .reg_done, .reg_rdata,
     .rec_request, .rec_grant, .rec_valid, .rec_data, .rec_last, .rec_ready,
-    .bad_command, .activity);
+    .rec_lost, .bad_command, .activity);
+
+  // ==========================================================================
+  // Reset checks
+  // ==========================================================================
+
+  // Reading stops by the third usb edge of a core reset
+  int core_down_edges = 0;
+  int lost_pulses     = 0;
+
+  always @(posedge usb_clk) begin
+    if (core_rst_n) core_down_edges = 0;
+    else            core_down_edges++;
+    if (core_down_edges > 3 && !usb_rd_n && !usb_rxf_n) begin
+      $display("%0t ERROR byte read at usb edge %0d of a core reset", $time, core_down_edges);
+      errors++;
+    end
+  end
+
+  always @(posedge clk_core) if (rec_lost) lost_pulses++;
 
   int errors = 0;
 
@@ -235,6 +254,11 @@ module tb_usb_bridge;
     usb_rst_n  = 1'b1;
     #500;
 
+    // A read of ID realigns the host, and after it no record is lost
+    send_command(1'b0, 16'h0000, 32'd0);
+    drain_until_quiet(400);
+    lost_pulses = 0;
+
     // Commands and records together, with random bad bytes
     source_on = 1'b1;
     for (int i = 0; i < COMMANDS; i++) begin
@@ -269,6 +293,10 @@ module tb_usb_bridge;
       $display("ERROR %0d bad command bytes sent, %0d counted", bad_sent, bad_seen);
       errors++;
     end
+    if (lost_pulses != 0) begin
+      $display("ERROR rec_lost pulsed %0d times with the usb side up", lost_pulses);
+      errors++;
+    end
 
     // USB reset in the middle of a record stream
     allow_gaps = 1'b1;
@@ -286,6 +314,10 @@ module tb_usb_bridge;
     drain_until_quiet(4000);
     if (expected_responses.size() != 0) begin
       $display("ERROR %0d responses missing after the USB reset", expected_responses.size());
+      errors++;
+    end
+    if (lost_pulses == 0) begin
+      $display("ERROR no rec_lost pulse for the records cut by the USB reset");
       errors++;
     end
 
@@ -306,6 +338,35 @@ module tb_usb_bridge;
     if (expected_responses.size() != 0) begin
       $display("ERROR %0d responses missing after the core reset", expected_responses.size());
       errors++;
+    end
+
+    // Core reset inside a command. A write of 10.82.0.0 (57 7F 12 0A 52 00
+    // 00) is cut after `cut` bytes, and its tail must be dropped, not run as
+    // commands. The commands behind it are answered.
+    drain_until_quiet(400);
+    for (int cut = 1; cut < 7; cut++) begin
+      byte unsigned cut_write [7] = '{8'h57, 8'h7F, 8'h12, 8'h0A, 8'h52, 8'h00, 8'h00};
+      int           taken;
+      foreach (cut_write[i]) u_host.to_device.push_back(cut_write[i]);
+      send_command(1'b0, 16'h0021, 32'd0);
+      send_command(1'b1, 16'h0022, 32'h5757_5252);
+      send_command(1'b0, 16'h0022, 32'd0);
+      taken = 0;
+      while (taken < cut) begin
+        @(posedge clk_core);
+        if (dut.cmd_take) taken++;
+      end
+      #1;
+      core_rst_n = 1'b0;
+      repeat (40) @(posedge clk_core);
+      core_rst_n = 1'b1;
+      drain_until_quiet(2000);
+      if (expected_responses.size() != 0) begin
+        $display("ERROR %0d responses missing after a core reset %0d bytes into a command",
+                 expected_responses.size(), cut);
+        errors++;
+        expected_responses.delete();
+      end
     end
 
     errors += u_host.errors;
