@@ -644,6 +644,47 @@ module tb_host_top;
     read_reg(REG_GLOBAL_CNT + 16'(GC_READOUT_WORDS), 32 * banks_received);
     read_reg(REG_EPOCH_NUMBER, 6);
 
+    // ------------------------------------------------------------ epoch 6
+    // A usb reset in the BANKS records. The host drops the cut record, and
+    // the bridge reports the records it drops, so EPOCH_END is flagged and
+    // epoch_incomplete counts the epoch once.
+    fill_epoch(1'b0, 5);
+    wait (dut.readout_start);
+    begin
+      Record records [$];
+      int banks_before, banks_after, pulses;
+      banks_before = banks_received;
+      wait (banks_received >= banks_before + 10);
+      @(negedge usb_clk);
+      usb_rst_n = 1'b0;
+      pulses = 0;
+      fork
+        while (!dut.readout_clean) begin
+          @(posedge clk_core);
+          if (dut.u_readout_engine.incomplete) pulses++;
+        end
+      join_none
+      // The bridge may still write at the first edge of the reset, so the
+      // cut record is dropped after it. The read of ID realigns the bridge.
+      repeat (2) @(negedge usb_clk);
+      partial.delete();
+      repeat (28) @(negedge usb_clk);
+      usb_rst_n = 1'b1;
+      read_reg(REG_ID, 32'h7E1A_0000);
+      collect_epoch(records);
+      banks_after = banks_received - banks_before;
+      if (records[$].bytes[5] != 8'h01) fail("epoch 6 cut by a usb reset, EPOCH_END not flagged incomplete");
+      if (banks_after >= 5 * 8) fail($sformatf("epoch 6 received %0d BANKS records through a usb reset", banks_after));
+      wait (dut.readout_clean);
+      @(posedge clk_core);
+      if (pulses != 1) fail($sformatf("epoch 6 counted incomplete %0d times", pulses));
+      incomplete_readouts++;
+      finished_readouts++;
+      $display("%0t epoch 6: %0d of 40 BANKS records through a usb reset, END flags %02x", $time, banks_after,
+               records[$].bytes[5]);
+    end
+    read_reg(REG_GLOBAL_CNT + 16'(GC_EPOCH_INCOMPLETE), 2);
+
     // ------------------------------------------------------------ core resets in MDIO frames
     // A write cut after 8 data bits is completed by the PHY with ones. A read
     // cut after 4 data bits is answered to its end on the released line. The
