@@ -104,6 +104,13 @@ not obvious from that table.
   receive clock is stopped.
 * The USB clock check runs in the core domain. During a core reset it cannot
   assert rst_usb_n.
+* A core reset leaves the command FIFO of the bridge alone. Both of its
+  sides are reset by rst_usb_n, the read side through u_sync_usb_reset,
+  which a core reset does not clear. The commands read before the reset
+  therefore wait through it and run after the release. The usb side takes
+  rst_core_n through its own two flops (u_sync_core_reset) and stops reading
+  by the third usb_clk edge after the assertion, so no byte arrives that the
+  parser could not take after the release.
 * The dividers of the receive and USB clock checks are reset only by por_n,
   so they keep counting while their domain is held.
 
@@ -167,10 +174,22 @@ has passed the synchronizer.
 18   rst_req_rx[n] (por_n, core monitor)   to rx n       u_resets.g_rx[n].u_rx_reset       source
 19   por_n as reset of the clock dividers  ref to rx n,  u_monitor.u_divider_reset,        40.0 ns
                                            ref to usb    u_resets.u_usb_divider_reset
+20   rst_core_n                            core to usb   u_usb_bridge.u_sync_core_reset    11.1 ns
 ===  ====================================  ============  ================================  =======
 
 The command and response FIFOs are in u_host.u_usb_bridge, and the MDIO
-master is u_host.u_mdio_master. In the bound column, faster stands for the
+master is u_host.u_mdio_master. The command FIFO is 9 bits wide. The ninth
+bit marks the first byte of each command and crosses with its byte through
+the FIFO storage, which is read only after the write pointer has passed
+crossing 3, so it needs no synchronizer of its own.
+
+The read pointer of the command FIFO is not cleared by a core reset, and
+rst_core_n asserts asynchronously. A pop decided in the cycle of the
+assertion could leave the pointer half updated, so the pop is enabled by
+rst_core_n taken through one flop (core_ok) rather than by rst_core_n
+itself. That flop has a whole core cycle to settle before the pop that it
+gates. A core reset that is not forced comes from a loss of PLL1 lock,
+which also resets the usb domain and so empties the command FIFO anyway. In the bound column, faster stands for the
 period of the faster of the two clocks of the FIFO and source for the period
 of the clock of each request source (40 ns from por_n, 11.1 ns from the
 core), as section 3.1 gives.
@@ -217,8 +236,12 @@ The same check follows every single-bit synchronizer flop (``u_sync_*.meta``
 outside the Gray pointers) and every reset_sync chain flop back through at
 most four LUTs to its launching flops and PLL outputs, and fails when a
 routed path reaches the bound of section 3.1 or when no source is found. A
-pin source is reported and left to the I/O budget. A build of variant A has
-20 Gray buses and 101 single-bit and reset crossings, variant B 36 and 137.
+pin source is reported and left to the I/O budget. A build of variant A had
+20 Gray buses and 101 single-bit and reset crossings, variant B 36 and 137,
+before crossing 20 was added. It adds one single-bit crossing to each
+variant, so flow/pnr.sh asks for at least 102 and 138. The synthesized
+host_top of the change has 11 synchronizer flops (``u_sync_*.meta``) against
+10 before, and no routed build of the whole design has counted them yet.
 
 .. code-block:: sh
 

@@ -79,8 +79,12 @@ by the following rules.
 * While both directions have work, neither waits more than 1,024 cycles of
   usb_clk.
 * While the usb domain is in reset, usb_rd_n, usb_wr_n and usb_oe_n are high
-  and usb_data is released. While the core domain is in reset, no byte is
-  read, and the commands wait in the bridge.
+  and usb_data is released. The bridge may still complete a read or a write
+  at the first usb_clk edge after the assertion.
+* When the core domain enters reset, the bridge stops reading. The last byte
+  is read at the third usb_clk edge after the assertion, and no byte is read
+  after it until the core reset has ended. Every byte read is kept in the
+  command FIFO, and the commands waiting there run after the release.
 
 =============================================================================
 3 Host Commands
@@ -103,11 +107,39 @@ Each write is answered with WRITE_ACK once it has taken effect, and each read
 with READ_DATA. An address outside the register map reads as zero, and a write
 to it or to a read-only register is ignored but still acknowledged.
 
+The bridge finds command boundaries on the usb side, where every byte is
+read in order. The first byte of each command is marked there (0x57 starts 7
+bytes, 0x52 starts 3, any other byte stands alone), and the mark travels with
+the byte through the command FIFO. A core reset that cuts a command loses
+the bytes already taken by the parser. The parser then discards unmarked
+bytes, without counting them, until the next marked byte, so the rest of a
+cut command never runs as a command. Commands wholly in the command FIFO at
+the reset run after it. A usb reset empties the command FIFO, and the usb
+side then takes the next byte from the host as the start of a command.
+
 After the host opens the device, and after a reset of the core or usb domain,
-the host realigns to the record boundaries. It sends a read of ID and discards
-the bytes it receives up to and including the READ_DATA record ``A1 00 00 7E
-1A 00 0V`` (V being the variant). The next byte starts a record. Bytes already
-received before a reset can end in a partial record, which the host discards.
+the host realigns to the record boundaries. The steps are the following.
+
+1. The host keeps every command that has not been answered, holds back new
+   commands and discards the partial record that it may have received.
+2. It sends a read of ID and discards the bytes it receives up to and
+   including the READ_DATA record ``A1 00 00 7E 1A 00 0V`` (V being the
+   variant). The next byte starts a record.
+3. It sends the kept commands again, in their order, and then goes on with
+   new commands.
+4. Each answer is matched with the oldest open command and must carry its
+   kind (WRITE_ACK for a write, READ_DATA for a read) and address. An answer
+   that does not match starts a new realignment.
+
+A command of step 1 may have run before the reset, or from the command FIFO
+after it, and its answer is then among the discarded bytes. Sending it again
+runs it twice. This is harmless for every register, because a read has no
+side effect and a write of the same value leaves the same state. A core
+reset returns the registers to their reset values, so the writes that
+configure the device must be sent again after it in any case. An ordinary
+read of ID that is still open at a reset can answer first and be taken for
+the realignment answer. The next answer then fails the match of step 4, and
+the host realigns again.
 
 =============================================================================
 4 Device Records
@@ -381,9 +413,27 @@ Readout and a core reset
    as described in section 3. The first epoch after the reset is numbered 0.
 
 Readout and a usb reset
-   The readout engine waits while its FIFO is closed and then continues. Bytes
-   lost in the reset make the epoch incomplete. Its EPOCH_END then has flags
-   bit 0 set and ``epoch_incomplete`` is counted.
+   The readout engine goes on through a usb reset. The bridge drops the
+   following bytes of the readout, and the host discards more while it
+   realigns.
+
+   * The bytes in the response FIFO and in the output register of the bus
+     interface when the reset asserts. A record can be cut there.
+   * Every record whose first byte is offered while the usb side is seen in
+     reset, and the rest of a record that is being sent when the reset is
+     seen. Whole records are dropped, so the bytes after the release start
+     at a record boundary.
+   * The records that the host receives after the release and before the
+     answer to its realignment read (section 3).
+
+   The bridge reports a loss to the readout engine when it sees the usb
+   reset, and for every record byte that it drops or sends before that
+   answer. The report is conservative, because it does not check whether
+   the response FIFO held record bytes at the reset. Any usb reset during a
+   readout therefore makes the epoch incomplete. Its EPOCH_END has flags
+   bit 0 set, ``epoch_incomplete`` is counted once, and the TRACKER and
+   COUNTERS records are still sent. EPOCH_BEGIN or EPOCH_END themselves can
+   be among the dropped records.
 
 =============================================================================
 8 Host Readout Tool

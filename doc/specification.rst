@@ -855,22 +855,26 @@ effect of each reset alone is given in the next table.
 Domain  Inside the domain                      Seen by the other domains
 ======  =====================================  ==================================
 core    Registers return to reset values,      The bridge stops reading commands
-        counters to zero, and epoch number     and the receive MACs discard
-        and tag to 0. A readout in progress    frames until their FIFOs reopen.
-        is abandoned without EPOCH_END. The    Bytes not yet sent to the host
-        clear of section 7.6 runs before any   are lost, so the host realigns as
-        lookup is served.                      described in the Interface
-                                               document, section 3.
+        counters to zero, and epoch number     by the third usb edge, keeps those
+        and tag to 0. A readout in progress    read and runs them after the
+        is abandoned without EPOCH_END. The    release, apart from a command cut
+        clear of section 7.6 runs before any   by the reset. The receive MACs
+        lookup is served.                      discard frames until their FIFOs
+                                               reopen. Bytes not yet sent to the
+                                               host are lost, so the host
+                                               realigns as described in the
+                                               Interface document, section 3.
 tx      Transmit outputs go idle. In variant   Frames that start while the
         B a frame being sent is cut without    forwarding FIFO is closed are
         its FCS and its FIFO is emptied.       analyzed but not forwarded.
-usb     The command parser and the bus         The readout engine waits while
-        interface restart. usb_rd_n, usb_wr_n  its FIFO is closed and then
-        and usb_oe_n stay high, and usb_data   continues. A partial command is
-        is released.                           discarded. If readout bytes were
-                                               lost, EPOCH_END has flags bit 0
-                                               set and ``epoch_incomplete`` is
-                                               counted.
+usb     The command parser and the bus         The readout engine continues
+        interface restart. usb_rd_n, usb_wr_n  while the bridge drops its
+        and usb_oe_n stay high, and usb_data   records. A partial command is
+        is released.                           discarded. A readout in progress
+                                               ends with flags bit 0 set in
+                                               EPOCH_END, and
+                                               ``epoch_incomplete`` is counted
+                                               (Interface document, section 7).
 rx n    The receive front end of port n        The partial frame on the core
         restarts and joins at the next frame   side is closed with the aborted
         start, also one whose preamble         flag. In variant B the forwarded
@@ -892,6 +896,8 @@ reset. Each side then keeps its port closed (not ready on the write side, not
 valid on the read side) until it has seen, through a two-flop synchronizer,
 that the other side has left reset. A FIFO therefore does not replay old
 entries to a side that stayed out of reset. The read side is show-ahead.
+Both sides of the command FIFO are reset by the usb reset alone, so the
+commands in it survive a core reset.
 
 11.4 Receive Clock Monitor
 --------------------------

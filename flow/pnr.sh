@@ -45,8 +45,8 @@ esac
 # and the script fails if any of them failed.
 status=0
 case "$variant" in
-    a) buses=20; singles=101 ;;
-    b) buses=28; singles=137 ;;
+    a) buses=20; singles=102 ;;
+    b) buses=28; singles=138 ;;
 esac
 python3 flow/check_timing.py "$run/report.json" "$run/nextpnr.log" > "$run/check_timing.txt" || status=1
 python3 flow/check_crossings.py "$run/design.sdf" "$netlist" --min-buses "$buses" --min-singles "$singles" \
