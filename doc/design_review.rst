@@ -28,7 +28,10 @@ frames before its RTL, with cases of 0 to 3 tags at every stack alignment run
 through a trial build of the planned parser and forwarding strip. Rows C27
 to C29 are faults of the MDIO master of the first release, and row C30 a
 fault of the testbench checker found with the VLAN cases. Row C31 is a
-fault of the receive MAC found with the first-cycle reset cases. The covering
+fault of the receive MAC found with the first-cycle reset cases. Rows H3 and
+H5 come from the review of the host program and of the faults planned for
+the bridge after the first release, and rows C32 and C33 were found while
+those were fixed. The covering
 column names the test or run that exercises each case. The result of that
 test is recorded with its run.
 
@@ -425,3 +428,47 @@ The findings are listed in the next table.
        In variant B the frame meets closed forwarding FIFOs and is
        analyzed but not forwarded (Specification, section 11.2).
      - reset_rx, mac_port unit bench
+   * - H3
+     - A usb reset inside a BANKS record. The bridge drops whole records
+       while the usb domain is down, and the readout engine flagged an epoch
+       only at its deadline, so EPOCH_END went out with flags 0 and
+       epoch_incomplete stayed 0.
+     - high
+     - The bridge pulses rec_lost at a usb reset and for every record byte
+       dropped, or sent before the answer of the realignment read. The
+       readout engine then flags the epoch and counts it once, and the TRACKER
+       and COUNTERS records are still sent (Interface document, section 7).
+     - reset_usb_banks, reset_usb_txe, tb_host_top, both variants
+   * - H5
+     - A write of GROUP_PREFIX 1 = 10.82.0.0 (57 00 12 0A 52 00 00) cut by a
+       core reset after four bytes. The parser restarted idle, ran 52 00 00
+       as a read of ID, the host realigned on that answer and matched every
+       later answer one command late. A 0x57 in a tail took the realignment
+       read as its data.
+     - high
+     - The usb side marks the first byte of each command in a ninth bit of
+       the command FIFO, and the parser drops unmarked bytes. The host
+       resends every command left unanswered by a reset and matches every
+       answer's kind and address (Interface document, section 3).
+     - reset_core_burst, tb_usb_bridge, both variants
+   * - C32
+     - A read burst into a core reset. The command FIFO was reset with the
+       core, and the usb side went on reading up to the fifth usb_clk edge
+       after the assertion, so the bytes read then and those waiting in the
+       FIFO were lost.
+     - high
+     - The usb side stops reading on the core reset taken through two usb
+       flops, by the third edge, and the command FIFO is reset by the usb
+       reset only, so every byte read is kept (Clock and Reset Plan,
+       section 2.2).
+     - reset_core_burst, reset_core, tb_usb_bridge
+   * - C33
+     - A usb reset while a response waits behind a record, with TXE# low at
+       the first usb_clk edge after the release. The response is lost with
+       the response FIFO, and without a resend its command was never
+       answered.
+     - medium
+     - The host sends every unanswered command again after realigning, and
+       the case checks that the bridge writes nothing before its FIFO has
+       reopened.
+     - reset_usb_txe, both variants
