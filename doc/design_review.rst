@@ -468,7 +468,7 @@ The findings are listed in the next table.
        the response FIFO, and without a resend its command was never
        answered.
      - medium
-     - The host sends every unanswered command again after realigning, and
-       the case checks that the bridge writes nothing before its FIFO has
-       reopened.
+     - The host sends every unanswered command again after realigning. The
+       case checks TXE# low in the first cycle after the release, no
+       transfer during the reset and one answer for every command.
      - reset_usb_txe, both variants

@@ -102,7 +102,7 @@ Each item has its reason. A target missed here is not eased.
 11. Out of context, paths from and to a unit's ports are not timed, so the host's counter select behind the parser's event ports is timed only in the full builds, where it passes.
 12. The VLAN IDs do not enter the flow key, because two IDs would grow the key store, the stash and the parser key words by a quarter, beyond the growth of a tenth allowed for the change. Packets of one five-tuple under different tags share one flow index, so two customers that reuse a five-tuple under different outer tags are merged in the histograms, maxima and tracker lists (Specification, section 2.1). vlan_mixed pauses its line-rate stream for the guard time around its swap, and several cases leave frames without a tag where their size has no room for one (most of forwarding_same_flow, the 64-byte frames of fwd_line_rate_b).
 13. The abort of a frame whose first data word meets a receive FIFO that is still closed after a release of its domain is not exercised by any test. The FIFO opens 80 ns (ten RXC cycles) after the release and the first data word of a frame that starts in the first cycle is written 136 ns after it, so the abort can only follow a slower reset handshake. It takes the path of a word refused by a full FIFO, which the mac_port unit bench covers.
-14. Reading the RTL shows that a read burst of the USB bridge can still take bytes up to about the fifth usb_clk edge into a core reset, and those bytes are lost, while the Interface document, section 2, says that no byte is read. This was not simulated. The readout through a usb reset (Interface document, section 7) and TXE# low with a response pending at a usb release are not tested either.
+14. The USB bridge now stops reading by the third usb_clk edge of a core reset and keeps the bytes it has read, the parser drops the rest of a command cut by a core reset, and a usb reset during a readout flags and counts the epoch (cases reset_core_burst, reset_usb_banks and reset_usb_txe). Open: a usb reset that falls between two bytes of a command still lets the rest of that command run as new commands, because the usb side restarts its command count with the reset (Interface document, section 3); no case covers it. The host program in `host/` does not yet resend unanswered commands or check the address of every answer as the Interface document, section 3, now asks.
 15. The planted-fault scripts of the unit benches (`tb/unit/host/mutants.sh`, `tb/unit/forward/mutants.sh`, `tb/unit/flow/mutants.sh`) are run by hand and not in CI, where only `tools/faults.py` plants faults.
 16. The host program keeps up with about 0.9 MB/s on full-size epochs, most of it spent writing CSV files, against the 5.51 MB/s that a full readout of 4,096 flows needs within EPOCH_PERIOD less CLEAR_MARGIN, so at full size it falls behind. The FT232H transport cannot be tried here: its calls (`host/tsa_host/ftdi.py`) were written to the libftdi1 Python binding and not run against it or a stand-in. The transport to the simulated device has no server in the testbench yet. Its `epochs.csv` byte offsets count a poll answer ahead of the first record, so they differ by 7 from the replay's own expected files. The decision on moving the TRACKER records ahead of the BANKS records is open (Host Program document, section 2).
 17. The shell attempt with the SRAM regions open to the application (`FLOORPLAN_OPEN="sram_a sram_b"`, `doc/floorplan.rst`, section 4.5) legalised in under 5 minutes on variant A and B seed 1 and was still routing when the runs were stopped, so its outcome is open and the committed floorplan stays the shell constraint.
