@@ -255,7 +255,8 @@ module usb_host #(
     release_held(discard_fd);
     record_pos = 0;
     in_epoch   = 1'b0;
-    window     = '{default: 8'h00};
+    for (int i = 0; i < 7; i++)
+      window[i] = 8'h00;
     realigning = 1'b1;
     while (open_op.size() > 0) begin
       resend_op.push_back(open_op.pop_front());
