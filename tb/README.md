@@ -20,7 +20,7 @@ The models and their checks are listed in the next table.
 | `models/dp16kd.sv` | DP16KD block RAM, netlist runs only, in the modes that synth_ecp5 uses here | stops the run on any other mode |
 | `models/rgmii_phy.sv` | PHY receive side with its own ppm offset and phase, transmit capture on transmitting ports | transmit preamble, IFG of 8 bytes or more, TX_CTL asserted or unknown on a receive-only port, unknown TX_CTL |
 | `models/zbt_sram.sv` | 1M x 36 pipelined ZBT SRAM, random initial contents | bus contention, unknown control or write data, setup and hold, reads of never-written words |
-| `models/usb_host.sv` | Synchronous 245 FIFO host, 60 MHz clock, 1 KB transmit buffer drained in 512-byte packets | contention while OE# is low, unknown strobes, transfers during a usb reset, reads late in a core reset, reads of ID lost or answered twice, ID value, record framing |
+| `models/usb_host.sv` | Synchronous 245 FIFO host, 60 MHz clock, 1 KB transmit buffer drained in 512-byte packets | contention while OE# is low, unknown strobes, transfers during a usb reset, reads after the third usb edge of a core reset, answers that do not match the oldest open command in kind and address, realignment reads not answered, ID value, record framing |
 | `models/mdio_phy.sv` | Clause 22 management side of the PHYs at addresses 1 to 8, registers 0 to 4, 9 and 31 as in `model/reference.py`, held at their reset values while phy_reset_n is low, read data undefined until 300 ns after the rising edge of mdc, frame state kept through a core reset | preamble of 32 ones after the end of the previous frame, start and opcode, turnaround, mdc high and low of 160 ns and period of 400 ns, mdio setup and hold of 10 ns, unknown mdc or mdio, contention while a read answer may be driven, released bits after a core reset cuts a frame |
 
 The PHY model probes mdio every 5 ns from each rising edge of mdc in a read from the turnaround on, driving 0 for 1 ps and then releasing the line for 1 ps, and checks every other change of mdio while it drives. This finds a second driver of either value in two-state simulation, where Verilator resolves two drivers as an OR. The probes stop 50 ns before the next rising edge, clear of the instant at which the master takes the bit, and after the last bit they stop at the release 298 ns after the edge. The FPGA's core reset does not reach the PHYs, so a frame that it cuts goes on with the following bits. From the cut on, the model checks that those bits read as the released 1 instead of checking the frame format, and it takes a cut write whatever its turnaround bits. `unit/models/tb_mdio_phy.sv` (run by `tb/unit/run_all.sh`) plays frames with a second driver at 60, 211, 260 and 310 ns after a rising edge, a preamble of 31 ones, cut writes and cut reads, and requires each check to fire or stay quiet as it should.
@@ -53,7 +53,7 @@ The netlist run synthesizes each variant with a clear span of 12 into `build/tb/
 
 The Icarus run clears only 2^10 words per half (CLEAR_SPAN_LOG2 = 10) to stay short, and it checks every control output for unknown values from 20 us on. It cannot force reset requests, so its case must have no reset events. The case folder may set `variant`, `clear_span_log2`, `drain_ns`, `tb_check_unwritten` and `tb_plusargs` in `case.json`. The run ends when the host has passed END, every command has its answer, no epoch readout is open and the link has been quiet for 20 us. A run that has not ended 5 ms after the last case time is a time-out.
 
-After every reset event the host model issues a read of ID, and a PHY whose next frame is due within 1 us of the release sends it at once. The answers to these reads go to `usb_injected.txt`, so `usb_rx.txt` holds only the case traffic. Section 8 gives the transfers that are placed in the first cycle after a release.
+After every reset event the testbench queues a read of ID, and a PHY whose next frame is due within 1 us of the release sends it at once. After a usb or core reset the host model realigns as the Interface document, section 3, describes. From the assertion on it holds the script, drops its partial record and keeps the unanswered commands. It discards the bytes it receives up to the answer of the queued read of ID, then sends the kept commands again and goes on with the script. After the other resets the read of ID is an extra command. The discarded bytes, records cut by a reset and the answers to extra reads go to `usb_discarded.txt`. Every record is held until it is complete, so `usb_rx.txt` holds whole records and exactly one answer for each command of the case. Section 8 gives the transfers that are placed in the first cycle after a release.
 
 ## 4 Design Probes
 
@@ -75,7 +75,7 @@ The testbench writes the files below into the run folder.
 | File | Content |
 |---|---|
 | `usb_rx.txt` | `<time_ns> <hex>` for every byte from the device, STATUS polls before t0 with negative times |
-| `usb_injected.txt` | bytes of the answers to the reads issued after resets |
+| `usb_discarded.txt` | bytes discarded while realigning after a usb or core reset, records cut by a reset and answers to the extra reads after the other resets |
 | `events_out.txt` | `<time_ns> init_done`, `<time_ns> swap <tag>`, `<time_ns> ERROR <text>` |
 | `mdio_starts.txt` | `<time_ns> <cycles>` for every start pulse that the MDIO master samples, with the number of core cycles for which busy had been low (1 in the first cycle after it fell, 0 while busy) |
 | `resets.txt` | `<time_ns> <domain> <item>` with the time to the picosecond, for every domain release after t0 (section 8) |
@@ -146,15 +146,15 @@ A reset event forces the request net of one domain (section 4) and releases it a
 | `accept ...` | at the first transfer of each kind after the release |
 | `forward ...` | in variant B, at the start event of a frame offered at a receive release of ports 0 to 3, with the state of both forwarding FIFOs |
 
-The transfer placed in the first cycle of each domain and its checks are given in the next table. A case names the domains whose releases must carry an offer in `first_cycle` of `case.json`, and `model/check.py` fails when an offer is missing. The release of the core and tx domains cannot meet a transfer that is already waiting behind it, because a reset empties both sides of every FIFO at its edge and each side stays closed until the reset handshake (Specification, section 11.3) has passed.
+The transfer placed in the first cycle of each domain and its checks are given in the next table. A case names the domains whose releases must carry an offer in `first_cycle` of `case.json`, and `model/check.py` fails when an offer is missing. The release of the tx domain cannot meet a transfer that is already waiting behind it, because a reset empties both sides of every FIFO at its edge and each side stays closed until the reset handshake (Specification, section 11.3) has passed. The command FIFO is the exception, because only a usb reset empties it, so the core release meets the commands that waited in it through the reset.
 
 | Domain | Transfer in the first cycle | Placement | Checks |
 |---|---|---|---|
-| usb | RXF# low with 0x52, the first byte of a read of ID | read queued three usb cycles after the assertion | no transfer from the second usb edge after the assertion to the first edge after the release, as many answers to reads of ID as reads |
-| core | RXF# low with 0x52 at the first core edge, while the command FIFO is closed | read queued eight usb cycles after the assertion | no read from the sixth usb edge of the reset to the release, as many answers to reads of ID as reads |
+| usb | RXF# low with 0x52, the first byte of a read of ID | read queued three usb cycles after the assertion | no transfer from the second usb edge after the assertion to the first edge after the release, every realignment read answered, with `first_txe_low` in `case.json` TXE# low in the first cycle |
+| core | RXF# low at the first core edge, with the read of ID or the rest of a burst waiting, and the commands kept in the command FIFO offered to the parser (`command_valid` in the `first` line) | read queued eight usb cycles after the assertion | no read from the fourth usb edge of the reset to the release, every realignment read answered |
 | rx n | first preamble byte of the frame due at the release, in the MAC byte register | request released 1 ps after an RXC rise, so the PHY starts the frame at the next rise and the byte reaches the MAC at the release edge | byte in place, the frame compared like any other, a frame played wholly inside the reset not received, in variant B one start event with both forwarding FIFOs closed and no copy of the frame |
 | tx, variant B | start event of the frame due on port 0, at the write port of the forwarding FIFO | frame started first, request released 1 ps after the TXC rise that follows its first preamble byte | event written at the first RXC edge after the release, no copy of the frame while the FIFO is closed, TX_CTL low from the third TXC edge after the assertion to the second after the release |
 
-The usb strobes leave I/O flops, so a transfer seen at an edge was set up at the edge before it. A read burst into a core reset ends by the fifth usb edge after the assertion: one core edge to raise the reset request of the command FIFO, two synchronizer stages, the closed write port and the strobe flop. The forwarding FIFOs of a receive port are reset with it, so they are still closed when the start event of the frame in the first cycle reaches them one RXC cycle after the release.
+The usb strobes leave I/O flops, so a transfer seen at an edge was set up at the edge before it. A read burst into a core reset ends by the third usb edge after the assertion, because the bridge takes the core reset through two usb flops and the strobe leaves an I/O flop. The forwarding FIFOs of a receive port are reset with it, so they are still closed when the start event of the frame in the first cycle reaches them one RXC cycle after the release.
 
 The monitors read the following design nets besides those of section 4: `dut.u_host.u_usb_bridge` (`fifo_valid`, `reg_valid`, `reg_write`, `reg_addr`), `dut.g_port[p].u_mac` (`u_mac_rx.rx_dv`, `u_mac_rx.rx_byte`, `u_mac_rx.frame_start`, `u_fifo.wready`, `u_fifo.wpush`, `fifo_rvalid`, `fifo_rready`) and, in variant B, `dut.g_port[p].g_forward.u_forward` (`in_frame_start`, `rx_data_ready`, `rx_event_ready`, `tx_event_valid`). The netlist and Icarus runs build without them.
