@@ -126,6 +126,20 @@ The receive MAC is listed in the next table.
 
 No unit grows by more than 1.6%, and every clock of every unit meets a third over its clock on every seed. The host figures of d3761e6 include the pin stage of mdc that keeps its high phases whole through a core reset, which came after the runs of section 2.2. The other units did not change from release 1.0 to release 1.1 and were not run again.
 
+### 2.5 Host side with the bridge reset changes
+
+The bridge now synchronizes the core reset on the usb side, carries a ninth bit through the command FIFO, keeps its command register through a core reset and reports lost records to the readout engine. host_top was run with `flow/ooc.sh host_top <seed>` on seeds 1 to 3 at f339a96, whose RTL is that of the change, and on seed 1 in an exported tree of 3e0998e, whose RTL equals that of release 1.1 (the script prints its commit as unknown there). Seeds 2 and 3 of the release 1.1 column are those of d3761e6 in section 2.3, which has the same host RTL and gave the same seed 1 figures. The results are given in the next table.
+
+| Figure | 3e0998e | f339a96 | Growth |
+|---|---|---|---|
+| LUTs (LUT4 + 2 x CCU2C) | 5,758 (3,862 + 2 x 948) | 5,838 (3,942 + 2 x 948) | +1.4% |
+| FF | 4,156 | 4,165 | +0.2% |
+| DP16KD | 4 | 4 | 0 |
+| clk_core, seeds 1, 2, 3, target 120 MHz | 125.53, 133.85, 128.72 | 128.50, 130.92, 126.15 | all pass |
+| usb_clk, seeds 1, 2, 3, target 80 MHz | 94.93, 82.49, 84.60 | 99.20, 104.80, 102.57 | all pass |
+
+The growth is 80 LUT4 and 9 flops, far below a tenth. The synthesized netlist holds 11 synchronizer flops (`u_sync_*.meta`) against 10, the new one being `u_usb_bridge.u_sync_core_reset.meta`. The ninth FIFO bit stays inside the same DP16KD. No full build was run with the change.
+
 ## 3 Misses
 
 ### 3.1 tracker_array
