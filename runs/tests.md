@@ -240,3 +240,37 @@ Each new check was seen to fail once on a planted change in a copy of the worktr
 With the list of misses now empty, fault F002 of `tests/faults/faults.tsv`, whose line in `rtl/shell/mac_rx.sv` is unchanged, was planted in a copy of ea6e04d and `python3 tb/run.py --variant A --jobs 4 --misses tests/known_misses.txt` failed all 18 short cases (0 passed, 18 failed, smoke_short with 97 failed checks). `make faults`, which runs seven jobs, was not run.
 
 The checker's new path is also covered by three cases of `tests/model/test_reset_windows.py`, two of which give it a missing start event and an open forwarding FIFO and must fail. `make test-model` passed with 834 tests on c21c81e.
+
+## 6 Bridge Resets
+
+Three cases test the USB bridge across domain resets. reset_core_burst cuts a command burst (the write of GROUP_PREFIX 1 = 10.82.0.0, `57 00 12 0A 52 00 00`, a write of 0x57525752 to 0x5752 and a read back) with a core reset half a usb cycle after the edge of byte k, for k from 0 to 9. reset_usb_banks resets the usb domain for 1 us inside a BANKS record of the first readout, and reset_usb_txe for 200 ns 6 us into the readout, 300 ns after a read, with TXE# low at the first usb_clk edge after the release. The cases come from `model/gen.py` and are in the CI list of `tb/run.py`.
+
+The runs of the next table were made with `python3 tb/run.py <case> --variant both --jobs 2`, on the RTL of 3e0998e (release 1.1) given with `--filelist` over an exported copy of its `rtl/`, and on the RTL of e053c65, which holds the fix. Both columns use the testbench and checker of ca41ca3. The first reset_core_burst run, made at b192d16 with the testbench of release 1.1, failed as well: its host model took the tail `52 00 00` of the write cut after byte 0 as its read of ID, and the testbench reported "core: no command waiting at the usb pins in the first cycle after the release" six times.
+
+| Case | Release 1.1 RTL, A | Release 1.1 RTL, B | Fixed RTL, A | Fixed RTL, B |
+|---|---|---|---|---|
+| reset_core_burst | FAIL, 431 passed, 12 failed | FAIL, 429 passed, 14 failed | pass, 491 checks | pass |
+| reset_usb_banks | FAIL, 460 passed, 4 failed | FAIL, 552 passed, 4 failed | pass, 464 checks | pass |
+| reset_usb_txe | FAIL, 463 passed, 4 failed | FAIL, 555 passed, 4 failed | pass, 467 checks | pass |
+
+On release 1.1 the bridge read up to the fifth usb_clk edge of a core reset into a command FIFO that the reset had emptied, so the bytes read then were lost:
+
+    [60133 ns] ERROR usb byte read 4 usb cycles into a core reset
+    [260166 ns] ERROR usb byte read 5 usb cycles into a core reset
+
+The parser restarted idle and ran the rest of a cut command as new commands. At the offset of the fifth burst the tail `52 57 52` ran as a read of 0x5752 and the tail `57 52 52 00 00 ...` as a write that took the realignment read as its address and data, so that read was never answered and the host stayed in its realignment until the next reset:
+
+    discarded: a1 57 52 00 00 00 00 a2 52 52 a1 00 00 7e 1a 00 00
+    [2109350 ns] ERROR 10 realignment reads sent, 9 answered
+
+Across a usb reset the readout went on with flags 0:
+
+    FAIL epoch 0: cut by the usb reset at 462222 ns, EPOCH_END flags 0
+    FAIL epoch 0: counters word 134 = 0, expected 1..1
+    FAIL epoch_incomplete read 0, 1 epochs flagged before it
+
+The fix is in e053c65. The usb side takes the core reset through two flops and stops reading by the third edge, the command FIFO is reset by the usb reset only, the first byte of each command is marked in a ninth FIFO bit and the parser drops unmarked bytes. The bridge pulses rec_lost for a usb reset and for record bytes it drops or sends before the realignment answer, and the readout engine then flags and counts the epoch. With it, every burst of reset_core_burst was realigned once and resent its three commands ("10 realignments, 30 commands sent again"), reset_usb_banks cut a BANKS record after 153 bytes and reset_usb_txe after 112, and both reported epoch 0 incomplete and counted it once.
+
+The first run of reset_core_burst on the fixed RTL failed in the checker, not in the design: "read 0x0012 at 60008.0: 0x57520A57, expected 0x0A010100", 451 passed, 40 failed. The reference applied every write at its command time, before the reset, and the reset then cleared it, while the host had sent the write again after realigning. The reference of 6bbb75e applies a write whose answer follows a core reset at the time of its answer, and the same run folder then passed with 491 checks.
+
+The new checks were each seen to fail on a bad input, which `runs/checks.md` lists. What was not run: a usb reset between two bytes of a command, which the bridge still cannot tell from a command start (README, known issue 14), two resets within one realignment, and a full-size readout through a usb reset. No full build was placed and routed with the change, so the crossing count of 102 and 138 in `flow/pnr.sh` has not yet been checked by a routed run.
