@@ -56,5 +56,10 @@ Every check that the project runs was given a bad input once and seen to fail. T
 | `python3 -m model.check`, bank split after reordered keys | a run of vlan_mixed from an earlier generator (f64ac3e) whose first flows start together, where the device took indices 2 and 3 in the other order; the checker of 1bf9853 | old checker: "FAIL read 0x018B at 1066044.0: 3321, expected 3308..3308", 494 passed, 3 failed; the checker of this change passes the same run folder, 496 passed, 0 failed |
 | `tests/model/test_report.py` (model of the capture report) | percentile sample floor(pN) instead of ceil(pN); a Below edge on bin 13; tied flows ranked descending; a link side on hop 0; every nonzero counter listed as lost; packets clipped at 2^36 - 1; the hop 0 maximum taken from the queue bank in `hop_stats` | each planted by hand in a copy of `model/report.py` or `model/reference.py`, each gave 1 or 2 failed of 9 (for example "FAILED test_percentile_takes_sample_ceil_p_n", "FAILED test_hop_0_maxima_come_from_the_link_bank") |
 | `tools/replay.py` (expected files of the full-size replay) | the TRACKER-first readout order fed to the decoder of `model/reference.py`, which still expects KEY and BANKS first | exit 1: "replay: epoch 0: KeyRecord after a later record type", "the model decoded 1 epochs, 1 with errors"; `--order banks-first` gives exit 0 |
+| `tb/models/usb_host.sv` on reset_core_burst: reads late in a core reset, answers matched to commands, realignment reads answered | the RTL of 3e0998e (release 1.1) through `--filelist`; a copy of the fixed RTL whose WRITE_ACK carries its address with bit 0 flipped | "ERROR usb byte read 4 usb cycles into a core reset" and "ERROR 10 realignment reads sent, 9 answered", 431 passed, 12 failed (A); "ERROR answer a2 for 0x0004 to the write 0x0005", 31 ERROR lines (`runs/tests.md`, section 6) |
+| `python3 -m model.check`, epoch cut by a usb reset | reset_usb_banks and reset_usb_txe on the RTL of 3e0998e, both variants | "epoch 0: cut by the usb reset at 462222 ns, EPOCH_END flags 0", "epoch_incomplete read 0, 1 epochs flagged before it", 460 passed, 4 failed (reset_usb_banks A) |
+| `python3 -m model.check`, TXE# low in the first usb cycle (`first_txe_low`) | the reset_usb_txe B run folder with `txe_n 1` written into its `first` line of `resets.txt` | exit 1: "usb: TXE# not low in the first cycle after every release (1 releases)", 558 passed, 1 failed |
+| `tb/unit/host/tb_usb_bridge.sv`, rec_lost, reads in a core reset, commands cut by a core reset | the host RTL of 3e0998e with a rec_lost port tied to 0 | "ERROR no rec_lost pulse for the records cut by the USB reset", "ERROR byte read at usb edge 4 of a core reset", "ERROR response a2 for 0021 does not match", 19 ERROR lines |
+| `tb/unit/host/tb_host_top.sv`, epoch 6 through a usb reset | the host RTL of 3e0998e | "ERROR epoch 6 cut by a usb reset, EPOCH_END not flagged incomplete", "ERROR epoch 6 counted incomplete 0 times", "ERROR read 0186 gave 00000001, expected 00000002" |
 
 The `tools/stage.py` row was run by hand: `python3 tools/stage.py --name x --inputs nothing/*.sv -- true`.
