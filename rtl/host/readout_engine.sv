@@ -651,7 +651,7 @@ module readout_engine
 
       // A record lost on the usb side flags the epoch, counted once
       if (flagged) incomplete <= 1'b0;
-      if (rec_lost && busy && !flagged) begin
+      if (rec_lost && busy && send && !flagged) begin
         flagged    <= 1'b1;
         incomplete <= 1'b1;
       end

@@ -618,6 +618,13 @@ module tb_host_top;
     write_reg(REG_CONTROL, 32'h1);
     fill_epoch(1'b1, 4);
     wait (dut.readout_start);
+
+    // A usb reset during the clear sends nothing, so it is not counted
+    @(negedge usb_clk);
+    usb_rst_n = 1'b0;
+    repeat (30) @(negedge usb_clk);
+    usb_rst_n = 1'b1;
+    read_reg(REG_ID, 32'h7E1A_0000);
     wait (dut.readout_clean);
     check_clean(1'b1, 4, "epoch 3");
     repeat (2000) @(posedge clk_core);
