@@ -321,11 +321,14 @@ module usb_bridge #(
       realigning <= 1'b0;
     else if (!usb_up)
       realigning <= 1'b1;
-    else if (response_send && out_taken && response_left == 3'd7 && response[55:32] == {READ_DATA, 16'h0000})
+    else if (response_send && out_taken && response_left == 3'd7 &&
+             response[55:32] == {READ_DATA, 16'h0000})
       realigning <= 1'b0;
 
-    if (!core_rst_n) rec_lost <= 1'b0;
-    else             rec_lost <= (usb_was_up && !usb_up) || (rec_grant && rec_valid && out_taken && (drop || realigning));
+    if (!core_rst_n)
+      rec_lost <= 1'b0;
+    else
+      rec_lost <= (usb_was_up && !usb_up) || (rec_grant && rec_valid && out_taken && (drop || realigning));
   end
 
   always_ff @(posedge clk_core) begin
