@@ -134,9 +134,9 @@ the host realigns to the record boundaries. The steps are the following.
 A command of step 1 may have run before the reset, or from the command FIFO
 after it, and its answer is then among the discarded bytes. Sending it again
 runs it twice. A read has no side effect, and a second write of the same
-value leaves the same state. The exception is MDIO, where a repeated write
-is ignored while the first transaction is busy and otherwise runs the same
-transaction again, so a read transaction can be repeated with it. A core
+value leaves the same state. The exception is the MDIO register. A repeated
+write to it is ignored while the first transaction is busy and otherwise
+runs the same PHY transaction again. A core
 reset returns the registers to their reset values, so the writes that
 configure the device must be sent again after it in any case. An ordinary
 read of ID that is still open at a reset can answer first and be taken for
