@@ -433,8 +433,8 @@ Readout and a usb reset
    answer. The report is conservative, because it does not check whether
    the response FIFO held record bytes at the reset. Any usb reset during a
    readout that sends records therefore makes the epoch incomplete, and so
-   does a readout that starts after power-on before the first answer to a
-   read of ID. Its EPOCH_END has flags
+   can a readout that starts after power-on before the first answer to a
+   read of ID, when the usb domain leaves reset after the core. Its EPOCH_END has flags
    bit 0 set, ``epoch_incomplete`` is counted once, and the TRACKER and
    COUNTERS records are still sent. EPOCH_BEGIN or EPOCH_END themselves can
    be among the dropped records.
