@@ -44,6 +44,8 @@ esac
 # Each check reports on its own; the bitstream is packed whatever they say,
 # and the script fails if any of them failed.
 status=0
+# The usb side of the bridge synchronizes the core reset, one single-bit
+# crossing more in each variant than the 101 and 137 counted before it.
 case "$variant" in
     a) buses=20; singles=102 ;;
     b) buses=28; singles=138 ;;
