@@ -245,13 +245,13 @@ The checker's new path is also covered by three cases of `tests/model/test_reset
 
 Three cases test the USB bridge across domain resets. reset_core_burst cuts a command burst (the write of GROUP_PREFIX 1 = 10.82.0.0, `57 00 12 0A 52 00 00`, a write of 0x57525752 to 0x5752 and a read back) with a core reset half a usb cycle after the edge of byte k, for k from 0 to 9. reset_usb_banks resets the usb domain for 1 us inside a BANKS record of the first readout, and reset_usb_txe for 200 ns 6 us into the readout, 300 ns after a read, with TXE# low at the first usb_clk edge after the release. The cases come from `model/gen.py` and are in the CI list of `tb/run.py`.
 
-The runs of the next table were made with `python3 tb/run.py <case> --variant both --jobs 2`, on the RTL of 3e0998e (release 1.1) given with `--filelist` over an exported copy of its `rtl/`, and on the RTL of e053c65, which holds the fix. Both columns use the testbench and checker of ca41ca3. The first reset_core_burst run, made at b192d16 with the testbench of release 1.1, failed as well: its host model took the tail `52 00 00` of the write cut after byte 0 as its read of ID, and the testbench reported "core: no command waiting at the usb pins in the first cycle after the release" six times.
+The runs of the next table were made with `python3 tb/run.py <case> --variant both --jobs 2`, on the RTL of 3e0998e (release 1.1) given with `--filelist` over an exported copy of its `rtl/`, with the testbench and checker of ca41ca3. The fixed column is the full short run of cdea2be below. The first reset_core_burst run, made at b192d16 with the testbench of release 1.1, failed as well: its host model took the tail `52 00 00` of the write cut after byte 0 as its read of ID, and the testbench reported "core: no command waiting at the usb pins in the first cycle after the release" six times.
 
 | Case | Release 1.1 RTL, A | Release 1.1 RTL, B | Fixed RTL, A | Fixed RTL, B |
 |---|---|---|---|---|
-| reset_core_burst | FAIL, 431 passed, 12 failed | FAIL, 429 passed, 14 failed | pass, 491 checks | pass |
-| reset_usb_banks | FAIL, 460 passed, 4 failed | FAIL, 552 passed, 4 failed | pass, 464 checks | pass |
-| reset_usb_txe | FAIL, 463 passed, 4 failed | FAIL, 555 passed, 4 failed | pass, 467 checks | pass |
+| reset_core_burst | FAIL, 431 passed, 12 failed | FAIL, 429 passed, 14 failed | pass, 431 checks | pass, 439 checks |
+| reset_usb_banks | FAIL, 460 passed, 4 failed | FAIL, 552 passed, 4 failed | pass, 464 checks | pass, 556 checks |
+| reset_usb_txe | FAIL, 463 passed, 4 failed | FAIL, 555 passed, 4 failed | pass, 467 checks | pass, 559 checks |
 
 On release 1.1 the bridge read up to the fifth usb_clk edge of a core reset into a command FIFO that the reset had emptied, so the bytes read then were lost:
 
@@ -271,6 +271,8 @@ Across a usb reset the readout went on with flags 0:
 
 The fix is in e053c65. The usb side takes the core reset through two flops and stops reading by the third edge, the command FIFO is reset by the usb reset only, the first byte of each command is marked in a ninth FIFO bit and the parser drops unmarked bytes. The bridge pulses rec_lost for a usb reset and for record bytes it drops or sends before the realignment answer, and the readout engine then flags and counts the epoch. With it, every burst of reset_core_burst was realigned once and resent its three commands ("10 realignments, 30 commands sent again"), reset_usb_banks cut a BANKS record after 153 bytes and reset_usb_txe after 112, and both reported epoch 0 incomplete and counted it once.
 
-The first run of reset_core_burst on the fixed RTL failed in the checker, not in the design: "read 0x0012 at 60008.0: 0x57520A57, expected 0x0A010100", 451 passed, 40 failed. The reference applied every write at its command time, before the reset, and the reset then cleared it, while the host had sent the write again after realigning. The reference of 6bbb75e applies a write whose answer follows a core reset at the time of its answer, and the same run folder then passed with 491 checks.
+The first run on the fixed RTL, of an earlier version of reset_core_burst with seven commands per burst, failed in the checker, not in the design: "read 0x0012 at 60008.0: 0x57520A57, expected 0x0A010100", 451 passed, 40 failed. The reference applied every write at its command time, before the reset, and the reset then cleared it, while the host had sent the write again after realigning. The reference of 6bbb75e applies a write whose answer follows a core reset at the time of its answer, and the same run folder then passed, 491 passed, 0 failed. The burst was then cut to three commands, so that on release 1.1 a tail can reach the realignment read.
+
+All 23 short cases were then run in both variants on cdea2be with `python3 tb/run.py --variant both --jobs 3 --misses tests/known_misses.txt`, and all 46 runs passed, with no listed miss. The RTL of the head differs from cdea2be only in the line breaks of one statement. The Icarus run (`python3 tb/run.py --variant both --icarus`) passed in both variants on 7258bd6, `make lint` is clean and the five host unit benches (`tb/unit/host/run.sh`) pass on cdea2be, and `tb/unit/host/mutants.sh` still catches its eleven faults.
 
 The new checks were each seen to fail on a bad input, which `runs/checks.md` lists. What was not run: a usb reset between two bytes of a command, which the bridge still cannot tell from a command start (README, known issue 14), two resets within one realignment, and a full-size readout through a usb reset. No full build was placed and routed with the change, so the crossing count of 102 and 138 in `flow/pnr.sh` has not yet been checked by a routed run.

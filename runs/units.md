@@ -128,17 +128,17 @@ No unit grows by more than 1.6%, and every clock of every unit meets a third ove
 
 ### 2.5 Host side with the bridge reset changes
 
-The bridge now synchronizes the core reset on the usb side, carries a ninth bit through the command FIFO, keeps its command register through a core reset and reports lost records to the readout engine. host_top was run with `flow/ooc.sh host_top <seed>` on seeds 1 to 3 at f339a96, whose RTL is that of the change, and on seed 1 in an exported tree of 3e0998e, whose RTL equals that of release 1.1 (the script prints its commit as unknown there). Seeds 2 and 3 of the release 1.1 column are those of d3761e6 in section 2.3, which has the same host RTL and gave the same seed 1 figures. The results are given in the next table.
+The bridge now synchronizes the core reset on the usb side, carries a ninth bit through the command FIFO, keeps its command register through a core reset and reports lost records to the readout engine. host_top was run with `flow/ooc.sh host_top <seed>` on seeds 1 to 3 with the RTL of 7757bc7 (the script printed 7757bc7, 60a8423 and d5914fa, later commits that changed no RTL), and on seed 1 in an exported tree of 3e0998e, whose RTL equals that of release 1.1 (the script prints its commit as unknown there). Seeds 2 and 3 of the release 1.1 column are those of d3761e6 in section 2.3, which has the same host RTL and gave the same seed 1 figures. The results are given in the next table.
 
-| Figure | 3e0998e | f339a96 | Growth |
+| Figure | 3e0998e | 7757bc7 | Growth |
 |---|---|---|---|
-| LUTs (LUT4 + 2 x CCU2C) | 5,758 (3,862 + 2 x 948) | 5,838 (3,942 + 2 x 948) | +1.4% |
+| LUTs (LUT4 + 2 x CCU2C) | 5,758 (3,862 + 2 x 948) | 5,846 (3,950 + 2 x 948) | +1.5% |
 | FF | 4,156 | 4,165 | +0.2% |
 | DP16KD | 4 | 4 | 0 |
-| clk_core, seeds 1, 2, 3, target 120 MHz | 125.53, 133.85, 128.72 | 128.50, 130.92, 126.15 | all pass |
-| usb_clk, seeds 1, 2, 3, target 80 MHz | 94.93, 82.49, 84.60 | 99.20, 104.80, 102.57 | all pass |
+| clk_core, seeds 1, 2, 3, target 120 MHz | 125.53, 133.85, 128.72 | 131.11, 129.62, 126.60 | all pass |
+| usb_clk, seeds 1, 2, 3, target 80 MHz | 94.93, 82.49, 84.60 | 94.97, 98.33, 100.93 | all pass |
 
-The growth is 80 LUT4 and 9 flops, far below a tenth. The synthesized netlist holds 11 synchronizer flops (`u_sync_*.meta`) against 10, the new one being `u_usb_bridge.u_sync_core_reset.meta`. The ninth FIFO bit stays inside the same DP16KD. No full build was run with the change.
+The growth is 88 LUT4 and 9 flops, far below a tenth. An earlier run at f339a96, before the readout engine counted losses only for readouts that send records, gave 3,942 LUT4 and 128.50, 130.92 and 126.15 MHz on clk_core. The synthesized netlist holds 11 synchronizer flops (`u_sync_*.meta`) against 10, the new one being `u_usb_bridge.u_sync_core_reset.meta`. The ninth FIFO bit stays inside the same DP16KD. No full build was run with the change.
 
 ## 3 Misses
 
