@@ -273,6 +273,6 @@ The fix is in e053c65. The usb side takes the core reset through two flops and s
 
 The first run on the fixed RTL, of an earlier version of reset_core_burst with seven commands per burst, failed in the checker, not in the design: "read 0x0012 at 60008.0: 0x57520A57, expected 0x0A010100", 451 passed, 40 failed. The reference applied every write at its command time, before the reset, and the reset then cleared it, while the host had sent the write again after realigning. The reference of 6bbb75e applies a write whose answer follows a core reset at the time of its answer, and the same run folder then passed, 491 passed, 0 failed. The burst was then cut to three commands, so that on release 1.1 a tail can reach the realignment read.
 
-All 23 short cases were then run in both variants on cdea2be with `python3 tb/run.py --variant both --jobs 3 --misses tests/known_misses.txt`, and all 46 runs passed, with no listed miss. The RTL of the head differs from cdea2be only in the line breaks of one statement. The Icarus run (`python3 tb/run.py --variant both --icarus`) passed in both variants on 7258bd6, `make lint` is clean and the five host unit benches (`tb/unit/host/run.sh`) pass on cdea2be, and `tb/unit/host/mutants.sh` still catches its eleven faults.
+All 23 short cases were then run in both variants on cdea2be with `python3 tb/run.py --variant both --jobs 3 --misses tests/known_misses.txt`, and all 46 runs passed, with no listed miss. The RTL of the head differs from cdea2be only in the line breaks of one statement. On 695c1a4, whose RTL is that of the head, the Icarus run (`python3 tb/run.py --variant both --icarus`) passed in both variants, the five host unit benches (`tb/unit/host/run.sh`) passed, `tb/unit/host/mutants.sh` caught all eleven of its faults, and `make lint` is clean.
 
 The new checks were each seen to fail on a bad input, which `runs/checks.md` lists. What was not run: a usb reset between two bytes of a command, which the bridge still cannot tell from a command start (README, known issue 14), two resets within one realignment, and a full-size readout through a usb reset. No full build was placed and routed with the change, so the crossing count of 102 and 138 in `flow/pnr.sh` has not yet been checked by a routed run.
