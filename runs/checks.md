@@ -69,4 +69,11 @@ Every check that the project runs was given a bad input once and seen to fail. T
 | `tb/unit/host/mutants.sh`, `tb/unit/forward/mutants.sh`, `tb/unit/flow/mutants.sh` | a PATH without verilator, iverilog and vvp; the host script on 33584ec, before tb_host_top bounded its wait for the deadline | exit 1 each: "ERROR verilator not found" (host, forward) and "MISSED, the build failed" for all 15 rows (flow); "ERROR deadline_ignored: tb_host_top did not reach its checks", where the bench had stopped at its 12 ms time-out |
 | `tb/unit/host/tb_host_top.sv`, readout deadline | `deadline_ignored` of `tb/unit/host/mutants.sh` on 87d2baa | "ERROR epoch 1 readout not cut at its deadline within an epoch period" at 2,732,602 ns, then "tb_host_top FAILED" |
 
+| `tb/models/usb_host.sv` on reset_core_burst: reads late in a core reset, answers matched to commands, realignment reads answered | the RTL of 3e0998e (release 1.1) through `--filelist`; a copy of the fixed RTL whose WRITE_ACK carries its address with bit 0 flipped | "ERROR usb byte read 4 usb cycles into a core reset" and "ERROR 10 realignment reads sent, 9 answered", 431 passed, 12 failed (A); "ERROR answer a2 for 0x0004 to the write 0x0005", 31 ERROR lines (`runs/tests.md`, section 6) |
+| `python3 -m model.check`, epoch cut by a usb reset | reset_usb_banks and reset_usb_txe on the RTL of 3e0998e, both variants | "epoch 0: cut by the usb reset at 462222 ns, EPOCH_END flags 0", "epoch_incomplete read 0, 1 epochs flagged before it", 460 passed, 4 failed (reset_usb_banks A) |
+| `python3 -m model.check`, TXE# low in the first usb cycle (`first_txe_low`) | the reset_usb_txe B run folder with `txe_n 1` written into its `first` line of `resets.txt` | exit 1: "usb: TXE# not low in the first cycle after every release (1 releases)", 558 passed, 1 failed |
+| `tb/unit/host/tb_usb_bridge.sv`, rec_lost, reads in a core reset, commands cut by a core reset | the host RTL of 3e0998e with a rec_lost port tied to 0 | "ERROR no rec_lost pulse for the records cut by the USB reset", "ERROR byte read at usb edge 4 of a core reset", "ERROR response a2 for 0021 does not match", 19 ERROR lines |
+| `tb/unit/host/tb_host_top.sv`, epoch 6 through a usb reset | the host RTL of 3e0998e | "ERROR epoch 6 cut by a usb reset, EPOCH_END not flagged incomplete", "ERROR epoch 6 counted incomplete 0 times", "ERROR read 0186 gave 00000001, expected 00000002" |
+| `tb/unit/host/tb_host_top.sv`, a usb reset during a clear-only epoch | the fixed host RTL with the `send` term removed from the rec_lost condition of the readout engine | "ERROR read 0186 gave 00000002, expected 00000001" |
+
 The `tools/stage.py` row was run by hand: `python3 tools/stage.py --name x --inputs nothing/*.sv -- true`.
