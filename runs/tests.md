@@ -69,7 +69,7 @@ The first failures were:
 
 Every other check of the case passed with the lag moved by 200 or 400 ns, so the aim check is the only one that sees such a change. The recording reads the master's ports by their hierarchical names, like `mdio_starts.txt`, so the case still cannot run on the netlist. The reset must land in the aimed phase, but no margin to the edges of the phase is required, so a lag that moves by less than 100 ns goes unnoticed.
 
-On 1354e43, with main merged, `python3 tb/run.py --variant both --jobs 3 --misses tests/known_misses.txt` passed all 40 runs in 313 s, mdio_reset with 563 (A) and 571 (B) checks. On the same commit `make test-unit` passed all twelve benches (183 s), `make test-model` passed 884 tests, and the four-state run (`python3 tb/run.py --variant both --icarus`), which writes `mdio_resets.txt` too, passed in both variants (168 s and 122 s). The netlist run and `make lint` were not repeated, because no RTL changed.
+On 33ebdda, with main of de351fb merged, `python3 tb/run.py --variant both --jobs 3 --misses tests/known_misses.txt` ran the 23 short cases in 374 s, and 45 of the 46 runs passed, mdio_reset with 563 (A) and 571 (B) checks. reset_usb_txe B failed with 552 checks passed and 9 failed ("epoch 0 flow index 3 (no KEY) hop 0: sent around the usb reset but differs" for hops 0 to 7, and "epoch 0 group 3: 5 entries, model 5"), and it fails in the same way on an unchanged export of de351fb, whose bridge reset cases were last run before the lists were moved ahead of KEY and BANKS. It is not in `tests/known_misses.txt`. On 33ebdda `make test-unit` passed all twelve benches (106 s), `make test-model` passed 892 tests, and the four-state run (`python3 tb/run.py --variant both --icarus`), which writes `mdio_resets.txt` too, passed in both variants (120 s and 95 s). On 1354e43, before that merge, all 40 runs of the 20 short cases had passed (313 s). The netlist run and `make lint` were not repeated, because this change has no RTL.
 
 ## 2 Full-Length Runs
 
@@ -362,7 +362,7 @@ The scripts were run beside the work of other jobs, with load averages of 7 to 1
 
 | Script | Commit | Faults | Result | Time |
 |---|---|---|---|---|
-| `sh tb/unit/host/mutants.sh` | 1354e43 | 12 | 12 caught | 150 s |
+| `sh tb/unit/host/mutants.sh` | 1354e43, 33ebdda | 12 | 12 caught | 150 s, 169 s |
 | `bash tb/unit/forward/mutants.sh` | f63c0e6 | 9 and 2 checker inputs | 11 caught, after the unmodified bench passed | 102 s |
 | `sh tb/unit/flow/mutants.sh` | f63c0e6 | 15 | 15 caught | 320 s |
 
