@@ -366,6 +366,6 @@ The scripts were run beside the work of other jobs, with load averages of 7 to 1
 | `bash tb/unit/forward/mutants.sh` | f63c0e6 | 9 and 2 checker inputs | 11 caught, after the unmodified bench passed | 102 s |
 | `sh tb/unit/flow/mutants.sh` | f63c0e6 | 15 | 15 caught | 320 s |
 
-Together they take about 570 s here. A first run on 33584ec, before the bounded wait, took 194, 132 and 404 s, and the host script failed on `deadline_ignored` as described above. In `make full` they run at the lowest priority beside the eight builds and the long runs, so they will take longer. In the run of release 1.1 the low-priority group took 4,668 s and the long flow-table runs 7,514 s, so the three steps are expected to fit in that gap. `make full` was not run with them.
+Together they take 570 to 590 s here. A first run on 33584ec, before the bounded wait, took 194, 132 and 404 s, and the host script failed on `deadline_ignored` as described above. In `make full` they run at the lowest priority beside the eight builds and the long runs, so they will take longer. In the run of release 1.1 the low-priority group took 4,668 s and the long flow-table runs 7,514 s, so the three steps are expected to fit in that gap. `make full` was not run with them.
 
 With a PATH that holds no verilator, iverilog or vvp, the host and forwarding scripts stopped with "ERROR verilator not found" and the flow script reported "MISSED, the build failed" for all 15 faults, each with exit 1.
