@@ -9,7 +9,7 @@ from collections import Counter
 from model.case import CaseError, read_case, read_mdio_starts, read_run
 from model.reference import (COUNTER_WORDS, GLOBAL_COUNTER, INCOMPLETE, REG_GLOBAL_COUNTERS,
                              REG_MDIO, REG_STATUS, CountersRecord, ReadData, StreamError, WriteAck, assemble,
-                             decode_stream, forward_frame, is_min_heap, predict_mdio, split_entry, GROUPS)
+                             decode_stream, forward_frame, hop_stats, is_min_heap, predict_mdio, split_entry, GROUPS)
 from model.overload import check_overload, read_sent
 from model.timeline import ADMIT_NS, core_resets, disturbed_forwarding, dropped_frames, run_reference
 
@@ -195,14 +195,19 @@ def check_cut_epoch(report, device, model, cuts):
     report.check(device.banks_order == [pair for pair in model.banks_order if pair in sent],
                  f"{label}: BANKS records out of order")
     report.check(not misplaced_keys(device.keys, model.keys, complete=False), f"{label}: KEY records differ")
+    # The KEY records of a flow can be lost in the reset, so a flow that the
+    # device did not name is compared with the model's flow of its index.
     model_view = model.flow_view()
-    for name, hops in device.flow_view().items():
-        for hop, stats in hops.items():
-            report.check(model_view.get(name, {}).get(hop) == stats,
-                         f"{label} flow {describe(name)} hop {hop}: sent around the usb reset but differs")
+    for (flow, hop), words in device.banks.items():
+        name = device.flow_name(flow)
+        wanted = model_view.get(model.flow_name(flow) if isinstance(name, tuple) else name, {}).get(hop)
+        report.check(wanted == hop_stats(flow, hop, words),
+                     f"{label} flow {describe(name)} hop {hop}: sent around the usb reset but differs")
+    named = len(device.keys) == len(model.keys)
     for group, entries in device.trackers.items():
-        seen = sorted((device.canonical_entry(entry) for entry in entries), key=repr)
-        wanted = sorted((model.canonical_entry(entry) for entry in model.trackers.get(group, ())), key=repr)
+        name = (lambda epoch, entry: epoch.canonical_entry(entry)) if named else (lambda epoch, entry: keyless(entry))
+        seen = sorted((name(device, entry) for entry in entries), key=repr)
+        wanted = sorted((name(model, entry) for entry in model.trackers.get(group, ())), key=repr)
         report.check(seen == wanted, f"{label} group {group}: {len(seen)} entries, model {len(wanted)}")
 
 
