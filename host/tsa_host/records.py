@@ -1,8 +1,9 @@
 # ============================================================================
-# records.py : device record decoder
+# records.py : device record framing and decoding
 # ============================================================================
 
 import struct
+from array import array
 from collections import namedtuple
 
 READ_DATA = 0xA1
@@ -14,19 +15,19 @@ TRACKER = 0xB3
 COUNTERS = 0xB4
 EPOCH_END = 0xBF
 
-WORD_LIMIT = 1 << 36
+ANSWERS = (READ_DATA, WRITE_ACK)
+FIXED = {READ_DATA: 7, WRITE_ACK: 3, EPOCH_BEGIN: 8, KEY: 16, BANKS: 164, EPOCH_END: 6}
+NAMES = {READ_DATA: "READ_DATA", WRITE_ACK: "WRITE_ACK", EPOCH_BEGIN: "EPOCH_BEGIN", KEY: "KEY",
+         BANKS: "BANKS", TRACKER: "TRACKER", COUNTERS: "COUNTERS", EPOCH_END: "EPOCH_END"}
+
+WORDS = 32
+BANKS_BODY = 163
 INCOMPLETE = 0x01
 
 ReadData = namedtuple("ReadData", "addr data")
 WriteAck = namedtuple("WriteAck", "addr")
 EpochBegin = namedtuple("EpochBegin", "epoch tag flow_limit")
-Key = namedtuple("Key", "flow key")
-Banks = namedtuple("Banks", "flow hop words")
-Tracker = namedtuple("Tracker", "group entries")
-Counters = namedtuple("Counters", "values")
 EpochEnd = namedtuple("EpochEnd", "epoch flags")
-
-FIXED = {READ_DATA: 7, WRITE_ACK: 3, EPOCH_BEGIN: 8, KEY: 16, BANKS: 164, EPOCH_END: 6}
 
 
 class StreamError(Exception):
@@ -36,8 +37,9 @@ class StreamError(Exception):
 def record_length(buffer, start):
     """Length of the record at `start`, or None while its header is incomplete."""
     kind = buffer[start]
-    if kind in FIXED:
-        return FIXED[kind]
+    length = FIXED.get(kind)
+    if length is not None:
+        return length
     if kind == TRACKER:
         return None if len(buffer) < start + 3 else 3 + 9 * buffer[start + 2]
     if kind == COUNTERS:
@@ -45,79 +47,118 @@ def record_length(buffer, start):
     raise StreamError(f"unknown record type 0x{kind:02X}")
 
 
-def decode(kind, body):
-    if kind == READ_DATA:
-        return ReadData(*struct.unpack(">HI", body))
-    if kind == WRITE_ACK:
-        return WriteAck(*struct.unpack(">H", body))
-    if kind == EPOCH_BEGIN:
-        return EpochBegin(*struct.unpack(">IBH", body))
-    if kind == KEY:
-        return Key(body[0] << 8 | body[1], bytes(body[2:]))
-    if kind == BANKS:
-        words = tuple(int.from_bytes(body[3 + 5 * i:8 + 5 * i], "big") for i in range(32))
-        if max(words) >= WORD_LIMIT:
-            raise StreamError("bank word wider than 36 bits")
-        return Banks(body[0] << 8 | body[1], body[2], words)
-    if kind == TRACKER:
-        return Tracker(body[0], tuple(int.from_bytes(body[2 + 9 * i:11 + 9 * i], "big")
-                                      for i in range(body[1])))
-    if kind == COUNTERS:
-        count = body[0] << 8 | body[1]
-        return Counters(struct.unpack(f">{count}I", body[2:]))
+def read_data(body):
+    return ReadData(*struct.unpack(">HI", body))
+
+
+def write_ack(body):
+    return WriteAck(body[0] << 8 | body[1])
+
+
+def epoch_begin(body):
+    return EpochBegin(*struct.unpack(">IBH", body))
+
+
+def epoch_end(body):
     return EpochEnd(*struct.unpack(">IB", body))
 
 
-class Parser:
-    """Splits a byte stream that starts at a record boundary into records."""
+def tracker_entries(body):
+    """Group and 72-bit entries of a TRACKER body."""
+    count = body[1]
+    return body[0], [int.from_bytes(body[2 + 9 * index:11 + 9 * index], "big") for index in range(count)]
 
-    def __init__(self, offset=0):
-        self.buffer = bytearray()
-        self.offset = offset
+
+def counter_values(body):
+    count = body[0] << 8 | body[1]
+    return struct.unpack(f">{count}I", body[2:2 + 4 * count])
+
+
+def words_fit(body):
+    """True when every word of a BANKS body has its top four bits zero."""
+    return max(body[3::5]) < 16
+
+
+# ============================================================================
+# Framing
+# ============================================================================
+
+class Parser:
+    """Splits a stream that starts at a record boundary into records.
+
+    `position` counts the readout bytes taken, that is every byte except
+    READ_DATA and WRITE_ACK records."""
+
+    def __init__(self, position=0):
+        self.buffer = b""
+        self.position = position
 
     def feed(self, data):
-        self.buffer += data
-
-    def records(self):
-        """(offset, record) of every whole record buffered so far."""
-        out = []
-        start = 0
-        buffer = self.buffer
-        try:
-            while start < len(buffer):
-                length = record_length(buffer, start)
-                if length is None or start + length > len(buffer):
-                    break
-                out.append((self.offset + start, decode(buffer[start], bytes(buffer[start + 1:start + length]))))
-                start += length
-        except StreamError as error:
-            where = self.offset + start
-            raise StreamError(f"{error} at byte {where}") from None
-        finally:
-            if start:
-                del buffer[:start]
-                self.offset += start
-        return out
+        self.buffer = self.buffer + data if self.buffer else bytes(data)
 
     def pending(self):
         return len(self.buffer)
 
+    def records(self):
+        """(position, type, body) of every whole record buffered so far."""
+        buffer = self.buffer
+        size = len(buffer)
+        position = self.position
+        fixed = FIXED
+        out = []
+        append = out.append
+        start = 0
+        try:
+            while start < size:
+                kind = buffer[start]
+                length = fixed.get(kind)
+                if length is None:
+                    length = record_length(buffer, start)
+                    if length is None:
+                        break
+                end = start + length
+                if end > size:
+                    break
+                append((position, kind, buffer[start + 1:end]))
+                if kind >= EPOCH_BEGIN:
+                    position += length
+                start = end
+        except StreamError as error:
+            raise StreamError(f"{error} at readout byte {position}") from None
+        finally:
+            self.buffer = buffer[start:]
+            self.position = position
+        return out
 
-# ----------------------------------------------------------------------------
+
+# ============================================================================
+# BANKS words
+# ============================================================================
+
+def bank_words(block, count):
+    """Flat list of the 32 words of each of `count` BANKS bodies laid end to end.
+
+    Each 40-bit word is moved into the low five bytes of a 64-bit slot with
+    strided copies, so that the whole block converts in a few C calls."""
+    wide = bytearray(8 * WORDS * count)
+    for word in range(WORDS):
+        for byte in range(5):
+            wide[8 * word + 3 + byte::8 * WORDS] = block[3 + 5 * word + byte::BANKS_BODY]
+    values = array("Q")
+    values.frombytes(wide)
+    if values.itemsize != 8:
+        raise RuntimeError("array type Q is not 64 bits wide")
+    if struct.pack("=H", 1) == b"\x01\x00":
+        values.byteswap()
+    return values.tolist()
+
+
+# ============================================================================
 # Field views
-# ----------------------------------------------------------------------------
+# ============================================================================
 
 BINS = 14
 MAXIMA_WORD = 14
-
-
-def hop_view(flow, hop, words):
-    """(queue bins, link bins, queue max code, link max code) of a BANKS record."""
-    queue_bank = (hop ^ flow) & 1
-    queue = words[16 * queue_bank:16 * queue_bank + 16]
-    link = words[16 * (1 - queue_bank):16 * (1 - queue_bank) + 16]
-    maxima = link[MAXIMA_WORD] if hop == 0 else queue[MAXIMA_WORD]
-    return queue[:BINS], link[:BINS], maxima >> 18, maxima & 0x3FFFF
 
 
 def max_ns(code):

@@ -4,10 +4,12 @@
 
 import csv
 import ipaddress
+from bisect import bisect_left
+from itertools import accumulate
 from pathlib import Path
 
 from . import registers as reg
-from .records import BINS, hop_view, max_ns, split_entry
+from .records import BANKS_BODY, BINS, WORDS, bank_words, max_ns, split_entry
 
 KEY_COLUMNS = ["src_ip", "dst_ip", "src_port", "dst_port", "protocol"]
 EPOCH_COLUMNS = ["epoch", "tag", "flow_limit", "flags", "incomplete", "begin_byte", "end_byte",
@@ -30,189 +32,212 @@ LINK_RANK_COLUMNS = (["rank", "epoch", "flow"] + KEY_COLUMNS
                         "link_max_ns"])
 LOST_COLUMNS = ["epoch", "counter", "port", "value"]
 
+BLANK_KEY = ",,,,"
+BIN_FROM = ["0"] + [str(128 << index) for index in range(1, BINS)]
+BIN_BELOW = [str(256 << index) for index in range(BINS - 1)] + [""]
+EDGES = [f"{low},{high}" for low, high in zip(BIN_FROM, BIN_BELOW)]
+
 
 # ============================================================================
 # Definitions
 # ============================================================================
 
-def key_fields(key):
-    if key is None:
-        return dict.fromkeys(KEY_COLUMNS)
+def key_text(key):
     value = int.from_bytes(key, "big")
-    return {"src_ip": str(ipaddress.IPv4Address(value >> 72)),
-            "dst_ip": str(ipaddress.IPv4Address((value >> 40) & 0xFFFFFFFF)),
-            "src_port": (value >> 24) & 0xFFFF,
-            "dst_port": (value >> 8) & 0xFFFF,
-            "protocol": value & 0xFF}
+    return (f"{ipaddress.IPv4Address(value >> 72)},{ipaddress.IPv4Address((value >> 40) & 0xFFFFFFFF)},"
+            f"{(value >> 24) & 0xFFFF},{(value >> 8) & 0xFFFF},{value & 0xFF}")
 
 
-def bin_edges(index):
-    low = 0 if index == 0 else 128 << index
-    high = None if index == BINS - 1 else 256 << index
-    return low, high
-
-
-def percentile_bin(bins, numerator, denominator):
-    """Bin holding sample ceil(p x N) counted from 1, p = numerator / denominator."""
-    total = sum(bins)
-    if total == 0:
-        return None
-    sample = -(-total * numerator // denominator)
-    running = 0
-    for index, count in enumerate(bins):
-        running += count
-        if running >= sample:
-            return index
-    return BINS - 1
-
-
-def side(bins):
-    median = percentile_bin(bins, 1, 2)
-    p99 = percentile_bin(bins, 99, 100)
-    empty = (None, None)
-    return (sum(bins), bin_edges(median) if median is not None else empty,
-            bin_edges(p99) if p99 is not None else empty, p99)
+def bins_side(bins):
+    """(packets, median edges, p99 edges, p99 bin) of one histogram; the
+    percentile p lies in the bin that holds sample ceil(p N), counted from 1."""
+    running = list(accumulate(bins))
+    total = running[-1]
+    if not total:
+        return 0, ",", ",", -1
+    p99 = bisect_left(running, -(-99 * total // 100))
+    return total, EDGES[bisect_left(running, (total + 1) // 2)], EDGES[p99], p99
 
 
 # ============================================================================
 # Tables
 # ============================================================================
 
-def tables(epoch):
-    number = epoch.epoch
-    keys = {flow: key_fields(key) for flow, key in epoch.keys.items()}
-    blank = key_fields(None)
-    flows = sorted(set(epoch.keys) | {flow for flow, _ in epoch.banks})
-    out = {name: [] for name in ("epochs", "hops", "trackers", "counters", "latency",
-                                 "queue_rank", "link_rank", "lost")}
+def hop_tables(epoch, number, keys):
+    """Rows of hops.csv and latency.csv, and the unsorted rank entries."""
+    block = epoch.banks
+    count = len(block) // BANKS_BODY
+    words = bank_words(block, count)
+    text = list(map(str, words))
+    flows = [high << 8 | low for high, low in zip(block[0::BANKS_BODY], block[1::BANKS_BODY])]
+    hops = block[2::BANKS_BODY]
 
-    incomplete = epoch.flags is None or bool(epoch.flags & 1)
-    out["epochs"].append({"epoch": number, "tag": epoch.tag, "flow_limit": epoch.flow_limit,
-                          "flags": epoch.flags, "incomplete": int(incomplete),
-                          "begin_byte": epoch.begin_byte, "end_byte": epoch.end_byte,
-                          "begin_ns": None, "end_ns": None, "flows": len(flows),
-                          "errors": "; ".join(epoch.errors)})
+    hop_rows, latency_rows, queue_order, link_order = [], [], [], []
+    prefix_flow, prefix = None, None
+    for index in range(count):
+        flow = flows[index]
+        hop = hops[index]
+        if flow != prefix_flow:
+            prefix_flow = flow
+            prefix = f"{number},{flow},{keys.get(flow, BLANK_KEY)},"
+        base = WORDS * index
+        if (hop ^ flow) & 1:
+            queue_start, link_start = base + 16, base
+        else:
+            queue_start, link_start = base, base + 16
+        maxima = words[link_start + 14] if hop == 0 else words[queue_start + 14]
+        queue_code = maxima >> 18
+        link_code = maxima & 0x3FFFF
+        queue_ns = max_ns(queue_code)
+        link_ns = max_ns(link_code)
+        head = f"{prefix}{hop},"
+        hop_rows.append(f"{head}{','.join(text[queue_start:queue_start + BINS])},"
+                        f"{','.join(text[link_start:link_start + BINS])},"
+                        f"{queue_code},{queue_ns},{link_code},{link_ns}\n")
 
-    queue_order, link_order = [], []
-    for flow, hop in sorted(epoch.banks):
-        key = keys.get(flow, blank)
-        queue, link, queue_code, link_code = hop_view(flow, hop, epoch.banks[flow, hop])
-        row = {"epoch": number, "flow": flow, **key, "hop": hop}
-        row.update({f"queue_bin_{index}": value for index, value in enumerate(queue)})
-        row.update({f"link_bin_{index}": value for index, value in enumerate(link)})
-        row.update({"queue_max_code": queue_code, "queue_max_ns": max_ns(queue_code),
-                    "link_max_code": link_code, "link_max_ns": max_ns(link_code)})
-        out["hops"].append(row)
-
-        packets, median, p99, p99_bin = side(queue)
-        latency = {"epoch": number, "flow": flow, **key, "hop": hop, "packets": packets,
-                   "queue_median_from_ns": median[0], "queue_median_below_ns": median[1],
-                   "queue_p99_from_ns": p99[0], "queue_p99_below_ns": p99[1],
-                   "queue_max_ns": max_ns(queue_code)}
+        packets, median, p99, p99_bin = bins_side(words[queue_start:queue_start + BINS])
+        row = f"{head}{packets},{median},{p99},{queue_ns}"
         if packets:
-            queue_order.append(((-p99_bin, -queue_code, flow, hop),
-                                {"epoch": number, "flow": flow, **key, "hop": hop, "packets": packets,
-                                 "queue_p99_from_ns": p99[0], "queue_p99_below_ns": p99[1],
-                                 "queue_max_ns": max_ns(queue_code)}))
+            queue_order.append((-p99_bin, -queue_code, flow, hop, f"{head}{packets},{p99},{queue_ns}\n"))
         if hop:
-            link_packets, median, p99, p99_bin = side(link)
-            latency.update({"link_packets": link_packets, "link_median_from_ns": median[0],
-                            "link_median_below_ns": median[1], "link_p99_from_ns": p99[0],
-                            "link_p99_below_ns": p99[1], "link_max_ns": max_ns(link_code)})
+            link_packets, median, p99, p99_bin = bins_side(words[link_start:link_start + BINS])
+            latency_rows.append(f"{row},{link_packets},{median},{p99},{link_ns}\n")
             if link_packets:
-                link_order.append(((-p99_bin, -link_code, flow, hop),
-                                   {"epoch": number, "flow": flow, **key, "from_hop": hop - 1, "to_hop": hop,
-                                    "link_packets": link_packets, "link_p99_from_ns": p99[0],
-                                    "link_p99_below_ns": p99[1], "link_max_ns": max_ns(link_code)}))
-        out["latency"].append(latency)
+                link_order.append((-p99_bin, -link_code, flow, hop,
+                                   f"{prefix}{hop - 1},{hop},{link_packets},{p99},{link_ns}\n"))
+        else:
+            latency_rows.append(f"{row},,,,,,\n")
+    return flows, hop_rows, latency_rows, queue_order, link_order
 
-    for name, order in (("queue_rank", queue_order), ("link_rank", link_order)):
-        for rank, (_, row) in enumerate(sorted(order, key=lambda item: item[0]), 1):
-            out[name].append({"rank": rank, **row})
 
+def ranked(order):
+    order.sort()
+    return [f"{rank},{entry[4]}" for rank, entry in enumerate(order, 1)]
+
+
+def tracker_rows(epoch, number, keys):
+    rows = []
     for group in sorted(epoch.trackers):
         for rank, entry in enumerate(sorted(epoch.trackers[group], reverse=True), 1):
             latency, unplaced, flow, stamp = split_entry(entry)
-            flow = None if unplaced else flow
-            out["trackers"].append({"epoch": number, "group": group, "rank": rank, "latency_ns": latency,
-                                    "unplaced": unplaced, "flow": flow, **keys.get(flow, blank),
-                                    "stamp": stamp})
+            if unplaced:
+                rows.append(f"{number},{group},{rank},{latency},1,,{BLANK_KEY},{stamp}\n")
+            else:
+                rows.append(f"{number},{group},{rank},{latency},0,{flow},{keys.get(flow, BLANK_KEY)},{stamp}\n")
+    return rows
 
+
+def counter_rows(epoch, number):
+    rows, lost = [], []
     for (address, port, name), value in zip(reg.COUNTERS, epoch.counters or ()):
-        out["counters"].append({"epoch": number, "address": f"0x{address:04X}", "port": port,
-                                "name": name, "value": value})
-        if name in reg.LOST_COUNTERS and value:
-            out["lost"].append({"epoch": number, "counter": name, "port": port, "value": value})
-    if incomplete:
-        out["lost"].append({"epoch": number, "counter": "incomplete", "port": None, "value": 1})
-    return out
+        port_text = "" if port is None else str(port)
+        rows.append(f"{number},0x{address:04X},{port_text},{name},{value}\n")
+        if value and name in reg.LOST_COUNTERS:
+            lost.append(f"{number},{name},{port_text},{value}\n")
+    if epoch.incomplete:
+        lost.append(f"{number},incomplete,,1\n")
+    return rows, lost
 
 
 # ============================================================================
 # Files
 # ============================================================================
 
-COLUMNS = {"epochs": EPOCH_COLUMNS, "hops": HOP_COLUMNS, "trackers": TRACKER_COLUMNS,
-           "counters": COUNTER_COLUMNS, "latency": LATENCY_COLUMNS, "queue_rank": QUEUE_RANK_COLUMNS,
-           "link_rank": LINK_RANK_COLUMNS, "lost": LOST_COLUMNS}
+def write_table(path, columns, rows):
+    with open(path, "w", newline="") as handle:
+        handle.write(",".join(columns) + "\n")
+        handle.write("".join(rows))
 
 
-def summary(epoch, out, status):
-    rows = out["epochs"][0]
-    lines = [f"epoch {epoch.epoch} tag {epoch.tag}: {status}, {rows['flows']} flows, "
-             f"{len(epoch.banks)} hops, {len(epoch.trackers)} tracker lists"]
-    if epoch.errors:
-        lines.append("errors: " + "; ".join(epoch.errors))
-    lines.append("")
-    lines.append("Hops are named by flow key and hop index, because the device keeps no switch IDs.")
-    lines.append("Delays are bin ranges in ns: the bins bound a percentile and do not give it.")
+def epoch_row(epoch, flows):
+    def cell(value):
+        return "" if value is None else value
+    return [epoch.epoch, epoch.tag, epoch.flow_limit, cell(epoch.flags), int(epoch.incomplete),
+            cell(epoch.begin_byte), cell(epoch.end_byte), cell(epoch.begin_ns), cell(epoch.end_ns),
+            flows, "; ".join(epoch.errors)]
 
-    def flow_name(row):
-        if row["src_ip"] is None:
-            return f"flow {row['flow']}"
-        return (f"flow {row['flow']} {row['src_ip']}:{row['src_port']} > {row['dst_ip']}:{row['dst_port']} "
-                f"proto {row['protocol']}")
 
-    def span(low, high):
-        return f"{low}.." + ("" if high is None else f"{high}")
+def write_epoch(folder, epoch, status="whole"):
+    """Write the file set of one epoch readout into `folder`."""
+    folder = Path(folder)
+    folder.mkdir(parents=True, exist_ok=True)
+    number = epoch.epoch
+    keys = {flow: key_text(key) for flow, key in epoch.keys.items()}
 
-    lines.append("")
-    lines.append("Largest queue delay (p99 range, max):")
-    for row in out["queue_rank"][:10]:
-        lines.append(f"  {row['rank']:3d}  {flow_name(row)} hop {row['hop']}: "
-                     f"{span(row['queue_p99_from_ns'], row['queue_p99_below_ns'])} ns, max {row['queue_max_ns']} ns, "
+    flows, hop_rows, latency_rows, queue_order, link_order = hop_tables(epoch, number, keys)
+    queue_rows = ranked(queue_order)
+    link_rows = ranked(link_order)
+    trackers = tracker_rows(epoch, number, keys)
+    counters, lost = counter_rows(epoch, number)
+    flow_count = len(set(flows) | set(epoch.keys))
+
+    with open(folder / "epochs.csv", "w", newline="") as handle:
+        writer = csv.writer(handle, lineterminator="\n")
+        writer.writerow(EPOCH_COLUMNS)
+        writer.writerow(epoch_row(epoch, flow_count))
+    write_table(folder / "hops.csv", HOP_COLUMNS, hop_rows)
+    write_table(folder / "trackers.csv", TRACKER_COLUMNS, trackers)
+    write_table(folder / "counters.csv", COUNTER_COLUMNS, counters)
+    write_table(folder / "latency.csv", LATENCY_COLUMNS, latency_rows)
+    write_table(folder / "queue_rank.csv", QUEUE_RANK_COLUMNS, queue_rows)
+    write_table(folder / "link_rank.csv", LINK_RANK_COLUMNS, link_rows)
+    write_table(folder / "lost.csv", LOST_COLUMNS, lost)
+    (folder / "summary.txt").write_text(summary(epoch, status, flow_count, count_hops(epoch),
+                                                queue_rows, link_rows, trackers, lost))
+    return folder
+
+
+def count_hops(epoch):
+    return len(epoch.banks) // BANKS_BODY
+
+
+# ============================================================================
+# Summary
+# ============================================================================
+
+def fields(row, columns):
+    return dict(zip(columns, row.rstrip("\n").split(",")))
+
+
+def flow_name(row):
+    if not row["src_ip"]:
+        return f"flow {row['flow']}"
+    return (f"flow {row['flow']} {row['src_ip']}:{row['src_port']} > {row['dst_ip']}:{row['dst_port']} "
+            f"proto {row['protocol']}")
+
+
+def summary(epoch, status, flow_count, hop_count, queue_rows, link_rows, trackers, lost):
+    lines = [f"epoch {epoch.epoch} tag {epoch.tag}: {status}, {flow_count} flows, {hop_count} hops, "
+             f"{len(epoch.trackers)} tracker lists",
+             "",
+             "Hops are named by flow key and hop index, because the device keeps no switch IDs.",
+             "Delays are bin ranges in ns. The bins bound a percentile and do not give it.",
+             "",
+             "Largest queue delay (p99 range, max):"]
+    for text in queue_rows[:10]:
+        row = fields(text, QUEUE_RANK_COLUMNS)
+        lines.append(f"  {row['rank']:>3s}  {flow_name(row)} hop {row['hop']}: "
+                     f"{row['queue_p99_from_ns']}..{row['queue_p99_below_ns']} ns, max {row['queue_max_ns']} ns, "
                      f"{row['packets']} packets")
-    lines.append("")
-    lines.append("Largest link delay (p99 range, max):")
-    for row in out["link_rank"][:10]:
-        lines.append(f"  {row['rank']:3d}  {flow_name(row)} hop {row['from_hop']} to {row['to_hop']}: "
-                     f"{span(row['link_p99_from_ns'], row['link_p99_below_ns'])} ns, max {row['link_max_ns']} ns, "
+    lines += ["", "Largest link delay (p99 range, max):"]
+    for text in link_rows[:10]:
+        row = fields(text, LINK_RANK_COLUMNS)
+        lines.append(f"  {row['rank']:>3s}  {flow_name(row)} hop {row['from_hop']} to {row['to_hop']}: "
+                     f"{row['link_p99_from_ns']}..{row['link_p99_below_ns']} ns, max {row['link_max_ns']} ns, "
                      f"{row['link_packets']} packets")
+    lines += ["", "Largest end-to-end latency of each tracker group:"]
+    for text in trackers:
+        row = fields(text, TRACKER_COLUMNS)
+        if row["rank"] == "1":
+            who = "unplaced flow" if row["unplaced"] == "1" else flow_name(row)
+            lines.append(f"  group {int(row['group']):2d}: {row['latency_ns']} ns, {who}")
     lines.append("")
-    lines.append("Largest end-to-end latency of each tracker group:")
-    for row in out["trackers"]:
-        if row["rank"] == 1:
-            who = "unplaced flow" if row["unplaced"] else flow_name(row)
-            lines.append(f"  group {row['group']:2d}: {row['latency_ns']} ns, {who}")
-    lines.append("")
-    if out["lost"]:
+    if lost:
         lines.append("LOST DATA:")
-        for row in out["lost"]:
-            port = "" if row["port"] is None else f" port {row['port']}"
+        for text in lost:
+            row = fields(text, LOST_COLUMNS)
+            port = f" port {row['port']}" if row["port"] else ""
             lines.append(f"  {row['counter']}{port}: {row['value']}")
     else:
         lines.append("No counter shows lost data.")
     return "\n".join(lines) + "\n"
-
-
-def write_epoch(folder, epoch, status="whole"):
-    folder = Path(folder)
-    folder.mkdir(parents=True, exist_ok=True)
-    out = tables(epoch)
-    for name, rows in out.items():
-        with open(folder / f"{name}.csv", "w", newline="") as handle:
-            writer = csv.DictWriter(handle, fieldnames=COLUMNS[name], lineterminator="\n")
-            writer.writeheader()
-            writer.writerows(rows)
-    (folder / "summary.txt").write_text(summary(epoch, out, status))
-    return folder
