@@ -3,14 +3,24 @@
 # ============================================================================
 
 import ipaddress
+import multiprocessing
 import sys
+import time
 import tomllib
+from concurrent.futures import ProcessPoolExecutor
 from pathlib import Path
 
 from . import registers as reg
-from .device import (BEHIND, CORE_RESET, CUT, GAP, INCOMPLETE, NO_READOUT, USAGE, HostError)
-from .records import Banks, Counters, EpochBegin, EpochEnd, Key, Tracker
+from .device import BEHIND, CORE_RESET, CUT, GAP, INCOMPLETE, LOST_ANSWER, NO_READOUT, USAGE, HostError
+from .records import (BANKS, COUNTERS, EPOCH_BEGIN, EPOCH_END, KEY, NAMES, TRACKER, counter_values,
+                      epoch_begin, epoch_end, tracker_entries, words_fit)
 from .report import write_epoch
+from .transport import EndOfStream
+
+FLOWS = 4096
+HOPS = 8
+GROUPS = 16
+ENTRIES = 64
 
 
 # ============================================================================
@@ -18,7 +28,7 @@ from .report import write_epoch
 # ============================================================================
 
 def address_value(text, where):
-    if isinstance(text, int):
+    if isinstance(text, int) and 0 <= text <= 0xFFFFFFFF:
         return text
     try:
         return int(ipaddress.IPv4Address(text))
@@ -80,110 +90,150 @@ class Config:
 # Epoch assembly
 # ============================================================================
 
+# Readout order: EPOCH_BEGIN, TRACKER of groups 0 to 15, KEY of flows 0 to
+# n - 1, BANKS of flows 0 to n - 1 and hops 0 to 7, COUNTERS, EPOCH_END.
+STAGES = (TRACKER, KEY, BANKS, COUNTERS, EPOCH_END)
+STAGE = {kind: number for number, kind in enumerate(STAGES)}
+
+
 class Epoch:
-    def __init__(self, begin, offset):
+    def __init__(self, begin, position, time):
         self.epoch = begin.epoch
         self.tag = begin.tag
         self.flow_limit = begin.flow_limit
+        self.flags = None
+        self.incomplete = True
+        self.begin_byte = position
+        self.end_byte = None
+        self.begin_ns = round(time * 1e9)
+        self.end_ns = None
+        self.errors = []
         self.keys = {}
-        self.banks = {}
+        self.banks = []
         self.trackers = {}
         self.counters = None
-        self.flags = None
-        self.begin_byte = offset
-        self.end_byte = None
-        self.errors = []
         self.faults = []
-        self.stage = 0
-        self.next_key = 0
-        self.next_bank = (0, 0)
-        self.next_group = 0
+        self.missing = False
+        self.last = None
+        self.next = self.first()
 
+    def sizes(self):
+        return (GROUPS, self.flow_limit, HOPS * self.flow_limit, 1, 1)
 
-STAGES = {Key: 1, Banks: 2, Tracker: 3, Counters: 4, EpochEnd: 5}
-LABELS = {Key: "KEY", Banks: "BANKS", Tracker: "TRACKER", Counters: "COUNTERS", EpochEnd: "EPOCH_END"}
+    def first(self):
+        return self.successor((0, -1))
+
+    def successor(self, place):
+        """Place of the record that follows `place` in a whole readout."""
+        stage, index = place
+        sizes = self.sizes()
+        index += 1
+        while index >= sizes[stage]:
+            stage, index = stage + 1, 0
+        return stage, index
 
 
 class Assembler:
     """Collects the records of each readout and judges it whole, incomplete or cut."""
 
-    def __init__(self, finish):
+    def __init__(self, finish, begin=None):
         self.finish = finish
+        self.begin = begin
         self.current = None
 
-    def record(self, offset, record):
-        kind = type(record)
-        if kind is EpochBegin:
-            if self.current is not None:
-                self.current.errors.append("EPOCH_BEGIN before EPOCH_END of the previous epoch")
-                self.close(BEHIND, "its EPOCH_END was dropped")
-            self.current = Epoch(record, offset)
-            return
+    def record(self, position, kind, body, time):
         epoch = self.current
+
+        # BANKS in order, the bulk of a readout
+        if kind == BANKS and epoch is not None:
+            place = (STAGE[BANKS], (body[0] << 8 | body[1]) * HOPS + body[2])
+            if place == epoch.next and body[2] < HOPS and words_fit(body):
+                epoch.banks.append(body)
+                epoch.last = place
+                epoch.next = epoch.successor(place)
+                return
+
+        if kind == EPOCH_BEGIN:
+            if epoch is not None:
+                self.close(BEHIND, "EPOCH_END dropped")
+            epoch = self.current = Epoch(epoch_begin(body), position, time)
+            if epoch.flow_limit > FLOWS:
+                epoch.faults.append(f"flow_limit {epoch.flow_limit} above {FLOWS}")
+            if self.begin is not None:
+                self.begin(epoch)
+            return
         if epoch is None:
             return
-        if STAGES[kind] < epoch.stage:
-            epoch.errors.append(f"{LABELS[kind]} after a later record type")
-        epoch.stage = STAGES[kind]
 
-        if kind is Key:
-            if record.flow in epoch.keys:
-                epoch.errors.append(f"KEY for flow {record.flow} sent twice")
-            if record.flow != epoch.next_key:
-                epoch.faults.append(f"KEY of flow {record.flow} where {epoch.next_key} was due")
-            epoch.next_key = record.flow + 1
-            epoch.keys[record.flow] = record.key
-        elif kind is Banks:
-            place = (record.flow, record.hop)
-            if place in epoch.banks:
-                epoch.errors.append(f"BANKS for flow {record.flow} hop {record.hop} sent twice")
-            if place != epoch.next_bank:
-                epoch.faults.append(f"BANKS of flow {record.flow} hop {record.hop} out of order")
-            epoch.next_bank = (record.flow + (record.hop + 1) // 8, (record.hop + 1) % 8)
-            epoch.banks[place] = record.words
-        elif kind is Tracker:
-            if record.group != epoch.next_group or len(record.entries) > 64:
-                epoch.faults.append(f"TRACKER of group {record.group} out of order or over 64 entries")
-            epoch.next_group = record.group + 1
-            epoch.trackers[record.group] = record.entries
-        elif kind is Counters:
-            if len(record.values) != len(reg.COUNTERS):
-                epoch.errors.append(f"COUNTERS record holds {len(record.values)} counters, "
-                                    f"{len(reg.COUNTERS)} expected")
-            epoch.counters = record.values
+        label = NAMES[kind]
+        if kind == TRACKER:
+            group, entries = tracker_entries(body)
+            place = (STAGE[TRACKER], group)
+            if group >= GROUPS or len(entries) > ENTRIES:
+                epoch.faults.append(f"TRACKER of group {group} with {len(entries)} entries")
+        elif kind == KEY:
+            flow = body[0] << 8 | body[1]
+            place = (STAGE[KEY], flow)
+            if flow >= epoch.flow_limit:
+                epoch.faults.append(f"KEY of flow {flow} at flow_limit {epoch.flow_limit}")
+        elif kind == BANKS:
+            flow, hop = body[0] << 8 | body[1], body[2]
+            place = (STAGE[BANKS], flow * HOPS + hop)
+            if flow >= epoch.flow_limit or hop >= HOPS:
+                epoch.faults.append(f"BANKS of flow {flow} hop {hop} at flow_limit {epoch.flow_limit}")
+            elif not words_fit(body):
+                epoch.faults.append(f"BANKS of flow {flow} hop {hop} with a word above 36 bits")
+        elif kind == COUNTERS:
+            values = counter_values(body)
+            place = (STAGE[COUNTERS], 0)
+            if len(values) != len(reg.COUNTERS):
+                epoch.faults.append(f"COUNTERS with {len(values)} counters")
         else:
-            epoch.flags = record.flags
-            epoch.end_byte = offset
-            if record.epoch != epoch.epoch:
-                epoch.errors.append(f"EPOCH_END number {record.epoch} after EPOCH_BEGIN {epoch.epoch}")
+            end = epoch_end(body)
+            place = (STAGE[EPOCH_END], 0)
+            if end.epoch != epoch.epoch:
+                epoch.faults.append(f"EPOCH_END of epoch {end.epoch}")
+            if end.flags & ~1:
+                epoch.faults.append(f"EPOCH_END flags 0x{end.flags:02X}")
+
+        if epoch.last is not None and place <= epoch.last:
+            epoch.faults.append(f"{label} out of order")
+        elif place != epoch.next:
+            epoch.missing = True
+        epoch.last = place
+        if kind != EPOCH_END:
+            epoch.next = epoch.successor(place)
+
+        if kind == TRACKER:
+            epoch.trackers[group] = entries
+        elif kind == KEY:
+            epoch.keys[flow] = bytes(body[2:])
+        elif kind == BANKS:
+            epoch.banks.append(body)
+        elif kind == COUNTERS:
+            epoch.counters = values
+        else:
+            epoch.flags = end.flags
+            epoch.end_byte = position
+            epoch.end_ns = round(time * 1e9)
             self.judge(epoch)
 
     def judge(self, epoch):
-        count = epoch.flow_limit
-        if epoch.flags & 1:
+        if epoch.faults:
+            self.close(CUT, epoch.faults[0])
+        elif epoch.flags & 1:
             if epoch.counters is None:
-                self.close(BEHIND, "clear-only deadline, no COUNTERS record")
+                self.close(BEHIND, "clear-only deadline")
             else:
-                self.close(INCOMPLETE, "flags bit 0")
-            return
-        missing = []
-        if len(epoch.keys) != count:
-            missing.append(f"{len(epoch.keys)} KEY of {count}")
-        if len(epoch.banks) != 8 * count:
-            missing.append(f"{len(epoch.banks)} BANKS of {8 * count}")
-        if len(epoch.trackers) != 16:
-            missing.append(f"{len(epoch.trackers)} TRACKER of 16")
-        if epoch.counters is None:
-            missing.append("no COUNTERS")
-        problems = epoch.errors + epoch.faults + missing
-        if problems:
-            self.close(CUT, "; ".join(problems))
+                self.close(INCOMPLETE, None)
+        elif epoch.missing:
+            self.close(CUT, "records missing")
         else:
+            epoch.incomplete = False
             self.close(0, None)
 
     def cut(self, reason):
         if self.current is not None:
-            self.current.errors.append("stream ends inside the readout")
             self.close(CUT, reason)
 
     def close(self, status, reason):
@@ -195,79 +245,159 @@ class Assembler:
 # Live capture
 # ============================================================================
 
-MESSAGES = {INCOMPLETE: "epoch {} incomplete (flags bit 0)", BEHIND: "host behind in epoch {}",
-            CUT: "epoch {} cut"}
+LABELS = {0: "whole", INCOMPLETE: "incomplete", BEHIND: "incomplete, host behind", CUT: "cut"}
 
 
 class Capture:
-    def __init__(self, device, out, config=None, epochs=None, poll=True, verbose=False):
+    def __init__(self, device, out, config=None, epochs=None, poll=True, verbose=False, writers=2):
         self.device = device
         self.out = Path(out)
         self.config = config or Config()
         self.epochs = epochs
         self.poll = poll
         self.verbose = verbose
+        self.writers = writers
+        self.pool = None
+        self.pending = []
         self.sequence = 0
+        self.ended = 0
         self.status = 0
-        self.last_epoch = None
         self.last_number = None
+        self.last_begin = None
         self.reset_seen = False
-        self.device.sink = Assembler(self.finish)
+        self.restart = False
+        self.device.sink = Assembler(self.finish, self.begin)
 
     def event(self, status, message):
         print(f"tsa: {message}", file=sys.stderr)
         if not self.status:
             self.status = status
 
-    def finish(self, epoch, status, reason):
-        if self.last_epoch is not None and epoch.epoch != self.last_epoch + 1:
-            if epoch.epoch == 0 and not self.reset_seen:
-                self.event(CORE_RESET, "epoch numbers restarted at 0, core reset seen")
-            elif epoch.epoch > self.last_epoch + 1:
-                self.event(GAP, f"epochs {self.last_epoch + 1} to {epoch.epoch - 1} missing")
+    # ------------------------------------------------------------------------
+    # Epochs
+    # ------------------------------------------------------------------------
+
+    def begin(self, epoch):
+        last, self.last_begin = self.last_begin, epoch.epoch
+        if last is None or epoch.epoch == last + 1:
+            self.reset_seen = False
+            return
+        if epoch.epoch > last + 1:
+            self.event(GAP, f"epochs {last + 1} to {epoch.epoch - 1} missing")
+        elif not self.reset_seen:
+            self.restart = True
         self.reset_seen = False
-        self.last_epoch = epoch.epoch
-        if status:
-            self.event(status, MESSAGES[status].format(epoch.epoch))
-            if reason:
-                print(f"tsa:   ({reason})", file=sys.stderr)
-        label = {0: "whole", INCOMPLETE: "incomplete", BEHIND: "incomplete, host behind", CUT: "cut"}[status]
-        folder = write_epoch(self.out / f"{self.sequence:04d}_epoch{epoch.epoch}", epoch, label)
-        self.sequence += 1
+
+    def finish(self, epoch, status, reason):
+        self.ended += 1
+        if status == CUT:
+            self.event(CUT, f"epoch {epoch.epoch} cut ({reason})")
+        elif status == BEHIND:
+            self.event(BEHIND, f"host behind in epoch {epoch.epoch} ({reason})")
+        elif status == INCOMPLETE:
+            self.event(INCOMPLETE, f"epoch {epoch.epoch} incomplete (flags bit 0)")
         if self.verbose:
-            print(f"{folder}: {label}, {len(epoch.banks)} hops")
+            lapse = "" if epoch.end_ns is None else f", {(epoch.end_ns - epoch.begin_ns) / 1e6:.1f} ms from begin to end"
+            print(f"epoch {epoch.epoch}: {LABELS[status]}, {len(epoch.banks)} BANKS records{lapse}")
+        if status == CUT or (status == BEHIND and epoch.flags is None):
+            return
+        epoch.banks = b"".join(epoch.banks)
+        folder = self.out / f"{self.sequence:04d}_epoch{epoch.epoch}"
+        self.sequence += 1
+        if self.pool is None:
+            write_epoch(folder, epoch, LABELS[status])
+        else:
+            self.pending.append(self.pool.submit(write_epoch, folder, epoch, LABELS[status]))
+            self.reap()
+
+    def reap(self, wait=False):
+        # Keep at most two file sets per writer in flight, to bound memory.
+        while self.pending and (wait or self.pending[0].done() or len(self.pending) > 2 * self.writers):
+            self.pending.pop(0).result()
+
+    # ------------------------------------------------------------------------
+    # Polls
+    # ------------------------------------------------------------------------
+
+    def recover(self, reason):
+        self.reset_seen = True
+        self.device.realign(reason)
+        self.config.apply(self.device)
+        self.last_number = self.device.read(reg.EPOCH_NUMBER)
 
     def check(self):
         """Poll EPOCH_NUMBER and one configured register for a core reset."""
-        number = self.device.read(reg.EPOCH_NUMBER)
         watched = self.config.poll_register()
+        try:
+            number = self.device.read(reg.EPOCH_NUMBER)
+            value = self.device.read(watched) if watched is not None else None
+        except HostError as error:
+            if error.status != LOST_ANSWER:
+                raise
+            self.event(LOST_ANSWER, f"{error}, stream taken as cut")
+            self.recover("lost answer to a poll")
+            return
         reset = self.last_number is not None and number < self.last_number
-        if watched is not None and self.device.read(watched) == reg.RESET[watched]:
+        if watched is not None and value == reg.RESET[watched]:
             reset = True
         self.last_number = number
         if reset:
+            self.recover("core reset seen")
             self.event(CORE_RESET, "core reset seen, configuration written again")
-            self.reset_seen = True
-            self.device.realign("core reset seen")
-            self.config.apply(self.device)
-            self.last_number = self.device.read(reg.EPOCH_NUMBER)
+
+    # ------------------------------------------------------------------------
+    # Main loop
+    # ------------------------------------------------------------------------
+
+    def start(self):
+        """Start the writer processes ahead of the first read, so that their
+        start-up does not hold up the stream."""
+        if self.writers and self.pool is None:
+            self.pool = ProcessPoolExecutor(self.writers, mp_context=multiprocessing.get_context("forkserver"))
+            for job in [self.pool.submit(time.sleep, 0.05) for _ in range(self.writers)]:
+                job.result()
+
+    def stop(self):
+        if self.pool is not None:
+            pool, self.pool = self.pool, None
+            try:
+                self.reap(wait=True)
+            finally:
+                pool.shutdown()
 
     def run(self):
+        self.start()
+        try:
+            return self.loop()
+        finally:
+            self.stop()
+
+    def loop(self):
         device = self.device
         self.config.apply(device)
         period = device.read(reg.EPOCH_PERIOD) / reg.CORE_HZ
         interval = period / 4
+        limit = 3 * period
         next_poll = device.now() + interval
         waited_from = device.now()
-        while self.epochs is None or self.sequence < self.epochs:
-            before = self.sequence
-            device.pump(max(min(next_poll - device.now(), interval), 0.0))
-            if self.sequence != before or device.sink.current is not None:
-                waited_from = device.now()
-            if self.poll and device.now() >= next_poll:
-                self.check()
-                next_poll = device.now() + interval
-            if device.now() - waited_from > 3 * period + 0.5:
-                raise HostError(f"no epoch readout within {3 * period + 0.5:.3g} s "
-                                f"(is CONTROL.readout_enable set?)", NO_READOUT)
+        try:
+            while self.epochs is None or self.ended < self.epochs:
+                seen = device.readout_records
+                device.pump(max(min(next_poll - device.now(), interval), 0.0))
+                if self.restart:
+                    self.restart = False
+                    self.config.apply(device)
+                    self.event(CORE_RESET, "core reset seen, configuration written again")
+                if self.pending:
+                    self.reap()
+                if device.readout_records != seen:
+                    waited_from = device.now()
+                if self.poll and device.now() >= next_poll:
+                    self.check()
+                    next_poll = device.now() + interval
+                if device.now() - waited_from > limit:
+                    raise HostError(f"no epoch readout within {limit:.3g} s (is CONTROL.readout_enable set?)",
+                                    NO_READOUT)
+        except (KeyboardInterrupt, EndOfStream):
+            device.sink.cut("capture stopped")
         return self.status

@@ -47,13 +47,15 @@ def parser():
     capture.add_argument("--config", help="TOML file written before the capture and after a reset")
     capture.add_argument("--raw", help="also keep every byte received after alignment in this file")
     capture.add_argument("--no-poll", action="store_true", help="do not poll for a core reset")
+    capture.add_argument("--writers", type=int, default=2,
+                         help="processes that write the file sets (default 2, 0 writes in this process)")
     capture.add_argument("--verbose", action="store_true")
     report = commands.add_parser("report", help="print the summaries of a capture")
     report.add_argument("folder")
     return top
 
 
-def open_transport(args):
+def open_transport(args, library=None):
     if args.sim:
         from .sim import SimTransport
         return SimTransport(args.sim)
@@ -65,7 +67,7 @@ def open_transport(args):
             raise HostError(f"{args.replay}: {error.strerror}", USAGE) from None
         return ReplayTransport(stream, args.rate, args.variant)
     from .ftdi import FtdiTransport
-    return FtdiTransport(serial=args.serial)
+    return FtdiTransport(library=library, serial=args.serial)
 
 
 # ============================================================================
@@ -111,15 +113,21 @@ def report(folder):
     return 0
 
 
-def run(args):
+def run(args, library=None):
     if args.command == "report":
         return report(args.folder)
     config = None
     if args.command == "config" or getattr(args, "config", None):
         config = Config.load(args.file if args.command == "config" else args.config)
 
-    device = Device(open_transport(args), timeout=args.timeout)
+    if args.command == "capture" and args.writers < 0:
+        raise HostError("--writers must be 0 or more", USAGE)
+    device = Device(open_transport(args, library), timeout=args.timeout)
+    capture = None
     try:
+        if args.command == "capture":
+            capture = Capture(device, args.out, config, args.epochs, not args.no_poll, args.verbose, args.writers)
+            capture.start()
         raw = open(args.raw, "wb") if getattr(args, "raw", None) else None
         device.raw = raw
         variant = device.realign()
@@ -148,24 +156,22 @@ def run(args):
                 print(f"PHY {args.phy} register {args.register} written 0x{args.value:04X}")
             return 0
 
-        capture = Capture(device, args.out, config, args.epochs, not args.no_poll, args.verbose)
-        try:
-            status = capture.run()
-        except (KeyboardInterrupt, EndOfStream):
-            device.sink.cut("capture stopped")
-            status = capture.status
-        print(f"{capture.sequence} epoch readouts written to {args.out}")
+        status = capture.run()
+        print(f"{capture.sequence} file sets written to {args.out} ({capture.ended} readouts ended)")
         return status
     finally:
+        if capture is not None:
+            capture.stop()
         device.close()
         if getattr(device, "raw", None):
             device.raw.close()
 
 
-def main(argv=None):
+def main(argv=None, library=None):
+    """Run the program; `library` stands in for the module ftdi1."""
     args = parser().parse_args(argv)
     try:
-        return run(args)
+        return run(args, library)
     except HostError as error:
         print(f"tsa: {error}", file=sys.stderr)
         return error.status

@@ -6,7 +6,7 @@ import struct
 from collections import deque
 
 from . import registers as reg
-from .records import Parser, ReadData, StreamError, WriteAck
+from .records import READ_DATA, WRITE_ACK, Parser, ReadData, StreamError, read_data, write_ack
 from .transport import LinkClosed
 
 USAGE = 2
@@ -28,6 +28,7 @@ MDIO_TIMEOUT = 2e-3
 MDIO_BUSY = 1 << 31
 MDIO_READ = 1 << 26
 CHUNK = 65536
+ID_HEAD = bytes((READ_DATA, 0x00, 0x00))
 
 
 class HostError(Exception):
@@ -48,6 +49,8 @@ class Device:
         self.lost_step = None
         self.raw = None
         self.aligned = False
+        self.read_time = 0.0
+        self.readout_records = 0
 
     # ------------------------------------------------------------------------
     # Stream
@@ -60,6 +63,7 @@ class Device:
         """Read once, waiting at most `timeout` of device time; False on time-out."""
         data = self.transport.read(CHUNK, max(timeout, 0.0))
         if data:
+            self.read_time = self.transport.device_time()
             self._keep(data)
             self._take(data)
         return bool(data)
@@ -77,45 +81,67 @@ class Device:
         except StreamError as error:
             records = []
             self.lost_step = str(error)
-        for offset, record in records:
-            if isinstance(record, (ReadData, WriteAck)):
-                self.responses.append(record)
-            elif self.sink is not None:
-                self.sink.record(offset, record)
+        sink = self.sink
+        time = self.read_time
+        for position, kind, body in records:
+            if kind == READ_DATA:
+                self.responses.append(read_data(body))
+            elif kind == WRITE_ACK:
+                self.responses.append(write_ack(body))
+            else:
+                self.readout_records += 1
+                if sink is not None:
+                    sink.record(position, kind, body, time)
         if self.lost_step is not None:
             reason, self.lost_step = self.lost_step, None
-            self.realign(f"stream out of step: {reason}")
+            self.realign(f"stream out of step, {reason}")
+
+    def _decoded_id(self, raw):
+        """READ_DATA of ID at the first place from which the bytes decode as records."""
+        index = raw.find(ID_HEAD)
+        while 0 <= index <= len(raw) - 7:
+            parser = Parser()
+            parser.feed(bytes(raw[index:]))
+            try:
+                parser.records()
+            except StreamError:
+                index = raw.find(ID_HEAD, index + 1)
+                continue
+            return read_data(raw[index + 1:index + 7]).data
+        return None
 
     def realign(self, reason=None):
         """Read ID and drop every byte up to and including its READ_DATA."""
         if reason is not None and self.sink is not None:
             self.sink.cut(reason)
-        counted = 0
+        position = 0
         if self.parser is not None:
-            counted = self.parser.offset + self.parser.pending()
+            position = self.parser.position + self.parser.pending()
         self.parser = None
         self.responses.clear()
         self.realignments += 1
         self.transport.write(struct.pack(">BH", 0x52, reg.ID))
 
-        markers = [bytes((0xA1,)) + struct.pack(">HI", reg.ID, reg.ID_VALUE | variant) for variant in (0, 1)]
+        markers = [ID_HEAD + struct.pack(">I", reg.ID_VALUE | variant) for variant in (0, 1)]
         raw = bytearray()
+        searched = 0
         deadline = self.now() + REALIGN_TIMEOUT
         while True:
-            found = [(raw.find(marker), variant) for variant, marker in enumerate(markers)]
+            found = [(raw.find(marker, searched), variant) for variant, marker in enumerate(markers)]
             found = [(index, variant) for index, variant in found if index >= 0]
             if found:
                 index, variant = min(found)
                 break
+            searched = max(len(raw) - 6, 0)
             left = deadline - self.now()
             data = self.transport.read(CHUNK, left) if left > 0 else b""
             if not data:
-                answer = raw.rfind(bytes((0xA1, 0x00, 0x00)))
-                if 0 <= answer <= len(raw) - 7:
-                    value = struct.unpack(">I", raw[answer + 3:answer + 7])[0]
+                value = self._decoded_id(raw)
+                if value is not None:
                     raise HostError(f"device ID 0x{value:08X} is not 0x{reg.ID_VALUE:08X} or "
                                     f"0x{reg.ID_VALUE | 1:08X}", WRONG_ID)
-                raise HostError(f"no READ_DATA for ID within {REALIGN_TIMEOUT} s", LOST_ANSWER)
+                raise HostError(f"no READ_DATA for 0x0000 (ID) within {REALIGN_TIMEOUT} s", LOST_ANSWER)
+            self.read_time = self.transport.device_time()
             self._keep(data)
             raw += data
 
@@ -126,7 +152,7 @@ class Device:
         if self.variant is not None and variant != self.variant:
             raise HostError(f"device variant changed from {'AB'[self.variant]} to {'AB'[variant]}", WRONG_ID)
         self.variant = variant
-        self.parser = Parser(counted + end if reason is not None else 0)
+        self.parser = Parser(position + index if reason is not None else 0)
         self._take(bytes(raw[end:]))
         return variant
 

@@ -3,6 +3,7 @@
 # ============================================================================
 
 import struct
+import sys
 import time
 
 from . import registers as reg
@@ -97,6 +98,12 @@ class ReplayTransport(Transport):
             if self.device_time() >= deadline:
                 return b""
             time.sleep(min(max(deadline - self.device_time(), 0), 0.0005))
+
+    def close(self):
+        lapse = self.device_time()
+        print(f"replay: {self.served} of {len(self.stream)} bytes served in {lapse:.2f} s at {self.rate:.4g} B/s, "
+              f"backlog peak {self.backlog_peak} bytes ({self.backlog_peak / self.rate * 1e3:.1f} ms)",
+              file=sys.stderr)
 
     def _passed(self, boundary):
         # the device numbers the running epoch one above the one read out

@@ -9,7 +9,7 @@ from itertools import accumulate
 from pathlib import Path
 
 from . import registers as reg
-from .records import BANKS_BODY, BINS, WORDS, bank_words, max_ns, split_entry
+from .records import BANKS_BODY, BINS, WORDS, bank_words, split_entry
 
 KEY_COLUMNS = ["src_ip", "dst_ip", "src_port", "dst_port", "protocol"]
 EPOCH_COLUMNS = ["epoch", "tag", "flow_limit", "flags", "incomplete", "begin_byte", "end_byte",
@@ -48,31 +48,25 @@ def key_text(key):
             f"{(value >> 24) & 0xFFFF},{(value >> 8) & 0xFFFF},{value & 0xFF}")
 
 
-def bins_side(bins):
-    """(packets, median edges, p99 edges, p99 bin) of one histogram; the
-    percentile p lies in the bin that holds sample ceil(p N), counted from 1."""
-    running = list(accumulate(bins))
-    total = running[-1]
-    if not total:
-        return 0, ",", ",", -1
-    p99 = bisect_left(running, -(-99 * total // 100))
-    return total, EDGES[bisect_left(running, (total + 1) // 2)], EDGES[p99], p99
-
-
 # ============================================================================
 # Tables
 # ============================================================================
 
 def hop_tables(epoch, number, keys):
-    """Rows of hops.csv and latency.csv, and the unsorted rank entries."""
+    """Rows of hops.csv and latency.csv, and the unsorted rank entries.
+
+    The percentile p of a histogram of N packets lies in the bin that holds
+    sample ceil(p N), counted from 1, found by bisection of the running sums."""
     block = epoch.banks
     count = len(block) // BANKS_BODY
     words = bank_words(block, count)
     text = list(map(str, words))
     flows = [high << 8 | low for high, low in zip(block[0::BANKS_BODY], block[1::BANKS_BODY])]
     hops = block[2::BANKS_BODY]
+    edges = EDGES
 
     hop_rows, latency_rows, queue_order, link_order = [], [], [], []
+    hop_row, latency_row = hop_rows.append, latency_rows.append
     prefix_flow, prefix = None, None
     for index in range(count):
         flow = flows[index]
@@ -88,25 +82,34 @@ def hop_tables(epoch, number, keys):
         maxima = words[link_start + 14] if hop == 0 else words[queue_start + 14]
         queue_code = maxima >> 18
         link_code = maxima & 0x3FFFF
-        queue_ns = max_ns(queue_code)
-        link_ns = max_ns(link_code)
+        queue_ns = queue_code if queue_code < 16384 else (queue_code & 0x3FFF) << (queue_code >> 14)
+        link_ns = link_code if link_code < 16384 else (link_code & 0x3FFF) << (link_code >> 14)
         head = f"{prefix}{hop},"
-        hop_rows.append(f"{head}{','.join(text[queue_start:queue_start + BINS])},"
-                        f"{','.join(text[link_start:link_start + BINS])},"
-                        f"{queue_code},{queue_ns},{link_code},{link_ns}\n")
+        hop_row(f"{head}{','.join(text[queue_start:queue_start + BINS])},"
+                f"{','.join(text[link_start:link_start + BINS])},"
+                f"{queue_code},{queue_ns},{link_code},{link_ns}\n")
 
-        packets, median, p99, p99_bin = bins_side(words[queue_start:queue_start + BINS])
-        row = f"{head}{packets},{median},{p99},{queue_ns}"
+        running = list(accumulate(words[queue_start:queue_start + BINS]))
+        packets = running[-1]
         if packets:
-            queue_order.append((-p99_bin, -queue_code, flow, hop, f"{head}{packets},{p99},{queue_ns}\n"))
-        if hop:
-            link_packets, median, p99, p99_bin = bins_side(words[link_start:link_start + BINS])
-            latency_rows.append(f"{row},{link_packets},{median},{p99},{link_ns}\n")
-            if link_packets:
-                link_order.append((-p99_bin, -link_code, flow, hop,
-                                   f"{prefix}{hop - 1},{hop},{link_packets},{p99},{link_ns}\n"))
+            p99 = bisect_left(running, -(-99 * packets // 100))
+            row = f"{head}{packets},{edges[bisect_left(running, (packets + 1) // 2)]},{edges[p99]},{queue_ns}"
+            queue_order.append((-p99, -queue_code, flow, hop, f"{head}{packets},{edges[p99]},{queue_ns}\n"))
         else:
-            latency_rows.append(f"{row},,,,,,\n")
+            row = f"{head}0,,,,,{queue_ns}"
+        if hop:
+            running = list(accumulate(words[link_start:link_start + BINS]))
+            packets = running[-1]
+            if packets:
+                p99 = bisect_left(running, -(-99 * packets // 100))
+                latency_row(f"{row},{packets},{edges[bisect_left(running, (packets + 1) // 2)]},{edges[p99]},"
+                            f"{link_ns}\n")
+                link_order.append((-p99, -link_code, flow, hop,
+                                   f"{prefix}{hop - 1},{hop},{packets},{edges[p99]},{link_ns}\n"))
+            else:
+                latency_row(f"{row},0,,,,,{link_ns}\n")
+        else:
+            latency_row(f"{row},,,,,,\n")
     return flows, hop_rows, latency_rows, queue_order, link_order
 
 
