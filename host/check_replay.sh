@@ -6,14 +6,14 @@
 # TREE is a checkout that holds tools/replay.py and model/report.py.
 set -eu
 tree=$(cd "$1" && pwd)
-out=$2
 epochs=${3:-3}
 flows=${4:-20}
 rate=${5:-6e6}
 order=${6:-trackers-first}
 host=$(cd "$(dirname "$0")" && pwd)
-rm -rf "$out"
-mkdir -p "$out"
+rm -rf "$2"
+mkdir -p "$2"
+out=$(cd "$2" && pwd)
 
 # encoded stream
 (cd "$tree" && /usr/bin/python3 tools/replay.py --epochs "$epochs" --flows "$flows" --seed 1 \
