@@ -25,53 +25,81 @@ transports are listed in the next table.
 ==========  ===========================  ====================================
 Transport   Option                       Device time
 ==========  ===========================  ====================================
-FT232H      (default), ``--serial S``    wall time of the host
+FT232H      (default), ``--serial S``    wall time since the device was
+                                         opened
 simulated   ``--sim PATH``               simulated time of the testbench
-replay      ``--replay FILE``            bytes served divided by ``--rate``
+replay      ``--replay FILE``            wall time since the first read
 ==========  ===========================  ====================================
 
-The replay transport serves a recorded or encoded device-to-host stream at a
-fixed rate and answers register reads between records, so the program can be
-run without a device and its read budget measured.
+The replay transport serves a recorded or encoded device-to-host stream that
+starts at a record boundary. Byte k of the stream becomes available at device
+time k / ``--rate``, and the answers to commands are sent at the next record
+boundary, so the program can be run without a device and its read budget
+measured. The simulated transport speaks the socket protocol of the
+testbench's USB host model, given in the next table (all integers
+little-endian).
+
+=========  ========================================  ==========================
+Direction  Message                                   Meaning
+=========  ========================================  ==========================
+to tb      ``W`` u32 length, bytes                   bytes for the FT232H
+                                                     receive FIFO
+to tb      ``R`` u32 limit, u64 time-out in ps       run until a byte is
+                                                     available or the time-out
+                                                     has passed, then answer
+to tb      ``Q``                                     the program closes
+from tb    ``D`` u64 now in ps, u32 count, bytes     answer to ``R``, count at
+                                                     most limit, 0 at time-out
+from tb    ``E`` u64 now in ps                       the simulation has ended
+=========  ========================================  ==========================
+
+The simulation advances only while an ``R`` is outstanding, so the program and
+the testbench run in lockstep.
 
 =============================================================================
 2 Transport
 =============================================================================
 
 The FT232H runs in synchronous 245 FIFO mode, which needs the channel type
-"245 FIFO" in its EEPROM. The program sets the device up as given in the next
-table.
+"245 FIFO" in its EEPROM. The device is opened by VID 0x0403 and PID 0x6014,
+and by its serial number when ``--serial`` is given. The program then sets it
+up with the libftdi1 calls of the next table, in this order.
 
-======================  ==================  =================================
-Setting                 Value               Reason
-======================  ==================  =================================
-bit mode                0x00, then 0x40     reset, then synchronous FIFO
-latency timer           2 ms                short register answers leave soon
-read chunk size         65,536 bytes        whole bulk transfers
-write chunk size        65,536 bytes
-flow control            RTS/CTS             required by the FIFO mode
-buffers                 purged after open
-read call               at most 65,536      one libftdi1 read per call
-======================  ==================  =================================
+===========================  ==================  ==============================
+Call                         Value               Reason
+===========================  ==================  ==============================
+``set_bitmode``              0xFF, 0x00          reset the bit mode
+``set_bitmode``              0xFF, 0x40          synchronous FIFO
+``set_latency_timer``        2 ms                short answers leave soon
+``read_data_set_chunksize``  65,536 bytes        whole bulk transfers
+``write_data_set_chunksize`` 65,536 bytes
+``setflowctrl``              0x100 (RTS/CTS)     required by the FIFO mode
+``tcioflush``                                    purge both buffers
+===========================  ==================  ==============================
 
-A read returns as soon as the library returns bytes. When it returns none,
-the program retries until the time-out has passed in device time. The device
-is found by VID 0x0403 and PID 0x6014, and by its serial number when
-``--serial`` is given.
+Every call's status is checked. A negative status of ``usb_open_desc`` is the
+error "no device" (section 7), and one of any later call is "link closed",
+with the libftdi1 status and its error string in the message. ``tcioflush``
+is used because libftdi1 1.5 deprecates ``usb_purge_buffers``. A read asks for
+at most 65,536 bytes and returns as soon as the library returns bytes. When
+it returns none, the program retries every 0.2 ms until the time-out has
+passed in device time. At close the bit mode is reset to 0x00 and the device
+is closed, and a failure there is printed but changes no exit status.
 
 =============================================================================
 3 Read Budget
 =============================================================================
 
-A full readout of 4,096 flows is the sum of the records in the next table.
+A full readout of 4,096 flows is the sum of the records in the next table,
+listed in the readout order.
 
 ============  ========  ==========  ==========
 Record        Bytes     Count       Total
 ============  ========  ==========  ==========
 EPOCH_BEGIN   8         1           8
+TRACKER       579       16          9,264
 KEY           16        4,096       65,536
 BANKS         164       32,768      5,373,952
-TRACKER       579       16          9,264
 COUNTERS      579       1           579
 EPOCH_END     6         1           6
 all                                 5,449,345
@@ -79,24 +107,41 @@ all                                 5,449,345
 
 It must be read within EPOCH_PERIOD less CLEAR_MARGIN, (90,000,000 -
 1,048,576) / 90 MHz = 0.988 s at the reset values, so the host must sustain
-5.51 MB/s with decoding and file writing included. The program decodes each
-record as it arrives and writes the file set of an epoch after its EPOCH_END,
-while the device buffers the next bytes in the FT232H (4 KB) and the bridge.
+5.51 MB/s with decoding and file writing included. The program parses and
+checks each record as it arrives, and hands the records of an epoch to one of
+two writer processes at its EPOCH_END. The writers decode the BANKS words and
+write the file set while the program goes on reading, so that writing never
+holds up the stream.
 
-A host that falls behind does not delay the swap. The clear-only deadline of
-Specification section 7.5 cuts the readout, and the epoch arrives with fewer
-than 8n BANKS records, no TRACKER or COUNTERS record and flags bit 0 set, or
-without EPOCH_END when the next readout started before the last record was
-taken. The program reports "host behind" in either case and names the epoch.
-It also prints, for each epoch with ``--verbose``, the device time from
-EPOCH_BEGIN to EPOCH_END against the budget.
+The TRACKER records are sent right after EPOCH_BEGIN, ahead of the KEY and
+BANKS records. This costs 9,264 bytes, 1.7 ms at 5.51 MB/s, before the first
+BANKS record, and keeps the tracker lists whole at any host speed, because
+the clear-only deadline of Specification section 7.5 acts only from step 3
+on. A host that falls behind does not delay the swap. The deadline cuts the
+readout, and the epoch arrives with fewer than 8n BANKS records, no COUNTERS
+record and flags bit 0 set, or without EPOCH_END when the next readout
+started before the last record was taken. The program reports "host behind"
+in either case and names the epoch. With ``--verbose`` it prints for each
+epoch the device time from EPOCH_BEGIN to EPOCH_END.
 
-The TRACKER lists come after the BANKS records (Specification section 7.4),
-so a slow host loses them first. Sending them ahead of the BANKS records
-would cost 9,264 bytes (1.7 ms at 5.51 MB/s) before the first BANKS record
-and keep the lists whole at any host speed. That change of the readout order
-is a proposal and is not decided. The program accepts the current order, in
-which TRACKER records follow the last BANKS record.
+The rate of the program was measured with the replay transport on ten
+encoded epochs of 4,096 flows (seed 1), at an unlimited rate (``--rate 1e9``)
+and at 6 MB/s. The backlog is the number of bytes that the replay had made
+available but the program had not yet read, the bytes that the FT232H and
+the bridge would have to hold. The results are given in the next table
+(run record "Host Program Runs", section 1).
+
+==========================  ===============  ===============  ===============
+Measure                     Program of       Program of       Limit
+                            3e0998e          this document
+==========================  ===============  ===============  ===============
+sustained rate              2.07 MB/s        12.7 MB/s        5.51 MB/s
+backlog peak at 6 MB/s      grows to the     134,885 bytes    600,000 bytes
+                            whole stream     (22.5 ms)        (0.1 s)
+==========================  ===============  ===============  ===============
+
+``make replay`` repeats the run at 6 MB/s and fails when the backlog peak
+passes 0.1 s of stream or any file differs from the model's.
 
 =============================================================================
 4 Opening and Realigning
@@ -104,35 +149,43 @@ which TRACKER records follow the last BANKS record.
 
 After open, and after a reset of either domain is seen, the program realigns
 as the Interface document, section 3, gives it. It sends a read of ID and
-discards every byte up to and including ``A1 00 00 7E 1A 00 0V``. A READ_DATA
-of ID with another value ends the program with "wrong ID". An epoch in
-progress when the program realigns is reported as cut and no file set is
-written for it.
+discards every byte up to and including ``A1 00 00 7E 1A 00 0V``. When no such
+record arrives within 0.5 s, the program looks for the first ``A1 00 00`` from
+which the bytes received decode as whole records. If there is one, its
+READ_DATA is decoded and the program ends with "wrong ID" and the value read.
+Otherwise it ends with "lost answer". A later realignment that finds the
+other variant also ends with "wrong ID". An epoch in progress when the
+program realigns is cut, and no file set is written for it. Records that
+arrive after a realignment and before the next EPOCH_BEGIN belong to no epoch
+and are skipped.
 
 During a capture the program reads EPOCH_NUMBER and one configured register
-four times per EPOCH_PERIOD of device time. The register is the first of
+every EPOCH_PERIOD / 4 of device time. The register is the first of
 EPOCH_PERIOD, FLOW_LIMIT, CLEAR_MARGIN and GROUP_ENABLE whose configured value
 differs from its reset value. A core reset is seen when that register reads
-its reset value, or when EPOCH_NUMBER falls. A lost answer to a poll is taken
-as a cut stream. In each case the program realigns, writes the whole
-configuration again and reads it back. The epoch numbers restart at 0 only a
-whole default epoch (1 s) after a core reset, so the polls see the reset well
+its reset value, when EPOCH_NUMBER falls, or when an EPOCH_BEGIN carries a
+number no greater than the one before it. In each case the program realigns
+(except on an EPOCH_BEGIN, which is in step), writes the whole configuration
+again and reads it back. A lost answer to a poll is taken as a cut stream
+and handled the same way. The epoch numbers restart at 0 only a whole
+default epoch (1 s) after a core reset, so the polls see the reset well
 before the first epoch after it.
 
 Every answer is matched to its command by its address, and the commands of
 the program are answered in order. An answer with another address is a lost
-answer. Every time-out is counted in device time, so the program waits the
-same simulated time in a slow testbench as in a fast one. The time-outs are
-given in the next table.
+answer. The program has at most one command outstanding. Every time-out is
+counted in device time, so the program waits the same simulated time in a
+slow testbench as in a fast one. The time-outs are given in the next table.
 
-======================  ==============  =====================================
-Wait                    Time-out        Error
-======================  ==============  =====================================
-WRITE_ACK, READ_DATA    0.25 s          lost answer
-realignment             0.5 s           no ID
-MDIO busy               2 ms            MDIO busy stuck
-next EPOCH_BEGIN        3 periods       no readout
-======================  ==============  =====================================
+======================  ====================  ================================
+Wait                    Time-out              Error
+======================  ====================  ================================
+WRITE_ACK, READ_DATA    0.25 s (--timeout)    lost answer
+realignment             0.5 s                 wrong ID or lost answer
+MDIO busy               2 ms, at least        MDIO busy stuck
+                        three polls
+readout record          3 EPOCH_PERIOD        no readout
+======================  ====================  ================================
 
 =============================================================================
 5 Commands
@@ -145,22 +198,40 @@ The commands are listed in the next table.
 Command                               Action
 ====================================  ========================================
 ``info``                              prints ID, variant, STATUS, the
-                                      configuration registers, EPOCH_NUMBER
-                                      and the 144 counters by name
+                                      configuration registers, EPOCH_NUMBER,
+                                      the enabled group rules and the 144
+                                      counters by name
 ``config FILE``                       writes the registers of FILE, each
                                       checked by its WRITE_ACK and read back
 ``reg ADDR [VALUE]``                  reads or writes one register
 ``phy read PHY REG``                  reads a PHY register through MDIO
 ``phy write PHY REG VALUE``           writes a PHY register through MDIO
-``capture --out DIR [--epochs N]``    captures N epochs, or until stopped,
-                                      one file set per epoch
-                                      (``--config FILE`` configures first)
+``capture --out DIR``                 captures epoch readouts, one file set
+                                      per epoch (options below)
 ``report DIR``                        prints the summaries of a capture
 ====================================  ========================================
 
 The transport options are ``--serial S``, ``--sim PATH``, ``--replay FILE``
-with ``--rate B`` and ``--timeout T``. The configuration file is TOML. Every
-key is optional, and a key that is not given is not written.
+with ``--rate B`` (bytes per second, 6e6 by default) and ``--variant 0|1``
+(the ID that the replay answers), and ``--timeout T``. The options of
+``capture`` are given in the next table.
+
+====================  ========================================================
+Option                Effect
+====================  ========================================================
+``--epochs N``        stops after N readouts have ended, whole, incomplete or
+                      cut; without it the capture runs until stopped (Ctrl-C)
+                      or until a replayed stream ends
+``--config FILE``     writes FILE before the capture and after every reset
+``--raw FILE``        keeps every byte received after the first realignment
+``--no-poll``         leaves out the polls of section 4
+``--writers N``       writer processes, 2 by default, 0 to write in the
+                      program's own process
+``--verbose``         prints one line per readout
+====================  ========================================================
+
+The configuration file is TOML. Every key is optional, and a key that is not
+given is not written.
 
 .. code-block:: toml
 
@@ -183,95 +254,149 @@ An MDIO transaction waits until busy is 0, writes the MDIO register, and
 polls it until busy falls. A read then returns bits 15:0.
 
 =============================================================================
-6 Whole and Cut Epochs
+6 Whole, Incomplete and Cut Epochs
 =============================================================================
 
-The stream has no checksum, so the program accepts an epoch as whole only
-when all of the following hold.
+The stream has no checksum, so the program judges each readout by its record
+order, counts, flow, hop and group fields and epoch numbers. A whole readout
+is the following sequence, n being the flow_limit field of EPOCH_BEGIN
+(at most 4,096).
 
-* EPOCH_BEGIN is followed by n KEY records of flows 0 to n - 1 in order, n
-  being its flow_limit field.
-* Exactly 8n BANKS records follow, in flow and hop order, with every word
-  below 2^36.
-* Exactly 16 TRACKER records of groups 0 to 15 follow, each with a count of
-  at most 64.
-* One COUNTERS record with a count of 144 follows.
-* EPOCH_END carries the number of EPOCH_BEGIN and flags 0.
-* No realignment, lost answer or seen reset fell between EPOCH_BEGIN and
-  EPOCH_END.
+#. EPOCH_BEGIN.
+#. 16 TRACKER records of groups 0 to 15, each with a count of at most 64.
+#. n KEY records of flows 0 to n - 1.
+#. 8n BANKS records of flows 0 to n - 1 and hops 0 to 7, in that order, with
+   the top four bits of every word zero.
+#. One COUNTERS record with a count of 144.
+#. EPOCH_END with the number of EPOCH_BEGIN and flags 0.
+
+Each readout ends in one of the ways of the next table. A readout whose
+records are in this order, with some left out, is said to keep the order. A
+record ahead of its place, a record twice, a field out of range, a
+different number in EPOCH_END or a flags bit other than bit 0 breaks it.
+
+=========================================  ======  ============  ============
+Readout                                    Status  Marked        File set
+=========================================  ======  ============  ============
+the whole sequence                         0       whole         written
+flags bit 0, keeps the order, COUNTERS     9       incomplete    written
+flags bit 0, keeps the order, no COUNTERS  12      incomplete,   written
+                                                   host behind
+EPOCH_BEGIN follows before EPOCH_END       12      --            none
+flags 0 with records left out              13      --            none
+breaks the order                           13      --            none
+a realignment before EPOCH_END             13      --            none
+the capture stops before EPOCH_END         13      --            none
+=========================================  ======  ============  ============
 
 A cut is made by a reset. A core reset abandons the readout and sends no
-EPOCH_END, and a usb reset loses bytes and sets flags bit 0. The places
-where a cut can fall and how each is caught are given in the next table.
+EPOCH_END, and the device sends no record for a whole default epoch (1 s)
+after it, only the answers to the program's commands. A usb reset drops whole
+records while the usb domain is down, loses the rest of a record that was
+being sent, and sets flags bit 0 of the epoch. The places where a cut can
+fall are worked through in the next table. Record R is the record cut, and S
+the next record that arrives whole.
 
-===========================  ==================================================
-Cut falls                    Caught by
-===========================  ==================================================
-between two records          a record missing from the order, or a missing
-                             EPOCH_END, or flags bit 0
-inside EPOCH_BEGIN           an epoch without EPOCH_BEGIN, so its records are
-                             outside an epoch
-inside KEY or BANKS          the parser takes its length from the header and
-                             loses step. The next type byte is unknown, a word
-                             exceeds 36 bits, a flow or hop is out of order,
-                             or a poll answer is lost
-inside TRACKER or COUNTERS   a count out of range or out of step, as above
-inside EPOCH_END             the epoch lacks EPOCH_END and the next record is
-                             read out of step
-inside a READ_DATA or        the answer is lost, which is a cut by rule
-WRITE_ACK
-===========================  ==================================================
+=========================  ====================================================
+Cut falls                  Caught by
+=========================  ====================================================
+between two records,       no EPOCH_END. The poll within EPOCH_PERIOD / 4 sees
+core reset                 the reset value or a fall of EPOCH_NUMBER, and the
+                           program realigns. Without a watched register and at
+                           epoch 0 the next EPOCH_BEGIN arrives before
+                           EPOCH_END. Either way the epoch is cut.
+between two records,       the records left out and flags bit 0: incomplete,
+usb reset                  never whole
+inside EPOCH_BEGIN, KEY,   core reset: R waits for its missing bytes, and only
+BANKS, TRACKER or          answers follow, so R swallows the answer to the next
+COUNTERS                   poll, which is lost after 0.25 s, and the program
+                           realigns. usb reset: R is completed with the head
+                           of S and the parser goes on inside S. A BANKS, KEY
+                           or TRACKER record read from there must carry a type
+                           byte, then the flow, hop or group that is due, and
+                           words or a count in range, and the parser stays out
+                           of step until it lands on a record boundary. An
+                           unknown type byte makes the program realign (cut).
+                           Flags bit 0 is set in any case.
+inside EPOCH_END           core reset: as above. usb reset: the epoch lacks
+                           EPOCH_END, and the next EPOCH_BEGIN or a
+                           realignment ends it as host behind or cut.
+inside a READ_DATA or      the answer is lost or names another address, and
+WRITE_ACK                  the program realigns. An epoch in progress is cut.
+=========================  ====================================================
 
-After a core reset the device sends no record for about 1 s, and only the
-answers to polls arrive, so a parser out of step meets either an unknown type
-byte or a lost poll answer within a quarter epoch. After a usb reset the
-device itself marks the epoch incomplete. Every cut therefore ends an epoch
-that is not accepted as whole, and EPOCH_END needs no CRC for cuts. A bit
-error on the FIFO bus that keeps the framing intact is not caught, because no
-field is checked against its value.
+Every cut therefore ends a readout that is not accepted as whole. Two faults
+are not caught. First, in an epoch that a usb reset has flagged, R completed
+with the head of S keeps R's header, and when the bytes after it happen to
+read as records that keep the order up to a record boundary, R's wrong words
+reach the incomplete file set. The BANKS words are mostly zero bytes, and a
+word byte of 0xB2 followed by a flow and hop that are due is enough to start
+such a run, so this is unlikely but not excluded. Second, a bit error on the
+FIFO bus that keeps the framing is not caught, because no field is checked
+against its value.
+
+A CRC-32 of the epoch's records in EPOCH_END, computed by the readout engine
+over the records as it sends them, is proposed for the second fault. The
+program would then accept an epoch as whole only when the CRC of the records
+it received matches, which also checks every cut above a second time. The
+CRC does not settle the first fault, because the records of a flagged epoch
+differ from it in any case, so the values of an incomplete file set stay
+unverified. The device does not carry this CRC.
 
 =============================================================================
 7 Errors and Exit Status
 =============================================================================
 
 The program prints each error on standard error as ``tsa: MESSAGE`` and exits
-with the status of the next table. A capture goes on after incomplete,
-cut, gapped and behind epochs and after a core reset, and exits at its end
-with the status of the first such event. Every other error ends the program.
+with the status of the next table. A capture goes on after incomplete, cut,
+gapped and behind epochs, after a core reset and after a lost answer to a
+poll, and exits at its end with the status of the first such event. Every
+other error ends the program. In the messages, A, B and E are epoch numbers,
+T is a time-out in seconds, and the text in parentheses gives the reason.
 
 ======  ===========================  ========================================
 Status  Error                        Message
 ======  ===========================  ========================================
 0       none
-2       usage or configuration file  the option or the file line
-3       no device                    no FT232H 0403:6014 found
-4       wrong ID                     device ID 0x... is not 0x7E1A000V
-5       lost answer                  no WRITE_ACK (or READ_DATA) for 0x...
-                                     within T s
-6       MDIO busy stuck              MDIO busy did not fall within 2 ms
-7       write ignored                register 0x... reads 0x... after a
-                                     write of 0x... (read-only or out of
-                                     range)
-8       link closed                  the link closed
-9       incomplete epoch             epoch E incomplete (flags bit 0)
-10      epoch gap                    epochs A to B missing
-11      core reset seen              core reset seen, configuration
-                                     rewritten
-12      host behind                  host behind in epoch E
-13      cut epoch                    epoch E cut (reason)
+2       usage or configuration file  the option, or ``FILE: REASON``
+3       no device                    ``no FT232H 0403:6014 found (REASON)``,
+                                     see section 9 for the other forms
+4       wrong ID                     ``device ID 0x... is not 0x7E1A0000 or
+                                     0x7E1A0001``, or ``device variant
+                                     changed from A to B``
+5       lost answer                  ``no WRITE_ACK for 0x... (NAME) within
+                                     T s``, the same with READ_DATA, or
+                                     ``answer ReadData for 0x... to a command
+                                     on 0x... (NAME)``. In a capture poll
+                                     ``, stream taken as cut`` is added
+6       MDIO busy stuck              ``MDIO busy did not fall within 2 ms``
+7       write ignored                ``register 0x... (NAME) reads 0x...
+                                     after a write of 0x... (read-only or out
+                                     of range, the write was ignored)``
+8       link closed                  ``the link closed (REASON)``
+9       incomplete epoch             ``epoch E incomplete (flags bit 0)``
+10      epoch gap                    ``epochs A to B missing``
+11      core reset seen              ``core reset seen, configuration written
+                                     again``
+12      host behind                  ``host behind in epoch E (clear-only
+                                     deadline)`` or ``host behind in epoch E
+                                     (EPOCH_END dropped)``
+13      cut epoch                    ``epoch E cut (REASON)``
+14      no readout                   ``no epoch readout within T s (is
+                                     CONTROL.readout_enable set?)``, T being
+                                     3 EPOCH_PERIOD
 ======  ===========================  ========================================
 
 =============================================================================
 8 Report
 =============================================================================
 
-Each epoch readout is written to ``OUT/<seq>_epoch<epoch>/``, where seq counts
-the readouts of the run from 0000, because the epoch numbers restart after a
-core reset. The files are listed in the next table. epochs.csv, hops.csv,
-trackers.csv and counters.csv hold the columns and rules of the Interface
-document, section 8, for the one epoch, with begin_byte and end_byte counted
-from the first byte after the first realignment and begin_ns and end_ns left
-empty. All CSV files have a header row, decimal integers and "\\n" line ends.
+Each readout with a file set is written to ``OUT/<seq>_epoch<epoch>/``, where
+seq counts the file sets of the run from 0000, because the epoch numbers
+restart after a core reset. The files are listed in the next table. epochs.csv,
+hops.csv, trackers.csv and counters.csv hold the columns and rules of the
+Interface document, section 8, for the one epoch. All CSV files have a header
+row, decimal integers and "\\n" line ends.
 
 ==============  =============================================================
 File            One row per
@@ -287,6 +412,29 @@ lost.csv        nonzero counter that means lost data
 summary.txt     text summary for a person
 ==============  =============================================================
 
+The columns of epochs.csv that the program alone defines are given in the
+next table.
+
+============  ================================================================
+Column        Value
+============  ================================================================
+begin_byte    readout byte offset of the EPOCH_BEGIN type byte
+end_byte      readout byte offset of the EPOCH_END type byte
+begin_ns      device time in ns at which the read that delivered the
+              EPOCH_BEGIN type byte returned
+end_ns        the same for EPOCH_END
+errors        empty in every file set written
+============  ================================================================
+
+A readout byte offset counts every byte received since the end of the first
+realignment, less the READ_DATA and WRITE_ACK records taken by the parser and
+the READ_DATA of ID that ends each later realignment. Bytes dropped while
+realigning count as readout bytes. Without a cut, the offsets are therefore
+those of the device's readout stream, whatever the number of polls, and equal
+the offsets of a replayed stream file. The device times are those of the
+transport (section 1), so they bound the time at which the byte left the
+device from above by at most one read.
+
 The device keeps no switch IDs (Specification section 2.2), so a hop is named
 by its flow key and hop index, and a link by its flow key and hop indices h -
 1 and h. The values of latency.csv are defined as follows.
@@ -297,7 +445,7 @@ by its flow key and hop index, and a link by its flow key and hop indices h -
   bin that holds sample k = ceil(p N), counted from 1 at the smallest delay.
   The row gives the From and Below edges of that bin (Specification section
   3.3), with Below empty for bin 13. The bins bound the percentile and do not
-  give it. All fields are empty when N = 0.
+  give it. The edges are empty when N = 0.
 * A maximum is the lower bound m << e of its code (Specification section
   3.4). The queue maximum of hop 0 is in the maxima word of its link bank.
 
@@ -328,19 +476,50 @@ epoch_incomplete   readouts cut short
 =============================================================================
 
 The program needs the Debian packages ``python3`` and, for the FT232H,
-``python3-ftdi1``. A user who is not root needs a udev rule such as the
-following in ``/etc/udev/rules.d/60-tsa.rules``, and the ftdi_sio driver
-must not hold the device (libftdi1 detaches it when it opens the device).
+``python3-ftdi1`` (libftdi1 1.5). The FT232H's EEPROM must hold the channel
+type "245 FIFO", which is set once with ``ftdi_eeprom`` or the vendor's
+utility. A user who is not root needs a udev rule such as the following in
+``/etc/udev/rules.d/60-tsa.rules``, and must be in the group it names. The
+ftdi_sio driver may be loaded, because libftdi1 detaches it when it opens the
+device.
 
 ::
 
    SUBSYSTEM=="usb", ATTR{idVendor}=="0403", ATTR{idProduct}=="6014", MODE="0660", GROUP="plugdev"
 
-With the device absent, the program prints ``tsa: no FT232H 0403:6014
-found`` and exits with status 3. With ``ftdi1`` missing it names the
-package and exits with status 3.
+The first FT232H with VID 0x0403 and PID 0x6014 is opened, or the one whose
+serial number is given by ``--serial``. The forms of the "no device" message
+(status 3) are given in the next table, REASON being libftdi1's error string.
 
-The FT232H transport has not been run against a device here. Its calls that
-set the mode, latency timer and transfer sizes are run against a stand-in of
-the library. The sustained 5.51 MB/s, the EEPROM channel type, the udev rule
-and the behaviour of libftdi1 on a real bus are not tested.
+===========================  ==================================================
+Case                         Message
+===========================  ==================================================
+no device on the bus         ``no FT232H 0403:6014 found (device not found)``
+no device with the serial    ``no FT232H 0403:6014 with serial S found
+                             (device not found)``
+no permission (status -4)    ``FT232H 0403:6014 found but not opened, check
+                             the udev rule (REASON)``
+held elsewhere (status -5)   ``FT232H 0403:6014 found but not claimed, another
+                             program holds it (REASON)``
+other open status            ``FT232H 0403:6014 not opened (libftdi1 status
+                             N) (REASON)``
+module ftdi1 missing         ``no FT232H support, the Python module ftdi1 is
+                             missing (Debian package python3-ftdi1)``
+no testbench socket          ``no testbench at PATH (REASON)``
+===========================  ==================================================
+
+``host/tsa_host/ftdi_standin.py`` holds ``StandIn``, a stand-in of the module
+``ftdi1`` with the calls of the FT232H transport. It logs every call with its
+arguments in ``calls``, keeps the bit mode, latency timer, chunk sizes, flow
+control and purge of each context, returns the status given in ``fail`` for
+a call name, and fails ``usb_open_desc`` with -3 when ``present`` is false or
+the serial differs. Data moves only in bit mode 0x40, and a replay transport
+(``device``) behind it answers the commands. ``cli.main(argv, library)`` runs
+the program with it in place of ``ftdi1``, for example
+``main(["info"], library=StandIn())``.
+
+The FT232H transport has not been run against a device here. The order and
+values of its calls, the status checks, the messages of a failed open and the
+wrong-ID path are run against the stand-in only. The real libftdi1 on a bus,
+the EEPROM channel type, the udev rule, the ftdi_sio detach and the sustained
+5.51 MB/s through a real FT232H are not tested.

@@ -20,8 +20,8 @@ IDLE_SLEEP = 0.0002
 # usb_open_desc status and the reason given for it
 OPEN_ERRORS = {
     -3: "no FT232H 0403:6014 found",
-    -4: "FT232H 0403:6014 found but not opened (check the udev rule)",
-    -5: "FT232H 0403:6014 found but not claimed (held by another program)",
+    -4: "FT232H 0403:6014 found but not opened, check the udev rule",
+    -5: "FT232H 0403:6014 found but not claimed, another program holds it",
 }
 
 
@@ -30,7 +30,7 @@ def load_library():
         import ftdi1
     except ImportError:
         raise DeviceNotFound("no FT232H support, the Python module ftdi1 is missing "
-                             "(install the Debian package python3-ftdi1)") from None
+                             "(Debian package python3-ftdi1)") from None
     return ftdi1
 
 
