@@ -140,8 +140,11 @@ class Assembler:
         self.finish = finish
         self.begin = begin
         self.current = None
+        self.closed = False
 
     def record(self, position, kind, body, time):
+        if self.closed:
+            return
         epoch = self.current
 
         # BANKS in order, the bulk of a readout
@@ -290,6 +293,8 @@ class Capture:
 
     def finish(self, epoch, status, reason):
         self.ended += 1
+        if self.epochs is not None and self.ended >= self.epochs:
+            self.device.sink.closed = True
         if status == CUT:
             self.event(CUT, f"epoch {epoch.epoch} cut ({reason})")
         elif status == BEHIND:
@@ -396,6 +401,7 @@ class Capture:
                     self.check()
                     next_poll = device.now() + interval
                 if device.now() - waited_from > limit:
+                    device.sink.cut(f"no record within {limit:.3g} s")
                     raise HostError(f"no epoch readout within {limit:.3g} s (is CONTROL.readout_enable set?)",
                                     NO_READOUT)
         except (KeyboardInterrupt, EndOfStream):

@@ -9,6 +9,7 @@ from pathlib import Path
 from . import registers as reg
 from .capture import Capture, Config
 from .device import LINK_CLOSED, NO_DEVICE, USAGE, Device, HostError
+from .records import StreamError
 from .transport import DeviceNotFound, EndOfStream, LinkClosed
 
 
@@ -65,7 +66,10 @@ def open_transport(args, library=None):
             stream = Path(args.replay).read_bytes()
         except OSError as error:
             raise HostError(f"{args.replay}: {error.strerror}", USAGE) from None
-        return ReplayTransport(stream, args.rate, args.variant)
+        try:
+            return ReplayTransport(stream, args.rate, args.variant)
+        except StreamError as error:
+            raise HostError(f"{args.replay}: {error}", USAGE) from None
     from .ftdi import FtdiTransport
     return FtdiTransport(library=library, serial=args.serial)
 

@@ -6,7 +6,7 @@ import struct
 from collections import deque
 
 from . import registers as reg
-from .records import READ_DATA, WRITE_ACK, Parser, ReadData, StreamError, read_data, write_ack
+from .records import READ_DATA, WRITE_ACK, Parser, ReadData, read_data, write_ack
 from .transport import LinkClosed
 
 USAGE = 2
@@ -76,11 +76,9 @@ class Device:
         if self.parser is None:
             return
         self.parser.feed(data)
-        try:
-            records = self.parser.records()
-        except StreamError as error:
-            records = []
-            self.lost_step = str(error)
+        records, error = self.parser.records()
+        if error is not None:
+            self.lost_step = error
         sink = self.sink
         time = self.read_time
         for position, kind, body in records:
@@ -102,9 +100,7 @@ class Device:
         while 0 <= index <= len(raw) - 7:
             parser = Parser()
             parser.feed(bytes(raw[index:]))
-            try:
-                parser.records()
-            except StreamError:
+            if parser.records()[1] is not None:
                 index = raw.find(ID_HEAD, index + 1)
                 continue
             return read_data(raw[index + 1:index + 7]).data

@@ -100,7 +100,8 @@ class Parser:
         return len(self.buffer)
 
     def records(self):
-        """(position, type, body) of every whole record buffered so far."""
+        """(position, type, body) of every whole record buffered so far, and
+        the error that stopped the parse, or None."""
         buffer = self.buffer
         size = len(buffer)
         position = self.position
@@ -108,6 +109,7 @@ class Parser:
         out = []
         append = out.append
         start = 0
+        error = None
         try:
             while start < size:
                 kind = buffer[start]
@@ -123,12 +125,11 @@ class Parser:
                 if kind >= EPOCH_BEGIN:
                     position += length
                 start = end
-        except StreamError as error:
-            raise StreamError(f"{error} at readout byte {position}") from None
-        finally:
-            self.buffer = buffer[start:]
-            self.position = position
-        return out
+        except StreamError as problem:
+            error = f"{problem} at readout byte {position}"
+        self.buffer = buffer[start:]
+        self.position = position
+        return out, error
 
 
 # ============================================================================
