@@ -35,8 +35,9 @@ lint:
 test-model:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/model
 
+# Ten full-size epochs through the program at 6 MB/s, against the model.
 replay:
-	$(PYTHON) tools/replay.py --epochs 10 --flows 4096 --out build/replay
+	host/check_replay.sh . build/replay 10 4096 6e6
 
 test-tb:
 	$(PYTHON) tb/run.py --variant both --jobs $(JOBS) --misses tests/known_misses.txt

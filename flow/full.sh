@@ -69,6 +69,7 @@ step long_flows python3 tb/run.py --variant both --jobs 8 --wall-timeout 20000 -
     step netlist nice -n 19 python3 tb/run.py --variant both --netlist
     step icarus nice -n 19 python3 tb/run.py --variant both --icarus
     step model nice -n 19 env MODEL_TIME_LIMIT=900 make model
+    step replay make replay
 ) &
 
 wait
