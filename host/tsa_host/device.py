@@ -6,7 +6,7 @@ import struct
 from collections import deque
 
 from . import registers as reg
-from .records import READ_DATA, WRITE_ACK, Parser, ReadData, read_data, write_ack
+from .records import READ_DATA, WRITE_ACK, Parser, ReadData, WriteAck, read_data, write_ack
 from .transport import LinkClosed
 
 USAGE = 2

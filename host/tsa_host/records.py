@@ -15,14 +15,12 @@ TRACKER = 0xB3
 COUNTERS = 0xB4
 EPOCH_END = 0xBF
 
-ANSWERS = (READ_DATA, WRITE_ACK)
 FIXED = {READ_DATA: 7, WRITE_ACK: 3, EPOCH_BEGIN: 8, KEY: 16, BANKS: 164, EPOCH_END: 6}
 NAMES = {READ_DATA: "READ_DATA", WRITE_ACK: "WRITE_ACK", EPOCH_BEGIN: "EPOCH_BEGIN", KEY: "KEY",
          BANKS: "BANKS", TRACKER: "TRACKER", COUNTERS: "COUNTERS", EPOCH_END: "EPOCH_END"}
 
 WORDS = 32
 BANKS_BODY = 163
-INCOMPLETE = 0x01
 
 ReadData = namedtuple("ReadData", "addr data")
 WriteAck = namedtuple("WriteAck", "addr")
@@ -159,13 +157,6 @@ def bank_words(block, count):
 # ============================================================================
 
 BINS = 14
-MAXIMA_WORD = 14
-
-
-def max_ns(code):
-    if code < (1 << 14):
-        return code
-    return (code & 0x3FFF) << (code >> 14)
 
 
 def split_entry(entry):

@@ -99,12 +99,9 @@ The FT232H must hold the channel type "245 FIFO" in its EEPROM, set once with `f
 
 Connect the appliance's USB port and load an image. The program opens the first FT232H it finds, or the one named by `--serial S`. Without one it prints `tsa: no FT232H 0403:6014 found (device not found)` and exits with status 3. The exit statuses and messages are listed in `doc/host.rst`, section 7.
 
-Read the device information first. `info` prints ID and variant, STATUS, the configuration registers, EPOCH_NUMBER, the enabled group rules and the 144 counters:
+Read the device information first. `info` prints ID and variant, STATUS, the configuration registers, EPOCH_NUMBER, the enabled group rules and the 144 counters. The program runs on `/usr/bin/python3`, named in its first line:
 
-    $ python3 host/tsa.py info
-    ID            0x7E1A0000  variant A
-    STATUS        0x00000001  init_done 1  tag 0  readout_busy 0  ports_up 0x00
-    ...
+    $ host/tsa.py info
 
 The destination groups of the trackers and the epoch settings are written from a TOML file. Every key is optional, and each register written is read back:
 
@@ -122,23 +119,27 @@ The destination groups of the trackers and the epoch settings are written from a
     prefix = "10.83.0.0"
     mask   = "255.255.0.0"
 
-    $ python3 host/tsa.py config groups.toml
+    $ host/tsa.py config groups.toml
     5 registers written and read back on variant A
 
 A capture writes one file set per epoch under `OUT/<seq>_epoch<epoch>/`. With `--config` the file is written first and again after every core reset that the program sees. `--epochs N` stops after N readouts, and Ctrl-C stops an open-ended capture:
 
-    $ python3 host/tsa.py capture --config groups.toml --out build/capture --epochs 10
+    $ host/tsa.py capture --config groups.toml --out build/capture --epochs 10
 
 Each file set holds `latency.csv` (median, 99th percentile bin and maximum of every flow and hop), `queue_rank.csv` and `link_rank.csv` (the hops and links ranked by queue and link delay), `trackers.csv` (the 64 largest end-to-end latencies of each group, sorted), `lost.csv` (counters that mean lost data), the decoded records in `epochs.csv`, `hops.csv` and `counters.csv`, and `summary.txt`. The device keeps no switch IDs, so a hop is named by its flow key and hop index. The percentiles are bin ranges, because the histograms bound them and do not give them. `report` prints the summaries:
 
-    $ python3 host/tsa.py report build/capture
+    $ host/tsa.py report build/capture
 
 An epoch that the device flagged incomplete, or that the host read too slowly, still gets a file set marked incomplete, and the capture exits with status 9 or 12. An epoch cut by a reset gets none, and the capture exits with status 13 (`doc/host.rst`, section 6). `reg ADDR [VALUE]` reads or writes one register, and `phy read PHY REG` and `phy write PHY REG VALUE` reach the PHYs through MDIO.
 
-Every command can be tried without a device on a readout stream encoded by the model, served at 6 MB/s by the replay transport. The option goes before the command:
+Every command can be tried without a device on a readout stream encoded by the model, served at 6 MB/s by the replay transport, which answers register commands between the records. The option goes before the command:
 
     $ python3 tools/replay.py --epochs 3 --flows 20 --order trackers-first --out build/try
-    $ python3 host/tsa.py --replay build/try/stream.bin capture --config groups.toml --out build/capture
+    $ host/tsa.py --replay build/try/stream.bin info
+    ID            0x7E1A0000  variant A
+    STATUS        0x00000000  init_done 0  tag 0  readout_busy 0  ports_up 0x00
+    ...
+    $ host/tsa.py --replay build/try/stream.bin capture --config groups.toml --out build/capture
 
 `make replay` runs ten epochs of 4,096 flows this way and compares every file with the model's.
 
