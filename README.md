@@ -120,7 +120,7 @@ The destination groups of the trackers and the epoch settings are written from a
     mask   = "255.255.0.0"
 
     $ host/tsa.py config groups.toml
-    5 registers written and read back on variant A
+    6 registers written and read back on variant A
 
 A capture writes one file set per epoch under `OUT/<seq>_epoch<epoch>/`. With `--config` the file is written first and again after every core reset that the program sees. `--epochs N` stops after N readouts, and Ctrl-C stops an open-ended capture:
 
