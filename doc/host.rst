@@ -128,17 +128,22 @@ The rate of the program was measured with the replay transport on ten
 encoded epochs of 4,096 flows (seed 1), at an unlimited rate (``--rate 1e9``)
 and at 6 MB/s. The backlog is the number of bytes that the replay had made
 available but the program had not yet read, the bytes that the FT232H and
-the bridge would have to hold. The results are given in the next table
-(run record "Host Program Runs", section 1).
+the bridge would have to hold. The results are given in the next table, and
+the commands in the run record "Host Program Runs", section 1.
 
 ==========================  ===============  ===============  ===============
-Measure                     Program of       Program of       Limit
-                            3e0998e          this document
+Measure                     3e0998e          602511a          Limit
 ==========================  ===============  ===============  ===============
-sustained rate              2.07 MB/s        12.7 MB/s        5.51 MB/s
-backlog peak at 6 MB/s      grows to the     134,885 bytes    600,000 bytes
-                            whole stream     (22.5 ms)        (0.1 s)
+sustained rate              2.07 MB/s        10.1 MB/s        5.51 MB/s
+rate without writers                         5.78 MB/s
+backlog peak at 6 MB/s      grows without    135,262 bytes    600,000 bytes
+                            bound            (22.5 ms)        (0.1 s)
 ==========================  ===============  ===============  ===============
+
+The program of 3e0998e read the TRACKER records last and wrote its files in
+its own process. The rates were measured with a load average of 6 to 8 from
+other work on the machine, and the rate without writers is the lower of two
+runs, so ``--writers 0`` leaves no margin.
 
 ``make replay`` repeats the run at 6 MB/s and fails when the backlog peak
 passes 0.1 s of stream or any file differs from the model's.
