@@ -251,8 +251,20 @@ class Assembler:
 LABELS = {0: "whole", INCOMPLETE: "incomplete", BEHIND: "incomplete, host behind", CUT: "cut"}
 
 
+def start_writers(count):
+    """Processes that write the file sets.
+
+    They are forked before the transport is opened, so that they hold no copy
+    of its socket or USB handle and no library thread, and they are started
+    at once, so that their start-up does not hold up the stream."""
+    pool = ProcessPoolExecutor(count, mp_context=multiprocessing.get_context("fork"))
+    for job in [pool.submit(time.sleep, 0.01) for _ in range(count)]:
+        job.result()
+    return pool
+
+
 class Capture:
-    def __init__(self, device, out, config=None, epochs=None, poll=True, verbose=False, writers=2):
+    def __init__(self, device, out, config=None, epochs=None, poll=True, verbose=False, writers=2, pool=None):
         self.device = device
         self.out = Path(out)
         self.config = config or Config()
@@ -260,7 +272,7 @@ class Capture:
         self.poll = poll
         self.verbose = verbose
         self.writers = writers
-        self.pool = None
+        self.pool = pool
         self.pending = []
         self.sequence = 0
         self.ended = 0
@@ -347,20 +359,16 @@ class Capture:
             reset = True
         self.last_number = number
         if reset:
-            self.recover("core reset seen")
             self.event(CORE_RESET, "core reset seen, configuration written again")
+            self.recover("core reset seen")
 
     # ------------------------------------------------------------------------
     # Main loop
     # ------------------------------------------------------------------------
 
     def start(self):
-        """Start the writer processes ahead of the first read, so that their
-        start-up does not hold up the stream."""
         if self.writers and self.pool is None:
-            self.pool = ProcessPoolExecutor(self.writers, mp_context=multiprocessing.get_context("forkserver"))
-            for job in [self.pool.submit(time.sleep, 0.05) for _ in range(self.writers)]:
-                job.result()
+            self.pool = start_writers(self.writers)
 
     def stop(self):
         if self.pool is not None:

@@ -7,7 +7,7 @@ import sys
 from pathlib import Path
 
 from . import registers as reg
-from .capture import Capture, Config
+from .capture import Capture, Config, start_writers
 from .device import LINK_CLOSED, NO_DEVICE, USAGE, Device, HostError
 from .records import StreamError
 from .transport import DeviceNotFound, EndOfStream, LinkClosed
@@ -124,14 +124,23 @@ def run(args, library=None):
     if args.command == "config" or getattr(args, "config", None):
         config = Config.load(args.file if args.command == "config" else args.config)
 
-    if args.command == "capture" and args.writers < 0:
-        raise HostError("--writers must be 0 or more", USAGE)
-    device = Device(open_transport(args, library), timeout=args.timeout)
+    pool = None
+    if args.command == "capture":
+        if args.writers < 0:
+            raise HostError("--writers must be 0 or more", USAGE)
+        if args.writers:
+            pool = start_writers(args.writers)
+    try:
+        device = Device(open_transport(args, library), timeout=args.timeout)
+    except BaseException:
+        if pool is not None:
+            pool.shutdown()
+        raise
     capture = None
     try:
         if args.command == "capture":
-            capture = Capture(device, args.out, config, args.epochs, not args.no_poll, args.verbose, args.writers)
-            capture.start()
+            capture = Capture(device, args.out, config, args.epochs, not args.no_poll, args.verbose, args.writers,
+                              pool)
         raw = open(args.raw, "wb") if getattr(args, "raw", None) else None
         device.raw = raw
         variant = device.realign()
