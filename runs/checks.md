@@ -56,6 +56,6 @@ Every check that the project runs was given a bad input once and seen to fail. T
 | `python3 -m model.check`, bank split after reordered keys | a run of vlan_mixed from an earlier generator (f64ac3e) whose first flows start together, where the device took indices 2 and 3 in the other order; the checker of 1bf9853 | old checker: "FAIL read 0x018B at 1066044.0: 3321, expected 3308..3308", 494 passed, 3 failed; the checker of this change passes the same run folder, 496 passed, 0 failed |
 | `tests/model/test_report.py` (model of the capture report) | percentile sample floor(pN) instead of ceil(pN); a Below edge on bin 13; tied flows ranked descending; a link side on hop 0; every nonzero counter listed as lost; packets clipped at 2^36 - 1; the hop 0 maximum taken from the queue bank in `hop_stats` | each planted by hand in a copy of `model/report.py` or `model/reference.py`, each gave 1 or 2 failed of 9 (for example "FAILED test_percentile_takes_sample_ceil_p_n", "FAILED test_hop_0_maxima_come_from_the_link_bank") |
 | `tools/replay.py` (expected files of the full-size replay) | the TRACKER-first readout order fed to the decoder of `model/reference.py`, which still expects KEY and BANKS first | exit 1: "replay: epoch 0: KeyRecord after a later record type", "the model decoded 1 epochs, 1 with errors"; `--order banks-first` gives exit 0 |
-| `host/check_replay.sh` (`make replay`) | the TRACKER-first stream with the model decoder of main; a copy of the program that takes the queue bank from the hop alone; the program replayed at 30 MB/s; a copy that takes sample floor(N / 2) for the median | "KeyRecord after a later record type", make stopped with Error 1; exit 1: "FAIL 0001_epoch1/latency.csv: differs from the model", 12 failures; exit 1: "backlog peak 14944293 bytes above the bound of 3000000 (0.1 s of stream)"; the median fault was not caught on 3 epochs of 20 flows (`runs/host.md`, section 3) |
+| `host/check_replay.sh` (`make replay`) | the TRACKER-first stream with the model decoder of main; a copy of the program that takes the queue bank from the hop alone; the program replayed at 30 MB/s; a copy that takes sample floor(N / 2) for the median | "KeyRecord after a later record type", make stopped with Error 1; exit 1: "FAIL 0001_epoch1/latency.csv: differs from the model", 12 failures; exit 1: "backlog peak 9579921 bytes above the bound of 3000000 (0.1 s of stream)"; the median fault was not caught on 3 epochs of 20 flows (`runs/host.md`, section 3) |
 
 The `tools/stage.py` row was run by hand: `python3 tools/stage.py --name x --inputs nothing/*.sv -- true`.

@@ -4,9 +4,9 @@
 
 The first program (3e0998e) decoded every record into tuples of integers, built one dictionary per CSV row and wrote the rows through `csv.DictWriter`. A profile of two epochs of 4,096 flows (`python3 -m cProfile -s cumtime host/tsa.py --replay ... --rate 1e9 capture`) spent 4.0 of 9.1 s in `writerows` and its row generator, 2.5 s building the rows and 1.7 s decoding records. The reading stopped while a file set was written, so the whole write time of an epoch fell on the stream.
 
-The program of 602511a frames the records in one pass over the buffer and keeps each BANKS body as bytes, with its order and 36-bit checks made on the raw fields. At EPOCH_END it hands the epoch to one of two writer processes (`--writers`, forkserver start). A writer turns the 40-bit words of all 32,768 BANKS records into integers with strided copies and one `array` conversion, finds the percentile bins by bisection of the running sums, and writes each row as one joined string. The reading stops only to hand an epoch over, and for the oldest file set when more than four are waiting.
+The program of ffb84e5 frames the records in one pass over the buffer and keeps each BANKS body as bytes, with its order and 36-bit checks made on the raw fields. At EPOCH_END it hands the epoch to one of two writer processes (`--writers`), forked before the transport is opened. A writer turns the 40-bit words of all 32,768 BANKS records into integers with strided copies and one `array` conversion, finds the percentile bins by bisection of the running sums, and writes each row as one joined string. The reading stops only to hand an epoch over, and for the oldest file set when more than four are waiting.
 
-The runs used ten epochs of 4,096 flows encoded by `tools/replay.py --epochs 10 --flows 4096 --seed 1 --order trackers-first` (54,493,450 bytes), on the 15-core machine with a load average of 6 to 8 from other work. The rate is the stream size over the wall time of the whole program, the start of its writers and the last file set included. The backlog is the number of bytes the replay had made available and the program had not yet read.
+The runs used ten epochs of 4,096 flows encoded by `tools/replay.py --epochs 10 --flows 4096 --seed 1 --order trackers-first` (54,493,450 bytes), on the 15-core machine with a load average of 6 to 7.5 from other work. The rate is the stream size over the wall time of the whole program, the start of its writers and the last file set included. The backlog is the number of bytes the replay had made available and the program had not yet read.
 
     host/tsa.py --replay build/replay_10x4096/replay/stream.bin --rate 1e9 capture --out /tmp/rate_w2 --writers 2
     host/tsa.py --replay build/replay_10x4096/replay/stream.bin --rate 6e6 capture --out /tmp/rate6 --verbose
@@ -17,15 +17,15 @@ The results are given in the next table.
 |---|---|---|
 | 3e0998e | `--rate 1e9`, order banks-first (that program's order) | 2.07 MB/s (26.3 s) |
 | 3e0998e | `--rate 6e6` | 26.6 s for a stream of 9.1 s, so the backlog grew without bound |
-| 602511a | `--rate 1e9 --writers 2`, two runs | 10.13 and 10.48 MB/s (5.38 and 5.20 s) |
-| 602511a | `--rate 1e9 --writers 0`, two runs | 5.78 and 7.05 MB/s (9.43 and 7.72 s) |
-| 602511a | `--rate 6e6` | backlog peak 135,262 bytes (22.5 ms), 10 epochs whole |
+| ffb84e5 | `--rate 1e9 --writers 2`, two runs | 16.35 and 15.44 MB/s (3.33 and 3.53 s) |
+| ffb84e5 | `--rate 1e9 --writers 0`, two runs | 8.38 and 7.70 MB/s (6.50 and 7.08 s) |
+| ffb84e5 | `--rate 6e6` | backlog peak 54,948 bytes (9.2 ms), 10 epochs whole |
 
-An earlier run at a5cc79f, with the same reading and writing code at a lower load, gave 12.70 MB/s with two writers and 8.21 MB/s with none. The limit is 5.51 MB/s (Host Program document, section 3), so the program meets it with writers, by about 1.8 times at this load, and without writers only by a small margin that depends on the load. With `--verbose` at 6 MB/s each epoch took 898 to 908 ms of device time from EPOCH_BEGIN to EPOCH_END, which is the stream's own 908 ms. Lines from the 6 MB/s run:
+Runs of the same reading and writing code with the writers started by forkserver after the transport was open (602511a) gave 10.13 and 10.48 MB/s with two writers, 5.78 and 7.05 MB/s with none, and a backlog peak of 135,262 bytes at 6 MB/s. The limit is 5.51 MB/s (Host Program document, section 3), so the program meets it with writers by about 2.8 times, and without writers by 1.05 to 1.5 times, depending on the load. With `--verbose` at 6 MB/s each epoch took 905 ms of device time from EPOCH_BEGIN to EPOCH_END, which is the stream's own 908 ms. Lines from the 6 MB/s run:
 
-    epoch 9: whole, 32768 BANKS records, 898.1 ms from begin to end
+    epoch 9: whole, 32768 BANKS records, 905.2 ms from begin to end
     10 file sets written to /tmp/rate6 (10 readouts ended)
-    replay: 54493450 of 54493450 bytes served in 9.95 s at 6e+06 B/s, backlog peak 135262 bytes (22.5 ms)
+    replay: 54493450 of 54493450 bytes served in 9.64 s at 6e+06 B/s, backlog peak 54948 bytes (9.2 ms)
 
 The FT232H itself, its libusb transfers and a real disk under other load were not part of these runs.
 
@@ -33,13 +33,13 @@ The FT232H itself, its libusb transfers and a real disk under other load were no
 
 `host/check_replay.sh TREE OUT EPOCHS FLOWS RATE` encodes a stream with TREE's `tools/replay.py` (TRACKER first), runs the program on it at RATE with `--raw`, strips the answers to the program's commands from the received bytes with the model's decoder, checks that the rest equals the stream, and compares every file of the program with the file set of `model/report.py` for those bytes. In epochs.csv the device times are left out of the comparison, because the model has none, and checked to be filled and in order. It fails when the backlog peak exceeds 0.1 s of stream. `make replay` runs it on ten epochs of 4,096 flows at 6 MB/s.
 
-The model decoder on main still expects KEY and BANKS ahead of TRACKER, so with TREE at main `tools/replay.py` exits 1 and so does `make replay` (section 3). The runs below used a scratch copy of `model/` and `tools/` of 602511a whose `assemble` order table alone was changed to TRACKER first. That copy is not committed, and these runs must be repeated with the model that takes the new order.
+The model decoder on main still expects KEY and BANKS ahead of TRACKER, so with TREE at main `tools/replay.py` exits 1 and so does `make replay` (section 3). The runs below, at ffb84e5, used a scratch copy of `model/` and `tools/` of main whose `assemble` order table alone was changed to TRACKER first. That copy is not committed, and these runs must be repeated with the model that takes the new order.
 
 | Command | Result |
 |---|---|
 | `host/check_replay.sh /tmp/modeltree build/chk_3x20 3 20` | every file matches the model |
-| `host/check_replay.sh /tmp/modeltree build/chk_3x4096 3 4096` | every file matches the model, backlog peak 115,846 bytes |
-| `host/check_replay.sh /tmp/modeltree build/chk_10x4096 10 4096 6e6` | every file matches the model, backlog peak 150,494 bytes (25.1 ms) |
+| `host/check_replay.sh /tmp/modeltree build/chk_3x4096 3 4096` | every file matches the model, backlog peak 54,241 bytes |
+| `host/check_replay.sh /tmp/modeltree build/chk_10x4096 10 4096 6e6` | every file matches the model, backlog peak 77,015 bytes (12.8 ms) |
 | `PATH=/usr/local/bin:/usr/bin:/bin python3 -m pytest -q -p no:cacheprovider tests/model` | 870 passed |
 
 The readouts that are not whole were run by hand with streams built from the model's records and the replay transport, and with a scripted transport for cuts inside records. Each gave the status and file sets of the table in the Host Program document, section 6: flags bit 0 (9, file set), flags bit 0 without COUNTERS (12, file set), a dropped EPOCH_END (12, none), a BANKS record left out (13, none), a wrong EPOCH_END number (13, none), TRACKER behind KEY (13, none), a stream ending inside an epoch (13), a gap in the epoch numbers (10), numbers that restart (11), a core reset inside a BANKS record (lost poll answer, 13), a usb reset inside a BANKS and a TRACKER record (unknown type byte, 13), a wrong ID (4) and no readout (14). The incomplete file sets matched the model's. These runs are not committed as tests, because the tests of the program are written from its document separately.
@@ -52,7 +52,7 @@ The check was seen to fail as given in the next table.
 |---|---|
 | `make replay` at 5eef4ad, with main's model decoder | exit 2: "replay: epoch 0: KeyRecord after a later record type", "the model decoded 10 epochs, 10 with errors", make stopped with Error 1 |
 | a copy of the program that takes the queue bank from the hop alone, 3 epochs of 20 flows | exit 1: "check_replay: FAIL 0001_epoch1/latency.csv: differs from the model", 12 failures |
-| the program at 30 MB/s (`... 10 4096 3e7`) | exit 1: "backlog peak 14944293 bytes above the bound of 3000000 (0.1 s of stream)" |
+| the program of ffb84e5 at 30 MB/s (`... 10 4096 3e7`) | exit 1: "backlog peak 9579921 bytes above the bound of 3000000 (0.1 s of stream)" |
 | a copy of the program that takes sample floor(N / 2) for the median, 3 epochs of 20 flows | not caught: every file matched |
 
 The last fault went through because the encoded words are random over 1 to 19 bits, so a running sum seldom lands exactly on N / 2 at a bin edge. The percentile rule is covered by the model's own tests of `tests/model/test_report.py`, and the replay stream does not cover it.
