@@ -32,10 +32,17 @@ replay      ``--replay FILE``            wall time since the first read
 ==========  ===========================  ====================================
 
 The replay transport serves a recorded or encoded device-to-host stream that
-starts at a record boundary. Byte k of the stream becomes available at device
-time k / ``--rate``, and the answers to commands are sent at the next record
-boundary, so the program can be run without a device and its read budget
-measured. The simulated transport speaks the socket protocol of the
+starts and ends at a record boundary, and refuses another with a usage error.
+Byte k of the stream becomes available at device time k / ``--rate``, and the
+answers to commands are sent at the next record boundary, so the program can
+be run without a device and its read budget measured. Its registers start at
+their reset values with ID 0x7E1A000V (``--variant V``). A write below
+address 0x0100 is kept, except to ID, STATUS and EPOCH_NUMBER, and
+EPOCH_NUMBER reads one above the epoch of the last EPOCH_BEGIN served. When
+the stream and the answers are used up, a capture stops as if stopped by the
+user, and any other command ends with "link closed". At close the transport
+prints on standard error the bytes served, the time and the backlog peak
+(section 3). The simulated transport speaks the socket protocol of the
 testbench's USB host model, given in the next table (all integers
 little-endian).
 
@@ -115,9 +122,11 @@ holds up the stream.
 
 The TRACKER records are sent right after EPOCH_BEGIN, ahead of the KEY and
 BANKS records. This costs 9,264 bytes, 1.7 ms at 5.51 MB/s, before the first
-BANKS record, and keeps the tracker lists whole at any host speed, because
-the clear-only deadline of Specification section 7.5 acts only from step 3
-on. A host that falls behind does not delay the swap. The deadline cuts the
+BANKS record. A host that reads too slowly then loses the last BANKS records
+and the COUNTERS record to the clear-only deadline of Specification section
+7.5, while the tracker lists are already through, so they no longer rest on
+the host's speed. A host that falls behind does not delay the swap.
+The deadline cuts the
 readout, and the epoch arrives with fewer than 8n BANKS records, no COUNTERS
 record and flags bit 0 set, or without EPOCH_END when the next readout
 started before the last record was taken. The program reports "host behind"
