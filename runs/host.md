@@ -59,7 +59,7 @@ The last fault went through because the encoded words are random over 1 to 19 bi
 
 ## 4 Operating Guide From a Clean Clone
 
-The commands of the README section "Operating the Appliance" were run in a clone of the branch at 11de6ce (`git clone --branch host /work/main /tmp/tsa_guide`) with the replay transport. The excerpts are:
+The commands of the README section "Operating the Appliance" were run in a clone of the branch at 11e097f (`git clone --branch host /work/main /tmp/tsa_guide`) with the replay transport. The excerpts are:
 
     $ python3 tools/replay.py --epochs 3 --flows 20 --order trackers-first --out build/try
     replay: the model decoded 3 epochs, 3 with errors           (exit 1, stream.bin written)
@@ -72,7 +72,7 @@ The commands of the README section "Operating the Appliance" were run in a clone
     6 registers written and read back on variant A
     $ host/tsa.py --replay build/try/stream.bin capture --config groups.toml --out build/capture --epochs 3
     3 file sets written to build/capture (3 readouts ended)
-    replay: 109251 of 109251 bytes served in 0.04 s at 6e+06 B/s, backlog peak 26856 bytes (4.5 ms)
+    replay: 109251 of 109251 bytes served in 0.04 s at 6e+06 B/s, backlog peak 2567 bytes (0.4 ms)
     $ host/tsa.py report build/capture
     == 0000_epoch0
     epoch 0 tag 0: whole, 20 flows, 160 hops, 16 tracker lists
@@ -80,8 +80,10 @@ The commands of the README section "Operating the Appliance" were run in a clone
     tsa: register 0x0002 (STATUS) reads 0x00000000 after a write of 0x00000005 (read-only or out of range, the write was ignored)
     $ host/tsa.py --replay build/try/stream.bin phy read 0 1
     PHY 0 register 1: 0x0000
+    $ host/tsa.py --replay build/try/stream.bin phy write 0 0 0x1140
+    PHY 0 register 0 written 0x1140
 
-The first clone, at 6785914, failed every write with a NameError (WriteAck not imported), which 11de6ce fixed. `tools/replay.py` exits 1 with `--order trackers-first` until the model takes that order, though it writes the stream first. The guide was not run against the simulated device or a real one.
+The first clone, at 6785914, failed every write with a NameError (WriteAck not imported), which 11de6ce fixed. The replay keeps no PHY, so the MDIO commands only show that the program completes the transaction. `tools/replay.py` exits 1 with `--order trackers-first` until the model takes that order, though it writes the stream first. The guide was not run against the simulated device or a real one.
 
 ## 5 Not Run
 
