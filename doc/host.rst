@@ -202,6 +202,12 @@ MDIO busy               2 ms, at least        MDIO busy stuck
 readout record          3 EPOCH_PERIOD        no readout
 ======================  ====================  ================================
 
+The no-readout time-out runs from the start of the capture, from the last
+readout record taken (also while an answer is awaited) and from the end of
+each recovery after a reset or a lost poll answer. The capture reads with a
+time-out of at most EPOCH_PERIOD / 4 and at least 1 us of device time, so
+that a lockstep testbench always moves on.
+
 =============================================================================
 5 Commands
 =============================================================================
@@ -411,7 +417,8 @@ seq counts the file sets of the run from 0000, because the epoch numbers
 restart after a core reset. The files are listed in the next table. epochs.csv,
 hops.csv, trackers.csv and counters.csv hold the columns and rules of the
 Interface document, section 8, for the one epoch. All CSV files have a header
-row, decimal integers and "\\n" line ends.
+row and "\\n" line ends. Integers are decimal, except the address column of
+counters.csv, which is hexadecimal (0x0100) as in the Interface document.
 
 ==============  =============================================================
 File            One row per

@@ -21,6 +21,7 @@ FLOWS = 4096
 HOPS = 8
 GROUPS = 16
 ENTRIES = 64
+MIN_WAIT = 1e-6
 
 
 # ============================================================================
@@ -281,6 +282,7 @@ class Capture:
         self.last_begin = None
         self.reset_seen = False
         self.restart = False
+        self.quiet_from = 0.0
         self.device.sink = Assembler(self.finish, self.begin)
 
     def event(self, status, message):
@@ -341,6 +343,7 @@ class Capture:
         self.device.realign(reason)
         self.config.apply(self.device)
         self.last_number = self.device.read(reg.EPOCH_NUMBER)
+        self.quiet_from = self.device.now()
 
     def check(self):
         """Poll EPOCH_NUMBER and one configured register for a core reset."""
@@ -392,22 +395,24 @@ class Capture:
         interval = period / 4
         limit = 3 * period
         next_poll = device.now() + interval
-        waited_from = device.now()
+        self.quiet_from = device.now()
         try:
             while self.epochs is None or self.ended < self.epochs:
-                seen = device.readout_records
-                device.pump(max(min(next_poll - device.now(), interval), 0.0))
+                # A lockstep testbench moves on only for a time-out above zero.
+                wait = interval
+                if self.poll:
+                    wait = min(max(next_poll - device.now(), MIN_WAIT), interval)
+                device.pump(wait)
                 if self.restart:
                     self.restart = False
                     self.config.apply(device)
                     self.event(CORE_RESET, "core reset seen, configuration written again")
                 if self.pending:
                     self.reap()
-                if device.readout_records != seen:
-                    waited_from = device.now()
                 if self.poll and device.now() >= next_poll:
                     self.check()
                     next_poll = device.now() + interval
+                waited_from = max(self.quiet_from, device.last_record or 0.0)
                 if device.now() - waited_from > limit:
                     device.sink.cut(f"no record within {limit:.3g} s")
                     raise HostError(f"no epoch readout within {limit:.3g} s (is CONTROL.readout_enable set?)",

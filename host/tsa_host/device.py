@@ -50,7 +50,7 @@ class Device:
         self.raw = None
         self.aligned = False
         self.read_time = 0.0
-        self.readout_records = 0
+        self.last_record = None
 
     # ------------------------------------------------------------------------
     # Stream
@@ -87,7 +87,7 @@ class Device:
             elif kind == WRITE_ACK:
                 self.responses.append(write_ack(body))
             else:
-                self.readout_records += 1
+                self.last_record = time
                 if sink is not None:
                     sink.record(position, kind, body, time)
         if self.lost_step is not None:

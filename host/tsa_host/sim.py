@@ -2,6 +2,7 @@
 # sim.py : transport to the testbench USB host model
 # ============================================================================
 
+import math
 import socket
 import struct
 
@@ -48,7 +49,7 @@ class SimTransport(Transport):
         self._send(b"W" + struct.pack("<I", len(data)) + bytes(data))
 
     def read(self, limit, timeout):
-        self._send(b"R" + struct.pack("<IQ", limit, max(int(timeout / PS), 0)))
+        self._send(b"R" + struct.pack("<IQ", limit, max(math.ceil(timeout / PS), 0)))
         kind = self._receive(1)
         if kind == b"E":
             self.now_ps = struct.unpack("<Q", self._receive(8))[0]
