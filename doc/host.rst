@@ -186,9 +186,12 @@ and handled the same way. The epoch numbers restart at 0 only a whole
 default epoch (1 s) after a core reset, so the polls see the reset well
 before the first epoch after it.
 
-Every answer is matched to its command by its address, and the commands of
-the program are answered in order. An answer with another address is a lost
-answer. The program has at most one command outstanding. Every time-out is
+The program has at most one command outstanding, and its answer is matched
+to it by kind (WRITE_ACK or READ_DATA) and address. An answer of another kind
+or address starts a new realignment, after which the command is sent again,
+as is a command whose answer a realignment has discarded (Interface document,
+section 3). The third such answer within one command, or no answer within
+the time-out, is a lost answer. Every time-out is
 counted in device time, so the program waits the same simulated time in a
 slow testbench as in a fast one. The time-outs are given in the next table.
 

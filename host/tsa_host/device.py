@@ -28,6 +28,7 @@ MDIO_TIMEOUT = 2e-3
 MDIO_BUSY = 1 << 31
 MDIO_READ = 1 << 26
 CHUNK = 65536
+MISMATCHES = 3
 ID_HEAD = bytes((READ_DATA, 0x00, 0x00))
 
 
@@ -157,25 +158,33 @@ class Device:
     # ------------------------------------------------------------------------
 
     def _answer(self, kind, addr, command):
+        """Wait for the answer to `command`, sending it again after each realignment."""
         generation = self.realignments
+        mismatches = 0
         deadline = self.now() + self.timeout
-        while not self.responses:
+        while True:
             if self.realignments != generation:
                 generation = self.realignments
                 self.transport.write(command)
                 deadline = self.now() + self.timeout
-            left = deadline - self.now()
-            if left <= 0 or not self.pump(left):
-                if self.responses:
-                    break
-                label = "READ_DATA" if kind is ReadData else "WRITE_ACK"
-                raise HostError(f"no {label} for 0x{addr:04X} ({reg.name(addr)}) within {self.timeout} s",
-                                LOST_ANSWER)
-        answer = self.responses.popleft()
-        if not isinstance(answer, kind) or answer.addr != addr:
-            raise HostError(f"answer {type(answer).__name__} for 0x{answer.addr:04X} to a command on "
-                            f"0x{addr:04X} ({reg.name(addr)})", LOST_ANSWER)
-        return answer
+            if not self.responses:
+                left = deadline - self.now()
+                if left <= 0 or not self.pump(left):
+                    if self.responses:
+                        continue
+                    label = "READ_DATA" if kind is ReadData else "WRITE_ACK"
+                    raise HostError(f"no {label} for 0x{addr:04X} ({reg.name(addr)}) within {self.timeout} s",
+                                    LOST_ANSWER)
+                continue
+            answer = self.responses.popleft()
+            if isinstance(answer, kind) and answer.addr == addr:
+                return answer
+            problem = (f"answer {type(answer).__name__} for 0x{answer.addr:04X} to a command on "
+                       f"0x{addr:04X} ({reg.name(addr)})")
+            mismatches += 1
+            if mismatches >= MISMATCHES:
+                raise HostError(problem, LOST_ANSWER)
+            self.realign(problem)
 
     def read(self, addr):
         command = struct.pack(">BH", 0x52, addr)
