@@ -170,21 +170,24 @@ which the bytes received decode as whole records. If there is one, its
 READ_DATA is decoded and the program ends with "wrong ID" and the value read.
 Otherwise it ends with "lost answer". A later realignment that finds the
 other variant also ends with "wrong ID". An epoch in progress when the
-program realigns is cut, and no file set is written for it. Records that
-arrive after a realignment and before the next EPOCH_BEGIN belong to no epoch
-and are skipped.
+program realigns stays open, without the records skipped while realigning,
+and is judged at its EPOCH_END (section 6). A usb reset sets flags bit 0 of
+that EPOCH_END (Interface document, section 7), so the epoch is accepted as
+incomplete. Records that arrive after a realignment and before the next
+EPOCH_BEGIN, with no epoch open, belong to no epoch and are skipped.
 
 During a capture the program reads EPOCH_NUMBER and one configured register
 every EPOCH_PERIOD / 4 of device time. The register is the first of
 EPOCH_PERIOD, FLOW_LIMIT, CLEAR_MARGIN and GROUP_ENABLE whose configured value
 differs from its reset value. A core reset is seen when that register reads
 its reset value, when EPOCH_NUMBER falls, or when an EPOCH_BEGIN carries a
-number no greater than the one before it. In each case the program realigns
-(except on an EPOCH_BEGIN, which is in step), writes the whole configuration
-again and reads it back. A lost answer to a poll is taken as a cut stream
-and handled the same way. The epoch numbers restart at 0 only a whole
-default epoch (1 s) after a core reset, so the polls see the reset well
-before the first epoch after it.
+number no greater than the one before it. In each case the program writes
+the whole configuration again and reads it back. A reset seen by a poll also
+cuts the epoch in progress, because the device abandons its readout, and the
+program realigns first. A lost answer to a poll is taken as a cut stream. The
+program realigns and polls again, and a second lost answer ends the program.
+The epoch numbers restart at 0 only a whole default epoch (1 s) after a core
+reset, so the polls see the reset well before the first epoch after it.
 
 The program has at most one command outstanding, and its answer is matched
 to it by kind (WRITE_ACK or READ_DATA) and address. An answer of another kind
@@ -297,7 +300,9 @@ is the following sequence, n being the flow_limit field of EPOCH_BEGIN
 Each readout ends in one of the ways of the next table. A readout whose
 records are in this order, with some left out, is said to keep the order. A
 record ahead of its place, a record twice, a field out of range, a
-different number in EPOCH_END or a flags bit other than bit 0 breaks it.
+different number in EPOCH_END or a flags bit other than bit 0 breaks it. A
+realignment does not end a readout, whose records skipped while realigning
+are then left out.
 
 =========================================  ======  ============  ============
 Readout                                    Status  Marked        File set
@@ -307,9 +312,10 @@ flags bit 0, keeps the order, COUNTERS     9       incomplete    written
 flags bit 0, keeps the order, no COUNTERS  12      incomplete,   written
                                                    host behind
 EPOCH_BEGIN follows before EPOCH_END       12      --            none
+the same after a realignment               13      --            none
 flags 0 with records left out              13      --            none
 breaks the order                           13      --            none
-a realignment before EPOCH_END             13      --            none
+a core reset seen by a poll                13      --            none
 the capture stops before EPOCH_END         13      --            none
 =========================================  ======  ============  ============
 
@@ -325,39 +331,42 @@ the next record that arrives whole.
 Cut falls                  Caught by
 =========================  ====================================================
 between two records,       no EPOCH_END. The poll within EPOCH_PERIOD / 4 sees
-core reset                 the reset value or a fall of EPOCH_NUMBER, and the
-                           program realigns. Without a watched register and at
-                           epoch 0 the next EPOCH_BEGIN arrives before
-                           EPOCH_END. Either way the epoch is cut.
+core reset                 the reset value or a fall of EPOCH_NUMBER and cuts
+                           the epoch. Without a watched register and at epoch
+                           0 the next EPOCH_BEGIN arrives before EPOCH_END.
+                           Either way the epoch is not whole.
 between two records,       the records left out and flags bit 0: incomplete,
 usb reset                  never whole
 inside EPOCH_BEGIN, KEY,   core reset: R waits for its missing bytes, and only
 BANKS, TRACKER or          answers follow, so R swallows the answer to the next
-COUNTERS                   poll, which is lost after 0.25 s, and the program
-                           realigns. usb reset: R is completed with the head
-                           of S and the parser goes on inside S. A BANKS, KEY
-                           or TRACKER record read from there must carry a type
-                           byte, then the flow, hop or group that is due, and
-                           words or a count in range, and the parser stays out
-                           of step until it lands on a record boundary. An
-                           unknown type byte makes the program realign (cut).
-                           Flags bit 0 is set in any case.
+COUNTERS                   poll, which is lost after 0.25 s. The program
+                           realigns, polls again and sees the reset. usb reset:
+                           R is completed with the head of S and the parser
+                           goes on inside S. A record read from there must
+                           carry a type byte and fields in range, and the
+                           parser stays out of step until it lands on a record
+                           boundary. An unknown type byte makes the program
+                           drop the record taken last, usually R, and
+                           realign. Flags bit 0 is set in any case, so the
+                           epoch is at best incomplete.
 inside EPOCH_END           core reset: as above. usb reset: the epoch lacks
                            EPOCH_END, and the next EPOCH_BEGIN or a
                            realignment ends it as host behind or cut.
 inside a READ_DATA or      the answer is lost or names another address, and
-WRITE_ACK                  the program realigns. An epoch in progress is cut.
+WRITE_ACK                  the program realigns. The epoch is then judged as
+                           in the rows above.
 =========================  ====================================================
 
 Every cut therefore ends a readout that is not accepted as whole. Two faults
 are not caught. First, in an epoch that a usb reset has flagged, R completed
-with the head of S keeps R's header, and when the bytes after it happen to
-read as records that keep the order up to a record boundary, R's wrong words
-reach the incomplete file set. The BANKS words are mostly zero bytes, and a
-word byte of 0xB2 followed by a flow and hop that are due is enough to start
-such a run, so this is unlikely but not excluded. Second, a bit error on the
-FIFO bus that keeps the framing is not caught, because no field is checked
-against its value.
+with the head of S keeps R's header and order. When the bytes after R read
+as records that keep the order, the record dropped at the framing error is
+the last of them and not R, so R's wrong words and the misread records reach
+the incomplete file set. The same happens when the parser lands on a record
+boundary with no framing error at all. This needs a valid type byte and
+fields in range at an arbitrary place inside S, so it is unlikely but not
+excluded. Second, a bit error on the FIFO bus that keeps the framing is not
+caught, because no field is checked against its value.
 
 A CRC-32 of the epoch's records in EPOCH_END, computed by the readout engine
 over the records as it sends them, is proposed for the second fault. The
@@ -374,9 +383,10 @@ unverified. The device does not carry this CRC.
 The program prints each error on standard error as ``tsa: MESSAGE`` and exits
 with the status of the next table. A capture goes on after incomplete, cut,
 gapped and behind epochs, after a core reset and after a lost answer to a
-poll, and exits at its end with the status of the first such event. Every
-other error ends the program. In the messages, A, B and E are epoch numbers,
-T is a time-out in seconds, and the text in parentheses gives the reason.
+poll that the next poll does not repeat, and exits at its end with the
+status of the first such event. Every other error ends the program. In the
+messages, A, B and E are epoch numbers, T is a time-out in seconds, and the
+text in parentheses gives the reason.
 
 ======  ===========================  ========================================
 Status  Error                        Message

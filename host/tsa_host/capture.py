@@ -115,6 +115,8 @@ class Epoch:
         self.counters = None
         self.faults = []
         self.missing = False
+        self.realigned = None
+        self.taken = (EPOCH_BEGIN, None)
         self.last = None
         self.next = self.first()
 
@@ -153,12 +155,15 @@ class Assembler:
             place = (STAGE[BANKS], (body[0] << 8 | body[1]) * HOPS + body[2])
             if place == epoch.next and body[2] < HOPS and words_fit(body):
                 epoch.banks.append(body)
+                epoch.taken = (BANKS, None)
                 epoch.last = place
                 epoch.next = epoch.successor(place)
                 return
 
         if kind == EPOCH_BEGIN:
-            if epoch is not None:
+            if epoch is not None and epoch.realigned:
+                self.close(CUT, f"no EPOCH_END after a realignment, {epoch.realigned}")
+            elif epoch is not None:
                 self.close(BEHIND, "EPOCH_END dropped")
             epoch = self.current = Epoch(epoch_begin(body), position, time)
             if epoch.flow_limit > FLOWS:
@@ -210,12 +215,16 @@ class Assembler:
 
         if kind == TRACKER:
             epoch.trackers[group] = entries
+            epoch.taken = (TRACKER, group)
         elif kind == KEY:
             epoch.keys[flow] = bytes(body[2:])
+            epoch.taken = (KEY, flow)
         elif kind == BANKS:
             epoch.banks.append(body)
+            epoch.taken = (BANKS, None)
         elif kind == COUNTERS:
             epoch.counters = values
+            epoch.taken = (COUNTERS, None)
         else:
             epoch.flags = end.flags
             epoch.end_byte = position
@@ -230,6 +239,8 @@ class Assembler:
                 self.close(BEHIND, "clear-only deadline")
             else:
                 self.close(INCOMPLETE, None)
+        elif epoch.missing and epoch.realigned:
+            self.close(CUT, f"records missing after a realignment, {epoch.realigned}")
         elif epoch.missing:
             self.close(CUT, "records missing")
         else:
@@ -239,6 +250,34 @@ class Assembler:
     def cut(self, reason):
         if self.current is not None:
             self.close(CUT, reason)
+
+    def framing_lost(self):
+        """Drop the record taken last before a framing error.
+
+        A usb reset that cuts a record lets the parser complete it with the
+        head of a later record, and the error usually follows right after it."""
+        epoch = self.current
+        if epoch is None:
+            return
+        kind, key = epoch.taken
+        if kind == EPOCH_BEGIN:
+            self.close(CUT, "framing lost right after EPOCH_BEGIN")
+            return
+        if kind == BANKS:
+            epoch.banks.pop()
+        elif kind == KEY:
+            del epoch.keys[key]
+        elif kind == TRACKER:
+            del epoch.trackers[key]
+        else:
+            epoch.counters = None
+        epoch.taken = (None, None)
+        epoch.missing = True
+
+    def realigned(self, reason):
+        """A realignment leaves the readout open, to be judged at its EPOCH_END."""
+        if self.current is not None and self.current.realigned is None:
+            self.current.realigned = reason
 
     def close(self, status, reason):
         epoch, self.current = self.current, None
@@ -338,9 +377,9 @@ class Capture:
     # Polls
     # ------------------------------------------------------------------------
 
-    def recover(self, reason):
+    def recover(self):
+        """Write the configuration again after a core reset."""
         self.reset_seen = True
-        self.device.realign(reason)
         self.config.apply(self.device)
         self.last_number = self.device.read(reg.EPOCH_NUMBER)
         self.quiet_from = self.device.now()
@@ -348,22 +387,27 @@ class Capture:
     def check(self):
         """Poll EPOCH_NUMBER and one configured register for a core reset."""
         watched = self.config.poll_register()
-        try:
-            number = self.device.read(reg.EPOCH_NUMBER)
-            value = self.device.read(watched) if watched is not None else None
-        except HostError as error:
-            if error.status != LOST_ANSWER:
-                raise
-            self.event(LOST_ANSWER, f"{error}, stream taken as cut")
-            self.recover("lost answer to a poll")
-            return
+        for attempt in (0, 1):
+            try:
+                number = self.device.read(reg.EPOCH_NUMBER)
+                value = self.device.read(watched) if watched is not None else None
+                break
+            except HostError as error:
+                if error.status != LOST_ANSWER or attempt:
+                    raise
+                self.event(LOST_ANSWER, f"{error}, stream taken as cut")
+                self.device.realign("lost answer to a poll")
+                self.quiet_from = self.device.now()
         reset = self.last_number is not None and number < self.last_number
         if watched is not None and value == reg.RESET[watched]:
             reset = True
         self.last_number = number
         if reset:
+            # The device abandons its readout at a core reset.
             self.event(CORE_RESET, "core reset seen, configuration written again")
-            self.recover("core reset seen")
+            self.device.sink.cut("core reset seen")
+            self.device.realign("core reset seen")
+            self.recover()
 
     # ------------------------------------------------------------------------
     # Main loop
@@ -405,8 +449,8 @@ class Capture:
                 device.pump(wait)
                 if self.restart:
                     self.restart = False
-                    self.config.apply(device)
                     self.event(CORE_RESET, "core reset seen, configuration written again")
+                    self.recover()
                 if self.pending:
                     self.reap()
                 if self.poll and device.now() >= next_poll:

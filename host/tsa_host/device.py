@@ -93,6 +93,8 @@ class Device:
                     sink.record(position, kind, body, time)
         if self.lost_step is not None:
             reason, self.lost_step = self.lost_step, None
+            if sink is not None:
+                sink.framing_lost()
             self.realign(f"stream out of step, {reason}")
 
     def _decoded_id(self, raw):
@@ -110,7 +112,7 @@ class Device:
     def realign(self, reason=None):
         """Read ID and drop every byte up to and including its READ_DATA."""
         if reason is not None and self.sink is not None:
-            self.sink.cut(reason)
+            self.sink.realigned(reason)
         position = 0
         if self.parser is not None:
             position = self.parser.position + self.parser.pending()
