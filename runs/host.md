@@ -48,7 +48,7 @@ The model decoder on main still expects KEY and BANKS ahead of TRACKER, so with 
 
 The readouts that are not whole were run by hand at 4f9f2f3, with streams built from the model's records and the replay transport, and with a scripted transport for cuts inside records. Each gave the status and file sets of the table in the Host Program document, section 6: flags bit 0 (9, file set), flags bit 0 without COUNTERS (12, file set), a dropped EPOCH_END (12, none), a BANKS record left out (13, none), a wrong EPOCH_END number (13, none), TRACKER behind KEY (13, none), a stream ending inside an epoch (13), a gap in the epoch numbers (10), numbers that restart (11), a wrong ID (4) and no readout (14). A usb reset inside a BANKS record followed by a flagged EPOCH_END gave 9 with a file set that lacks the cut record and the records skipped while realigning, and with flags 0 it gave 13 ("records missing after a realignment, stream out of step, unknown record type 0x00"). A core reset inside a BANKS record lost the next poll answer. An answer naming another address was followed by a realignment and the command sent again, and the third such answer gave status 5. The incomplete file sets of the replayed streams matched the model's. These runs are not committed as tests, because the tests of the program are written from its document separately.
 
-The tests written from the Host Program document (`tests/host/` of the test branch at f5328d8, in a scratch copy beside this program) gave 102 passed and 4 expected failures at 49c51cc. Three of the expected failures were faults of the program that 49c51cc fixed (a zero read time-out with `--no-poll`, a time-out below 1 ps sent as 0 ps, the no-readout time-out not restarted by records taken while an answer was awaited), and those tests now pass against their strict marks. The fourth expected failure holds decimal addresses in counters.csv, which the document now states as hexadecimal. `test_lost_poll_answer_is_a_cut_stream` still fails: it expects the realignment within EPOCH_PERIOD / 4 of the lost answer, while the answer time-out is 0.25 s.
+The tests written from the Host Program document (`tests/host/` of the test branch at f5328d8, in a scratch copy beside this program) gave 102 passed and 4 expected failures on the program of 11e097f. Three of them were faults of the program: a zero read time-out with `--no-poll`, a time-out below 1 ps sent as 0 ps, and a no-readout time-out not restarted by records taken while an answer was awaited. 49c51cc fixed them, and at 4f9f2f3 the suite gives 102 passed, 2 expected failures and 2 failures, the two tests whose strict marks now see them pass. `test_lost_poll_answer_is_a_cut_stream` still fails, because it expects the realignment within EPOCH_PERIOD / 4 of the lost answer while the answer time-out is 0.25 s. The fourth expected failure holds decimal addresses in counters.csv, which the document now states as hexadecimal.
 
 ## 3 Failing Runs
 
