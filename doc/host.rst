@@ -184,8 +184,9 @@ its reset value, when EPOCH_NUMBER falls, or when an EPOCH_BEGIN carries a
 number no greater than the one before it. In each case the program writes
 the whole configuration again and reads it back. A reset seen by a poll also
 cuts the epoch in progress, because the device abandons its readout, and the
-program realigns first. A lost answer to a poll is taken as a cut stream. The
-program realigns and polls again, and a second lost answer ends the program.
+program realigns first. A lost answer to a poll is taken as a break in the
+stream. The program realigns and polls again, and a second lost answer ends
+the program.
 The epoch numbers restart at 0 only a whole default epoch (1 s) after a core
 reset, so the polls see the reset well before the first epoch after it.
 
@@ -194,9 +195,9 @@ to it by kind (WRITE_ACK or READ_DATA) and address. An answer of another kind
 or address starts a new realignment, after which the command is sent again,
 as is a command whose answer a realignment has discarded (Interface document,
 section 3). The third such answer within one command, or no answer within
-the time-out, is a lost answer. Every time-out is
-counted in device time, so the program waits the same simulated time in a
-slow testbench as in a fast one. The time-outs are given in the next table.
+the time-out, is a lost answer. Every time-out is counted in device time, so
+the program waits the same simulated time in a slow testbench as in a fast
+one. The time-outs are given in the next table.
 
 ======================  ====================  ================================
 Wait                    Time-out              Error
@@ -299,7 +300,7 @@ is the following sequence, n being the flow_limit field of EPOCH_BEGIN
 
 Each readout ends in one of the ways of the next table. A readout whose
 records are in this order, with some left out, is said to keep the order. A
-record ahead of its place, a record twice, a field out of range, a
+record that comes after a later one or twice, a field out of range, a
 different number in EPOCH_END or a flags bit other than bit 0 breaks it. A
 realignment does not end a readout, whose records skipped while realigning
 are then left out.
@@ -316,6 +317,7 @@ the same after a realignment               13      --            none
 flags 0 with records left out              13      --            none
 breaks the order                           13      --            none
 a core reset seen by a poll                13      --            none
+a framing error right after EPOCH_BEGIN    13      --            none
 the capture stops before EPOCH_END         13      --            none
 =========================================  ======  ============  ============
 
@@ -349,9 +351,13 @@ COUNTERS                   poll, which is lost after 0.25 s. The program
                            drop the record taken last, usually R, and
                            realign. Flags bit 0 is set in any case, so the
                            epoch is at best incomplete.
-inside EPOCH_END           core reset: as above. usb reset: the epoch lacks
-                           EPOCH_END, and the next EPOCH_BEGIN or a
-                           realignment ends it as host behind or cut.
+inside EPOCH_END           core reset: as above. usb reset: EPOCH_END is
+                           completed with the head of S, so its flags byte or
+                           its epoch number comes from S. A type byte as flags
+                           has bits other than bit 0 set, and the epoch is cut.
+                           An EPOCH_END dropped whole leaves the epoch to the
+                           next EPOCH_BEGIN (host behind, or cut after a
+                           realignment).
 inside a READ_DATA or      the answer is lost or names another address, and
 WRITE_ACK                  the program realigns. The epoch is then judged as
                            in the rows above.
