@@ -141,18 +141,18 @@ the bridge would have to hold. The results are given in the next table, and
 the commands in the run record "Host Program Runs", section 1.
 
 ==========================  ===============  ===============  ===============
-Measure                     3e0998e          ffb84e5          Limit
+Measure                     3e0998e          a9635e4          Limit
 ==========================  ===============  ===============  ===============
-sustained rate              2.07 MB/s        15.4 MB/s        5.51 MB/s
-rate without writers                         7.70 MB/s
-backlog peak at 6 MB/s      grows without    54,948 bytes     600,000 bytes
-                            bound            (9.2 ms)         (0.1 s)
+sustained rate              2.07 MB/s        14.5 MB/s        5.51 MB/s
+rate without writers                         8.21 MB/s
+backlog peak at 6 MB/s      grows without    65,174 bytes     600,000 bytes
+                            bound            (10.9 ms)        (0.1 s)
 ==========================  ===============  ===============  ===============
 
 The program of 3e0998e read the TRACKER records last and wrote its files in
 its own process. The rates are the lower of two runs, with a load average of
-6 to 7.5 from other work on the machine. Without writers the margin over
-the limit depends on that load and fell to 5% in an earlier run, so
+8 to 11 from other work on the machine. Without writers the margin over the
+limit depends on that load and fell to 5% in an earlier run, so
 ``--writers 0`` is meant for tests only.
 
 ``make replay`` repeats the run at 6 MB/s and fails when the backlog peak

@@ -23,8 +23,11 @@ The results are given in the next table.
 | 49c51cc | `--rate 1e9 --writers 2`, two runs, load average 12 to 15 | 11.73 and 12.03 MB/s (4.64 and 4.53 s) |
 | 49c51cc | `--rate 1e9 --writers 0`, two runs, same load | 6.26 and 7.20 MB/s (8.71 and 7.57 s) |
 | 49c51cc | `--rate 6e6` | backlog peak 68,431 bytes (11.4 ms), 10 epochs whole |
+| a9635e4 | `--rate 1e9 --writers 2`, two runs, load average 8 to 11 | 14.53 and 16.50 MB/s (3.75 and 3.30 s) |
+| a9635e4 | `--rate 1e9 --writers 0`, two runs, same load | 8.33 and 8.21 MB/s (6.54 and 6.64 s) |
+| a9635e4 | `--rate 6e6` | backlog peak 65,174 bytes (10.9 ms), 10 epochs whole |
 
-Runs of the same reading and writing code with the writers started by forkserver after the transport was open (602511a) gave 10.13 and 10.48 MB/s with two writers, 5.78 and 7.05 MB/s with none, and a backlog peak of 135,262 bytes at 6 MB/s. 49c51cc changed only the time-outs of the capture loop. The limit is 5.51 MB/s (Host Program document, section 3), so the program meets it with writers by 2.1 to 3.0 times, and without writers by 1.05 to 1.5 times, depending on the load. With `--verbose` at 6 MB/s each epoch took 905 ms of device time from EPOCH_BEGIN to EPOCH_END, which is the stream's own 908 ms. Lines from the 6 MB/s run:
+Runs of the same reading and writing code with the writers started by forkserver after the transport was open (602511a) gave 10.13 and 10.48 MB/s with two writers, 5.78 and 7.05 MB/s with none, and a backlog peak of 135,262 bytes at 6 MB/s. 49c51cc and the commits up to a9635e4 changed the time-outs of the capture loop and the judgement of readouts, not the reading or writing. The limit is 5.51 MB/s (Host Program document, section 3), so the program meets it with writers by 2.1 to 3.0 times, and without writers by 1.05 to 1.5 times, depending on the load. With `--verbose` at 6 MB/s each epoch took 905 ms of device time from EPOCH_BEGIN to EPOCH_END, which is the stream's own 908 ms. Lines from the 6 MB/s run:
 
     epoch 9: whole, 32768 BANKS records, 905.2 ms from begin to end
     10 file sets written to /tmp/rate6 (10 readouts ended)
@@ -44,7 +47,8 @@ The model decoder on main still expects KEY and BANKS ahead of TRACKER, so with 
 | `host/check_replay.sh /tmp/modeltree build/chk_3x4096 3 4096` | every file matches the model, backlog peak 54,241 bytes |
 | `host/check_replay.sh /tmp/modeltree build/chk_10x4096 10 4096 6e6` | every file matches the model, backlog peak 77,015 bytes (12.8 ms) |
 | the three runs above again at 49c51cc | every file matches the model, backlog peaks 28,705, 72,180 and 83,031 bytes |
-| `PATH=/usr/local/bin:/usr/bin:/bin python3 -m pytest -q -p no:cacheprovider tests/model`, at 602511a and 11e097f | 870 passed |
+| the three runs above again at a9635e4 | every file matches the model, backlog peaks 1,750, 105,770 and 86,741 bytes |
+| `PATH=/usr/local/bin:/usr/bin:/bin python3 -m pytest -q -p no:cacheprovider tests/model`, at 602511a, 11e097f and a9635e4 | 870 passed |
 
 The readouts that are not whole were run by hand at 4f9f2f3, with streams built from the model's records and the replay transport, and with a scripted transport for cuts inside records. Each gave the status and file sets of the table in the Host Program document, section 6: flags bit 0 (9, file set), flags bit 0 without COUNTERS (12, file set), a dropped EPOCH_END (12, none), a BANKS record left out (13, none), a wrong EPOCH_END number (13, none), TRACKER behind KEY (13, none), a stream ending inside an epoch (13), a gap in the epoch numbers (10), numbers that restart (11), a wrong ID (4) and no readout (14). A usb reset inside a BANKS record followed by a flagged EPOCH_END gave 9 with a file set that lacks the cut record and the records skipped while realigning, and with flags 0 it gave 13 ("records missing after a realignment, stream out of step, unknown record type 0x00"). A core reset inside a BANKS record lost the next poll answer. An answer naming another address was followed by a realignment and the command sent again, and the third such answer gave status 5. The incomplete file sets of the replayed streams matched the model's. These runs are not committed as tests, because the tests of the program are written from its document separately.
 
