@@ -69,7 +69,7 @@ The last fault went through because the encoded words are random over 1 to 19 bi
 
 ## 4 Operating Guide From a Clean Clone
 
-The commands of the README section "Operating the Appliance" were run in a clone of the branch at 11e097f (`git clone --branch host /work/main /tmp/tsa_guide`) with the replay transport. The excerpts are:
+The commands of the README section "Operating the Appliance" were run in clones of the branch at 11e097f and again at 8abfa47, with the same output (`git clone --branch host /work/main /tmp/tsa_guide`) with the replay transport. The excerpts are:
 
     $ python3 tools/replay.py --epochs 3 --flows 20 --order trackers-first --out build/try
     replay: the model decoded 3 epochs, 3 with errors           (exit 1, stream.bin written)
@@ -82,7 +82,7 @@ The commands of the README section "Operating the Appliance" were run in a clone
     6 registers written and read back on variant A
     $ host/tsa.py --replay build/try/stream.bin capture --config groups.toml --out build/capture --epochs 3
     3 file sets written to build/capture (3 readouts ended)
-    replay: 109251 of 109251 bytes served in 0.04 s at 6e+06 B/s, backlog peak 2567 bytes (0.4 ms)
+    replay: 109251 of 109251 bytes served in 0.04 s at 6e+06 B/s, backlog peak 2567 bytes (0.4 ms)   (5262 at 8abfa47)
     $ host/tsa.py report build/capture
     == 0000_epoch0
     epoch 0 tag 0: whole, 20 flows, 160 hops, 16 tracker lists
