@@ -9,7 +9,7 @@ tree=$(cd "$1" && pwd)
 epochs=${3:-3}
 flows=${4:-20}
 rate=${5:-6e6}
-order=${6:-trackers-first}
+order=${6:-}
 host=$(cd "$(dirname "$0")" && pwd)
 rm -rf "$2"
 mkdir -p "$2"
@@ -17,7 +17,7 @@ out=$(cd "$2" && pwd)
 
 # encoded stream
 (cd "$tree" && /usr/bin/python3 tools/replay.py --epochs "$epochs" --flows "$flows" --seed 1 \
-    --order "$order" --out "$out/replay")
+    ${order:+--order "$order"} --out "$out/replay")
 
 # the program at the replay rate
 start=$(date +%s.%N)

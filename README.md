@@ -134,7 +134,7 @@ An epoch that the device flagged incomplete, after a usb reset or because the ho
 
 Every command can be tried without a device on a readout stream encoded by the model, served at 6 MB/s by the replay transport, which answers register commands between the records. The option goes before the command:
 
-    $ python3 tools/replay.py --epochs 3 --flows 20 --order trackers-first --out build/try
+    $ python3 tools/replay.py --epochs 3 --flows 20 --out build/try
     $ host/tsa.py --replay build/try/stream.bin info
     ID            0x7E1A0000  variant A
     STATUS        0x00000000  init_done 0  tag 0  readout_busy 0  ports_up 0x00
