@@ -124,14 +124,14 @@ The TRACKER records are sent right after EPOCH_BEGIN, ahead of the KEY and
 BANKS records. This costs 9,264 bytes, 1.7 ms at 5.51 MB/s, before the first
 BANKS record. A host that reads too slowly then loses the last BANKS records
 and the COUNTERS record to the clear-only deadline of Specification section
-7.5, while the tracker lists are already through, so they no longer rest on
-the host's speed. A host that falls behind does not delay the swap.
-The deadline cuts the
-readout, and the epoch arrives with fewer than 8n BANKS records, no COUNTERS
-record and flags bit 0 set, or without EPOCH_END when the next readout
-started before the last record was taken. The program reports "host behind"
-in either case and names the epoch. With ``--verbose`` it prints for each
-epoch the device time from EPOCH_BEGIN to EPOCH_END.
+7.5. The tracker lists are lost only when the deadline is reached before the
+last TRACKER record has started (Specification section 7.4), so they no
+longer rest on the host's speed. A host that falls behind does not delay the
+swap. The deadline cuts the readout, and the epoch arrives with fewer than 8n
+BANKS records, no COUNTERS record and flags bit 0 set, or without EPOCH_END
+when the next readout started before the last record was taken. The program
+reports "host behind" in either case and names the epoch. With ``--verbose``
+it prints for each epoch the device time from EPOCH_BEGIN to EPOCH_END.
 
 The rate of the program was measured with the replay transport on ten
 encoded epochs of 4,096 flows (seed 1), at an unlimited rate (``--rate 1e9``)
