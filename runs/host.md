@@ -37,9 +37,9 @@ The FT232H itself, its libusb transfers and a real disk under other load were no
 
 ## 2 Replay Against the Model
 
-`host/check_replay.sh TREE OUT EPOCHS FLOWS RATE` encodes a stream with TREE's `tools/replay.py` (TRACKER first), runs the program on it at RATE with `--raw`, strips the answers to the program's commands from the received bytes with the model's decoder, checks that the rest equals the stream, and compares every file of the program with the file set of `model/report.py` for those bytes. In epochs.csv the device times are left out of the comparison, because the model has none, and checked to be filled and in order. It fails when the backlog peak exceeds 0.1 s of stream. `make replay` runs it on ten epochs of 4,096 flows at 6 MB/s.
+`host/check_replay.sh TREE OUT EPOCHS FLOWS RATE` encodes a stream with TREE's `tools/replay.py` in its default order (TRACKER first on main), runs the program on it at RATE with `--raw`, strips the answers to the program's commands from the received bytes with the model's decoder, checks that the rest equals the stream, and compares every file of the program with the file set of `model/report.py` for those bytes. In epochs.csv the device times are left out of the comparison, because the model has none, and checked to be filled and in order. It fails when the backlog peak exceeds 0.1 s of stream. `make replay` runs it on ten epochs of 4,096 flows at 6 MB/s.
 
-The model decoder on main still expects KEY and BANKS ahead of TRACKER, so with TREE at main `tools/replay.py` exits 1 and so does `make replay` (section 3). The runs below, at ffb84e5, used a scratch copy of `model/` and `tools/` of main whose `assemble` order table alone was changed to TRACKER first. That copy is not committed, and these runs must be repeated with the model that takes the new order.
+Until the model took the TRACKER-first order, its decoder expected KEY and BANKS ahead of TRACKER, so `tools/replay.py` exited 1 on that order and so did `make replay` (section 3). The runs from ffb84e5 to a9635e4 (the first rows of the next table) therefore used a scratch copy of `model/` and `tools/` of 3e0998e whose `assemble` order table alone was changed to TRACKER first, not committed. After main was merged at 79eb813, with the model's own TRACKER-first order, the checks were run with the model itself at 604cbc3. The results are given in the next table.
 
 | Command | Result |
 |---|---|
@@ -48,7 +48,11 @@ The model decoder on main still expects KEY and BANKS ahead of TRACKER, so with 
 | `host/check_replay.sh /tmp/modeltree build/chk_10x4096 10 4096 6e6` | every file matches the model, backlog peak 77,015 bytes (12.8 ms) |
 | the three runs above again at 49c51cc | every file matches the model, backlog peaks 28,705, 72,180 and 83,031 bytes |
 | the three runs above again at a9635e4 | every file matches the model, backlog peaks 1,750, 105,770 and 86,741 bytes |
+| `host/check_replay.sh . build/chk_main_3x20 3 20` at 604cbc3, model of main | every file matches the model |
+| `host/check_replay.sh . build/chk_main_3x4096 3 4096` at 604cbc3 | every file matches the model, backlog peak 69,859 bytes |
+| `make replay` at 604cbc3 (10 epochs of 4,096 flows at 6 MB/s) | every file matches the model, backlog peak 83,303 bytes (13.9 ms), 9.94 s |
 | `PATH=/usr/local/bin:/usr/bin:/bin python3 -m pytest -q -p no:cacheprovider tests/model`, at 602511a, 11e097f and a9635e4 | 870 passed |
+| the same at 79eb813, after the merge of main | 884 passed |
 
 The readouts that are not whole were run by hand at 4f9f2f3, with streams built from the model's records and the replay transport, and with a scripted transport for cuts inside records. Each gave the status and file sets of the table in the Host Program document, section 6: flags bit 0 (9, file set), flags bit 0 without COUNTERS (12, file set), a dropped EPOCH_END (12, none), a BANKS record left out (13, none), a wrong EPOCH_END number (13, none), TRACKER behind KEY (13, none), a stream ending inside an epoch (13), a gap in the epoch numbers (10), numbers that restart (11), a wrong ID (4) and no readout (14). A usb reset inside a BANKS record followed by a flagged EPOCH_END gave 9 with a file set that lacks the cut record and the records skipped while realigning, and with flags 0 it gave 13 ("records missing after a realignment, stream out of step, unknown record type 0x00"). A core reset inside a BANKS record lost the next poll answer. An answer naming another address was followed by a realignment and the command sent again, and the third such answer gave status 5. The incomplete file sets of the replayed streams matched the model's. These runs are not committed as tests, because the tests of the program are written from its document separately.
 
