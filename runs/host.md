@@ -73,10 +73,10 @@ The last fault went through because the encoded words are random over 1 to 19 bi
 
 ## 4 Operating Guide From a Clean Clone
 
-The commands of the README section "Operating the Appliance" were run in clones of the branch at 11e097f and again at 8abfa47, with the same output (`git clone --branch host /work/main /tmp/tsa_guide`) with the replay transport. The excerpts are:
+The commands of the README section "Operating the Appliance" were run in clones of the branch at 11e097f and 8abfa47, and again at de1b526 after main, with the TRACKER-first encoder, was merged. The excerpts of de1b526 are:
 
-    $ python3 tools/replay.py --epochs 3 --flows 20 --order trackers-first --out build/try
-    replay: the model decoded 3 epochs, 3 with errors           (exit 1, stream.bin written)
+    $ python3 tools/replay.py --epochs 3 --flows 20 --out build/try
+    3 epochs of 20 flows, 109251 bytes, 36417 per epoch, expected files in 0.1 s
     $ host/tsa.py info
     tsa: no FT232H 0403:6014 found (device not found)           (exit 3)
     $ host/tsa.py --replay build/try/stream.bin info
@@ -86,7 +86,7 @@ The commands of the README section "Operating the Appliance" were run in clones 
     6 registers written and read back on variant A
     $ host/tsa.py --replay build/try/stream.bin capture --config groups.toml --out build/capture --epochs 3
     3 file sets written to build/capture (3 readouts ended)
-    replay: 109251 of 109251 bytes served in 0.04 s at 6e+06 B/s, backlog peak 2567 bytes (0.4 ms)   (5262 at 8abfa47)
+    replay: 109251 of 109251 bytes served in 0.04 s at 6e+06 B/s, backlog peak 1899 bytes (0.3 ms)
     $ host/tsa.py report build/capture
     == 0000_epoch0
     epoch 0 tag 0: whole, 20 flows, 160 hops, 16 tracker lists
@@ -97,7 +97,7 @@ The commands of the README section "Operating the Appliance" were run in clones 
     $ host/tsa.py --replay build/try/stream.bin phy write 0 0 0x1140
     PHY 0 register 0 written 0x1140
 
-The first clone, at 6785914, failed every write with a NameError (WriteAck not imported), which 11de6ce fixed. The replay keeps no PHY, so the MDIO commands only show that the program completes the transaction. `tools/replay.py` exits 1 with `--order trackers-first` until the model takes that order, though it writes the stream first. The guide was not run against the simulated device or a real one.
+The first clone, at 6785914, failed every write with a NameError (WriteAck not imported), which 11de6ce fixed. Before the merge, `tools/replay.py` needed `--order trackers-first` and then exited 1 on the model's decoder, though it wrote the stream first. The replay keeps no PHY, so the MDIO commands only show that the program completes the transaction. The guide was not run against the simulated device or a real one.
 
 ## 5 Not Run
 
