@@ -58,6 +58,8 @@ The readouts that are not whole were run by hand at 4f9f2f3, with streams built 
 
 The tests written from the Host Program document (`tests/host/` of the test branch at f5328d8, in a scratch copy beside this program) gave 102 passed and 4 expected failures on the program of 11e097f. Three of them were faults of the program: a zero read time-out with `--no-poll`, a time-out below 1 ps sent as 0 ps, and a no-readout time-out not restarted by records taken while an answer was awaited. 49c51cc fixed them, and at 4f9f2f3 the suite gives 102 passed, 2 expected failures and 2 failures, the two tests whose strict marks now see them pass. `test_lost_poll_answer_is_a_cut_stream` still fails, because it expects the realignment within EPOCH_PERIOD / 4 of the lost answer while the answer time-out is 0.25 s. The fourth expected failure holds decimal addresses in counters.csv, which the document now states as hexadecimal.
 
+The planted-fault runner of that branch (`tests/host/plant_faults.py --jobs 2`) was run on the program of a9635e4. Two of its 83 faults no longer apply, because their target lines were rewritten (`address_unchecked`, now the kind and address match in `Device._answer`, and `recover_unaligned`, now the realignment in `Capture.check`). Of the other 81, every one but `binding_name` (tcioflush renamed in the program and the stand-in together) made at least one test fail.
+
 ## 3 Failing Runs
 
 The check was seen to fail as given in the next table.
