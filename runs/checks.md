@@ -71,5 +71,6 @@ Every check that the project runs was given a bad input once and seen to fail. T
 | `tb/unit/host/tb_usb_bridge.sv`, rec_lost, reads in a core reset, commands cut by a core reset | the host RTL of 3e0998e with a rec_lost port tied to 0 | "ERROR no rec_lost pulse for the records cut by the USB reset", "ERROR byte read at usb edge 4 of a core reset", "ERROR response a2 for 0021 does not match", 19 ERROR lines |
 | `tb/unit/host/tb_host_top.sv`, epoch 6 through a usb reset | the host RTL of 3e0998e | "ERROR epoch 6 cut by a usb reset, EPOCH_END not flagged incomplete", "ERROR epoch 6 counted incomplete 0 times", "ERROR read 0186 gave 00000001, expected 00000002" |
 | `tb/unit/host/tb_host_top.sv`, a usb reset during a clear-only epoch | the fixed host RTL with the `send` term removed from the rec_lost condition of the readout engine | "ERROR read 0186 gave 00000002, expected 00000001" |
+| `host/check_replay.sh` (`make replay`) | the TRACKER-first stream with the model decoder of main; a copy of the program that takes the queue bank from the hop alone; the program replayed at 30 MB/s; a copy that takes sample floor(N / 2) for the median | "KeyRecord after a later record type", make stopped with Error 1; exit 1: "FAIL 0001_epoch1/latency.csv: differs from the model", 12 failures; exit 1: "backlog peak 9579921 bytes above the bound of 3000000 (0.1 s of stream)"; the median fault was not caught on 3 epochs of 20 flows (`runs/host.md`, section 3) |
 
 The `tools/stage.py` row was run by hand: `python3 tools/stage.py --name x --inputs nothing/*.sv -- true`.

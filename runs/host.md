@@ -1,0 +1,106 @@
+# Host Program Runs
+
+## 1 Read Rate
+
+The first program (3e0998e) decoded every record into tuples of integers, built one dictionary per CSV row and wrote the rows through `csv.DictWriter`. A profile of two epochs of 4,096 flows (`python3 -m cProfile -s cumtime host/tsa.py --replay ... --rate 1e9 capture`) spent 4.0 of 9.1 s in `writerows` and its row generator, 2.5 s building the rows and 1.7 s decoding records. The reading stopped while a file set was written, so the whole write time of an epoch fell on the stream.
+
+The program of ffb84e5 frames the records in one pass over the buffer and keeps each BANKS body as bytes, with its order and 36-bit checks made on the raw fields. At EPOCH_END it hands the epoch to one of two writer processes (`--writers`), forked before the transport is opened. A writer turns the 40-bit words of all 32,768 BANKS records into integers with strided copies and one `array` conversion, finds the percentile bins by bisection of the running sums, and writes each row as one joined string. The reading stops only to hand an epoch over, and for the oldest file set when more than four are waiting.
+
+The runs used ten epochs of 4,096 flows encoded by `tools/replay.py --epochs 10 --flows 4096 --seed 1 --order trackers-first` (54,493,450 bytes), on the 15-core machine with a load average of 6 to 7.5 from other work. The rate is the stream size over the wall time of the whole program, the start of its writers and the last file set included. The backlog is the number of bytes the replay had made available and the program had not yet read.
+
+    host/tsa.py --replay build/replay_10x4096/replay/stream.bin --rate 1e9 capture --out /tmp/rate_w2 --writers 2
+    host/tsa.py --replay build/replay_10x4096/replay/stream.bin --rate 6e6 capture --out /tmp/rate6 --verbose
+
+The results are given in the next table.
+
+| Program | Command | Result |
+|---|---|---|
+| 3e0998e | `--rate 1e9`, order banks-first (that program's order) | 2.07 MB/s (26.3 s) |
+| 3e0998e | `--rate 6e6` | 26.6 s for a stream of 9.1 s, so the backlog grew without bound |
+| ffb84e5 | `--rate 1e9 --writers 2`, two runs | 16.35 and 15.44 MB/s (3.33 and 3.53 s) |
+| ffb84e5 | `--rate 1e9 --writers 0`, two runs | 8.38 and 7.70 MB/s (6.50 and 7.08 s) |
+| ffb84e5 | `--rate 6e6` | backlog peak 54,948 bytes (9.2 ms), 10 epochs whole |
+| 49c51cc | `--rate 1e9 --writers 2`, two runs, load average 12 to 15 | 11.73 and 12.03 MB/s (4.64 and 4.53 s) |
+| 49c51cc | `--rate 1e9 --writers 0`, two runs, same load | 6.26 and 7.20 MB/s (8.71 and 7.57 s) |
+| 49c51cc | `--rate 6e6` | backlog peak 68,431 bytes (11.4 ms), 10 epochs whole |
+| a9635e4 | `--rate 1e9 --writers 2`, two runs, load average 8 to 11 | 14.53 and 16.50 MB/s (3.75 and 3.30 s) |
+| a9635e4 | `--rate 1e9 --writers 0`, two runs, same load | 8.33 and 8.21 MB/s (6.54 and 6.64 s) |
+| a9635e4 | `--rate 6e6` | backlog peak 65,174 bytes (10.9 ms), 10 epochs whole |
+
+Runs of the same reading and writing code with the writers started by forkserver after the transport was open (602511a) gave 10.13 and 10.48 MB/s with two writers, 5.78 and 7.05 MB/s with none, and a backlog peak of 135,262 bytes at 6 MB/s. 49c51cc and the commits up to a9635e4 changed the time-outs of the capture loop and the judgement of readouts, not the reading or writing. The limit is 5.51 MB/s (Host Program document, section 3), so the program meets it with writers by 2.1 to 3.0 times, and without writers by 1.05 to 1.5 times, depending on the load. With `--verbose` at 6 MB/s each epoch took 905 ms of device time from EPOCH_BEGIN to EPOCH_END, which is the stream's own 908 ms. Lines from the 6 MB/s run:
+
+    epoch 9: whole, 32768 BANKS records, 905.2 ms from begin to end
+    10 file sets written to /tmp/rate6 (10 readouts ended)
+    replay: 54493450 of 54493450 bytes served in 9.64 s at 6e+06 B/s, backlog peak 54948 bytes (9.2 ms)
+
+The FT232H itself, its libusb transfers and a real disk under other load were not part of these runs.
+
+## 2 Replay Against the Model
+
+`host/check_replay.sh TREE OUT EPOCHS FLOWS RATE` encodes a stream with TREE's `tools/replay.py` in its default order (TRACKER first on main), runs the program on it at RATE with `--raw`, strips the answers to the program's commands from the received bytes with the model's decoder, checks that the rest equals the stream, and compares every file of the program with the file set of `model/report.py` for those bytes. In epochs.csv the device times are left out of the comparison, because the model has none, and checked to be filled and in order. It fails when the backlog peak exceeds 0.1 s of stream. `make replay` runs it on ten epochs of 4,096 flows at 6 MB/s.
+
+Until the model took the TRACKER-first order, its decoder expected KEY and BANKS ahead of TRACKER, so `tools/replay.py` exited 1 on that order and so did `make replay` (section 3). The runs from ffb84e5 to a9635e4 (the first rows of the next table) therefore used a scratch copy of `model/` and `tools/` of 3e0998e whose `assemble` order table alone was changed to TRACKER first, not committed. After main was merged at 79eb813, with the model's own TRACKER-first order, the checks were run with the model itself at 604cbc3. The results are given in the next table.
+
+| Command | Result |
+|---|---|
+| `host/check_replay.sh /tmp/modeltree build/chk_3x20 3 20` | every file matches the model |
+| `host/check_replay.sh /tmp/modeltree build/chk_3x4096 3 4096` | every file matches the model, backlog peak 54,241 bytes |
+| `host/check_replay.sh /tmp/modeltree build/chk_10x4096 10 4096 6e6` | every file matches the model, backlog peak 77,015 bytes (12.8 ms) |
+| the three runs above again at 49c51cc | every file matches the model, backlog peaks 28,705, 72,180 and 83,031 bytes |
+| the three runs above again at a9635e4 | every file matches the model, backlog peaks 1,750, 105,770 and 86,741 bytes |
+| `host/check_replay.sh . build/chk_main_3x20 3 20` at 604cbc3, model of main | every file matches the model |
+| `host/check_replay.sh . build/chk_main_3x4096 3 4096` at 604cbc3 | every file matches the model, backlog peak 69,859 bytes |
+| `make replay` at 604cbc3 (10 epochs of 4,096 flows at 6 MB/s) | every file matches the model, backlog peak 83,303 bytes (13.9 ms), 9.94 s |
+| `PATH=/usr/local/bin:/usr/bin:/bin python3 -m pytest -q -p no:cacheprovider tests/model`, at 602511a, 11e097f and a9635e4 | 870 passed |
+| the same at 79eb813, after the merge of main | 884 passed |
+
+The readouts that are not whole were run by hand at 4f9f2f3, with streams built from the model's records and the replay transport, and with a scripted transport for cuts inside records. Each gave the status and file sets of the table in the Host Program document, section 6: flags bit 0 (9, file set), flags bit 0 without COUNTERS (12, file set), a dropped EPOCH_END (12, none), a BANKS record left out (13, none), a wrong EPOCH_END number (13, none), TRACKER behind KEY (13, none), a stream ending inside an epoch (13), a gap in the epoch numbers (10), numbers that restart (11), a wrong ID (4) and no readout (14). A usb reset inside a BANKS record followed by a flagged EPOCH_END gave 9 with a file set that lacks the cut record and the records skipped while realigning, and with flags 0 it gave 13 ("records missing after a realignment, stream out of step, unknown record type 0x00"). A core reset inside a BANKS record lost the next poll answer. An answer naming another address was followed by a realignment and the command sent again, and the third such answer gave status 5. The incomplete file sets of the replayed streams matched the model's. These runs are not committed as tests, because the tests of the program are written from its document separately.
+
+The tests written from the Host Program document (`tests/host/` of the test branch at f5328d8, in a scratch copy beside this program) gave 102 passed and 4 expected failures on the program of 11e097f. Three of them were faults of the program: a zero read time-out with `--no-poll`, a time-out below 1 ps sent as 0 ps, and a no-readout time-out not restarted by records taken while an answer was awaited. 49c51cc fixed them, and at 4f9f2f3 the suite gives 102 passed, 2 expected failures and 2 failures, the two tests whose strict marks now see them pass. `test_lost_poll_answer_is_a_cut_stream` still fails, because it expects the realignment within EPOCH_PERIOD / 4 of the lost answer while the answer time-out is 0.25 s. The fourth expected failure holds decimal addresses in counters.csv, which the document now states as hexadecimal.
+
+The planted-fault runner of that branch (`tests/host/plant_faults.py --jobs 2`) was run on the program of a9635e4. Two of its 83 faults no longer apply, because their target lines were rewritten (`address_unchecked`, now the kind and address match in `Device._answer`, and `recover_unaligned`, now the realignment in `Capture.check`). Of the other 81, every one but `binding_name` (tcioflush renamed in the program and the stand-in together) made at least one test fail.
+
+## 3 Failing Runs
+
+The check was seen to fail as given in the next table.
+
+| Bad input | Result |
+|---|---|
+| `make replay` at 5eef4ad, with main's model decoder | exit 2: "replay: epoch 0: KeyRecord after a later record type", "the model decoded 10 epochs, 10 with errors", make stopped with Error 1 |
+| a copy of the program that takes the queue bank from the hop alone, 3 epochs of 20 flows | exit 1: "check_replay: FAIL 0001_epoch1/latency.csv: differs from the model", 12 failures |
+| the program of ffb84e5 at 30 MB/s (`... 10 4096 3e7`) | exit 1: "backlog peak 9579921 bytes above the bound of 3000000 (0.1 s of stream)" |
+| a copy of the program that takes sample floor(N / 2) for the median, 3 epochs of 20 flows | not caught: every file matched |
+
+The last fault went through because the encoded words are random over 1 to 19 bits, so a running sum seldom lands exactly on N / 2 at a bin edge. The percentile rule is covered by the model's own tests of `tests/model/test_report.py`, and the replay stream does not cover it.
+
+## 4 Operating Guide From a Clean Clone
+
+The commands of the README section "Operating the Appliance" were run in clones of the branch at 11e097f and 8abfa47, and again at de1b526 after main, with the TRACKER-first encoder, was merged. The excerpts of de1b526 are:
+
+    $ python3 tools/replay.py --epochs 3 --flows 20 --out build/try
+    3 epochs of 20 flows, 109251 bytes, 36417 per epoch, expected files in 0.1 s
+    $ host/tsa.py info
+    tsa: no FT232H 0403:6014 found (device not found)           (exit 3)
+    $ host/tsa.py --replay build/try/stream.bin info
+    ID            0x7E1A0000  variant A
+    STATUS        0x00000000  init_done 0  tag 0  readout_busy 0  ports_up 0x00
+    $ host/tsa.py --replay build/try/stream.bin config groups.toml
+    6 registers written and read back on variant A
+    $ host/tsa.py --replay build/try/stream.bin capture --config groups.toml --out build/capture --epochs 3
+    3 file sets written to build/capture (3 readouts ended)
+    replay: 109251 of 109251 bytes served in 0.04 s at 6e+06 B/s, backlog peak 1899 bytes (0.3 ms)
+    $ host/tsa.py report build/capture
+    == 0000_epoch0
+    epoch 0 tag 0: whole, 20 flows, 160 hops, 16 tracker lists
+    $ host/tsa.py --replay build/try/stream.bin reg 0x0002 5
+    tsa: register 0x0002 (STATUS) reads 0x00000000 after a write of 0x00000005 (read-only or out of range, the write was ignored)
+    $ host/tsa.py --replay build/try/stream.bin phy read 0 1
+    PHY 0 register 1: 0x0000
+    $ host/tsa.py --replay build/try/stream.bin phy write 0 0 0x1140
+    PHY 0 register 0 written 0x1140
+
+The first clone, at 6785914, failed every write with a NameError (WriteAck not imported), which 11de6ce fixed. Before the merge, `tools/replay.py` needed `--order trackers-first` and then exited 1 on the model's decoder, though it wrote the stream first. The replay keeps no PHY, so the MDIO commands only show that the program completes the transaction. The guide was not run against the simulated device or a real one.
+
+## 5 Not Run
+
+The FT232H transport was run only against the stand-in of `host/tsa_host/ftdi_standin.py`, the simulated transport only against a socket server written for the purpose in Python, not the testbench. `make replay` inside `flow/full.sh` has not been run, and its step is not in the script's verdict list.
