@@ -72,6 +72,7 @@ step long_flows python3 tb/run.py --variant both --jobs 8 --wall-timeout 20000 -
     step mutants_forward nice -n 19 bash tb/unit/forward/mutants.sh
     step mutants_flow nice -n 19 sh tb/unit/flow/mutants.sh
     step model nice -n 19 env MODEL_TIME_LIMIT=900 make model
+    step replay make replay
 ) &
 
 wait
