@@ -114,6 +114,7 @@ status=0
 expected="synth gen short long_flows long_rate long_forward coverage_A coverage_B netlist icarus model
           bank_load pnr_table placement_a placement_b pack_a pack_b multiboot check_flash"
 expected="$expected mutants_host mutants_forward mutants_flow"
+expected="$expected replay"
 for variant in a b; do
     for seed in 1 2 3 4; do
         expected="$expected pnr_${variant}_s$seed"
