@@ -69,7 +69,7 @@ The first failures were:
 
 Every other check of the case passed with the lag moved by 200 or 400 ns, so the aim check is the only one that sees such a change. The recording reads the master's ports by their hierarchical names, like `mdio_starts.txt`, so the case still cannot run on the netlist. The reset must land in the aimed phase, but no margin to the edges of the phase is required, so a lag that moves by less than 100 ns goes unnoticed.
 
-On 33ebdda, with main of de351fb merged, `python3 tb/run.py --variant both --jobs 3 --misses tests/known_misses.txt` ran the 23 short cases in 374 s, and 45 of the 46 runs passed, mdio_reset with 563 (A) and 571 (B) checks. reset_usb_txe B failed with 552 checks passed and 9 failed ("epoch 0 flow index 3 (no KEY) hop 0: sent around the usb reset but differs" for hops 0 to 7, and "epoch 0 group 3: 5 entries, model 5"), and it fails in the same way on an unchanged export of de351fb, whose bridge reset cases were last run before the lists were moved ahead of KEY and BANKS. It is not in `tests/known_misses.txt`. On 33ebdda `make test-unit` passed all twelve benches (106 s), `make test-model` passed 892 tests, and the four-state run (`python3 tb/run.py --variant both --icarus`), which writes `mdio_resets.txt` too, passed in both variants (120 s and 95 s). On 1354e43, before that merge, all 40 runs of the 20 short cases had passed (313 s). The netlist run and `make lint` were not repeated, because this change has no RTL.
+On a81cad2, with main of 65556eb merged, `python3 tb/run.py --variant both --jobs 3 --misses tests/known_misses.txt` passed all 46 runs of the 23 short cases in 268 s, mdio_reset with 563 (A) and 571 (B) checks, and `make test-unit` passed all twelve benches (66 s, with builds kept from the run before). On 33ebdda, with main of de351fb merged, reset_usb_txe B had failed with 552 checks passed and 9 failed ("epoch 0 flow index 3 (no KEY) hop 0: sent around the usb reset but differs" for hops 0 to 7), in the same way as on an unchanged export of de351fb, and de30a44 of main fixed the checker for it. On 33ebdda `make test-model` passed 892 tests, `make test-unit` passed, and the four-state run (`python3 tb/run.py --variant both --icarus`), which writes `mdio_resets.txt` too, passed in both variants (120 s and 95 s). The four-state run was not repeated on a81cad2, whose testbench and RTL are those of 33ebdda. The netlist run and `make lint` were not repeated, because this change has no RTL.
 
 ## 2 Full-Length Runs
 
