@@ -327,9 +327,14 @@ The bridge is an FT232H in synchronous 245 FIFO mode and drives usb_clk at
 are launched and sampled at its rising edge. The output byte, its enable,
 RD#, WR# and OE# leave from registers in the I/O cells, and the input byte
 is captured in the I/O cells. RXF# and TXE# feed the state machine in the
-fabric. Every input passes a DELAYG, 96 taps on the data and 24 on RXF# and
+fabric. Every input passes a DELAYG, 96 taps on the data and 8 on RXF# and
 TXE# (rtl/host/usb_fifo_phy.sv), because usb_clk reaches the flops through
-its pin and the global network later than the data reaches them. The bridge
+its pin and the global network later than the data reaches them. The flags
+took 24 taps up to release 1.1. With the whole shell held in its regions,
+variant B seed 1 missed the RXF# setup by 0.107 ns with 24 taps, and the
+same routed build keeps 0.293 ns of setup and 2.389 ns of hold with 8, so
+the flags give up 0.4 ns of a hold margin that was at least 1.54 ns on
+every build of release 1.1. The bridge
 figures are listed in the next table.
 
 ===================================================  ======  ======  ========

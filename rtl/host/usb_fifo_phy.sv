@@ -5,7 +5,7 @@
 module usb_fifo_phy #(
   parameter int BURST      = 64,
   parameter int DATA_DELAY = 96,
-  parameter int FLAG_DELAY = 24
+  parameter int FLAG_DELAY = 8
 ) (
   input  logic       clk,
   input  logic       rst_n,
