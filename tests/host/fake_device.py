@@ -34,8 +34,9 @@ class FakeDevice(Transport):
     Device time moves only inside read(), by the time-out when nothing is
     due, or up to the moment the next scripted bytes become due."""
 
-    def __init__(self, variant=0, rate=20e6, latency=2e-6):
+    def __init__(self, variant=0, rate=20e6, latency=2e-6, min_step=1e-9):
         self.variant = variant
+        self.min_step = min_step
         self.rate = rate
         self.latency = latency
         self.now = 0.0
@@ -56,6 +57,7 @@ class FakeDevice(Transport):
         # faults
         self.id_value = None
         self.silent = {}
+        self.drop_once = {}
         self.misaddressed = set()
         self.ignored = set()
         self.mdio_stuck = False
@@ -134,6 +136,11 @@ class FakeDevice(Transport):
     def _answer(self, kind, addr, record):
         start = self.silent.get((kind, addr))
         if start is not None and self.now >= start:
+            return
+        start = self.drop_once.get((kind, addr))
+        if start is not None and self.now >= start:
+            del self.drop_once[(kind, addr)]
+            self.log.append((self.now, "dropped", addr, None))
             return
         if (kind, addr) in self.misaddressed:
             record = record[:1] + ((addr ^ 0x40) & 0xFFFF).to_bytes(2, "big") + record[3:]
@@ -237,7 +244,9 @@ class FakeDevice(Transport):
         self.reads += 1
         self._advance(self.now)
         self._execute()
-        deadline = self.now + timeout
+        # A read with a time-out under min_step still moves time by min_step.
+        # A lockstep testbench does not, which min_step=0 reproduces.
+        deadline = self.now + max(timeout, self.min_step)
         while True:
             data = self._take(limit)
             if data:

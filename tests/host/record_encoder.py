@@ -144,3 +144,12 @@ def readout(epoch, flows=(), trackers=None, counters=None, flags=0, order="banks
 
 def empty_hops():
     return [Hop() for _ in range(HOPS)]
+
+
+def documented_order(root):
+    """Readout order of the Specification, section 7.4, as the encoder names it."""
+    text = (root / "doc" / "specification.rst").read_text()
+    section = text[text.index("7.4 Readout"):text.index("7.5 Clear-Only Deadline")]
+    tracker = section.index("A TRACKER record for each group")
+    banks = section.index("a BANKS record")
+    return "trackers-first" if tracker < banks else "banks-first"

@@ -1,0 +1,474 @@
+# ============================================================================
+# test_capture.py : epoch capture, cuts, gaps, resets and polling
+# ============================================================================
+
+import csv
+import re
+
+import pytest
+
+from fake_device import (CLEAR_MARGIN, EPOCH_NUMBER, EPOCH_PERIOD, FLOW_LIMIT, GROUP_ENABLE, ID, ROOT,
+                         FakeDevice, run_program)
+from record_encoder import (BINS, Hop, banks_record, documented_order, empty_hops, epoch_begin, epoch_end,
+                            flow_key, hop_words, key_record, readout, tracker_record)
+
+ORDER = documented_order(ROOT)
+FLOWS = [(flow_key("10.0.0.1", "10.1.0.2", 1000 + index, 2000, 17), empty_hops()) for index in range(2)]
+FAST_CONFIG = "epoch_period = 9000000\nflow_limit = 16\ngroup_enable = 0x0003\n"
+PERIOD = 0.1
+
+
+def records(epoch, **options):
+    return readout(epoch, FLOWS, order=ORDER, **options)
+
+
+def parts(epoch):
+    """Begin, keys, banks, trackers, counters and end records of one readout."""
+    whole = records(epoch)
+    flows = len(FLOWS)
+    begin, end, counters = whole[0], whole[-1], whole[-2]
+    body = whole[1:-2]
+    if ORDER == "trackers-first":
+        trackers, keys, banks = body[:16], body[16:16 + flows], body[16 + flows:]
+    else:
+        keys, banks, trackers = body[:flows], body[flows:flows + 8 * flows], body[flows + 8 * flows:]
+    return begin, keys, banks, trackers, counters, end
+
+
+def assemble(begin, keys, banks, trackers, counters, end):
+    if ORDER == "trackers-first":
+        return [begin] + trackers + keys + banks + counters + end
+    return [begin] + keys + banks + trackers + counters + end
+
+
+def capture(tmp_path, device, epochs, *options):
+    out = tmp_path / "out"
+    result = run_program(["capture", "--out", out, "--epochs", epochs, *options], device)
+    folders = sorted(path.name for path in out.iterdir()) if out.is_dir() else []
+    return result, out, folders
+
+
+def epochs_of(folders):
+    return [int(re.fullmatch(r"\d{4}_epoch(\d+)", name).group(1)) for name in folders]
+
+
+def messages(result):
+    return [line for line in result.stderr.splitlines() if line.startswith("tsa: ")]
+
+
+def has_message(result, pattern):
+    return any(re.match(r"tsa: " + pattern, line, re.IGNORECASE) for line in messages(result))
+
+
+def read_csv(path):
+    with open(path, newline="") as handle:
+        return list(csv.DictReader(handle))
+
+
+def steady_device(first, count, start=0.05, period=1.0, **options):
+    device = FakeDevice(**options)
+    device.base_epoch = first
+    for index in range(count):
+        device.schedule(start + index * period, records(first + index))
+    return device
+
+
+# ============================================================================
+# Whole epochs
+# ============================================================================
+
+def test_whole_epochs(tmp_path):
+    device = steady_device(5, 3)
+    result, out, folders = capture(tmp_path, device, 3)
+    assert result.returncode == 0, result.stderr
+    assert folders == ["0000_epoch5", "0001_epoch6", "0002_epoch7"]
+    for name in folders:
+        for file in ("epochs.csv", "hops.csv", "trackers.csv", "counters.csv", "latency.csv",
+                     "queue_rank.csv", "link_rank.csv", "lost.csv", "summary.txt"):
+            assert (out / name / file).is_file(), f"{name}/{file}"
+
+
+def test_byte_offsets_from_first_realignment(tmp_path):
+    device = steady_device(5, 2)
+    result, out, folders = capture(tmp_path, device, 2)
+    assert result.returncode == 0, result.stderr
+    base = device.aligned_base()
+    pieces = len(records(5))
+    for readout_index, name in enumerate(folders):
+        row, = read_csv(out / name / "epochs.csv")
+        first = readout_index * pieces
+        assert int(row["begin_byte"]) == device.piece_offsets[first] - base
+        assert int(row["end_byte"]) == device.piece_offsets[first + pieces - 1] - base
+        assert row["begin_ns"] == "" and row["end_ns"] == ""
+        assert row["incomplete"] == "0" and row["flags"] == "0"
+
+
+def test_poll_four_times_per_period(tmp_path):
+    device = steady_device(0, 4, period=PERIOD, start=PERIOD)
+    config = tmp_path / "fast.toml"
+    config.write_text(FAST_CONFIG)
+    result, _, folders = capture(tmp_path, device, 4, "--config", config)
+    assert result.returncode == 0, result.stderr
+    assert len(folders) == 4
+    polls = [time for time in device.reads_of(EPOCH_NUMBER) if time < 4 * PERIOD]
+    assert 15 <= len(polls) <= 17, polls
+    gaps = [later - earlier for earlier, later in zip(polls, polls[1:])]
+    assert max(gaps) < PERIOD / 4 * 1.1
+    # the first configured register that differs from its reset value
+    watched = [time for time in device.reads_of(EPOCH_PERIOD) if time > 1e-3]
+    assert len(watched) >= 15
+    assert not [time for time in device.reads_of(GROUP_ENABLE) if time > 1e-3]
+
+
+def test_watched_register_is_first_configured(tmp_path):
+    device = steady_device(0, 2, start=1.0)
+    config = tmp_path / "rules.toml"
+    config.write_text("group_enable = 0x0003\nclear_margin = 1048576\n")
+    result, _, _ = capture(tmp_path, device, 2, "--config", config)
+    assert result.returncode == 0, result.stderr
+    assert len([time for time in device.reads_of(GROUP_ENABLE) if time > 0.2]) >= 6
+    assert not [time for time in device.reads_of(CLEAR_MARGIN) if time > 0.2]
+
+
+# ============================================================================
+# Gaps, cuts and incomplete epochs
+# ============================================================================
+
+def test_epoch_gap(tmp_path):
+    device = FakeDevice()
+    device.base_epoch = 5
+    for start, epoch in ((0.05, 5), (1.05, 6), (2.05, 9), (3.05, 10)):
+        device.schedule(start, records(epoch))
+    result, _, folders = capture(tmp_path, device, 4)
+    assert result.returncode == 10, result.stderr
+    assert has_message(result, r"epochs 7 to 8 missing")
+    assert epochs_of(folders) == [5, 6, 9, 10]
+
+
+def test_incomplete_epoch(tmp_path):
+    begin, keys, banks, trackers, counters, end = parts(6)
+    device = FakeDevice()
+    device.base_epoch = 5
+    device.schedule(0.05, records(5))
+    device.schedule(1.05, assemble(begin, keys, banks[:5] + banks[9:], trackers, [counters],
+                                   [epoch_end(6, flags=1)]))
+    device.schedule(2.05, records(7))
+    result, out, folders = capture(tmp_path, device, 3)
+    assert result.returncode == 9, result.stderr
+    assert has_message(result, r"epoch 6 incomplete \(flags bit 0\)")
+    assert epochs_of(folders) == [5, 6, 7]
+    lost = read_csv(out / folders[1] / "lost.csv")
+    assert {"epoch": "6", "counter": "incomplete", "port": "", "value": "1"} in lost
+
+
+def test_host_behind_clear_only(tmp_path):
+    begin, keys, banks, trackers, counters, end = parts(6)
+    kept = assemble(begin, keys, banks[:5], trackers if ORDER == "trackers-first" else [], [], [])
+    device = FakeDevice()
+    device.base_epoch = 5
+    device.schedule(0.05, records(5))
+    device.schedule(1.05, kept + [epoch_end(6, flags=1)])
+    device.schedule(2.05, records(7))
+    result, _, folders = capture(tmp_path, device, 3)
+    assert result.returncode == 12, result.stderr
+    assert has_message(result, r"host behind in epoch 6\b")
+    assert 7 in epochs_of(folders)
+
+
+def test_host_behind_next_readout_started(tmp_path):
+    begin, keys, banks, trackers, counters, end = parts(6)
+    device = FakeDevice()
+    device.base_epoch = 5
+    device.schedule(0.05, records(5))
+    device.schedule(1.05, assemble(begin, keys, banks[:7], trackers if ORDER == "trackers-first" else [],
+                                   [], []))
+    device.schedule(2.05, records(7))
+    device.schedule(3.05, records(8))
+    result, _, folders = capture(tmp_path, device, 3)
+    assert result.returncode == 12, result.stderr
+    assert has_message(result, r"host behind in epoch 6\b")
+    assert 7 in epochs_of(folders)
+
+
+def test_missing_record_cuts_the_epoch(tmp_path):
+    begin, keys, banks, trackers, counters, end = parts(6)
+    device = FakeDevice()
+    device.base_epoch = 5
+    device.schedule(0.05, records(5))
+    device.schedule(1.05, assemble(begin, keys, banks[:3] + banks[4:], trackers, [counters], [end]))
+    device.schedule(2.05, records(7))
+    device.schedule(3.05, records(8))
+    result, _, folders = capture(tmp_path, device, 3)
+    assert result.returncode == 13, result.stderr
+    assert has_message(result, r"epoch 6 cut\b")
+    assert 7 in epochs_of(folders)
+
+
+def truncated_device():
+    begin, keys, banks, trackers, counters, end = parts(6)
+    device = FakeDevice()
+    device.base_epoch = 5
+    device.schedule(0.05, records(5))
+    device.schedule(1.05, assemble(begin, keys, banks[:3] + [banks[3][:60]] + banks[4:], trackers,
+                                   [counters], [end]))
+    device.schedule(2.05, records(7))
+    device.schedule(3.05, records(8))
+    return device
+
+
+def test_truncated_record_cuts_the_epoch(tmp_path):
+    device = truncated_device()
+    result, _, folders = capture(tmp_path, device, 3)
+    assert result.returncode == 13, result.stderr
+    assert has_message(result, r"epoch 6 cut\b")
+    assert 7 in epochs_of(folders)
+    # realigned after the parser lost step
+    assert len(device.reads_of(ID)) >= 2
+
+
+@pytest.mark.xfail(strict=True, reason="a file set is written for the epoch cut by the realignment")
+def test_epoch_cut_by_realignment_writes_no_file_set(tmp_path):
+    device = truncated_device()
+    result, _, folders = capture(tmp_path, device, 3)
+    assert len(device.reads_of(ID)) >= 2
+    assert 6 not in epochs_of(folders)
+
+
+def test_tracker_count_out_of_range_cuts_the_epoch(tmp_path):
+    begin, keys, banks, trackers, counters, end = parts(6)
+    bad = bytearray(trackers[4])
+    bad[2] = 65
+    bad += bytes(9)
+    device = FakeDevice()
+    device.base_epoch = 5
+    device.schedule(0.05, records(5))
+    device.schedule(1.05, assemble(begin, keys, banks, trackers[:4] + [bytes(bad)] + trackers[5:],
+                                   [counters], [end]))
+    device.schedule(2.05, records(7))
+    device.schedule(3.05, records(8))
+    result, _, folders = capture(tmp_path, device, 3)
+    assert result.returncode == 13, result.stderr
+    assert has_message(result, r"epoch 6 cut\b")
+
+
+@pytest.mark.xfail(strict=True, reason="the reason of a cut is printed on a second line")
+def test_cut_message_on_one_line(tmp_path):
+    begin, keys, banks, trackers, counters, end = parts(6)
+    device = FakeDevice()
+    device.base_epoch = 5
+    device.schedule(0.05, records(5))
+    device.schedule(1.05, assemble(begin, keys, banks[:3] + banks[4:], trackers, [counters], [end]))
+    device.schedule(2.05, records(7))
+    result, _, _ = capture(tmp_path, device, 2)
+    assert has_message(result, r"epoch 6 cut \(.+\)$")
+
+
+def test_first_event_gives_the_status(tmp_path):
+    begin, keys, banks, trackers, counters, end = parts(8)
+    device = FakeDevice()
+    device.base_epoch = 5
+    device.schedule(0.05, records(5))
+    device.schedule(1.05, records(7))
+    device.schedule(2.05, assemble(begin, keys, banks[:5] + banks[9:], trackers, [counters],
+                                   [epoch_end(8, flags=1)]))
+    device.schedule(3.05, records(9))
+    result, _, folders = capture(tmp_path, device, 4)
+    assert result.returncode == 10, result.stderr
+    assert has_message(result, r"epochs 6 to 6 missing")
+    assert has_message(result, r"epoch 8 incomplete")
+
+
+def test_no_readout(tmp_path):
+    device = FakeDevice()
+    result, _, folders = capture(tmp_path, device, 1)
+    assert result.returncode == 14, result.stderr
+    assert has_message(result, r"no (epoch )?readout")
+    assert folders == []
+
+
+@pytest.mark.xfail(strict=True, reason="the program waits 3 periods and 0.5 s for the next EPOCH_BEGIN")
+def test_no_readout_after_three_periods(tmp_path):
+    device = FakeDevice()
+    result, _, _ = capture(tmp_path, device, 1)
+    assert result.returncode == 14, result.stderr
+    assert 3.0 <= device.now <= 3.0 + 0.25 + 1e-3
+
+
+def test_link_closed_during_capture(tmp_path):
+    device = steady_device(5, 3)
+    device.close_at = 1.5
+    result, _, folders = capture(tmp_path, device, 3)
+    assert result.returncode == 8, result.stderr
+    assert has_message(result, r"the link closed")
+    assert epochs_of(folders) == [5, 6]
+
+
+# ============================================================================
+# Realignment and core resets
+# ============================================================================
+
+def streaming_device():
+    begin, keys, banks, trackers, counters, end = parts(7)
+    whole = assemble(begin, keys, banks, trackers, [counters], [end])
+    device = FakeDevice()
+    device.base_epoch = 8
+    device.preload(b"".join(whole[:6]) + whole[6][:50])
+    device.schedule(0.0, [whole[6][50:]] + whole[7:])
+    device.schedule(0.5, records(8))
+    device.schedule(1.5, records(9))
+    return device
+
+
+def test_readout_streaming_before_open(tmp_path):
+    device = streaming_device()
+    result, out, folders = capture(tmp_path, device, 2)
+    assert result.returncode in (0, 13), result.stderr
+    assert 7 not in epochs_of(folders)
+    assert 8 in epochs_of(folders)
+    row, = read_csv(out / folders[0] / "epochs.csv")
+    assert row["epoch"] == "8" and row["incomplete"] == "0"
+
+
+@pytest.mark.xfail(strict=True, reason="the epoch in progress at open is dropped without a report")
+def test_readout_streaming_before_open_reported_cut(tmp_path):
+    result, _, _ = capture(tmp_path, streaming_device(), 2)
+    assert result.returncode == 13, result.stderr
+    assert has_message(result, r"epoch 7 cut")
+
+
+def reset_device(reset_at, rate=20e6, before=4):
+    """Epochs from 0 at 0.1 s, a core reset, then epochs 0 and 1 again."""
+    device = FakeDevice(rate=rate)
+    for epoch in range(before):
+        device.schedule(PERIOD * (epoch + 1), records(epoch))
+    device.reset_core(reset_at)
+    for epoch in range(2):
+        device.schedule(reset_at + 0.2 + PERIOD * epoch, records(epoch))
+    return device
+
+
+def config_writes(device, after):
+    return [(time, addr, value) for time, addr, value in device.writes() if time > after]
+
+
+def check_reconfigured(device, reset_at):
+    after = config_writes(device, reset_at)
+    assert {addr for _, addr, _ in after} == {EPOCH_PERIOD, FLOW_LIMIT, GROUP_ENABLE}
+    assert after[-1][1:] == (GROUP_ENABLE, 3)
+    log = [(kind, addr) for time, kind, addr, _ in device.log if time > reset_at]
+    for position, (kind, addr) in enumerate(log):
+        if kind == "W":
+            assert log[position + 1] == ("R", addr), f"write of 0x{addr:04X} not read back"
+    realigned = [time for time in device.reads_of(ID) if time > reset_at]
+    assert realigned and realigned[0] <= reset_at + PERIOD / 4 + 1e-3
+    assert after[0][0] > realigned[0]
+    assert device.registers[EPOCH_PERIOD] == 9_000_000
+
+
+def test_core_reset_between_readouts(tmp_path):
+    config = tmp_path / "fast.toml"
+    config.write_text(FAST_CONFIG)
+    reset_at = 0.47
+    device = reset_device(reset_at)
+    result, _, folders = capture(tmp_path, device, 6, "--config", config)
+    assert result.returncode == 11, result.stderr
+    check_reconfigured(device, reset_at)
+    assert epochs_of(folders) == [0, 1, 2, 3, 0, 1]
+
+
+@pytest.mark.xfail(strict=True, reason="message reads 'configuration written again', "
+                                       "not the documented 'configuration rewritten'")
+def test_core_reset_message(tmp_path):
+    config = tmp_path / "fast.toml"
+    config.write_text(FAST_CONFIG)
+    device = reset_device(0.47)
+    result, _, _ = capture(tmp_path, device, 6, "--config", config)
+    assert has_message(result, r"core reset seen, configuration rewritten")
+
+
+def test_core_reset_seen_by_epoch_number(tmp_path):
+    reset_at = 4.5
+    device = FakeDevice()
+    for epoch in range(4):
+        device.schedule(epoch + 1.0, records(epoch))
+    device.reset_core(reset_at)
+    device.schedule(reset_at + 1.05, records(0))
+    result, _, folders = capture(tmp_path, device, 5)
+    assert result.returncode == 11, result.stderr
+    realigned = [time for time in device.reads_of(ID) if time > reset_at]
+    assert realigned and realigned[0] <= reset_at + 0.25 + 1e-3
+    assert epochs_of(folders) == [0, 1, 2, 3, 0]
+
+
+def test_core_reset_cuts_a_readout(tmp_path):
+    # At 50 kB/s a readout of 3.8 kB lasts 76 ms, so the reset at 0.33 s
+    # falls inside the readout of epoch 2 and inside one of its records.
+    config = tmp_path / "fast.toml"
+    config.write_text(FAST_CONFIG)
+    reset_at = 0.33
+    device = reset_device(reset_at, rate=50e3, before=3)
+    result, _, folders = capture(tmp_path, device, 5, "--config", config)
+    assert result.returncode in (11, 13), result.stderr
+    assert has_message(result, r"epoch 2 cut")
+    assert has_message(result, r"core reset seen")
+    check_reconfigured(device, reset_at)
+    assert epochs_of(folders)[:2] == [0, 1] and epochs_of(folders)[-2:] == [0, 1]
+
+
+@pytest.mark.xfail(strict=True, reason="a file set is written for the epoch cut by the core reset")
+def test_core_reset_cut_writes_no_file_set(tmp_path):
+    config = tmp_path / "fast.toml"
+    config.write_text(FAST_CONFIG)
+    device = reset_device(0.33, rate=50e3, before=3)
+    result, _, folders = capture(tmp_path, device, 5, "--config", config)
+    assert epochs_of(folders) == [0, 1, 0, 1]
+
+
+@pytest.mark.xfail(strict=True, reason="a lost poll answer ends the program with status 5")
+def test_lost_poll_answer_is_a_cut_stream(tmp_path):
+    config = tmp_path / "fast.toml"
+    config.write_text(FAST_CONFIG)
+    device = FakeDevice()
+    for epoch in range(5):
+        device.schedule(PERIOD * (epoch + 1), records(epoch))
+    lost_at = 0.26
+    device.drop_once[("R", EPOCH_NUMBER)] = lost_at
+    result, _, folders = capture(tmp_path, device, 4, "--config", config)
+    assert result.returncode not in (5, 8), result.stderr
+    dropped = next(time for time, kind, _, _ in device.log if kind == "dropped")
+    assert [time for time in device.reads_of(ID) if time > dropped]
+    check_reconfigured(device, dropped)
+    assert {0, 3} <= set(epochs_of(folders))
+
+
+@pytest.mark.xfail(strict=True, reason="a read time-out below 1 ps is sent as 0 ps, and a lockstep "
+                                       "device that does not move on a zero time-out is polled forever")
+def test_lockstep_device_with_zero_timeouts(tmp_path):
+    device = steady_device(5, 3, min_step=0.0)
+    out = tmp_path / "out"
+    try:
+        result = run_program(["capture", "--out", out, "--epochs", 3], device, timeout=30)
+    except Exception as error:
+        pytest.fail(f"no end within 30 s of wall time: {type(error).__name__}")
+    assert result.returncode == 0, result.stderr
+
+
+# ============================================================================
+# Report command
+# ============================================================================
+
+def test_report_command(tmp_path):
+    device = steady_device(5, 2)
+    result, out, folders = capture(tmp_path, device, 2)
+    assert result.returncode == 0, result.stderr
+    shown = run_program(["report", out])
+    assert shown.returncode == 0, shown.stderr
+    for name in folders:
+        assert name in shown.stdout
+        assert (out / name / "summary.txt").read_text().strip() in shown.stdout
+
+
+def test_report_of_empty_folder(tmp_path):
+    result = run_program(["report", tmp_path])
+    assert result.returncode == 2
+    assert result.stderr.startswith("tsa: ")
