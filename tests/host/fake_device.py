@@ -294,6 +294,7 @@ class SimServer:
         self.listener.bind(self.path)
         self.listener.listen(1)
         self.quit = False
+        self.closing = False
         self.error = None
         self.thread = threading.Thread(target=self._serve, daemon=True)
         self.thread.start()
@@ -308,10 +309,17 @@ class SimServer:
         return bytes(data)
 
     def _serve(self):
-        try:
-            connection, _ = self.listener.accept()
-        except OSError:
-            return
+        self.listener.settimeout(0.1)
+        while True:
+            try:
+                connection, _ = self.listener.accept()
+                break
+            except socket.timeout:
+                if self.closing:
+                    return
+            except OSError:
+                return
+        connection.settimeout(None)
         with connection:
             try:
                 while True:
@@ -342,8 +350,9 @@ class SimServer:
                 self.error = repr(error)
 
     def close(self):
-        self.listener.close()
+        self.closing = True
         self.thread.join(timeout=5)
+        self.listener.close()
         try:
             os.unlink(self.path)
             os.rmdir(self.folder)
