@@ -147,9 +147,9 @@ def empty_hops():
 
 
 def documented_order(root):
-    """Readout order of the Specification, section 7.4, as the encoder names it."""
-    text = (root / "doc" / "specification.rst").read_text()
-    section = text[text.index("7.4 Readout"):text.index("7.5 Clear-Only Deadline")]
-    tracker = section.index("A TRACKER record for each group")
-    banks = section.index("a BANKS record")
+    """Readout order that the Host Program document, section 6, judges by."""
+    text = (root / "doc" / "host.rst").read_text()
+    section = text[text.index("6 Whole"):text.index("7 Errors and Exit Status")]
+    tracker = section.index("16 TRACKER records")
+    banks = section.index("8n BANKS records")
     return "trackers-first" if tracker < banks else "banks-first"
