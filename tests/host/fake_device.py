@@ -51,6 +51,11 @@ class FakeDevice(Transport):
         self.offset = 0
         self.output = bytearray()
         self.piece_offsets = {}
+        self.record_offsets = {}
+        self.piece_times = {}
+        self.record_bytes = 0
+        self.reset_variant = None
+        self.frozen_epoch_number = None
         self.log = []
         self.reads = 0
 
@@ -104,7 +109,7 @@ class FakeDevice(Transport):
         if addr == ID:
             return (0x7E1A_0000 | self.variant) if self.id_value is None else self.id_value
         if addr == EPOCH_NUMBER:
-            return self.epoch_number()
+            return self.epoch_number() if self.frozen_epoch_number is None else self.frozen_epoch_number
         if addr == MDIO:
             value = self.registers[MDIO] & 0x7FFF_FFFF
             busy = self.mdio_stuck or self.now < self.mdio_busy_until
@@ -194,6 +199,8 @@ class FakeDevice(Transport):
     def _apply_reset(self, at):
         self.done_resets.append(at)
         self.registers = dict(RESET_VALUES)
+        if self.reset_variant is not None:
+            self.variant = self.reset_variant
         self.mdio_busy_until = at + MDIO_TIME
         abandoned = {readout for readout, (start, _) in enumerate(self.readouts) if start < at}
         if self.offset and self.pieces[self.index][2] in abandoned:
@@ -220,7 +227,10 @@ class FakeDevice(Transport):
                 piece = self.pieces[self.index][1]
                 if self.offset == 0:
                     self.piece_offsets[self.index] = len(self.output) + len(out)
+                    self.record_offsets[self.index] = self.record_bytes
+                    self.piece_times[self.index] = self.now
                 count = min(limit - len(out), len(piece) - self.offset)
+                self.record_bytes += count
                 out += piece[self.offset:self.offset + count]
                 self.offset += count
                 if self.offset == len(piece):
