@@ -119,6 +119,16 @@ def hop_words(flow, hop, spec):
 # Whole readouts
 # ============================================================================
 
+def reorder(records, order):
+    """Records of one readout moved into `order`, the others keeping their places."""
+    trackers = [record for record in records if record[0] == 0xB3]
+    keys_banks = [record for record in records if record[0] in (0xB1, 0xB2)]
+    head = [record for record in records if record[0] == 0xB0]
+    tail = [record for record in records if record[0] in (0xB4, 0xBF)]
+    body = trackers + keys_banks if order == "trackers-first" else keys_banks + trackers
+    return head + body + tail
+
+
 def readout(epoch, flows=(), trackers=None, counters=None, flags=0, order="banks-first", tag=None):
     """Records of one readout as a list of byte strings.
 
@@ -144,6 +154,15 @@ def readout(epoch, flows=(), trackers=None, counters=None, flags=0, order="banks
 
 def empty_hops():
     return [Hop() for _ in range(HOPS)]
+
+
+def specified_order(root):
+    """Readout order of the Specification, section 7.4, which the model decodes."""
+    text = (root / "doc" / "specification.rst").read_text()
+    section = text[text.index("7.4 Readout"):text.index("7.5 Clear-Only Deadline")]
+    tracker = section.index("A TRACKER record for each group")
+    banks = section.index("a BANKS record")
+    return "trackers-first" if tracker < banks else "banks-first"
 
 
 def documented_order(root):
