@@ -15,14 +15,12 @@ TRACKER = 0xB3
 COUNTERS = 0xB4
 EPOCH_END = 0xBF
 
-ANSWERS = (READ_DATA, WRITE_ACK)
 FIXED = {READ_DATA: 7, WRITE_ACK: 3, EPOCH_BEGIN: 8, KEY: 16, BANKS: 164, EPOCH_END: 6}
 NAMES = {READ_DATA: "READ_DATA", WRITE_ACK: "WRITE_ACK", EPOCH_BEGIN: "EPOCH_BEGIN", KEY: "KEY",
          BANKS: "BANKS", TRACKER: "TRACKER", COUNTERS: "COUNTERS", EPOCH_END: "EPOCH_END"}
 
 WORDS = 32
 BANKS_BODY = 163
-INCOMPLETE = 0x01
 
 ReadData = namedtuple("ReadData", "addr data")
 WriteAck = namedtuple("WriteAck", "addr")
@@ -100,7 +98,8 @@ class Parser:
         return len(self.buffer)
 
     def records(self):
-        """(position, type, body) of every whole record buffered so far."""
+        """(position, type, body) of every whole record buffered so far, and
+        the error that stopped the parse, or None."""
         buffer = self.buffer
         size = len(buffer)
         position = self.position
@@ -108,6 +107,7 @@ class Parser:
         out = []
         append = out.append
         start = 0
+        error = None
         try:
             while start < size:
                 kind = buffer[start]
@@ -123,12 +123,11 @@ class Parser:
                 if kind >= EPOCH_BEGIN:
                     position += length
                 start = end
-        except StreamError as error:
-            raise StreamError(f"{error} at readout byte {position}") from None
-        finally:
-            self.buffer = buffer[start:]
-            self.position = position
-        return out
+        except StreamError as problem:
+            error = f"{problem} at readout byte {position}"
+        self.buffer = buffer[start:]
+        self.position = position
+        return out, error
 
 
 # ============================================================================
@@ -158,13 +157,6 @@ def bank_words(block, count):
 # ============================================================================
 
 BINS = 14
-MAXIMA_WORD = 14
-
-
-def max_ns(code):
-    if code < (1 << 14):
-        return code
-    return (code & 0x3FFF) << (code >> 14)
 
 
 def split_entry(entry):
