@@ -457,18 +457,21 @@ def test_variant_changed_after_reset(tmp_path):
     assert has_message(result, r"device variant changed from A to B$")
 
 
+@pytest.mark.xfail(strict=True, reason="records taken while a poll answer is awaited do not restart the "
+                                       "no-readout time-out, so the capture ends with status 14 after the "
+                                       "lost answer")
 def test_lost_poll_answer_is_a_cut_stream(tmp_path):
     device = FakeDevice()
-    for epoch in range(5):
+    for epoch in range(12):
         device.schedule(PERIOD * (epoch + 1), records(epoch))
     device.drop_once[("R", EPOCH_NUMBER)] = 0.26
-    result, _, folders = capture(tmp_path, device, 4, "--config", fast_config(tmp_path))
+    result, _, folders = capture(tmp_path, device, 10, "--config", fast_config(tmp_path))
     assert result.returncode == 5, result.stderr
     assert has_message(result, r"no READ_DATA for 0x0*6 \(EPOCH_NUMBER\) within 0\.25 s, stream taken as cut$")
     dropped = next(time for time, kind, _, _ in device.log if kind == "dropped")
     assert [time for time in device.reads_of(ID) if time > dropped]
     check_reconfigured(device, dropped)
-    assert {0, 3} <= set(epochs_of(folders))
+    assert {0, 1, 9, 10} <= set(epochs_of(folders))
 
 
 @pytest.mark.xfail(strict=True, reason="a read time-out below 1 ps is sent as 0 ps, and a lockstep "
