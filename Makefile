@@ -12,11 +12,11 @@ LPF       := constraints/tsa.lpf
 RTL_FILES := $(shell sed -e 's/\#.*//' flow/files.f)
 PRIMITIVES := tb/models/ehxplll.sv tb/models/iddrx1f.sv tb/models/oddrx1f.sv tb/models/io_reg.sv tb/models/bb.sv
 
-.PHONY: ci lint test-model test-tb test-unit synth pack constraints faults hold-plant \
+.PHONY: ci lint test-model test-host test-tb test-unit synth pack constraints faults hold-plant \
         fault-check-rtl fault-check-constraints model full pnr ooc replay
 
 # ================================================================ CI
-ci: constraints lint test-model
+ci: constraints lint test-model test-host
 	$(MAKE) -j4 test-tb test-unit synth-a synth-b
 	$(MAKE) pack faults hold-plant
 
@@ -34,6 +34,9 @@ lint:
 # ---------------------------------------------------------------- tests
 test-model:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/model
+
+test-host:
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests/host
 
 # Ten full-size epochs through the program at 6 MB/s, against the model.
 replay:
