@@ -12,7 +12,7 @@ LPF       := constraints/tsa.lpf
 RTL_FILES := $(shell sed -e 's/\#.*//' flow/files.f)
 PRIMITIVES := tb/models/ehxplll.sv tb/models/iddrx1f.sv tb/models/oddrx1f.sv tb/models/io_reg.sv tb/models/bb.sv
 
-.PHONY: ci lint test-model test-host test-tb test-unit synth pack constraints faults hold-plant \
+.PHONY: ci lint test-model test-tb test-unit synth pack constraints faults hold-plant \
         fault-check-rtl fault-check-constraints model full pnr ooc replay
 
 # ================================================================ CI
