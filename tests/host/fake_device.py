@@ -12,7 +12,9 @@ import threading
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
-sys.path.insert(0, str(ROOT / "host"))
+# TSA_HOST_DIR points the tests at a patched copy of host/ for planted faults
+HOST = Path(os.environ.get("TSA_HOST_DIR", ROOT / "host"))
+sys.path.insert(0, str(HOST))
 
 from tsa_host.transport import LinkClosed, Transport  # noqa: E402
 
@@ -375,7 +377,7 @@ class SimServer:
 # ============================================================================
 
 PYTHON = "/usr/bin/python3"
-PROGRAM = str(ROOT / "host" / "tsa.py")
+PROGRAM = str(HOST / "tsa.py")
 
 
 def run_program(arguments, device=None, timeout=120, wall_delay=0.0, env=None):

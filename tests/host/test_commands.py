@@ -31,7 +31,8 @@ def waited(device):
 
 def test_realign_discards_stale_bytes():
     device = FakeDevice()
-    stale = banks_record(3, 5, [7] * 32)[40:] + key_record(4, bytes(13)) + read_data(EPOCH_PERIOD, 5) + b"\xA1\x00"
+    stale = (banks_record(3, 5, [7] * 32)[40:] + key_record(4, bytes(13)) + read_data(EPOCH_PERIOD, 5)
+             + read_data(ID, 0x0000_0005) + b"\xA1\x00")
     device.preload(stale)
     result = run_program(["reg", "3"], device)
     assert result.returncode == 0, result.stderr
