@@ -192,6 +192,16 @@ FAULTS = [
                       ("ftdi_standin.py", "    def tcioflush(self, context):",
                        "    def purge_buffers(self, context):\n        return self.tcioflush(context)\n\n"
                        "    def tcioflush(self, context):")], [FTDI]),
+    ("binding_arity", [("ftdi.py", "self.ftdi.tcioflush(self.context)", "self.ftdi.tcioflush(self.context, 3)"),
+                       ("ftdi_standin.py", "    def tcioflush(self, context):",
+                        "    def tcioflush(self, context, which=3):")], [FTDI]),
+    ("raw_from_open", [("device.py", "            self._keep(raw[end:])", "            self._keep(raw)")], [CAPTURE]),
+    ("writer_label", [("capture.py", "self.pool.submit(write_epoch, folder, epoch, LABELS[status])",
+                       'self.pool.submit(write_epoch, folder, epoch, "written")')], [CAPTURE]),
+    ("verbose_silent", [("capture.py", "        if self.verbose:\n            lapse", "        if False:\n            lapse")],
+     [CAPTURE]),
+    ("sim_absent_status", [("sim.py", 'raise DeviceNotFound(f"no testbench at', 'raise LinkClosed(f"no testbench at')],
+     [CAPTURE]),
     ("module_message", [("ftdi.py", '"no FT232H support, the Python module ftdi1 is missing "',
                          '"the Python module ftdi1 is missing "')], [FTDI]),
 ]

@@ -505,3 +505,53 @@ def test_report_of_empty_folder(tmp_path):
     result = run_program(["report", tmp_path])
     assert result.returncode == 2
     assert result.stderr.startswith("tsa: ")
+
+
+# ============================================================================
+# Capture options
+# ============================================================================
+
+def test_raw_keeps_bytes_after_first_realignment(tmp_path):
+    device = steady_device(5, 2)
+    raw = tmp_path / "raw.bin"
+    result, _, _ = capture(tmp_path, device, 2, "--raw", raw)
+    assert result.returncode == 0, result.stderr
+    assert raw.read_bytes() == bytes(device.output[device.aligned_base():])
+
+
+def test_writer_processes_give_the_same_files(tmp_path):
+    sets = []
+    for writers in (0, 2):
+        device = steady_device(5, 2)
+        folder = tmp_path / f"writers{writers}"
+        folder.mkdir()
+        result, out, folders = capture(folder, device, 2, "--writers", writers)
+        assert result.returncode == 0, result.stderr
+        sets.append({(name, file.name): file.read_bytes() for name in folders for file in (out / name).iterdir()})
+    assert sets[0] == sets[1]
+
+
+def test_verbose_line_per_readout(tmp_path):
+    device = steady_device(5, 3)
+    result, _, _ = capture(tmp_path, device, 3, "--verbose")
+    assert result.returncode == 0, result.stderr
+    lines = [line for line in result.stdout.splitlines() if re.match(r"epoch [567]\b", line)]
+    assert len(lines) == 3
+
+
+def test_no_testbench_socket(tmp_path):
+    result = run_program(["--sim", tmp_path / "absent", "reg", "0"])
+    assert result.returncode == 3
+    assert has_message(result, r"no testbench at .*absent \(.+\)$")
+
+
+def test_core_reset_seen_by_watched_register(tmp_path):
+    # EPOCH_NUMBER reads 0 throughout, so only EPOCH_PERIOD at its reset
+    # value shows the reset before the next EPOCH_BEGIN.
+    reset_at = 0.47
+    device = reset_device(reset_at)
+    device.frozen_epoch_number = 0
+    result, _, folders = capture(tmp_path, device, 6, "--config", fast_config(tmp_path))
+    assert result.returncode == 11, result.stderr
+    check_reconfigured(device, reset_at)
+    assert epochs_of(folders) == [0, 1, 2, 3, 0, 1]

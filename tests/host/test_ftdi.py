@@ -153,16 +153,38 @@ def test_wrong_id_through_the_bridge(capsys):
 # Real binding
 # ============================================================================
 
+class Recording:
+    """Passes every call to the stand-in and notes the name and argument count
+    under which the transport made it."""
+
+    def __init__(self, library):
+        self.library = library
+        self.used = set()
+
+    def __getattr__(self, name):
+        target = getattr(self.library, name)
+        if not callable(target):
+            return target
+
+        def call(*arguments):
+            self.used.add((name, len(arguments)))
+            return target(*arguments)
+        return call
+
+
 def test_calls_exist_in_the_debian_binding(capsys):
     import ftdi1
-    library = StandIn()
+    library = Recording(StandIn(fail={"usb_close": -1}))
     status, _, err = run(capsys, ["reg", "3"], library)
     assert status == 0, err
-    for name, arguments in library.calls:
+    assert {name for name, _ in library.used} >= {"new", "usb_open_desc", "set_bitmode", "set_latency_timer",
+                                                  "read_data_set_chunksize", "write_data_set_chunksize",
+                                                  "setflowctrl", "tcioflush", "write_data", "read_data",
+                                                  "usb_close", "free", "get_error_string"}
+    for name, count in sorted(library.used):
         function = getattr(ftdi1, name, None)
         assert function is not None, f"ftdi1 has no {name}"
-        expected = 0 if name == "new" else len(arguments) + 1
-        assert len(inspect.signature(function).parameters) == expected, name
+        assert len(inspect.signature(function).parameters) == count, name
     assert (ftdi1.BITMODE_RESET, ftdi1.BITMODE_SYNCFF, ftdi1.SIO_RTS_CTS_HS) == (0x00, 0x40, 0x100)
 
 

@@ -136,9 +136,12 @@ def test_latency_every_hop_with_key(report):
     rows = table(report, "latency.csv")
     assert len(rows) == 3 * 8
     assert [(int(row["flow"]), int(row["hop"])) for row in rows] == [(f, h) for f in range(3) for h in range(8)]
-    row = row_of(rows, 1, 0)
-    assert (row["epoch"], row["src_ip"], row["dst_ip"], row["src_port"], row["dst_port"], row["protocol"]) == \
-        (str(EPOCH), "10.0.0.3", "192.168.7.9", "4791", "4791", "17")
+    keys = {(row["flow"], row["src_ip"], row["dst_ip"], row["src_port"], row["dst_port"], row["protocol"])
+            for row in rows}
+    assert keys == {("0", "10.0.0.1", "10.1.0.2", "1000", "2000", "17"),
+                    ("1", "10.0.0.3", "192.168.7.9", "4791", "4791", "17"),
+                    ("2", "172.16.0.1", "10.1.0.2", "80", "51000", "6")}
+    assert {row["epoch"] for row in rows} == {str(EPOCH)}
 
 
 # ============================================================================

@@ -1,0 +1,91 @@
+# Host Program Tests
+
+The tests in this folder check the host program against the Host Program
+document, the Interface document (sections 3 to 6) and the Specification
+(sections 3.3, 3.4, 7.4 and 7.5). They drive the program through its command
+line, `host/tsa.py`, and through its documented boundaries: the socket of the
+simulated transport, `cli.main(argv, library)` and the libftdi1 stand-in. No
+test imports the program's decoder, report writer or device logic. `make
+test-host` runs them on the Debian `/usr/bin/python3` with pytest.
+
+## 1 Design
+
+A scripted device, `FakeDevice` in `fake_device.py`, is a subclass of the
+program's `Transport` that plays the analyzer on the host side of the FT232H.
+It executes the read and write commands against a register file with the
+reset values, access rules and MDIO timing of the Interface document, sends
+the answers only at record boundaries, and sends readout records at a set
+byte rate from scripted start times. `SimServer` serves it on the AF_UNIX
+socket of `--sim`, so each test runs the program as a separate process.
+Device time moves only inside `read()`, by the time-out when nothing is due,
+so a time-out of seconds costs milliseconds of wall time.
+
+The faults that a test can switch on are listed in the next table.
+
+| Fault                         | Attribute or call                          |
+|-------------------------------|--------------------------------------------|
+| answer dropped                | `silent[(kind, addr)]`, `drop_once`        |
+| answer with another address   | `misaddressed`                             |
+| wrong ID, variant change      | `id_value`, `reset_variant`                |
+| write ignored                 | `ignored`, and the documented range rules  |
+| MDIO busy stuck or slow       | `mdio_stuck`, `mdio_time`, `mdio_busy_until` |
+| link closed                   | `close_at`                                 |
+| core reset                    | `reset_core(at)`: reset values, EPOCH_NUMBER 0, readout abandoned mid-record |
+| bytes waiting at open         | `preload(bytes)`                           |
+| epoch gaps, cuts, flags       | the scripted records themselves            |
+| slow answers, slow testbench  | `latency`, `SimServer(wall_delay=...)`     |
+| lockstep device               | `min_step=0` (a zero time-out moves no time) |
+
+Readout records are written by `record_encoder.py`, a small encoder typed in
+from the record table of the Interface document and the word map and bank
+rule of the Specification. It does not use the reference model. The readout
+order is taken from the Host Program document, section 6.
+
+## 2 Coverage
+
+The test files and what they cover are listed in the next table.
+
+| File                    | Covered                                                    |
+|-------------------------|------------------------------------------------------------|
+| `test_commands.py`      | realignment with stale bytes and a stale ID answer, both variants, wrong ID, no ID answer, lost READ_DATA and WRITE_ACK, answer with another address, `--timeout`, time-outs counted in device time (slow and fast device), link closed, `reg` read and checked write, write ignored (read-only, out of range, ignored by the device), `info` with all 144 counters, `config` with every key and two rules (each write read back, rule written while disabled, GROUP_ENABLE last), keys not given not written, TOML error with the file and line, missing file, usage errors, MDIO read and write with busy polling, PHY absent, busy stuck before and after the write, at least three polls |
+| `test_capture.py`       | whole epochs and their file sets, readout byte offsets and device times with polls inside the readout, four polls per period, the watched register, epoch gap, incomplete epoch, host behind (clear-only deadline and dropped EPOCH_END), cuts by a missing record, a record twice, another number in EPOCH_END, another flags bit, a word over 36 bits, a truncated record, a tracker count above 64, `--epochs` counting cut readouts, status of the first event, no readout after 3 periods, link closed, a readout streaming before open, core reset seen by the watched register, by a fall of EPOCH_NUMBER and by EPOCH_BEGIN, reset inside a record with reconfiguration and read-back, variant change after a reset, lost poll answer, `--raw`, `--writers`, `--verbose`, `report`, no testbench |
+| `test_report.py`        | latency.csv of a hand-built epoch with expected bin ranges worked out by hand: all packets in one bin, percentiles on a bin's top edge, empty bins between, a hop with zero packets, link packets without queue packets, a saturated bin (N = 2^36), bin 13 without upper edge, maxima codes including 0x3FFFF; queue and link rankings with ties on bin and code; tracker lists sorted by the whole entry with unplaced entries; counters; lost.csv and the summary flags; hops.csv, epochs.csv; CSV line ends and integers |
+| `test_model_compare.py` | every file except summary.txt, word for word against `model/report.py` `write_expected`, on three `tools/replay.py` streams (1 to 64 flows) and on the hand-built epoch |
+| `test_ftdi.py`          | FT232H set-up calls and their order on the program's stand-in `StandIn`, read sizes, a buffer padded as the SWIG binding returns it, `--serial`, every open-failure message, set-up failures as link closed, close failure, wrong ID through the bridge, every call name and arity against the Debian `ftdi1` module, the real libftdi1 without a device, `ftdi1` missing |
+
+The model comparison sends the records in the program's order and gives the
+model the same records in the order of the Specification, section 7.4. The
+order moves no EPOCH_BEGIN or EPOCH_END, so the model's files are those of
+the stream that was sent. Device times in epochs.csv are compared within 1 ns.
+
+## 3 Planted Faults
+
+`plant_faults.py` copies `host/` to a scratch folder, plants one fault from
+its list of 83 (a changed line of the program), and runs the test files that
+concern it on the copy through `TSA_HOST_DIR`. It reports which tests failed
+for each fault and which test failed on none. Every test in this folder
+failed on at least one planted fault, except those listed as misses below,
+which fail on the program as it is. The run is recorded in `runs/checks.md`.
+
+## 4 Misses
+
+The tests of the next table fail on the program and are marked
+`xfail(strict=True)`, so they turn into failures once the program is fixed.
+
+| Test | The program |
+|------|-------------|
+| `test_capture.py::test_lockstep_device_with_zero_timeouts` | sends a read time-out below 1 ps as 0 ps, and a lockstep device that does not move on a zero time-out is polled forever |
+| `test_capture.py::test_no_poll_option` | sends every read with a zero time-out under `--no-poll`, so a lockstep device never moves on |
+| `test_capture.py::test_lost_poll_answer_is_a_cut_stream` | does not restart the no-readout time-out for records taken while a poll answer is awaited, and ends with status 14 after a lost poll answer |
+| `test_report.py::test_csv_integers_are_decimal` | writes the counter address in hex, as the model does, where the Host Program document asks for decimal integers |
+
+## 5 Not Covered
+
+The real FT232H and libftdi1 on a bus, the EEPROM channel type, the udev rule
+and the sustained rate are not tested. Wall-time device time of the FT232H
+transport, Ctrl-C during a capture, and the replay transport (`--replay`,
+`--rate`, `--variant`) are not tested here. The summary text is checked only
+for its lost-data lines. A usb reset is played only by its result on the
+stream (records left out, a truncated record, flags bit 0). The fake device
+is no model of the RTL: its answer latency, byte rate and MDIO timing are
+fixed figures, and it answers every command at the next record boundary.
