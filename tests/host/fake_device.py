@@ -66,6 +66,7 @@ class FakeDevice(Transport):
         self.silent = {}
         self.drop_once = {}
         self.misaddressed = set()
+        self.misaddress_count = -1
         self.ignored = set()
         self.mdio_stuck = False
         self.mdio_time = MDIO_TIME
@@ -149,7 +150,8 @@ class FakeDevice(Transport):
             del self.drop_once[(kind, addr)]
             self.log.append((self.now, "dropped", addr, None))
             return
-        if (kind, addr) in self.misaddressed:
+        if (kind, addr) in self.misaddressed and self.misaddress_count != 0:
+            self.misaddress_count -= 1
             record = record[:1] + ((addr ^ 0x40) & 0xFFFF).to_bytes(2, "big") + record[3:]
         self.answers.append([self.now + self.latency, bytearray(record)])
 

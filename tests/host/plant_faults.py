@@ -221,16 +221,18 @@ def patched_copy(folder, replacements):
 
 def outcomes(report):
     """Test id and outcome of each case of a JUnit report."""
-    results = {}
+    results, messages = {}, {}
     for case in ElementTree.parse(report).iter("testcase"):
         name = f"{case.get('classname').split('.')[-1]}.py::{case.get('name')}"
-        if case.find("failure") is not None or case.find("error") is not None:
+        problem = case.find("failure") if case.find("failure") is not None else case.find("error")
+        if problem is not None:
             results[name] = "failed"
+            messages[name] = (problem.get("message") or "").splitlines()[0][:160] if problem.get("message") else ""
         elif case.find("skipped") is not None:
             results[name] = "xfail"
         else:
             results[name] = "passed"
-    return results
+    return results, messages
 
 
 def run(fault, files, replacements, scratch):
@@ -240,9 +242,9 @@ def run(fault, files, replacements, scratch):
     environment = dict(os.environ, TSA_HOST_DIR=str(host), PATH="/usr/local/bin:/usr/bin:/bin")
     subprocess.run([PYTHON, "-m", "pytest", "-q", "-p", "no:cacheprovider", f"--junitxml={report}"] + [str(ROOT / "tests" / "host" / file) for file in files],
                    cwd=ROOT, env=environment, capture_output=True, text=True, timeout=1800)
-    results = outcomes(report)
+    results, messages = outcomes(report) if report.is_file() else ({}, {})
     shutil.rmtree(folder, ignore_errors=True)
-    return fault, results
+    return fault, results, messages
 
 
 def main():
@@ -258,11 +260,13 @@ def main():
     with ThreadPoolExecutor(args.jobs) as pool:
         jobs = [pool.submit(run, name, files, replacements, scratch) for name, replacements, files in faults]
         for job in jobs:
-            fault, results = job.result()
+            fault, results, messages = job.result()
             failed = sorted(name for name, outcome in results.items() if outcome == "failed")
             print(f"{fault:24s} {len(failed):3d} of {len(results):3d} failed: "
                   f"{', '.join(name.split('::')[1] for name in failed[:6])}{' ...' if len(failed) > 6 else ''}",
                   flush=True)
+            if failed:
+                print(f"{'':24s} {failed[0].split('::')[1]}: {messages[failed[0]]}", flush=True)
             if not results:
                 print(f"plant_faults: {fault} gave no test results", file=sys.stderr)
                 return 1

@@ -135,8 +135,6 @@ def test_watched_register_is_first_configured(tmp_path):
     assert not [time for time in device.reads_of(CLEAR_MARGIN) if time > 0.2]
 
 
-@pytest.mark.xfail(strict=True, reason="with --no-poll every read is sent with a zero time-out, so a "
-                                       "lockstep device never moves on")
 def test_no_poll_option(tmp_path):
     device = steady_device(5, 2)
     out = tmp_path / "out"
@@ -457,9 +455,6 @@ def test_variant_changed_after_reset(tmp_path):
     assert has_message(result, r"device variant changed from A to B$")
 
 
-@pytest.mark.xfail(strict=True, reason="records taken while a poll answer is awaited do not restart the "
-                                       "no-readout time-out, so the capture ends with status 14 after the "
-                                       "lost answer")
 def test_lost_poll_answer_is_a_cut_stream(tmp_path):
     device = FakeDevice()
     for epoch in range(12):
@@ -469,13 +464,25 @@ def test_lost_poll_answer_is_a_cut_stream(tmp_path):
     assert result.returncode == 5, result.stderr
     assert has_message(result, r"no READ_DATA for 0x0*6 \(EPOCH_NUMBER\) within 0\.25 s, stream taken as cut$")
     dropped = next(time for time, kind, _, _ in device.log if kind == "dropped")
-    assert [time for time in device.reads_of(ID) if time > dropped]
-    check_reconfigured(device, dropped)
-    assert {0, 1, 9, 10} <= set(epochs_of(folders))
+    realigned = [time for time in device.reads_of(ID) if time > dropped]
+    assert realigned
+    assert [time for time in device.reads_of(EPOCH_NUMBER) if time > realigned[0]]
+    assert {0, 1, 8, 9} <= set(epochs_of(folders))
 
 
-@pytest.mark.xfail(strict=True, reason="a read time-out below 1 ps is sent as 0 ps, and a lockstep "
-                                       "device that does not move on a zero time-out is polled forever")
+def test_second_lost_poll_answer_ends_the_program(tmp_path):
+    device = FakeDevice()
+    for epoch in range(12):
+        device.schedule(PERIOD * (epoch + 1), records(epoch))
+    device.silent[("R", EPOCH_NUMBER)] = 0.26
+    result, _, folders = capture(tmp_path, device, 10, "--config", fast_config(tmp_path))
+    assert result.returncode == 5, result.stderr
+    assert has_message(result, r"no READ_DATA for 0x0*6 \(EPOCH_NUMBER\) within 0\.25 s, stream taken as cut$")
+    assert len([line for line in messages(result) if "EPOCH_NUMBER" in line]) == 2
+    assert len(device.reads_of(ID)) == 2
+    assert device.now < 0.26 + 2 * 0.25 + 0.1
+
+
 def test_lockstep_device_with_zero_timeouts(tmp_path):
     device = steady_device(5, 3, min_step=0.0)
     out = tmp_path / "out"

@@ -83,11 +83,24 @@ def test_lost_write_ack():
     error_line(result, 5, r"no WRITE_ACK for 0x0*4 \(FLOW_LIMIT\) within 0\.25 s$")
 
 
-def test_answer_with_another_address_is_lost():
+def test_answer_with_another_address_third_time_is_lost():
     device = FakeDevice()
     device.misaddressed.add(("R", EPOCH_PERIOD))
     result = run_program(["reg", "3"], device)
     error_line(result, 5, r"answer ReadData for 0x0*43 to a command on 0x0*3 \(EPOCH_PERIOD\)$")
+    assert len(device.reads_of(EPOCH_PERIOD)) == 3
+    assert len(device.reads_of(ID)) == 3
+
+
+def test_answer_with_another_address_realigns_and_resends():
+    device = FakeDevice()
+    device.misaddressed.add(("R", EPOCH_PERIOD))
+    device.misaddress_count = 1
+    result = run_program(["reg", "3"], device)
+    assert result.returncode == 0, result.stderr
+    assert re.search(r"0x055D4A80\b", result.stdout, re.IGNORECASE)
+    assert len(device.reads_of(EPOCH_PERIOD)) == 2
+    assert len(device.reads_of(ID)) == 2
 
 
 def test_timeout_option_in_device_time():

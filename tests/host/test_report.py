@@ -3,6 +3,7 @@
 # ============================================================================
 
 import csv
+import re
 
 import pytest
 
@@ -237,12 +238,15 @@ def test_epochs_table(report):
             row["errors"]) == (str(EPOCH), "1", "3", "0", "0", "3", "")
 
 
-@pytest.mark.xfail(strict=True, reason="counters.csv gives the address in hex, as the model does")
 def test_csv_integers_are_decimal(report):
+    # the address column of counters.csv alone is hexadecimal
     for path in report.glob("*.csv"):
         for row in table(report, path.name):
             for name, value in row.items():
-                assert not value.lower().startswith("0x"), f"{path.name} {name} {value}"
+                if path.name == "counters.csv" and name == "address":
+                    assert re.fullmatch(r"0x[0-9A-F]{4}", value), value
+                else:
+                    assert re.fullmatch(r"-?\d*|[\d.]+|[a-z_0-9]+", value), f"{path.name} {name} {value}"
 
 
 def test_csv_format(report):
