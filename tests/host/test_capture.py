@@ -273,6 +273,34 @@ def test_truncated_record_cuts_the_epoch(tmp_path):
     assert folders == ["0000_epoch5", "0001_epoch7"]
 
 
+def test_usb_reset_inside_a_record_gives_an_incomplete_epoch(tmp_path):
+    # The rest of BANKS record 3 is lost and flags bit 0 is set. The parser
+    # loses step inside record 4, so the program realigns, and the readout
+    # stays open and is judged at its EPOCH_END.
+    begin, keys, banks, trackers, counters, end = parts(6)
+    middle = assemble(begin, keys, banks[:3] + [banks[3][:60]] + banks[4:], trackers, [counters],
+                      [epoch_end(6, flags=1)])
+    device, result, out, folders = three_epochs(tmp_path, middle)
+    assert result.returncode == 9, result.stderr
+    assert has_message(result, r"epoch 6 incomplete \(flags bit 0\)$")
+    assert len(device.reads_of(ID)) >= 2
+    assert folders == ["0000_epoch5", "0001_epoch6", "0002_epoch7"]
+    hops = {(row["flow"], row["hop"]) for row in read_csv(out / folders[1] / "hops.csv")}
+    assert ("0", "3") not in hops
+    assert {("0", "0"), ("0", "1"), ("0", "2"), ("1", "7")} <= hops
+    lost = read_csv(out / folders[1] / "lost.csv")
+    assert {"epoch": "6", "counter": "incomplete", "port": "", "value": "1"} in lost
+
+
+def test_next_begin_after_a_realignment_cuts_the_epoch(tmp_path):
+    begin, keys, banks, trackers, counters, end = parts(6)
+    middle = assemble(begin, keys, banks[:3] + [banks[3][:60]] + banks[4:], trackers, [], [])
+    device, result, out, folders = three_epochs(tmp_path, middle)
+    assert result.returncode == 13, result.stderr
+    assert has_message(result, r"epoch 6 cut \(.+\)$")
+    assert folders == ["0000_epoch5", "0001_epoch7"]
+
+
 def test_tracker_count_out_of_range_cuts_the_epoch(tmp_path):
     begin, keys, banks, trackers, counters, end = parts(6)
     bad = bytearray(trackers[4])
