@@ -20,6 +20,7 @@ COMMANDS = "test_commands.py"
 CAPTURE = "test_capture.py"
 REPORT = ("test_report.py", "test_model_compare.py")
 FTDI = "test_ftdi.py"
+REPLAY = "test_replay.py"
 
 # name, [(file, text, replacement)], test files
 FAULTS = [
@@ -215,6 +216,15 @@ FAULTS = [
      [CAPTURE]),
     ("sim_absent_status", [("sim.py", 'raise DeviceNotFound(f"no testbench at', 'raise LinkClosed(f"no testbench at')],
      [CAPTURE]),
+    # replay transport
+    ("replay_variant", [("replay.py", "self.registers[reg.ID] = reg.ID_VALUE | variant",
+                         "self.registers[reg.ID] = reg.ID_VALUE")], [REPLAY]),
+    ("replay_cut_accepted", [("cli.py", 'raise HostError(f"{args.replay}: {error}", USAGE)',
+                              'raise HostError(f"{args.replay}: {error}", 1)')], [REPLAY]),
+    ("replay_silent", [("replay.py", 'print(f"replay: {self.served} of',
+                        '(lambda *_, **__: None)(f"replay: {self.served} of')], [REPLAY]),
+    ("replay_offset_shift", [("device.py", "sink.record(position, kind, body, time)",
+                              "sink.record(position + 7, kind, body, time)")], [REPLAY]),
     ("module_message", [("ftdi.py", '"no FT232H support, the Python module ftdi1 is missing "',
                          '"the Python module ftdi1 is missing "')], [FTDI]),
 ]
