@@ -101,7 +101,10 @@ FAULTS = [
                             "")], [CAPTURE]),
     ("second_lost_answer_kept", [("capture.py", "if error.status != LOST_ANSWER or attempt:",
                                   "if error.status != LOST_ANSWER:")], [CAPTURE]),
+    # equivalent under the simulated transport, which rounds a time-out up to whole ps
     ("zero_wait", [("capture.py", "MIN_WAIT = 1e-6", "MIN_WAIT = 0.0")], [CAPTURE]),
+    ("truncated_timeout", [("capture.py", "MIN_WAIT = 1e-6", "MIN_WAIT = 0.0"),
+                           ("sim.py", "max(math.ceil(timeout / PS), 0)", "max(int(timeout / PS), 0)")], [CAPTURE]),
     ("realign_closes_epoch", [("capture.py", "        if self.current is not None and self.current.realigned is None:\n"
                                "            self.current.realigned = reason",
                                "        if self.current is not None:\n            self.close(CUT, reason)")],
@@ -171,6 +174,8 @@ FAULTS = [
                             'f"{(value >> 8) & 0xFFFF},{(value >> 24) & 0xFFFF},{value & 0xFF}"')], REPORT),
     ("counter_port_column", [("report.py", 'port_text = "" if port is None else str(port)',
                               'port_text = "" if port is None else str(port + 1)')], REPORT),
+    ("address_decimal", [("report.py", 'rows.append(f"{number},0x{address:04X},', 'rows.append(f"{number},{address},')],
+     REPORT),
     ("crlf_header", [("report.py", 'handle.write(",".join(columns) + "\\n")',
                       'handle.write(",".join(columns) + "\\r\\n")')], REPORT),
     ("flow_count", [("report.py", "flow_count = len(set(flows) | set(epoch.keys))", "flow_count = len(flows)")],
