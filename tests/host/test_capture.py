@@ -301,6 +301,28 @@ def test_next_begin_after_a_realignment_cuts_the_epoch(tmp_path):
     assert folders == ["0000_epoch5", "0001_epoch7"]
 
 
+def test_framing_error_right_after_begin_cuts_the_epoch(tmp_path):
+    begin, keys, banks, trackers, counters, end = parts(6)
+    middle = assemble(begin, keys, banks, trackers, [counters], [end])
+    middle[1] = bytes(12) + middle[1]
+    device, result, out, folders = three_epochs(tmp_path, middle)
+    assert result.returncode == 13, result.stderr
+    assert has_message(result, r"epoch 6 cut \(.+\)$")
+    assert folders == ["0000_epoch5", "0001_epoch7"]
+
+
+def test_usb_reset_inside_epoch_end_cuts_the_epoch(tmp_path):
+    # EPOCH_END is completed with the head of the next record, the answer to
+    # a poll, so its epoch number and flags are wrong.
+    begin, keys, banks, trackers, counters, end = parts(6)
+    middle = assemble(begin, keys, banks, trackers, [counters], [end[:3]])
+    device, result, out, folders = three_epochs(tmp_path, middle)
+    assert result.returncode == 13, result.stderr
+    assert has_message(result, r"epoch 6 cut \(.+\)$")
+    assert 6 not in epochs_of(folders)
+    assert 7 in epochs_of(folders)
+
+
 def test_tracker_count_out_of_range_cuts_the_epoch(tmp_path):
     begin, keys, banks, trackers, counters, end = parts(6)
     bad = bytearray(trackers[4])
