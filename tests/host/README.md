@@ -47,10 +47,11 @@ The test files and what they cover are listed in the next table.
 
 | File                    | Covered                                                    |
 |-------------------------|------------------------------------------------------------|
-| `test_commands.py`      | realignment with stale bytes and a stale ID answer, both variants, wrong ID, no ID answer, lost READ_DATA and WRITE_ACK, answer with another address, `--timeout`, time-outs counted in device time (slow and fast device), link closed, `reg` read and checked write, write ignored (read-only, out of range, ignored by the device), `info` with all 144 counters, `config` with every key and two rules (each write read back, rule written while disabled, GROUP_ENABLE last), keys not given not written, TOML error with the file and line, missing file, usage errors, MDIO read and write with busy polling, PHY absent, busy stuck before and after the write, at least three polls |
-| `test_capture.py`       | whole epochs and their file sets, readout byte offsets and device times with polls inside the readout, four polls per period, the watched register, epoch gap, incomplete epoch, host behind (clear-only deadline and dropped EPOCH_END), cuts by a missing record, a record twice, another number in EPOCH_END, another flags bit, a word over 36 bits, a truncated record, a tracker count above 64, `--epochs` counting cut readouts, status of the first event, no readout after 3 periods, link closed, a readout streaming before open, core reset seen by the watched register, by a fall of EPOCH_NUMBER and by EPOCH_BEGIN, reset inside a record with reconfiguration and read-back, variant change after a reset, lost poll answer, `--raw`, `--writers`, `--verbose`, `report`, no testbench |
+| `test_commands.py`      | realignment with stale bytes and a stale ID answer, both variants, wrong ID, no ID answer, lost READ_DATA and WRITE_ACK, an answer with another address (realignment and resend, lost on the third), `--timeout`, time-outs counted in device time (slow and fast device), link closed, `reg` read and checked write, write ignored (read-only, out of range, ignored by the device), `info` with all 144 counters, `config` with every key and two rules (each write read back, rule written while disabled, GROUP_ENABLE last), keys not given not written, TOML error with the file and line, missing file, usage errors, MDIO read and write with busy polling, PHY absent, busy stuck before and after the write, at least three polls |
+| `test_capture.py`       | whole epochs and their file sets, readout byte offsets and device times with polls inside the readout, four polls per period, the watched register, epoch gap, incomplete epoch, host behind (clear-only deadline and dropped EPOCH_END), cuts by a missing record, a record twice, another number in EPOCH_END, another flags bit, a word over 36 bits, a truncated record, a tracker count above 64, a framing error right after EPOCH_BEGIN, a usb reset inside EPOCH_END, a dropped EPOCH_END after a realignment, a usb reset inside a record kept open across the realignment as an incomplete epoch without the cut record, `--epochs` counting cut readouts, status of the first event, no readout after 3 periods from the start and from the last record, link closed, a readout streaming before open, core reset seen by the watched register, by a fall of EPOCH_NUMBER and by EPOCH_BEGIN, reset inside a record with reconfiguration and read-back, variant change after a reset, one and two lost poll answers, a lockstep device that does not move on a zero time-out, `--no-poll`, `--raw`, `--writers`, `--verbose`, `report`, no testbench |
 | `test_report.py`        | latency.csv of a hand-built epoch with expected bin ranges worked out by hand: all packets in one bin, percentiles on a bin's top edge, empty bins between, a hop with zero packets, link packets without queue packets, a saturated bin (N = 2^36), bin 13 without upper edge, maxima codes including 0x3FFFF; queue and link rankings with ties on bin and code; tracker lists sorted by the whole entry with unplaced entries; counters; lost.csv and the summary flags; hops.csv, epochs.csv; CSV line ends and integers |
 | `test_model_compare.py` | every file except summary.txt, word for word against `model/report.py` `write_expected`, on three `tools/replay.py` streams (1 to 64 flows) and on the hand-built epoch |
+| `test_replay.py`        | `--replay` capture with the stream's byte offsets and the report at close, a stream cut inside a record refused, `--variant`, register writes kept and refused |
 | `test_ftdi.py`          | FT232H set-up calls and their order on the program's stand-in `StandIn`, read sizes, a buffer padded as the SWIG binding returns it, `--serial`, every open-failure message, set-up failures as link closed, close failure, wrong ID through the bridge, every call name and arity against the Debian `ftdi1` module, the real libftdi1 without a device, `ftdi1` missing |
 
 The model comparison sends the records in the program's order and gives the
@@ -61,30 +62,38 @@ the stream that was sent. Device times in epochs.csv are compared within 1 ns.
 ## 3 Planted Faults
 
 `plant_faults.py` copies `host/` to a scratch folder, plants one fault from
-its list of 83 (a changed line of the program), and runs the test files that
+its list (a changed line of the program), and runs the test files that
 concern it on the copy through `TSA_HOST_DIR`. It reports which tests failed
-for each fault and which test failed on none. Every test in this folder
-failed on at least one planted fault, except those listed as misses below,
-which fail on the program as it is. The run is recorded in `runs/checks.md`.
+for each fault, with the first failure line, and which test failed on none.
+It is run by hand (`python3 tests/host/plant_faults.py --jobs 2`, about 10
+minutes) and not in CI. One fault, a minimum read wait of zero, is
+equivalent under the simulated transport, which rounds a time-out up to whole
+picoseconds, and is kept in the list with that note. The two tests of the
+comparison itself feed it two differing folders, so they are their own
+planted faults. The runs are recorded in `runs/checks.md`.
 
 ## 4 Misses
 
-The tests of the next table fail on the program and are marked
-`xfail(strict=True)`, so they turn into failures once the program is fixed.
-
-| Test | The program |
-|------|-------------|
-| `test_capture.py::test_lockstep_device_with_zero_timeouts` | sends a read time-out below 1 ps as 0 ps, and a lockstep device that does not move on a zero time-out is polled forever |
-| `test_capture.py::test_no_poll_option` | sends every read with a zero time-out under `--no-poll`, so a lockstep device never moves on |
-| `test_capture.py::test_lost_poll_answer_is_a_cut_stream` | does not restart the no-readout time-out for records taken while a poll answer is awaited, and ends with status 14 after a lost poll answer |
-| `test_report.py::test_csv_integers_are_decimal` | writes the counter address in hex, as the model does, where the Host Program document asks for decimal integers |
+No test fails on the program at the head of this branch, so none is marked
+`xfail`. While the tests were written, three of them failed on faults of
+the program and were marked `xfail(strict=True)`: a read time-out below 1 ps
+sent as 0 ps (a lockstep testbench was polled forever), a zero read time-out
+under `--no-poll`, and a no-readout time-out that records taken during an
+answer wait did not restart. The program was changed for each, and the marks
+were removed. On one intermediate state of the program every register write
+raised a NameError, which failed 18 tests until the next change. Other marked
+tests followed earlier wordings of the Host Program document (the stray-answer
+and core reset messages, decimal counter addresses, no file set and a cut for
+an epoch open at a realignment, no readout after 3 periods and 0.5 s) and
+were rewritten when the document changed.
 
 ## 5 Not Covered
 
 The real FT232H and libftdi1 on a bus, the EEPROM channel type, the udev rule
 and the sustained rate are not tested. Wall-time device time of the FT232H
-transport, Ctrl-C during a capture, and the replay transport (`--replay`,
-`--rate`, `--variant`) are not tested here. The summary text is checked only
+transport, Ctrl-C during a capture, the replay rate and its backlog figure
+are not tested here. The test of the real libftdi1 without a device assumes
+that no FT232H is attached to the machine. The summary text is checked only
 for its lost-data lines. A usb reset is played only by its result on the
 stream (records left out, a truncated record, flags bit 0). The fake device
 is no model of the RTL: its answer latency, byte rate and MDIO timing are
