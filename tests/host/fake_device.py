@@ -58,6 +58,7 @@ class FakeDevice(Transport):
         self.record_bytes = 0
         self.reset_variant = None
         self.frozen_epoch_number = None
+        self.junk_after_answers = b""
         self.log = []
         self.reads = 0
 
@@ -153,7 +154,7 @@ class FakeDevice(Transport):
         if (kind, addr) in self.misaddressed and self.misaddress_count != 0:
             self.misaddress_count -= 1
             record = record[:1] + ((addr ^ 0x40) & 0xFFFF).to_bytes(2, "big") + record[3:]
-        self.answers.append([self.now + self.latency, bytearray(record)])
+        self.answers.append([self.now + self.latency, bytearray(record) + self.junk_after_answers])
 
     def _execute(self):
         while self.commands:

@@ -26,6 +26,9 @@ REPLAY = "test_replay.py"
 FAULTS = [
     # realignment and answers
     ("realign_short", [("device.py", "end = index + 7", "end = index + 3")], [COMMANDS, CAPTURE]),
+    # a repair rather than a fault: the strict miss of the recursive realignment must then pass
+    ("realign_bounded", [("device.py", '            self.realign(f"stream out of step, {reason}")',
+                          '            raise HostError(f"stream out of step, {reason}", LOST_ANSWER)')], [COMMANDS]),
     ("realign_timeout", [("device.py", "REALIGN_TIMEOUT = 0.5", "REALIGN_TIMEOUT = 0.6")], [COMMANDS]),
     ("variant_a_only", [("device.py", "for variant in (0, 1)]", "for variant in (0,)]")], [COMMANDS]),
     ("wall_time", [("device.py", "        return self.transport.device_time()\n",

@@ -64,6 +64,19 @@ def test_no_id_answer_within_half_a_second():
     assert 0.5 <= device.now < 0.51
 
 
+@pytest.mark.xfail(strict=True, reason="each realignment that loses step again calls the next one "
+                                       "recursively, and the program ends with a RecursionError traceback")
+def test_stream_that_never_keeps_step_ends_with_an_error_line():
+    # Twenty zero bytes follow every answer, so the parser loses step right
+    # after each realignment.
+    device = FakeDevice()
+    device.junk_after_answers = bytes(20)
+    result = run_program(["reg", "3"], device)
+    assert "Traceback" not in result.stderr
+    assert result.returncode in range(2, 15), result.returncode
+    assert result.stderr and all(line.startswith("tsa: ") for line in result.stderr.splitlines())
+
+
 # ============================================================================
 # Lost answers and device time
 # ============================================================================

@@ -74,8 +74,17 @@ planted faults. The runs are recorded in `runs/checks.md`.
 
 ## 4 Misses
 
-No test fails on the program at the head of this branch, so none is marked
-`xfail`. While the tests were written, three of them failed on faults of
+One test fails on the program at the head of this branch and is marked
+`xfail(strict=True)`, so it turns into a failure once the program is fixed.
+It is listed in the next table.
+
+| Test | The program |
+|------|-------------|
+| `test_commands.py::test_stream_that_never_keeps_step_ends_with_an_error_line` | realigns recursively when the stream loses step again right after each realignment (twenty zero bytes after every answer), and ends after about 500 realignments with a RecursionError traceback and status 1 instead of a `tsa:` line and a status of section 7 |
+
+`plant_faults.py` checks the mark with a copy of the program that ends with a
+lost answer at the first loss of step, on which the test passes and the
+strict mark fails. While the tests were written, three of them failed on faults of
 the program and were marked `xfail(strict=True)`: a read time-out below 1 ps
 sent as 0 ps (a lockstep testbench was polled forever), a zero read time-out
 under `--no-poll`, and a no-readout time-out that records taken during an
