@@ -57,5 +57,18 @@ Every check that the project runs was given a bad input once and seen to fail. T
 | `tests/model/test_report.py` (model of the capture report) | percentile sample floor(pN) instead of ceil(pN); a Below edge on bin 13; tied flows ranked descending; a link side on hop 0; every nonzero counter listed as lost; packets clipped at 2^36 - 1; the hop 0 maximum taken from the queue bank in `hop_stats` | each planted by hand in a copy of `model/report.py` or `model/reference.py`, each gave 1 or 2 failed of 9 (for example "FAILED test_percentile_takes_sample_ceil_p_n", "FAILED test_hop_0_maxima_come_from_the_link_bank") |
 | `tools/replay.py` (expected files of the full-size replay) | the TRACKER-first readout order fed to the decoder of `model/reference.py`, which still expects KEY and BANKS first | exit 1: "replay: epoch 0: KeyRecord after a later record type", "the model decoded 1 epochs, 1 with errors"; `--order banks-first` gives exit 0 |
 | `host/check_replay.sh` (`make replay`) | the TRACKER-first stream with the model decoder of main; a copy of the program that takes the queue bank from the hop alone; the program replayed at 30 MB/s; a copy that takes sample floor(N / 2) for the median | "KeyRecord after a later record type", make stopped with Error 1; exit 1: "FAIL 0001_epoch1/latency.csv: differs from the model", 12 failures; exit 1: "backlog peak 9579921 bytes above the bound of 3000000 (0.1 s of stream)"; the median fault was not caught on 3 epochs of 20 flows (`runs/host.md`, section 3) |
+| `tests/host/test_commands.py`, realignment, answers and time-outs (`tests/host/plant_faults.py`) | copies of the program that end the realignment 4 bytes early, wait 0.6 s for ID, accept only variant A, count time-outs in wall time, ignore `--timeout`, skip the address check of answers, fail on the first stray answer, swap the READ_DATA and WRITE_ACK labels, reword the ID message, exit 1 on a closed link | each failed 1 to 63 tests, for example "test_lost_read_data: assert 0.25 <= 0.249998158" (wall time), "tsa: answer ReadData for 0x0043 to a command on 0x0003 (EPOCH_PERIOD)" (stray answer fatal) |
+| `tests/host/test_commands.py`, registers, configuration and MDIO | copies that skip the read-back or its compare, write GROUP_ENABLE first, leave a rule enabled while it is written, write keys not given, drop the file name from TOML errors, give status 1 for a missing value, mix the ports of `info`, write MDIO without waiting for busy, wait 5 ms, poll once, move the read bit and the PHY field, mask the data to 12 bits | each failed 1 to 6 tests, for example "rule register 0x0010 written while enabled", "test_mdio_busy_stuck_polled_three_times: assert 2 >= 3", "test_config_write_ignored: status 0, stderr ''" |
+| `tests/host/test_capture.py`, judgement of readouts | copies that give the gap as A to B + 1, mark an incomplete epoch whole, a clear-only cut incomplete, a dropped EPOCH_END cut, ignore missing records, faults and words over 36 bits, close the readout at a realignment, keep the record before a framing error, call host behind a dropped EPOCH_END after a realignment, write file sets of cut readouts, count whole readouts only for `--epochs`, keep the last event's status, drop the cut reason | each failed 1 to 13 tests, for example "tsa: epoch 6 incomplete (flags bit 0)" for the clear-only cut, "tsa: epoch 6 cut (stream out of step, unknown record type 0x00 at readout byte 4041)" for the readout closed at a realignment |
+| `tests/host/test_capture.py`, resets, polls and time-outs | copies that poll every half period, watch the last configured register, poll under `--no-poll`, ignore the watched register, a fall of EPOCH_NUMBER or a repeated EPOCH_BEGIN, skip the realignment after a reset, keep going after a second lost poll answer, wait 4 periods for a readout, reword the reset message, and a read time-out truncated to whole ps with no minimum wait | each failed 1 to 6 tests, for example "test_lockstep_device_with_zero_timeouts: Failed: no end within 30 s of wall time: TimeoutExpired"; a minimum wait of zero alone failed none, because the simulated transport rounds a time-out up to whole ps (equivalent) |
+| `tests/host/test_capture.py`, offsets, options and the report command | copies that shift the readout offsets by 7, give begin_ns in us, keep the bytes before the first realignment in `--raw`, label the writers' file sets differently, drop the `--verbose` lines, name folders with 3 digits, write no summary.txt, give status 1 for an empty report folder, print no summaries, treat a missing testbench as a closed link | each failed 1 to 24 tests, for example "test_readout_byte_offsets_and_times: assert 7 == 0" |
+| `tests/host/test_report.py` and `test_model_compare.py` | copies that take sample floor(0.99 N) or N / 2 + 1, move the From edges, give bin 13 a Below edge, write packets 0 as empty, rank codes ascending and hops descending, sort trackers by latency only, leave bin_saturated out of the lost counters and the summary, decode maxima with e from bits 17:15, take the hop 0 maximum from the queue bank, swap the ports of the key, shift the counter port, write the address in decimal, end headers with CRLF, count BANKS records as flows | each failed 1 to 15 tests, for example "test_hand_built_epoch_matches_model: ['0000_epoch41/trackers.csv']" (trackers by latency only) |
+| `tests/host/test_model_compare.py`, the comparison itself | two folders whose latency.csv differ in one value, and whose begin_ns differ by 2 ns; the same tests with `compare_folders` made to return at once (by hand, in a scratch copy) | with the comparison in place both tests pass; without it both fail with "Failed: DID NOT RAISE <class 'AssertionError'>" |
+| `tests/host/test_ftdi.py` | copies with a 16 ms latency timer, 4,096-byte chunks, DTR/DSR flow control, the two bit modes swapped, no purge, the whole padded read buffer used, reads of 131,072 bytes, the serial not passed, the open messages and status text changed, set-up failures as no device, a close failure raised, no bit mode reset at close, a call named `purge_buffers`, `tcioflush` with two arguments, the missing-module message changed | each failed 1 to 13 tests, for example "test_calls_exist_in_the_debian_binding: AssertionError: tcioflush" (arity); the padded buffer gave "RecursionError: maximum recursion depth exceeded" |
+| `tests/host/test_replay.py` | copies whose replay answers ID 0x7E1A0000 for `--variant 1`, accept a stream cut inside a record with status 1, print nothing at close, shift the readout offsets | each failed 1 test, for example "assert 5262 == (10510 // 2)" |
+| `tests/host/test_commands.py::test_stream_that_never_keeps_step_ends_with_an_error_line` (strict miss) | a copy that ends with a lost answer at the first loss of step instead of realigning again | "[XPASS(strict)] each realignment that loses step again calls the next one recursively" |
+| `tests/host/plant_faults.py` itself | fault lines that no longer occur in the program after it changed (the answer check and the reset recovery) | exit before any run: "plant_faults: 'if not isinstance(answer, kind) or answer.addr != addr:' not found in device.py" |
 
 The `tools/stage.py` row was run by hand: `python3 tools/stage.py --name x --inputs nothing/*.sv -- true`.
+
+The `tests/host` rows come from `python3 tests/host/plant_faults.py --jobs 2` on 39b6cb4: 100 planted faults, and 118 of the 120 tests failed on at least one of them. The other two are the tests of the comparison itself, whose row was run by hand. The strict miss of the recursive realignment was added after that run and was run alone with `--only realign_bounded`.
