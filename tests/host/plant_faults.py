@@ -18,9 +18,9 @@ PYTHON = "/usr/bin/python3"
 
 COMMANDS = "test_commands.py"
 CAPTURE = "test_capture.py"
-REPORT = ("test_report.py", "test_model_compare.py")
+REPORT = ("test_report_files.py", "test_model_compare.py")
 FTDI = "test_ftdi.py"
-REPLAY = "test_replay.py"
+REPLAY = "test_replay_transport.py"
 
 # name, [(file, text, replacement)], test files
 FAULTS = [

@@ -124,7 +124,7 @@ def test_program_matches_model(tmp_path, seed, epochs, flows):
 
 
 def test_hand_built_epoch_matches_model(tmp_path):
-    from test_report import COUNTERS, EPOCH, HOPS, KEYS, TRACKERS
+    from test_report_files import COUNTERS, EPOCH, HOPS, KEYS, TRACKERS
 
     records = readout(EPOCH, list(zip(KEYS, HOPS)), TRACKERS, COUNTERS, order=MODEL_ORDER)
     compare_folders(*capture_and_model(tmp_path, [records], EPOCH))

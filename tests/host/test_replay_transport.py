@@ -1,5 +1,5 @@
 # ============================================================================
-# test_replay.py : replay transport of recorded readout streams
+# test_replay_transport.py : replay transport of recorded readout streams
 # ============================================================================
 
 import csv
@@ -7,7 +7,7 @@ import re
 
 from fake_device import ROOT, run_program
 from record_encoder import documented_order, readout
-from test_report import COUNTERS, HOPS, KEYS, TRACKERS
+from test_report_files import COUNTERS, HOPS, KEYS, TRACKERS
 
 ORDER = documented_order(ROOT)
 

@@ -1,5 +1,5 @@
 # ============================================================================
-# test_report.py : report files of hand-built epochs
+# test_report_files.py : report files of hand-built epochs
 # ============================================================================
 
 import csv

@@ -62,10 +62,10 @@ Every check that the project runs was given a bad input once and seen to fail. T
 | `tests/host/test_capture.py`, judgement of readouts | copies that give the gap as A to B + 1, mark an incomplete epoch whole, a clear-only cut incomplete, a dropped EPOCH_END cut, ignore missing records, faults and words over 36 bits, close the readout at a realignment, keep the record before a framing error, call host behind a dropped EPOCH_END after a realignment, write file sets of cut readouts, count whole readouts only for `--epochs`, keep the last event's status, drop the cut reason | each failed 1 to 13 tests, for example "tsa: epoch 6 incomplete (flags bit 0)" for the clear-only cut, "tsa: epoch 6 cut (stream out of step, unknown record type 0x00 at readout byte 4041)" for the readout closed at a realignment |
 | `tests/host/test_capture.py`, resets, polls and time-outs | copies that poll every half period, watch the last configured register, poll under `--no-poll`, ignore the watched register, a fall of EPOCH_NUMBER or a repeated EPOCH_BEGIN, skip the realignment after a reset, keep going after a second lost poll answer, wait 4 periods for a readout, reword the reset message, and a read time-out truncated to whole ps with no minimum wait | each failed 1 to 6 tests, for example "test_lockstep_device_with_zero_timeouts: Failed: no end within 30 s of wall time: TimeoutExpired"; a minimum wait of zero alone failed none, because the simulated transport rounds a time-out up to whole ps (equivalent) |
 | `tests/host/test_capture.py`, offsets, options and the report command | copies that shift the readout offsets by 7, give begin_ns in us, keep the bytes before the first realignment in `--raw`, label the writers' file sets differently, drop the `--verbose` lines, name folders with 3 digits, write no summary.txt, give status 1 for an empty report folder, print no summaries, treat a missing testbench as a closed link | each failed 1 to 24 tests, for example "test_readout_byte_offsets_and_times: assert 7 == 0" |
-| `tests/host/test_report.py` and `test_model_compare.py` | copies that take sample floor(0.99 N) or N / 2 + 1, move the From edges, give bin 13 a Below edge, write packets 0 as empty, rank codes ascending and hops descending, sort trackers by latency only, leave bin_saturated out of the lost counters and the summary, decode maxima with e from bits 17:15, take the hop 0 maximum from the queue bank, swap the ports of the key, shift the counter port, write the address in decimal, end headers with CRLF, count BANKS records as flows | each failed 1 to 15 tests, for example "test_hand_built_epoch_matches_model: ['0000_epoch41/trackers.csv']" (trackers by latency only) |
+| `tests/host/test_report_files.py` and `test_model_compare.py` | copies that take sample floor(0.99 N) or N / 2 + 1, move the From edges, give bin 13 a Below edge, write packets 0 as empty, rank codes ascending and hops descending, sort trackers by latency only, leave bin_saturated out of the lost counters and the summary, decode maxima with e from bits 17:15, take the hop 0 maximum from the queue bank, swap the ports of the key, shift the counter port, write the address in decimal, end headers with CRLF, count BANKS records as flows | each failed 1 to 15 tests, for example "test_hand_built_epoch_matches_model: ['0000_epoch41/trackers.csv']" (trackers by latency only) |
 | `tests/host/test_model_compare.py`, the comparison itself | two folders whose latency.csv differ in one value, and whose begin_ns differ by 2 ns; the same tests with `compare_folders` made to return at once (by hand, in a scratch copy) | with the comparison in place both tests pass; without it both fail with "Failed: DID NOT RAISE <class 'AssertionError'>" |
 | `tests/host/test_ftdi.py` | copies with a 16 ms latency timer, 4,096-byte chunks, DTR/DSR flow control, the two bit modes swapped, no purge, the whole padded read buffer used, reads of 131,072 bytes, the serial not passed, the open messages and status text changed, set-up failures as no device, a close failure raised, no bit mode reset at close, a call named `purge_buffers`, `tcioflush` with two arguments, the missing-module message changed | each failed 1 to 13 tests, for example "test_calls_exist_in_the_debian_binding: AssertionError: tcioflush" (arity); the padded buffer gave "RecursionError: maximum recursion depth exceeded" |
-| `tests/host/test_replay.py` | copies whose replay answers ID 0x7E1A0000 for `--variant 1`, accept a stream cut inside a record with status 1, print nothing at close, shift the readout offsets | each failed 1 test, for example "assert 5262 == (10510 // 2)" |
+| `tests/host/test_replay_transport.py` | copies whose replay answers ID 0x7E1A0000 for `--variant 1`, accept a stream cut inside a record with status 1, print nothing at close, shift the readout offsets | each failed 1 test, for example "assert 5262 == (10510 // 2)" |
 | `tests/host/test_commands.py::test_stream_that_never_keeps_step_ends_with_an_error_line` (strict miss) | a copy that ends with a lost answer at the first loss of step instead of realigning again | "[XPASS(strict)] each realignment that loses step again calls the next one recursively" |
 | `tests/host/plant_faults.py` itself | fault lines that no longer occur in the program after it changed (the answer check and the reset recovery) | exit before any run: "plant_faults: 'if not isinstance(answer, kind) or answer.addr != addr:' not found in device.py" |
 

@@ -49,9 +49,9 @@ The test files and what they cover are listed in the next table.
 |-------------------------|------------------------------------------------------------|
 | `test_commands.py`      | realignment with stale bytes and a stale ID answer, both variants, wrong ID, no ID answer, lost READ_DATA and WRITE_ACK, an answer with another address (realignment and resend, lost on the third), `--timeout`, time-outs counted in device time (slow and fast device), link closed, `reg` read and checked write, write ignored (read-only, out of range, ignored by the device), `info` with all 144 counters, `config` with every key and two rules (each write read back, rule written while disabled, GROUP_ENABLE last), keys not given not written, TOML error with the file and line, missing file, usage errors, MDIO read and write with busy polling, PHY absent, busy stuck before and after the write, at least three polls |
 | `test_capture.py`       | whole epochs and their file sets, readout byte offsets and device times with polls inside the readout, four polls per period, the watched register, epoch gap, incomplete epoch, host behind (clear-only deadline and dropped EPOCH_END), cuts by a missing record, a record twice, another number in EPOCH_END, another flags bit, a word over 36 bits, a truncated record, a tracker count above 64, a framing error right after EPOCH_BEGIN, a usb reset inside EPOCH_END, a dropped EPOCH_END after a realignment, a usb reset inside a record kept open across the realignment as an incomplete epoch without the cut record, `--epochs` counting cut readouts, status of the first event, no readout after 3 periods from the start and from the last record, link closed, a readout streaming before open, core reset seen by the watched register, by a fall of EPOCH_NUMBER and by EPOCH_BEGIN, reset inside a record with reconfiguration and read-back, variant change after a reset, one and two lost poll answers, a lockstep device that does not move on a zero time-out, `--no-poll`, `--raw`, `--writers`, `--verbose`, `report`, no testbench |
-| `test_report.py`        | latency.csv of a hand-built epoch with expected bin ranges worked out by hand: all packets in one bin, percentiles on a bin's top edge, empty bins between, a hop with zero packets, link packets without queue packets, a saturated bin (N = 2^36), bin 13 without upper edge, maxima codes including 0x3FFFF; queue and link rankings with ties on bin and code; tracker lists sorted by the whole entry with unplaced entries; counters; lost.csv and the summary flags; hops.csv, epochs.csv; CSV line ends and integers |
+| `test_report_files.py`  | latency.csv of a hand-built epoch with expected bin ranges worked out by hand: all packets in one bin, percentiles on a bin's top edge, empty bins between, a hop with zero packets, link packets without queue packets, a saturated bin (N = 2^36), bin 13 without upper edge, maxima codes including 0x3FFFF; queue and link rankings with ties on bin and code; tracker lists sorted by the whole entry with unplaced entries; counters; lost.csv and the summary flags; hops.csv, epochs.csv; CSV line ends and integers |
 | `test_model_compare.py` | every file except summary.txt, word for word against `model/report.py` `write_expected`, on three `tools/replay.py` streams (1 to 64 flows) and on the hand-built epoch |
-| `test_replay.py`        | `--replay` capture with the stream's byte offsets and the report at close, a stream cut inside a record refused, `--variant`, register writes kept and refused |
+| `test_replay_transport.py` | `--replay` capture with the stream's byte offsets and the report at close, a stream cut inside a record refused, `--variant`, register writes kept and refused |
 | `test_ftdi.py`          | FT232H set-up calls and their order on the program's stand-in `StandIn`, read sizes, a buffer padded as the SWIG binding returns it, `--serial`, every open-failure message, set-up failures as link closed, close failure, wrong ID through the bridge, every call name and arity against the Debian `ftdi1` module, the real libftdi1 without a device, `ftdi1` missing |
 
 The model comparison sends the records in the program's order and gives the
