@@ -104,6 +104,13 @@ not obvious from that table.
   receive clock is stopped.
 * The USB clock check runs in the core domain. During a core reset it cannot
   assert rst_usb_n.
+* A core reset leaves the command FIFO of the bridge alone. Both of its
+  sides are reset by rst_usb_n, the read side through u_sync_usb_reset,
+  which a core reset does not clear. The commands read before the reset
+  therefore wait through it and run after the release. The usb side takes
+  rst_core_n through its own two flops (u_sync_core_reset) and stops reading
+  by the third usb_clk edge after the assertion, so no byte arrives that the
+  parser could not take after the release.
 * The dividers of the receive and USB clock checks are reset only by por_n,
   so they keep counting while their domain is held.
 
@@ -167,10 +174,22 @@ has passed the synchronizer.
 18   rst_req_rx[n] (por_n, core monitor)   to rx n       u_resets.g_rx[n].u_rx_reset       source
 19   por_n as reset of the clock dividers  ref to rx n,  u_monitor.u_divider_reset,        40.0 ns
                                            ref to usb    u_resets.u_usb_divider_reset
+20   rst_core_n                            core to usb   u_usb_bridge.u_sync_core_reset    11.1 ns
 ===  ====================================  ============  ================================  =======
 
 The command and response FIFOs are in u_host.u_usb_bridge, and the MDIO
-master is u_host.u_mdio_master. In the bound column, faster stands for the
+master is u_host.u_mdio_master. The command FIFO is 9 bits wide. The ninth
+bit marks the first byte of each command and crosses with its byte through
+the FIFO storage, which is read only after the write pointer has passed
+crossing 3, so it needs no synchronizer of its own.
+
+The read pointer of the command FIFO is not cleared by a core reset, and
+rst_core_n asserts asynchronously. A pop decided in the cycle of the
+assertion could leave the pointer half updated, so the pop is enabled by
+rst_core_n taken through one flop (core_ok) rather than by rst_core_n
+itself. That flop has a whole core cycle to settle before the pop that it
+gates. A core reset that is not forced comes from a loss of PLL1 lock,
+which also resets the usb domain and so empties the command FIFO anyway. In the bound column, faster stands for the
 period of the faster of the two clocks of the FIFO and source for the period
 of the clock of each request source (40 ns from por_n, 11.1 ns from the
 core), as section 3.1 gives.
@@ -217,9 +236,104 @@ The same check follows every single-bit synchronizer flop (``u_sync_*.meta``
 outside the Gray pointers) and every reset_sync chain flop back through at
 most four LUTs to its launching flops and PLL outputs, and fails when a
 routed path reaches the bound of section 3.1 or when no source is found. A
-pin source is reported and left to the I/O budget. A build of variant A has
-20 Gray buses and 101 single-bit and reset crossings, variant B 36 and 137.
+pin source is reported and left to the I/O budget. A build of variant A had
+20 Gray buses and 101 single-bit and reset crossings, variant B 36 and 137,
+before crossing 20 was added. It adds one single-bit crossing to each
+variant, so flow/pnr.sh asks for at least 102 and 138. The synthesized
+host_top of the change has 11 synchronizer flops (``u_sync_*.meta``) against
+10 before, and no routed build of the whole design has counted them yet.
 
 .. code-block:: sh
 
    python3 flow/check_crossings.py build/pnr/a_s1/design.sdf build/synth/a.json --min-buses 20
+
+=============================================================================
+5 Hold Check
+=============================================================================
+
+flow/check_hold.py times hold after routing between the registers of one
+clock root, from the SDF that nextpnr-ecp5 writes. The clock of every
+register is traced back to its PLL output or clock pin, and the data arrival
+is the smallest sum of clock to Q, cell arcs and interconnect. The shared
+part of the launch and capture clock paths is credited. flow/pnr.sh runs the
+check on every build, and it fails on a negative slack, a clock that cannot
+be traced or a construct of the SDF that it does not understand.
+
+5.1 Logic Outputs Without an Arc
+--------------------------------
+
+nextpnr-ecp5 0.11.1 writes an IOPATH into a logic output only from a
+connected input whose pin pair is in its timing tables. A LUT output F whose
+inputs A to D and FCI are all unconnected gets no arc at all, because the
+tool marks it as a constant. Every output of TRELLIS_COMB, TRELLIS_RAMW and
+DCCA that the check meets without an arc is classed by the inputs that can
+reach it in the slice, as the next table gives.
+
+=====================  ==============================  ===========  ===========
+Cell type, output      Inputs that reach it            None         Connected
+=====================  ==============================  ===========  ===========
+TRELLIS_COMB F, FCO    A, B, C, D, FCI                 constant     bounded
+TRELLIS_COMB OFX       A, B, C, D, M, F1, FXA, FXB     constant     bounded
+TRELLIS_COMB, RAM      WCK, WRE, WD or WAD connected   unchecked    unchecked
+TRELLIS_RAMW WDO0-3    C1, A1, D1, B1 (one each)       constant     bounded
+TRELLIS_RAMW WADO0-3   D0, B0, C0, A0 (one each)       constant     bounded
+DCCA CLKO              CLKI                            constant     bounded
+any other              none                            fails        fails
+=====================  ==============================  ===========  ===========
+
+A constant starts no path. A bounded output takes the smallest arc of the
+same cell type and output in the same SDF as its delay from each connected
+input, and its paths are timed with that figure. nextpnr draws every arc of
+a cell type and output from one table of the speed grade, with no term for
+the instance, so the bound assumes that a pin pair missing from the table is
+no faster than the fastest pair in it. On the -8 grade that is 0.153 ns for
+F, 0 ns for FCO (FCI of the upper half of a CCU2C) and 0 ns for the
+TRELLIS_RAMW and DCCA outputs. An output whose cell type and pin have no arc
+anywhere in the SDF is unchecked, and so is a distributed RAM output, whose
+path from the write clock has no arc at all. The paths of an unchecked
+output are not timed, and the report names it with its connected inputs and
+the number of hold endpoints that it reaches.
+
+The report has a section that begins with ``# outputs without an SDF arc``.
+It gives one line per class with its cell type, output, count and reason.
+Each bounded output then gets a line with its bound and the worst slack of
+the endpoints it reaches, and each unchecked output a line with its
+connected inputs and endpoint count. The section ends with the totals.
+tools/pnr_table.py fails a build whose report lacks the section, has a line
+in it that does not parse, or whose lines disagree with the totals.
+
+5.2 Results
+-----------
+
+The seed 1 builds of both variants, synthesized and routed from 3e0998e by
+``flow/pnr.sh a 1`` and ``flow/pnr.sh b 1``, were checked by the check of
+0b78e26 (``python3 flow/check_hold.py build/pnr/<variant>_s1/design.sdf``).
+Every output without an arc is a constant, as the next table gives by cell
+type and output.
+
+=====================  =====  =====  ==============================================
+Cell type, output      A      B      Cells and reason
+=====================  =====  =====  ==============================================
+TRELLIS_COMB F         2      2      $PACKER_GND and $PACKER_VCC, the packer's
+                                     constant drivers, A to D and FCI unconnected
+TRELLIS_RAMW WDO1      1      5      write data bit 1 unused: tracker queue, and
+                                     in B the event FIFO of each forwarding unit
+TRELLIS_RAMW WDO2      65     37     write data bit 2 unused: the parsers'
+                                     descriptor queues and free lists, tracker
+                                     queue, event FIFOs in B
+TRELLIS_RAMW WDO3      65     37     write data bit 3 unused, the same memories
+Total                  133    81
+=====================  =====  =====  ==============================================
+
+No output was bounded or left unchecked, so the worst hold slack with the
+bounds applied is the slack of the timed paths: 0.317 ns in variant A
+(clk_core, at the ADB13 pin of a flow-table key block RAM) and 0.359 ns in
+variant B. The constant drivers feed only tied inputs (carry inputs,
+flip-flop M inputs, RAM address bits, I/O logic and PLL control pins). Each
+TRELLIS_RAMW output feeds the WD pin of its own RAM slice, whose hold checks
+count among those fed from constants only.
+
+The path from the write clock of a distributed RAM through its read output F
+has no arc in the SDF whether or not the output has other arcs, so a write
+that changes the word being read is not timed for hold. This concerns the
+1,560 RAM outputs of variant A and 952 of variant B.

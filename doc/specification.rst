@@ -608,47 +608,59 @@ The record formats are given in the Interface document, section 4.
 
 1. An EPOCH_BEGIN record with the epoch number, the tag and the allocation
    count n_O of the table of O in its flow_limit field.
-2. A KEY record for each flow from 0 to n_O - 1, in index order. Every one of
+2. A TRACKER record for each group from 0 to 15, after which the lists of O
+   are cleared.
+3. A KEY record for each flow from 0 to n_O - 1, in index order. Every one of
    these indices is allocated.
-3. For each flow from 0 to n_O - 1 and each hop from 0 to 7, a BANKS record
+4. For each flow from 0 to n_O - 1 and each hop from 0 to 7, a BANKS record
    with words 0 to 15 of bank 0 and then words 0 to 15 of bank 1. Each word is
    read and cleared, and ``readout_words`` counts it.
-4. A TRACKER record for each group from 0 to 15, after which the lists of O
-   are cleared.
 5. A COUNTERS record with all counters from address 0x0100 up, each value read
    once during this step. The table of O is then emptied.
 6. An EPOCH_END record with the epoch number and the flags. ``epochs`` is
    counted.
 
+The TRACKER records come first because the lists are kept for one epoch only,
+while the counters are cumulative and the bank words are the bulk of the
+stream. A host that falls behind loses BANKS records at the deadline of
+section 7.5, and it loses lists only when the deadline is reached before the
+last TRACKER record has started (Derivations, section 9). The
+lists of O are cleared only after the last TRACKER record has been loaded,
+and no event of O can reach a heap once O is quiescent, so the clear cannot
+meet a read or an insertion. A TRACKER entry names its flow by index, and the
+KEY record of that index follows in step 3.
+
 The COUNTERS record of an epoch therefore includes the ``readout_words`` of
-its own step 3 but not its own count in ``epochs``. The half of O is clean
+its own step 4 but not its own count in ``epochs``. The half of O is clean
 when step 6 has finished. Words above flow n_O - 1 are not touched, because
 no packet of the epoch was binned there. CONTROL.readout_enable is
 sampled when a readout starts. With it at 0, the readout sends no records but
-still clears the half and the lists and empties the table, at the pace of the
+still clears the lists and the half and empties the table, at the pace of the
 clear-only sweep (section 7.5). It then counts ``epochs`` but no
 ``readout_words``.
 
 7.5 Clear-Only Deadline
 -----------------------
 
-From the start of a readout until the end of step 3, the readout engine
-compares (words left) x 32 + CLEAR_MARGIN with the cycles left before the
-timer next expires. Words left is the number of words per bank still to be
-handled in step 3, (n_O x 8 - BANKS records done) x 16. When the first value
-reaches the second, the rest of the readout becomes clear-only.
+From the start of a readout until the COUNTERS record starts, the readout
+engine compares (words left) x 32 + CLEAR_MARGIN with the cycles left before
+the timer next expires. Words left is the number of words per bank still to
+be handled in step 4, (n_O x 8 - BANKS records done) x 16, and is zero once
+step 4 has ended. When the first value reaches the second, the rest of the
+readout becomes clear-only.
 
+* Any remaining TRACKER records are skipped, and the lists of O are cleared.
 * Any remaining KEY records are skipped.
-* The remaining words of step 3 are cleared without being sent, and
+* The remaining words of step 4 are cleared without being sent, and
   ``readout_words`` does not count them. A word pair that was already read
   for a BANKS record not yet sent is among them.
-* Step 4 clears the lists of O without sending them.
 * Step 5 sends no COUNTERS record but still empties the table of O.
 * EPOCH_END is sent with flags bit 0 set, and ``epoch_incomplete`` is counted.
 
-EPOCH_BEGIN and EPOCH_END are always sent while readout is enabled, which lets
-the host see each epoch. A readout that is still running when a swap is
-deferred has no cycles left and becomes clear-only at once.
+A record that has started is always finished. EPOCH_BEGIN and EPOCH_END are
+always sent while readout is enabled, which lets the host see each epoch. A
+readout that is still running when a swap is deferred has no cycles left and
+becomes clear-only at once.
 
 7.6 Clear After Reset
 ---------------------
@@ -855,22 +867,26 @@ effect of each reset alone is given in the next table.
 Domain  Inside the domain                      Seen by the other domains
 ======  =====================================  ==================================
 core    Registers return to reset values,      The bridge stops reading commands
-        counters to zero, and epoch number     and the receive MACs discard
-        and tag to 0. A readout in progress    frames until their FIFOs reopen.
-        is abandoned without EPOCH_END. The    Bytes not yet sent to the host
-        clear of section 7.6 runs before any   are lost, so the host realigns as
-        lookup is served.                      described in the Interface
-                                               document, section 3.
+        counters to zero, and epoch number     by the third usb edge, keeps those
+        and tag to 0. A readout in progress    read and runs them after the
+        is abandoned without EPOCH_END. The    release, apart from a command cut
+        clear of section 7.6 runs before any   by the reset. The receive MACs
+        lookup is served.                      discard frames until their FIFOs
+                                               reopen. Bytes not yet sent to the
+                                               host are lost, so the host
+                                               realigns as described in the
+                                               Interface document, section 3.
 tx      Transmit outputs go idle. In variant   Frames that start while the
         B a frame being sent is cut without    forwarding FIFO is closed are
         its FCS and its FIFO is emptied.       analyzed but not forwarded.
-usb     The command parser and the bus         The readout engine waits while
-        interface restart. usb_rd_n, usb_wr_n  its FIFO is closed and then
-        and usb_oe_n stay high, and usb_data   continues. A partial command is
-        is released.                           discarded. If readout bytes were
-                                               lost, EPOCH_END has flags bit 0
-                                               set and ``epoch_incomplete`` is
-                                               counted.
+usb     The command parser and the bus         The readout engine continues
+        interface restart. usb_rd_n, usb_wr_n  while the bridge drops its
+        and usb_oe_n stay high, and usb_data   records. A partial command is
+        is released.                           discarded. A readout in progress
+                                               ends with flags bit 0 set in
+                                               EPOCH_END, and
+                                               ``epoch_incomplete`` is counted
+                                               (Interface document, section 7).
 rx n    The receive front end of port n        The partial frame on the core
         restarts and joins at the next frame   side is closed with the aborted
         start, also one whose preamble         flag. In variant B the forwarded
@@ -892,6 +908,8 @@ reset. Each side then keeps its port closed (not ready on the write side, not
 valid on the read side) until it has seen, through a two-flop synchronizer,
 that the other side has left reset. A FIFO therefore does not replay old
 entries to a side that stayed out of reset. The read side is show-ahead.
+Both sides of the command FIFO are reset by the usb reset alone, so the
+commands in it survive a core reset.
 
 11.4 Receive Clock Monitor
 --------------------------

@@ -56,6 +56,21 @@ Every check that the project runs was given a bad input once and seen to fail. T
 | `python3 -m model.check`, bank split after reordered keys | a run of vlan_mixed from an earlier generator (f64ac3e) whose first flows start together, where the device took indices 2 and 3 in the other order; the checker of 1bf9853 | old checker: "FAIL read 0x018B at 1066044.0: 3321, expected 3308..3308", 494 passed, 3 failed; the checker of this change passes the same run folder, 496 passed, 0 failed |
 | `tests/model/test_report.py` (model of the capture report) | percentile sample floor(pN) instead of ceil(pN); a Below edge on bin 13; tied flows ranked descending; a link side on hop 0; every nonzero counter listed as lost; packets clipped at 2^36 - 1; the hop 0 maximum taken from the queue bank in `hop_stats` | each planted by hand in a copy of `model/report.py` or `model/reference.py`, each gave 1 or 2 failed of 9 (for example "FAILED test_percentile_takes_sample_ceil_p_n", "FAILED test_hop_0_maxima_come_from_the_link_bank") |
 | `tools/replay.py` (expected files of the full-size replay) | the TRACKER-first readout order fed to the decoder of `model/reference.py`, which still expects KEY and BANKS first | exit 1: "replay: epoch 0: KeyRecord after a later record type", "the model decoded 1 epochs, 1 with errors"; `--order banks-first` gives exit 0 |
+| `python3 -m model.check`, lists of a cut epoch (`lists_kept` of host_stall_swap) | the readout engine of 3e0998e (KEY and BANKS first) under the testbench and checker of 3258b90, `python3 tb/run.py --variant A --jobs 1 host_stall_swap` in a copy | exit 1, 520 passed, 18 failed: "FAIL epoch 0 group 0: no TRACKER record" for all 16 groups, then "FAIL epoch 1: TrackerRecord after a later record type" for epochs 1 and 2; epoch 0 carried 4 KEY and 15 BANKS records and no TRACKER record |
+| `tb/unit/host/tb_host_top.sv`, lists ahead of the cut | the readout engine of 3e0998e with the other host RTL of a5f1a89, `tb/unit/host/run.sh <copy> <out> tb_host_top` | FAIL tb_host_top: "epoch 0: record 1 differs", "epoch 1 sent 0 TRACKER records ahead of the cut", "epoch 1: 0 TRACKER and 8 BANKS records before the deadline" |
+| `tb/unit/host/tb_host_top.sv`, list clear after the list reads | the fault `lists_cleared_before_read` of `tb/unit/host/mutants.sh`, which clears the lists of the tag as EPOCH_BEGIN goes out, on 5cb050c | caught: "ERROR epoch 0: record 1 differs", "ERROR epoch 0 trackers or table not emptied", "ERROR epoch 1 record 1 differs: b3 00 00" |
+| `tests/model/test_replay.py` | `epoch_records` of `tools/replay.py` defaulting to the KEY and BANKS first order, planted by hand in a copy of cb7632c | 1 failed, 9 passed: "FAILED test_default_order_is_trackers_first" |
+| `model/murphi/run_models.sh`, message model | planted bug 3, the lists read after the bank sweep | caught as "tracker lists lost to a cut in the bank sweep" after 20,224 states (runs/model/README.md) |
+| `flow/check_hold.py`, logic outputs without an SDF arc | the hold plant with a second flop (`inverted`) fed from `first` through the LUT `u_invert` on the delayed clock, its SDF copied with the arcs of `u_invert` deleted by `flow/hold_plant.sh` (in CI), which leaves a LUT output with input A connected and no arc | exit 1: "FAIL bounded   u_invert/F  inputs A  bound 0.153 ns  1 endpoints  worst hold slack  -7.884 ns  at inverted_TRELLIS_FF_Q/DI", 0 passed, 2 failed; the check of 3e0998e, run by the same script, counted the output as a constant and timed 4 of the 8 hold checks, so the script failed with "hold_plant: check_hold did not bound the output without an arc". The first plant line now reads -7.999 ns at `late_TRELLIS_FF_Q/M`, because the extra flop moved the placement |
+| `tools/pnr_table.py`, section of outputs without an arc | `check_hold.txt` of variant B seed 1 (routed at 3e0998e) as the check of 3e0998e wrote it, with no section; the new report with the WDO2 count cut from 37 to 36; the new report with a class line whose count is a word | exit 1: "check_hold.txt has no section of outputs without an SDF arc"; "lists {'constant': 80, ...} outputs without an arc, its total says {'constant': 81, ...}"; "check_hold.txt line not understood: arcless constant TRELLIS_RAMW WDO1 five" |
+| `flow/check_hold.py`, outputs without an arc outside the classes | the plant SDF by hand with the net of `u_invert` moved from pin F to an unknown pin Q; the plant SDF with the arcs of `u_invert` deleted and its input also wired to WCK, which makes it a distributed RAM output; the second report with its by-name line removed, read by `tools/pnr_table.py` | exit 1: "FAIL unknown   u_invert/Q  no rule for output Q of TRELLIS_COMB"; the RAM case is listed as "open unchecked u_invert/F  inputs A  1 endpoints" and not timed, as intended; "check_hold.txt names 0 unchecked outputs of 1" |
+
+| `tb/models/usb_host.sv` on reset_core_burst: reads late in a core reset, answers matched to commands, realignment reads answered | the RTL of 3e0998e (release 1.1) through `--filelist`; a copy of the fixed RTL whose WRITE_ACK carries its address with bit 0 flipped | "ERROR usb byte read 4 usb cycles into a core reset" and "ERROR 10 realignment reads sent, 9 answered", 431 passed, 12 failed (A); "ERROR answer a2 for 0x0004 to the write 0x0005", 31 ERROR lines (`runs/tests.md`, section 6) |
+| `python3 -m model.check`, epoch cut by a usb reset | reset_usb_banks and reset_usb_txe on the RTL of 3e0998e, both variants | "epoch 0: cut by the usb reset at 462222 ns, EPOCH_END flags 0", "epoch_incomplete read 0, 1 epochs flagged before it", 460 passed, 4 failed (reset_usb_banks A) |
+| `python3 -m model.check`, TXE# low in the first usb cycle (`first_txe_low`) | the reset_usb_txe B run folder with `txe_n 1` written into its `first` line of `resets.txt` | exit 1: "usb: TXE# not low in the first cycle after every release (1 releases)", 558 passed, 1 failed |
+| `tb/unit/host/tb_usb_bridge.sv`, rec_lost, reads in a core reset, commands cut by a core reset | the host RTL of 3e0998e with a rec_lost port tied to 0 | "ERROR no rec_lost pulse for the records cut by the USB reset", "ERROR byte read at usb edge 4 of a core reset", "ERROR response a2 for 0021 does not match", 19 ERROR lines |
+| `tb/unit/host/tb_host_top.sv`, epoch 6 through a usb reset | the host RTL of 3e0998e | "ERROR epoch 6 cut by a usb reset, EPOCH_END not flagged incomplete", "ERROR epoch 6 counted incomplete 0 times", "ERROR read 0186 gave 00000001, expected 00000002" |
+| `tb/unit/host/tb_host_top.sv`, a usb reset during a clear-only epoch | the fixed host RTL with the `send` term removed from the rec_lost condition of the readout engine | "ERROR read 0186 gave 00000002, expected 00000001" |
 | `host/check_replay.sh` (`make replay`) | the TRACKER-first stream with the model decoder of main; a copy of the program that takes the queue bank from the hop alone; the program replayed at 30 MB/s; a copy that takes sample floor(N / 2) for the median | "KeyRecord after a later record type", make stopped with Error 1; exit 1: "FAIL 0001_epoch1/latency.csv: differs from the model", 12 failures; exit 1: "backlog peak 9579921 bytes above the bound of 3000000 (0.1 s of stream)"; the median fault was not caught on 3 epochs of 20 flows (`runs/host.md`, section 3) |
 | `tests/host/test_commands.py`, realignment, answers and time-outs (`tests/host/plant_faults.py`) | copies of the program that end the realignment 4 bytes early, wait 0.6 s for ID, accept only variant A, count time-outs in wall time, ignore `--timeout`, skip the address check of answers, fail on the first stray answer, swap the READ_DATA and WRITE_ACK labels, reword the ID message, exit 1 on a closed link | each failed 1 to 63 tests, for example "test_lost_read_data: assert 0.25 <= 0.249998158" (wall time), "tsa: answer ReadData for 0x0043 to a command on 0x0003 (EPOCH_PERIOD)" (stray answer fatal) |
 | `tests/host/test_commands.py`, registers, configuration and MDIO | copies that skip the read-back or its compare, write GROUP_ENABLE first, leave a rule enabled while it is written, write keys not given, drop the file name from TOML errors, give status 1 for a missing value, mix the ports of `info`, write MDIO without waiting for busy, wait 5 ms, poll once, move the read bit and the PHY field, mask the data to 12 bits | each failed 1 to 6 tests, for example "rule register 0x0010 written while enabled", "test_mdio_busy_stuck_polled_three_times: assert 2 >= 3", "test_config_write_ignored: status 0, stderr ''" |

@@ -37,9 +37,9 @@ The FT232H itself, its libusb transfers and a real disk under other load were no
 
 ## 2 Replay Against the Model
 
-`host/check_replay.sh TREE OUT EPOCHS FLOWS RATE` encodes a stream with TREE's `tools/replay.py` (TRACKER first), runs the program on it at RATE with `--raw`, strips the answers to the program's commands from the received bytes with the model's decoder, checks that the rest equals the stream, and compares every file of the program with the file set of `model/report.py` for those bytes. In epochs.csv the device times are left out of the comparison, because the model has none, and checked to be filled and in order. It fails when the backlog peak exceeds 0.1 s of stream. `make replay` runs it on ten epochs of 4,096 flows at 6 MB/s.
+`host/check_replay.sh TREE OUT EPOCHS FLOWS RATE` encodes a stream with TREE's `tools/replay.py` in its default order (TRACKER first on main), runs the program on it at RATE with `--raw`, strips the answers to the program's commands from the received bytes with the model's decoder, checks that the rest equals the stream, and compares every file of the program with the file set of `model/report.py` for those bytes. In epochs.csv the device times are left out of the comparison, because the model has none, and checked to be filled and in order. It fails when the backlog peak exceeds 0.1 s of stream. `make replay` runs it on ten epochs of 4,096 flows at 6 MB/s.
 
-The model decoder on main still expects KEY and BANKS ahead of TRACKER, so with TREE at main `tools/replay.py` exits 1 and so does `make replay` (section 3). The runs below, at ffb84e5, used a scratch copy of `model/` and `tools/` of main whose `assemble` order table alone was changed to TRACKER first. That copy is not committed, and these runs must be repeated with the model that takes the new order.
+Until the model took the TRACKER-first order, its decoder expected KEY and BANKS ahead of TRACKER, so `tools/replay.py` exited 1 on that order and so did `make replay` (section 3). The runs from ffb84e5 to a9635e4 (the first rows of the next table) therefore used a scratch copy of `model/` and `tools/` of 3e0998e whose `assemble` order table alone was changed to TRACKER first, not committed. After main was merged at 79eb813, with the model's own TRACKER-first order, the checks were run with the model itself at 604cbc3. The results are given in the next table.
 
 | Command | Result |
 |---|---|
@@ -48,11 +48,17 @@ The model decoder on main still expects KEY and BANKS ahead of TRACKER, so with 
 | `host/check_replay.sh /tmp/modeltree build/chk_10x4096 10 4096 6e6` | every file matches the model, backlog peak 77,015 bytes (12.8 ms) |
 | the three runs above again at 49c51cc | every file matches the model, backlog peaks 28,705, 72,180 and 83,031 bytes |
 | the three runs above again at a9635e4 | every file matches the model, backlog peaks 1,750, 105,770 and 86,741 bytes |
+| `host/check_replay.sh . build/chk_main_3x20 3 20` at 604cbc3, model of main | every file matches the model |
+| `host/check_replay.sh . build/chk_main_3x4096 3 4096` at 604cbc3 | every file matches the model, backlog peak 69,859 bytes |
+| `make replay` at 604cbc3 (10 epochs of 4,096 flows at 6 MB/s) | every file matches the model, backlog peak 83,303 bytes (13.9 ms), 9.94 s |
 | `PATH=/usr/local/bin:/usr/bin:/bin python3 -m pytest -q -p no:cacheprovider tests/model`, at 602511a, 11e097f and a9635e4 | 870 passed |
+| the same at 79eb813, after the merge of main | 884 passed |
 
 The readouts that are not whole were run by hand at 4f9f2f3, with streams built from the model's records and the replay transport, and with a scripted transport for cuts inside records. Each gave the status and file sets of the table in the Host Program document, section 6: flags bit 0 (9, file set), flags bit 0 without COUNTERS (12, file set), a dropped EPOCH_END (12, none), a BANKS record left out (13, none), a wrong EPOCH_END number (13, none), TRACKER behind KEY (13, none), a stream ending inside an epoch (13), a gap in the epoch numbers (10), numbers that restart (11), a wrong ID (4) and no readout (14). A usb reset inside a BANKS record followed by a flagged EPOCH_END gave 9 with a file set that lacks the cut record and the records skipped while realigning, and with flags 0 it gave 13 ("records missing after a realignment, stream out of step, unknown record type 0x00"). A core reset inside a BANKS record lost the next poll answer. An answer naming another address was followed by a realignment and the command sent again, and the third such answer gave status 5. The incomplete file sets of the replayed streams matched the model's. These runs are not committed as tests, because the tests of the program are written from its document separately.
 
 The tests written from the Host Program document (`tests/host/` of the test branch at f5328d8, in a scratch copy beside this program) gave 102 passed and 4 expected failures on the program of 11e097f. Three of them were faults of the program: a zero read time-out with `--no-poll`, a time-out below 1 ps sent as 0 ps, and a no-readout time-out not restarted by records taken while an answer was awaited. 49c51cc fixed them, and at 4f9f2f3 the suite gives 102 passed, 2 expected failures and 2 failures, the two tests whose strict marks now see them pass. `test_lost_poll_answer_is_a_cut_stream` still fails, because it expects the realignment within EPOCH_PERIOD / 4 of the lost answer while the answer time-out is 0.25 s. The fourth expected failure holds decimal addresses in counters.csv, which the document now states as hexadecimal.
+
+The planted-fault runner of that branch (`tests/host/plant_faults.py --jobs 2`) was run on the program of a9635e4. Two of its 83 faults no longer apply, because their target lines were rewritten (`address_unchecked`, now the kind and address match in `Device._answer`, and `recover_unaligned`, now the realignment in `Capture.check`). Of the other 81, every one but `binding_name` (tcioflush renamed in the program and the stand-in together) made at least one test fail.
 
 ## 3 Failing Runs
 
@@ -69,10 +75,10 @@ The last fault went through because the encoded words are random over 1 to 19 bi
 
 ## 4 Operating Guide From a Clean Clone
 
-The commands of the README section "Operating the Appliance" were run in clones of the branch at 11e097f and again at 8abfa47, with the same output (`git clone --branch host /work/main /tmp/tsa_guide`) with the replay transport. The excerpts are:
+The commands of the README section "Operating the Appliance" were run in clones of the branch at 11e097f and 8abfa47, and again at de1b526 after main, with the TRACKER-first encoder, was merged. The excerpts of de1b526 are:
 
-    $ python3 tools/replay.py --epochs 3 --flows 20 --order trackers-first --out build/try
-    replay: the model decoded 3 epochs, 3 with errors           (exit 1, stream.bin written)
+    $ python3 tools/replay.py --epochs 3 --flows 20 --out build/try
+    3 epochs of 20 flows, 109251 bytes, 36417 per epoch, expected files in 0.1 s
     $ host/tsa.py info
     tsa: no FT232H 0403:6014 found (device not found)           (exit 3)
     $ host/tsa.py --replay build/try/stream.bin info
@@ -82,7 +88,7 @@ The commands of the README section "Operating the Appliance" were run in clones 
     6 registers written and read back on variant A
     $ host/tsa.py --replay build/try/stream.bin capture --config groups.toml --out build/capture --epochs 3
     3 file sets written to build/capture (3 readouts ended)
-    replay: 109251 of 109251 bytes served in 0.04 s at 6e+06 B/s, backlog peak 2567 bytes (0.4 ms)   (5262 at 8abfa47)
+    replay: 109251 of 109251 bytes served in 0.04 s at 6e+06 B/s, backlog peak 1899 bytes (0.3 ms)
     $ host/tsa.py report build/capture
     == 0000_epoch0
     epoch 0 tag 0: whole, 20 flows, 160 hops, 16 tracker lists
@@ -93,7 +99,7 @@ The commands of the README section "Operating the Appliance" were run in clones 
     $ host/tsa.py --replay build/try/stream.bin phy write 0 0 0x1140
     PHY 0 register 0 written 0x1140
 
-The first clone, at 6785914, failed every write with a NameError (WriteAck not imported), which 11de6ce fixed. The replay keeps no PHY, so the MDIO commands only show that the program completes the transaction. `tools/replay.py` exits 1 with `--order trackers-first` until the model takes that order, though it writes the stream first. The guide was not run against the simulated device or a real one.
+The first clone, at 6785914, failed every write with a NameError (WriteAck not imported), which 11de6ce fixed. Before the merge, `tools/replay.py` needed `--order trackers-first` and then exited 1 on the model's decoder, though it wrote the stream first. The replay keeps no PHY, so the MDIO commands only show that the program completes the transaction. The guide was not run against the simulated device or a real one.
 
 ## 5 Not Run
 
