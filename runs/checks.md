@@ -86,4 +86,4 @@ Every check that the project runs was given a bad input once and seen to fail. T
 
 The `tools/stage.py` row was run by hand: `python3 tools/stage.py --name x --inputs nothing/*.sv -- true`.
 
-The `tests/host` rows come from `python3 tests/host/plant_faults.py --jobs 2` on 39b6cb4: 100 planted faults, and 118 of the 120 tests failed on at least one of them. The other two are the tests of the comparison itself, whose row was run by hand. The strict miss of the recursive realignment was added after that run and was run alone with `--only realign_bounded`.
+The `tests/host` rows come from `python3 tests/host/plant_faults.py --jobs 2` on 39b6cb4 (100 planted faults, 118 of 120 tests failed on at least one), repeated on a52ce79 after the merge of main, where the 101 faults, with the strict miss of the recursive realignment, made 119 of the 121 tests fail. The other two are the tests of the comparison itself, whose row was run by hand.
