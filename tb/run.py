@@ -11,6 +11,7 @@ import re
 import shutil
 import subprocess
 import sys
+import tempfile
 import time
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
@@ -29,6 +30,9 @@ CI_CASES = [
 
 MODEL_FILES = ["tb_pkg.sv", "ehxplll.sv", "iddrx1f.sv", "oddrx1f.sv", "io_reg.sv", "bb.sv",
                "rgmii_phy.sv", "zbt_sram.sv", "usb_host.sv", "mdio_phy.sv"]
+
+# DPI server through which a host program drives the USB host model
+USB_SOCKET = ROOT / "tb" / "dpi" / "usb_socket.cpp"
 
 CORE_PERIOD_NS = 1000.0 / 90.0
 MAX_JOBS = 4
@@ -162,6 +166,8 @@ def build(variant, span, coverage=False, netlist=None, filelist=None, defines=()
             defines += NETLIST_PROBES
     else:
         sources = rtl_sources(filelist) + model_sources(False)
+    sources.append(USB_SOCKET)
+    defines = list(defines) + ["+define+TSA_USB_SOCKET"]
     command = ["verilator", "--binary", "--timing", "-j", str(MAX_JOBS),
                "--x-assign", "unique", "--x-initial", "unique",
                "--timescale", "1ps/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
@@ -226,11 +232,7 @@ def last_time_ns(case_dir):
     return int(latest)
 
 
-def run_case(name, case_dir, binary, run_dir, args, settings, variant):
-    if run_dir.exists():
-        shutil.rmtree(run_dir)
-    run_dir.mkdir(parents=True)
-
+def simulator_plusargs(name, case_dir, run_dir, args, settings):
     span = settings.get("clear_span_log2", args.clear_span)
     drain_ns = int(settings.get("drain_ns", args.drain_ns))
     timeout_ns = args.timeout_ns or last_time_ns(case_dir) + drain_ns
@@ -243,7 +245,17 @@ def run_case(name, case_dir, binary, run_dir, args, settings, variant):
         plusargs.append("+sram_check_unwritten")
     if args.coverage:
         plusargs.append(f"+verilator+coverage+file+{run_dir / 'coverage.dat'}")
-    plusargs += settings.get("tb_plusargs", []) + args.plusarg
+    return plusargs + settings.get("tb_plusargs", []) + args.plusarg
+
+
+def run_case(name, case_dir, binary, run_dir, args, settings, variant):
+    if run_dir.exists():
+        shutil.rmtree(run_dir)
+    run_dir.mkdir(parents=True)
+    if "program" in settings:
+        return run_program_case(name, case_dir, binary, run_dir, args, settings, variant)
+
+    plusargs = simulator_plusargs(name, case_dir, run_dir, args, settings)
 
     start = time.time()
     log = run_dir / "sim.log"
@@ -261,6 +273,163 @@ def run_case(name, case_dir, binary, run_dir, args, settings, variant):
         lines = tail(check_log, 3).splitlines()
         return False, f"{args.checker} exit {code}: {lines[-1] if lines else ''}", elapsed
     return True, f"{args.checker} passed{device_rate(text, elapsed)}", elapsed
+
+
+# ---------------------------------------------------------------- host program cases
+
+def program_settings(settings):
+    """Link settings and the program runs of a case, one run or a list."""
+    program = settings["program"]
+    runs = program.get("runs", [program])
+    for run in runs:
+        if not isinstance(run.get("args"), list) or "exit" not in run:
+            raise ValueError("each program run needs 'args' (a list) and 'exit'")
+    return program, runs
+
+
+def wait_for(path, process, seconds):
+    deadline = time.time() + seconds
+    while time.time() < deadline:
+        if path.exists():
+            return True
+        if process.poll() is not None:
+            return False
+        time.sleep(0.05)
+    return False
+
+
+def run_program_case(name, case_dir, binary, run_dir, args, settings, variant):
+    """Run the simulation with the host program on its USB link, then check
+    the program's exit statuses, output and files."""
+    program, runs = program_settings(settings)
+    link = Path(tempfile.mkdtemp(prefix="tsa_link_")) / "usb.sock"
+    plusargs = simulator_plusargs(name, case_dir, run_dir, args, settings)
+    plusargs += [f"+usb_socket={link}", f"+program_open_ns={int(program.get('open_ns', 0))}",
+                 f"+program_runs={len(runs)}"]
+    if "close_ns" in program:
+        plusargs.append(f"+program_close_ns={int(program['close_ns'])}")
+
+    start = time.time()
+    log = run_dir / "sim.log"
+    statuses = []
+    with open(log, "w") as handle:
+        handle.write("# " + " ".join(map(str, [binary] + plusargs)) + "\n")
+        handle.flush()
+        simulator = subprocess.Popen(list(map(str, [binary] + plusargs)), cwd=ROOT, stdout=handle,
+                                     stderr=subprocess.STDOUT)
+        try:
+            if not wait_for(link, simulator, 120):
+                statuses = None
+            for index, run in enumerate(runs if statuses is not None else []):
+                folder = run_dir / (f"program{index}" if len(runs) > 1 else "program")
+                words = {"out": folder / "out", "case": case_dir, "run": run_dir, "variant": "AB".index(variant)}
+                tool = ROOT / run.get("tool", "host/tsa.py")
+                command = [sys.executable, tool, "--sim", link] + [str(item).format(**words) for item in run["args"]]
+                folder.mkdir(parents=True)
+                left = max(1, args.wall_timeout - (time.time() - start))
+                statuses.append(run_logged(command, folder / "program.log", timeout=left))
+            simulator.wait(timeout=max(1, args.wall_timeout - (time.time() - start)))
+        except subprocess.TimeoutExpired:
+            handle.write(f"wall-clock time-out after {args.wall_timeout} s\n")
+        finally:
+            if simulator.poll() is None:
+                simulator.kill()
+                simulator.wait()
+            shutil.rmtree(link.parent, ignore_errors=True)
+    elapsed = time.time() - start
+
+    text = log.read_text(errors="replace")
+    if statuses is None:
+        return False, "testbench: socket never opened", elapsed
+    if simulator.returncode != 0 or "tb: PASS" not in text:
+        errors = [line for line in text.splitlines() if "ERROR" in line or "time-out" in line]
+        reason = errors[0] if errors else f"simulator exit {simulator.returncode}"
+        return False, f"testbench: {reason.strip()}", elapsed
+
+    problems = []
+    for index, (run, status) in enumerate(zip(runs, statuses)):
+        folder = run_dir / (f"program{index}" if len(runs) > 1 else "program")
+        label = f"program run {index}" if len(runs) > 1 else "program"
+        output = (folder / "program.log").read_text(errors="replace")
+        if status != run["exit"]:
+            last = [line for line in output.splitlines() if line.startswith("tsa:")]
+            problems.append(f"{label} exit {status}, expected {run['exit']}"
+                            + (f" ({last[0]})" if last else ""))
+        for pattern in run.get("output", []):
+            if not re.search(pattern.format(variant="AB".index(variant)), output, re.MULTILINE):
+                problems.append(f"{label} output lacks /{pattern}/")
+        if run.get("files"):
+            problems += compare_files(run_dir, folder)
+    if "period_after_reset_ns" in program:
+        problems += check_period(run_dir, program["period_after_reset_ns"])
+    if problems:
+        return False, "; ".join(problems[:3]), elapsed
+    return True, f"program passed{device_rate(text, elapsed)}", elapsed
+
+
+def model_epochs(stream):
+    """Epoch views of a received stream as the model reads it: from the first
+    answer of ID on, without records outside a readout and without a readout
+    still open at the end of the stream."""
+    from tools.tsa_readout import align, decode
+    data = stream[align(stream):]
+    _, epochs = decode(data, None)
+    whole = [epoch for epoch in epochs if epoch["epoch"] >= 0]
+    if whole and whole[-1]["end_byte"] is None and "stream ends inside the readout" in whole[-1]["errors"]:
+        whole.pop()
+    return whole
+
+
+def compare_files(run_dir, folder):
+    """The program's file set against model.report on the bytes it was given."""
+    sys.path.insert(0, str(ROOT))
+    from model.report import write_report
+    from tools.tsa_readout import CaptureError, read_capture
+    try:
+        stream, _ = read_capture(run_dir / "program_rx.txt", "text")
+        expected = folder / "model"
+        write_report(expected, model_epochs(stream))
+    except (CaptureError, OSError) as error:
+        return [f"model files not written: {error}"]
+    actual = folder / "out"
+    wanted = sorted(path.relative_to(expected) for path in expected.rglob("*") if path.is_file())
+    found = sorted(path.relative_to(actual) for path in actual.rglob("*")
+                   if path.is_file() and path.name != "summary.txt") if actual.is_dir() else []
+    problems = []
+    if not wanted:
+        problems.append("the model found no epoch readout in the program's stream")
+    if [str(path) for path in found] != [str(path) for path in wanted]:
+        extra = sorted(set(map(str, found)) - set(map(str, wanted)))
+        missing = sorted(set(map(str, wanted)) - set(map(str, found)))
+        problems.append(f"program files differ from the model's: missing {missing[:3]}, extra {extra[:3]}")
+    for path in wanted:
+        if (actual / path).is_file():
+            mine = (actual / path).read_text().split("\n")
+            model = (expected / path).read_text().split("\n")
+            if mine != model:
+                line = 1
+                while line <= min(len(mine), len(model)) and mine[line - 1] == model[line - 1]:
+                    line += 1
+                problems.append(f"{path} differs from the model at line {line}")
+    return problems
+
+
+def check_period(run_dir, period_ns):
+    """Swaps after the last core reset come at the configured period."""
+    init, swaps = [], []
+    for line in (run_dir / "events_out.txt").read_text().splitlines():
+        fields = line.split()
+        if len(fields) >= 2 and fields[1] == "init_done":
+            init.append(int(fields[0]))
+        elif len(fields) >= 3 and fields[1] == "swap":
+            swaps.append(int(fields[0]))
+    after = [swap for swap in swaps if init and swap > init[-1]]
+    gaps = [later - earlier for earlier, later in zip(after, after[1:])]
+    if len(init) < 2:
+        return [f"{len(init)} init_done events, a core reset expected"]
+    if not gaps or any(abs(gap - period_ns) > 20 for gap in gaps):
+        return [f"swaps after the core reset {after[:4]} not {period_ns} ns apart"]
+    return []
 
 
 def device_rate(text, elapsed):

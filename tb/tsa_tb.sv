@@ -256,9 +256,11 @@ module tsa_tb #(
 
     // The read of ID that follows a core or usb reset is queued once the
     // command port has closed, so it waits at the port through the release
-    // and is offered in the first cycle after it.
+    // and is offered in the first cycle after it. A host program on the link
+    // sends its own commands, so none is queued then.
     queue_ps = (domain == D_USB ? 3.0 : 8.0) * USB_CYCLE_PS;
-    early    = (domain == D_USB || domain == D_CORE) && duration_ps > queue_ps + USB_CYCLE_PS;
+    early    = (domain == D_USB || domain == D_CORE) && duration_ps > queue_ps + USB_CYCLE_PS &&
+               !u_host.program_open;
     offer_command[domain] = early;
     if (early) begin
       #(queue_ps);
@@ -301,7 +303,7 @@ module tsa_tb #(
 
     force_reset(domain, 1'b0);
     core_in_reset = core_in_reset && domain != D_CORE;
-    if (!early)
+    if (!early && !u_host.program_open)
       host_inject++;
     if (domain == D_CORE || domain == D_USB)
       host_resync++;

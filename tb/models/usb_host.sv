@@ -51,6 +51,9 @@ module usb_host #(
   int         pending      = 0;
   int         id_reads     = 0;
   int         id_answers   = 0;
+  int         tx_capacity  = TX_CAPACITY;
+  bit         program_mode = 1'b0;
+  bit         program_open = 1'b0;
 
   initial begin
     rxf_n = 1'b1;
@@ -296,7 +299,7 @@ module usb_host #(
 
     next_rxf_n = (rx_queue.size() == 0);
     next_data  = (rx_queue.size() == 0) ? data_out : rx_queue[0];
-    next_txe_n = (tx_count >= TX_CAPACITY);
+    next_txe_n = (tx_count >= tx_capacity);
   end
 
   // The host drives weakly; inverting its byte for 1 ps between edges shows a
@@ -478,7 +481,7 @@ module usb_host #(
     forever begin
       #(1.0e6);
       if (end_seen && rx_queue.size() == 0 && record_pos == 0 && !in_epoch && pending == 0 &&
-          $realtime - last_rx_time >= quiet_ps && $realtime >= stall_until)
+          $realtime - last_rx_time >= quiet_ps && $realtime >= stall_until && !program_mode)
         break;
     end
     // The answer to a read of ID after a reset goes to the first ID read
@@ -487,6 +490,167 @@ module usb_host #(
       error($realtime, $sformatf("%0d reads of ID sent, %0d answered", id_reads, id_answers));
     done = 1'b1;
   end
+
+  // ---------------------------------------------------------------- host program link
+  // With +usb_socket the host program takes over the link at +program_open_ns
+  // after t0 and drives it in lockstep through tb/dpi/usb_socket.cpp. The
+  // simulation only runs on while a read of the program waits, so the program
+  // sees device time only. Its bytes go to the receive FIFO, and the bytes
+  // that the FPGA writes collect in the 4 KB FT232H buffer until a read takes
+  // them.
+`ifdef TSA_USB_SOCKET
+  import "DPI-C" function int  usb_socket_listen(input string path, input int wait_s);
+  import "DPI-C" function int  usb_socket_accept();
+  import "DPI-C" function int  usb_socket_command(output int length, output longint timeout_ps);
+  import "DPI-C" function int  usb_socket_byte(input int index);
+  import "DPI-C" function void usb_socket_put(input int value);
+  import "DPI-C" function int  usb_socket_send(input longint now_ps);
+  import "DPI-C" function void usb_socket_end(input longint now_ps);
+
+  localparam int FT232H_BUFFER = 4096;
+
+  logic [7:0] program_buffer [$];
+  bit         read_waiting  = 1'b0;
+  int         read_limit    = 0;
+  real        read_deadline = 0.0;
+  real        close_ps      = -1.0;
+  int         programs_left = 1;
+  integer     link_fd       = 0;
+  integer     delivered_fd  = 0;
+
+  function automatic void link_line(input string text);
+    if (link_fd != 0) begin
+      $fdisplay(link_fd, "%0d %s", rel_ns($realtime), text);
+      $fflush(link_fd);
+    end
+  endfunction
+
+  task automatic program_connect();
+    if (usb_socket_accept() != 0) begin
+      error($realtime, "host program did not connect");
+      program_open = 1'b0;
+      done         = 1'b1;
+      return;
+    end
+    program_open = 1'b1;
+    programs_left--;
+    link_line("connect");
+    note($realtime, "host program connected");
+  endtask
+
+  // Commands are taken until the program reads. A program that quits hands
+  // the link to the next one, and the last one ends the run.
+  task automatic program_commands();
+    int     kind;
+    int     length;
+    longint timeout_ps;
+    string  text;
+
+    while (program_open && !read_waiting) begin
+      kind = usb_socket_command(length, timeout_ps);
+      if (kind == "W") begin
+        text = "W";
+        for (int i = 0; i < length; i++) begin
+          rx_queue.push_back(8'(usb_socket_byte(i)));
+          text = {text, $sformatf(" %02x", 8'(usb_socket_byte(i)))};
+        end
+        link_line(text);
+      end else if (kind == "R") begin
+        read_waiting  = 1'b1;
+        read_limit    = length;
+        read_deadline = $realtime + real'(timeout_ps);
+      end else begin
+        link_line(kind == "Q" ? "quit" : "closed by the program");
+        if (kind != "Q" && kind != 0)
+          error($realtime, "host program sent an unknown command");
+        program_open = 1'b0;
+        if (programs_left > 0)
+          program_connect();
+        else
+          done = 1'b1;
+      end
+    end
+  endtask
+
+  task automatic program_answer();
+    int count;
+    count = (program_buffer.size() < read_limit) ? program_buffer.size() : read_limit;
+    for (int i = 0; i < count; i++) begin
+      if (delivered_fd != 0)
+        $fdisplay(delivered_fd, "%0d %02x", rel_ns($realtime), program_buffer[0]);
+      usb_socket_put(int'(program_buffer.pop_front()));
+    end
+    tx_count     = (tx_count > count) ? tx_count - count : 0;
+    read_waiting = 1'b0;
+    if (usb_socket_send(longint'($realtime)) != 0) begin
+      link_line("closed by the program");
+      program_open = 1'b0;
+      done         = 1'b1;
+    end
+  endtask
+
+  initial begin
+    string  socket_path;
+    string  run_arg;
+    longint open_ns;
+    longint close_ns;
+    int     wait_s;
+
+    if ($value$plusargs("usb_socket=%s", socket_path)) begin
+      program_mode = 1'b1;
+      wait_s       = 300;
+      open_ns      = 0;
+      close_ns     = -1;
+      void'($value$plusargs("program_wait_s=%d", wait_s));
+      void'($value$plusargs("program_open_ns=%d", open_ns));
+      void'($value$plusargs("program_close_ns=%d", close_ns));
+      void'($value$plusargs("program_runs=%d", programs_left));
+      if ($value$plusargs("run_dir=%s", run_arg)) begin
+        link_fd      = $fopen($sformatf("%s/program_link.txt", run_arg), "w");
+        delivered_fd = $fopen($sformatf("%s/program_rx.txt", run_arg), "w");
+        $fdisplay(link_fd, "# written by tb/models/usb_host.sv, <time_ns> link event or program bytes");
+        $fdisplay(delivered_fd, "# written by tb/models/usb_host.sv, bytes delivered to the host program");
+      end
+      if (usb_socket_listen(socket_path, wait_s) != 0) begin
+        error($realtime, $sformatf("cannot listen on %s", socket_path));
+        done = 1'b1;
+      end else begin
+        wait (t0_valid);
+        if (t0_ps + real'(open_ns) * 1000.0 > $realtime)
+          #(t0_ps + real'(open_ns) * 1000.0 - $realtime);
+        @(posedge usb_clk);
+        if (close_ns >= 0)
+          close_ps = t0_ps + real'(close_ns) * 1000.0;
+
+        // The bytes written before the hand-over went to the scripted host
+        stall_until = 1.0e30;
+        tx_count    = 0;
+        tx_capacity = FT232H_BUFFER;
+        program_connect();
+        program_commands();
+      end
+    end
+  end
+
+  always @(posedge usb_clk) begin
+    if (program_open && armed && wr_n === 1'b0 && txe_n === 1'b0)
+      program_buffer.push_back(usb_data);
+    if (program_open && close_ps >= 0.0 && $realtime >= close_ps) begin
+      link_line("closed by the testbench");
+      note($realtime, "link to the host program closed");
+      usb_socket_end(longint'($realtime));
+      program_open = 1'b0;
+      done         = 1'b1;
+    end
+    while (program_open && read_waiting && (program_buffer.size() > 0 || $realtime >= read_deadline)) begin
+      program_answer();
+      program_commands();
+    end
+  end
+
+  final
+    usb_socket_end(longint'($realtime));
+`endif
 
   final begin
     flush_early();
