@@ -63,6 +63,7 @@ class Case:
     frames: list = field(default_factory=list)
     commands: list = field(default_factory=list)
     events: list = field(default_factory=list)
+    files: dict = field(default_factory=dict)
 
     def port_frames(self, port):
         return [frame for frame in self.frames if frame.port == port]
@@ -125,6 +126,10 @@ def write_case(case, folder):
         out.write(GENERATED_LINE + "\n")
         for event in case.events:
             out.write(f"{_number(event.time)} {event.kind} {event.target} {_number(event.value)}\n")
+
+    for name, text in case.files.items():
+        with open(os.path.join(folder, name), "w") as out:
+            out.write(text)
 
     # JSON has no comments, so the generator is named by a field
     with open(os.path.join(folder, "case.json"), "w") as out:

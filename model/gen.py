@@ -9,8 +9,8 @@ import random
 import sys
 import zlib
 
-from model.case import (Case, Command, Event, Frame, CORE_NS, BYTE_NS, PREAMBLE_BYTES, IFG_BYTES,
-                        place_frames, write_case)
+from model.case import (Case, Command, Event, Frame, CORE_NS, BYTE_NS, GENERATED_LINE, PREAMBLE_BYTES,
+                        IFG_BYTES, place_frames, write_case)
 from model.frames import (Hop, stack_bytes, frame_bytes, ip_address, payload_room, raw_frame,
                           ETH_ARP, ETH_IPV6, ETH_QINQ, ETH_QINQ_LEGACY, ETH_VLAN,
                           INNER_TPID, OUTER_TPIDS)
@@ -1243,6 +1243,165 @@ def case_vlan_malformed():
     return builder.finish(readouts=2)
 
 
+# ----------------------------------------------------------------------------
+# Host program cases
+# ----------------------------------------------------------------------------
+
+# The host program takes the link this long after t0, once the scripted
+# set-up has its answers and before the traffic starts.
+PROGRAM_OPEN_NS = 8000
+
+
+def device_config(builder, groups=GROUP_COUNT):
+    """TOML configuration of the host program with the set-up of a Builder."""
+    lines = [GENERATED_LINE,
+             f"epoch_period = {builder.params['epoch_period']}",
+             f"clear_margin = {builder.params['clear_margin']}",
+             f"group_enable = 0x{(1 << groups) - 1:04X}"]
+    for group in range(groups):
+        lines += ["", "[[group]]", f"index  = {group}", f'prefix = "10.1.{group}.0"', 'mask   = "255.255.255.0"']
+    return "\n".join(lines) + "\n"
+
+
+def program_case(builder, program, drain_ns, files=None):
+    """Case whose host after the scripted set-up is the host program. The
+    script ends when the program takes the link, and the run ends when the
+    last program run quits."""
+    end = max(program.get("open_ns", 0), max((command.time for command in builder.commands), default=0) + 1000)
+    builder.commands.append(Command(end, "END"))
+    builder.commands.sort(key=lambda command: command.time)
+    builder.params.update(program=program, drain_ns=round(drain_ns), frames=len(builder.frames),
+                          duration_ns=round(end))
+    builder.params["expected_swaps_ns"] = [round(swap) for swap in builder.swaps if swap < end + drain_ns]
+    return Case(builder.name, builder.params, builder.frames, builder.commands, builder.events, files or {})
+
+
+def capture_run(epochs=None, exit_status=0, extra=()):
+    args = ["--timeout", "0.002", "capture", "--out", "{out}"] + (["--epochs", str(epochs)] if epochs else [])
+    return {"args": args + list(extra), "exit": exit_status, "files": True}
+
+
+def case_host_open_streaming():
+    """The host program opens the device in the middle of a readout.
+
+    The scripted host sets the short epoch and the group rules, and four
+    flows run through epoch 0. The program takes the link 30 us after the
+    first swap, while BANKS records stream, realigns on its read of ID and
+    prints ID, STATUS, the configuration and every counter. Checks: exit
+    status 0 and the ID of the variant in its output.
+    """
+    builder = Builder("host_open_streaming", 41)
+    standard_traffic(builder, [0], builder.flows(4))
+    program = {"open_ns": round(builder.swaps[0] + 30000),
+               "args": ["--timeout", "0.002", "info"], "exit": 0,
+               "output": [r"^ID +0x7E1A000{variant} +variant", r"^epochs +\d+"]}
+    return program_case(builder, program, drain_ns=300000)
+
+
+def case_host_registers():
+    """The host program configures the device and reaches a PHY register.
+
+    Nothing is scripted. The program writes the short EPOCH_PERIOD, four
+    group rules and GROUP_ENABLE from a file, each checked by its WRITE_ACK
+    and read back, reads EPOCH_PERIOD again, writes register 4 of PHY 3
+    through MDIO and reads it and the PHY ID back. Checks: exit status 0 of
+    each run and the values in the output.
+    """
+    builder = Builder("host_registers", 42)
+    builder.commands.clear()
+    period = builder.params["epoch_period"]
+    program = {"open_ns": 2000, "runs": [
+        {"args": ["--timeout", "0.002", "config", "{case}/device.toml"], "exit": 0,
+         "output": [r"registers written and read back"]},
+        {"args": ["--timeout", "0.002", "reg", "0x0003"], "exit": 0,
+         "output": [rf"EPOCH_PERIOD 0x{period:08X} {period}"]},
+        {"args": ["--timeout", "0.002", "phy", "write", "3", "4", "0x0DE1"], "exit": 0},
+        {"args": ["--timeout", "0.002", "phy", "read", "3", "4"], "exit": 0,
+         "output": [r"PHY 3 register 4: 0x0DE1"]},
+        {"args": ["--timeout", "0.002", "phy", "read", "3", "2"], "exit": 0,
+         "output": [r"PHY 3 register 2: 0x7E1A"]}]}
+    return program_case(builder, program, drain_ns=400000, files={"device.toml": device_config(builder)})
+
+
+def case_host_capture_vlan():
+    """The host program captures three epochs of tagged traffic.
+
+    Four flows (one matching no rule) on all eight ports in epochs 0 to 2,
+    frames of 64 to 300 bytes with none, one or two VLAN tags. The program
+    takes the link after the scripted set-up and captures three readouts.
+    Checks: exit status 0, and every file of the program's three file sets
+    equal to the model's report of the bytes the program received.
+    """
+    builder = Builder("host_capture_vlan", 43)
+    flows = builder.flows(4, unmatched_every=4)
+    standard_traffic(builder, [0, 1, 2], flows, per_port=4)
+    program = dict(capture_run(epochs=3), open_ns=PROGRAM_OPEN_NS)
+    return program_case(builder, program, drain_ns=3 * builder.swaps[0] + 400000)
+
+
+def case_host_core_reset():
+    """A core reset in the middle of a capture.
+
+    The program captures with the configuration of the case file. The core
+    is reset for 2 us 250 us after the first swap, once readout 0 has ended.
+    The reset returns EPOCH_PERIOD to 1 s and clears the group rules, and the
+    program sees it by its poll of EPOCH_PERIOD, realigns, writes the
+    configuration again and captures epochs 0 and 1 after the reset. Checks:
+    exit status 11 (core reset seen), the three file sets equal to the
+    model's, and the swaps after the reset one configured period apart.
+    """
+    builder = Builder("host_core_reset", 44)
+    flows = builder.flows(4)
+    standard_traffic(builder, [0], flows, per_port=4)
+    reset_time = builder.swaps[0] + 250000
+    builder.event(reset_time, "reset", "core", 2000)
+    rng = builder.rng
+    for port in range(8):
+        for index in range(6):
+            builder.send(port, builder.telemetry(rng.choice(flows), random_hops(rng, 3), 128),
+                         reset_time + 500000 + 60000 * index + 500 * port, near_swap=True)
+    program = dict(capture_run(epochs=3, exit_status=11, extra=["--config", "{case}/device.toml"]),
+                   open_ns=PROGRAM_OPEN_NS, period_after_reset_ns=round(builder.params["epoch_period"] * CORE_NS))
+    return program_case(builder, program, drain_ns=reset_time + 1800000,
+                        files={"device.toml": device_config(builder)})
+
+
+def case_host_usb_reset():
+    """A usb reset inside a BANKS record of a readout.
+
+    Four flows run in epochs 0 and 1. The usb domain is reset for 1 us 20 us
+    after the first swap, while BANKS records of readout 0 stream. Records
+    are lost, so the device must flag the epoch (EPOCH_END flags bit 0) and
+    the program must report it incomplete. Checks: exit status 9
+    (incomplete epoch), readout 1 whole, and every file set equal to the
+    model's.
+    """
+    builder = Builder("host_usb_reset", 45)
+    standard_traffic(builder, [0, 1], builder.flows(4), per_port=4)
+    builder.event(builder.swaps[0] + 20000, "reset", "usb", 1000)
+    program = dict(capture_run(epochs=2, exit_status=9), open_ns=PROGRAM_OPEN_NS)
+    return program_case(builder, program, drain_ns=2 * builder.swaps[0] + 400000)
+
+
+def case_host_read_only_close():
+    """A write to a read-only register, then the link closing under a capture.
+
+    The first program run writes STATUS, which is read-only, and must stop
+    with "write ignored" (exit status 7). The second captures until the
+    testbench closes the link 100 us after the second swap, and must stop
+    with "link closed" (exit status 8) after writing readout 0. Checks: both
+    exit statuses and the file set equal to the model's.
+    """
+    builder = Builder("host_read_only_close", 46)
+    standard_traffic(builder, [0], builder.flows(4), per_port=3)
+    close = builder.swaps[1] + 100000
+    program = {"open_ns": PROGRAM_OPEN_NS, "close_ns": round(close), "runs": [
+        {"args": ["--timeout", "0.002", "reg", "0x0002", "0x1"], "exit": 7,
+         "output": [r"reads 0x[0-9A-F]{{8}} after a write of 0x00000001"]},
+        capture_run(exit_status=8)]}
+    return program_case(builder, program, drain_ns=close + 200000)
+
+
 CI_CASES = {
     "smoke_short": case_smoke_short,
     "errors_fcs_rxer": case_errors_fcs_rxer,
@@ -1264,6 +1423,12 @@ CI_CASES = {
     "mdio_turnaround": case_mdio_turnaround,
     "vlan_mixed": case_vlan_mixed,
     "vlan_malformed": case_vlan_malformed,
+    "host_open_streaming": case_host_open_streaming,
+    "host_registers": case_host_registers,
+    "host_capture_vlan": case_host_capture_vlan,
+    "host_core_reset": case_host_core_reset,
+    "host_usb_reset": case_host_usb_reset,
+    "host_read_only_close": case_host_read_only_close,
 }
 
 

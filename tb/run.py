@@ -359,7 +359,7 @@ def run_program_case(name, case_dir, binary, run_dir, args, settings, variant):
             if not re.search(pattern.format(variant="AB".index(variant)), output, re.MULTILINE):
                 problems.append(f"{label} output lacks /{pattern}/")
         if run.get("files"):
-            problems += compare_files(run_dir, folder)
+            problems += compare_files(run_dir, folder, index)
     if "period_after_reset_ns" in program:
         problems += check_period(run_dir, program["period_after_reset_ns"])
     if problems:
@@ -367,26 +367,65 @@ def run_program_case(name, case_dir, binary, run_dir, args, settings, variant):
     return True, f"program passed{device_rate(text, elapsed)}", elapsed
 
 
+RECORD_LENGTHS = {0xA1: 7, 0xA2: 3, 0xB0: 8, 0xB1: 16, 0xB2: 164, 0xBF: 6}
+
+
+def framed(data, start):
+    """End of the last whole record from `start` on, and whether the framing
+    broke there on an unknown type byte rather than at the end of the data."""
+    offset = start
+    while offset < len(data):
+        kind = data[offset]
+        if kind in RECORD_LENGTHS:
+            length = RECORD_LENGTHS[kind]
+        elif kind in (0xB3, 0xB4) and offset + 3 <= len(data):
+            length = 3 + (9 * data[offset + 2] if kind == 0xB3 else 4 * int.from_bytes(data[offset + 1:offset + 3], "big"))
+        elif kind in (0xB3, 0xB4):
+            return offset, False
+        else:
+            return offset, True
+        if offset + length > len(data):
+            return offset, False
+        offset += length
+    return offset, False
+
+
 def model_epochs(stream):
-    """Epoch views of a received stream as the model reads it: from the first
-    answer of ID on, without records outside a readout and without a readout
-    still open at the end of the stream."""
+    """Epoch views of a received stream as the model reads it. The stream is
+    taken from the first answer of ID on and, where its framing breaks, again
+    from the next answer of ID, as a host realigns. Records outside a readout
+    and a readout still open at the end of the stream are left out."""
     from tools.tsa_readout import align, decode
     data = stream[align(stream):]
-    _, epochs = decode(data, None)
-    whole = [epoch for epoch in epochs if epoch["epoch"] >= 0]
-    if whole and whole[-1]["end_byte"] is None and "stream ends inside the readout" in whole[-1]["errors"]:
-        whole.pop()
-    return whole
+    epochs = []
+    start = 0
+    while True:
+        end, broken = framed(data, start)
+        _, views = decode(data[:end], None, start)
+        views = [epoch for epoch in views if epoch["epoch"] >= 0]
+        if not broken:
+            if views and views[-1]["end_byte"] is None:
+                views.pop()
+            return epochs + views
+        epochs += views
+        start = end + align(data[end:])
 
 
-def compare_files(run_dir, folder):
-    """The program's file set against model.report on the bytes it was given."""
+def compare_files(run_dir, folder, index):
+    """The program's file set against model.report on the bytes given to
+    program run `index`."""
     sys.path.insert(0, str(ROOT))
     from model.report import write_report
-    from tools.tsa_readout import CaptureError, read_capture
+    from tools.tsa_readout import CaptureError, read_text
     try:
-        stream, _ = read_capture(run_dir / "program_rx.txt", "text")
+        runs = [[]]
+        for line in (run_dir / "program_rx.txt").read_text().splitlines():
+            if line.startswith("# connect"):
+                runs.append([])
+            runs[-1].append(line)
+        if index + 1 >= len(runs):
+            raise CaptureError(f"program_rx.txt holds no bytes of program run {index}")
+        stream, _ = read_text(run_dir / "program_rx.txt", runs[index + 1])
         expected = folder / "model"
         write_report(expected, model_epochs(stream))
     except (CaptureError, OSError) as error:
@@ -415,7 +454,8 @@ def compare_files(run_dir, folder):
 
 
 def check_period(run_dir, period_ns):
-    """Swaps after the last core reset come at the configured period."""
+    """The epochs after the last core reset, from init_done on, last one
+    configured period each."""
     init, swaps = [], []
     for line in (run_dir / "events_out.txt").read_text().splitlines():
         fields = line.split()
@@ -423,12 +463,12 @@ def check_period(run_dir, period_ns):
             init.append(int(fields[0]))
         elif len(fields) >= 3 and fields[1] == "swap":
             swaps.append(int(fields[0]))
-    after = [swap for swap in swaps if init and swap > init[-1]]
-    gaps = [later - earlier for earlier, later in zip(after, after[1:])]
     if len(init) < 2:
         return [f"{len(init)} init_done events, a core reset expected"]
-    if not gaps or any(abs(gap - period_ns) > 20 for gap in gaps):
-        return [f"swaps after the core reset {after[:4]} not {period_ns} ns apart"]
+    after = [init[-1]] + [swap for swap in swaps if swap > init[-1]]
+    gaps = [later - earlier for earlier, later in zip(after, after[1:])]
+    if len(gaps) < 2 or any(abs(gap - period_ns) > 20 for gap in gaps):
+        return [f"init_done and swaps after the core reset at {after[:4]} ns are not {period_ns} ns apart"]
     return []
 
 

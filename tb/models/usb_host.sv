@@ -535,6 +535,8 @@ module usb_host #(
     program_open = 1'b1;
     programs_left--;
     link_line("connect");
+    if (delivered_fd != 0)
+      $fdisplay(delivered_fd, "# connect");
     note($realtime, "host program connected");
   endtask
 
