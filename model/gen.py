@@ -1281,6 +1281,21 @@ def capture_run(epochs=None, exit_status=0, extra=()):
     return {"args": args + list(extra), "exit": exit_status, "files": True}
 
 
+def case_host_socket_smoke():
+    """The smoke client of the testbench socket reads ID three times.
+
+    Nothing is scripted and no frame is sent. The client of
+    tests/sim/usb_socket_client.py takes the link 2 us after t0, makes an
+    empty read, then reads ID three times, each within 50 us of device time,
+    and quits. Checks: exit status 0, and device time never going back.
+    """
+    builder = Builder("host_socket_smoke", 40)
+    builder.commands.clear()
+    program = {"open_ns": 2000, "tool": "tests/sim/usb_socket_client.py", "args": ["--variant", "{variant}"],
+               "exit": 0, "output": [r"3 reads of ID answered"]}
+    return program_case(builder, program, drain_ns=200000)
+
+
 def case_host_open_streaming():
     """The host program opens the device in the middle of a readout.
 
@@ -1423,6 +1438,7 @@ CI_CASES = {
     "mdio_turnaround": case_mdio_turnaround,
     "vlan_mixed": case_vlan_mixed,
     "vlan_malformed": case_vlan_malformed,
+    "host_socket_smoke": case_host_socket_smoke,
     "host_open_streaming": case_host_open_streaming,
     "host_registers": case_host_registers,
     "host_capture_vlan": case_host_capture_vlan,

@@ -25,7 +25,8 @@ CI_CASES = [
     "swap_traffic", "e2e_wrap_16bit", "reset_core", "reset_usb", "reset_tx", "reset_rx",
     "clock_loss_rejoin", "drift_ppm", "lane_backpressure_swap", "host_stall_swap",
     "flows_overflow", "mdio_access", "mdio_reset", "mdio_turnaround", "vlan_mixed",
-    "vlan_malformed",
+    "vlan_malformed", "host_socket_smoke", "host_open_streaming", "host_registers", "host_capture_vlan",
+    "host_core_reset", "host_usb_reset", "host_read_only_close",
 ]
 
 MODEL_FILES = ["tb_pkg.sv", "ehxplll.sv", "iddrx1f.sv", "oddrx1f.sv", "io_reg.sv", "bb.sv",
