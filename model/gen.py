@@ -1250,6 +1250,10 @@ def case_vlan_malformed():
 # The host program takes the link this long after t0, once the scripted
 # set-up has its answers and before the traffic starts.
 PROGRAM_OPEN_NS = 8000
+# Answer time-out of the program in seconds of device time. Answers come
+# within about 10 us, behind at most one record, and a lost one then ends
+# the program well inside the run's time-out.
+ANSWER_TIMEOUT = "0.0005"
 
 
 def device_config(builder, groups=GROUP_COUNT):
@@ -1277,7 +1281,7 @@ def program_case(builder, program, drain_ns, files=None):
 
 
 def capture_run(epochs=None, exit_status=0, extra=()):
-    args = ["--timeout", "0.002", "capture", "--out", "{out}"] + (["--epochs", str(epochs)] if epochs else [])
+    args = ["--timeout", ANSWER_TIMEOUT, "capture", "--out", "{out}"] + (["--epochs", str(epochs)] if epochs else [])
     return {"args": args + list(extra), "exit": exit_status, "files": True}
 
 
@@ -1308,7 +1312,7 @@ def case_host_open_streaming():
     builder = Builder("host_open_streaming", 41)
     standard_traffic(builder, [0], builder.flows(4))
     program = {"open_ns": round(builder.swaps[0] + 30000),
-               "args": ["--timeout", "0.002", "info"], "exit": 0,
+               "args": ["--timeout", ANSWER_TIMEOUT, "info"], "exit": 0,
                "output": [r"^ID +0x7E1A000{variant} +variant", r"^epochs +\d+"]}
     return program_case(builder, program, drain_ns=300000)
 
@@ -1326,16 +1330,16 @@ def case_host_registers():
     builder.commands.clear()
     period = builder.params["epoch_period"]
     program = {"open_ns": 2000, "runs": [
-        {"args": ["--timeout", "0.002", "config", "{case}/device.toml"], "exit": 0,
+        {"args": ["--timeout", ANSWER_TIMEOUT, "config", "{case}/device.toml"], "exit": 0,
          "output": [r"registers written and read back"]},
-        {"args": ["--timeout", "0.002", "reg", "0x0003"], "exit": 0,
+        {"args": ["--timeout", ANSWER_TIMEOUT, "reg", "0x0003"], "exit": 0,
          "output": [rf"EPOCH_PERIOD 0x{period:08X} {period}"]},
-        {"args": ["--timeout", "0.002", "phy", "write", "3", "4", "0x0DE1"], "exit": 0},
-        {"args": ["--timeout", "0.002", "phy", "read", "3", "4"], "exit": 0,
+        {"args": ["--timeout", ANSWER_TIMEOUT, "phy", "write", "3", "4", "0x0DE1"], "exit": 0},
+        {"args": ["--timeout", ANSWER_TIMEOUT, "phy", "read", "3", "4"], "exit": 0,
          "output": [r"PHY 3 register 4: 0x0DE1"]},
-        {"args": ["--timeout", "0.002", "phy", "read", "3", "2"], "exit": 0,
+        {"args": ["--timeout", ANSWER_TIMEOUT, "phy", "read", "3", "2"], "exit": 0,
          "output": [r"PHY 3 register 2: 0x7E1A"]}]}
-    return program_case(builder, program, drain_ns=400000, files={"device.toml": device_config(builder)})
+    return program_case(builder, program, drain_ns=1400000, files={"device.toml": device_config(builder)})
 
 
 def case_host_capture_vlan():
@@ -1411,7 +1415,7 @@ def case_host_read_only_close():
     standard_traffic(builder, [0], builder.flows(4), per_port=3)
     close = builder.swaps[1] + 100000
     program = {"open_ns": PROGRAM_OPEN_NS, "close_ns": round(close), "runs": [
-        {"args": ["--timeout", "0.002", "reg", "0x0002", "0x1"], "exit": 7,
+        {"args": ["--timeout", ANSWER_TIMEOUT, "reg", "0x0002", "0x1"], "exit": 7,
          "output": [r"reads 0x[0-9A-F]{{8}} after a write of 0x00000001"]},
         capture_run(exit_status=8)]}
     return program_case(builder, program, drain_ns=close + 200000)

@@ -324,7 +324,7 @@ def run_program_case(name, case_dir, binary, run_dir, args, settings, variant):
             for index, run in enumerate(runs if statuses is not None else []):
                 folder = run_dir / (f"program{index}" if len(runs) > 1 else "program")
                 words = {"out": folder / "out", "case": case_dir, "run": run_dir, "variant": "AB".index(variant)}
-                tool = ROOT / run.get("tool", "host/tsa.py")
+                tool = ROOT / run["tool"] if "tool" in run else args.host_program
                 command = [sys.executable, tool, "--sim", link] + [str(item).format(**words) for item in run["args"]]
                 folder.mkdir(parents=True)
                 left = max(1, args.wall_timeout - (time.time() - start))
@@ -342,12 +342,12 @@ def run_program_case(name, case_dir, binary, run_dir, args, settings, variant):
     text = log.read_text(errors="replace")
     if statuses is None:
         return False, "testbench: socket never opened", elapsed
+    problems = []
     if simulator.returncode != 0 or "tb: PASS" not in text:
         errors = [line for line in text.splitlines() if "ERROR" in line or "time-out" in line]
         reason = errors[0] if errors else f"simulator exit {simulator.returncode}"
-        return False, f"testbench: {reason.strip()}", elapsed
+        problems.append(f"testbench: {reason.strip()}")
 
-    problems = []
     for index, (run, status) in enumerate(zip(runs, statuses)):
         folder = run_dir / (f"program{index}" if len(runs) > 1 else "program")
         label = f"program run {index}" if len(runs) > 1 else "program"
@@ -357,7 +357,8 @@ def run_program_case(name, case_dir, binary, run_dir, args, settings, variant):
             problems.append(f"{label} exit {status}, expected {run['exit']}"
                             + (f" ({last[0]})" if last else ""))
         for pattern in run.get("output", []):
-            if not re.search(pattern.format(variant="AB".index(variant)), output, re.MULTILINE):
+            pattern = pattern.format(variant="AB".index(variant))
+            if not re.search(pattern, output, re.MULTILINE):
                 problems.append(f"{label} output lacks /{pattern}/")
         if run.get("files"):
             problems += compare_files(run_dir, folder, index)
@@ -590,6 +591,8 @@ def main():
     parser.add_argument("--plusarg", action="append", default=[])
     parser.add_argument("--define", action="append", default=[])
     parser.add_argument("--checker", default="model.check", help=argparse.SUPPRESS)
+    parser.add_argument("--host-program", type=Path, default=ROOT / "host" / "tsa.py",
+                        help="host program of the program cases (default host/tsa.py)")
     args = parser.parse_args()
 
     passed = failed = 0
