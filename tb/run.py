@@ -396,7 +396,8 @@ def model_epochs(stream):
     """Epoch views of a received stream as the model reads it. The stream is
     taken from the first answer of ID on and, where its framing breaks, again
     from the next answer of ID, as a host realigns. Records outside a readout
-    and a readout still open at the end of the stream are left out."""
+    are left out, and so is a readout without its EPOCH_END, which the host
+    reports as cut without a file set (Host Program document, section 4)."""
     from tools.tsa_readout import align, decode
     data = stream[align(stream):]
     epochs = []
@@ -404,12 +405,9 @@ def model_epochs(stream):
     while True:
         end, broken = framed(data, start)
         _, views = decode(data[:end], None, start)
-        views = [epoch for epoch in views if epoch["epoch"] >= 0]
+        epochs += [epoch for epoch in views if epoch["epoch"] >= 0 and epoch["end_byte"] is not None]
         if not broken:
-            if views and views[-1]["end_byte"] is None:
-                views.pop()
-            return epochs + views
-        epochs += views
+            return epochs
         start = end + align(data[end:])
 
 
