@@ -48,6 +48,7 @@ The assumed SRAM figures are given in the next table. The FPGA output delay is n
 | `python3 tb/run.py --coverage` | line coverage, merged into `build/tb/coverage/` |
 | `python3 tb/run.py --netlist` | smoke case on the `synth_ecp5` netlist with the yosys cell models |
 | `python3 tb/run.py --icarus --variant both` | four-state run of the first 20 us of the smoke case under Icarus Verilog |
+| `python3 tb/run.py host_capture_vlan --host-program DIR/host/tsa.py` | a host program case with the program of another tree (section 9) |
 
 The netlist run synthesizes each variant with a clear span of 12 into `build/tb/netlist/` and reuses a netlist whose sources and script have not changed. Its run folder is `build/tb/run/smoke_short_<variant>_netlist/`.
 
@@ -84,6 +85,9 @@ The testbench writes the files below into the run folder.
 | `sram_a.txt`, `sram_b.txt` | cycles, reads and writes per half of the word address from t0 |
 | `sram_a_bins.txt`, `sram_b_bins.txt` | `<start_ns> <cycles> <reads> <writes>` per 10 us bin from t0, commands counted on the edge that samples them (`+sram_bin_ns` sets the bin) |
 | `sim.log`, `check.log` | simulator and checker output |
+| `program_link.txt` | host program cases: `<time_ns> connect`, `quit`, `closed by ...` and `W <hex bytes>` for every write of the program (section 9) |
+| `program_rx.txt` | host program cases: `<time_ns> <hex>` for every byte delivered to the program, a `# connect` line ahead of each run |
+| `program/`, `program<n>/` | host program cases: `program.log` (command line, output and errors), `out/` (the program's files) and `model/` (the model's files) of each run |
 
 ## 6 Full-Length Cases
 
@@ -158,3 +162,49 @@ The transfer placed in the first cycle of each domain and its checks are given i
 The usb strobes leave I/O flops, so a transfer seen at an edge was set up at the edge before it. A read burst into a core reset ends by the fifth usb edge after the assertion: one core edge to raise the reset request of the command FIFO, two synchronizer stages, the closed write port and the strobe flop. The forwarding FIFOs of a receive port are reset with it, so they are still closed when the start event of the frame in the first cycle reaches them one RXC cycle after the release.
 
 The monitors read the following design nets besides those of section 4: `dut.u_host.u_usb_bridge` (`fifo_valid`, `reg_valid`, `reg_write`, `reg_addr`), `dut.g_port[p].u_mac` (`u_mac_rx.rx_dv`, `u_mac_rx.rx_byte`, `u_mac_rx.frame_start`, `u_fifo.wready`, `u_fifo.wpush`, `fifo_rvalid`, `fifo_rready`) and, in variant B, `dut.g_port[p].g_forward.u_forward` (`in_frame_start`, `rx_data_ready`, `rx_event_ready`, `tx_event_valid`). The netlist and Icarus runs build without them.
+
+## 9 Host Program Cases
+
+In a host program case, `host/tsa.py` drives the USB host model instead of the `host.txt` script. The program's simulated transport (`--sim PATH`) connects to a socket served by `dpi/usb_socket.cpp`, a DPI-C server in the Verilator build (define `TSA_USB_SOCKET`). The script of the case runs first, usually the register set-up at t0, and must end before the hand-over. The program takes the link at `open_ns` after t0, and from then on the host model sends only what the program writes. The Icarus build has no socket and runs as before.
+
+The link runs in lockstep. The simulation stops whenever the program is not waiting in a read, so the program sees only device time and its speed does not change the run. The messages are those of the Host Program document, section 1, and are handled as given in the next table.
+
+| Message | Testbench action |
+|---|---|
+| `W` + length + bytes | bytes queued for the FT232H receive FIFO, in order behind earlier ones |
+| `R` + limit + timeout_ps | simulation runs on until the FT232H buffer holds a byte or timeout_ps has passed, checked at every usb_clk edge, then `D` with at most limit bytes |
+| `Q`, or the socket closing | the run of this program ends, the next program run connects, or the run ends after the last |
+| (time `close_ns` reached) | `E` sent, link closed, run ends |
+| (simulation ends) | `E` sent if the link is still open |
+
+Bytes that the FPGA writes collect in a 4,096-byte FT232H buffer, and TXE# is high while it is full. Before the hand-over the model drains its buffer as in scripted cases, and the bytes still in it at the hand-over are not delivered. A send to a program that has gone does not raise SIGPIPE. The model sends no read of ID after a reset while the program holds the link, because the program realigns on its own.
+
+The program settings of `case.json` are listed in the next table. A single run can be given directly under `program` or as a list under `runs`. The words `{out}`, `{case}`, `{run}` and `{variant}` (0 or 1) in `args` and `{variant}` in `output` are replaced.
+
+| Key | Meaning |
+|---|---|
+| `open_ns` | hand-over time after t0 |
+| `close_ns` | time after t0 at which the testbench closes the link |
+| `args` | program arguments after `--sim PATH` |
+| `exit` | expected exit status (Host Program document, section 7) |
+| `output` | regular expressions that must match lines of the program's output |
+| `files` | compare the program's file set with the model's |
+| `tool` | another client instead of `host/tsa.py`, for example `tests/sim/usb_socket_client.py` |
+| `period_after_reset_ns` | the epochs after the last core reset, from init_done, must last this long (within 20 ns) |
+
+The runner starts the simulation, waits for its socket, then runs each program in turn with the Python that runs `tb/run.py`, and waits for the simulation to end. The case passes when the testbench passes and every run has its exit status and output. For `files`, `model/report.py` writes the model's file set of the bytes that the testbench delivered to that run. The stream is taken from the first answer of ID on, and where its framing breaks it is taken again from the next answer of ID, as the program realigns. A readout without its EPOCH_END is cut and has no file set. Every file except `summary.txt` must match word for word, and the folder lists must be equal. In these cases `model.check` is not run, so the device stream itself is checked against the reference only by the scripted cases and by the testbench's own checks.
+
+The cases are written by `model/gen.py` and are listed in the next table, each run in both variants.
+
+| Case | Program runs | Checks |
+|---|---|---|
+| `host_socket_smoke` | the smoke client reads ID three times | exit status 0, device time never going back |
+| `host_open_streaming` | `info` from 30 us into readout 0 | exit status 0, the ID of the variant |
+| `host_registers` | `config` of the short EPOCH_PERIOD, four group rules and GROUP_ENABLE, `reg`, `phy write` and two `phy read` | exit status 0 each, values read back |
+| `host_capture_vlan` | `capture --epochs 3` of frames with none, one or two VLAN tags | exit status 0, three file sets |
+| `host_core_reset` | `capture --epochs 3 --config` across a core reset 250 us after the first swap | exit status 11, three file sets, the two epochs after the reset at the configured period |
+| `host_usb_reset` | `capture --epochs 2` across a usb reset inside a BANKS record of readout 0 | exit status 9, the file set of readout 1 |
+| `host_read_only_close` | `reg` write of STATUS, then `capture` until the link closes 100 us after the second swap | exit status 7, then 8 with two file sets |
+
+The fourteen runs simulate 292 to 2,046 device-us each. At commit ca3e1f4 they took 259 s of wall time one after another, and 94 s at `--jobs 3` on the shared machine after the two builds, which they share with the scripted cases (`python3 tb/run.py host_socket_smoke host_open_streaming host_registers host_capture_vlan host_core_reset host_usb_reset host_read_only_close --variant both --jobs 3 --misses tests/known_misses.txt`). The simulation ran at 35 to 75 device-us/s, slower than the scripted cases because every R answer stops the simulation for a socket round trip.
+
