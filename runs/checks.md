@@ -58,3 +58,10 @@ Every check that the project runs was given a bad input once and seen to fail. T
 | `tools/replay.py` (expected files of the full-size replay) | the TRACKER-first readout order fed to the decoder of `model/reference.py`, which still expects KEY and BANKS first | exit 1: "replay: epoch 0: KeyRecord after a later record type", "the model decoded 1 epochs, 1 with errors"; `--order banks-first` gives exit 0 |
 
 The `tools/stage.py` row was run by hand: `python3 tools/stage.py --name x --inputs nothing/*.sv -- true`.
+| `tb/run.py` host program cases, exit status and output | a copy of rtl/ with ID_VALUE 0x7E1B0000 (`--filelist`), host_socket_smoke and host_open_streaming A | both failed: "ERROR ID read returned 7e1b0000" from the host model |
+| `tb/run.py` host program cases, exit status and output | a copy of rtl/ whose bridge drops every WRITE_ACK, host_registers A | failed: "program run 0 exit 5, expected 0 (tsa: no WRITE_ACK for 0x0007 (GROUP_ENABLE) within 0.0005 s)", with the testbench time-out |
+| `tb/run.py` host program cases, exit status and output | a copy of host/ whose checked write takes the written value as its read-back (`--host-program`), host_read_only_close A | failed: "program run 0 exit 0, expected 7", output lacks "reads 0x... after a write of 0x00000001" |
+| `tb/run.py` host program cases, file comparison | a copy of host/ that writes hop 1 as hop 2 and hop 2 as hop 1, host_capture_vlan A | failed: "0000_epoch0/hops.csv differs from the model at line 3", latency.csv and link_rank.csv too |
+| `tb/run.py` host program cases, file comparison across a realignment | a copy of host/ that leaves the incomplete row out of lost.csv, host_usb_reset A | failed: "0000_epoch0/lost.csv differs from the model at line 2" beside the listed exit status |
+| `tb/run.py` host program cases, core reset | a copy of host/ whose poll never reports a core reset, host_core_reset A | failed: "ERROR time-out, run not finished 3947944 ns after t0", no epoch after the reset |
+| `tb/run.py` host program cases, period after a core reset | host_core_reset A with `period_after_reset_ns` raised by 100 ns in a copy of the case | failed: "init_done and swaps after the core reset at [795625, 1217858, 1640080] ns are not 422322 ns apart" |

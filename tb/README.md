@@ -206,5 +206,5 @@ The cases are written by `model/gen.py` and are listed in the next table, each r
 | `host_usb_reset` | `capture --epochs 2` across a usb reset inside a BANKS record of readout 0 | exit status 9, the file set of readout 1 |
 | `host_read_only_close` | `reg` write of STATUS, then `capture` until the link closes 100 us after the second swap | exit status 7, then 8 with two file sets |
 
-The fourteen runs simulate 292 to 2,046 device-us each. At commit ca3e1f4 they took 259 s of wall time one after another, and 94 s at `--jobs 3` on the shared machine after the two builds, which they share with the scripted cases (`python3 tb/run.py host_socket_smoke host_open_streaming host_registers host_capture_vlan host_core_reset host_usb_reset host_read_only_close --variant both --jobs 3 --misses tests/known_misses.txt`). The simulation ran at 35 to 75 device-us/s, slower than the scripted cases because every R answer stops the simulation for a socket round trip.
+The fourteen runs simulate 292 to 2,046 device-us each. At commit ca3e1f4 they took 259 s of wall time one after another, and 94 s at `--jobs 3` on the shared machine after the two builds, which they share with the scripted cases (`python3 tb/run.py host_socket_smoke host_open_streaming host_registers host_capture_vlan host_core_reset host_usb_reset host_read_only_close --variant both --jobs 3 --misses tests/known_misses.txt`). The rates of 35 to 75 device-us/s printed for them include the start of the simulation and of every program run, so the shortest cases show the lowest.
 
