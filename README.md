@@ -76,7 +76,7 @@ The placement pictures of the seed 1 builds are `runs/pnr/placement_a.png` and `
 
 ## 3 Host Program and Readout Tool
 
-`host/tsa.py` is a first version of the program that drives the appliance, specified in `doc/host.rst`: transports for the FT232H and for the simulated device, realignment, register, group and MDIO commands, and a capture that writes one file set per epoch with the report of where latency builds. `model/report.py` computes the same report files independently, with 9 tests in `make test-model`. Against streams encoded by `tools/replay.py` (3 epochs of 20 flows, and 3 epochs of 4,096 flows), the program's files match the model's files of the received stream. It is not yet released: it has no tests written from its document, it was not run against the simulated device, and it is not in CI (known issue 16).
+`host/tsa.py` is a first version of the program that drives the appliance, specified in `doc/host.rst`: transports for the FT232H and for the simulated device, realignment, register, group and MDIO commands, and a capture that writes one file set per epoch with the report of where latency builds. `model/report.py` computes the same report files independently, with 9 tests in `make test-model`. Against streams encoded by `tools/replay.py` (3 epochs of 20 flows, and 3 epochs of 4,096 flows), the program's files match the model's files of the received stream. It is not yet released: it has no tests written from its document, and CI runs it only in the seven host program cases of the top-level testbench, where it drives the Verilator model of both variants through a socket served by the testbench (`tb/README.md`, section 9; known issue 16).
 
 
 `tools/tsa_readout.py` decodes a captured readout stream with the decoder of the reference model. It reads either the raw bytes read from the USB FIFO or a testbench capture (`usb_rx.txt` in a run folder). For every epoch it writes the queue and link delay histograms and maxima of each flow and hop, the tracker list of each group sorted by the host, and the 144 counters.
@@ -104,5 +104,5 @@ Each item has its reason. A target missed here is not eased.
 13. The abort of a frame whose first data word meets a receive FIFO that is still closed after a release of its domain is not exercised by any test. The FIFO opens 80 ns (ten RXC cycles) after the release and the first data word of a frame that starts in the first cycle is written 136 ns after it, so the abort can only follow a slower reset handshake. It takes the path of a word refused by a full FIFO, which the mac_port unit bench covers.
 14. Reading the RTL shows that a read burst of the USB bridge can still take bytes up to about the fifth usb_clk edge into a core reset, and those bytes are lost, while the Interface document, section 2, says that no byte is read. This was not simulated. The readout through a usb reset (Interface document, section 7) and TXE# low with a response pending at a usb release are not tested either.
 15. The planted-fault scripts of the unit benches (`tb/unit/host/mutants.sh`, `tb/unit/forward/mutants.sh`, `tb/unit/flow/mutants.sh`) are run by hand and not in CI, where only `tools/faults.py` plants faults.
-16. The host program keeps up with about 0.9 MB/s on full-size epochs, most of it spent writing CSV files, against the 5.51 MB/s that a full readout of 4,096 flows needs within EPOCH_PERIOD less CLEAR_MARGIN, so at full size it falls behind. The FT232H transport cannot be tried here: its calls (`host/tsa_host/ftdi.py`) were written to the libftdi1 Python binding and not run against it or a stand-in. The transport to the simulated device has no server in the testbench yet. Its `epochs.csv` byte offsets count a poll answer ahead of the first record, so they differ by 7 from the replay's own expected files. The decision on moving the TRACKER records ahead of the BANKS records is open (Host Program document, section 2).
+16. The host program keeps up with about 0.9 MB/s on full-size epochs, most of it spent writing CSV files, against the 5.51 MB/s that a full readout of 4,096 flows needs within EPOCH_PERIOD less CLEAR_MARGIN, so at full size it falls behind. The FT232H transport cannot be tried here: its calls (`host/tsa_host/ftdi.py`) were written to the libftdi1 Python binding and not run against it or a stand-in. A usb reset inside a record leaves a cut record on the wire, and the program then reports the epoch cut and writes a file set for it, where its document gives incomplete (exit status 9) and no file set for a cut epoch, so host_usb_reset is a listed miss in both variants, also with the bridge flagging the epoch (`runs/tests.md`, section 1.2). Its `epochs.csv` byte offsets count a poll answer ahead of the first record, so they differ by 7 from the replay's own expected files. The decision on moving the TRACKER records ahead of the BANKS records is open (Host Program document, section 2).
 17. The shell attempt with the SRAM regions open to the application (`FLOORPLAN_OPEN="sram_a sram_b"`, `doc/floorplan.rst`, section 4.5) legalised in under 5 minutes on variant A and B seed 1 and was still routing when the runs were stopped, so its outcome is open and the committed floorplan stays the shell constraint.
