@@ -1247,9 +1247,11 @@ def case_vlan_malformed():
 # Host program cases
 # ----------------------------------------------------------------------------
 
-# The host program takes the link this long after t0, once the scripted
-# set-up has its answers and before the traffic starts.
-PROGRAM_OPEN_NS = 8000
+# The host program takes the link this long after t0, before the traffic
+# starts. The reference takes a register read anywhere within 5 us of its
+# command and answer, so the program's first reads keep clear of the last
+# writes of the scripted set-up.
+PROGRAM_OPEN_NS = 12000
 # Answer time-out of the program in seconds of device time. Answers come
 # within about 10 us, behind at most one record, and a lost one then ends
 # the program well inside the run's time-out.
@@ -1311,7 +1313,7 @@ def case_host_open_streaming():
     """
     builder = Builder("host_open_streaming", 41)
     standard_traffic(builder, [0], builder.flows(4))
-    program = {"open_ns": round(builder.swaps[0] + 30000),
+    program = {"open_ns": round(builder.swaps[0] + 30000), "model_check": True,
                "args": ["--timeout", ANSWER_TIMEOUT, "info"], "exit": 0,
                "output": [r"^ID +0x7E1A000{variant} +variant", r"^epochs +\d+"]}
     return program_case(builder, program, drain_ns=300000)
@@ -1329,7 +1331,7 @@ def case_host_registers():
     builder = Builder("host_registers", 42)
     builder.commands.clear()
     period = builder.params["epoch_period"]
-    program = {"open_ns": 2000, "runs": [
+    program = {"open_ns": 2000, "model_check": True, "runs": [
         {"args": ["--timeout", ANSWER_TIMEOUT, "config", "{case}/device.toml"], "exit": 0,
          "output": [r"registers written and read back"]},
         {"args": ["--timeout", ANSWER_TIMEOUT, "reg", "0x0003"], "exit": 0,
@@ -1354,7 +1356,7 @@ def case_host_capture_vlan():
     builder = Builder("host_capture_vlan", 43)
     flows = builder.flows(4, unmatched_every=4)
     standard_traffic(builder, [0, 1, 2], flows, per_port=4)
-    program = dict(capture_run(epochs=3), open_ns=PROGRAM_OPEN_NS)
+    program = dict(capture_run(epochs=3), open_ns=PROGRAM_OPEN_NS, model_check=True)
     return program_case(builder, program, drain_ns=3 * builder.swaps[0] + 400000)
 
 
@@ -1380,7 +1382,8 @@ def case_host_core_reset():
             builder.send(port, builder.telemetry(rng.choice(flows), random_hops(rng, 3), 128),
                          reset_time + 500000 + 60000 * index + 500 * port, near_swap=True)
     program = dict(capture_run(epochs=3, exit_status=11, extra=["--config", "{case}/device.toml"]),
-                   open_ns=PROGRAM_OPEN_NS, period_after_reset_ns=round(builder.params["epoch_period"] * CORE_NS))
+                   open_ns=PROGRAM_OPEN_NS, period_after_reset_ns=round(builder.params["epoch_period"] * CORE_NS),
+                   model_check=True)
     return program_case(builder, program, drain_ns=reset_time + 1800000,
                         files={"device.toml": device_config(builder)})
 
@@ -1395,10 +1398,10 @@ def case_host_usb_reset():
     (incomplete epoch), readout 1 whole, and every file set equal to the
     model's.
     """
-    builder = Builder("host_usb_reset", 45)
+    builder = Builder("host_usb_reset", 45, incomplete_allowed=[0])
     standard_traffic(builder, [0, 1], builder.flows(4), per_port=4)
     builder.event(builder.swaps[0] + 20000, "reset", "usb", 1000)
-    program = dict(capture_run(epochs=2, exit_status=9), open_ns=PROGRAM_OPEN_NS)
+    program = dict(capture_run(epochs=2, exit_status=9), open_ns=PROGRAM_OPEN_NS, model_check=True)
     return program_case(builder, program, drain_ns=2 * builder.swaps[0] + 400000)
 
 
@@ -1414,7 +1417,7 @@ def case_host_read_only_close():
     builder = Builder("host_read_only_close", 46)
     standard_traffic(builder, [0], builder.flows(4), per_port=3)
     close = builder.swaps[1] + 100000
-    program = {"open_ns": PROGRAM_OPEN_NS, "close_ns": round(close), "runs": [
+    program = {"open_ns": PROGRAM_OPEN_NS, "close_ns": round(close), "model_check": True, "runs": [
         {"args": ["--timeout", ANSWER_TIMEOUT, "reg", "0x0002", "0x1"], "exit": 7,
          "output": [r"reads 0x[0-9A-F]{{8}} after a write of 0x00000001"]},
         capture_run(exit_status=8)]}

@@ -364,6 +364,8 @@ def run_program_case(name, case_dir, binary, run_dir, args, settings, variant):
             problems += compare_files(run_dir, folder, index)
     if "period_after_reset_ns" in program:
         problems += check_period(run_dir, program["period_after_reset_ns"])
+    if program.get("model_check"):
+        problems += model_check(case_dir, run_dir, args, variant)
     if problems:
         return False, "; ".join(problems[:3]), elapsed
     return True, f"program passed{device_rate(text, elapsed)}", elapsed
@@ -451,6 +453,61 @@ def compare_files(run_dir, folder, index):
                     line += 1
                 problems.append(f"{path} differs from the model at line {line}")
     return problems
+
+
+def program_script(case_dir, run_dir):
+    """host.txt of the case with the program's commands in place of its END,
+    each at the time its first byte was written, and END when the last
+    program left the link."""
+    lines = [line for line in (case_dir / "host.txt").read_text().splitlines()
+             if line.strip() and not line.startswith("#") and line.split()[1] != "END"]
+    written, end = [], None
+    for line in (run_dir / "program_link.txt").read_text().splitlines():
+        fields = line.split()
+        if not fields or line.startswith("#"):
+            continue
+        end = int(fields[0])
+        if fields[1] == "W":
+            written += [(int(fields[0]), int(value, 16)) for value in fields[2:]]
+    if end is None:
+        raise ValueError("program_link.txt holds no link event")
+    index = 0
+    while index < len(written):
+        at, kind = written[index]
+        size = {0x52: 3, 0x57: 7}.get(kind)
+        if size is None or index + size > len(written):
+            raise ValueError(f"program byte 0x{kind:02X} at {at} ns starts no whole command")
+        body = bytes(value for _, value in written[index:index + size])
+        addr = int.from_bytes(body[1:3], "big")
+        if kind == 0x57:
+            lines.append(f"{at} W 0x{addr:04X} 0x{int.from_bytes(body[3:7], 'big'):08X}")
+        else:
+            lines.append(f"{at} R 0x{addr:04X}")
+        index += size
+    lines.append(f"{end} END")
+    lines.sort(key=lambda line: float(line.split()[0]))
+    return "# written by tb/run.py from the case script and the program's commands\n" + "\n".join(lines) + "\n"
+
+
+def model_check(case_dir, run_dir, args, variant):
+    """The device stream of the whole run against the reference model, with
+    the program's commands taken as the script."""
+    derived = run_dir / "model_case"
+    derived.mkdir()
+    for path in case_dir.iterdir():
+        if path.name != "host.txt":
+            (derived / path.name).symlink_to(path)
+    try:
+        (derived / "host.txt").write_text(program_script(case_dir, run_dir))
+    except (OSError, ValueError) as error:
+        return [f"model check not run: {error}"]
+    log = run_dir / "check.log"
+    if run_logged([sys.executable, "-m", args.checker, derived, run_dir, "--variant", variant], log) != 0:
+        lines = log.read_text(errors="replace").splitlines()
+        failures = [line for line in lines if line.startswith("FAIL")]
+        return [f"{args.checker} {lines[-1] if lines else 'gave no output'}"
+                + (f", first {failures[0]}" if failures else "")]
+    return []
 
 
 def check_period(run_dir, period_ns):

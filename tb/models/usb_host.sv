@@ -569,9 +569,24 @@ module usb_host #(
         if (programs_left > 0)
           program_connect();
         else
-          done = 1'b1;
+          program_finish();
       end
     end
+  endtask
+
+  // After the last program the model drains the FT232H buffer as the script
+  // does, so a readout in flight still ends whole in usb_rx.txt.
+  task automatic program_finish();
+    program_open = 1'b0;
+    program_buffer.delete();
+    stall_until  = 0.0;
+    tx_capacity  = TX_CAPACITY;
+    fork
+      begin
+        do #(1.0e6); while (record_pos != 0 || in_epoch || $realtime - last_rx_time < quiet_ps);
+        done = 1'b1;
+      end
+    join_none
   endtask
 
   task automatic program_answer();
@@ -586,8 +601,7 @@ module usb_host #(
     read_waiting = 1'b0;
     if (usb_socket_send(longint'($realtime)) != 0) begin
       link_line("closed by the program");
-      program_open = 1'b0;
-      done         = 1'b1;
+      program_finish();
     end
   endtask
 
@@ -641,8 +655,7 @@ module usb_host #(
       link_line("closed by the testbench");
       note($realtime, "link to the host program closed");
       usb_socket_end(longint'($realtime));
-      program_open = 1'b0;
-      done         = 1'b1;
+      program_finish();
     end
     while (program_open && read_waiting && (program_buffer.size() > 0 || $realtime >= read_deadline)) begin
       program_answer();
