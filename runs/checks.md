@@ -65,3 +65,4 @@ The `tools/stage.py` row was run by hand: `python3 tools/stage.py --name x --inp
 | `tb/run.py` host program cases, file comparison across a realignment | a copy of host/ that leaves the incomplete row out of lost.csv, host_usb_reset A | failed: "0000_epoch0/lost.csv differs from the model at line 2" beside the listed exit status |
 | `tb/run.py` host program cases, core reset | a copy of host/ whose poll never reports a core reset, host_core_reset A | failed: "ERROR time-out, run not finished 3947944 ns after t0", no epoch after the reset |
 | `tb/run.py` host program cases, period after a core reset | host_core_reset A with `period_after_reset_ns` raised by 100 ns in a copy of the case | failed: "init_done and swaps after the core reset at [795625, 1217858, 1640080] ns are not 422322 ns apart" |
+| `tb/run.py` host program cases, `model.check` with the program's commands | a copy of rtl/ whose hop lane drops bit 0 of the link delay before binning, host_capture_vlan A | failed: "model.check 295 passed, 20 failed, first FAIL epoch 0 flow ... hop 1", while the program's files still matched the model's report of the same stream |
