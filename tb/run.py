@@ -375,8 +375,11 @@ RECORD_LENGTHS = {0xA1: 7, 0xA2: 3, 0xB0: 8, 0xB1: 16, 0xB2: 164, 0xBF: 6}
 
 
 def framed(data, start):
-    """End of the last whole record from `start` on, and whether the framing
-    broke there on an unknown type byte rather than at the end of the data."""
+    """Start offsets of the whole records from `start` on, with the end of the
+    last, and whether the framing broke there on an unknown type byte or a
+    record that does not decode rather than at the end of the data."""
+    from model.reference import StreamError, decode_stream
+    bounds = [start]
     offset = start
     while offset < len(data):
         kind = data[offset]
@@ -385,13 +388,18 @@ def framed(data, start):
         elif kind in (0xB3, 0xB4) and offset + 3 <= len(data):
             length = 3 + (9 * data[offset + 2] if kind == 0xB3 else 4 * int.from_bytes(data[offset + 1:offset + 3], "big"))
         elif kind in (0xB3, 0xB4):
-            return offset, False
+            return bounds, False
         else:
-            return offset, True
+            return bounds, True
         if offset + length > len(data):
-            return offset, False
+            return bounds, False
+        try:
+            decode_stream(data[offset:offset + length])
+        except StreamError:
+            return bounds, True
         offset += length
-    return offset, False
+        bounds.append(offset)
+    return bounds, False
 
 
 def model_epochs(stream):
@@ -405,7 +413,8 @@ def model_epochs(stream):
     epochs = []
     start = 0
     while True:
-        end, broken = framed(data, start)
+        bounds, broken = framed(data, start)
+        end = bounds[-1]
         _, views = decode(data[:end], None, start)
         epochs += [epoch for epoch in views if epoch["epoch"] >= 0 and epoch["end_byte"] is not None]
         if not broken:
