@@ -70,7 +70,7 @@ The results are given in the next table, with the wall time of each run beside t
 
 The whole set took 139 s of wall time, 56 s of it for one build. In host_core_reset the core reset at 672,222 ns was seen by the poll of EPOCH_PERIOD about 95 us later, the program wrote the configuration again within 11 us, and init_done came at 795,625 ns, after it. The swaps after it fell at 1,217,858 and 1,640,080 ns, one period of 38,000 core cycles (422,222 ns) apart within one cycle, and both epochs were captured whole. In host_usb_reset the reset cut a BANKS record on the wire. With main's RTL, EPOCH_END of epoch 0 came with flags 0, the program lost step, realigned and reported the epoch cut (exit status 13), and `model.check` could not parse the cut record. The run is listed in `tests/known_misses.txt`.
 
-The full CI set of 54 runs passed on 0752a1d with the two listed misses (`python3 tb/run.py --variant both --jobs 3 --misses tests/known_misses.txt`, 52 passed, 0 failed, about 5 minutes), and so did the four-state run under Icarus in both variants (`python3 tb/run.py --icarus --variant both`, 153 s and 121 s).
+The full CI set of 54 runs passed on 0752a1d and again on 1e99fdd with the two listed misses (`python3 tb/run.py --variant both --jobs 3 --misses tests/known_misses.txt`, 52 passed, 0 failed, 409 s of wall time on 1e99fdd with both builds), and so did the four-state run under Icarus in both variants (`python3 tb/run.py --icarus --variant both`, 190 s and 131 s on 1e99fdd).
 
 Two more trees were tried, and neither is committed here. With the branch holding the bridge fixes of design review findings H3 and H5 (f339a96) merged, the device sent EPOCH_END of epoch 0 with flags 1, but the program still lost step on the cut record, reported the epoch cut and wrote a file set for it, so host_usb_reset failed on its exit status (13 for 9) and its files. The other twelve runs passed with a first form of the host model changes below, and host_core_reset passed again with their last form. That merge needs three changes in the host model while the program holds the link: no matching of answers to the model's own commands, no read of ID of its own after a reset, and a parser that waits for the program's realignment. The host program of the program branch (602511a) expects the TRACKER records right after EPOCH_BEGIN, so against main's order it cut every epoch ("TRACKER out of order") and wrote no file set. With the readout order branch (c61e7a8 and later, merged cleanly into 3f8b833 for the trial) and that program, host_socket_smoke, host_open_streaming and host_registers passed in both variants, and `model.check` passed on every case but host_usb_reset. The three capture cases failed only on `epochs.csv`, because that program counts begin_byte and end_byte in readout bytes and fills begin_ns and end_ns, which `model/report.py` on main does not (for example `0,0,4,0,0,0,6145,710526,824759,4,` against the model's `0,0,4,0,0,28,6180,,,4,`). host_usb_reset failed on its exit status (13), and in variant B the model's realignment stopped on a bank word above 36 bits in the cut record, which the runner now also takes as a break in the framing.
 
