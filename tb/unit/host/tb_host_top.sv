@@ -231,6 +231,13 @@ module tb_host_top;
     put(record.bytes, {8'hB0, 32'(epoch), 8'(tag), 16'(flows)}, 8);
     expected.push_back(record);
 
+    for (int g = 0; g < GROUPS; g++) begin
+      record = new;
+      put(record.bytes, {8'hB3, 8'(g), 8'(u_trackers.count[tag][g])}, 3);
+      for (int i = 0; i < u_trackers.count[tag][g]; i++) put(record.bytes, u_trackers.entries[tag][g][i], 9);
+      expected.push_back(record);
+    end
+
     for (int i = 0; i < flows; i++) begin
       record = new;
       put(record.bytes, {8'hB1, 16'(i), u_flows.keys[tag][i]}, 16);
@@ -242,13 +249,6 @@ module tb_host_top;
       put(record.bytes, {8'hB2, 16'(pair / 8), 8'(pair % 8)}, 4);
       for (int w = 0; w < 16; w++) put(record.bytes, 40'(g_sram[0].u_sram.peek({tag, 15'(pair), 4'(w)})), 5);
       for (int w = 0; w < 16; w++) put(record.bytes, 40'(g_sram[1].u_sram.peek({tag, 15'(pair), 4'(w)})), 5);
-      expected.push_back(record);
-    end
-
-    for (int g = 0; g < GROUPS; g++) begin
-      record = new;
-      put(record.bytes, {8'hB3, 8'(g), 8'(u_trackers.count[tag][g])}, 3);
-      for (int i = 0; i < u_trackers.count[tag][g]; i++) put(record.bytes, u_trackers.entries[tag][g][i], 9);
       expected.push_back(record);
     end
 
@@ -592,18 +592,22 @@ module tb_host_top;
     u_host.host_reading = 1'b1;
     begin
       Record records [$];
-      int banks;
+      int banks, lists;
       banks = 0;
+      lists = 0;
       collect_epoch(records);
       foreach (records[i]) begin
-        if (records[i].bytes[0] == 8'hB3 || records[i].bytes[0] == 8'hB4) fail("epoch 1 sent a record after the deadline");
+        if (records[i].bytes[0] == 8'hB4) fail("epoch 1 sent COUNTERS after the deadline");
+        if (records[i].bytes[0] == 8'hB3) lists++;
         if (records[i].bytes[0] != 8'hBF && records[i].bytes != expected[i].bytes)
           fail($sformatf("epoch 1 record %0d differs: %s", i, show(records[i])));
         if (records[i].bytes[0] == 8'hB2) banks++;
       end
       if (records[$].bytes[5] != 8'h01) fail("epoch 1 EPOCH_END not flagged incomplete");
       if (banks == 0 || banks == SPAN_FLOWS * 8) fail($sformatf("epoch 1 sent %0d BANKS records", banks));
-      $display("%0t epoch 1: %0d BANKS records before the deadline, END flags %02x", $time, banks, records[$].bytes[5]);
+      if (lists != GROUPS) fail($sformatf("epoch 1 sent %0d TRACKER records ahead of the cut", lists));
+      $display("%0t epoch 1: %0d TRACKER and %0d BANKS records before the deadline, END flags %02x", $time,
+               lists, banks, records[$].bytes[5]);
     end
     finished_readouts++;
 
@@ -618,6 +622,13 @@ module tb_host_top;
     write_reg(REG_CONTROL, 32'h1);
     fill_epoch(1'b1, 4);
     wait (dut.readout_start);
+
+    // A usb reset during the clear sends nothing, so it is not counted
+    @(negedge usb_clk);
+    usb_rst_n = 1'b0;
+    repeat (30) @(negedge usb_clk);
+    usb_rst_n = 1'b1;
+    read_reg(REG_ID, 32'h7E1A_0000);
     wait (dut.readout_clean);
     check_clean(1'b1, 4, "epoch 3");
     repeat (2000) @(posedge clk_core);
@@ -643,6 +654,47 @@ module tb_host_top;
     read_reg(REG_GLOBAL_CNT + 16'(GC_EPOCHS), 6);
     read_reg(REG_GLOBAL_CNT + 16'(GC_READOUT_WORDS), 32 * banks_received);
     read_reg(REG_EPOCH_NUMBER, 6);
+
+    // ------------------------------------------------------------ epoch 6
+    // A usb reset in the BANKS records. The host drops the cut record, and
+    // the bridge reports the records it drops, so EPOCH_END is flagged and
+    // epoch_incomplete counts the epoch once.
+    fill_epoch(1'b0, 5);
+    wait (dut.readout_start);
+    begin
+      Record records [$];
+      int banks_before, banks_after, pulses;
+      banks_before = banks_received;
+      wait (banks_received >= banks_before + 10);
+      @(negedge usb_clk);
+      usb_rst_n = 1'b0;
+      pulses = 0;
+      fork
+        while (!dut.readout_clean) begin
+          @(posedge clk_core);
+          if (dut.u_readout_engine.incomplete) pulses++;
+        end
+      join_none
+      // The bridge may still write at the first edge of the reset, so the
+      // cut record is dropped after it. The read of ID realigns the bridge.
+      repeat (2) @(negedge usb_clk);
+      partial.delete();
+      repeat (28) @(negedge usb_clk);
+      usb_rst_n = 1'b1;
+      read_reg(REG_ID, 32'h7E1A_0000);
+      collect_epoch(records);
+      banks_after = banks_received - banks_before;
+      if (records[$].bytes[5] != 8'h01) fail("epoch 6 cut by a usb reset, EPOCH_END not flagged incomplete");
+      if (banks_after >= 5 * 8) fail($sformatf("epoch 6 received %0d BANKS records through a usb reset", banks_after));
+      wait (dut.readout_clean);
+      @(posedge clk_core);
+      if (pulses != 1) fail($sformatf("epoch 6 counted incomplete %0d times", pulses));
+      incomplete_readouts++;
+      finished_readouts++;
+      $display("%0t epoch 6: %0d of 40 BANKS records through a usb reset, END flags %02x", $time, banks_after,
+               records[$].bytes[5]);
+    end
+    read_reg(REG_GLOBAL_CNT + 16'(GC_EPOCH_INCOMPLETE), 2);
 
     // ------------------------------------------------------------ core resets in MDIO frames
     // A write cut after 8 data bits is completed by the PHY with ones. A read
