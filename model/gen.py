@@ -1467,12 +1467,14 @@ def case_host_usb_reset():
     are lost, so the device must flag the epoch (EPOCH_END flags bit 0) and
     the program must report it incomplete. Checks: exit status 9
     (incomplete epoch), readout 1 whole, and every file set equal to the
-    model's.
+    model's. The device stream is not compared with the reference, because
+    the answers that the host model skips while the program realigns are
+    missing from it.
     """
     builder = Builder("host_usb_reset", 45, incomplete_allowed=[0])
     standard_traffic(builder, [0, 1], builder.flows(4), per_port=4)
     builder.event(builder.swaps[0] + 20000, "reset", "usb", 1000)
-    program = dict(capture_run(epochs=2, exit_status=9), open_ns=PROGRAM_OPEN_NS, model_check=True)
+    program = dict(capture_run(epochs=2, exit_status=9), open_ns=PROGRAM_OPEN_NS)
     return program_case(builder, program, drain_ns=2 * builder.swaps[0] + 400000)
 
 

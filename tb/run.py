@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import csv
 import hashlib
 import json
 import os
@@ -375,52 +376,101 @@ def run_program_case(name, case_dir, binary, run_dir, args, settings, variant):
 RECORD_LENGTHS = {0xA1: 7, 0xA2: 3, 0xB0: 8, 0xB1: 16, 0xB2: 164, 0xBF: 6}
 
 
-def framed(data, start):
-    """Start offsets of the whole records from `start` on, with the end of the
-    last, and whether the framing broke there on an unknown type byte or a
-    record that does not decode rather than at the end of the data."""
-    from model.reference import StreamError, decode_stream
-    bounds = [start]
-    offset = start
+def record_end(data, offset):
+    """End of the record that starts at `offset`, None past the data, or -1
+    for an unknown type byte."""
+    kind = data[offset]
+    if kind in RECORD_LENGTHS:
+        end = offset + RECORD_LENGTHS[kind]
+    elif kind in (0xB3, 0xB4):
+        if offset + 3 > len(data):
+            return None
+        count = data[offset + 2] if kind == 0xB3 else int.from_bytes(data[offset + 1:offset + 3], "big")
+        end = offset + 3 + (9 if kind == 0xB3 else 4) * count
+    else:
+        return -1
+    return end if end <= len(data) else None
+
+
+def readout_records(stream):
+    """Records of a received stream as the Host Program document, sections 4,
+    6 and 8, has the program take them: from the first answer of ID on, the
+    record taken last dropped at an unknown type byte, the bytes up to the
+    next answer of ID skipped, and every record but the answers placed by its
+    readout byte offset, which leaves out the answers and the answer of ID
+    that ends each realignment. A record whose fields are out of range (a
+    BANKS word above 36 bits) is taken as None, because it breaks its
+    readout but not the framing."""
+    from model.reference import ReadData, StreamError, WriteAck, decode_stream
+    from tools.tsa_readout import align
+    data = stream[align(stream):]
+    records = []
+    offset = readout = 0
+    last_readout = False
     while offset < len(data):
-        kind = data[offset]
-        if kind in RECORD_LENGTHS:
-            length = RECORD_LENGTHS[kind]
-        elif kind in (0xB3, 0xB4) and offset + 3 <= len(data):
-            length = 3 + (9 * data[offset + 2] if kind == 0xB3 else 4 * int.from_bytes(data[offset + 1:offset + 3], "big"))
-        elif kind in (0xB3, 0xB4):
-            return bounds, False
-        else:
-            return bounds, True
-        if offset + length > len(data):
-            return bounds, False
+        end = record_end(data, offset)
+        if end is None:
+            break
+        if end < 0:
+            if last_readout:
+                records.pop()
+            last_readout = False
+            try:
+                skip = align(data[offset:])
+            except Exception:
+                break
+            readout += skip - 7
+            offset += skip
+            continue
         try:
-            decode_stream(data[offset:offset + length])
+            record = decode_stream(data[offset:end])[0][1]
         except StreamError:
-            return bounds, True
-        offset += length
-        bounds.append(offset)
-    return bounds, False
+            record = None
+        last_readout = not isinstance(record, (ReadData, WriteAck))
+        if last_readout:
+            records.append((readout, record))
+            readout += end - offset
+        offset = end
+    return records
+
+
+def kept_order(readout):
+    """A readout in the order of the Host Program document, section 6, with
+    records possibly left out."""
+    from model.reference import INCOMPLETE
+    keys = list(readout.keys)
+    groups = list(readout.trackers)
+    limit = readout.flow_limit
+    return (not readout.errors
+            and keys == sorted(set(keys)) and all(flow < limit for flow in keys)
+            and readout.banks_order == sorted(set(readout.banks_order))
+            and all(flow < limit and hop < 8 for flow, hop in readout.banks_order)
+            and groups == sorted(set(groups)) and all(group < 16 for group in groups)
+            and all(len(entries) <= 64 for entries in readout.trackers.values())
+            and (readout.counters is None or len(readout.counters) == 144)
+            and readout.flags is not None and readout.flags & ~INCOMPLETE == 0)
 
 
 def model_epochs(stream):
-    """Epoch views of a received stream as the model reads it. The stream is
-    taken from the first answer of ID on and, where its framing breaks, again
-    from the next answer of ID, as a host realigns. Records outside a readout
-    are left out, and so is a readout without its EPOCH_END, which the host
-    reports as cut without a file set (Host Program document, section 4)."""
-    from tools.tsa_readout import align, decode
-    data = stream[align(stream):]
-    epochs = []
-    start = 0
-    while True:
-        bounds, broken = framed(data, start)
-        end = bounds[-1]
-        _, views = decode(data[:end], None, start)
-        epochs += [epoch for epoch in views if epoch["epoch"] >= 0 and epoch["end_byte"] is not None]
-        if not broken:
-            return epochs
-        start = end + align(data[end:])
+    """Epoch views with a file set: whole readouts, and readouts flagged
+    incomplete that keep the order."""
+    from model.reference import INCOMPLETE, assemble
+    from tools.tsa_readout import epoch_view
+    records = readout_records(stream)
+    broken = [offset for offset, record in records if record is None]
+    _, readouts = assemble([(offset, record) for offset, record in records if record is not None])
+    chosen = []
+    for readout in readouts:
+        if readout.epoch < 0 or readout.end_time is None or not kept_order(readout):
+            continue
+        if any(readout.begin_time < offset < readout.end_time for offset in broken):
+            continue
+        limit = readout.flow_limit
+        whole = (readout.flags == 0 and len(readout.keys) == limit and len(readout.banks) == 8 * limit
+                 and len(readout.trackers) == 16 and readout.counters is not None)
+        if whole or readout.flags & INCOMPLETE:
+            chosen.append(epoch_view(readout, None))
+    return chosen
 
 
 def compare_files(run_dir, folder, index):
@@ -454,7 +504,9 @@ def compare_files(run_dir, folder, index):
         missing = sorted(set(map(str, wanted)) - set(map(str, found)))
         problems.append(f"program files differ from the model's: missing {missing[:3]}, extra {extra[:3]}")
     for path in wanted:
-        if (actual / path).is_file():
+        if (actual / path).is_file() and path.name == "epochs.csv":
+            problems += compare_epochs(actual / path, expected / path)
+        elif (actual / path).is_file():
             mine = (actual / path).read_text().split("\n")
             model = (expected / path).read_text().split("\n")
             if mine != model:
@@ -518,6 +570,22 @@ def model_check(case_dir, run_dir, args, variant):
         return [f"{args.checker} {lines[-1] if lines else 'gave no output'}"
                 + (f", first {failures[0]}" if failures else "")]
     return []
+
+
+def compare_epochs(written, expected):
+    """epochs.csv with the device times, which only the program knows, left
+    out of the comparison and required in order."""
+    rows = [list(csv.DictReader(open(path))) for path in (written, expected)]
+    times = [(row.pop("begin_ns"), row.pop("end_ns")) for row in rows[0]]
+    for row in rows[1]:
+        row.pop("begin_ns")
+        row.pop("end_ns")
+    problems = []
+    if rows[0] != rows[1]:
+        problems.append(f"{written.parent.name}/epochs.csv differs from the model: {rows[0]} against {rows[1]}")
+    if not all(begin.isdigit() and end.isdigit() and int(begin) <= int(end) for begin, end in times):
+        problems.append(f"{written.parent.name}/epochs.csv: begin_ns and end_ns not given in order")
+    return problems
 
 
 def check_period(run_dir, period_ns):
