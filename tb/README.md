@@ -177,7 +177,7 @@ The link runs in lockstep. The simulation stops whenever the program is not wait
 | (time `close_ns` reached) | `E` sent, link closed |
 | (simulation ends) | `E` sent if the link is still open |
 
-Bytes that the FPGA writes collect in a 4,096-byte FT232H buffer, and TXE# is high while it is full. Before the hand-over the model drains its buffer as in scripted cases, and the bytes still in it at the hand-over are not delivered. After the last program run, or once the link is closed, the model drains its buffer again as in scripted cases, and the run ends when no record and no readout is open and the link has been quiet for 20 us, so a readout in flight still ends whole in `usb_rx.txt`. A send to a program that has gone does not raise SIGPIPE. The model sends no read of ID after a reset while the program holds the link, because the program realigns on its own.
+Bytes that the FPGA writes collect in a 4,096-byte FT232H buffer, and TXE# is high while it is full. The model's own checks of the link stay on, but it matches no answer to a command once a program has held the link, because the program matches its own. Before the hand-over the model drains its buffer as in scripted cases, and the bytes still in it at the hand-over are not delivered. After the last program run, or once the link is closed, the model drains its buffer again as in scripted cases, and the run ends when no record and no readout is open and the link has been quiet for 20 us, so a readout in flight still ends whole in `usb_rx.txt`. A send to a program that has gone does not raise SIGPIPE. The model sends no read of ID after a reset while the program holds the link, because the program realigns on its own.
 
 The program settings of `case.json` are listed in the next table. A single run can be given directly under `program` or as a list under `runs`. The words `{out}`, `{case}`, `{run}` and `{variant}` (0 or 1) in `args` and `{variant}` in `output` are replaced.
 
@@ -193,9 +193,16 @@ The program settings of `case.json` are listed in the next table. A single run c
 | `period_after_reset_ns` | the epochs after the last core reset, from init_done, must last this long (within 20 ns) |
 | `model_check` | check the device stream against the reference model with `model.check` |
 
-The runner starts the simulation, waits for its socket, then runs each program in turn with the Python that runs `tb/run.py`, and waits for the simulation to end. The case passes when the testbench passes and every run has its exit status and output. For `files`, `model/report.py` writes the model's file set of the bytes that the testbench delivered to that run. The stream is taken from the first answer of ID on, and where its framing breaks it is taken again from the next answer of ID, as the program realigns. A readout without its EPOCH_END is cut and has no file set. Every file except `summary.txt` must match word for word, and the folder lists must be equal.
+The runner starts the simulation, waits for its socket, then runs each program in turn with the Python that runs `tb/run.py`, and waits for the simulation to end. The case passes when the testbench passes and every run has its exit status and output. For `files`, `model/report.py` writes the model's file sets of the bytes that the testbench delivered to that run, taken as the Host Program document, sections 4, 6 and 8, gives it and decoded by the model's own decoder. The rules are as follows.
 
-For `model_check`, the runner writes a case folder `model_case/` into the run folder, with the files of the case and a `host.txt` that holds the scripted commands, every command of the programs at the time its first byte reached the model (from `program_link.txt`) and END when the last program left the link. `model.check` then compares the whole device stream of `usb_rx.txt` with the reference, the answers to the program's commands included. The reference takes a register read anywhere within 5 us of its command and answer, so a read that follows two writes of its register within 5 us can be judged wrong. The program therefore takes the link 12 us after t0, clear of the scripted set-up, and its own read-back follows each write within 0.4 us, while the write before it lies further back. `model.check` cannot parse a stream that holds a cut record, so it fails on host_usb_reset with main's RTL.
+* The stream starts after the first answer of ID. READ_DATA and WRITE_ACK records are left out, and every other byte counts as a readout byte, so the offsets of epochs.csv are readout byte offsets.
+* At an unknown type byte the record taken last is dropped, and the bytes up to the next answer of ID are skipped, counted as readout bytes. A readout stays open across this realignment.
+* A record with a field out of range (a BANKS word above 36 bits) breaks its readout.
+* A file set is written for a whole readout, and for one with flags bit 0 that keeps the order of the readout with records left out. Every other readout has none.
+
+Every file except `summary.txt` must match word for word, and the folder lists must be equal. begin_ns and end_ns of epochs.csv are known to the program alone, so they are only required to be given and in order.
+
+For `model_check`, the runner writes a case folder `model_case/` into the run folder, with the files of the case and a `host.txt` that holds the scripted commands, every command of the programs at the time its first byte reached the model (from `program_link.txt`) and END when the last program left the link. `model.check` then compares the whole device stream of `usb_rx.txt` with the reference, the answers to the program's commands included. The reference takes a register read anywhere within 5 us of its command and answer, so a read that follows two writes of its register within 5 us can be judged wrong. The program therefore takes the link 12 us after t0, clear of the scripted set-up, and its own read-back follows each write within 0.4 us, while the write before it lies further back. After a reset that cuts a record, the host model skips the bytes up to the answer to the program's read of ID, so `usb_rx.txt` stays parseable, but the answers skipped with them are missing. host_usb_reset therefore has no model check.
 
 The cases are written by `model/gen.py` and are listed in the next table, each run in both variants.
 
@@ -206,7 +213,7 @@ The cases are written by `model/gen.py` and are listed in the next table, each r
 | `host_registers` | `config` of the short EPOCH_PERIOD, four group rules and GROUP_ENABLE, `reg`, `phy write` and two `phy read` | exit status 0 each, values read back, model check |
 | `host_capture_vlan` | `capture --epochs 3` of frames with none, one or two VLAN tags | exit status 0, three file sets, model check |
 | `host_core_reset` | `capture --epochs 3 --config` across a core reset 250 us after the first swap | exit status 11, three file sets, the two epochs after the reset at the configured period, model check |
-| `host_usb_reset` | `capture --epochs 2` across a usb reset inside a BANKS record of readout 0 | exit status 9, the file set of readout 1, model check with epoch 0 allowed incomplete |
+| `host_usb_reset` | `capture --epochs 2` across a usb reset inside a BANKS record of readout 0 | exit status 9, the file sets of readout 0, incomplete, and readout 1 |
 | `host_read_only_close` | `reg` write of STATUS, then `capture` until the link closes 100 us after the second swap | exit status 7, then 8 with two file sets, model check |
 
 The fourteen runs simulate 312 to 2,066 device-us each. At commit 87b3786 they took 139 s of wall time at `--jobs 3` on the shared machine, 56 s of it for the build of variant B (variant A had been built for an earlier run), which CI shares with the scripted cases (`python3 tb/run.py host_socket_smoke host_open_streaming host_registers host_capture_vlan host_core_reset host_usb_reset host_read_only_close --variant both --jobs 3 --misses tests/known_misses.txt`). The runs alone add up to 224 s, so at `--jobs 4` they add between one and two minutes to CI. The rates of 43 to 94 device-us/s printed for them include the start of the simulation and of every program run, so the shortest cases show the lowest.
