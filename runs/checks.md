@@ -82,3 +82,4 @@ The `tools/stage.py` row was run by hand: `python3 tools/stage.py --name x --inp
 | `tb/run.py` host program cases, core reset | a copy of host/ whose poll never reports a core reset, host_core_reset A | failed: "ERROR time-out, run not finished 3947944 ns after t0", no epoch after the reset |
 | `tb/run.py` host program cases, period after a core reset | host_core_reset A with `period_after_reset_ns` raised by 100 ns in a copy of the case | failed: "init_done and swaps after the core reset at [795625, 1217858, 1640080] ns are not 422322 ns apart" |
 | `tb/run.py` host program cases, `model.check` with the program's commands | a copy of rtl/ whose hop lane drops bit 0 of the link delay before binning, host_capture_vlan A | failed: "model.check 295 passed, 20 failed, first FAIL epoch 0 flow ... hop 1", while the program's files still matched the model's report of the same stream |
+| `tb/run.py` host program cases on the merged program (f858214) | copies of host/ with hops 1 and 2 exchanged, begin_byte one higher, no incomplete row in lost.csv, no read-back after a write, a poll blind to core resets, on host_capture_vlan, host_read_only_close, host_usb_reset, host_read_only_close and host_core_reset A | each failed: "0000_epoch0/hops.csv differs from the model at line 3"; "0000_epoch0/epochs.csv differs from the model" with begin_byte 1 against 0; "0000_epoch0/lost.csv differs from the model at line 3"; "program run 0 exit 0, expected 7"; "program exit 14, expected 11 (tsa: no epoch readout within 0.00127 s ...)" with the period check failing too |
