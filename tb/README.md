@@ -216,4 +216,4 @@ The cases are written by `model/gen.py` and are listed in the next table, each r
 | `host_usb_reset` | `capture --epochs 2` across a usb reset inside a BANKS record of readout 0 | exit status 9, the file sets of readout 0, incomplete, and readout 1 |
 | `host_read_only_close` | `reg` write of STATUS, then `capture` until the link closes 100 us after the second swap | exit status 7, then 8 with two file sets, model check |
 
-The fourteen runs simulate 312 to 2,066 device-us each. At commit 87b3786 they took 139 s of wall time at `--jobs 3` on the shared machine, 56 s of it for the build of variant B (variant A had been built for an earlier run), which CI shares with the scripted cases (`python3 tb/run.py host_socket_smoke host_open_streaming host_registers host_capture_vlan host_core_reset host_usb_reset host_read_only_close --variant both --jobs 3 --misses tests/known_misses.txt`). The runs alone add up to 224 s, so at `--jobs 4` they add between one and two minutes to CI. The rates of 43 to 94 device-us/s printed for them include the start of the simulation and of every program run, so the shortest cases show the lowest.
+The fourteen runs simulate 312 to 2,066 device-us each. In the CI set of 6f6cc70 (`python3 tb/run.py --variant both --jobs 3 --misses tests/known_misses.txt`, 338 s for all 59 runs with both builds) they took 176 s one after another, so at `--jobs 4` they add about 45 s to a minute to CI, and they share the two builds with the scripted cases. The rates of 60 to 105 device-us/s printed for them include the start of the simulation and of every program run, so the shortest cases show the lowest.
