@@ -68,7 +68,7 @@ The results of the host program cases are given in the next table, with the wall
 | host_usb_reset | 1,269 us | pass | 12.4 s | listed miss | 14.9 s |
 | host_read_only_close | 1,234 us | pass | 11.8 s | pass | 14.3 s |
 
-The fourteen runs took 176 s one after another. The whole set of 59 runs took 338 s of wall time with both builds, with 58 passed and reset_usb_txe B failed. That case came with main and failed in the checker, which main fixed in de30a44. After main was merged again (7a4b966), reset_usb_txe and reset_usb_banks passed in both variants.
+The fourteen runs took 176 s one after another. The whole set of 59 runs took 338 s of wall time with both builds, with 58 passed and reset_usb_txe B failed. That case came with main and failed in the checker, which main fixed in de30a44. After main was merged again (7a4b966), the whole set passed on 2ce9997 with host_usb_reset B as the one listed miss (59 passed, 0 failed, 347 s of wall time with both builds), and so did the four-state run under Icarus in both variants (`python3 tb/run.py --icarus --variant both`, 152 s and 114 s).
 
 In host_core_reset the core reset at 672,222 ns was seen by the poll of EPOCH_PERIOD about 95 us later, the program wrote the configuration again within 11 us, and init_done came at 795,625 ns, after it. The swaps after it fell at 1,217,858 and 1,640,080 ns, one period of 38,000 core cycles (422,222 ns) apart within one cycle, and both epochs were captured whole. In host_usb_reset the reset cut a BANKS record on the wire, the device sent EPOCH_END of epoch 0 with flags 1, and in variant A the program dropped the cut record at the framing error, realigned, kept the epoch open and reported it incomplete (exit status 9) with the file set of the model. In variant B the cut record, completed with the head of the next record, held a BANKS word above 36 bits. The program cut the epoch for it (exit status 13) although it dropped that record at the framing error that followed, so the epoch kept the order and should have been incomplete (Host Program document, section 6). The run is listed in `tests/known_misses.txt`.
 
