@@ -25,7 +25,7 @@ std::string socket_path;
 std::vector<uint8_t> written;
 std::vector<uint8_t> answer;
 
-// ---------------------------------------------------------------- helpers
+// ---------------------------------------------------------------- socket input and output
 bool receive_exactly(void* data, size_t count) {
   uint8_t* cursor = static_cast<uint8_t*>(data);
   while (count > 0) {
