@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import csv
 import hashlib
 import json
 import os
@@ -11,6 +12,7 @@ import re
 import shutil
 import subprocess
 import sys
+import tempfile
 import time
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
@@ -25,11 +27,15 @@ CI_CASES = [
     "reset_usb_txe", "reset_tx", "reset_rx",
     "clock_loss_rejoin", "drift_ppm", "lane_backpressure_swap", "host_stall_swap",
     "flows_overflow", "mdio_access", "mdio_reset", "mdio_turnaround", "vlan_mixed",
-    "vlan_malformed",
+    "vlan_malformed", "host_socket_smoke", "host_open_streaming", "host_registers", "host_capture_vlan",
+    "host_core_reset", "host_usb_reset", "host_read_only_close",
 ]
 
 MODEL_FILES = ["tb_pkg.sv", "ehxplll.sv", "iddrx1f.sv", "oddrx1f.sv", "io_reg.sv", "bb.sv",
                "rgmii_phy.sv", "zbt_sram.sv", "usb_host.sv", "mdio_phy.sv"]
+
+# DPI server through which a host program drives the USB host model
+USB_SOCKET = ROOT / "tb" / "dpi" / "usb_socket.cpp"
 
 CORE_PERIOD_NS = 1000.0 / 90.0
 MAX_JOBS = 4
@@ -163,6 +169,8 @@ def build(variant, span, coverage=False, netlist=None, filelist=None, defines=()
             defines += NETLIST_PROBES
     else:
         sources = rtl_sources(filelist) + model_sources(False)
+    sources.append(USB_SOCKET)
+    defines = list(defines) + ["+define+TSA_USB_SOCKET"]
     command = ["verilator", "--binary", "--timing", "-j", str(MAX_JOBS),
                "--x-assign", "unique", "--x-initial", "unique",
                "--timescale", "1ps/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
@@ -227,11 +235,7 @@ def last_time_ns(case_dir):
     return int(latest)
 
 
-def run_case(name, case_dir, binary, run_dir, args, settings, variant):
-    if run_dir.exists():
-        shutil.rmtree(run_dir)
-    run_dir.mkdir(parents=True)
-
+def simulator_plusargs(name, case_dir, run_dir, args, settings):
     span = settings.get("clear_span_log2", args.clear_span)
     drain_ns = int(settings.get("drain_ns", args.drain_ns))
     timeout_ns = args.timeout_ns or last_time_ns(case_dir) + drain_ns
@@ -244,7 +248,17 @@ def run_case(name, case_dir, binary, run_dir, args, settings, variant):
         plusargs.append("+sram_check_unwritten")
     if args.coverage:
         plusargs.append(f"+verilator+coverage+file+{run_dir / 'coverage.dat'}")
-    plusargs += settings.get("tb_plusargs", []) + args.plusarg
+    return plusargs + settings.get("tb_plusargs", []) + args.plusarg
+
+
+def run_case(name, case_dir, binary, run_dir, args, settings, variant):
+    if run_dir.exists():
+        shutil.rmtree(run_dir)
+    run_dir.mkdir(parents=True)
+    if "program" in settings:
+        return run_program_case(name, case_dir, binary, run_dir, args, settings, variant)
+
+    plusargs = simulator_plusargs(name, case_dir, run_dir, args, settings)
 
     start = time.time()
     log = run_dir / "sim.log"
@@ -262,6 +276,335 @@ def run_case(name, case_dir, binary, run_dir, args, settings, variant):
         lines = tail(check_log, 3).splitlines()
         return False, f"{args.checker} exit {code}: {lines[-1] if lines else ''}", elapsed
     return True, f"{args.checker} passed{device_rate(text, elapsed)}", elapsed
+
+
+# ---------------------------------------------------------------- host program cases
+
+def program_settings(settings):
+    """Link settings and the program runs of a case, one run or a list."""
+    program = settings["program"]
+    runs = program.get("runs", [program])
+    for run in runs:
+        if not isinstance(run.get("args"), list) or "exit" not in run:
+            raise ValueError("each program run needs 'args' (a list) and 'exit'")
+    return program, runs
+
+
+def wait_for(path, process, seconds):
+    deadline = time.time() + seconds
+    while time.time() < deadline:
+        if path.exists():
+            return True
+        if process.poll() is not None:
+            return False
+        time.sleep(0.05)
+    return False
+
+
+def run_program_case(name, case_dir, binary, run_dir, args, settings, variant):
+    """Run the simulation with the host program on its USB link, then check
+    the program's exit statuses, output and files."""
+    program, runs = program_settings(settings)
+    link = Path(tempfile.mkdtemp(prefix="tsa_link_")) / "usb.sock"
+    plusargs = simulator_plusargs(name, case_dir, run_dir, args, settings)
+    plusargs += [f"+usb_socket={link}", f"+program_open_ns={int(program.get('open_ns', 0))}",
+                 f"+program_runs={len(runs)}"]
+    if "close_ns" in program:
+        plusargs.append(f"+program_close_ns={int(program['close_ns'])}")
+
+    start = time.time()
+    log = run_dir / "sim.log"
+    statuses = []
+    with open(log, "w") as handle:
+        handle.write("# " + " ".join(map(str, [binary] + plusargs)) + "\n")
+        handle.flush()
+        simulator = subprocess.Popen(list(map(str, [binary] + plusargs)), cwd=ROOT, stdout=handle,
+                                     stderr=subprocess.STDOUT)
+        try:
+            if not wait_for(link, simulator, 120):
+                statuses = None
+            for index, run in enumerate(runs if statuses is not None else []):
+                folder = run_dir / (f"program{index}" if len(runs) > 1 else "program")
+                words = {"out": folder / "out", "case": case_dir, "run": run_dir, "variant": "AB".index(variant)}
+                tool = ROOT / run["tool"] if "tool" in run else args.host_program
+                command = [sys.executable, tool, "--sim", link] + [str(item).format(**words) for item in run["args"]]
+                folder.mkdir(parents=True)
+                left = max(1, args.wall_timeout - (time.time() - start))
+                statuses.append(run_logged(command, folder / "program.log", timeout=left))
+            simulator.wait(timeout=max(1, args.wall_timeout - (time.time() - start)))
+        except subprocess.TimeoutExpired:
+            handle.write(f"wall-clock time-out after {args.wall_timeout} s\n")
+        finally:
+            if simulator.poll() is None:
+                simulator.kill()
+                simulator.wait()
+            shutil.rmtree(link.parent, ignore_errors=True)
+    elapsed = time.time() - start
+
+    text = log.read_text(errors="replace")
+    if statuses is None:
+        return False, "testbench: socket never opened", elapsed
+    problems = []
+    if simulator.returncode != 0 or "tb: PASS" not in text:
+        errors = [line for line in text.splitlines() if "ERROR" in line or "time-out" in line]
+        reason = errors[0] if errors else f"simulator exit {simulator.returncode}"
+        problems.append(f"testbench: {reason.strip()}")
+
+    for index, (run, status) in enumerate(zip(runs, statuses)):
+        folder = run_dir / (f"program{index}" if len(runs) > 1 else "program")
+        label = f"program run {index}" if len(runs) > 1 else "program"
+        output = (folder / "program.log").read_text(errors="replace")
+        if status != run["exit"]:
+            last = [line for line in output.splitlines() if line.startswith("tsa:")]
+            problems.append(f"{label} exit {status}, expected {run['exit']}"
+                            + (f" ({last[0]})" if last else ""))
+        for pattern in run.get("output", []):
+            pattern = pattern.format(variant="AB".index(variant))
+            if not re.search(pattern, output, re.MULTILINE):
+                problems.append(f"{label} output lacks /{pattern}/")
+        if run.get("files"):
+            problems += compare_files(run_dir, folder, index)
+    if "period_after_reset_ns" in program:
+        problems += check_period(run_dir, program["period_after_reset_ns"])
+    if program.get("model_check"):
+        problems += model_check(case_dir, run_dir, args, variant)
+    if problems:
+        return False, "; ".join(problems[:3]), elapsed
+    return True, f"program passed{device_rate(text, elapsed)}", elapsed
+
+
+RECORD_LENGTHS = {0xA1: 7, 0xA2: 3, 0xB0: 8, 0xB1: 16, 0xB2: 164, 0xBF: 6}
+
+
+def record_end(data, offset):
+    """End of the record that starts at `offset`, None past the data, or -1
+    for an unknown type byte."""
+    kind = data[offset]
+    if kind in RECORD_LENGTHS:
+        end = offset + RECORD_LENGTHS[kind]
+    elif kind in (0xB3, 0xB4):
+        if offset + 3 > len(data):
+            return None
+        count = data[offset + 2] if kind == 0xB3 else int.from_bytes(data[offset + 1:offset + 3], "big")
+        end = offset + 3 + (9 if kind == 0xB3 else 4) * count
+    else:
+        return -1
+    return end if end <= len(data) else None
+
+
+def readout_records(stream):
+    """Records of a received stream as the Host Program document, sections 4,
+    6 and 8, has the program take them: from the first answer of ID on, the
+    record taken last dropped at an unknown type byte, the bytes up to the
+    next answer of ID skipped, and every record but the answers placed by its
+    readout byte offset, which leaves out the answers and the answer of ID
+    that ends each realignment. A record whose fields are out of range (a
+    BANKS word above 36 bits) is taken as None, because it breaks its
+    readout but not the framing."""
+    from model.reference import ReadData, StreamError, WriteAck, decode_stream
+    from tools.tsa_readout import align
+    data = stream[align(stream):]
+    records = []
+    offset = readout = 0
+    last_readout = False
+    while offset < len(data):
+        end = record_end(data, offset)
+        if end is None:
+            break
+        if end < 0:
+            if last_readout:
+                records.pop()
+            last_readout = False
+            try:
+                skip = align(data[offset:])
+            except Exception:
+                break
+            readout += skip - 7
+            offset += skip
+            continue
+        try:
+            record = decode_stream(data[offset:end])[0][1]
+        except StreamError:
+            record = None
+        last_readout = not isinstance(record, (ReadData, WriteAck))
+        if last_readout:
+            records.append((readout, record))
+            readout += end - offset
+        offset = end
+    return records
+
+
+def kept_order(readout):
+    """A readout in the order of the Host Program document, section 6, with
+    records possibly left out."""
+    from model.reference import INCOMPLETE
+    keys = list(readout.keys)
+    groups = list(readout.trackers)
+    limit = readout.flow_limit
+    return (not readout.errors
+            and keys == sorted(set(keys)) and all(flow < limit for flow in keys)
+            and readout.banks_order == sorted(set(readout.banks_order))
+            and all(flow < limit and hop < 8 for flow, hop in readout.banks_order)
+            and groups == sorted(set(groups)) and all(group < 16 for group in groups)
+            and all(len(entries) <= 64 for entries in readout.trackers.values())
+            and (readout.counters is None or len(readout.counters) == 144)
+            and readout.flags is not None and readout.flags & ~INCOMPLETE == 0)
+
+
+def model_epochs(stream):
+    """Epoch views with a file set: whole readouts, and readouts flagged
+    incomplete that keep the order."""
+    from model.reference import INCOMPLETE, assemble
+    from tools.tsa_readout import epoch_view
+    records = readout_records(stream)
+    broken = [offset for offset, record in records if record is None]
+    _, readouts = assemble([(offset, record) for offset, record in records if record is not None])
+    chosen = []
+    for readout in readouts:
+        if readout.epoch < 0 or readout.end_time is None or not kept_order(readout):
+            continue
+        if any(readout.begin_time < offset < readout.end_time for offset in broken):
+            continue
+        limit = readout.flow_limit
+        whole = (readout.flags == 0 and len(readout.keys) == limit and len(readout.banks) == 8 * limit
+                 and len(readout.trackers) == 16 and readout.counters is not None)
+        if whole or readout.flags & INCOMPLETE:
+            chosen.append(epoch_view(readout, None))
+    return chosen
+
+
+def compare_files(run_dir, folder, index):
+    """The program's file set against model.report on the bytes given to
+    program run `index`."""
+    sys.path.insert(0, str(ROOT))
+    from model.report import write_report
+    from tools.tsa_readout import CaptureError, read_text
+    try:
+        runs = [[]]
+        for line in (run_dir / "program_rx.txt").read_text().splitlines():
+            if line.startswith("# connect"):
+                runs.append([])
+            runs[-1].append(line)
+        if index + 1 >= len(runs):
+            raise CaptureError(f"program_rx.txt holds no bytes of program run {index}")
+        stream, _ = read_text(run_dir / "program_rx.txt", runs[index + 1])
+        expected = folder / "model"
+        write_report(expected, model_epochs(stream))
+    except (CaptureError, OSError) as error:
+        return [f"model files not written: {error}"]
+    actual = folder / "out"
+    wanted = sorted(path.relative_to(expected) for path in expected.rglob("*") if path.is_file())
+    found = sorted(path.relative_to(actual) for path in actual.rglob("*")
+                   if path.is_file() and path.name != "summary.txt") if actual.is_dir() else []
+    problems = []
+    if not wanted:
+        problems.append("the model found no epoch readout in the program's stream")
+    if [str(path) for path in found] != [str(path) for path in wanted]:
+        extra = sorted(set(map(str, found)) - set(map(str, wanted)))
+        missing = sorted(set(map(str, wanted)) - set(map(str, found)))
+        problems.append(f"program files differ from the model's: missing {missing[:3]}, extra {extra[:3]}")
+    for path in wanted:
+        if (actual / path).is_file() and path.name == "epochs.csv":
+            problems += compare_epochs(actual / path, expected / path)
+        elif (actual / path).is_file():
+            mine = (actual / path).read_text().split("\n")
+            model = (expected / path).read_text().split("\n")
+            if mine != model:
+                line = 1
+                while line <= min(len(mine), len(model)) and mine[line - 1] == model[line - 1]:
+                    line += 1
+                problems.append(f"{path} differs from the model at line {line}")
+    return problems
+
+
+def program_script(case_dir, run_dir):
+    """host.txt of the case with the program's commands in place of its END,
+    each at the time its first byte was written, and END when the last
+    program left the link."""
+    lines = [line for line in (case_dir / "host.txt").read_text().splitlines()
+             if line.strip() and not line.startswith("#") and line.split()[1] != "END"]
+    written, end = [], None
+    for line in (run_dir / "program_link.txt").read_text().splitlines():
+        fields = line.split()
+        if not fields or line.startswith("#"):
+            continue
+        end = int(fields[0])
+        if fields[1] == "W":
+            written += [(int(fields[0]), int(value, 16)) for value in fields[2:]]
+    if end is None:
+        raise ValueError("program_link.txt holds no link event")
+    index = 0
+    while index < len(written):
+        at, kind = written[index]
+        size = {0x52: 3, 0x57: 7}.get(kind)
+        if size is None or index + size > len(written):
+            raise ValueError(f"program byte 0x{kind:02X} at {at} ns starts no whole command")
+        body = bytes(value for _, value in written[index:index + size])
+        addr = int.from_bytes(body[1:3], "big")
+        if kind == 0x57:
+            lines.append(f"{at} W 0x{addr:04X} 0x{int.from_bytes(body[3:7], 'big'):08X}")
+        else:
+            lines.append(f"{at} R 0x{addr:04X}")
+        index += size
+    lines.append(f"{end} END")
+    lines.sort(key=lambda line: float(line.split()[0]))
+    return "# written by tb/run.py from the case script and the program's commands\n" + "\n".join(lines) + "\n"
+
+
+def model_check(case_dir, run_dir, args, variant):
+    """The device stream of the whole run against the reference model, with
+    the program's commands taken as the script."""
+    derived = run_dir / "model_case"
+    derived.mkdir()
+    for path in case_dir.iterdir():
+        if path.name != "host.txt":
+            (derived / path.name).symlink_to(path)
+    try:
+        (derived / "host.txt").write_text(program_script(case_dir, run_dir))
+    except (OSError, ValueError) as error:
+        return [f"model check not run: {error}"]
+    log = run_dir / "check.log"
+    if run_logged([sys.executable, "-m", args.checker, derived, run_dir, "--variant", variant], log) != 0:
+        lines = log.read_text(errors="replace").splitlines()
+        failures = [line for line in lines if line.startswith("FAIL")]
+        return [f"{args.checker} {lines[-1] if lines else 'gave no output'}"
+                + (f", first {failures[0]}" if failures else "")]
+    return []
+
+
+def compare_epochs(written, expected):
+    """epochs.csv with the device times, which only the program knows, left
+    out of the comparison and required in order."""
+    rows = [list(csv.DictReader(open(path))) for path in (written, expected)]
+    times = [(row.pop("begin_ns"), row.pop("end_ns")) for row in rows[0]]
+    for row in rows[1]:
+        row.pop("begin_ns")
+        row.pop("end_ns")
+    problems = []
+    if rows[0] != rows[1]:
+        problems.append(f"{written.parent.name}/epochs.csv differs from the model: {rows[0]} against {rows[1]}")
+    if not all(begin.isdigit() and end.isdigit() and int(begin) <= int(end) for begin, end in times):
+        problems.append(f"{written.parent.name}/epochs.csv: begin_ns and end_ns not given in order")
+    return problems
+
+
+def check_period(run_dir, period_ns):
+    """The epochs after the last core reset, from init_done on, last one
+    configured period each."""
+    init, swaps = [], []
+    for line in (run_dir / "events_out.txt").read_text().splitlines():
+        fields = line.split()
+        if len(fields) >= 2 and fields[1] == "init_done":
+            init.append(int(fields[0]))
+        elif len(fields) >= 3 and fields[1] == "swap":
+            swaps.append(int(fields[0]))
+    if len(init) < 2:
+        return [f"{len(init)} init_done events, a core reset expected"]
+    after = [init[-1]] + [swap for swap in swaps if swap > init[-1]]
+    gaps = [later - earlier for earlier, later in zip(after, after[1:])]
+    if len(gaps) < 2 or any(abs(gap - period_ns) > 20 for gap in gaps):
+        return [f"init_done and swaps after the core reset at {after[:4]} ns are not {period_ns} ns apart"]
+    return []
 
 
 def device_rate(text, elapsed):
@@ -381,6 +724,8 @@ def main():
     parser.add_argument("--plusarg", action="append", default=[])
     parser.add_argument("--define", action="append", default=[])
     parser.add_argument("--checker", default="model.check", help=argparse.SUPPRESS)
+    parser.add_argument("--host-program", type=Path, default=ROOT / "host" / "tsa.py",
+                        help="host program of the program cases (default host/tsa.py)")
     args = parser.parse_args()
 
     passed = failed = 0

@@ -87,6 +87,15 @@ Every check that the project runs was given a bad input once and seen to fail. T
 | `tests/host/test_replay_transport.py` | copies whose replay answers ID 0x7E1A0000 for `--variant 1`, accept a stream cut inside a record with status 1, print nothing at close, shift the readout offsets | each failed 1 test, for example "assert 5262 == (10510 // 2)" |
 | `tests/host/test_commands.py::test_stream_that_never_keeps_step_ends_with_an_error_line` (strict miss) | a copy that ends with a lost answer at the first loss of step instead of realigning again | "[XPASS(strict)] each realignment that loses step again calls the next one recursively" |
 | `tests/host/plant_faults.py` itself | fault lines that no longer occur in the program after it changed (the answer check and the reset recovery) | exit before any run: "plant_faults: 'if not isinstance(answer, kind) or answer.addr != addr:' not found in device.py" |
+| `tb/run.py` host program cases, exit status and output | a copy of rtl/ with ID_VALUE 0x7E1B0000 (`--filelist`), host_socket_smoke and host_open_streaming A | both failed: "ERROR ID read returned 7e1b0000" from the host model |
+| `tb/run.py` host program cases, exit status and output | a copy of rtl/ whose bridge drops every WRITE_ACK, host_registers A | failed: "program run 0 exit 5, expected 0 (tsa: no WRITE_ACK for 0x0007 (GROUP_ENABLE) within 0.0005 s)", with the testbench time-out |
+| `tb/run.py` host program cases, exit status and output | a copy of host/ whose checked write takes the written value as its read-back (`--host-program`), host_read_only_close A | failed: "program run 0 exit 0, expected 7", output lacks "reads 0x... after a write of 0x00000001" |
+| `tb/run.py` host program cases, file comparison | a copy of host/ that writes hop 1 as hop 2 and hop 2 as hop 1, host_capture_vlan A | failed: "0000_epoch0/hops.csv differs from the model at line 3", latency.csv and link_rank.csv too |
+| `tb/run.py` host program cases, file comparison across a realignment | a copy of host/ that leaves the incomplete row out of lost.csv, host_usb_reset A | failed: "0000_epoch0/lost.csv differs from the model at line 2" beside the listed exit status |
+| `tb/run.py` host program cases, core reset | a copy of host/ whose poll never reports a core reset, host_core_reset A | failed: "ERROR time-out, run not finished 3947944 ns after t0", no epoch after the reset |
+| `tb/run.py` host program cases, period after a core reset | host_core_reset A with `period_after_reset_ns` raised by 100 ns in a copy of the case | failed: "init_done and swaps after the core reset at [795625, 1217858, 1640080] ns are not 422322 ns apart" |
+| `tb/run.py` host program cases, `model.check` with the program's commands | a copy of rtl/ whose hop lane drops bit 0 of the link delay before binning, host_capture_vlan A | failed: "model.check 295 passed, 20 failed, first FAIL epoch 0 flow ... hop 1", while the program's files still matched the model's report of the same stream |
+| `tb/run.py` host program cases on the merged program (f858214) | copies of host/ with hops 1 and 2 exchanged, begin_byte one higher, no incomplete row in lost.csv, no read-back after a write, a poll blind to core resets, on host_capture_vlan, host_read_only_close, host_usb_reset, host_read_only_close and host_core_reset A | each failed: "0000_epoch0/hops.csv differs from the model at line 3"; "0000_epoch0/epochs.csv differs from the model" with begin_byte 1 against 0; "0000_epoch0/lost.csv differs from the model at line 3"; "program run 0 exit 0, expected 7"; "program exit 14, expected 11 (tsa: no epoch readout within 0.00127 s ...)" with the period check failing too |
 
 The `tools/stage.py` row was run by hand: `python3 tools/stage.py --name x --inputs nothing/*.sv -- true`.
 

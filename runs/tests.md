@@ -71,6 +71,41 @@ Every other check of the case passed with the lag moved by 200 or 400 ns, so the
 
 On a81cad2, with main of 65556eb merged, `python3 tb/run.py --variant both --jobs 3 --misses tests/known_misses.txt` passed all 46 runs of the 23 short cases in 268 s, mdio_reset with 563 (A) and 571 (B) checks, and `make test-unit` passed all twelve benches (66 s, with builds kept from the run before). On 33ebdda, with main of de351fb merged, reset_usb_txe B had failed with 552 checks passed and 9 failed ("epoch 0 flow index 3 (no KEY) hop 0: sent around the usb reset but differs" for hops 0 to 7), in the same way as on an unchanged export of de351fb, and de30a44 of main fixed the checker for it. On 33ebdda `make test-model` passed 892 tests, `make test-unit` passed, and the four-state run (`python3 tb/run.py --variant both --icarus`), which writes `mdio_resets.txt` too, passed in both variants (120 s and 95 s). The four-state run was not repeated on a81cad2, whose testbench and RTL are those of 33ebdda. The netlist run and `make lint` were not repeated, because this change has no RTL.
 
+### 1.3 Host Program Cases
+
+Seven cases drive the top level with the host program (`tb/README.md`, section 9). They were run with the whole CI set on 6f6cc70, which holds main's RTL with the bridge fixes and the TRACKER-first readout order and the host program with the same order and its judged readouts, with:
+
+    python3 tb/run.py --variant both --jobs 3 --misses tests/known_misses.txt
+
+The results of the host program cases are given in the next table, with the wall time of each run beside two others on a shared machine. Every case but host_socket_smoke and host_usb_reset also passed `model.check` on its whole device stream, with the program's commands as its script.
+
+| Case | Device time | A | Wall time A | B | Wall time B |
+|---|---|---|---|---|---|
+| host_socket_smoke | 312 us | pass | 4.6 s | pass | 5.0 s |
+| host_open_streaming | 904 us | pass | 9.2 s | pass | 11.2 s |
+| host_registers | 404 us | pass | 6.2 s | pass | 6.7 s |
+| host_capture_vlan | 1,690 us | pass | 16.2 s | pass | 20.1 s |
+| host_core_reset | 2,066 us | pass | 19.7 s | pass | 23.3 s |
+| host_usb_reset | 1,269 us | pass | 12.4 s | listed miss | 14.9 s |
+| host_read_only_close | 1,234 us | pass | 11.8 s | pass | 14.3 s |
+
+The fourteen runs took 176 s one after another. The whole set of 59 runs took 338 s of wall time with both builds, with 58 passed and reset_usb_txe B failed. That case came with main and failed in the checker, which main fixed in de30a44. After main was merged again (7a4b966), the whole set passed on 2ce9997 with host_usb_reset B as the one listed miss (59 passed, 0 failed, 347 s of wall time with both builds), and so did the four-state run under Icarus in both variants (`python3 tb/run.py --icarus --variant both`, 152 s and 114 s).
+
+In host_core_reset the core reset at 672,222 ns was seen by the poll of EPOCH_PERIOD about 95 us later, the program wrote the configuration again within 11 us, and init_done came at 795,625 ns, after it. The swaps after it fell at 1,217,858 and 1,640,080 ns, one period of 38,000 core cycles (422,222 ns) apart within one cycle, and both epochs were captured whole. In host_usb_reset the reset cut a BANKS record on the wire, the device sent EPOCH_END of epoch 0 with flags 1, and in variant A the program dropped the cut record at the framing error, realigned, kept the epoch open and reported it incomplete (exit status 9) with the file set of the model. In variant B the cut record, completed with the head of the next record, held a BANKS word above 36 bits. The program cut the epoch for it (exit status 13) although it dropped that record at the framing error that followed, so the epoch kept the order and should have been incomplete (Host Program document, section 6). The run is listed in `tests/known_misses.txt`.
+
+Before the merges the cases ran against the RTL and the host program of 3e0998e, in which the TRACKER records follow the BANKS records. There the full set passed on 1e99fdd with host_usb_reset listed in both variants (52 passed, 0 failed, 409 s), and the four-state run under Icarus passed in both variants. The device then sent EPOCH_END of the cut epoch with flags 0, and the program reported it cut and wrote a file set for it. With the bridge fixes (f339a96) merged for a trial, the flag was set, but that program still reported the epoch cut. The host program of the program branch (602511a) cut every epoch of the old order ("TRACKER out of order"). With the readout order branch merged for a trial, its only differences from the model were the readout byte offsets and the device times of epochs.csv, which the runner now takes as its document gives them.
+
+Earlier runs failed, and each failure led to a fix that is in the history.
+
+| Tree of the run | Result | Cause | Fix |
+|---|---|---|---|
+| 356fc11 | host_read_only_close A: epochs.csv begin_byte and end_byte 17 below the model's | the model aligned the bytes of both program runs as one stream | a `# connect` line per run in `program_rx.txt`, each run compared on its own bytes (ca3e1f4 and before) |
+| 356fc11 | host_usb_reset A: "stream cannot be parsed" | the usb reset leaves a cut record, and the model read the stream in one piece | the model's stream is taken again from the next answer of ID where the framing breaks |
+| 356fc11 with a dropped WRITE_ACK | host_registers A: testbench time-out, with the program still waiting | the program waited 2 ms for each lost answer, longer than the run | answer time-out of 0.5 ms in every program case (2051a7b) |
+| ca3e1f4 with `model.check` added | host_core_reset A: "read 0x0007 at 8383.0: 0x0000000F, expected 0x00000001", 427 passed, 1 failed | the reference takes a read within 5 us of its command, which reached back past the scripted write of GROUP_ENABLE at 3,600 ns | the program takes the link at 12 us (87b3786) |
+| 735e105 (main merged) | host_capture_vlan, host_core_reset, host_read_only_close A: exit 13 and epochs.csv offsets | the program of 3e0998e cannot read the TRACKER-first order of main | the host program merged (dbe8c5d) and the model's stream read as the Host Program document gives it (f858214) |
+| 735e105 | host_usb_reset A: "24 register responses, 25 commands" from `model.check` | the answer that the program lost at the cut, and sent its command for again, was skipped by the host model while it waited for the realignment | no model check in host_usb_reset |
+
 ## 2 Full-Length Runs
 
 ### 2.1 Runs of 7b5f956, release 1.1
