@@ -8,8 +8,9 @@ from collections import Counter
 
 from model.case import CaseError, read_case, read_mdio_starts, read_run
 from model.reference import (COUNTER_WORDS, GLOBAL_COUNTER, INCOMPLETE, REG_GLOBAL_COUNTERS,
-                             REG_MDIO, REG_STATUS, CountersRecord, ReadData, StreamError, WriteAck, assemble,
-                             decode_stream, forward_frame, is_min_heap, predict_mdio, split_entry, GROUPS)
+                             REG_MDIO, REG_STATUS, CountersRecord, EpochBegin, EpochEnd, ReadData, StreamError,
+                             WriteAck, assemble, decode_stream, forward_frame, is_min_heap, predict_mdio,
+                             split_entry, GROUPS)
 from model.overload import check_overload, read_sent
 from model.timeline import ADMIT_NS, core_resets, disturbed_forwarding, dropped_frames, run_reference
 
@@ -169,6 +170,25 @@ def check_epoch(report, device, model, allowed_incomplete, conservation=False, l
                  f"{label}: KEY records differ at indices {differ[:8]} "
                  f"({len(device.keys)} sent, model {len(model.keys)})")
     return True
+
+
+def check_framing(report, timed, model_epochs):
+    """Every epoch of the model must reach the host as an EPOCH_BEGIN and,
+    after it, an EPOCH_END of the same number, with no other epoch between."""
+    open_epoch = None
+    framed = set()
+    for _, record in timed:
+        if isinstance(record, EpochBegin):
+            report.check(open_epoch is None, f"epoch {open_epoch}: EPOCH_BEGIN of epoch {record.epoch} "
+                                             f"before its EPOCH_END")
+            open_epoch = record.epoch
+        elif isinstance(record, EpochEnd):
+            if report.check(open_epoch == record.epoch,
+                            f"epoch {record.epoch}: EPOCH_END without its EPOCH_BEGIN (open epoch {open_epoch})"):
+                framed.add(record.epoch)
+            open_epoch = None
+    for model in model_epochs:
+        report.check(model.epoch in framed, f"epoch {model.epoch}: no EPOCH_BEGIN ahead of its EPOCH_END")
 
 
 def masked_hex(value, mask):
@@ -396,6 +416,7 @@ def check(case_dir, run_dir, variant):
 
     # epochs
     model_epochs = [model_epoch(readout) for readout in expected.readouts]
+    check_framing(report, timed, model_epochs)
     report.check(len(device_epochs) == len(model_epochs),
                  f"{len(device_epochs)} epoch readouts received, {len(model_epochs)} expected")
     allowed = set(case.params.get("incomplete_allowed", []))

@@ -810,6 +810,30 @@ def case_host_stall_swap():
     return builder.finish(readouts=3)
 
 
+def case_host_stall_begin():
+    """The host stalls across the second swap with the response FIFO full.
+
+    Epoch 0 is read out whole. From 40 us before the second swap the host
+    stops reading and sends 400 reads of ID, whose answers (2.8 kB) fill the
+    host buffer and the response FIFO beyond the room of one record. The
+    stall lasts 300 us past the swap, so the clear-only deadline of the
+    readout of epoch 1 is reached before its EPOCH_BEGIN can be granted.
+    Checks: EPOCH_BEGIN ahead of EPOCH_END for every epoch, epoch 1 flagged
+    incomplete with no TRACKER, KEY, BANKS or COUNTERS record; epochs 0 and
+    2 exact, which shows the half of tag 1 was cleared; epoch_incomplete
+    equal to the number of flagged epochs and readout_words short by the
+    words not read.
+    """
+    builder = Builder("host_stall_begin", 26, incomplete_allowed=[1])
+    flows = builder.flows(4)
+    standard_traffic(builder, [0, 1, 2], flows, per_port=4)
+    stall = builder.swaps[1] - 40000
+    builder.stall(stall, 340000)
+    for index in range(400):
+        builder.read(stall + 1000 + 10 * index, REG_ID)
+    return builder.finish(readouts=3)
+
+
 def case_flows_overflow():
     """Placement failures of both kinds, and FLOW_LIMIT changed mid-epoch.
 
@@ -1259,6 +1283,7 @@ CI_CASES = {
     "drift_ppm": case_drift_ppm,
     "lane_backpressure_swap": case_lane_backpressure_swap,
     "host_stall_swap": case_host_stall_swap,
+    "host_stall_begin": case_host_stall_begin,
     "flows_overflow": case_flows_overflow,
     "mdio_access": case_mdio_access,
     "mdio_reset": case_mdio_reset,
