@@ -7,8 +7,8 @@ import os
 import sys
 
 from model.case import CORE_NS, USB_BYTE_NS, CaseError, read_case
-from model.reference import (BanksRecord, CountersRecord, EpochEnd, GLOBAL_COUNTER, INCOMPLETE, KeyRecord,
-                             ReadData, REG_GLOBAL_COUNTERS, REG_STATUS, TrackerRecord, WriteAck,
+from model.reference import (BanksRecord, CountersRecord, EpochBegin, EpochEnd, GLOBAL_COUNTER, INCOMPLETE,
+                             KeyRecord, ReadData, REG_GLOBAL_COUNTERS, REG_STATUS, TrackerRecord, WriteAck,
                              encode_record, forward_frame, COUNTER_WORDS)
 from model.timeline import core_resets, predict_swaps, run_reference
 
@@ -37,12 +37,16 @@ class Link:
                 time = end
         return time
 
+    def entry(self, record, ready):
+        """Time at which `record` would enter the FIFO, no earlier than `ready`."""
+        last = len(self.times) + len(encode_record(record)) - 1 - FIFO_BYTES
+        return max(ready, self.times[last]) if last >= 0 else ready
+
     def push(self, record, ready):
         """Send one record no earlier than `ready`; return the time it
         entered the FIFO."""
         data = encode_record(record)
-        last = len(self.times) + len(data) - 1 - FIFO_BYTES
-        entered = max(ready, self.times[last]) if last >= 0 else ready
+        entered = self.entry(record, ready)
         previous = self.times[-1] if self.times else entered
         for value in data:
             previous = self.after_stalls(max(entered, previous + USB_BYTE_NS))
@@ -96,8 +100,19 @@ def fake_run(case, variant, folder):
         records = list(readout.records)
         banks_left = sum(isinstance(record, BanksRecord) for record in records)
         clear_only = False
+        held = None
         for record in records:
             flush(engine)
+
+            # EPOCH_BEGIN not taken by the deadline goes out just ahead of EPOCH_END
+            if isinstance(record, EpochBegin):
+                cycles_left = (next_swap - link.entry(record, engine)) / CORE_NS
+                if banks_left * BANK_WORDS * SLOT_CYCLES + margin >= cycles_left:
+                    clear_only = True
+                    held = record
+                    continue
+            if isinstance(record, EpochEnd) and held is not None:
+                engine = link.push(held, engine)
             if isinstance(record, (TrackerRecord, KeyRecord, BanksRecord)):
                 cycles_left = (next_swap - engine) / CORE_NS
                 if banks_left * BANK_WORDS * SLOT_CYCLES + margin >= cycles_left:

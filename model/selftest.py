@@ -13,6 +13,7 @@ import tempfile
 from model.case import read_case
 from model.check import check
 from model.fake_run import fake_run
+from model.reference import EpochBegin, decode_stream
 
 
 def _edit_line(path, pick, change):
@@ -38,6 +39,18 @@ def _cut_stream(folder):
         lines = handle.read().splitlines()
     with open(path, "w") as handle:
         handle.write("\n".join(lines[:-3]) + "\n")
+
+
+def _drop_epoch_begin(folder):
+    path = os.path.join(folder, "usb_rx.txt")
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    data_lines = [index for index, line in enumerate(lines) if not line.startswith("#")]
+    data = bytes(int(lines[index].split()[1], 16) for index in data_lines)
+    offset = next(offset for offset, record in decode_stream(data) if isinstance(record, EpochBegin))
+    dropped = set(data_lines[offset:offset + 8])
+    with open(path, "w") as handle:
+        handle.write("\n".join(line for index, line in enumerate(lines) if index not in dropped) + "\n")
 
 
 def _remove(name):
@@ -103,6 +116,7 @@ def run(case_dir):
         ("ideal run, variant B", "B", None, True),
         ("one BANKS bit flipped", "A", _flip_banks_byte, False),
         ("last three bytes missing", "A", _cut_stream, False),
+        ("first EPOCH_BEGIN missing", "A", _drop_epoch_begin, False),
         ("usb_rx.txt missing", "A", _remove("usb_rx.txt"), False),
         ("events_out.txt missing", "A", _remove("events_out.txt"), False),
         ("unparsed events_out.txt line", "A", _append("events_out.txt", "12 swop 1"), False),
