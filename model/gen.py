@@ -813,11 +813,13 @@ def case_host_stall_swap():
 def case_host_stall_begin():
     """The host stalls across the second swap with the response FIFO full.
 
-    Epoch 0 is read out whole. From 40 us before the second swap the host
-    stops reading and sends 400 reads of ID, whose answers (2.8 kB) fill the
-    host buffer and the response FIFO beyond the room of one record. The
-    stall lasts 300 us past the swap, so the clear-only deadline of the
-    readout of epoch 1 is reached before its EPOCH_BEGIN can be granted.
+    Epoch 0 is read out whole. From 150 us before the second swap the host
+    stops reading and sends 450 reads of ID. Their answers (3.15 kB) fill
+    the host buffer and leave less than the room of the longest record in
+    the response FIFO, which takes about 60 us at the pace of the command
+    path. The stall lasts 300 us past the swap, so the clear-only deadline
+    of the readout of epoch 1 is reached before its EPOCH_BEGIN can be
+    granted.
     Checks: EPOCH_BEGIN ahead of EPOCH_END for every epoch, epoch 1 flagged
     incomplete with no TRACKER, KEY, BANKS or COUNTERS record; epochs 0 and
     2 exact, which shows the half of tag 1 was cleared; epoch_incomplete
@@ -827,9 +829,9 @@ def case_host_stall_begin():
     builder = Builder("host_stall_begin", 26, incomplete_allowed=[1])
     flows = builder.flows(4)
     standard_traffic(builder, [0, 1, 2], flows, per_port=4)
-    stall = builder.swaps[1] - 40000
-    builder.stall(stall, 340000)
-    for index in range(400):
+    stall = builder.swaps[1] - 150000
+    builder.stall(stall, 450000)
+    for index in range(450):
         builder.read(stall + 1000 + 10 * index, REG_ID)
     return builder.finish(readouts=3)
 
