@@ -131,7 +131,7 @@ module readout_engine
   logic [31:0]          pending_epoch;
   logic                 tag;
   logic [31:0]          epoch;
-  logic                 send, clear_only, flagged;
+  logic                 send, clear_only, flagged, begin_sent;
   logic [12:0]          flows;
   logic [15:0]          total_pairs;
   logic [15:0]          pair;
@@ -314,10 +314,14 @@ module readout_engine
         load_final = counter_index == 8'(COUNTERS - 1);
       end
 
+      // An EPOCH_BEGIN cut by the deadline before its grant goes out here,
+      // ahead of EPOCH_END in the same grant.
       S_END: begin
         load       = rec_grant && !header_loaded;
-        load_chunk = {EPOCH_END, epoch, 7'd0, flagged, 80'd0};
-        load_bytes = 5'd6;
+        load_chunk = begin_sent ? {EPOCH_END, epoch, 7'd0, flagged, 80'd0}
+                                : {EPOCH_BEGIN, epoch, 7'd0, tag, 3'd0, flows,
+                                   EPOCH_END, epoch, 7'd0, flagged, 16'd0};
+        load_bytes = begin_sent ? 5'd6 : 5'd14;
         load_final = 1'b1;
       end
 
@@ -352,6 +356,7 @@ module readout_engine
       trk_clear_valid <= 1'b0;
       clear_only      <= 1'b0;
       flagged         <= 1'b0;
+      begin_sent      <= 1'b0;
       send            <= 1'b0;
       tag             <= 1'b0;
     end else begin
@@ -403,6 +408,7 @@ module readout_engine
             send          <= readout_enable;
             clear_only    <= !readout_enable;
             flagged       <= 1'b0;
+            begin_sent    <= 1'b0;
             pair          <= '0;
             key_index     <= '0;
             group         <= '0;
@@ -424,7 +430,8 @@ module readout_engine
             rec_request <= 1'b0;
             state       <= S_TRK_CLEAR;
           end else if (sent_last) begin
-            state <= S_TRK_READ;
+            begin_sent <= 1'b1;
+            state      <= S_TRK_READ;
           end
         end
 
