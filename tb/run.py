@@ -23,8 +23,8 @@ CI_CASES = [
     "smoke_short", "errors_fcs_rxer", "malformed_stacks", "forwarding_same_flow",
     "swap_traffic", "e2e_wrap_16bit", "reset_core", "reset_usb", "reset_tx", "reset_rx",
     "clock_loss_rejoin", "drift_ppm", "lane_backpressure_swap", "host_stall_swap",
-    "flows_overflow", "mdio_access", "mdio_reset", "mdio_turnaround", "vlan_mixed",
-    "vlan_malformed",
+    "host_stall_begin", "flows_overflow", "mdio_access", "mdio_reset", "mdio_turnaround",
+    "vlan_mixed", "vlan_malformed",
 ]
 
 MODEL_FILES = ["tb_pkg.sv", "ehxplll.sv", "iddrx1f.sv", "oddrx1f.sv", "io_reg.sv", "bb.sv",
