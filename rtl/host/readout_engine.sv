@@ -423,6 +423,7 @@ module readout_engine
         end
 
         S_BEGIN: begin
+          if (load) begin_sent <= 1'b1;
           if (!rec_grant && trip) begin
             clear_only  <= 1'b1;
             flagged     <= 1'b1;
@@ -430,8 +431,7 @@ module readout_engine
             rec_request <= 1'b0;
             state       <= S_TRK_CLEAR;
           end else if (sent_last) begin
-            begin_sent <= 1'b1;
-            state      <= S_TRK_READ;
+            state <= S_TRK_READ;
           end
         end
 
