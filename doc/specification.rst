@@ -658,9 +658,15 @@ readout becomes clear-only.
 * EPOCH_END is sent with flags bit 0 set, and ``epoch_incomplete`` is counted.
 
 A record that has started is always finished. EPOCH_BEGIN and EPOCH_END are
-always sent while readout is enabled, which lets the host see each epoch. A
-readout that is still running when a swap is deferred has no cycles left and
-becomes clear-only at once.
+always sent while readout is enabled, which lets the host see each epoch. An
+EPOCH_BEGIN that has not been granted by the USB bridge when the deadline is
+reached is held back, and it is sent directly ahead of EPOCH_END in the same
+grant. The clear therefore starts at the deadline as in any other cut and
+never waits for the host, and the half of O is clean before the timer
+expires. Both records are dropped only when the next readout is due before
+they have been granted, because the host has then taken no record for the
+rest of an epoch. A readout that is still running when a swap is deferred has
+no cycles left and becomes clear-only at once.
 
 7.6 Clear After Reset
 ---------------------
