@@ -632,12 +632,12 @@ KEY record of that index follows in step 3.
 
 The COUNTERS record of an epoch therefore includes the ``readout_words`` of
 its own step 4 but not its own count in ``epochs``. The half of O is clean
-when step 6 has finished. Words above flow n_O - 1 are not touched, because
-no packet of the epoch was binned there. CONTROL.readout_enable is
-sampled when a readout starts. With it at 0, the readout sends no records but
-still clears the lists and the half and empties the table, at the pace of the
-clear-only sweep (section 7.5). It then counts ``epochs`` but no
-``readout_words``.
+once the table of O has been emptied in step 5, and the swap never waits for
+EPOCH_END. Words above flow n_O - 1 are not touched, because no packet of the
+epoch was binned there. CONTROL.readout_enable is sampled when a readout
+starts. With it at 0, the readout sends no records but still clears the lists
+and the half and empties the table, at the pace of the clear-only sweep
+(section 7.5). It then counts ``epochs`` but no ``readout_words``.
 
 7.5 Clear-Only Deadline
 -----------------------
@@ -657,16 +657,17 @@ readout becomes clear-only.
 * Step 5 sends no COUNTERS record but still empties the table of O.
 * EPOCH_END is sent with flags bit 0 set, and ``epoch_incomplete`` is counted.
 
-A record that has started is always finished. EPOCH_BEGIN and EPOCH_END are
-always sent while readout is enabled, which lets the host see each epoch. An
-EPOCH_BEGIN that has not been granted by the USB bridge when the deadline is
-reached is held back, and it is sent directly ahead of EPOCH_END in the same
-grant. The clear therefore starts at the deadline as in any other cut and
-never waits for the host, and the half of O is clean before the timer
-expires. Both records are dropped only when the next readout is due before
-they have been granted, because the host has then taken no record for the
-rest of an epoch. A readout that is still running when a swap is deferred has
-no cycles left and becomes clear-only at once.
+A record that has started is always finished. While readout is enabled, every
+readout sends EPOCH_BEGIN and EPOCH_END, which lets the host see each epoch.
+An EPOCH_BEGIN that has not been granted by the USB bridge when the deadline
+is reached is held back and sent directly ahead of EPOCH_END, in the same
+grant. The clear then starts at the deadline as in any other cut and never
+waits for the host, so the half of O is clean before the timer expires. The
+one exception is a host that has not made room for a record since the clear
+ended. When the next readout starts before EPOCH_END has been granted,
+EPOCH_END and any EPOCH_BEGIN held with it are dropped. A readout that is
+still running when a swap is deferred has no cycles left and becomes
+clear-only at once.
 
 7.6 Clear After Reset
 ---------------------
