@@ -454,3 +454,18 @@ The findings are listed in the next table.
        tools/pnr_table.py requires. The seed 1 builds of both variants hold
        constants only (Clock and Reset Plan, section 5.2).
      - hold_plant in CI, check_hold on every seed
+   * - C39
+     - The host stops reading 150 us before a swap and its reads fill the
+       response FIFO to less than the room of one record. The clear-only
+       deadline of the next readout comes 218 us after the swap, while
+       EPOCH_BEGIN still waits for its grant. The engine dropped the
+       request and went clear-only, so the host received EPOCH_END of
+       epoch 1 with flags bit 0 set and no EPOCH_BEGIN, against the rule
+       that every readout sends both.
+     - medium
+     - An EPOCH_BEGIN cut before its grant is held and sent directly ahead
+       of EPOCH_END in one grant of 14 bytes. The clear starts at the
+       deadline as before and the half is clean when the table is emptied,
+       so the swap never waits for the host (Specification, section 7.5).
+     - host_stall_begin, both variants, the ideal run of host_stall_begin
+       and its model tests
