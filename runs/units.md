@@ -140,6 +140,20 @@ The readout engine of a5f1a89 sends the TRACKER records right after EPOCH_BEGIN 
 
 The figures of 3e0998e equal those of d3761e6 in section 2.3, whose host RTL is the same. The change costs 22 LUT4 and no flop, far under the tenth allowed. Every clock meets its target on every seed, but the core side now passes by 0.7% to 4.9% against 4.6% to 11.5% before. On all three seeds the worst core path runs from the readout engine's `stage_bytes` through the `load` select into the record stage (`stage`, `counter_index`) or into `pending_global` of the counter block, with eight to nine LUT levels and about two thirds of the delay in routing. That path is the record stage that section 3.2 already names and is not changed by the new sequencing, so the loss is taken to come from placement and the 22 added LUTs. It was not looked into further. At the head of the change the engine differs from a5f1a89 in one comment only.
 
+### 2.5 EPOCH_BEGIN held for EPOCH_END
+
+The readout engine of 23b2bc8 holds an EPOCH_BEGIN that the deadline cut before its grant and sends it with EPOCH_END, which adds the flag `begin_sent` and a second chunk in the EPOCH_END state of the record stage. host_top was run with `flow/ooc.sh host_top <seed>` on seeds 1 to 3, in the worktree at 23b2bc8 (seeds 1 and 2) and at 5b7795b (seed 3, whose RTL is that of 23b2bc8), and on seeds 1 to 3 in a copy of 2c1863c for the figures before. The figures of 2c1863c equal those of a5f1a89 in section 2.4, whose netlist differs in no cell. The tools were yosys 0.69 and nextpnr-ecp5 0.11.1. The results are given in the next table, with LUTs counting a CCU2C as two.
+
+| Figure | 2c1863c | 23b2bc8 | Growth |
+|---|---|---|---|
+| LUTs (LUT4 + 2 x CCU2C) | 5,780 (3,884 + 2 x 948) | 5,798 to 5,801 (3,902 to 3,905 + 2 x 948) | +0.4% |
+| FF | 4,156 | 4,157 | +1 |
+| DP16KD | 4 | 4 | 0 |
+| clk_core, seeds 1, 2, 3, target 120 MHz | 121.36, 125.93, 120.79 | 130.77, 125.80, 129.77 | all pass |
+| usb_clk, seeds 1, 2, 3, target 80 MHz | 87.42, 82.26, 83.87 | 90.27, 88.79, 90.38 | all pass |
+
+Synthesis of 23b2bc8 gave 3,905 LUT4 on seeds 1 and 3 and 3,902 on seed 2 from the same sources. Before the change the worst core path of every seed ran from the engine's `stage_bytes` into the record stage (`stage`, `counter_index`) or into `pending_global` of the counter block. After it, seed 2 has the same path into `pending_global` at 7.89 ns against 7.94 ns before, and seeds 1 and 3 end in the epoch controller (`swap_delayed` from `elapsed`, `trk_balance` from `trk_inserted_q`) at 7.65 and 7.71 ns. The new chunk does not lengthen the record-stage path on any seed, and the gains on seeds 1 and 3 are taken as placement noise, not as a margin that can be relied on.
+
 ## 3 Misses
 
 ### 3.1 tracker_array
