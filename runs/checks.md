@@ -64,8 +64,8 @@ Every check that the project runs was given a bad input once and seen to fail. T
 | `flow/check_hold.py`, logic outputs without an SDF arc | the hold plant with a second flop (`inverted`) fed from `first` through the LUT `u_invert` on the delayed clock, its SDF copied with the arcs of `u_invert` deleted by `flow/hold_plant.sh` (in CI), which leaves a LUT output with input A connected and no arc | exit 1: "FAIL bounded   u_invert/F  inputs A  bound 0.153 ns  1 endpoints  worst hold slack  -7.884 ns  at inverted_TRELLIS_FF_Q/DI", 0 passed, 2 failed; the check of 3e0998e, run by the same script, counted the output as a constant and timed 4 of the 8 hold checks, so the script failed with "hold_plant: check_hold did not bound the output without an arc". The first plant line now reads -7.999 ns at `late_TRELLIS_FF_Q/M`, because the extra flop moved the placement |
 | `tools/pnr_table.py`, section of outputs without an arc | `check_hold.txt` of variant B seed 1 (routed at 3e0998e) as the check of 3e0998e wrote it, with no section; the new report with the WDO2 count cut from 37 to 36; the new report with a class line whose count is a word | exit 1: "check_hold.txt has no section of outputs without an SDF arc"; "lists {'constant': 80, ...} outputs without an arc, its total says {'constant': 81, ...}"; "check_hold.txt line not understood: arcless constant TRELLIS_RAMW WDO1 five" |
 | `flow/check_hold.py`, outputs without an arc outside the classes | the plant SDF by hand with the net of `u_invert` moved from pin F to an unknown pin Q; the plant SDF with the arcs of `u_invert` deleted and its input also wired to WCK, which makes it a distributed RAM output; the second report with its by-name line removed, read by `tools/pnr_table.py` | exit 1: "FAIL unknown   u_invert/Q  no rule for output Q of TRELLIS_COMB"; the RAM case is listed as "open unchecked u_invert/F  inputs A  1 endpoints" and not timed, as intended; "check_hold.txt names 0 unchecked outputs of 1" |
-
-The `tools/stage.py` row was run by hand: `python3 tools/stage.py --name x --inputs nothing/*.sv -- true`.
 | `python3 -m model.check`, EPOCH_BEGIN ahead of EPOCH_END (host_stall_begin) | the readout engine of 2c1863c, which drops EPOCH_BEGIN when the deadline comes before its grant, `python3 tb/run.py --variant both --jobs 2 host_stall_begin` on 33622f7 | exit 1 in both variants, A 1403 passed, 59 failed, B 1511 passed, 59 failed: "FAIL epoch 1: EPOCH_END without its EPOCH_BEGIN (open epoch None)", "FAIL epoch 1: no EPOCH_BEGIN ahead of its EPOCH_END"; epoch 1 carried only EPOCH_END with flags 01 |
 | `python3 -m model.selftest`, trial "first EPOCH_BEGIN missing" | the ideal run of smoke_short with the 8 bytes of its first EPOCH_BEGIN removed | 325 passed, 112 failed: "FAIL epoch 0: EPOCH_END without its EPOCH_BEGIN (open epoch None)" |
 | `tests/model/test_stall_begin.py` | `model/fake_run.py` of aea8c99 with the held EPOCH_BEGIN never pushed, planted by hand in a copy | 4 failed, 0 passed, among them "FAILED test_begin_held_ahead_of_end" and "test_ideal_run_passes - assert 59 == 0" |
+
+The `tools/stage.py` row was run by hand: `python3 tools/stage.py --name x --inputs nothing/*.sv -- true`.
