@@ -65,6 +65,10 @@ plant lists_cleared_before_read readout_engine.sv tb_host_top \
             trk_clear_valid <= 1'b1;
             trk_clear_tag   <= tag;
             state <= S_TRK_READ;"
+plant begin_lost_at_deadline readout_engine.sv tb_host_top \
+  "            begin_sent    <= 1'b0;
+            pair          <= '0;" "            begin_sent    <= 1'b1;
+            pair          <= '0;"
 plant oe_not_reset usb_fifo_phy.sv tb_host_xcheck \
   "      state     <= IDLE;
       oe_n      <= 1'b1;" "      state     <= IDLE;"

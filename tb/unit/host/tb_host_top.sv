@@ -359,6 +359,11 @@ module tb_host_top;
     check_clean(tag, flows, name);
   endtask
 
+  // A record loaded between the readout start and the deadline
+  bit watch_begin = 1'b0, begin_early = 1'b0;
+
+  always @(posedge clk_core) if (watch_begin && dut.u_readout_engine.rec_valid) begin_early = 1'b1;
+
   // One packet of the old tag finishes only after the swap
   int done_cycle = 0, cycle = 0;
 
@@ -642,11 +647,49 @@ module tb_host_top;
     wait (dut.readout_start);
     full_epoch(1'b1, 5, SPAN_FLOWS);
 
-    read_reg(REG_GLOBAL_CNT + 16'(GC_EPOCH_INCOMPLETE), 1);
+    // ------------------------------------------------------------ epoch 6
+    // The host stops before the swap and the answers to its reads leave less
+    // than one record of room, so the deadline comes before EPOCH_BEGIN is
+    // granted. EPOCH_BEGIN must still arrive, just ahead of EPOCH_END.
+    fill_epoch(1'b0, SPAN_FLOWS);
+    u_host.host_reading = 1'b0;
+    for (int i = 0; i < 240; i++) begin
+      responses.push_back('{write: 1'b0, addr: REG_EPOCH_NUMBER, data: 32'd0, mask: 32'd0});
+      u_host.to_device.push_back(8'h52);
+      u_host.to_device.push_back(REG_EPOCH_NUMBER[15:8]);
+      u_host.to_device.push_back(REG_EPOCH_NUMBER[7:0]);
+    end
+    wait (dut.readout_start);
+    watch_begin = 1'b1;
+    wait (dut.u_readout_engine.incomplete);
+    watch_begin = 1'b0;
+    if (begin_early) fail("epoch 6 EPOCH_BEGIN loaded before the deadline");
+    incomplete_readouts++;
+    wait (dut.readout_clean);
+    check_clean(1'b0, SPAN_FLOWS, "epoch 6");
+    u_host.host_reading = 1'b1;
+    begin
+      Record records [$];
+      collect_epoch(records);
+      if (records.size() != 2 || records[0].bytes[0] != 8'hB0)
+        fail($sformatf("epoch 6 sent %0d records, first %s", records.size(), show(records[0])));
+      else begin
+        if ({records[0].bytes[1], records[0].bytes[2], records[0].bytes[3], records[0].bytes[4]} != 32'd6
+            || records[0].bytes[5] != 8'd0 || {records[0].bytes[6], records[0].bytes[7]} != 16'(SPAN_FLOWS))
+          fail($sformatf("epoch 6 EPOCH_BEGIN differs: %s", show(records[0])));
+        if (records[1].bytes[5] != 8'h01) fail("epoch 6 EPOCH_END not flagged incomplete");
+      end
+      $display("%0t epoch 6: %0d records after the stall, END flags %02x", $time, records.size(),
+               records[$].bytes[5]);
+    end
+    finished_readouts++;
+    wait (responses.size() == 0);
+
+    read_reg(REG_GLOBAL_CNT + 16'(GC_EPOCH_INCOMPLETE), 2);
     read_reg(REG_GLOBAL_CNT + 16'(GC_SWAP_DELAYED), 0);
-    read_reg(REG_GLOBAL_CNT + 16'(GC_EPOCHS), 6);
+    read_reg(REG_GLOBAL_CNT + 16'(GC_EPOCHS), 7);
     read_reg(REG_GLOBAL_CNT + 16'(GC_READOUT_WORDS), 32 * banks_received);
-    read_reg(REG_EPOCH_NUMBER, 6);
+    read_reg(REG_EPOCH_NUMBER, 7);
 
     // ------------------------------------------------------------ core resets in MDIO frames
     // A write cut after 8 data bits is completed by the PHY with ones. A read
