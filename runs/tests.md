@@ -264,3 +264,28 @@ The lists cost epoch 0 one or two BANKS records, which are cleared unsent and no
 `tb/unit/host/run.sh` passed all five benches on cbb4057, whose host RTL differs from a5f1a89 in one comment. tb_host_top builds its expected records in the new order and, for the epoch whose host stops at the readout start, requires all 16 TRACKER records ahead of the cut ("epoch 1: 16 TRACKER and 3 BANKS records before the deadline"). With the engine of 3e0998e it failed ("epoch 1 sent 0 TRACKER records ahead of the cut"). `tb/unit/host/mutants.sh` gained the fault lists_cleared_before_read, which clears the lists of the tag as EPOCH_BEGIN goes out, and tb_host_top caught it ("epoch 1 record 1 differs: b3 00 00"). All twelve faults of the script were caught on 5cb050c. `make test-model` (`PATH=/usr/local/bin:/usr/bin:/bin python3 -m pytest -q -p no:cacheprovider tests/model`) passed with 884 tests on cb7632c and again on cbb4057, including the new tests of the order, of the decoder's order check and of the cut figures of the Derivations document, section 9.
 
 `make replay` wrote ten epochs of 4,096 flows in the new order, 54,493,450 bytes, and the model decoded all ten without error. The replay through the host program was not run in the new order, because the program still expects KEY and BANKS first. `host/check_replay.sh . <out> 3 20`, which encodes with `--order banks-first`, now fails: the model's own files of the received stream carry "TrackerRecord after a later record type" in the errors column of `epochs.csv`, because `model/report.py` decodes in the new order. `python3 -m model.selftest` found no wrong verdict on smoke_short and on host_stall_swap, whose ideal run is cut in the new order. The full-length cases and the coverage, netlist and four-state top-level runs were not repeated.
+
+## 6 EPOCH_BEGIN Ahead of the Deadline
+
+Specification section 7.5 requires EPOCH_BEGIN and EPOCH_END for every readout while readout is enabled. The readout engine of 2c1863c dropped its request for EPOCH_BEGIN when the clear-only deadline came before the USB bridge had granted it, went clear-only and still sent EPOCH_END, so the host received an epoch without its EPOCH_BEGIN. The bridge grants a record only while the response FIFO has room for the longest record (579 bytes), so a host that stalls with the FIFO nearly full meets this case. The engine now holds such an EPOCH_BEGIN and sends it directly ahead of EPOCH_END, 14 bytes in one grant. The clear still starts at the deadline, and the half is clean once the table is emptied, before EPOCH_END.
+
+host_stall_begin reads epoch 0 whole. From 150 us before the second swap the host stops reading and sends 450 reads of ID, whose answers fill its 1 KB buffer and leave the response FIFO with less than 579 bytes of room. The stall ends 300 us after the swap, past the deadline of the readout of epoch 1 (218 us after the swap with four flows). `model/check.py` now requires an EPOCH_BEGIN ahead of the EPOCH_END of every epoch of the model, with no other epoch record between. The ideal run of `model/fake_run.py` holds EPOCH_BEGIN in the same way as the engine.
+
+The case was run with `python3 tb/run.py --variant both --jobs 2 host_stall_begin` before and after the change, and the results are given in the next table.
+
+| Run | Result | Epoch 1 records |
+|---|---|---|
+| 33622f7 (engine of 2c1863c), A | fail, 1403 passed, 59 failed | EPOCH_END flagged, no EPOCH_BEGIN |
+| 33622f7 (engine of 2c1863c), B | fail, 1511 passed, 59 failed | EPOCH_END flagged, no EPOCH_BEGIN |
+| 9b67483, A | pass, 1416 passed | EPOCH_BEGIN and EPOCH_END flagged, received 133 ns apart |
+| 9b67483, B | pass | EPOCH_BEGIN and EPOCH_END flagged |
+
+The failing runs printed:
+
+    FAIL epoch 1: EPOCH_END without its EPOCH_BEGIN (open epoch None)
+    FAIL epoch 1: no EPOCH_BEGIN ahead of its EPOCH_END
+    FAIL epoch 1: EpochEnd outside an epoch readout
+
+Epochs 0 and 2 are exact in every run, which shows that the half of tag 1 was cleared before the third swap. A first version of the case started the stall 40 us before the swap with 400 reads. It passed on the engine of 2c1863c, because the command path had answered only 248 reads by the swap, so EPOCH_BEGIN was granted and the cut fell in the BANKS records.
+
+The short set, `python3 tb/run.py --variant both --jobs 2 --misses tests/known_misses.txt`, gave 42 passed and 0 failed on 23b2bc8 with host_stall_begin in `CI_CASES`, and `make lint` passed. `tb/unit/host/run.sh` passed all five benches on 8f80731. tb_host_top gained epoch 6, in which the host stops before the swap with 240 reads queued, and requires EPOCH_BEGIN (epoch 6, tag 0, 16 flows) and a flagged EPOCH_END as the only records of the epoch. With the engine of 2c1863c it failed with "ERROR epoch 6 sent 1 records, first bf 00 00 00 06 01". `tb/unit/host/mutants.sh` gained begin_lost_at_deadline, which marks EPOCH_BEGIN as sent at the readout start, and all thirteen faults of the script were caught on 8f80731. `make test-model` passed with 888 tests, and `python3 -m model.selftest` gave no wrong verdict on smoke_short, host_stall_swap and host_stall_begin. The full-length cases, the replay and the coverage, netlist and four-state top-level runs were not repeated.
