@@ -278,7 +278,7 @@ The case was run with `python3 tb/run.py --variant both --jobs 2 host_stall_begi
 | 33622f7 (engine of 2c1863c), A | fail, 1403 passed, 59 failed | EPOCH_END flagged, no EPOCH_BEGIN |
 | 33622f7 (engine of 2c1863c), B | fail, 1511 passed, 59 failed | EPOCH_END flagged, no EPOCH_BEGIN |
 | 9b67483, A | pass, 1416 passed | EPOCH_BEGIN and EPOCH_END flagged, received 133 ns apart |
-| 9b67483, B | pass | EPOCH_BEGIN and EPOCH_END flagged |
+| 23b2bc8, A and B (short set) | pass, 1416 and 1524 passed | EPOCH_BEGIN and EPOCH_END flagged |
 
 The failing runs printed:
 
@@ -286,6 +286,6 @@ The failing runs printed:
     FAIL epoch 1: no EPOCH_BEGIN ahead of its EPOCH_END
     FAIL epoch 1: EpochEnd outside an epoch readout
 
-Epochs 0 and 2 are exact in every run, which shows that the half of tag 1 was cleared before the third swap. A first version of the case started the stall 40 us before the swap with 400 reads. It passed on the engine of 2c1863c, because the command path had answered only 248 reads by the swap, so EPOCH_BEGIN was granted and the cut fell in the BANKS records.
+The histograms, keys and lists of epochs 0 and 2 are exact in every run, which shows that the half of tag 1 was cleared before the third swap. In the failing runs the COUNTERS record of epoch 2 and the final reads of `epoch_incomplete` and `readout_words` failed as well, because the checker could not count epoch 1 as cut. A first version of the case started the stall 40 us before the swap with 400 reads. It passed on the engine of 2c1863c, because the command path had answered only 248 reads by the swap, so EPOCH_BEGIN was granted and the cut fell in the BANKS records.
 
 The short set, `python3 tb/run.py --variant both --jobs 2 --misses tests/known_misses.txt`, gave 42 passed and 0 failed on 23b2bc8 with host_stall_begin in `CI_CASES`, and `make lint` passed. `tb/unit/host/run.sh` passed all five benches on 8f80731. tb_host_top gained epoch 6, in which the host stops before the swap with 240 reads queued, and requires EPOCH_BEGIN (epoch 6, tag 0, 16 flows) and a flagged EPOCH_END as the only records of the epoch. With the engine of 2c1863c it failed with "ERROR epoch 6 sent 1 records, first bf 00 00 00 06 01". `tb/unit/host/mutants.sh` gained begin_lost_at_deadline, which marks EPOCH_BEGIN as sent at the readout start, and all thirteen faults of the script were caught on 8f80731. `make test-model` passed with 888 tests, and `python3 -m model.selftest` gave no wrong verdict on smoke_short, host_stall_swap and host_stall_begin. The full-length cases, the replay and the coverage, netlist and four-state top-level runs were not repeated.
