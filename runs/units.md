@@ -140,7 +140,21 @@ The readout engine of a5f1a89 sends the TRACKER records right after EPOCH_BEGIN 
 
 The figures of 3e0998e equal those of d3761e6 in section 2.3, whose host RTL is the same. The change costs 22 LUT4 and no flop, far under the tenth allowed. Every clock meets its target on every seed, but the core side now passes by 0.7% to 4.9% against 4.6% to 11.5% before. On all three seeds the worst core path runs from the readout engine's `stage_bytes` through the `load` select into the record stage (`stage`, `counter_index`) or into `pending_global` of the counter block, with eight to nine LUT levels and about two thirds of the delay in routing. That path is the record stage that section 3.2 already names and is not changed by the new sequencing, so the loss is taken to come from placement and the 22 added LUTs. It was not looked into further. At the head of the change the engine differs from a5f1a89 in one comment only.
 
-### 2.5 EPOCH_BEGIN held for EPOCH_END
+### 2.5 Host side with the bridge reset changes
+
+The bridge now synchronizes the core reset on the usb side, carries a ninth bit through the command FIFO, keeps its command register through a core reset and reports lost records to the readout engine. host_top was run with `flow/ooc.sh host_top <seed>` on seeds 1 to 3 with the RTL of 7757bc7 (the script printed 7757bc7, 60a8423 and d5914fa, later commits that changed no RTL), and on seed 1 in an exported tree of 3e0998e, whose RTL equals that of release 1.1 (the script prints its commit as unknown there). Seeds 2 and 3 of the release 1.1 column are those of d3761e6 in section 2.3, which has the same host RTL and gave the same seed 1 figures. The results are given in the next table.
+
+| Figure | 3e0998e | 7757bc7 | Growth |
+|---|---|---|---|
+| LUTs (LUT4 + 2 x CCU2C) | 5,758 (3,862 + 2 x 948) | 5,846 (3,950 + 2 x 948) | +1.5% |
+| FF | 4,156 | 4,165 | +0.2% |
+| DP16KD | 4 | 4 | 0 |
+| clk_core, seeds 1, 2, 3, target 120 MHz | 125.53, 133.85, 128.72 | 131.11, 129.62, 126.60 | all pass |
+| usb_clk, seeds 1, 2, 3, target 80 MHz | 94.93, 82.49, 84.60 | 94.97, 98.33, 100.93 | all pass |
+
+The growth is 88 LUT4 and 9 flops, far below a tenth. An earlier run at f339a96, before the readout engine counted losses only for readouts that send records, gave 3,942 LUT4 and 128.50, 130.92 and 126.15 MHz on clk_core. The synthesized netlist holds 11 synchronizer flops (`u_sync_*.meta`) against 10, the new one being `u_usb_bridge.u_sync_core_reset.meta`. The ninth FIFO bit stays inside the same DP16KD. No full build was run with the change.
+
+### 2.6 EPOCH_BEGIN held for EPOCH_END
 
 The readout engine of 23b2bc8 holds an EPOCH_BEGIN that the deadline cut before its grant and sends it with EPOCH_END, which adds the flag `begin_sent` and a second chunk in the EPOCH_END state of the record stage. host_top was run with `flow/ooc.sh host_top <seed>` on seeds 1 to 3, in the worktree at 23b2bc8 (seeds 1 and 2) and at 5b7795b (seed 3, whose RTL is that of 23b2bc8), and on seeds 1 to 3 in a copy of 2c1863c for the figures before. The figures of 2c1863c equal those of a5f1a89 in section 2.4, whose netlist differs in no cell. The tools were yosys 0.69 and nextpnr-ecp5 0.11.1. The results are given in the next table, with LUTs counting a CCU2C as two.
 
