@@ -106,3 +106,4 @@ Each item has its reason. A target missed here is not eased.
 15. The planted-fault scripts of the unit benches (`tb/unit/host/mutants.sh`, `tb/unit/forward/mutants.sh`, `tb/unit/flow/mutants.sh`) are run by hand and not in CI, where only `tools/faults.py` plants faults.
 16. The host program keeps up with about 0.9 MB/s on full-size epochs, most of it spent writing CSV files, against the 5.51 MB/s that a full readout of 4,096 flows needs within EPOCH_PERIOD less CLEAR_MARGIN, so at full size it falls behind. The FT232H transport cannot be tried here: its calls (`host/tsa_host/ftdi.py`) were written to the libftdi1 Python binding and not run against it or a stand-in. The transport to the simulated device has no server in the testbench yet. Its `epochs.csv` byte offsets count a poll answer ahead of the first record, so they differ by 7 from the replay's own expected files. The decision on moving the TRACKER records ahead of the BANKS records is open (Host Program document, section 2).
 17. The shell attempt with the SRAM regions open to the application (`FLOORPLAN_OPEN="sram_a sram_b"`, `doc/floorplan.rst`, section 4.5) legalised in under 5 minutes on variant A and B seed 1 and was still routing when the runs were stopped, so its outcome is open and the committed floorplan stays the shell constraint.
+18. reset_usb_txe fails in variant B with 9 failed checks and is a listed miss. With the TRACKER records first, its usb reset falls in the KEY records of epoch 0 and drops KEY 3, and the check of an epoch cut by a usb reset names the later BANKS records and list entries of flow 3 by index, so they never match the model's flow key. The check should name such a flow through the model's key at the same index.
