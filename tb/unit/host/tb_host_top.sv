@@ -698,11 +698,11 @@ module tb_host_top;
     read_reg(REG_GLOBAL_CNT + 16'(GC_READOUT_WORDS), 32 * banks_received);
     read_reg(REG_EPOCH_NUMBER, 7);
 
-    // ------------------------------------------------------------ epoch 6
+    // ------------------------------------------------------------ epoch 7
     // A usb reset in the BANKS records. The host drops the cut record, and
     // the bridge reports the records it drops, so EPOCH_END is flagged and
     // epoch_incomplete counts the epoch once.
-    fill_epoch(1'b0, 5);
+    fill_epoch(1'b1, 5);
     wait (dut.readout_start);
     begin
       Record records [$];
@@ -727,17 +727,17 @@ module tb_host_top;
       read_reg(REG_ID, 32'h7E1A_0000);
       collect_epoch(records);
       banks_after = banks_received - banks_before;
-      if (records[$].bytes[5] != 8'h01) fail("epoch 6 cut by a usb reset, EPOCH_END not flagged incomplete");
-      if (banks_after >= 5 * 8) fail($sformatf("epoch 6 received %0d BANKS records through a usb reset", banks_after));
+      if (records[$].bytes[5] != 8'h01) fail("epoch 7 cut by a usb reset, EPOCH_END not flagged incomplete");
+      if (banks_after >= 5 * 8) fail($sformatf("epoch 7 received %0d BANKS records through a usb reset", banks_after));
       wait (dut.readout_clean);
       @(posedge clk_core);
-      if (pulses != 1) fail($sformatf("epoch 6 counted incomplete %0d times", pulses));
+      if (pulses != 1) fail($sformatf("epoch 7 counted incomplete %0d times", pulses));
       incomplete_readouts++;
       finished_readouts++;
-      $display("%0t epoch 6: %0d of 40 BANKS records through a usb reset, END flags %02x", $time, banks_after,
+      $display("%0t epoch 7: %0d of 40 BANKS records through a usb reset, END flags %02x", $time, banks_after,
                records[$].bytes[5]);
     end
-    read_reg(REG_GLOBAL_CNT + 16'(GC_EPOCH_INCOMPLETE), 2);
+    read_reg(REG_GLOBAL_CNT + 16'(GC_EPOCH_INCOMPLETE), 3);
 
     // ------------------------------------------------------------ core resets in MDIO frames
     // A write cut after 8 data bits is completed by the PHY with ones. A read
