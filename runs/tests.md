@@ -325,3 +325,10 @@ The failing runs printed:
 The histograms, keys and lists of epochs 0 and 2 are exact in every run, which shows that the half of tag 1 was cleared before the third swap. In the failing runs the COUNTERS record of epoch 2 and the final reads of `epoch_incomplete` and `readout_words` failed as well, because the checker could not count epoch 1 as cut. A first version of the case started the stall 40 us before the swap with 400 reads. It passed on the engine of 2c1863c, because the command path had answered only 248 reads by the swap, so EPOCH_BEGIN was granted and the cut fell in the BANKS records.
 
 The short set, `python3 tb/run.py --variant both --jobs 2 --misses tests/known_misses.txt`, gave 42 passed and 0 failed on 23b2bc8 with host_stall_begin in `CI_CASES`, and `make lint` passed. `tb/unit/host/run.sh` passed all five benches on 8f80731. tb_host_top gained epoch 6, in which the host stops before the swap with 240 reads queued, and requires EPOCH_BEGIN (epoch 6, tag 0, 16 flows) and a flagged EPOCH_END as the only records of the epoch. With the engine of 2c1863c it failed with "ERROR epoch 6 sent 1 records, first bf 00 00 00 06 01". `tb/unit/host/mutants.sh` gained begin_lost_at_deadline, which marks EPOCH_BEGIN as sent at the readout start, and all thirteen faults of the script were caught on 8f80731. `make test-model` passed with 888 tests, and `python3 -m model.selftest` gave no wrong verdict on smoke_short, host_stall_swap and host_stall_begin. The full-length cases, the replay and the coverage, netlist and four-state top-level runs were not repeated.
+
+Main was then merged at de351fb, which brings the USB bridge fixes with `rec_lost` into the engine. On the merge (f978f6f) the short set of 24 cases gave 47 passed and 1 failed. host_stall_begin passed in both variants (1416 and 1524 checks). reset_usb_txe failed in variant B with 558 passed and 9 failed, and it fails in the same way on de351fb itself (552 passed, 9 failed, run in a copy of main). With the lists first, its usb reset falls in the KEY records of epoch 0 and drops KEY 3 and the first two BANKS records, and the check of an epoch cut by a usb reset names the later records of flow 3 by index, so they never match the model's key:
+
+    FAIL epoch 0 flow index 3 (no KEY) hop 0: sent around the usb reset but differs
+    FAIL epoch 0 group 3: 5 entries, model 5
+
+It is listed in `tests/known_misses.txt` and in the README known issues, and the check is not changed here. tb_host_top of the merge ran its usb reset epoch on the tag of the held EPOCH_BEGIN epoch and failed ("epoch 6 cut by a usb reset, EPOCH_END not flagged incomplete"). That epoch now runs as epoch 7 on tag 1, after the stall epoch 6. `tb/unit/host/run.sh` then passed all five benches on a422621, and `tb/unit/host/mutants.sh` caught all thirteen faults. `make test-model` passed with 888 tests and `make lint` passed on the merge.

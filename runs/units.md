@@ -168,6 +168,18 @@ The readout engine of 23b2bc8 holds an EPOCH_BEGIN that the deadline cut before 
 
 Synthesis of 23b2bc8 gave 3,905 LUT4 on seeds 1 and 3 and 3,902 on seed 2 from the same sources. Before the change the worst core path of every seed ran from the engine's `stage_bytes` into the record stage (`stage`, `counter_index`) or into `pending_global` of the counter block. After it, seed 2 has the same path into `pending_global` at 7.89 ns against 7.94 ns before, and seeds 1 and 3 end in the epoch controller (`swap_delayed` from `elapsed`, `trk_balance` from `trk_inserted_q`) at 7.65 and 7.71 ns. The new chunk does not lengthen the record-stage path on any seed, and the gains on seeds 1 and 3 are taken as placement noise, not as a margin that can be relied on.
 
+After main was merged at de351fb, host_top was run again on seeds 1 to 3 at f978f6f, and on seeds 1 to 3 in a copy of de351fb for the figures before. The results are given in the next table.
+
+| Figure | de351fb | f978f6f | Growth |
+|---|---|---|---|
+| LUTs (LUT4 + 2 x CCU2C) | 5,825 (3,929 + 2 x 948) | 5,900 (4,004 + 2 x 948) | +1.3% |
+| FF | 4,165 | 4,166 | +1 |
+| DP16KD | 4 | 4 | 0 |
+| clk_core, seeds 1, 2, 3, target 120 MHz | 134.48, 138.35, 130.33 | 131.87, 127.00, 130.28 | all pass |
+| usb_clk, seeds 1, 2, 3, target 80 MHz | 99.66, 104.32, 101.66 | 103.86, 102.49, 94.72 | all pass |
+
+The worst core path of seeds 1 and 2 on f978f6f runs from `elapsed` of the epoch controller into `swap_delayed` (7.58 and 7.87 ns), as on seeds 1 and 3 of de351fb. Seed 3 runs from the counter block's shadow RAM output into bit 110 of the record stage (7.68 ns, 4.10 ns of it the block RAM clock-to-output), a bit that carries the epoch number in both EPOCH_END chunks, so the held EPOCH_BEGIN adds no select on it. The 75 LUT4 against the 21 of the first comparison were not traced.
+
 ## 3 Misses
 
 ### 3.1 tracker_array
