@@ -331,4 +331,4 @@ Main was then merged at de351fb, which brings the USB bridge fixes with `rec_los
     FAIL epoch 0 flow index 3 (no KEY) hop 0: sent around the usb reset but differs
     FAIL epoch 0 group 3: 5 entries, model 5
 
-It is listed in `tests/known_misses.txt` and in the README known issues, and the check is not changed here. tb_host_top of the merge ran its usb reset epoch on the tag of the held EPOCH_BEGIN epoch and failed ("epoch 6 cut by a usb reset, EPOCH_END not flagged incomplete"). That epoch now runs as epoch 7 on tag 1, after the stall epoch 6. `tb/unit/host/run.sh` then passed all five benches on a422621, and `tb/unit/host/mutants.sh` caught all thirteen faults. `make test-model` passed with 888 tests and `make lint` passed on the merge.
+It is listed in `tests/known_misses.txt` and in the README known issues, and the check is not changed here. tb_host_top of the merge ran its usb reset epoch on the tag of the held EPOCH_BEGIN epoch and failed ("epoch 6 cut by a usb reset, EPOCH_END not flagged incomplete"). That epoch now runs as epoch 7 on tag 1, after the stall epoch 6. `tb/unit/host/run.sh` then passed all five benches on a422621, and `tb/unit/host/mutants.sh` caught all thirteen faults. `make test-model` passed with 888 tests and `make lint` passed on the merge. The four-state run, `python3 tb/run.py --icarus --variant both --jobs 1`, passed in both variants on d79c508 with no unknown control output.
