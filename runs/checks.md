@@ -64,6 +64,10 @@ Every check that the project runs was given a bad input once and seen to fail. T
 | `flow/check_hold.py`, logic outputs without an SDF arc | the hold plant with a second flop (`inverted`) fed from `first` through the LUT `u_invert` on the delayed clock, its SDF copied with the arcs of `u_invert` deleted by `flow/hold_plant.sh` (in CI), which leaves a LUT output with input A connected and no arc | exit 1: "FAIL bounded   u_invert/F  inputs A  bound 0.153 ns  1 endpoints  worst hold slack  -7.884 ns  at inverted_TRELLIS_FF_Q/DI", 0 passed, 2 failed; the check of 3e0998e, run by the same script, counted the output as a constant and timed 4 of the 8 hold checks, so the script failed with "hold_plant: check_hold did not bound the output without an arc". The first plant line now reads -7.999 ns at `late_TRELLIS_FF_Q/M`, because the extra flop moved the placement |
 | `tools/pnr_table.py`, section of outputs without an arc | `check_hold.txt` of variant B seed 1 (routed at 3e0998e) as the check of 3e0998e wrote it, with no section; the new report with the WDO2 count cut from 37 to 36; the new report with a class line whose count is a word | exit 1: "check_hold.txt has no section of outputs without an SDF arc"; "lists {'constant': 80, ...} outputs without an arc, its total says {'constant': 81, ...}"; "check_hold.txt line not understood: arcless constant TRELLIS_RAMW WDO1 five" |
 | `flow/check_hold.py`, outputs without an arc outside the classes | the plant SDF by hand with the net of `u_invert` moved from pin F to an unknown pin Q; the plant SDF with the arcs of `u_invert` deleted and its input also wired to WCK, which makes it a distributed RAM output; the second report with its by-name line removed, read by `tools/pnr_table.py` | exit 1: "FAIL unknown   u_invert/Q  no rule for output Q of TRELLIS_COMB"; the RAM case is listed as "open unchecked u_invert/F  inputs A  1 endpoints" and not timed, as intended; "check_hold.txt names 0 unchecked outputs of 1" |
+| `tb/unit/shell/tb_mac_port.sv`, receive FIFO closed at the first data word | on the tree committed as 87d2baa, the abort removed from `rtl/shell/mac_rx.sv` by a temporary edit (the line that sets `overflow` on a refused word deleted, then restored); the bench with the force on the FIFO's read reset left out | exit 1, 6 errors: "ERROR port 1 unexpected empty frame, status 000000c8", "ERROR port 1: frame cut at its first data word not marked aborted", "ERROR port 1: aborted counter rose by 0, expected 1", "ERROR port 1 rx_frames counter 380, 379 frames seen", and in the overflow step "port 0 frame 608 has 556 data bytes, expected 1496"; without the force, 7 errors, the first "ERROR port 1: FIFO already open at the first data word" (`runs/tests.md`, section 4.2) |
+| `model/check.py`, aim of the mdio_reset resets | on the tree committed as f63c0e6, mdio_reset generated with `MDIO_LAG_NS` at 450 and at 650 in place of 250 (`--out build/lag_450`, `build/lag_650`), variant A; `tests/model/test_mdio_aims.py` against a check of the bit alone | exit 1, 549 passed, 14 failed in each: "core reset at 26958 ns met MDIO frame bit 16 high, 100 ns into the phase, aimed at bit 16 low" and "core reset at 27158 ns met MDIO frame bit 17 low, 100 ns into the phase, aimed at bit 16 low"; 1 test failed, 7 passed (`runs/tests.md`, section 1.2) |
+| `tb/unit/host/mutants.sh`, `tb/unit/forward/mutants.sh`, `tb/unit/flow/mutants.sh` | a PATH without verilator, iverilog and vvp; the host script on 33584ec, before tb_host_top bounded its wait for the deadline | exit 1 each: "ERROR verilator not found" (host, forward) and "MISSED, the build failed" for all 15 rows (flow); "ERROR deadline_ignored: tb_host_top did not reach its checks", where the bench had stopped at its 12 ms time-out |
+| `tb/unit/host/tb_host_top.sv`, readout deadline | `deadline_ignored` of `tb/unit/host/mutants.sh` on 87d2baa | "ERROR epoch 1 readout not cut at its deadline within an epoch period" at 2,732,602 ns, then "tb_host_top FAILED" |
 | `python3 -m model.check`, EPOCH_BEGIN ahead of EPOCH_END (host_stall_begin) | the readout engine of 2c1863c, which drops EPOCH_BEGIN when the deadline comes before its grant, `python3 tb/run.py --variant both --jobs 2 host_stall_begin` on 33622f7 | exit 1 in both variants, A 1403 passed, 59 failed, B 1511 passed, 59 failed: "FAIL epoch 1: EPOCH_END without its EPOCH_BEGIN (open epoch None)", "FAIL epoch 1: no EPOCH_BEGIN ahead of its EPOCH_END"; epoch 1 carried only EPOCH_END with flags 01 |
 | `python3 -m model.selftest`, trial "first EPOCH_BEGIN missing" | the ideal run of smoke_short with the 8 bytes of its first EPOCH_BEGIN removed | 325 passed, 112 failed: "FAIL epoch 0: EPOCH_END without its EPOCH_BEGIN (open epoch None)" |
 | `tests/model/test_stall_begin.py` | `model/fake_run.py` of aea8c99 with the held EPOCH_BEGIN never pushed, planted by hand in a copy | 4 failed, 0 passed, among them "FAILED test_begin_held_ahead_of_end" and "test_ideal_run_passes - assert 59 == 0" |
@@ -74,5 +78,6 @@ Every check that the project runs was given a bad input once and seen to fail. T
 | `tb/unit/host/tb_usb_bridge.sv`, rec_lost, reads in a core reset, commands cut by a core reset | the host RTL of 3e0998e with a rec_lost port tied to 0 | "ERROR no rec_lost pulse for the records cut by the USB reset", "ERROR byte read at usb edge 4 of a core reset", "ERROR response a2 for 0021 does not match", 19 ERROR lines |
 | `tb/unit/host/tb_host_top.sv`, epoch 6 through a usb reset | the host RTL of 3e0998e | "ERROR epoch 6 cut by a usb reset, EPOCH_END not flagged incomplete", "ERROR epoch 6 counted incomplete 0 times", "ERROR read 0186 gave 00000001, expected 00000002" |
 | `tb/unit/host/tb_host_top.sv`, a usb reset during a clear-only epoch | the fixed host RTL with the `send` term removed from the rec_lost condition of the readout engine | "ERROR read 0186 gave 00000002, expected 00000001" |
+| `host/check_replay.sh` (`make replay`) | the TRACKER-first stream with the model decoder of main; a copy of the program that takes the queue bank from the hop alone; the program replayed at 30 MB/s; a copy that takes sample floor(N / 2) for the median | "KeyRecord after a later record type", make stopped with Error 1; exit 1: "FAIL 0001_epoch1/latency.csv: differs from the model", 12 failures; exit 1: "backlog peak 9579921 bytes above the bound of 3000000 (0.1 s of stream)"; the median fault was not caught on 3 epochs of 20 flows (`runs/host.md`, section 3) |
 
 The `tools/stage.py` row was run by hand: `python3 tools/stage.py --name x --inputs nothing/*.sv -- true`.

@@ -50,6 +50,27 @@ The three faults that the host bench plants in the fixed master (`tb/unit/host/m
 
 On the tree merged with main at d6fd721, 38 of the 40 CI runs passed (280 s with three jobs), and reset_rx failed in both variants as `tests/known_misses.txt` lists it (known issue 13). With main at 041917d the twelve unit benches and the Icarus run of both variants passed, and with 5d332ec before that. The netlist run was not made.
 
+### 1.2 Aim of the mdio_reset Resets
+
+mdio_reset places each core reset from the host time of its MDIO write with a host-to-master lag of 250 ns, which was measured on a quiet link. A change of that lag moves the resets to other frame bits, and until f63c0e6 no check of the case noticed. The testbench now writes `mdio_resets.txt`, which holds, for every core reset, the frame bit and the mdc level at the master's ports at the first core edge that the master sees in reset, with the time since the last mdc edge. The bit is the number of mdc rises since the start that the master took, less one in a high phase. The case carries the bit and phase that each reset was aimed at (`mdio_reset_aims` of `case.json`, written by `model/gen.py`), and `model/check.py` fails each reset that misses them and a count that differs.
+
+On f63c0e6, `python3 tb/run.py --variant both --jobs 2 mdio_reset` passed in both variants (A 563 checks, B 571), with all 14 resets on their aimed bit and phase and each 100 ns into its phase. The same case generated with the lag at 450 ns and at 650 ns (`python3 -m model.gen mdio_reset --out build/lag_450` with `MDIO_LAG_NS` changed by hand, then `python3 tb/run.py --variant A --cases-dir build/lag_450 mdio_reset`) failed as listed in the next table.
+
+| Lag | Where the resets landed | Result |
+|---|---|---|
+| 250 ns (committed) | every reset on its aim, 100 ns into the phase | pass, 563 checks |
+| 450 ns | the 12 aimed at a low phase in the high phase of the same bit, the 2 aimed at a high phase in the low phase of the next bit | 549 passed, 14 failed |
+| 650 ns | every reset one bit later than aimed, in the aimed phase | 549 passed, 14 failed |
+
+The first failures were:
+
+    FAIL core reset at 26958 ns met MDIO frame bit 16 high, 100 ns into the phase, aimed at bit 16 low
+    FAIL core reset at 27158 ns met MDIO frame bit 17 low, 100 ns into the phase, aimed at bit 16 low
+
+Every other check of the case passed with the lag moved by 200 or 400 ns, so the aim check is the only one that sees such a change. The recording reads the master's ports by their hierarchical names, like `mdio_starts.txt`, so the case still cannot run on the netlist. The reset must land in the aimed phase, but no margin to the edges of the phase is required, so a lag that moves by less than 100 ns goes unnoticed.
+
+On a81cad2, with main of 65556eb merged, `python3 tb/run.py --variant both --jobs 3 --misses tests/known_misses.txt` passed all 46 runs of the 23 short cases in 268 s, mdio_reset with 563 (A) and 571 (B) checks, and `make test-unit` passed all twelve benches (66 s, with builds kept from the run before). On 33ebdda, with main of de351fb merged, reset_usb_txe B had failed with 552 checks passed and 9 failed ("epoch 0 flow index 3 (no KEY) hop 0: sent around the usb reset but differs" for hops 0 to 7), in the same way as on an unchanged export of de351fb, and de30a44 of main fixed the checker for it. On 33ebdda `make test-model` passed 892 tests, `make test-unit` passed, and the four-state run (`python3 tb/run.py --variant both --icarus`), which writes `mdio_resets.txt` too, passed in both variants (120 s and 95 s). The four-state run was not repeated on a81cad2, whose testbench and RTL are those of 33ebdda. The netlist run and `make lint` were not repeated, because this change has no RTL.
+
 ## 2 Full-Length Runs
 
 ### 2.1 Runs of 7b5f956, release 1.1
@@ -241,6 +262,36 @@ With the list of misses now empty, fault F002 of `tests/faults/faults.tsv`, whos
 
 The checker's new path is also covered by three cases of `tests/model/test_reset_windows.py`, two of which give it a missing start event and an open forwarding FIFO and must fail. `make test-model` passed with 834 tests on c21c81e.
 
+### 4.2 Receive FIFO Closed at the First Data Word
+
+After a receive release the FIFO of the port opens about 80 ns after the release, and the first data word of a frame taken in the first cycle is written 136 ns after it. A frame whose first word meets a FIFO that is still closed must be aborted, counted and followed by a whole frame, but the reset handshake never left the FIFO closed that long, so no test reached this path. The mac_port unit bench now takes that path on port 1. It forces the FIFO's read reset (`g_port[1].dut.u_fifo.rrst_n`) low from the receive reset until 300 ns after its request ends, which stands for a slower handshake and leaves the port state, the frame tracking and the clock monitor alone, as a force on `port_up` would not. The release is placed as in the first-cycle step of section 4.1, with a 200-byte frame and a 300-byte frame queued. The step requires the following:
+
+- the first data word meets the closed FIFO,
+- the first status word after the release comes with no data word, with the aborted flag and the full length of 200,
+- one frame more is aborted and the next eleven arrive whole,
+- the `aborted` counter of port 1 rises by exactly one.
+
+The counters come from `rx_status_count` and `counter_block` instances in the bench, read through the register read port. Before the core reset step, the `aborted` and `rx_frames` counters of both ports are also compared with the frames that the checker saw.
+
+`sh tb/unit/shell/run.sh` passed in full on 87d2baa (90 s). The mac_port log shows:
+
+    1047332000 port 1 first data word 136 ns after the release, FIFO ready 0
+    1047516000 port 1 FIFO open 320 ns after the release
+    port 1 late FIFO: 0 data words, status 000400c8, aborted counter 1 to 2
+    port 0 counters: rx_frames 234  aborted 3
+    port 1 counters: rx_frames 380  aborted 2
+
+With the abort removed from `rtl/shell/mac_rx.sv` by a temporary edit (the line that sets `overflow` on a refused word deleted, and restored before the commit), the bench failed with 6 errors. The first word was lost, the later words were dropped as orphans and the status word came without the aborted flag:
+
+    1048945000 ERROR port 1 unexpected empty frame, status 000000c8
+    1071747000 ERROR port 1: frame cut at its first data word not marked aborted
+    1071747000 ERROR port 1: 0 frames aborted after the late FIFO, expected 1
+    1071747000 ERROR port 1: aborted counter rose by 0, expected 1
+    1105538000 ERROR port 0 frame 608 has 556 data bytes, expected 1496
+    1139997000 ERROR port 1 rx_frames counter 380, 379 frames seen
+
+The fifth error comes from the overflow step, whose abort the edit also removed. Without the force the step lost its aim and failed with 7 errors, the first "ERROR port 1: FIFO already open at the first data word". The force stands for a handshake that the RTL does not produce, so the top-level cases still do not reach this path.
+
 ## 5 Readout with the Lists First
 
 The readout now sends the 16 TRACKER records right after EPOCH_BEGIN, ahead of KEY and BANKS (Specification, section 7.4). Before the change a host that fell behind lost every list of the epoch at the clear-only deadline, because the lists came after the bank sweep. host_stall_swap stalls the host across the first swap, so epoch 0 runs into the deadline. Its case file now lists epoch 0 under `lists_kept`, and `model/check.py` requires such an epoch to be cut, to carry all 16 TRACKER records equal to the model, and to carry no COUNTERS record. Any cut epoch that sent a KEY or BANKS record must also carry all 16 lists, in group order.
@@ -301,7 +352,25 @@ All 23 short cases were then run in both variants on cdea2be with `python3 tb/ru
 
 The new checks were each seen to fail on a bad input, which `runs/checks.md` lists. What was not run: a usb reset between two bytes of a command, which the bridge still cannot tell from a command start (README, known issue 14), two resets within one realignment, and a full-size readout through a usb reset. No full build was placed and routed with the change, so the crossing count of 102 and 138 in `flow/pnr.sh` has not yet been checked by a routed run.
 
-## 7 EPOCH_BEGIN Ahead of the Deadline
+## 7 Planted Faults of the Unit Benches
+
+Three unit benches plant their own faults in copies of their RTL: `tb/unit/host/mutants.sh` (12 faults), `tb/unit/forward/mutants.sh` (9 faults and 2 unreadable checker inputs) and `tb/unit/flow/mutants.sh` (15 faults). `make full` now runs them one after the other in its low-priority group, as the steps mutants_host, mutants_forward and mutants_flow. Each script exits 1 when a fault is not caught or a tool is missing. A fault counts as caught only on the bench's own failure verdict. The host script requires the line `<bench> FAILED`, so a failed build, a missing tool or a time-out no longer counts, the forwarding script requires a FAIL line of the check named for the fault, and the flow script requires exit code 1 of the bench. The forwarding script first runs the unmodified bench, which must pass and gives the output that its parser checks alter.
+
+With the stricter verdict, `deadline_ignored` was no longer counted as caught, because the readout that its deadline never cut stalled tb_host_top until the bench's 12 ms time-out. tb_host_top now waits at most one epoch period for the cut and then fails with "ERROR epoch 1 readout not cut at its deadline within an epoch period".
+
+The scripts were run beside the work of other jobs, with load averages of 7 to 12 on 15 cores. The results are given in the next table. The forwarding and flow-table RTL and benches are the same on f63c0e6 and 1354e43.
+
+| Script | Commit | Faults | Result | Time |
+|---|---|---|---|---|
+| `sh tb/unit/host/mutants.sh` | 1354e43, 33ebdda | 12 | 12 caught | 150 s, 169 s |
+| `bash tb/unit/forward/mutants.sh` | f63c0e6 | 9 and 2 checker inputs | 11 caught, after the unmodified bench passed | 102 s |
+| `sh tb/unit/flow/mutants.sh` | f63c0e6 | 15 | 15 caught | 320 s |
+
+Together they take 570 to 590 s here. A first run on 33584ec, before the bounded wait, took 194, 132 and 404 s, and the host script failed on `deadline_ignored` as described above. In `make full` they run at the lowest priority beside the eight builds and the long runs, so they will take longer. In the run of release 1.1 the low-priority group took 4,668 s and the long flow-table runs 7,514 s, so the three steps are expected to fit in that gap. `make full` was not run with them.
+
+With a PATH that holds no verilator, iverilog or vvp, the host and forwarding scripts stopped with "ERROR verilator not found" and the flow script reported "MISSED, the build failed" for all 15 faults, each with exit 1.
+
+## 8 EPOCH_BEGIN Ahead of the Deadline
 
 Specification section 7.5 requires EPOCH_BEGIN and EPOCH_END for every readout while readout is enabled. The readout engine of 2c1863c dropped its request for EPOCH_BEGIN when the clear-only deadline came before the USB bridge had granted it, went clear-only and still sent EPOCH_END, so the host received an epoch without its EPOCH_BEGIN. The bridge grants a record only while the response FIFO has room for the longest record (579 bytes), so a host that stalls with the FIFO nearly full meets this case. The engine now holds such an EPOCH_BEGIN and sends it directly ahead of EPOCH_END, 14 bytes in one grant. The clear still starts at the deadline, and the half is clean once the table is emptied, before EPOCH_END.
 
@@ -331,4 +400,4 @@ Main was then merged at de351fb, which brings the USB bridge fixes with `rec_los
     FAIL epoch 0 flow index 3 (no KEY) hop 0: sent around the usb reset but differs
     FAIL epoch 0 group 3: 5 entries, model 5
 
-It is listed in `tests/known_misses.txt` and in the README known issues, and the check is not changed here. tb_host_top of the merge ran its usb reset epoch on the tag of the held EPOCH_BEGIN epoch and failed ("epoch 6 cut by a usb reset, EPOCH_END not flagged incomplete"). That epoch now runs as epoch 7 on tag 1, after the stall epoch 6. `tb/unit/host/run.sh` then passed all five benches on a422621, and `tb/unit/host/mutants.sh` caught all thirteen faults. `make test-model` passed with 888 tests and `make lint` passed on the merge. The four-state run, `python3 tb/run.py --icarus --variant both --jobs 1`, passed in both variants on d79c508 with no unknown control output.
+It was listed as a known miss on this branch until main brought the fix of the check (de30a44), which compares such a flow by index, and main was merged again at 65556eb. tb_host_top of the merge ran its usb reset epoch on the tag of the held EPOCH_BEGIN epoch and failed ("epoch 6 cut by a usb reset, EPOCH_END not flagged incomplete"). That epoch now runs as epoch 7 on tag 1, after the stall epoch 6. `tb/unit/host/run.sh` then passed all five benches on a422621, and `tb/unit/host/mutants.sh` caught all thirteen faults. `make test-model` passed with 888 tests and `make lint` passed on the merge. The four-state run, `python3 tb/run.py --icarus --variant both --jobs 1`, passed in both variants on d79c508 with no unknown control output.
