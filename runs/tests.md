@@ -401,3 +401,5 @@ Main was then merged at de351fb, which brings the USB bridge fixes with `rec_los
     FAIL epoch 0 group 3: 5 entries, model 5
 
 It was listed as a known miss on this branch until main brought the fix of the check (de30a44), which compares such a flow by index, and main was merged again at 65556eb. tb_host_top of the merge ran its usb reset epoch on the tag of the held EPOCH_BEGIN epoch and failed ("epoch 6 cut by a usb reset, EPOCH_END not flagged incomplete"). That epoch now runs as epoch 7 on tag 1, after the stall epoch 6. `tb/unit/host/run.sh` then passed all five benches on a422621, and `tb/unit/host/mutants.sh` caught all thirteen faults. `make test-model` passed with 888 tests and `make lint` passed on the merge. The four-state run, `python3 tb/run.py --icarus --variant both --jobs 1`, passed in both variants on d79c508 with no unknown control output.
+
+On the second merge (bda1350) the short set of 24 cases gave 48 passed and 0 failed with no listed miss, `tb/unit/host/run.sh` passed all five benches, `sh tb/unit/host/mutants.sh` caught all thirteen faults, `make test-model` passed with 896 tests and `make lint` passed. The four-state run and host_top out of context were not repeated on it, and its host RTL equals that of f978f6f.
