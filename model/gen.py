@@ -880,6 +880,32 @@ def case_host_stall_swap():
     return builder.finish(readouts=3)
 
 
+def case_host_stall_begin():
+    """The host stalls across the second swap with the response FIFO full.
+
+    Epoch 0 is read out whole. From 150 us before the second swap the host
+    stops reading and sends 450 reads of ID. Their answers (3.15 kB) fill
+    the host buffer and leave less than the room of the longest record in
+    the response FIFO, which takes about 60 us at the pace of the command
+    path. The stall lasts 300 us past the swap, so the clear-only deadline
+    of the readout of epoch 1 is reached before its EPOCH_BEGIN can be
+    granted.
+    Checks: EPOCH_BEGIN ahead of EPOCH_END for every epoch, epoch 1 flagged
+    incomplete with no TRACKER, KEY, BANKS or COUNTERS record; epochs 0 and
+    2 exact, which shows the half of tag 1 was cleared; epoch_incomplete
+    equal to the number of flagged epochs and readout_words short by the
+    words not read.
+    """
+    builder = Builder("host_stall_begin", 26, incomplete_allowed=[1])
+    flows = builder.flows(4)
+    standard_traffic(builder, [0, 1, 2], flows, per_port=4)
+    stall = builder.swaps[1] - 150000
+    builder.stall(stall, 450000)
+    for index in range(450):
+        builder.read(stall + 1000 + 10 * index, REG_ID)
+    return builder.finish(readouts=3)
+
+
 def case_flows_overflow():
     """Placement failures of both kinds, and FLOW_LIMIT changed mid-epoch.
 
@@ -1522,6 +1548,7 @@ CI_CASES = {
     "drift_ppm": case_drift_ppm,
     "lane_backpressure_swap": case_lane_backpressure_swap,
     "host_stall_swap": case_host_stall_swap,
+    "host_stall_begin": case_host_stall_begin,
     "flows_overflow": case_flows_overflow,
     "mdio_access": case_mdio_access,
     "mdio_reset": case_mdio_reset,

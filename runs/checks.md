@@ -68,6 +68,9 @@ Every check that the project runs was given a bad input once and seen to fail. T
 | `model/check.py`, aim of the mdio_reset resets | on the tree committed as f63c0e6, mdio_reset generated with `MDIO_LAG_NS` at 450 and at 650 in place of 250 (`--out build/lag_450`, `build/lag_650`), variant A; `tests/model/test_mdio_aims.py` against a check of the bit alone | exit 1, 549 passed, 14 failed in each: "core reset at 26958 ns met MDIO frame bit 16 high, 100 ns into the phase, aimed at bit 16 low" and "core reset at 27158 ns met MDIO frame bit 17 low, 100 ns into the phase, aimed at bit 16 low"; 1 test failed, 7 passed (`runs/tests.md`, section 1.2) |
 | `tb/unit/host/mutants.sh`, `tb/unit/forward/mutants.sh`, `tb/unit/flow/mutants.sh` | a PATH without verilator, iverilog and vvp; the host script on 33584ec, before tb_host_top bounded its wait for the deadline | exit 1 each: "ERROR verilator not found" (host, forward) and "MISSED, the build failed" for all 15 rows (flow); "ERROR deadline_ignored: tb_host_top did not reach its checks", where the bench had stopped at its 12 ms time-out |
 | `tb/unit/host/tb_host_top.sv`, readout deadline | `deadline_ignored` of `tb/unit/host/mutants.sh` on 87d2baa | "ERROR epoch 1 readout not cut at its deadline within an epoch period" at 2,732,602 ns, then "tb_host_top FAILED" |
+| `python3 -m model.check`, EPOCH_BEGIN ahead of EPOCH_END (host_stall_begin) | the readout engine of 2c1863c, which drops EPOCH_BEGIN when the deadline comes before its grant, `python3 tb/run.py --variant both --jobs 2 host_stall_begin` on 33622f7 | exit 1 in both variants, A 1403 passed, 59 failed, B 1511 passed, 59 failed: "FAIL epoch 1: EPOCH_END without its EPOCH_BEGIN (open epoch None)", "FAIL epoch 1: no EPOCH_BEGIN ahead of its EPOCH_END"; epoch 1 carried only EPOCH_END with flags 01 |
+| `python3 -m model.selftest`, trial "first EPOCH_BEGIN missing" | the ideal run of smoke_short with the 8 bytes of its first EPOCH_BEGIN removed | 325 passed, 112 failed: "FAIL epoch 0: EPOCH_END without its EPOCH_BEGIN (open epoch None)" |
+| `tests/model/test_stall_begin.py` | `model/fake_run.py` of aea8c99 with the held EPOCH_BEGIN never pushed, planted by hand in a copy | 4 failed, 0 passed, among them "FAILED test_begin_held_ahead_of_end" and "test_ideal_run_passes - assert 59 == 0" |
 
 | `tb/models/usb_host.sv` on reset_core_burst: reads late in a core reset, answers matched to commands, realignment reads answered | the RTL of 3e0998e (release 1.1) through `--filelist`; a copy of the fixed RTL whose WRITE_ACK carries its address with bit 0 flipped | "ERROR usb byte read 4 usb cycles into a core reset" and "ERROR 10 realignment reads sent, 9 answered", 431 passed, 12 failed (A); "ERROR answer a2 for 0x0004 to the write 0x0005", 31 ERROR lines (`runs/tests.md`, section 6) |
 | `python3 -m model.check`, epoch cut by a usb reset | reset_usb_banks and reset_usb_txe on the RTL of 3e0998e, both variants | "epoch 0: cut by the usb reset at 462222 ns, EPOCH_END flags 0", "epoch_incomplete read 0, 1 epochs flagged before it", 460 passed, 4 failed (reset_usb_banks A) |

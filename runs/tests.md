@@ -404,3 +404,37 @@ The scripts were run beside the work of other jobs, with load averages of 7 to 1
 Together they take 570 to 590 s here. A first run on 33584ec, before the bounded wait, took 194, 132 and 404 s, and the host script failed on `deadline_ignored` as described above. In `make full` they run at the lowest priority beside the eight builds and the long runs, so they will take longer. In the run of release 1.1 the low-priority group took 4,668 s and the long flow-table runs 7,514 s, so the three steps are expected to fit in that gap. `make full` was not run with them.
 
 With a PATH that holds no verilator, iverilog or vvp, the host and forwarding scripts stopped with "ERROR verilator not found" and the flow script reported "MISSED, the build failed" for all 15 faults, each with exit 1.
+
+## 8 EPOCH_BEGIN Ahead of the Deadline
+
+Specification section 7.5 requires EPOCH_BEGIN and EPOCH_END for every readout while readout is enabled. The readout engine of 2c1863c dropped its request for EPOCH_BEGIN when the clear-only deadline came before the USB bridge had granted it, went clear-only and still sent EPOCH_END, so the host received an epoch without its EPOCH_BEGIN. The bridge grants a record only while the response FIFO has room for the longest record (579 bytes), so a host that stalls with the FIFO nearly full meets this case. The engine now holds such an EPOCH_BEGIN and sends it directly ahead of EPOCH_END, 14 bytes in one grant. The clear still starts at the deadline, and the half is clean once the table is emptied, before EPOCH_END.
+
+host_stall_begin reads epoch 0 whole. From 150 us before the second swap the host stops reading and sends 450 reads of ID, whose answers fill its 1 KB buffer and leave the response FIFO with less than 579 bytes of room. The stall ends 300 us after the swap, past the deadline of the readout of epoch 1 (218 us after the swap with four flows). `model/check.py` now requires an EPOCH_BEGIN ahead of the EPOCH_END of every epoch of the model, with no other epoch record between. The ideal run of `model/fake_run.py` holds EPOCH_BEGIN in the same way as the engine.
+
+The case was run with `python3 tb/run.py --variant both --jobs 2 host_stall_begin` before and after the change, and the results are given in the next table.
+
+| Run | Result | Epoch 1 records |
+|---|---|---|
+| 33622f7 (engine of 2c1863c), A | fail, 1403 passed, 59 failed | EPOCH_END flagged, no EPOCH_BEGIN |
+| 33622f7 (engine of 2c1863c), B | fail, 1511 passed, 59 failed | EPOCH_END flagged, no EPOCH_BEGIN |
+| 9b67483, A | pass, 1416 passed | EPOCH_BEGIN and EPOCH_END flagged, received 133 ns apart |
+| 23b2bc8, A and B (short set) | pass, 1416 and 1524 passed | EPOCH_BEGIN and EPOCH_END flagged |
+
+The failing runs printed:
+
+    FAIL epoch 1: EPOCH_END without its EPOCH_BEGIN (open epoch None)
+    FAIL epoch 1: no EPOCH_BEGIN ahead of its EPOCH_END
+    FAIL epoch 1: EpochEnd outside an epoch readout
+
+The histograms, keys and lists of epochs 0 and 2 are exact in every run, which shows that the half of tag 1 was cleared before the third swap. In the failing runs the COUNTERS record of epoch 2 and the final reads of `epoch_incomplete` and `readout_words` failed as well, because the checker could not count epoch 1 as cut. A first version of the case started the stall 40 us before the swap with 400 reads. It passed on the engine of 2c1863c, because the command path had answered only 248 reads by the swap, so EPOCH_BEGIN was granted and the cut fell in the BANKS records.
+
+The short set, `python3 tb/run.py --variant both --jobs 2 --misses tests/known_misses.txt`, gave 42 passed and 0 failed on 23b2bc8 with host_stall_begin in `CI_CASES`, and `make lint` passed. `tb/unit/host/run.sh` passed all five benches on 8f80731. tb_host_top gained epoch 6, in which the host stops before the swap with 240 reads queued, and requires EPOCH_BEGIN (epoch 6, tag 0, 16 flows) and a flagged EPOCH_END as the only records of the epoch. With the engine of 2c1863c it failed with "ERROR epoch 6 sent 1 records, first bf 00 00 00 06 01". `tb/unit/host/mutants.sh` gained begin_lost_at_deadline, which marks EPOCH_BEGIN as sent at the readout start, and all thirteen faults of the script were caught on 8f80731. `make test-model` passed with 888 tests, and `python3 -m model.selftest` gave no wrong verdict on smoke_short, host_stall_swap and host_stall_begin. The full-length cases, the replay and the coverage, netlist and four-state top-level runs were not repeated.
+
+Main was then merged at de351fb, which brings the USB bridge fixes with `rec_lost` into the engine. On the merge (f978f6f) the short set of 24 cases gave 47 passed and 1 failed. host_stall_begin passed in both variants (1416 and 1524 checks). reset_usb_txe failed in variant B with 558 passed and 9 failed, and it fails in the same way on de351fb itself (552 passed, 9 failed, run in a copy of main). With the lists first, its usb reset falls in the KEY records of epoch 0 and drops KEY 3 and the first two BANKS records, and the check of an epoch cut by a usb reset names the later records of flow 3 by index, so they never match the model's key:
+
+    FAIL epoch 0 flow index 3 (no KEY) hop 0: sent around the usb reset but differs
+    FAIL epoch 0 group 3: 5 entries, model 5
+
+It was listed as a known miss on this branch until main brought the fix of the check (de30a44), which compares such a flow by index, and main was merged again at 65556eb. tb_host_top of the merge ran its usb reset epoch on the tag of the held EPOCH_BEGIN epoch and failed ("epoch 6 cut by a usb reset, EPOCH_END not flagged incomplete"). That epoch now runs as epoch 7 on tag 1, after the stall epoch 6. `tb/unit/host/run.sh` then passed all five benches on a422621, and `tb/unit/host/mutants.sh` caught all thirteen faults. `make test-model` passed with 888 tests and `make lint` passed on the merge. The four-state run, `python3 tb/run.py --icarus --variant both --jobs 1`, passed in both variants on d79c508 with no unknown control output.
+
+On the second merge (bda1350) the short set of 24 cases gave 48 passed and 0 failed with no listed miss, `tb/unit/host/run.sh` passed all five benches, `sh tb/unit/host/mutants.sh` caught all thirteen faults, `make test-model` passed with 896 tests and `make lint` passed. The four-state run and host_top out of context were not repeated on it, and its host RTL equals that of f978f6f.

@@ -154,6 +154,32 @@ The bridge now synchronizes the core reset on the usb side, carries a ninth bit 
 
 The growth is 88 LUT4 and 9 flops, far below a tenth. An earlier run at f339a96, before the readout engine counted losses only for readouts that send records, gave 3,942 LUT4 and 128.50, 130.92 and 126.15 MHz on clk_core. The synthesized netlist holds 11 synchronizer flops (`u_sync_*.meta`) against 10, the new one being `u_usb_bridge.u_sync_core_reset.meta`. The ninth FIFO bit stays inside the same DP16KD. No full build was run with the change.
 
+### 2.6 EPOCH_BEGIN held for EPOCH_END
+
+The readout engine of 23b2bc8 holds an EPOCH_BEGIN that the deadline cut before its grant and sends it with EPOCH_END, which adds the flag `begin_sent` and a second chunk in the EPOCH_END state of the record stage. host_top was run with `flow/ooc.sh host_top <seed>` on seeds 1 to 3, in the worktree at 23b2bc8 (seeds 1 and 2) and at 5b7795b (seed 3, whose RTL is that of 23b2bc8), and on seeds 1 to 3 in a copy of 2c1863c for the figures before. The figures of 2c1863c equal those of a5f1a89 in section 2.4, whose netlist differs in no cell. The tools were yosys 0.69 and nextpnr-ecp5 0.11.1. The results are given in the next table, with LUTs counting a CCU2C as two.
+
+| Figure | 2c1863c | 23b2bc8 | Growth |
+|---|---|---|---|
+| LUTs (LUT4 + 2 x CCU2C) | 5,780 (3,884 + 2 x 948) | 5,798 to 5,801 (3,902 to 3,905 + 2 x 948) | +0.4% |
+| FF | 4,156 | 4,157 | +1 |
+| DP16KD | 4 | 4 | 0 |
+| clk_core, seeds 1, 2, 3, target 120 MHz | 121.36, 125.93, 120.79 | 130.77, 125.80, 129.77 | all pass |
+| usb_clk, seeds 1, 2, 3, target 80 MHz | 87.42, 82.26, 83.87 | 90.27, 88.79, 90.38 | all pass |
+
+Synthesis of 23b2bc8 gave 3,905 LUT4 on seeds 1 and 3 and 3,902 on seed 2 from the same sources. Before the change the worst core path of every seed ran from the engine's `stage_bytes` into the record stage (`stage`, `counter_index`) or into `pending_global` of the counter block. After it, seed 2 has the same path into `pending_global` at 7.89 ns against 7.94 ns before, and seeds 1 and 3 end in the epoch controller (`swap_delayed` from `elapsed`, `trk_balance` from `trk_inserted_q`) at 7.65 and 7.71 ns. The new chunk does not lengthen the record-stage path on any seed, and the gains on seeds 1 and 3 are taken as placement noise, not as a margin that can be relied on.
+
+After main was merged at de351fb, host_top was run again on seeds 1 to 3 at f978f6f, and on seeds 1 to 3 in a copy of de351fb for the figures before. The results are given in the next table.
+
+| Figure | de351fb | f978f6f | Growth |
+|---|---|---|---|
+| LUTs (LUT4 + 2 x CCU2C) | 5,825 (3,929 + 2 x 948) | 5,900 (4,004 + 2 x 948) | +1.3% |
+| FF | 4,165 | 4,166 | +1 |
+| DP16KD | 4 | 4 | 0 |
+| clk_core, seeds 1, 2, 3, target 120 MHz | 134.48, 138.35, 130.33 | 131.87, 127.00, 130.28 | all pass |
+| usb_clk, seeds 1, 2, 3, target 80 MHz | 99.66, 104.32, 101.66 | 103.86, 102.49, 94.72 | all pass |
+
+The worst core path of seeds 1 and 2 on f978f6f runs from `elapsed` of the epoch controller into `swap_delayed` (7.58 and 7.87 ns), as on seeds 1 and 3 of de351fb. Seed 3 runs from the counter block's shadow RAM output into bit 110 of the record stage (7.68 ns, 4.10 ns of it the block RAM clock-to-output), a bit that carries the epoch number in both EPOCH_END chunks, so the held EPOCH_BEGIN adds no select on it. The 75 LUT4 against the 21 of the first comparison were not traced.
+
 ## 3 Misses
 
 ### 3.1 tracker_array
