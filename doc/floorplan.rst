@@ -376,7 +376,85 @@ B seed 1, SRAM open      under 5 min   396,927     327,978     47.87     112,021
                                                                          left at 120 s
 =======================  ============  ==========  ==========  ========  ========================
 
-Routing had not ended when this section was written, so no routed figure,
-check or fill after routing exists for this attempt yet, and the other
-six builds were not started. The cut of the SRAM regions to the I/O band
-and the controllers was not run.
+Both builds routed within the default time limit and missed clk_core, at
+73.59 MHz (variant A, 1,304 s) and 69.31 MHz (variant B, 2,951 s), so the
+other six builds were not started. The cause is in the worst path of
+variant A. It starts at a flip-flop of the counter block in host (39,45),
+passes a LUT named after a net of port 0 in mac_left (14,50) and a carry
+chain named after port 7 in mac_right (117,49), and ends at the counter
+block's port_next register in host (40,42), with 11.73 ns of its 13.59 ns
+in routing. yosys names these LUTs of the counter block after the MAC
+nets they read, so the owner by name holds them in the MAC regions.
+
+4.6 Owners by Register and SRAM Regions Cut
+-------------------------------------------
+
+A flip-flop or block RAM is named after its own output, which is reliable,
+while a LUT is named after one of its nets. With ``FLOORPLAN_OWNER=registers``
+flow/floorplan_shell.py gives each LUT the owner that most of the registers
+reached from its output within six LUT levels have, and keeps the owner of
+its name only where it reaches none. On the netlist of variant A this moves
+1,335 LUTs from the MAC regions to host, and the clusters with cells of two
+owners fall from 375 to 33. ``SHELL_REGIONS=cut`` selects sram_a and
+sram_b cut to the rows beside their pins, which hold both controllers and
+their I/O pipelines, as given in the next table. The other regions do not
+change.
+
+===========  ==================  ==================  =====================
+Region       Release 1.1         Cut                 Shell cells (A)
+===========  ==================  ==================  =====================
+sram_a       x 1-110, y 2-12     x 40-110, y 2-5     77 LUTs, 431 flops
+sram_b       x 112-125, y 13-45  x 112-125, y 13-24  79 LUTs, 432 flops
+===========  ==================  ==================  =====================
+
+The attempts of this section are listed in the next table. Each ran on
+the netlists of 3e0998e with nextpnr-ecp5 0.11.1, the static placer and the
+default time limit of 3,600 s.
+
+==============================  =======  ======================================
+Attempt                         Builds   Result
+==============================  =======  ======================================
+SRAM regions open, owners by    A1, B1   A meets every clock at 90.74 MHz, but
+register (nets of up to 64                application flip-flops fill sram_b to
+users)                                    70.005%; B misses at 86.08 MHz on a
+                                          LUT whose net of more than 64 users
+                                          the search skipped
+SRAM regions cut and closed,    all 8    7 of 8 meet every clock, every fill
+owners by register (every net)            and every hold; A3 misses clk_core at
+                                          89.23 MHz and B1 the RXF# setup by
+                                          0.107 ns
+==============================  =======  ======================================
+
+The eight builds with the cut regions are given in the next table. The
+crossing counts were checked with the minimums of 3e0998e, whose netlist
+has one synchronizer less than the later bridge.
+
+=====  =======  ========  ============  ==========  ==========
+Build  Seconds  clk_core  Largest fill  Worst hold  RXF# setup
+                (MHz)     (host LUTs)   (ns)        (ns)
+=====  =======  ========  ============  ==========  ==========
+A1     2,567    94.04     68.1%         0.263       0.696
+A2     2,938    93.40     68.1%         0.359       0.601
+A3     1,972    89.23     68.1%         0.359       0.593
+A4     2,628    102.64    68.1%         0.358       1.474
+B1     1,445    103.84    61.8%         0.359       -0.107
+B2     1,203    107.65    61.8%         0.359       0.142
+B3     879      104.52    61.8%         0.359       1.046
+B4     905      100.89    61.8%         0.359       0.496
+=====  =======  ========  ============  ==========  ==========
+
+The RXF# miss of B1 is taken up by the DELAYG of the flags, cut from 24 to
+8 taps after these runs (I/O Timing Budget, section 6), which gives 0.293 ns
+on the same routed build. A3 has no such remedy. Its worst path lies in
+the flow table, from a state flip-flop at (50,26) along the column x = 41
+beside the host region to a register at (35,69), with 9.55 ns of its
+11.21 ns in routing. The application can no longer use the host region, so
+the flow table's paths bend around it. Variant A also routes in 33 to 49
+minutes against 23 minutes for the committed floorplan, within 11 minutes
+of the time limit.
+
+The attempt therefore fails on one of its eight builds, and flow/floorplan.py
+with the regions of release 1.1 stays the shell constraint of both variants.
+The limit of 70% is missed by the attempts by name, by flip-flop, by
+cluster, with the SRAM regions open and with them cut, and stays among the
+known issues with the figures of the committed floorplan.

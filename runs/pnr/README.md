@@ -189,6 +189,47 @@ The state of the two builds when this record was written is given in the next ta
 
 Both builds had just begun routing, so whether they route and meets every clock is not known, no per-seed figure of clk_core, hold or fill exists, and A seeds 2 to 4 and B seeds 2 to 4 were not started. The constraint of both variants stays `flow/floorplan.py`. The second choice, sram_a and sram_b cut to the I/O band and the controllers, was not run. The fill check of `flow/pnr.sh` reads every shell region whole, so application cells that enter sram_a and sram_b count against its limit of 70%.
 
+### 3.2 Routed Results with the SRAM Regions Open, and with Them Cut
+
+The two builds of section 3.1 were run again on the netlists of 3e0998e (synthesized on that commit, `make synth-a synth-b`) and left to finish with the default time limit. Both routed and missed clk_core: variant A at 73.59 MHz in 1,304 s and variant B at 69.31 MHz in 2,951 s. The worst path of A crosses the device twice:
+
+    Info:   clk-to-q  0.40  0.40 Source u_host.u_counter_block.ahead_TRELLIS_FF_Q_4.Q
+    Info:    routing  1.95  2.35 Net u_host.u_counter_block.ahead[2] (39,45) -> (14,50)
+    Info:    routing  4.42  6.95 Net g_port[0].u_mac.u_monitor.clock_lost_..._LUT4_Z_2_D[1] (14,50) -> (117,49)
+    Info:    routing  4.06  13.29 Net g_port[7].u_mac.u_monitor.clock_lost_..._CCU2C_CIN_S0[2] (116,51) -> (40,42)
+    Info: 1.85 ns logic, 11.73 ns routing
+
+These LUTs compute the counter block's port counters and carry MAC names, so the owner by name put them in mac_left and mac_right. `FLOORPLAN_OWNER=registers` (2fdec22) gives a LUT the owner of the registers it reaches. With it and the SRAM regions still open, A seed 1 met every clock (90.74 MHz, 1,433 s) but its application flip-flops filled sram_b to 2,257 of 3,224 sites (70.0%, over the limit), and B seed 1 missed at 86.08 MHz, because a LUT of the counter select drives a net of more than 64 users, which the first version of the search left out. The search now follows every net, and `SHELL_REGIONS=cut` cuts sram_a and sram_b to the rows beside their pins, closed to the application. The eight builds ran side by side with
+
+    SHELL_REGIONS=cut FLOORPLAN=flow/floorplan_shell.py FLOORPLAN_OWNER=registers RUN_SUFFIX=_cut flow/pnr.sh <a|b> <seed>
+
+with the scripts of 4dcb6ac and the netlists of 3e0998e. The floorplan reported, for variant A:
+
+    floorplan: owner of   679 LUTs from mac_left to host by the registers they reach
+    floorplan: owner of   656 LUTs from mac_right to host by the registers they reach
+    floorplan: 51378 clusters, 33 with cells of more than one owner, constrained by whole, owners by registers, open to the application: none
+    floorplan: region host        luts   6582 of   9672  68.1%  flip-flops   4086  42.2%  ...  ok
+
+The results are given in the next table. `flow/pnr.sh` at the time of the runs asked for the crossing minimums of the later bridge (102 and 138 single-bit crossings), one more than the netlists of 3e0998e hold, so the crossings were checked again with 101 and 137 (`flow/check_crossings.py ... --min-singles 101`), and all eight pass.
+
+| Build | seconds | clk_core, MHz | largest fill | worst hold, ns | RXF# setup, ns | failing check |
+|---|---|---|---|---|---|---|
+| A seed 1 | 2,567 | 94.04 | 68.1% host LUTs | 0.263 | 0.696 | none |
+| A seed 2 | 2,938 | 93.40 | 68.1% | 0.359 | 0.601 | none |
+| A seed 3 | 1,972 | 89.23 | 68.1% | 0.359 | 0.593 | clk_core |
+| A seed 4 | 2,628 | 102.64 | 68.1% | 0.358 | 1.474 | none |
+| B seed 1 | 1,445 | 103.84 | 61.8% host LUTs | 0.359 | -0.107 | I/O window, RXF# |
+| B seed 2 | 1,203 | 107.65 | 61.8% | 0.359 | 0.142 | none |
+| B seed 3 | 879 | 104.52 | 61.8% | 0.359 | 1.046 | none |
+| B seed 4 | 905 | 100.89 | 61.8% | 0.359 | 0.496 | none |
+
+The RXF# miss of B seed 1 led to the DELAYG of RXF# and TXE# being cut from 24 to 8 taps (4f41110). On the same routed build, with the netlist's DEL_VALUE of the two flags set to 8 in a copy, `flow/check_io_window.py` gives 0.293 ns of setup and 2.389 ns of hold, 49 passed. A seed 3 misses on a flow-table path from (50,26) to (35,69) that runs along x = 41 beside the host region, 9.55 of its 11.21 ns in routing:
+
+    Info:    routing  2.61  9.90 Net u_flow_table.accept (41,26) -> (38,68)
+    Info: 1.65 ns logic, 9.55 ns routing
+
+Seven of eight builds pass, so the cut regions do not become the shell constraint, and `flow/regions.py` keeps the regions of release 1.1 by default. The attempt is kept as `SHELL_REGIONS=cut` with `FLOORPLAN_OWNER=registers`. The limit of 70% stays a known issue with the committed floorplan's figures (`doc/floorplan.rst`, section 4.6). The builds were not repeated on the RTL of release 1.2.
+
 ## 4 Not Checked
 
 nextpnr-ecp5 0.11.1 did not report a planted hold violation, so hold is checked by `flow/check_hold.py` alone. The interface checks rest on assumed external figures and on nextpnr's timing model, which gives the global clock network no delay and a DELAYG packed into an I/O cell a fixed 0.10 ns whatever its taps; the tap step is an assumed 25 ps.
