@@ -28,7 +28,11 @@ frames before its RTL, with cases of 0 to 3 tags at every stack alignment run
 through a trial build of the planned parser and forwarding strip. Rows C27
 to C29 are faults of the MDIO master of the first release, and row C30 a
 fault of the testbench checker found with the VLAN cases. Row C31 is a
-fault of the receive MAC found with the first-cycle reset cases. Rows H3 and
+fault of the receive MAC found with the first-cycle reset cases. Rows C32
+to C39 are faults and test gaps of release 1.1 and the readout order
+decided for release 1.2, each with the case that failed before its fix.
+Rows H1 to H5 review the host program and the bridge fixes before they
+were built. Rows H3 and
 H5 come from the review of the host program and of the faults planned for
 the bridge after the first release, and rows C32 and C33 were found while
 those were fixed. Rows C35 to C37 are checks that could lose their aim or
@@ -429,6 +433,27 @@ The findings are listed in the next table.
        In variant B the frame meets closed forwarding FIFOs and is
        analyzed but not forwarded (Specification, section 11.2).
      - reset_rx, mac_port unit bench
+   * - C32
+     - A read burst into a core reset. The command FIFO was reset with the
+       core, and the usb side went on reading up to the fifth usb_clk edge
+       after the assertion, so the bytes read then and those waiting in the
+       FIFO were lost.
+     - high
+     - The usb side stops reading on the core reset taken through two usb
+       flops, by the third edge, and the command FIFO is reset by the usb
+       reset only, so every byte read is kept (Clock and Reset Plan,
+       section 2.2).
+     - reset_core_burst, reset_core, tb_usb_bridge
+   * - C33
+     - A usb reset while a response waits behind a record, with TXE# low at
+       the first usb_clk edge after the release. The response is lost with
+       the response FIFO, and without a resend its command was never
+       answered.
+     - medium
+     - The host sends every unanswered command again after realigning. The
+       case checks TXE# low in the first cycle after the release, no
+       transfer during the reset and one answer for every command.
+     - reset_usb_txe, both variants
    * - C34
      - A host that reads 5.0 MB/s against the 5.514 MB/s that a full
        readout of 4,096 flows needs within EPOCH_PERIOD less CLEAR_MARGIN.
@@ -496,50 +521,6 @@ The findings are listed in the next table.
        tools/pnr_table.py requires. The seed 1 builds of both variants hold
        constants only (Clock and Reset Plan, section 5.2).
      - hold_plant in CI, check_hold on every seed
-   * - H3
-     - A usb reset inside a BANKS record. The bridge drops whole records
-       while the usb domain is down, and the readout engine flagged an epoch
-       only at its deadline, so EPOCH_END went out with flags 0 and
-       epoch_incomplete stayed 0.
-     - high
-     - The bridge pulses rec_lost at a usb reset and for every record byte
-       dropped, or sent before the answer of the realignment read. The
-       readout engine then flags the epoch and counts it once, and the TRACKER
-       and COUNTERS records are still sent (Interface document, section 7).
-     - reset_usb_banks, reset_usb_txe, tb_host_top, both variants
-   * - H5
-     - A write of GROUP_PREFIX 1 = 10.82.0.0 (57 00 12 0A 52 00 00) cut by a
-       core reset after four bytes. The parser restarted idle, ran 52 00 00
-       as a read of ID, the host realigned on that answer and matched every
-       later answer one command late. A 0x57 in a tail took the realignment
-       read as its data.
-     - high
-     - The usb side marks the first byte of each command in a ninth bit of
-       the command FIFO, and the parser drops unmarked bytes. The host
-       resends every command left unanswered by a reset and matches every
-       answer's kind and address (Interface document, section 3).
-     - reset_core_burst, tb_usb_bridge, both variants
-   * - C32
-     - A read burst into a core reset. The command FIFO was reset with the
-       core, and the usb side went on reading up to the fifth usb_clk edge
-       after the assertion, so the bytes read then and those waiting in the
-       FIFO were lost.
-     - high
-     - The usb side stops reading on the core reset taken through two usb
-       flops, by the third edge, and the command FIFO is reset by the usb
-       reset only, so every byte read is kept (Clock and Reset Plan,
-       section 2.2).
-     - reset_core_burst, reset_core, tb_usb_bridge
-   * - C33
-     - A usb reset while a response waits behind a record, with TXE# low at
-       the first usb_clk edge after the release. The response is lost with
-       the response FIFO, and without a resend its command was never
-       answered.
-     - medium
-     - The host sends every unanswered command again after realigning. The
-       case checks TXE# low in the first cycle after the release, no
-       transfer during the reset and one answer for every command.
-     - reset_usb_txe, both variants
    * - C39
      - The host stops reading 150 us before a swap and its reads fill the
        response FIFO to less than the room of one record. The clear-only
@@ -555,3 +536,58 @@ The findings are listed in the next table.
        so the swap never waits for the host (Specification, section 7.5).
      - host_stall_begin, both variants, the ideal run of host_stall_begin
        and its model tests
+   * - H1
+     - A report that ranks "switch 0x2A" needs the switch ID of hop h of
+       flow f, but the device keeps no switch IDs (Specification, section
+       2.2), and KEY, BANKS and TRACKER records carry none.
+     - high
+     - The report names a hop by its flow key and hop index, ranks (flow,
+       hop) pairs by queue delay and (flow, hop h-1 to h) links by link
+       delay, and says so (Host Program document, section 8).
+     - tests/host report tests, model/report.py tests, host_capture_vlan,
+       both variants
+   * - H2
+     - A host a few percent slow. A full readout of 4,096 flows is
+       5,449,345 bytes due within 0.988 s, so 5.51 MB/s. At 5.0 MB/s the
+       deadline cut the readout after about 29,100 BANKS records and every
+       tracker list and COUNTERS were lost.
+     - high
+     - The host's budget per epoch is stated (Host Program document,
+       section 3), the program decodes and writes at more than 8 MB/s, and
+       the TRACKER records come first (row C34).
+     - make replay: ten epochs of 4,096 flows at 6 MB/s, files equal to the
+       model's and the backlog bounded, in make full
+   * - H3
+     - A usb reset inside a BANKS record. The bridge drops whole records
+       while the usb domain is down, and the readout engine flagged an epoch
+       only at its deadline, so EPOCH_END went out with flags 0 and
+       epoch_incomplete stayed 0.
+     - high
+     - The bridge pulses rec_lost at a usb reset and for every record byte
+       dropped, or sent before the answer of the realignment read. The
+       readout engine then flags the epoch and counts it once, and the TRACKER
+       and COUNTERS records are still sent (Interface document, section 7).
+     - reset_usb_banks, reset_usb_txe, tb_host_top, both variants
+   * - H4
+     - A core reset during a capture returns EPOCH_PERIOD to 1 s and clears
+       the group rules. A host that waits for the epoch numbers to restart
+       sees it a whole default epoch later and runs on the default
+       configuration meanwhile.
+     - high
+     - The program polls EPOCH_NUMBER and one configured register four
+       times per epoch, configures again after a reset and counts every
+       time-out in device time from its transport (Host Program document,
+       section 4).
+     - host_core_reset, both variants, tests/host capture tests
+   * - H5
+     - A write of GROUP_PREFIX 1 = 10.82.0.0 (57 00 12 0A 52 00 00) cut by a
+       core reset after four bytes. The parser restarted idle, ran 52 00 00
+       as a read of ID, the host realigned on that answer and matched every
+       later answer one command late. A 0x57 in a tail took the realignment
+       read as its data.
+     - high
+     - The usb side marks the first byte of each command in a ninth bit of
+       the command FIFO, and the parser drops unmarked bytes. The host
+       resends every command left unanswered by a reset and matches every
+       answer's kind and address (Interface document, section 3).
+     - reset_core_burst, tb_usb_bridge, both variants
