@@ -31,13 +31,9 @@ fault of the testbench checker found with the VLAN cases. Row C31 is a
 fault of the receive MAC found with the first-cycle reset cases. Rows C32
 to C39 are faults and test gaps of release 1.1 and the readout order
 decided for release 1.2, each with the case that failed before its fix.
-Rows H1 to H5 review the host program and the bridge fixes before they
-were built. Rows H3 and
-H5 come from the review of the host program and of the faults planned for
-the bridge after the first release, and rows C32 and C33 were found while
-those were fixed. Rows C35 to C37 are checks that could lose their aim or
-miss a fault. The covering
-column names the test or run that exercises each case. The result of that
+Rows C35 to C37 are checks that could lose their aim or miss a fault.
+Rows H1 to H5 come from the review of the host program and of the bridge
+fixes before they were built. The covering column names the test or run that exercises each case. The result of that
 test is recorded with its run.
 
 The findings are listed in the next table.
