@@ -180,6 +180,20 @@ After main was merged at de351fb, host_top was run again on seeds 1 to 3 at f978
 
 The worst core path of seeds 1 and 2 on f978f6f runs from `elapsed` of the epoch controller into `swap_delayed` (7.58 and 7.87 ns), as on seeds 1 and 3 of de351fb. Seed 3 runs from the counter block's shadow RAM output into bit 110 of the record stage (7.68 ns, 4.10 ns of it the block RAM clock-to-output), a bit that carries the epoch number in both EPOCH_END chunks, so the held EPOCH_BEGIN adds no select on it. The 75 LUT4 against the 21 of the first comparison were not traced.
 
+### 2.7 Host side of release 1.2
+
+host_top was run with `flow/ooc.sh host_top <seed>` on seeds 1 to 3 at c2039b8, whose RTL is that of the release commit ceafab9: the readout order with the lists first, the bridge reset changes, the held EPOCH_BEGIN and the DELAYG of the flags cut to 8 taps. The results are given in the next table against release 1.1, whose host RTL is that of 3e0998e (section 2.4).
+
+| Figure | 3e0998e | ceafab9 | Growth |
+|---|---|---|---|
+| LUTs (LUT4 + 2 x CCU2C) | 5,758 (3,862 + 2 x 948) | 5,900 (4,004 + 2 x 948) | +2.5% |
+| FF | 4,156 | 4,166 | +0.2% |
+| DP16KD | 4 | 4 | 0 |
+| clk_core, seeds 1, 2, 3, target 120 MHz | 125.53, 133.85, 128.72 | 131.87, 127.00, 130.28 | all pass |
+| usb_clk, seeds 1, 2, 3, target 80 MHz | 94.93, 82.49, 84.60 | 103.86, 102.49, 94.72 | all pass |
+
+The host side grows by 142 LUT4 and 10 flops, a quarter of the tenth allowed, and keeps at least 5.8% over its core target and 18% over its usb target on every seed. The other units did not change from release 1.1 and were not run again.
+
 ## 3 Misses
 
 ### 3.1 tracker_array
