@@ -392,43 +392,73 @@ def record_end(data, offset):
     return end if end <= len(data) else None
 
 
+def out_of_range(kind, data, flow_limit):
+    """True for a TRACKER, KEY, BANKS or COUNTERS record at the start of
+    `data` with a field out of range."""
+    if kind == 0xB3:
+        return data[1] >= 16 or data[2] > 64
+    flow = int.from_bytes(data[1:3], "big")
+    if kind == 0xB1:
+        return flow >= flow_limit
+    if kind == 0xB2:
+        return flow >= flow_limit or data[3] >= 8 or max(data[4:164:5]) >= 16
+    return kind == 0xB4 and flow != 144
+
+
 def readout_records(stream):
     """Records of a received stream as the Host Program document, sections 4,
     6 and 8, has the program take them: from the first answer of ID on, the
-    record taken last dropped at an unknown type byte, the bytes up to the
-    next answer of ID skipped, and every record but the answers placed by its
-    readout byte offset, which leaves out the answers and the answer of ID
-    that ends each realignment. A record whose fields are out of range (a
-    BANKS word above 36 bits) is taken as None, because it breaks its
-    readout but not the framing."""
-    from model.reference import ReadData, StreamError, WriteAck, decode_stream
+    record taken last in an open readout dropped at an unknown type byte, a
+    record of an open readout with a field out of range dropped, with the
+    EPOCH_BEGIN taken right before it, and in both cases the bytes up to the
+    next answer of ID skipped. Records outside an open readout are skipped.
+    Every record but the answers is placed by its readout byte offset, which
+    leaves out the answers and the answer of ID that ends each realignment."""
+    from model.reference import EpochBegin, EpochEnd, ReadData, StreamError, WriteAck, decode_stream
     from tools.tsa_readout import align
     data = stream[align(stream):]
     records = []
     offset = readout = 0
-    last_readout = False
+    last_readout = begin_last = False
+    flow_limit = None
     while offset < len(data):
         end = record_end(data, offset)
         if end is None:
             break
-        if end < 0:
-            if last_readout:
-                records.pop()
-            last_readout = False
+
+        # framing error or field out of range
+        refused = end >= 0 and flow_limit is not None and data[offset] in (0xB1, 0xB2, 0xB3, 0xB4) \
+            and out_of_range(data[offset], data[offset:end], flow_limit)
+        if end < 0 or refused:
+            dropped = None
+            if end < 0 and last_readout and flow_limit is not None or refused and begin_last:
+                dropped = records.pop()[1]
+            if isinstance(dropped, EpochBegin):
+                flow_limit = None
+            last_readout = begin_last = False
+            skip_from = offset if end < 0 else end
             try:
-                skip = align(data[offset:])
+                skip = align(data[skip_from:])
             except Exception:
                 break
-            readout += skip - 7
-            offset += skip
+            readout += skip_from - offset + skip - 7
+            offset = skip_from + skip
             continue
+
+        # whole record
         try:
             record = decode_stream(data[offset:end])[0][1]
         except StreamError:
             record = None
         last_readout = not isinstance(record, (ReadData, WriteAck))
         if last_readout:
-            records.append((readout, record))
+            if isinstance(record, EpochBegin):
+                flow_limit = record.flow_limit
+            if record is not None and flow_limit is not None:
+                records.append((readout, record))
+                begin_last = isinstance(record, EpochBegin)
+            if isinstance(record, EpochEnd):
+                flow_limit = None
             readout += end - offset
         offset = end
     return records
@@ -456,14 +486,10 @@ def model_epochs(stream):
     incomplete that keep the order."""
     from model.reference import INCOMPLETE, assemble
     from tools.tsa_readout import epoch_view
-    records = readout_records(stream)
-    broken = [offset for offset, record in records if record is None]
-    _, readouts = assemble([(offset, record) for offset, record in records if record is not None])
+    _, readouts = assemble(readout_records(stream))
     chosen = []
     for readout in readouts:
         if readout.epoch < 0 or readout.end_time is None or not kept_order(readout):
-            continue
-        if any(readout.begin_time < offset < readout.end_time for offset in broken):
             continue
         limit = readout.flow_limit
         whole = (readout.flags == 0 and len(readout.keys) == limit and len(readout.banks) == 8 * limit

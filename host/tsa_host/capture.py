@@ -175,28 +175,29 @@ class Assembler:
             return
 
         label = NAMES[kind]
+        problem = None
         if kind == TRACKER:
             group, entries = tracker_entries(body)
             place = (STAGE[TRACKER], group)
             if group >= GROUPS or len(entries) > ENTRIES:
-                epoch.faults.append(f"TRACKER of group {group} with {len(entries)} entries")
+                problem = f"TRACKER of group {group} with {len(entries)} entries"
         elif kind == KEY:
             flow = body[0] << 8 | body[1]
             place = (STAGE[KEY], flow)
             if flow >= epoch.flow_limit:
-                epoch.faults.append(f"KEY of flow {flow} at flow_limit {epoch.flow_limit}")
+                problem = f"KEY of flow {flow} at flow_limit {epoch.flow_limit}"
         elif kind == BANKS:
             flow, hop = body[0] << 8 | body[1], body[2]
             place = (STAGE[BANKS], flow * HOPS + hop)
             if flow >= epoch.flow_limit or hop >= HOPS:
-                epoch.faults.append(f"BANKS of flow {flow} hop {hop} at flow_limit {epoch.flow_limit}")
+                problem = f"BANKS of flow {flow} hop {hop} at flow_limit {epoch.flow_limit}"
             elif not words_fit(body):
-                epoch.faults.append(f"BANKS of flow {flow} hop {hop} with a word above 36 bits")
+                problem = f"BANKS of flow {flow} hop {hop} with a word above 36 bits"
         elif kind == COUNTERS:
             values = counter_values(body)
             place = (STAGE[COUNTERS], 0)
             if len(values) != len(reg.COUNTERS):
-                epoch.faults.append(f"COUNTERS with {len(values)} counters")
+                problem = f"COUNTERS with {len(values)} counters"
         else:
             end = epoch_end(body)
             place = (STAGE[EPOCH_END], 0)
@@ -204,6 +205,12 @@ class Assembler:
                 epoch.faults.append(f"EPOCH_END of epoch {end.epoch}")
             if end.flags & ~1:
                 epoch.faults.append(f"EPOCH_END flags 0x{end.flags:02X}")
+
+        # A field out of range is the mark of a record read out of step, most
+        # often one cut by a usb reset, so it is dropped like a framing error.
+        if problem is not None:
+            self.refused(problem)
+            return problem
 
         if epoch.last is not None and place <= epoch.last:
             epoch.faults.append(f"{label} out of order")
@@ -269,8 +276,17 @@ class Assembler:
             del epoch.keys[key]
         elif kind == TRACKER:
             del epoch.trackers[key]
-        else:
+        elif kind == COUNTERS:
             epoch.counters = None
+        epoch.taken = (None, None)
+        epoch.missing = True
+
+    def refused(self, problem):
+        """Leave out a record with a field out of range."""
+        epoch = self.current
+        if epoch.taken[0] == EPOCH_BEGIN:
+            self.close(CUT, f"framing lost right after EPOCH_BEGIN, {problem}")
+            return
         epoch.taken = (None, None)
         epoch.missing = True
 

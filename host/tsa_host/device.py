@@ -29,6 +29,7 @@ MDIO_BUSY = 1 << 31
 MDIO_READ = 1 << 26
 CHUNK = 65536
 MISMATCHES = 3
+LOSSES = 3
 ID_HEAD = bytes((READ_DATA, 0x00, 0x00))
 
 
@@ -47,7 +48,7 @@ class Device:
         self.responses = deque()
         self.variant = None
         self.realignments = 0
-        self.lost_step = None
+        self.losses = 0
         self.raw = None
         self.aligned = False
         self.read_time = 0.0
@@ -66,7 +67,9 @@ class Device:
         if data:
             self.read_time = self.transport.device_time()
             self._keep(data)
-            self._take(data)
+            lost = self._take(data)
+            if lost is not None:
+                self.realign(f"stream out of step, {lost}")
         return bool(data)
 
     def _keep(self, data):
@@ -74,28 +77,41 @@ class Device:
             self.raw.write(data)
 
     def _take(self, data):
+        """Parse `data` and pass the records on; the reason when the stream lost step."""
         if self.parser is None:
-            return
+            return None
         self.parser.feed(data)
         records, error = self.parser.records()
-        if error is not None:
-            self.lost_step = error
         sink = self.sink
         time = self.read_time
-        for position, kind, body in records:
+        for number, (position, kind, body) in enumerate(records):
             if kind == READ_DATA:
                 self.responses.append(read_data(body))
             elif kind == WRITE_ACK:
                 self.responses.append(write_ack(body))
             else:
                 self.last_record = time
-                if sink is not None:
-                    sink.record(position, kind, body, time)
-        if self.lost_step is not None:
-            reason, self.lost_step = self.lost_step, None
-            if sink is not None:
+                problem = None if sink is None else sink.record(position, kind, body, time)
+                if problem is not None:
+                    # The records behind a field out of range were read out of
+                    # step, so their bytes are skipped as readout bytes.
+                    skipped = sum(1 + len(later[2]) for later in records[number + 1:])
+                    self.parser.position = position + 1 + len(body) + skipped
+                    error = f"{problem} at readout byte {position}"
+                    break
+        else:
+            if error is not None and sink is not None:
                 sink.framing_lost()
-            self.realign(f"stream out of step, {reason}")
+
+        # Bound on realignments
+        if error is None:
+            if records:
+                self.losses = 0
+            return None
+        self.losses += 1
+        if self.losses >= LOSSES:
+            raise HostError(f"stream out of step {self.losses} times in a row ({error})", LOST_ANSWER)
+        return error
 
     def _decoded_id(self, raw):
         """READ_DATA of ID at the first place from which the bytes decode as records."""
@@ -110,7 +126,16 @@ class Device:
         return None
 
     def realign(self, reason=None):
-        """Read ID and drop every byte up to and including its READ_DATA."""
+        """Read ID and drop every byte up to and including its READ_DATA, again
+        while the bytes after it lose step."""
+        while True:
+            variant, rest = self._align(reason)
+            lost = self._take(rest)
+            if lost is None:
+                return variant
+            reason = f"stream out of step, {lost}"
+
+    def _align(self, reason):
         if reason is not None and self.sink is not None:
             self.sink.realigned(reason)
         position = 0
@@ -152,8 +177,7 @@ class Device:
             raise HostError(f"device variant changed from {'AB'[self.variant]} to {'AB'[variant]}", WRONG_ID)
         self.variant = variant
         self.parser = Parser(position + index if reason is not None else 0)
-        self._take(bytes(raw[end:]))
-        return variant
+        return variant, bytes(raw[end:])
 
     # ------------------------------------------------------------------------
     # Register commands

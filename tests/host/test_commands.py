@@ -64,8 +64,6 @@ def test_no_id_answer_within_half_a_second():
     assert 0.5 <= device.now < 0.51
 
 
-@pytest.mark.xfail(strict=True, reason="each realignment that loses step again calls the next one "
-                                       "recursively, and the program ends with a RecursionError traceback")
 def test_stream_that_never_keeps_step_ends_with_an_error_line():
     # Twenty zero bytes follow every answer, so the parser loses step right
     # after each realignment.
