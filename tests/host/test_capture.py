@@ -292,6 +292,34 @@ def test_usb_reset_inside_a_record_gives_an_incomplete_epoch(tmp_path):
     assert {"epoch": "6", "counter": "incomplete", "port": "", "value": "1"} in lost
 
 
+def test_usb_reset_completing_a_record_with_a_wide_word_gives_an_incomplete_epoch(tmp_path):
+    # BANKS record 3 is cut after 59 bytes, so the type byte of record 4
+    # becomes the top byte of its word 11. That record is left out and the
+    # program realigns, and the flagged readout is incomplete.
+    begin, keys, banks, trackers, counters, end = parts(6)
+    middle = assemble(begin, keys, banks[:3] + [banks[3][:59]] + banks[4:], trackers, [counters],
+                      [epoch_end(6, flags=1)])
+    device, result, out, folders = three_epochs(tmp_path, middle)
+    assert result.returncode == 9, result.stderr
+    assert has_message(result, r"epoch 6 incomplete \(flags bit 0\)$")
+    assert not has_message(result, r"epoch 6 cut")
+    assert len(device.reads_of(ID)) >= 2
+    assert folders == ["0000_epoch5", "0001_epoch6", "0002_epoch7"]
+    hops = {(row["flow"], row["hop"]) for row in read_csv(out / folders[1] / "hops.csv")}
+    assert not {("0", "3"), ("0", "4")} & hops
+    assert {("0", "0"), ("0", "1"), ("0", "2"), ("1", "7")} <= hops
+
+
+def test_field_out_of_range_right_after_begin_cuts_the_epoch(tmp_path):
+    begin, keys, banks, trackers, counters, end = parts(6)
+    middle = assemble(begin, keys, banks, trackers, [counters], [epoch_end(6, flags=1)])
+    middle.insert(1, tracker_record(16, []))
+    device, result, out, folders = three_epochs(tmp_path, middle)
+    assert result.returncode == 13, result.stderr
+    assert has_message(result, r"epoch 6 cut \(framing lost right after EPOCH_BEGIN, .+\)$")
+    assert folders == ["0000_epoch5", "0001_epoch7"]
+
+
 def test_next_begin_after_a_realignment_cuts_the_epoch(tmp_path):
     begin, keys, banks, trackers, counters, end = parts(6)
     middle = assemble(begin, keys, banks[:3] + [banks[3][:60]] + banks[4:], trackers, [], [])
