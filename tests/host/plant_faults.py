@@ -26,9 +26,11 @@ REPLAY = "test_replay_transport.py"
 FAULTS = [
     # realignment and answers
     ("realign_short", [("device.py", "end = index + 7", "end = index + 3")], [COMMANDS, CAPTURE]),
-    # a repair rather than a fault: the strict miss of the recursive realignment must then pass
-    ("realign_bounded", [("device.py", '            self.realign(f"stream out of step, {reason}")',
-                          '            raise HostError(f"stream out of step, {reason}", LOST_ANSWER)')], [COMMANDS]),
+    ("losses_four", [("device.py", "LOSSES = 3", "LOSSES = 4")], [COMMANDS]),
+    ("losses_one", [("device.py", "LOSSES = 3", "LOSSES = 1")], [COMMANDS]),
+    ("realign_recursive", [("device.py", "LOSSES = 3", "LOSSES = 10 ** 6"),
+                           ("device.py", '            reason = f"stream out of step, {lost}"',
+                            '            return self.realign(f"stream out of step, {lost}")')], [COMMANDS]),
     ("realign_timeout", [("device.py", "REALIGN_TIMEOUT = 0.5", "REALIGN_TIMEOUT = 0.6")], [COMMANDS]),
     ("variant_a_only", [("device.py", "for variant in (0, 1)]", "for variant in (0,)]")], [COMMANDS]),
     ("wall_time", [("device.py", "        return self.transport.device_time()\n",
@@ -142,7 +144,18 @@ FAULTS = [
                         'raise HostError(f"{folder}: no epoch file sets", 1)')], [CAPTURE]),
     ("report_no_summary", [("cli.py", '        print((path / "summary.txt").read_text())', "        pass")],
      [CAPTURE]),
-    ("parser_errors_ignored", [("device.py", "            self.lost_step = error", "            pass")], [CAPTURE]),
+    ("parser_errors_ignored", [("device.py", "        records, error = self.parser.records()",
+                                "        records, error = self.parser.records()[0], None")], [CAPTURE]),
+    ("refused_kept", [("capture.py", "        if problem is not None:\n            self.refused(problem)\n"
+                       "            return problem\n", "        if problem is not None:\n"
+                       "            epoch.faults.append(problem)\n")], [CAPTURE]),
+    ("refused_after_begin_kept", [("capture.py", "        if epoch.taken[0] == EPOCH_BEGIN:\n"
+                                   '            self.close(CUT, f"framing lost right after EPOCH_BEGIN, {problem}")',
+                                   "        if False:\n"
+                                   '            self.close(CUT, f"framing lost right after EPOCH_BEGIN, {problem}")')],
+     [CAPTURE]),
+    ("refused_skip_uncounted", [("device.py", "skipped = sum(1 + len(later[2]) for later in records[number + 1:])",
+                                 "skipped = 0")], [CAPTURE]),
     # report
     ("p99_floor", [("report.py", "p99 = bisect_left(running, -(-99 * packets // 100))",
                     "p99 = bisect_left(running, 99 * packets // 100)"),

@@ -293,11 +293,16 @@ def test_usb_reset_inside_a_record_gives_an_incomplete_epoch(tmp_path):
 
 
 def test_usb_reset_completing_a_record_with_a_wide_word_gives_an_incomplete_epoch(tmp_path):
-    # BANKS record 3 is cut after 59 bytes, so the type byte of record 4
-    # becomes the top byte of its word 11. That record is left out and the
-    # program realigns, and the flagged readout is incomplete.
+    # BANKS record 3 is cut after 59 bytes and arrives in one read with
+    # record 4, whose type byte becomes the top byte of word 11. The last 59
+    # bytes of record 4 read as eight READ_DATA and a WRITE_ACK, so the parser
+    # lands on record 5 with no framing error. The record with the wide word
+    # is left out, the bytes behind it are skipped as readout bytes, and the
+    # flagged readout is incomplete.
     begin, keys, banks, trackers, counters, end = parts(6)
-    middle = assemble(begin, keys, banks[:3] + [banks[3][:59]] + banks[4:], trackers, [counters],
+    tail = bytes.fromhex("A1000300000000") * 8 + bytes.fromhex("A20003")
+    cut = banks[3][:59] + banks[4][:105] + tail
+    middle = assemble(begin, keys, banks[:3] + [cut] + banks[5:], trackers, [counters],
                       [epoch_end(6, flags=1)])
     device, result, out, folders = three_epochs(tmp_path, middle)
     assert result.returncode == 9, result.stderr
@@ -308,6 +313,9 @@ def test_usb_reset_completing_a_record_with_a_wide_word_gives_an_incomplete_epoc
     hops = {(row["flow"], row["hop"]) for row in read_csv(out / folders[1] / "hops.csv")}
     assert not {("0", "3"), ("0", "4")} & hops
     assert {("0", "0"), ("0", "1"), ("0", "2"), ("1", "7")} <= hops
+    row, = read_csv(out / folders[1] / "epochs.csv")
+    first = sum(len(record) for record in records(5))
+    assert (int(row["begin_byte"]), int(row["end_byte"])) == (first, first + sum(map(len, middle[:-1])))
 
 
 def test_field_out_of_range_right_after_begin_cuts_the_epoch(tmp_path):

@@ -75,6 +75,23 @@ def test_stream_that_never_keeps_step_ends_with_an_error_line():
     assert result.stderr and all(line.startswith("tsa: ") for line in result.stderr.splitlines())
 
 
+def test_third_loss_of_step_in_a_row_is_a_lost_answer():
+    device = FakeDevice()
+    device.junk_after_answers = bytes(20)
+    result = run_program(["reg", "3"], device)
+    error_line(result, 5, r"stream out of step 3 times in a row \(unknown record type 0x00 at readout byte \d+\)$")
+    assert len(device.reads_of(ID)) == 3
+
+
+def test_stream_that_keeps_step_after_a_realignment_goes_on():
+    # One framing error before the answer, then a clean stream.
+    device = FakeDevice()
+    device.preload(read_data(ID, 0x7E1A_0000) + bytes(5))
+    result = run_program(["reg", "3"], device)
+    assert result.returncode == 0, result.stderr
+    assert re.search(r"0x055D4A80\b", result.stdout, re.IGNORECASE)
+
+
 # ============================================================================
 # Lost answers and device time
 # ============================================================================
