@@ -176,6 +176,16 @@ that EPOCH_END (Interface document, section 7), so the epoch is accepted as
 incomplete. Records that arrive after a realignment and before the next
 EPOCH_BEGIN, with no epoch open, belong to no epoch and are skipped.
 
+The program also realigns when the stream loses step. The parser loses step
+at an unknown type byte, and at a TRACKER, KEY, BANKS or COUNTERS record of an
+open readout with a field out of range (section 6). When the bytes that follow
+the answer of ID lose step again, the program realigns again, in a loop. A
+read whose bytes give at least one whole record without a loss of step ends a
+run of losses, and the third loss of step in a row is a lost answer, because
+a stream that cannot be framed right after a realignment carries no answer
+that can be trusted. A usb reset costs one loss of step, and a second usb
+reset during the realignment another.
+
 During a capture the program reads EPOCH_NUMBER and one configured register
 every EPOCH_PERIOD / 4 of device time. The register is the first of
 EPOCH_PERIOD, FLOW_LIMIT, CLEAR_MARGIN and GROUP_ENABLE whose configured value
@@ -300,10 +310,14 @@ is the following sequence, n being the flow_limit field of EPOCH_BEGIN
 
 Each readout ends in one of the ways of the next table. A readout whose
 records are in this order, with some left out, is said to keep the order. A
-record that comes after a later one or twice, a field out of range, a
-different number in EPOCH_END or a flags bit other than bit 0 breaks it. A
-realignment does not end a readout, whose records skipped while realigning
-are then left out.
+record that comes after a later one or twice, a flow_limit above 4,096 in
+EPOCH_BEGIN, a different number in EPOCH_END or a flags bit other than bit 0
+breaks it. A realignment does not end a readout, whose records skipped while
+realigning are then left out. A TRACKER, KEY, BANKS or COUNTERS record with a
+field out of range (a group above 15, more than 64 entries, a flow at or
+above n, a hop above 7, a word above 36 bits or a count other than 144) does
+not break the order. It is taken as a record read out of step, left out like
+a record cut by a usb reset, and the program realigns (section 4).
 
 =========================================  ======  ============  ============
 Readout                                    Status  Marked        File set
@@ -317,7 +331,7 @@ the same after a realignment               13      --            none
 flags 0 with records left out              13      --            none
 breaks the order                           13      --            none
 a core reset seen by a poll                13      --            none
-a framing error right after EPOCH_BEGIN    13      --            none
+a loss of step right after EPOCH_BEGIN     13      --            none
 the capture stops before EPOCH_END         13      --            none
 =========================================  ======  ============  ============
 
@@ -344,13 +358,14 @@ BANKS, TRACKER or          answers follow, so R swallows the answer to the next
 COUNTERS                   poll, which is lost after 0.25 s. The program
                            realigns, polls again and sees the reset. usb reset:
                            R is completed with the head of S and the parser
-                           goes on inside S. A record read from there must
-                           carry a type byte and fields in range, and the
-                           parser stays out of step until it lands on a record
-                           boundary. An unknown type byte makes the program
-                           drop the record taken last, usually R, and
-                           realign. Flags bit 0 is set in any case, so the
-                           epoch is at best incomplete.
+                           goes on inside S. When R, or a record read from
+                           there, has a field out of range, that record is
+                           dropped. An unknown type byte drops the record
+                           taken last, usually R. Either way the program
+                           realigns. Until then, or until it lands on a record
+                           boundary, the parser stays out of step. Flags bit 0
+                           is set in any case, so the epoch is at best
+                           incomplete.
 inside EPOCH_END           core reset: as above. usb reset: EPOCH_END is
                            completed with the head of S, so its flags byte or
                            its epoch number comes from S. A type byte as flags
@@ -363,16 +378,22 @@ WRITE_ACK                  the program realigns. The epoch is then judged as
                            in the rows above.
 =========================  ====================================================
 
-Every cut therefore ends a readout that is not accepted as whole. Two faults
-are not caught. First, in an epoch that a usb reset has flagged, R completed
-with the head of S keeps R's header and order. When the bytes after R read
-as records that keep the order, the record dropped at the framing error is
-the last of them and not R, so R's wrong words and the misread records reach
-the incomplete file set. The same happens when the parser lands on a record
-boundary with no framing error at all. This needs a valid type byte and
-fields in range at an arbitrary place inside S, so it is unlikely but not
-excluded. Second, a bit error on the FIFO bus that keeps the framing is not
-caught, because no field is checked against its value.
+Every cut therefore ends a readout that is not accepted as whole. Three
+faults are not caught. First, in an epoch that a usb reset has flagged, R
+completed with the head of S keeps R's header and order, and its fields are
+in range unless a byte of S of 16 or more falls on the top byte of a BANKS
+word. S's type byte does so for one cut position in five inside the words.
+When the bytes after R read as records that keep the order, the record
+dropped at the framing error is the last of them and not R, so R's wrong
+words and the misread records reach the incomplete file set. The same happens
+when the parser lands on a record boundary with no framing error at all. This
+needs a valid type byte and fields in range at an arbitrary place inside S,
+so it is unlikely but not excluded. Second, a bit error on the FIFO bus that
+keeps the framing is not caught, because no field is checked against its
+value. Third, a record that the device sends whole with a field out of range
+is taken as read out of step and left out. In an epoch with flags 0 the
+readout is still cut, for the records left out, but in a flagged epoch the
+fault shows only as an incomplete epoch.
 
 A CRC-32 of the epoch's records in EPOCH_END, computed by the readout engine
 over the records as it sends them, is proposed for the second fault. The
@@ -407,8 +428,10 @@ Status  Error                        Message
 5       lost answer                  ``no WRITE_ACK for 0x... (NAME) within
                                      T s``, the same with READ_DATA, or
                                      ``answer ReadData for 0x... to a command
-                                     on 0x... (NAME)``. In a capture poll
-                                     ``, stream taken as cut`` is added
+                                     on 0x... (NAME)``, or ``stream out of
+                                     step 3 times in a row (REASON)``. In a
+                                     capture poll ``, stream taken as cut``
+                                     is added
 6       MDIO busy stuck              ``MDIO busy did not fall within 2 ms``
 7       write ignored                ``register 0x... (NAME) reads 0x...
                                      after a write of 0x... (read-only or out

@@ -162,5 +162,5 @@ Each item has its reason. A target missed here is not eased.
 13. The abort of a frame whose first data word meets a receive FIFO that is still closed after a release of its domain is not exercised by any test. The FIFO opens 80 ns (ten RXC cycles) after the release and the first data word of a frame that starts in the first cycle is written 136 ns after it, so the abort can only follow a slower reset handshake. It takes the path of a word refused by a full FIFO, which the mac_port unit bench covers.
 14. The USB bridge now stops reading by the third usb_clk edge of a core reset and keeps the bytes it has read, the parser drops the rest of a command cut by a core reset, and a usb reset during a readout flags and counts the epoch (cases reset_core_burst, reset_usb_banks and reset_usb_txe). Open: a usb reset that falls between two bytes of a command still lets the rest of that command run as new commands, because the usb side restarts its command count with the reset (Interface document, section 3); no case covers it. The host program in `host/` does not yet resend unanswered commands or check the address of every answer as the Interface document, section 3, now asks.
 15. The planted-fault scripts of the unit benches (`tb/unit/host/mutants.sh`, `tb/unit/forward/mutants.sh`, `tb/unit/flow/mutants.sh`) are run by hand and not in CI, where only `tools/faults.py` plants faults.
-16. The host program keeps up with about 0.9 MB/s on full-size epochs, most of it spent writing CSV files, against the 5.51 MB/s that a full readout of 4,096 flows needs within EPOCH_PERIOD less CLEAR_MARGIN, so at full size it falls behind. The FT232H transport cannot be tried here: its calls (`host/tsa_host/ftdi.py`) were written to the libftdi1 Python binding and not run against it or a stand-in. In host_usb_reset of variant B the usb reset cuts a BANKS record, which the program completes with the head of the next record and finds a word above 36 bits in. The program cuts the epoch for it (exit status 13), although it drops that record at the framing error that follows, so the flagged epoch keeps the order and must be reported incomplete (exit status 9, Host Program document, section 6). The run is a listed miss. Across a cut record the host program cases compare the program's files with the model's report but not the device stream with the reference, because the host model skips the bytes up to the program's realignment (`runs/tests.md`, section 1.2). Its `epochs.csv` byte offsets count a poll answer ahead of the first record, so they differ by 7 from the replay's own expected files. The decision on moving the TRACKER records ahead of the BANKS records is open (Host Program document, section 2).
+16. The host program keeps up with about 0.9 MB/s on full-size epochs, most of it spent writing CSV files, against the 5.51 MB/s that a full readout of 4,096 flows needs within EPOCH_PERIOD less CLEAR_MARGIN, so at full size it falls behind. The FT232H transport cannot be tried here: its calls (`host/tsa_host/ftdi.py`) were written to the libftdi1 Python binding and not run against it or a stand-in. In an epoch flagged by a usb reset, a record that the device sent whole with a field out of range is taken as read out of step and left out, so the fault shows only as an incomplete epoch (Host Program document, section 6). Across a cut record the host program cases compare the program's files with the model's report but not the device stream with the reference, because the host model skips the bytes up to the program's realignment (`runs/tests.md`, section 1.2). Its `epochs.csv` byte offsets count a poll answer ahead of the first record, so they differ by 7 from the replay's own expected files. The decision on moving the TRACKER records ahead of the BANKS records is open (Host Program document, section 2).
 17. The shell attempt with the SRAM regions open to the application (`FLOORPLAN_OPEN="sram_a sram_b"`, `doc/floorplan.rst`, section 4.5) legalised in under 5 minutes on variant A and B seed 1 and was still routing when the runs were stopped, so its outcome is open and the committed floorplan stays the shell constraint.

@@ -197,8 +197,9 @@ The program settings of `case.json` are listed in the next table. A single run c
 The runner starts the simulation, waits for its socket, then runs each program in turn with the Python that runs `tb/run.py`, and waits for the simulation to end. The case passes when the testbench passes and every run has its exit status and output. For `files`, `model/report.py` writes the model's file sets of the bytes that the testbench delivered to that run, taken as the Host Program document, sections 4, 6 and 8, gives it and decoded by the model's own decoder. The rules are as follows.
 
 * The stream starts after the first answer of ID. READ_DATA and WRITE_ACK records are left out, and every other byte counts as a readout byte, so the offsets of epochs.csv are readout byte offsets.
-* At an unknown type byte the record taken last is dropped, and the bytes up to the next answer of ID are skipped, counted as readout bytes. A readout stays open across this realignment.
-* A record with a field out of range (a BANKS word above 36 bits) breaks its readout.
+* At an unknown type byte the record taken last in an open readout is dropped, and the bytes up to the next answer of ID are skipped, counted as readout bytes. A readout stays open across this realignment.
+* A TRACKER, KEY, BANKS or COUNTERS record of an open readout with a field out of range (a BANKS word above 36 bits) is dropped, with the EPOCH_BEGIN taken right before it, and the bytes after it up to the next answer of ID are skipped, counted as readout bytes.
+* Records outside an open readout are skipped.
 * A file set is written for a whole readout, and for one with flags bit 0 that keeps the order of the readout with records left out. Every other readout has none.
 
 Every file except `summary.txt` must match word for word, and the folder lists must be equal. begin_ns and end_ns of epochs.csv are known to the program alone, so they are only required to be given and in order.

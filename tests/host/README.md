@@ -47,8 +47,8 @@ The test files and what they cover are listed in the next table.
 
 | File                    | Covered                                                    |
 |-------------------------|------------------------------------------------------------|
-| `test_commands.py`      | realignment with stale bytes and a stale ID answer, both variants, wrong ID, no ID answer, lost READ_DATA and WRITE_ACK, an answer with another address (realignment and resend, lost on the third), `--timeout`, time-outs counted in device time (slow and fast device), link closed, `reg` read and checked write, write ignored (read-only, out of range, ignored by the device), `info` with all 144 counters, `config` with every key and two rules (each write read back, rule written while disabled, GROUP_ENABLE last), keys not given not written, TOML error with the file and line, missing file, usage errors, MDIO read and write with busy polling, PHY absent, busy stuck before and after the write, at least three polls |
-| `test_capture.py`       | whole epochs and their file sets, readout byte offsets and device times with polls inside the readout, four polls per period, the watched register, epoch gap, incomplete epoch, host behind (clear-only deadline and dropped EPOCH_END), cuts by a missing record, a record twice, another number in EPOCH_END, another flags bit, a word over 36 bits, a truncated record, a tracker count above 64, a framing error right after EPOCH_BEGIN, a usb reset inside EPOCH_END, a dropped EPOCH_END after a realignment, a usb reset inside a record kept open across the realignment as an incomplete epoch without the cut record, `--epochs` counting cut readouts, status of the first event, no readout after 3 periods from the start and from the last record, link closed, a readout streaming before open, core reset seen by the watched register, by a fall of EPOCH_NUMBER and by EPOCH_BEGIN, reset inside a record with reconfiguration and read-back, variant change after a reset, one and two lost poll answers, a lockstep device that does not move on a zero time-out, `--no-poll`, `--raw`, `--writers`, `--verbose`, `report`, no testbench |
+| `test_commands.py`      | realignment with stale bytes and a stale ID answer, both variants, wrong ID, no ID answer, a stream that loses step after every answer (lost answer at the third loss of step in a row), one loss of step followed by a clean stream, lost READ_DATA and WRITE_ACK, an answer with another address (realignment and resend, lost on the third), `--timeout`, time-outs counted in device time (slow and fast device), link closed, `reg` read and checked write, write ignored (read-only, out of range, ignored by the device), `info` with all 144 counters, `config` with every key and two rules (each write read back, rule written while disabled, GROUP_ENABLE last), keys not given not written, TOML error with the file and line, missing file, usage errors, MDIO read and write with busy polling, PHY absent, busy stuck before and after the write, at least three polls |
+| `test_capture.py`       | whole epochs and their file sets, readout byte offsets and device times with polls inside the readout, four polls per period, the watched register, epoch gap, incomplete epoch, host behind (clear-only deadline and dropped EPOCH_END), cuts by a missing record, a record twice, another number in EPOCH_END, another flags bit, a word over 36 bits, a truncated record, a tracker count above 64, a framing error and a field out of range right after EPOCH_BEGIN, a usb reset inside EPOCH_END, a dropped EPOCH_END after a realignment, a usb reset inside a record kept open across the realignment as an incomplete epoch without the cut record, a cut record completed with a word above 36 bits and followed by bytes that land on a record boundary (left out, the bytes behind it counted as readout bytes, incomplete epoch), `--epochs` counting cut readouts, status of the first event, no readout after 3 periods from the start and from the last record, link closed, a readout streaming before open, core reset seen by the watched register, by a fall of EPOCH_NUMBER and by EPOCH_BEGIN, reset inside a record with reconfiguration and read-back, variant change after a reset, one and two lost poll answers, a lockstep device that does not move on a zero time-out, `--no-poll`, `--raw`, `--writers`, `--verbose`, `report`, no testbench |
 | `test_report_files.py`  | latency.csv of a hand-built epoch with expected bin ranges worked out by hand: all packets in one bin, percentiles on a bin's top edge, empty bins between, a hop with zero packets, link packets without queue packets, a saturated bin (N = 2^36), bin 13 without upper edge, maxima codes including 0x3FFFF; queue and link rankings with ties on bin and code; tracker lists sorted by the whole entry with unplaced entries; counters; lost.csv and the summary flags; hops.csv, epochs.csv; CSV line ends and integers |
 | `test_model_compare.py` | every file except summary.txt, word for word against `model/report.py` `write_expected`, on three `tools/replay.py` streams (1 to 64 flows) and on the hand-built epoch |
 | `test_replay_transport.py` | `--replay` capture with the stream's byte offsets and the report at close, a stream cut inside a record refused, `--variant`, register writes kept and refused |
@@ -74,27 +74,20 @@ planted faults. The runs are recorded in `runs/checks.md`.
 
 ## 4 Misses
 
-One test fails on the program at the head of this branch and is marked
-`xfail(strict=True)`, so it turns into a failure once the program is fixed.
-It is listed in the next table.
-
-| Test | The program |
-|------|-------------|
-| `test_commands.py::test_stream_that_never_keeps_step_ends_with_an_error_line` | realigns recursively when the stream loses step again right after each realignment (twenty zero bytes after every answer), and ends after about 500 realignments with a RecursionError traceback and status 1 instead of a `tsa:` line and a status of section 7 |
-
-`plant_faults.py` checks the mark with a copy of the program that ends with a
-lost answer at the first loss of step, on which the test passes and the
-strict mark fails. While the tests were written, three of them failed on faults of
-the program and were marked `xfail(strict=True)`: a read time-out below 1 ps
-sent as 0 ps (a lockstep testbench was polled forever), a zero read time-out
-under `--no-poll`, and a no-readout time-out that records taken during an
-answer wait did not restart. The program was changed for each, and the marks
-were removed. On one intermediate state of the program every register write
-raised a NameError, which failed 18 tests until the next change. Other marked
-tests followed earlier wordings of the Host Program document (the stray-answer
-and core reset messages, decimal counter addresses, no file set and a cut for
-an epoch open at a realignment, no readout after 3 periods and 0.5 s) and
-were rewritten when the document changed.
+No test is marked as a miss. While the tests were written, four of them
+failed on faults of the program and were marked `xfail(strict=True)`: a read
+time-out below 1 ps sent as 0 ps (a lockstep testbench was polled forever),
+a zero read time-out under `--no-poll`, a no-readout time-out that records
+taken during an answer wait did not restart, and a stream that lost step
+again right after every realignment, which the program realigned recursively
+until it ended with a RecursionError traceback after about 500 realignments.
+The program was changed for each, and the marks were removed. On one
+intermediate state of the program every register write raised a NameError,
+which failed 18 tests until the next change. Other marked tests followed
+earlier wordings of the Host Program document (the stray-answer and core
+reset messages, decimal counter addresses, no file set and a cut for an
+epoch open at a realignment, no readout after 3 periods and 0.5 s) and were
+rewritten when the document changed.
 
 ## 5 Not Covered
 
