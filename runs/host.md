@@ -104,3 +104,37 @@ The first clone, at 6785914, failed every write with a NameError (WriteAck not i
 ## 5 Not Run
 
 The FT232H transport was run only against the stand-in of `host/tsa_host/ftdi_standin.py`, the simulated transport only against a socket server written for the purpose in Python, not the testbench. `make replay` inside `flow/full.sh` has not been run, and its step is not in the script's verdict list.
+
+## 6 Fields Out of Range and Repeated Loss of Step
+
+A usb reset that cuts a record lets the parser complete it with the head of the next record. In host_usb_reset B the type byte of that record fell on the top byte of a BANKS word, so the completed record held a word above 36 bits. The program of ceafab9 noted that word as a fault of the readout before the framing error that followed made it drop the record, and the fault then cut the flagged epoch (status 13 instead of 9). The fault list took the word as a break of the order, while a type byte that is not one is taken as a loss of step, although both mark the same cut record.
+
+The program now takes a TRACKER, KEY, BANKS or COUNTERS record of an open readout with a field out of range as read out of step. The record is left out at once, the bytes behind it are counted as readout bytes, and the program realigns. When that record comes right after EPOCH_BEGIN, the readout is cut, as at a framing error there. The runner's model of the received stream follows the same rule, and the Host Program document, sections 4, 6 and 7, states it.
+
+The same change removes the recursion of the realignment. `Device.realign` called the parser on the bytes after the answer of ID, and the parser called `realign` again at the next loss of step, so a stream that never kept step ended after about 500 realignments with a RecursionError traceback and status 1. The realignment is now a loop. A read that gives at least one whole record without a loss of step ends a run of losses, and the third loss of step in a row is a lost answer (status 5), which is the status of a realignment that fails in section 4 of the document.
+
+The results before and after are given in the next table. Every run used `PATH=/usr/local/bin:/usr/bin:/bin`.
+
+| Run | ceafab9 | ed4acc8 |
+|---|---|---|
+| `make test-host` | 120 passed, 1 expected failure | 125 passed |
+| the 125 tests of ed4acc8 on the program of ceafab9 (`TSA_HOST_DIR`) | 121 passed, 4 failed | |
+| `make test-model` | | 896 passed |
+| `make replay` (10 epochs of 4,096 flows at 6 MB/s) | | every file matches the model, backlog peak 81,086 bytes (13.5 ms), 5.53 MB/s |
+| `tb/run.py --variant both --jobs 2 host_usb_reset` | A pass, B fail (exit 13) | A and B pass (at cdf257a) |
+| the seven program cases in both variants | | 14 passed (at cdf257a) |
+
+The four tests that fail on ceafab9 printed the following.
+
+    test_usb_reset_completing_a_record_with_a_wide_word_gives_an_incomplete_epoch
+        tsa: epoch 6 cut (BANKS of flow 0 hop 3 with a word above 36 bits)   assert 13 == 9
+    test_field_out_of_range_right_after_begin_cuts_the_epoch
+        tsa: epoch 6 cut (TRACKER of group 16 with 0 entries)
+    test_stream_that_never_keeps_step_ends_with_an_error_line
+        assert 'Traceback' not in 'Traceback (...h exceeded\n'
+    test_third_loss_of_step_in_a_row_is_a_lost_answer
+        (the same RecursionError traceback)
+
+On ed4acc8 the stream that never keeps step gives "tsa: stream out of step 3 times in a row (unknown record type 0x00 at readout byte 40)" and status 5 after three reads of ID. The new capture test cuts a BANKS record after 59 bytes so that the next record's type byte becomes the top byte of word 11, and ends that record with bytes that read as eight READ_DATA and a WRITE_ACK, so the parser lands on the following record with no framing error at all. Only the wide word can then catch the cut.
+
+A record that the device sends whole with a field out of range is now also left out. In an epoch with flags 0 the readout is still cut for the records left out, but in a flagged epoch the fault shows only as an incomplete epoch. The first fault that the document lists as not caught still stands, with one cut position in five inside the BANKS words now caught by the type byte of the next record. The bound of three was chosen to match the three answers of another kind or address that make a lost answer, and no stream of the testbench comes near it, since each usb reset costs one loss of step.

@@ -86,12 +86,30 @@ The results of the host program cases are given in the next table, with the wall
 | host_registers | 404 us | pass | 6.2 s | pass | 6.7 s |
 | host_capture_vlan | 1,690 us | pass | 16.2 s | pass | 20.1 s |
 | host_core_reset | 2,066 us | pass | 19.7 s | pass | 23.3 s |
-| host_usb_reset | 1,269 us | pass | 12.4 s | listed miss | 14.9 s |
+| host_usb_reset | 1,269 us | pass | 12.4 s | listed miss, pass at cdf257a | 14.9 s |
 | host_read_only_close | 1,234 us | pass | 11.8 s | pass | 14.3 s |
 
 The fourteen runs took 176 s one after another. The whole set of 59 runs took 338 s of wall time with both builds, with 58 passed and reset_usb_txe B failed. That case came with main and failed in the checker, which main fixed in de30a44. After main was merged again (7a4b966), the whole set passed on 2ce9997 with host_usb_reset B as the one listed miss (59 passed, 0 failed, 347 s of wall time with both builds), and so did the four-state run under Icarus in both variants (`python3 tb/run.py --icarus --variant both`, 152 s and 114 s).
 
-In host_core_reset the core reset at 672,222 ns was seen by the poll of EPOCH_PERIOD about 95 us later, the program wrote the configuration again within 11 us, and init_done came at 795,625 ns, after it. The swaps after it fell at 1,217,858 and 1,640,080 ns, one period of 38,000 core cycles (422,222 ns) apart within one cycle, and both epochs were captured whole. In host_usb_reset the reset cut a BANKS record on the wire, the device sent EPOCH_END of epoch 0 with flags 1, and in variant A the program dropped the cut record at the framing error, realigned, kept the epoch open and reported it incomplete (exit status 9) with the file set of the model. In variant B the cut record, completed with the head of the next record, held a BANKS word above 36 bits. The program cut the epoch for it (exit status 13) although it dropped that record at the framing error that followed, so the epoch kept the order and should have been incomplete (Host Program document, section 6). The run is listed in `tests/known_misses.txt`.
+In host_core_reset the core reset at 672,222 ns was seen by the poll of EPOCH_PERIOD about 95 us later, the program wrote the configuration again within 11 us, and init_done came at 795,625 ns, after it. The swaps after it fell at 1,217,858 and 1,640,080 ns, one period of 38,000 core cycles (422,222 ns) apart within one cycle, and both epochs were captured whole. In host_usb_reset the reset cut a BANKS record on the wire, the device sent EPOCH_END of epoch 0 with flags 1, and in variant A the program dropped the cut record at the framing error, realigned, kept the epoch open and reported it incomplete (exit status 9) with the file set of the model. In variant B the cut record, completed with the head of the next record, held a BANKS word above 36 bits. The program of 6f6cc70 cut the epoch for it (exit status 13) although it dropped that record at the framing error that followed, so the epoch kept the order and should have been incomplete (Host Program document, section 6). The run was listed in `tests/known_misses.txt` until cdf257a.
+
+The program now takes a TRACKER, KEY, BANKS or COUNTERS record with a field out of range as read out of step. It leaves the record out and realigns, as at an unknown type byte, and the runner's model of the received stream does the same (`tb/README.md`, section 9). The seven cases were run again on cdf257a, with the entry removed from the list of misses, with:
+
+    python3 tb/run.py --variant both --jobs 2 host_socket_smoke host_open_streaming host_registers host_capture_vlan host_core_reset host_usb_reset host_read_only_close
+
+All fourteen runs passed, as given in the next table. In host_usb_reset B the program printed "tsa: epoch 0 incomplete (flags bit 0)" and exited with status 9, and its file set of epoch 0 (30 rows of hops.csv, end_byte 5,931) matched the model's.
+
+| Case | A | Wall time A | B | Wall time B |
+|---|---|---|---|---|
+| host_socket_smoke | pass | 4.5 s | pass | 5.0 s |
+| host_open_streaming | pass | 9.1 s | pass | 11.4 s |
+| host_registers | pass | 5.6 s | pass | 6.5 s |
+| host_capture_vlan | pass | 15.6 s | pass | 19.0 s |
+| host_core_reset | pass | 19.0 s | pass | 22.5 s |
+| host_usb_reset | pass | 12.1 s | pass | 15.0 s |
+| host_read_only_close | pass | 11.5 s | pass | 14.9 s |
+
+The same runner on the program of ceafab9 (`--host-program`) failed host_usb_reset B with "program exit 13, expected 9 (tsa: epoch 0 cut (BANKS of flow 0 hop 5 with a word above 36 bits)); program files differ from the model's: missing ['0000_epoch0/counters.csv', ...]". The whole CI set, the coverage run and the runs under Icarus were not repeated on cdf257a, because only the host program and the runner's model of the stream changed.
 
 Before the merges the cases ran against the RTL and the host program of 3e0998e, in which the TRACKER records follow the BANKS records. There the full set passed on 1e99fdd with host_usb_reset listed in both variants (52 passed, 0 failed, 409 s), and the four-state run under Icarus passed in both variants. The device then sent EPOCH_END of the cut epoch with flags 0, and the program reported it cut and wrote a file set for it. With the bridge fixes (f339a96) merged for a trial, the flag was set, but that program still reported the epoch cut. The host program of the program branch (602511a) cut every epoch of the old order ("TRACKER out of order"). With the readout order branch merged for a trial, its only differences from the model were the readout byte offsets and the device times of epochs.csv, which the runner now takes as its document gives them.
 
