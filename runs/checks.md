@@ -89,6 +89,9 @@ Every check that the project runs was given a bad input once and seen to fail. T
 | `tests/host/test_ftdi.py` | copies with a 16 ms latency timer, 4,096-byte chunks, DTR/DSR flow control, the two bit modes swapped, no purge, the whole padded read buffer used, reads of 131,072 bytes, the serial not passed, the open messages and status text changed, set-up failures as no device, a close failure raised, no bit mode reset at close, a call named `purge_buffers`, `tcioflush` with two arguments, the missing-module message changed | each failed 1 to 13 tests, for example "test_calls_exist_in_the_debian_binding: AssertionError: tcioflush" (arity); the padded buffer gave "RecursionError: maximum recursion depth exceeded" |
 | `tests/host/test_replay_transport.py` | copies whose replay answers ID 0x7E1A0000 for `--variant 1`, accept a stream cut inside a record with status 1, print nothing at close, shift the readout offsets | each failed 1 test, for example "assert 5262 == (10510 // 2)" |
 | `tests/host/test_commands.py::test_stream_that_never_keeps_step_ends_with_an_error_line` (strict miss) | a copy that ends with a lost answer at the first loss of step instead of realigning again | "[XPASS(strict)] each realignment that loses step again calls the next one recursively" |
+| `tests/host/test_capture.py`, a cut record completed with a word above 36 bits, a field out of range right after EPOCH_BEGIN | the program of ceafab9 (`TSA_HOST_DIR`); copies that keep the refused record as a fault, skip the EPOCH_BEGIN rule, or count no bytes behind the refused record | on ceafab9 "tsa: epoch 6 cut (BANKS of flow 0 hop 3 with a word above 36 bits)", "assert 13 == 9", and "tsa: epoch 6 cut (TRACKER of group 16 with 0 entries)"; the copies failed 1 or 2 tests, for example "assert (3297, 6424) == (3297, 6483)" for the uncounted bytes |
+| `tests/host/test_commands.py`, the bound on realignments | the program of ceafab9; copies with the bound at 4 and at 1, and one that realigns recursively | on ceafab9 "assert 'Traceback' not in 'Traceback (...h exceeded'" in both tests; the copies failed 1 or 2 tests, for example "tsa: stream out of step 1 times in a row (unknown record type 0x00 at readout byte 0)" |
+| `tb/run.py` host_usb_reset B, the runner's model with records out of range left out | the program of ceafab9 through `--host-program` | "program exit 13, expected 9 (tsa: epoch 0 cut (BANKS of flow 0 hop 5 with a word above 36 bits)); program files differ from the model's: missing ['0000_epoch0/counters.csv', ...]" |
 | `tests/host/plant_faults.py` itself | fault lines that no longer occur in the program after it changed (the answer check and the reset recovery) | exit before any run: "plant_faults: 'if not isinstance(answer, kind) or answer.addr != addr:' not found in device.py" |
 | `tb/run.py` host program cases, exit status and output | a copy of rtl/ with ID_VALUE 0x7E1B0000 (`--filelist`), host_socket_smoke and host_open_streaming A | both failed: "ERROR ID read returned 7e1b0000" from the host model |
 | `tb/run.py` host program cases, exit status and output | a copy of rtl/ whose bridge drops every WRITE_ACK, host_registers A | failed: "program run 0 exit 5, expected 0 (tsa: no WRITE_ACK for 0x0007 (GROUP_ENABLE) within 0.0005 s)", with the testbench time-out |
@@ -102,4 +105,4 @@ Every check that the project runs was given a bad input once and seen to fail. T
 
 The `tools/stage.py` row was run by hand: `python3 tools/stage.py --name x --inputs nothing/*.sv -- true`.
 
-The `tests/host` rows come from `python3 tests/host/plant_faults.py --jobs 2` on 39b6cb4 (100 planted faults, 118 of 120 tests failed on at least one), repeated on a52ce79 after the merge of main, where the 101 faults, with the strict miss of the recursive realignment, made 119 of the 121 tests fail. The other two are the tests of the comparison itself, whose row was run by hand.
+The `tests/host` rows come from `python3 tests/host/plant_faults.py --jobs 2` on 39b6cb4 (100 planted faults, 118 of 120 tests failed on at least one), repeated on a52ce79 after the merge of main, where the 101 faults, with the strict miss of the recursive realignment, made 119 of the 121 tests fail. The other two are the tests of the comparison itself, whose row was run by hand. On ed4acc8 the row of the strict miss was replaced by the faults of the realignment bound (at 4, at 1, recursive) and three faults of the refused record were added. The 106 faults made 123 of the 125 tests fail, the two tests of the comparison again excepted, and every fault but the equivalent `zero_wait` failed at least one test (`PATH=/usr/local/bin:/usr/bin:/bin python3 tests/host/plant_faults.py --jobs 2`, exit 1 for those two tests).
