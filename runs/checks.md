@@ -91,7 +91,8 @@ Every check that the project runs was given a bad input once and seen to fail. T
 | `tests/host/test_commands.py::test_stream_that_never_keeps_step_ends_with_an_error_line` (strict miss) | a copy that ends with a lost answer at the first loss of step instead of realigning again | "[XPASS(strict)] each realignment that loses step again calls the next one recursively" |
 | `tests/host/test_capture.py`, a cut record completed with a word above 36 bits, a field out of range right after EPOCH_BEGIN | the program of ceafab9 (`TSA_HOST_DIR`); copies that keep the refused record as a fault, skip the EPOCH_BEGIN rule, or count no bytes behind the refused record | on ceafab9 "tsa: epoch 6 cut (BANKS of flow 0 hop 3 with a word above 36 bits)", "assert 13 == 9", and "tsa: epoch 6 cut (TRACKER of group 16 with 0 entries)"; the copies failed 1 or 2 tests, for example "assert (3297, 6424) == (3297, 6483)" for the uncounted bytes |
 | `tests/host/test_commands.py`, the bound on realignments | the program of ceafab9; copies with the bound at 4 and at 1, and one that realigns recursively | on ceafab9 "assert 'Traceback' not in 'Traceback (...h exceeded'" in both tests; the copies failed 1 or 2 tests, for example "tsa: stream out of step 1 times in a row (unknown record type 0x00 at readout byte 0)" |
-| `tb/run.py` host_usb_reset B, the runner's model with records out of range left out | the program of ceafab9 through `--host-program` | "program exit 13, expected 9 (tsa: epoch 0 cut (BANKS of flow 0 hop 5 with a word above 36 bits)); program files differ from the model's: missing ['0000_epoch0/counters.csv', ...]" |
+| `tests/model/test_runner_stream.py`, the runner's model of a received stream (`readout_records` of `tb/run.py`) | the `tb/run.py` of ceafab9, in a scratch copy beside the model | both tests failed: "At index 2 diff: (172, 'NoneType', None) != (723, 'BanksRecord', 5)" for the cut record with a wide word that lands on a record boundary, and the readout kept with its EPOCH_BEGIN for a TRACKER of group 16 right after it |
+| `tb/run.py` host_usb_reset B | the program of ceafab9 through `--host-program` | "program exit 13, expected 9 (tsa: epoch 0 cut (BANKS of flow 0 hop 5 with a word above 36 bits)); program files differ from the model's: missing ['0000_epoch0/counters.csv', ...]" |
 | `tests/host/plant_faults.py` itself | fault lines that no longer occur in the program after it changed (the answer check and the reset recovery) | exit before any run: "plant_faults: 'if not isinstance(answer, kind) or answer.addr != addr:' not found in device.py" |
 | `tb/run.py` host program cases, exit status and output | a copy of rtl/ with ID_VALUE 0x7E1B0000 (`--filelist`), host_socket_smoke and host_open_streaming A | both failed: "ERROR ID read returned 7e1b0000" from the host model |
 | `tb/run.py` host program cases, exit status and output | a copy of rtl/ whose bridge drops every WRITE_ACK, host_registers A | failed: "program run 0 exit 5, expected 0 (tsa: no WRITE_ACK for 0x0007 (GROUP_ENABLE) within 0.0005 s)", with the testbench time-out |

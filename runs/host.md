@@ -109,7 +109,7 @@ The FT232H transport was run only against the stand-in of `host/tsa_host/ftdi_st
 
 A usb reset that cuts a record lets the parser complete it with the head of the next record. In host_usb_reset B the type byte of that record fell on the top byte of a BANKS word, so the completed record held a word above 36 bits. The program of ceafab9 noted that word as a fault of the readout before the framing error that followed made it drop the record, and the fault then cut the flagged epoch (status 13 instead of 9). The fault list took the word as a break of the order, while a type byte that is not one is taken as a loss of step, although both mark the same cut record.
 
-The program now takes a TRACKER, KEY, BANKS or COUNTERS record of an open readout with a field out of range as read out of step. The record is left out at once, the bytes behind it are counted as readout bytes, and the program realigns. When that record comes right after EPOCH_BEGIN, the readout is cut, as at a framing error there. The runner's model of the received stream follows the same rule, and the Host Program document, sections 4, 6 and 7, states it.
+The program now takes a TRACKER, KEY, BANKS or COUNTERS record of an open readout with a field out of range as read out of step. The record is left out at once, the bytes behind it are counted as readout bytes, and the program realigns. When that record comes right after EPOCH_BEGIN, the readout is cut, as at a framing error there. The runner's model of the received stream follows the same rule. Its old rule already gave the file set of host_usb_reset B, because the framing error after the cut record popped the undecodable record, but it would have dropped the file set of a readout whose cut record lands on a record boundary (`tests/model/test_runner_stream.py`). The Host Program document, sections 4, 6 and 7, states the rule.
 
 The same change removes the recursion of the realignment. `Device.realign` called the parser on the bytes after the answer of ID, and the parser called `realign` again at the next loss of step, so a stream that never kept step ended after about 500 realignments with a RecursionError traceback and status 1. The realignment is now a loop. A read that gives at least one whole record without a loss of step ends a run of losses, and the third loss of step in a row is a lost answer (status 5), which is the status of a realignment that fails in section 4 of the document.
 
@@ -119,7 +119,7 @@ The results before and after are given in the next table. Every run used `PATH=/
 |---|---|---|
 | `make test-host` | 120 passed, 1 expected failure | 125 passed |
 | the 125 tests of ed4acc8 on the program of ceafab9 (`TSA_HOST_DIR`) | 121 passed, 4 failed | |
-| `make test-model` | | 896 passed |
+| `make test-model` | | 896 passed, 898 with `tests/model/test_runner_stream.py` (at 4b333d4 and after) |
 | `make replay` (10 epochs of 4,096 flows at 6 MB/s) | | every file matches the model, backlog peak 81,086 bytes (13.5 ms), 5.53 MB/s |
 | `tb/run.py --variant both --jobs 2 host_usb_reset` | A pass, B fail (exit 13) | A and B pass (at cdf257a) |
 | the seven program cases in both variants | | 14 passed (at cdf257a) |
