@@ -119,7 +119,7 @@ The results before and after are given in the next table. Every run used `PATH=/
 |---|---|---|
 | `make test-host` | 120 passed, 1 expected failure | 125 passed |
 | the 125 tests of ed4acc8 on the program of ceafab9 (`TSA_HOST_DIR`) | 121 passed, 4 failed | |
-| `make test-model` | | 896 passed, 898 with `tests/model/test_runner_stream.py` (at 4b333d4 and after) |
+| `make test-model` | | 896 passed, 898 at f5cfa56, with `tests/model/test_runner_stream.py` |
 | `make replay` (10 epochs of 4,096 flows at 6 MB/s) | | every file matches the model, backlog peak 81,086 bytes (13.5 ms), 5.53 MB/s |
 | `tb/run.py --variant both --jobs 2 host_usb_reset` | A pass, B fail (exit 13) | A and B pass (at cdf257a) |
 | the seven program cases in both variants | | 14 passed (at cdf257a) |
