@@ -1530,6 +1530,28 @@ def case_host_read_only_close():
     return program_case(builder, program, drain_ns=close + 200000)
 
 
+def case_host_serve():
+    """Traffic for trying the host program by hand on the simulated device.
+
+    Six flows (one matching no rule) on all eight ports in epochs 0 to 15 of
+    the short EPOCH_PERIOD, about 7 ms of device time, and groups.toml, the
+    configuration of the Operating the Appliance example sized for
+    simulation. tb/run.py --serve keeps the link open for one program run
+    after another. As a case, the program runs the commands of that guide
+    in turn. Checks: exit status 0 of each run, the values in the output,
+    and the file sets of the capture equal to the model's.
+    """
+    builder = Builder("host_serve", 47)
+    standard_traffic(builder, range(16), builder.flows(6, unmatched_every=4), per_port=4)
+    program = {"open_ns": PROGRAM_OPEN_NS, "runs": [
+        {"args": ["info"], "exit": 0, "output": [r"^ID +0x7E1A000{variant} +variant"]},
+        {"args": ["config", "{case}/groups.toml"], "exit": 0, "output": [r"registers written and read back"]},
+        {"args": ["phy", "read", "1", "2"], "exit": 0, "output": [r"PHY 1 register 2: 0x7E1A"]},
+        {"args": ["capture", "--epochs", "2", "--out", "{out}"], "exit": 0, "files": True}]}
+    return program_case(builder, program, drain_ns=2 * builder.swaps[0],
+                        files={"groups.toml": device_config(builder)})
+
+
 CI_CASES = {
     "smoke_short": case_smoke_short,
     "errors_fcs_rxer": case_errors_fcs_rxer,
@@ -1562,6 +1584,7 @@ CI_CASES = {
     "host_core_reset": case_host_core_reset,
     "host_usb_reset": case_host_usb_reset,
     "host_read_only_close": case_host_read_only_close,
+    "host_serve": case_host_serve,
 }
 
 

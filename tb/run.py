@@ -699,6 +699,119 @@ def run_icarus(args, variant):
     return True, f"no unknown control output ({elapsed:.0f} s)"
 
 
+# ---------------------------------------------------------------- serve
+
+# Program runs and connection wait of a served simulation. The link waits
+# for the next program run as long as the person at the terminal, and no
+# simulated time passes meanwhile.
+SERVE_RUNS = 1_000_000
+SERVE_WAIT_S = 7 * 24 * 3600
+
+
+def serve(args, defines):
+    """Simulate one case with the USB link on a socket and serve program runs
+    one after another until the simulated time ends or Ctrl-C."""
+    name = args.serve
+    case_dir = (args.cases_dir / name).resolve()
+    if not case_dir.is_dir():
+        print(f"serve: case folder {case_dir} not found", file=sys.stderr)
+        return 1
+    if args.variant == "both":
+        print("serve: give --variant A or B", file=sys.stderr)
+        return 1
+    settings = case_settings(case_dir)
+    variant = case_variant(settings, args.variant)
+    span = settings.get("clear_span_log2", args.clear_span)
+
+    # socket path
+    if args.socket:
+        link = Path(args.socket).resolve()
+        if link.exists() and not link.is_socket():
+            print(f"serve: {link} exists and is not a socket", file=sys.stderr)
+            return 1
+        link.parent.mkdir(parents=True, exist_ok=True)
+    else:
+        link = Path(tempfile.mkdtemp(prefix="tsa_serve_")) / "usb.sock"
+    if link.exists():
+        link.unlink()
+
+    try:
+        binary = build(variant, span, False, None, args.filelist, defines)
+    except (RuntimeError, OSError) as error:
+        print(f"serve: build of variant {variant} failed: {error}", file=sys.stderr)
+        return 1
+
+    # The run stops cleanly at stop_ns, the end of the case's traffic and
+    # drain, and the time-out lies past it.
+    run_dir = BUILD / "serve" / name
+    if run_dir.exists():
+        shutil.rmtree(run_dir)
+    run_dir.mkdir(parents=True)
+    end_ns = args.timeout_ns or last_time_ns(case_dir) + int(settings.get("drain_ns", args.drain_ns))
+    limits = argparse.Namespace(**dict(vars(args), timeout_ns=end_ns + 2_000_000))
+    script_end = [line.split()[0] for line in (case_dir / "host.txt").read_text().splitlines()
+                  if line.strip() and not line.startswith("#") and line.split()[1] == "END"]
+    open_ns = int(settings.get("program", {}).get("open_ns", float(script_end[0]) if script_end else 0))
+    plusargs = simulator_plusargs(name, case_dir, run_dir, limits, settings)
+    plusargs += [f"+stop_ns={end_ns}", f"+usb_socket={link}", f"+program_open_ns={open_ns}",
+                 f"+program_runs={SERVE_RUNS}", f"+program_wait_s={SERVE_WAIT_S}"]
+
+    log = run_dir / "sim.log"
+    events = run_dir / "program_link.txt"
+    runs = 0
+    with open(log, "w") as handle:
+        handle.write("# " + " ".join(map(str, [binary] + plusargs)) + "\n")
+        handle.flush()
+        # own session, so Ctrl-C reaches the runner alone and the socket is removed
+        simulator = subprocess.Popen(list(map(str, [binary] + plusargs)), cwd=ROOT, stdout=handle,
+                                     stderr=subprocess.STDOUT, start_new_session=True)
+        try:
+            if not wait_for(link, simulator, 120):
+                print(tail(log), file=sys.stderr)
+                print(f"serve: the testbench never opened {link}, see {log}", file=sys.stderr)
+                return 1
+            print(f"serving {name}, variant {variant}, until {end_ns / 1000:.0f} us after t0", flush=True)
+            print(f"socket {link}", flush=True)
+            print(f"try: host/tsa.py --sim {link} info", flush=True)
+
+            # link events as they come
+            seen = 0
+            while simulator.poll() is None:
+                time.sleep(0.5)
+                lines = events.read_text(errors="replace").splitlines() if events.exists() else []
+                for line in lines[seen:]:
+                    fields = line.split(None, 1)
+                    if line.startswith("#") or len(fields) < 2 or fields[1].startswith("W"):
+                        continue
+                    runs += fields[1] == "connect"
+                    print(f"  {int(fields[0]) / 1000:10.1f} us  program run {runs} {fields[1]}", flush=True)
+                seen = len(lines)
+        except KeyboardInterrupt:
+            print("serve: stopped", flush=True)
+            return 0
+        finally:
+            if simulator.poll() is None:
+                simulator.terminate()
+                try:
+                    simulator.wait(timeout=10)
+                except subprocess.TimeoutExpired:
+                    simulator.kill()
+                    simulator.wait()
+            if link.exists():
+                link.unlink()
+            if not args.socket:
+                shutil.rmtree(link.parent, ignore_errors=True)
+
+    text = log.read_text(errors="replace")
+    if simulator.returncode != 0 or "tb: PASS" not in text:
+        errors = [line for line in text.splitlines() if "ERROR" in line or "time-out" in line]
+        print("\n".join(errors[:5]) or tail(log), file=sys.stderr)
+        print(f"serve: the testbench failed (exit {simulator.returncode}), see {log}", file=sys.stderr)
+        return 1
+    print(f"simulated time ended after {runs} program runs, see {run_dir.relative_to(ROOT)}")
+    return 0
+
+
 # ---------------------------------------------------------------- main
 
 def main():
@@ -726,6 +839,9 @@ def main():
     parser.add_argument("--checker", default="model.check", help=argparse.SUPPRESS)
     parser.add_argument("--host-program", type=Path, default=ROOT / "host" / "tsa.py",
                         help="host program of the program cases (default host/tsa.py)")
+    parser.add_argument("--serve", metavar="CASE",
+                        help="simulate CASE and serve host program runs on a socket until its time ends")
+    parser.add_argument("--socket", metavar="PATH", help="socket path of --serve (default: a new temporary one)")
     args = parser.parse_args()
 
     passed = failed = 0
@@ -747,6 +863,12 @@ def main():
     defines = [f"+define+{item}" for item in args.define]
     if not any(item.startswith("TSA_SRAM_PHASE=") for item in args.define):
         defines.append(f"+define+TSA_SRAM_PHASE={args.sram_phase}")
+    if args.serve:
+        if args.cases or args.netlist or args.coverage:
+            parser.error("--serve takes no case list, --netlist or --coverage")
+        return serve(args, defines)
+    if args.socket:
+        parser.error("--socket needs --serve")
 
     # cases and their variants
     jobs = []
