@@ -10,6 +10,7 @@ import json
 import os
 import re
 import shutil
+import signal
 import subprocess
 import sys
 import tempfile
@@ -755,6 +756,13 @@ def serve(args, defines):
     plusargs = simulator_plusargs(name, case_dir, run_dir, limits, settings)
     plusargs += [f"+stop_ns={end_ns}", f"+usb_socket={link}", f"+program_open_ns={open_ns}",
                  f"+program_runs={SERVE_RUNS}", f"+program_wait_s={SERVE_WAIT_S}"]
+
+    # A shell that starts the runner in the background ignores SIGINT, so
+    # both signals are taken here to stop the simulation and remove the socket.
+    def stop(number, frame):
+        raise KeyboardInterrupt
+    signal.signal(signal.SIGINT, stop)
+    signal.signal(signal.SIGTERM, stop)
 
     log = run_dir / "sim.log"
     events = run_dir / "program_link.txt"
