@@ -143,6 +143,32 @@ Every command can be tried without a device on a readout stream encoded by the m
 
 `make replay` runs ten epochs of 4,096 flows this way and compares every file with the model's.
 
+### 4.1 Trying the Program on the Simulated Device
+
+The program can also drive the Verilator model of the design, whose USB link the top-level testbench serves on a socket (Top-Level Testbench document, section 9). This needs Verilator, make and a C++ compiler on the PATH. Start the simulated device in a terminal of its own and leave it running:
+
+    $ python3 tb/run.py --variant A --serve host_serve --socket /tmp/tsa.sock
+    building build/tb/obj_A_2caa6ea3
+    built in 44 s
+    serving host_serve, variant A, until 7506 us after t0
+    socket /tmp/tsa.sock
+
+The case host_serve sends six flows on all eight ports through 16 epochs of 422 us (EPOCH_PERIOD 38,000), about 7.5 ms of device time. The example `groups.toml` above sets a 1 s epoch, which would take hours of simulation for each readout, so the simulated device is configured from `tests/cases/host_serve/groups.toml` instead. It keeps EPOCH_PERIOD at 38,000 and holds rules for the four destination prefixes of the generated traffic (10.1.0.0/24 to 10.1.3.0/24). Run the commands from a second terminal in the top folder of the checkout:
+
+    $ host/tsa.py --sim /tmp/tsa.sock info
+    ID            0x7E1A0000  variant A
+    STATUS        0x0000FF01  init_done 1  tag 0  readout_busy 0  ports_up 0xFF
+    ...
+    $ host/tsa.py --sim /tmp/tsa.sock config tests/cases/host_serve/groups.toml
+    11 registers written and read back on variant A
+    $ host/tsa.py --sim /tmp/tsa.sock phy read 1 2
+    PHY 1 register 2: 0x7E1A
+    $ host/tsa.py --sim /tmp/tsa.sock capture --epochs 2 --out build/sim_capture
+    2 file sets written to build/sim_capture (2 readouts ended)
+    $ host/tsa.py report build/sim_capture
+
+Note that device time is simulated time. The simulation runs only while a program waits for the device, so the device stands still between two commands, and it runs about ten thousand times slower than the device (near 100 device-us per second of wall-clock time). The two epochs of the capture take about 10 s. The PHYs answer at MDIO addresses 1 to 8. The terminal of the simulated device lists each program run with the device time of its start and end. The simulation ends with its traffic, after which a program on the link exits with status 8, or on Ctrl-C. `python3 tb/run.py host_serve` runs the same commands as a test case and compares the files of the capture with the model's.
+
 ## 5 Known Issues
 
 Each item has its reason. A target missed here is not eased.
