@@ -122,7 +122,7 @@ The destination groups of the trackers and the epoch settings are written from a
     $ host/tsa.py config groups.toml
     6 registers written and read back on variant A
 
-A capture writes one file set per epoch under `OUT/<seq>_epoch<epoch>/`. With `--config` the file is written first and again after every core reset that the program sees. `--epochs N` stops after N readouts, and Ctrl-C stops an open-ended capture:
+A capture writes one file set per epoch under `OUT/<seq>_epoch<epoch>/`. It leaves the file sets of an earlier capture into the same folder in place, so every capture should get a new folder. With `--config` the file is written first and again after every core reset that the program sees. `--epochs N` stops after N readouts, and Ctrl-C stops an open-ended capture:
 
     $ host/tsa.py capture --config groups.toml --out build/capture --epochs 10
 
