@@ -766,7 +766,19 @@ def serve(args, defines):
 
     log = run_dir / "sim.log"
     events = run_dir / "program_link.txt"
-    runs = 0
+    runs = seen = 0
+
+    def report_events():
+        nonlocal runs, seen
+        lines = events.read_text(errors="replace").splitlines() if events.exists() else []
+        for line in lines[seen:]:
+            fields = line.split(None, 1)
+            if line.startswith("#") or len(fields) < 2 or fields[1].startswith("W"):
+                continue
+            runs += fields[1] == "connect"
+            print(f"  {int(fields[0]) / 1000:10.1f} us  program run {runs} {fields[1]}", flush=True)
+        seen = len(lines)
+
     with open(log, "w") as handle:
         handle.write("# " + " ".join(map(str, [binary] + plusargs)) + "\n")
         handle.flush()
@@ -783,18 +795,12 @@ def serve(args, defines):
             print(f"try: host/tsa.py --sim {link} info", flush=True)
 
             # link events as they come
-            seen = 0
             while simulator.poll() is None:
                 time.sleep(0.5)
-                lines = events.read_text(errors="replace").splitlines() if events.exists() else []
-                for line in lines[seen:]:
-                    fields = line.split(None, 1)
-                    if line.startswith("#") or len(fields) < 2 or fields[1].startswith("W"):
-                        continue
-                    runs += fields[1] == "connect"
-                    print(f"  {int(fields[0]) / 1000:10.1f} us  program run {runs} {fields[1]}", flush=True)
-                seen = len(lines)
+                report_events()
+            report_events()
         except KeyboardInterrupt:
+            report_events()
             print("serve: stopped", flush=True)
             return 0
         finally:
