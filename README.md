@@ -132,7 +132,7 @@ Each file set holds `latency.csv` (median, 99th percentile bin and maximum of ev
 
 An epoch that the device flagged incomplete, after a usb reset or because the host read too slowly, still gets a file set marked incomplete, and the capture exits with status 9 or 12. An epoch cut by a core reset, or whose records break the readout order, gets none, and the capture exits with status 13 (`doc/host.rst`, section 6). `reg ADDR [VALUE]` reads or writes one register, and `phy read PHY REG` and `phy write PHY REG VALUE` reach the PHYs through MDIO.
 
-Every command can be tried without a device on a readout stream encoded by the model, served at 6 MB/s by the replay transport, which answers register commands between the records. The option goes before the command:
+Every command can be tried without a device on a readout stream encoded by the model, served at 6 MB/s by the replay transport, which answers register commands between the records. The flow keys, histogram words, tracker entries and counters of the stream are random, so the figures of its report mean nothing, and the replay keeps no PHY registers. The option goes before the command:
 
     $ python3 tools/replay.py --epochs 3 --flows 20 --out build/try
     $ host/tsa.py --replay build/try/stream.bin info
