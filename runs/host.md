@@ -101,6 +101,49 @@ The commands of the README section "Operating the Appliance" were run in clones 
 
 The first clone, at 6785914, failed every write with a NameError (WriteAck not imported), which 11de6ce fixed. Before the merge, `tools/replay.py` needed `--order trackers-first` and then exited 1 on the model's decoder, though it wrote the stream first. The replay keeps no PHY, so the MDIO commands only show that the program completes the transaction. The guide was not run against the simulated device or a real one.
 
-## 5 Not Run
+## 5 User Guide Tried from a Clean Clone
 
-The FT232H transport was run only against the stand-in of `host/tsa_host/ftdi_standin.py`, the simulated transport only against a socket server written for the purpose in Python, not the testbench. `make replay` inside `flow/full.sh` has not been run, and its step is not in the script's verdict list.
+The commands of the README section "Operating the Appliance", with its section "Trying the Program on the Simulated Device", were run in a clone of the branch at 4b5998d, made with `git clone` into `/tmp/guide_try` and run under `env -i HOME=/tmp/emptyhome PATH=/usr/local/bin:/usr/bin:/bin` (Debian python 3.13, Verilator 5.046). `groups.toml` was written from the example of the guide as shown. The simulated device ran in the background of the same shell and was stopped with SIGINT, as Ctrl-C does. The excerpts are:
+
+    $ host/tsa.py info
+    tsa: no FT232H 0403:6014 found (device not found)                       (exit 3)
+    $ host/tsa.py capture --config groups.toml --out build/capture --epochs 10   (exit 3)
+    $ python3 tools/replay.py --epochs 3 --flows 20 --out build/try
+    3 epochs of 20 flows, 109251 bytes, 36417 per epoch, expected files in 0.1 s
+    $ host/tsa.py --replay build/try/stream.bin config groups.toml
+    6 registers written and read back on variant A
+    $ host/tsa.py --replay build/try/stream.bin capture --config groups.toml --out build/capture
+    3 file sets written to build/capture (3 readouts ended)
+    $ python3 tb/run.py --variant A --serve host_serve --socket /tmp/tsa.sock
+    building build/tb/obj_A_2caa6ea3
+    built in 28 s
+    serving host_serve, variant A, until 7506 us after t0
+    $ host/tsa.py --sim /tmp/tsa.sock info
+    ID            0x7E1A0000  variant A
+    STATUS        0x0000FF01  init_done 1  tag 0  readout_busy 0  ports_up 0xFF
+    $ host/tsa.py --sim /tmp/tsa.sock config tests/cases/host_serve/groups.toml
+    11 registers written and read back on variant A
+    $ host/tsa.py --sim /tmp/tsa.sock phy read 1 2
+    PHY 1 register 2: 0x7E1A
+    $ host/tsa.py --sim /tmp/tsa.sock capture --epochs 2 --out build/sim_capture
+    2 file sets written to build/sim_capture (2 readouts ended)
+    $ host/tsa.py report build/sim_capture
+    == 0000_epoch0
+    epoch 0 tag 0: whole, 6 flows, 48 hops, 16 tracker lists
+
+The terminal of the simulated device listed the four program runs, from 12.0 us to 1,002.9 us after t0, and then "serve: stopped", and the socket was removed. Every command exited with status 0 except the three without a device (status 3) and `report` of the empty `build/capture` (status 2, "no epoch file sets"). The capture of two epochs took 8.6 s of wall-clock time for 886 device-us, which is 103 device-us per second. The Verilator build took 24 to 28 s in the three clones, and 44 s in the worktree while the release runs loaded the machine. `make replay` passed in the clone of 8bfc13c ("10 epochs, 54493450 bytes in 9.82 s, 5.55 MB/s, every file matches the model", 82 s in all), and the commits after it change no file that it runs.
+
+Two earlier clones of the branch, at 8bfc13c and 0629fd2, gave the same results and showed what a new user would stumble on. The guide did not say that the TOML example has to be saved as `groups.toml` where the commands run. A capture leaves the file sets of an earlier capture into the same folder in place, so `report` prints the old ones beside the new ones (a capture of one epoch into a folder with three left 0001_epoch1 and 0002_epoch2 of the earlier one). The report of the replay stream shows random figures, such as end-to-end latencies of 4.2 s and overload counts in the hundred thousands, and `phy read` there gives 0x0000. The guide now says each of these. The 1 s EPOCH_PERIOD of the guide's example is accepted by the simulated device (`config groups.toml`, 4 registers with the example cut to one group), but a readout then takes hours to simulate, so the simulation uses `tests/cases/host_serve/groups.toml`.
+
+The following faults of the program were seen and are not fixed here. `host/tsa.py ... | head` ends with a Python traceback (BrokenPipeError) instead of exiting quietly. A capture does not empty or refuse a folder that holds file sets.
+
+After these runs the seven host program cases were run in variant A on 4b5998d, whose `tb/run.py` is that of the serve mode's last change, and all passed, as did host_serve as a case. The earlier run of the seven at c2039b8, before any change, had also passed.
+
+| Run | Result |
+|---|---|
+| `python3 tb/run.py --variant A --jobs 2 host_socket_smoke host_open_streaming host_registers host_capture_vlan host_core_reset host_usb_reset host_read_only_close` | 7 passed, 0 failed (4.6 to 20.2 s each, 69 to 104 device-us/s) |
+| `python3 tb/run.py --variant A host_serve` | passed, 1,312 device-us at 98.9 device-us/s, capture files equal to the model's |
+
+## 6 Not Run
+
+The FT232H transport was run only against the stand-in of `host/tsa_host/ftdi_standin.py`. The simulated transport ran against the testbench in the host program cases and in the runs of section 5, in variant A only for `--serve`. `make replay` inside `flow/full.sh` has not been run, and its step is not in the script's verdict list.
