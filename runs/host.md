@@ -144,7 +144,7 @@ After these runs the seven host program cases were run in variant A on 4b5998d, 
 | `python3 tb/run.py --variant A --jobs 2 host_socket_smoke host_open_streaming host_registers host_capture_vlan host_core_reset host_usb_reset host_read_only_close` | 7 passed, 0 failed (4.6 to 20.2 s each, 69 to 104 device-us/s) |
 | `python3 tb/run.py --variant A host_serve` | passed, 1,312 device-us at 98.9 device-us/s, capture files equal to the model's |
 | `python3 tb/run.py --variant B host_serve` | passed, 1,310 device-us at 85.2 device-us/s, capture files equal to the model's |
-| `python3 tb/run.py --variant A --serve host_capture_vlan --socket PATH`, then `info`, `capture --epochs 2` and an open-ended `capture` | exit 0, 0 with 2 file sets, and 8 ("the link closed") with 1 file set when the simulated time ended at 2,841 us after t0 |
+| `python3 tb/run.py --variant A --serve host_capture_vlan --socket PATH`, then `info`, `capture --epochs 2` and an open-ended `capture` | exit 0, 0 with 2 file sets, and 8 ("the link closed") with 4 file sets (epochs 2 to 5) when the simulated time ended, set to 2,841 us after t0 and taken at the next whole millisecond |
 
 ## 6 Not Run
 
