@@ -766,10 +766,10 @@ def serve(args, defines):
 
     log = run_dir / "sim.log"
     events = run_dir / "program_link.txt"
-    runs = seen = 0
+    runs = seen = checked = 0
 
     def report_events():
-        nonlocal runs, seen
+        nonlocal runs, seen, checked
         lines = events.read_text(errors="replace").splitlines() if events.exists() else []
         for line in lines[seen:]:
             fields = line.split(None, 1)
@@ -779,12 +779,22 @@ def serve(args, defines):
             print(f"  {int(fields[0]) / 1000:10.1f} us  program run {runs} {fields[1]}", flush=True)
         seen = len(lines)
 
+        # testbench errors as they come
+        lines = log.read_text(errors="replace").splitlines()
+        for line in lines[checked:]:
+            if "ERROR" in line:
+                print(f"  testbench: {line.strip()}", flush=True)
+        checked = len(lines)
+
     with open(log, "w") as handle:
         handle.write("# " + " ".join(map(str, [binary] + plusargs)) + "\n")
         handle.flush()
-        # own session, so Ctrl-C reaches the runner alone and the socket is removed
-        simulator = subprocess.Popen(list(map(str, [binary] + plusargs)), cwd=ROOT, stdout=handle,
-                                     stderr=subprocess.STDOUT, start_new_session=True)
+        # The simulator's output is line-buffered, so its errors show while it
+        # serves and survive the stop. It runs in a session of its own, so
+        # Ctrl-C reaches the runner alone and the socket is removed.
+        line_buffered = ["stdbuf", "-oL"] if shutil.which("stdbuf") else []
+        simulator = subprocess.Popen(line_buffered + list(map(str, [binary] + plusargs)), cwd=ROOT,
+                                     stdout=handle, stderr=subprocess.STDOUT, start_new_session=True)
         try:
             if not wait_for(link, simulator, 120):
                 print(tail(log), file=sys.stderr)

@@ -219,4 +219,4 @@ The cases are written by `model/gen.py` and are listed in the next table, each r
 
 The fourteen runs simulate 312 to 2,066 device-us each. In the CI set of 6f6cc70 (`python3 tb/run.py --variant both --jobs 3 --misses tests/known_misses.txt`, 338 s for all 59 runs with both builds) they took 176 s one after another, so at `--jobs 4` they add about 45 s to a minute to CI, and they share the two builds with the scripted cases. The rates of 60 to 105 device-us/s printed for them include the start of the simulation and of every program run, so the shortest cases show the lowest.
 
-`--serve CASE` simulates one case for trying the program by hand, without checks. The runner builds the model with the socket, starts the case, prints the socket path (`--socket PATH`, or a new temporary one) and keeps the link open for one program run after another. The hand-over is at `open_ns` of the case, or at the END of its script. The run stops without error at the end of the traffic and drain of the case (or at `--timeout-ns`), and `E` is sent to a program still on the link. Ctrl-C also stops it, and the runner then removes the socket. A failed build, a socket that never opens within 120 s and a testbench error end the runner with status 1. The link waits up to a week for the next program. `host_serve` is written for this and is not in the CI set. It has 16 epochs of traffic and a `groups.toml` for its short EPOCH_PERIOD. As a case it runs the commands of the README section "Trying the Program on the Simulated Device".
+`--serve CASE` simulates one case for trying the program by hand, without checks. The runner builds the model with the socket, starts the case, prints the socket path (`--socket PATH`, or a new temporary one) and keeps the link open for one program run after another. The hand-over is at `open_ns` of the case, or at the END of its script. The run stops without error at the first check of the testbench, once a millisecond of simulated time, past the end of the traffic and drain of the case (or `--timeout-ns`), and `E` is sent to a program still on the link. Ctrl-C also stops it, and the runner then removes the socket. Testbench errors are printed as they occur. A failed build, a socket that never opens within 120 s and a testbench error end the runner with status 1. The link waits up to a week for the next program. `host_serve` is written for this and is not in the CI set. It has 16 epochs of traffic and a `groups.toml` for its short EPOCH_PERIOD. As a case it runs the commands of the README section "Trying the Program on the Simulated Device".
