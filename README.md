@@ -167,7 +167,7 @@ The case host_serve sends six flows on all eight ports through 16 epochs of 422 
     2 file sets written to build/sim_capture (2 readouts ended)
     $ host/tsa.py report build/sim_capture
 
-Note that device time is simulated time. The simulation runs only while a program waits for the device, so the device stands still between two commands. It runs about ten thousand times slower than the device (near 100 device-us per second of wall-clock time), and the two epochs of the capture took 8 s in the run from a clean clone recorded in the Host Program Runs record, section 5. The PHYs answer at MDIO addresses 1 to 8. The terminal of the simulated device lists each program run with the device time of its start and end. The simulation ends within a millisecond of device time after the last traffic, or on Ctrl-C, and a program still on the link then exits with status 8 (link closed). `python3 tb/run.py host_serve` runs the same commands as a test case and compares the files of the capture with the model's.
+Note that device time is simulated time. The simulation runs only while a program waits for the device, so the device stands still between two commands. It runs about ten thousand times slower than the device (near 100 device-us per second of wall-clock time), and the two epochs of the capture took 8 s in the run from a clean clone recorded in the Host Program Runs record, section 5. The PHYs answer at MDIO addresses 1 to 8. The terminal of the simulated device lists each program run with the device time of its start and end. The simulation ends at the time that it prints at the start (the end of the traffic and two more epochs, checked once a millisecond), or on Ctrl-C, and a program still on the link then exits with status 8 (link closed). `python3 tb/run.py host_serve` runs the same commands as a test case and compares the files of the capture with the model's.
 
 ## 5 Known Issues
 
