@@ -103,7 +103,7 @@ The first clone, at 6785914, failed every write with a NameError (WriteAck not i
 
 ## 5 User Guide Tried from a Clean Clone
 
-The commands of the README section "Operating the Appliance", with its section "Trying the Program on the Simulated Device", were run in a clone of the branch at 4b5998d, made with `git clone` into `/tmp/guide_try` and run under `env -i HOME=/tmp/emptyhome PATH=/usr/local/bin:/usr/bin:/bin` (Debian python 3.13, Verilator 5.046). `groups.toml` was written from the example of the guide as shown. The simulated device ran in the background of the same shell and was stopped with SIGINT, as Ctrl-C does. The excerpts are:
+The commands of the README section "Operating the Appliance", with its section "Trying the Program on the Simulated Device", were run in a clone of the branch at 4b5998d, and again at a735d52 after the last change of the guide and of the serve mode with the same output, each made with `git clone` into `/tmp/guide_try` and run under `env -i HOME=/tmp/emptyhome PATH=/usr/local/bin:/usr/bin:/bin` (Debian python 3.13, Verilator 5.046). `groups.toml` was written from the example of the guide as shown. The simulated device ran in the background of the same shell and was stopped with SIGINT, as Ctrl-C does. The excerpts are:
 
     $ host/tsa.py info
     tsa: no FT232H 0403:6014 found (device not found)                       (exit 3)
@@ -137,7 +137,7 @@ Two earlier clones of the branch, at 8bfc13c and 0629fd2, gave the same results 
 
 The following faults of the program were seen and are not fixed here. `host/tsa.py ... | head` ends with a Python traceback (BrokenPipeError) instead of exiting quietly. A capture does not empty or refuse a folder that holds file sets.
 
-After these runs the seven host program cases were run in variant A on 4b5998d, whose `tb/run.py` is that of the serve mode's last change, and all passed, as did host_serve as a case. The earlier run of the seven at c2039b8, before any change, had also passed.
+After these runs the seven host program cases were run in variant A on 4b5998d, and all passed, as did host_serve as a case. They were run again, with host_serve in the same command, on d125348, whose `tb/run.py` is the final one, and all eight passed (4.7 to 20.6 s each). The earlier run of the seven at c2039b8, before any change, had also passed.
 
 | Run | Result |
 |---|---|
