@@ -103,7 +103,7 @@ Read the device information first. `info` prints ID and variant, STATUS, the con
 
     $ host/tsa.py info
 
-The destination groups of the trackers and the epoch settings are written from a TOML file. Every key is optional, and each register written is read back:
+The destination groups of the trackers and the epoch settings are written from a TOML file, such as the following `groups.toml`, saved in the folder that the commands run from. Every key is optional, and each register written is read back:
 
     # groups.toml
     epoch_period = 90000000      # core cycles, 1 s
@@ -122,7 +122,7 @@ The destination groups of the trackers and the epoch settings are written from a
     $ host/tsa.py config groups.toml
     6 registers written and read back on variant A
 
-A capture writes one file set per epoch under `OUT/<seq>_epoch<epoch>/`. With `--config` the file is written first and again after every core reset that the program sees. `--epochs N` stops after N readouts, and Ctrl-C stops an open-ended capture:
+A capture writes one file set per epoch under `OUT/<seq>_epoch<epoch>/`. It leaves the file sets of an earlier capture into the same folder in place, so every capture should get a new folder. With `--config` the file is written first and again after every core reset that the program sees. `--epochs N` stops after N readouts, and Ctrl-C stops an open-ended capture:
 
     $ host/tsa.py capture --config groups.toml --out build/capture --epochs 10
 
@@ -132,7 +132,7 @@ Each file set holds `latency.csv` (median, 99th percentile bin and maximum of ev
 
 An epoch that the device flagged incomplete, after a usb reset or because the host read too slowly, still gets a file set marked incomplete, and the capture exits with status 9 or 12. An epoch cut by a core reset, or whose records break the readout order, gets none, and the capture exits with status 13 (`doc/host.rst`, section 6). `reg ADDR [VALUE]` reads or writes one register, and `phy read PHY REG` and `phy write PHY REG VALUE` reach the PHYs through MDIO.
 
-Every command can be tried without a device on a readout stream encoded by the model, served at 6 MB/s by the replay transport, which answers register commands between the records. The option goes before the command:
+Every command can be tried without a device on a readout stream encoded by the model, served at 6 MB/s by the replay transport, which answers register commands between the records. The flow keys, histogram words, tracker entries and counters of the stream are random, so the figures of its report mean nothing, and the replay keeps no PHY registers. The option goes before the command:
 
     $ python3 tools/replay.py --epochs 3 --flows 20 --out build/try
     $ host/tsa.py --replay build/try/stream.bin info
@@ -142,6 +142,32 @@ Every command can be tried without a device on a readout stream encoded by the m
     $ host/tsa.py --replay build/try/stream.bin capture --config groups.toml --out build/capture
 
 `make replay` runs ten epochs of 4,096 flows this way and compares every file with the model's.
+
+### 4.1 Trying the Program on the Simulated Device
+
+The program can also drive the Verilator model of the design, whose USB link the top-level testbench serves on a socket (Top-Level Testbench document, section 9). This needs Verilator, make and a C++ compiler on the PATH. Start the simulated device in a terminal of its own and leave it running:
+
+    $ python3 tb/run.py --variant A --serve host_serve --socket /tmp/tsa.sock
+    building build/tb/obj_A_2caa6ea3
+    built in 44 s
+    serving host_serve, variant A, until 7506 us after t0
+    socket /tmp/tsa.sock
+
+The case host_serve sends six flows on all eight ports through 16 epochs of 422 us (EPOCH_PERIOD 38,000), about 7.5 ms of device time. The example `groups.toml` above sets a 1 s epoch, which would take hours of simulation for each readout, so the simulated device is configured from `tests/cases/host_serve/groups.toml` instead. It keeps EPOCH_PERIOD at 38,000 and holds rules for the four destination prefixes of the generated traffic (10.1.0.0/24 to 10.1.3.0/24). Run the commands from a second terminal in the top folder of the checkout:
+
+    $ host/tsa.py --sim /tmp/tsa.sock info
+    ID            0x7E1A0000  variant A
+    STATUS        0x0000FF01  init_done 1  tag 0  readout_busy 0  ports_up 0xFF
+    ...
+    $ host/tsa.py --sim /tmp/tsa.sock config tests/cases/host_serve/groups.toml
+    11 registers written and read back on variant A
+    $ host/tsa.py --sim /tmp/tsa.sock phy read 1 2
+    PHY 1 register 2: 0x7E1A
+    $ host/tsa.py --sim /tmp/tsa.sock capture --epochs 2 --out build/sim_capture
+    2 file sets written to build/sim_capture (2 readouts ended)
+    $ host/tsa.py report build/sim_capture
+
+Note that device time is simulated time. The simulation runs only while a program waits for the device, so the device stands still between two commands. It runs about ten thousand times slower than the device (near 100 device-us per second of wall-clock time), and the two epochs of the capture took 8 s in the run from a clean clone recorded in the Host Program Runs record, section 5. The PHYs answer at MDIO addresses 1 to 8. The terminal of the simulated device lists each program run with the device time of its start and end. The simulation ends at the time that it prints at the start (the end of the traffic and two more epochs, checked once a millisecond), or on Ctrl-C, and a program still on the link then exits with status 8 (link closed). `python3 tb/run.py host_serve` runs the same commands as a test case and compares the files of the capture with the model's.
 
 ## 5 Known Issues
 
