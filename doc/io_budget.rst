@@ -348,17 +348,22 @@ Hold of data, RD#, WR# and OE# after CLKOUT           0.00            assumed
 flow/check_io_window.py times both directions after routing, from the routed
 clock insertion and pad-to-register delays, the DELAYG taps at the assumed
 step of section 3, and these figures with the traces of section 2.2. The
-smallest margins over the eight builds of commit 7b5f956 are given in the
-next table.
+smallest margins over the eight builds of release 1.2 (commit ceafab9, the
+flags at 8 taps) are given in the next table.
 
 ===================================================  =======  =======
 Path                                                  Setup    Hold
 ===================================================  =======  =======
 Bridge to FPGA, usb_data into the I/O registers      6.67     2.85
-Bridge to FPGA, RXF# into the fabric                 0.87     1.85
-Bridge to FPGA, TXE# into the fabric                 2.87     1.54
+Bridge to FPGA, RXF# into the fabric                 0.21     1.65
+Bridge to FPGA, TXE# into the fabric                 2.49     1.16
 FPGA to bridge, every output from an I/O register    1.92     3.95
 ===================================================  =======  =======
+
+The RXF# setup margin follows the placement of the state machine and the
+FIFO logic it feeds. It was 0.87 over the builds of release 1.1 (7b5f956)
+with 24 taps and 0.21 on variant B seed 4 of release 1.2 with 8, where 24
+taps would have missed by 0.19.
 
 Over the eight builds of commit cd96cb0 the RXF# setup margin was 0.36.
 
