@@ -62,7 +62,8 @@ step long_flows python3 tb/run.py --variant both --jobs 8 --wall-timeout 20000 -
     step long_forward nice -n 19 python3 tb/run.py --variant B --wall-timeout 20000 \
         --define TSA_BUILD_TAG=forward --cases-dir "$LONG" fwd_line_rate_b
     for variant in A B; do
-        step "coverage_$variant" nice -n 19 python3 tb/run.py --variant "$variant" --jobs 4 --coverage
+        step "coverage_$variant" nice -n 19 python3 tb/run.py --variant "$variant" --jobs 4 --coverage \
+            --misses tests/known_misses.txt
         rm -rf "build/tb/coverage_$variant"
         cp -r build/tb/coverage "build/tb/coverage_$variant"
     done
