@@ -10,7 +10,7 @@ The CI test command is:
 
     $ make ci
 
-It checks the pin plan against the Trellis database, lints both variants with Verilator, runs the model's unit tests, runs the twenty short top-level cases of both variants under Verilator against the reference model, runs the twelve unit testbenches of `tb/unit/` (`make test-unit`, Verilator and Icarus Verilog), synthesizes both variants with yosys (`read_slang`, `synth_ecp5 -nowidelut`), packs both for the device with nextpnr-ecp5, plants the seeded faults of `tests/faults/faults.tsv`, each of which must be caught, and routes the hold plant of `tests/cases/hold_plant/`, on which the hold check must fail. `.ci/run` installs what this needs from Debian (make, Python with pytest, g++, Icarus Verilog where no newer one is on the PATH) and expects yosys, nextpnr-ecp5 and Verilator on the PATH.
+It checks the pin plan against the Trellis database, lints both variants with Verilator, runs the model's unit tests and the host program's tests (`make test-model`, `make test-host`), runs the 31 short top-level cases of both variants under Verilator against the reference model, seven of them driven by the host program through the testbench's socket, runs the twelve unit testbenches of `tb/unit/` (`make test-unit`, Verilator and Icarus Verilog), synthesizes both variants with yosys (`read_slang`, `synth_ecp5 -nowidelut`), packs both for the device with nextpnr-ecp5, plants the seeded faults of `tests/faults/faults.tsv`, each of which must be caught, and routes the hold plant of `tests/cases/hold_plant/`, on which the hold check must fail. `.ci/run` installs what this needs from Debian (make, Python with pytest, python3-ftdi1, g++, Icarus Verilog where no newer one is on the PATH) and expects yosys, nextpnr-ecp5 and Verilator on the PATH.
 
 The following targets run outside CI.
 
@@ -19,69 +19,79 @@ The following targets run outside CI.
 | `make model` | runs the two Murphi models with rumur (Debian package `rumur`) |
 | `make ooc` | places and routes each core unit alone, out of context, against a target a third above its clock |
 | `make pnr` | places and routes variant A on seed 1 with the shell floorplan and runs every post-route check |
-| `make full` | every full-size result: both variants on four seeds with the post-route checks, the full-length cases, coverage, netlist and four-state runs, and the flash image |
+| `make replay` | replays ten epochs of 4,096 flows encoded by the model through the host program at 6 MB/s and compares every file with the model's |
+| `make full` | every full-size result: both variants on four seeds with the post-route checks, the full-length cases, coverage, netlist and four-state runs, the Murphi models, the planted faults of the unit benches, the replay and the flash image |
 
-`make model`, and so `make full`, needs rumur beyond what `.ci/run` installs (`apt-get install rumur`), and fails at its model step without it. `build/` holds every output. A stage reruns only when the content of its inputs changes (`tools/stage.py`). Every place and route run fails when it passes its time limit (`PNR_TIME_LIMIT`, 3,600 s by default). `make full` took 2 h 9 min on 15 cores for release 1.1 and writes one status file per step under `build/full/`. It ends with status 1 while any check fails, which at present is the region fill of section 2.
+`make model`, and so `make full`, needs rumur beyond what `.ci/run` installs (`apt-get install rumur`), and fails at its model step without it. `build/` holds every output. A stage reruns only when the content of its inputs changes (`tools/stage.py`). Every place and route run fails when it passes its time limit (`PNR_TIME_LIMIT`, 3,600 s by default). `make full` took 1 h 58 min on 15 cores for release 1.2 and writes one status file per step under `build/full/`. It ends with status 1 while any check fails, which at present is the region fill of variant A (section 2).
 
 ## 2 Status
 
-Release 1.1 is commit 7b5f956 on main, and release 1.0 is commit 4503d7b (the design of cd96cb0). The repository carries no tags. Every figure in this section comes from `make full`, run from a clean clone of 7b5f956 (`runs/release.md`), or, where the row says so, from CI, `make ooc` or the capacity model. The commits after 7b5f956 change no RTL, constraint or default flow file. They add the host program (section 3), the model of its report files and the full-size replay encoder, and an optional shell floorplan attempt, none of which is part of a release yet.
+Release 1.2 is commit ceafab9 on main, release 1.1 is commit 7b5f956 and release 1.0 is commit 4503d7b (the design of cd96cb0). The repository carries no tags. Every figure in this section comes from `make full`, run from a clean clone of ceafab9 (`runs/release.md`), or, where the row says so, from CI, `make ooc` or the capacity model. The commits after ceafab9 change no RTL, constraint or default flow file. They fix two faults of the host program (a field out of range in a readout cut by a usb reset, and a realignment that recursed without end), which makes host_usb_reset pass in variant B, add the testbench's serve mode with the user guide tried from a clean clone, run the coverage steps of `make full` with the list of misses, and record the shell attempt and the release.
 
-Release 1.1 adds the later requirement: the parser and the forwarding strip take frames with up to two VLAN tags (Specification, section 2.1). It also fixes the MDIO master (an idle period after every frame, a released frame after a core reset and mdc high phases kept whole) and lets a receive port join at a frame that starts in its first cycle after a release.
+Release 1.2 adds the host program that drives the appliance (sections 3 and 4) and fixes the faults and test gaps of release 1.1. The readout sends the 16 TRACKER records right after EPOCH_BEGIN, so the tracker lists no longer depend on the host's read rate (Derivations, section 9). The USB bridge reads no byte once a core reset has begun, keeps the commands waiting, and resumes parsing only at a command's first byte. A usb reset during a readout flags its epoch incomplete and counts it. EPOCH_BEGIN is held and sent with EPOCH_END when the deadline comes before its grant. The DELAYG of RXF# and TXE# is cut from 24 to 8 taps.
 
 The requirements and sign-off items stand as follows.
 
 | Item | State | Figure or reason |
 |---|---|---|
-| Short top-level cases, both variants, against the bit-exact model | met | 40 of 40 pass (20 cases x 2 variants), with no run in `tests/known_misses.txt`; CI reruns them on every landing |
-| Each domain reset alone, in mid-traffic, with a transfer in the first cycle after it | met | the core, usb, tx and rx releases meet a transfer offered in their first cycle and pass; the frame whose first preamble byte is in the first cycle after a receive release is received whole, and in variant B analyzed but not forwarded (`runs/tests.md`, section 4) |
-| Unit testbenches | met | all twelve benches of `tb/unit/` pass (`make test-unit`, in CI) |
-| Model unit tests written from the specification | met | 861 pass in CI, `make test-model` |
-| Planted faults caught in CI | met | 3 of 3 (two RTL, one pin plan), `tests/faults/faults.tsv`; the hold plant fails `check_hold.py` in CI |
-| Protocol models | met | message model 2,056,095 states, pipeline model 10,151,716 states, no error, every planted bug caught (`make model`, `runs/model/README.md`) |
+| Short top-level cases, both variants, against the bit-exact model | met | 61 of 62 pass in the release run (31 cases x 2 variants, seven of them driven by the host program); host_usb_reset B was a listed miss of the host program, fixed after the release (section 3); CI reruns them on every landing |
+| Faults of release 1.1, each with its failing case | met | reset_core_burst (a command burst across a core reset at ten offsets), reset_usb_banks, reset_usb_txe, host_stall_swap (lists first) and host_stall_begin failed on the earlier RTL and pass in both variants (`runs/checks.md`, review rows C32 to C39) |
+| Each domain reset alone, in mid-traffic, with a transfer in the first cycle after it | met | the core, usb, tx and rx releases meet a transfer offered in their first cycle and pass (`runs/tests.md`, section 4) |
+| Unit testbenches | met | all twelve benches of `tb/unit/` pass (`make test-unit`, in CI); the closed receive FIFO at a frame's first data word is exercised in the mac_port bench |
+| Model and host program tests written from the specification | met | 898 model tests (`make test-model`) and 125 host program tests (`make test-host`) pass at 8984ed9, in CI; the host program's tests were written from the Host Program document by an author who did not write the program, and each was seen failing on planted faults (`tests/host/plant_faults.py`, 106 faults, by hand) |
+| Planted faults caught | met | CI: 3 of 3 (`tests/faults/faults.tsv`) and the hold plant, which now also bounds an output without an SDF arc; `make full`: host unit benches 13 of 13 (184 s), forwarding 9 faults and 2 checker inputs (104 s), flow table 15 of 15 (353 s) |
+| Protocol models | met | message model 2,491,319 states with the lists-first readout, pipeline model 10,151,716 states, no error, every planted bug caught (3 and 7), `make model`, `runs/model/README.md` |
 | Full-length rate points (variant A), two VLAN tags on every frame | met | rate_256b_5hop, rate_448b_8hop, parity_256b_5hop and parity_448b_8hop match the model word for word with no drop |
-| Overload counted, no counter corrupted | met | overload_sustained, half of its frames with one tag: A 8,949 frames offered, 3,915 binned, 5,034 overload_drop; B 4,476, 3,657 and 819, every frame forwarded whole; every invariant holds (`model/overload.py`) |
+| Overload counted, no counter corrupted | met | overload_sustained, half of its frames with one tag: A 8,949 frames offered, 3,922 binned, 5,027 overload_drop; B 4,476, 3,665 and 811, every frame forwarded whole; every invariant holds (`model/overload.py`) |
 | Variant B forwarding: stack stripped, at most 1.5 us added, under 64 ns of variation | met | fwd_line_rate_b with 0, 1 and 2 tags: 1,884 frames on four pairs for 3 ms at +200 and -200 ppm, none dropped, cut or underrun, 1,290 to 1,298 ns pin to pin with 8 ns of variation |
-| Full-size flow-table cases (flows_4096, churn_3000, swap_full_table), with tagged frames | met | all six runs exact against the model, a third of their frames untagged, a third with one tag and a third with two: flows_4096 33,145 and 25,101 checks, churn_3000 72,489 and 54,957, swap_full_table 65,968 and 62,181 (A, then B); in variant B 4,164, 9,228 and 14,484 frames forwarded whole at 1,290 to 1,298 ns |
-| Bank load of requirement 1 measured | met | over the line-rate window: 56.35% of the bank cycles at 256 bytes (80.51% of the 63 M useful cycles, 80.5% derived), 56.09% on the busier bank of parity_448b_8hop (80.13%, 81.4% derived), and 60.23% (86.05% of the 63 M) across the readout and clear of a full half in swap_full_table A, where the RMWs alone take 56.00%, `tools/bank_load.py`; the same figures as release 1.0 |
+| Full-size flow-table cases (flows_4096, churn_3000, swap_full_table), with tagged frames | met | all six runs exact against the model, a third of their frames untagged, a third with one tag and a third with two: flows_4096 33,149 and 25,105 checks, churn_3000 72,501 and 54,969, swap_full_table 65,976 and 62,189 (A, then B); in variant B 4,164, 9,228 and 14,484 frames forwarded whole at 1,290 to 1,298 ns |
+| Bank load of requirement 1 measured | met | over the line-rate window: 56.35% of the bank cycles at 256 bytes (80.51% of the 63 M useful cycles, 80.5% derived), 56.09% on the busier bank of parity_448b_8hop (80.13%, 81.4% derived), and 60.16% (85.94% of the 63 M) across the readout and clear of a full half in swap_full_table A, where the RMWs alone take 56.00%, `tools/bank_load.py` |
 | Flow-table capacity, 4,096 flows per epoch (review C6, C14) | met | stash of four entries per tag; no flow lost in 1,000,000 random sets of the model (3.0e-6 per set at 95%, 1.7e-8 computed), `runs/model/flow_capacity.txt`, generated on 237d2a5 by `tools/flow_capacity.py`, whose model has not changed since |
-| Double-tagged VLAN frames (later requirement) | met | 0, 1 and 2 tags with outer TPID 0x88A8, 0x8100 or 0x9100 and inner 0x8100; vlan_mixed and vlan_malformed in both variants, the parser and forwarding unit benches and 360 model tests; the VLAN IDs are not in the flow key (known issue 12) |
-| No unit grows by more than a tenth | met | parser +1.6%, forwarding unit +0.9%, host side +0.3%, receive MAC +0.2% in LUTs (LUT4 + 2 x CCU2C) from 4503d7b, all four at a third over their clocks on three seeds (`make ooc` units, `runs/units.md`, section 2.3) |
-| Both variants close again on the same floorplan | met | `flow/regions.py` and `constraints/tsa.lpf` unchanged from 4503d7b; every clock met on all eight builds (next rows) |
+| Double-tagged VLAN frames (later requirement) | met | 0, 1 and 2 tags with outer TPID 0x88A8, 0x8100 or 0x9100 and inner 0x8100; vlan_mixed, vlan_malformed and host_capture_vlan in both variants; the VLAN IDs are not in the flow key (known issue 12) |
+| No unit grows by more than a tenth | met | host side +2.5% in LUTs (LUT4 + 2 x CCU2C) from release 1.1, every clock a third over on three seeds (`make ooc`, `runs/units.md`, section 2.7); no other unit changed |
+| Both variants close again on the same floorplan | met | `flow/floorplan.py` and `constraints/tsa.lpf` unchanged from 4503d7b; every clock met on all eight builds (next rows) |
 | Every port has its pin and I/O standard | met | 236 ports, 246 checks, `tools/check_constraints.py` in CI |
 | Shell region constraints identical in both builds | met | one `flow/floorplan.py` with `flow/regions.py`; flip-flops and block RAMs only (known issue 1) |
-| Every clock met on the committed seed and one of three others, both variants | met | every clock on all four seeds of both variants: clk_core 92.7 to 101.7 MHz (A) and 98.0 to 105.2 MHz (B), `runs/pnr/README.md` |
-| Hold | met | `flow/check_hold.py` on the routed SDF, worst slack 0.317 ns over the eight builds |
-| Every clock crossing listed, synchronized and bounded in the routed delays | met | 20 (A) or 36 (B) Gray buses, longest 2.36 ns, and 100 (A) or 136 (B) single-bit and reset crossings pass on all eight builds; the mdio pin is left to the I/O budget (`doc/clocks.rst`) |
-| Units timed alone at a third over their clocks | met | every unit of `make ooc`: parser, forwarding unit, host side and receive MAC on the RTL of release 1.1, the tracker array on that of cd96cb0 and the others, unchanged since, on 8a333d7; the tracker array has the least margin, 120.28 to 122.25 MHz against 120 MHz (`runs/units.md`) |
-| RGMII receive windows, all eight ports | met with assumed figures | DELAYG per port; smallest margin 0.18 ns (port 2 hold, variant A seed 4) over the eight builds (`doc/io_budget.rst`, section 3) |
-| SRAM bus turnaround and phase window | met with assumed figures | idle cycle at each turnaround and every pin in its I/O cell: 9.38 and 7.44 ns at the turnarounds, smallest window margin 1.27 ns (section 5) |
-| USB FIFO interface | met with assumed figures | I/O cell registers and input delays; smallest margin 0.87 ns (RXF# setup) over the eight builds (section 6) |
-| Shell regions filled at most 70% | not met in A | application LUTs fill the host region to 71.9 to 75.7% on the four seeds of variant A; variant B stays at 64.3 to 66.9%, because only shell flip-flops and block RAMs are held (known issue 1) |
-| Line coverage of 90% | met | 96.5% (2,243 of 2,324) of RTL lines in variant A and 96.3% (2,423 of 2,515) in variant B, forwarding units included, over the 20 short cases |
+| Every clock met on the committed seed and one of three others, both variants | met | every clock on all four seeds of both variants: clk_core 93.6 to 96.8 MHz (A) and 92.5 to 100.5 MHz (B), `runs/pnr/README.md` |
+| Hold | met | `flow/check_hold.py` on the routed SDF, worst slack 0.358 ns over the eight builds; the outputs without an SDF arc are all constants on the seed 1 builds of 3e0998e (known issue 4) |
+| Every clock crossing listed, synchronized and bounded in the routed delays | met | 20 (A) or 36 (B) Gray buses, longest 2.40 ns, and 101 (A) or 137 (B) single-bit and reset crossings pass on all eight builds; the mdio pin is left to the I/O budget (`doc/clocks.rst`) |
+| Units timed alone at a third over their clocks | met | every unit of `make ooc`: the host side on the RTL of release 1.2, the parser, forwarding unit and receive MAC on that of release 1.1, the tracker array on that of cd96cb0 and the others, unchanged since, on 8a333d7; the tracker array has the least margin, 120.28 to 122.25 MHz against 120 MHz (`runs/units.md`) |
+| RGMII receive windows, all eight ports | met with assumed figures | DELAYG per port; smallest margin 0.18 ns (port 2 hold, variant A seed 2) over the eight builds (`doc/io_budget.rst`, section 3) |
+| SRAM bus turnaround and phase window | met with assumed figures | idle cycle at each turnaround and every pin in its I/O cell: 7.44 ns at the turnarounds, smallest window margin 1.27 ns (section 5) |
+| USB FIFO interface | met with assumed figures | I/O cell registers and input delays; smallest margin 0.21 ns (RXF# setup, variant B seed 4) over the eight builds (section 6) |
+| Shell regions filled at most 70% | not met in A | application LUTs fill the host region to 71.5 to 76.5% on the four seeds of variant A; variant B stays at 66.3 to 67.7%, because only shell flip-flops and block RAMs are held. Holding the whole shell passed seven of eight builds and was not taken (known issue 1) |
+| Line coverage of 90% | met | 96.9% (2,280 of 2,353) of RTL lines in variant A and 96.7% (2,461 of 2,544) in variant B, over the 31 short cases |
 | Smoke test on the synthesized netlist | met | smoke_short passes on the synth_ecp5 netlist of both variants |
 | Four-state Icarus run, no unknown control output after reset | met | both variants |
 | Bitstreams and multi-boot flash image | met, not tried on a device | both variants pack; `tools/multiboot.py` puts A behind a jump header at address 0 as the golden image and B at 8 MB as the primary, and `tools/check_flash.py` passes the image of the seed 1 builds (23 checks, next boot addresses included); `doc/boot.rst` |
+| Host program | met, not tried on a device | section 3; the FT232H was tried only against a stand-in of its library (known issue 16) |
 | Host readout tool | met | `tools/tsa_readout.py`, 15 tests in CI (section 3) |
-| MDIO at the top level | met | `tb/models/mdio_phy.sv` and the cases mdio_access, mdio_reset (a core reset in each frame phase of a read and a write, and two in a high phase of mdc) and mdio_turnaround (a write in the first cycle after a read), both variants (`runs/tests.md`, section 1.1) |
+| MDIO at the top level | met | `tb/models/mdio_phy.sv` and the cases mdio_access, mdio_reset (a core reset in each frame phase of a read and a write, and two in a high phase of mdc, each checked against its aim) and mdio_turnaround, both variants (`runs/tests.md`, section 1.1) |
 
 Synthesis (yosys `synth_ecp5 -nowidelut`) gives the cell counts below. The requirement's estimate of about 52,000 LUTs per variant is larger than what the RTL needs, and no logic was added to reach it.
 
 | Variant | LUT4 | CCU2C | DPR16X4 | FF | DP16KD |
 |---|---|---|---|---|---|
-| A | 26,998 | 4,276 | 390 | 36,168 | 138 |
-| B | 23,585 | 3,886 | 238 | 29,912 | 130 |
+| A | 27,070 | 4,281 | 390 | 36,178 | 138 |
+| B | 23,586 | 3,885 | 238 | 29,922 | 130 |
 
 The placement pictures of the seed 1 builds are `runs/pnr/placement_a.png` and `runs/pnr/placement_b.png`.
 
 ## 3 Host Program and Readout Tool
 
-`host/tsa.py` is a first version of the program that drives the appliance, specified in `doc/host.rst`: transports for the FT232H and for the simulated device, realignment, register, group and MDIO commands, and a capture that writes one file set per epoch with the report of where latency builds. `model/report.py` computes the same report files independently, with 9 tests in `make test-model`. Against streams encoded by `tools/replay.py` (3 epochs of 20 flows, and 3 epochs of 4,096 flows), the program's files match the model's files of the received stream. It is not yet released: it has no tests written from its document, and CI runs it only in the seven host program cases of the top-level testbench, where it drives the Verilator model of both variants through a socket served by the testbench (`tb/README.md`, section 9; known issue 16).
+`host/tsa.py` drives the appliance, as the Host Program document (`doc/host.rst`) specifies: the FT232H, simulated and replay transports, realignment with every answer matched to its command by kind and address, the resend of unanswered commands after a reset, register, group and MDIO commands, polls that see a core reset and configure the device again, and a capture that writes one file set per epoch with the report of where latency builds. It runs on the Debian `/usr/bin/python3` with the standard library, and on the FT232H with Debian's `python3-ftdi1`. Section 4 is its user guide. Its figures are listed in the next table.
 
+| Check | Result | Run |
+|---|---|---|
+| Tests written from its document by a separate author (`tests/host/`, `make test-host`, in CI) | 125 pass at 8984ed9 (120 and one strict miss at ceafab9) | CI |
+| Program-driven top-level cases, both variants, against the Verilator model through the testbench's socket | 14 of 14 runs pass at c139d13 (`runs/tests.md`, section 1.3); at ceafab9, in the release run, host_usb_reset B was a listed miss | CI (`tb/README.md`, section 9) |
+| Report files equal to those of the reference model (`model/report.py`) | every program case and every replay | CI, `make replay` |
+| Ten epochs of 4,096 flows replayed at 6 MB/s (`make replay`, in `make full`) | every file equal to the model's, backlog peak 57,343 bytes (9.6 ms of stream), 5.53 MB/s end to end | `make full` of ceafab9 |
+| FT232H calls against a stand-in of the libftdi1 binding | mode 0x00 then 0x40, 2 ms latency timer, 65,536-byte chunks, RTS/CTS, purge, device absent | CI; no device was tried (known issue 16) |
 
 `tools/tsa_readout.py` decodes a captured readout stream with the decoder of the reference model. It reads either the raw bytes read from the USB FIFO or a testbench capture (`usb_rx.txt` in a run folder). For every epoch it writes the queue and link delay histograms and maxima of each flow and hop, the tracker list of each group sorted by the host, and the 144 counters.
 
-    $ python3 tools/tsa_readout.py build/tb/run/smoke_short/usb_rx.txt --format csv --out build/readout
+    $ python3 tools/tsa_readout.py build/tb/run/smoke_short_A/usb_rx.txt --format csv --out build/readout
 
 `--format json` writes one `readout.json` in place of `epochs.csv`, `hops.csv`, `trackers.csv` and `counters.csv`. `--align` skips to the end of the first ID response, for a capture that starts mid-stream. The tool exits with status 1 when the stream cannot be parsed, when an epoch breaks the readout order, or when the capture holds no readout. The columns are given in the Interface document, section 8.
 
@@ -173,20 +183,20 @@ Note that device time is simulated time. The simulation runs only while a progra
 
 Each item has its reason. A target missed here is not eased.
 
-1. Only the flip-flops and block RAMs of the shell are held in its regions, so application LUTs land in them and the fill of a region depends on the seed (71.9 to 75.7% of the host region's LUT sites on the four seeds of variant A at 7b5f956, against the 70% limit; variant B passes). Nine attempts to hold the whole shell failed (`doc/floorplan.rst`, section 4). The placer's source gives the cause: the packer clusters each flip-flop with the LUT on its DI, regions given by cell name split 380 of these clusters between two disjoint regions, and the strict legaliser circles without end on a cluster that has no legal site. With one region per packed cluster and the application held out, the build legalises within minutes, but no build routed within 45 min (variant A seeds 1 and 2, variant B seed 1), because the application is too crowded outside the shell. The seed-dependent stalls of the flip-flop constraint alone are not explained by the split clusters, which that constraint does not have. The attempt with sram_a and sram_b open to the application (`FLOORPLAN_OPEN`, run record section 3.1) legalised variant A and B seed 1 within 5 min with less wire than the attempt with them closed; its routing had not ended when it was recorded, so its outcome is open.
-2. The core clock keeps 3.0% to 17% over 90 MHz on the eight builds of 7b5f956 (92.7 MHz on variant A seed 3), and out of context the tracker array keeps only 0.2% to 1.9% over 120 MHz, so a later change can tip a seed over. A run can still stay in strict legalisation, which the time limit turns into a failure; the last five netlists legalised on every seed.
-3. The interface checks rest on assumed external figures (PHY, SRAM, USB bridge, board) and on nextpnr's timing model, which gives the global clock network no delay and a DELAYG a fixed 0.10 ns; the DELAYG step is an assumed 25 ps. Every assumed figure must be replaced by its data sheet or board value (`doc/io_budget.rst`, section 8). The RGMII hold margin of port 2 fell to 0.18 ns on variant A seed 4, whose routed clock insertion of that port is about 0.31 ns later than on the other builds.
-4. flow/check_hold.py does not credit the shared part of two fabric-routed clock paths, treats 133 logic outputs without an SDF arc as constants, matches no clock edges and does not check paths between two outputs of one PLL.
+1. Only the flip-flops and block RAMs of the shell are held in its regions, so application LUTs land in them and the fill of a region depends on the seed (71.5 to 76.5% of the host region's LUT sites on the four seeds of variant A, against the 70% limit; variant B passes). Holding the whole shell was tried by cell name, by flip-flop, by packed cluster, with the SRAM regions open and with them cut to the rows beside their pins (`doc/floorplan.rst`, sections 4.2 to 4.6). The last attempt gives each LUT the owner of the registers it reaches, because yosys names the counter block's LUTs after MAC nets. It passed every check on seven of eight builds of 3e0998e, with the host region at 68.1% (A) and 61.8% (B), but variant A seed 3 missed clk_core at 89.23 MHz on a flow-table path that bends around the host region, which the application can no longer enter, and variant A routed in 33 to 49 minutes, close to the time limit. The committed floorplan stays the shell constraint, and the limit stays missed.
+2. The core clock keeps 2.8% to 11.7% over 90 MHz on the eight builds of the release, and out of context the tracker array keeps only 0.2% to 1.9% over 120 MHz and the host side 5.8% to 9.9%, so a later change can tip a seed over. A run can still stay in strict legalisation, which the time limit turns into a failure.
+3. The interface checks rest on assumed external figures (PHY, SRAM, USB bridge, board) and on nextpnr's timing model, which gives the global clock network no delay and a DELAYG a fixed 0.10 ns; the DELAYG step is an assumed 25 ps. Every assumed figure must be replaced by its data sheet or board value (`doc/io_budget.rst`, section 8). RXF# feeds the bridge state machine in the fabric, so its setup margin moves with placement: 0.21 ns on variant B seed 4 of the release with the flags' DELAYG at 8 taps, where the 24 taps of release 1.1 would have missed by 0.19 ns (`doc/io_budget.rst`, section 6). The RGMII hold margin of port 2 is 0.18 ns on variant A seed 2.
+4. flow/check_hold.py matches no clock edges and does not check paths between two outputs of one PLL. Logic outputs without an SDF arc are classed by cell type and pin (Clock and Reset Plan, section 5). On the seed 1 builds of 3e0998e all of them are constants, 133 in A and 81 in B: the packer's two constant drivers and unused write-data bits of distributed RAM slices. A connected output without an arc would be timed with the smallest arc of its type in the SDF, or named as unchecked in the report. The path from the write clock of a distributed RAM through its read output has no arc in the SDF and is not timed for hold (1,560 RAM outputs in A, 952 in B).
 5. fwd_line_rate_b stands for the clock pairing of +100 ppm against -100 ppm by receive offsets of +200 and -200 ppm against the nominal transmit clock, because the testbench cannot offset the reference.
-6. Several units are larger than their estimate: the host side measures about 5,760 LUTs against 2,500, the flow table 2,770 against 2,500 with its stash, a tracker about 500 against 400 and a hop lane about 700 against 600. Others are smaller, and the totals stay under the estimate.
-7. A write cut by a core reset can still complete in a PHY with every bit that was not sent taken as 1, which can also change its PHY or register address (Interface document, section 5). The FPGA cannot prevent this, because the PHY is not reset with the core. mdio_reset aims its resets with a host-to-master lag of 250 ns measured on a quiet link, so a change of that lag moves the resets to other frame bits without a failing check. The MDIO cases read the start pulses at the master's ports, so they cannot run on the netlist, and the PHY model does not see a second driver of its own value in the last 50 ns before a rising edge of mdc.
+6. Several units are larger than their estimate: the host side measures about 5,900 LUTs against 2,500, the flow table 2,770 against 2,500 with its stash, a tracker about 500 against 400 and a hop lane about 700 against 600. Others are smaller, and the totals stay under the estimate.
+7. A write cut by a core reset can still complete in a PHY with every bit that was not sent taken as 1, which can also change its PHY or register address (Interface document, section 5). The FPGA cannot prevent this, because the PHY is not reset with the core. mdio_reset aims its resets with a host-to-master lag of 250 ns measured on a quiet link. The testbench records the frame bit and mdc phase that each reset meets, and the case fails when one misses its aim, but no margin to the phase edges is required, so a change of the lag under 100 ns passes. The MDIO cases read the start pulses and the frame bits at the master's ports, so they cannot run on the netlist, and the PHY model does not see a second driver of its own value in the last 50 ns before a rising edge of mdc.
 8. Counter reads lag their events by up to 149 core cycles (Interface document, section 6).
 9. The boot from the flash image and the fallback to variant A were not tried on a device. tools/check_flash.py decodes the jump, the CRCs and the next boot address of each image, but what the device does with them rests on the Trellis database and the sysCONFIG usage guide.
-10. The testbench ran at 60 to 130 device-us per second in the runs of 7b5f956, depending on the load, so churn_3000 and swap_full_table take two to two and a half hours each, over the 90 minutes aimed at, and `make full` about three hours.
+10. The testbench runs at 60 to 130 device-us per second, depending on the load, so churn_3000 and swap_full_table take two to two and a half hours each, over the 90 minutes aimed at, and `make full` about two hours (1 h 58 min for release 1.2).
 11. Out of context, paths from and to a unit's ports are not timed, so the host's counter select behind the parser's event ports is timed only in the full builds, where it passes.
 12. The VLAN IDs do not enter the flow key, because two IDs would grow the key store, the stash and the parser key words by a quarter, beyond the growth of a tenth allowed for the change. Packets of one five-tuple under different tags share one flow index, so two customers that reuse a five-tuple under different outer tags are merged in the histograms, maxima and tracker lists (Specification, section 2.1). vlan_mixed pauses its line-rate stream for the guard time around its swap, and several cases leave frames without a tag where their size has no room for one (most of forwarding_same_flow, the 64-byte frames of fwd_line_rate_b).
-13. The abort of a frame whose first data word meets a receive FIFO that is still closed after a release of its domain is not exercised by any test. The FIFO opens 80 ns (ten RXC cycles) after the release and the first data word of a frame that starts in the first cycle is written 136 ns after it, so the abort can only follow a slower reset handshake. It takes the path of a word refused by a full FIFO, which the mac_port unit bench covers.
-14. The USB bridge now stops reading by the third usb_clk edge of a core reset and keeps the bytes it has read, the parser drops the rest of a command cut by a core reset, and a usb reset during a readout flags and counts the epoch (cases reset_core_burst, reset_usb_banks and reset_usb_txe). Open: a usb reset that falls between two bytes of a command still lets the rest of that command run as new commands, because the usb side restarts its command count with the reset (Interface document, section 3); no case covers it. The host program in `host/` does not yet resend unanswered commands or check the address of every answer as the Interface document, section 3, now asks.
-15. The planted-fault scripts of the unit benches (`tb/unit/host/mutants.sh`, `tb/unit/forward/mutants.sh`, `tb/unit/flow/mutants.sh`) are run by hand and not in CI, where only `tools/faults.py` plants faults.
-16. The host program keeps up with about 0.9 MB/s on full-size epochs, most of it spent writing CSV files, against the 5.51 MB/s that a full readout of 4,096 flows needs within EPOCH_PERIOD less CLEAR_MARGIN, so at full size it falls behind. The FT232H transport cannot be tried here: its calls (`host/tsa_host/ftdi.py`) were written to the libftdi1 Python binding and not run against it or a stand-in. In an epoch flagged by a usb reset, a record that the device sent whole with a field out of range is taken as read out of step and left out, so the fault shows only as an incomplete epoch (Host Program document, section 6). Across a cut record the host program cases compare the program's files with the model's report but not the device stream with the reference, because the host model skips the bytes up to the program's realignment (`runs/tests.md`, section 1.2). Its `epochs.csv` byte offsets count a poll answer ahead of the first record, so they differ by 7 from the replay's own expected files. The decision on moving the TRACKER records ahead of the BANKS records is open (Host Program document, section 2).
-17. The shell attempt with the SRAM regions open to the application (`FLOORPLAN_OPEN="sram_a sram_b"`, `doc/floorplan.rst`, section 4.5) legalised in under 5 minutes on variant A and B seed 1 and was still routing when the runs were stopped, so its outcome is open and the committed floorplan stays the shell constraint.
+13. No top-level case reaches the abort of a frame whose first data word meets a receive FIFO that is still closed after a release, because the FIFO opens 80 ns after the release and that word is written 136 ns after it. The mac_port unit bench takes the path by holding the FIFO's read side in reset 300 ns longer, and checks the abort, the aborted counter and the next frame.
+14. A usb reset that falls between two bytes of a command still lets the rest of that command run as new commands, because the usb side restarts its command count with the reset (Interface document, section 3); no case covers it. An ordinary read of ID still open at a reset can be taken for the realignment answer, so the host must realign again. rec_lost assumes that the host realigns with a read of address 0, and it also flags a readout that starts after power-on before the first such read when the usb domain leaves reset after the core. The command FIFO's read pointer survives a core reset and relies on settling within one core cycle, as a synchronizer does. A command resent after a reset runs twice, which matters only for MDIO: a repeated write is ignored while its transaction runs and otherwise repeats it.
+15. The planted-fault scripts of the unit benches run in `make full`, not in CI, where only `tools/faults.py` plants faults; `tests/host/plant_faults.py` (101 planted faults of the host program, about 10 minutes) is run by hand.
+16. The FT232H transport was not tried on a device: its calls were run only against the stand-in of the libftdi1 binding (`host/tsa_host/ftdi_standin.py`) and against the real library with no device attached, so the EEPROM set-up, the udev rule and the sustained 5.51 MB/s on a real bus are untried. The stream carries no checksum, so a bit error that keeps the framing is not caught, and a record cut by a usb reset can in rare cases parse as valid records and reach an incomplete file set with wrong words; an EPOCH_END CRC-32 is proposed in the Host Program document, section 6, and the device has none. The simulated cases run in lockstep, so "host behind" cannot be tested in simulation; the full-size replay stands in for the device's 4 KB FT232H buffer with an unbounded backlog. Across a cut record the host program cases compare the program's files with the model's report but not the device stream with the reference (`runs/tests.md`, section 1.3). A second lost poll answer in a row ends the capture. The realignment bound counts losses of step in a row only, so a stream that alternates a clean read with a lost one realigns without end, and every epoch it touches is cut. In an epoch flagged by a usb reset, a record that the device sent whole with a field out of range is dropped like a cut record, so the epoch reads as incomplete. `host/tsa.py ... | head` ends with a Python traceback (BrokenPipeError), and a capture neither empties nor refuses a folder that already holds file sets, so `report` then lists the old ones beside the new. The serve mode of the testbench (`tb/run.py --serve`) removes a socket left at its path without asking and stops up to 1 ms of simulated time after its printed end, and the guide's 1 s EPOCH_PERIOD takes hours per readout in simulation, so the simulated device uses `tests/cases/host_serve/groups.toml`.
+17. If the next readout starts before EPOCH_END has been granted, EPOCH_END is dropped, and a held EPOCH_BEGIN with it (Specification, section 7.5). A usb reset during that combined record drops both. When an epoch is cut during its KEY records, some list entries cannot be named by a flow key, and the checker compares those lists without flow names.

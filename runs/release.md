@@ -1,6 +1,62 @@
 # Release Runs
 
-## 1 Release 1.1
+## 1 Release 1.2
+
+Release 1.2 is commit ceafab9 on main. It adds the host program and fixes the faults and test gaps of release 1.1: the readout sends the TRACKER records right after EPOCH_BEGIN, the USB bridge reads no byte into a core reset and resumes parsing at a command's first byte, a usb reset during a readout flags its epoch, EPOCH_BEGIN is held for EPOCH_END when the deadline comes before its grant, and the DELAYG of RXF# and TXE# is cut to 8 taps. Every result of the release was made by `make full` from a clean clone of ceafab9, with the default place and route time limit of 3,600 s:
+
+    git clone <repository> release && cd release
+    make full
+
+rumur was installed from Debian before the run. The run started at 23:12 UTC and ended at 01:10 UTC, 1 h 58 min, on 15 cores that it shared for its first hour with place and route runs of the shell attempt (`runs/pnr/README.md`, section 3.2), a clean-clone CI run and helper jobs. The steps are listed in the next table in the order in which they ended.
+
+| Step | What | Result | Seconds |
+|---|---|---|---|
+| synth | synthesis of both variants | pass | 154 |
+| gen | full-length cases written by the model | pass | 18 |
+| pnr_b_s4 | place and route, variant B seed 4, and its checks | pass | 646 |
+| pnr_b_s3 | place and route, variant B seed 3, and its checks | pass | 674 |
+| pnr_b_s1 | place and route, variant B seed 1, and its checks | pass | 679 |
+| pnr_b_s2 | place and route, variant B seed 2, and its checks | pass | 693 |
+| pnr_a_s3 | place and route, variant A seed 3, and its checks | fail | 981 |
+| short | 31 short cases, both variants | pass | 1,002 |
+| pnr_a_s1 | place and route, variant A seed 1, and its checks | fail | 1,076 |
+| pnr_a_s2 | place and route, variant A seed 2, and its checks | fail | 1,122 |
+| pnr_a_s4 | place and route, variant A seed 4, and its checks | fail | 1,149 |
+| long_rate | four rate points, variant A, two tags on every frame | pass | 546 |
+| long_forward | fwd_line_rate_b | pass | 604 |
+| coverage_A | line coverage, variant A | pass | 172 |
+| coverage_B | line coverage, variant B | fail | 416 |
+| netlist | smoke_short on the synthesized netlists | pass | 1,303 |
+| icarus | four-state run, both variants | pass | 257 |
+| mutants_host | planted faults of the host unit benches | pass | 184 |
+| mutants_forward | planted faults of the forwarding unit bench | pass | 104 |
+| mutants_flow | planted faults of the flow-table unit bench | pass | 353 |
+| model | Murphi models with their planted bugs | pass | 165 |
+| replay | ten epochs of 4,096 flows through the host program at 6 MB/s | pass | 86 |
+| long_flows | overload_sustained, flows_4096, churn_3000, swap_full_table, both variants | pass | 6,884 |
+| pnr_table | per-seed table | fail | 0 |
+| placement_a | placement picture A | pass | 0 |
+| placement_b | placement picture B | pass | 1 |
+| pack_a | golden bitstream (A) | pass | 2 |
+| pack_b | primary bitstream (B) | pass | 1 |
+| multiboot | flash image | pass | 1 |
+| check_flash | flash image check | pass | 14 |
+
+The bank load step has no time of its own and passed. `make full` ended with status 1, and its verdict lists the failing steps:
+
+    full: FAIL coverage_B: status 1, see build/full/coverage_B.txt
+    full: FAIL pnr_table: status 1, see build/full/pnr_table.txt
+    full: FAIL pnr_a_s1: status 1, see build/full/pnr_a_s1.txt
+    full: FAIL pnr_a_s2: status 1, see build/full/pnr_a_s2.txt
+    full: FAIL pnr_a_s3: status 1, see build/full/pnr_a_s3.txt
+    full: FAIL pnr_a_s4: status 1, see build/full/pnr_a_s4.txt
+    full: ended 2026-12-23T01:10:40Z with status 1
+
+Each build of variant A failed one check only, the region fill of known issue 1, and passed the other four (for seed 1: check_timing 12 passed, check_hold 12, check_crossings 122, check_io_window 49, check_fill 9 passed and 1 failed), and pnr_table fails because it reports those rows. coverage_B failed because the coverage steps ran without the list of misses, so the listed miss host_usb_reset B of the short step (program exit 13 where 9 was expected) failed them too. The coverage figure was still written, 96.7% (2,461 of 2,544 lines), and coverage_A passed with 96.9% (2,280 of 2,353). The program fault was fixed after the release, and the coverage steps now take the list of misses, so neither is in the release commit.
+
+The other steps passed: the 62 short runs (61 passed, 1 listed miss), the four rate points, fwd_line_rate_b, overload_sustained, flows_4096, churn_3000 and swap_full_table in both variants (`runs/tests.md`, section 2.1), the netlist and four-state runs, the Murphi models (message model 2,491,319 states, pipeline model 10,151,716, every planted bug caught), the planted faults of the host (13 of 13), forwarding (11) and flow-table (15 of 15) unit benches, the replay of ten epochs of 4,096 flows at 6 MB/s (every file equal to the model's, backlog peak 57,343 bytes), the bank load and the flash image (23 checks). The builds are recorded in `runs/pnr/README.md`, section 1. CI (`.ci/run`) passed on a clean clone of 162a8ba, whose RTL is that of ceafab9, with an empty home folder and the system PATH, in 7 min 53 s, while this run was going on.
+
+## 2 Release 1.1
 
 Release 1.1 is commit 7b5f956 on main. It adds the parsing of frames with up to two VLAN tags, the MDIO master with an idle period after each frame, a released frame after a core reset and whole mdc high phases, and the receive MAC that joins at a frame starting in its first cycle after a release. Every result of the release was made by `make full` from a clean clone of 7b5f956, with an empty home folder, the system PATH and the default place and route time limit of 3,600 s:
 
@@ -58,7 +114,7 @@ As at release 1.0, each build of variant A failed one check only, the region fil
 
 pnr_table fails because it reports those rows. The results are recorded in `runs/pnr/README.md` (builds), `runs/tests.md` (short, full-length, coverage, netlist and four-state runs) and `runs/units.md` (the four changed units, timed alone on release 1.0 and on release 1.1, which is not part of `make full`). The Murphi models gave the figures of release 1.0: 2,056,095 states for the message model and 10,151,716 for the pipeline model, every planted bug caught. CI (`.ci/run`) passed on a clean clone of d3761e6, whose design is that of 7b5f956, in 5 min 32 s.
 
-## 2 Release 1.0
+## 3 Release 1.0
 
 Release 1.0 is commit 4503d7b on main. Its design is that of commit cd96cb0, and the commits after it up to 4503d7b change only documents and run records (`git diff --stat cd96cb0 4503d7b` lists only files under `doc/`, `runs/` and `README.md`). The repository has no tags, and releases are named by commit. Every result of the release was made by `make full` from a clean clone of cd96cb0, with an empty home folder and the system PATH:
 
@@ -113,10 +169,10 @@ Each build of variant A failed one check only, the region fill, and passed the o
 
 pnr_table fails because it reports those rows. The results are recorded in `runs/pnr/README.md` (builds), `runs/tests.md` (short, full-length, coverage, netlist and four-state runs) and `runs/model/README.md` (Murphi models). The flash image of the seed 1 builds passed `tools/check_flash.py` with 23 checks, the next boot addresses included. CI (`.ci/run`) passed on a clean clone of 1b7b471, whose design is that of cd96cb0, in 10 min 56 s.
 
-## 3 Run at 8a333d7
+## 4 Run at 8a333d7
 
 The same command without the raised limit was run first from a clean clone of 8a333d7, whose netlists are byte-identical to those of 027678a. It started at 17:15 UTC and ended at 20:09 UTC, 2 h 54 min, and every step passed except place and route of variant A on all four seeds and of variant B seed 2, each on region fill alone, and the table that reports them. Every figure of the builds equalled the round of 027678a (`runs/pnr/README.md`, section 1.1). churn_3000 and swap_full_table of variant B ran to the end for the first time, and every full-length case passed (`runs/tests.md`, section 2.1). The out-of-context runs of the same commit then showed the tracker array and the host side short of 120 MHz (`runs/units.md`), and cd96cb0 fixed both, so the release was run again on it.
 
-## 4 Not Run
+## 5 Not Run
 
 The boot from the flash image was not tried on a device. `make ooc` is not part of `make full`; its runs are recorded in `runs/units.md`. The model unit tests, the unit testbenches, the planted faults and the hold plant are part of CI, not of `make full`.

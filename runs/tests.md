@@ -126,9 +126,31 @@ Earlier runs failed, and each failure led to a fix that is in the history.
 
 ## 2 Full-Length Runs
 
-### 2.1 Runs of 7b5f956, release 1.1
+### 2.1 Runs of ceafab9, release 1.2
 
-The full-length cases were written and run by `make full` from a clean clone of 7b5f956 (`runs/release.md`), with the commands of section 2.2. The generator now draws VLAN tags: every frame of the four rate points carries two tags (outer TPID 0x88A8, 0x8100 or 0x9100 about equally, inner 0x8100), fwd_line_rate_b, flows_4096, churn_3000 and swap_full_table draw 0, 1 or 2 tags, and half of the 114-byte frames of overload_sustained carry one tag in place of their UDP length and checksum, because they have no room for more. Frame sizes, times and flow keys are those of release 1.0. The results are listed in the next table. The wall times were taken with the eight place and route builds and up to 20 jobs on 15 cores.
+The full-length cases were written and run by `make full` from a clean clone of ceafab9 (`runs/release.md`), with the commands of section 2.3 and the frames of release 1.1 (section 2.2). The results are listed in the next table. The wall times were taken with the eight place and route builds, the shell attempt's builds and up to 20 jobs on 15 cores.
+
+| Case | Variant | Checks | Result | Wall time |
+|---|---|---|---|---|
+| rate_256b_5hop | A | 893 | pass | 510 s |
+| rate_448b_8hop | A | 893 | pass | 518 s |
+| parity_256b_5hop | A | 509 | pass | 508 s |
+| parity_448b_8hop | A | 509 | pass | 500 s |
+| overload_sustained | A | 4,549 | pass: 8,949 offered, 3,922 binned, 5,027 overload_drop | 582 s |
+| overload_sustained | B | 11,429 | pass: 4,476 offered, 3,665 binned, 811 overload_drop; 4,476 frames forwarded whole, 1,290 to 1,298 ns | 683 s |
+| fwd_line_rate_b | B | 4,289 | pass: 1,884 frames forwarded whole, 1,290 to 1,298 ns | 573 s |
+| flows_4096 | A | 33,149 | pass | 3,476 s |
+| flows_4096 | B | 25,105 | pass: 4,164 frames forwarded whole, 1,290 to 1,298 ns | 4,471 s |
+| churn_3000 | A | 72,501 | pass | 5,659 s |
+| churn_3000 | B | 54,969 | pass: 9,228 frames forwarded whole, 1,290 to 1,298 ns | 6,789 s |
+| swap_full_table | A | 65,976 | pass | 5,383 s |
+| swap_full_table | B | 62,189 | pass: 14,484 frames forwarded whole, 1,290 to 1,298 ns | 6,686 s |
+
+Every run matches the model exactly. The check counts grow by 4 to 12 against release 1.1 with the checks added in this release, among them that each epoch sends EPOCH_BEGIN before its EPOCH_END, and those of overload_sustained are unchanged. overload_sustained bins 3,922 packets in A and 3,665 in B against 3,915 and 3,657, because the readout now reads the lists first and its RMW slots fall elsewhere, and every overload invariant holds. The bank load over the same windows gives 56.35% (80.51% of 63 M) at 256 bytes and 56.09% (80.13%) on the busier bank of parity_448b_8hop, as before, and 60.16% (85.94%) across the readout and clear of a full half in swap_full_table A, against 60.23% (86.05%).
+
+### 2.2 Runs of 7b5f956, release 1.1
+
+The full-length cases were written and run by `make full` from a clean clone of 7b5f956 (`runs/release.md`), with the commands of section 2.3. The generator now draws VLAN tags: every frame of the four rate points carries two tags (outer TPID 0x88A8, 0x8100 or 0x9100 about equally, inner 0x8100), fwd_line_rate_b, flows_4096, churn_3000 and swap_full_table draw 0, 1 or 2 tags, and half of the 114-byte frames of overload_sustained carry one tag in place of their UDP length and checksum, because they have no room for more. Frame sizes, times and flow keys are those of release 1.0. The results are listed in the next table. The wall times were taken with the eight place and route builds and up to 20 jobs on 15 cores.
 
 | Case | Variant | Tags (none / one / two) | Checks | Result | Wall time |
 |---|---|---|---|---|---|
@@ -148,7 +170,7 @@ The full-length cases were written and run by `make full` from a clean clone of 
 
 Every run matches the model exactly, with the checks of section 2.2. The overload, forwarding and check counts equal those of release 1.0 but for swap_full_table A, which makes one check fewer. The bank load of `tools/bank_load.py` over the same windows equals the table of section 2.2 to the last digit, 56.35% (80.51% of 63 M) at 256 bytes, 56.09% (80.13%) on the busier bank of parity_448b_8hop and 60.23% (86.05%) across the readout and clear of a full half in swap_full_table A.
 
-### 2.2 Runs of cd96cb0 and 8a333d7
+### 2.3 Runs of cd96cb0 and 8a333d7
 
 The full-length cases are written by `python3 -m model.gen <names> --out build/model/full` and run with the full clear span of 20 by `flow/full.sh`:
 
@@ -191,7 +213,7 @@ The bank load over the line-rate window (`tools/bank_load.py`, in 10 us bins of 
 
 The readout and clear of a full half add 4.2 points of bank occupancy in variant A and 6.3 in variant B over the 6 ms window, and the line-rate traffic of that window was still binned without a drop.
 
-### 2.3 Earlier Runs
+### 2.4 Earlier Runs
 
 The rate cases ran on 4b885da and the others on 9b632a3 with the commands of section 2.1 and six jobs, before the tracker and host changes and the registered forwarding input. The results are listed in the next table.
 

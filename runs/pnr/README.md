@@ -2,13 +2,47 @@
 
 ## 1 Builds
 
-Both variants were synthesized and placed and routed at commit 7b5f956, release 1.1, by `make full`, run from a clean clone (`runs/release.md`), on four seeds each. Each build is
+Both variants were synthesized and placed and routed at commit ceafab9, release 1.2, by `make full`, run from a clean clone (`runs/release.md`), on four seeds each. Each build is
 
     flow/pnr.sh <a|b> <seed>
 
-which runs `nextpnr-ecp5 --85k --package CABGA554 --speed 8 --placer static --seed N` with `constraints/tsa.lpf`, `flow/floorplan.py` before placement and `flow/dump_placement.py` after routing, and no allow-fail or allow-unconstrained option. The committed seed is 1, and the time limit was the default of 3,600 s (`PNR_TIME_LIMIT`). nextpnr stops without writing a routed design when a clock misses its target, so such a row would give only the failing clock. After routing, `flow/pnr.sh` runs five checks on the routed SDF and reports: `check_timing.py` (every clock against its target), `check_hold.py` (min-delay hold per clock root), `check_crossings.py` (every Gray pointer bus under 80% of its source period, every single-bit crossing and reset release under the faster period), `check_io_window.py` (RGMII receive windows per port, SRAM phase window and turnarounds, USB setup and hold, with the assumed figures of the I/O Timing Budget) and `check_fill.py` (every shell region at most 70% full). The table is written by `python3 tools/pnr_table.py`; each interface column gives the smallest margin, and fill gives the fullest region.
+which runs `nextpnr-ecp5 --85k --package CABGA554 --speed 8 --placer static --seed N` with `constraints/tsa.lpf`, `flow/floorplan.py` before placement and `flow/dump_placement.py` after routing, and no allow-fail or allow-unconstrained option. The committed seed is 1, and the time limit was the default of 3,600 s (`PNR_TIME_LIMIT`). nextpnr stops without writing a routed design when a clock misses its target, so such a row would give only the failing clock. After routing, `flow/pnr.sh` runs five checks on the routed SDF and reports: `check_timing.py` (every clock against its target), `check_hold.py` (min-delay hold per clock root, with the outputs without an SDF arc classed by type and pin), `check_crossings.py` (every Gray pointer bus under 80% of its source period, every single-bit crossing and reset release under the faster period, at least 102 single-bit crossings in A and 138 in B), `check_io_window.py` (RGMII receive windows per port, SRAM phase window and turnarounds, USB setup and hold, with the assumed figures of the I/O Timing Budget) and `check_fill.py` (every shell region at most 70% full). The table is written by `python3 tools/pnr_table.py`; each interface column gives the smallest margin, and fill gives the fullest region.
 
-The shell floorplan is that of release 1.0. `git diff 4503d7b 7b5f956 -- flow/regions.py constraints/tsa.lpf` prints nothing, and the only change to `flow/floorplan.py` is the comment that gives the cause of the whole-shell stall (section 3).
+The shell floorplan is that of release 1.0. `git diff 7b5f956 ceafab9 -- flow/floorplan.py constraints/tsa.lpf` prints nothing, and `flow/regions.py` gained only the optional cut regions of section 3.2, which `SHELL_REGIONS=cut` selects and the release did not use.
+
+The results per seed are listed in the next table, in MHz for the clocks and in ns for the margins. The single-bit column counts the crossings that passed besides the mdio pin, which is left to the I/O budget, so 101 and 137 here meet the minimums of 102 and 138.
+
+| Build | core MHz | tx MHz | usb MHz | rx MHz, worst | hold, ns | Gray buses / worst ns | single-bit | RGMII, ns | SRAM, ns | turnaround, ns | USB, ns | fill | seconds | result |
+|---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|
+| A seed 1 | 93.6 | 192.8 | 123.1 | 143.0 | 0.359 | 20 / 2.40 | 101 | 0.50 | 1.27 | 7.44 | 1.28 | 76.5% | 1013 | 1 failed |
+| A seed 2 | 95.1 | 181.8 | 123.0 | 149.3 | 0.359 | 20 / 2.19 | 101 | 0.18 | 1.27 | 7.44 | 1.75 | 76.4% | 1059 | 1 failed |
+| A seed 3 | 94.8 | 195.8 | 112.6 | 175.3 | 0.359 | 20 / 2.16 | 101 | 0.32 | 1.27 | 7.44 | 1.25 | 74.6% | 917 | 1 failed |
+| A seed 4 | 96.8 | 191.5 | 114.0 | 169.7 | 0.358 | 20 / 2.34 | 101 | 0.44 | 1.27 | 7.44 | 1.50 | 71.5% | 1086 | 1 failed |
+| B seed 1 | 100.4 | 131.2 | 124.2 | 140.4 | 0.359 | 36 / 1.96 | 137 | 0.45 | 1.27 | 7.44 | 1.14 | 66.5% | 621 | pass |
+| B seed 2 | 92.5 | 140.8 | 120.6 | 147.9 | 0.359 | 36 / 2.14 | 137 | 0.50 | 1.27 | 7.44 | 0.37 | 66.7% | 637 | pass |
+| B seed 3 | 100.0 | 139.2 | 118.5 | 149.8 | 0.359 | 36 / 2.09 | 137 | 0.50 | 1.27 | 7.44 | 0.81 | 67.7% | 614 | pass |
+| B seed 4 | 100.5 | 137.2 | 106.1 | 141.4 | 0.359 | 36 / 2.17 | 137 | 0.50 | 1.27 | 7.44 | 0.21 | 66.3% | 581 | pass |
+
+Every clock meets its target on all eight builds, hold is positive everywhere, and every crossing and interface margin passes. clk_core runs from 93.6 to 96.8 MHz in A and from 92.5 to 100.5 MHz in B, against 92.7 to 101.7 and 98.0 to 105.2 MHz at release 1.1. The smallest USB margin is the RXF# setup of 0.21 ns on B seed 4, with the flags' DELAYG at 8 taps (I/O Timing Budget, section 6). The only failing check is region fill in variant A: application LUTs fill the host region to 71.5 to 76.5% of its LUT sites (Floorplan, section 4). Variant B passes every check on every seed. The seconds column is each build's own time; the eight builds ran side by side with the long simulations of `make full`.
+
+The utilization of the seed 1 builds, as nextpnr reports it, is given in the next table.
+
+| Variant | TRELLIS_COMB | TRELLIS_FF | TRELLIS_RAMW | DP16KD | IOLOGIC + SIOLOGIC | EHXPLLL |
+|---|---|---|---|---|---|---|
+| A | 40,495 of 83,640 (48%) | 35,891 (42%) | 390 | 138 of 208 (66%) | 133 + 86 | 2 |
+| B | 35,099 of 83,640 (41%) | 29,635 (35%) | 238 | 130 of 208 (62%) | 133 + 86 | 2 |
+
+The placement of each seed 1 build is drawn in `placement_a.png` and `placement_b.png` by `tools/placement_png.py`. Orange is the receive MACs, red the host side, grey the SRAM controllers and pins, purple the update engines, green the flow table, dark orange the trackers, light and dark blue the parsers and hop lanes, and pink the forwarding units of variant B.
+
+The seed 1 bitstreams were packed with USERCODE and boot address into the dual-boot image, which `tools/check_flash.py` passed:
+
+    ok   golden: 13294 of 13294 frames close with a CRC check
+    ok   primary: 13294 of 13294 frames close with a CRC check
+    ok   golden next boot address 0x800000 is 0x800000
+    ok   primary next boot address 0x000000 is 0x000000
+    23 passed, 0 failed
+
+### 1.1 Builds of 7b5f956, release 1.1
 
 The results per seed are listed in the next table, in MHz for the clocks and in ns for the margins. The single-bit column counts the crossings that passed besides the mdio pin, which is left to the I/O budget.
 
@@ -25,26 +59,8 @@ The results per seed are listed in the next table, in MHz for the clocks and in 
 
 Every clock meets its target on all eight builds, hold is positive everywhere, and every crossing and interface margin passes. clk_core runs from 92.7 to 101.7 MHz in A and from 98.0 to 105.2 MHz in B, against 92.0 to 96.8 and 94.5 to 103.0 MHz at release 1.0. The only failing check is region fill in variant A: application LUTs fill the host region to 71.9 to 75.7% of its LUT sites (Floorplan, section 4). Variant B passes every check on every seed. The seconds column is each build's own time; the eight builds ran side by side with the long simulations of `make full`.
 
-The utilization of the seed 1 builds, as nextpnr reports it, is given in the next table.
 
-| Variant | TRELLIS_COMB | TRELLIS_FF | TRELLIS_RAMW | DP16KD | IOLOGIC + SIOLOGIC | EHXPLLL |
-|---|---|---|---|---|---|---|
-| A | 40,413 of 83,640 (48%) | 35,881 (42%) | 390 | 138 of 208 (66%) | 133 + 86 | 2 |
-| B | 35,100 of 83,640 (41%) | 29,625 (35%) | 238 | 130 of 208 (62%) | 133 + 86 | 2 |
-
-The placement of each seed 1 build is drawn in `placement_a.png` and `placement_b.png` by `tools/placement_png.py`. Orange is the receive MACs, red the host side, grey the SRAM controllers and pins, purple the update engines, green the flow table, dark orange the trackers, light and dark blue the parsers and hop lanes, and pink the forwarding units of variant B.
-
-The seed 1 bitstreams were packed with USERCODE and boot address into the dual-boot image, which `tools/check_flash.py` passed:
-
-    golden   next boot address 0x800000
-    primary  next boot address 0x000000
-    ok   golden: 13294 of 13294 frames close with a CRC check
-    ok   primary: 13294 of 13294 frames close with a CRC check
-    ok   golden next boot address 0x800000 is 0x800000
-    ok   primary next boot address 0x000000 is 0x000000
-    23 passed, 0 failed
-
-### 1.1 Builds of cd96cb0, release 1.0
+### 1.2 Builds of cd96cb0, release 1.0
 
 The builds of release 1.0 were made by `make full` from a clean clone of cd96cb0 with the time limit raised to 5,400 s. Their results are listed in the next table.
 
@@ -59,7 +75,7 @@ The builds of release 1.0 were made by `make full` from a clean clone of cd96cb0
 | B seed 3 | 102.4 | 137.1 | 112.3 | 148.1 | 0.359 | 36 / 1.89 | 136 | 0.32 | 1.27 | 7.44 | 0.72 | 65.1% | 1545 | pass |
 | B seed 4 | 103.0 | 140.1 | 130.8 | 154.7 | 0.358 | 36 / 2.31 | 136 | 0.45 | 1.27 | 7.44 | 1.50 | 67.0% | 1595 | pass |
 
-### 1.2 Builds of 027678a and 8a333d7
+### 1.3 Builds of 027678a and 8a333d7
 
 The round before the tracker and host changes was run on commit 027678a with `RUN_SUFFIX=_r6 PNR_TIME_LIMIT=2700 flow/pnr.sh <a|b> <seed>`. Its results are listed in the next table. `make full` at 8a333d7, whose netlists are byte-identical to those of 027678a, reproduced every figure of the table; only the run times differ (1,885 to 2,798 s on a loaded machine).
 
