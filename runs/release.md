@@ -7,7 +7,7 @@ Release 1.2 is commit ceafab9 on main. It adds the host program and fixes the fa
     git clone <repository> release && cd release
     make full
 
-rumur was installed from Debian before the run. The run started at 23:12 UTC and ended at 01:10 UTC, 1 h 58 min, on 15 cores that it shared for its first hour with place and route runs of the shell attempt (`runs/pnr/README.md`, section 3.2), a clean-clone CI run and helper jobs. The steps are listed in the next table in the order in which they ended.
+rumur was installed from Debian before the run. The run started at 23:12 UTC and ended at 01:10 UTC, 1 h 58 min, on 15 cores that it shared with a clean-clone CI run, out-of-context runs of the host side and test runs of later commits. The steps are listed in the next table in the order in which they ended.
 
 | Step | What | Result | Seconds |
 |---|---|---|---|
