@@ -4,10 +4,13 @@
 # ============================================================================
 
 import argparse
+import json
 import math
+import shutil
 import sys
 import threading
 import time
+from pathlib import Path
 
 import sdf
 
@@ -42,6 +45,14 @@ REACH = {
     ("DCCA", "CLKO"):          ("CLKI",),
 }
 RAM_WRITE = {"WCK", "WRE", "WD", "WAD0", "WAD1", "WAD2", "WAD3"}
+
+# ---------------------------------------------------------------- distributed RAM write port
+# nextpnr gives the slice no arc from WCK to F, so the least write clock to
+# read output delay is taken from the Trellis cell timing that its chip
+# database was built from (cell SDPRAME, min of the min:typ:max column).
+RAM_CELL = "SDPRAME"
+RAM_OUTPUTS = ("F0", "F1")
+RAM_CHECK_PINS = {"WD": "WD0"}
 REACH_BY_INPUT = {}
 for (kind, output), sources in REACH.items():
     for source in sources:
@@ -57,10 +68,13 @@ class CheckError(Exception):
 # ============================================================================
 
 class Graph:
-    def __init__(self, delays, pads=False):
-        # pads=True also starts a path at every pad input, tagged "pad:<cell>"
+    def __init__(self, delays, pads=False, ram_read=None):
+        # pads=True also starts a path at every pad input, tagged "pad:<cell>".
+        # ram_read=(min, max) in ns also starts a path at the write clock of
+        # every distributed RAM output.
         self.delays = delays
         self.pads = pads
+        self.ram_read = ram_read
         self.driver = {}
         for sink_cell, entries in delays.interconnect.items():
             for source_cell, source_pin, sink_pin, low, high in entries:
@@ -235,11 +249,13 @@ class Graph:
             return result
         if kind not in COMBINATIONAL:
             raise CheckError(f"data passes through {kind} {cell}, which is not understood")
+        if self.ram_read and self.is_ram(cell, kind, pin):
+            self.write_launch(cell, result)
         if not arcs:
             outcome, reason, bound = self.classify(cell, kind, pin)
             self.arcless[(cell, pin)] = (kind, outcome, reason, bound)
             if outcome != "bounded":
-                return {}
+                return result
             # The bound is a least delay only, so the latest arrival through
             # the output is unknown and taken as infinite.
             arcs = [(source, bound, math.inf) for source in self.reaching(cell, kind, pin)]
@@ -251,6 +267,18 @@ class Graph:
                 merge(result, node, early + upstream[2] + low, late + upstream[3] + high, launch)
         return result
 
+    # ------------------------------------------------------------ distributed RAM
+    def is_ram(self, cell, kind, pin):
+        return kind == "TRELLIS_COMB" and pin == "F" and "WCK" in self.inputs.get(cell, ())
+
+    def write_launch(self, cell, result):
+        clock = self.clock_arrival(cell, "WCK")
+        if clock is None:
+            self.untraced.add(f"{cell}/WCK")
+            return
+        node, _, clock_low, clock_high = clock
+        merge(result, node, clock_low + self.ram_read[0], clock_high + self.ram_read[1], cell)
+
     # ------------------------------------------------------------ outputs without an arc
     def reaching(self, cell, kind, pin):
         return sorted(self.inputs.get(cell, set()) & set(REACH.get((kind, pin), ())))
@@ -259,7 +287,8 @@ class Graph:
         # (constant | bounded | unchecked | unknown, reason, bound in ns)
         if (kind, pin) not in REACH:
             return "unknown", f"no rule for output {pin} of {kind}", None
-        if kind == "TRELLIS_COMB" and self.inputs.get(cell, set()) & RAM_WRITE:
+        if kind == "TRELLIS_COMB" and self.inputs.get(cell, set()) & RAM_WRITE \
+                and not self.ram_read:
             return ("unchecked", "distributed RAM output, which follows the write port "
                     "without an arc", None)
         if not self.reaching(cell, kind, pin):
@@ -318,6 +347,68 @@ def key_name(cell, pin):
 
 
 # ============================================================================
+# Distributed RAM cell timing
+# ============================================================================
+
+def default_database():
+    tool = shutil.which("ecppack")
+    if tool is None:
+        return None
+    return str(Path(tool).parent.parent / "share" / "trellis" / "database")
+
+
+def ram_timing(database, speed):
+    # ((min, max) write clock to read output in ns, {pin: hold (min, max)}, file)
+    if database is None:
+        raise CheckError("Trellis database not found (no ecppack on PATH), give --database")
+    path = Path(database) / "ECP5" / "timing" / f"speed_{speed}" / "cells.json"
+    try:
+        with open(path) as handle:
+            cells = json.load(handle)
+    except (OSError, ValueError) as error:
+        raise CheckError(f"cell timing {path} cannot be read: {error}")
+    entries = cells.get(RAM_CELL)
+    if not entries:
+        raise CheckError(f"{path} has no {RAM_CELL} cell")
+
+    lows, highs, holds = [], [], {}
+    try:
+        for entry in entries:
+            if entry["type"] == "IOPath" and entry["from_pin"] == "WCK" \
+                    and entry["to_pin"] in RAM_OUTPUTS:
+                for edge in ("rising", "falling"):
+                    lows.append(entry[edge][0] / 1000)
+                    highs.append(entry[edge][2] / 1000)
+            elif entry["type"] == "SetupHold" and entry["clock"] == ["posedge", "WCK"]:
+                holds[entry["pin"]] = (entry["hold"][0] / 1000, entry["hold"][2] / 1000)
+    except (KeyError, IndexError, TypeError) as error:
+        raise CheckError(f"{path}: {RAM_CELL} entry not understood ({error})")
+    if len(lows) != 2 * len(RAM_OUTPUTS):
+        raise CheckError(f"{path}: {RAM_CELL} has {len(lows) // 2} arcs from WCK to "
+                         f"{' and '.join(RAM_OUTPUTS)}")
+    return (min(lows), max(highs)), holds, path
+
+
+def compare_ram_holds(graph, holds):
+    # The RAM hold checks of the SDF must carry the database figures, which
+    # ties the file read here to the speed grade that nextpnr timed.
+    compared = 0
+    wrong = []
+    for cell, checks in graph.delays.checks.items():
+        if not graph.is_ram(cell, graph.delays.celltype.get(cell), "F"):
+            continue
+        for _, data, reference, _, hold in checks:
+            if reference != "WCK" or hold is None:
+                continue
+            compared += 1
+            figure = holds.get(RAM_CHECK_PINS.get(data, data))
+            if figure is None or abs(figure[0] - hold[0]) > 0.0005 \
+                    or abs(figure[1] - hold[1]) > 0.0005:
+                wrong.append(f"{cell}/{data}")
+    return compared, wrong
+
+
+# ============================================================================
 # Check
 # ============================================================================
 
@@ -332,6 +423,7 @@ def capture_of(graph, cell, reference, hold):
 
 def check(arguments):
     started = time.time()
+    ram_read, ram_holds, ram_file = ram_timing(arguments.database, arguments.speed)
     delays = sdf.read(arguments.sdf)
     parsed = time.time() - started
     passed = failed = 0
@@ -341,7 +433,7 @@ def check(arguments):
         print(f"FAIL SDF constructs not understood: {listed}")
         failed += 1
 
-    graph = Graph(delays)
+    graph = Graph(delays, ram_read=ram_read)
     for cell, kind in delays.celltype.items():
         if kind not in REGISTERS | COMBINATIONAL | QUIET:
             print(f"FAIL cell type {kind} ({cell}) is not understood")
@@ -467,6 +559,79 @@ def check(arguments):
     print(f"# end of outputs without an SDF arc: {tally['constant']} constant, "
           f"{tally['bounded']} bounded, {tally['unchecked']} unchecked, {tally['unknown']} unknown")
 
+    # ------------------------------------------------------------ distributed RAM read outputs
+    # Every read output is timed from its write clock with the least cell
+    # delay and the routed min delay to each hold endpoint in its clock root.
+    # Each failing output is named, and the worst is given per clock root.
+    rams = sorted(cell for cell, kind in delays.celltype.items()
+                  if graph.is_ram(cell, kind, "F"))
+    print("# distributed RAM read outputs")
+    print(f"# write clock to read output {ram_read[0]:.3f} ns, least of {RAM_CELL} WCK to "
+          f"{' and '.join(RAM_OUTPUTS)} (min column) in {ram_file}")
+    compared, wrong = compare_ram_holds(graph, ram_holds)
+    if wrong:
+        print(f"FAIL {len(wrong)} of {compared} RAM hold checks of the SDF differ from "
+              f"{RAM_CELL} in {ram_file}, first {wrong[0]}")
+        failed += 1
+    elif rams and not compared:
+        print(f"FAIL no RAM hold check in the SDF to compare with {ram_file}")
+        failed += 1
+    ram_worst = {}
+    ram_counts = {}
+    ram_other = ram_unused = ram_open = 0
+    for cell in rams:
+        clock = graph.clock_arrival(cell, "WCK")
+        if clock is None:
+            print(f"FAIL ram {cell}/WCK  write clock cannot be traced")
+            failed += 1
+            continue
+        launch_node, launch_root, clock_low, _ = clock
+        if not graph.fanout.get((cell, "F")):
+            ram_unused += 1
+            continue
+        reached = graph.downstream(cell, "F")
+        lowest = None
+        capture_roots = set()
+        for (sink_cell, data), delay in reached.items():
+            for reference, hold in endpoints_by_pin.get((sink_cell, data), []):
+                capture = capture_of(graph, sink_cell, reference, hold)
+                if capture is not None:
+                    capture_roots.add(capture[1])
+                if capture is None or capture[1] != launch_root:
+                    continue
+                capture_node, _, required = capture
+                credit = graph.credit(launch_node, capture_node) if arguments.credit else 0.0
+                slack = clock_low + ram_read[0] + delay - required + credit
+                if lowest is None or slack < lowest[0]:
+                    lowest = (slack, f"{sink_cell}/{data}")
+        if lowest is None and capture_roots:
+            # A read in another clock root is a crossing, with no hold relation.
+            print(f"cross ram {cell}/F  written on {launch_root}, read on "
+                  f"{' '.join(sorted(capture_roots))}")
+            ram_other += 1
+            continue
+        if lowest is None:
+            print(f"open ram {cell}/F  {len(reached)} endpoints, none with a traced hold check")
+            ram_open += 1
+            continue
+        ram_counts[launch_root] = ram_counts.get(launch_root, 0) + 1
+        if launch_root not in ram_worst or lowest[0] < ram_worst[launch_root][0]:
+            ram_worst[launch_root] = (lowest[0], lowest[1], cell)
+        if lowest[0] < 0:
+            print(f"FAIL ram {cell}/F  worst hold slack {lowest[0]:7.3f} ns  at {lowest[1]}")
+            failed += 1
+    for root in sorted(ram_worst):
+        slack, endpoint, cell = ram_worst[root]
+        verdict = "ok  " if slack >= 0 else "FAIL"
+        if slack >= 0:
+            passed += 1
+        print(f"{verdict} ram {root:40s} {ram_counts[root]:6d} outputs    worst hold slack "
+              f"{slack:7.3f} ns  at {endpoint}  from {cell}")
+    timed = sum(ram_counts.values())
+    print(f"# end of distributed RAM read outputs: {len(rams)} outputs, {timed} timed, "
+          f"{ram_other} read on other clock roots only, {ram_unused} unconnected, "
+          f"{ram_open} reaching no hold check")
+
     elapsed = time.time() - started
     print(f"# {endpoints} hold checks in the SDF, {sum(counts.values())} timed, "
           f"{skipped_other} fed from other clock roots only, "
@@ -480,6 +645,9 @@ def main():
     parser = argparse.ArgumentParser(
         description="Check hold (min delay) between registers of one clock root in a routed SDF.")
     parser.add_argument("sdf", help="SDF written by nextpnr-ecp5 --sdf")
+    parser.add_argument("--database", default=default_database(),
+                        help="Trellis database folder (default: beside ecppack)")
+    parser.add_argument("--speed", default="8", help="speed grade of the cell timing")
     parser.add_argument("--no-common-path", dest="credit", action="store_false",
                         help="time the shared clock path at min for launch and max for "
                         "capture as well")
