@@ -62,10 +62,36 @@ def hold(run):
     if not slacks:
         raise TableError(f"{run}: check_hold.txt has no slack")
     unchecked = arcless(run, text)
+    unchecked += ram_outputs(run, text)
     hold_cell = f"{min(slacks):.3f}"
     if unchecked:
         hold_cell += f", {unchecked} outputs unchecked"
     return hold_cell, failed
+
+
+def ram_outputs(run, text):
+    # The section of distributed RAM read outputs must be there, and its
+    # named lines must agree with its totals. Returns the number left open.
+    found = re.search(r"^# distributed RAM read outputs\n(.*?)^# end of distributed RAM read outputs: "
+                      r"(\d+) outputs, (\d+) timed, (\d+) read on other clock roots only, "
+                      r"(\d+) unconnected, (\d+) reaching no hold check$",
+                      text, flags=re.MULTILINE | re.DOTALL)
+    if not found:
+        raise TableError(f"{run}: check_hold.txt has no section of distributed RAM read outputs")
+    total, timed, cross, unused, open_count = map(int, found.groups()[1:])
+    lines = found.group(1).splitlines()
+    named_cross = sum(1 for line in lines if line.startswith("cross ram "))
+    named_open = sum(1 for line in lines if line.startswith("open ram "))
+    per_root = sum(int(count.group(1)) for line in lines
+                   for count in [re.match(r"(?:ok  |FAIL) ram \S+\s+(\d+) outputs ", line)] if count)
+    if timed + cross + unused + open_count != total or per_root != timed:
+        raise TableError(f"{run}: check_hold.txt counts {timed} timed ({per_root} by clock root), "
+                         f"{cross} crossing, {unused} unconnected and {open_count} open "
+                         f"RAM outputs of {total}")
+    if named_cross != cross or named_open != open_count:
+        raise TableError(f"{run}: check_hold.txt names {named_cross} crossing and {named_open} "
+                         f"open RAM outputs of {cross} and {open_count}")
+    return open_count
 
 
 def arcless(run, text):
