@@ -255,9 +255,10 @@ flow/check_hold.py times hold after routing between the registers of one
 clock root, from the SDF that nextpnr-ecp5 writes. The clock of every
 register is traced back to its PLL output or clock pin, and the data arrival
 is the smallest sum of clock to Q, cell arcs and interconnect. The shared
-part of the launch and capture clock paths is credited. flow/pnr.sh runs the
-check on every build, and it fails on a negative slack, a clock that cannot
-be traced or a construct of the SDF that it does not understand.
+part of the launch and capture clock paths is credited. A distributed RAM
+read output is also launched from its write clock (section 5.3). flow/pnr.sh
+runs the check on every build, and it fails on a negative slack, a clock
+that cannot be traced or a construct of the SDF that it does not understand.
 
 5.1 Logic Outputs Without an Arc
 --------------------------------
@@ -274,7 +275,6 @@ Cell type, output      Inputs that reach it            None         Connected
 =====================  ==============================  ===========  ===========
 TRELLIS_COMB F, FCO    A, B, C, D, FCI                 constant     bounded
 TRELLIS_COMB OFX       A, B, C, D, M, F1, FXA, FXB     constant     bounded
-TRELLIS_COMB, RAM      WCK, WRE, WD or WAD connected   unchecked    unchecked
 TRELLIS_RAMW WDO0-3    C1, A1, D1, B1 (one each)       constant     bounded
 TRELLIS_RAMW WADO0-3   D0, B0, C0, A0 (one each)       constant     bounded
 DCCA CLKO              CLKI                            constant     bounded
@@ -289,10 +289,11 @@ the instance, so the bound assumes that a pin pair missing from the table is
 no faster than the fastest pair in it. On the -8 grade that is 0.153 ns for
 F, 0 ns for FCO (FCI of the upper half of a CCU2C) and 0 ns for the
 TRELLIS_RAMW and DCCA outputs. An output whose cell type and pin have no arc
-anywhere in the SDF is unchecked, and so is a distributed RAM output, whose
-path from the write clock has no arc at all. The paths of an unchecked
-output are not timed, and the report names it with its connected inputs and
-the number of hold endpoints that it reaches.
+anywhere in the SDF is unchecked. The paths of an unchecked output are not
+timed, and the report names it with its connected inputs and the number of
+hold endpoints that it reaches. The F output of a distributed RAM is classed
+by its read address inputs A to D like any LUT output, and its path from
+the write clock is timed apart from these classes.
 
 The report has a section that begins with ``# outputs without an SDF arc``.
 It gives one line per class with its cell type, output, count and reason.
@@ -334,6 +335,73 @@ TRELLIS_RAMW output feeds the WD pin of its own RAM slice, whose hold checks
 count among those fed from constants only.
 
 The path from the write clock of a distributed RAM through its read output F
-has no arc in the SDF whether or not the output has other arcs, so a write
-that changes the word being read is not timed for hold. This concerns the
-1,560 RAM outputs of variant A and 952 of variant B.
+was not timed by the check of 0b78e26. Section 5.3 gives how it is timed now.
+
+5.3 Distributed RAM Write Port
+------------------------------
+
+nextpnr-ecp5 0.11.1 models a distributed RAM as TRELLIS_RAMW and TRELLIS_COMB
+cells in one slice and writes the RAM hold checks of WD, WAD and WRE against
+WCK, but its cell delay function gives no arc from WCK to F. A write changes
+the word being read one cell delay after the write clock edge, and that path
+has no arc in the SDF whether or not F has read address arcs. The check
+therefore launches every RAM output F from the clock at its WCK pin with the
+least write clock to output delay of the cell, and times it through the
+routed min delays to each hold endpoint of the same clock root, against the
+capture clock and the SDF hold figure of the endpoint.
+
+The delay comes from the Trellis cell timing that is installed with the tools
+and that the chip database of nextpnr is built from. The check reads
+``ECP5/timing/speed_8/cells.json`` of the database beside ecppack at run time
+(``--database`` and ``--speed`` change this). The cell is SDPRAME, and each
+figure there is a min:typ:max triple with no separate fast corner, so the
+min column is used, as nextpnr does for its own min delays. The next table
+gives the figures of the -8 grade.
+
+=======================  =================  ==============================
+SDPRAME entry            min:typ:max, ps    Use
+=======================  =================  ==============================
+WCK to F0                706:710:714        launch delay, least of the two
+WCK to F1                708:712:717        not used
+hold of WD0 on WCK       169:196:224        compared with the SDF
+hold of WAD0-3 on WCK    216 to 278         compared with the SDF
+=======================  =================  ==============================
+
+The SDF does not name its speed grade. Every RAM hold check of the SDF must
+equal the SDPRAME figure of its pin, so cell timing of another grade is
+refused (the -6 grade gives 202:249:297 ps for WD0). A missing or unreadable
+file fails the check. The largest figure of the same entries bounds the late
+arrival, which the hold check does not use.
+
+With the clock tree at zero delay, a RAM output read by a flip-flop through
+a route of 0.098 ns has a slack of 0.706 + 0.098 - 0.232 = 0.572 ns, where
+0.232 ns is the largest DI hold of the -8 grade. That is the worst RAM path
+of every build below. The report has a section that begins with
+``# distributed RAM read outputs``. It states the figure and its file, names
+every RAM output that fails, gives the worst slack per clock root, names
+each output read only in another clock root as a crossing, and ends with the
+totals. tools/pnr_table.py requires the section and checks its totals.
+
+The eight builds of release 1.2 (ceafab9, ``make full``) were checked again
+with the check of 03275ed (``python3 flow/check_hold.py <build>/design.sdf``).
+The next table gives the RAM outputs of each variant, which are the same on
+every seed.
+
+==========================================  =====  =====
+RAM outputs                                 A      B
+==========================================  =====  =====
+timed in clk_core                           1,429  821
+timed in clk_tx                             0      48
+read only in another clock root             0      4
+read output unconnected                     131    79
+Total                                       1,560  952
+==========================================  =====  =====
+
+The worst RAM slack is 0.572 ns in clk_core on every build, at the
+out_request register of the hop lane of port 0 behind its results memory,
+and 1.636 to 1.833 ns in clk_tx in variant B. The four outputs read in
+another clock root are the event FIFOs of the forwarding units, written on
+the receive clock and read on clk_tx, whose pointers are Gray buses of the
+crossing check (section 4). Every other hold figure of the eight builds is
+unchanged, with the worst slack 0.358 ns. The edges of write and capture
+clocks are not matched, as for every other path of the check.
