@@ -105,6 +105,9 @@ Every check that the project runs was given a bad input once and seen to fail. T
 | `tb/run.py` host program cases on the merged program (f858214) | copies of host/ with hops 1 and 2 exchanged, begin_byte one higher, no incomplete row in lost.csv, no read-back after a write, a poll blind to core resets, on host_capture_vlan, host_read_only_close, host_usb_reset, host_read_only_close and host_core_reset A | each failed: "0000_epoch0/hops.csv differs from the model at line 3"; "0000_epoch0/epochs.csv differs from the model" with begin_byte 1 against 0; "0000_epoch0/lost.csv differs from the model at line 3"; "program run 0 exit 0, expected 7"; "program exit 14, expected 11 (tsa: no epoch readout within 0.00127 s ...)" with the period check failing too |
 | `tb/run.py --serve` (23b752a, the unknown command byte at 7ee4567) | an RTL file list holding one file with a syntax error, a missing case, a socket path of 130 characters, the simulator killed with SIGTERM while serving, a client that sends the unknown command byte Z | exit 1 in each case: "serve: build of variant A failed: verilator build failed", "case folder ... not found", "usb_socket: path ... too long" and "serve: the testbench never opened ...", "serve: the testbench failed (exit -15)", and for Z "testbench: [12000 ns] ERROR host program sent an unknown command" while serving, then "serve: the testbench failed (exit 1)" at the end of the simulated time |
 | `tb/run.py host_serve` (program case, eddec9e) | a copy of the host program that takes the queue maximum code with a shift of 19 in place of 18 (`--host-program`) | FAIL: "0000_epoch0/hops.csv differs from the model at line 2; 0000_epoch0/latency.csv differs from the model at line 2", 0 passed, 1 failed |
+| `flow/check_hold.py`, write clock path of a distributed RAM | the hold plant with `u_ram` (TRELLIS_DPR16X4) written on the undelayed clock and read into `captured` on the delayed clock, routed by `make hold-plant` (in CI) on the tree committed as 6236c04 | exit 1: "FAIL ram u_ram$DPRAM_COMB0/F  worst hold slack -13.331 ns  at captured_TRELLIS_FF_Q/DI", 0 passed, 2 failed. The check of e71e1a4 on the same SDF timed `captured` from its read address only (earliest arrival 14.101 ns on the delayed clock) and printed no line for the path, so the same script failed with "hold_plant: check_hold did not time the write clock path of the distributed RAM". The first plant line now reads -13.365 ns at `late_TRELLIS_FF_Q/M` |
+| `flow/check_hold.py`, cell timing of the distributed RAM | the plant SDF with `--database` on an empty folder, and with `--speed 6` | exit 1 in each case: "cell timing build/hold_plant/no_database/ECP5/timing/speed_8/cells.json cannot be read"; "FAIL 40 of 48 RAM hold checks of the SDF differ from SDPRAME in /usr/local/share/trellis/database/ECP5/timing/speed_6/cells.json, first u_ram$DPRAM_COMB3/WAD3" (the 8 that agree are the WRE holds, 0 ps in every grade) |
+| `tools/pnr_table.py`, section of distributed RAM read outputs | the `check_hold.txt` files of the eight release 1.2 builds as the check of e71e1a4 wrote them; the variant B seed 1 report of 03275ed with one `cross ram` line removed, and with its clk_core count cut from 821 to 820 | "check_hold.txt has no section of distributed RAM read outputs" in every row; "names 3 crossing and 0 open RAM outputs of 4 and 0"; "counts 869 timed (868 by clock root), 4 crossing, 79 unconnected and 0 open RAM outputs of 952", each in the row of its build in place of the figures |
 
 The `tools/stage.py` row was run by hand: `python3 tools/stage.py --name x --inputs nothing/*.sv -- true`.
 
