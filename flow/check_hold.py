@@ -45,6 +45,10 @@ REACH = {
     ("DCCA", "CLKO"):          ("CLKI",),
 }
 RAM_WRITE = {"WCK", "WRE", "WD", "WAD0", "WAD1", "WAD2", "WAD3"}
+REACH_BY_INPUT = {}
+for (kind, output), sources in REACH.items():
+    for source in sources:
+        REACH_BY_INPUT.setdefault((kind, source), []).append(output)
 
 # ---------------------------------------------------------------- distributed RAM write port
 # nextpnr gives the slice no arc from WCK to F, so the least write clock to
@@ -53,10 +57,6 @@ RAM_WRITE = {"WCK", "WRE", "WD", "WAD0", "WAD1", "WAD2", "WAD3"}
 RAM_CELL = "SDPRAME"
 RAM_OUTPUTS = ("F0", "F1")
 RAM_CHECK_PINS = {"WD": "WD0"}
-REACH_BY_INPUT = {}
-for (kind, output), sources in REACH.items():
-    for source in sources:
-        REACH_BY_INPUT.setdefault((kind, source), []).append(output)
 
 
 class CheckError(Exception):
@@ -560,9 +560,8 @@ def check(arguments):
           f"{tally['bounded']} bounded, {tally['unchecked']} unchecked, {tally['unknown']} unknown")
 
     # ------------------------------------------------------------ distributed RAM read outputs
-    # Every read output is timed from its write clock with the least cell
-    # delay and the routed min delay to each hold endpoint in its clock root.
-    # Each failing output is named, and the worst is given per clock root.
+    # The write clock paths already count in the clock root lines above. This
+    # section names the RAM outputs behind them.
     rams = sorted(cell for cell, kind in delays.celltype.items()
                   if graph.is_ram(cell, kind, "F"))
     print("# distributed RAM read outputs")
