@@ -416,6 +416,14 @@ def check(case_dir, run_dir, variant):
                                           if "txe_n" in words),
                      f"usb: TXE# not low in the first cycle after every release ({len(firsts)} releases)")
 
+    aims = case.params.get("usb_tail_aims")
+    if aims is not None:
+        places = [words[4] for _, name, words in run.resets or []
+                  if name == "usb" and words[:2] == ["accept", "read"] and len(words) == 5]
+        report.check(places == [str(place) for place in aims],
+                     f"usb: first bytes read after the releases sit at places {places} of their commands, "
+                     f"aimed at {aims}")
+
     # swap instants
     resets = core_resets(case)
     report.check(len(run.init_done) == 1 + len(resets),

@@ -684,6 +684,49 @@ def case_reset_core_burst():
     return builder.finish(readouts=0, time=60000 + 200000 * len(BURST_OFFSETS))
 
 
+TAIL_OFFSETS = range(1, 7)
+TAIL_TARGETS = ((REG_EPOCH_PERIOD, 0x57000300), (REG_MDIO, 0x57000800))
+TAIL_LEAD_CYCLES = 2
+
+
+def case_reset_usb_tail():
+    """A usb reset between two bytes of a write, at every offset.
+
+    Each burst is the write of GROUP_PREFIX 3 = 10.1.3.82 (57 00 16 0A 01 03
+    52), a write of GROUP_PREFIX 4 and a read of EPOCH_PERIOD. The usb reset
+    of 1 us is aimed so that the first byte read after it is byte k of the
+    first write, for k from 1 to 6. Parsed from byte k, the closing 0x52
+    reads 0x5700 and swallows the next command's head, and the prefix
+    87.0.3.0 (57 00 03 00) then writes EPOCH_PERIOD with the read behind it.
+    The second set of bursts writes 87.0.8.0, whose tail writes MDIO
+    0x00520003, a PHY write. Bursts are 50 us apart, each 10 us after a
+    write of EPOCH_PERIOD to its own value. Checks: the byte read
+    first after each release is the aimed one, the registers and
+    usb_bad_command read back as the host left them, every command answered
+    once after the realignment.
+    """
+    builder = Builder("reset_usb_tail", 22, epoch_period=90000, usb_tail_aims=[])
+    cycle = USB_CYCLE_NS
+    burst = 0
+    for target, prefix in TAIL_TARGETS:
+        for offset in TAIL_OFFSETS:
+            start = (round((60000 + 50000 * burst) / cycle) + 0.5) * cycle
+            builder.write(start - 10000, REG_EPOCH_PERIOD, 90000)
+            builder.write(start, REG_GROUP_BASE + 6, 0x0A010352)
+            builder.write(start, REG_GROUP_BASE + 8, prefix)
+            builder.read(start, REG_EPOCH_PERIOD)
+            builder.event(round(start + (TAIL_LEAD_CYCLES + offset) * cycle, 3), "reset", "usb", 1000)
+            builder.params["usb_tail_aims"].append(offset)
+            time = start + 20000
+            for addr in (REG_EPOCH_PERIOD, REG_GROUP_BASE + 6, REG_GROUP_BASE + 8, REG_MDIO,
+                         REG_GLOBAL_COUNTERS + 7):
+                builder.read(time, addr)
+                time += 150
+            burst += 1
+    builder.swaps = builder.predict()
+    return builder.finish(readouts=0, time=60000 + 50000 * burst)
+
+
 def case_reset_usb_banks():
     """USB domain reset in the middle of a BANKS record.
 
@@ -1562,6 +1605,7 @@ CI_CASES = {
     "reset_core": case_reset_core,
     "reset_usb": case_reset_usb,
     "reset_core_burst": case_reset_core_burst,
+    "reset_usb_tail": case_reset_usb_tail,
     "reset_usb_banks": case_reset_usb_banks,
     "reset_usb_txe": case_reset_usb_txe,
     "reset_tx": case_reset_tx,

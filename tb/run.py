@@ -24,7 +24,8 @@ YOSYS_ECP5 = Path("/usr/local/share/yosys/ecp5")
 
 CI_CASES = [
     "smoke_short", "errors_fcs_rxer", "malformed_stacks", "forwarding_same_flow",
-    "swap_traffic", "e2e_wrap_16bit", "reset_core", "reset_usb", "reset_core_burst", "reset_usb_banks",
+    "swap_traffic", "e2e_wrap_16bit", "reset_core", "reset_usb", "reset_core_burst", "reset_usb_tail",
+    "reset_usb_banks",
     "reset_usb_txe", "reset_tx", "reset_rx",
     "clock_loss_rejoin", "drift_ppm", "lane_backpressure_swap", "host_stall_swap",
     "host_stall_begin", "flows_overflow", "mdio_access", "mdio_reset", "mdio_turnaround", "vlan_mixed",

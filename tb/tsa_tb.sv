@@ -550,7 +550,7 @@ module tsa_tb #(
       end
       begin
         do @(posedge usb_clk); while (!(usb_rd_n === 1'b0 && usb_rxf_n === 1'b0));
-        reset_line($realtime, D_USB, $sformatf("accept read %02x", usb_data));
+        reset_line($realtime, D_USB, $sformatf("accept read %02x place %0d", usb_data, u_host.data_place));
       end
       begin
         do @(posedge usb_clk); while (!(usb_wr_n === 1'b0 && usb_txe_n === 1'b0));

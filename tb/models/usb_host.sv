@@ -40,10 +40,13 @@ module usb_host #(
 
   // ---------------------------------------------------------------- buffers
   logic [7:0] rx_queue [$];
+  int         rx_place [$];
   int         tx_count     = 0;
   real        stall_until  = 0.0;
   logic [7:0] data_out     = 8'h00;
   logic [7:0] next_data    = 8'h00;
+  int         data_place   = -1;
+  int         next_place   = -1;
   logic       next_rxf_n   = 1'b1;
   logic       next_txe_n   = 1'b0;
   integer     rx_fd        = 0;
@@ -76,15 +79,22 @@ module usb_host #(
   int realign_answers = 0;
   int resent          = 0;
 
+  // Each queued byte keeps its place in its command, -1 for the bytes of a
+  // host program, so the testbench can name the byte read after a reset.
+  task automatic queue_byte(input logic [7:0] value, input int place);
+    rx_queue.push_back(value);
+    rx_place.push_back(place);
+  endtask
+
   task automatic queue_bytes(input logic [7:0] op, input logic [15:0] addr, input logic [31:0] data);
-    rx_queue.push_back(op);
-    rx_queue.push_back(addr[15:8]);
-    rx_queue.push_back(addr[7:0]);
+    queue_byte(op, 0);
+    queue_byte(addr[15:8], 1);
+    queue_byte(addr[7:0], 2);
     if (op == 8'h57) begin
-      rx_queue.push_back(data[31:24]);
-      rx_queue.push_back(data[23:16]);
-      rx_queue.push_back(data[15:8]);
-      rx_queue.push_back(data[7:0]);
+      queue_byte(data[31:24], 3);
+      queue_byte(data[23:16], 4);
+      queue_byte(data[15:8], 5);
+      queue_byte(data[7:0], 6);
     end
   endtask
 
@@ -393,6 +403,7 @@ module usb_host #(
       if (oe !== 1'b0)
         error($realtime, "usb read strobe with oe_n high");
       void'(rx_queue.pop_front());
+      void'(rx_place.pop_front());
     end
 
     // Read after a reset. It realigns after a usb or core reset, and after
@@ -407,6 +418,7 @@ module usb_host #(
 
     next_rxf_n = (rx_queue.size() == 0);
     next_data  = (rx_queue.size() == 0) ? data_out : rx_queue[0];
+    next_place = (rx_queue.size() == 0) ? -1 : rx_place[0];
     next_txe_n = (tx_count >= tx_capacity);
   end
 
@@ -417,9 +429,10 @@ module usb_host #(
   always @(posedge usb_clk) begin
     logic [7:0] word;
     #(T_CO_PS);
-    rxf_n    = next_rxf_n;
-    txe_n    = next_txe_n;
-    data_out = next_data;
+    rxf_n      = next_rxf_n;
+    txe_n      = next_txe_n;
+    data_out   = next_data;
+    data_place = next_place;
     if (armed && oe_n === 1'b0)
       #(PERIOD_PS * 0.75 - T_CO_PS);
     if (armed && oe_n === 1'b0) begin
@@ -663,7 +676,7 @@ module usb_host #(
       if (kind == "W") begin
         text = "W";
         for (int i = 0; i < length; i++) begin
-          rx_queue.push_back(8'(usb_socket_byte(i)));
+          queue_byte(8'(usb_socket_byte(i)), -1);
           text = {text, $sformatf(" %02x", 8'(usb_socket_byte(i)))};
         end
         link_line(text);
