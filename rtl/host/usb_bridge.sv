@@ -40,6 +40,8 @@ module usb_bridge #(
 
   localparam logic [7:0] CMD_WRITE  = 8'h57;
   localparam logic [7:0] CMD_READ   = 8'h52;
+  localparam logic [7:0] CMD_SYNC   = 8'h55;
+  localparam int         SYNC_RUN   = 7;
   localparam logic [7:0] READ_DATA  = 8'hA1;
   localparam logic [7:0] WRITE_ACK  = 8'hA2;
 
@@ -66,15 +68,36 @@ module usb_bridge #(
   // Command start marks
   logic [2:0] command_left;
   logic       command_first;
+  logic       aligned;
+  logic [2:0] sync_count;
+  logic       rx_keep;
 
   assign command_first = command_left == '0;
+
+  // After a usb reset the next byte can be the tail of a command that the
+  // host had started, and no byte value tells a tail from a command start.
+  // Every byte is dropped until seven sync bytes in a row, which no stream
+  // of whole commands holds, because a command is at most seven bytes long
+  // and starts with 0x57 or 0x52. A sync byte in place of a command start
+  // is dropped without counting.
+  always_ff @(posedge usb_clk) begin
+    if (!usb_rst_n) begin
+      aligned    <= 1'b0;
+      sync_count <= '0;
+    end else if (rx_valid) begin
+      sync_count <= rx_data == CMD_SYNC ? sync_count + 1'b1 : '0;
+      if (rx_data == CMD_SYNC && sync_count == 3'(SYNC_RUN - 1)) aligned <= 1'b1;
+    end
+  end
+
+  assign rx_keep = rx_valid && aligned && !(command_first && rx_data == CMD_SYNC);
 
   always_ff @(posedge usb_clk) begin
     if (!usb_rst_n)
       command_left <= '0;
-    else if (rx_valid && command_first)
+    else if (rx_keep && command_first)
       command_left <= rx_data == CMD_WRITE ? 3'd6 : rx_data == CMD_READ ? 3'd2 : 3'd0;
-    else if (rx_valid)
+    else if (rx_keep)
       command_left <= command_left - 1'b1;
   end
 
@@ -118,7 +141,7 @@ module usb_bridge #(
   async_fifo #(.WIDTH(9), .DEPTH_LOG2(RX_DEPTH_LOG2)) u_command_fifo (
     .wclk   (usb_clk),
     .wrst_n (usb_rst_n),
-    .wvalid (rx_valid),
+    .wvalid (rx_keep),
     .wready (rx_wready),
     .wdata  ({command_first, rx_data}),
     .wlevel (rx_level),

@@ -108,8 +108,15 @@ module usb_host #(
     open_extra.push_back(extra);
   endtask
 
+  // Seven sync bytes open the command stream after a usb reset
+  task automatic send_sync();
+    repeat (7)
+      queue_byte(8'h55, -1);
+  endtask
+
   // The realignment read is a read of ID that no answer is matched to
   task automatic send_realign();
+    send_sync();
     queue_bytes(8'h52, 16'h0000, 32'h0);
     realign_reads++;
   endtask
@@ -590,6 +597,7 @@ module usb_host #(
       load_script({case_arg, "/host.txt"});
 
     // poll STATUS for init_done
+    send_sync();
     #(POLL_PS);
     while (!t0_valid) begin
       if (open_op.size() == 0)

@@ -28,6 +28,11 @@ module ft245_model #(
 
   logic [7:0] head;
 
+  // Seven sync bytes open the command stream after a usb reset
+  task automatic send_sync();
+    repeat (7) to_device.push_back(8'h55);
+  endtask
+
   initial usb_clk = 1'b0;
   always #(PERIOD/2) usb_clk = !usb_clk;
 

@@ -475,6 +475,7 @@ module tb_host_top;
     #300;
     core_rst_n = 1'b1;
     usb_rst_n  = 1'b1;
+    u_host.send_sync();
 
     // MDIO busy with the released frame, and a write then ignored
     read_reg(REG_MDIO, 32'h8000_0000);
@@ -642,6 +643,7 @@ module tb_host_top;
     usb_rst_n = 1'b0;
     repeat (30) @(negedge usb_clk);
     usb_rst_n = 1'b1;
+    u_host.send_sync();
     read_reg(REG_ID, 32'h7E1A_0000);
     wait (dut.readout_clean);
     check_clean(1'b1, 4, "epoch 3");
@@ -733,6 +735,7 @@ module tb_host_top;
       partial.delete();
       repeat (28) @(negedge usb_clk);
       usb_rst_n = 1'b1;
+      u_host.send_sync();
       read_reg(REG_ID, 32'h7E1A_0000);
       collect_epoch(records);
       banks_after = banks_received - banks_before;

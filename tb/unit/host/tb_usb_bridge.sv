@@ -255,6 +255,7 @@ module tb_usb_bridge;
     #500;
 
     // A read of ID realigns the host, and after it no record is lost
+    u_host.send_sync();
     send_command(1'b0, 16'h0000, 32'd0);
     drain_until_quiet(400);
     lost_pulses = 0;
@@ -268,7 +269,7 @@ module tb_usb_bridge;
       else if (kind < 9) send_command(1'b0, 16'($urandom % 64), 32'd0);
       else begin
         byte unsigned junk;
-        do junk = 8'($urandom); while (junk == 8'h57 || junk == 8'h52);
+        do junk = 8'($urandom); while (junk == 8'h57 || junk == 8'h52 || junk == 8'h55);
         u_host.to_device.push_back(junk);
         bad_sent++;
       end
@@ -306,6 +307,7 @@ module tb_usb_bridge;
     usb_rst_n = 1'b0;
     repeat (7) @(posedge usb_clk);
     u_host.from_device.delete();
+    u_host.send_sync();
     send_command(1'b0, 16'h0010, 32'd0);
     send_command(1'b1, 16'h0011, 32'h1234_5678);
     send_command(1'b0, 16'h0011, 32'd0);
@@ -367,6 +369,39 @@ module tb_usb_bridge;
         errors++;
         expected_responses.delete();
       end
+    end
+
+    // USB reset inside a command. The same write is cut after `cut` bytes
+    // have been read, and its tail and every byte before the sync bytes
+    // must be dropped.
+    for (int cut = 1; cut < 7; cut++) begin
+      byte unsigned cut_write [7] = '{8'h57, 8'h7F, 8'h12, 8'h0A, 8'h52, 8'h00, 8'h00};
+      int           taken;
+      foreach (cut_write[i]) u_host.to_device.push_back(cut_write[i]);
+      taken = 0;
+      while (taken < cut) begin
+        @(posedge usb_clk);
+        if (dut.rx_valid) taken++;
+      end
+      #1;
+      usb_rst_n = 1'b0;
+      repeat (7) @(posedge usb_clk);
+      u_host.send_sync();
+      send_command(1'b0, 16'h0021, 32'd0);
+      send_command(1'b1, 16'h0022, 32'h5757_5252);
+      send_command(1'b0, 16'h0022, 32'd0);
+      usb_rst_n = 1'b1;
+      drain_until_quiet(2000);
+      if (expected_responses.size() != 0) begin
+        $display("ERROR %0d responses missing after a usb reset %0d bytes into a command",
+                 expected_responses.size(), cut);
+        errors++;
+        expected_responses.delete();
+      end
+    end
+    if (bad_seen != bad_sent) begin
+      $display("ERROR %0d bad command bytes counted after the usb resets, %0d sent", bad_seen, bad_sent);
+      errors++;
     end
 
     errors += u_host.errors;
