@@ -31,6 +31,7 @@ CHUNK = 65536
 MISMATCHES = 3
 LOSSES = 3
 ID_HEAD = bytes((READ_DATA, 0x00, 0x00))
+SYNC = bytes((0x55,)) * 7
 
 
 class HostError(Exception):
@@ -144,7 +145,9 @@ class Device:
         self.parser = None
         self.responses.clear()
         self.realignments += 1
-        self.transport.write(struct.pack(">BH", 0x52, reg.ID))
+        # After a usb reset the device drops every byte up to seven sync
+        # bytes in a row, and it ignores them otherwise.
+        self.transport.write(SYNC + struct.pack(">BH", 0x52, reg.ID))
 
         markers = [ID_HEAD + struct.pack(">I", reg.ID_VALUE | variant) for variant in (0, 1)]
         raw = bytearray()

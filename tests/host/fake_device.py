@@ -28,6 +28,7 @@ RESET_VALUES.update({0x0010 + index: 0 for index in range(32)})
 READ_ONLY = {ID, STATUS, EPOCH_NUMBER}
 CORE_HZ = 90e6
 MDIO_TIME = 26.0e-6
+SYNC = 0x55
 
 
 class FakeDevice(Transport):
@@ -46,6 +47,9 @@ class FakeDevice(Transport):
         self.counters = {}
         self.phys = {}
         self.commands = bytearray()
+        self.received = bytearray()
+        self.aligned = False
+        self.sync_run = 0
         self.answers = []
         self.fifo = bytearray()
         self.pieces = []
@@ -157,8 +161,18 @@ class FakeDevice(Transport):
         self.answers.append([self.now + self.latency, bytearray(record) + self.junk_after_answers])
 
     def _execute(self):
+        # Like the bridge after its usb reset, every byte is dropped until
+        # seven sync bytes in a row, and a sync byte at a command start is
+        # dropped without counting.
+        while self.commands and not self.aligned:
+            self.sync_run = self.sync_run + 1 if self.commands[0] == SYNC else 0
+            self.aligned = self.sync_run >= 7
+            del self.commands[:1]
         while self.commands:
             kind = self.commands[0]
+            if kind == SYNC:
+                del self.commands[:1]
+                continue
             if kind == 0x52 and len(self.commands) >= 3:
                 addr = int.from_bytes(self.commands[1:3], "big")
                 del self.commands[:3]
@@ -250,6 +264,7 @@ class FakeDevice(Transport):
     def write(self, data):
         if self.closed:
             raise LinkClosed("the device closed the link")
+        self.received += data
         self.commands += data
         self._execute()
 

@@ -32,6 +32,7 @@ FAULTS = [
                            ("device.py", '            reason = f"stream out of step, {lost}"',
                             '            return self.realign(f"stream out of step, {lost}")')], [COMMANDS]),
     ("realign_timeout", [("device.py", "REALIGN_TIMEOUT = 0.5", "REALIGN_TIMEOUT = 0.6")], [COMMANDS]),
+    ("sync_short", [("device.py", "SYNC = bytes((0x55,)) * 7", "SYNC = bytes((0x55,)) * 6")], [COMMANDS]),
     ("variant_a_only", [("device.py", "for variant in (0, 1)]", "for variant in (0,)]")], [COMMANDS]),
     ("wall_time", [("device.py", "        return self.transport.device_time()\n",
                     "        return __import__('time').monotonic()\n")], [COMMANDS]),

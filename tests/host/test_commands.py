@@ -40,6 +40,13 @@ def test_realign_discards_stale_bytes():
     assert device.reads_of(ID)[0] == 0.0
 
 
+def test_open_sends_sync_bytes_ahead_of_the_read_of_id():
+    device = FakeDevice()
+    result = run_program(["reg", "3"], device)
+    assert result.returncode == 0, result.stderr
+    assert device.received.startswith(bytes([0x55]) * 7 + bytes([0x52, 0x00, 0x00]))
+
+
 def test_realign_variant_b():
     device = FakeDevice(variant=1)
     result = run_program(["reg", "0"], device)

@@ -32,6 +32,7 @@ The faults that a test can switch on are listed in the next table.
 | link closed                   | `close_at`                                 |
 | core reset                    | `reset_core(at)`: reset values, EPOCH_NUMBER 0, readout abandoned mid-record |
 | bytes waiting at open         | `preload(bytes)`                           |
+| bytes ahead of the sync bytes | always dropped, up to seven 0x55 in a row, as after a usb reset |
 | epoch gaps, cuts, flags       | the scripted records themselves            |
 | slow answers, slow testbench  | `latency`, `SimServer(wall_delay=...)`     |
 | lockstep device               | `min_step=0` (a zero time-out moves no time) |
