@@ -163,8 +163,10 @@ passes 0.1 s of stream or any file differs from the model's.
 =============================================================================
 
 After open, and after a reset of either domain is seen, the program realigns
-as the Interface document, section 3, gives it. It sends a read of ID and
-discards every byte up to and including ``A1 00 00 7E 1A 00 0V``. When no such
+as the Interface document, section 3, gives it. It sends seven sync bytes
+(0x55) and a read of ID, and discards every byte up to and including ``A1 00
+00 7E 1A 00 0V``. The sync bytes come first because the device drops every
+byte after a usb reset until it has read them. When no such
 record arrives within 0.5 s, the program looks for the first ``A1 00 00`` from
 which the bytes received decode as whole records. If there is one, its
 READ_DATA is decoded and the program ends with "wrong ID" and the value read.
@@ -196,7 +198,10 @@ the whole configuration again and reads it back. A reset seen by a poll also
 cuts the epoch in progress, because the device abandons its readout, and the
 program realigns first. A lost answer to a poll is taken as a break in the
 stream. The program realigns and polls again, and a second lost answer ends
-the program.
+the program. A usb reset that cuts no record is not seen by the program, and
+the device then drops its commands until the next realignment. A capture
+recovers at the next poll in this way, and any other command ends with a
+lost answer, after which the program can be run again.
 The epoch numbers restart at 0 only a whole default epoch (1 s) after a core
 reset, so the polls see the reset well before the first epoch after it.
 

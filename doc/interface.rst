@@ -80,7 +80,9 @@ by the following rules.
   usb_clk.
 * While the usb domain is in reset, usb_rd_n, usb_wr_n and usb_oe_n are high
   and usb_data is released. The bridge may still complete a read or a write
-  at the first usb_clk edge after the assertion.
+  at the first usb_clk edge after the assertion. After the release the
+  bridge reads and drops every byte until it has read seven sync bytes in a
+  row (section 3).
 * When the core domain enters reset, the bridge stops reading. The last byte
   is read at the third usb_clk edge after the assertion, and no byte is read
   after it until the core reset has ended. Every byte read is kept in the
@@ -98,10 +100,12 @@ Command  Byte 0  Bytes  Following bytes
 =======  ======  =====  =====================================================
 write    0x57    7      addr[15:8], addr[7:0], data[31:24] to data[7:0]
 read     0x52    3      addr[15:8], addr[7:0]
+sync     0x55    1      none
 =======  ======  =====  =====================================================
 
-A byte other than 0x57 or 0x52 where a command should start is discarded and
-counts ``usb_bad_command``. A command has no time-out, and a partial command
+A sync byte where a command should start is discarded without counting. Any
+other byte than 0x57, 0x52 or 0x55 there is discarded and counts
+``usb_bad_command``. A command has no time-out, and a partial command
 waits for its remaining bytes. Commands are executed in the order received.
 Each write is answered with WRITE_ACK once it has taken effect, and each read
 with READ_DATA. An address outside the register map reads as zero, and a write
@@ -114,17 +118,27 @@ the byte through the command FIFO. A core reset that cuts a command loses
 the bytes already taken by the parser. The parser then discards unmarked
 bytes, without counting them, until the next marked byte, so the rest of a
 cut command never runs as a command. Commands wholly in the command FIFO at
-the reset run after it. A usb reset empties the command FIFO, and the usb
-side then takes the next byte from the host as the start of a command.
+the reset run after it.
+
+A usb reset empties the command FIFO and restarts the parser. The FT232H
+keeps the bytes that the host sends meanwhile, and the first byte read after
+the release can be any byte of a command, because the host cannot know where
+the reset fell in its stream. The usb side therefore drops every byte after
+a usb reset, including power-on, until it has read seven sync bytes in a
+row, and the byte after them that is not a sync byte starts a command. A
+stream of whole commands never holds seven sync bytes in a row, because
+each command is at most seven bytes long and starts with 0x57 or 0x52, and
+so the tail of a cut command and the commands behind it are dropped and
+never run. The dropped bytes are not counted.
 
 After the host opens the device, and after a reset of the core or usb domain,
 the host realigns to the record boundaries. The steps are the following.
 
 1. The host keeps every command that has not been answered, holds back new
    commands and discards the partial record that it may have received.
-2. It sends a read of ID and discards the bytes it receives up to and
-   including the READ_DATA record ``A1 00 00 7E 1A 00 0V`` (V being the
-   variant). The next byte starts a record.
+2. It sends seven sync bytes and a read of ID, and discards the bytes it
+   receives up to and including the READ_DATA record ``A1 00 00 7E 1A 00
+   0V`` (V being the variant). The next byte starts a record.
 3. It sends the kept commands again, in their order, and then goes on with
    new commands.
 4. Each answer is matched with the oldest open command and must carry its
@@ -142,6 +156,22 @@ configure the device must be sent again after it in any case. An ordinary
 read of ID that is still open at a reset can answer first and be taken for
 the realignment answer. The next answer then fails the match of step 4, and
 the host realigns again.
+
+After a usb reset the tail of a cut command never runs. A usb reset can
+still have the following effects on the commands of the host.
+
+* A command that the parser had already passed to the registers when the
+  reset was seen takes effect, and its answer is lost. It runs a second time
+  when the host sends it again in step 3.
+* Every command that the host sends after the reset and before its sync
+  bytes is dropped unanswered, and so are the commands waiting in the
+  command FIFO. None of them runs until the host sends it again.
+* A usb reset that falls inside the sync bytes of a realignment leaves fewer
+  than seven of them, so the read of ID behind them is dropped as well. The
+  host sees no answer and must realign again.
+* A usb reset that the host does not see, because no record was cut, leaves
+  the bridge dropping commands. The host sees no answer to its next command
+  within its time-out and must then realign.
 
 =============================================================================
 4 Device Records
@@ -351,7 +381,7 @@ i   Name                    Counts
 4   zero_hop                telemetry frames with H = 0
 5   swap_delayed            swaps that waited for a clean standby half
 6   epoch_incomplete        readouts ended with flags bit 0 set
-7   usb_bad_command         command bytes discarded
+7   usb_bad_command         bytes discarded at a command start (section 3)
 8   forwarded_0             bank 0 reads that took an in-flight value
 9   forwarded_1             bank 1 reads that took an in-flight value
 10  rmw_0                   RMWs applied by the bank 0 update engine

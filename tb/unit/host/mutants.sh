@@ -45,6 +45,8 @@ open(path, "w").write(text)' "$OUT/$name/$file"
 
 plant arbiter_splits_records usb_bridge.sv tb_usb_bridge \
   "if ((out_taken && out_last) || !rec_request)" "if (out_taken || !rec_request)"
+plant tail_runs_after_usb_reset usb_bridge.sv tb_usb_bridge \
+  "      aligned    <= 1'b0;" "      aligned    <= 1'b1;"
 plant swept_counter_drops_event counter_block.sv tb_counter_block \
   "pending_event[p][i] <= EVENT_BITS'(port_events[p][i]);" "pending_event[p][i] <= '0;"
 plant shadow_two_cycles_late counter_block.sv tb_counter_block \
