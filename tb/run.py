@@ -564,6 +564,9 @@ def program_script(case_dir, run_dir):
     index = 0
     while index < len(written):
         at, kind = written[index]
+        if kind == 0x55:
+            index += 1
+            continue
         size = {0x52: 3, 0x57: 7}.get(kind)
         if size is None or index + size > len(written):
             raise ValueError(f"program byte 0x{kind:02X} at {at} ns starts no whole command")

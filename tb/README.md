@@ -54,7 +54,7 @@ The netlist run synthesizes each variant with a clear span of 12 into `build/tb/
 
 The Icarus run clears only 2^10 words per half (CLEAR_SPAN_LOG2 = 10) to stay short, and it checks every control output for unknown values from 20 us on. It cannot force reset requests, so its case must have no reset events. The case folder may set `variant`, `clear_span_log2`, `drain_ns`, `tb_check_unwritten` and `tb_plusargs` in `case.json`. The run ends when the host has passed END, every command has its answer, no epoch readout is open and the link has been quiet for 20 us. A run that has not ended 5 ms after the last case time is a time-out.
 
-After every reset event the testbench queues a read of ID, and a PHY whose next frame is due within 1 us of the release sends it at once. After a usb or core reset the host model realigns as the Interface document, section 3, describes. From the assertion on it holds the script, drops its partial record and keeps the unanswered commands. It discards the bytes it receives up to the answer of the queued read of ID, then sends the kept commands again and goes on with the script. After the other resets the read of ID is an extra command. The discarded bytes, records cut by a reset and the answers to extra reads go to `usb_discarded.txt`. Every record is held until it is complete, so `usb_rx.txt` holds whole records and exactly one answer for each command of the case. Section 8 gives the transfers that are placed in the first cycle after a release.
+After every reset event the testbench queues a read of ID, and a PHY whose next frame is due within 1 us of the release sends it at once. After a usb or core reset the host model realigns as the Interface document, section 3, describes, with seven sync bytes (0x55) ahead of its read of ID. It also sends them before its first command after power-on. From the assertion on it holds the script, drops its partial record and keeps the unanswered commands. It discards the bytes it receives up to the answer of the queued read of ID, then sends the kept commands again and goes on with the script. After the other resets the read of ID is an extra command. The discarded bytes, records cut by a reset and the answers to extra reads go to `usb_discarded.txt`. Every record is held until it is complete, so `usb_rx.txt` holds whole records and exactly one answer for each command of the case. Section 8 gives the transfers that are placed in the first cycle after a release.
 
 ## 4 Design Probes
 
@@ -148,14 +148,14 @@ A reset event forces the request net of one domain (section 4) and releases it a
 | `first ...` | at the end of the first cycle, with the port signals seen in it |
 | `offer ...` | for the transfer placed in the first cycle, when it is in place |
 | `open ...` | when a FIFO port behind the domain is ready again |
-| `accept ...` | at the first transfer of each kind after the release |
+| `accept ...` | at the first transfer of each kind after the release, for a read with the place of the byte in its command (0 to 6, or -1 for a sync byte or a byte of a host program) |
 | `forward ...` | in variant B, at the start event of a frame offered at a receive release of ports 0 to 3, with the state of both forwarding FIFOs |
 
 The transfer placed in the first cycle of each domain and its checks are given in the next table. A case names the domains whose releases must carry an offer in `first_cycle` of `case.json`, and `model/check.py` fails when an offer is missing. The release of the tx domain cannot meet a transfer that is already waiting behind it, because a reset empties both sides of every FIFO at its edge and each side stays closed until the reset handshake (Specification, section 11.3) has passed. The command FIFO is the exception, because only a usb reset empties it, so the core release meets the commands that waited in it through the reset.
 
 | Domain | Transfer in the first cycle | Placement | Checks |
 |---|---|---|---|
-| usb | RXF# low with 0x52, the first byte of a read of ID | read queued three usb cycles after the assertion | no transfer from the second usb edge after the assertion to the first edge after the release, every realignment read answered, with `first_txe_low` in `case.json` TXE# low in the first cycle |
+| usb | RXF# low with 0x55, the first sync byte of the realignment, or with the rest of a command cut by the reset | sync bytes and read queued three usb cycles after the assertion | no transfer from the second usb edge after the assertion to the first edge after the release, every realignment read answered, with `first_txe_low` in `case.json` TXE# low in the first cycle, with `usb_tail_aims` in `case.json` the place of the first byte read after each release equal to its aim |
 | core | RXF# low at the first core edge, with the read of ID or the rest of a burst waiting, and the commands kept in the command FIFO offered to the parser (`command_valid` in the `first` line) | read queued eight usb cycles after the assertion | no read from the fourth usb edge of the reset to the release, every realignment read answered |
 | rx n | first preamble byte of the frame due at the release, in the MAC byte register | request released 1 ps after an RXC rise, so the PHY starts the frame at the next rise and the byte reaches the MAC at the release edge | byte in place, the frame compared like any other, a frame played wholly inside the reset not received, in variant B one start event with both forwarding FIFOs closed and no copy of the frame |
 | tx, variant B | start event of the frame due on port 0, at the write port of the forwarding FIFO | frame started first, request released 1 ps after the TXC rise that follows its first preamble byte | event written at the first RXC edge after the release, no copy of the frame while the FIFO is closed, TX_CTL low from the third TXC edge after the assertion to the second after the release |
