@@ -105,6 +105,10 @@ Every check that the project runs was given a bad input once and seen to fail. T
 | `tb/run.py` host program cases on the merged program (f858214) | copies of host/ with hops 1 and 2 exchanged, begin_byte one higher, no incomplete row in lost.csv, no read-back after a write, a poll blind to core resets, on host_capture_vlan, host_read_only_close, host_usb_reset, host_read_only_close and host_core_reset A | each failed: "0000_epoch0/hops.csv differs from the model at line 3"; "0000_epoch0/epochs.csv differs from the model" with begin_byte 1 against 0; "0000_epoch0/lost.csv differs from the model at line 3"; "program run 0 exit 0, expected 7"; "program exit 14, expected 11 (tsa: no epoch readout within 0.00127 s ...)" with the period check failing too |
 | `tb/run.py --serve` (23b752a, the unknown command byte at 7ee4567) | an RTL file list holding one file with a syntax error, a missing case, a socket path of 130 characters, the simulator killed with SIGTERM while serving, a client that sends the unknown command byte Z | exit 1 in each case: "serve: build of variant A failed: verilator build failed", "case folder ... not found", "usb_socket: path ... too long" and "serve: the testbench never opened ...", "serve: the testbench failed (exit -15)", and for Z "testbench: [12000 ns] ERROR host program sent an unknown command" while serving, then "serve: the testbench failed (exit 1)" at the end of the simulated time |
 | `tb/run.py host_serve` (program case, eddec9e) | a copy of the host program that takes the queue maximum code with a shift of 19 in place of 18 (`--host-program`) | FAIL: "0000_epoch0/hops.csv differs from the model at line 2; 0000_epoch0/latency.csv differs from the model at line 2", 0 passed, 1 failed |
+| `model/check.py`, `usb_tail_aims` | the passing reset_usb_tail A run folder of 27f0e38 checked against a copy of the case with every aim moved by one place, and against the same folder with the `accept read` lines removed from `resets.txt` | exit 1 in both: "usb: first bytes read after the releases sit at places ['1', '2', ...] of their commands, aimed at [2, 3, ...]", 501 passed, 1 failed |
+| reset_usb_tail (`tb/run.py`, `model.check`) | the RTL of e71e1a4 through `--filelist`, whose usb side takes the byte after a usb reset as a command start | FAIL in both variants: "read 0x0003 at 60008.0: 0x00520003, expected 0x00015F90", "MDIO read at 380458.0: 0x80520003", 471 passed, 31 failed (A), 479 passed, 31 failed (B) (`runs/tests.md`, section 9) |
+| tb_usb_bridge, usb reset inside a command | the host RTL of e71e1a4 (`tb/unit/host/run.sh` with its folder); a copy of the fixed RTL aligned from reset (mutant tail_runs_after_usb_reset) | both FAILED: "ERROR response a1 for 0021 does not match", "ERROR unexpected response a1", and with the mutant "ERROR 44 bad command bytes counted after the usb resets, 40 sent" |
+| `tests/host`, sync bytes ahead of the realignment read | the host program of e71e1a4 (`TSA_HOST_DIR`); planted fault sync_short (six sync bytes) | 74 failed and 20 errors; sync_short made 28 tests fail, for example "tsa: no READ_DATA for 0x0000 (ID) within 0.5 s" |
 
 The `tools/stage.py` row was run by hand: `python3 tools/stage.py --name x --inputs nothing/*.sv -- true`.
 

@@ -478,3 +478,32 @@ Main was then merged at de351fb, which brings the USB bridge fixes with `rec_los
 It was listed as a known miss on this branch until main brought the fix of the check (de30a44), which compares such a flow by index, and main was merged again at 65556eb. tb_host_top of the merge ran its usb reset epoch on the tag of the held EPOCH_BEGIN epoch and failed ("epoch 6 cut by a usb reset, EPOCH_END not flagged incomplete"). That epoch now runs as epoch 7 on tag 1, after the stall epoch 6. `tb/unit/host/run.sh` then passed all five benches on a422621, and `tb/unit/host/mutants.sh` caught all thirteen faults. `make test-model` passed with 888 tests and `make lint` passed on the merge. The four-state run, `python3 tb/run.py --icarus --variant both --jobs 1`, passed in both variants on d79c508 with no unknown control output.
 
 On the second merge (bda1350) the short set of 24 cases gave 48 passed and 0 failed with no listed miss, `tb/unit/host/run.sh` passed all five benches, `sh tb/unit/host/mutants.sh` caught all thirteen faults, `make test-model` passed with 896 tests and `make lint` passed. The four-state run and host_top out of context were not repeated on it, and its host RTL equals that of f978f6f.
+
+## 9 Command Tail after a usb Reset
+
+reset_usb_tail puts a usb reset of 1 us between two bytes of a write, at every offset. Each burst is the write of GROUP_PREFIX 3 = 10.1.3.82 (`57 00 16 0A 01 03 52`), a write of GROUP_PREFIX 4 and a read of EPOCH_PERIOD. The reset is aimed so that the first byte read after the release is byte k of the first write, for k from 1 to 6. From any of these bytes the closing 0x52 reads 0x5700 and takes the head `57 00` of the next write, whose prefix then forms a command. In the first six bursts the prefix is 87.0.3.0 (`57 00 03 00`), which writes EPOCH_PERIOD with the read behind it, and in the last six it is 87.0.8.0, which writes MDIO 0x00520003, a write of PHY 2 register 18. The testbench writes the place of the first byte read after each release into `resets.txt`, and `model/check.py` fails the run when a place differs from `usb_tail_aims` in `case.json`. The case comes from `model/gen.py` and is in the CI list of `tb/run.py`.
+
+The runs of the next table were made with `python3 tb/run.py reset_usb_tail --variant both --jobs 2`. The earlier RTL is that of e71e1a4, given with `--filelist` over an exported copy of its `rtl/`, with the testbench and checker of 70306be. A first run at 7ee5b5b, whose host model sent no sync bytes, gave the same counts.
+
+| RTL | Variant A | Variant B |
+|---|---|---|
+| e71e1a4 | FAIL, 471 passed, 31 failed | FAIL, 479 passed, 31 failed |
+| 70306be | pass, 502 checks | pass, 510 checks |
+
+Every burst of the failing runs met its aim, and every tail ran. The host model discarded the answers of the tail while it waited for its realignment answer, so the faults show only in the reads that follow:
+
+    discarded: a1 57 00 00 00 00 00 a2 00 03 a1 00 00 7e 1a 00 00
+    FAIL read 0x0003 at 60008.0: 0x00520003, expected 0x00015F90
+    FAIL read 0x0187 at 80608.0: 20, expected 0..0
+    [387069 ns] mdio write phy 2 register 18 = 0003
+    FAIL MDIO read at 380458.0: 0x80520003, expected 0x00000000
+
+The PHY write ran in each of the six MDIO bursts. usb_bad_command also counts the sync bytes there, which the earlier RTL does not know.
+
+The fix is in 0b25a2d and 27f0e38. After a usb reset the usb side of the bridge drops every byte until it has read seven sync bytes (0x55) in a row, and a sync byte in place of a command start is dropped without counting (Interface document, section 3). A stream of whole commands cannot hold seven sync bytes in a row, so a tail is never taken for the sync. The host program, the testbench's host model and the host unit benches send the sync bytes ahead of every realignment read and before the first command. With the fix every burst was realigned once and resent its three commands ("12 realignments, 36 commands sent again"), and the only bytes discarded per reset were the realignment answer.
+
+tb_usb_bridge now cuts the write `57 7F 12 0A 52 00 00` by a usb reset after each of its first six bytes and sends the sync bytes and three commands during the reset. On the RTL of e71e1a4 it failed with "ERROR response a1 for 0021 does not match" and "ERROR unexpected response a1", and on the fixed RTL it passed. The host mutant script plants the bridge aligned from reset (tail_runs_after_usb_reset), which the bench catches.
+
+The host program's tests drive a scripted device that drops every byte up to the sync bytes, as the bridge does. The 126 tests pass on 27f0e38 (`make test-host`). On the program of e71e1a4 74 failed and 20 gave errors, and the planted fault sync_short (six sync bytes) made 28 tests fail (`tests/host/plant_faults.py --only sync_short`).
+
+What was not run: two usb resets within one realignment, a usb reset inside the sync bytes, and a usb reset with no record in flight under the host program, after which the program's next command gets no answer (Host Program document, section 4). No build was placed and routed with the change.
