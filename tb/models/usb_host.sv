@@ -79,8 +79,9 @@ module usb_host #(
   int realign_answers = 0;
   int resent          = 0;
 
-  // Each queued byte keeps its place in its command, -1 for the bytes of a
-  // host program, so the testbench can name the byte read after a reset.
+  // Each queued byte keeps its place in its command, or -1 for sync bytes
+  // and the bytes of a host program, so that the testbench can name the
+  // byte read first after a reset.
   task automatic queue_byte(input logic [7:0] value, input int place);
     rx_queue.push_back(value);
     rx_place.push_back(place);
