@@ -104,7 +104,7 @@ sync     0x55    1      none
 =======  ======  =====  =====================================================
 
 A sync byte where a command should start is discarded without counting. Any
-other byte than 0x57, 0x52 or 0x55 there is discarded and counts
+byte other than 0x57, 0x52 or 0x55 there is discarded and counts
 ``usb_bad_command``. A command has no time-out, and a partial command
 waits for its remaining bytes. Commands are executed in the order received.
 Each write is answered with WRITE_ACK once it has taken effect, and each read
@@ -113,8 +113,9 @@ to it or to a read-only register is ignored but still acknowledged.
 
 The bridge finds command boundaries on the usb side, where every byte is
 read in order. The first byte of each command is marked there (0x57 starts 7
-bytes, 0x52 starts 3, any other byte stands alone), and the mark travels with
-the byte through the command FIFO. A core reset that cuts a command loses
+bytes, 0x52 starts 3, any other byte but a sync byte stands alone), and the
+mark travels with the byte through the command FIFO. A core reset that cuts
+a command loses
 the bytes already taken by the parser. The parser then discards unmarked
 bytes, without counting them, until the next marked byte, so the rest of a
 cut command never runs as a command. Commands wholly in the command FIFO at
@@ -127,9 +128,9 @@ the reset fell in its stream. The usb side therefore drops every byte after
 a usb reset, including power-on, until it has read seven sync bytes in a
 row, and the byte after them that is not a sync byte starts a command. A
 stream of whole commands never holds seven sync bytes in a row, because
-each command is at most seven bytes long and starts with 0x57 or 0x52, and
-so the tail of a cut command and the commands behind it are dropped and
-never run. The dropped bytes are not counted.
+each command is at most seven bytes long and starts with 0x57 or 0x52. The
+tail of a cut command and the commands behind it are therefore dropped and
+never run, and the dropped bytes are not counted.
 
 After the host opens the device, and after a reset of the core or usb domain,
 the host realigns to the record boundaries. The steps are the following.

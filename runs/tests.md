@@ -488,7 +488,7 @@ The runs of the next table were made with `python3 tb/run.py reset_usb_tail --va
 | RTL | Variant A | Variant B |
 |---|---|---|
 | e71e1a4 | FAIL, 471 passed, 31 failed | FAIL, 479 passed, 31 failed |
-| 70306be | pass, 502 checks | pass, 510 checks |
+| fce7f7e | pass, 502 checks | pass, 510 checks |
 
 Every burst of the failing runs met its aim, and every tail ran. The host model discarded the answers of the tail while it waited for its realignment answer, so the faults show only in the reads that follow:
 
@@ -505,5 +505,7 @@ The fix is in 0b25a2d and 27f0e38. After a usb reset the usb side of the bridge 
 tb_usb_bridge now cuts the write `57 7F 12 0A 52 00 00` by a usb reset after each of its first six bytes and sends the sync bytes and three commands during the reset. On the RTL of e71e1a4 it failed with "ERROR response a1 for 0021 does not match" and "ERROR unexpected response a1", and on the fixed RTL it passed. The host mutant script plants the bridge aligned from reset (tail_runs_after_usb_reset), which the bench catches.
 
 The host program's tests drive a scripted device that drops every byte up to the sync bytes, as the bridge does. The 126 tests pass on 27f0e38 (`make test-host`). On the program of e71e1a4 74 failed and 20 gave errors, and the planted fault sync_short (six sync bytes) made 28 tests fail (`tests/host/plant_faults.py --only sync_short`).
+
+On fce7f7e, whose RTL is that of 0b25a2d, `python3 tb/run.py --variant both --jobs 2 --misses tests/known_misses.txt` passed all 64 runs of the 32 short cases, with no listed miss. The program cases needed the runner of 70306be, which skips the sync bytes when it turns the program's bytes into the script of the model check. Before it, five program cases of 27f0e38 stopped in both variants with "model check not run: program byte 0x55 at 2000 ns starts no whole command". On 5af8db0 the five host unit benches passed (`tb/unit/host/run.sh`), `tb/unit/host/mutants.sh` caught all 14 of its planted faults, `make test-model` passed 898 tests and `make lint` is clean.
 
 What was not run: two usb resets within one realignment, a usb reset inside the sync bytes, and a usb reset with no record in flight under the host program, after which the program's next command gets no answer (Host Program document, section 4). No build was placed and routed with the change.
