@@ -115,10 +115,9 @@ The bridge finds command boundaries on the usb side, where every byte is
 read in order. The first byte of each command is marked there (0x57 starts 7
 bytes, 0x52 starts 3, any other byte but a sync byte stands alone), and the
 mark travels with the byte through the command FIFO. A core reset that cuts
-a command loses
-the bytes already taken by the parser. The parser then discards unmarked
-bytes, without counting them, until the next marked byte, so the rest of a
-cut command never runs as a command. Commands wholly in the command FIFO at
+a command loses the bytes already taken by the parser. The parser then
+discards unmarked bytes, without counting them, until the next marked byte,
+so the rest of a cut command never runs as a command. Commands wholly in the command FIFO at
 the reset run after it.
 
 A usb reset empties the command FIFO and restarts the parser. The FT232H
