@@ -506,6 +506,6 @@ tb_usb_bridge now cuts the write `57 7F 12 0A 52 00 00` by a usb reset after eac
 
 The host program's tests drive a scripted device that drops every byte up to the sync bytes, as the bridge does. The 126 tests pass on 27f0e38 (`make test-host`). On the program of e71e1a4 74 failed and 20 gave errors, and the planted fault sync_short (six sync bytes) made 28 tests fail (`tests/host/plant_faults.py --only sync_short`).
 
-On fce7f7e, whose RTL is that of 0b25a2d, `python3 tb/run.py --variant both --jobs 2 --misses tests/known_misses.txt` passed all 64 runs of the 32 short cases, with no listed miss. The program cases needed the runner of 70306be, which skips the sync bytes when it turns the program's bytes into the script of the model check. Before it, five program cases of 27f0e38 stopped in both variants with "model check not run: program byte 0x55 at 2000 ns starts no whole command". On 5af8db0 the five host unit benches passed (`tb/unit/host/run.sh`), `tb/unit/host/mutants.sh` caught all 14 of its planted faults, `make test-model` passed 898 tests and `make lint` is clean.
+On fce7f7e, whose RTL is that of 0b25a2d, `python3 tb/run.py --variant both --jobs 2 --misses tests/known_misses.txt` passed all 64 runs of the 32 short cases, with no listed miss. The program cases needed the runner of 70306be, which skips the sync bytes when it turns the program's bytes into the script of the model check. Before it, five program cases of 27f0e38 stopped in both variants with "model check not run: program byte 0x55 at 2000 ns starts no whole command". On 5af8db0 the five host unit benches passed (`tb/unit/host/run.sh`), `tb/unit/host/mutants.sh` caught all 14 of its planted faults, `make test-model` passed 898 tests, `make test-host` passed 126 and `make lint` is clean. On 350d0b5, whose RTL and testbench are those of 5af8db0, the four-state run (`python3 tb/run.py --variant both --icarus`) passed in both variants (142 s and 102 s), and smoke_short passed on the synth_ecp5 netlist of both variants (`python3 tb/run.py --variant both --netlist --jobs 2`, 348 s and 334 s).
 
-What was not run: two usb resets within one realignment, a usb reset inside the sync bytes, and a usb reset with no record in flight under the host program, after which the program's next command gets no answer (Host Program document, section 4). No build was placed and routed with the change.
+What was not run: two usb resets within one realignment, a usb reset inside the sync bytes, and a usb reset with no record in flight under the host program, after which the program's next command gets no answer (Host Program document, section 4). No build was placed and routed with the change, and `make ooc` was not run for the host side, whose usb side gains a 3-bit counter, one flag and their compares.
