@@ -108,6 +108,10 @@ Every check that the project runs was given a bad input once and seen to fail. T
 | `flow/check_hold.py`, write clock path of a distributed RAM | the hold plant with `u_ram` (TRELLIS_DPR16X4) written on the undelayed clock and read into `captured` on the delayed clock, routed by `make hold-plant` (in CI) on the tree committed as 6236c04 | exit 1: "FAIL ram u_ram$DPRAM_COMB0/F  worst hold slack -13.331 ns  at captured_TRELLIS_FF_Q/DI", 0 passed, 2 failed. The check of e71e1a4 on the same SDF timed `captured` from its read address only (earliest arrival 14.101 ns on the delayed clock) and printed no line for the path, so the same script failed with "hold_plant: check_hold did not time the write clock path of the distributed RAM". The first plant line now reads -13.365 ns at `late_TRELLIS_FF_Q/M` |
 | `flow/check_hold.py`, cell timing of the distributed RAM | the plant SDF with `--database` on an empty folder, and with `--speed 6` | exit 1 in each case: "cell timing build/hold_plant/no_database/ECP5/timing/speed_8/cells.json cannot be read"; "FAIL 40 of 48 RAM hold checks of the SDF differ from SDPRAME in /usr/local/share/trellis/database/ECP5/timing/speed_6/cells.json, first u_ram$DPRAM_COMB3/WAD3" (the 8 that agree are the WRE holds, 0 ps in every grade) |
 | `tools/pnr_table.py`, section of distributed RAM read outputs | the `check_hold.txt` files of the eight release 1.2 builds as the check of e71e1a4 wrote them; the variant B seed 1 report of 03275ed with one `cross ram` line removed, and with its clk_core count cut from 821 to 820 | "check_hold.txt has no section of distributed RAM read outputs" in every row; "names 3 crossing and 0 open RAM outputs of 4 and 0"; "counts 869 timed (868 by clock root), 4 crossing, 79 unconnected and 0 open RAM outputs of 952", each in the row of its build in place of the figures |
+| `model/check.py`, `usb_tail_aims` | the passing reset_usb_tail A run folder of 27f0e38 checked against a copy of the case with every aim moved by one place, and against the same folder with the `accept read` lines removed from `resets.txt` | exit 1 in both: "usb: first bytes read after the releases sit at places ['1', '2', ...] of their commands, aimed at [2, 3, ...]", 501 passed, 1 failed |
+| reset_usb_tail (`tb/run.py`, `model.check`) | the RTL of e71e1a4 through `--filelist`, whose usb side takes the byte after a usb reset as a command start | FAIL in both variants: "read 0x0003 at 60008.0: 0x00520003, expected 0x00015F90", "MDIO read at 380458.0: 0x80520003", 471 passed, 31 failed (A), 479 passed, 31 failed (B) (`runs/tests.md`, section 9) |
+| tb_usb_bridge, usb reset inside a command | the host RTL of e71e1a4 (`tb/unit/host/run.sh` with its folder); a copy of the fixed RTL aligned from reset (mutant tail_runs_after_usb_reset) | both FAILED: "ERROR response a1 for 0021 does not match", "ERROR unexpected response a1", and with the mutant "ERROR 44 bad command bytes counted after the usb resets, 40 sent" |
+| `tests/host`, sync bytes ahead of the realignment read | the host program of e71e1a4 (`TSA_HOST_DIR`); planted fault sync_short (six sync bytes) | 74 failed and 20 errors; sync_short made 28 tests fail, for example "tsa: no READ_DATA for 0x0000 (ID) within 0.5 s" |
 
 The `tools/stage.py` row was run by hand: `python3 tools/stage.py --name x --inputs nothing/*.sv -- true`.
 
