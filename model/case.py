@@ -213,7 +213,7 @@ def read_case(folder):
 
     path = os.path.join(folder, "events.txt")
     for number, fields in _lines(path, required=False):
-        if len(fields) != 4 or fields[1] not in ("reset", "clockstop", "ppm"):
+        if len(fields) != 4 or fields[1] not in ("reset", "clockstop", "ppm", "preload"):
             raise CaseError(f"{path}:{number}: cannot parse {' '.join(fields)!r}")
         case.events.append(Event(_float(fields[0], path, number), fields[1], fields[2],
                                  _float(fields[3], path, number)))

@@ -11,6 +11,7 @@ from model.reference import (COUNTER_WORDS, GLOBAL_COUNTER, INCOMPLETE, REG_GLOB
                              REG_MDIO, REG_STATUS, CountersRecord, EpochBegin, EpochEnd, ReadData, StreamError,
                              WriteAck, assemble, decode_stream, forward_frame, hop_stats, is_min_heap, predict_mdio,
                              split_entry, GROUPS)
+from model.idcheck import accept_free_ids, check_in_flight, check_saturation
 from model.overload import check_overload, read_sent
 from model.timeline import ADMIT_NS, core_resets, disturbed_forwarding, dropped_frames, run_reference
 
@@ -135,7 +136,7 @@ def misplaced_keys(device_keys, model_keys, complete=True):
     return sorted(set(bad))
 
 
-def check_epoch(report, device, model, allowed_incomplete, conservation=False, lists_kept=()):
+def check_epoch(report, device, model, allowed_incomplete, conservation=False, lists_kept=(), counters_kept=()):
     label = f"epoch {model.epoch}"
     report.check(not device.errors, f"{label}: {'; '.join(device.errors)}")
     report.check((device.epoch, device.tag, device.flow_limit) == (model.epoch, model.tag, model.flow_limit),
@@ -148,7 +149,10 @@ def check_epoch(report, device, model, allowed_incomplete, conservation=False, l
         report.check(sent == model.banks_order[:len(sent)], f"{label}: BANKS records out of order")
         report.check(not misplaced_keys(device.keys, model.keys, complete=False),
                      f"{label}: KEY records sent before the deadline differ")
-        report.check(device.counters is None, f"{label}: incomplete epoch still sends COUNTERS")
+        # COUNTERS is sent whole once started, so it is missing only when
+        # the deadline came before it
+        if model.epoch in counters_kept:
+            report.check(device.counters is not None, f"{label}: clear-only readout without its COUNTERS record")
         groups = list(device.trackers)
         report.check(groups == list(range(len(groups))), f"{label}: TRACKER groups sent out of order {groups}")
         if device.keys or device.banks_order or model.epoch in lists_kept:
@@ -466,6 +470,7 @@ def check(case_dir, run_dir, variant):
                  f"{len(device_epochs)} epoch readouts received, {len(model_epochs)} expected")
     allowed = set(case.params.get("incomplete_allowed", []))
     lists_kept = set(case.params.get("lists_kept", []))
+    counters_kept = set(case.params.get("counters_kept", []))
     flagged = 0
     cut_short = []
     complete_pairs = []
@@ -485,9 +490,13 @@ def check(case_dir, run_dir, variant):
                                  expected.snapshots[device.counters_time + ADMIT_NS][1], (cut[0] + 1, cut[1]),
                                  bank_sum=conservation)
             continue
-        if check_epoch(report, device, model, allowed, conservation, lists_kept):
+        if check_epoch(report, device, model, allowed, conservation, lists_kept, counters_kept):
             complete_pairs.append((device, model, readout, cut))
         else:
+            if device.counters_time is not None:
+                compare_counters(report, f"epoch {model.epoch}", device.counters, readout.counters_low,
+                                 expected.snapshots[device.counters_time + ADMIT_NS][1], cut,
+                                 bank_sum=conservation)
             flagged += 1
             cut_short.append((device.end_time, unread_words(device, model), readout.segment))
     # Lookups that wait together take their indices in a free order, and the
@@ -495,6 +504,8 @@ def check(case_dir, run_dir, variant):
     # were taken in another order only the sum of the bank counters is fixed.
     reordered = [device.begin_time for device, model, _, _ in complete_pairs if device.keys != model.keys]
     reordered_from = min(reordered, default=float("inf"))
+    accept_free_ids(report, case, complete_pairs)
+    check_saturation(report, case, device_epochs)
     for device, model, readout, cut in complete_pairs:
         label = f"epoch {model.epoch}"
         if not conservation:
@@ -510,6 +521,7 @@ def check(case_dir, run_dir, variant):
         check_conservation(report, device_epochs, model_epochs)
 
     # register responses
+    check_in_flight(report, case, commands, responses)
     report.check(len(responses) == len(expected.responses),
                  f"{len(responses)} register responses, {len(expected.responses)} commands")
     # MDIO register, with the start pulses of the run where the case needs them

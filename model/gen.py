@@ -18,7 +18,7 @@ from model.reference import (REG_ID, REG_CONTROL, REG_STATUS, REG_EPOCH_PERIOD, 
                              REG_CLEAR_MARGIN, REG_EPOCH_NUMBER, REG_GROUP_ENABLE, REG_GROUP_BASE, REG_MDIO,
                              REG_PHY_CONTROL,
                              REG_PORT_COUNTERS, REG_GLOBAL_COUNTERS, EpochBegin, FlowTable,
-                             flow_hash, flow_limit_reset, parse_frame)
+                             bin_index, flow_hash, flow_limit_reset, parse_frame, queue_bank, word_address)
 from model.timeline import ADMIT_NS, predict_swaps, run_reference
 
 # ----------------------------------------------------------------------------
@@ -866,14 +866,15 @@ def case_host_stall_swap():
     The host stalls from 20 us before the first swap until 50 us before the
     second. The 32 BANKS records of epoch 0 (5.2 kB) do not fit in the
     response buffers, so its readout runs into the clear-only deadline
-    while the host is stalled. The TRACKER records go out ahead of the
-    BANKS records and fit. Checks: epoch 0 flagged incomplete with all 16
-    TRACKER records and every KEY and BANKS record sent matching the
-    reference, and no COUNTERS record; epoch_incomplete equal to the number
-    of flagged epochs and readout_words short by the words not read; epochs
-    1 and 2 exact, which shows the half of tag 0 was cleared.
+    while the host is stalled. The TRACKER records and the COUNTERS record
+    go out ahead of the KEY and BANKS records and fit. Checks: epoch 0
+    flagged incomplete with all 16 TRACKER records, its COUNTERS record
+    whole and within the reference's bounds, and every KEY and BANKS record
+    sent matching the reference; epoch_incomplete equal to the number of
+    flagged epochs and readout_words short by the words not read; epochs 1
+    and 2 exact, which shows the half of tag 0 was cleared.
     """
-    builder = Builder("host_stall_swap", 24, incomplete_allowed=[0], lists_kept=[0])
+    builder = Builder("host_stall_swap", 24, incomplete_allowed=[0], lists_kept=[0], counters_kept=[0])
     flows = builder.flows(4)
     standard_traffic(builder, [0, 1, 2], flows, per_port=4)
     builder.stall(builder.swaps[0] - 20000, builder.swaps[1] - builder.swaps[0] - 30000)
@@ -1348,6 +1349,263 @@ def case_vlan_malformed():
 
 
 # ----------------------------------------------------------------------------
+# Switch ID cases
+# ----------------------------------------------------------------------------
+
+# IDs whose bytes or halves a wiring fault would move, and the two ends
+SWITCH_IDS = (0x0000, 0xFFFF, 0x00FF, 0xFF00, 0x8001, 0x1234, 0xA5C3, 0x7FFE)
+# Two packets of one flow that carry different IDs at a hop, on different
+# ports, are sent at least this far apart, so that the model's order of
+# their RMWs is the device's.
+ID_SPACING_NS = 5000
+# A link bin stops at this count
+LINK_COUNT_MAX = 0xFFFFF
+
+
+def timed_hops(switches, queues, links, lengths, start=0x1000_0000):
+    """Records with exact delays. `links[0]` is ignored, and a narrow record
+    keeps only the low 16 bits of its stamps."""
+    hops = []
+    time = start
+    for hop, switch in enumerate(switches):
+        if hop:
+            time += links[hop]
+        ingress = time & 0xFFFFFFFF
+        time += queues[hop]
+        hops.append(Hop(switch=switch, ingress=ingress, egress=time & 0xFFFFFFFF,
+                        queue_depth=(switch + hop) & 0xFFF, length=lengths[hop]))
+    return hops
+
+
+def link_delay(bin):
+    """A link delay in the middle of a histogram bin."""
+    return 128 if bin == 0 else 3 << (bin + 6)
+
+
+def switch_path(rng, count, pinned=()):
+    """`count` random IDs with the IDs of `pinned` at its given hops."""
+    path = [rng.randrange(1 << 16) for _ in range(count)]
+    for hop, switch in pinned:
+        if hop < count:
+            path[hop] = switch
+    return path
+
+
+def case_switch_ids():
+    """Switch IDs of flows of one to eight hops in both record widths.
+
+    Eight flows, flow n with n + 1 hops, on all eight ports over two
+    epochs, with records of every length and frames of 64 to 300 bytes.
+    Each flow keeps one path in an epoch. In epoch 0 the paths are drawn
+    from 0x0000, 0xFFFF, 0x00FF, 0xFF00, 0x8001, 0x1234, 0xA5C3 and 0x7FFE,
+    so that every one of them is the ID of hop 0 of some flow and of a later
+    hop of others. In epoch 1 every flow takes a new random path, with
+    0x0000 and 0xFFFF at hops 0, 1 and 7 of some flows. The epoch of 48,000
+    cycles keeps the readout reserve of eight flows inside nine tenths of
+    it. Checks: all exact, every link bin and hop 0 maxima word with its ID.
+    """
+    builder = Builder("switch_ids", 50, epoch_period=48000)
+    rng = builder.rng
+    flows = builder.flows(8)
+    paths = {0: [[SWITCH_IDS[(flow + 3 * hop) % 8] for hop in range(flow + 1)] for flow in range(8)],
+             1: [switch_path(rng, flow + 1, [(0, (0x0000, 0xFFFF)[flow % 2]), (1, (0xFFFF, 0x0000)[flow % 2]),
+                                             (7, 0x0000)]) for flow in range(8)]}
+    for epoch in (0, 1):
+        for port in range(8):
+            frames = []
+            for index in range(6):
+                flow = (port + 3 * index + epoch) % 8
+                hops = random_hops(rng, flow + 1)
+                for hop, switch in zip(hops, paths[epoch][flow]):
+                    hop.switch = switch
+                frames.append(builder.telemetry(flows[flow], hops, rng.randint(64 + 12 * flow, 300)))
+            builder.spread(epoch, port, frames)
+    builder.params["switch_paths"] = {str(epoch): [[f"0x{switch:04X}" for switch in path] for path in paths[epoch]]
+                                      for epoch in paths}
+    return builder.finish(readouts=2)
+
+
+def case_path_change():
+    """Hop 2 of a flow moves from switch 0x0C03 to switch 0x0D04 in epoch 0.
+
+    Flow 0 has four hops (0x0A01, 0x0B02, 0x0C03, 0x0E05). Halfway through
+    epoch 0 its hop 2 moves to 0x0D04, and the first packet on the new path
+    comes at least 5 us after the last on the old one. Before the move the
+    hop-2 link delays fall in bins 3 and 6, after it in bins 6 and 9, so bin
+    6 must keep 0x0D04, the ID of the later packets, and bins 3 and 9 keep
+    one ID each. Flows 1 and 2 cross 0x0C03 and 0x0D04 on fixed paths, flow
+    3 passes neither. In epoch 1 flow 0 stays on 0x0D04. Every packet
+    comes from ports 0 to 3, so both variants analyze all of them.
+    Checks: all exact, the words of hop 2 of flow 0 with both IDs.
+    """
+    builder = Builder("path_change", 51)
+    rng = builder.rng
+    flows = builder.flows(4)
+    old, new = 0x0C03, 0x0D04
+    paths = [[0x0A01, 0x0B02, old, 0x0E05], [0x0A11, old, 0x0F21], [0x0A21, 0x0B22, new, 0x0F31, 0x0F32],
+             [0x0A31, 0x0B32]]
+    moves = {0: [(old, (3, 6))] * 12 + [(new, (6, 9))] * 12, 1: [(new, (3, 6, 9))] * 12}
+
+    def packet(flow, switches, link_bins):
+        count = len(switches)
+        links = [0] + [link_delay(rng.choice(link_bins)) if hop == 2 else rng.randrange(100, 3000)
+                       for hop in range(1, count)]
+        queues = [rng.randrange(50, 20000) for _ in range(count)]
+        # hops 1 and 2 are wide, so the hop-2 link delay is taken at 32 bits
+        lengths = [3 if hop in (1, 2) else rng.choice((2, 3, 4)) for hop in range(count)]
+        start = rng.randrange(1 << 32)
+        return builder.telemetry(flows[flow], timed_hops(switches, queues, links, lengths, start), rng.randint(96, 200))
+
+    for epoch in (0, 1):
+        begin, end = builder.window(epoch)
+        plan = moves[epoch]
+        step = (end - begin - ID_SPACING_NS) / len(plan)
+        for index, (switch, bins) in enumerate(plan):
+            # the move happens at the middle, so the new path starts one
+            # spacing later
+            start = begin + index * step + (ID_SPACING_NS if epoch == 0 and switch == new else 0)
+            path = list(paths[0])
+            path[2] = switch
+            builder.send(index % 4, packet(0, path, bins), start)
+            for flow in (1, 2, 3):
+                builder.send((index + flow) % 4, packet(flow, paths[flow], (2, 4, 7)), start + step / 2)
+    return builder.finish(readouts=2)
+
+
+RACE_PORTS = ((0, 1), (2, 3), (1, 2), (3, 0), (0, 2), (1, 3))
+RACE_OFFSETS_NS = (0, 8, 16, 24, 40, 64)
+RACE_IDS = ((0x0000, 0xFFFF), (0x1001, 0x1002), (0x2001, 0x2002), (0x3001, 0x3002), (0x4001, 0x4002),
+            (0x5001, 0x5002))
+RACE_STEP_NS = 40000
+COUNTER_SETTLE_NS = 10000
+
+
+def case_same_word_race():
+    """Packets of one flow with two IDs meet on one link bin in flight.
+
+    Flow 0 has two hops, so its hop-1 link bins lie in bank 0 with its
+    hop-0 queue bins. Six times, two ports send a packet of the flow with
+    the same size, 0 to 64 ns apart, whose hop-1 link delays fall in one
+    bin (1 to 6) and whose hop-0 queue delays fall in different bins, so
+    that the link bin is the only word of bank 0 that both reach. Their
+    hop-1 IDs differ (0x0000 and 0xFFFF in the first pair). The two ports
+    run at 0 ppm, so the offsets hold. The host reads forwarded_0 and
+    forwarded_1 10 us before and after each pair. Then port 0 sends two
+    packets back to back with IDs 0x6001 and 0x6002 in bin 8, port 1 does
+    the same with 0x7001 and 0x7002 in bin 9, and ports 2 and 3 send
+    0x8001 and 0x8002 in bin 10 5 us apart.
+    Checks: all exact, except the ID of the six pair bins, which may be
+    either of the pair's IDs because the engine takes two lanes in a free
+    order; forwarded_0 rising across each pair, which shows that the
+    second read took the in-flight word; forwarded_0 unchanged across
+    the other pairs, whose later ID must stay.
+    """
+    builder = Builder("same_word_race", 52)
+    for port in range(4):
+        builder.event(0, "ppm", str(port), 0)
+    spec = flow_spec(0, group=0)
+    key = spec_key(spec).hex()
+    first = 0x5A00
+    begin, end = builder.window(0)
+
+    def packet(switch, queue0, bin, size=128):
+        hops = timed_hops([first, switch], [queue0, 700], [0, link_delay(bin)], [3, 3])
+        return builder.telemetry(spec, hops, size, counts=(0,))
+
+    def counter_reads(time):
+        builder.read(time, REG_GLOBAL_COUNTERS + 8)
+        builder.read(time + 150, REG_GLOBAL_COUNTERS + 9)
+
+    # flow 0 takes index 0
+    builder.send(0, packet(0x0101, 100, 0), begin)
+
+    free_ids, in_flight = [], []
+    time = begin + 20000
+    for pair, ((port_a, port_b), offset, ids) in enumerate(zip(RACE_PORTS, RACE_OFFSETS_NS, RACE_IDS)):
+        bin = pair + 1
+        counter_reads(time - COUNTER_SETTLE_NS)
+        builder.send(port_a, packet(ids[0], 100, bin), time)
+        builder.send(port_b, packet(ids[1], 600, bin), time + offset)
+        counter_reads(time + COUNTER_SETTLE_NS)
+        free_ids.append(dict(epoch=0, key=key, hop=1, side="link", word=bin, ids=list(ids)))
+        in_flight.append(dict(label=f"pair {pair} ports {port_a} and {port_b} {offset} ns apart", bank=0,
+                              before_ns=time - COUNTER_SETTLE_NS, after_ns=time + COUNTER_SETTLE_NS,
+                              expect="rise"))
+        time += RACE_STEP_NS
+
+    # one port back to back, and two ports spaced, each pair clear of the others
+    counter_reads(time - COUNTER_SETTLE_NS)
+    for port, ids, bin, offset in ((0, (0x6001, 0x6002), 8, 0), (1, (0x7001, 0x7002), 9, 3000)):
+        start = builder.send(port, packet(ids[0], 100, bin, size=64), time + offset)
+        builder.send(port, packet(ids[1], 600, bin, size=64), start)
+    builder.send(2, packet(0x8001, 100, 10), time + 6000)
+    builder.send(3, packet(0x8002, 600, 10), time + 6000 + ID_SPACING_NS)
+    last = time + 6000 + ID_SPACING_NS + COUNTER_SETTLE_NS
+    counter_reads(last)
+    in_flight.append(dict(label="ordered pairs", bank=0, before_ns=time - COUNTER_SETTLE_NS, after_ns=last,
+                          expect="same"))
+    if last > end:
+        raise ValueError("same_word_race: the pairs run past the epoch window")
+    builder.params.update(free_ids=free_ids, in_flight=in_flight)
+    return builder.finish(readouts=1)
+
+
+SATURATION_LEFT = 24
+
+
+def case_link_saturation():
+    """One flow of 64-byte frames fills a hop-1 link bin.
+
+    The flow has two narrow hops and no UDP header, which a 64-byte frame
+    has no room for. A million packets would take 0.7 s of device time, so
+    the testbench preloads the SRAM words of the flow before the traffic,
+    as if 1,048,551 earlier packets had passed switches 0x3100 and 0x3201
+    with the delays of the case: the hop-0 and hop-1 queue bins hold that
+    count and hop-1 link bin 4 holds it beside ID 0x3201. Port 0 then sends
+    48 frames back to back. The first 34 pass 0x3201 with link delays in
+    bin 4, so the bin reaches 0xFFFFF after 24 and the other 10 are lost.
+    The last 14 pass 0x3202, 6 in bin 2 and 8 in bin 4, which are lost but
+    still leave their ID.
+    Checks: all exact; link bin 4 is 0x3202 beside 0xFFFFF and the only
+    bin at 0xFFFFF, the hop-1 count recovered from the queue bins less the
+    other link bins is 1,048,593, and bin_saturated is 18.
+    """
+    builder = Builder("link_saturation", 53)
+    spec = dict(flow_spec(0, group=0), protocol=1)
+    old, new = 0x3201, 0x3202
+    queues = [700, 1500]
+    preload = LINK_COUNT_MAX - SATURATION_LEFT
+
+    def packet(switch, bin):
+        hops = timed_hops([0x3100, switch], queues, [0, link_delay(bin)], [2, 2], start=0x4000)
+        return builder.telemetry(spec, hops, 64, l4_length=0)
+
+    frames = [packet(old, 4) for _ in range(34)] + [packet(new, 2) for _ in range(6)] + \
+             [packet(new, 4) for _ in range(8)]
+    size = len(frames[0])
+    if size != 64:
+        raise ValueError(f"link_saturation: frames of {size} bytes")
+
+    # flow 0 is the first and only flow of epoch 0, so its index is 0
+    words = [(queue_bank(0, 0), word_address(0, 0, 0, bin_index(queues[0])), preload),
+             (queue_bank(0, 1), word_address(0, 0, 1, bin_index(queues[1])), preload),
+             (1 - queue_bank(0, 1), word_address(0, 0, 1, 4), old << 20 | preload)]
+    for bank, address, value in words:
+        builder.event(10000, "preload", f"{'ab'[bank]}:{address:05x}", value)
+
+    begin, _ = builder.window(0)
+    start = begin
+    for data in frames:
+        start = builder.send(0, data, start)
+    lost = 34 + 8 - SATURATION_LEFT
+    builder.params["saturated"] = [dict(epoch=0, key=spec_key(spec).hex(), hop=1, bin=4,
+                                        word=new << 20 | LINK_COUNT_MAX,
+                                        recovered=preload + len(frames) - 6, bin_saturated=lost)]
+    builder.params["preloaded"] = [f"{'ab'[bank]}:{address:05x} 0x{value:09X}" for bank, address, value in words]
+    return builder.finish(readouts=1)
+
+
+# ----------------------------------------------------------------------------
 # Host program cases
 # ----------------------------------------------------------------------------
 
@@ -1585,6 +1843,10 @@ CI_CASES = {
     "host_usb_reset": case_host_usb_reset,
     "host_read_only_close": case_host_read_only_close,
     "host_serve": case_host_serve,
+    "switch_ids": case_switch_ids,
+    "path_change": case_path_change,
+    "same_word_race": case_same_word_race,
+    "link_saturation": case_link_saturation,
 }
 
 

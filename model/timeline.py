@@ -126,6 +126,19 @@ def disturbed_forwarding(case, init_done, offered=(), silent=()):
 # Reference run
 # ----------------------------------------------------------------------------
 
+def preload_word(event):
+    """(bank, address, value) of a preload event, whose target is "a:<hex
+    address>" or "b:<hex address>" and whose value is the 36-bit word."""
+    bank, _, address = event.target.partition(":")
+    value = int(event.value)
+    if bank not in ("a", "b") or not address or value != event.value or not 0 <= value < 1 << 36:
+        raise ValueError(f"preload {event.target} {event.value} cannot be parsed")
+    address = int(address, 16)
+    if not 0 <= address < 1 << 20:
+        raise ValueError(f"preload address {event.target} out of range")
+    return "ab".index(bank), address, value
+
+
 @dataclass
 class Readout:
     swap_time: float
@@ -186,6 +199,8 @@ def run_reference(case, swaps, init_done, variant="A", checkpoints=(), guard_che
     for event in case.events:
         if event.kind == "clockstop":
             events.append((event.time + CLOCK_LOST_DELAY_NS, 3, "clock_lost", int(event.target)))
+        elif event.kind == "preload":
+            events.append((event.time, 2, "preload", preload_word(event)))
     # A write that a core reset leaves unanswered is sent again after the
     # realignment, so it takes effect at its answer.
     resets = core_resets(case)
@@ -244,6 +259,10 @@ def run_reference(case, swaps, init_done, variant="A", checkpoints=(), guard_che
             reads[item] = (reads[item][0], source.read(addr))
         elif kind == "checkpoint":
             expected.snapshots[item] = (low.counter_block(), high.counter_block())
+        elif kind == "preload":
+            bank, address, value = item
+            for analyzer in (low, high):
+                analyzer.banks[bank][address] = value
 
     for index, command in enumerate(case.commands):
         if command.kind == "W":

@@ -29,7 +29,8 @@ CI_CASES = [
     "clock_loss_rejoin", "drift_ppm", "lane_backpressure_swap", "host_stall_swap",
     "host_stall_begin", "flows_overflow", "mdio_access", "mdio_reset", "mdio_turnaround", "vlan_mixed",
     "vlan_malformed", "host_socket_smoke", "host_open_streaming", "host_registers", "host_capture_vlan",
-    "host_core_reset", "host_usb_reset", "host_read_only_close",
+    "host_core_reset", "host_usb_reset", "host_read_only_close", "switch_ids", "path_change", "same_word_race",
+    "link_saturation",
 ]
 
 MODEL_FILES = ["tb_pkg.sv", "ehxplll.sv", "iddrx1f.sv", "oddrx1f.sv", "io_reg.sv", "bb.sv",

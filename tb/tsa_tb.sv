@@ -229,7 +229,7 @@ module tsa_tb #(
   localparam int  EVENT_WORKERS = 32;
   localparam real USB_CYCLE_PS  = 1.0e6 / 60.0;
 
-  typedef enum int {E_RESET, E_CLOCKSTOP, E_PPM} event_e;
+  typedef enum int {E_RESET, E_CLOCKSTOP, E_PPM, E_PRELOAD} event_e;
 
   real event_at      [$];
   int  event_kind    [$];
@@ -329,6 +329,11 @@ module tsa_tb #(
     case (event_kind[index])
       E_RESET:
         run_reset(target, amount * 1000.0);
+      E_PRELOAD:
+        if (target >> 20 == 0)
+          u_sram_a.preload(20'(target), 36'(longint'(amount)));
+        else
+          u_sram_b.preload(20'(target), 36'(longint'(amount)));
       E_CLOCKSTOP: begin
         phy_stop_from[target] = $realtime;
         phy_stop_to[target]   = $realtime + amount * 1000.0;
@@ -340,6 +345,21 @@ module tsa_tb #(
       end
     endcase
   endtask
+
+  // Preload target "a:0a123" or "b:0a123", coded as bank << 20 | address
+  function automatic int preload_target(input string text);
+    int  address;
+    byte digit;
+    if (text.len() < 3 || text.len() > 7 || text[1] != ":" || (text[0] != "a" && text[0] != "b"))
+      return -1;
+    for (int i = 2; i < text.len(); i++) begin
+      digit = text[i];
+      if (!(digit >= "0" && digit <= "9" || digit >= "a" && digit <= "f" || digit >= "A" && digit <= "F"))
+        return -1;
+    end
+    address = text.substr(2, text.len() - 1).atohex();
+    return (text[0] == "b" ? 1 << 20 : 0) | address;
+  endfunction
 
   task run_events(input string file);
     integer fd;
@@ -375,8 +395,12 @@ module tsa_tb #(
         code = E_CLOCKSTOP;
       else if (kind == "ppm")
         code = E_PPM;
+      else if (kind == "preload")
+        code = E_PRELOAD;
       if (code == E_RESET)
         port = domain_code(target);
+      if (code == E_PRELOAD)
+        port = preload_target(target);
       if (fields != 4 || code < 0 || port < 0 || amount < 0.0 && code != E_PPM) begin
         error($realtime, $sformatf("events.txt line %0d unparsed", line_no));
         continue;

@@ -53,6 +53,16 @@ module zbt_sram #(
     if ($value$plusargs("sram_board_ps=%d", value)) t_bd = real'(value);
   end
 
+  // ---------------------------------------------------------------- preload
+  // A case can set a word behind the design's back, so that a count near its
+  // limit needs a few packets instead of a million. The testbench calls this
+  // only while no RMW of the word is in flight.
+  function automatic void preload(input logic [19:0] address, input logic [35:0] value);
+    mem[address]     = value;
+    written[address] = 1'b1;
+    note($realtime, $sformatf("sram_%s preload %05x = %09x", NAME, address, value));
+  endfunction
+
   // ---------------------------------------------------------------- statistics
   longint cycles = 0;
   longint reads  [2];
