@@ -27,6 +27,8 @@ The PHY model probes mdio every 5 ns from each rising edge of mdc in a read from
 
 Receive data changes on each RXC edge through a nonblocking assignment, so the IDDRX1F samples the value of the previous half period. The I/O models have no setup or hold time, so this gives the same samples as a PHY with internal delay and needs half the time steps. A receive-only port is checked whenever TX_CTL changes. A transmitting port is sampled 2 ns after each TXC edge. The default offsets are +37, -58, +81, -23, +64, -91, +12 and -45 ppm for ports 0 to 7, and `ppm` events change them. The SRAM drives its read data weakly and inverts it for 1 ps in the middle of the data window, so a strong FPGA driver is found even when both drive the same word.
 
+A `preload` event (`<time_ns> preload a:<address> <value>`, address in hex and the 36-bit value in decimal) sets one word of SRAM A or B without a bus cycle. link_saturation uses it to start a link bin a few counts below 0xFFFFF, because a million packets would take 0.7 s of device time. The reference sets the same word at the same time, so a preload must fall after init_done and while no RMW of the word is in flight.
+
 The assumed SRAM figures are given in the next table. The FPGA output delay is not modelled on the way in, because address, control and clock leave through the same kind of output cell. On the way back the read data is delayed by the clock output delay and both traces.
 
 | Figure | Value | Plusarg |
