@@ -141,6 +141,7 @@ module hop_lane
   hop_slot_t   current;
   logic [31:0] first_ingress;
   logic        first_wide;
+  logic [15:0] switch_ids [8];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -158,6 +159,12 @@ module hop_lane
       first_ingress <= hop_rd_data.ingress;
       first_wide    <= hop_rd_data.wide;
     end
+  end
+
+  // The ID skips the delay pipeline. It is written four cycles before the
+  // results of its hop, which gate every request.
+  always_ff @(posedge clk) begin
+    if (current_valid) switch_ids[current_hop] <= current.switch_id;
   end
 
   // ==========================================================================
@@ -384,10 +391,14 @@ module hop_lane
                      && emit_hop != hops && emit_hop < results_count
                      && (!out_valid || rmw_ready[b]);
 
+    // The link side of every hop carries the switch ID: the link bins of
+    // hops 1 to 7 and the maxima word of hop 0.
     always_comb begin
-      request      = '0;
-      request.addr = {tag, flow, emit_hop[2:0], 4'd0};
-      last_of_hop  = 1'b1;
+      request          = '0;
+      request.addr     = {tag, flow, emit_hop[2:0], 4'd0};
+      request.id_valid = !queue_side;
+      request.id       = switch_ids[emit_hop[2:0]];
+      last_of_hop      = 1'b1;
       if (queue_side && emit_step) begin
         request.addr[3:0] = 4'(MAXIMA_WORD);
         request.is_max    = 1'b1;

@@ -375,6 +375,7 @@ module parser
   logic [3:0]  hop;
   logic        walk_exact;
   logic [31:0] ingress;
+  logic [15:0] switch_id;
   logic [3:0]  record_length;
 
   logic        hop_we;
@@ -412,6 +413,7 @@ module parser
               record_left     <= record_length[2:0] - 3'd1;
               record_wide     <= record_length >= 4'd3;
               record_position <= 2'd1;
+              switch_id       <= token_data[31:16];
             end
           end
           WALK_BODY: begin
@@ -430,12 +432,12 @@ module parser
             // hop slot
             if (record_position == 2'd1 && !record_wide) begin
               hop_we    <= token_write_ok;
-              hop_wdata <= {1'b0, 16'd0, token_data[31:16], 16'd0, token_data[15:0]};
+              hop_wdata <= {switch_id, 1'b0, 16'd0, token_data[31:16], 16'd0, token_data[15:0]};
             end
             if (record_position == 2'd1) ingress <= token_data;
             if (record_position == 2'd2 && record_wide) begin
               hop_we    <= token_write_ok;
-              hop_wdata <= {1'b1, ingress, token_data};
+              hop_wdata <= {switch_id, 1'b1, ingress, token_data};
             end
             hop_waddr <= {token_slot, hop[2:0]};
           end

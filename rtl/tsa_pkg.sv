@@ -73,6 +73,7 @@ package tsa_pkg;
 
   // ---------------------------------------------------------------- parser to lane
   typedef struct packed {
+    logic [15:0] switch_id;
     logic        wide;
     logic [31:0] ingress;
     logic [31:0] egress;
@@ -103,6 +104,8 @@ package tsa_pkg;
     logic [17:0]        q_code;
     logic               l_valid;
     logic [17:0]        l_code;
+    logic               id_valid;
+    logic [15:0]        id;
   } rmw_req_t;
 
   // ---------------------------------------------------------------- lane to trackers

@@ -61,6 +61,8 @@ module update_engine
     logic [17:0] q_code;
     logic        l_valid;
     logic [17:0] l_code;
+    logic        id_valid;
+    logic [15:0] id;
   } op_t;
 
   logic                       running;
@@ -84,6 +86,8 @@ module update_engine
   logic [SRAM_DW:0]           incremented;
   logic [17:0]                q_max;
   logic [17:0]                l_max;
+  logic                       count_full;
+  logic                       saturated;
   logic [SRAM_DW-1:0]         result;
 
   // ==========================================================================
@@ -162,7 +166,8 @@ module update_engine
 
   always_ff @(posedge clk) begin
     addr[1] <= held_req.addr;
-    op[1]   <= {held_req.is_max, held_req.q_valid, held_req.q_code, held_req.l_valid, held_req.l_code};
+    op[1]   <= {held_req.is_max, held_req.q_valid, held_req.q_code, held_req.l_valid, held_req.l_code,
+                held_req.id_valid, held_req.id};
     fwd[1]  <= youngest;
 
     for (int k = 2; k <= REACH; k++) addr[k] <= addr[k-1];
@@ -216,10 +221,19 @@ module update_engine
   assign q_max = (update.q_valid && update.q_code > base[35:18]) ? update.q_code : base[35:18];
   assign l_max = (update.l_valid && update.l_code > base[17:0])  ? update.l_code : base[17:0];
 
+  // A link bin counts in bits 19:0 beside its ID, and the low bits of the
+  // 36-bit sum are that count plus one unless bits 19:0 are all ones.
+  assign count_full = &base[19:0];
+  assign saturated  = update.id_valid ? count_full : incremented[SRAM_DW];
+
   always_comb begin
-    if (update.is_max)
+    if (update.is_max && update.id_valid)
+      result = {q_max, base[17:16], update.id};
+    else if (update.is_max)
       result = {q_max, l_max};
-    else if (incremented[SRAM_DW])
+    else if (update.id_valid)
+      result = {update.id, saturated ? base[19:0] : incremented[19:0]};
+    else if (saturated)
       result = base;
     else
       result = incremented[SRAM_DW-1:0];
@@ -237,6 +251,6 @@ module update_engine
   assign rmw_visible_tag = tag;
   assign forwarded       = valid[OPERAND] && source != '0;
   assign rmw_done        = valid[WRITE];
-  assign bin_saturated   = valid[COMPUTE] && !update.is_max && incremented[SRAM_DW];
+  assign bin_saturated   = valid[COMPUTE] && !update.is_max && saturated;
 
 endmodule

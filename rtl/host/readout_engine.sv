@@ -82,9 +82,9 @@ module readout_engine
     S_BEGIN,
     S_TRK_READ, S_TRK_WAIT, S_TRK_HEADER, S_TRK_ENTRY_READ, S_TRK_ENTRY_WAIT, S_TRK_ENTRY_LOAD,
     S_TRK_CLEAR,
+    S_CNT_HEADER, S_CNT_READ,
     S_KEY_READ, S_KEY_WAIT, S_KEY_SEND,
     S_PAIR_START, S_PAIR_ISSUE, S_PAIR_SEND,
-    S_CNT_HEADER, S_CNT_READ,
     S_EMPTY, S_EMPTY_WAIT, S_END
   } state_e;
 
@@ -155,7 +155,7 @@ module readout_engine
   always_comb begin
     case (state)
       S_BEGIN, S_TRK_READ, S_TRK_WAIT, S_TRK_HEADER, S_TRK_ENTRY_READ, S_TRK_ENTRY_WAIT,
-      S_TRK_ENTRY_LOAD, S_TRK_CLEAR, S_KEY_READ, S_KEY_WAIT, S_KEY_SEND:
+      S_TRK_ENTRY_LOAD, S_TRK_CLEAR, S_CNT_HEADER, S_CNT_READ, S_KEY_READ, S_KEY_WAIT, S_KEY_SEND:
         words_left = 20'({total_pairs, 4'b0000});
       S_PAIR_START, S_PAIR_ISSUE, S_PAIR_SEND:
         words_left = 20'({total_pairs - pair, 4'b0000});
@@ -487,13 +487,7 @@ module readout_engine
           header_loaded <= 1'b0;
           words_loaded  <= '0;
           if (pair == total_pairs) begin
-            counter_index <= '0;
-            if (clear_only) begin
-              state <= S_EMPTY;
-            end else begin
-              rec_request <= 1'b1;
-              state       <= S_CNT_HEADER;
-            end
+            state <= S_EMPTY;
           end else if (next_pair) begin
             if (trip) begin
               clear_only <= 1'b1;
@@ -609,18 +603,25 @@ module readout_engine
           trk_clear_valid <= 1'b1;
           trk_clear_tag   <= tag;
           header_loaded   <= 1'b0;
-          if (clear_only) state <= S_PAIR_START;
-          else            state <= S_KEY_READ;
+          counter_index   <= '0;
+          if (clear_only) begin
+            state <= S_PAIR_START;
+          end else begin
+            rec_request <= 1'b1;
+            state       <= S_CNT_HEADER;
+          end
         end
 
         // ---------------------------------------------------------------- counters
+        // The deadline is not checked once the record has its grant, so a
+        // started COUNTERS record always goes out whole.
         S_CNT_HEADER: begin
           if (!rec_grant && trip) begin
             clear_only  <= 1'b1;
             flagged     <= 1'b1;
             incomplete  <= 1'b1;
             rec_request <= 1'b0;
-            state       <= S_EMPTY;
+            state       <= S_PAIR_START;
           end else if (load) begin
             state <= S_CNT_READ;
           end
@@ -628,7 +629,10 @@ module readout_engine
 
         S_CNT_READ: begin
           if (load) counter_index <= counter_index + 1'b1;
-          if (counter_index == 8'(COUNTERS) && (!rec_request || sent_last)) state <= S_EMPTY;
+          if (counter_index == 8'(COUNTERS) && (!rec_request || sent_last)) begin
+            header_loaded <= 1'b0;
+            state         <= S_KEY_READ;
+          end
         end
 
         // ---------------------------------------------------------------- close
