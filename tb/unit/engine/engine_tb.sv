@@ -124,10 +124,18 @@ module engine_tb;
 
   function automatic logic [35:0] apply(input logic [35:0] word, input rmw_req_t r);
     logic [17:0] q, l;
+    if (!r.is_max && r.id_valid) return {r.id, (word[19:0] == '1) ? word[19:0] : word[19:0] + 1'b1};
     if (!r.is_max) return (word == '1) ? word : word + 1'b1;
     q = (r.q_valid && r.q_code > word[35:18]) ? r.q_code : word[35:18];
     l = (r.l_valid && r.l_code > word[17:0])  ? r.l_code : word[17:0];
+    if (r.id_valid) return {q, word[17:16], r.id};
     return {q, l};
+  endfunction
+
+  function automatic bit saturates(input logic [35:0] word, input rmw_req_t r);
+    if (r.is_max) return 1'b0;
+    if (r.id_valid) return word[19:0] == '1;
+    return word == '1;
   endfunction
 
   // An untouched word still holds its starting value in the SRAM model.
@@ -159,7 +167,7 @@ module engine_tb;
     if (rst_n) begin
       if (rmw_accepted) begin
         old_word = reference(arb_req.addr);
-        if (!arb_req.is_max && old_word == '1) expect_sat++;
+        if (saturates(old_word, arb_req)) expect_sat++;
         expect_word[arb_req.addr] = apply(old_word, arb_req);
         touched[arb_req.addr]     = 1'b1;
         accepted++;
@@ -301,12 +309,50 @@ module engine_tb;
     return r;
   endfunction
 
+  function automatic rmw_req_t link_bin(input logic [19:0] a, input logic [15:0] id);
+    rmw_req_t r;
+    r          = '0;
+    r.addr     = a;
+    r.id_valid = 1'b1;
+    r.id       = id;
+    return r;
+  endfunction
+
+  function automatic rmw_req_t first_maximum(input logic [19:0] a, input logic [17:0] q,
+                                             input logic [15:0] id);
+    rmw_req_t r;
+    r          = maximum(a, 1'b1, q, 1'b0, 18'h3FFFF);
+    r.id_valid = 1'b1;
+    r.id       = id;
+    return r;
+  endfunction
+
+  // Queue bins, link bins, maxima and hop-0 maxima in about equal shares.
+  // Unused fields hold random values, which the engine must ignore.
   function automatic rmw_req_t random_request(input logic [19:0] base, input int words);
     logic [19:0] a;
+    rmw_req_t    r;
     a = base + 20'($urandom_range(words - 1));
-    if ($urandom_range(2) == 0)
-      return maximum(a, 1'($urandom), 18'($urandom), 1'($urandom), 18'($urandom));
-    return increment(a);
+    case ($urandom_range(3))
+      0: begin
+        r    = maximum(a, 1'($urandom), 18'($urandom), 1'($urandom), 18'($urandom));
+        r.id = 16'($urandom);
+      end
+      1: begin
+        r         = link_bin(a, 16'($urandom));
+        r.q_code  = 18'($urandom);
+        r.l_code  = 18'($urandom);
+      end
+      2: begin
+        r        = first_maximum(a, 18'($urandom), 16'($urandom));
+        r.l_code = 18'($urandom);
+      end
+      default: begin
+        r    = increment(a);
+        r.id = 16'($urandom);
+      end
+    endcase
+    return r;
   endfunction
 
   // ---------------------------------------------------------------- readout driver
@@ -442,9 +488,7 @@ module engine_tb;
     // the window, forwarded below it and read from the SRAM above it.
     begin_case();
     for (int i = 0; i < 600; i++)
-      push(2, ($urandom_range(1) == 0) ? increment(20'h00020)
-                                       : maximum(20'h00020, 1'b1, 18'($urandom), 1'b1, 18'($urandom)),
-           $urandom_range(18));
+      push(2, random_request(20'h00020, 1), $urandom_range(18));
     wait_idle();
     check_memory("forward_distances");
     for (int d = 0; d <= REACH; d++)
@@ -496,6 +540,40 @@ module engine_tb;
     check_memory("maxima");
     if (u_sram.mem[20'h00050] !== {18'h3FFFF, 18'd201}) fail("maxima: final word wrong");
     report("maxima", start_errors, cycles_since_start());
+
+    // ------------------------------------------------------------ link_saturate
+    // The count stops at 0xFFFFF and the ID still follows the last request.
+    // Bits 35:20 start at all ones, so a carry out of bit 19 would show.
+    begin_case();
+    u_sram.mem[20'h00048] = 36'hF_FFFF_FFFD;
+    expect_word[20'h00048] = 36'hF_FFFF_FFFD;
+    touched[20'h00048] = 1'b1;
+    for (int i = 0; i < 5; i++) push(4, link_bin(20'h00048, 16'h1000 + 16'(i)));
+    wait_idle();
+    check_memory("link_saturate");
+    if (saturations != 3) fail($sformatf("link_saturate: %0d saturation pulses, expected 3", saturations));
+    if (u_sram.mem[20'h00048] !== {16'h1004, 20'hFFFFF}) fail("link_saturate: final word wrong");
+    report("link_saturate", start_errors, cycles_since_start());
+
+    // ------------------------------------------------------------ link_ids
+    // One lane keeps its issue order, so the ID of its last request stays.
+    // The maxima word of hop 0 keeps bits 17:16 and takes the ID in 15:0.
+    begin_case();
+    u_sram.mem[20'h00058] = {16'hABCD, 20'd7};
+    expect_word[20'h00058] = {16'hABCD, 20'd7};
+    touched[20'h00058] = 1'b1;
+    u_sram.mem[20'h0005E] = {18'd300, 2'b10, 16'h5555};
+    expect_word[20'h0005E] = {18'd300, 2'b10, 16'h5555};
+    touched[20'h0005E] = 1'b1;
+    for (int i = 0; i < 12; i++) begin
+      push(6, link_bin(20'h00058, 16'(i == 11 ? 16'h0000 : 16'hFFFF - 16'(i))), $urandom_range(9));
+      push(6, first_maximum(20'h0005E, 18'(290 + 2 * i), 16'h2000 + 16'(i)), $urandom_range(9));
+    end
+    wait_idle();
+    check_memory("link_ids");
+    if (u_sram.mem[20'h00058] !== {16'h0000, 20'd19}) fail("link_ids: link bin word wrong");
+    if (u_sram.mem[20'h0005E] !== {18'd312, 2'b10, 16'h200B}) fail("link_ids: maxima word wrong");
+    report("link_ids", start_errors, cycles_since_start());
 
     // ------------------------------------------------------------ readout_at_visible
     // The readout reads a word in the cycle that its last RMW is reported

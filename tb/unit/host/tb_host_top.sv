@@ -206,6 +206,10 @@ module tb_host_top;
   int finished_readouts = 0;
   int incomplete_readouts = 0;
 
+  // BANKS records of earlier readouts, taken when a readout starts, because
+  // its counter snapshot comes ahead of its own BANKS records
+  int banks_before_readout = 0;
+
   function automatic void put(ref byte unsigned bytes [$], input logic [127:0] value, input int count);
     for (int i = count - 1; i >= 0; i--) bytes.push_back(value[8*i +: 8]);
   endfunction
@@ -216,7 +220,7 @@ module tb_host_top;
     if (c == PORTS*PORT_CNT + GC_EPOCH_INCOMPLETE) return incomplete_readouts;
     if (c == PORTS*PORT_CNT + GC_EPOCHS)           return finished_readouts;
     // A pair read but not sent before the deadline does not count
-    if (c == PORTS*PORT_CNT + GC_READOUT_WORDS)    return 32 * banks_received;
+    if (c == PORTS*PORT_CNT + GC_READOUT_WORDS)    return 32 * banks_before_readout;
     return totals[c];
   endfunction
 
@@ -226,6 +230,7 @@ module tb_host_top;
   task automatic build_expected(input bit tag, input int epoch, input int flows);
     Record record;
     expected.delete();
+    banks_before_readout = banks_received;
 
     record = new;
     put(record.bytes, {8'hB0, 32'(epoch), 8'(tag), 16'(flows)}, 8);
@@ -237,6 +242,11 @@ module tb_host_top;
       for (int i = 0; i < u_trackers.count[tag][g]; i++) put(record.bytes, u_trackers.entries[tag][g][i], 9);
       expected.push_back(record);
     end
+
+    // Counter values are filled in when the record arrives
+    record = new;
+    put(record.bytes, {8'hB4, 16'(COUNTERS)}, 3);
+    expected.push_back(record);
 
     for (int i = 0; i < flows; i++) begin
       record = new;
@@ -251,11 +261,6 @@ module tb_host_top;
       for (int w = 0; w < 16; w++) put(record.bytes, 40'(g_sram[1].u_sram.peek({tag, 15'(pair), 4'(w)})), 5);
       expected.push_back(record);
     end
-
-    // Counter values are filled in when the record arrives
-    record = new;
-    put(record.bytes, {8'hB4, 16'(COUNTERS)}, 3);
-    expected.push_back(record);
 
     record = new;
     put(record.bytes, {8'hBF, 32'(epoch), 8'h00}, 6);
@@ -280,15 +285,19 @@ module tb_host_top;
     end
   endtask
 
-  task automatic compare_epoch(input string name);
-    Record records [$];
-    collect_epoch(records);
+  function automatic void fill_counters();
     foreach (expected[i]) begin
       if (expected[i].bytes[0] == 8'hB4) begin
         expected[i].bytes = expected[i].bytes[0:2];
         for (int c = 0; c < COUNTERS; c++) put(expected[i].bytes, 128'(counter_value(c)), 4);
       end
     end
+  endfunction
+
+  task automatic compare_epoch(input string name);
+    Record records [$];
+    collect_epoch(records);
+    fill_counters();
     if (records.size() != expected.size()) fail($sformatf("%s: %0d records, %0d expected", name, records.size(), expected.size()));
     for (int i = 0; i < records.size() && i < expected.size(); i++) begin
       if (records[i].bytes != expected[i].bytes) begin
@@ -582,12 +591,14 @@ module tb_host_top;
     if (u_trackers.clears[0] != 2 || u_flows.empties[0] != 1) fail("epoch 0 trackers or table not emptied");
 
     // ------------------------------------------------------------ epoch 1
-    // The host stops reading, so the deadline turns the rest clear-only
+    // The host stops reading after the first BANKS records, so the deadline
+    // turns the rest clear-only after COUNTERS has gone out whole
     fill_epoch(1'b1, SPAN_FLOWS);
     counter_burst(10);
     wait (dut.readout_start);
-    u_host.host_reading = 1'b0;
     build_expected(1'b1, 1, SPAN_FLOWS);
+    wait (banks_received >= banks_before_readout + 2);
+    u_host.host_reading = 1'b0;
 
     // A readout that the deadline never cuts stalls here for good, so the
     // wait ends the run after one epoch period.
@@ -606,12 +617,19 @@ module tb_host_top;
     u_host.host_reading = 1'b1;
     begin
       Record records [$];
-      int banks, lists;
+      int banks, lists, counter_sets;
       banks = 0;
       lists = 0;
+      counter_sets = 0;
       collect_epoch(records);
+
+      // The snapshot does not hold this epoch's own incomplete count
+      incomplete_readouts--;
+      fill_counters();
+      incomplete_readouts++;
+
       foreach (records[i]) begin
-        if (records[i].bytes[0] == 8'hB4) fail("epoch 1 sent COUNTERS after the deadline");
+        if (records[i].bytes[0] == 8'hB4) counter_sets++;
         if (records[i].bytes[0] == 8'hB3) lists++;
         if (records[i].bytes[0] != 8'hBF && records[i].bytes != expected[i].bytes)
           fail($sformatf("epoch 1 record %0d differs: %s", i, show(records[i])));
@@ -620,8 +638,9 @@ module tb_host_top;
       if (records[$].bytes[5] != 8'h01) fail("epoch 1 EPOCH_END not flagged incomplete");
       if (banks == 0 || banks == SPAN_FLOWS * 8) fail($sformatf("epoch 1 sent %0d BANKS records", banks));
       if (lists != GROUPS) fail($sformatf("epoch 1 sent %0d TRACKER records ahead of the cut", lists));
-      $display("%0t epoch 1: %0d TRACKER and %0d BANKS records before the deadline, END flags %02x", $time,
-               lists, banks, records[$].bytes[5]);
+      if (counter_sets != 1) fail($sformatf("epoch 1 sent %0d COUNTERS records", counter_sets));
+      $display("%0t epoch 1: %0d TRACKER, %0d COUNTERS and %0d BANKS records before the deadline, END flags %02x",
+               $time, lists, counter_sets, banks, records[$].bytes[5]);
     end
     finished_readouts++;
 

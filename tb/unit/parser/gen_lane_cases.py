@@ -49,7 +49,9 @@ def wide_chain(delays, start=0x10000000):
 def build(rng):
     packets = []
 
+    # Each hop gets a switch ID, the all-zero and all-one IDs among them
     def add(name, slots, placed=1, flow=None, tag=None, dst_ip=None):
+        slots = [slot + (rng.choice([0x0000, 0xFFFF, rng.randrange(1 << 16)]),) for slot in slots]
         flow = rng.randrange(4096) if flow is None else flow
         tag = rng.randrange(2) if tag is None else tag
         dst_ip = 0xC0A80105 if dst_ip is None else dst_ip
@@ -138,13 +140,13 @@ def main():
     for number, (name, slots, placed, flow, tag, key, response_flow) in enumerate(build(rng)):
         slot = number % 64
         stimulus.append(f"K {slot} {len(slots)} {key:026x} {placed} {response_flow} {tag}  # {name}")
-        for wide, ingress, egress in slots:
-            stimulus.append(f"H {wide} {ingress:08x} {egress:08x}")
+        for wide, ingress, egress, switch_id in slots:
+            stimulus.append(f"H {wide} {ingress:08x} {egress:08x} {switch_id:04x}")
         requests, latency, stamp, negatives = sf.lane_reference(slots, placed, flow, tag)
         for bank in (0, 1):
-            for addr, is_max, q_valid, q_code, l_valid, l_code in requests[bank]:
+            for addr, is_max, q_valid, q_code, l_valid, l_code, id_valid, switch_id in requests[bank]:
                 expected.append(f"R{bank} {addr:05x} {is_max} {q_valid} {q_code:05x} "
-                                f"{l_valid} {l_code:05x}  # {name}")
+                                f"{l_valid} {l_code:05x} {id_valid} {switch_id:04x}  # {name}")
         group = sf.group_of((key >> 40) & MASK32, RULES)
         if group is None:
             expected.append(f"V 0  # {name}")

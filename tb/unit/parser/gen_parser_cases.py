@@ -31,7 +31,8 @@ def random_records(rng, hops, lengths=None):
         ingress = clock + rng.randrange(1000, 90000)
         egress = ingress + rng.randrange(0, 300000)
         clock = egress
-        records.append(sf.record(0x100 + hop, (ingress, egress), length, hop))
+        switch_id = rng.choice([0x0000, 0xFFFF, rng.randrange(1 << 16)])
+        records.append(sf.record(switch_id, (ingress, egress), length, hop))
     return records
 
 
@@ -52,7 +53,7 @@ class Builder:
         self.expected.append(f"E {events:04x} {status & 0xFFFF} {zero_hop} {malformed}  # {name}")
         if descriptor and not lost:
             hops, key, slots = descriptor
-            text = " ".join(f"{w} {i:08x} {e:08x}" for w, i, e in slots)
+            text = " ".join(f"{w} {i:08x} {e:08x} {s:04x}" for w, i, e, s in slots)
             self.expected.append(f"D {hops} {key:026x} {text}  # {name}")
         self.names.append(name)
 

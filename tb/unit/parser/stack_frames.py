@@ -146,11 +146,12 @@ def classify(data, errors=0, dropped=False):
         length = (stack_word(position) >> 12) & 0xF
         if length < 2 or length > 8:
             return events | (1 << BAD_RECORD_LENGTH), 0, 0, None
+        switch_id = stack_word(position) >> 16
         if length == 2:
             w = stack_word(position + 1)
-            slots.append((0, w >> 16, w & 0xFFFF))
+            slots.append((0, w >> 16, w & 0xFFFF, switch_id))
         else:
-            slots.append((1, stack_word(position + 1), stack_word(position + 2)))
+            slots.append((1, stack_word(position + 1), stack_word(position + 2), switch_id))
         position += length
     if not complete or position - 1 != words:
         return events | (1 << TRUNCATED), 0, 0, None
@@ -209,18 +210,23 @@ def maxima_code(d):
 
 
 def lane_reference(slots, placed, flow, tag):
-    """Return (requests per bank, latency, stamp, negatives)."""
+    """Return (requests per bank, latency, stamp, negatives).
+
+    A slot is (wide, ingress, egress, switch_id). A request is (addr, is_max,
+    q_valid, q_code, l_valid, l_code, id_valid, id), with id 0 when id_valid
+    is 0.
+    """
     requests = {0: [], 1: []}
     total = 0
     negatives = 0
-    for hop, (wide, ingress, egress) in enumerate(slots):
+    for hop, (wide, ingress, egress, switch_id) in enumerate(slots):
         q = signed_difference(egress, ingress, 32 if wide else 16)
         total += q
         negatives += q < 0
         q_pos = max(q, 0)
         l_pos = 0
         if hop > 0:
-            previous_wide, _, previous_egress = slots[hop - 1]
+            previous_wide, _, previous_egress, _ = slots[hop - 1]
             width = 32 if wide and previous_wide else 16
             link = signed_difference(ingress, previous_egress, width)
             total += link
@@ -231,13 +237,14 @@ def lane_reference(slots, placed, flow, tag):
         base = (tag << 19) | (flow << 7) | (hop << 4)
         if not placed:
             continue
-        requests[q_bank].append((base | delay_bin(q_pos), 0, 0, 0, 0, 0))
+        requests[q_bank].append((base | delay_bin(q_pos), 0, 0, 0, 0, 0, 0, 0))
         if hop == 0:
-            requests[l_bank].append((base | MAXIMA_WORD, 1, 1, maxima_code(q_pos), 0, 0))
+            requests[l_bank].append((base | MAXIMA_WORD, 1, 1, maxima_code(q_pos), 0, 0,
+                                     1, switch_id))
         else:
-            requests[l_bank].append((base | delay_bin(l_pos), 0, 0, 0, 0, 0))
+            requests[l_bank].append((base | delay_bin(l_pos), 0, 0, 0, 0, 0, 1, switch_id))
             requests[q_bank].append((base | MAXIMA_WORD, 1, 1, maxima_code(q_pos),
-                                     1, maxima_code(l_pos)))
+                                     1, maxima_code(l_pos), 0, 0))
     if slots[0][0] and slots[-1][0]:
         total = signed_difference(slots[-1][2], slots[0][1], 32)
     latency = min(max(total, 0), (1 << 32) - 1)

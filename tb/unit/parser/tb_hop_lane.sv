@@ -142,6 +142,7 @@ module tb_hop_lane;
     int    flow;
     int    tag;
     int    wide;
+    logic [15:0] switch_id;
     int    enable;
     logic [31:0] first;
     logic [31:0] second;
@@ -173,9 +174,9 @@ module tb_hop_lane;
         if (count != 7) $fatal(1, "bad line: %s", line);
         for (int h = 0; h < hops; h++) begin
           if ($fgets(line, in_file) <= 0) $fatal(1, "missing hop line");
-          count = $sscanf(line, "%s %d %h %h", kind, wide, first, second);
-          if (count != 4 || kind != "H") $fatal(1, "bad line: %s", line);
-          hop_ram[{slot[5:0], 3'(h)}] = {wide[0], first, second};
+          count = $sscanf(line, "%s %d %h %h %h", kind, wide, first, second, switch_id);
+          if (count != 5 || kind != "H") $fatal(1, "bad line: %s", line);
+          hop_ram[{slot[5:0], 3'(h)}] = {switch_id, wide[0], first, second};
         end
         while (!desc_ready) @(negedge clk);
         expected_key = key;
@@ -248,9 +249,10 @@ module tb_hop_lane;
     if (rst_n) begin
       for (int b = 0; b < 2; b++) begin
         if (rmw_valid[b] && rmw_ready[b])
-          $fwrite(out_file, "R%0d %05h %0d %0d %05h %0d %05h\n", b, rmw_req[b].addr,
+          $fwrite(out_file, "R%0d %05h %0d %0d %05h %0d %05h %0d %04h\n", b, rmw_req[b].addr,
                   rmw_req[b].is_max, rmw_req[b].q_valid, rmw_req[b].q_code,
-                  rmw_req[b].l_valid, rmw_req[b].l_code);
+                  rmw_req[b].l_valid, rmw_req[b].l_code, rmw_req[b].id_valid,
+                  rmw_req[b].id_valid ? rmw_req[b].id : 16'h0000);
       end
       if (trk_valid && trk_ready) begin
         $fwrite(out_file, "V 1 %0d %0d %08h %0d %03h %07h\n", trk_event.group, trk_event.tag,

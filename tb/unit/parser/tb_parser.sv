@@ -171,7 +171,8 @@ module tb_parser;
         $fwrite(out_file, "D %0d %026h", taken.hops, taken.key);
         for (int h = 0; h < int'(taken.hops); h++) begin
           slot_value = slots[h];
-          $fwrite(out_file, " %0d %08h %08h", slot_value.wide, slot_value.ingress, slot_value.egress);
+          $fwrite(out_file, " %0d %08h %08h %04h", slot_value.wide, slot_value.ingress, slot_value.egress,
+                  slot_value.switch_id);
         end
         $fwrite(out_file, "\n");
         repeat ($urandom_range(4)) @(negedge clk);
