@@ -105,9 +105,9 @@ Record        Bytes     Count       Total
 ============  ========  ==========  ==========
 EPOCH_BEGIN   8         1           8
 TRACKER       579       16          9,264
+COUNTERS      579       1           579
 KEY           16        4,096       65,536
 BANKS         164       32,768      5,373,952
-COUNTERS      579       1           579
 EPOCH_END     6         1           6
 all                                 5,449,345
 ============  ========  ==========  ==========
@@ -120,18 +120,21 @@ two writer processes at its EPOCH_END. The writers decode the BANKS words and
 write the file set while the program goes on reading, so that writing never
 holds up the stream.
 
-The TRACKER records are sent right after EPOCH_BEGIN, ahead of the KEY and
-BANKS records. This costs 9,264 bytes, 1.7 ms at 5.51 MB/s, before the first
-BANKS record. A host that reads too slowly then loses the last BANKS records
-and the COUNTERS record to the clear-only deadline of Specification section
-7.5. The tracker lists are lost only when the deadline is reached before the
-last TRACKER record has started (Specification section 7.4), so they no
-longer rest on the host's speed. A host that falls behind does not delay the
-swap. The deadline cuts the readout, and the epoch arrives with fewer than 8n
-BANKS records, no COUNTERS record and flags bit 0 set, or without EPOCH_END
-when the next readout started before the last record was taken. The program
-reports "host behind" in either case and names the epoch. With ``--verbose``
-it prints for each epoch the device time from EPOCH_BEGIN to EPOCH_END.
+The TRACKER records and then the COUNTERS record are sent right after
+EPOCH_BEGIN, ahead of the KEY and BANKS records. This costs 9,843 bytes,
+1.8 ms at 5.51 MB/s, before the first KEY record. A host that reads too
+slowly then loses only the last BANKS records to the clear-only deadline of
+Specification section 7.5. A record that has started is always finished, so
+the tracker lists and the counters are lost only when the deadline is reached
+before their record has started, and they no longer rest on the host's
+speed. The counters are read while the COUNTERS record is sent, so
+readout_words holds the words of earlier readouts but not those of the
+BANKS records that follow. A host that falls behind does not delay the swap.
+The deadline cuts the readout, and the epoch arrives with fewer than 8n BANKS
+records and flags bit 0 set, or without EPOCH_END when the next readout
+started before the last record was taken. The program reports "host behind"
+in either case and names the epoch. With ``--verbose`` it prints for each
+epoch the device time from EPOCH_BEGIN to EPOCH_END.
 
 The rate of the program was measured with the replay transport on ten
 encoded epochs of 4,096 flows (seed 1), at an unlimited rate (``--rate 1e9``)
@@ -302,11 +305,14 @@ is the following sequence, n being the flow_limit field of EPOCH_BEGIN
 
 #. EPOCH_BEGIN.
 #. 16 TRACKER records of groups 0 to 15, each with a count of at most 64.
+#. One COUNTERS record with a count of 144.
 #. n KEY records of flows 0 to n - 1.
 #. 8n BANKS records of flows 0 to n - 1 and hops 0 to 7, in that order, with
    the top four bits of every word zero.
-#. One COUNTERS record with a count of 144.
 #. EPOCH_END with the number of EPOCH_BEGIN and flags 0.
+
+The last record of the sequence before EPOCH_END is the BANKS record of flow
+n - 1 and hop 7, or the COUNTERS record when n is 0.
 
 Each readout ends in one of the ways of the next table. A readout whose
 records are in this order, with some left out, is said to keep the order. A
@@ -319,13 +325,24 @@ above n, a hop above 7, a word above 36 bits or a count other than 144) does
 not break the order. It is taken as a record read out of step, left out like
 a record cut by a usb reset, and the program realigns (section 4).
 
+The clear-only deadline skips every record that has not started when it
+trips, so a readout that it cuts ends before its last record. A usb reset
+drops records only while the usb domain is down, and the readout then runs
+to its end. The program therefore takes a flagged readout that lacks its
+last record as cut by the deadline. A usb reset that falls on the last
+record is reported as host behind too, because the two cannot be told apart
+in the stream. Whether the COUNTERS record arrived does not decide the
+status. It is missing only when the deadline tripped before it started or a
+usb reset took it, and the file set then has no counters.csv rows.
+
 =========================================  ======  ============  ============
 Readout                                    Status  Marked        File set
 =========================================  ======  ============  ============
 the whole sequence                         0       whole         written
-flags bit 0, keeps the order, COUNTERS     9       incomplete    written
-flags bit 0, keeps the order, no COUNTERS  12      incomplete,   written
-                                                   host behind
+flags bit 0, keeps the order, ends with    9       incomplete    written
+the last record
+flags bit 0, keeps the order, ends         12      incomplete,   written
+before the last record                             host behind
 EPOCH_BEGIN follows before EPOCH_END       12      --            none
 the same after a realignment               13      --            none
 flags 0 with records left out              13      --            none
@@ -456,25 +473,37 @@ Status  Error                        Message
 
 Each readout with a file set is written to ``OUT/<seq>_epoch<epoch>/``, where
 seq counts the file sets of the run from 0000, because the epoch numbers
-restart after a core reset. The files are listed in the next table. epochs.csv,
-hops.csv, trackers.csv and counters.csv hold the columns and rules of the
-Interface document, section 8, for the one epoch. All CSV files have a header
-row and "\\n" line ends. Integers are decimal, except the address column of
-counters.csv, which is hexadecimal (0x0100) as in the Interface document.
+restart after a core reset. The files are listed in the next table.
+epochs.csv, hops.csv, trackers.csv and counters.csv hold the columns and
+rules of the Interface document, section 8, for the one epoch, with the words
+read as in section 8.2. All CSV files have a header row and "\\n" line ends.
+Integers are decimal, switch IDs included, except the address column of
+counters.csv, which is hexadecimal (0x0100) as in the Interface document. An
+empty cell means that the value is not defined for the row. The reference
+model writes every file of the set except summary.txt.
 
-==============  =============================================================
-File            One row per
-==============  =============================================================
-epochs.csv      epoch readout
-hops.csv        flow and hop
-trackers.csv    tracker entry, sorted by the program
-counters.csv    counter
-latency.csv     flow and hop, with count, median, 99th percentile and max
-queue_rank.csv  flow and hop with packets, ranked by queue delay
-link_rank.csv   link from hop h - 1 to h with packets, ranked by link delay
-lost.csv        nonzero counter that means lost data
-summary.txt     text summary for a person
-==============  =============================================================
+====================  =======================================================
+File                  One row per
+====================  =======================================================
+epochs.csv            epoch readout
+hops.csv              flow and hop
+trackers.csv          tracker entry, sorted by the program
+counters.csv          counter
+latency.csv           flow and hop, with its switch ID, packets, median,
+                      99th percentile and maxima
+queue_rank.csv        flow and hop with packets, ranked by queue delay
+link_rank.csv         link from hop h - 1 to h of a flow, ranked by link
+                      delay
+switch_rank.csv       switch, ranked by queue delay
+switch_link_rank.csv  link from switch a to switch b, ranked by link delay
+multiple_ids.csv      link bin of a hop that holds more than one switch ID
+saturated.csv         hop with a link bin at 1,048,575
+lost.csv              nonzero counter that means lost data
+summary.txt           text summary for a person
+====================  =======================================================
+
+8.1 Epoch Columns
+-----------------
 
 The columns of epochs.csv that the program alone defines are given in the
 next table.
@@ -499,29 +528,219 @@ the offsets of a replayed stream file. The device times are those of the
 transport (section 1), so they bound the time at which the byte left the
 device from above by at most one read.
 
-The device keeps no switch IDs (Specification section 2.2), so a hop is named
-by its flow key and hop index, and a link by its flow key and hop indices h -
-1 and h. The values of latency.csv are defined as follows.
+8.2 Words of a Hop
+------------------
 
-* packets is the sum of the 14 queue bins of the hop, and link_packets the
-  sum of the 14 link bins of hops 1 to 7 (empty for hop 0).
-* The percentile p (0.5 or 0.99) of a histogram with total N > 0 lies in the
-  bin that holds sample k = ceil(p N), counted from 1 at the smallest delay.
-  The row gives the From and Below edges of that bin (Specification section
-  3.3), with Below empty for bin 13. The bins bound the percentile and do not
-  give it. The edges are empty when N = 0.
-* A maximum is the lower bound m << e of its code (Specification section
-  3.4). The queue maximum of hop 0 is in the maxima word of its link bank.
+The 32 words of a BANKS record are split into its q_bank and l_bank halves
+by the bank rule of Specification section 5.1, words 0 to 15 of the record
+being bank 0. The program takes the fields of the next table from them, k
+being a bin from 0 to 13.
 
-queue_rank.csv holds every flow and hop with packets > 0, ordered by the
-99th percentile bin descending, then the queue maxima code descending, then
-flow and hop ascending, ranked from 1. link_rank.csv does the same on the
-link side for every hop h >= 1 with link_packets > 0, with from_hop h - 1 and
-to_hop h.
+===================  ======  ================  =====  ========================
+Field                Hops    Word              Bits   File column
+===================  ======  ================  =====  ========================
+queue bin k          0 to 7  q_bank word k     35:0   queue_bin_k
+queue maximum code   1 to 7  q_bank word 14    35:18  queue_max_code
+link maximum code    1 to 7  q_bank word 14    17:0   link_max_code
+queue maximum code   0       l_bank word 14    35:18  queue_max_code
+switch ID            0       l_bank word 14    15:0
+link count of bin k  1 to 7  l_bank word k     19:0   link_bin_k
+switch ID of bin k   1 to 7  l_bank word k     35:20
+===================  ======  ================  =====  ========================
+
+In hops.csv, link_bin_k is the count as the device stored it, before the
+recovery of section 8.4, and it is bits 19:0 of l_bank word k for hop 0 as
+well, where the word is zero. link_max_code and link_max_ns of hop 0 are 0,
+because hop 0 has no link delay and bits 15:0 of its maxima word hold the
+switch ID. The other words of the record carry nothing and are not read.
+
+A maximum is given in ns as the lower bound m << e of its code
+(Specification section 3.4). The percentile p (0.5 or 0.99) of a histogram
+with total N > 0 lies in the bin that holds sample k = ceil(p N), counted
+from 1 at the smallest delay. A row gives the From and Below edges of that
+bin (Specification section 3.3), with Below empty for bin 13. The bins bound
+the percentile and do not give it. The edges are empty when N = 0. Every
+ranking below that orders by a percentile orders by the index of its bin.
+
+8.3 Switch ID of a Hop
+----------------------
+
+A hop is named by the switch ID of the switch that wrote its record, where
+the ID is known, and otherwise by its flow key and hop index. The ID of hop
+0 is bits 15:0 of its maxima word, and it is known when the sum of the
+hop's 14 queue bins is above 0. The IDs of hop h from 1 to 7 are those of
+its link bins whose count is above 0. The ID count of a hop is the number of
+distinct IDs found in this way, so it is 0 or 1 for hop 0. A hop with an ID
+count of 1 has a single ID. A hop with an ID count of 2 or more saw more than
+one switch in the epoch, after a route change or when one 5-tuple came from
+two sources. It is listed in multiple_ids.csv and is left out of the switch
+and switch link sums of section 8.6. The IDs 0 and 65,535 are ordinary IDs,
+because whether an ID is known is decided by the counts alone.
+
+Each word keeps the ID of the packet that was applied to it last, so a hop
+whose path changed within the epoch but which left one ID in every bin that
+it touched shows a single ID. When two packets of different IDs reach one
+word through different ports, the ID left is that of the one that the
+update engine accepted last, and it is one of the two (Interface document,
+section 7).
+
+8.4 Link Counts and Saturation
+------------------------------
+
+A link bin counts to 1,048,575 (0xFFFFF) and then stops, while its word
+still takes the ID of every packet and the counter bin_saturated counts the
+increments lost. A queue bin counts to 2^36 - 1. Every packet binned at a
+hop h from 1 to 7 makes one queue-bin and one link-bin increment, so the sum
+P of the hop's 14 queue bins is its exact packet count. The link histogram
+of a hop is taken from the counts of section 8.2 by the number s of its link
+bins at 1,048,575, as follows.
+
+* s = 0: the link histogram is the 14 counts.
+* s = 1: the count of the bin at 1,048,575 is replaced by P less the sum of
+  the other 13 counts, or kept at 1,048,575 when that difference is smaller.
+  The histogram is then exact.
+* s >= 2: the link histogram is marked saturated. It has no link_packets
+  and no link percentiles, and it is left out of link_rank.csv and of the
+  switch link sums. Its link maximum, its ID and its queue side are used as
+  usual.
+
+Every hop with s >= 1 has a row in saturated.csv.
+
+8.5 Flow and Hop Tables
+-----------------------
+
+latency.csv has a row for every BANKS record received, in the order of the
+records (flow, then hop, ascending). Its columns are given in the next
+table. The link columns are empty for hop 0.
+
+======================  ======================================================
+Column                  Value
+======================  ======================================================
+epoch, flow             epoch number and flow index
+src_ip, dst_ip,         key fields of the flow's KEY record, empty when no
+src_port, dst_port,     KEY record of the flow was received
+protocol
+hop                     hop index, 0 to 7
+switch_id               the single ID of the hop, empty when its ID count is
+                        not 1
+id_count                ID count of the hop (section 8.3)
+packets                 sum of the 14 queue bins
+queue_median_from_ns,   edges of the bin of the queue-delay median
+queue_median_below_ns
+queue_p99_from_ns,      edges of the bin of the queue-delay 99th percentile
+queue_p99_below_ns
+queue_max_ns            queue maximum
+link_packets            sum of the link histogram of section 8.4, empty when
+                        it is marked saturated
+link_median_from_ns,    edges of the bin of the link-delay median, empty when
+link_median_below_ns    the histogram is marked saturated
+link_p99_from_ns,       edges of the bin of the link-delay 99th percentile,
+link_p99_below_ns       empty when the histogram is marked saturated
+link_max_ns             link maximum
+link_saturated_bins     s, the number of link bins at 1,048,575
+======================  ======================================================
+
+queue_rank.csv holds every row of latency.csv with packets above 0, with the
+columns rank, epoch, flow, the key fields, hop, switch_id, packets,
+queue_p99_from_ns, queue_p99_below_ns and queue_max_ns. The rows are ordered
+by the queue 99th percentile bin descending, then the queue maximum code
+descending, then flow and hop ascending, and ranked from 1 in that order.
+
+link_rank.csv holds every row of latency.csv of a hop h from 1 to 7 with
+link_packets above 0, with the columns rank, epoch, flow, the key fields,
+from_hop (h - 1), to_hop (h), from_switch, to_switch, link_packets,
+link_p99_from_ns, link_p99_below_ns and link_max_ns. from_switch is the
+switch_id of hop h - 1 of the same flow, and it is empty when that hop has no
+single ID or its BANKS record was not received. to_switch is the switch_id
+of hop h. The rows are ordered by the link 99th percentile bin descending,
+then the link maximum code descending, then flow and to_hop ascending, and
+ranked from 1.
+
+8.6 Switch and Link Rankings
+----------------------------
+
+The switch ranking sums the queue histograms of every switch over all flows.
+The members of switch a are the rows of latency.csv with switch_id a and
+packets above 0. Their queue bins are added bin by bin into the histogram of
+the switch, which is exact because counts add. switch_rank.csv has one row
+for every switch with a member, with the columns of the next table.
+
+======================  ======================================================
+Column                  Value
+======================  ======================================================
+rank                    place in the order below, from 1
+epoch                   epoch number
+switch_id               ID of the switch
+flows                   number of distinct flows among the members
+hops                    number of members
+packets                 sum of the summed histogram
+queue_median_from_ns,   edges of the bin of the median of the summed
+queue_median_below_ns   histogram
+queue_p99_from_ns,      edges of the bin of its 99th percentile
+queue_p99_below_ns
+queue_max_ns            the largest queue maximum of the members
+======================  ======================================================
+
+The rows are ordered by the 99th percentile bin descending, then the largest
+queue maximum code descending, then switch_id ascending.
+
+The link ranking sums the link histograms of every link from switch a to
+switch b. The members of link a to b are the hops h from 1 to 7 of every
+flow for which all of the following hold.
+
+* Hop h has the single ID b and a link histogram that is not marked
+  saturated.
+* The BANKS record of hop h - 1 of the same flow was received, and that hop
+  has the single ID a. Its own link histogram may be marked saturated.
+
+The link histograms of the members, with the recovery of section 8.4, are
+added bin by bin. switch_link_rank.csv has one row for every link with a
+member, with the columns of the next table. A link from a switch to itself
+is listed like any other.
+
+======================  ======================================================
+Column                  Value
+======================  ======================================================
+rank                    place in the order below, from 1
+epoch                   epoch number
+from_switch             ID a of hop h - 1
+to_switch               ID b of hop h
+flows                   number of distinct flows among the members
+links                   number of members
+link_packets            sum of the summed histogram
+link_median_from_ns,    edges of the bin of the median of the summed
+link_median_below_ns    histogram
+link_p99_from_ns,       edges of the bin of its 99th percentile
+link_p99_below_ns
+link_max_ns             the largest link maximum of the members
+======================  ======================================================
+
+The rows are ordered by the 99th percentile bin descending, then the largest
+link maximum code descending, then from_switch and to_switch ascending.
+
+8.7 Hops Left Out
+-----------------
+
+multiple_ids.csv has a row for every link bin with a count above 0 of every
+hop with an ID count of 2 or more, ordered by flow, hop and bin ascending.
+Its columns are epoch, flow, the key fields, hop, bin (0 to 13), switch_id
+(bits 35:20 of the word) and count (bits 19:0, as stored).
+
+saturated.csv has a row for every hop h from 1 to 7 with at least one link
+bin at 1,048,575, ordered by flow and hop ascending. Its columns are epoch,
+flow, the key fields, hop, switch_id and packets as in latency.csv,
+saturated_bins (s), and recovered_bin and recovered_count, which give the bin
+and its count after the recovery of section 8.4 when s is 1 and are empty
+when the histogram is marked saturated.
+
+8.8 Lost Data
+-------------
 
 The counters of the next table mean that data were lost. lost.csv has a row
-for each of them that is nonzero, with its port where it has one, and a row
-``incomplete`` when flags bit 0 is set. The summary flags them too.
+for each of them that is nonzero, with the columns epoch, counter, port
+(empty for a global counter) and value, in the order of counters.csv, and a
+row ``incomplete`` with an empty port and the value 1 when flags bit 0 is
+set. The summary flags them too.
 
 =================  ======================================================
 Counter            Data lost
@@ -530,10 +749,26 @@ overload_drop      frames of the port that were not analyzed
 flow_unplaced      lookups whose flow got no index or bins
 tracker_unmatched  latencies in no tracker list
 negative_delay     delays that were not binned
-bin_saturated      bin increments above 2^36 - 1
+bin_saturated      bin increments lost at the top count of a queue bin
+                   or a link bin
 swap_delayed       epochs that ran longer than EPOCH_PERIOD
 epoch_incomplete   readouts cut short
 =================  ======================================================
+
+8.9 Reading a File Set
+----------------------
+
+An operator reads summary.txt first. Its first line gives the epoch and
+whether its readout was whole or incomplete, and a block headed ``LOST
+DATA`` follows at once when lost.csv has a row, because every figure below
+it is then short of packets. The switches with the largest queue delay come
+next, ranked as in switch_rank.csv, and then the links between switches with
+the largest link delay, ranked as in switch_link_rank.csv. These two lists
+answer where latency builds. The summary then names the hops with more than
+one ID and the saturated link histograms, which the two lists leave out,
+then the flows and hops with the largest queue and link delay, and last the
+largest latency of every tracker group. Each list of the summary shows its
+first ten rows, and the CSV files hold them all.
 
 =============================================================================
 9 Host Set-Up and Limits
