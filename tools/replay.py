@@ -12,8 +12,8 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
 
 from model.reference import (  # noqa: E402
-    BANKS_FIRST_ORDER, INCOMPLETE, READOUT_ORDER, BanksRecord, CountersRecord, EpochBegin, EpochEnd, KeyRecord,
-    TrackerRecord, encode_record)
+    BANKS_FIRST_ORDER, BINS, INCOMPLETE, MAXIMA_WORD, READOUT_ORDER, BanksRecord, CountersRecord, EpochBegin,
+    EpochEnd, KeyRecord, TrackerRecord, encode_record)
 from model.report import write_report  # noqa: E402
 from tools.tsa_readout import decode  # noqa: E402
 
@@ -36,24 +36,86 @@ AHEAD_BYTES = 2048 - 579
 # ============================================================================
 
 
-def epoch_records(epoch, flows, rng, trackers_first=True):
-    """Records of one whole readout in the order of Specification 7.4, or KEY and BANKS first."""
+LINK_FULL = 0xFFFFF
+SWITCHES = 64
+
+
+def switch_pool(rng):
+    """IDs of the switches that the flows cross, with 0 and 0xFFFF among them."""
+    return [0x0000, 0xFFFF] + rng.sample(range(1, 0xFFFF), SWITCHES - 2)
+
+
+def hop_counts(rng, hop):
+    """Queue and link bin counts of one hop.
+
+    A few hops get one or two link bins past the 20-bit count, and a few get
+    link counts that do not add up to the queue total, so that the report's
+    recovery of a saturated bin meets both."""
+    queue = [rng.randrange(1 << rng.randrange(1, 20)) if rng.random() < 0.5 else 0 for _ in range(BINS)]
+    draw = rng.random()
+    if draw < 0.001:
+        for index in rng.sample(range(BINS), 1 + (draw < 0.0005)):
+            queue[index] = rng.randrange(LINK_FULL, 3 * LINK_FULL)
+    elif draw < 0.0012:
+        queue[rng.randrange(BINS)] = rng.randrange(1 << 36)
+    if not any(queue):
+        queue[rng.randrange(BINS)] = 1
+    link = list(queue)
+    rng.shuffle(link)
+    if hop and 0.001 <= draw < 0.0015:
+        link[rng.randrange(BINS)] = LINK_FULL
+    return queue, link
+
+
+def hop_words(flow, hop, rng, switch, pool):
+    """The 32 words of one flow and hop in the word map of Specification 5.1."""
+    banks = [[0] * 16, [0] * 16]
+    queue_bank = (hop ^ flow) & 1
+    link_bank = 1 - queue_bank
+    queue, link = hop_counts(rng, hop)
+    banks[queue_bank][:BINS] = queue
+    queue_max = rng.randrange(1 << 18)
+    if hop == 0:
+        banks[link_bank][MAXIMA_WORD] = queue_max << 18 | switch
+        return banks[0] + banks[1]
+
+    other = rng.choice(pool) if rng.random() < 0.003 else switch
+    for index, count in enumerate(link):
+        if count:
+            owner = other if index & 1 else switch
+            banks[link_bank][index] = owner << 20 | min(count, LINK_FULL)
+    banks[queue_bank][MAXIMA_WORD] = queue_max << 18 | rng.randrange(1 << 18)
+    return banks[0] + banks[1]
+
+
+def epoch_records(epoch, flows, rng, order="trackers-first"):
+    """Records of one whole readout in the order of Specification 7.4, or KEY and BANKS first.
+
+    Each flow crosses one to eight switches of a small pool, so that the
+    switch and link rankings sum many flows, and a few paths skip a hop."""
+    pool = switch_pool(rng)
     keys = [KeyRecord(flow, rng.randbytes(13)) for flow in range(flows)]
     banks = []
     for flow in range(flows):
+        length = rng.randint(1, HOPS)
         for hop in range(HOPS):
-            words = [rng.randrange(1 << rng.randrange(1, 20)) for _ in range(32)]
+            if hop < length and rng.random() > 0.01:
+                words = hop_words(flow, hop, rng, rng.choice(pool), pool)
+            else:
+                words = [0] * 32
             banks.append(BanksRecord(flow, hop, tuple(words)))
     trackers = []
     for group in range(GROUPS):
         entries = tuple((rng.randrange(1 << 32) << 40) | (rng.randrange(flows) << 27) | rng.randrange(1 << 27)
                         for _ in range(64))
         trackers.append(TrackerRecord(group, entries))
-    counters = CountersRecord(tuple(rng.randrange(1 << 20) for _ in range(COUNTERS)))
+    counters = [CountersRecord(tuple(rng.randrange(1 << 20) for _ in range(COUNTERS)))]
 
-    begin = EpochBegin(epoch, epoch & 1, flows)
-    body = trackers + keys + banks if trackers_first else keys + banks + trackers
-    return [begin] + body + [counters, EpochEnd(epoch, 0)]
+    begin = [EpochBegin(epoch, epoch & 1, flows)]
+    end = [EpochEnd(epoch, 0)]
+    if order == "trackers-first":
+        return begin + trackers + counters + keys + banks + end
+    return begin + keys + banks + trackers + counters + end
 
 
 # ============================================================================
@@ -89,12 +151,12 @@ def cut_records(records, index):
     return records[:index] + [EpochEnd(end.epoch, end.flags | INCOMPLETE)]
 
 
-def encode_epochs(count, flows, seed, trackers_first=True, rate=None):
+def encode_epochs(count, flows, seed, order="trackers-first", rate=None):
     rng = random.Random(seed)
     stream = bytearray()
     cuts = []
     for epoch in range(count):
-        records = epoch_records(epoch, flows, rng, trackers_first)
+        records = epoch_records(epoch, flows, rng, order)
         cut = deadline_cut(records, rate) if rate else None
         cuts.append((records, cut))
         stream += b"".join(encode_record(record) for record in cut_records(records, cut))
@@ -162,7 +224,7 @@ def main(argv=None):
     parser.add_argument("--flows", type=int, default=FLOWS)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--order", choices=["trackers-first", "banks-first"], default="trackers-first",
-                        help="readout order of the encoded epochs")
+                        help="readout order: tracker lists and counters ahead of KEY and BANKS, or after them")
     parser.add_argument("--host-rate", type=float,
                         help="host read rate in MB/s, cutting each epoch at the clear-only deadline")
     parser.add_argument("--out", required=True)
@@ -171,7 +233,7 @@ def main(argv=None):
     started = time.monotonic()
     trackers_first = args.order == "trackers-first"
     rate = args.host_rate * 1e6 if args.host_rate else None
-    stream, cuts = encode_epochs(args.epochs, args.flows, args.seed, trackers_first, rate)
+    stream, cuts = encode_epochs(args.epochs, args.flows, args.seed, args.order, rate)
     folder = Path(args.out)
     folder.mkdir(parents=True, exist_ok=True)
     (folder / "stream.bin").write_bytes(stream)

@@ -13,9 +13,11 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
 
 from model.reference import (  # noqa: E402
-    BINS, GLOBAL_COUNTER_NAMES, ID_VALUE, PORT_COUNTER_NAMES, INCOMPLETE, REG_GLOBAL_COUNTERS,
+    BINS, GLOBAL_COUNTER_NAMES, ID_VALUE, MAXIMA_WORD, PORT_COUNTER_NAMES, INCOMPLETE, REG_GLOBAL_COUNTERS,
     REG_ID, REG_PORT_COUNTERS, READOUT_ORDER, StreamError, assemble, decode_stream, hop_stats, max_decode,
-    split_entry)
+    queue_bank, split_entry)
+
+LINK_COUNT = 0xFFFFF
 
 
 class CaptureError(Exception):
@@ -113,14 +115,20 @@ def epoch_view(readout, times):
 
     flows = {}
     for flow, hop in sorted(readout.banks):
-        stats = hop_stats(flow, hop, readout.banks[flow, hop])
+        words = readout.banks[flow, hop]
+        stats = hop_stats(flow, hop, words)
+        link_bank = 1 - queue_bank(flow, hop)
+        link_words = words[16 * link_bank:16 * link_bank + BINS]
+        link_max = stats.link_max if hop else 0
         row = {"hop": hop,
                "queue_bins": list(stats.queue_bins),
-               "link_bins": list(stats.link_bins),
+               "link_bins": [word & LINK_COUNT for word in link_words],
+               "link_ids": [word >> 20 for word in link_words],
+               "maxima_id": None if hop else words[16 * link_bank + MAXIMA_WORD] & 0xFFFF,
                "queue_max_code": stats.queue_max,
                "queue_max_ns": max_decode(stats.queue_max),
-               "link_max_code": stats.link_max,
-               "link_max_ns": max_decode(stats.link_max)}
+               "link_max_code": link_max,
+               "link_max_ns": max_decode(link_max)}
         flows.setdefault(flow, []).append(row)
     for flow in readout.keys:
         flows.setdefault(flow, [])

@@ -91,9 +91,9 @@ class Config:
 # Epoch assembly
 # ============================================================================
 
-# Readout order: EPOCH_BEGIN, TRACKER of groups 0 to 15, KEY of flows 0 to
-# n - 1, BANKS of flows 0 to n - 1 and hops 0 to 7, COUNTERS, EPOCH_END.
-STAGES = (TRACKER, KEY, BANKS, COUNTERS, EPOCH_END)
+# Readout order: EPOCH_BEGIN, TRACKER of groups 0 to 15, COUNTERS, KEY of
+# flows 0 to n - 1, BANKS of flows 0 to n - 1 and hops 0 to 7, EPOCH_END.
+STAGES = (TRACKER, COUNTERS, KEY, BANKS, EPOCH_END)
 STAGE = {kind: number for number, kind in enumerate(STAGES)}
 
 
@@ -118,10 +118,11 @@ class Epoch:
         self.realigned = None
         self.taken = (EPOCH_BEGIN, None)
         self.last = None
+        self.before_end = None
         self.next = self.first()
 
     def sizes(self):
-        return (GROUPS, self.flow_limit, HOPS * self.flow_limit, 1, 1)
+        return (GROUPS, 1, self.flow_limit, HOPS * self.flow_limit, 1)
 
     def first(self):
         return self.successor((0, -1))
@@ -216,6 +217,8 @@ class Assembler:
             epoch.faults.append(f"{label} out of order")
         elif place != epoch.next:
             epoch.missing = True
+        if kind == EPOCH_END:
+            epoch.before_end = epoch.last
         epoch.last = place
         if kind != EPOCH_END:
             epoch.next = epoch.successor(place)
@@ -242,7 +245,9 @@ class Assembler:
         if epoch.faults:
             self.close(CUT, epoch.faults[0])
         elif epoch.flags & 1:
-            if epoch.counters is None:
+            # The clear-only deadline skips every record not yet started, so
+            # only a readout cut by it lacks its last record.
+            if epoch.before_end is None or epoch.successor(epoch.before_end) != (STAGE[EPOCH_END], 0):
                 self.close(BEHIND, "clear-only deadline")
             else:
                 self.close(INCOMPLETE, None)

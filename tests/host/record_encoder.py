@@ -120,12 +120,15 @@ def hop_words(flow, hop, spec):
 # ============================================================================
 
 def reorder(records, order):
-    """Records of one readout moved into `order`, the others keeping their places."""
-    trackers = [record for record in records if record[0] == 0xB3]
-    keys_banks = [record for record in records if record[0] in (0xB1, 0xB2)]
+    """Records of one readout moved into `order`, the others keeping their places.
+
+    trackers-first sends the tracker lists and the counters ahead of the KEY
+    and BANKS records, and banks-first sends them last."""
     head = [record for record in records if record[0] == 0xB0]
-    tail = [record for record in records if record[0] in (0xB4, 0xBF)]
-    body = trackers + keys_banks if order == "trackers-first" else keys_banks + trackers
+    lists = [record for record in records if record[0] in (0xB3, 0xB4)]
+    keys_banks = [record for record in records if record[0] in (0xB1, 0xB2)]
+    tail = [record for record in records if record[0] == 0xBF]
+    body = lists + keys_banks if order == "trackers-first" else keys_banks + lists
     return head + body + tail
 
 
@@ -134,22 +137,17 @@ def readout(epoch, flows=(), trackers=None, counters=None, flags=0, order="banks
 
     flows is a list of (key bytes, list of 8 Hop); trackers maps group to
     entries; counters maps (name, port) or name to a value."""
-    records = [epoch_begin(epoch, len(flows), tag)]
     keys = [key_record(index, key) for index, (key, _) in enumerate(flows)]
     banks = [banks_record(index, hop, hop_words(index, hop, spec))
              for index, (_, hops) in enumerate(flows) for hop, spec in enumerate(hops)]
     lists = [tracker_record(group, (trackers or {}).get(group, [])) for group in range(GROUPS)]
-    if order == "trackers-first":
-        records += lists + keys + banks
-    else:
-        records += keys + banks + lists
     values = [0] * 144
     for name, value in (counters or {}).items():
         name, port = name if isinstance(name, tuple) else (name, None)
         values[counter_address(name, port) - 0x0100] = value
-    records.append(counters_record(values))
-    records.append(epoch_end(epoch, flags))
-    return records
+    lists.append(counters_record(values))
+    body = lists + keys + banks if order == "trackers-first" else keys + banks + lists
+    return [epoch_begin(epoch, len(flows), tag)] + body + [epoch_end(epoch, flags)]
 
 
 def empty_hops():

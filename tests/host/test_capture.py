@@ -26,18 +26,19 @@ def parts(epoch):
     """Begin, keys, banks, trackers, counters and end records of one readout."""
     whole = records(epoch)
     flows = len(FLOWS)
-    begin, end, counters = whole[0], whole[-1], whole[-2]
-    body = whole[1:-2]
+    begin, end = whole[0], whole[-1]
     if ORDER == "trackers-first":
-        trackers, keys, banks = body[:16], body[16:16 + flows], body[16 + flows:]
+        trackers, counters = whole[1:17], whole[17]
+        keys, banks = whole[18:18 + flows], whole[18 + flows:-1]
     else:
-        keys, banks, trackers = body[:flows], body[flows:flows + 8 * flows], body[flows + 8 * flows:]
+        keys, banks = whole[1:1 + flows], whole[1 + flows:1 + 9 * flows]
+        trackers, counters = whole[1 + 9 * flows:-2], whole[-2]
     return begin, keys, banks, trackers, counters, end
 
 
 def assemble(begin, keys, banks, trackers, counters, end):
     if ORDER == "trackers-first":
-        return [begin] + trackers + keys + banks + counters + end
+        return [begin] + trackers + counters + keys + banks + end
     return [begin] + keys + banks + trackers + counters + end
 
 
@@ -190,7 +191,8 @@ def test_incomplete_epoch(tmp_path):
 
 def test_host_behind_clear_only(tmp_path):
     begin, keys, banks, trackers, counters, end = parts(6)
-    middle = assemble(begin, keys, banks[:5], trackers if ORDER == "trackers-first" else [], [],
+    early = ORDER == "trackers-first"
+    middle = assemble(begin, keys, banks[:5], trackers if early else [], [counters] if early else [],
                       [epoch_end(6, flags=1)])
     device, result, out, folders = three_epochs(tmp_path, middle)
     assert result.returncode == 12, result.stderr

@@ -17,7 +17,7 @@ BANKS_BYTES = 164
 
 @pytest.fixture(scope="module")
 def epochs():
-    return {order: replay.epoch_records(0, FLOWS, random.Random(1), order == "trackers-first")
+    return {order: replay.epoch_records(0, FLOWS, random.Random(1), order)
             for order in ("trackers-first", "banks-first")}
 
 
@@ -40,14 +40,16 @@ def test_full_epoch_bytes(epochs):
 
 def test_default_order_is_trackers_first(epochs):
     kinds = [type(record) for record in epochs["trackers-first"]]
-    assert kinds[:17] == [reference.EpochBegin] + [reference.TrackerRecord] * 16
-    assert kinds[17] is reference.KeyRecord
-    assert kinds[-2:] == [reference.CountersRecord, reference.EpochEnd]
+    assert kinds[:18] == [reference.EpochBegin] + [reference.TrackerRecord] * 16 + [reference.CountersRecord]
+    assert kinds[18] is reference.KeyRecord
+    assert kinds[-2:] == [reference.BanksRecord, reference.EpochEnd]
+    kinds = [type(record) for record in epochs["banks-first"]]
+    assert kinds[-3:] == [reference.TrackerRecord, reference.CountersRecord, reference.EpochEnd]
     default = replay.epoch_records(0, 2, random.Random(1))
-    assert type(default[1]) is reference.TrackerRecord
+    assert [type(record) for record in default[1:18]] == [reference.TrackerRecord] * 16 + [reference.CountersRecord]
 
 
-@pytest.mark.parametrize("order, before", [("trackers-first", 8 + 16 * 579 + FLOWS * 16),
+@pytest.mark.parametrize("order, before", [("trackers-first", 8 + 17 * 579 + FLOWS * 16),
                                            ("banks-first", 8 + FLOWS * 16)])
 @pytest.mark.parametrize("ahead", [0, replay.AHEAD_BYTES])
 def test_cut_at_5_mbps(epochs, order, before, ahead):
@@ -58,13 +60,13 @@ def test_cut_at_5_mbps(epochs, order, before, ahead):
     assert sent == first_cut(before, 5.0e6, ahead)
     kept = replay.cut_records(records, index)
     trackers = sum(isinstance(record, reference.TrackerRecord) for record in kept)
-    assert trackers == (16 if order == "trackers-first" else 0)
-    assert not any(isinstance(record, reference.CountersRecord) for record in kept)
+    counters = sum(isinstance(record, reference.CountersRecord) for record in kept)
+    assert (trackers, counters) == ((16, 1) if order == "trackers-first" else (0, 0))
     assert kept[-1].flags & reference.INCOMPLETE
 
 
 def test_figures_of_the_decision(epochs):
-    assert [first_cut(8 + 16 * 579 + FLOWS * 16, 5.0e6, 0), first_cut(8 + FLOWS * 16, 5.0e6, 0)] == [29_028, 29_097]
+    assert [first_cut(8 + 17 * 579 + FLOWS * 16, 5.0e6, 0), first_cut(8 + FLOWS * 16, 5.0e6, 0)] == [29_024, 29_097]
 
 
 @pytest.mark.parametrize("order", ["trackers-first", "banks-first"])
@@ -75,5 +77,5 @@ def test_complete_above_the_needed_rate(epochs, order):
 
 def test_lists_lost_only_far_below(epochs):
     records = epochs["trackers-first"]
-    assert replay.deadline_cut(records, 11.0e3, ahead=0) > 16
-    assert replay.deadline_cut(records, 10.0e3, ahead=0) <= 16
+    assert replay.deadline_cut(records, 12.0e3, ahead=0) > 17
+    assert replay.deadline_cut(records, 11.0e3, ahead=0) <= 17
