@@ -1435,8 +1435,14 @@ def case_path_change():
     6 must keep 0x0D04, the ID of the later packets, and bins 3 and 9 keep
     one ID each. Flows 1 and 2 cross 0x0C03 and 0x0D04 on fixed paths, flow
     3 passes neither. In epoch 1 flow 0 stays on 0x0D04. Every packet
-    comes from ports 0 to 3, so both variants analyze all of them.
-    Checks: all exact, the words of hop 2 of flow 0 with both IDs.
+    comes from ports 0 to 3, so both variants analyze all of them. The host
+    program captures both epochs.
+    Checks: exit status 0, both file sets equal to the model's, and the
+    whole device stream exact against the reference. Without the model,
+    the program's files must list hop 2 of flow 0 in epoch 0 with its three
+    bins and both IDs, leave it out of the switch and switch link sums
+    (0x0C03 and 0x0D04 with one member each, no link into or out of it) and
+    give it the single ID 0x0D04 in epoch 1, where 0x0D04 has two members.
     """
     builder = Builder("path_change", 51)
     rng = builder.rng
@@ -1445,11 +1451,14 @@ def case_path_change():
     paths = [[0x0A01, 0x0B02, old, 0x0E05], [0x0A11, old, 0x0F21], [0x0A21, 0x0B22, new, 0x0F31, 0x0F32],
              [0x0A31, 0x0B32]]
     moves = {0: [(old, (3, 6))] * 12 + [(new, (6, 9))] * 12, 1: [(new, (3, 6, 9))] * 12}
+    used = {(epoch, switch): set() for epoch in moves for switch in (old, new)}
 
-    def packet(flow, switches, link_bins):
+    def packet(flow, switches, link_bins, epoch):
         count = len(switches)
-        links = [0] + [link_delay(rng.choice(link_bins)) if hop == 2 else rng.randrange(100, 3000)
-                       for hop in range(1, count)]
+        bins = [rng.choice(link_bins) for _ in range(count)]
+        if flow == 0:
+            used[(epoch, switches[2])].add(bins[2])
+        links = [0] + [link_delay(bins[hop]) if hop == 2 else rng.randrange(100, 3000) for hop in range(1, count)]
         queues = [rng.randrange(50, 20000) for _ in range(count)]
         # hops 1 and 2 are wide, so the hop-2 link delay is taken at 32 bits
         lengths = [3 if hop in (1, 2) else rng.choice((2, 3, 4)) for hop in range(count)]
@@ -1466,10 +1475,35 @@ def case_path_change():
             start = begin + index * step + (ID_SPACING_NS if epoch == 0 and switch == new else 0)
             path = list(paths[0])
             path[2] = switch
-            builder.send(index % 4, packet(0, path, bins), start)
+            builder.send(index % 4, packet(0, path, bins, epoch), start)
             for flow in (1, 2, 3):
-                builder.send((index + flow) % 4, packet(flow, paths[flow], (2, 4, 7)), start + step / 2)
-    return builder.finish(readouts=2)
+                builder.send((index + flow) % 4, packet(flow, paths[flow], (2, 4, 7), epoch),
+                             start + step * flow / 4)
+
+    # report rows, from the bins that the packets used
+    moved = flows[0]["src_port"]
+    only_old = used[(0, old)] - used[(0, new)]
+    first, second = "0000_epoch0", "0001_epoch1"
+    rows = [
+        (first, "multiple_ids.csv", dict(src_port=moved, hop=2), len(used[(0, old)] | used[(0, new)])),
+        (first, "multiple_ids.csv", dict(src_port=moved, hop=2, switch_id=old), len(only_old)),
+        (first, "multiple_ids.csv", dict(src_port=moved, hop=2, switch_id=new), len(used[(0, new)])),
+        (first, "latency.csv", dict(src_port=moved, hop=2, id_count=2, switch_id=""), 1),
+        (first, "switch_rank.csv", dict(switch_id=old, flows=1, hops=1), 1),
+        (first, "switch_rank.csv", dict(switch_id=new, flows=1, hops=1), 1),
+        (first, "switch_link_rank.csv", dict(from_switch=paths[0][1], to_switch=old), 0),
+        (first, "switch_link_rank.csv", dict(from_switch=paths[0][1], to_switch=new), 0),
+        (first, "switch_link_rank.csv", dict(from_switch=old, to_switch=paths[0][3]), 0),
+        (first, "switch_link_rank.csv", dict(from_switch=new, to_switch=paths[0][3]), 0),
+        (second, "multiple_ids.csv", dict(src_port=moved), 0),
+        (second, "latency.csv", dict(src_port=moved, hop=2, id_count=1, switch_id=new), 1),
+        (second, "switch_rank.csv", dict(switch_id=new, flows=2, hops=2), 1),
+        (second, "switch_link_rank.csv", dict(from_switch=paths[0][1], to_switch=new, flows=1, links=1), 1),
+    ]
+    run = dict(capture_run(epochs=2), rows=[dict(file=f"{folder}/{name}", where=where, count=count)
+                                            for folder, name, where, count in rows])
+    program = dict(run, open_ns=PROGRAM_OPEN_NS, model_check=True)
+    return program_case(builder, program, drain_ns=2 * builder.swaps[0] + 400000)
 
 
 RACE_PORTS = ((0, 1), (2, 3), (1, 2), (3, 0), (0, 2), (1, 3))

@@ -366,6 +366,8 @@ def run_program_case(name, case_dir, binary, run_dir, args, settings, variant):
                 problems.append(f"{label} output lacks /{pattern}/")
         if run.get("files"):
             problems += compare_files(run_dir, folder, index)
+        for rule in run.get("rows", []):
+            problems += check_rows(folder / "out", rule, label)
     if "period_after_reset_ns" in program:
         problems += check_period(run_dir, program["period_after_reset_ns"])
     if program.get("model_check"):
@@ -543,6 +545,27 @@ def compare_files(run_dir, folder, index):
                     line += 1
                 problems.append(f"{path} differs from the model at line {line}")
     return problems
+
+
+def check_rows(out, rule, label):
+    """A case can require a number of rows of a program file with given
+    column values, which checks the report without the model's help."""
+    path = out / rule["file"]
+    try:
+        with open(path, newline="") as handle:
+            rows = list(csv.DictReader(handle))
+    except OSError as error:
+        return [f"{label}: {rule['file']} not read ({error})"]
+    missing = [column for column in rule["where"] if rows and column not in rows[0]]
+    if missing:
+        return [f"{label}: {rule['file']} has no column {missing[0]}"]
+    count = sum(all(row[column] == str(value) for column, value in rule["where"].items()) for row in rows)
+    where = " ".join(f"{column}={value}" for column, value in rule["where"].items())
+    with open(out.parent / "rows.txt", "a") as note:
+        note.write(f"{rule['file']}: {count} rows with {where}, {rule['count']} expected\n")
+    if count != rule["count"]:
+        return [f"{label}: {rule['file']} has {count} rows with {where}, expected {rule['count']}"]
+    return []
 
 
 def program_script(case_dir, run_dir):
