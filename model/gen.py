@@ -1400,9 +1400,13 @@ def case_switch_ids():
     from 0x0000, 0xFFFF, 0x00FF, 0xFF00, 0x8001, 0x1234, 0xA5C3 and 0x7FFE,
     so that every one of them is the ID of hop 0 of some flow and of a later
     hop of others. In epoch 1 every flow takes a new random path, with
-    0x0000 and 0xFFFF at hops 0, 1 and 7 of some flows. The epoch of 48,000
-    cycles keeps the readout reserve of eight flows inside nine tenths of
-    it. Checks: all exact, every link bin and hop 0 maxima word with its ID.
+    0x0000 and 0xFFFF at hops 0, 1 and 7 of some flows, and in its middle
+    every port sends twelve frames of flows 4 to 7 back to back, with narrow
+    records, so that the lanes wait on the engines and take the IDs of one
+    packet while the requests of the one before are still queued. The epoch
+    of 48,000 cycles keeps the readout reserve of eight flows inside nine
+    tenths of it. Checks: all exact, every link bin and hop 0 maxima word
+    with its ID.
     """
     builder = Builder("switch_ids", 50, epoch_period=48000)
     rng = builder.rng
@@ -1420,6 +1424,17 @@ def case_switch_ids():
                     hop.switch = switch
                 frames.append(builder.telemetry(flows[flow], hops, rng.randint(64 + 12 * flow, 300)))
             builder.spread(epoch, port, frames)
+
+    # back-to-back burst, between the spread frames of epoch 1
+    begin, end = builder.window(1)
+    for port in range(8):
+        start = (begin + end) / 2 + 97 * port
+        for index in range(12):
+            flow = 7 - (port + index) % 4
+            hops = random_hops(rng, flow + 1, lengths=(2,))
+            for hop, switch in zip(hops, paths[1][flow]):
+                hop.switch = switch
+            start = builder.send(port, builder.telemetry(flows[flow], hops, 120), start)
     builder.params["switch_paths"] = {str(epoch): [[f"0x{switch:04X}" for switch in path] for path in paths[epoch]]
                                       for epoch in paths}
     return builder.finish(readouts=2)
