@@ -11,7 +11,7 @@ from model.reference import (COUNTER_WORDS, GLOBAL_COUNTER, INCOMPLETE, REG_GLOB
                              REG_MDIO, REG_STATUS, CountersRecord, EpochBegin, EpochEnd, ReadData, StreamError,
                              WriteAck, assemble, decode_stream, forward_frame, hop_stats, is_min_heap, predict_mdio,
                              split_entry, GROUPS)
-from model.idcheck import accept_free_ids, check_in_flight, check_saturation
+from model.idcheck import accept_free_ids, check_in_flight, check_saturation, read_rmw_ids
 from model.overload import check_overload, read_sent
 from model.timeline import ADMIT_NS, core_resets, disturbed_forwarding, dropped_frames, run_reference
 
@@ -504,7 +504,12 @@ def check(case_dir, run_dir, variant):
     # were taken in another order only the sum of the bank counters is fixed.
     reordered = [device.begin_time for device, model, _, _ in complete_pairs if device.keys != model.keys]
     reordered_from = min(reordered, default=float("inf"))
-    accept_free_ids(report, case, complete_pairs)
+    try:
+        accepted = read_rmw_ids(run_dir) if case.params.get("rmw_ids") else None
+    except CaseError as error:
+        report.fail(str(error))
+        accepted = None
+    accept_free_ids(report, case, complete_pairs, accepted)
     check_saturation(report, case, device_epochs)
     for device, model, readout, cut in complete_pairs:
         label = f"epoch {model.epoch}"

@@ -1545,9 +1545,11 @@ def case_same_word_race():
     0x8001 and 0x8002 in bin 10 5 us apart.
     Checks: all exact, except the ID of the six pair bins, which may be
     either of the pair's IDs because the engine takes two lanes in a free
-    order; forwarded_0 rising across each pair, which shows that the
-    second read took the in-flight word; forwarded_0 unchanged across
-    the other pairs, whose later ID must stay.
+    order; the ID of each pair bin equal to that of the request that the
+    engine took last, from the requests that the testbench saw it take;
+    forwarded_0 rising across each pair, which shows that the second read
+    took the in-flight word; forwarded_0 unchanged across the other pairs,
+    whose later ID must stay.
     """
     builder = Builder("same_word_race", 52)
     for port in range(4):
@@ -1595,7 +1597,7 @@ def case_same_word_race():
                           expect="same"))
     if last > end:
         raise ValueError("same_word_race: the pairs run past the epoch window")
-    builder.params.update(free_ids=free_ids, in_flight=in_flight)
+    builder.params.update(free_ids=free_ids, in_flight=in_flight, rmw_ids=True, tb_plusargs=["+rmw_ids"])
     return builder.finish(readouts=1)
 
 

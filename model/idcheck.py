@@ -2,7 +2,10 @@
 # idcheck.py : case checks of switch IDs and saturated link bins
 # ============================================================================
 
-from model.reference import COUNTER_WORDS, GLOBAL_COUNTER, REG_GLOBAL_COUNTERS, queue_bank
+import os
+
+from model.case import CaseError
+from model.reference import COUNTER_WORDS, GLOBAL_COUNTER, REG_GLOBAL_COUNTERS, queue_bank, word_address
 
 LINK_COUNT_MASK = 0xFFFFF
 LINK_ID_SHIFT = 20
@@ -58,13 +61,36 @@ def named_word(item):
 # Words whose ID is free
 # ----------------------------------------------------------------------------
 
-def accept_free_ids(report, case, pairs):
+def read_rmw_ids(run_dir):
+    """{(bank, address): [(time_ns, id)]} of rmw_ids.txt, in order."""
+    path = os.path.join(run_dir, "rmw_ids.txt")
+    accepted = {}
+    try:
+        with open(path) as handle:
+            for number, line in enumerate(handle, 1):
+                fields = line.split()
+                if not fields or line.startswith("#"):
+                    continue
+                try:
+                    time, bank, address, switch = int(fields[0]), int(fields[1]), int(fields[2], 16), int(fields[3], 16)
+                except (ValueError, IndexError):
+                    raise CaseError(f"{path}:{number}: cannot parse {line.strip()!r}")
+                accepted.setdefault((bank, address), []).append((time, switch))
+    except OSError as error:
+        raise CaseError(f"missing file {path} ({error.strerror})")
+    return accepted
+
+
+def accept_free_ids(report, case, pairs, accepted=None):
     """Requests of two ports that meet on one word are applied in a free
     order, so the ID left in the word may be either of theirs. For each word
     that the case names under `free_ids`, the device word must equal the
     model's but for its ID, and both IDs must be among the named ones. The
     device word then takes the model's ID, so that the comparison of the
-    whole epoch checks the rest. No other word is eased."""
+    whole epoch checks the rest. No other word is eased. With `accepted`,
+    the requests that the engine took (rmw_ids.txt), the ID must also be
+    that of the last request taken, which is the ordering rule itself."""
+    begins = sorted(device.begin_time for device, *_ in pairs)
     for item in case.params.get("free_ids", []):
         label = named_word(item)
         found = next(((device, model) for device, model, *_ in pairs if model.epoch == item["epoch"]), None)
@@ -92,6 +118,16 @@ def accept_free_ids(report, case, pairs):
         print(f"free ID: {label}: device 0x{seen:09X} (ID 0x{seen_id:04X}), model 0x{expected:09X} "
               f"(ID 0x{expected_id:04X}), either of {' '.join(f'0x{value:04X}' for value in allowed)}")
         report.check(expected_id in allowed, f"{label}: model ID 0x{expected_id:04X} not among the named IDs")
+        if accepted is not None:
+            bank = queue_bank(device_flow, item["hop"]) ^ (item["side"] == "link")
+            address = word_address(device.tag, device_flow, item["hop"], item["word"])
+            before = [time for time in begins if time < device.begin_time]
+            taken = [(time, switch) for time, switch in accepted.get((bank, address), [])
+                     if (before[-1] if before else float("-inf")) < time < device.begin_time]
+            print(f"free ID: {label}: taken by engine {bank} as "
+                  f"{', '.join(f'0x{switch:04X} at {time} ns' for time, switch in taken) or 'nothing'}")
+            report.check(taken and taken[-1][1] == seen_id,
+                         f"{label}: ID 0x{seen_id:04X} is not that of the last request taken")
         if report.check(seen_id in allowed, f"{label}: ID 0x{seen_id:04X} is none of the IDs that reached it") \
                 and rest_equal:
             words[position] = seen & ~(mask << shift) | expected_id << shift

@@ -17,6 +17,12 @@
 `ifndef TSA_MDIO
   `define TSA_MDIO dut.u_host.u_mdio_master
 `endif
+`ifndef TSA_BANK_A
+  `define TSA_BANK_A dut.u_bank_a
+`endif
+`ifndef TSA_BANK_B
+  `define TSA_BANK_B dut.u_bank_b
+`endif
 
 // Icarus cannot force a variable that has a continuous assignment, and a
 // netlist has no reset request nets, so both builds leave the forces out.
@@ -510,6 +516,30 @@ module tsa_tb #(
       mdio_phase_ps = $realtime;
     end
     mdio_rst_q = `TSA_MDIO.rst_n === 1'b1;
+  end
+`endif
+
+  // ---------------------------------------------------------------- RMW IDs
+  // With +rmw_ids every request with a switch ID that an engine accepts is
+  // written, so that a case can tell in which order two lanes reached a word.
+`ifndef TSA_NETLIST
+  integer rmw_ids_fd = 0;
+
+  initial begin
+    wait (t0_valid);
+    if (run_dir != "" && $test$plusargs("rmw_ids")) begin
+      rmw_ids_fd = $fopen(path("rmw_ids.txt"), "w");
+      $fdisplay(rmw_ids_fd, "# written by tb/tsa_tb.sv, <time_ns> <bank> <address> <id>");
+    end
+  end
+
+  always @(posedge `TSA_RESETS.clk_core) begin
+    if (rmw_ids_fd != 0) begin
+      if (`TSA_BANK_A.req_valid === 1'b1 && `TSA_BANK_A.req_ready === 1'b1 && `TSA_BANK_A.req.id_valid === 1'b1)
+        $fdisplay(rmw_ids_fd, "%0d 0 %05x %04x", rel_ns($realtime), `TSA_BANK_A.req.addr, `TSA_BANK_A.req.id);
+      if (`TSA_BANK_B.req_valid === 1'b1 && `TSA_BANK_B.req_ready === 1'b1 && `TSA_BANK_B.req.id_valid === 1'b1)
+        $fdisplay(rmw_ids_fd, "%0d 1 %05x %04x", rel_ns($realtime), `TSA_BANK_B.req.addr, `TSA_BANK_B.req.id);
+    end
   end
 `endif
 
