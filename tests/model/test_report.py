@@ -16,9 +16,9 @@ def bins(**counts):
     return values
 
 
-def hop(index, queue, link, queue_code=0, link_code=0):
-    return {"hop": index, "queue_bins": queue, "link_bins": link,
-            "queue_max_code": queue_code, "queue_max_ns": queue_code,
+def hop(index, queue, link, queue_code=0, link_code=0, switch=0):
+    return {"hop": index, "queue_bins": queue, "link_bins": link, "link_ids": [switch] * 14,
+            "maxima_id": None if index else switch, "queue_max_code": queue_code, "queue_max_ns": queue_code,
             "link_max_code": link_code, "link_max_ns": link_code}
 
 
@@ -99,7 +99,7 @@ def test_lost_lists_nonzero_loss_counters_and_incomplete():
 
 def test_saturated_bin_counts_keep_their_value(tmp_path):
     full = (1 << 36) - 1
-    folder, = report.write_report(tmp_path, [epoch([(1, [hop(2, bins(b0=full, b1=full), bins(b0=full))])])])
+    folder, = report.write_report(tmp_path, [epoch([(1, [hop(2, bins(b0=full, b1=full), bins(b0=0xFFFFF))])])])
     assert folder.name == "0000_epoch3"
     with open(folder / "latency.csv", newline="") as handle:
         row = next(csv.DictReader(handle))
@@ -108,7 +108,8 @@ def test_saturated_bin_counts_keep_their_value(tmp_path):
     assert (folder / "lost.csv").read_bytes() == b"epoch,counter,port,value\n"
     assert sorted(path.name for path in folder.iterdir()) == sorted(
         ["epochs.csv", "hops.csv", "trackers.csv", "counters.csv", "latency.csv", "queue_rank.csv",
-         "link_rank.csv", "lost.csv"])
+         "link_rank.csv", "switch_rank.csv", "switch_link_rank.csv", "multiple_ids.csv", "saturated.csv",
+         "lost.csv"])
 
 
 def test_hop_0_maxima_come_from_the_link_bank(tmp_path):
