@@ -96,7 +96,8 @@ def compare_trackers(report, label, device, model, groups=range(GROUPS)):
 
 
 def compare_counters(report, label, values, low, high, cut, bank_sum=False):
-    """`cut` is (epochs flagged, BANKS words not read) before this record."""
+    """`cut` is (epochs flagged, BANKS words not read) before this record.
+    The epochs flagged may be a (fewest, most) pair."""
     if not report.check(values is not None and len(values) == COUNTER_WORDS,
                         f"{label}: COUNTERS record missing or not {COUNTER_WORDS} words"):
         return
@@ -112,7 +113,7 @@ def compare_counters(report, label, values, low, high, cut, bank_sum=False):
             continue
         low_value, high_value = low[index], high[index]
         if global_index == INCOMPLETE_INDEX:
-            low_value = high_value = cut[0]
+            low_value, high_value = cut[0] if isinstance(cut[0], tuple) else (cut[0], cut[0])
         elif global_index == WORDS_INDEX:
             low_value, high_value = low_value - cut[1], high_value - cut[1]
         if not low_value <= value <= high_value:
@@ -148,7 +149,6 @@ def check_epoch(report, device, model, allowed_incomplete, conservation=False, l
         report.check(sent == model.banks_order[:len(sent)], f"{label}: BANKS records out of order")
         report.check(not misplaced_keys(device.keys, model.keys, complete=False),
                      f"{label}: KEY records sent before the deadline differ")
-        report.check(device.counters is None, f"{label}: incomplete epoch still sends COUNTERS")
         groups = list(device.trackers)
         report.check(groups == list(range(len(groups))), f"{label}: TRACKER groups sent out of order {groups}")
         if device.keys or device.banks_order or model.epoch in lists_kept:
@@ -251,13 +251,14 @@ def sum_views(epochs):
             if isinstance(name, tuple):
                 name = ("index",)
             for hop, stats in hops.items():
-                entry = total.setdefault((name, hop), [[0] * 14, [0] * 14, 0, 0, Counter()])
+                entry = total.setdefault((name, hop), [[0] * 14, [0] * 14, 0, 0, Counter(), set()])
                 for index in range(14):
                     entry[0][index] += stats.queue_bins[index]
                     entry[1][index] += stats.link_bins[index]
                 entry[2] = max(entry[2], stats.queue_max)
                 entry[3] = max(entry[3], stats.link_max)
                 entry[4].update(stats.spare)
+                entry[5] |= stats.switch_ids()
     return total
 
 
@@ -476,20 +477,28 @@ def check(case_dir, run_dir, variant):
         cuts = usb_cuts(case, device)
         if cuts:
             # Every word was loaded into a record, so readout_words counts
-            # them all, and the epoch is counted before its COUNTERS record.
+            # them all. The loss is counted when the usb reset is seen, so a
+            # COUNTERS record that arrived after the reset includes it.
             check_cut_epoch(report, device, model, cuts)
             flagged += 1
             cut_short.append((device.end_time, 0, readout.segment))
             if device.counters_time is not None:
+                counted = cut[0] + (device.counters_time > cuts[0])
                 compare_counters(report, f"epoch {model.epoch}", device.counters, readout.counters_low,
-                                 expected.snapshots[device.counters_time + ADMIT_NS][1], (cut[0] + 1, cut[1]),
+                                 expected.snapshots[device.counters_time + ADMIT_NS][1], (counted, cut[1]),
                                  bank_sum=conservation)
             continue
         if check_epoch(report, device, model, allowed, conservation, lists_kept):
             complete_pairs.append((device, model, readout, cut))
         else:
+            # A deadline that trips while COUNTERS is being sent may be
+            # counted in it or not, since the record is finished either way.
             flagged += 1
             cut_short.append((device.end_time, unread_words(device, model), readout.segment))
+            if device.counters_time is not None:
+                compare_counters(report, f"epoch {model.epoch}", device.counters, readout.counters_low,
+                                 expected.snapshots[device.counters_time + ADMIT_NS][1],
+                                 ((cut[0], cut[0] + 1), cut[1]), bank_sum=conservation)
     # Lookups that wait together take their indices in a free order, and the
     # parity of an index picks the bank, so from the first epoch whose keys
     # were taken in another order only the sum of the bank counters is fixed.

@@ -113,7 +113,7 @@ def fake_run(case, variant, folder):
                     continue
             if isinstance(record, EpochEnd) and held is not None:
                 engine = link.push(held, engine)
-            if isinstance(record, (TrackerRecord, KeyRecord, BanksRecord)):
+            if isinstance(record, (TrackerRecord, CountersRecord, KeyRecord, BanksRecord)):
                 cycles_left = (next_swap - engine) / CORE_NS
                 if banks_left * BANK_WORDS * SLOT_CYCLES + margin >= cycles_left:
                     clear_only = True

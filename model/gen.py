@@ -4,6 +4,7 @@
 
 import argparse
 import copy
+import dataclasses
 import os
 import random
 import sys
@@ -70,9 +71,59 @@ def spec_key(spec):
             + ports.to_bytes(4, "big") + bytes([spec["protocol"]]))
 
 
-def random_hops(rng, count, lengths=(2, 2, 3, 3, 4, 5, 6, 7, 8), max_exponent=19):
+# ----------------------------------------------------------------------------
+# Switch fabric
+# ----------------------------------------------------------------------------
+
+LEAVES = 24
+SPINES = 8
+PATH_HOPS = 16
+
+
+def fabric_ids():
+    """Switch IDs of the leaves and spines. The first two leaves take the
+    end values 0xFFFF and 0x0000, and the rest are spread over all 16 bits."""
+    drawn = random.Random("leaf-spine fabric").sample(range(1, 0xFFFF), LEAVES + SPINES - 2)
+    leaves = [0xFFFF, 0x0000] + drawn[:LEAVES - 2]
+    return tuple(leaves), tuple(drawn[LEAVES - 2:])
+
+
+LEAF_IDS, SPINE_IDS = fabric_ids()
+
+
+def fabric_path(key):
+    """Switch IDs met by the packets of one 13-byte key, hop 0 first.
+
+    Even hops are leaves and odd hops spines. The path starts at the leaf of
+    the source address and crosses to the leaf of the destination, each
+    taken from the low byte of the address, and then turns back and forth
+    between the two as a service chain would. Spines are picked by a hash of
+    the key as ECMP would."""
+    pick = random.Random(key)
+    source = key[3] % LEAVES
+    destination = key[7] % LEAVES
+    if destination == source:
+        destination = (destination + 1) % LEAVES
+    path = []
+    for hop in range(PATH_HOPS):
+        if hop % 2:
+            path.append(SPINE_IDS[pick.randrange(SPINES)])
+        else:
+            path.append(LEAF_IDS[source if hop % 4 == 0 else destination])
+    return tuple(path)
+
+
+def route(spec, hops):
+    """`hops` with the switch IDs of the path of the flow of `spec`."""
+    path = fabric_path(spec_key(spec))
+    return [dataclasses.replace(hop, switch=path[index]) if index < len(path) else hop
+            for index, hop in enumerate(hops)]
+
+
+def random_hops(rng, count, lengths=(2, 2, 3, 3, 4, 5, 6, 7, 8), max_exponent=19, path=None):
     """Hop records with delays spread over the bins. Narrow records keep
-    their differences below 2^14 so that they never wrap."""
+    their differences below 2^14 so that they never wrap. The switch IDs are
+    taken from `path`, or are 0x100 + hop without one."""
     hops = []
     time = rng.randrange(1 << 32)
     for hop in range(count):
@@ -82,14 +133,15 @@ def random_hops(rng, count, lengths=(2, 2, 3, 3, 4, 5, 6, 7, 8), max_exponent=19
         ingress = (time + link) & 0xFFFFFFFF
         queue = int(2 ** rng.uniform(0, 14 if length == 2 else max_exponent))
         egress = (ingress + queue) & 0xFFFFFFFF
-        hops.append(Hop(switch=0x100 + hop, ingress=ingress, egress=egress,
+        switch = path[hop] if path is not None else 0x100 + hop
+        hops.append(Hop(switch=switch, ingress=ingress, egress=egress,
                         queue_depth=rng.randrange(4096), length=length))
         time = egress
     return hops
 
 
 def telemetry_frame(spec, hops, size=128, **options):
-    return frame_bytes(stack=stack_bytes(hops), size=size, **spec, **options)
+    return frame_bytes(stack=stack_bytes(route(spec, hops)), size=size, **spec, **options)
 
 
 def random_tags(rng, count):
@@ -227,7 +279,9 @@ class Builder:
         return frame_bytes(size=size, tags=tags, **fields)
 
     def telemetry(self, spec, hops, size=128, counts=None, **options):
-        return self.tagged(size, counts, stack=stack_bytes(hops), **spec, **options)
+        """A telemetry frame of the flow of `spec`, whose hops carry the
+        switch IDs of that flow's path."""
+        return self.tagged(size, counts, stack=stack_bytes(route(spec, hops)), **spec, **options)
 
     # ---------------------------------------------------------------- traffic
 
@@ -428,10 +482,14 @@ def case_malformed_stacks():
     rng = builder.rng
     tagged = builder.tagged
     spec = flow_spec(0, group=1)
-    good_hops = [Hop(0x200, 1000, 1500, length=3), Hop(0x201, 2500, 4000, length=2)]
+    good_hops = route(spec, [Hop(0x200, 1000, 1500, length=3), Hop(0x201, 2500, 4000, length=2)])
 
     def hops(count, length=3):
-        return [Hop(0x300 + index, 1000 * index, 1000 * index + 700, length=length) for index in range(count)]
+        return route(spec, [Hop(0x300 + index, 1000 * index, 1000 * index + 700, length=length)
+                            for index in range(count)])
+
+    def legal(other, stack=good_hops):
+        return dict(other, stack=stack_bytes(route(other, stack)))
 
     def malformed():
         return [
@@ -468,16 +526,16 @@ def case_malformed_stacks():
         ]
 
     zero_hop = frame_bytes(**spec, stack=stack_bytes([]), size=100)
-    vlan = frame_bytes(**flow_spec(1, group=2), stack=stack_bytes(good_hops), vlan=42, size=128)
-    options = frame_bytes(**flow_spec(2, group=3), stack=stack_bytes(good_hops), ip_options=bytes([1] * 12), size=160)
-    fragment = frame_bytes(**flow_spec(3, group=0), stack=stack_bytes(good_hops), fragment_offset=100, size=128)
-    tcp = frame_bytes(**flow_spec(1, group=2, protocol=6), stack=stack_bytes(good_hops), size=128)
-    icmp = frame_bytes(**flow_spec(2, group=3, protocol=1), stack=stack_bytes(good_hops), size=128)
-    every_length = frame_bytes(**flow_spec(3, group=0), size=256,
-                               stack=stack_bytes([Hop(0x400 + n, 500 * n, 500 * n + 300 + n, length=n) for n in range(2, 9)]))
+    vlan = frame_bytes(**legal(flow_spec(1, group=2)), vlan=42, size=128)
+    options = frame_bytes(**legal(flow_spec(2, group=3)), ip_options=bytes([1] * 12), size=160)
+    fragment = frame_bytes(**legal(flow_spec(3, group=0)), fragment_offset=100, size=128)
+    tcp = frame_bytes(**legal(flow_spec(1, group=2, protocol=6)), size=128)
+    icmp = frame_bytes(**legal(flow_spec(2, group=3, protocol=1)), size=128)
+    every_length = frame_bytes(**legal(flow_spec(3, group=0), [Hop(0x400 + n, 500 * n, 500 * n + 300 + n, length=n)
+                                                               for n in range(2, 9)]), size=256)
 
     # legal tag sequences, all of the key of the one-tag frame
-    stacked = [frame_bytes(**flow_spec(1, group=2), stack=stack_bytes(good_hops), size=128, tags=tags)
+    stacked = [frame_bytes(**legal(flow_spec(1, group=2)), size=128, tags=tags)
                for tags in ([(ETH_VLAN, 0x0064), (ETH_VLAN, 0x00C8)], [(ETH_QINQ, 0x012C), (ETH_VLAN, 0x0190)],
                             [(ETH_QINQ, 0x01F4)], [(ETH_QINQ_LEGACY, 0xE258), (ETH_VLAN, 0x02BC)],
                             [(ETH_QINQ_LEGACY, 0x1320)])]
@@ -1222,7 +1280,8 @@ def case_vlan_mixed():
                 else:
                     hops = random_hops(rng, rng.randint(1, 5))
                     size = rng.randint(220, 420)
-                fields = dict(rng.choice(flows), stack=stack_bytes(hops),
+                spec = rng.choice(flows)
+                fields = dict(spec, stack=stack_bytes(route(spec, hops)),
                               tags=[(tpid, builder.tag_rng.randrange(1 << 16)) for tpid in pattern])
                 size = max(size, size - payload_room(size, **fields))
                 size += (alignment - size) % 4
@@ -1264,7 +1323,7 @@ def case_vlan_malformed():
     builder = Builder("vlan_malformed", 28)
     rng = builder.rng
     spec = flow_spec(5, group=1)
-    good_hops = [Hop(0x210, 1000, 1800, length=3), Hop(0x211, 2600, 2900, length=2)]
+    good_hops = route(spec, [Hop(0x210, 1000, 1800, length=3), Hop(0x211, 2600, 2900, length=2)])
 
     def tag(tpid):
         return tpid, builder.tag_rng.randrange(1 << 16)
@@ -1306,7 +1365,7 @@ def case_vlan_malformed():
             result.append(raw_frame(data))
 
         # stack classes under one and two tags
-        nine_hops = [Hop(0x300 + n, 1000 * n, 1000 * n + 700) for n in range(9)]
+        nine_hops = route(spec, [Hop(0x300 + n, 1000 * n, 1000 * n + 700) for n in range(9)])
         stacks = [
             (stack_bytes(good_hops, signature=0xB1D4), {}),
             (b"\xB1\xD5\x10", {}),
@@ -1337,7 +1396,8 @@ def case_vlan_malformed():
             tag_list = [tag(tpid) for tpid in pattern]
             spec_index = (index + epoch) % 3
             hops = random_hops(rng, rng.randint(1, 4))
-            schedule.append((frame_bytes(**flow_spec(spec_index, group=spec_index), stack=stack_bytes(hops),
+            other = flow_spec(spec_index, group=spec_index)
+            schedule.append((frame_bytes(**other, stack=stack_bytes(route(other, hops)),
                                          size=rng.randint(160, 300), tags=tag_list), -1))
         # each frame meets an analyzed port of variant B in one of the epochs
         step = (end - begin) / len(schedule)

@@ -63,6 +63,7 @@ class Packet:
     stamp: int
     group: object
     negatives: int
+    switches: tuple = ()
 
     def canonical(self):
         return self.latency, 0, self.key, self.stamp
@@ -99,7 +100,8 @@ def offered_packets(case, sent, analyzed, prefixes, masks, enable):
                               tuple(max(value, 0) for value in delays.queue),
                               tuple(None if value is None else max(value, 0) for value in delays.link),
                               delays.latency, last.egress & (0x7FFFFFF if last.wide else 0xFFFF),
-                              match_group(parsed.dst_ip, prefixes, masks, enable), delays.negatives))
+                              match_group(parsed.dst_ip, prefixes, masks, enable), delays.negatives,
+                              tuple(record.switch for record in parsed.records)))
     return packets, expected
 
 
@@ -126,11 +128,18 @@ def check_flow(report, label, view, packets, before, totals):
         report.check(not any(stats.spare), f"{label} hop {hop}: spare words {stats.spare}")
         links = sum(stats.link_bins)
         if hop == 0:
-            report.check(links == 0 and stats.link_max == 0,
-                         f"{label} hop 0: link words hold {links} counts, maximum {stats.link_max}")
+            report.check(links == 0 and stats.link_max == 0 and not any(stats.link_ids),
+                         f"{label} hop 0: link words hold {links} counts, maximum {stats.link_max}, "
+                         f"IDs {set(stats.link_ids)}")
         else:
             report.check(links == counts[hop], f"{label} hop {hop}: {counts[hop]} queue counts, {links} link counts")
         reaching = [packet for packet in before if packet.hops > hop]
+        offered_ids = {packet.switches[hop] for packet in packets if packet.hops > hop}
+        report.check(not any(switch for switch, count in zip(stats.link_ids, stats.link_bins) if not count),
+                     f"{label} hop {hop}: an empty link bin holds an ID")
+        report.check(stats.switch_ids() <= offered_ids,
+                     f"{label} hop {hop}: IDs {sorted(stats.switch_ids())} not all among the packets' "
+                     f"{sorted(offered_ids)}")
         if len(lengths) == 1:
             wanted = counts[0] if hop < min(lengths) else 0
             report.check(counts[hop] == wanted, f"{label} hop {hop}: {counts[hop]} packets binned, "

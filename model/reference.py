@@ -21,6 +21,7 @@ GROUPS = 16
 HEAP_SIZE = 64
 MAXIMA_WORD = 14
 BIN_MAX = (1 << 36) - 1
+LINK_COUNT_MAX = (1 << 20) - 1
 CORE_HZ = 90_000_000
 
 REG_ID = 0x0000
@@ -582,12 +583,39 @@ def decode_stream(data):
 
 @dataclass
 class HopStats:
-    """Bins, maxima codes and spare words of one flow and hop."""
+    """Bins, maxima codes, switch IDs and spare words of one flow and hop.
+
+    Link bins are the 20-bit counts and `link_ids` the IDs beside them. For
+    hop 0, `maxima_id` is bits 15:0 of its maxima word and `link_max` holds
+    bits 17:16 of that word, which stay zero. `maxima_id` is None for later
+    hops."""
     queue_bins: tuple
     link_bins: tuple
     queue_max: int
     link_max: int
     spare: tuple
+    link_ids: tuple = (0,) * BINS
+    maxima_id: int | None = None
+
+    def switch_ids(self):
+        """IDs that the hop's words show, decided by counts and never by
+        the ID value: hop 0 has one when its queue bins are nonzero, a later
+        hop one per distinct ID of its nonzero link bins."""
+        if self.maxima_id is not None:
+            return {self.maxima_id} if any(self.queue_bins) else set()
+        return {switch for switch, count in zip(self.link_ids, self.link_bins) if count}
+
+    def link_counts(self):
+        """(link bins, saturated). One bin at LINK_COUNT_MAX is restored as
+        the queue-bin total less the other 13 link bins. With two or more the
+        bins are returned as read and `saturated` is True."""
+        full = [index for index, count in enumerate(self.link_bins) if count == LINK_COUNT_MAX]
+        if len(full) > 1:
+            return self.link_bins, True
+        bins = list(self.link_bins)
+        if full:
+            bins[full[0]] = sum(self.queue_bins) - (sum(bins) - LINK_COUNT_MAX)
+        return tuple(bins), False
 
 
 def hop_stats(flow, hop, words):
@@ -595,13 +623,16 @@ def hop_stats(flow, hop, words):
     bank_q = queue_bank(flow, hop)
     q_words = words[16 * bank_q:16 * bank_q + 16]
     l_words = words[16 * (1 - bank_q):16 * (1 - bank_q) + 16]
+    link_bins = tuple(word & LINK_COUNT_MAX for word in l_words[:BINS])
+    link_ids = tuple(word >> 20 for word in l_words[:BINS])
     if hop == 0:
         maxima = l_words[MAXIMA_WORD]
         spare = (q_words[14], q_words[15], l_words[15])
-    else:
-        maxima = q_words[MAXIMA_WORD]
-        spare = (q_words[15], l_words[14], l_words[15])
-    return HopStats(tuple(q_words[:BINS]), tuple(l_words[:BINS]), maxima >> 18, maxima & 0x3FFFF, spare)
+        return HopStats(tuple(q_words[:BINS]), link_bins, maxima >> 18, (maxima >> 16) & 0x3, spare,
+                        link_ids, maxima & 0xFFFF)
+    maxima = q_words[MAXIMA_WORD]
+    spare = (q_words[15], l_words[14], l_words[15])
+    return HopStats(tuple(q_words[:BINS]), link_bins, maxima >> 18, maxima & 0x3FFFF, spare, link_ids)
 
 
 @dataclass
@@ -647,9 +678,11 @@ class EpochReadout:
         return view
 
 
-# Record types of one epoch in the order of Specification 7.4, and the order
-# of earlier devices, which sent KEY and BANKS ahead of TRACKER
-READOUT_ORDER = (EpochBegin, TrackerRecord, KeyRecord, BanksRecord, CountersRecord, EpochEnd)
+# Record types of one epoch in the order of Specification 7.4, and the orders
+# of earlier devices, which sent COUNTERS last and before that KEY and BANKS
+# ahead of TRACKER
+READOUT_ORDER = (EpochBegin, TrackerRecord, CountersRecord, KeyRecord, BanksRecord, EpochEnd)
+TRACKERS_FIRST_ORDER = (EpochBegin, TrackerRecord, KeyRecord, BanksRecord, CountersRecord, EpochEnd)
 BANKS_FIRST_ORDER = (EpochBegin, KeyRecord, BanksRecord, TrackerRecord, CountersRecord, EpochEnd)
 
 
@@ -827,7 +860,7 @@ class Analyzer:
         self.global_counters[GLOBAL_COUNTER["negative_delay"]] += delays.negatives
         if placed:
             for hop in range(len(parsed.records)):
-                self._update_hop(tag, flow, hop, delays.queue[hop], delays.link[hop])
+                self._update_hop(tag, flow, hop, delays.queue[hop], delays.link[hop], parsed.records[hop].switch)
 
         last = parsed.records[-1]
         stamp = last.egress & (0x7FFFFFF if last.wide else 0xFFFF)
@@ -837,16 +870,16 @@ class Analyzer:
         else:
             self.trackers[tag][group].insert(tracker_entry(delays.latency, placed, flow, stamp))
 
-    def _update_hop(self, tag, flow, hop, queue, link):
+    def _update_hop(self, tag, flow, hop, queue, link, switch):
         bank_q = queue_bank(flow, hop)
         bank_l = 1 - bank_q
         queue = max(queue, 0)
         self._add_bin(bank_q, word_address(tag, flow, hop, bin_index(queue)))
         if hop == 0:
-            self._raise_max(bank_l, word_address(tag, flow, hop, MAXIMA_WORD), max_code(queue), None)
+            self._raise_max(bank_l, word_address(tag, flow, hop, MAXIMA_WORD), max_code(queue), None, switch)
             return
         link = max(link, 0)
-        self._add_bin(bank_l, word_address(tag, flow, hop, bin_index(link)))
+        self._add_link_bin(bank_l, word_address(tag, flow, hop, bin_index(link)), switch)
         self._raise_max(bank_q, word_address(tag, flow, hop, MAXIMA_WORD), max_code(queue), max_code(link))
 
     def _add_bin(self, bank, address):
@@ -857,12 +890,23 @@ class Analyzer:
         else:
             self.banks[bank][address] = value + 1
 
-    def _raise_max(self, bank, address, queue_code, link_code):
+    def _add_link_bin(self, bank, address, switch):
+        self.global_counters[GLOBAL_COUNTER["rmw_0"] + bank] += 1
+        count = self.banks[bank].get(address, 0) & LINK_COUNT_MAX
+        if count == LINK_COUNT_MAX:
+            self.global_counters[GLOBAL_COUNTER["bin_saturated"]] += 1
+        else:
+            count += 1
+        self.banks[bank][address] = (switch & 0xFFFF) << 20 | count
+
+    def _raise_max(self, bank, address, queue_code, link_code, switch=None):
         self.global_counters[GLOBAL_COUNTER["rmw_0"] + bank] += 1
         value = self.banks[bank].get(address, 0)
         high, low = value >> 18, value & 0x3FFFF
         high = max(high, queue_code)
-        if link_code is not None:
+        if switch is not None:
+            low = low & 0x30000 | switch & 0xFFFF
+        elif link_code is not None:
             low = max(low, link_code)
         self.banks[bank][address] = high << 18 | low
 
@@ -872,11 +916,13 @@ class Analyzer:
         """Start the next epoch and return the readout records of the old one.
 
         The readout sends the 16 tracker lists of the old tag and clears
-        them, then covers the flows allocated in the old table: a KEY record
-        for each, then eight BANKS records for each. It clears the old half
-        of both banks, then empties the old table. Nothing is
-        returned while CONTROL.readout_enable is 0, but the old half is
-        cleared all the same and the readout still counts in `epochs`.
+        them, and then the counters, which include every earlier readout's
+        words but not those of this one. It then covers the flows allocated
+        in the old table: a KEY record for each, then eight BANKS records for
+        each. It clears the old half of both banks, then empties the old
+        table. Nothing is returned while CONTROL.readout_enable is 0, but the
+        old half is cleared all the same and the readout still counts in
+        `epochs`.
         """
         old_tag, old_epoch = self.tag, self.epoch
         self.tag ^= 1
@@ -889,6 +935,7 @@ class Analyzer:
         for group in range(GROUPS):
             records.append(TrackerRecord(group, tuple(self.trackers[old_tag][group].heap)))
             self.trackers[old_tag][group].clear()
+        records.append(CountersRecord(self.counter_block()))
         for flow in range(allocated):
             records.append(KeyRecord(flow, table.keys[flow]))
         for flow in range(allocated):
@@ -900,7 +947,6 @@ class Analyzer:
                 records.append(BanksRecord(flow, hop, tuple(words)))
         if enabled:
             self.global_counters[GLOBAL_COUNTER["readout_words"]] += allocated * HOPS * 32
-        records.append(CountersRecord(self.counter_block()))
         records.append(EpochEnd(old_epoch, 0))
         self.global_counters[GLOBAL_COUNTER["epochs"]] += 1
 

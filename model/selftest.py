@@ -13,7 +13,7 @@ import tempfile
 from model.case import read_case
 from model.check import check
 from model.fake_run import fake_run
-from model.reference import EpochBegin, decode_stream
+from model.reference import LINK_COUNT_MAX, MAXIMA_WORD, BanksRecord, EpochBegin, decode_stream, queue_bank
 
 
 def _edit_line(path, pick, change):
@@ -51,6 +51,33 @@ def _drop_epoch_begin(folder):
     dropped = set(data_lines[offset:offset + 8])
     with open(path, "w") as handle:
         handle.write("\n".join(line for index, line in enumerate(lines) if index not in dropped) + "\n")
+
+
+def _flip_switch_id(hop_zero):
+    """Flip bit 35 of the first link bin with a count (ID bit 15), or bit 0
+    of the first hop-0 maxima word with a queue maximum (ID bit 0)."""
+    def change(folder):
+        path = os.path.join(folder, "usb_rx.txt")
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+        data_lines = [index for index, line in enumerate(lines) if not line.startswith("#")]
+        data = bytes(int(lines[index].split()[1], 16) for index in data_lines)
+        for offset, record in decode_stream(data):
+            if not isinstance(record, BanksRecord) or (record.hop == 0) != hop_zero:
+                continue
+            side = 16 * (1 - queue_bank(record.flow, record.hop))
+            words = [MAXIMA_WORD] if hop_zero else range(14)
+            for word in words:
+                value = record.words[side + word]
+                if (value >> 18 if hop_zero else value & LINK_COUNT_MAX):
+                    byte, mask = (4, 0x01) if hop_zero else (0, 0x08)
+                    index = data_lines[offset + 4 + 5 * (side + word) + byte]
+                    lines[index] = lines[index][:-2] + f"{int(lines[index][-2:], 16) ^ mask:02x}"
+                    with open(path, "w") as handle:
+                        handle.write("\n".join(lines) + "\n")
+                    return
+        raise ValueError("no BANKS word with a switch ID in the stream")
+    return change
 
 
 def _remove(name):
@@ -115,6 +142,8 @@ def run(case_dir):
         ("ideal run, variant A", "A", None, True),
         ("ideal run, variant B", "B", None, True),
         ("one BANKS bit flipped", "A", _flip_banks_byte, False),
+        ("link-bin switch ID bit flipped", "A", _flip_switch_id(False), False),
+        ("hop-0 switch ID bit flipped", "A", _flip_switch_id(True), False),
         ("last three bytes missing", "A", _cut_stream, False),
         ("first EPOCH_BEGIN missing", "A", _drop_epoch_begin, False),
         ("usb_rx.txt missing", "A", _remove("usb_rx.txt"), False),

@@ -12,8 +12,8 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
 
 from model.reference import (  # noqa: E402
-    BANKS_FIRST_ORDER, INCOMPLETE, READOUT_ORDER, BanksRecord, CountersRecord, EpochBegin, EpochEnd, KeyRecord,
-    TrackerRecord, encode_record)
+    BANKS_FIRST_ORDER, INCOMPLETE, READOUT_ORDER, TRACKERS_FIRST_ORDER, BanksRecord, CountersRecord, EpochBegin,
+    EpochEnd, KeyRecord, TrackerRecord, encode_record)
 from model.report import write_report  # noqa: E402
 from tools.tsa_readout import decode  # noqa: E402
 
@@ -31,13 +31,21 @@ SLOT_CYCLES = 32
 BANK_WORDS = 16
 AHEAD_BYTES = 2048 - 579
 
+# Readout orders by name: that of Specification 7.4, and those of earlier
+# devices
+ORDERS = {
+    "trackers-counters-first": READOUT_ORDER,
+    "trackers-first": TRACKERS_FIRST_ORDER,
+    "banks-first": BANKS_FIRST_ORDER,
+}
+
 # ============================================================================
 # Readout encoder
 # ============================================================================
 
 
-def epoch_records(epoch, flows, rng, trackers_first=True):
-    """Records of one whole readout in the order of Specification 7.4, or KEY and BANKS first."""
+def epoch_records(epoch, flows, rng, order=READOUT_ORDER):
+    """Records of one whole readout in `order`."""
     keys = [KeyRecord(flow, rng.randbytes(13)) for flow in range(flows)]
     banks = []
     for flow in range(flows):
@@ -51,9 +59,9 @@ def epoch_records(epoch, flows, rng, trackers_first=True):
         trackers.append(TrackerRecord(group, entries))
     counters = CountersRecord(tuple(rng.randrange(1 << 20) for _ in range(COUNTERS)))
 
-    begin = EpochBegin(epoch, epoch & 1, flows)
-    body = trackers + keys + banks if trackers_first else keys + banks + trackers
-    return [begin] + body + [counters, EpochEnd(epoch, 0)]
+    parts = {EpochBegin: [EpochBegin(epoch, epoch & 1, flows)], TrackerRecord: trackers, CountersRecord: [counters],
+             KeyRecord: keys, BanksRecord: banks, EpochEnd: [EpochEnd(epoch, 0)]}
+    return [record for kind in order for record in parts[kind]]
 
 
 # ============================================================================
@@ -89,12 +97,12 @@ def cut_records(records, index):
     return records[:index] + [EpochEnd(end.epoch, end.flags | INCOMPLETE)]
 
 
-def encode_epochs(count, flows, seed, trackers_first=True, rate=None):
+def encode_epochs(count, flows, seed, order=READOUT_ORDER, rate=None):
     rng = random.Random(seed)
     stream = bytearray()
     cuts = []
     for epoch in range(count):
-        records = epoch_records(epoch, flows, rng, trackers_first)
+        records = epoch_records(epoch, flows, rng, order)
         cut = deadline_cut(records, rate) if rate else None
         cuts.append((records, cut))
         stream += b"".join(encode_record(record) for record in cut_records(records, cut))
@@ -161,7 +169,7 @@ def main(argv=None):
     parser.add_argument("--epochs", type=int, default=10)
     parser.add_argument("--flows", type=int, default=FLOWS)
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--order", choices=["trackers-first", "banks-first"], default="trackers-first",
+    parser.add_argument("--order", choices=list(ORDERS), default="trackers-counters-first",
                         help="readout order of the encoded epochs")
     parser.add_argument("--host-rate", type=float,
                         help="host read rate in MB/s, cutting each epoch at the clear-only deadline")
@@ -169,13 +177,13 @@ def main(argv=None):
     args = parser.parse_args(argv)
 
     started = time.monotonic()
-    trackers_first = args.order == "trackers-first"
+    order = ORDERS[args.order]
     rate = args.host_rate * 1e6 if args.host_rate else None
-    stream, cuts = encode_epochs(args.epochs, args.flows, args.seed, trackers_first, rate)
+    stream, cuts = encode_epochs(args.epochs, args.flows, args.seed, order, rate)
     folder = Path(args.out)
     folder.mkdir(parents=True, exist_ok=True)
     (folder / "stream.bin").write_bytes(stream)
-    _, epochs = decode(stream, None, readout_order=READOUT_ORDER if trackers_first else BANKS_FIRST_ORDER)
+    _, epochs = decode(stream, None, readout_order=order)
     write_report(folder / "expected", epochs)
     if rate:
         for epoch, (records, cut) in zip(epochs, cuts):

@@ -51,11 +51,13 @@ def wide_record(ingress, egress, length=3, switch=0, queue_depth=0, length_field
 
 
 def record(hop):
-    """hop = (ingress, egress, length); length 2 is narrow."""
-    ingress, egress, length = hop
+    """hop = (ingress, egress, length) or (ingress, egress, length, switch);
+    length 2 is narrow."""
+    ingress, egress, length = hop[:3]
+    switch = hop[3] if len(hop) > 3 else 0
     if length == 2:
-        return narrow_record(ingress, egress)
-    return wide_record(ingress, egress, length)
+        return narrow_record(ingress, egress, switch)
+    return wide_record(ingress, egress, length, switch)
 
 
 def stack(hops, hop_count=None, stack_words=None, signature=SIGNATURE, reserved=0):

@@ -44,8 +44,8 @@ def two_epochs():
 
 def test_record_order(two_epochs):
     first, _, _, _, _ = two_epochs
-    expected = ["EpochBegin"] + ["TrackerRecord"] * 16 + ["KeyRecord"] * 3 + \
-        ["BanksRecord"] * (3 * 8) + ["CountersRecord", "EpochEnd"]
+    expected = ["EpochBegin"] + ["TrackerRecord"] * 16 + ["CountersRecord"] + ["KeyRecord"] * 3 + \
+        ["BanksRecord"] * (3 * 8) + ["EpochEnd"]
     assert first.kinds == expected
     assert first.key_order == [0, 1, 2]
     assert first.bank_order == [(flow, hop) for flow in range(3) for hop in range(8)]
@@ -83,11 +83,13 @@ def test_counters_record(two_epochs):
 
 def test_readout_counters(two_epochs):
     first, second, after_first, after_second, _ = two_epochs
-    assert first.counters[128 + view.GLOBAL["readout_words"]] == 3 * WORDS_PER_FLOW
+    # the snapshot leaves out the words of its own BANKS step
+    assert first.counters[128 + view.GLOBAL["readout_words"]] == 0
     assert first.counters[128 + view.GLOBAL["epochs"]] == 0
     assert after_first[0][view.GLOBAL["readout_words"]] == 3 * WORDS_PER_FLOW
     assert after_first[0][view.GLOBAL["epochs"]] == 1
-    assert second.counters[128 + view.GLOBAL["readout_words"]] == 4 * WORDS_PER_FLOW
+    assert second.counters[128 + view.GLOBAL["readout_words"]] == 3 * WORDS_PER_FLOW
+    assert after_second[0][view.GLOBAL["readout_words"]] == 4 * WORDS_PER_FLOW
     assert second.counters[128 + view.GLOBAL["epochs"]] == 1
     assert after_second[0][view.GLOBAL["epochs"]] == 2
 

@@ -131,12 +131,13 @@ def test_assemble(readout):
     assert len(expected.trackers[1]) == 46
 
 
-def test_trackers_lead_the_readout(readout):
+def test_trackers_and_counters_lead_the_readout(readout):
     kinds = [type(record).__name__ for record in readout]
     assert kinds[:17] == ["EpochBegin"] + ["TrackerRecord"] * 16
     assert [record.group for record in readout[1:17]] == list(range(16))
-    assert kinds[17:37] == ["KeyRecord"] * 20
-    assert kinds[-2:] == ["CountersRecord", "EpochEnd"]
+    assert kinds[17] == "CountersRecord"
+    assert kinds[18:38] == ["KeyRecord"] * 20
+    assert kinds[-2:] == ["BanksRecord", "EpochEnd"]
 
 
 def test_tracker_flows_named_by_later_keys(readout):
@@ -147,7 +148,7 @@ def test_tracker_flows_named_by_later_keys(readout):
 
 
 def test_banks_first_order_is_an_error(readout):
-    records = [readout[0]] + list(readout[17:-2]) + list(readout[1:17]) + list(readout[-2:])
+    records = [readout[0]] + list(readout[18:-1]) + list(readout[1:17]) + [readout[17], readout[-1]]
     timed = [(float(index), record) for index, record in enumerate(records)]
     _, epochs = reference.assemble(timed)
     assert epochs[0].errors and "after a later record type" in epochs[0].errors[0]
@@ -155,8 +156,17 @@ def test_banks_first_order_is_an_error(readout):
     assert epochs[0].errors == []
 
 
+def test_counters_last_order_is_an_error(readout):
+    records = list(readout[:17]) + list(readout[18:-1]) + [readout[17], readout[-1]]
+    timed = [(float(index), record) for index, record in enumerate(records)]
+    _, epochs = reference.assemble(timed)
+    assert epochs[0].errors == ["CountersRecord after a later record type"]
+    _, epochs = reference.assemble(timed, reference.TRACKERS_FIRST_ORDER)
+    assert epochs[0].errors == []
+
+
 def test_key_before_tracker_is_an_error(readout):
-    records = [readout[0], readout[17]] + list(readout[1:17]) + list(readout[18:])
+    records = [readout[0], readout[18]] + list(readout[1:18]) + list(readout[19:])
     timed = [(float(index), record) for index, record in enumerate(records)]
     _, epochs = reference.assemble(timed)
     assert epochs[0].errors == ["TrackerRecord after a later record type"]
