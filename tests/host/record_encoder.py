@@ -119,17 +119,17 @@ def hop_words(flow, hop, spec):
 # Whole readouts
 # ============================================================================
 
-def reorder(records, order):
-    """Records of one readout moved into `order`, the others keeping their places.
+# Record types of each readout order by name, by their type bytes
+ORDERS = {
+    "trackers-counters-first": (0xB0, 0xB3, 0xB4, 0xB1, 0xB2, 0xBF),
+    "trackers-first": (0xB0, 0xB3, 0xB1, 0xB2, 0xB4, 0xBF),
+    "banks-first": (0xB0, 0xB1, 0xB2, 0xB3, 0xB4, 0xBF),
+}
 
-    trackers-first sends the tracker lists and the counters ahead of the KEY
-    and BANKS records, and banks-first sends them last."""
-    head = [record for record in records if record[0] == 0xB0]
-    lists = [record for record in records if record[0] in (0xB3, 0xB4)]
-    keys_banks = [record for record in records if record[0] in (0xB1, 0xB2)]
-    tail = [record for record in records if record[0] == 0xBF]
-    body = lists + keys_banks if order == "trackers-first" else keys_banks + lists
-    return head + body + tail
+
+def reorder(records, order):
+    """Records of one readout moved into `order`, each kind keeping its own order."""
+    return [record for kind in ORDERS[order] for record in records if record[0] == kind]
 
 
 def readout(epoch, flows=(), trackers=None, counters=None, flags=0, order="banks-first", tag=None):
@@ -137,36 +137,47 @@ def readout(epoch, flows=(), trackers=None, counters=None, flags=0, order="banks
 
     flows is a list of (key bytes, list of 8 Hop); trackers maps group to
     entries; counters maps (name, port) or name to a value."""
-    keys = [key_record(index, key) for index, (key, _) in enumerate(flows)]
-    banks = [banks_record(index, hop, hop_words(index, hop, spec))
-             for index, (_, hops) in enumerate(flows) for hop, spec in enumerate(hops)]
-    lists = [tracker_record(group, (trackers or {}).get(group, [])) for group in range(GROUPS)]
     values = [0] * 144
     for name, value in (counters or {}).items():
         name, port = name if isinstance(name, tuple) else (name, None)
         values[counter_address(name, port) - 0x0100] = value
-    lists.append(counters_record(values))
-    body = lists + keys + banks if order == "trackers-first" else keys + banks + lists
-    return [epoch_begin(epoch, len(flows), tag)] + body + [epoch_end(epoch, flags)]
+    records = ([epoch_begin(epoch, len(flows), tag)]
+               + [tracker_record(group, (trackers or {}).get(group, [])) for group in range(GROUPS)]
+               + [counters_record(values)]
+               + [key_record(index, key) for index, (key, _) in enumerate(flows)]
+               + [banks_record(index, hop, hop_words(index, hop, spec))
+                  for index, (_, hops) in enumerate(flows) for hop, spec in enumerate(hops)]
+               + [epoch_end(epoch, flags)])
+    return reorder(records, order)
 
 
 def empty_hops():
     return [Hop() for _ in range(HOPS)]
 
 
+def order_name(section, phrases):
+    """Name of the readout order in which a section lists its records.
+
+    `phrases` find the TRACKER, COUNTERS, KEY and BANKS records in it."""
+    places = {kind: section.index(phrase) for kind, phrase in zip((0xB3, 0xB4, 0xB1, 0xB2), phrases)}
+    listed = tuple(sorted(places, key=places.get))
+    for name, order in ORDERS.items():
+        if order[1:-1] == listed:
+            return name
+    raise ValueError(f"no known readout order lists its records as {listed}")
+
+
 def specified_order(root):
     """Readout order of the Specification, section 7.4, which the model decodes."""
     text = (root / "doc" / "specification.rst").read_text()
     section = text[text.index("7.4 Readout"):text.index("7.5 Clear-Only Deadline")]
-    tracker = section.index("A TRACKER record for each group")
-    banks = section.index("a BANKS record")
-    return "trackers-first" if tracker < banks else "banks-first"
+    return order_name(section, ("A TRACKER record for each group", "A COUNTERS record", "A KEY record",
+                                "a BANKS record"))
 
 
 def documented_order(root):
     """Readout order that the Host Program document, section 6, judges by."""
     text = (root / "doc" / "host.rst").read_text()
     section = text[text.index("6 Whole"):text.index("7 Errors and Exit Status")]
-    tracker = section.index("16 TRACKER records")
-    banks = section.index("8n BANKS records")
-    return "trackers-first" if tracker < banks else "banks-first"
+    return order_name(section, ("16 TRACKER records", "One COUNTERS record", "n KEY records",
+                                "8n BANKS records"))

@@ -9,8 +9,8 @@ import pytest
 
 from fake_device import (CLEAR_MARGIN, EPOCH_NUMBER, EPOCH_PERIOD, FLOW_LIMIT, GROUP_ENABLE, ID, ROOT,
                          FakeDevice, run_program)
-from record_encoder import (BINS, Hop, banks_record, documented_order, empty_hops, epoch_begin, epoch_end,
-                            flow_key, hop_words, key_record, readout, tracker_record)
+from record_encoder import (BINS, ORDERS, Hop, banks_record, documented_order, empty_hops, epoch_begin,
+                            epoch_end, flow_key, hop_words, key_record, readout, tracker_record)
 
 ORDER = documented_order(ROOT)
 FLOWS = [(flow_key("10.0.0.1", "10.1.0.2", 1000 + index, 2000, 17), empty_hops()) for index in range(2)]
@@ -25,21 +25,13 @@ def records(epoch, **options):
 def parts(epoch):
     """Begin, keys, banks, trackers, counters and end records of one readout."""
     whole = records(epoch)
-    flows = len(FLOWS)
-    begin, end = whole[0], whole[-1]
-    if ORDER == "trackers-first":
-        trackers, counters = whole[1:17], whole[17]
-        keys, banks = whole[18:18 + flows], whole[18 + flows:-1]
-    else:
-        keys, banks = whole[1:1 + flows], whole[1 + flows:1 + 9 * flows]
-        trackers, counters = whole[1 + 9 * flows:-2], whole[-2]
-    return begin, keys, banks, trackers, counters, end
+    kinds = {kind: [record for record in whole if record[0] == kind] for kind in (0xB1, 0xB2, 0xB3, 0xB4)}
+    return whole[0], kinds[0xB1], kinds[0xB2], kinds[0xB3], kinds[0xB4][0], whole[-1]
 
 
 def assemble(begin, keys, banks, trackers, counters, end):
-    if ORDER == "trackers-first":
-        return [begin] + trackers + counters + keys + banks + end
-    return [begin] + keys + banks + trackers + counters + end
+    parts = {0xB0: [begin], 0xB1: keys, 0xB2: banks, 0xB3: trackers, 0xB4: counters, 0xBF: end}
+    return [record for kind in ORDERS[ORDER] for record in parts[kind]]
 
 
 def capture(tmp_path, device, epochs, *options):
@@ -191,9 +183,10 @@ def test_incomplete_epoch(tmp_path):
 
 def test_host_behind_clear_only(tmp_path):
     begin, keys, banks, trackers, counters, end = parts(6)
-    early = ORDER == "trackers-first"
-    middle = assemble(begin, keys, banks[:5], trackers if early else [], [counters] if early else [],
-                      [epoch_end(6, flags=1)])
+    # the deadline sends whole what has started before it trips in BANKS
+    early = ORDERS[ORDER].index(0xB4) < ORDERS[ORDER].index(0xB2)
+    middle = assemble(begin, keys, banks[:5], trackers if ORDER != "banks-first" else [],
+                      [counters] if early else [], [epoch_end(6, flags=1)])
     device, result, out, folders = three_epochs(tmp_path, middle)
     assert result.returncode == 12, result.stderr
     assert has_message(result, r"host behind in epoch 6 \(clear-only deadline\)$")
@@ -204,7 +197,9 @@ def test_host_behind_clear_only(tmp_path):
 
 def test_host_behind_next_readout_started(tmp_path):
     begin, keys, banks, trackers, counters, end = parts(6)
-    middle = assemble(begin, keys, banks[:7], trackers if ORDER == "trackers-first" else [], [], [])
+    early = ORDERS[ORDER].index(0xB4) < ORDERS[ORDER].index(0xB2)
+    middle = assemble(begin, keys, banks[:7], trackers if ORDER != "banks-first" else [],
+                      [counters] if early else [], [])
     device, result, out, folders = three_epochs(tmp_path, middle)
     assert result.returncode == 12, result.stderr
     assert has_message(result, r"host behind in epoch 6 \(EPOCH_END dropped\)$")
