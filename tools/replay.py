@@ -12,8 +12,8 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
 
 from model.reference import (  # noqa: E402
-    BANKS_FIRST_ORDER, BINS, INCOMPLETE, MAXIMA_WORD, READOUT_ORDER, BanksRecord, CountersRecord, EpochBegin,
-    EpochEnd, KeyRecord, TrackerRecord, encode_record)
+    BANKS_FIRST_ORDER, BINS, INCOMPLETE, MAXIMA_WORD, READOUT_ORDER, TRACKERS_FIRST_ORDER, BanksRecord,
+    CountersRecord, EpochBegin, EpochEnd, KeyRecord, TrackerRecord, encode_record)
 from model.report import write_report  # noqa: E402
 from tools.tsa_readout import decode  # noqa: E402
 
@@ -30,6 +30,14 @@ CORE_HZ = 90e6
 SLOT_CYCLES = 32
 BANK_WORDS = 16
 AHEAD_BYTES = 2048 - 579
+
+# Readout orders by name: that of Specification 7.4, and those of earlier
+# devices
+ORDERS = {
+    "trackers-counters-first": READOUT_ORDER,
+    "trackers-first": TRACKERS_FIRST_ORDER,
+    "banks-first": BANKS_FIRST_ORDER,
+}
 
 # ============================================================================
 # Readout encoder
@@ -49,8 +57,8 @@ def hop_counts(rng, hop):
     """Queue and link bin counts of one hop.
 
     A few hops get one or two link bins past the 20-bit count, and a few get
-    link counts that do not add up to the queue total, so that the report's
-    recovery of a saturated bin meets both."""
+    a saturated link bin that does not add up with the queue total, so that
+    the report's recovery meets both."""
     queue = [rng.randrange(1 << rng.randrange(1, 20)) if rng.random() < 0.5 else 0 for _ in range(BINS)]
     draw = rng.random()
     if draw < 0.001:
@@ -62,7 +70,7 @@ def hop_counts(rng, hop):
         queue[rng.randrange(BINS)] = 1
     link = list(queue)
     rng.shuffle(link)
-    if hop and 0.001 <= draw < 0.0015:
+    if hop and 0.0012 <= draw < 0.0015:
         link[rng.randrange(BINS)] = LINK_FULL
     return queue, link
 
@@ -88,8 +96,8 @@ def hop_words(flow, hop, rng, switch, pool):
     return banks[0] + banks[1]
 
 
-def epoch_records(epoch, flows, rng, order="trackers-first"):
-    """Records of one whole readout in the order of Specification 7.4, or KEY and BANKS first.
+def epoch_records(epoch, flows, rng, order=READOUT_ORDER):
+    """Records of one whole readout in `order`.
 
     Each flow crosses one to eight switches of a small pool, so that the
     switch and link rankings sum many flows, and a few paths skip a hop."""
@@ -109,13 +117,11 @@ def epoch_records(epoch, flows, rng, order="trackers-first"):
         entries = tuple((rng.randrange(1 << 32) << 40) | (rng.randrange(flows) << 27) | rng.randrange(1 << 27)
                         for _ in range(64))
         trackers.append(TrackerRecord(group, entries))
-    counters = [CountersRecord(tuple(rng.randrange(1 << 20) for _ in range(COUNTERS)))]
+    counters = CountersRecord(tuple(rng.randrange(1 << 20) for _ in range(COUNTERS)))
 
-    begin = [EpochBegin(epoch, epoch & 1, flows)]
-    end = [EpochEnd(epoch, 0)]
-    if order == "trackers-first":
-        return begin + trackers + counters + keys + banks + end
-    return begin + keys + banks + trackers + counters + end
+    parts = {EpochBegin: [EpochBegin(epoch, epoch & 1, flows)], TrackerRecord: trackers, CountersRecord: [counters],
+             KeyRecord: keys, BanksRecord: banks, EpochEnd: [EpochEnd(epoch, 0)]}
+    return [record for kind in order for record in parts[kind]]
 
 
 # ============================================================================
@@ -151,7 +157,7 @@ def cut_records(records, index):
     return records[:index] + [EpochEnd(end.epoch, end.flags | INCOMPLETE)]
 
 
-def encode_epochs(count, flows, seed, order="trackers-first", rate=None):
+def encode_epochs(count, flows, seed, order=READOUT_ORDER, rate=None):
     rng = random.Random(seed)
     stream = bytearray()
     cuts = []
@@ -223,21 +229,21 @@ def main(argv=None):
     parser.add_argument("--epochs", type=int, default=10)
     parser.add_argument("--flows", type=int, default=FLOWS)
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--order", choices=["trackers-first", "banks-first"], default="trackers-first",
-                        help="readout order: tracker lists and counters ahead of KEY and BANKS, or after them")
+    parser.add_argument("--order", choices=list(ORDERS), default="trackers-counters-first",
+                        help="readout order of the encoded epochs")
     parser.add_argument("--host-rate", type=float,
                         help="host read rate in MB/s, cutting each epoch at the clear-only deadline")
     parser.add_argument("--out", required=True)
     args = parser.parse_args(argv)
 
     started = time.monotonic()
-    trackers_first = args.order == "trackers-first"
+    order = ORDERS[args.order]
     rate = args.host_rate * 1e6 if args.host_rate else None
-    stream, cuts = encode_epochs(args.epochs, args.flows, args.seed, args.order, rate)
+    stream, cuts = encode_epochs(args.epochs, args.flows, args.seed, order, rate)
     folder = Path(args.out)
     folder.mkdir(parents=True, exist_ok=True)
     (folder / "stream.bin").write_bytes(stream)
-    _, epochs = decode(stream, None, readout_order=READOUT_ORDER if trackers_first else BANKS_FIRST_ORDER)
+    _, epochs = decode(stream, None, readout_order=order)
     write_report(folder / "expected", epochs)
     if rate:
         for epoch, (records, cut) in zip(epochs, cuts):
