@@ -72,6 +72,14 @@ The readout takes 524,288 RMW slots per bank and epoch, 1.55% of the slots in
 a one-second epoch. The worst bank keeps 22.5% of its slots free at the
 448-byte point.
 
+The switch IDs add no request. The ID of hop 0 rides on its maxima request
+and the ID of a later hop on its link-bin request, so a packet of H hops
+still makes 2 + 3(H - 1) = 3H - 1 RMWs with the splits of the first table.
+At 256 bytes and five hops the worst bank carries 7 x 3.623 M = 25.36 M RMWs
+per second, 80.5% of 31.5 M and 75.1% of 33.75 M, and at 448 bytes and eight
+hops 12 x 2.137 M = 25.64 M, 81.4% and 76.0%. These are the figures above,
+so the bank load does not change.
+
 =============================================================================
 2 Pins per Bank
 =============================================================================
@@ -296,6 +304,14 @@ EPOCH_END     1         6                  6
 Total                                      5,449,345
 ============  ========  =================  ===========
 
+The switch IDs change neither the size nor the number of records. Each ID
+sits in a word that a BANKS record already carries, so a record keeps its 32
+words of 5 bytes, 4 + 160 = 164 bytes, and the epoch keeps 8 + 65,536 +
+5,373,952 + 9,264 + 579 + 6 = 5,449,345 bytes. Moving COUNTERS ahead of the
+KEY records changes the order only. The readout still reads and clears
+524,288 words per bank, so its time at the guaranteed share stays 186.4 ms,
+its share of the bank 1.66%, and the deadline reserve 17,825,792 cycles.
+
 At the 60 MB/s limit of the bus this takes 90.8 ms. With idle engines the USB
 link paces the readout, and with saturated engines the SRAM slot does. With
 the default period and margin, and the engines saturated, a host that reads at
@@ -360,36 +376,99 @@ wide outer records takes one 32-bit difference instead. The maxima
 code saturates at 2^29 ns (536.9 ms), well above any delay that a one-second
 epoch can hold.
 
-A bin saturates after 2^36 increments. Even at the longest epoch that
-EPOCH_PERIOD can set (2^32 - 1 core cycles, 47.7 s) and with all packets on
-one word, at most 1.7 x 10^8 increments arrive. ``bin_saturated`` can
-therefore only be reached by preloading an SRAM model after the clear.
+A queue-delay bin saturates after 2^36 increments. The flow table serves at
+most one lookup per 8 core cycles, 11.25 M lookups per second, and every
+lookup adds at most one to a queue bin of each hop. One queue bin therefore
+needs 2^36 / 11.25 M = 6,108 s, about 6,100 s, to saturate. The longest
+epoch that EPOCH_PERIOD can set is 2^32 - 1 core cycles (47.7 s), in which
+at most 5.4 x 10^8 increments arrive, so a queue bin never saturates.
+
+A link-delay bin holds a 20-bit count beside the ID and saturates at
+1,048,575 per epoch. One port of 64-byte frames carries 10^9 / ((64 + 20) x
+8) = 1,488,095 packets per second, so a single flow on one port fills one
+link bin in 1,048,575 / 1,488,095 = 0.70 s. This happens within the default
+one-second epoch, and ``bin_saturated`` counts each increment lost there.
+Two saturated link bins in one hop need more than 2 x 1,048,575 = 2,097,150
+packets of one flow in an epoch. One port needs 1.41 s for them, which takes
+a longer epoch, while a flow spread over two ports reaches them in 0.70 s.
+
+Every packet binned at hop h >= 1 makes one queue-bin request and one
+link-bin request for that hop. The 14 queue bins of the hop then sum to its
+packet count, and so do its 14 link bins while none saturates. When one link
+bin reads 0xFFFFF, its count is recovered exactly as the sum of the hop's
+queue bins less the sum of its other 13 link bins. A bin that reached
+exactly 1,048,575 without an increment being lost gives the same figure.
+When two or more read 0xFFFFF the split between them is unknown, and the
+link histogram of the hop is marked saturated.
+
+The pairing was checked against the RTL of the parser and the hop lane and
+against the reset rules of the Specification, sections 7.6 and 11.2, for the
+cases of the next table.
+
+=====================  =====================================================
+Case                   Requests of the packet at hop h >= 1
+=====================  =====================================================
+Overload               A frame that finds no descriptor slot counts
+                       ``overload_drop`` and makes no request. A lane that
+                       waits for a busy engine holds its request and never
+                       drops it, so a packet that is looked up makes all of
+                       its requests.
+Negative delay         The delay is binned and maximized as zero and counts
+                       ``negative_delay``. Both requests are made.
+Unplaced flow          The lane makes no bin request for any hop of the
+                       packet, only its tracker event.
+Receive reset          The cut frame closes with the aborted flag and is
+                       never classified, so it makes no request.
+Core reset             Lanes and engines drop what they hold, and some
+                       requests of a packet may have been applied. The clear
+                       after reset then zeroes both halves before any lookup,
+                       and the readout in progress is abandoned, so no
+                       readout holds a part of that packet.
+Swap                   All requests of a packet carry the tag of its lookup,
+                       so both land in the same epoch.
+=====================  =====================================================
+
+In each case both requests are made or neither is, so the recovery holds
+without restriction. A BANKS record carries both sides of its flow and hop,
+so a record that arrives always holds the matching queue and link bins. The
+overload cases check on every run that the link bins of each hop h >= 1 sum
+to its queue bins (``model/overload.py``). The recovery is covered by
+``tests/model/test_switch_ids.py`` with one saturated link bin reached by
+1,048,602 packets through the reference model and two reached from preloaded
+words. It has not been run on the RTL.
 
 =============================================================================
 9 Readout Order
 =============================================================================
 
-The TRACKER records are sent right after EPOCH_BEGIN (Specification, section
-7.4). The lists exist for one epoch only, and a host that falls behind loses
-the end of the readout at the clear-only deadline, so the records at the end
-are the ones at risk. The figures below are for 4,096 flows with full lists,
-the reset EPOCH_PERIOD of 90,000,000 cycles and the reset CLEAR_MARGIN of
-1,048,576 cycles.
+The TRACKER records are sent right after EPOCH_BEGIN, followed by the
+COUNTERS record (Specification, section 7.4). The lists exist for one epoch
+only, and the counters hold the losses of the epoch. A host that falls
+behind loses the end of the readout at the clear-only deadline, so the
+records at the end are the ones at risk. The figures below are for 4,096
+flows with full lists, the reset EPOCH_PERIOD of 90,000,000 cycles and the
+reset CLEAR_MARGIN of 1,048,576 cycles. Three orders are compared. KEY first
+is the order of the first devices, TRACKER first sent COUNTERS last, and
+TRACKER and COUNTERS first is the present order.
 
 The whole stream of 5,449,345 bytes (section 5) must be taken within
 EPOCH_PERIOD less CLEAR_MARGIN, 88,951,424 cycles or 0.9883 s, which needs
-5.514 MB/s. The last check of the deadline is made before COUNTERS, after
-5,448,760 bytes, so a readout is complete at 5.513 MB/s or more in either
-order. The bytes sent ahead of the first BANKS record are given in the next
-table, with their time at 5.51 MB/s.
+5.514 MB/s. In the present order the last check of the deadline is made
+before the last BANKS record, after 5,449,175 bytes and with 512 + 1,048,576
+cycles still reserved, which needs 5,449,175 x 90 MHz / 88,950,912 =
+5.5134 MB/s. With COUNTERS last that check came after 5,448,760 bytes and
+needed 5.5130 MB/s. The bytes sent ahead of the first BANKS record are given
+in the next table, with their time at 5.51 MB/s.
 
-==============  ==========================  ===========  ================
-Order           Records before BANKS        Bytes        At 5.51 MB/s
-==============  ==========================  ===========  ================
-KEY first       EPOCH_BEGIN, 4,096 KEY      65,544       11.90 ms
-TRACKER first   EPOCH_BEGIN, 16 TRACKER,    74,808       13.58 ms
-                4,096 KEY
-==============  ==========================  ===========  ================
+==================  ==========================  ===========  ================
+Order               Records before BANKS        Bytes        At 5.51 MB/s
+==================  ==========================  ===========  ================
+KEY first           EPOCH_BEGIN, 4,096 KEY      65,544       11.90 ms
+TRACKER first       EPOCH_BEGIN, 16 TRACKER,    74,808       13.58 ms
+                    4,096 KEY
+TRACKER and         EPOCH_BEGIN, 16 TRACKER,    75,387       13.68 ms
+COUNTERS first      COUNTERS, 4,096 KEY
+==================  ==========================  ===========  ================
 
 For a host that reads R bytes per second, BANKS record k (from 0) starts
 once about B + 164k bytes have been taken, B being the bytes before the
@@ -400,35 +479,41 @@ test the response FIFO of the bridge lets the engine run up to 1,469 bytes
 (2,048 less one record of 579) ahead of the host, which moves the cut about
 ten records later. The cut at 5.0 MB/s is given in the next table.
 
-==============  =====================  ======================  ==============
-Order           BANKS records sent,    BANKS records sent,     Lists and
-                host pace only         with the FIFO lead      COUNTERS
-==============  =====================  ======================  ==============
-KEY first       29,097 of 32,768       29,107 of 32,768        all lost
-TRACKER first   29,028 of 32,768       29,039 of 32,768        16 lists kept,
-                                                               COUNTERS lost
-==============  =====================  ======================  ==============
+==================  ===================  ===================  ==================
+Order               BANKS records sent,  BANKS records sent,  Lists and
+                    host pace only       with the FIFO lead   COUNTERS
+==================  ===================  ===================  ==================
+KEY first           29,097 of 32,768     29,107 of 32,768     all lost
+TRACKER first       29,028 of 32,768     29,039 of 32,768     16 lists kept,
+                                                              COUNTERS lost
+TRACKER and         29,024 of 32,768     29,035 of 32,768     16 lists and
+COUNTERS first                                                COUNTERS kept
+==================  ===================  ===================  ==================
 
 The 9,264 bytes of lists cost 69 BANKS records at this rate, 0.2% of the
 bank data, and in exchange all 16 lists arrive at any host rate that takes
 the first 8,693 bytes (EPOCH_BEGIN and 15 TRACKER records) within the
 72,174,208 cycles before the reserve of 17,825,792 cycles is reached. That
-rate is 10.8 kB/s. Below 28.8 MB/s the SRAM slot (section 5) does not pace
-the readout, so it plays no part in these figures.
+rate is 10.8 kB/s. The 579 bytes of COUNTERS cost 4 more BANKS records, and
+the record arrives at any host rate that takes the first 9,272 bytes in the
+same time, 9,272 x 90 MHz / 72,174,208 = 11.6 kB/s. Below 28.8 MB/s the SRAM
+slot (section 5) does not pace the readout, so it plays no part in these
+figures.
 
-COUNTERS stays last. The counters are cumulative and are cleared only by a
-core reset, so the values of a lost COUNTERS record are recovered from the
-next one or by register reads. The record also carries the
-``readout_words`` of its own readout, which lets the host check that every
-BANKS word of a complete epoch was delivered, and it is sent after the
-deadline check of the last BANKS record, where a cut no longer depends on
-the bank data.
+COUNTERS follows the lists because a clear-only readout would otherwise send
+no counters, and with them the loss counters of the epoch would be lost.
+The counters are read once the epoch is quiescent, so they hold every event
+of the epoch. They include the ``readout_words`` of the earlier readouts,
+which lets the host check the BANKS words of the previous epoch, but not
+those of the BANKS records that follow them.
 
 The figures of the two tables are computed by ``tests/model/test_replay.py``
 in closed form and checked against the deadline model of ``tools/replay.py``
-(``deadline_cut``). The run ``python3 tools/replay.py --epochs 1 --flows 4096
---host-rate 5.0 --order banks-first`` and the same with the default order,
-at commit cb7632c, give 29,107 and 29,039 BANKS records with 0 and 16 TRACKER
-records. At 5.52 MB/s the default order is complete, and at 5.51 MB/s it is
-cut after 32,757 BANKS records. The drain before the readout starts and the
-USB bus limit of 60 MB/s are left out of these figures.
+(``deadline_cut``). The runs ``python3 tools/replay.py --epochs 1 --flows
+4096 --host-rate 5.0 --order O`` for O of banks-first, trackers-first and
+the default trackers-counters-first, at commit 39bd8f9, give 29,107, 29,039
+and 29,035 BANKS records with 0, 16 and 16 TRACKER records, and COUNTERS
+only in the last. At 5.52 MB/s the default order is complete, and at
+5.51 MB/s it is cut after 32,753 BANKS records with COUNTERS sent. The drain
+before the readout starts and the USB bus limit of 60 MB/s are left out of
+these figures.

@@ -168,8 +168,7 @@ The fields of the records are encoded as follows.
 
 * A BANKS word is the 36-bit SRAM word right-aligned in 40 bits, with the top
   four bits zero. The 32 words are bank 0 words 0 to 15, then bank 1 words 0
-  to 15. The meaning of each word follows from the word map in the
-  Specification, section 5.1.
+  to 15. The layout of each word is given below.
 * A TRACKER entry is the 72-bit entry of the Specification, section 6. The
   entries are sent in heap array order and c runs from 0 to 64.
 * COUNTERS carries c = 144 counters, from address 0x0100 to 0x018F in address
@@ -178,6 +177,36 @@ The fields of the records are encoded as follows.
   bits are zero.
 * tag is 0 or 1, and flow_limit is the number n of flow indices allocated in
   the epoch. A complete readout carries n KEY records and 8n BANKS records.
+
+The queue side of a BANKS record for flow f and hop h is the bank q = h[0]
+xor f[0], at record words 16q to 16q + 15, and the link side is the other
+bank. The words of each side are laid out as in the next table, which
+follows the word map of the Specification, section 5.1.
+
+=========  ==========  =======  =====  =========================================
+Side       Word        Hops     Bits   Content
+=========  ==========  =======  =====  =========================================
+queue      0 to 13     all      35:0   queue-delay bin count
+queue      14          1 to 7   35:18  queue maximum code
+                                17:0   link maximum code
+queue      14, 15      0        35:0   zero
+queue      15          1 to 7   35:0   zero
+link       0 to 13     1 to 7   35:20  switch ID of the packet binned last
+                                19:0   link-delay bin count
+link       0 to 13     0        35:0   zero
+link       14          0        35:18  queue maximum code
+                                17:16  zero
+                                15:0   switch ID of hop 0, last packet
+link       14          1 to 7   35:0   zero
+link       15          all      35:0   zero
+=========  ==========  =======  =====  =========================================
+
+A link-delay count stops at 0xFFFFF (1,048,575) and a queue-delay count at
+2^36 - 1. The ID of a hop is known only where a count shows that a packet
+reached the word. For hop 0 that is a nonzero total of its queue bins, and
+for a later hop a link bin with a nonzero count. IDs 0x0000 and 0xFFFF are
+ordinary values. Section 7 gives the ID that a word keeps when packets of
+different IDs reach it.
 
 The records of one epoch readout are sent in the order of the next table,
 with n the flow_limit of its EPOCH_BEGIN. The Specification, section 7.4,
@@ -188,19 +217,24 @@ Order  Record       Count
 =====  ===========  =======================================================
 1      EPOCH_BEGIN  1
 2      TRACKER      16, groups 0 to 15 in order
-3      KEY          n, flows 0 to n - 1 in order
-4      BANKS        8n, flow by flow from 0, hops 0 to 7 within a flow
-5      COUNTERS     1
+3      COUNTERS     1
+4      KEY          n, flows 0 to n - 1 in order
+5      BANKS        8n, flow by flow from 0, hops 0 to 7 within a flow
 6      EPOCH_END    1
 =====  ===========  =======================================================
 
 The flow field of a TRACKER entry refers to the KEY record of that index
 further on in the same epoch, so the host holds the lists until the KEY
-records have arrived. An epoch cut by the clear-only deadline keeps this
-order with records left out. It is sent as a prefix of the full sequence up
-to the last record started, then EPOCH_END with flags bit 0 set, and it
-carries no COUNTERS record. READ_DATA and WRITE_ACK records can come between
-any two records of a readout.
+records have arrived. The COUNTERS record is read after the epoch has become
+quiescent, so it holds all of its events. It includes the ``readout_words``
+of earlier readouts but not those of the BANKS records that follow it.
+
+An epoch cut by the clear-only deadline keeps this order with records left
+out. It is sent as a prefix of the full sequence up to the last record
+started, then EPOCH_END with flags bit 0 set. The COUNTERS record is present
+when the deadline was reached after it had started, which is the case for a
+host that falls behind during the BANKS records. READ_DATA and WRITE_ACK
+records can come between any two records of a readout.
 
 =============================================================================
 5 Registers
@@ -347,7 +381,9 @@ i   Name                    Counts
 0   flow_unplaced           lookups that could not place their flow
 1   tracker_unmatched       lookups whose destination matched no enabled rule
 2   negative_delay          negative queue or link delays, one per difference
-3   bin_saturated           bin increments lost at 2^36 - 1
+3   bin_saturated           bin increments lost at the limit of the bin,
+                            2^36 - 1 for a queue bin and 2^20 - 1 for a
+                            link bin
 4   zero_hop                telemetry frames with H = 0
 5   swap_delayed            swaps that waited for a clean standby half
 6   epoch_incomplete        readouts ended with flags bit 0 set
@@ -372,9 +408,26 @@ by the following rules. Where the order is free, a test must accept any order.
 Two packets of one flow back to back
    Both packets are counted in full, whether they come from one port or from
    two. When the second reads a word whose update by the first is still in
-   flight, it takes the in-flight value and ``forwarded_0`` or ``forwarded_1``
-   is counted for that bank. Each word ends with the sum of both increments
-   and the larger of both maxima.
+   flight, it takes the in-flight value, ID included, and ``forwarded_0`` or
+   ``forwarded_1`` is counted for that bank. Each word ends with the sum of
+   both increments and the larger of both maxima.
+
+Requests of different switch IDs on one word
+   Two requests with different IDs reach one word only when the path of a
+   flow changes between its packets, or when two sources send the same
+   five-tuple. This applies to the link bins of hops 1 to 7 and to the
+   maxima word of hop 0. The counts add exactly and the maxima are the
+   larger in any order. The word keeps the ID of the request applied last,
+   which is the request that the engine of the bank accepted last, whether
+   the earlier request was still in flight or had been written.
+
+   Within one lane the requests are accepted in the order the packets were
+   admitted, so for two packets of one flow on one port the later packet's
+   ID stays, and this order is fixed. Requests from different lanes are
+   accepted in round-robin order, which is free. The word then holds one of
+   the IDs that reached it. A test that compares IDs must accept any of
+   them, or space such packets so that every request of the earlier packet
+   has been accepted before the later packet is looked up.
 
 Readout and update on one word
    This cannot happen. The readout of tag O starts only when all three
@@ -396,8 +449,9 @@ Two new flows in one bucket
 
 Two lanes ending together
    Their requests to one engine, and their tracker events, are taken in
-   round-robin order, which is free. The SRAM content and the kept tracker
-   sets do not depend on that order.
+   round-robin order, which is free. The counts and maxima in the SRAM and
+   the kept tracker sets do not depend on that order. The ID of a word can
+   depend on it, as stated for requests of different switch IDs.
 
 Register write during a swap
    EPOCH_PERIOD is compared with the cycles of the running epoch in every

@@ -183,8 +183,9 @@ A record with R = 2 is narrow. Its word 1 holds the ingress timestamp in bits
 wide. Its word 1 holds the 32-bit ingress timestamp and word 2 the 32-bit
 egress timestamp, and words 3 to R-1 are extensions, which are skipped.
 Timestamps count nanoseconds of the PTP-synchronized clock, and a narrow
-timestamp holds the low 16 bits of the same count. The switch ID and the queue
-depth are not used.
+timestamp holds the low 16 bits of the same count. The switch ID of each hop
+is kept with its timestamps and stored as section 5.1 describes. The queue
+depth is not used.
 
 2.3 Classification
 ------------------
@@ -279,8 +280,11 @@ Bin  From         Below        Bin  From         Below
 6    8,192        16,384       13   1,048,576    no limit
 ===  ===========  ===========  ===  ===========  ===========
 
-A bin is a 36-bit counter that saturates at 2^36 - 1. An increment that finds
-the bin at that value leaves it there and counts ``bin_saturated``.
+A queue-delay bin is a 36-bit counter that saturates at 2^36 - 1. A
+link-delay bin is a 20-bit counter kept beside a switch ID (section 5.1),
+and it saturates at 1,048,575 (0xFFFFF). An increment that finds a bin at
+its limit leaves the count there and counts ``bin_saturated``. The increment
+of a link bin still writes its ID in that case.
 
 3.4 Maxima Code
 ---------------
@@ -408,11 +412,37 @@ Word      q_bank                                   l_bank
 15        spare, always 0                          spare, always 0
 ========  =======================================  ==========================
 
-The maxima word holds the queue maximum code in bits 35:18 and the link
-maximum code in bits 17:0. Hop 0 updates bits 35:18 only. The link words 0 to
-13 of hop 0 and word 14 of the l_bank of hops 1 to 7 therefore stay zero.
-Moving the hop-0 maxima to its link side gives a five-hop packet a 7 to 7
-split.
+The fields of each kind of word are given in the next table. The switch ID
+is bits 31:16 of word 0 of the hop's record (section 2.2).
+
+=======================  =====  ==============================================
+Word                     Bits   Field
+=======================  =====  ==============================================
+queue-delay bin          35:0   count
+link-delay bin           35:20  switch ID of the request applied last
+                         19:0   count
+maxima word, hops 1..7   35:18  queue maximum code
+                         17:0   link maximum code
+maxima word, hop 0       35:18  queue maximum code
+                         17:16  zero
+                         15:0   switch ID of the request applied last
+=======================  =====  ==============================================
+
+Hop 0 has no link delay, so its maxima word carries the ID in the bits that
+a later hop uses for its link maximum. Bits 17:16 are written back as stored
+and stay zero. The link words 0 to 13 of hop 0 and word 14 of the l_bank of
+hops 1 to 7 therefore stay zero, as does word 15. Moving the hop-0 maxima to
+its link side gives a five-hop packet a 7 to 7 split.
+
+The queue-delay bins keep 36 bits. A 20-bit count there would stop after
+0.70 s for one flow of 64-byte frames on one port and move the percentiles
+of the queue histograms, which are the ones the host ranks. The link bins
+can saturate in the same time, but every packet binned at hop h >= 1 makes
+one queue-bin and one link-bin request, so the queue bins of the hop give
+its exact packet count (Derivations, section 8). The values 0x0000 and
+0xFFFF are ordinary IDs. Whether a word holds an ID is decided by its count,
+from bits 19:0 for a link bin and from the queue-bin total of hop 0 for its
+maxima word.
 
 5.2 Requests
 ------------
@@ -424,10 +454,19 @@ within a hop in the order queue bin, link bin, maxima. Each lane has one
 request stream per bank, and each engine takes one request per cycle from the
 lanes in round-robin order. The tag is address bit 19.
 
-A bin request increments the word with saturation (section 3.3). A maxima
-request replaces each valid half of the word with the larger of the stored
-code and the new code. Because increments and maxima commute, the final
-content of a word does not depend on the order in which requests reach it.
+A queue-bin request increments the word with saturation (section 3.3). A
+link-bin request carries the switch ID of its hop, and it writes the ID into
+bits 35:20 and the count plus one, saturating at 0xFFFFF, into bits 19:0. A
+maxima request of hops 1 to 7 replaces each half of the word with the larger
+of the stored code and the new code. The maxima request of hop 0 carries the
+ID of hop 0, raises bits 35:18 the same way, keeps bits 17:16 and writes the
+ID into bits 15:0. Every request counts ``rmw_0`` or ``rmw_1`` as before.
+
+Increments and maxima commute, so the counts and maximum codes of a word do
+not depend on the order in which requests reach it. The ID does. A word keeps
+the ID of the request applied last, which is the request that its engine
+accepted last (section 5.3). The Interface document, section 7, states where
+that order is fixed and where it is free.
 
 5.3 Update Engine
 -----------------
@@ -441,7 +480,9 @@ for the earlier write.
 The engine keeps a table of its requests in flight, from read issue until the
 write is visible to a later read. A new read to an address in the table takes
 the youngest in-flight value for that address instead of the SRAM data, and
-``forwarded_0`` or ``forwarded_1`` is counted for the bank. Each applied
+``forwarded_0`` or ``forwarded_1`` is counted for the bank. The value taken
+is the whole 36-bit word, ID included, so a word hit by RMWs in flight ends
+with the sum of their counts and the ID of the one accepted last. Each applied
 request counts ``rmw_0`` or ``rmw_1``. The engine pulses ``rmw_accepted`` when
 it accepts a request and ``rmw_visible`` when the write of that request is
 visible, both with the tag.
@@ -456,7 +497,8 @@ requests issue in the order of acceptance.
 The in-flight table reads shared state and writes it later, so its ordering
 rules are model-checked cycle by cycle before the RTL is written. The model
 follows the pipeline with all its tables and only the stalls and bypasses
-stated in this section, and checks ownership, data, order and deadlock.
+stated in this section, and checks ownership, data, order and deadlock. Its
+data check covers the count and the ID of a word.
 
 5.4 SRAM Controller
 -------------------
@@ -610,30 +652,32 @@ The record formats are given in the Interface document, section 4.
    count n_O of the table of O in its flow_limit field.
 2. A TRACKER record for each group from 0 to 15, after which the lists of O
    are cleared.
-3. A KEY record for each flow from 0 to n_O - 1, in index order. Every one of
+3. A COUNTERS record with all counters from address 0x0100 up, each value read
+   once during this step.
+4. A KEY record for each flow from 0 to n_O - 1, in index order. Every one of
    these indices is allocated.
-4. For each flow from 0 to n_O - 1 and each hop from 0 to 7, a BANKS record
+5. For each flow from 0 to n_O - 1 and each hop from 0 to 7, a BANKS record
    with words 0 to 15 of bank 0 and then words 0 to 15 of bank 1. Each word is
-   read and cleared, and ``readout_words`` counts it.
-5. A COUNTERS record with all counters from address 0x0100 up, each value read
-   once during this step. The table of O is then emptied.
+   read and cleared, and ``readout_words`` counts it. The table of O is then
+   emptied.
 6. An EPOCH_END record with the epoch number and the flags. ``epochs`` is
    counted.
 
-The TRACKER records come first because the lists are kept for one epoch only,
-while the counters are cumulative and the bank words are the bulk of the
-stream. A host that falls behind loses BANKS records at the deadline of
-section 7.5, and it loses lists only when the deadline is reached before the
-last TRACKER record has started (Derivations, section 9). The
-lists of O are cleared only after the last TRACKER record has been loaded,
-and no event of O can reach a heap once O is quiescent, so the clear cannot
-meet a read or an insertion. A TRACKER entry names its flow by index, and the
-KEY record of that index follows in step 3.
+The TRACKER and COUNTERS records come first because the lists are kept for
+one epoch only and the counters hold the losses of the epoch, while the bank
+words are the bulk of the stream. A host that falls behind loses BANKS
+records at the deadline of section 7.5, and it loses lists or counters only
+when the deadline is reached before their record has started (Derivations,
+section 9). The lists of O are cleared only after the last TRACKER record has
+been loaded, and no event of O can reach a heap once O is quiescent, so the
+clear cannot meet a read or an insertion. A TRACKER entry names its flow by
+index, and the KEY record of that index follows in step 4.
 
-The COUNTERS record of an epoch therefore includes the ``readout_words`` of
-its own step 4 but not its own count in ``epochs``. The half of O is clean
-once the table of O has been emptied in step 5, and the swap never waits for
-EPOCH_END. Words above flow n_O - 1 are not touched, because no packet of the
+O is quiescent when step 3 starts, so the COUNTERS record holds every event
+of the epoch. It includes the ``readout_words`` of earlier readouts but not
+those of its own step 5, and not its own count in ``epochs``. The half of O
+is clean once the table of O has been emptied in step 5, and the swap never
+waits for EPOCH_END. Words above flow n_O - 1 are not touched, because no packet of the
 epoch was binned there. CONTROL.readout_enable is sampled when a readout
 starts. With it at 0, the readout sends no records but still clears the lists
 and the half and empties the table, at the pace of the clear-only sweep
@@ -642,22 +686,26 @@ and the half and empties the table, at the pace of the clear-only sweep
 7.5 Clear-Only Deadline
 -----------------------
 
-From the start of a readout until the COUNTERS record starts, the readout
-engine compares (words left) x 32 + CLEAR_MARGIN with the cycles left before
-the timer next expires. Words left is the number of words per bank still to
-be handled in step 4, (n_O x 8 - BANKS records done) x 16, and is zero once
-step 4 has ended. When the first value reaches the second, the rest of the
-readout becomes clear-only.
+From the start of a readout until step 5 has ended, the readout engine
+compares (words left) x 32 + CLEAR_MARGIN with the cycles left before the
+timer next expires. Words left is the number of words per bank still to be
+handled in step 5, (n_O x 8 - BANKS records done) x 16. When the first value
+reaches the second, the rest of the readout becomes clear-only.
 
 * Any remaining TRACKER records are skipped, and the lists of O are cleared.
+* The COUNTERS record is skipped if it has not started.
 * Any remaining KEY records are skipped.
-* The remaining words of step 4 are cleared without being sent, and
+* The remaining words of step 5 are cleared without being sent, and
   ``readout_words`` does not count them. A word pair that was already read
-  for a BANKS record not yet sent is among them.
-* Step 5 sends no COUNTERS record but still empties the table of O.
+  for a BANKS record not yet sent is among them. The table of O is still
+  emptied.
 * EPOCH_END is sent with flags bit 0 set, and ``epoch_incomplete`` is counted.
 
-A record that has started is always finished. While readout is enabled, every
+A record that has started is always finished. A host that is slow enough to
+reach the deadline normally reaches it during step 5, so its COUNTERS record
+arrives whole. ``epoch_incomplete`` counts when the deadline is reached, and
+a COUNTERS record that is being sent at that moment may include that count
+or not. While readout is enabled, every
 readout sends EPOCH_BEGIN and EPOCH_END, which lets the host see each epoch.
 An EPOCH_BEGIN that has not been granted by the USB bridge when the deadline
 is reached is held back and sent directly ahead of EPOCH_END, in the same
