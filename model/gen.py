@@ -283,6 +283,10 @@ class Builder:
         switch IDs of that flow's path."""
         return self.tagged(size, counts, stack=stack_bytes(route(spec, hops)), **spec, **options)
 
+    def telemetry_as_given(self, spec, hops, size=128, counts=None, **options):
+        """A telemetry frame whose hops keep the switch IDs that they carry."""
+        return self.tagged(size, counts, stack=stack_bytes(hops), **spec, **options)
+
     # ---------------------------------------------------------------- traffic
 
     def clear_of_swaps(self, start, size):
@@ -1479,10 +1483,8 @@ def case_switch_ids():
             frames = []
             for index in range(6):
                 flow = (port + 3 * index + epoch) % 8
-                hops = random_hops(rng, flow + 1)
-                for hop, switch in zip(hops, paths[epoch][flow]):
-                    hop.switch = switch
-                frames.append(builder.telemetry(flows[flow], hops, rng.randint(64 + 12 * flow, 300)))
+                hops = random_hops(rng, flow + 1, path=paths[epoch][flow])
+                frames.append(builder.telemetry_as_given(flows[flow], hops, rng.randint(64 + 12 * flow, 300)))
             builder.spread(epoch, port, frames)
 
     # back-to-back burst, between the spread frames of epoch 1
@@ -1491,10 +1493,8 @@ def case_switch_ids():
         start = (begin + end) / 2 + 97 * port
         for index in range(12):
             flow = 7 - (port + index) % 4
-            hops = random_hops(rng, flow + 1, lengths=(2,))
-            for hop, switch in zip(hops, paths[1][flow]):
-                hop.switch = switch
-            start = builder.send(port, builder.telemetry(flows[flow], hops, 120), start)
+            hops = random_hops(rng, flow + 1, lengths=(2,), path=paths[1][flow])
+            start = builder.send(port, builder.telemetry_as_given(flows[flow], hops, 120), start)
     builder.params["switch_paths"] = {str(epoch): [[f"0x{switch:04X}" for switch in path] for path in paths[epoch]]
                                       for epoch in paths}
     return builder.finish(readouts=2)
@@ -1538,7 +1538,7 @@ def case_path_change():
         # hops 1 and 2 are wide, so the hop-2 link delay is taken at 32 bits
         lengths = [3 if hop in (1, 2) else rng.choice((2, 3, 4)) for hop in range(count)]
         start = rng.randrange(1 << 32)
-        return builder.telemetry(flows[flow], timed_hops(switches, queues, links, lengths, start), rng.randint(96, 200))
+        return builder.telemetry_as_given(flows[flow], timed_hops(switches, queues, links, lengths, start), rng.randint(96, 200))
 
     for epoch in (0, 1):
         begin, end = builder.window(epoch)
@@ -1621,7 +1621,7 @@ def case_same_word_race():
 
     def packet(switch, queue0, bin, size=128):
         hops = timed_hops([first, switch], [queue0, 700], [0, link_delay(bin)], [3, 3])
-        return builder.telemetry(spec, hops, size, counts=(0,))
+        return builder.telemetry_as_given(spec, hops, size, counts=(0,))
 
     def counter_reads(time):
         builder.read(time, REG_GLOBAL_COUNTERS + 8)
@@ -1689,7 +1689,7 @@ def case_link_saturation():
 
     def packet(switch, bin):
         hops = timed_hops([0x3100, switch], queues, [0, link_delay(bin)], [2, 2], start=0x4000)
-        return builder.telemetry(spec, hops, 64, l4_length=0)
+        return builder.telemetry_as_given(spec, hops, 64, l4_length=0)
 
     frames = [packet(old, 4) for _ in range(34)] + [packet(new, 2) for _ in range(6)] + \
              [packet(new, 4) for _ in range(8)]

@@ -354,8 +354,9 @@ module tsa_tb #(
 
   // Preload target "a:0a123" or "b:0a123", coded as bank << 20 | address
   function automatic int preload_target(input string text);
-    int  address;
-    byte digit;
+    int    address;
+    byte   digit;
+    string digits;
     if (text.len() < 3 || text.len() > 7 || text[1] != ":" || (text[0] != "a" && text[0] != "b"))
       return -1;
     for (int i = 2; i < text.len(); i++) begin
@@ -363,7 +364,8 @@ module tsa_tb #(
       if (!(digit >= "0" && digit <= "9" || digit >= "a" && digit <= "f" || digit >= "A" && digit <= "F"))
         return -1;
     end
-    address = text.substr(2, text.len() - 1).atohex();
+    digits  = text.substr(2, text.len() - 1);
+    address = digits.atohex();
     return (text[0] == "b" ? 1 << 20 : 0) | address;
   endfunction
 
