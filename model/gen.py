@@ -1472,7 +1472,7 @@ def case_switch_ids():
     tenths of it. Checks: all exact, every link bin and hop 0 maxima word
     with its ID.
     """
-    builder = Builder("switch_ids", 50, epoch_period=48000)
+    builder = Builder("switch_ids", 50, epoch_period=48000, path_changes=True)
     rng = builder.rng
     flows = builder.flows(8)
     paths = {0: [[SWITCH_IDS[(flow + 3 * hop) % 8] for hop in range(flow + 1)] for flow in range(8)],
@@ -1519,7 +1519,7 @@ def case_path_change():
     (0x0C03 and 0x0D04 with one member each, no link into or out of it) and
     give it the single ID 0x0D04 in epoch 1, where 0x0D04 has two members.
     """
-    builder = Builder("path_change", 51)
+    builder = Builder("path_change", 51, path_changes=True)
     rng = builder.rng
     flows = builder.flows(4)
     old, new = 0x0C03, 0x0D04
@@ -1611,7 +1611,7 @@ def case_same_word_race():
     took the in-flight word; forwarded_0 unchanged across the other pairs,
     whose later ID must stay.
     """
-    builder = Builder("same_word_race", 52)
+    builder = Builder("same_word_race", 52, path_changes=True)
     for port in range(4):
         builder.event(0, "ppm", str(port), 0)
     spec = flow_spec(0, group=0)
@@ -1681,7 +1681,7 @@ def case_link_saturation():
     bin at 0xFFFFF, the hop-1 count recovered from the queue bins less the
     other link bins is 1,048,593, and bin_saturated is 18.
     """
-    builder = Builder("link_saturation", 53)
+    builder = Builder("link_saturation", 53, path_changes=True)
     spec = dict(flow_spec(0, group=0), protocol=1)
     old, new = 0x3201, 0x3202
     queues = [700, 1500]

@@ -2,6 +2,7 @@
 # test_switch_ids.py : switch IDs in the bank words and link-bin recovery
 # ============================================================================
 
+import json
 import pathlib
 
 import pytest
@@ -213,7 +214,12 @@ def case_ids(name):
     return ids
 
 
-@pytest.mark.parametrize("name", sorted(path.name for path in CASES.iterdir() if (path / "case.json").exists()))
+def keeps_paths(path):
+    """Cases that move a flow to another switch on purpose say so."""
+    return (path / "case.json").exists() and not json.loads((path / "case.json").read_text()).get("path_changes")
+
+
+@pytest.mark.parametrize("name", sorted(path.name for path in CASES.iterdir() if keeps_paths(path)))
 def test_cases_keep_one_id_per_flow_and_hop(name):
     assert all(len(switches) == 1 for switches in case_ids(name).values())
 
