@@ -105,6 +105,13 @@ Every check that the project runs was given a bad input once and seen to fail. T
 | `tb/run.py` host program cases on the merged program (f858214) | copies of host/ with hops 1 and 2 exchanged, begin_byte one higher, no incomplete row in lost.csv, no read-back after a write, a poll blind to core resets, on host_capture_vlan, host_read_only_close, host_usb_reset, host_read_only_close and host_core_reset A | each failed: "0000_epoch0/hops.csv differs from the model at line 3"; "0000_epoch0/epochs.csv differs from the model" with begin_byte 1 against 0; "0000_epoch0/lost.csv differs from the model at line 3"; "program run 0 exit 0, expected 7"; "program exit 14, expected 11 (tsa: no epoch readout within 0.00127 s ...)" with the period check failing too |
 | `tb/run.py --serve` (23b752a, the unknown command byte at 7ee4567) | an RTL file list holding one file with a syntax error, a missing case, a socket path of 130 characters, the simulator killed with SIGTERM while serving, a client that sends the unknown command byte Z | exit 1 in each case: "serve: build of variant A failed: verilator build failed", "case folder ... not found", "usb_socket: path ... too long" and "serve: the testbench never opened ...", "serve: the testbench failed (exit -15)", and for Z "testbench: [12000 ns] ERROR host program sent an unknown command" while serving, then "serve: the testbench failed (exit 1)" at the end of the simulated time |
 | `tb/run.py host_serve` (program case, eddec9e) | a copy of the host program that takes the queue maximum code with a shift of 19 in place of 18 (`--host-program`) | FAIL: "0000_epoch0/hops.csv differs from the model at line 2; 0000_epoch0/latency.csv differs from the model at line 2", 0 passed, 1 failed |
+| `model/idcheck.py`, IDs of the race words (`free_ids` of same_word_race) | a copy of `rtl/` of d00aa38 with the bytes of the switch ID swapped in the request of the hop lane, `python3 tb/run.py --variant A --filelist <copy>/files.f same_word_race` | exit 1, 488 passed, 7 failed: "link word 2: ID 0x0210 is none of the IDs that reached it" for words 2 to 6 (`runs/tests.md`, section 9.1) |
+| `model/idcheck.py`, ID of the request taken last (`rmw_ids.txt` of same_word_race) | a copy of `rtl/` of d00aa38 whose engine writes a link-bin ID only into a bin with a count of zero | exit 1, 488 passed, 7 failed: "link word 1: ID 0xFFFF is not that of the last request taken" for all six race words, while the check of `free_ids` passed them |
+| `model/idcheck.py`, requests met in flight (`in_flight` of same_word_race) | a copy of `rtl/` of d00aa38 whose in-flight compare skips link-bin requests | exit 1, 488 passed, 7 failed: "pair 0 ports 0 and 1 0 ns apart: forwarded_0 read at 30000 and 50000 ns: no read took an in-flight value (0 then 0)" for all six pairs |
+| `model/idcheck.py`, saturated link bin (`saturated` of link_saturation) | a copy of `rtl/` of d00aa38 whose saturated link-bin increment keeps the whole word; earlier, the RTL and model of e71e1a4 with the case of fe0ab18, which count a link bin to 2^36 - 1 | exit 1, 394 passed, 2 failed: "link bin 4: word 0x3201FFFFF, expected 0x3202FFFFF"; on fe0ab18 393 passed, 3 failed: "word 0x320200011", "bins at 0xFFFFF []" and "bin_saturated 0, expected 18" |
+| `tb/run.py`, rows of the program's files (`rows` of path_change) | the copies of `rtl/` with the ID bytes swapped and with the ID written only into an empty bin | fail: "0000_epoch0/multiple_ids.csv has 0 rows with hop=2 src_port=1024 switch_id=3075, expected 1" and "... has 2 rows with ... switch_id=3075, expected 1" |
+| `python3 -m model.check`, COUNTERS of a clear-only readout (`counters_kept` of host_stall_swap) | a copy of `rtl/` of d00aa38 with the readout engine of e71e1a4, which sends COUNTERS after BANKS | exit 1, 574 passed, 3 failed: "epoch 0: clear-only readout without its COUNTERS record" |
+| `tests/model/test_id_checks.py` | `model/idcheck.py` with the membership test of a race ID made always true, and with a rise of the forwarded counter taken as `>=` | "FAILED test_third_id_fails" and "FAILED test_forwarded_counter[3-3-rise-1]", 1 failed and 20 passed each |
 
 The `tools/stage.py` row was run by hand: `python3 tools/stage.py --name x --inputs nothing/*.sv -- true`.
 

@@ -478,3 +478,61 @@ Main was then merged at de351fb, which brings the USB bridge fixes with `rec_los
 It was listed as a known miss on this branch until main brought the fix of the check (de30a44), which compares such a flow by index, and main was merged again at 65556eb. tb_host_top of the merge ran its usb reset epoch on the tag of the held EPOCH_BEGIN epoch and failed ("epoch 6 cut by a usb reset, EPOCH_END not flagged incomplete"). That epoch now runs as epoch 7 on tag 1, after the stall epoch 6. `tb/unit/host/run.sh` then passed all five benches on a422621, and `tb/unit/host/mutants.sh` caught all thirteen faults. `make test-model` passed with 888 tests and `make lint` passed on the merge. The four-state run, `python3 tb/run.py --icarus --variant both --jobs 1`, passed in both variants on d79c508 with no unknown control output.
 
 On the second merge (bda1350) the short set of 24 cases gave 48 passed and 0 failed with no listed miss, `tb/unit/host/run.sh` passed all five benches, `sh tb/unit/host/mutants.sh` caught all thirteen faults, `make test-model` passed with 896 tests and `make lint` passed. The four-state run and host_top out of context were not repeated on it, and its host RTL equals that of f978f6f.
+
+## 9 Switch ID Cases
+
+Four short cases check the switch IDs of the statistics words (Specification, section 5.1) and the ordering rule for requests of different IDs on one word (Interface document, section 7). host_stall_swap now also requires the COUNTERS record of its clear-only epoch. The cases are listed in the next table.
+
+| Case | Traffic | Checks beside the exact comparison with the reference |
+|---|---|---|
+| switch_ids | eight flows of 1 to 8 hops on all ports in two epochs, narrow and wide records, paths over 0x0000, 0xFFFF, 0x00FF, 0xFF00, 0x8001, 0x1234, 0xA5C3 and 0x7FFE in epoch 0 and new random paths in epoch 1, with a back-to-back burst of four flows on every port | none |
+| path_change | hop 2 of flow 0 moves from 0x0C03 to 0x0D04 halfway through epoch 0, 5 us after its last packet on the old switch, captured by the host program | 14 row counts of the program's files (multiple_ids.csv, latency.csv, switch_rank.csv, switch_link_rank.csv), which need no model |
+| same_word_race | six pairs of packets of one flow from two ports, 0 to 64 ns apart, with two IDs on one hop-1 link bin, then two pairs back to back on one port and one pair 5 us apart on two ports | the ID of each pair word one of the pair's IDs (`free_ids`), and that of the request the engine took last (`rmw_ids.txt`); `forwarded_0` rising across each pair and unchanged across the ordered pairs |
+| link_saturation | one flow of 64-byte frames (ICMP, two narrow hops) at line rate on port 0, after three SRAM words were preloaded to 1,048,551 | link bin 4 equal to 0x3202FFFFF and the only bin at 0xFFFFF, the recovered count 1,048,593 and `bin_saturated` 18 in the COUNTERS record |
+
+A link bin needs 1,048,575 packets to fill, which is 0.7 s of device time at 64 bytes. link_saturation therefore sets the hop-0 and hop-1 queue bins and hop-1 link bin 4 of its flow through a `preload` event of the SRAM model, 10 us after t0, as if 1,048,551 earlier packets had passed switches 0x3100 and 0x3201. The reference sets the same words. The last 14 packets pass 0x3202, so the ID written by a saturated increment can be seen.
+
+The new cases and host_stall_swap were run on d00aa38, which holds the RTL of 877925a, the model and documents of 86b1483 and the host program of 0745822, with:
+
+    python3 tb/run.py --variant both --jobs 2 switch_ids path_change same_word_race link_saturation host_stall_swap
+
+All ten runs passed. The check counts and wall times are given in the next table.
+
+| Case | Device time | A | Wall time A | B | Wall time B |
+|---|---|---|---|---|---|
+| switch_ids | 1,748 us | pass | 15.0 s | pass | 18.3 s |
+| path_change | 1,270 us | pass, 14 rows | 13.1 s | pass, 14 rows | 16.3 s |
+| same_word_race | 960 us | pass, 545 checks | 9.9 s | pass | 12.1 s |
+| link_saturation | 960 us | pass, 501 checks | 9.6 s | pass | 12.3 s |
+| host_stall_swap | 1,805 us | pass, 576 checks | 16.8 s | pass | 23.5 s |
+
+In every pair of same_word_race the engine of bank 0 took the two link-bin requests 100 ns (nine core cycles) apart, and `forwarded_0` rose by one across each pair, so the second read took the in-flight word. In pair 0 of variant A the engine took 0xFFFF before 0x0000 although the model applied them the other way round, so the word kept 0x0000 where the model has 0xFFFF. The case accepts either ID for these six words only, and the log of accepted requests confirms 0x0000 as the last one taken:
+
+    free ID: epoch 0 flow 0a0000000a010001040012b711 hop 1 link word 1: device 0x000000002 (ID 0x0000), model 0xFFFF00002 (ID 0xFFFF), either of 0x0000 0xFFFF
+    free ID: epoch 0 flow 0a0000000a010001040012b711 hop 1 link word 1: taken by engine 0 as 0xFFFF at 41514 ns, 0x0000 at 41614 ns
+    in flight: pair 0 ports 0 and 1 0 ns apart: forwarded_0 read at 30000 and 50000 ns: 0 then 1, expected rise
+
+In host_stall_swap the readout of epoch 0 sent EPOCH_BEGIN, 16 TRACKER records, the COUNTERS record of 144 words, 4 KEY and 10 BANKS records and a flagged EPOCH_END, and the COUNTERS record lay within the reference's bounds.
+
+### 9.1 Planted Faults
+
+Each fault was planted in a copy of `rtl/` of d00aa38, whose RTL equals that of 826b57c, and run with `python3 tb/run.py --variant A --jobs 2 --filelist <copy>/files.f <cases>`. The results are given in the next table.
+
+| Fault | Case | Result | First failing check |
+|---|---|---|---|
+| ID bytes swapped in the lane request | switch_ids | fail, 524 passed, 45 failed | hop words differ from the model |
+| ID bytes swapped in the lane request | same_word_race | fail, 488 passed, 7 failed | "link word 2: ID 0x0210 is none of the IDs that reached it" |
+| ID bytes swapped in the lane request | path_change | fail | "0000_epoch0/multiple_ids.csv has 0 rows with hop=2 src_port=1024 switch_id=3075, expected 1" |
+| in-flight compare skips link-bin requests | same_word_race | fail, 488 passed, 7 failed | "pair 0 ports 0 and 1 0 ns apart: forwarded_0 read at 30000 and 50000 ns: no read took an in-flight value (0 then 0)" |
+| saturated link-bin increment keeps the whole word | link_saturation | fail, 394 passed, 2 failed | "link bin 4: word 0x3201FFFFF, expected 0x3202FFFFF" |
+| link-bin ID written only into a bin whose count is zero | same_word_race | fail, 488 passed, 7 failed | "link word 1: ID 0xFFFF is not that of the last request taken" |
+| link-bin ID written only into a bin whose count is zero | path_change | fail, model check 226 passed, 1 failed | "0000_epoch0/multiple_ids.csv has 2 rows with hop=2 src_port=1024 switch_id=3075, expected 1" |
+| readout engine of e71e1a4 (COUNTERS after BANKS) | host_stall_swap | fail, 574 passed, 3 failed | "epoch 0: clear-only readout without its COUNTERS record" |
+| forwarded operand takes bits 35:20 from the SRAM data | switch_ids, same_word_race, path_change, link_saturation, smoke_short | pass | none |
+| forwarded operand takes bits 35:20 from the SRAM data | forwarding_same_flow | fail, 472 passed, 1 failed | hop-1 maxima word of epoch 1 differs |
+
+With the ID written only into an empty bin, every race word still held one of its two IDs, so the free comparison alone passed it, and only the log of accepted requests showed that the first ID had stayed. The engine forwarding the count without the ID is not visible in any word that holds an ID, because every request that reaches a link bin or the hop-0 maxima word writes its own ID over the forwarded one. The fault was caught only through the queue maxima of hops 1 to 7, whose bits 35:20 it also replaced.
+
+### 9.2 Not Run
+
+The full-length cases, the coverage run and the netlist run were not made on these changes. The four-state run (`python3 tb/run.py --icarus --variant A`) passed on d00aa38 in 160 s, with the preload parser and the request log compiled in, and variant B was not run. Two packets of one port that meet in flight are not produced by any case, so the fixed order within one lane is checked only for packets that do not meet in the engine.
