@@ -12,9 +12,9 @@ from model import check
 from model.case import Case, read_case, write_case
 from model.fake_run import GENERATED_LINE, fake_run
 from model.gen import Builder, line_rate_gap, random_hops, telemetry_frame
-from model.reference import (BanksRecord, CountersRecord, GLOBAL_COUNTER, PORT_COUNTER, ReadData,
+from model.reference import (BanksRecord, CountersRecord, GLOBAL_COUNTER, MAXIMA_WORD, PORT_COUNTER, ReadData,
                              REG_GLOBAL_COUNTERS, REG_PORT_COUNTERS, TrackerRecord, decode_stream, encode_record,
-                             frame_status)
+                             frame_status, queue_bank)
 from model.timeline import ADMIT_NS
 
 SIZE = 114
@@ -202,7 +202,7 @@ def test_unproduced_maximum_fails(case_dir, run_dir):
 
     def change(record):
         if isinstance(record, BanksRecord) and record.hop == 2 and not done:
-            index = next(index for index, word in enumerate(record.words) if word >= 1 << 18)
+            index = 16 * queue_bank(record.flow, record.hop) + MAXIMA_WORD
             done.append(index)
             words = list(record.words)
             words[index] += 1 << 18
@@ -211,6 +211,40 @@ def test_unproduced_maximum_fails(case_dir, run_dir):
 
     edit_stream(run_dir, change)
     assert "comes from no offered packet" in failures(case_dir, run_dir)
+
+
+def test_link_id_of_no_packet_fails(case_dir, run_dir):
+    done = []
+
+    def change(record):
+        if isinstance(record, BanksRecord) and record.hop == 3 and not done:
+            side = 16 * (1 - queue_bank(record.flow, record.hop))
+            index = next(side + word for word in range(14) if record.words[side + word] & 0xFFFFF)
+            done.append(index)
+            words = list(record.words)
+            words[index] ^= 1 << 35
+            return BanksRecord(record.flow, record.hop, tuple(words))
+        return record
+
+    edit_stream(run_dir, change)
+    assert "not all among the packets'" in failures(case_dir, run_dir)
+
+
+def test_id_in_an_empty_link_bin_fails(case_dir, run_dir):
+    done = []
+
+    def change(record):
+        if isinstance(record, BanksRecord) and record.hop == 1 and not done:
+            side = 16 * (1 - queue_bank(record.flow, record.hop))
+            index = next(side + word for word in range(14) if not record.words[side + word])
+            done.append(index)
+            words = list(record.words)
+            words[index] = 0x1234 << 20
+            return BanksRecord(record.flow, record.hop, tuple(words))
+        return record
+
+    edit_stream(run_dir, change)
+    assert "an empty link bin holds an ID" in failures(case_dir, run_dir)
 
 
 def test_counter_going_back_fails(case_dir, run_dir):

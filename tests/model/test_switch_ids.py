@@ -70,13 +70,13 @@ def test_id_zero_is_known_by_its_count():
 
 def test_request_applied_last_leaves_its_id():
     analyzer = reference.Analyzer()
-    analyzer.receive(0, build.telemetry_frame(two_hops(300, first=0x0001, second=0x0002, queue=5000)))
-    analyzer.receive(0, build.telemetry_frame(two_hops(300, first=0x0003, second=0x0004, queue=100)))
+    analyzer.receive(0, build.telemetry_frame(two_hops(300, first=0x0003, second=0x0004, queue=5000)))
+    analyzer.receive(0, build.telemetry_frame(two_hops(300, first=0x0001, second=0x0002, queue=100)))
     epoch = view.finish(analyzer)
     stats = reference.hop_stats(0, 0, epoch.banks[0, 0])
     # the queue maximum stays with the first packet, the ID follows the last
-    assert (stats.queue_max, stats.maxima_id) == (build.code_of(5000), 0x0003)
-    assert link_word(epoch, 0, 1, build.bin_of(300)) == 0x0004 << 20 | 2
+    assert (stats.queue_max, stats.maxima_id) == (build.code_of(5000), 0x0001)
+    assert link_word(epoch, 0, 1, build.bin_of(300)) == 0x0002 << 20 | 2
 
 
 def test_hop_with_two_ids():
