@@ -113,9 +113,10 @@ def fabric_path(key):
     return tuple(path)
 
 
-def route(spec, hops):
-    """`hops` with the switch IDs of the path of the flow of `spec`."""
-    path = fabric_path(spec_key(spec))
+def route(spec, hops, path=None):
+    """`hops` with the switch IDs of `path`, by default the path of the flow
+    of `spec`."""
+    path = fabric_path(spec_key(spec)) if path is None else path
     return [dataclasses.replace(hop, switch=path[index]) if index < len(path) else hop
             for index, hop in enumerate(hops)]
 
@@ -278,10 +279,10 @@ class Builder:
         tags = self.draw_tags(payload_room(size, **fields), counts)
         return frame_bytes(size=size, tags=tags, **fields)
 
-    def telemetry(self, spec, hops, size=128, counts=None, **options):
+    def telemetry(self, spec, hops, size=128, counts=None, path=None, **options):
         """A telemetry frame of the flow of `spec`, whose hops carry the
-        switch IDs of that flow's path."""
-        return self.tagged(size, counts, stack=stack_bytes(route(spec, hops)), **spec, **options)
+        switch IDs of that flow's path, or of `path` when given."""
+        return self.tagged(size, counts, stack=stack_bytes(route(spec, hops, path)), **spec, **options)
 
     # ---------------------------------------------------------------- traffic
 
@@ -572,6 +573,45 @@ def case_forwarding_same_flow():
                 builder.send(port, builder.telemetry(main, hops, 64 + 4 * (burst % 3)), start)
                 if port % 4 == 0:
                     builder.send(port, builder.telemetry(other, random_hops(builder.rng, 2), 96), start)
+    return builder.finish(readouts=2)
+
+
+def case_switch_id_route_change():
+    """Flows whose path changes within the epoch, so that requests of
+    different switch IDs meet in one word.
+
+    Flow 0 sends bursts of six frames back to back on one port, alternating
+    between its own path and the path of flow 1. Its hop 0 and hop 2 then
+    change between 0xFFFF and 0x0000, and every hop between two other IDs.
+    All frames of a burst have the same delays, so each word is hit by
+    requests of both IDs while earlier ones are still in flight, and the
+    burst's last frame decides the IDs. Flow 2 sends one frame every 20 us
+    from ports 1 to 7 in turn, each on one of two paths drawn at random, so
+    its words are written by several lanes in an order that admission
+    decides. Flow 3 keeps its path. Checks: all exact, with the ID of every
+    word that of the request admitted last.
+    """
+    builder = Builder("switch_id_route_change", 29)
+    rng = builder.rng
+    flows = builder.flows(4)
+    paths = [fabric_path(spec_key(flows[0])), fabric_path(spec_key(flows[1]))]
+    crossing = [fabric_path(spec_key(flows[2])), fabric_path(spec_key(flow_spec(200)))]
+    burst_hops = [Hop(0, 1000, 1300), Hop(0, 1800, 2400), Hop(0, 3000, 3100), Hop(0, 3500, 3900)]
+    for epoch in (0, 1):
+        begin, end = builder.window(epoch)
+        start = begin
+        for burst in range(3):
+            start = max(start, begin + 90000 * burst)
+            for index in range(6):
+                data = builder.telemetry(flows[0], burst_hops, 96, path=paths[(index + burst + epoch) % 2])
+                start = builder.send(epoch * 2, data, start) + line_rate_gap(len(data))
+        at = begin + 5000
+        for index in range(16):
+            hops = random_hops(rng, rng.randint(1, 6))
+            port = 1 + index % 7
+            builder.send(port, builder.telemetry(flows[2], hops, 160, path=rng.choice(crossing)), at + 20000 * index)
+            if index % 4 == 0:
+                builder.send(port, builder.telemetry(flows[3], random_hops(rng, 3), 128), at + 20000 * index + 8000)
     return builder.finish(readouts=2)
 
 
@@ -1617,6 +1657,7 @@ CI_CASES = {
     "errors_fcs_rxer": case_errors_fcs_rxer,
     "malformed_stacks": case_malformed_stacks,
     "forwarding_same_flow": case_forwarding_same_flow,
+    "switch_id_route_change": case_switch_id_route_change,
     "swap_traffic": case_swap_traffic,
     "e2e_wrap_16bit": case_e2e_wrap_16bit,
     "reset_core": case_reset_core,

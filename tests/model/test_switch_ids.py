@@ -213,9 +213,21 @@ def case_ids(name):
     return ids
 
 
-@pytest.mark.parametrize("name", sorted(path.name for path in CASES.iterdir() if (path / "case.json").exists()))
+ROUTE_CHANGE = "switch_id_route_change"
+FIXED_PATHS = sorted(path.name for path in CASES.iterdir() if (path / "case.json").exists()
+                     and path.name != ROUTE_CHANGE)
+
+
+@pytest.mark.parametrize("name", FIXED_PATHS)
 def test_cases_keep_one_id_per_flow_and_hop(name):
     assert all(len(switches) == 1 for switches in case_ids(name).values())
+
+
+def test_route_change_case_meets_ids_in_one_word():
+    ids = case_ids(ROUTE_CHANGE)
+    changed = {hop for (_, hop), switches in ids.items() if len(switches) > 1}
+    assert changed == set(range(6))
+    assert any({0x0000, 0xFFFF} <= switches for (_, hop), switches in ids.items() if hop == 0)
 
 
 def test_smoke_case_carries_the_end_ids():
