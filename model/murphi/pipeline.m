@@ -6,7 +6,9 @@ const
   LANES       : 2;
   ADDRS       : 2;
   VALUES      : 3;     -- counter values 0 .. VALUES-1, saturating
-  UNDEF       : 3;     -- VALUES, data of a read that overlapped a write
+  IDS         : 2;     -- switch IDs beside the count
+  WORDS       : 6;     -- VALUES x IDS, word = id x VALUES + count
+  UNDEF       : 6;     -- WORDS, data of a read that overlapped a write
   REQUESTS    : 3;
   READOUTS    : 2;
   RO_GAP      : 2;     -- read slots; the design uses 12 (one RMW slot in 32 cycles)
@@ -25,13 +27,15 @@ const
                        -- 3 rmw_visible at stage 12, 4 distance 1 left out,
                        -- 5 writes one cycle earlier, with no idle cycle,
                        -- 6 a reserved read slot is never released,
-                       -- 7 writes one cycle early, slots unchanged
+                       -- 7 writes one cycle early, slots unchanged,
+                       -- 8 forwarding passes the count without the ID
 
 type
   lane_t  : 0..LANES-1;
   addr_t  : 0..ADDRS-1;
   data_t  : 0..UNDEF;
   code_t  : 1..VALUES-1;
+  id_t    : 0..IDS-1;
   stage_t : 0..DEPTH;
   fwd_t   : 0..REACH;
   op_t    : enum { OP_INC, OP_MAX };
@@ -40,10 +44,12 @@ type
   bus_t   : enum { BUS_IDLE, BUS_FPGA, BUS_SRAM };
 
   request_t : record
-    valid : boolean;
-    addr  : addr_t;
-    op    : op_t;
-    code  : code_t;
+    valid  : boolean;
+    addr   : addr_t;
+    op     : op_t;
+    code   : code_t;
+    tagged : boolean;    -- the request writes its ID
+    id     : id_t;
   end;
 
   stage_rec_t : record
@@ -51,6 +57,8 @@ type
     addr     : addr_t;
     op       : op_t;
     code     : code_t;
+    tagged   : boolean;
+    id       : id_t;
     fwd      : fwd_t;
     value    : data_t;
     expected : data_t;
@@ -117,13 +125,26 @@ var
 -- Helpers
 -- ============================================================================
 
-function apply(op: op_t; code: code_t; value: data_t): data_t;
+function apply(op: op_t; code: code_t; tagged: boolean; id: id_t; value: data_t): data_t;
+var
+  count : 0..VALUES-1;
+  kept  : id_t;
 begin
+  count := value % VALUES;
+  kept  := value / VALUES;
   if op = OP_INC then
-    if value = VALUES - 1 then return value; end;
-    return value + 1;
+    if count < VALUES - 1 then count := count + 1; end;
+  elsif code > count then
+    count := code;
   end;
-  if code > value then return code; end;
+  if tagged then kept := id; end;
+  return kept * VALUES + count;
+end;
+
+-- The word as a forwarding path that drops the ID bits would pass it
+function forwarded(value: data_t): data_t;
+begin
+  if PLANTED_BUG = 8 then return value % VALUES; end;
   return value;
 end;
 
@@ -133,6 +154,8 @@ begin
   undefine s.addr;
   undefine s.op;
   undefine s.code;
+  undefine s.tagged;
+  undefine s.id;
   undefine s.fwd;
   undefine s.value;
   undefine s.expected;
@@ -204,6 +227,8 @@ begin
     undefine request[l].addr;
     undefine request[l].op;
     undefine request[l].code;
+    undefine request[l].tagged;
+    undefine request[l].id;
   end;
   last_grant := LANES - 1;
   for s: stage_t do clear_stage(stage[s]); end;
@@ -242,17 +267,26 @@ end;
 -- Requesters
 -- ============================================================================
 
-ruleset l: lane_t; a: addr_t; op: op_t; code: code_t do
+-- Word 0 holds an ID, which its increments write and its maxima requests
+-- keep. Word 1 has no ID. In the design every request to a word with an ID
+-- writes one, but a request that writes its own ID hides a wrong forwarded
+-- ID, so requests that keep it are needed to see one. They stand for the
+-- bits that a request keeps, such as bits 17:16 of the hop-0 maxima word.
+-- Word 0 takes one maxima code only, to keep the search inside its time limit.
+ruleset l: lane_t; a: addr_t; op: op_t; code: code_t; tagged: boolean; id: id_t do
   rule "lane presents a request"
     !request[l].valid & requests_left > 0 & owner[a] = OWN_ENGINE
-    & (op = OP_MAX | code = 1)
+    & (op = OP_MAX | code = 1) & (tagged = (a = 0 & op = OP_INC)) & (tagged | id = 0)
+    & (a != 0 | code = 1)
   ==>
   begin
     requests_left := requests_left - 1;
-    request[l].valid := true;
-    request[l].addr  := a;
-    request[l].op    := op;
+    request[l].valid  := true;
+    request[l].addr   := a;
+    request[l].op     := op;
+    request[l].tagged := tagged;
     if op = OP_MAX then request[l].code := code; end;
+    if tagged then request[l].id := id; end;
   end;
 end;
 
@@ -351,7 +385,7 @@ begin
     if stage[OPERAND].fwd > 1 then
       if !stage[OPERAND + stage[OPERAND].fwd].valid then error "forwarding source is gone"; end;
       if isundefined(stage[OPERAND + stage[OPERAND].fwd].value) then error "forwarded value not ready"; end;
-      operand := stage[OPERAND + stage[OPERAND].fwd].value;
+      operand := forwarded(stage[OPERAND + stage[OPERAND].fwd].value);
     elsif stage[OPERAND].fwd = 0 then
       if !read_data.valid then error "read data missing at the engine"; end;
       if read_data.value = UNDEF then error "engine used SRAM data of a write still in flight"; end;
@@ -372,13 +406,19 @@ begin
     if stage[COMPUTE].fwd = 1 then
       if !stage[RESULT].valid then error "forwarding source is gone"; end;
       if isundefined(stage[RESULT].value) then error "forwarded value not ready"; end;
-      base := stage[RESULT].value;
+      base := forwarded(stage[RESULT].value);
     else
       base := stage[COMPUTE].value;
     end;
-    result := apply(stage[COMPUTE].op, stage[COMPUTE].code, base);
-    if result != stage[COMPUTE].expected then error "update lost or applied twice"; end;
+    result := apply(stage[COMPUTE].op, stage[COMPUTE].code, stage[COMPUTE].tagged, stage[COMPUTE].id, base);
+    if result % VALUES != stage[COMPUTE].expected % VALUES then error "update lost or applied twice"; end;
+    if result / VALUES != stage[COMPUTE].expected / VALUES then error "word lost the ID of the request applied last"; end;
   end;
+
+  cover "forwarded ID kept by a request without one"
+    stage[COMPUTE].valid & stage[COMPUTE].fwd > 0 & !stage[COMPUTE].tagged & base / VALUES != 0;
+  cover "forwarded ID replaced by another"
+    stage[COMPUTE].valid & stage[COMPUTE].fwd > 0 & stage[COMPUTE].tagged & base / VALUES != stage[COMPUTE].id;
 
   -- readout data return
   if ro_pipe[OPERAND].valid & !ro_pipe[OPERAND].clear_only then
@@ -480,7 +520,9 @@ begin
       if s + 1 <= COMPUTE then
         next[s+1].op       := stage[s].op;
         next[s+1].expected := stage[s].expected;
+        next[s+1].tagged   := stage[s].tagged;
         if stage[s].op = OP_MAX then next[s+1].code := stage[s].code; end;
+        if stage[s].tagged then next[s+1].id := stage[s].id; end;
       end;
       if s + 1 <= COMPUTE then next[s+1].fwd := stage[s].fwd; end;
     end;
@@ -522,17 +564,22 @@ begin
     end;
     if granted then
       if owner[request[grant].addr] != OWN_ENGINE then error "RMW accepted for a word under readout"; end;
-      reference[request[grant].addr] := apply(request[grant].op, request[grant].code, reference[request[grant].addr]);
+      reference[request[grant].addr] := apply(request[grant].op, request[grant].code, request[grant].tagged,
+                                              request[grant].id, reference[request[grant].addr]);
       arb.valid    := true;
       arb.addr     := request[grant].addr;
       arb.op       := request[grant].op;
+      arb.tagged   := request[grant].tagged;
       if request[grant].op = OP_MAX then arb.code := request[grant].code; end;
+      if request[grant].tagged then arb.id := request[grant].id; end;
       arb.expected := reference[request[grant].addr];
       in_flight[request[grant].addr] := in_flight[request[grant].addr] + 1;
       request[grant].valid := false;
       undefine request[grant].addr;
       undefine request[grant].op;
       undefine request[grant].code;
+      undefine request[grant].tagged;
+      undefine request[grant].id;
       last_grant := grant;
     end;
   end;

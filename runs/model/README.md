@@ -60,6 +60,28 @@ ok   message_bug3:  20224 states, 82169 rules fired in 0s.
 
 The pipeline model is unchanged and gave the same 10,151,716 states in 115 s, with all seven planted bugs caught. The message model grows from 2,056,095 to 2,491,319 states, because the readout keeps one more flag and the cut is now a choice at the lists as well as at each word. Both new covers were reached: a readout cut in its bank sweep after its lists were sent, and lists cut by the deadline.
 
+### 2.2 Switch IDs beside the count
+
+The pipeline model was given the switch ID of the Specification, section 5.1. A word is now a pair of a count from 0 to 2 and an ID of 0 or 1. Word 0 holds an ID: its increments carry one and write it, as a link-bin request does, and its maxima requests keep it. Word 1 has no ID. The reference applies every request in acceptance order, so it holds the sum of the counts and the ID of the request accepted last. Each update is compared with it in two parts, the count ("update lost or applied twice") and the ID ("word lost the ID of the request applied last"), and a drained SRAM and every readout word must equal it. Planted bug 8 forwards the count of an in-flight word without its ID. In the design every request to a word with an ID writes one, and such a request hides a wrong forwarded ID, so the maxima requests of word 0, which keep the ID, stand for the bits that a request keeps, such as bits 17:16 of the hop-0 maxima word. `model/murphi/run_models.sh` (`make model`) was run on 3dbffd1 with Rumur v2025.02.02, two threads and the 300 s limit, while other jobs loaded the machine to a load average of about 20. It took 5 min 47 s in all and printed the following lines.
+
+```
+ok   message_bug0:  2491319 states, 12994010 rules fired in 15s.
+ok   message_bug1:  1858 states, 5087 rules fired in 0s.
+ok   message_bug2:  310 states, 588 rules fired in 0s.
+ok   message_bug3:  22538 states, 90115 rules fired in 0s.
+ok   pipeline_bug0:  11214514 states, 21201678 rules fired in 233s.
+ok   pipeline_bug1:  3650 states, 5379 rules fired in 0s.
+ok   pipeline_bug2:  284315 states, 509579 rules fired in 3s.
+ok   pipeline_bug3:  159558 states, 268008 rules fired in 2s.
+ok   pipeline_bug4:  784428 states, 1422120 rules fired in 9s.
+ok   pipeline_bug5:  426910 states, 773845 rules fired in 5s.
+ok   pipeline_bug6:  2380436 states, 4413574 rules fired in 33s.
+ok   pipeline_bug7:  20474 states, 33850 rules fired in 0s.
+ok   pipeline_bug8:  116199 states, 208316 rules fired in 2s.
+```
+
+The clean pipeline model grows from 10,151,716 to 11,214,514 states. It took 200 s when run alone by hand and 233 s under the script, which leaves 67 s of the limit on a loaded machine. Both new covers were reached: a forwarded word whose ID is kept by a request without one (30,726 hits) and a forwarded word whose ID is replaced by another (61,452 hits). The earlier covers were all hit at least 24,696 times. The message model abstracts each engine as an ordered queue and holds no data beside the epoch, so it was not changed.
+
 ## 3 Planted Bugs
 
 Each model was shown to fail on planted bugs, which the script sets through the `PLANTED_BUG` constant. The next table lists them with the first error found.
@@ -69,15 +91,16 @@ Each model was shown to fail on planted bugs, which the script sets through the 
 | message.m | readout waits only for the packet and tracker balances | RMW lands in a half under readout | 9,754 |
 | message.m | swap does not wait for a clean standby half | swap while a readout is running | 181 |
 | message.m | lists read after the bank sweep (the earlier readout order) | tracker lists lost to a cut in the bank sweep | 20,224 |
-| pipeline.m | no forwarding | update lost or applied twice | 35,742 |
-| pipeline.m | distance 14 left out of the compare | engine used SRAM data of a write still in flight | 308,816 |
-| pipeline.m | rmw_visible at stage 12 instead of 15 | readout word differs from the reference | 43,831 |
-| pipeline.m | distance 1 left out of the compare | update lost or applied twice | 35,033 |
-| pipeline.m | writes and their slots one cycle earlier, with no idle cycle after the reads | no idle cycle at a bus turnaround | 45,620 |
-| pipeline.m | a reserved read slot is never released | the pipeline stopped making progress | 8,910 |
-| pipeline.m | writes one cycle earlier, slots unchanged | write outside a write slot | 65,164 |
+| pipeline.m | no forwarding | update lost or applied twice | 3,650 |
+| pipeline.m | distance 14 left out of the compare | engine used SRAM data of a write still in flight | 284,315 |
+| pipeline.m | rmw_visible at stage 12 instead of 15 | readout word differs from the reference | 159,558 |
+| pipeline.m | distance 1 left out of the compare | update lost or applied twice | 784,428 |
+| pipeline.m | writes and their slots one cycle earlier, with no idle cycle after the reads | no idle cycle at a bus turnaround | 426,910 |
+| pipeline.m | a reserved read slot is never released | the pipeline stopped making progress | 2,380,436 |
+| pipeline.m | writes one cycle earlier, slots unchanged | write outside a write slot | 20,474 |
+| pipeline.m | forwarding passes the count of an in-flight word without its ID | word lost the ID of the request applied last | 116,199 |
 
-The state counts of failing runs vary from run to run because two threads search in parallel.
+The state counts of the pipeline bugs are those of the run of section 2.2, with the ID in the word. The state counts of failing runs vary from run to run because two threads search in parallel.
 
 ## 4 Counterexample Scenarios
 
@@ -98,7 +121,7 @@ Each counterexample seen during development became a named scenario. The next ta
 
 The message model abstracts each engine as an ordered queue of two RMWs, so the pipeline timing is covered only by the pipeline model. A packet makes one RMW per bank on one of two words, so the ordering of the three RMWs of a hop is not checked. The flow table is reduced to tag assignment, so key readout, the freeing of entries and the flow limit are left out. The readout covers the tracker lists and the banks but not the key records or the counter snapshot. Clear-only words and a cut of the lists stand for the deadline, whose timing is not modeled, so the host rates at which a cut falls are derived in the Derivations document, section 9, and not here. The core reset is taken at most once and resets every core unit together, so resets of other domains are left out.
 
-The pipeline model gives the readout a slot after 1 lost read slot instead of 11, to keep the state count down. The round-robin arbiter is a combinational pick in the model, while the RTL holds a registered grant. Values are saturating counters from 0 to 2 with one maximum field, so the 36-bit saturation and the two 18-bit maxima are covered by the unit testbench only. The SRAM model returns an undefined word for any read that overlaps a pending write to the same address, which is stricter than a real ZBT part. The bus is modeled in whole cycles, so the model checks that an idle cycle separates the drivers but not the nanosecond overlap. That is checked by the unit SRAM model with the figures of the I/O Timing Budget, section 5. Progress is checked as a bound of 8 cycles on every path rather than as a liveness property (section 7).
+The pipeline model gives the readout a slot after 1 lost read slot instead of 11, to keep the state count down. The round-robin arbiter is a combinational pick in the model, while the RTL holds a registered grant. Values are saturating counters from 0 to 2 with one maximum field and, on one word, an ID of 0 or 1, so the 36-bit and 20-bit saturations, the two 18-bit maxima and the placement of the ID fields are covered by the unit testbench and the reference model only. On the word with an ID the maxima requests keep the ID and use one code, while the design's hop-0 maxima request writes its ID. The ID is written by an increment, which is the same path in the engine. The lanes present their requests in any order, so the fixed order within one lane is not modeled, and the order between lanes is checked only as the acceptance order that the reference follows. The SRAM model returns an undefined word for any read that overlaps a pending write to the same address, which is stricter than a real ZBT part. The bus is modeled in whole cycles, so the model checks that an idle cycle separates the drivers but not the nanosecond overlap. That is checked by the unit SRAM model with the figures of the I/O Timing Budget, section 5. Progress is checked as a bound of 8 cycles on every path rather than as a liveness property (section 7).
 
 ## 6 Decisions
 
@@ -128,6 +151,9 @@ The first sizes of both models ran too long and were cut down. The pipeline mode
 | pipeline.m, idle cycles, 32 cycles to drain | 3 RMWs | 10,640,000 explored in 162 s | stopped | counter multiplied the states |
 | pipeline.m, idle cycles, 8 cycles of waiting | 3 RMWs | 8,070,292 | 107 s to 138 s | no error |
 | pipeline.m, second input entry | 3 RMWs | 8,594,920 | 141 s | no error |
-| pipeline.m, second input entry and arbiter output register | 3 RMWs | 10,151,716 | 168 s | kept |
+| pipeline.m, second input entry and arbiter output register | 3 RMWs | 10,151,716 | 168 s | kept until the switch IDs |
+| pipeline.m, IDs on both words, every request kind on every word | 3 RMWs | 40,574,416 | 634 s | no error, over the limit |
+| pipeline.m, IDs on word 0, two maxima codes there | 3 RMWs | 17,982,393 | 312 s | no error, over the limit |
+| pipeline.m, IDs on word 0, one maxima code there | 3 RMWs | 11,214,514 | 200 s alone, 233 s in the script | kept |
 
 The 4-RMW run found no safety error in its 93 s of search, but its liveness pass was cut off, so that size is unchecked. With the schedule of idle cycles, the liveness pass of "the pipeline drains" proved only about a thousand states per second and was cut off at 300 s with 5.9 million left. The search itself had found no error. A counter of cycles without progress, reset when the pipeline drained, counted the same contents in many states and was stopped by hand. The kept check counts only cycles in which an input waits and none is taken, which stays at zero in most states.
