@@ -71,13 +71,13 @@ def test_id_zero_is_known_by_its_count():
 
 def test_request_applied_last_leaves_its_id():
     analyzer = reference.Analyzer()
-    analyzer.receive(0, build.telemetry_frame(two_hops(300, first=0x0001, second=0x0002, queue=5000)))
-    analyzer.receive(0, build.telemetry_frame(two_hops(300, first=0x0003, second=0x0004, queue=100)))
+    analyzer.receive(0, build.telemetry_frame(two_hops(300, first=0x0003, second=0x0004, queue=5000)))
+    analyzer.receive(0, build.telemetry_frame(two_hops(300, first=0x0001, second=0x0002, queue=100)))
     epoch = view.finish(analyzer)
     stats = reference.hop_stats(0, 0, epoch.banks[0, 0])
     # the queue maximum stays with the first packet, the ID follows the last
-    assert (stats.queue_max, stats.maxima_id) == (build.code_of(5000), 0x0003)
-    assert link_word(epoch, 0, 1, build.bin_of(300)) == 0x0004 << 20 | 2
+    assert (stats.queue_max, stats.maxima_id) == (build.code_of(5000), 0x0001)
+    assert link_word(epoch, 0, 1, build.bin_of(300)) == 0x0002 << 20 | 2
 
 
 def test_hop_with_two_ids():
@@ -214,14 +214,25 @@ def case_ids(name):
     return ids
 
 
+ROUTE_CHANGE = "switch_id_route_change"
+
+
 def keeps_paths(path):
     """Cases that move a flow to another switch on purpose say so."""
-    return (path / "case.json").exists() and not json.loads((path / "case.json").read_text()).get("path_changes")
+    return ((path / "case.json").exists() and path.name != ROUTE_CHANGE
+            and not json.loads((path / "case.json").read_text()).get("path_changes"))
 
 
 @pytest.mark.parametrize("name", sorted(path.name for path in CASES.iterdir() if keeps_paths(path)))
 def test_cases_keep_one_id_per_flow_and_hop(name):
     assert all(len(switches) == 1 for switches in case_ids(name).values())
+
+
+def test_route_change_case_meets_ids_in_one_word():
+    ids = case_ids(ROUTE_CHANGE)
+    changed = {hop for (_, hop), switches in ids.items() if len(switches) > 1}
+    assert changed == set(range(6))
+    assert any({0x0000, 0xFFFF} <= switches for (_, hop), switches in ids.items() if hop == 0)
 
 
 def test_smoke_case_carries_the_end_ids():
