@@ -143,19 +143,21 @@ available but the program had not yet read, the bytes that the FT232H and
 the bridge would have to hold. The results are given in the next table, and
 the commands in the run record "Host Program Runs", section 1.
 
-==========================  ===============  ===============  ===============
-Measure                     3e0998e          a9635e4          Limit
-==========================  ===============  ===============  ===============
-sustained rate              2.07 MB/s        14.5 MB/s        5.51 MB/s
-rate without writers                         8.21 MB/s
-backlog peak at 6 MB/s      grows without    65,174 bytes     600,000 bytes
-                            bound            (10.9 ms)        (0.1 s)
-==========================  ===============  ===============  ===============
+==========================  =============  =============  =============  =============
+Measure                     3e0998e        a9635e4        0745822        Limit
+==========================  =============  =============  =============  =============
+sustained rate              2.07 MB/s      14.5 MB/s      7.99 MB/s      5.51 MB/s
+rate without writers                       8.21 MB/s      6.16 MB/s
+backlog peak at 6 MB/s      grows without  65,174 bytes   126,406 bytes  600,000 bytes
+                            bound          (10.9 ms)      (21.1 ms)      (0.1 s)
+==========================  =============  =============  =============  =============
 
 The program of 3e0998e read the TRACKER records last and wrote its files in
-its own process. The rates are the lower of two runs, with a load average of
-8 to 11 from other work on the machine. Without writers the margin over the
-limit depends on that load and fell to 5% in an earlier run, so
+its own process. The program of 0745822 writes the switch and link files of
+section 8 as well, and its stream carries switch IDs. The rates are the
+lower of two runs, with a load average of 8 to 11 from other work on the
+machine for a9635e4 and 14 to 16 for 0745822. Without writers the margin
+over the limit depends on that load and fell to 5% in an earlier run, so
 ``--writers 0`` is meant for tests only.
 
 ``make replay`` repeats the run at 6 MB/s and fails when the backlog peak

@@ -105,6 +105,8 @@ Every check that the project runs was given a bad input once and seen to fail. T
 | `tb/run.py` host program cases on the merged program (f858214) | copies of host/ with hops 1 and 2 exchanged, begin_byte one higher, no incomplete row in lost.csv, no read-back after a write, a poll blind to core resets, on host_capture_vlan, host_read_only_close, host_usb_reset, host_read_only_close and host_core_reset A | each failed: "0000_epoch0/hops.csv differs from the model at line 3"; "0000_epoch0/epochs.csv differs from the model" with begin_byte 1 against 0; "0000_epoch0/lost.csv differs from the model at line 3"; "program run 0 exit 0, expected 7"; "program exit 14, expected 11 (tsa: no epoch readout within 0.00127 s ...)" with the period check failing too |
 | `tb/run.py --serve` (23b752a, the unknown command byte at 7ee4567) | an RTL file list holding one file with a syntax error, a missing case, a socket path of 130 characters, the simulator killed with SIGTERM while serving, a client that sends the unknown command byte Z | exit 1 in each case: "serve: build of variant A failed: verilator build failed", "case folder ... not found", "usb_socket: path ... too long" and "serve: the testbench never opened ...", "serve: the testbench failed (exit -15)", and for Z "testbench: [12000 ns] ERROR host program sent an unknown command" while serving, then "serve: the testbench failed (exit 1)" at the end of the simulated time |
 | `tb/run.py host_serve` (program case, eddec9e) | a copy of the host program that takes the queue maximum code with a shift of 19 in place of 18 (`--host-program`) | FAIL: "0000_epoch0/hops.csv differs from the model at line 2; 0000_epoch0/latency.csv differs from the model at line 2", 0 passed, 1 failed |
+| `host/check_replay.sh` on the switch and link files (0745822) | copies of host/ whose recovery of one saturated link bin drops the floor at 1,048,575, or whose hop with two IDs takes the smaller one as its single ID, 3 epochs of 4,096 flows at 6 MB/s | exit 1 in each case: 12 failures, first "0000_epoch0/latency.csv: differs from the model", and 15 failures, first the same. A third copy, whose link takes hop h - 1's ID without checking that the record before is hop h - 1, matched the model, because a whole readout holds every hop |
+| `tests/host/test_capture.py` on the judgement of a flagged readout (0745822) | a copy of host/ that still takes a flagged readout without COUNTERS as cut by the deadline | 1 failed, 43 passed: `test_host_behind_clear_only` (status 9, 12 expected) |
 
 The `tools/stage.py` row was run by hand: `python3 tools/stage.py --name x --inputs nothing/*.sv -- true`.
 

@@ -26,12 +26,17 @@ The results are given in the next table.
 | a9635e4 | `--rate 1e9 --writers 2`, two runs, load average 8 to 11 | 14.53 and 16.50 MB/s (3.75 and 3.30 s) |
 | a9635e4 | `--rate 1e9 --writers 0`, two runs, same load | 8.33 and 8.21 MB/s (6.54 and 6.64 s) |
 | a9635e4 | `--rate 6e6` | backlog peak 65,174 bytes (10.9 ms), 10 epochs whole |
+| 0745822 | `--rate 1e9 --writers 2`, two runs, load average 15 to 16, stream with switch IDs (`--order trackers-counters-first`) | 10.36 and 7.99 MB/s (5.26 and 6.82 s) |
+| 0745822 | `--rate 1e9 --writers 0`, two runs, same load | 7.27 and 6.16 MB/s (7.50 and 8.84 s) |
+| 0745822 | `--rate 6e6` (`make replay`) | backlog peak 126,406 bytes (21.1 ms), 10 epochs whole |
 
 Runs of the same reading and writing code with the writers started by forkserver after the transport was open (602511a) gave 10.13 and 10.48 MB/s with two writers, 5.78 and 7.05 MB/s with none, and a backlog peak of 135,262 bytes at 6 MB/s. 49c51cc and the commits up to a9635e4 changed the time-outs of the capture loop and the judgement of readouts, not the reading or writing. The limit is 5.51 MB/s (Host Program document, section 3), so the program meets it with writers by 2.1 to 3.0 times, and without writers by 1.05 to 1.5 times, depending on the load. With `--verbose` at 6 MB/s each epoch took 905 ms of device time from EPOCH_BEGIN to EPOCH_END, which is the stream's own 908 ms. Lines from the 6 MB/s run:
 
     epoch 9: whole, 32768 BANKS records, 905.2 ms from begin to end
     10 file sets written to /tmp/rate6 (10 readouts ended)
     replay: 54493450 of 54493450 bytes served in 9.64 s at 6e+06 B/s, backlog peak 54948 bytes (9.2 ms)
+
+The program of 0745822 also sums the switch and link histograms and writes the four files of the Host Program document, section 8.6 and 8.7. With two writers it still meets the limit by 1.45 times at a load average of 15 to 16, and without writers by 1.12 times.
 
 The FT232H itself, its libusb transfers and a real disk under other load were not part of these runs.
 
@@ -53,6 +58,7 @@ Until the model took the TRACKER-first order, its decoder expected KEY and BANKS
 | `make replay` at 604cbc3 (10 epochs of 4,096 flows at 6 MB/s) | every file matches the model, backlog peak 83,303 bytes (13.9 ms), 9.94 s |
 | `PATH=/usr/local/bin:/usr/bin:/bin python3 -m pytest -q -p no:cacheprovider tests/model`, at 602511a, 11e097f and a9635e4 | 870 passed |
 | the same at 79eb813, after the merge of main | 884 passed |
+| `make replay` at 0745822, with switch IDs, COUNTERS after TRACKER and the four switch files | every file matches the model, backlog peak 126,406 bytes (21.1 ms), 10.03 s |
 
 The readouts that are not whole were run by hand at 4f9f2f3, with streams built from the model's records and the replay transport, and with a scripted transport for cuts inside records. Each gave the status and file sets of the table in the Host Program document, section 6: flags bit 0 (9, file set), flags bit 0 without COUNTERS (12, file set), a dropped EPOCH_END (12, none), a BANKS record left out (13, none), a wrong EPOCH_END number (13, none), TRACKER behind KEY (13, none), a stream ending inside an epoch (13), a gap in the epoch numbers (10), numbers that restart (11), a wrong ID (4) and no readout (14). A usb reset inside a BANKS record followed by a flagged EPOCH_END gave 9 with a file set that lacks the cut record and the records skipped while realigning, and with flags 0 it gave 13 ("records missing after a realignment, stream out of step, unknown record type 0x00"). A core reset inside a BANKS record lost the next poll answer. An answer naming another address was followed by a realignment and the command sent again, and the third such answer gave status 5. The incomplete file sets of the replayed streams matched the model's. These runs are not committed as tests, because the tests of the program are written from its document separately.
 
