@@ -39,7 +39,7 @@ The faults that a test can switch on are listed in the next table.
 Readout records are written by `record_encoder.py`, a small encoder typed in
 from the record table of the Interface document and the word map and bank
 rule of the Specification. It does not use the reference model. The readout
-order is taken from the Host Program document, section 6.
+order is taken from the Host Program document, section 6, and named as in `tools/replay.py` (trackers-counters-first, trackers-first, banks-first).
 
 ## 2 Coverage
 
@@ -48,7 +48,7 @@ The test files and what they cover are listed in the next table.
 | File                    | Covered                                                    |
 |-------------------------|------------------------------------------------------------|
 | `test_commands.py`      | realignment with stale bytes and a stale ID answer, both variants, wrong ID, no ID answer, a stream that loses step after every answer (lost answer at the third loss of step in a row), one loss of step followed by a clean stream, lost READ_DATA and WRITE_ACK, an answer with another address (realignment and resend, lost on the third), `--timeout`, time-outs counted in device time (slow and fast device), link closed, `reg` read and checked write, write ignored (read-only, out of range, ignored by the device), `info` with all 144 counters, `config` with every key and two rules (each write read back, rule written while disabled, GROUP_ENABLE last), keys not given not written, TOML error with the file and line, missing file, usage errors, MDIO read and write with busy polling, PHY absent, busy stuck before and after the write, at least three polls |
-| `test_capture.py`       | whole epochs and their file sets, readout byte offsets and device times with polls inside the readout, four polls per period, the watched register, epoch gap, incomplete epoch, host behind (clear-only deadline and dropped EPOCH_END), cuts by a missing record, a record twice, another number in EPOCH_END, another flags bit, a word over 36 bits, a truncated record, a tracker count above 64, a framing error and a field out of range right after EPOCH_BEGIN, a usb reset inside EPOCH_END, a dropped EPOCH_END after a realignment, a usb reset inside a record kept open across the realignment as an incomplete epoch without the cut record, a cut record completed with a word above 36 bits and followed by bytes that land on a record boundary (left out, the bytes behind it counted as readout bytes, incomplete epoch), `--epochs` counting cut readouts, status of the first event, no readout after 3 periods from the start and from the last record, link closed, a readout streaming before open, core reset seen by the watched register, by a fall of EPOCH_NUMBER and by EPOCH_BEGIN, reset inside a record with reconfiguration and read-back, variant change after a reset, one and two lost poll answers, a lockstep device that does not move on a zero time-out, `--no-poll`, `--raw`, `--writers`, `--verbose`, `report`, no testbench |
+| `test_capture.py`       | whole epochs and their file sets, readout byte offsets and device times with polls inside the readout, four polls per period, the watched register, epoch gap, incomplete epoch, host behind (a flagged readout that ends before its last BANKS record, with its COUNTERS record, and a dropped EPOCH_END), cuts by a missing record, a record twice, another number in EPOCH_END, another flags bit, a word over 36 bits, a truncated record, a tracker count above 64, a framing error and a field out of range right after EPOCH_BEGIN, a usb reset inside EPOCH_END, a dropped EPOCH_END after a realignment, a usb reset inside a record kept open across the realignment as an incomplete epoch without the cut record, a cut record completed with a word above 36 bits and followed by bytes that land on a record boundary (left out, the bytes behind it counted as readout bytes, incomplete epoch), `--epochs` counting cut readouts, status of the first event, no readout after 3 periods from the start and from the last record, link closed, a readout streaming before open, core reset seen by the watched register, by a fall of EPOCH_NUMBER and by EPOCH_BEGIN, reset inside a record with reconfiguration and read-back, variant change after a reset, one and two lost poll answers, a lockstep device that does not move on a zero time-out, `--no-poll`, `--raw`, `--writers`, `--verbose`, `report`, no testbench |
 | `test_report_files.py`  | latency.csv of a hand-built epoch with expected bin ranges worked out by hand: all packets in one bin, percentiles on a bin's top edge, empty bins between, a hop with zero packets, link packets without queue packets, a saturated bin (N = 2^36), bin 13 without upper edge, maxima codes including 0x3FFFF; queue and link rankings with ties on bin and code; tracker lists sorted by the whole entry with unplaced entries; counters; lost.csv and the summary flags; hops.csv, epochs.csv; CSV line ends and integers |
 | `test_model_compare.py` | every file except summary.txt, word for word against `model/report.py` `write_expected`, on three `tools/replay.py` streams (1 to 64 flows) and on the hand-built epoch |
 | `test_replay_transport.py` | `--replay` capture with the stream's byte offsets and the report at close, a stream cut inside a record refused, `--variant`, register writes kept and refused |
