@@ -230,13 +230,13 @@ def summed_rows(number, members, names):
 
     `names` gives the leading columns of a member's key."""
     order = []
-    for member, (total, code, flows, count) in members.items():
+    for member, (total, code, flows, size) in members.items():
         running = list(accumulate(total))
         packets = running[-1]
         median, p99 = percentile_edges(running, packets)
         maximum = code if code < 16384 else (code & 0x3FFF) << (code >> 14)
         order.append((-p99, -code, *member,
-                      f"{number},{names(member)},{len(flows)},{count},{packets},{median},{EDGES[p99]},"
+                      f"{number},{names(member)},{len(flows)},{size},{packets},{median},{EDGES[p99]},"
                       f"{maximum}\n"))
     return ranked(order)
 
@@ -339,6 +339,10 @@ def flow_name(row):
             f"proto {row['protocol']}")
 
 
+def count(number, noun):
+    return f"{number} {noun}" if number == "1" else f"{number} {noun}s"
+
+
 def span(low, high):
     return f"{low}..{high} ns" if high else f"{low} ns and above"
 
@@ -368,13 +372,13 @@ def summary(epoch, status, flow_count, hop_count, rows):
         row = fields(text, SWITCH_RANK_COLUMNS)
         lines.append(f"  {row['rank']:>3s}  switch {row['switch_id']}: "
                      f"{span(row['queue_p99_from_ns'], row['queue_p99_below_ns'])}, max {row['queue_max_ns']} ns, "
-                     f"{row['packets']} packets, {row['flows']} flows")
+                     f"{count(row['packets'], 'packet')}, {count(row['flows'], 'flow')}")
     lines += ["", "Links between switches by link delay (p99 range, max):"]
     for text in rows["switch_link"][:10]:
         row = fields(text, SWITCH_LINK_RANK_COLUMNS)
         lines.append(f"  {row['rank']:>3s}  switch {row['from_switch']} to {row['to_switch']}: "
                      f"{span(row['link_p99_from_ns'], row['link_p99_below_ns'])}, max {row['link_max_ns']} ns, "
-                     f"{row['link_packets']} packets, {row['flows']} flows")
+                     f"{count(row['link_packets'], 'packet')}, {count(row['flows'], 'flow')}")
 
     # Hops left out of the sums
     multiple = {}
@@ -399,14 +403,14 @@ def summary(epoch, status, flow_count, hop_count, rows):
         row = fields(text, QUEUE_RANK_COLUMNS)
         lines.append(f"  {row['rank']:>3s}  {flow_name(row)} hop {row['hop']}{switch_name(row['switch_id'])}: "
                      f"{span(row['queue_p99_from_ns'], row['queue_p99_below_ns'])}, max {row['queue_max_ns']} ns, "
-                     f"{row['packets']} packets")
+                     f"{count(row['packets'], 'packet')}")
     lines += ["", "Largest link delay of a flow and hop (p99 range, max):"]
     for text in rows["link"][:10]:
         row = fields(text, LINK_RANK_COLUMNS)
         lines.append(f"  {row['rank']:>3s}  {flow_name(row)} hop {row['from_hop']}{switch_name(row['from_switch'])}"
                      f" to {row['to_hop']}{switch_name(row['to_switch'])}: "
                      f"{span(row['link_p99_from_ns'], row['link_p99_below_ns'])}, max {row['link_max_ns']} ns, "
-                     f"{row['link_packets']} packets")
+                     f"{count(row['link_packets'], 'packet')}")
 
     # Trackers
     lines += ["", "Largest end-to-end latency of each tracker group:"]

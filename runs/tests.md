@@ -113,6 +113,25 @@ The same runner on the program of ceafab9 (`--host-program`) failed host_usb_res
 
 Before the merges the cases ran against the RTL and the host program of 3e0998e, in which the TRACKER records follow the BANKS records. There the full set passed on 1e99fdd with host_usb_reset listed in both variants (52 passed, 0 failed, 409 s), and the four-state run under Icarus passed in both variants. The device then sent EPOCH_END of the cut epoch with flags 0, and the program reported it cut and wrote a file set for it. With the bridge fixes (f339a96) merged for a trial, the flag was set, but that program still reported the epoch cut. The host program of the program branch (602511a) cut every epoch of the old order ("TRACKER out of order"). With the readout order branch merged for a trial, its only differences from the model were the readout byte offsets and the device times of epochs.csv, which the runner now takes as its document gives them.
 
+The ten host cases were run again on 31d7a45, which merges the RTL and the model that keep switch IDs in the link bins and the hop-0 maxima word and send COUNTERS right after the TRACKER records, and the host program that writes the switch and link files, with:
+
+    python3 tb/run.py --variant both --jobs 2 --misses tests/known_misses.txt host_capture_vlan host_core_reset host_open_streaming host_read_only_close host_registers host_serve host_socket_smoke host_stall_begin host_stall_swap host_usb_reset
+
+All twenty runs passed, in 226 s of wall time with both builds, as given in the next table. The runner compares every file that the model writes, so switch_rank.csv, switch_link_rank.csv, multiple_ids.csv and saturated.csv were compared word for word with the rest. In host_capture_vlan A, epoch 1 held ten switches, the IDs 0 and 65,535 among them, and eighteen links between switches, with no hop of two IDs and no saturated link bin. The whole CI set, the coverage run and the runs under Icarus were not repeated here.
+
+| Case | A | Wall time A | B | Wall time B |
+|---|---|---|---|---|
+| host_socket_smoke | pass | 4.7 s | pass | 5.2 s |
+| host_open_streaming | pass | 9.5 s | pass | 12.0 s |
+| host_registers | pass | 6.6 s | pass | 6.9 s |
+| host_capture_vlan | pass | 18.3 s | pass | 22.4 s |
+| host_core_reset | pass | 21.3 s | pass | 25.3 s |
+| host_usb_reset | pass | 12.5 s | pass | 14.9 s |
+| host_read_only_close | pass | 13.4 s | pass | 14.5 s |
+| host_serve | pass | 14.0 s | pass | 16.2 s |
+| host_stall_begin | pass | 15.3 s | pass | 19.6 s |
+| host_stall_swap | pass | 15.2 s | pass | 19.3 s |
+
 Earlier runs failed, and each failure led to a fix that is in the history.
 
 | Tree of the run | Result | Cause | Fix |
