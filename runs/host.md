@@ -59,6 +59,7 @@ Until the model took the TRACKER-first order, its decoder expected KEY and BANKS
 | `PATH=/usr/local/bin:/usr/bin:/bin python3 -m pytest -q -p no:cacheprovider tests/model`, at 602511a, 11e097f and a9635e4 | 870 passed |
 | the same at 79eb813, after the merge of main | 884 passed |
 | `make replay` at 0745822, with switch IDs, COUNTERS after TRACKER and the four switch files | every file matches the model, backlog peak 126,406 bytes (21.1 ms), 10.03 s |
+| `make replay` at 3da470a, after the merge of the RTL | every file matches the model, backlog peak 88,836 bytes (14.8 ms), 10.07 s |
 
 The readouts that are not whole were run by hand at 4f9f2f3, with streams built from the model's records and the replay transport, and with a scripted transport for cuts inside records. Each gave the status and file sets of the table in the Host Program document, section 6: flags bit 0 (9, file set), flags bit 0 without COUNTERS (12, file set), a dropped EPOCH_END (12, none), a BANKS record left out (13, none), a wrong EPOCH_END number (13, none), TRACKER behind KEY (13, none), a stream ending inside an epoch (13), a gap in the epoch numbers (10), numbers that restart (11), a wrong ID (4) and no readout (14). A usb reset inside a BANKS record followed by a flagged EPOCH_END gave 9 with a file set that lacks the cut record and the records skipped while realigning, and with flags 0 it gave 13 ("records missing after a realignment, stream out of step, unknown record type 0x00"). A core reset inside a BANKS record lost the next poll answer. An answer naming another address was followed by a realignment and the command sent again, and the third such answer gave status 5. The incomplete file sets of the replayed streams matched the model's. These runs are not committed as tests, because the tests of the program are written from its document separately.
 
