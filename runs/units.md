@@ -194,6 +194,55 @@ host_top was run with `flow/ooc.sh host_top <seed>` on seeds 1 to 3 at c2039b8, 
 
 The host side grows by 142 LUT4 and 10 flops, a quarter of the tenth allowed, and keeps at least 5.8% over its core target and 18% over its usb target on every seed. The other units did not change from release 1.1 and were not run again.
 
+### 2.8 Switch IDs and the counters ahead of the keys
+
+The switch IDs widen three structures. The hop slot keeps bits 31:16 of word 0 of its record, so the parser's hop slot RAM grows from 65 to 81 bits and needs a fourth DP16KD. The lane request gains `id_valid` and `id`, 17 bits that each lane, both RMW arbiters and the op registers of the update engine carry. The engine's in-flight compare still matches the address alone, and the ID only rides along to the update stage. The readout engine sends COUNTERS right after the TRACKER records.
+
+Each changed unit was run with `flow/ooc.sh <unit> <seed>` on seeds 1 to 3 in the worktree with the RTL of 41a3c5d (the script printed 18a851b and 877925a, whose RTL is the same), and on seeds 1 to 3 in a tree exported from ceafab9, release 1.2, where the script prints its commit as unknown. The tools were yosys 0.69 and nextpnr-ecp5 0.11.1. The seed 1 figures of ceafab9 equal those of sections 2.1 and 2.7.
+
+The sizes are given in the next table, with LUTs counting a CCU2C as two.
+
+| Unit | LUTs, ceafab9 | LUTs, 41a3c5d | Growth | FF, ceafab9 | FF, 41a3c5d | RAM cells, ceafab9 to 41a3c5d |
+|---|---|---|---|---|---|---|
+| parser | 821 (653 + 2 x 84) | 850 (682 + 2 x 84) | +3.5% | 1,026 | 1,090 | DP16KD 3 to 4 |
+| hop_lane | 706 (540 + 2 x 83) | 707 (541 + 2 x 83) | +0.1% | 912 | 962 | DPR16X4 22 to 30 |
+| update_engine | 705 (631 + 2 x 37) | 759 (685 + 2 x 37) | +7.7% | 1,243 | 1,396 | none |
+| rmw_arbiter | 387 | 482 | **+24.5%** | 74 | 91 | none |
+| engine_path | 1,095 (1,021 + 2 x 37) | 1,242 (1,168 + 2 x 37) | **+13.4%** | 1,834 | 2,140 | none |
+| sram_bank, 59 pins | 821 (747 + 2 x 37) | 879 (805 + 2 x 37) | +7.1% | 1,888 | 2,041 | none |
+| host_top, 14 pins | 5,900 (4,004 + 2 x 948) | 5,857 (3,961 + 2 x 948) | -0.7% | 4,166 | 4,166 | DP16KD 4 |
+
+The clock figures are given in the next table, in MHz, against 120 MHz for the core clock and 80 MHz for the USB clock.
+
+| Unit | Clock | ceafab9, seeds 1, 2, 3 | 41a3c5d, seeds 1, 2, 3 |
+|---|---|---|---|
+| parser | clk | 167.87, 159.01, 167.50 | 164.12, 145.14, 164.39 |
+| hop_lane | clk | 189.32, 195.39, 188.01 | 199.56, 208.81, 206.19 |
+| update_engine | clk | 164.64, 165.59, 156.57 | 153.94, 166.97, 167.76 |
+| rmw_arbiter | clk | 192.83, 185.39, 183.02 | 192.01, 196.00, 197.55 |
+| engine_path | clk | 160.46, 171.06, 165.81 | 154.30, 160.44, 154.61 |
+| sram_bank | clk_core | 157.65, 161.03, 154.61 | 159.06, 151.93, 163.40 |
+| host_top | clk_core | 131.87, 127.00, 130.28 | 124.49, 133.55, 121.46 |
+| host_top | usb_clk | 103.86, 102.49, 94.72 | 96.66, 110.67, 110.68 |
+
+Every clock of every unit meets its target on every seed. On all nine runs of update_engine, engine_path and sram_bank with the IDs, the worst path runs from `held_req` through the address compare (`match`) into the `fwd` flops, which is the worst path of seven of the nine release 1.2 runs. No ID bit enters that compare. The worst core path of host_top runs from `elapsed` into `swap_delayed` of the epoch controller on seeds 1 and 3 and from the counter block's shadow RAM into the record stage on seed 2, both paths of release 1.2. Seed 3 keeps only 1.2% over the target. The worst path of the parser on seeds 2 and 3 runs from `result` to the write enable of the descriptor queue, away from the record walk that changed.
+
+The RMW arbiter grows by more than a tenth, and engine_path, which holds it, grows by 13.4%. The arbiter selects the granted request with an AND-OR of eight lanes, about five LUT4 for each of the 17 new bits, so the two arbiters of the chip add about 190 LUTs. The hop lane keeps its eight IDs in distributed RAM with one read port per bank. The LUT count does not show these cells, but after packing the lane holds 909 slice logic cells (TRELLIS_COMB) against 860. The fourth DP16KD of the parser adds eight block RAMs to variant A and four to variant B. The 43 LUT4 that the host side loses were not traced.
+
+The unit benches were brought up to the new formats (18a851b) and each was given planted faults in copies of the RTL. The results are listed in the next table.
+
+| Planted fault | Bench | Result |
+|---|---|---|
+| link bin count without its 20-bit saturation | `tb/unit/engine/run.sh` | `link_saturate: word 00000048 holds 100400002, expected 1004fffff` |
+| hop-0 maxima word written as {q_max, l_max}, ID dropped | `tb/unit/engine/run.sh` | `link_ids: maxima word wrong`, 19 error lines in six cases |
+| link bin takes the ID of the op one stage younger | `tb/unit/engine/run.sh` | 14 error lines in `readout_full_load`, `random_mix` and `reset_mid_traffic` |
+| lane sends the ID of the next hop | `tb/unit/parser/run_unit.sh` | `FAIL R0[1] e2e wrap 16 bit`, observed ID 5692 for ffff |
+| lane marks `id_valid` on every hop but hop 0 | `tb/unit/parser/run_unit.sh` | `FAIL R0[2] e2e wrap 16 bit`, `id_valid` 1 on a queue bin |
+| parser takes the ID from bits 15:0 of word 0 | `tb/unit/parser/run_unit.sh` | `FAIL D[0]`, observed ID 2000 for f1ca |
+| readout engine of ceafab9, COUNTERS after BANKS | `tb/unit/host/run.sh`, `tb_host_top` | `epoch 0: record 17 differs`, then the KEY records of epoch 1 |
+
+Every fault failed its bench with exit status 1. With the RTL of 41a3c5d, `make test-unit` passed all twelve benches. No full build was placed and routed with the change.
+
 ## 3 Misses
 
 ### 3.1 tracker_array
