@@ -384,10 +384,12 @@ def summary(epoch, status, flow_count, hop_count, rows):
     multiple = {}
     for text in rows["multiple"]:
         row = fields(text, MULTIPLE_ID_COLUMNS)
-        multiple.setdefault((row["flow"], row["hop"]), (row, []))[1].append(f"{row['switch_id']} ({row['count']})")
+        counts = multiple.setdefault((row["flow"], row["hop"]), (row, {}))[1]
+        counts[row["switch_id"]] = counts.get(row["switch_id"], 0) + int(row["count"])
     lines += ["", f"Hops with more than one switch ID, left out of the sums: {len(multiple)}"]
-    for row, ids in list(multiple.values())[:10]:
-        lines.append(f"  {flow_name(row)} hop {row['hop']}: switches {', '.join(ids)}")
+    for row, counts in list(multiple.values())[:10]:
+        ids = ", ".join(f"{switch} ({count(str(total), 'packet')})" for switch, total in counts.items())
+        lines.append(f"  {flow_name(row)} hop {row['hop']}: switches {ids}")
     lines += ["", f"Hops with saturated link bins: {len(rows['saturated'])}"]
     for text in rows["saturated"][:10]:
         row = fields(text, SATURATED_COLUMNS)
