@@ -62,6 +62,9 @@ Every check that the project runs was given a bad input once and seen to fail. T
 | `tools/replay.py` (expected files of the full-size replay) | the TRACKER-first readout order fed to the decoder of `model/reference.py`, which still expects KEY and BANKS first | exit 1: "replay: epoch 0: KeyRecord after a later record type", "the model decoded 1 epochs, 1 with errors"; `--order banks-first` gives exit 0 |
 | `python3 -m model.check`, lists of a cut epoch (`lists_kept` of host_stall_swap) | the readout engine of 3e0998e (KEY and BANKS first) under the testbench and checker of 3258b90, `python3 tb/run.py --variant A --jobs 1 host_stall_swap` in a copy | exit 1, 520 passed, 18 failed: "FAIL epoch 0 group 0: no TRACKER record" for all 16 groups, then "FAIL epoch 1: TrackerRecord after a later record type" for epochs 1 and 2; epoch 0 carried 4 KEY and 15 BANKS records and no TRACKER record |
 | `tb/unit/host/tb_host_top.sv`, lists ahead of the cut | the readout engine of 3e0998e with the other host RTL of a5f1a89, `tb/unit/host/run.sh <copy> <out> tb_host_top` | FAIL tb_host_top: "epoch 0: record 1 differs", "epoch 1 sent 0 TRACKER records ahead of the cut", "epoch 1: 0 TRACKER and 8 BANKS records before the deadline" |
+| `tb/unit/engine/run.sh`, link bins and hop-0 IDs | a link count without its 20-bit saturation, a hop-0 maxima word without the ID, an ID taken one stage early | exit 1: "link_saturate: word 00000048 holds 100400002, expected 1004fffff"; "link_ids: maxima word wrong"; 14 error lines in three random cases (`runs/units.md`, section 2.8) |
+| `tb/unit/parser/run_unit.sh`, switch IDs in slots and requests | the ID of the next hop, `id_valid` on every hop but hop 0, the ID from bits 15:0 of word 0 | exit 1: "FAIL R0[1] e2e wrap 16 bit"; "FAIL R0[2] e2e wrap 16 bit"; "FAIL D[0] ok vlan=0 ihl=5 payload=36 hops=3" |
+| `tb/unit/host/tb_host_top.sv`, COUNTERS after the lists | the readout engine of ceafab9, `tb/unit/host/run.sh <copy> <out> tb_host_top` | FAIL tb_host_top: "epoch 0: record 17 differs", "epoch 1 record 17 differs" |
 | `tb/unit/host/tb_host_top.sv`, list clear after the list reads | the fault `lists_cleared_before_read` of `tb/unit/host/mutants.sh`, which clears the lists of the tag as EPOCH_BEGIN goes out, on 5cb050c | caught: "ERROR epoch 0: record 1 differs", "ERROR epoch 0 trackers or table not emptied", "ERROR epoch 1 record 1 differs: b3 00 00" |
 | `tests/model/test_replay.py` | `epoch_records` of `tools/replay.py` defaulting to the KEY and BANKS first order, planted by hand in a copy of cb7632c | 1 failed, 9 passed: "FAILED test_default_order_is_trackers_first" |
 | `model/murphi/run_models.sh`, message model | planted bug 3, the lists read after the bank sweep | caught as "tracker lists lost to a cut in the bank sweep" after 20,224 states (runs/model/README.md) |
@@ -109,6 +112,8 @@ Every check that the project runs was given a bad input once and seen to fail. T
 | `tb/run.py` host program cases on the merged program (f858214) | copies of host/ with hops 1 and 2 exchanged, begin_byte one higher, no incomplete row in lost.csv, no read-back after a write, a poll blind to core resets, on host_capture_vlan, host_read_only_close, host_usb_reset, host_read_only_close and host_core_reset A | each failed: "0000_epoch0/hops.csv differs from the model at line 3"; "0000_epoch0/epochs.csv differs from the model" with begin_byte 1 against 0; "0000_epoch0/lost.csv differs from the model at line 3"; "program run 0 exit 0, expected 7"; "program exit 14, expected 11 (tsa: no epoch readout within 0.00127 s ...)" with the period check failing too |
 | `tb/run.py --serve` (23b752a, the unknown command byte at 7ee4567) | an RTL file list holding one file with a syntax error, a missing case, a socket path of 130 characters, the simulator killed with SIGTERM while serving, a client that sends the unknown command byte Z | exit 1 in each case: "serve: build of variant A failed: verilator build failed", "case folder ... not found", "usb_socket: path ... too long" and "serve: the testbench never opened ...", "serve: the testbench failed (exit -15)", and for Z "testbench: [12000 ns] ERROR host program sent an unknown command" while serving, then "serve: the testbench failed (exit 1)" at the end of the simulated time |
 | `tb/run.py host_serve` (program case, eddec9e) | a copy of the host program that takes the queue maximum code with a shift of 19 in place of 18 (`--host-program`) | FAIL: "0000_epoch0/hops.csv differs from the model at line 2; 0000_epoch0/latency.csv differs from the model at line 2", 0 passed, 1 failed |
+| `host/check_replay.sh` on the switch and link files (0745822) | copies of host/ whose recovery of one saturated link bin drops the floor at 1,048,575, or whose hop with two IDs takes the smaller one as its single ID, 3 epochs of 4,096 flows at 6 MB/s | exit 1 in each case: 12 failures, first "0000_epoch0/latency.csv: differs from the model", and 15 failures, first the same. A third copy, whose link takes hop h - 1's ID without checking that the record before is hop h - 1, matched the model, because a whole readout holds every hop |
+| `tests/host/test_capture.py` on the judgement of a flagged readout (0745822) | a copy of host/ that still takes a flagged readout without COUNTERS as cut by the deadline | 1 failed, 43 passed: `test_host_behind_clear_only` (status 9, 12 expected) |
 | `model/idcheck.py`, IDs of the race words (`free_ids` of same_word_race) | a copy of `rtl/` of d00aa38 with the bytes of the switch ID swapped in the request of the hop lane, `python3 tb/run.py --variant A --filelist <copy>/files.f same_word_race` | exit 1, 488 passed, 7 failed: "link word 2: ID 0x0210 is none of the IDs that reached it" for words 2 to 6 (`runs/tests.md`, section 9.1) |
 | `model/idcheck.py`, ID of the request taken last (`rmw_ids.txt` of same_word_race) | a copy of `rtl/` of d00aa38 whose engine writes a link-bin ID only into a bin with a count of zero | exit 1, 488 passed, 7 failed: "link word 1: ID 0xFFFF is not that of the last request taken" for all six race words, while the check of `free_ids` passed them |
 | `model/idcheck.py`, requests met in flight (`in_flight` of same_word_race) | a copy of `rtl/` of d00aa38 whose in-flight compare skips link-bin requests | exit 1, 488 passed, 7 failed: "pair 0 ports 0 and 1 0 ns apart: forwarded_0 read at 30000 and 50000 ns: no read took an in-flight value (0 then 0)" for all six pairs |
@@ -119,4 +124,4 @@ Every check that the project runs was given a bad input once and seen to fail. T
 
 The `tools/stage.py` row was run by hand: `python3 tools/stage.py --name x --inputs nothing/*.sv -- true`.
 
-The `tests/host` rows come from `python3 tests/host/plant_faults.py --jobs 2` on 39b6cb4 (100 planted faults, 118 of 120 tests failed on at least one), repeated on a52ce79 after the merge of main, where the 101 faults, with the strict miss of the recursive realignment, made 119 of the 121 tests fail. The other two are the tests of the comparison itself, whose row was run by hand. On ed4acc8 the row of the strict miss was replaced by the faults of the realignment bound (at 4, at 1, recursive) and three faults of the refused record were added. The 106 faults made 123 of the 125 tests fail, the two tests of the comparison again excepted, and every fault but the equivalent `zero_wait` failed at least one test (`PATH=/usr/local/bin:/usr/bin:/bin python3 tests/host/plant_faults.py --jobs 2`, exit 1 for those two tests).
+The `tests/host` rows come from `python3 tests/host/plant_faults.py --jobs 2` on 39b6cb4 (100 planted faults, 118 of 120 tests failed on at least one), repeated on a52ce79 after the merge of main, where the 101 faults, with the strict miss of the recursive realignment, made 119 of the 121 tests fail. The other two are the tests of the comparison itself, whose row was run by hand. On ed4acc8 the row of the strict miss was replaced by the faults of the realignment bound (at 4, at 1, recursive) and three faults of the refused record were added. The 106 faults made 123 of the 125 tests fail, the two tests of the comparison again excepted, and every fault but the equivalent `zero_wait` failed at least one test (`PATH=/usr/local/bin:/usr/bin:/bin python3 tests/host/plant_faults.py --jobs 2`, exit 1 for those two tests). On 423b8e3, with the report rewritten for the switch files and the faults of the percentile, empty-row and hop-0 maxima lines moved with those lines, the same 106 faults again made 123 of the 125 tests fail, and again only `zero_wait` failed none (7 min 47 s).
