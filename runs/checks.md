@@ -121,6 +121,7 @@ Every check that the project runs was given a bad input once and seen to fail. T
 | `tb/run.py`, rows of the program's files (`rows` of path_change) | the copies of `rtl/` with the ID bytes swapped and with the ID written only into an empty bin | fail: "0000_epoch0/multiple_ids.csv has 0 rows with hop=2 src_port=1024 switch_id=3075, expected 1" and "... has 2 rows with ... switch_id=3075, expected 1" |
 | `python3 -m model.check`, COUNTERS of a clear-only readout (`counters_kept` of host_stall_swap) | a copy of `rtl/` of d00aa38 with the readout engine of e71e1a4, which sends COUNTERS after BANKS | exit 1, 574 passed, 3 failed: "epoch 0: clear-only readout without its COUNTERS record" |
 | `tests/model/test_id_checks.py` | `model/idcheck.py` with the membership test of a race ID made always true, and with a rise of the forwarded counter taken as `>=` | "FAILED test_third_id_fails" and "FAILED test_forwarded_counter[3-3-rise-1]", 1 failed and 20 passed each |
+| `tb/tsa_tb.sv` and `model/timeline.py`, preload events | link_saturation with one preload target changed from `a:00014` to `c:00014`, in a copy of the case folder; `preload_word` given a bank c, an empty or long address, a digit g, a value of 2^36 and a fraction (`tests/model/test_id_checks.py`) | the run failed with "testbench: [0 ns] ERROR events.txt line 4 unparsed"; each call raised ValueError |
 
 The `tools/stage.py` row was run by hand: `python3 tools/stage.py --name x --inputs nothing/*.sv -- true`.
 
