@@ -19,7 +19,8 @@ from model.reference import (REG_ID, REG_CONTROL, REG_STATUS, REG_EPOCH_PERIOD, 
                              REG_CLEAR_MARGIN, REG_EPOCH_NUMBER, REG_GROUP_ENABLE, REG_GROUP_BASE, REG_MDIO,
                              REG_PHY_CONTROL,
                              REG_PORT_COUNTERS, REG_GLOBAL_COUNTERS, EpochBegin, FlowTable,
-                             bin_index, flow_hash, flow_limit_reset, parse_frame, queue_bank, word_address)
+                             LINK_COUNT_MAX, bin_index, flow_hash, flow_limit_reset, parse_frame, queue_bank,
+                             word_address)
 from model.timeline import ADMIT_NS, predict_swaps, run_reference
 
 # ----------------------------------------------------------------------------
@@ -1462,8 +1463,6 @@ SWITCH_IDS = (0x0000, 0xFFFF, 0x00FF, 0xFF00, 0x8001, 0x1234, 0xA5C3, 0x7FFE)
 # ports, are sent at least this far apart, so that the model's order of
 # their RMWs is the device's.
 ID_SPACING_NS = 5000
-# A link bin stops at this count
-LINK_COUNT_MAX = 0xFFFFF
 
 
 def timed_hops(switches, queues, links, lengths, start=0x1000_0000):
