@@ -68,6 +68,7 @@ The testbench relies on the hierarchical paths below. Each one is a macro at the
 | `TSA_SWAP_TAG` | `dut.u_host.current_tag` | a change with the core out of reset is a swap, logged with the new tag |
 | `TSA_INIT_DONE` | `dut.u_host.init_done` | init_done after a core reset |
 | `TSA_MDIO` | `dut.u_host.u_mdio_master` | the start input, busy (status bit 31), reset and mdc of the MDIO master, for `mdio_starts.txt` and `mdio_resets.txt` |
+| `TSA_BANK_A`, `TSA_BANK_B` | `dut.u_bank_a`, `dut.u_bank_b` | the request handshake of each update engine, for `rmw_ids.txt` |
 
 The netlist run has no reset forcing and no MDIO probe. Its swap and init_done probes use the escaped netlist names `dut.\u_host.current_tag ` and `dut.\u_host.init_done ` (the trailing space ends the name). A `TSA_SWAP_TAG` given with `--define` drops both defaults, so `TSA_INIT_DONE` must then be given too.
 
@@ -87,6 +88,7 @@ The testbench writes the files below into the run folder.
 | `port<p>_sent.txt` | `<start_ns> <line> full` or `cut` for every frame sent |
 | `sram_a.txt`, `sram_b.txt` | cycles, reads and writes per half of the word address from t0 |
 | `sram_a_bins.txt`, `sram_b_bins.txt` | `<start_ns> <cycles> <reads> <writes>` per 10 us bin from t0, commands counted on the edge that samples them (`+sram_bin_ns` sets the bin) |
+| `rmw_ids.txt` | with `+rmw_ids`, `<time_ns> <bank> <address> <id>` for every request with a switch ID that an engine accepts |
 | `sim.log`, `check.log` | simulator and checker output |
 | `program_link.txt` | host program cases: `<time_ns> connect`, `quit`, `closed by ...` and `W <hex bytes>` for every write of the program (section 9) |
 | `program_rx.txt` | host program cases: `<time_ns> <hex>` for every byte delivered to the program, a `# connect` line ahead of each run |
@@ -195,6 +197,7 @@ The program settings of `case.json` are listed in the next table. A single run c
 | `tool` | another client instead of `host/tsa.py`, for example `tests/sim/usb_socket_client.py` |
 | `period_after_reset_ns` | the epochs after the last core reset, from init_done, must last this long (within 20 ns) |
 | `model_check` | check the device stream against the reference model with `model.check` |
+| `rows` | per run, a list of `file` (relative to the program's output folder), `where` (column values) and `count`: the number of rows of that CSV file with those values must equal `count`, and the counts go to `rows.txt` of the run |
 
 The runner starts the simulation, waits for its socket, then runs each program in turn with the Python that runs `tb/run.py`, and waits for the simulation to end. The case passes when the testbench passes and every run has its exit status and output. For `files`, `model/report.py` writes the model's file sets of the bytes that the testbench delivered to that run, taken as the Host Program document, sections 4, 6 and 8, gives it and decoded by the model's own decoder. The rules are as follows.
 
