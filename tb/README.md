@@ -197,7 +197,7 @@ The program settings of `case.json` are listed in the next table. A single run c
 | `tool` | another client instead of `host/tsa.py`, for example `tests/sim/usb_socket_client.py` |
 | `period_after_reset_ns` | the epochs after the last core reset, from init_done, must last this long (within 20 ns) |
 | `model_check` | check the device stream against the reference model with `model.check` |
-| `rows` | per run, a list of `file` (relative to the program's output folder), `where` (column values) and `count`: the number of rows of that CSV file with those values must equal `count`, and the counts go to `rows.txt` of the run |
+| `rows` | per run, rules with `file` (relative to the program's output folder), `where` (column values) and `count`. The CSV file must hold exactly `count` rows with those values, and the counts are written to `rows.txt` of the run |
 
 The runner starts the simulation, waits for its socket, then runs each program in turn with the Python that runs `tb/run.py`, and waits for the simulation to end. The case passes when the testbench passes and every run has its exit status and output. For `files`, `model/report.py` writes the model's file sets of the bytes that the testbench delivered to that run, taken as the Host Program document, sections 4, 6 and 8, gives it and decoded by the model's own decoder. The rules are as follows.
 
