@@ -533,6 +533,12 @@ In every pair of same_word_race the engine of bank 0 took the two link-bin reque
 
 In host_stall_swap the readout of epoch 0 sent EPOCH_BEGIN, 16 TRACKER records, the COUNTERS record of 144 words, 4 KEY and 10 BANKS records and a flagged EPOCH_END, and the COUNTERS record lay within the reference's bounds.
 
+The whole CI set was then run on 267d2d3, which adds the model of f2483f6 and the host program of ba43987, with:
+
+    python3 tb/run.py --variant both --jobs 2 --misses tests/known_misses.txt
+
+All 70 runs of the 35 cases passed in 664 s of wall time with both builds, and the five cases above took 9.8 to 24.2 s each. The model's case switch_id_route_change, which is not in `CI_CASES`, passed in both variants (15.4 s and 20.4 s) when run with `--plusarg +rmw_ids`. Its log of accepted requests holds 289 requests with a switch ID, and no two requests to one word came closer than 667 ns, so none of its back-to-back frames met in flight in the engine.
+
 ### 9.1 Planted Faults
 
 Each fault was planted in a copy of `rtl/` of d00aa38, whose RTL equals that of 826b57c, and run with `python3 tb/run.py --variant A --jobs 2 --filelist <copy>/files.f <cases>`. The results are given in the next table.
