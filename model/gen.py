@@ -1624,63 +1624,82 @@ RACE_PORTS = ((0, 1), (2, 3), (1, 2), (3, 0), (0, 2), (1, 3))
 RACE_OFFSETS_NS = (0, 8, 16, 24, 40, 64)
 RACE_IDS = ((0x0000, 0xFFFF), (0x1001, 0x1002), (0x2001, 0x2002), (0x3001, 0x3002), (0x4001, 0x4002),
             (0x5001, 0x5002))
-RACE_STEP_NS = 40000
+# flow, ports, offset and hop-0 IDs of the races on a hop-0 maxima word
+SOURCE_RACES = ((1, (2, 1), 0, (0x0000, 0xFFFF)), (2, (0, 3), 8, (0x0A0A, 0xA0A0)),
+                (3, (3, 1), 16, (0x1234, 0x4321)))
+RACE_STEP_NS = 30000
 COUNTER_SETTLE_NS = 10000
 
 
 def case_same_word_race():
-    """Packets of one flow with two IDs meet on one link bin in flight.
+    """Packets of one flow with two IDs meet on one word in flight.
 
     Flow 0 has two hops, so its hop-1 link bins lie in bank 0 with its
     hop-0 queue bins. Six times, two ports send a packet of the flow with
     the same size, 0 to 64 ns apart, whose hop-1 link delays fall in one
     bin (1 to 6) and whose hop-0 queue delays fall in different bins, so
     that the link bin is the only word of bank 0 that both reach. Their
-    hop-1 IDs differ (0x0000 and 0xFFFF in the first pair). The two ports
-    run at 0 ppm, so the offsets hold. The host reads forwarded_0 and
-    forwarded_1 10 us before and after each pair. Then port 0 sends two
-    packets back to back with IDs 0x6001 and 0x6002 in bin 8, port 1 does
-    the same with 0x7001 and 0x7002 in bin 9, and ports 2 and 3 send
-    0x8001 and 0x8002 in bin 10 5 us apart.
-    Checks: all exact, except the ID of the six pair bins, which may be
-    either of the pair's IDs because the engine takes two lanes in a free
-    order; the ID of each pair bin equal to that of the request that the
-    engine took last, from the requests that the testbench saw it take;
-    forwarded_0 rising across each pair, which shows that the second read
-    took the in-flight word; forwarded_0 unchanged across the other pairs,
-    whose later ID must stay.
+    hop-1 IDs differ (0x0000 and 0xFFFF in the first pair). Flows 1 to 3
+    have one hop, and one pair of each, 0 to 16 ns apart, comes from two
+    sources with different hop-0 IDs, so that its hop-0 maxima word is the
+    only word of its bank that both reach. The four ports run at 0 ppm, so
+    the offsets hold. The host reads forwarded_0 and forwarded_1 10 us
+    before and after each pair. Then port 0 sends two packets of flow 0
+    back to back with IDs 0x6001 and 0x6002 in bin 8, port 1 does the same
+    with 0x7001 and 0x7002 in bin 9, and ports 2 and 3 send 0x8001 and
+    0x8002 in bin 10 5 us apart.
+    Checks: all exact, except the ID of the nine words of the pairs, which
+    may be either of the pair's IDs because the engine takes two lanes in
+    a free order; the ID of each of these words equal to that of the
+    request that the engine took last, from the requests that the
+    testbench saw it take; the forwarded counter of the word's bank rising
+    across each pair, which shows that the second read took the in-flight
+    word; forwarded_0 unchanged across the ordered pairs, whose later ID
+    must stay.
     """
     builder = Builder("same_word_race", 52, path_changes=True)
     for port in range(4):
         builder.event(0, "ppm", str(port), 0)
-    spec = flow_spec(0, group=0)
-    key = spec_key(spec).hex()
+    specs = [flow_spec(flow, group=flow) for flow in range(4)]
     first = 0x5A00
     begin, end = builder.window(0)
 
     def packet(switch, queue0, bin, size=128):
         hops = timed_hops([first, switch], [queue0, 700], [0, link_delay(bin)], [3, 3])
-        return builder.telemetry_as_given(spec, hops, size, counts=(0,))
+        return builder.telemetry_as_given(specs[0], hops, size, counts=(0,))
+
+    def source_packet(flow, switch, queue0):
+        return builder.telemetry_as_given(specs[flow], timed_hops([switch], [queue0], [0], [3]), 128, counts=(0,))
 
     def counter_reads(time):
         builder.read(time, REG_GLOBAL_COUNTERS + 8)
         builder.read(time + 150, REG_GLOBAL_COUNTERS + 9)
 
-    # flow 0 takes index 0
+    def race(label, bank, time):
+        in_flight.append(dict(label=label, bank=bank, before_ns=time - COUNTER_SETTLE_NS + 150 * bank,
+                              after_ns=time + COUNTER_SETTLE_NS + 150 * bank, expect="rise"))
+        counter_reads(time - COUNTER_SETTLE_NS)
+        counter_reads(time + COUNTER_SETTLE_NS)
+
+    # flow n takes index n
     builder.send(0, packet(0x0101, 100, 0), begin)
+    for flow in (1, 2, 3):
+        builder.send(flow, source_packet(flow, 0x0B00 + flow, 100), begin + 2000 * flow)
 
     free_ids, in_flight = [], []
     time = begin + 20000
     for pair, ((port_a, port_b), offset, ids) in enumerate(zip(RACE_PORTS, RACE_OFFSETS_NS, RACE_IDS)):
         bin = pair + 1
-        counter_reads(time - COUNTER_SETTLE_NS)
         builder.send(port_a, packet(ids[0], 100, bin), time)
         builder.send(port_b, packet(ids[1], 600, bin), time + offset)
-        counter_reads(time + COUNTER_SETTLE_NS)
-        free_ids.append(dict(epoch=0, key=key, hop=1, side="link", word=bin, ids=list(ids)))
-        in_flight.append(dict(label=f"pair {pair} ports {port_a} and {port_b} {offset} ns apart", bank=0,
-                              before_ns=time - COUNTER_SETTLE_NS, after_ns=time + COUNTER_SETTLE_NS,
-                              expect="rise"))
+        free_ids.append(dict(epoch=0, key=spec_key(specs[0]).hex(), hop=1, side="link", word=bin, ids=list(ids)))
+        race(f"pair {pair} ports {port_a} and {port_b} {offset} ns apart", 1 - queue_bank(0, 1), time)
+        time += RACE_STEP_NS
+    for flow, (port_a, port_b), offset, ids in SOURCE_RACES:
+        builder.send(port_a, source_packet(flow, ids[0], 100), time)
+        builder.send(port_b, source_packet(flow, ids[1], 600), time + offset)
+        free_ids.append(dict(epoch=0, key=spec_key(specs[flow]).hex(), hop=0, side="link", word=14, ids=list(ids)))
+        race(f"flow {flow} hop 0 ports {port_a} and {port_b} {offset} ns apart", 1 - queue_bank(flow, 0), time)
         time += RACE_STEP_NS
 
     # one port back to back, and two ports spaced, each pair clear of the others
