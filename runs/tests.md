@@ -506,7 +506,7 @@ Four short cases check the switch IDs of the statistics words (Specification, se
 |---|---|---|
 | switch_ids | eight flows of 1 to 8 hops on all ports in two epochs, narrow and wide records, paths over 0x0000, 0xFFFF, 0x00FF, 0xFF00, 0x8001, 0x1234, 0xA5C3 and 0x7FFE in epoch 0 and new random paths in epoch 1, with a back-to-back burst of four flows on every port | none |
 | path_change | hop 2 of flow 0 moves from 0x0C03 to 0x0D04 halfway through epoch 0, 5 us after its last packet on the old switch, captured by the host program | 14 row counts of the program's files (multiple_ids.csv, latency.csv, switch_rank.csv, switch_link_rank.csv), which need no model |
-| same_word_race | six pairs of packets of one flow from two ports, 0 to 64 ns apart, with two IDs on one hop-1 link bin, then two pairs back to back on one port and one pair 5 us apart on two ports | the ID of each pair word one of the pair's IDs (`free_ids`), and that of the request the engine took last (`rmw_ids.txt`); `forwarded_0` rising across each pair and unchanged across the ordered pairs |
+| same_word_race | six pairs of packets of one flow from two ports, 0 to 64 ns apart, with two IDs on one hop-1 link bin, three pairs from two sources with two hop-0 IDs on the hop-0 maxima word of three one-hop flows, then two pairs back to back on one port and one pair 5 us apart on two ports | the ID of each of the nine pair words one of the pair's IDs (`free_ids`), and that of the request the engine took last (`rmw_ids.txt`); the forwarded counter of the word's bank rising across each pair, and `forwarded_0` unchanged across the ordered pairs |
 | link_saturation | one flow of 64-byte frames (ICMP, two narrow hops) at line rate on port 0, after three SRAM words were preloaded to 1,048,551 | link bin 4 equal to 0x3202FFFFF and the only bin at 0xFFFFF, the recovered count 1,048,593 and `bin_saturated` 18 in the COUNTERS record |
 
 A link bin needs 1,048,575 packets to fill, which is 0.7 s of device time at 64 bytes. link_saturation therefore sets the hop-0 and hop-1 queue bins and hop-1 link bin 4 of its flow through a `preload` event of the SRAM model, 10 us after t0, as if 1,048,551 earlier packets had passed switches 0x3100 and 0x3201. The reference sets the same words. The last 14 packets pass 0x3202, so the ID written by a saturated increment can be seen.
@@ -522,10 +522,11 @@ All ten runs passed. The check counts and wall times are given in the next table
 | switch_ids | 1,748 us | pass | 15.0 s | pass | 18.3 s |
 | path_change | 1,270 us | pass, 14 rows | 13.1 s | pass, 14 rows | 16.3 s |
 | same_word_race | 960 us | pass, 545 checks | 9.9 s | pass | 12.1 s |
+| same_word_race of 66f747d | 960 us | pass, 567 checks | 12.4 s | pass, 635 checks | 18.0 s |
 | link_saturation | 960 us | pass, 501 checks | 9.6 s | pass | 12.3 s |
 | host_stall_swap | 1,805 us | pass, 576 checks | 16.8 s | pass | 23.5 s |
 
-In every pair of same_word_race the engine of bank 0 took the two link-bin requests 100 ns (nine core cycles) apart, and `forwarded_0` rose by one across each pair, so the second read took the in-flight word. In pair 0 of variant A the engine took 0xFFFF before 0x0000 although the model applied them the other way round, so the word kept 0x0000 where the model has 0xFFFF. The case accepts either ID for these six words only, and the log of accepted requests confirms 0x0000 as the last one taken:
+same_word_race gained its three hop-0 pairs in 66f747d, and the row of that commit gives its runs. In every pair of same_word_race the engine of bank 0 took the two link-bin requests 100 ns (nine core cycles) apart, and `forwarded_0` rose by one across each pair, so the second read took the in-flight word. In pair 0 of variant A the engine took 0xFFFF before 0x0000 although the model applied them the other way round, so the word kept 0x0000 where the model has 0xFFFF. The case accepts either ID for these six words only, and the log of accepted requests confirms 0x0000 as the last one taken:
 
     free ID: epoch 0 flow 0a0000000a010001040012b711 hop 1 link word 1: device 0x000000002 (ID 0x0000), model 0xFFFF00002 (ID 0xFFFF), either of 0x0000 0xFFFF
     free ID: epoch 0 flow 0a0000000a010001040012b711 hop 1 link word 1: taken by engine 0 as 0xFFFF at 41514 ns, 0x0000 at 41614 ns
@@ -541,16 +542,16 @@ All 70 runs of the 35 cases passed in 664 s of wall time with both builds, and t
 
 ### 9.1 Planted Faults
 
-Each fault was planted in a copy of `rtl/` of d00aa38, whose RTL equals that of 826b57c, and run with `python3 tb/run.py --variant A --jobs 2 --filelist <copy>/files.f <cases>`. The results are given in the next table.
+Each fault was planted in a copy of `rtl/` of d00aa38, whose RTL equals that of 826b57c and of 66f747d, and run with `python3 tb/run.py --variant A --jobs 2 --filelist <copy>/files.f <cases>`. The results are given in the next table.
 
 | Fault | Case | Result | First failing check |
 |---|---|---|---|
 | ID bytes swapped in the lane request | switch_ids | fail, 524 passed, 45 failed | hop words differ from the model |
-| ID bytes swapped in the lane request | same_word_race | fail, 488 passed, 7 failed | "link word 2: ID 0x0210 is none of the IDs that reached it" |
+| ID bytes swapped in the lane request | same_word_race of 66f747d | fail, 558 passed, 9 failed | "link word 2: ID 0x0210 is none of the IDs that reached it", and "hop 0 link word 14: ID 0x2143" for flow 3 |
 | ID bytes swapped in the lane request | path_change | fail | "0000_epoch0/multiple_ids.csv has 0 rows with hop=2 src_port=1024 switch_id=3075, expected 1" |
-| in-flight compare skips link-bin requests | same_word_race | fail, 488 passed, 7 failed | "pair 0 ports 0 and 1 0 ns apart: forwarded_0 read at 30000 and 50000 ns: no read took an in-flight value (0 then 0)" |
+| in-flight compare skips requests with an ID | same_word_race of 66f747d | fail, 556 passed, 11 failed | "pair 0 ports 0 and 1 0 ns apart: forwarded_0 read at 30000 and 50000 ns: no read took an in-flight value (0 then 0)", for all nine pairs |
 | saturated link-bin increment keeps the whole word | link_saturation | fail, 394 passed, 2 failed | "link bin 4: word 0x3201FFFFF, expected 0x3202FFFFF" |
-| link-bin ID written only into a bin whose count is zero | same_word_race | fail, 488 passed, 7 failed | "link word 1: ID 0xFFFF is not that of the last request taken" |
+| link-bin ID written only into a bin whose count is zero | same_word_race of 66f747d | fail, 560 passed, 7 failed | "link word 1: ID 0x0000 is not that of the last request taken", for all six link bins |
 | link-bin ID written only into a bin whose count is zero | path_change | fail, model check 226 passed, 1 failed | "0000_epoch0/multiple_ids.csv has 2 rows with hop=2 src_port=1024 switch_id=3075, expected 1" |
 | readout engine of e71e1a4 (COUNTERS after BANKS) | host_stall_swap | fail, 574 passed, 3 failed | "epoch 0: clear-only readout without its COUNTERS record" |
 | forwarded operand takes bits 35:20 from the SRAM data | switch_ids, same_word_race, path_change, link_saturation, smoke_short | pass | none |
