@@ -526,13 +526,13 @@ All ten runs passed. The check counts and wall times are given in the next table
 | link_saturation | 960 us | pass, 501 checks | 9.6 s | pass | 12.3 s |
 | host_stall_swap | 1,805 us | pass, 576 checks | 16.8 s | pass | 23.5 s |
 
-same_word_race gained its three hop-0 pairs in 66f747d, and the row of that commit gives its runs. In every pair of same_word_race the engine took the two requests 100 ns (nine core cycles) apart, and the forwarded counter of its bank rose by one across each pair, so the second read took the in-flight word. In pair 0 of variant A the engine took 0xFFFF before 0x0000 although the model applied them the other way round, so the word kept 0x0000 where the model has 0xFFFF. The case accepts either ID for these six words only, and the log of accepted requests confirms 0x0000 as the last one taken:
+same_word_race gained its three hop-0 pairs in 66f747d, and the row of that commit gives its runs. In every pair of same_word_race the engine took the two requests 100 ns (nine core cycles) apart, and the forwarded counter of its bank rose by one across each pair, so the second read took the in-flight word. In the run of d00aa38, pair 0 of variant A was taken as 0xFFFF before 0x0000 although the model applied them the other way round, so the word kept 0x0000 where the model has 0xFFFF. The case accepts either ID for the pair words only, and the log of accepted requests confirmed 0x0000 as the last one taken:
 
     free ID: epoch 0 flow 0a0000000a010001040012b711 hop 1 link word 1: device 0x000000002 (ID 0x0000), model 0xFFFF00002 (ID 0xFFFF), either of 0x0000 0xFFFF
     free ID: epoch 0 flow 0a0000000a010001040012b711 hop 1 link word 1: taken by engine 0 as 0xFFFF at 41514 ns, 0x0000 at 41614 ns
     in flight: pair 0 ports 0 and 1 0 ns apart: forwarded_0 read at 30000 and 50000 ns: 0 then 1, expected rise
 
-In host_stall_swap the readout of epoch 0 sent EPOCH_BEGIN, 16 TRACKER records, the COUNTERS record of 144 words, 4 KEY and 10 BANKS records and a flagged EPOCH_END, and the COUNTERS record lay within the reference's bounds.
+In the runs of 66f747d the engine took every pair in the model's order, so all nine words also matched the model. In host_stall_swap the readout of epoch 0 sent EPOCH_BEGIN, 16 TRACKER records, the COUNTERS record of 144 words, 4 KEY and 10 BANKS records and a flagged EPOCH_END, and the COUNTERS record lay within the reference's bounds.
 
 The whole CI set was then run on 267d2d3, which adds the model of f2483f6 and the host program of ba43987, with:
 
