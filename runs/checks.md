@@ -114,7 +114,7 @@ Every check that the project runs was given a bad input once and seen to fail. T
 | `tb/run.py host_serve` (program case, eddec9e) | a copy of the host program that takes the queue maximum code with a shift of 19 in place of 18 (`--host-program`) | FAIL: "0000_epoch0/hops.csv differs from the model at line 2; 0000_epoch0/latency.csv differs from the model at line 2", 0 passed, 1 failed |
 | `host/check_replay.sh` on the switch and link files (0745822) | copies of host/ whose recovery of one saturated link bin drops the floor at 1,048,575, or whose hop with two IDs takes the smaller one as its single ID, 3 epochs of 4,096 flows at 6 MB/s | exit 1 in each case: 12 failures, first "0000_epoch0/latency.csv: differs from the model", and 15 failures, first the same. A third copy, whose link takes hop h - 1's ID without checking that the record before is hop h - 1, matched the model, because a whole readout holds every hop |
 | `tests/host/test_capture.py` on the judgement of a flagged readout (0745822) | a copy of host/ that still takes a flagged readout without COUNTERS as cut by the deadline | 1 failed, 43 passed: `test_host_behind_clear_only` (status 9, 12 expected) |
-| `model/idcheck.py`, IDs of the race words (`free_ids` of same_word_race) | a copy of `rtl/` of d00aa38 with the bytes of the switch ID swapped in the request of the hop lane, `python3 tb/run.py --variant A --filelist <copy>/files.f same_word_race` with the case of 66f747d | exit 1, 558 passed, 9 failed: "link word 2: ID 0x0210 is none of the IDs that reached it" for link words 2 to 6 and the hop-0 maxima word of flow 3 (`runs/tests.md`, section 9.1) |
+| `model/idcheck.py`, IDs of the race words (`free_ids` of same_word_race) | a copy of `rtl/` of d00aa38 with the bytes of the switch ID swapped in the request of the hop lane, `python3 tb/run.py --variant A --filelist <copy>/files.f same_word_race` with the case of 66f747d | exit 1, 558 passed, 9 failed: "link word 2: ID 0x0210 is none of the IDs that reached it" for link words 2 to 6 and the hop-0 maxima word of flow 3 (`runs/tests.md`, section 10.1) |
 | `model/idcheck.py`, ID of the request taken last (`rmw_ids.txt` of same_word_race) | a copy of `rtl/` of d00aa38 whose engine writes a link-bin ID only into a bin with a count of zero | exit 1, 560 passed, 7 failed: "link word 1: ID 0x0000 is not that of the last request taken" for all six link bins, while the check of `free_ids` passed them |
 | `model/idcheck.py`, requests met in flight (`in_flight` of same_word_race) | a copy of `rtl/` of d00aa38 whose in-flight compare skips requests with an ID | exit 1, 556 passed, 11 failed: "pair 0 ports 0 and 1 0 ns apart: forwarded_0 read at 30000 and 50000 ns: no read took an in-flight value (0 then 0)" for all nine pairs |
 | `model/idcheck.py`, saturated link bin (`saturated` of link_saturation) | a copy of `rtl/` of d00aa38 whose saturated link-bin increment keeps the whole word; earlier, the RTL and model of e71e1a4 with the case of fe0ab18, which count a link bin to 2^36 - 1 | exit 1, 394 passed, 2 failed: "link bin 4: word 0x3201FFFFF, expected 0x3202FFFFF"; on fe0ab18 393 passed, 3 failed: "word 0x320200011", "bins at 0xFFFFF []" and "bin_saturated 0, expected 18" |

@@ -498,7 +498,7 @@ It was listed as a known miss on this branch until main brought the fix of the c
 
 On the second merge (bda1350) the short set of 24 cases gave 48 passed and 0 failed with no listed miss, `tb/unit/host/run.sh` passed all five benches, `sh tb/unit/host/mutants.sh` caught all thirteen faults, `make test-model` passed with 896 tests and `make lint` passed. The four-state run and host_top out of context were not repeated on it, and its host RTL equals that of f978f6f.
 
-## 9 Switch ID Cases
+## 10 Switch ID Cases
 
 Four short cases check the switch IDs of the statistics words (Specification, section 5.1) and the ordering rule for requests of different IDs on one word (Interface document, section 7). host_stall_swap now also requires the COUNTERS record of its clear-only epoch. The cases are listed in the next table.
 
@@ -540,7 +540,7 @@ The whole CI set was then run on 267d2d3, which adds the model of f2483f6 and th
 
 All 70 runs of the 35 cases passed in 664 s of wall time with both builds, and the five cases above took 9.8 to 24.2 s each. The model's case switch_id_route_change, which is not in `CI_CASES`, passed in both variants (15.4 s and 20.4 s) when run with `--plusarg +rmw_ids`. Its log of accepted requests holds 289 requests with a switch ID, and no two requests to one word came closer than 667 ns, so none of its back-to-back frames met in flight in the engine.
 
-### 9.1 Planted Faults
+### 10.1 Planted Faults
 
 Each fault was planted in a copy of `rtl/` of d00aa38, whose RTL equals that of 826b57c and of 66f747d, and run with `python3 tb/run.py --variant A --jobs 2 --filelist <copy>/files.f <cases>`. The results are given in the next table.
 
@@ -559,6 +559,6 @@ Each fault was planted in a copy of `rtl/` of d00aa38, whose RTL equals that of 
 
 With the ID written only into an empty bin, every race word still held one of its two IDs, so the free comparison alone passed it, and only the log of accepted requests showed that the first ID had stayed. The engine forwarding the count without the ID is not visible in any word that holds an ID, because every request that reaches a link bin or the hop-0 maxima word writes its own ID over the forwarded one. The fault was caught only through the queue maxima of hops 1 to 7, whose bits 35:20 it also replaced.
 
-### 9.2 Not Run
+### 10.2 Not Run
 
 The full-length cases, the coverage run and the netlist run were not made on these changes. The four-state run (`python3 tb/run.py --icarus --variant A`) passed on d00aa38 in 160 s, with the preload parser and the request log compiled in, and variant B was not run. Two packets of one port that meet in flight are not produced by any case, so the fixed order within one lane is checked only for packets that do not meet in the engine. In a trial that was not kept, port 0 sent 16 frames of 74 bytes of one flow back to back while 2, 4 or 7 other ports sent bursts of 16 eight-hop frames. The engine took the requests of port 0 to one link bin 456 ns or more apart in all three runs, against an in-flight reach of 14 core cycles (156 ns), so such a meeting may not occur at these rates.
