@@ -5,12 +5,11 @@
 import os
 
 from model.case import CaseError
-from model.reference import COUNTER_WORDS, GLOBAL_COUNTER, REG_GLOBAL_COUNTERS, queue_bank, word_address
+from model.reference import (COUNTER_WORDS, GLOBAL_COUNTER, LINK_COUNT_MAX, MAXIMA_WORD, REG_GLOBAL_COUNTERS,
+                             queue_bank, word_address)
 
-LINK_COUNT_MASK = 0xFFFFF
 LINK_ID_SHIFT = 20
-HOP0_ID_MASK = 0xFFFF
-MAXIMA_WORD = 14
+ID_MASK = 0xFFFF
 GLOBAL_BASE = COUNTER_WORDS - 16
 
 
@@ -35,9 +34,9 @@ def id_field(hop, side, word):
     if side != "link":
         return None
     if hop == 0 and word == MAXIMA_WORD:
-        return 0, HOP0_ID_MASK
+        return 0, ID_MASK
     if hop > 0 and word < MAXIMA_WORD:
-        return LINK_ID_SHIFT, HOP0_ID_MASK
+        return LINK_ID_SHIFT, ID_MASK
     return None
 
 
@@ -182,10 +181,10 @@ def check_saturation(report, case, device_epochs):
         if not report.check(words is not None, f"{label}: no KEY or BANKS record"):
             continue
         queue = [words[word_index(flow, item["hop"], "queue", index)] for index in range(14)]
-        link = [words[word_index(flow, item["hop"], "link", index)] & LINK_COUNT_MASK for index in range(14)]
+        link = [words[word_index(flow, item["hop"], "link", index)] & LINK_COUNT_MAX for index in range(14)]
         word = words[word_index(flow, item["hop"], "link", item["bin"])]
         recovered = sum(queue) - (sum(link) - link[item["bin"]])
-        full = [index for index in range(14) if link[index] == LINK_COUNT_MASK]
+        full = [index for index in range(14) if link[index] == LINK_COUNT_MAX]
         print(f"saturated: {label}: word 0x{word:09X}, queue total {sum(queue)}, recovered count {recovered}, "
               f"bins at 0xFFFFF {full}")
         report.check(word == item["word"], f"{label}: word 0x{word:09X}, expected 0x{item['word']:09X}")
