@@ -511,7 +511,7 @@ Four short cases check the switch IDs of the statistics words (Specification, se
 
 A link bin needs 1,048,575 packets to fill, which is 0.7 s of device time at 64 bytes. link_saturation therefore sets the hop-0 and hop-1 queue bins and hop-1 link bin 4 of its flow through a `preload` event of the SRAM model, 10 us after t0, as if 1,048,551 earlier packets had passed switches 0x3100 and 0x3201. The reference sets the same words. The last 14 packets pass 0x3202, so the ID written by a saturated increment can be seen.
 
-The new cases and host_stall_swap were run on d00aa38, which holds the RTL of 877925a, the model and documents of 86b1483 and the host program of 0745822, with:
+The new cases and host_stall_swap were run on 6601f83, which holds the RTL of 877925a, the model of f2483f6 and the host program of ba43987, with:
 
     python3 tb/run.py --variant both --jobs 2 switch_ids path_change same_word_race link_saturation host_stall_swap
 
@@ -519,26 +519,25 @@ All ten runs passed. The check counts and wall times are given in the next table
 
 | Case | Device time | A | Wall time A | B | Wall time B |
 |---|---|---|---|---|---|
-| switch_ids | 1,748 us | pass | 15.0 s | pass | 18.3 s |
-| path_change | 1,270 us | pass, 14 rows | 13.1 s | pass, 14 rows | 16.3 s |
-| same_word_race | 960 us | pass, 545 checks | 9.9 s | pass | 12.1 s |
-| same_word_race of 66f747d | 960 us | pass, 567 checks | 12.4 s | pass, 635 checks | 18.0 s |
-| link_saturation | 960 us | pass, 501 checks | 9.6 s | pass | 12.3 s |
-| host_stall_swap | 1,805 us | pass, 576 checks | 16.8 s | pass | 23.5 s |
+| switch_ids | 1,748 us | pass, 569 checks | 17.1 s | pass, 773 checks | 20.7 s |
+| path_change | 1,270 us | pass, 14 rows and the model check | 17.2 s | pass, the same | 20.1 s |
+| same_word_race | 960 us | pass, 567 checks | 12.3 s | pass, 635 checks | 20.5 s |
+| link_saturation | 960 us | pass, 396 checks | 15.8 s | pass, 501 checks | 14.0 s |
+| host_stall_swap | 1,805 us | pass, 576 checks | 18.3 s | pass, 685 checks | 26.8 s |
 
-same_word_race gained its three hop-0 pairs in 66f747d, and the row of that commit gives its runs. In every pair of same_word_race the engine took the two requests 100 ns (nine core cycles) apart, and the forwarded counter of its bank rose by one across each pair, so the second read took the in-flight word. In the run of d00aa38, pair 0 of variant A was taken as 0xFFFF before 0x0000 although the model applied them the other way round, so the word kept 0x0000 where the model has 0xFFFF. The case accepts either ID for the pair words only, and the log of accepted requests confirmed 0x0000 as the last one taken:
+The same cases, with same_word_race before its three hop-0 pairs, had passed in both variants on d00aa38, whose model and host program are those of 86b1483 and 0745822. In every pair of same_word_race the engine took the two requests 100 ns (nine core cycles) apart, and the forwarded counter of its bank rose by one across each pair, so the second read took the in-flight word. In the run of d00aa38, pair 0 of variant A was taken as 0xFFFF before 0x0000 although the model applied them the other way round, so the word kept 0x0000 where the model has 0xFFFF. The case accepts either ID for the pair words only, and the log of accepted requests confirmed 0x0000 as the last one taken:
 
     free ID: epoch 0 flow 0a0000000a010001040012b711 hop 1 link word 1: device 0x000000002 (ID 0x0000), model 0xFFFF00002 (ID 0xFFFF), either of 0x0000 0xFFFF
     free ID: epoch 0 flow 0a0000000a010001040012b711 hop 1 link word 1: taken by engine 0 as 0xFFFF at 41514 ns, 0x0000 at 41614 ns
     in flight: pair 0 ports 0 and 1 0 ns apart: forwarded_0 read at 30000 and 50000 ns: 0 then 1, expected rise
 
-In the runs of 66f747d the engine took every pair in the model's order, so all nine words also matched the model. In host_stall_swap the readout of epoch 0 sent EPOCH_BEGIN, 16 TRACKER records, the COUNTERS record of 144 words, 4 KEY and 10 BANKS records and a flagged EPOCH_END, and the COUNTERS record lay within the reference's bounds.
+In the runs of 66f747d and 6601f83 the engine took every pair in the model's order, so all nine words also matched the model. In host_stall_swap the readout of epoch 0 sent EPOCH_BEGIN, 16 TRACKER records, the COUNTERS record of 144 words, 4 KEY and 10 BANKS records and a flagged EPOCH_END, and the COUNTERS record lay within the reference's bounds.
 
-The whole CI set was then run on 267d2d3, which adds the model of f2483f6 and the host program of ba43987, with:
+The whole CI set was run on 267d2d3 and again on a2fed46, which differs from 6601f83 in the names of two constants of `model/idcheck.py`, with:
 
     python3 tb/run.py --variant both --jobs 2 --misses tests/known_misses.txt
 
-All 70 runs of the 35 cases passed in 664 s of wall time with both builds, and the five cases above took 9.8 to 24.2 s each. The model's case switch_id_route_change, which is not in `CI_CASES`, passed in both variants (15.4 s and 20.4 s) when run with `--plusarg +rmw_ids`. Its log of accepted requests holds 289 requests with a switch ID, and no two requests to one word came closer than 667 ns, so none of its back-to-back frames met in flight in the engine.
+All 70 runs of the 35 cases passed both times, in 664 s and 635 s of wall time with both builds, and the five cases above took 9.8 to 24.2 s and 10.6 to 22.8 s each. The model's case switch_id_route_change, which is not in `CI_CASES`, passed in both variants (15.4 s and 20.4 s) when run with `--plusarg +rmw_ids`. Its log of accepted requests holds 289 requests with a switch ID, and no two requests to one word came closer than 667 ns, so none of its back-to-back frames met in flight in the engine.
 
 ### 10.1 Planted Faults
 
