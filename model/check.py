@@ -11,6 +11,7 @@ from model.reference import (COUNTER_WORDS, GLOBAL_COUNTER, INCOMPLETE, REG_GLOB
                              REG_MDIO, REG_STATUS, CountersRecord, EpochBegin, EpochEnd, ReadData, StreamError,
                              WriteAck, assemble, decode_stream, forward_frame, hop_stats, is_min_heap, predict_mdio,
                              split_entry, GROUPS)
+from model.idcheck import accept_free_ids, check_in_flight, check_saturation, read_rmw_ids
 from model.overload import check_overload, read_sent
 from model.timeline import ADMIT_NS, core_resets, disturbed_forwarding, dropped_frames, run_reference
 
@@ -96,7 +97,8 @@ def compare_trackers(report, label, device, model, groups=range(GROUPS)):
 
 
 def compare_counters(report, label, values, low, high, cut, bank_sum=False):
-    """`cut` is (epochs flagged, BANKS words not read) before this record."""
+    """`cut` is (epochs flagged, BANKS words not read) before this record.
+    The epochs flagged may be a (fewest, most) pair."""
     if not report.check(values is not None and len(values) == COUNTER_WORDS,
                         f"{label}: COUNTERS record missing or not {COUNTER_WORDS} words"):
         return
@@ -112,7 +114,7 @@ def compare_counters(report, label, values, low, high, cut, bank_sum=False):
             continue
         low_value, high_value = low[index], high[index]
         if global_index == INCOMPLETE_INDEX:
-            low_value = high_value = cut[0]
+            low_value, high_value = cut[0] if isinstance(cut[0], tuple) else (cut[0], cut[0])
         elif global_index == WORDS_INDEX:
             low_value, high_value = low_value - cut[1], high_value - cut[1]
         if not low_value <= value <= high_value:
@@ -135,7 +137,7 @@ def misplaced_keys(device_keys, model_keys, complete=True):
     return sorted(set(bad))
 
 
-def check_epoch(report, device, model, allowed_incomplete, conservation=False, lists_kept=()):
+def check_epoch(report, device, model, allowed_incomplete, conservation=False, lists_kept=(), counters_kept=()):
     label = f"epoch {model.epoch}"
     report.check(not device.errors, f"{label}: {'; '.join(device.errors)}")
     report.check((device.epoch, device.tag, device.flow_limit) == (model.epoch, model.tag, model.flow_limit),
@@ -148,7 +150,10 @@ def check_epoch(report, device, model, allowed_incomplete, conservation=False, l
         report.check(sent == model.banks_order[:len(sent)], f"{label}: BANKS records out of order")
         report.check(not misplaced_keys(device.keys, model.keys, complete=False),
                      f"{label}: KEY records sent before the deadline differ")
-        report.check(device.counters is None, f"{label}: incomplete epoch still sends COUNTERS")
+        # COUNTERS is sent whole once started, so it is missing only when
+        # the deadline came before it
+        if model.epoch in counters_kept:
+            report.check(device.counters is not None, f"{label}: clear-only readout without its COUNTERS record")
         groups = list(device.trackers)
         report.check(groups == list(range(len(groups))), f"{label}: TRACKER groups sent out of order {groups}")
         if device.keys or device.banks_order or model.epoch in lists_kept:
@@ -251,13 +256,14 @@ def sum_views(epochs):
             if isinstance(name, tuple):
                 name = ("index",)
             for hop, stats in hops.items():
-                entry = total.setdefault((name, hop), [[0] * 14, [0] * 14, 0, 0, Counter()])
+                entry = total.setdefault((name, hop), [[0] * 14, [0] * 14, 0, 0, Counter(), set()])
                 for index in range(14):
                     entry[0][index] += stats.queue_bins[index]
                     entry[1][index] += stats.link_bins[index]
                 entry[2] = max(entry[2], stats.queue_max)
                 entry[3] = max(entry[3], stats.link_max)
                 entry[4].update(stats.spare)
+                entry[5] |= stats.switch_ids()
     return total
 
 
@@ -474,6 +480,7 @@ def check(case_dir, run_dir, variant):
                  f"{len(device_epochs)} epoch readouts received, {len(model_epochs)} expected")
     allowed = set(case.params.get("incomplete_allowed", []))
     lists_kept = set(case.params.get("lists_kept", []))
+    counters_kept = set(case.params.get("counters_kept", []))
     flagged = 0
     cut_short = []
     complete_pairs = []
@@ -484,25 +491,40 @@ def check(case_dir, run_dir, variant):
         cuts = usb_cuts(case, device)
         if cuts:
             # Every word was loaded into a record, so readout_words counts
-            # them all, and the epoch is counted before its COUNTERS record.
+            # them all. The loss is counted when the usb reset is seen, so a
+            # COUNTERS record that arrived after the reset includes it.
             check_cut_epoch(report, device, model, cuts)
             flagged += 1
             cut_short.append((device.end_time, 0, readout.segment))
             if device.counters_time is not None:
+                counted = cut[0] + (device.counters_time > cuts[0])
                 compare_counters(report, f"epoch {model.epoch}", device.counters, readout.counters_low,
-                                 expected.snapshots[device.counters_time + ADMIT_NS][1], (cut[0] + 1, cut[1]),
+                                 expected.snapshots[device.counters_time + ADMIT_NS][1], (counted, cut[1]),
                                  bank_sum=conservation)
             continue
-        if check_epoch(report, device, model, allowed, conservation, lists_kept):
+        if check_epoch(report, device, model, allowed, conservation, lists_kept, counters_kept):
             complete_pairs.append((device, model, readout, cut))
         else:
+            # A deadline that trips while COUNTERS is being sent may be
+            # counted in it or not, since the record is finished either way.
             flagged += 1
             cut_short.append((device.end_time, unread_words(device, model), readout.segment))
+            if device.counters_time is not None:
+                compare_counters(report, f"epoch {model.epoch}", device.counters, readout.counters_low,
+                                 expected.snapshots[device.counters_time + ADMIT_NS][1],
+                                 ((cut[0], cut[0] + 1), cut[1]), bank_sum=conservation)
     # Lookups that wait together take their indices in a free order, and the
     # parity of an index picks the bank, so from the first epoch whose keys
     # were taken in another order only the sum of the bank counters is fixed.
     reordered = [device.begin_time for device, model, _, _ in complete_pairs if device.keys != model.keys]
     reordered_from = min(reordered, default=float("inf"))
+    try:
+        accepted = read_rmw_ids(run_dir) if case.params.get("rmw_ids") else None
+    except CaseError as error:
+        report.fail(str(error))
+        accepted = None
+    accept_free_ids(report, case, complete_pairs, accepted)
+    check_saturation(report, case, device_epochs)
     for device, model, readout, cut in complete_pairs:
         label = f"epoch {model.epoch}"
         if not conservation:
@@ -518,6 +540,7 @@ def check(case_dir, run_dir, variant):
         check_conservation(report, device_epochs, model_epochs)
 
     # register responses
+    check_in_flight(report, case, commands, responses)
     report.check(len(responses) == len(expected.responses),
                  f"{len(responses)} register responses, {len(expected.responses)} commands")
     # MDIO register, with the start pulses of the run where the case needs them

@@ -4,6 +4,7 @@
 
 import argparse
 import copy
+import dataclasses
 import os
 import random
 import sys
@@ -18,7 +19,8 @@ from model.reference import (REG_ID, REG_CONTROL, REG_STATUS, REG_EPOCH_PERIOD, 
                              REG_CLEAR_MARGIN, REG_EPOCH_NUMBER, REG_GROUP_ENABLE, REG_GROUP_BASE, REG_MDIO,
                              REG_PHY_CONTROL,
                              REG_PORT_COUNTERS, REG_GLOBAL_COUNTERS, EpochBegin, FlowTable,
-                             flow_hash, flow_limit_reset, parse_frame)
+                             LINK_COUNT_MAX, bin_index, flow_hash, flow_limit_reset, parse_frame, queue_bank,
+                             word_address)
 from model.timeline import ADMIT_NS, predict_swaps, run_reference
 
 # ----------------------------------------------------------------------------
@@ -70,9 +72,60 @@ def spec_key(spec):
             + ports.to_bytes(4, "big") + bytes([spec["protocol"]]))
 
 
-def random_hops(rng, count, lengths=(2, 2, 3, 3, 4, 5, 6, 7, 8), max_exponent=19):
+# ----------------------------------------------------------------------------
+# Switch fabric
+# ----------------------------------------------------------------------------
+
+LEAVES = 24
+SPINES = 8
+PATH_HOPS = 16
+
+
+def fabric_ids():
+    """Switch IDs of the leaves and spines. The first two leaves take the
+    end values 0xFFFF and 0x0000, and the rest are spread over all 16 bits."""
+    drawn = random.Random("leaf-spine fabric").sample(range(1, 0xFFFF), LEAVES + SPINES - 2)
+    leaves = [0xFFFF, 0x0000] + drawn[:LEAVES - 2]
+    return tuple(leaves), tuple(drawn[LEAVES - 2:])
+
+
+LEAF_IDS, SPINE_IDS = fabric_ids()
+
+
+def fabric_path(key):
+    """Switch IDs met by the packets of one 13-byte key, hop 0 first.
+
+    Even hops are leaves and odd hops spines. The path starts at the leaf of
+    the source address and crosses to the leaf of the destination, each
+    taken from the low byte of the address, and then turns back and forth
+    between the two as a service chain would. Spines are picked by a hash of
+    the key as ECMP would."""
+    pick = random.Random(key)
+    source = key[3] % LEAVES
+    destination = key[7] % LEAVES
+    if destination == source:
+        destination = (destination + 1) % LEAVES
+    path = []
+    for hop in range(PATH_HOPS):
+        if hop % 2:
+            path.append(SPINE_IDS[pick.randrange(SPINES)])
+        else:
+            path.append(LEAF_IDS[source if hop % 4 == 0 else destination])
+    return tuple(path)
+
+
+def route(spec, hops, path=None):
+    """`hops` with the switch IDs of `path`, by default the path of the flow
+    of `spec`."""
+    path = fabric_path(spec_key(spec)) if path is None else path
+    return [dataclasses.replace(hop, switch=path[index]) if index < len(path) else hop
+            for index, hop in enumerate(hops)]
+
+
+def random_hops(rng, count, lengths=(2, 2, 3, 3, 4, 5, 6, 7, 8), max_exponent=19, path=None):
     """Hop records with delays spread over the bins. Narrow records keep
-    their differences below 2^14 so that they never wrap."""
+    their differences below 2^14 so that they never wrap. The switch IDs are
+    taken from `path`, or are 0x100 + hop without one."""
     hops = []
     time = rng.randrange(1 << 32)
     for hop in range(count):
@@ -82,14 +135,15 @@ def random_hops(rng, count, lengths=(2, 2, 3, 3, 4, 5, 6, 7, 8), max_exponent=19
         ingress = (time + link) & 0xFFFFFFFF
         queue = int(2 ** rng.uniform(0, 14 if length == 2 else max_exponent))
         egress = (ingress + queue) & 0xFFFFFFFF
-        hops.append(Hop(switch=0x100 + hop, ingress=ingress, egress=egress,
+        switch = path[hop] if path is not None else 0x100 + hop
+        hops.append(Hop(switch=switch, ingress=ingress, egress=egress,
                         queue_depth=rng.randrange(4096), length=length))
         time = egress
     return hops
 
 
 def telemetry_frame(spec, hops, size=128, **options):
-    return frame_bytes(stack=stack_bytes(hops), size=size, **spec, **options)
+    return frame_bytes(stack=stack_bytes(route(spec, hops)), size=size, **spec, **options)
 
 
 def random_tags(rng, count):
@@ -226,7 +280,13 @@ class Builder:
         tags = self.draw_tags(payload_room(size, **fields), counts)
         return frame_bytes(size=size, tags=tags, **fields)
 
-    def telemetry(self, spec, hops, size=128, counts=None, **options):
+    def telemetry(self, spec, hops, size=128, counts=None, path=None, **options):
+        """A telemetry frame of the flow of `spec`, whose hops carry the
+        switch IDs of that flow's path, or of `path` when given."""
+        return self.tagged(size, counts, stack=stack_bytes(route(spec, hops, path)), **spec, **options)
+
+    def telemetry_as_given(self, spec, hops, size=128, counts=None, **options):
+        """A telemetry frame whose hops keep the switch IDs that they carry."""
         return self.tagged(size, counts, stack=stack_bytes(hops), **spec, **options)
 
     # ---------------------------------------------------------------- traffic
@@ -428,10 +488,14 @@ def case_malformed_stacks():
     rng = builder.rng
     tagged = builder.tagged
     spec = flow_spec(0, group=1)
-    good_hops = [Hop(0x200, 1000, 1500, length=3), Hop(0x201, 2500, 4000, length=2)]
+    good_hops = route(spec, [Hop(0x200, 1000, 1500, length=3), Hop(0x201, 2500, 4000, length=2)])
 
     def hops(count, length=3):
-        return [Hop(0x300 + index, 1000 * index, 1000 * index + 700, length=length) for index in range(count)]
+        return route(spec, [Hop(0x300 + index, 1000 * index, 1000 * index + 700, length=length)
+                            for index in range(count)])
+
+    def legal(other, stack=good_hops):
+        return dict(other, stack=stack_bytes(route(other, stack)))
 
     def malformed():
         return [
@@ -468,16 +532,16 @@ def case_malformed_stacks():
         ]
 
     zero_hop = frame_bytes(**spec, stack=stack_bytes([]), size=100)
-    vlan = frame_bytes(**flow_spec(1, group=2), stack=stack_bytes(good_hops), vlan=42, size=128)
-    options = frame_bytes(**flow_spec(2, group=3), stack=stack_bytes(good_hops), ip_options=bytes([1] * 12), size=160)
-    fragment = frame_bytes(**flow_spec(3, group=0), stack=stack_bytes(good_hops), fragment_offset=100, size=128)
-    tcp = frame_bytes(**flow_spec(1, group=2, protocol=6), stack=stack_bytes(good_hops), size=128)
-    icmp = frame_bytes(**flow_spec(2, group=3, protocol=1), stack=stack_bytes(good_hops), size=128)
-    every_length = frame_bytes(**flow_spec(3, group=0), size=256,
-                               stack=stack_bytes([Hop(0x400 + n, 500 * n, 500 * n + 300 + n, length=n) for n in range(2, 9)]))
+    vlan = frame_bytes(**legal(flow_spec(1, group=2)), vlan=42, size=128)
+    options = frame_bytes(**legal(flow_spec(2, group=3)), ip_options=bytes([1] * 12), size=160)
+    fragment = frame_bytes(**legal(flow_spec(3, group=0)), fragment_offset=100, size=128)
+    tcp = frame_bytes(**legal(flow_spec(1, group=2, protocol=6)), size=128)
+    icmp = frame_bytes(**legal(flow_spec(2, group=3, protocol=1)), size=128)
+    every_length = frame_bytes(**legal(flow_spec(3, group=0), [Hop(0x400 + n, 500 * n, 500 * n + 300 + n, length=n)
+                                                               for n in range(2, 9)]), size=256)
 
     # legal tag sequences, all of the key of the one-tag frame
-    stacked = [frame_bytes(**flow_spec(1, group=2), stack=stack_bytes(good_hops), size=128, tags=tags)
+    stacked = [frame_bytes(**legal(flow_spec(1, group=2)), size=128, tags=tags)
                for tags in ([(ETH_VLAN, 0x0064), (ETH_VLAN, 0x00C8)], [(ETH_QINQ, 0x012C), (ETH_VLAN, 0x0190)],
                             [(ETH_QINQ, 0x01F4)], [(ETH_QINQ_LEGACY, 0xE258), (ETH_VLAN, 0x02BC)],
                             [(ETH_QINQ_LEGACY, 0x1320)])]
@@ -514,6 +578,45 @@ def case_forwarding_same_flow():
                 builder.send(port, builder.telemetry(main, hops, 64 + 4 * (burst % 3)), start)
                 if port % 4 == 0:
                     builder.send(port, builder.telemetry(other, random_hops(builder.rng, 2), 96), start)
+    return builder.finish(readouts=2)
+
+
+def case_switch_id_route_change():
+    """Flows whose path changes within the epoch, so that requests of
+    different switch IDs meet in one word.
+
+    Flow 0 sends bursts of six frames back to back on one port, alternating
+    between its own path and the path of flow 1. Its hop 0 and hop 2 then
+    change between 0xFFFF and 0x0000, and every hop between two other IDs.
+    All frames of a burst have the same delays, so each word is hit by
+    requests of both IDs while earlier ones are still in flight, and the
+    burst's last frame decides the IDs. Flow 2 sends one frame every 20 us
+    from ports 1 to 7 in turn, each on one of two paths drawn at random, so
+    its words are written by several lanes in an order that admission
+    decides. Flow 3 keeps its path. Checks: all exact, with the ID of every
+    word that of the request admitted last.
+    """
+    builder = Builder("switch_id_route_change", 29)
+    rng = builder.rng
+    flows = builder.flows(4)
+    paths = [fabric_path(spec_key(flows[0])), fabric_path(spec_key(flows[1]))]
+    crossing = [fabric_path(spec_key(flows[2])), fabric_path(spec_key(flow_spec(200)))]
+    burst_hops = [Hop(0, 1000, 1300), Hop(0, 1800, 2400), Hop(0, 3000, 3100), Hop(0, 3500, 3900)]
+    for epoch in (0, 1):
+        begin, end = builder.window(epoch)
+        start = begin
+        for burst in range(3):
+            start = max(start, begin + 90000 * burst)
+            for index in range(6):
+                data = builder.telemetry(flows[0], burst_hops, 96, path=paths[(index + burst + epoch) % 2])
+                start = builder.send(epoch * 2, data, start) + line_rate_gap(len(data))
+        at = begin + 5000
+        for index in range(16):
+            hops = random_hops(rng, rng.randint(1, 6))
+            port = 1 + index % 7
+            builder.send(port, builder.telemetry(flows[2], hops, 160, path=rng.choice(crossing)), at + 20000 * index)
+            if index % 4 == 0:
+                builder.send(port, builder.telemetry(flows[3], random_hops(rng, 3), 128), at + 20000 * index + 8000)
     return builder.finish(readouts=2)
 
 
@@ -909,14 +1012,15 @@ def case_host_stall_swap():
     The host stalls from 20 us before the first swap until 50 us before the
     second. The 32 BANKS records of epoch 0 (5.2 kB) do not fit in the
     response buffers, so its readout runs into the clear-only deadline
-    while the host is stalled. The TRACKER records go out ahead of the
-    BANKS records and fit. Checks: epoch 0 flagged incomplete with all 16
-    TRACKER records and every KEY and BANKS record sent matching the
-    reference, and no COUNTERS record; epoch_incomplete equal to the number
-    of flagged epochs and readout_words short by the words not read; epochs
-    1 and 2 exact, which shows the half of tag 0 was cleared.
+    while the host is stalled. The TRACKER records and the COUNTERS record
+    go out ahead of the KEY and BANKS records and fit. Checks: epoch 0
+    flagged incomplete with all 16 TRACKER records, its COUNTERS record
+    whole and within the reference's bounds, and every KEY and BANKS record
+    sent matching the reference; epoch_incomplete equal to the number of
+    flagged epochs and readout_words short by the words not read; epochs 1
+    and 2 exact, which shows the half of tag 0 was cleared.
     """
-    builder = Builder("host_stall_swap", 24, incomplete_allowed=[0], lists_kept=[0])
+    builder = Builder("host_stall_swap", 24, incomplete_allowed=[0], lists_kept=[0], counters_kept=[0])
     flows = builder.flows(4)
     standard_traffic(builder, [0, 1, 2], flows, per_port=4)
     builder.stall(builder.swaps[0] - 20000, builder.swaps[1] - builder.swaps[0] - 30000)
@@ -1265,7 +1369,8 @@ def case_vlan_mixed():
                 else:
                     hops = random_hops(rng, rng.randint(1, 5))
                     size = rng.randint(220, 420)
-                fields = dict(rng.choice(flows), stack=stack_bytes(hops),
+                spec = rng.choice(flows)
+                fields = dict(spec, stack=stack_bytes(route(spec, hops)),
                               tags=[(tpid, builder.tag_rng.randrange(1 << 16)) for tpid in pattern])
                 size = max(size, size - payload_room(size, **fields))
                 size += (alignment - size) % 4
@@ -1307,7 +1412,7 @@ def case_vlan_malformed():
     builder = Builder("vlan_malformed", 28)
     rng = builder.rng
     spec = flow_spec(5, group=1)
-    good_hops = [Hop(0x210, 1000, 1800, length=3), Hop(0x211, 2600, 2900, length=2)]
+    good_hops = route(spec, [Hop(0x210, 1000, 1800, length=3), Hop(0x211, 2600, 2900, length=2)])
 
     def tag(tpid):
         return tpid, builder.tag_rng.randrange(1 << 16)
@@ -1349,7 +1454,7 @@ def case_vlan_malformed():
             result.append(raw_frame(data))
 
         # stack classes under one and two tags
-        nine_hops = [Hop(0x300 + n, 1000 * n, 1000 * n + 700) for n in range(9)]
+        nine_hops = route(spec, [Hop(0x300 + n, 1000 * n, 1000 * n + 700) for n in range(9)])
         stacks = [
             (stack_bytes(good_hops, signature=0xB1D4), {}),
             (b"\xB1\xD5\x10", {}),
@@ -1380,7 +1485,8 @@ def case_vlan_malformed():
             tag_list = [tag(tpid) for tpid in pattern]
             spec_index = (index + epoch) % 3
             hops = random_hops(rng, rng.randint(1, 4))
-            schedule.append((frame_bytes(**flow_spec(spec_index, group=spec_index), stack=stack_bytes(hops),
+            other = flow_spec(spec_index, group=spec_index)
+            schedule.append((frame_bytes(**other, stack=stack_bytes(route(other, hops)),
                                          size=rng.randint(160, 300), tags=tag_list), -1))
         # each frame meets an analyzed port of variant B in one of the epochs
         step = (end - begin) / len(schedule)
@@ -1388,6 +1494,327 @@ def case_vlan_malformed():
             port = index % 4 + 4 * ((index // 4 + epoch) % 2)
             builder.send(port, data, begin + step * index + rng.uniform(0, step / 4), rxer_pos=position)
     return builder.finish(readouts=2)
+
+
+# ----------------------------------------------------------------------------
+# Switch ID cases
+# ----------------------------------------------------------------------------
+
+# IDs whose bytes or halves a wiring fault would move, and the two ends
+SWITCH_IDS = (0x0000, 0xFFFF, 0x00FF, 0xFF00, 0x8001, 0x1234, 0xA5C3, 0x7FFE)
+# Two packets of one flow that carry different IDs at a hop, on different
+# ports, are sent at least this far apart, so that the model's order of
+# their RMWs is the device's.
+ID_SPACING_NS = 5000
+
+
+def timed_hops(switches, queues, links, lengths, start=0x1000_0000):
+    """Records with exact delays. `links[0]` is ignored, and a narrow record
+    keeps only the low 16 bits of its stamps."""
+    hops = []
+    time = start
+    for hop, switch in enumerate(switches):
+        if hop:
+            time += links[hop]
+        ingress = time & 0xFFFFFFFF
+        time += queues[hop]
+        hops.append(Hop(switch=switch, ingress=ingress, egress=time & 0xFFFFFFFF,
+                        queue_depth=(switch + hop) & 0xFFF, length=lengths[hop]))
+    return hops
+
+
+def link_delay(bin):
+    """A link delay in the middle of a histogram bin."""
+    return 128 if bin == 0 else 3 << (bin + 6)
+
+
+def switch_path(rng, count, pinned=()):
+    """`count` random IDs with the IDs of `pinned` at its given hops."""
+    path = [rng.randrange(1 << 16) for _ in range(count)]
+    for hop, switch in pinned:
+        if hop < count:
+            path[hop] = switch
+    return path
+
+
+def case_switch_ids():
+    """Switch IDs of flows of one to eight hops in both record widths.
+
+    Eight flows, flow n with n + 1 hops, on all eight ports over two
+    epochs, with records of every length and frames of 64 to 300 bytes.
+    Each flow keeps one path in an epoch. In epoch 0 the paths are drawn
+    from 0x0000, 0xFFFF, 0x00FF, 0xFF00, 0x8001, 0x1234, 0xA5C3 and 0x7FFE,
+    so that every one of them is the ID of hop 0 of some flow and of a later
+    hop of others. In epoch 1 every flow takes a new random path, with
+    0x0000 and 0xFFFF at hops 0, 1 and 7 of some flows, and in its middle
+    every port sends twelve frames of flows 4 to 7 back to back, with narrow
+    records, so that the lanes wait on the engines and take the IDs of one
+    packet while the requests of the one before are still queued. The epoch
+    of 48,000 cycles keeps the readout reserve of eight flows inside nine
+    tenths of it. Checks: all exact, every link bin and hop 0 maxima word
+    with its ID.
+    """
+    builder = Builder("switch_ids", 50, epoch_period=48000, path_changes=True)
+    rng = builder.rng
+    flows = builder.flows(8)
+    paths = {0: [[SWITCH_IDS[(flow + 3 * hop) % 8] for hop in range(flow + 1)] for flow in range(8)],
+             1: [switch_path(rng, flow + 1, [(0, (0x0000, 0xFFFF)[flow % 2]), (1, (0xFFFF, 0x0000)[flow % 2]),
+                                             (7, 0x0000)]) for flow in range(8)]}
+    for epoch in (0, 1):
+        for port in range(8):
+            frames = []
+            for index in range(6):
+                flow = (port + 3 * index + epoch) % 8
+                hops = random_hops(rng, flow + 1, path=paths[epoch][flow])
+                frames.append(builder.telemetry_as_given(flows[flow], hops, rng.randint(64 + 12 * flow, 300)))
+            builder.spread(epoch, port, frames)
+
+    # back-to-back burst, between the spread frames of epoch 1
+    begin, end = builder.window(1)
+    for port in range(8):
+        start = (begin + end) / 2 + 97 * port
+        for index in range(12):
+            flow = 7 - (port + index) % 4
+            hops = random_hops(rng, flow + 1, lengths=(2,), path=paths[1][flow])
+            start = builder.send(port, builder.telemetry_as_given(flows[flow], hops, 120), start)
+    builder.params["switch_paths"] = {str(epoch): [[f"0x{switch:04X}" for switch in path] for path in paths[epoch]]
+                                      for epoch in paths}
+    return builder.finish(readouts=2)
+
+
+def case_path_change():
+    """Hop 2 of a flow moves from switch 0x0C03 to switch 0x0D04 in epoch 0.
+
+    Flow 0 has four hops (0x0A01, 0x0B02, 0x0C03, 0x0E05). Halfway through
+    epoch 0 its hop 2 moves to 0x0D04, and the first packet on the new path
+    comes at least 5 us after the last on the old one. Before the move the
+    hop-2 link delays fall in bins 3 and 6, after it in bins 6 and 9, so bin
+    6 must keep 0x0D04, the ID of the later packets, and bins 3 and 9 keep
+    one ID each. Flows 1 and 2 cross 0x0C03 and 0x0D04 on fixed paths, flow
+    3 passes neither. In epoch 1 flow 0 stays on 0x0D04. Every packet
+    comes from ports 0 to 3, so both variants analyze all of them. The host
+    program captures both epochs.
+    Checks: exit status 0, both file sets equal to the model's, and the
+    whole device stream exact against the reference. Without the model,
+    the program's files must list hop 2 of flow 0 in epoch 0 with its three
+    bins and both IDs, leave it out of the switch and switch link sums
+    (0x0C03 and 0x0D04 with one member each, no link into or out of it) and
+    give it the single ID 0x0D04 in epoch 1, where 0x0D04 has two members.
+    """
+    builder = Builder("path_change", 51, path_changes=True)
+    rng = builder.rng
+    flows = builder.flows(4)
+    old, new = 0x0C03, 0x0D04
+    paths = [[0x0A01, 0x0B02, old, 0x0E05], [0x0A11, old, 0x0F21], [0x0A21, 0x0B22, new, 0x0F31, 0x0F32],
+             [0x0A31, 0x0B32]]
+    moves = {0: [(old, (3, 6))] * 12 + [(new, (6, 9))] * 12, 1: [(new, (3, 6, 9))] * 12}
+    used = {(epoch, switch): set() for epoch in moves for switch in (old, new)}
+
+    def packet(flow, switches, link_bins, epoch):
+        count = len(switches)
+        bins = [rng.choice(link_bins) for _ in range(count)]
+        if flow == 0:
+            used[(epoch, switches[2])].add(bins[2])
+        links = [0] + [link_delay(bins[hop]) if hop == 2 else rng.randrange(100, 3000) for hop in range(1, count)]
+        queues = [rng.randrange(50, 20000) for _ in range(count)]
+        # hops 1 and 2 are wide, so the hop-2 link delay is taken at 32 bits
+        lengths = [3 if hop in (1, 2) else rng.choice((2, 3, 4)) for hop in range(count)]
+        start = rng.randrange(1 << 32)
+        return builder.telemetry_as_given(flows[flow], timed_hops(switches, queues, links, lengths, start), rng.randint(96, 200))
+
+    for epoch in (0, 1):
+        begin, end = builder.window(epoch)
+        plan = moves[epoch]
+        step = (end - begin - ID_SPACING_NS) / len(plan)
+        for index, (switch, bins) in enumerate(plan):
+            # the move happens at the middle, so the new path starts one
+            # spacing later
+            start = begin + index * step + (ID_SPACING_NS if epoch == 0 and switch == new else 0)
+            path = list(paths[0])
+            path[2] = switch
+            builder.send(index % 4, packet(0, path, bins, epoch), start)
+            for flow in (1, 2, 3):
+                builder.send((index + flow) % 4, packet(flow, paths[flow], (2, 4, 7), epoch),
+                             start + step * flow / 4)
+
+    # report rows, from the bins that the packets used
+    moved = flows[0]["src_port"]
+    only_old = used[(0, old)] - used[(0, new)]
+    first, second = "0000_epoch0", "0001_epoch1"
+    rows = [
+        (first, "multiple_ids.csv", dict(src_port=moved, hop=2), len(used[(0, old)] | used[(0, new)])),
+        (first, "multiple_ids.csv", dict(src_port=moved, hop=2, switch_id=old), len(only_old)),
+        (first, "multiple_ids.csv", dict(src_port=moved, hop=2, switch_id=new), len(used[(0, new)])),
+        (first, "latency.csv", dict(src_port=moved, hop=2, id_count=2, switch_id=""), 1),
+        (first, "switch_rank.csv", dict(switch_id=old, flows=1, hops=1), 1),
+        (first, "switch_rank.csv", dict(switch_id=new, flows=1, hops=1), 1),
+        (first, "switch_link_rank.csv", dict(from_switch=paths[0][1], to_switch=old), 0),
+        (first, "switch_link_rank.csv", dict(from_switch=paths[0][1], to_switch=new), 0),
+        (first, "switch_link_rank.csv", dict(from_switch=old, to_switch=paths[0][3]), 0),
+        (first, "switch_link_rank.csv", dict(from_switch=new, to_switch=paths[0][3]), 0),
+        (second, "multiple_ids.csv", dict(src_port=moved), 0),
+        (second, "latency.csv", dict(src_port=moved, hop=2, id_count=1, switch_id=new), 1),
+        (second, "switch_rank.csv", dict(switch_id=new, flows=2, hops=2), 1),
+        (second, "switch_link_rank.csv", dict(from_switch=paths[0][1], to_switch=new, flows=1, links=1), 1),
+    ]
+    run = dict(capture_run(epochs=2), rows=[dict(file=f"{folder}/{name}", where=where, count=count)
+                                            for folder, name, where, count in rows])
+    program = dict(run, open_ns=PROGRAM_OPEN_NS, model_check=True)
+    return program_case(builder, program, drain_ns=2 * builder.swaps[0] + 400000)
+
+
+RACE_PORTS = ((0, 1), (2, 3), (1, 2), (3, 0), (0, 2), (1, 3))
+RACE_OFFSETS_NS = (0, 8, 16, 24, 40, 64)
+RACE_IDS = ((0x0000, 0xFFFF), (0x1001, 0x1002), (0x2001, 0x2002), (0x3001, 0x3002), (0x4001, 0x4002),
+            (0x5001, 0x5002))
+# flow, ports, offset and hop-0 IDs of the races on a hop-0 maxima word
+SOURCE_RACES = ((1, (2, 1), 0, (0x0000, 0xFFFF)), (2, (0, 3), 8, (0x0A0A, 0xA0A0)),
+                (3, (3, 1), 16, (0x1234, 0x4321)))
+RACE_STEP_NS = 30000
+COUNTER_SETTLE_NS = 10000
+
+
+def case_same_word_race():
+    """Packets of one flow with two IDs meet on one word in flight.
+
+    Flow 0 has two hops, so its hop-1 link bins lie in bank 0 with its
+    hop-0 queue bins. Six times, two ports send a packet of the flow with
+    the same size, 0 to 64 ns apart, whose hop-1 link delays fall in one
+    bin (1 to 6) and whose hop-0 queue delays fall in different bins, so
+    that the link bin is the only word of bank 0 that both reach. Their
+    hop-1 IDs differ (0x0000 and 0xFFFF in the first pair). Flows 1 to 3
+    have one hop, and one pair of each, 0 to 16 ns apart, comes from two
+    sources with different hop-0 IDs, so that its hop-0 maxima word is the
+    only word of its bank that both reach. The four ports run at 0 ppm, so
+    the offsets hold. The host reads forwarded_0 and forwarded_1 10 us
+    before and after each pair. Then port 0 sends two packets of flow 0
+    back to back with IDs 0x6001 and 0x6002 in bin 8, port 1 does the same
+    with 0x7001 and 0x7002 in bin 9, and ports 2 and 3 send 0x8001 and
+    0x8002 in bin 10 5 us apart.
+    Checks: all exact, except the ID of the nine words of the pairs, which
+    may be either of the pair's IDs because the engine takes two lanes in
+    a free order; the ID of each of these words equal to that of the
+    request that the engine took last, from the requests that the
+    testbench saw it take; the forwarded counter of the word's bank rising
+    across each pair, which shows that the second read took the in-flight
+    word; forwarded_0 unchanged across the ordered pairs, whose later ID
+    must stay.
+    """
+    builder = Builder("same_word_race", 52, path_changes=True)
+    for port in range(4):
+        builder.event(0, "ppm", str(port), 0)
+    specs = [flow_spec(flow, group=flow) for flow in range(4)]
+    first = 0x5A00
+    begin, end = builder.window(0)
+
+    def packet(switch, queue0, bin, size=128):
+        hops = timed_hops([first, switch], [queue0, 700], [0, link_delay(bin)], [3, 3])
+        return builder.telemetry_as_given(specs[0], hops, size, counts=(0,))
+
+    def source_packet(flow, switch, queue0):
+        return builder.telemetry_as_given(specs[flow], timed_hops([switch], [queue0], [0], [3]), 128, counts=(0,))
+
+    def counter_reads(time):
+        builder.read(time, REG_GLOBAL_COUNTERS + 8)
+        builder.read(time + 150, REG_GLOBAL_COUNTERS + 9)
+
+    def race(label, bank, time):
+        in_flight.append(dict(label=label, bank=bank, before_ns=time - COUNTER_SETTLE_NS + 150 * bank,
+                              after_ns=time + COUNTER_SETTLE_NS + 150 * bank, expect="rise"))
+        counter_reads(time - COUNTER_SETTLE_NS)
+        counter_reads(time + COUNTER_SETTLE_NS)
+
+    # flow n takes index n
+    builder.send(0, packet(0x0101, 100, 0), begin)
+    for flow in (1, 2, 3):
+        builder.send(flow, source_packet(flow, 0x0B00 + flow, 100), begin + 2000 * flow)
+
+    free_ids, in_flight = [], []
+    time = begin + 20000
+    for pair, ((port_a, port_b), offset, ids) in enumerate(zip(RACE_PORTS, RACE_OFFSETS_NS, RACE_IDS)):
+        bin = pair + 1
+        builder.send(port_a, packet(ids[0], 100, bin), time)
+        builder.send(port_b, packet(ids[1], 600, bin), time + offset)
+        free_ids.append(dict(epoch=0, key=spec_key(specs[0]).hex(), hop=1, side="link", word=bin, ids=list(ids)))
+        race(f"pair {pair} ports {port_a} and {port_b} {offset} ns apart", 1 - queue_bank(0, 1), time)
+        time += RACE_STEP_NS
+    for flow, (port_a, port_b), offset, ids in SOURCE_RACES:
+        builder.send(port_a, source_packet(flow, ids[0], 100), time)
+        builder.send(port_b, source_packet(flow, ids[1], 600), time + offset)
+        free_ids.append(dict(epoch=0, key=spec_key(specs[flow]).hex(), hop=0, side="link", word=14, ids=list(ids)))
+        race(f"flow {flow} hop 0 ports {port_a} and {port_b} {offset} ns apart", 1 - queue_bank(flow, 0), time)
+        time += RACE_STEP_NS
+
+    # one port back to back, and two ports spaced, each pair clear of the others
+    counter_reads(time - COUNTER_SETTLE_NS)
+    for port, ids, bin, offset in ((0, (0x6001, 0x6002), 8, 0), (1, (0x7001, 0x7002), 9, 3000)):
+        start = builder.send(port, packet(ids[0], 100, bin, size=64), time + offset)
+        builder.send(port, packet(ids[1], 600, bin, size=64), start)
+    builder.send(2, packet(0x8001, 100, 10), time + 6000)
+    builder.send(3, packet(0x8002, 600, 10), time + 6000 + ID_SPACING_NS)
+    last = time + 6000 + ID_SPACING_NS + COUNTER_SETTLE_NS
+    counter_reads(last)
+    in_flight.append(dict(label="ordered pairs", bank=0, before_ns=time - COUNTER_SETTLE_NS, after_ns=last,
+                          expect="same"))
+    if last > end:
+        raise ValueError("same_word_race: the pairs run past the epoch window")
+    builder.params.update(free_ids=free_ids, in_flight=in_flight, rmw_ids=True, tb_plusargs=["+rmw_ids"])
+    return builder.finish(readouts=1)
+
+
+SATURATION_LEFT = 24
+
+
+def case_link_saturation():
+    """One flow of 64-byte frames fills a hop-1 link bin.
+
+    The flow has two narrow hops and no UDP header, which a 64-byte frame
+    has no room for. A million packets would take 0.7 s of device time, so
+    the testbench preloads the SRAM words of the flow before the traffic,
+    as if 1,048,551 earlier packets had passed switches 0x3100 and 0x3201
+    with the delays of the case: the hop-0 and hop-1 queue bins hold that
+    count and hop-1 link bin 4 holds it beside ID 0x3201. Port 0 then sends
+    48 frames back to back. The first 34 pass 0x3201 with link delays in
+    bin 4, so the bin reaches 0xFFFFF after 24 and the other 10 are lost.
+    The last 14 pass 0x3202, 6 in bin 2 and 8 in bin 4, which are lost but
+    still leave their ID.
+    Checks: all exact; link bin 4 is 0x3202 beside 0xFFFFF and the only
+    bin at 0xFFFFF, the hop-1 count recovered from the queue bins less the
+    other link bins is 1,048,593, and bin_saturated is 18.
+    """
+    builder = Builder("link_saturation", 53, path_changes=True)
+    spec = dict(flow_spec(0, group=0), protocol=1)
+    old, new = 0x3201, 0x3202
+    queues = [700, 1500]
+    preload = LINK_COUNT_MAX - SATURATION_LEFT
+
+    def packet(switch, bin):
+        hops = timed_hops([0x3100, switch], queues, [0, link_delay(bin)], [2, 2], start=0x4000)
+        return builder.telemetry_as_given(spec, hops, 64, l4_length=0)
+
+    frames = [packet(old, 4) for _ in range(34)] + [packet(new, 2) for _ in range(6)] + \
+             [packet(new, 4) for _ in range(8)]
+    size = len(frames[0])
+    if size != 64:
+        raise ValueError(f"link_saturation: frames of {size} bytes")
+
+    # flow 0 is the first and only flow of epoch 0, so its index is 0
+    words = [(queue_bank(0, 0), word_address(0, 0, 0, bin_index(queues[0])), preload),
+             (queue_bank(0, 1), word_address(0, 0, 1, bin_index(queues[1])), preload),
+             (1 - queue_bank(0, 1), word_address(0, 0, 1, 4), old << 20 | preload)]
+    for bank, address, value in words:
+        builder.event(10000, "preload", f"{'ab'[bank]}:{address:05x}", value)
+
+    begin, _ = builder.window(0)
+    start = begin
+    for data in frames:
+        start = builder.send(0, data, start)
+    lost = 34 + 8 - SATURATION_LEFT
+    builder.params["saturated"] = [dict(epoch=0, key=spec_key(spec).hex(), hop=1, bin=4,
+                                        word=new << 20 | LINK_COUNT_MAX,
+                                        recovered=preload + len(frames) - 6, bin_saturated=lost)]
+    builder.params["preloaded"] = [f"{'ab'[bank]}:{address:05x} 0x{value:09X}" for bank, address, value in words]
+    return builder.finish(readouts=1)
 
 
 # ----------------------------------------------------------------------------
@@ -1600,6 +2027,7 @@ CI_CASES = {
     "errors_fcs_rxer": case_errors_fcs_rxer,
     "malformed_stacks": case_malformed_stacks,
     "forwarding_same_flow": case_forwarding_same_flow,
+    "switch_id_route_change": case_switch_id_route_change,
     "swap_traffic": case_swap_traffic,
     "e2e_wrap_16bit": case_e2e_wrap_16bit,
     "reset_core": case_reset_core,
@@ -1629,6 +2057,10 @@ CI_CASES = {
     "host_usb_reset": case_host_usb_reset,
     "host_read_only_close": case_host_read_only_close,
     "host_serve": case_host_serve,
+    "switch_ids": case_switch_ids,
+    "path_change": case_path_change,
+    "same_word_race": case_same_word_race,
+    "link_saturation": case_link_saturation,
 }
 
 

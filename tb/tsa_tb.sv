@@ -17,6 +17,12 @@
 `ifndef TSA_MDIO
   `define TSA_MDIO dut.u_host.u_mdio_master
 `endif
+`ifndef TSA_BANK_A
+  `define TSA_BANK_A dut.u_bank_a
+`endif
+`ifndef TSA_BANK_B
+  `define TSA_BANK_B dut.u_bank_b
+`endif
 
 // Icarus cannot force a variable that has a continuous assignment, and a
 // netlist has no reset request nets, so both builds leave the forces out.
@@ -229,7 +235,7 @@ module tsa_tb #(
   localparam int  EVENT_WORKERS = 32;
   localparam real USB_CYCLE_PS  = 1.0e6 / 60.0;
 
-  typedef enum int {E_RESET, E_CLOCKSTOP, E_PPM} event_e;
+  typedef enum int {E_RESET, E_CLOCKSTOP, E_PPM, E_PRELOAD} event_e;
 
   real event_at      [$];
   int  event_kind    [$];
@@ -329,6 +335,11 @@ module tsa_tb #(
     case (event_kind[index])
       E_RESET:
         run_reset(target, amount * 1000.0);
+      E_PRELOAD:
+        if (target >> 20 == 0)
+          u_sram_a.preload(20'(target), 36'(longint'(amount)));
+        else
+          u_sram_b.preload(20'(target), 36'(longint'(amount)));
       E_CLOCKSTOP: begin
         phy_stop_from[target] = $realtime;
         phy_stop_to[target]   = $realtime + amount * 1000.0;
@@ -340,6 +351,23 @@ module tsa_tb #(
       end
     endcase
   endtask
+
+  // Preload target "a:0a123" or "b:0a123", coded as bank << 20 | address
+  function automatic int preload_target(input string text);
+    int    address;
+    byte   digit;
+    string digits;
+    if (text.len() < 3 || text.len() > 7 || text[1] != ":" || (text[0] != "a" && text[0] != "b"))
+      return -1;
+    for (int i = 2; i < text.len(); i++) begin
+      digit = text[i];
+      if (!(digit >= "0" && digit <= "9" || digit >= "a" && digit <= "f" || digit >= "A" && digit <= "F"))
+        return -1;
+    end
+    digits  = text.substr(2, text.len() - 1);
+    address = digits.atohex();
+    return (text[0] == "b" ? 1 << 20 : 0) | address;
+  endfunction
 
   task run_events(input string file);
     integer fd;
@@ -375,8 +403,12 @@ module tsa_tb #(
         code = E_CLOCKSTOP;
       else if (kind == "ppm")
         code = E_PPM;
+      else if (kind == "preload")
+        code = E_PRELOAD;
       if (code == E_RESET)
         port = domain_code(target);
+      if (code == E_PRELOAD)
+        port = preload_target(target);
       if (fields != 4 || code < 0 || port < 0 || amount < 0.0 && code != E_PPM) begin
         error($realtime, $sformatf("events.txt line %0d unparsed", line_no));
         continue;
@@ -486,6 +518,30 @@ module tsa_tb #(
       mdio_phase_ps = $realtime;
     end
     mdio_rst_q = `TSA_MDIO.rst_n === 1'b1;
+  end
+`endif
+
+  // ---------------------------------------------------------------- RMW IDs
+  // With +rmw_ids every request with a switch ID that an engine accepts is
+  // written, so that a case can tell in which order two lanes reached a word.
+`ifndef TSA_NETLIST
+  integer rmw_ids_fd = 0;
+
+  initial begin
+    wait (t0_valid);
+    if (run_dir != "" && $test$plusargs("rmw_ids")) begin
+      rmw_ids_fd = $fopen(path("rmw_ids.txt"), "w");
+      $fdisplay(rmw_ids_fd, "# written by tb/tsa_tb.sv, <time_ns> <bank> <address> <id>");
+    end
+  end
+
+  always @(posedge `TSA_RESETS.clk_core) begin
+    if (rmw_ids_fd != 0) begin
+      if (`TSA_BANK_A.req_valid === 1'b1 && `TSA_BANK_A.req_ready === 1'b1 && `TSA_BANK_A.req.id_valid === 1'b1)
+        $fdisplay(rmw_ids_fd, "%0d 0 %05x %04x", rel_ns($realtime), `TSA_BANK_A.req.addr, `TSA_BANK_A.req.id);
+      if (`TSA_BANK_B.req_valid === 1'b1 && `TSA_BANK_B.req_ready === 1'b1 && `TSA_BANK_B.req.id_valid === 1'b1)
+        $fdisplay(rmw_ids_fd, "%0d 1 %05x %04x", rel_ns($realtime), `TSA_BANK_B.req.addr, `TSA_BANK_B.req.id);
+    end
   end
 `endif
 

@@ -12,8 +12,8 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
 
 from model.reference import (  # noqa: E402
-    BANKS_FIRST_ORDER, INCOMPLETE, READOUT_ORDER, BanksRecord, CountersRecord, EpochBegin, EpochEnd, KeyRecord,
-    TrackerRecord, encode_record)
+    BANKS_FIRST_ORDER, BINS, INCOMPLETE, MAXIMA_WORD, READOUT_ORDER, TRACKERS_FIRST_ORDER, BanksRecord,
+    CountersRecord, EpochBegin, EpochEnd, KeyRecord, TrackerRecord, encode_record)
 from model.report import write_report  # noqa: E402
 from tools.tsa_readout import decode  # noqa: E402
 
@@ -31,18 +31,86 @@ SLOT_CYCLES = 32
 BANK_WORDS = 16
 AHEAD_BYTES = 2048 - 579
 
+# Readout orders by name: that of Specification 7.4, and those of earlier
+# devices
+ORDERS = {
+    "trackers-counters-first": READOUT_ORDER,
+    "trackers-first": TRACKERS_FIRST_ORDER,
+    "banks-first": BANKS_FIRST_ORDER,
+}
+
 # ============================================================================
 # Readout encoder
 # ============================================================================
 
 
-def epoch_records(epoch, flows, rng, trackers_first=True):
-    """Records of one whole readout in the order of Specification 7.4, or KEY and BANKS first."""
+LINK_FULL = 0xFFFFF
+SWITCHES = 64
+
+
+def switch_pool(rng):
+    """IDs of the switches that the flows cross, with 0 and 0xFFFF among them."""
+    return [0x0000, 0xFFFF] + rng.sample(range(1, 0xFFFF), SWITCHES - 2)
+
+
+def hop_counts(rng, hop):
+    """Queue and link bin counts of one hop.
+
+    A few hops get one or two link bins past the 20-bit count, and a few get
+    a saturated link bin that does not add up with the queue total, so that
+    the report's recovery meets both."""
+    queue = [rng.randrange(1 << rng.randrange(1, 20)) if rng.random() < 0.5 else 0 for _ in range(BINS)]
+    draw = rng.random()
+    if draw < 0.001:
+        for index in rng.sample(range(BINS), 1 + (draw < 0.0005)):
+            queue[index] = rng.randrange(LINK_FULL, 3 * LINK_FULL)
+    elif draw < 0.0012:
+        queue[rng.randrange(BINS)] = rng.randrange(1 << 36)
+    if not any(queue):
+        queue[rng.randrange(BINS)] = 1
+    link = list(queue)
+    rng.shuffle(link)
+    if hop and 0.0012 <= draw < 0.0015:
+        link[rng.randrange(BINS)] = LINK_FULL
+    return queue, link
+
+
+def hop_words(flow, hop, rng, switch, pool):
+    """The 32 words of one flow and hop in the word map of Specification 5.1."""
+    banks = [[0] * 16, [0] * 16]
+    queue_bank = (hop ^ flow) & 1
+    link_bank = 1 - queue_bank
+    queue, link = hop_counts(rng, hop)
+    banks[queue_bank][:BINS] = queue
+    queue_max = rng.randrange(1 << 18)
+    if hop == 0:
+        banks[link_bank][MAXIMA_WORD] = queue_max << 18 | switch
+        return banks[0] + banks[1]
+
+    other = rng.choice(pool) if rng.random() < 0.003 else switch
+    for index, count in enumerate(link):
+        if count:
+            owner = other if index & 1 else switch
+            banks[link_bank][index] = owner << 20 | min(count, LINK_FULL)
+    banks[queue_bank][MAXIMA_WORD] = queue_max << 18 | rng.randrange(1 << 18)
+    return banks[0] + banks[1]
+
+
+def epoch_records(epoch, flows, rng, order=READOUT_ORDER):
+    """Records of one whole readout in `order`.
+
+    Each flow crosses one to eight switches of a small pool, so that the
+    switch and link rankings sum many flows, and a few paths skip a hop."""
+    pool = switch_pool(rng)
     keys = [KeyRecord(flow, rng.randbytes(13)) for flow in range(flows)]
     banks = []
     for flow in range(flows):
+        length = rng.randint(1, HOPS)
         for hop in range(HOPS):
-            words = [rng.randrange(1 << rng.randrange(1, 20)) for _ in range(32)]
+            if hop < length and rng.random() > 0.01:
+                words = hop_words(flow, hop, rng, rng.choice(pool), pool)
+            else:
+                words = [0] * 32
             banks.append(BanksRecord(flow, hop, tuple(words)))
     trackers = []
     for group in range(GROUPS):
@@ -51,9 +119,9 @@ def epoch_records(epoch, flows, rng, trackers_first=True):
         trackers.append(TrackerRecord(group, entries))
     counters = CountersRecord(tuple(rng.randrange(1 << 20) for _ in range(COUNTERS)))
 
-    begin = EpochBegin(epoch, epoch & 1, flows)
-    body = trackers + keys + banks if trackers_first else keys + banks + trackers
-    return [begin] + body + [counters, EpochEnd(epoch, 0)]
+    parts = {EpochBegin: [EpochBegin(epoch, epoch & 1, flows)], TrackerRecord: trackers, CountersRecord: [counters],
+             KeyRecord: keys, BanksRecord: banks, EpochEnd: [EpochEnd(epoch, 0)]}
+    return [record for kind in order for record in parts[kind]]
 
 
 # ============================================================================
@@ -89,12 +157,12 @@ def cut_records(records, index):
     return records[:index] + [EpochEnd(end.epoch, end.flags | INCOMPLETE)]
 
 
-def encode_epochs(count, flows, seed, trackers_first=True, rate=None):
+def encode_epochs(count, flows, seed, order=READOUT_ORDER, rate=None):
     rng = random.Random(seed)
     stream = bytearray()
     cuts = []
     for epoch in range(count):
-        records = epoch_records(epoch, flows, rng, trackers_first)
+        records = epoch_records(epoch, flows, rng, order)
         cut = deadline_cut(records, rate) if rate else None
         cuts.append((records, cut))
         stream += b"".join(encode_record(record) for record in cut_records(records, cut))
@@ -161,7 +229,7 @@ def main(argv=None):
     parser.add_argument("--epochs", type=int, default=10)
     parser.add_argument("--flows", type=int, default=FLOWS)
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--order", choices=["trackers-first", "banks-first"], default="trackers-first",
+    parser.add_argument("--order", choices=list(ORDERS), default="trackers-counters-first",
                         help="readout order of the encoded epochs")
     parser.add_argument("--host-rate", type=float,
                         help="host read rate in MB/s, cutting each epoch at the clear-only deadline")
@@ -169,13 +237,13 @@ def main(argv=None):
     args = parser.parse_args(argv)
 
     started = time.monotonic()
-    trackers_first = args.order == "trackers-first"
+    order = ORDERS[args.order]
     rate = args.host_rate * 1e6 if args.host_rate else None
-    stream, cuts = encode_epochs(args.epochs, args.flows, args.seed, trackers_first, rate)
+    stream, cuts = encode_epochs(args.epochs, args.flows, args.seed, order, rate)
     folder = Path(args.out)
     folder.mkdir(parents=True, exist_ok=True)
     (folder / "stream.bin").write_bytes(stream)
-    _, epochs = decode(stream, None, readout_order=READOUT_ORDER if trackers_first else BANKS_FIRST_ORDER)
+    _, epochs = decode(stream, None, readout_order=order)
     write_report(folder / "expected", epochs)
     if rate:
         for epoch, (records, cut) in zip(epochs, cuts):

@@ -27,6 +27,10 @@ Every check that the project runs was given a bad input once and seen to fail. T
 | `tools/check_flash.py` | flash image with A and B exchanged | exit 1: "fallback image behind the jump at address 0 is ... golden_a.bit (found: ... b.bit)", 15 passed, 4 failed |
 | `tools/check_flash.py` | flash image cut 600,000 bytes into the primary | exit 1: "image truncated in frame 9458 of 13294", 9 passed, 1 failed |
 | `tools/check_flash.py` | one flipped frame CRC, an unknown command byte, the IDCODE of another device, a jump to 0x800100, no jump, a stray byte in a gap, an image without the multi-boot bit, ecpmulti's own output | exit 1 in each case |
+| `model/murphi/run_models.sh`, pipeline model | planted bug 8, forwarding the count of an in-flight word without its ID | caught as "word lost the ID of the request applied last" after 116,199 states (runs/model/README.md, section 2.2) |
+| `python3 -m model.selftest`, trials "link-bin switch ID bit flipped" and "hop-0 switch ID bit flipped" | the ideal run of smoke_short with bit 35 of the first link bin with a count, or bit 0 of the first hop-0 maxima word, flipped | 504 passed, 1 failed each: "FAIL epoch 0 flow 0a0000030a090304040312b711 hop 1: device HopStats(...)" and the same for hop 0 |
+| `model/overload.py`, switch IDs | overload_unit runs with bit 35 of a link bin of hop 3 flipped, and with an ID written into an empty link bin of hop 1 (`tests/model/test_overload.py`) | failed with "IDs [...] not all among the packets' [...]" and "an empty link bin holds an ID" |
+| `tests/model/test_switch_ids.py` and the record-order tests | scratch copies of the reference that keep the old ID of a saturated link bin, send COUNTERS after BANKS, recover a saturated bin as the whole queue total, or take the larger hop-0 ID in place of the last; a generator that draws each packet's path afresh | each failed: "assert 2097151 == ((65535 << 20) \| 1048575)", "At index 17 diff: 'KeyRecord' != 'CountersRecord'", "assert 1048602 == (1048575 + 20)", "assert (5000, 3) == (5000, 1)", "assert [32935, 33381, 63812] == [32935, 9053, 63812]" |
 | `tools/tsa_readout.py` | a stream with an unknown record type; a tool with its host sort removed | exit 1: "unknown record type 0xC7 at byte 8"; two tests of `tests/model/test_readout_cli.py` failed |
 | `flow/check_io_window.py`, hold of the last write of a group | `--only sram --set sram_th=2.0` on a_s1_r6 | exit 1: "sram a write data hold, last write margin -0.329", 18 passed, 2 failed |
 | `tools/pnr_table.py` | the `_r1` folders, where six builds are missing and two have failing checks | exit 1, each missing file or failed check named in its row |
@@ -58,6 +62,9 @@ Every check that the project runs was given a bad input once and seen to fail. T
 | `tools/replay.py` (expected files of the full-size replay) | the TRACKER-first readout order fed to the decoder of `model/reference.py`, which still expects KEY and BANKS first | exit 1: "replay: epoch 0: KeyRecord after a later record type", "the model decoded 1 epochs, 1 with errors"; `--order banks-first` gives exit 0 |
 | `python3 -m model.check`, lists of a cut epoch (`lists_kept` of host_stall_swap) | the readout engine of 3e0998e (KEY and BANKS first) under the testbench and checker of 3258b90, `python3 tb/run.py --variant A --jobs 1 host_stall_swap` in a copy | exit 1, 520 passed, 18 failed: "FAIL epoch 0 group 0: no TRACKER record" for all 16 groups, then "FAIL epoch 1: TrackerRecord after a later record type" for epochs 1 and 2; epoch 0 carried 4 KEY and 15 BANKS records and no TRACKER record |
 | `tb/unit/host/tb_host_top.sv`, lists ahead of the cut | the readout engine of 3e0998e with the other host RTL of a5f1a89, `tb/unit/host/run.sh <copy> <out> tb_host_top` | FAIL tb_host_top: "epoch 0: record 1 differs", "epoch 1 sent 0 TRACKER records ahead of the cut", "epoch 1: 0 TRACKER and 8 BANKS records before the deadline" |
+| `tb/unit/engine/run.sh`, link bins and hop-0 IDs | a link count without its 20-bit saturation, a hop-0 maxima word without the ID, an ID taken one stage early | exit 1: "link_saturate: word 00000048 holds 100400002, expected 1004fffff"; "link_ids: maxima word wrong"; 14 error lines in three random cases (`runs/units.md`, section 2.8) |
+| `tb/unit/parser/run_unit.sh`, switch IDs in slots and requests | the ID of the next hop, `id_valid` on every hop but hop 0, the ID from bits 15:0 of word 0 | exit 1: "FAIL R0[1] e2e wrap 16 bit"; "FAIL R0[2] e2e wrap 16 bit"; "FAIL D[0] ok vlan=0 ihl=5 payload=36 hops=3" |
+| `tb/unit/host/tb_host_top.sv`, COUNTERS after the lists | the readout engine of ceafab9, `tb/unit/host/run.sh <copy> <out> tb_host_top` | FAIL tb_host_top: "epoch 0: record 17 differs", "epoch 1 record 17 differs" |
 | `tb/unit/host/tb_host_top.sv`, list clear after the list reads | the fault `lists_cleared_before_read` of `tb/unit/host/mutants.sh`, which clears the lists of the tag as EPOCH_BEGIN goes out, on 5cb050c | caught: "ERROR epoch 0: record 1 differs", "ERROR epoch 0 trackers or table not emptied", "ERROR epoch 1 record 1 differs: b3 00 00" |
 | `tests/model/test_replay.py` | `epoch_records` of `tools/replay.py` defaulting to the KEY and BANKS first order, planted by hand in a copy of cb7632c | 1 failed, 9 passed: "FAILED test_default_order_is_trackers_first" |
 | `model/murphi/run_models.sh`, message model | planted bug 3, the lists read after the bank sweep | caught as "tracker lists lost to a cut in the bank sweep" after 20,224 states (runs/model/README.md) |
@@ -112,7 +119,17 @@ Every check that the project runs was given a bad input once and seen to fail. T
 | reset_usb_tail (`tb/run.py`, `model.check`) | the RTL of e71e1a4 through `--filelist`, whose usb side takes the byte after a usb reset as a command start | FAIL in both variants: "read 0x0003 at 60008.0: 0x00520003, expected 0x00015F90", "MDIO read at 380458.0: 0x80520003", 471 passed, 31 failed (A), 479 passed, 31 failed (B) (`runs/tests.md`, section 9) |
 | tb_usb_bridge, usb reset inside a command | the host RTL of e71e1a4 (`tb/unit/host/run.sh` with its folder); a copy of the fixed RTL aligned from reset (mutant tail_runs_after_usb_reset) | both FAILED: "ERROR response a1 for 0021 does not match", "ERROR unexpected response a1", and with the mutant "ERROR 44 bad command bytes counted after the usb resets, 40 sent" |
 | `tests/host`, sync bytes ahead of the realignment read | the host program of e71e1a4 (`TSA_HOST_DIR`); planted fault sync_short (six sync bytes) | 74 failed and 20 errors; sync_short made 28 tests fail, for example "tsa: no READ_DATA for 0x0000 (ID) within 0.5 s" |
+| `host/check_replay.sh` on the switch and link files (0745822) | copies of host/ whose recovery of one saturated link bin drops the floor at 1,048,575, or whose hop with two IDs takes the smaller one as its single ID, 3 epochs of 4,096 flows at 6 MB/s | exit 1 in each case: 12 failures, first "0000_epoch0/latency.csv: differs from the model", and 15 failures, first the same. A third copy, whose link takes hop h - 1's ID without checking that the record before is hop h - 1, matched the model, because a whole readout holds every hop |
+| `tests/host/test_capture.py` on the judgement of a flagged readout (0745822) | a copy of host/ that still takes a flagged readout without COUNTERS as cut by the deadline | 1 failed, 43 passed: `test_host_behind_clear_only` (status 9, 12 expected) |
+| `model/idcheck.py`, IDs of the race words (`free_ids` of same_word_race) | a copy of `rtl/` of d00aa38 with the bytes of the switch ID swapped in the request of the hop lane, `python3 tb/run.py --variant A --filelist <copy>/files.f same_word_race` with the case of 66f747d | exit 1, 558 passed, 9 failed: "link word 2: ID 0x0210 is none of the IDs that reached it" for link words 2 to 6 and the hop-0 maxima word of flow 3 (`runs/tests.md`, section 10.1) |
+| `model/idcheck.py`, ID of the request taken last (`rmw_ids.txt` of same_word_race) | a copy of `rtl/` of d00aa38 whose engine writes a link-bin ID only into a bin with a count of zero | exit 1, 560 passed, 7 failed: "link word 1: ID 0x0000 is not that of the last request taken" for all six link bins, while the check of `free_ids` passed them |
+| `model/idcheck.py`, requests met in flight (`in_flight` of same_word_race) | a copy of `rtl/` of d00aa38 whose in-flight compare skips requests with an ID | exit 1, 556 passed, 11 failed: "pair 0 ports 0 and 1 0 ns apart: forwarded_0 read at 30000 and 50000 ns: no read took an in-flight value (0 then 0)" for all nine pairs |
+| `model/idcheck.py`, saturated link bin (`saturated` of link_saturation) | a copy of `rtl/` of d00aa38 whose saturated link-bin increment keeps the whole word; earlier, the RTL and model of e71e1a4 with the case of fe0ab18, which count a link bin to 2^36 - 1 | exit 1, 394 passed, 2 failed: "link bin 4: word 0x3201FFFFF, expected 0x3202FFFFF"; on fe0ab18 393 passed, 3 failed: "word 0x320200011", "bins at 0xFFFFF []" and "bin_saturated 0, expected 18" |
+| `tb/run.py`, rows of the program's files (`rows` of path_change) | the copies of `rtl/` with the ID bytes swapped and with the ID written only into an empty bin | fail: "0000_epoch0/multiple_ids.csv has 0 rows with hop=2 src_port=1024 switch_id=3075, expected 1" and "... has 2 rows with ... switch_id=3075, expected 1" |
+| `python3 -m model.check`, COUNTERS of a clear-only readout (`counters_kept` of host_stall_swap) | a copy of `rtl/` of d00aa38 with the readout engine of e71e1a4, which sends COUNTERS after BANKS | exit 1, 574 passed, 3 failed: "epoch 0: clear-only readout without its COUNTERS record" |
+| `tests/model/test_id_checks.py` | `model/idcheck.py` with the membership test of a race ID made always true, and with a rise of the forwarded counter taken as `>=` | "FAILED test_third_id_fails" and "FAILED test_forwarded_counter[3-3-rise-1]", 1 failed and 20 passed each |
+| `tb/tsa_tb.sv` and `model/timeline.py`, preload events | link_saturation with one preload target changed from `a:00014` to `c:00014`, in a copy of the case folder; `preload_word` given a bank c, an empty or long address, a digit g, a value of 2^36 and a fraction (`tests/model/test_id_checks.py`) | the run failed with "testbench: [0 ns] ERROR events.txt line 4 unparsed"; each call raised ValueError |
 
 The `tools/stage.py` row was run by hand: `python3 tools/stage.py --name x --inputs nothing/*.sv -- true`.
 
-The `tests/host` rows come from `python3 tests/host/plant_faults.py --jobs 2` on 39b6cb4 (100 planted faults, 118 of 120 tests failed on at least one), repeated on a52ce79 after the merge of main, where the 101 faults, with the strict miss of the recursive realignment, made 119 of the 121 tests fail. The other two are the tests of the comparison itself, whose row was run by hand. On ed4acc8 the row of the strict miss was replaced by the faults of the realignment bound (at 4, at 1, recursive) and three faults of the refused record were added. The 106 faults made 123 of the 125 tests fail, the two tests of the comparison again excepted, and every fault but the equivalent `zero_wait` failed at least one test (`PATH=/usr/local/bin:/usr/bin:/bin python3 tests/host/plant_faults.py --jobs 2`, exit 1 for those two tests).
+The `tests/host` rows come from `python3 tests/host/plant_faults.py --jobs 2` on 39b6cb4 (100 planted faults, 118 of 120 tests failed on at least one), repeated on a52ce79 after the merge of main, where the 101 faults, with the strict miss of the recursive realignment, made 119 of the 121 tests fail. The other two are the tests of the comparison itself, whose row was run by hand. On ed4acc8 the row of the strict miss was replaced by the faults of the realignment bound (at 4, at 1, recursive) and three faults of the refused record were added. The 106 faults made 123 of the 125 tests fail, the two tests of the comparison again excepted, and every fault but the equivalent `zero_wait` failed at least one test (`PATH=/usr/local/bin:/usr/bin:/bin python3 tests/host/plant_faults.py --jobs 2`, exit 1 for those two tests). On 423b8e3, with the report rewritten for the switch files and the faults of the percentile, empty-row and hop-0 maxima lines moved with those lines, the same 106 faults again made 123 of the 125 tests fail, and again only `zero_wait` failed none (7 min 47 s).

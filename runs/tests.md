@@ -113,6 +113,25 @@ The same runner on the program of ceafab9 (`--host-program`) failed host_usb_res
 
 Before the merges the cases ran against the RTL and the host program of 3e0998e, in which the TRACKER records follow the BANKS records. There the full set passed on 1e99fdd with host_usb_reset listed in both variants (52 passed, 0 failed, 409 s), and the four-state run under Icarus passed in both variants. The device then sent EPOCH_END of the cut epoch with flags 0, and the program reported it cut and wrote a file set for it. With the bridge fixes (f339a96) merged for a trial, the flag was set, but that program still reported the epoch cut. The host program of the program branch (602511a) cut every epoch of the old order ("TRACKER out of order"). With the readout order branch merged for a trial, its only differences from the model were the readout byte offsets and the device times of epochs.csv, which the runner now takes as its document gives them.
 
+The ten host cases were run again on 31d7a45, which merges the RTL and the model that keep switch IDs in the link bins and the hop-0 maxima word and send COUNTERS right after the TRACKER records, and the host program that writes the switch and link files, with:
+
+    python3 tb/run.py --variant both --jobs 2 --misses tests/known_misses.txt host_capture_vlan host_core_reset host_open_streaming host_read_only_close host_registers host_serve host_socket_smoke host_stall_begin host_stall_swap host_usb_reset
+
+All twenty runs passed, in 226 s of wall time with both builds, as given in the next table. The runner compares every file that the model writes, so switch_rank.csv, switch_link_rank.csv, multiple_ids.csv and saturated.csv were compared word for word with the rest. In host_capture_vlan A, epoch 1 held ten switches, the IDs 0 and 65,535 among them, and eighteen links between switches, with no hop of two IDs and no saturated link bin. The whole CI set, the coverage run and the runs under Icarus were not repeated here.
+
+| Case | A | Wall time A | B | Wall time B |
+|---|---|---|---|---|
+| host_socket_smoke | pass | 4.7 s | pass | 5.2 s |
+| host_open_streaming | pass | 9.5 s | pass | 12.0 s |
+| host_registers | pass | 6.6 s | pass | 6.9 s |
+| host_capture_vlan | pass | 18.3 s | pass | 22.4 s |
+| host_core_reset | pass | 21.3 s | pass | 25.3 s |
+| host_usb_reset | pass | 12.5 s | pass | 14.9 s |
+| host_read_only_close | pass | 13.4 s | pass | 14.5 s |
+| host_serve | pass | 14.0 s | pass | 16.2 s |
+| host_stall_begin | pass | 15.3 s | pass | 19.6 s |
+| host_stall_swap | pass | 15.2 s | pass | 19.3 s |
+
 Earlier runs failed, and each failure led to a fix that is in the history.
 
 | Tree of the run | Result | Cause | Fix |
@@ -509,3 +528,66 @@ The host program's tests drive a scripted device that drops every byte up to the
 On fce7f7e, whose RTL is that of 0b25a2d, `python3 tb/run.py --variant both --jobs 2 --misses tests/known_misses.txt` passed all 64 runs of the 32 short cases, with no listed miss. The program cases needed the runner of 70306be, which skips the sync bytes when it turns the program's bytes into the script of the model check. Before it, five program cases of 27f0e38 stopped in both variants with "model check not run: program byte 0x55 at 2000 ns starts no whole command". On 5af8db0 the five host unit benches passed (`tb/unit/host/run.sh`), `tb/unit/host/mutants.sh` caught all 14 of its planted faults, `make test-model` passed 898 tests, `make test-host` passed 126 and `make lint` is clean. On 350d0b5, whose RTL and testbench are those of 5af8db0, the four-state run (`python3 tb/run.py --variant both --icarus`) passed in both variants (142 s and 102 s), and smoke_short passed on the synth_ecp5 netlist of both variants (`python3 tb/run.py --variant both --netlist --jobs 2`, 348 s and 334 s).
 
 What was not run: two usb resets within one realignment, a usb reset inside the sync bytes, and a usb reset with no record in flight under the host program, after which the program's next command gets no answer (Host Program document, section 4). No build was placed and routed with the change, and `make ooc` was not run for the host side, whose usb side gains a 3-bit counter, one flag and their compares.
+## 10 Switch ID Cases
+
+Four short cases check the switch IDs of the statistics words (Specification, section 5.1) and the ordering rule for requests of different IDs on one word (Interface document, section 7). host_stall_swap now also requires the COUNTERS record of its clear-only epoch. The cases are listed in the next table.
+
+| Case | Traffic | Checks beside the exact comparison with the reference |
+|---|---|---|
+| switch_ids | eight flows of 1 to 8 hops on all ports in two epochs, narrow and wide records, paths over 0x0000, 0xFFFF, 0x00FF, 0xFF00, 0x8001, 0x1234, 0xA5C3 and 0x7FFE in epoch 0 and new random paths in epoch 1, with a back-to-back burst of four flows on every port | none |
+| path_change | hop 2 of flow 0 moves from 0x0C03 to 0x0D04 halfway through epoch 0, 5 us after its last packet on the old switch, captured by the host program | 14 row counts of the program's files (multiple_ids.csv, latency.csv, switch_rank.csv, switch_link_rank.csv), which need no model |
+| same_word_race | six pairs of packets of one flow from two ports, 0 to 64 ns apart, with two IDs on one hop-1 link bin, three pairs from two sources with two hop-0 IDs on the hop-0 maxima word of three one-hop flows, then two pairs back to back on one port and one pair 5 us apart on two ports | the ID of each of the nine pair words one of the pair's IDs (`free_ids`), and that of the request the engine took last (`rmw_ids.txt`); the forwarded counter of the word's bank rising across each pair, and `forwarded_0` unchanged across the ordered pairs |
+| link_saturation | one flow of 64-byte frames (ICMP, two narrow hops) at line rate on port 0, after three SRAM words were preloaded to 1,048,551 | link bin 4 equal to 0x3202FFFFF and the only bin at 0xFFFFF, the recovered count 1,048,593 and `bin_saturated` 18 in the COUNTERS record |
+
+A link bin needs 1,048,575 packets to fill, which is 0.7 s of device time at 64 bytes. link_saturation therefore sets the hop-0 and hop-1 queue bins and hop-1 link bin 4 of its flow through a `preload` event of the SRAM model, 10 us after t0, as if 1,048,551 earlier packets had passed switches 0x3100 and 0x3201. The reference sets the same words. The last 14 packets pass 0x3202, so the ID written by a saturated increment can be seen.
+
+The new cases and host_stall_swap were run on 6601f83, which holds the RTL of 877925a, the model of f2483f6 and the host program of ba43987, with:
+
+    python3 tb/run.py --variant both --jobs 2 switch_ids path_change same_word_race link_saturation host_stall_swap
+
+All ten runs passed. The check counts and wall times are given in the next table.
+
+| Case | Device time | A | Wall time A | B | Wall time B |
+|---|---|---|---|---|---|
+| switch_ids | 1,748 us | pass, 569 checks | 17.1 s | pass, 773 checks | 20.7 s |
+| path_change | 1,270 us | pass, 14 rows and the model check | 17.2 s | pass, the same | 20.1 s |
+| same_word_race | 960 us | pass, 567 checks | 12.3 s | pass, 635 checks | 20.5 s |
+| link_saturation | 960 us | pass, 396 checks | 15.8 s | pass, 501 checks | 14.0 s |
+| host_stall_swap | 1,805 us | pass, 576 checks | 18.3 s | pass, 685 checks | 26.8 s |
+
+The same cases, with same_word_race before its three hop-0 pairs, had passed in both variants on d00aa38, whose model and host program are those of 86b1483 and 0745822. In every pair of same_word_race the engine took the two requests 100 ns (nine core cycles) apart, and the forwarded counter of its bank rose by one across each pair, so the second read took the in-flight word. In the run of d00aa38, pair 0 of variant A was taken as 0xFFFF before 0x0000 although the model applied them the other way round, so the word kept 0x0000 where the model has 0xFFFF. The case accepts either ID for the pair words only, and the log of accepted requests confirmed 0x0000 as the last one taken:
+
+    free ID: epoch 0 flow 0a0000000a010001040012b711 hop 1 link word 1: device 0x000000002 (ID 0x0000), model 0xFFFF00002 (ID 0xFFFF), either of 0x0000 0xFFFF
+    free ID: epoch 0 flow 0a0000000a010001040012b711 hop 1 link word 1: taken by engine 0 as 0xFFFF at 41514 ns, 0x0000 at 41614 ns
+    in flight: pair 0 ports 0 and 1 0 ns apart: forwarded_0 read at 30000 and 50000 ns: 0 then 1, expected rise
+
+In the runs of 66f747d and 6601f83 the engine took every pair in the model's order, so all nine words also matched the model. In host_stall_swap the readout of epoch 0 sent EPOCH_BEGIN, 16 TRACKER records, the COUNTERS record of 144 words, 4 KEY and 10 BANKS records and a flagged EPOCH_END, and the COUNTERS record lay within the reference's bounds.
+
+The whole CI set was run on 267d2d3 and again on a2fed46, which differs from 6601f83 in the names of two constants of `model/idcheck.py`, with:
+
+    python3 tb/run.py --variant both --jobs 2 --misses tests/known_misses.txt
+
+All 70 runs of the 35 cases passed both times, in 664 s and 635 s of wall time with both builds, and the five cases above took 9.8 to 24.2 s and 10.6 to 22.8 s each. The model's case switch_id_route_change, which is not in `CI_CASES`, passed in both variants (15.4 s and 20.4 s) when run with `--plusarg +rmw_ids`. Its log of accepted requests holds 289 requests with a switch ID, and no two requests to one word came closer than 667 ns, so none of its back-to-back frames met in flight in the engine.
+
+### 10.1 Planted Faults
+
+Each fault was planted in a copy of `rtl/` of d00aa38, whose RTL equals that of 826b57c and of 66f747d, and run with `python3 tb/run.py --variant A --jobs 2 --filelist <copy>/files.f <cases>`. The results are given in the next table.
+
+| Fault | Case | Result | First failing check |
+|---|---|---|---|
+| ID bytes swapped in the lane request | switch_ids | fail, 524 passed, 45 failed | hop words differ from the model |
+| ID bytes swapped in the lane request | same_word_race of 66f747d | fail, 558 passed, 9 failed | "link word 2: ID 0x0210 is none of the IDs that reached it", and "hop 0 link word 14: ID 0x2143" for flow 3 |
+| ID bytes swapped in the lane request | path_change | fail | "0000_epoch0/multiple_ids.csv has 0 rows with hop=2 src_port=1024 switch_id=3075, expected 1" |
+| in-flight compare skips requests with an ID | same_word_race of 66f747d | fail, 556 passed, 11 failed | "pair 0 ports 0 and 1 0 ns apart: forwarded_0 read at 30000 and 50000 ns: no read took an in-flight value (0 then 0)", for all nine pairs |
+| saturated link-bin increment keeps the whole word | link_saturation | fail, 394 passed, 2 failed | "link bin 4: word 0x3201FFFFF, expected 0x3202FFFFF" |
+| link-bin ID written only into a bin whose count is zero | same_word_race of 66f747d | fail, 560 passed, 7 failed | "link word 1: ID 0x0000 is not that of the last request taken", for all six link bins |
+| link-bin ID written only into a bin whose count is zero | path_change | fail, model check 226 passed, 1 failed | "0000_epoch0/multiple_ids.csv has 2 rows with hop=2 src_port=1024 switch_id=3075, expected 1" |
+| readout engine of e71e1a4 (COUNTERS after BANKS) | host_stall_swap | fail, 574 passed, 3 failed | "epoch 0: clear-only readout without its COUNTERS record" |
+| forwarded operand takes bits 35:20 from the SRAM data | switch_ids, same_word_race, path_change, link_saturation, smoke_short | pass | none |
+| forwarded operand takes bits 35:20 from the SRAM data | forwarding_same_flow | fail, 472 passed, 1 failed | hop-1 maxima word of epoch 1 differs |
+
+With the ID written only into an empty bin, every race word still held one of its two IDs, so the free comparison alone passed it, and only the log of accepted requests showed that the first ID had stayed. The engine forwarding the count without the ID is not visible in any word that holds an ID, because every request that reaches a link bin or the hop-0 maxima word writes its own ID over the forwarded one. The fault was caught only through the queue maxima of hops 1 to 7, whose bits 35:20 it also replaced.
+
+### 10.2 Not Run
+
+The full-length cases, the coverage run and the netlist run were not made on these changes. The four-state run (`python3 tb/run.py --icarus --variant both --jobs 2`) passed in both variants on d677e6a (150 s and 116 s), with the preload parser and the request log compiled in. Two packets of one port that meet in flight are not produced by any case, so the fixed order within one lane is checked only for packets that do not meet in the engine. In a trial that was not kept, port 0 sent 16 frames of 74 bytes of one flow back to back while 2, 4 or 7 other ports sent bursts of 16 eight-hop frames. The engine took the requests of port 0 to one link bin 456 ns or more apart in all three runs, against an in-flight reach of 14 core cycles (156 ns), so such a meeting may not occur at these rates.
