@@ -545,7 +545,8 @@ epochs.csv    epoch readout         tag, flow_limit, flags, incomplete,
                                     flows, errors
 hops.csv      flow and hop          flow, key fields, hop, queue_bin_0 to 13,
                                     link_bin_0 to 13, queue_max_code,
-                                    queue_max_ns, link_max_code, link_max_ns
+                                    queue_max_ns, link_max_code, link_max_ns,
+                                    link_id_0 to 13, maxima_id
 trackers.csv  tracker entry         group, rank, latency_ns, unplaced, flow,
                                     key fields, stamp
 counters.csv  counter               address, port, name, value
@@ -554,7 +555,11 @@ counters.csv  counter               address, port, name, value
 The key fields are src_ip, dst_ip, src_port, dst_port and protocol, taken
 from the KEY record of the flow and left empty where no KEY record was
 received. The queue and link sides of each BANKS record are sorted out by the
-bank rule of the Specification, section 5.1. A maxima code is given as sent
+bank rule of the Specification, section 5.1. A link bin column gives the
+count in bits 19:0 and the matching link_id column the ID in bits 35:20, in
+hexadecimal. maxima_id is the ID in bits 15:0 of the maxima word of hop 0,
+whose link_max_code holds bits 17:16 of that word, and it is empty for later
+hops. The tool gives the IDs as stored and does not decide which are known. A maxima code is given as sent
 and as the smallest delay in nanoseconds that gives it, which is exact below
 16,384 ns. Tracker entries are sorted by the tool in descending order of the
 whole 72-bit entry, so rank 1 is the largest latency of the group. The port

@@ -120,7 +120,9 @@ def epoch_view(readout, times):
                "queue_max_code": stats.queue_max,
                "queue_max_ns": max_decode(stats.queue_max),
                "link_max_code": stats.link_max,
-               "link_max_ns": max_decode(stats.link_max)}
+               "link_max_ns": max_decode(stats.link_max),
+               "link_ids": list(stats.link_ids),
+               "maxima_id": stats.maxima_id}
         flows.setdefault(flow, []).append(row)
     for flow in readout.keys:
         flows.setdefault(flow, [])
@@ -179,7 +181,9 @@ KEY_COLUMNS = ["src_ip", "dst_ip", "src_port", "dst_port", "protocol"]
 HOP_COLUMNS = (["epoch", "flow"] + KEY_COLUMNS + ["hop"]
                + [f"queue_bin_{index}" for index in range(BINS)]
                + [f"link_bin_{index}" for index in range(BINS)]
-               + ["queue_max_code", "queue_max_ns", "link_max_code", "link_max_ns"])
+               + ["queue_max_code", "queue_max_ns", "link_max_code", "link_max_ns"]
+               + [f"link_id_{index}" for index in range(BINS)] + ["maxima_id"])
+MAXIMA_COLUMNS = ["queue_max_code", "queue_max_ns", "link_max_code", "link_max_ns"]
 TRACKER_COLUMNS = ["epoch", "group", "rank", "latency_ns", "unplaced", "flow"] + KEY_COLUMNS + ["stamp"]
 COUNTER_COLUMNS = ["epoch", "address", "port", "name", "value"]
 
@@ -199,7 +203,10 @@ def csv_rows(epochs):
                 row = {"epoch": number, "flow": flow["flow"], **flow["key"], "hop": hop["hop"]}
                 row.update({f"queue_bin_{index}": value for index, value in enumerate(hop["queue_bins"])})
                 row.update({f"link_bin_{index}": value for index, value in enumerate(hop["link_bins"])})
-                row.update({name: hop[name] for name in HOP_COLUMNS[-4:]})
+                row.update({name: hop[name] for name in MAXIMA_COLUMNS})
+                link_ids = hop.get("link_ids", [0] * BINS)
+                row.update({f"link_id_{index}": f"0x{value:04X}" for index, value in enumerate(link_ids)})
+                row["maxima_id"] = "" if hop.get("maxima_id") is None else f"0x{hop['maxima_id']:04X}"
                 tables["hops"].append(row)
         for tracker in epoch["trackers"]:
             for entry in tracker["entries"]:

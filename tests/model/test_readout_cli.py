@@ -27,6 +27,7 @@ ID_RESPONSE = reference.encode_record(reference.ReadData(reference.REG_ID, refer
 
 def flow_frame(index, queue_delays, link_delays, destination):
     hops = build.chain(queue_delays, link_delays, [3] * len(queue_delays), start=5000 + index)
+    hops = [(*hop, (0xA5A5 + 0x1111 * position + index) & 0xFFFF) for position, hop in enumerate(hops)]
     return build.telemetry_frame(hops, src_ip=0x0A000000 + index, dst_ip=build.ip(destination),
                                  src_port=1000 + index, dst_port=4791)
 
@@ -105,6 +106,8 @@ def test_csv_of_raw_capture(tmp_path, model_stream):
         assert int(row["queue_max_code"]) == stats.queue_max
         assert int(row["link_max_code"]) == stats.link_max
         assert int(row["queue_max_ns"]) == reference.max_decode(stats.queue_max)
+        assert [int(row[f"link_id_{index}"], 16) for index in range(14)] == list(stats.link_ids)
+        assert row["maxima_id"] == ("" if hop else f"0x{stats.maxima_id:04X}")
         key = readout.keys[flow]
         assert row["src_ip"] == "10.0.0.%d" % (key[3])
         assert int(row["src_port"]) == int.from_bytes(key[8:10], "big")

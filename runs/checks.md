@@ -31,6 +31,7 @@ Every check that the project runs was given a bad input once and seen to fail. T
 | `python3 -m model.selftest`, trials "link-bin switch ID bit flipped" and "hop-0 switch ID bit flipped" | the ideal run of smoke_short with bit 35 of the first link bin with a count, or bit 0 of the first hop-0 maxima word, flipped | 504 passed, 1 failed each: "FAIL epoch 0 flow 0a0000030a090304040312b711 hop 1: device HopStats(...)" and the same for hop 0 |
 | `model/overload.py`, switch IDs | overload_unit runs with bit 35 of a link bin of hop 3 flipped, and with an ID written into an empty link bin of hop 1 (`tests/model/test_overload.py`) | failed with "IDs [...] not all among the packets' [...]" and "an empty link bin holds an ID" |
 | `tests/model/test_switch_ids.py` and the record-order tests | scratch copies of the reference that keep the old ID of a saturated link bin, send COUNTERS after BANKS, recover a saturated bin as the whole queue total, or take the larger hop-0 ID in place of the last; a generator that draws each packet's path afresh | each failed: "assert 2097151 == ((65535 << 20) \| 1048575)", "At index 17 diff: 'KeyRecord' != 'CountersRecord'", "assert 1048602 == (1048575 + 20)", "assert (5000, 3) == (5000, 1)", "assert [32935, 33381, 63812] == [32935, 9053, 63812]" |
+| `tests/model/test_readout_cli.py`, ID columns of hops.csv | scratch copies of `tools/tsa_readout.py` that write the link IDs in reverse bin order, and that leave maxima_id empty | failed: "At index 2 diff: 0 != 46774" and "assert '' == '0xA5A5'" |
 | `tools/tsa_readout.py` | a stream with an unknown record type; a tool with its host sort removed | exit 1: "unknown record type 0xC7 at byte 8"; two tests of `tests/model/test_readout_cli.py` failed |
 | `flow/check_io_window.py`, hold of the last write of a group | `--only sram --set sram_th=2.0` on a_s1_r6 | exit 1: "sram a write data hold, last write margin -0.329", 18 passed, 2 failed |
 | `tools/pnr_table.py` | the `_r1` folders, where six builds are missing and two have failing checks | exit 1, each missing file or failed check named in its row |

@@ -62,7 +62,7 @@ The pipeline model is unchanged and gave the same 10,151,716 states in 115 s, wi
 
 ### 2.2 Switch IDs beside the count
 
-The pipeline model was given the switch ID of the Specification, section 5.1. A word is now a pair of a count from 0 to 2 and an ID of 0 or 1. Word 0 holds an ID: its increments carry one and write it, as a link-bin request does, and its maxima requests keep it. Word 1 has no ID. The reference applies every request in acceptance order, so it holds the sum of the counts and the ID of the request accepted last. Each update is compared with it in two parts, the count ("update lost or applied twice") and the ID ("word lost the ID of the request applied last"), and a drained SRAM and every readout word must equal it. Planted bug 8 forwards the count of an in-flight word without its ID. In the design every request to a word with an ID writes one, and such a request hides a wrong forwarded ID, so the maxima requests of word 0, which keep the ID, stand for the bits that a request keeps, such as bits 17:16 of the hop-0 maxima word. `model/murphi/run_models.sh` (`make model`) was run on 3dbffd1 with Rumur v2025.02.02, two threads and the 300 s limit, while other jobs loaded the machine to a load average of about 20. It took 5 min 47 s in all and printed the following lines.
+The pipeline model was given the switch ID of the Specification, section 5.1. A word is now a pair of a count from 0 to 2 and an ID of 0 or 1. Word 0 holds an ID: its increments carry one and write it, as a link-bin request does, and its maxima requests keep it. Word 1 has no ID. The reference applies every request in acceptance order, so it holds the sum of the counts and the ID of the request accepted last. Each update is compared with it in two parts, the count ("update lost or applied twice") and the ID ("word lost the ID of the request applied last"), and a drained SRAM and every readout word must equal it. Planted bug 8 forwards the count of an in-flight word without its ID. In the design every request to a word with an ID writes one, and such a request hides a wrong forwarded ID, so the maxima requests of word 0, which keep the ID, stand for the bits that a request keeps, such as bits 17:16 of the hop-0 maxima word. `model/murphi/run_models.sh` (`make model`) was run with the model and script committed in f2483f6, with Rumur v2025.02.02, two threads and the 300 s limit, while other jobs loaded the machine to a load average of about 20. It took 5 min 47 s in all and printed the following lines.
 
 ```
 ok   message_bug0:  2491319 states, 12994010 rules fired in 15s.
