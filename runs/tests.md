@@ -478,3 +478,16 @@ Main was then merged at de351fb, which brings the USB bridge fixes with `rec_los
 It was listed as a known miss on this branch until main brought the fix of the check (de30a44), which compares such a flow by index, and main was merged again at 65556eb. tb_host_top of the merge ran its usb reset epoch on the tag of the held EPOCH_BEGIN epoch and failed ("epoch 6 cut by a usb reset, EPOCH_END not flagged incomplete"). That epoch now runs as epoch 7 on tag 1, after the stall epoch 6. `tb/unit/host/run.sh` then passed all five benches on a422621, and `tb/unit/host/mutants.sh` caught all thirteen faults. `make test-model` passed with 888 tests and `make lint` passed on the merge. The four-state run, `python3 tb/run.py --icarus --variant both --jobs 1`, passed in both variants on d79c508 with no unknown control output.
 
 On the second merge (bda1350) the short set of 24 cases gave 48 passed and 0 failed with no listed miss, `tb/unit/host/run.sh` passed all five benches, `sh tb/unit/host/mutants.sh` caught all thirteen faults, `make test-model` passed with 896 tests and `make lint` passed. The four-state run and host_top out of context were not repeated on it, and its host RTL equals that of f978f6f.
+
+## 9 Switch IDs and COUNTERS after TRACKER, Model Side
+
+The reference model, the generator and the checker were changed for the switch IDs and the new record order before the RTL. `PATH=/usr/local/bin:/usr/bin:/bin python3 -m pytest tests/model` (`make test-model`) passed with 955 tests on bd666e2, and `make lint` passed on the unchanged RTL. `python3 -m model.selftest` gave no wrong verdict on smoke_short, host_stall_swap, host_stall_begin, flows_overflow and switch_id_route_change, with the two new trials that flip a switch ID bit. All CI cases were written again by `python3 -m model.gen ci`. Every frame keeps its port, start time and length, and only the switch ID bytes of the stacks changed.
+
+`python3 tb/run.py --variant A --jobs 2 smoke_short switch_id_route_change` was run on bd666e2 against the RTL that does not yet carry IDs, and both cases failed as expected, with 58 and 26 failed checks. The failures are the order of every epoch ("CountersRecord after a later record type") and the hops whose words lack the IDs.
+
+```
+FAIL  smoke_short  A  13.3 s  model.check exit 1: 447 passed, 58 failed
+FAIL  switch_id_route_change  A  12.8 s  model.check exit 1: 463 passed, 26 failed
+```
+
+`make test-host` gave 121 passed and 4 failed in `tests/host/test_model_compare.py`, because the host program still decodes the earlier order and the raw link words. The short set in both variants, the full-length cases, the replay through the host program and the coverage runs were not run on this branch.
