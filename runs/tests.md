@@ -591,3 +591,15 @@ With the ID written only into an empty bin, every race word still held one of it
 ### 10.2 Not Run
 
 The full-length cases, the coverage run and the netlist run were not made on these changes. The four-state run (`python3 tb/run.py --icarus --variant both --jobs 2`) passed in both variants on d677e6a (150 s and 116 s), with the preload parser and the request log compiled in. Two packets of one port that meet in flight are not produced by any case, so the fixed order within one lane is checked only for packets that do not meet in the engine. In a trial that was not kept, port 0 sent 16 frames of 74 bytes of one flow back to back while 2, 4 or 7 other ports sent bursts of 16 eight-hop frames. The engine took the requests of port 0 to one link bin 456 ns or more apart in all three runs, against an in-flight reach of 14 core cycles (156 ns), so such a meeting may not occur at these rates.
+## 9 Switch IDs and COUNTERS after TRACKER, Model Side
+
+The reference model, the generator and the checker were changed for the switch IDs and the new record order before the RTL. `PATH=/usr/local/bin:/usr/bin:/bin python3 -m pytest tests/model` (`make test-model`) passed with 955 tests on bd666e2, and `make lint` passed on the unchanged RTL. `python3 -m model.selftest` gave no wrong verdict on smoke_short, host_stall_swap, host_stall_begin, flows_overflow and switch_id_route_change, with the two new trials that flip a switch ID bit. All CI cases were written again by `python3 -m model.gen ci`. Every frame keeps its port, start time and length, and only the switch ID bytes of the stacks changed.
+
+`python3 tb/run.py --variant A --jobs 2 smoke_short switch_id_route_change` was run on bd666e2 against the RTL that does not yet carry IDs, and both cases failed as expected, with 58 and 26 failed checks. The failures are the order of every epoch ("CountersRecord after a later record type") and the hops whose words lack the IDs.
+
+```
+FAIL  smoke_short  A  13.3 s  model.check exit 1: 447 passed, 58 failed
+FAIL  switch_id_route_change  A  12.8 s  model.check exit 1: 463 passed, 26 failed
+```
+
+`make test-host` gave 121 passed and 4 failed in `tests/host/test_model_compare.py`, because the host program still decodes the earlier order and the raw link words. The short set in both variants, the full-length cases, the replay through the host program and the coverage runs were not run on this branch.
