@@ -767,6 +767,63 @@ module tb_host_top;
     end
     read_reg(REG_GLOBAL_CNT + 16'(GC_EPOCH_INCOMPLETE), 3);
 
+    // ------------------------------------------------------------ COUNTERS cut before its grant
+    // The usb reset of epoch 7 can hold its collection past the next swap,
+    // so the bench waits for the next readout and fills the other tag,
+    // which stays current for a whole period.
+    //
+    // The host then stops before the swap. The lists take 1,964 of the
+    // 2,048 bytes of the response FIFO, the last one granted at 1,385, so
+    // COUNTERS never gets the 579 bytes of its grant. The deadline must
+    // then skip it and the KEY and BANKS records.
+    begin
+      Record records [$];
+      bit tag;
+      int number;
+      wait (dut.readout_start);
+      tag = !dut.readout_tag;
+      @(posedge dut.u_readout_engine.finished);
+      repeat (2000) @(posedge clk_core);
+      if (partial.size() != 0) fail("counters cut: partial record left before the stall");
+      readout.delete();
+      fill_epoch(tag, SPAN_FLOWS);
+      for (int g = 0; g < GROUPS; g++) begin
+        u_trackers.count[tag][g] = (g == 5 || g == 15) ? 64 : 6;
+        for (int i = 0; i < u_trackers.count[tag][g]; i++)
+          u_trackers.entries[tag][g][i] = {$urandom, $urandom, 8'($urandom)};
+      end
+      u_host.host_reading = 1'b0;
+      wait (dut.readout_start);
+      if (dut.readout_tag != tag) fail("counters cut: readout of the wrong tag");
+      repeat (4) @(posedge clk_core);
+      number = int'(dut.u_readout_engine.epoch);
+      build_expected(tag, number, SPAN_FLOWS);
+
+      for (int waited = 0; !dut.u_readout_engine.incomplete; waited++) begin
+        if (waited == PERIOD) begin
+          fail("counters cut: readout not cut at its deadline within an epoch period");
+          $fatal(1, "tb_host_top FAILED");
+        end
+        @(posedge clk_core);
+      end
+      incomplete_readouts++;
+      wait (dut.readout_clean);
+      check_clean(tag, SPAN_FLOWS, "counters cut");
+      u_host.host_reading = 1'b1;
+
+      collect_epoch(records);
+      if (records.size() != GROUPS + 2)
+        fail($sformatf("counters cut: %0d records, %0d expected", records.size(), GROUPS + 2));
+      for (int i = 0; i < records.size() && i <= GROUPS; i++)
+        if (records[i].bytes != expected[i].bytes)
+          fail($sformatf("counters cut: record %0d differs: %s", i, show(records[i])));
+      if (records[$].bytes[0] != 8'hBF || records[$].bytes[5] != 8'h01)
+        fail("counters cut: EPOCH_END not flagged incomplete");
+      $display("%0t epoch %0d: %0d records, COUNTERS skipped before its grant, END flags %02x", $time,
+               number, records.size(), records[$].bytes[5]);
+    end
+    read_reg(REG_GLOBAL_CNT + 16'(GC_EPOCH_INCOMPLETE), 4);
+
     // ------------------------------------------------------------ core resets in MDIO frames
     // A write cut after 8 data bits is completed by the PHY with ones. A read
     // cut after 4 data bits is answered to its end on the released line. The

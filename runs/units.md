@@ -229,7 +229,7 @@ Every clock of every unit meets its target on every seed. On all nine runs of up
 
 The RMW arbiter grows by more than a tenth, and engine_path, which holds it, grows by 13.4%. The arbiter selects the granted request with an AND-OR of eight lanes, about five LUT4 for each of the 17 new bits, so the two arbiters of the chip add about 190 LUTs. The hop lane keeps its eight IDs in distributed RAM with one read port per bank. The LUT count does not show these cells, but after packing the lane holds 909 slice logic cells (TRELLIS_COMB) against 860. The fourth DP16KD of the parser adds eight block RAMs to variant A and four to variant B. The 43 LUT4 that the host side loses were not traced.
 
-The unit benches were brought up to the new formats (18a851b) and each was given planted faults in copies of the RTL. The results are listed in the next table.
+The unit benches were brought up to the new formats (18a851b). The host bench also gained a readout whose host stops before the swap, so that the lists fill the response FIFO and COUNTERS never gets its grant, and it requires COUNTERS, KEY and BANKS to be skipped. Each bench was given planted faults in copies of the RTL. The results are listed in the next table.
 
 | Planted fault | Bench | Result |
 |---|---|---|
@@ -240,6 +240,8 @@ The unit benches were brought up to the new formats (18a851b) and each was given
 | lane marks `id_valid` on every hop but hop 0 | `tb/unit/parser/run_unit.sh` | `FAIL R0[2] e2e wrap 16 bit`, `id_valid` 1 on a queue bin |
 | parser takes the ID from bits 15:0 of word 0 | `tb/unit/parser/run_unit.sh` | `FAIL D[0]`, observed ID 2000 for f1ca |
 | readout engine of ceafab9, COUNTERS after BANKS | `tb/unit/host/run.sh`, `tb_host_top` | `epoch 0: record 17 differs`, then the KEY records of epoch 1 |
+| deadline not checked while COUNTERS waits for its grant | `tb/unit/host/run.sh`, `tb_host_top` | `counters cut: readout not cut at its deadline within an epoch period` |
+| words left shown as zero during the COUNTERS step | `tb/unit/host/run.sh`, `tb_host_top` | `counters cut: 36 records, 18 expected` |
 
 Every fault failed its bench with exit status 1. With the RTL of 41a3c5d, `make test-unit` passed all twelve benches. No full build was placed and routed with the change.
 
