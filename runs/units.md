@@ -229,6 +229,18 @@ Every clock of every unit meets its target on every seed. On all nine runs of up
 
 The RMW arbiter grows by more than a tenth, and engine_path, which holds it, grows by 13.4%. The arbiter selects the granted request with an AND-OR of eight lanes, about five LUT4 for each of the 17 new bits, so the two arbiters of the chip add about 190 LUTs. The hop lane keeps its eight IDs in distributed RAM with one read port per bank. The LUT count does not show these cells, but after packing the lane holds 909 slice logic cells (TRELLIS_COMB) against 860. The fourth DP16KD of the parser adds eight block RAMs to variant A and four to variant B. The 43 LUT4 that the host side loses were not traced.
 
+Both variants were also synthesized and packed with `make synth-a synth-b pack`, in the worktree with the RTL of 41a3c5d and in the tree of ceafab9. The cell counts that the pack step reports are given in the next table.
+
+| Cells | A, ceafab9 | A, 41a3c5d | B, ceafab9 | B, 41a3c5d |
+|---|---|---|---|---|
+| LUT4 | 37,972 | 38,887 (+2.4%) | 32,784 | 33,227 (+1.4%) |
+| TRELLIS_COMB | 40,495 | 41,410 | 35,099 | 35,542 |
+| TRELLIS_FF | 35,891 | 37,143 | 29,635 | 30,431 |
+| TRELLIS_RAMW | 390 | 454 | 238 | 270 |
+| DP16KD of 208 | 138 | 146 | 130 | 134 |
+
+The eight DPR16X4 of each lane account for the 64 and 32 added RAMW cells. Neither variant was placed and routed.
+
 The unit benches were brought up to the new formats (18a851b). The host bench also gained a readout whose host stops before the swap, so that the lists fill the response FIFO and COUNTERS never gets its grant, and it requires COUNTERS, KEY and BANKS to be skipped. Each bench was given planted faults in copies of the RTL. The results are listed in the next table.
 
 | Planted fault | Bench | Result |
@@ -243,7 +255,7 @@ The unit benches were brought up to the new formats (18a851b). The host bench al
 | deadline not checked while COUNTERS waits for its grant | `tb/unit/host/run.sh`, `tb_host_top` | `counters cut: readout not cut at its deadline within an epoch period` |
 | words left shown as zero during the COUNTERS step | `tb/unit/host/run.sh`, `tb_host_top` | `counters cut: 36 records, 18 expected` |
 
-Every fault failed its bench with exit status 1. With the RTL of 41a3c5d, `make test-unit` passed all twelve benches. No full build was placed and routed with the change.
+Every fault failed its bench with exit status 1. With the RTL of 41a3c5d, `make test-unit` passed all twelve benches.
 
 ## 3 Misses
 
