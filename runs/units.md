@@ -225,7 +225,7 @@ The clock figures are given in the next table, in MHz, against 120 MHz for the c
 | host_top | clk_core | 131.87, 127.00, 130.28 | 124.49, 133.55, 121.46 |
 | host_top | usb_clk | 103.86, 102.49, 94.72 | 96.66, 110.67, 110.68 |
 
-Every clock of every unit meets its target on every seed. On all nine runs of update_engine, engine_path and sram_bank with the IDs, the worst path runs from `held_req` through the address compare (`match`) into the `fwd` flops, which is the worst path of seven of the nine release 1.2 runs. No ID bit enters that compare. The worst core path of host_top runs from `elapsed` into `swap_delayed` of the epoch controller on seeds 1 and 3 and from the counter block's shadow RAM into the record stage on seed 2, both paths of release 1.2. Seed 3 keeps only 1.2% over the target. The worst path of the parser on seeds 2 and 3 runs from `result` to the write enable of the descriptor queue, away from the record walk that changed.
+Every clock of every unit meets its target on every seed. On all nine runs of update_engine, engine_path and sram_bank with the IDs, the worst path runs from `held_req` through the address compare (`match`) into the `fwd` flops, which is the worst path of seven of the nine release 1.2 runs. No ID bit enters that compare. The worst core path of host_top runs from `elapsed` into `swap_delayed` of the epoch controller on seeds 1 and 3 and from the counter block's shadow RAM into the record stage on seed 2, both paths of release 1.2. Seed 3 keeps only 1.2% over the target. On all three seeds the worst path of the parser runs from `result` into `spare_slot` or the write enable of the descriptor queue, away from the record walk that changed.
 
 The RMW arbiter grows by more than a tenth, and engine_path, which holds it, grows by 13.4%. The arbiter selects the granted request with an AND-OR of eight lanes, about five LUT4 for each of the 17 new bits, so the two arbiters of the chip add about 190 LUTs. The hop lane keeps its eight IDs in distributed RAM with one read port per bank. The LUT count does not show these cells, but after packing the lane holds 909 slice logic cells (TRELLIS_COMB) against 860. The fourth DP16KD of the parser adds eight block RAMs to variant A and four to variant B. The 43 LUT4 that the host side loses were not traced.
 
@@ -255,7 +255,7 @@ The unit benches were brought up to the new formats (18a851b). The host bench al
 | deadline not checked while COUNTERS waits for its grant | `tb/unit/host/run.sh`, `tb_host_top` | `counters cut: readout not cut at its deadline within an epoch period` |
 | words left shown as zero during the COUNTERS step | `tb/unit/host/run.sh`, `tb_host_top` | `counters cut: 36 records, 18 expected` |
 
-Every fault failed its bench with exit status 1. With the RTL of 41a3c5d, `make test-unit` passed all twelve benches.
+Every fault failed its bench with exit status 1. `make test-unit` passed all twelve benches on 18a851b and again on 469f02b, with the host bench of dd8e005.
 
 ## 3 Misses
 
