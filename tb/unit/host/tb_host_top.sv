@@ -224,6 +224,22 @@ module tb_host_top;
     return totals[c];
   endfunction
 
+  // A counter value includes every event 149 cycles old, so the snapshot
+  // holds the whole quiescent epoch only if its first read comes later than
+  // that after the readout start.
+  int snapshot_from = -1;
+  int snapshot_lead = 1 << 30;
+
+  always @(posedge clk_core) begin
+    if (dut.readout_start) snapshot_from = cycle;
+    if (snapshot_from >= 0 && dut.u_readout_engine.snap_rd_valid) begin
+      if (cycle - snapshot_from < 149)
+        fail($sformatf("first counter read %0d cycles after the readout start", cycle - snapshot_from));
+      if (cycle - snapshot_from < snapshot_lead) snapshot_lead = cycle - snapshot_from;
+      snapshot_from = -1;
+    end
+  end
+
   // Built when the readout starts, before any word of the tag is touched
   Record expected [$];
 
@@ -849,9 +865,10 @@ module tb_host_top;
 
     // Bus errors of the FIFO bridge model count as well
     errors += u_host.errors;
-    $display("tb_host_top: %0d responses, %0d BANKS records, %0d SRAM words read, %0d MDIO frames, %s, %0d errors",
+    $display("tb_host_top: %0d responses, %0d BANKS records, %0d SRAM words read, %0d MDIO frames, %s, %s, %0d errors",
              responses_seen, banks_received, g_sram[0].u_sram.reads + g_sram[1].u_sram.reads, mdio_frames,
-             $sformatf("mdio driven %0.1f ns or more after mdc rises", drive_gap), errors);
+             $sformatf("mdio driven %0.1f ns or more after mdc rises", drive_gap),
+             $sformatf("first counter read %0d cycles or more after a readout start", snapshot_lead), errors);
     if (errors != 0) $fatal(1, "tb_host_top FAILED");
     $display("tb_host_top PASSED");
     $finish;

@@ -65,7 +65,7 @@ Every check that the project runs was given a bad input once and seen to fail. T
 | `tb/unit/host/tb_host_top.sv`, lists ahead of the cut | the readout engine of 3e0998e with the other host RTL of a5f1a89, `tb/unit/host/run.sh <copy> <out> tb_host_top` | FAIL tb_host_top: "epoch 0: record 1 differs", "epoch 1 sent 0 TRACKER records ahead of the cut", "epoch 1: 0 TRACKER and 8 BANKS records before the deadline" |
 | `tb/unit/engine/run.sh`, link bins and hop-0 IDs | a link count without its 20-bit saturation, a hop-0 maxima word without the ID, an ID taken one stage early | exit 1: "link_saturate: word 00000048 holds 100400002, expected 1004fffff"; "link_ids: maxima word wrong"; 14 error lines in three random cases (`runs/units.md`, section 2.8) |
 | `tb/unit/parser/run_unit.sh`, switch IDs in slots and requests | the ID of the next hop, `id_valid` on every hop but hop 0, the ID from bits 15:0 of word 0 | exit 1: "FAIL R0[1] e2e wrap 16 bit"; "FAIL R0[2] e2e wrap 16 bit"; "FAIL D[0] ok vlan=0 ihl=5 payload=36 hops=3" |
-| `tb/unit/host/tb_host_top.sv`, COUNTERS after the lists | the readout engine of ceafab9; a COUNTERS header that ignores the deadline; words left of zero during COUNTERS, each with `tb/unit/host/run.sh <copy> <out> tb_host_top` | FAIL tb_host_top: "epoch 0: record 17 differs"; "counters cut: readout not cut at its deadline within an epoch period"; "counters cut: 36 records, 18 expected" |
+| `tb/unit/host/tb_host_top.sv`, COUNTERS after the lists | the readout engine of ceafab9; a COUNTERS header that ignores the deadline; words left of zero during COUNTERS; the lists skipped, each with `tb/unit/host/run.sh <copy> <out> tb_host_top` | FAIL tb_host_top: "epoch 0: record 17 differs"; "counters cut: readout not cut at its deadline within an epoch period"; "counters cut: 36 records, 18 expected"; "first counter read 18 cycles after the readout start" |
 | `tb/unit/host/tb_host_top.sv`, list clear after the list reads | the fault `lists_cleared_before_read` of `tb/unit/host/mutants.sh`, which clears the lists of the tag as EPOCH_BEGIN goes out, on 5cb050c | caught: "ERROR epoch 0: record 1 differs", "ERROR epoch 0 trackers or table not emptied", "ERROR epoch 1 record 1 differs: b3 00 00" |
 | `tests/model/test_replay.py` | `epoch_records` of `tools/replay.py` defaulting to the KEY and BANKS first order, planted by hand in a copy of cb7632c | 1 failed, 9 passed: "FAILED test_default_order_is_trackers_first" |
 | `model/murphi/run_models.sh`, message model | planted bug 3, the lists read after the bank sweep | caught as "tracker lists lost to a cut in the bank sweep" after 20,224 states (runs/model/README.md) |

@@ -241,7 +241,7 @@ Both variants were also synthesized and packed with `make synth-a synth-b pack`,
 
 The eight DPR16X4 of each lane account for the 64 and 32 added RAMW cells. Neither variant was placed and routed.
 
-The unit benches were brought up to the new formats (18a851b). The host bench also gained a readout whose host stops before the swap, so that the lists fill the response FIFO and COUNTERS never gets its grant, and it requires COUNTERS, KEY and BANKS to be skipped. Each bench was given planted faults in copies of the RTL. The results are listed in the next table.
+The unit benches were brought up to the new formats (18a851b). The host bench also gained a readout whose host stops before the swap, so that the lists fill the response FIFO and COUNTERS never gets its grant, and it requires COUNTERS, KEY and BANKS to be skipped. It now fails when the first counter read of a readout comes less than 149 cycles after its start, which is the age at which the counter block includes an event (Interface document, section 6). With sixteen empty lists that read came 243 cycles after the start, so the snapshot holds every event of the quiescent epoch. Each bench was given planted faults in copies of the RTL. The results are listed in the next table.
 
 | Planted fault | Bench | Result |
 |---|---|---|
@@ -254,8 +254,9 @@ The unit benches were brought up to the new formats (18a851b). The host bench al
 | readout engine of ceafab9, COUNTERS after BANKS | `tb/unit/host/run.sh`, `tb_host_top` | `epoch 0: record 17 differs`, then the KEY records of epoch 1 |
 | deadline not checked while COUNTERS waits for its grant | `tb/unit/host/run.sh`, `tb_host_top` | `counters cut: readout not cut at its deadline within an epoch period` |
 | words left shown as zero during the COUNTERS step | `tb/unit/host/run.sh`, `tb_host_top` | `counters cut: 36 records, 18 expected` |
+| lists skipped, COUNTERS right after EPOCH_BEGIN | `tb/unit/host/run.sh`, `tb_host_top` | `first counter read 18 cycles after the readout start` |
 
-Every fault failed its bench with exit status 1. `make test-unit` passed all twelve benches on 18a851b and again on 469f02b, with the host bench of dd8e005.
+Every fault failed its bench with exit status 1. `make test-unit` passed all twelve benches on 18a851b and again on 469f02b, and `tb/unit/host/run.sh` passed with the snapshot check.
 
 ## 3 Misses
 
