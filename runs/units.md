@@ -225,11 +225,23 @@ The clock figures are given in the next table, in MHz, against 120 MHz for the c
 | host_top | clk_core | 131.87, 127.00, 130.28 | 124.49, 133.55, 121.46 |
 | host_top | usb_clk | 103.86, 102.49, 94.72 | 96.66, 110.67, 110.68 |
 
-Every clock of every unit meets its target on every seed. On all nine runs of update_engine, engine_path and sram_bank with the IDs, the worst path runs from `held_req` through the address compare (`match`) into the `fwd` flops, which is the worst path of seven of the nine release 1.2 runs. No ID bit enters that compare. The worst core path of host_top runs from `elapsed` into `swap_delayed` of the epoch controller on seeds 1 and 3 and from the counter block's shadow RAM into the record stage on seed 2, both paths of release 1.2. Seed 3 keeps only 1.2% over the target. The worst path of the parser on seeds 2 and 3 runs from `result` to the write enable of the descriptor queue, away from the record walk that changed.
+Every clock of every unit meets its target on every seed. On all nine runs of update_engine, engine_path and sram_bank with the IDs, the worst path runs from `held_req` through the address compare (`match`) into the `fwd` flops, which is the worst path of seven of the nine release 1.2 runs. No ID bit enters that compare. The worst core path of host_top runs from `elapsed` into `swap_delayed` of the epoch controller on seeds 1 and 3 and from the counter block's shadow RAM into the record stage on seed 2, both paths of release 1.2. Seed 3 keeps only 1.2% over the target. On all three seeds the worst path of the parser runs from `result` into `spare_slot` or the write enable of the descriptor queue, away from the record walk that changed.
 
 The RMW arbiter grows by more than a tenth, and engine_path, which holds it, grows by 13.4%. The arbiter selects the granted request with an AND-OR of eight lanes, about five LUT4 for each of the 17 new bits, so the two arbiters of the chip add about 190 LUTs. The hop lane keeps its eight IDs in distributed RAM with one read port per bank. The LUT count does not show these cells, but after packing the lane holds 909 slice logic cells (TRELLIS_COMB) against 860. The fourth DP16KD of the parser adds eight block RAMs to variant A and four to variant B. The 43 LUT4 that the host side loses were not traced.
 
-The unit benches were brought up to the new formats (18a851b) and each was given planted faults in copies of the RTL. The results are listed in the next table.
+Both variants were also synthesized and packed with `make synth-a synth-b pack`, in the worktree with the RTL of 41a3c5d and in the tree of ceafab9. The cell counts that the pack step reports are given in the next table.
+
+| Cells | A, ceafab9 | A, 41a3c5d | B, ceafab9 | B, 41a3c5d |
+|---|---|---|---|---|
+| LUT4 | 37,972 | 38,887 (+2.4%) | 32,784 | 33,227 (+1.4%) |
+| TRELLIS_COMB | 40,495 | 41,410 | 35,099 | 35,542 |
+| TRELLIS_FF | 35,891 | 37,143 | 29,635 | 30,431 |
+| TRELLIS_RAMW | 390 | 454 | 238 | 270 |
+| DP16KD of 208 | 138 | 146 | 130 | 134 |
+
+The eight DPR16X4 of each lane account for the 64 and 32 added RAMW cells. Neither variant was placed and routed.
+
+The unit benches were brought up to the new formats (18a851b). The host bench also gained a readout whose host stops before the swap, so that the lists fill the response FIFO and COUNTERS never gets its grant, and it requires COUNTERS, KEY and BANKS to be skipped. It now fails when the first counter read of a readout comes less than 149 cycles after its start, which is the age at which the counter block includes an event (Interface document, section 6). With sixteen empty lists that read came 243 cycles after the start, so the snapshot holds every event of the quiescent epoch. Each bench was given planted faults in copies of the RTL. The results are listed in the next table.
 
 | Planted fault | Bench | Result |
 |---|---|---|
@@ -240,8 +252,11 @@ The unit benches were brought up to the new formats (18a851b) and each was given
 | lane marks `id_valid` on every hop but hop 0 | `tb/unit/parser/run_unit.sh` | `FAIL R0[2] e2e wrap 16 bit`, `id_valid` 1 on a queue bin |
 | parser takes the ID from bits 15:0 of word 0 | `tb/unit/parser/run_unit.sh` | `FAIL D[0]`, observed ID 2000 for f1ca |
 | readout engine of ceafab9, COUNTERS after BANKS | `tb/unit/host/run.sh`, `tb_host_top` | `epoch 0: record 17 differs`, then the KEY records of epoch 1 |
+| deadline not checked while COUNTERS waits for its grant | `tb/unit/host/run.sh`, `tb_host_top` | `counters cut: readout not cut at its deadline within an epoch period` |
+| words left shown as zero during the COUNTERS step | `tb/unit/host/run.sh`, `tb_host_top` | `counters cut: 36 records, 18 expected` |
+| lists skipped, COUNTERS right after EPOCH_BEGIN | `tb/unit/host/run.sh`, `tb_host_top` | `first counter read 18 cycles after the readout start` |
 
-Every fault failed its bench with exit status 1. With the RTL of 41a3c5d, `make test-unit` passed all twelve benches. No full build was placed and routed with the change.
+Every fault failed its bench with exit status 1. `make test-unit` passed all twelve benches on 18a851b and again on 469f02b, and `tb/unit/host/run.sh` passed with the snapshot check.
 
 ## 3 Misses
 
