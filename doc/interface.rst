@@ -586,8 +586,8 @@ The key fields are src_ip, dst_ip, src_port, dst_port and protocol, taken
 from the KEY record of the flow and left empty where no KEY record was
 received. The queue and link sides of each BANKS record are sorted out by the
 bank rule of the Specification, section 5.1. A link bin column gives the
-count in bits 19:0 and the matching link_id column the ID in bits 35:20, in
-hexadecimal. maxima_id is the ID in bits 15:0 of the maxima word of hop 0,
+count in bits 19:0 and the matching link_id column the ID in bits 35:20, as
+a decimal number like every other integer of the files. maxima_id is the ID in bits 15:0 of the maxima word of hop 0,
 whose link_max_code holds bits 17:16 of that word, and it is empty for later
 hops. The tool gives the IDs as stored and does not decide which are known. A maxima code is given as sent
 and as the smallest delay in nanoseconds that gives it, which is exact below

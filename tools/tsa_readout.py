@@ -211,8 +211,8 @@ def csv_rows(epochs):
                 row.update({f"link_bin_{index}": value for index, value in enumerate(hop["link_bins"])})
                 row.update({name: hop[name] for name in MAXIMA_COLUMNS})
                 link_ids = hop.get("link_ids", [0] * BINS)
-                row.update({f"link_id_{index}": f"0x{value:04X}" for index, value in enumerate(link_ids)})
-                row["maxima_id"] = "" if hop.get("maxima_id") is None else f"0x{hop['maxima_id']:04X}"
+                row.update({f"link_id_{index}": value for index, value in enumerate(link_ids)})
+                row["maxima_id"] = "" if hop.get("maxima_id") is None else hop["maxima_id"]
                 tables["hops"].append(row)
         for tracker in epoch["trackers"]:
             for entry in tracker["entries"]:

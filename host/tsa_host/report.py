@@ -17,7 +17,8 @@ EPOCH_COLUMNS = ["epoch", "tag", "flow_limit", "flags", "incomplete", "begin_byt
 HOP_COLUMNS = (["epoch", "flow"] + KEY_COLUMNS + ["hop"]
                + [f"queue_bin_{index}" for index in range(BINS)]
                + [f"link_bin_{index}" for index in range(BINS)]
-               + ["queue_max_code", "queue_max_ns", "link_max_code", "link_max_ns"])
+               + ["queue_max_code", "queue_max_ns", "link_max_code", "link_max_ns"]
+               + [f"link_id_{index}" for index in range(BINS)] + ["maxima_id"])
 TRACKER_COLUMNS = ["epoch", "group", "rank", "latency_ns", "unplaced", "flow"] + KEY_COLUMNS + ["stamp"]
 COUNTER_COLUMNS = ["epoch", "address", "port", "name", "value"]
 LATENCY_COLUMNS = (["epoch", "flow"] + KEY_COLUMNS
@@ -169,8 +170,10 @@ def hop_tables(epoch, number, keys):
         queue_ns = queue_code if queue_code < 16384 else (queue_code & 0x3FFF) << (queue_code >> 14)
         link_ns = link_code if link_code < 16384 else (link_code & 0x3FFF) << (link_code >> 14)
         head = f"{prefix}{hop},"
+        link_ids = ",".join(str(word >> 20) for word in link)
+        maxima_id = maxima & 0xFFFF if hop == 0 else ""
         hop_row(f"{head}{','.join(text[queue_start:queue_start + BINS])},{count_text},"
-                f"{queue_code},{queue_ns},{link_code},{link_ns}\n")
+                f"{queue_code},{queue_ns},{link_code},{link_ns},{link_ids},{maxima_id}\n")
 
         # Queue side
         if packets:

@@ -106,8 +106,8 @@ def test_csv_of_raw_capture(tmp_path, model_stream):
         assert int(row["queue_max_code"]) == stats.queue_max
         assert int(row["link_max_code"]) == stats.link_max
         assert int(row["queue_max_ns"]) == reference.max_decode(stats.queue_max)
-        assert [int(row[f"link_id_{index}"], 16) for index in range(14)] == list(stats.link_ids)
-        assert row["maxima_id"] == ("" if hop else f"0x{stats.maxima_id:04X}")
+        assert [int(row[f"link_id_{index}"]) for index in range(14)] == list(stats.link_ids)
+        assert row["maxima_id"] == ("" if hop else str(stats.maxima_id))
         key = readout.keys[flow]
         assert row["src_ip"] == "10.0.0.%d" % (key[3])
         assert int(row["src_port"]) == int.from_bytes(key[8:10], "big")
