@@ -303,7 +303,7 @@ The findings are listed in the next table.
      - Every run has a time limit that fails the build (3,600 s by
        default), and every seed is reported. Moving the synchronous resets
        into LUTs let the stalled seed legalise, but it added 8,000 LUT4 and
-       missed 90 MHz, so it was not kept (Floorplan, section 4).
+       missed 90 MHz, so it was not kept (Floorplan, section 7).
      - flow/pnr.sh on four seeds of both variants
    * - C20
      - The tracker array timed alone at 105.0 to 111.4 MHz on three seeds

@@ -15,11 +15,9 @@ netlist=$run/netlist.json
 cp "${NETLIST:-build/synth/$variant.json}" "$netlist"
 
 # ---------------------------------------------------------------- place and route
-# A run that passes the time limit fails the build. With the whole shell held
-# in its regions variant A routes in 33 to 49 minutes when eight builds share
-# the machine, so the limit is 90 minutes. A placer that has not ended by the
-# limit does not end.
-limit=${PNR_TIME_LIMIT:-5400}
+# A run that passes the time limit fails the build. Routed runs take 15 to
+# 30 minutes, and a placer that has not ended by the limit does not end.
+limit=${PNR_TIME_LIMIT:-3600}
 start=$(date +%s)
 PLACEMENT_CSV=$run/placement.csv FILL_TXT=$run/fill.txt timeout --kill-after=60 "$limit" \
     nextpnr-ecp5 --85k --package CABGA554 --speed 8 \

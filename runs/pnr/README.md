@@ -23,7 +23,7 @@ The results per seed are listed in the next table, in MHz for the clocks and in 
 | B seed 3 | 100.0 | 139.2 | 118.5 | 149.8 | 0.359 | 36 / 2.09 | 137 | 0.50 | 1.27 | 7.44 | 0.81 | 67.7% | 614 | pass |
 | B seed 4 | 100.5 | 137.2 | 106.1 | 141.4 | 0.359 | 36 / 2.17 | 137 | 0.50 | 1.27 | 7.44 | 0.21 | 66.3% | 581 | pass |
 
-Every clock meets its target on all eight builds, hold is positive everywhere, and every crossing and interface margin passes. clk_core runs from 93.6 to 96.8 MHz in A and from 92.5 to 100.5 MHz in B, against 92.7 to 101.7 and 98.0 to 105.2 MHz at release 1.1. The smallest USB margin is the RXF# setup of 0.21 ns on B seed 4, with the flags' DELAYG at 8 taps (I/O Timing Budget, section 6). The only failing check is region fill in variant A: application LUTs fill the host region to 71.5 to 76.5% of its LUT sites (Floorplan, section 4). Variant B passes every check on every seed. The seconds column is each build's own time; the eight builds ran side by side with the long simulations of `make full`.
+Every clock meets its target on all eight builds, hold is positive everywhere, and every crossing and interface margin passes. clk_core runs from 93.6 to 96.8 MHz in A and from 92.5 to 100.5 MHz in B, against 92.7 to 101.7 and 98.0 to 105.2 MHz at release 1.1. The smallest USB margin is the RXF# setup of 0.21 ns on B seed 4, with the flags' DELAYG at 8 taps (I/O Timing Budget, section 6). The only failing check is region fill in variant A: application LUTs fill the host region to 71.5 to 76.5% of its LUT sites (Floorplan, section 7). Variant B passes every check on every seed. The seconds column is each build's own time; the eight builds ran side by side with the long simulations of `make full`.
 
 The utilization of the seed 1 builds, as nextpnr reports it, is given in the next table.
 
@@ -57,7 +57,7 @@ The results per seed are listed in the next table, in MHz for the clocks and in 
 | B seed 3 | 98.0 | 133.2 | 121.7 | 155.8 | 0.359 | 36 / 2.36 | 136 | 0.50 | 1.27 | 7.44 | 1.57 | 64.3% | 735 | pass |
 | B seed 4 | 105.2 | 132.2 | 126.9 | 150.0 | 0.359 | 36 / 2.09 | 136 | 0.45 | 1.27 | 7.44 | 1.85 | 65.5% | 766 | pass |
 
-Every clock meets its target on all eight builds, hold is positive everywhere, and every crossing and interface margin passes. clk_core runs from 92.7 to 101.7 MHz in A and from 98.0 to 105.2 MHz in B, against 92.0 to 96.8 and 94.5 to 103.0 MHz at release 1.0. The only failing check is region fill in variant A: application LUTs fill the host region to 71.9 to 75.7% of its LUT sites (Floorplan, section 4). Variant B passes every check on every seed. The seconds column is each build's own time; the eight builds ran side by side with the long simulations of `make full`.
+Every clock meets its target on all eight builds, hold is positive everywhere, and every crossing and interface margin passes. clk_core runs from 92.7 to 101.7 MHz in A and from 98.0 to 105.2 MHz in B, against 92.0 to 96.8 and 94.5 to 103.0 MHz at release 1.0. The only failing check is region fill in variant A: application LUTs fill the host region to 71.9 to 75.7% of its LUT sites (Floorplan, section 7). Variant B passes every check on every seed. The seconds column is each build's own time; the eight builds ran side by side with the long simulations of `make full`.
 
 
 ### 1.2 Builds of cd96cb0, release 1.0
@@ -105,10 +105,10 @@ The first runs failed, and each failure decided part of the flow. The runs are l
 | 89fd23c | static, flip-flops and block RAMs in regions | clk_core 69.03 MHz, FAIL | 11.3 ns of routing on a path from the host's readout engine through bank B's combinational ready and back, across the chip | readout port of each bank registered in both directions (6b58279) |
 | 6b58279 (variant B) | heap, flip-flops and block RAMs | no legal site for a carry-chain LUT on all four seeds | the analytic placer's legaliser | static placer for every build (b235318) |
 | 6b58279 | static, flip-flops and block RAMs | A seeds 1, 3, 4 and B seeds 1 to 4 met every clock (clk_core 94.4 to 105.9 MHz); A seed 2 stalled in strict legalisation; A seed 3 filled mac_right to 70.3% | | the runs below |
-| 60efd06 (A seed 2) | static, flip-flops and block RAMs | strict legalisation did not end in 36 min, stopped | one LSR net and one clock net per logic tile (Floorplan, section 4.1) | time limit on every run |
+| 60efd06 (A seed 2) | static, flip-flops and block RAMs | strict legalisation did not end in 36 min, stopped | one LSR net and one clock net per logic tile (Floorplan, section 7) | time limit on every run |
 | 60efd06 (A seed 2) | static, no regions | routed in 1,536 s, clk_core 89.73 MHz | (not a floorplanned build) | none |
 | 60efd06 with synchronous resets in LUTs (A seed 2) | static, flip-flops and block RAMs | legalised and routed in 1,577 s, clk_core 89.42 MHz, 32,765 LUT4 | fewer LSR nets, but 8,000 more LUT4 | not kept |
-| 60efd06 and later, 6 runs (A seed 1) | whole shell in regions, LUTs included, with and without the application held out | none left legalisation (Floorplan, section 4.2) | not found for LUT clusters | flip-flop and block RAM constraint kept |
+| 60efd06 and later, 6 runs (A seed 1) | whole shell in regions, LUTs included, with and without the application held out | none left legalisation (Floorplan, section 7) | not found for LUT clusters | flip-flop and block RAM constraint kept |
 | working tree of 7ff4f92 to c2c1fcf (A and B seed 1, `_r1`) | static, flip-flops and block RAMs | B: every clock met (clk_core 96.39 MHz), every RGMII port closed; A: clk_core 88.83 MHz | the RMW arbiter's grant update waited for the engine's handshake gate, 7.2 ns of routing | arbiter's own handshake gate (0a9913a) |
 | 0a9913a (A seeds 1 to 4, B seed 2, `_r2`) | static, flip-flops and block RAMs | A seeds 1 and 4 had not left strict legalisation after 15 min; the others were stopped when the next netlist was ready | as for seed 2 above | none |
 | 59c7911 (`_r3`) | static, flip-flops and block RAMs | every seed legalised; A clk_core 81.87 to 84.11 MHz on all four seeds; B seed 1 88.88, seed 3 88.07, seed 4 rgmii_rxc[0] 124.64 MHz; B seed 2 met every clock but filled host to 70.0% and kept -0.02 ns setup on RXF# | counter sum over eight lanes into the counter add (11.9 ns); arbiter grant through the engine's ready (11.35 ns); forwarding strip compare into the FIFO write enable (8.02 ns at 125 MHz); 40 delay taps on RXF# | b37688c, e3f6b20, 4beadc3, 9b632a3 |
@@ -140,7 +140,7 @@ The critical path of variant A seed 2 on 59c7911, from its report:
 
 ## 3 Whole Shell by Cluster
 
-The stall of the whole-shell attempts was traced in the source of nextpnr-ecp5 0.11.1 (Floorplan, section 4.3). The packer puts every flip-flop in one cluster with the LUT on its DI, a cluster is placed only where each member passes its own region, and the legaliser's site loop has no bound. The earlier attempts gave each cell the region of its name, and 380 clusters of variant A hold cells of two owners by name, mostly MAC-named LUTs on the host's counter flip-flops. Such a cluster has no legal site and circles.
+The stall of the whole-shell attempts was traced in the source of nextpnr-ecp5 0.11.1 (Floorplan, section 2). The packer puts every flip-flop in one cluster with the LUT on its DI, a cluster is placed only where each member passes its own region, and the legaliser's site loop has no bound. The earlier attempts gave each cell the region of its name, and 380 clusters of variant A hold cells of two owners by name, mostly MAC-named LUTs on the host's counter flip-flops. Such a cluster has no legal site and circles.
 
 `flow/floorplan_shell.py` (fd0595d, with a report line added in 51a4b19 that leaves the constraint unchanged) gives each packed cluster the region of its flip-flops and holds the application in the complement of the shell regions. The netlists were built at 99a4f6a, whose RTL and synthesis script are those of cd96cb0. The runs were
 
