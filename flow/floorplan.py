@@ -40,6 +40,13 @@ def param(cell, key, default=""):
 
 
 # ---------------------------------------------------------------- device
+# The shell uses 12 of the 36 block RAM sites inside its regions, while the
+# flow table and the trackers compete for the rest of the device's sites. The
+# spare sites of host and the MAC regions are therefore open to the
+# application. Those of sram_b stay closed, because a tracker that took one
+# placed its logic both above and below sram_b.
+SHARED_RAM_REGIONS = ("host", "mac_left", "mac_right")
+
 tiles = {name: set() for name, *_ in REGIONS}
 tiles[APPLICATION] = set()
 sites = defaultdict(Counter)
@@ -54,6 +61,9 @@ for bel in ctx.getBels():
     if kind == "TRELLIS_FF":
         tiles[region].add((location.x, location.y))
     if region == APPLICATION:
+        outside.append(bel)
+    elif kind == "DP16KD" and region in SHARED_RAM_REGIONS:
+        sites[APPLICATION][kind] += 1
         outside.append(bel)
 
 # ---------------------------------------------------------------- owners by name
