@@ -11,450 +11,247 @@ Telemetry Sink Analyzer Floorplan
 =============================================================================
 
 The shell is placed in five fixed rectangular regions, and the application
-logic is left to the placer. The regions keep each shell unit beside the pins
-or the edge it serves, and they are the same in both variants. The regions
-are listed in the next table, in nextpnr tile coordinates (x from the left
-edge, y from the top edge, both corners included).
+is placed in the rest of the device. Every cell of a shell unit, its LUTs,
+carry chains and distributed RAMs included, is held in its region. No
+application cell may enter a shell region, except that the spare block RAM
+sites of host, mac_left and mac_right are shared (section 3). The regions
+are the same in both
+variants. They are listed in the next table, in nextpnr tile coordinates (x
+from the left edge, y from the top edge, both corners included).
 
 ==========  ===================  ================================  =====
 Region      Rectangle            Cells                             Limit
 ==========  ===================  ================================  =====
 mac_left    (1, 47)-(14, 93)     g_port[0] to g_port[3], u_mac     70%
 mac_right   (112, 47)-(125, 93)  g_port[4] to g_port[7], u_mac     70%
-sram_a      (1, 2)-(110, 12)     u_bank_a.u_ctrl, u_bank_a.u_io    70%
-sram_b      (112, 13)-(125, 45)  u_bank_b.u_ctrl, u_bank_b.u_io    70%
-host        (1, 13)-(40, 45)     u_host                            70%
+sram_a      (40, 2)-(110, 5)     u_bank_a.u_ctrl, u_bank_a.u_io    70%
+sram_b      (112, 13)-(125, 24)  u_bank_b.u_ctrl, u_bank_b.u_io    70%
+host        (1, 2)-(34, 45)      u_host                            70%
 ==========  ===================  ================================  =====
 
 mac_left lies beside bank 6 (RGMII ports 0 to 3) and mac_right beside bank 3
-(ports 4 to 7). sram_a runs along the top edge under banks 0 and 1, which
-hold every pin of SRAM A. sram_b lies beside bank 2, which holds most pins of
-SRAM B. host lies beside bank 7, which holds the USB FIFO, MDIO and the LEDs.
+(ports 4 to 7). host lies beside bank 7, which holds the USB FIFO, MDIO and
+the LEDs, and covers every row from the top edge to the USB clock pin at
+y = 44. Every SRAM pin is registered in its I/O cell, so sram_a and sram_b
+hold only the two controllers and the fabric stages of their I/O pipelines.
+sram_a takes four rows under the pins of SRAM A on the top edge, and
+sram_b the rows of bank 2 beside the upper pins of SRAM B. The SRAM A pins from
+x = 4 to 39 lie above host and the application, and the SRAM B pins of bank
+1 and bank 4 lie outside sram_b. Only routing joins them to their
+controllers, and these paths are core-clock paths timed in every build.
 
-Only the flip-flops and block RAMs of a shell unit are held in its region.
-Its LUTs, carry chains and distributed RAMs are free and follow the
-flip-flops they feed. Section 4 gives the attempts to hold the whole shell in
-its regions and why they failed.
-
-The fill of a region is measured after routing. For LUT sites and for
-flip-flop sites it is the number of cells of any unit placed inside the
-rectangle, divided by the sites there. No region may be filled above 70%,
-which leaves room for the shell to grow by a tenth and keeps its routing
-local.
-
-=============================================================================
-2 Application
-=============================================================================
-
-The regions are defined in flow/regions.py. flow/floorplan.py, which
-nextpnr-ecp5 runs through ``--pre-place`` before placement, constrains the
-cells, and flow/dump_placement.py, run through ``--post-route``, writes the
-location of every cell and the fill of every region. flow/pnr.sh passes the
-same files for both variants, so the shell regions are identical in the two
-builds, and flow/check_fill.py fails the build when a region is filled above
-its limit.
+The fill of a region is the number of cells placed inside its rectangle
+divided by the sites there, taken for LUT sites and for flip-flop sites
+after routing. No region may be filled above 70%, so the shell can grow by
+a tenth and keep its routing local.
 
 =============================================================================
-3 Unconstrained Logic
+2 Cell Owners
 =============================================================================
 
-All application logic is placed without constraints. That covers the parsers,
-hop lanes, flow table, trackers, the update engines (u_bank_a.u_engine and
-u_bank_b.u_engine) and, in variant B, the strip-and-forward units. The
-following shell cells also match no region.
+A flip-flop or block RAM belongs to the region whose pattern its name
+matches, and otherwise to the application. A flip-flop is named after its
+own output, so this owner is reliable. A LUT is named after one of its nets,
+and yosys names many LUTs of the host's counter block after the MAC nets
+they read. A LUT therefore takes the owner that most of the registers it
+reaches within six LUT levels have, over every net however wide, and keeps
+the owner of its name only where it reaches no register. Cells without
+hierarchy in their names ($abc$, $nextpnr_CCU2C_) take the owner of their
+packed cluster or of the named cells on their nets.
+
+The packer joins every flip-flop to the LUT on its DI, and chains and
+distributed RAMs into clusters of their own. The static placer of
+nextpnr-ecp5 0.11.1 places a cluster only where every member passes its own
+region, and its site search has no bound, so a cluster with members in two
+disjoint regions stalls strict legalisation without a message. Each packed
+cluster is therefore given exactly one region, that of the owner of its
+flip-flops, or of most of its cells where it has none. The counts on the
+netlists of e71e1a4 are given in the next table.
+
+=====================================================  =========  =========
+Count                                                  Variant A  Variant B
+=====================================================  =========  =========
+Packed clusters                                        51,455     43,678
+Clusters with cells of more than one owner             29         35
+MAC-named LUTs given to host by the registers reached  1,323      1,053
+Cells without hierarchy given an owner by vote         2,522      2,314
+=====================================================  =========  =========
+
+=============================================================================
+3 Application
+=============================================================================
+
+The application is held in the complement of the five regions and placed
+there without further constraint. It covers the parsers, hop lanes, flow
+table, trackers, the update engines (u_bank_a.u_engine and u_bank_b.u_engine)
+and, in variant B, the strip-and-forward units. The following shell cells
+match no region and are placed with the application.
 
 * The transmit MACs g_port[n].u_tx, whose output registers are ODDRX1F cells
   at their pins.
 * The reset controller u_resets and the PLL wrapper u_clocks.
 
-The 13 pins of SRAM B in bank 1 lie on the top edge and its 14 pins in bank
-4 on the bottom edge, outside sram_b. Their output, input and tristate
-registers sit in the I/O cells of the pins, so only the controller logic
-behind them is held in the region.
+The flow table meets the host readout, the update engines and the lanes,
+and it is placed where they meet, at the lower right corner of host. host
+ends at x = 34, so the part of the flow table beside host and the part
+under it share columns 35 to 40 and are not joined around the corner
+(section 7).
+
+The shell uses 12 of the 36 block RAM sites inside its regions, while the
+flow table (70 block RAMs in variant A) and the trackers (32) compete for
+the sites of the application. The spare sites of host, mac_left and
+mac_right are therefore open to application block RAMs, which raises the
+application's sites from 172 to 204. The shell's own block RAMs are still
+held in their regions. The four sites of sram_b stay closed, because a
+tracker that took one of them placed its logic both above and below
+sram_b, which cost variant A seed 3 its clk_core in a trial (section 7).
 
 =============================================================================
-4 Whole-Shell Regions
+4 Sizes and Margins
 =============================================================================
 
-4.1 Cause
----------
+The demand of each region is reported by the floorplan script before
+placement. The figures for the netlists of e71e1a4 are given in the next
+table, as LUTs and the fill of LUT and flip-flop sites.
 
-nextpnr-ecp5 0.11.1 admits flip-flops of one LSR net and one clock net per
-logic tile of eight flip-flops. Two small plants showed it: eight flops with
-two different synchronous resets did not legalise in one tile, and eight
-flops with four resets needed four tiles, where each net alone fits. yosys
-maps every synchronous reset or clear to LSR, so the shell regions hold
-many distinct LSR nets (75 in each MAC region and 190 in host, against 4
-in each SRAM region). The placers legalise cell by cell with rip-up, and in
-a region dense with such nets the static placer's strict legalisation can
-circle without end. This is the stall of variant A seed 2, which held only
-the shell flip-flops in their regions.
+===========  ======  ========================  ========  ========================  ========
+Region       Sites   Variant A LUTs            A flops   Variant B LUTs            B flops
+===========  ======  ========================  ========  ========================  ========
+mac_left     4,576   1,825, 39.9%              36.5%     1,782, 38.9%              36.5%
+mac_right    4,576   1,837, 40.1%              36.5%     1,831, 40.0%              34.4%
+sram_a       2,272   77, 3.4%                  19.0%     77, 3.4%                  19.0%
+sram_b       1,144   79, 6.9%                  37.7%     79, 6.9%                  37.8%
+host         10,824  6,697, 61.9%              37.9%     6,090, 56.3%              36.3%
+application  60,248  29,980, 49.8%             45.8%     25,240, 41.9%             35.9%
+===========  ======  ========================  ========  ========================  ========
 
-The cause was confirmed on seed 2. Without any region the build legalised
-and routed in 1,536 s. With synchronous resets mapped into the LUTs
-(dfflegalize without the synchronous-reset cells, which leaves 6 LSR nets
-per MAC region and 1 in host) the same regions legalised and routed in
-1,577 s, but the netlist grew from 24,801 to 32,765 LUT4 and clk_core
-reached 89.42 MHz, short of 90 MHz, so that synthesis was not kept.
+host sets the size of the layout. Its 6,697 LUTs of variant A would fill
+the earlier rectangle (1, 13)-(40, 45), 9,672 LUT sites, to 69.2%, so a
+host grown by a tenth (7,367 LUTs) would pass the limit. The rectangle
+(1, 2)-(34, 45) has 10,824 sites, which the host of today fills to 61.9%
+and the host grown by a tenth to 68.1%. The application keeps 60,248 LUT
+sites, and variant A uses 126 of its 204 block RAM sites. Its largest unit,
+the flow table with about 2,770 LUTs and 70 block RAMs, can therefore grow
+by a tenth, which raises the LUT fill by 0.5 points and takes 7 of the 78
+spare block RAM sites.
 
-4.2 Attempts
-------------
+=============================================================================
+5 Flow
+=============================================================================
 
-The attempts to hold the whole shell, LUTs included, are listed in the next
-table. Every cluster (carry chain, distributed RAM) was given the region of
-the majority of its cells, and in the runs marked so every application cell
-was held in the complement of the shell regions. Each run was variant A on
-seed 1 and was stopped at the time given.
+The regions are defined in flow/regions.py. flow/floorplan.py, which
+nextpnr-ecp5 runs through ``--pre-place`` before placement, gives every cell
+its region and reports the demand of section 4. With
+``FLOORPLAN_CHECK_ONLY=1`` it stops after the report and exits with 1 when
+a region passes its limit, which takes about a minute. flow/dump_placement.py,
+run through ``--post-route``, writes the location of every cell and the fill
+of every region, and flow/check_fill.py fails the build when a region is
+filled above its limit or missing from the report. flow/pnr.sh passes the
+same files for both variants, so the shell regions are identical in the two
+builds, and it runs the static placer, which the whole-shell constraint
+needs. A build that passes the time limit of 3,600 s fails.
 
-==============================  =========  ===========  ================================
-Placement                       Netlist    Application  Result
-==============================  =========  ===========  ================================
-static                          as built   kept out     strict legalisation, stopped at
-                                                        18 min
-heap (analytic)                 as built   kept out     first legalisation, stopped at
-                                                        26 min
-static                          as built   free         strict legalisation, stopped at
-                                                        37 min
-static                          LSR in     kept out     strict legalisation, stopped at
-                                LUTs                    30 min
-static                          LSR in     free         strict legalisation, stopped at
-                                LUTs                    15 min
-simulated annealing             as built   kept out     stopped at 62 min with a wire
-                                                        length of 3.75 M, against
-                                                        0.34 M for a routed build
-static, shell LUTs free         as built   kept out     strict legalisation, stopped by
-                                                        the 45 min limit
-static, shell LUTs free         as built   flip-flops   legalised; routing had 78,063
-(seeds 1 and 2)                            and block    and 95,304 arcs left at the
-                                           RAMs kept    45 min limit
-                                           out
-static, each packed cluster     as built   kept out     legalised (under 20 s on A seed
-in one region (A seeds 1 and                            2); routing had 121,209, 137,033
-2, B seed 1, section 4.4)                               and 91,104 arcs left at the 45
-                                                        min limit
-==============================  =========  ===========  ================================
+=============================================================================
+6 Results
+=============================================================================
 
-The two rows before the last were run on the netlist of 8a333d7 and kept
-the shell constraint of section 3. With only the application's flip-flops
-and block RAMs held in the complement of the shell regions, both seeds
-legalised, but
-the wire length after legalisation rose to 473 k and 451 k, against 380 k
-for the same seed without the complement, and routing did not converge. The
-routed build of that netlist completes routing in 761 s.
+Both variants were placed and routed on four seeds at 5a4c85f with
+``flow/pnr.sh <a|b> <seed>``, on the netlists of e71e1a4, eight builds side
+by side. The committed seed is 1. The results are given in the next table,
+in MHz for the clocks and in ns for the margins, with the fill of the
+fullest region (host LUT sites).
 
-A normal build legalises in about 3 min, but the flip-flop constraint alone
-is fragile too. On one netlist seed 2 stalled and seeds 1, 3 and 4
-legalised. On a later netlist seeds 2 and 3 legalised and seeds 1 and 4 had
-not left strict legalisation after 15 min. On the netlist after that all
-four seeds of both variants legalised. Removing the LSR nets did not help
-once the LUTs were held too, so the LSR rule is not the only obstacle for
-LUT clusters. Section 4.3 gives the cause for them from the placer's source.
-Holding the application out of the shell regions legalises once every
-cluster has one region, but leaves the rest of the device too crowded to
-route (section 4.4). The flip-flop and block RAM constraint stays, and the
-fill of the shell regions depends on the seed.
+=====  =====  =====  =====  =========  =====  ==========  ===========  =====  ====  ====  =====  =======  ======
+Build  core   tx     usb    rx, worst  hold   Gray worst  single bits  RGMII  SRAM  USB   fill   seconds  result
+=====  =====  =====  =====  =========  =====  ==========  ===========  =====  ====  ====  =====  =======  ======
+A1     91.0   224.7  126.1  172.0      0.359  1.74        101          0.50   1.27  1.37  61.9%  1,394    pass
+A2     94.4   212.5  105.1  168.0      0.317  1.69        101          0.50   1.27  1.28  61.9%  1,158    pass
+A3     83.93                                                                                     1,365    fail
+A4     89.06                                                                                     1,125    fail
+B1     104.3  173.1  121.1  141.6      0.359  1.66        137          0.50   1.27  1.64  56.3%  682      pass
+B2     107.0  162.5  117.9  156.7      0.359  1.66        137          0.45   1.27  1.15  56.3%  720      pass
+B3     102.9  166.8  119.0  140.9      0.317  1.99        137          0.50   1.27  1.42  56.3%  659      pass
+B4     100.6  172.1  119.5  149.6      0.359  1.84        137          0.45   1.27  1.47  56.3%  732      pass
+=====  =====  =====  =====  =========  =====  ==========  ===========  =====  ====  ====  =====  =======  ======
 
+nextpnr stops without a routed design when a clock misses, so A3 and A4
+give only clk_core. Every other build passes every check of flow/pnr.sh,
+and the committed seed and one other seed of each variant pass, which is
+the sign-off rule. A1 keeps 1.1% over 90 MHz. The single-bit column counts
+the crossings besides the mdio pin, which is left to the I/O budget.
 
-4.3 Legaliser Source
---------------------
+A3 misses on a tracker heap whose two block RAMs were placed at (49, 46)
+and (84, 22), so its logic lay in two groups 45 columns apart. A4 misses on
+the core reset. Its flip-flop at (18, 81) drives the reset inverter of both
+SRAM I/O blocks, which yosys merges into one LUT named u_bank_a.u_io.reset.
+The owner search does not count I/O registers, so a few host registers on
+that net gave the LUT to host at (33, 21), and the net from it to an SRAM B
+pin of bank 4 at (121, 95) takes 6.94 ns. The same net was the worst path
+of a passing build in a trial (A2 of 40cbbb8, 6.88 ns).
 
-The source of nextpnr-ecp5 0.11.1 was read where the static placer
-legalises (legalise_placement_strict in common/place/placer_static.cc), where
-the ECP5 packer builds clusters (ecp5/pack.cc) and where the tile rules are
-checked (ecp5/arch_place.cc). The properties that had been reported for the
-legaliser are listed in the next table with the lines of placer_static.cc
-that decide them. All four were confirmed.
+=============================================================================
+7 History
+=============================================================================
 
-=================================  ===========  ==================================
-Property                           Lines        Finding
-=================================  ===========  ==================================
-The loop that seeks a site for     1380-1409,   Confirmed. The site loop (1409)
-one cell has no bound, only the    1497, 1564,  ends only where the cell is placed
-cells taken from the queue are     1629         (1497, 1564, 1629). The bound
-counted                                         max(5000, 8 x cells) of 1405-1407
-                                                counts cells taken from the queue
-                                                and is tested only between two
-                                                cells, so a cell without a legal
-                                                site circles and the error is
-                                                never reached.
-A cluster is placed only where     1571-1631    Confirmed. Each member's bel must
-every member passes its own                     pass that member's region (1582),
-region and displaces no cluster                 no member may displace a cluster
-cell and nothing bound above WEAK               cell or a cell bound above WEAK
-                                                (1586-1588), and the members are
-                                                bound STRONG (1595). A cluster may
-                                                displace a WEAK single cell at any
-                                                radius.
-A single cell takes an occupied    1377,        Confirmed. An occupied bel is tried
-site only beyond the rip-up        1400-1403,   only where the radius exceeds the
-radius, apart from a rare random   1515-1520    rip-up radius, which starts at 2
-try                                             and doubles each time the count
-                                                passes the number of placer cells,
-                                                or on a 1 in 2,000 draw. A cluster
-                                                cell is never taken.
-The search box and the solver's    288-329,     Confirmed. Each region is reduced
-clamp use each region's bounding   482-486,     to the bounding box of its bels,
-box                                508-515,     which places new cells at its
-                                   1265-1268,   centre, clamps the solver and
-                                   1431-1442    clamps the search box. For the
-                                                complement of the shell regions
-                                                the box is the whole device, so
-                                                only the region tests of 1511 and
-                                                1582 keep the application out.
-=================================  ===========  ==================================
+Releases 1.0 to 1.2 held only the flip-flops and block RAMs of the shell in
+the regions of the next table and left its LUTs to the placer. Application
+LUTs then filled host to 71.5 to 76.5% of its LUT sites in variant A, and
+the shell's timing differed between the two variants. nextpnr-ecp5 admits
+flip-flops of only one clock net and one LSR net in a logic tile, and host
+holds about 190 LSR nets, so strict legalisation of that constraint also
+stalled on some seeds of some netlists. Mapping the synchronous resets into
+LUTs cleared the stall but added about 8,000 LUT4 and missed 90 MHz.
 
-Two rules outside the legaliser decide which clusters exist and when they
-are placed. The packer joins every flip-flop whose DI is driven by a LUT
-output to that LUT's cluster (pack.cc, 243-271), and to the LUT's carry chain
-or RAM where the tile check of 192-227 allows it. A flip-flop that cannot
-join takes its input on M instead (273-278). The queue is ordered by the
-number of offset and group entries of a cluster (placer_static.cc,
-1349-1360 and 543-552), and a single cell counts one, so every cluster,
-each LUT with its flip-flop included, is placed and bound STRONG before any
-single cell. arch_place.cc admits in one tile only flip-flops of one clock
-net and one LSR net with the same inversions and reset mode (132-170) and in
-one slice only one CE net (96-109), which confirms the plants of section 4.1.
-A carry chain takes whole tiles along one row (pack.cc, 794-806).
+==========  =====================  =====================
+Region      Releases 1.0 to 1.2    Adopted
+==========  =====================  =====================
+sram_a      (1, 2)-(110, 12)       (40, 2)-(110, 5)
+sram_b      (112, 13)-(125, 45)    (112, 13)-(125, 24)
+host        (1, 13)-(40, 45)       (1, 2)-(34, 45)
+==========  =====================  =====================
 
-The earlier attempts gave each cell the region of its name. yosys names a
-LUT after a net beside it, so a LUT that computes a host counter can carry a
-MAC name. On the variant A netlist 380 clusters contain cells of two owners
-by name, as listed in the next table (399 on variant B). With regions by
-name the members of such a cluster lie in two disjoint regions, no root site
-passes the test of line 1582 for every member, and the first of them taken
-from the queue circles in the loop of line 1409. The queue takes the largest
-cluster first, so this is one of the split carry chains. 313 of the 380 join
-two shell regions, so they stall every earlier attempt, whether the
-application was kept out or free and whether the LSR nets were in LUTs. The
-other 67 stall only the attempts that kept the application out. Those in
-which an application LUT feeds a shell flip-flop also stall the attempt with
-the shell LUTs free and the application kept out. The earlier netlists
-were not rebuilt to count their clusters, and the heap and annealing rows
-use other legalisers, which were not read.
+The whole shell was first held by cell name. These attempts did not leave
+strict legalisation, because about 380 packed clusters held cells of two
+owners by name (section 2). With one region per cluster every build
+legalised but none routed within 45 minutes, because sram_a and sram_b
+closed 1,493 tiles to the application while holding only 74 shell LUTs. With
+those two regions open, the owner by name held the counter block's LUTs in
+the MAC regions, and the worst path of variant A crossed the device twice
+(73.59 MHz). Owners by register removed those paths.
 
-=====  =========================  ========  ========================================
-Kind   Owners                     Clusters  Example
-=====  =========================  ========  ========================================
-pair   host, mac_left             148       LUT clock_lost_LUT4_B_Z_... of
-                                            g_port[3].u_mac.u_monitor on flip-flop
-                                            pending_bytes[0] of u_host.u_counter_block
-pair   host, mac_right            148       as above, ports 4 to 7
-chain  host, mac_left             8
-chain  host, mac_right            8
-pair   host, sram_a               1         LUT u_bank_a.u_io.reset_LUT4_Z on
-                                            u_host.u_readout_engine.state
-pair   application, host          18
-pair   application, sram_a        23        LUT u_bank_a.u_ctrl.eng_rd_valid_LUT4_Z
-                                            on u_bank_a.u_engine.valid
-pair   application, sram_b        24
-chain  application, host          2
-=====  =========================  ========  ========================================
+With owners by register and sram_a and sram_b cut to the rows beside their
+pins, seven of the eight builds of 3e0998e passed every check. Variant A
+seed 3 missed clk_core at 89.23 MHz on a flow-table path from (50,26) to
+(35,69) that ran along x = 41 beside host, with 9.55 ns of its 11.21 ns in
+routing. The flow table of every seed of that round lay in two lobes, one
+beside host (x 40 to 54, y 15 to 45) and one under it (x 25 to 40, y 45 to
+80), which met only at the corner of host at (40, 45). The adopted layout
+ends host at x = 34 and takes the rows above it that the cut of sram_a
+freed, so the two lobes can join in columns 35 to 40.
 
-The cause was measured on variant A seed 1 with the script of section 4.4.
-With the regions given by cell name (``FLOORPLAN_CLUSTERS=cell``) strict
-legalisation had not ended after 15 min and the run was stopped. With the
-same netlist, seed and capacities but one region per cluster, which moves
-the 670 cells of these clusters, strict legalisation ended in under
-2.4 min from the start of the run, packing included. The cell-name run gives
-the unnamed cells the owner that the script finds for them, where the
-earlier attempts left them to the application. The flip-flop constraint of
-section 1 has no cluster with flip-flops of two shell regions on either
-netlist, so the seed-dependent stalls of section 4.2 are not explained by
-this cause.
+The layouts are compared in the next table by clk_core in MHz, the first
+on the netlists of 3e0998e and the others on those of e71e1a4. On the later
+netlists every other check passed on every build that routed, and variant
+B passed every check on every seed.
 
-4.4 Whole Shell by Cluster
---------------------------
+========================================  =======  ======  ======  ======  ======  ===========
+Layout                                    Commit   A1      A2      A3      A4      B1 to B4
+========================================  =======  ======  ======  ======  ======  ===========
+SRAM regions cut                          4dcb6ac  94.04   93.40   89.23   102.64  100.9-107.7
+host (1, 2)-(34, 45)                      1be9b73  87.65   93.01   96.82   86.56   98.3-108.5
+as above, sram_b ended at y = 21          40cbbb8  88.51   95.68   88.72   93.75   98.6-102.3
+host (1, 2)-(34, 45), block RAMs shared   5a4c85f  90.98   94.37   83.93   89.06   100.6-107.0
+========================================  =======  ======  ======  ======  ======  ===========
 
-flow/floorplan_shell.py (selected by ``FLOORPLAN=flow/floorplan_shell.py``)
-rebuilds the packer's clusters from the packed netlist and gives each cluster
-the region of the owner of its flip-flops. A cluster without flip-flops takes
-the owner of most of its cells, and the 2,518 cells without hierarchy in
-their names ($abc$, $nextpnr_CCU2C_) take the owner of their cluster or of
-the named cells on their nets. Every application cell is held in the
-complement of the shell regions, and the shell rectangles are those of
-section 1. 670 cells are held away from the region of their owner, 584 of
-them MAC cells held in host. The script is kept as the record of this
-attempt, and the committed constraint is still flow/floorplan.py.
-
-Before placement the script reports the demand of each region, as given in
-the next table for variant A. The least tile count assumes that each tile
-holds flip-flops of one clock and LSR set and each slice one CE net. Every
-region passes its limit, and every chain fits the longest free run of its
-region.
-
-===========  ==============  ==========  ====  ==============  ===========  ==========
-Region       LUTs            Flip-flops  Sets  Least tiles     Chains       Longest
-                                               of tiles        (tiles)      chain, run
-===========  ==============  ==========  ====  ==============  ===========  ==========
-mac_left     2,274, 49.7%    36.6%       82    257 of 572      48 (99)      3, 13
-mac_right    2,257, 49.3%    36.6%       82    257 of 572      48 (100)     3, 13
-sram_a       38, 0.4%        4.9%        3     55 of 1,090     0            0, 109
-sram_b       36, 1.1%        13.4%       3     55 of 403       0            0, 13
-host         5,946, 61.5%    42.1%       192   614 of 1,209    202 (454)    5, 39
-application  29,830, 56.4%   52.2%       352   3,713 of 6,609  331 (1,051)  8, 97
-===========  ==============  ==========  ====  ==============  ===========  ==========
-
-The runs with the limit of 45 min are listed in the next table. The
-placement of the committed floorplan was taken from a run of the same seed
-that stopped before routing.
-
-=======================  ============  ==========  ==========  ========  ============================
-Build                    Strict        Wire after  Wire after  clk_core  Routing at the limit
-                         legalisation  legalising  annealing   estimate
-=======================  ============  ==========  ==========  ========  ============================
-A seed 1, floorplan.py   not timed     396,323     336,497     62.79     routed in the builds of
-                                                                         section 1
-A seed 1, by name        stopped at    none        none        none      none
-                         15 min
-A seed 1, by cluster     not timed     524,744     404,845     38.59     121,209 of 187,091 arcs left
-A seed 2, by cluster     under 20 s    548,287     424,442     38.59     137,033 of 187,004 arcs left
-B seed 1, by cluster     under 1 min   431,935     336,528     49.92     91,104 of 157,823 arcs left
-=======================  ============  ==========  ==========  ========  ============================
-
-The clk_core estimate is nextpnr's figure after placement in MHz. It is far
-below the routed figure (62.79 MHz against 96.8 MHz routed for the committed
-floorplan), so it only ranks the placements. No run by cluster completed
-routing, so no routed Fmax, timing check or fill after routing exists for
-it. In the placement of variant A seed 1 the shell regions hold only their
-own cells, and flow/check_fill.py passes it (host 61.5% of LUT sites,
-against 75.0% for the committed floorplan on the same seed).
-
-The measurements point to crowding outside the shell regions. The
-application holds 29,830 LUTs in the 6,609 tiles outside them, while sram_a
-and sram_b, 1,493 tiles, hold 74 LUTs of the shell. The placer filled 2,302
-tiles with eight LUTs, against 1,585 with the committed floorplan, and the
-arcs of 60 tiles or more rose from 3,856 to 5,362 (driver to user, global
-clock nets excluded). Most of the rise lies
-within the application (537 to 1,610) and between host and mac_right (330
-to 1,187), which matches the 292 cells of mac_right held in host. The
-router's congestion was not mapped, so which area overflowed first is not
-known. Holding the application out only of host and the MAC regions, where
-the fill limit binds, and letting it into sram_a and sram_b would return
-those tiles to it. That attempt has not been run.
-
-4.5 Whole Shell with the SRAM Regions Open
-------------------------------------------
-
-The attempt of section 4.4 is repeated with sram_a and sram_b open to the
-application. Every packed cluster of the shell keeps one region as before,
-and the application is held out of host, mac_left and mac_right only. The
-script is selected by ``FLOORPLAN=flow/floorplan_shell.py`` with
-``FLOORPLAN_OPEN="sram_a sram_b"``, and without FLOORPLAN_OPEN it gives the
-constraint of section 4.4. The committed constraint is still
-flow/floorplan.py.
-
-The demand that the script reports for variant A on the netlist of 5f54e55
-is given in the next table. The application row counts the sites of the
-open regions too.
-
-===========  ===============  ==========  ====  ==============
-Region       LUTs             Flip-flops  Sets  Least tiles
-===========  ===============  ==========  ====  ==============
-mac_left     2,064, 45.1%     36.5%       78    253 of 572
-mac_right    2,108, 46.1%     34.4%       82    247 of 572
-sram_a       36, 0.4%         4.9%        3     55 of 1,090
-sram_b       36, 1.1%         13.4%       3     55 of 403
-host         5,600, 57.9%     40.5%       161   581 of 1,209
-application  25,256, 39.0%    33.3%       319   2,915 of 8,102
-===========  ===============  ==========  ====  ==============
-
-Both seed 1 builds left strict legalisation within 5 min of the start, as
-listed in the next table. The wire after legalising lies between that of
-the committed floorplan and that of section 4.4, whose netlist is that of
-cd96cb0, so these comparisons only rank the placements. The clk_core estimate of
-variant A rose from 38.59 to 50.88 MHz, against 62.79 MHz for the committed
-floorplan, and that of variant B fell from 49.92 to 47.87 MHz (clk_tx
-110.63 MHz before routing).
-
-=======================  ============  ==========  ==========  ========  ========================
-Build                    Strict        Wire after  Wire after  clk_core  Routing when recorded
-                         legalisation  legalising  annealing   estimate
-=======================  ============  ==========  ==========  ========  ========================
-A seed 1, SRAM open      under 5 min   458,572     387,942     50.88     181,957 of 187,316 arcs
-                                                                         left at 46 s
-B seed 1, SRAM open      under 5 min   396,927     327,978     47.87     112,021 of 158,364 arcs
-                                                                         left at 120 s
-=======================  ============  ==========  ==========  ========  ========================
-
-Both builds routed within the default time limit and missed clk_core, at
-73.59 MHz (variant A, 1,304 s) and 69.31 MHz (variant B, 2,951 s), so the
-other six builds were not started. The cause is in the worst path of
-variant A. It starts at a flip-flop of the counter block in host (39,45),
-passes a LUT named after a net of port 0 in mac_left (14,50) and a carry
-chain named after port 7 in mac_right (117,49), and ends at the counter
-block's port_next register in host (40,42), with 11.73 ns of its 13.59 ns
-in routing. yosys names these LUTs of the counter block after the MAC
-nets they read, so the owner by name holds them in the MAC regions.
-
-4.6 Owners by Register and SRAM Regions Cut
--------------------------------------------
-
-A flip-flop or block RAM is named after its own output, which is reliable,
-while a LUT is named after one of its nets. With ``FLOORPLAN_OWNER=registers``
-flow/floorplan_shell.py gives each LUT the owner that most of the registers
-reached from its output within six LUT levels have, and keeps the owner of
-its name only where it reaches none. On the netlist of variant A this moves
-1,335 LUTs from the MAC regions to host, and the clusters with cells of two
-owners fall from 375 to 33. ``SHELL_REGIONS=cut`` selects sram_a and
-sram_b cut to the rows beside their pins, which hold both controllers and
-their I/O pipelines, as given in the next table. The other regions do not
-change.
-
-===========  ==================  ==================  =====================
-Region       Release 1.1         Cut                 Shell cells (A)
-===========  ==================  ==================  =====================
-sram_a       x 1-110, y 2-12     x 40-110, y 2-5     77 LUTs, 431 flops
-sram_b       x 112-125, y 13-45  x 112-125, y 13-24  79 LUTs, 432 flops
-===========  ==================  ==================  =====================
-
-The attempts of this section are listed in the next table. Each ran on
-the netlists of 3e0998e with nextpnr-ecp5 0.11.1, the static placer and the
-default time limit of 3,600 s.
-
-==============================  =======  ======================================
-Attempt                         Builds   Result
-==============================  =======  ======================================
-SRAM regions open, owners by    A1, B1   A meets every clock at 90.74 MHz, but
-register (nets of up to 64                application flip-flops fill sram_b to
-users)                                    70.005%; B misses at 86.08 MHz on a
-                                          LUT whose net of more than 64 users
-                                          the search skipped
-SRAM regions cut and closed,    all 8    7 of 8 meet every clock, every fill
-owners by register (every net)            and every hold; A3 misses clk_core at
-                                          89.23 MHz and B1 the RXF# setup by
-                                          0.107 ns
-==============================  =======  ======================================
-
-The eight builds with the cut regions are given in the next table. The
-crossing counts were checked with the minimums of 3e0998e, whose netlist
-has one synchronizer less than the later bridge.
-
-=====  =======  ========  ============  ==========  ==========
-Build  Seconds  clk_core  Largest fill  Worst hold  RXF# setup
-                (MHz)     (host LUTs)   (ns)        (ns)
-=====  =======  ========  ============  ==========  ==========
-A1     2,567    94.04     68.1%         0.263       0.696
-A2     2,938    93.40     68.1%         0.359       0.601
-A3     1,972    89.23     68.1%         0.359       0.593
-A4     2,628    102.64    68.1%         0.358       1.474
-B1     1,445    103.84    61.8%         0.359       -0.107
-B2     1,203    107.65    61.8%         0.359       0.142
-B3     879      104.52    61.8%         0.359       1.046
-B4     905      100.89    61.8%         0.359       0.496
-=====  =======  ========  ============  ==========  ==========
-
-The RXF# miss of B1 is taken up by the DELAYG of the flags, cut from 24 to
-8 taps after these runs (I/O Timing Budget, section 6), which gives 0.293 ns
-on the same routed build. A3 has no such remedy. Its worst path lies in
-the flow table, from a state flip-flop at (50,26) along the column x = 41
-beside the host region to a register at (35,69), with 9.55 ns of its
-11.21 ns in routing. The application can no longer use the host region, so
-the flow table's paths bend around it. Variant A also routes in 33 to 49
-minutes against 23 minutes for the committed floorplan, within 11 minutes
-of the time limit.
-
-The attempt therefore fails on one of its eight builds, and flow/floorplan.py
-with the regions of release 1.1 stays the shell constraint of both variants.
-The limit of 70% is missed by the attempts by name, by flip-flop, by
-cluster, with the SRAM regions open and with them cut, and stays among the
-known issues with the figures of the committed floorplan.
+The new host rectangle joined the two lobes of the flow table, and A3 met
+96.82 MHz, but A1 then missed on a tracker heap whose block RAM lay in row
+70, 25 columns from its logic, and A4 on the core reset route to host.
+Ending sram_b at y = 21 freed its four block RAM sites, but a tracker then
+placed its logic above and below sram_b (A3), and A1 still used the block
+RAM at (64, 70), so the change was taken back. Sharing the spare block RAM
+sites let the flow table take 8 to 10 sites in host and cut the trackers'
+block RAMs in row 70 from up to 4 per build to at most 1. The flow table's
+block RAMs at x = 84 and beyond did not fall (7 to 12 before, 9 to 14
+after), and A3 missed on a tracker split between two block RAMs, so the
+pass of A1 is not shown to come from the sharing. Every layout passed two
+of the four seeds of variant A.
