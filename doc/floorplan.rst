@@ -174,10 +174,12 @@ B3     102.9  166.8  119.0  140.9      0.317  1.99        137          0.50   1.
 B4     100.6  172.1  119.5  149.6      0.359  1.84        137          0.45   1.27  1.47  56.3%  732      pass
 =====  =====  =====  =====  =========  =====  ==========  ===========  =====  ====  ====  =====  =======  ======
 
-nextpnr stops without a routed design when a clock misses, so A3 and A4
-give only clk_core. Every other build passes every check of flow/pnr.sh,
-and the committed seed and one other seed of each variant pass, which is
-the sign-off rule. A1 keeps 1.1% over 90 MHz. The single-bit column counts
+flow/pnr.sh runs no check once nextpnr reports a missed clock, although
+nextpnr has routed the design and written its SDF. The checks of A3 and A4
+were therefore run by hand with the commands of flow/pnr.sh, and every one
+passed apart from clk_core. Every other build passes every check of
+flow/pnr.sh, and the committed seed and one other seed of each variant
+pass, which is the sign-off rule. A1 keeps 1.1% over 90 MHz. The single-bit column counts
 the crossings besides the mdio pin, which is left to the I/O budget.
 
 A3 misses on a tracker heap whose two block RAMs were placed at (49, 46)

@@ -6,7 +6,7 @@ Both variants were synthesized and placed and routed at commit ceafab9, release 
 
     flow/pnr.sh <a|b> <seed>
 
-which runs `nextpnr-ecp5 --85k --package CABGA554 --speed 8 --placer static --seed N` with `constraints/tsa.lpf`, `flow/floorplan.py` before placement and `flow/dump_placement.py` after routing, and no allow-fail or allow-unconstrained option. The committed seed is 1, and the time limit was the default of 3,600 s (`PNR_TIME_LIMIT`). nextpnr stops without writing a routed design when a clock misses its target, so such a row would give only the failing clock. After routing, `flow/pnr.sh` runs five checks on the routed SDF and reports: `check_timing.py` (every clock against its target), `check_hold.py` (min-delay hold per clock root, with the outputs without an SDF arc classed by type and pin), `check_crossings.py` (every Gray pointer bus under 80% of its source period, every single-bit crossing and reset release under the faster period, at least 102 single-bit crossings in A and 138 in B), `check_io_window.py` (RGMII receive windows per port, SRAM phase window and turnarounds, USB setup and hold, with the assumed figures of the I/O Timing Budget) and `check_fill.py` (every shell region at most 70% full). The table is written by `python3 tools/pnr_table.py`; each interface column gives the smallest margin, and fill gives the fullest region.
+which runs `nextpnr-ecp5 --85k --package CABGA554 --speed 8 --placer static --seed N` with `constraints/tsa.lpf`, `flow/floorplan.py` before placement and `flow/dump_placement.py` after routing, and no allow-fail or allow-unconstrained option. The committed seed is 1, and the time limit was the default of 3,600 s (`PNR_TIME_LIMIT`). `flow/pnr.sh` runs no check when nextpnr reports a missed clock, so such a row would give only the failing clock. After routing, `flow/pnr.sh` runs five checks on the routed SDF and reports: `check_timing.py` (every clock against its target), `check_hold.py` (min-delay hold per clock root, with the outputs without an SDF arc classed by type and pin), `check_crossings.py` (every Gray pointer bus under 80% of its source period, every single-bit crossing and reset release under the faster period, at least 102 single-bit crossings in A and 138 in B), `check_io_window.py` (RGMII receive windows per port, SRAM phase window and turnarounds, USB setup and hold, with the assumed figures of the I/O Timing Budget) and `check_fill.py` (every shell region at most 70% full). The table is written by `python3 tools/pnr_table.py`; each interface column gives the smallest margin, and fill gives the fullest region.
 
 The shell floorplan is that of release 1.0. `git diff 7b5f956 ceafab9 -- flow/floorplan.py constraints/tsa.lpf` prints nothing, and `flow/regions.py` gained only the optional cut regions of section 3.2, which `SHELL_REGIONS=cut` selects and the release did not use.
 
@@ -245,6 +245,84 @@ The RXF# miss of B seed 1 led to the DELAYG of RXF# and TXE# being cut from 24 t
     Info: 1.65 ns logic, 9.55 ns routing
 
 Seven of eight builds pass, so the cut regions do not become the shell constraint, and `flow/regions.py` keeps the regions of release 1.1 by default. The attempt is kept as `SHELL_REGIONS=cut` with `FLOORPLAN_OWNER=registers`. The limit of 70% stays a known issue with the committed floorplan's figures (`doc/floorplan.rst`, section 4.6). The builds were not repeated on the RTL of release 1.2.
+
+### 3.3 Whole Shell Adopted
+
+The miss of A seed 3 in section 3.2 comes from where the flow table was placed. Counted in tiles of 5 by 5 from `placement.csv`, the flow table of every seed of that round lay in two lobes, one beside host (x 40 to 54, y 15 to 45, 2,000 to 2,700 cells) and one under it (x 25 to 40, y 45 to 80, 1,300 to 1,700 cells between y = 46 and 69). The two met only at the corner of host at (40,45), so a path from one to the other ran along x = 41. The flow table sits there because it meets the host readout, the update engines and the lanes. host was moved so that the corner no longer cuts the flow table. It now ends at x = 34 and takes the rows from y = 2 that the cut of sram_a freed (x 1 to 34 and y 2 to 12 had held 651 application cells on A seed 3 of section 3.2). The demand report on the netlists of e71e1a4 (`make synth-a synth-b`, release 1.2 RTL with the later host program merges) shows that the old rectangle was already nearly full, so host had to grow in any case:
+
+    old host (1,13)-(40,45)  floorplan: region host luts 6697 of 9672 69.2% ... ok
+    new host (1,2)-(34,45)   floorplan: region host luts 6697 of 10824 61.9% ... ok
+
+The eight builds of each layout ran side by side with `flow/pnr.sh <a|b> <seed>` on those netlists. Their clk_core figures are listed in the next table, in MHz.
+
+| Layout | Commit | A1 | A2 | A3 | A4 | B1 | B2 | B3 | B4 |
+|---|---|---|---|---|---|---|---|---|---|
+| SRAM regions cut (section 3.2, netlists of 3e0998e) | 4dcb6ac | 94.04 | 93.40 | 89.23 | 102.64 | 103.84 | 107.65 | 104.52 | 100.89 |
+| host (1,2)-(34,45) | 1be9b73 | 87.65 | 93.01 | 96.82 | 86.56 | 105.23 | 104.17 | 108.51 | 98.28 |
+| as above, sram_b ended at y = 21 | 40cbbb8 | 88.51 | 95.68 | 88.72 | 93.75 | 100.93 | 101.71 | 102.28 | 98.64 |
+| host (1,2)-(34,45), spare block RAM sites shared (adopted) | 5a4c85f | 90.98 | 94.37 | 83.93 | 89.06 | 104.34 | 106.95 | 102.88 | 100.62 |
+
+With the new host rectangle the flow table of variant B seed 1 lay in one block (x 35 to 55, y 20 to 50) and that of variant A in two parts that share columns 35 to 40, and A seed 3 met 96.82 MHz. Two other seeds missed on new paths:
+
+    A1  Net u_trackers.g_tracker[9].u_heap.base_address[4] (89,40) -> (89,69)     1.81
+        Net u_trackers.g_tracker[9].u_heap.read_address[4] (89,69) -> (64,70)     1.60
+        Info: 1.83 ns logic, 9.58 ns routing
+    A4  Net rst_core_n (40,80) -> (6,14)                                          4.54
+        Info: 1.76 ns logic, 9.79 ns routing
+
+The tracker's logic lay at y 35 to 54 and its block RAM in row 70, because the flow table (70 block RAMs in variant A) and the 16 trackers (32) filled rows 22 and 46 in the right half. The shell uses 12 of the 36 block RAM sites inside its regions. The first try ended sram_b at y = 21 to free its four sites in row 22. A tracker then took them and placed its logic above and below sram_b (A3, 88.72 MHz), A1 still missed through the block RAM at (64,70), and the change was taken back. The second opens the spare block RAM sites of host, mac_left and mac_right to application block RAMs and keeps those of sram_b closed, which raises the application's sites from 172 to 204. The flow table then took 8 to 10 sites in host and the trackers' block RAMs in row 70 fell from up to 4 per build to at most 1, but the flow table's block RAMs at x = 84 and beyond did not fall (7 to 12 before, 9 to 14 after). A seed 1 and seed 2 met every check, and A seed 3 missed on a tracker whose two block RAMs were placed at (49,46) and (84,22), its logic split into two groups 45 columns apart. A seed 4 missed on the core reset:
+
+    Net rst_core_n (18,81) -> (33,21)                                             3.62
+    Net u_bank_a.u_io.reset (33,21) -> (121,95)                                   6.94
+    Info: 0.68 ns logic, 10.55 ns routing
+
+yosys merges the reset inverters of both SRAM I/O blocks into the LUT u_bank_a.u_io.reset. The owner search counts only fabric registers, so the few host registers on that net gave the LUT to host, and its net reaches an SRAM B pin of bank 4 at the far corner. The same route was the worst path of A seed 2 at 40cbbb8 (6.88 ns), which passed at 95.68 MHz. Each layout passed two of the four seeds of variant A, so the pass of the committed seed is not shown to come from the sharing of block RAM sites.
+
+The layout of 5a4c85f was adopted, because the committed seed and one other seed of each variant pass every check. Its results, written by `python3 tools/pnr_table.py`, are listed in the next table, in MHz and ns as in section 1.
+
+| Build | core MHz | tx MHz | usb MHz | rx MHz, worst | hold, ns | Gray buses / worst ns | single-bit | RGMII, ns | SRAM, ns | turnaround, ns | USB, ns | fill | seconds | result |
+|---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|
+| A seed 1 | 91.0 | 224.7 | 126.1 | 172.0 | 0.359 | 20 / 1.74 | 101 | 0.50 | 1.27 | 7.44 | 1.37 | 61.9% | 1394 | pass |
+| A seed 2 | 94.4 | 212.5 | 105.1 | 168.0 | 0.317 | 20 / 1.69 | 101 | 0.50 | 1.27 | 7.44 | 1.28 | 61.9% | 1158 | pass |
+| A seed 3 | clk_core 83.93 MHz, not routed to the end |  |  |  |  |  |  |  |  |  |  |  | 1365 | 1 failed |
+| A seed 4 | clk_core 89.06 MHz, not routed to the end |  |  |  |  |  |  |  |  |  |  |  | 1125 | 1 failed |
+| B seed 1 | 104.3 | 173.1 | 121.1 | 141.6 | 0.359 | 36 / 1.66 | 137 | 0.50 | 1.27 | 7.44 | 1.64 | 56.3% | 682 | pass |
+| B seed 2 | 107.0 | 162.5 | 117.9 | 156.7 | 0.359 | 36 / 1.66 | 137 | 0.45 | 1.27 | 7.44 | 1.15 | 56.3% | 720 | pass |
+| B seed 3 | 102.9 | 166.8 | 119.0 | 140.9 | 0.317 | 36 / 1.99 | 137 | 0.50 | 1.27 | 7.44 | 1.42 | 56.3% | 659 | pass |
+| B seed 4 | 100.6 | 172.1 | 119.5 | 149.6 | 0.359 | 36 / 1.84 | 137 | 0.45 | 1.27 | 7.44 | 1.47 | 56.3% | 732 | pass |
+
+The fill of every build is that of host's LUT sites, 61.9% in A and 56.3% in B. Every region's fill equals the demand that the script reported, because only the shell's own cells enter its regions. The slowest build took 1,394 s, so the time limit of 3,600 s was kept. Variant A of 1be9b73 and 40cbbb8 ran with a limit of 5,400 s that was taken back before 5a4c85f, and no build came near 3,600 s (1,061 to 1,357 s). The diff against e71e1a4 is
+
+    flow/pnr.sh:      -    --pre-place "${FLOORPLAN:-flow/floorplan.py}" \
+                      +    --pre-place flow/floorplan.py \
+    flow/regions.py:  -import os
+                      -    ("sram_a",     1,   2, 110,  12,  r"^u_bank_a\.u_(ctrl|io)\."),
+                      -    ("sram_b",   112,  13, 125,  45,  r"^u_bank_b\.u_(ctrl|io)\."),
+                      -    ("host",       1,  13,  40,  45,  r"^u_host\."),
+                      +    ("sram_a",    40,   2, 110,   5,  r"^u_bank_a\.u_(ctrl|io)\."),
+                      +    ("sram_b",   112,  13, 125,  24,  r"^u_bank_b\.u_(ctrl|io)\."),
+                      +    ("host",       1,   2,  34,  45,  r"^u_host\."),
+                      -if os.environ.get("SHELL_REGIONS", "full") == "cut":
+                      -    REGIONS = [("sram_a",  40,   2, 110,   5, ...), ("sram_b", 112,  13, 125,  24, ...)] + ...
+                      -elif os.environ.get("SHELL_REGIONS", "full") != "full":
+                      -    raise SystemExit(f"regions: SHELL_REGIONS is ..., not full or cut")
+
+and `flow/floorplan.py` is `flow/floorplan_shell.py` of e71e1a4 with its selections fixed at the adopted values (`git diff --no-index -w` of the two, 37 lines in and 36 out):
+
+    -CLUSTERS = os.environ.get("FLOORPLAN_CLUSTERS", "whole")
+    -OPEN = set(os.environ.get("FLOORPLAN_OPEN", "").split())
+    -OWNERS = os.environ.get("FLOORPLAN_OWNER", "name")
+    -if OWNERS == "registers":
+    -        region_of_cell[name] = owner[name] if CLUSTERS == "cell" else chosen
+    +        region_of_cell[name] = chosen
+    +SHARED_RAM_REGIONS = ("host", "mac_left", "mac_right")
+    +    elif kind == "DP16KD" and region in SHARED_RAM_REGIONS:
+    +        sites[APPLICATION][kind] += 1
+    +        outside.append(bel)
+
+The old `flow/floorplan.py` (flip-flops and block RAMs only) and `flow/floorplan_shell.py` are removed, so no environment setting selects another shell constraint. `FLOORPLAN_CHECK_ONLY=1` stays, which stops after the demand report.
+
+The checks of the eight builds of 40cbbb8 were run by hand with the commands of `flow/pnr.sh`, because `flow/pnr.sh` was edited while those builds ran and bash stopped reading it after nextpnr had ended. They give the verdicts of `flow/pnr.sh`: every check passed except clk_core on A seeds 1 and 3. `flow/pnr.sh` runs no check once nextpnr reports a missed clock, and `tools/pnr_table.py` then prints "not routed to the end", although nextpnr 0.11.1 finishes routing and writes the SDF and the placement first (`Info: Routing complete.` precedes the ERROR line). The checks of A seeds 3 and 4 of 5a4c85f and A seeds 1 and 4 of 1be9b73 were therefore run by hand with the commands of `flow/pnr.sh`. On each, crossings (122 passed), fill (10), hold (12) and the I/O windows (49) pass, and `check_timing.py` fails clk_core and the ERROR line (11 passed, 2 failed). Seeds 5 to 8 of variant A on 5a4c85f were run after the adoption to see how often the layout passes (SEEDS).
 
 ## 4 Not Checked
 
