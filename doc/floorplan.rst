@@ -179,8 +179,13 @@ nextpnr has routed the design and written its SDF. The checks of A3 and A4
 were therefore run by hand with the commands of flow/pnr.sh, and every one
 passed apart from clk_core. Every other build passes every check of
 flow/pnr.sh, and the committed seed and one other seed of each variant
-pass, which is the sign-off rule. A1 keeps 1.1% over 90 MHz. The single-bit column counts
-the crossings besides the mdio pin, which is left to the I/O budget.
+pass, which is the sign-off rule. A1 keeps 1.1% over 90 MHz. The
+single-bit column counts the crossings besides the mdio pin, which is left
+to the I/O budget.
+
+Seeds 5 to 8 of variant A were run on the same commit to see how often the
+layout passes. All four passed every check, with clk_core at 94.08, 97.32,
+96.01 and 93.11 MHz, so variant A passed six of its eight seeds.
 
 A3 misses on a tracker heap whose two block RAMs were placed at (49, 46)
 and (84, 22), so its logic lay in two groups 45 columns apart. A4 misses on
@@ -256,4 +261,4 @@ block RAMs in row 70 from up to 4 per build to at most 1. The flow table's
 block RAMs at x = 84 and beyond did not fall (7 to 12 before, 9 to 14
 after), and A3 missed on a tracker split between two block RAMs, so the
 pass of A1 is not shown to come from the sharing. Every layout passed two
-of the four seeds of variant A.
+of the seeds 1 to 4 of variant A.

@@ -322,10 +322,10 @@ and `flow/floorplan.py` is `flow/floorplan_shell.py` of e71e1a4 with its selecti
 
 The old `flow/floorplan.py` (flip-flops and block RAMs only) and `flow/floorplan_shell.py` are removed, so no environment setting selects another shell constraint, and the commands of sections 3 to 3.2 run only at their own commits. `FLOORPLAN_CHECK_ONLY=1` stays, which stops after the demand report. Its failing run on a host rectangle cut to x 1 to 20 is listed in `runs/checks.md`.
 
-The checks of the eight builds of 40cbbb8 were run by hand with the commands of `flow/pnr.sh`, because `flow/pnr.sh` was edited while those builds ran and bash stopped reading it after nextpnr had ended. They give the verdicts of `flow/pnr.sh`: every check passed except clk_core on A seeds 1 and 3. `flow/pnr.sh` runs no check once nextpnr reports a missed clock, and `tools/pnr_table.py` then prints "not routed to the end", although nextpnr 0.11.1 finishes routing and writes the SDF and the placement first (`Info: Routing complete.` precedes the ERROR line). The checks of A seeds 3 and 4 of 5a4c85f and A seeds 1 and 4 of 1be9b73 were therefore run by hand with the commands of `flow/pnr.sh`. On each, crossings (122 passed), fill (10), hold (12) and the I/O windows (49) pass, and `check_timing.py` fails clk_core and the ERROR line (11 passed, 2 failed). Seeds 5 to 8 of variant A on 5a4c85f were run after the adoption to see how often the layout passes (SEEDS).
+The checks of the eight builds of 40cbbb8 were run by hand with the commands of `flow/pnr.sh`, because `flow/pnr.sh` was edited while those builds ran and bash stopped reading it after nextpnr had ended. They give the verdicts of `flow/pnr.sh`: every check passed except clk_core on A seeds 1 and 3. `flow/pnr.sh` runs no check once nextpnr reports a missed clock, and `tools/pnr_table.py` then prints "not routed to the end", although nextpnr 0.11.1 finishes routing and writes the SDF and the placement first (`Info: Routing complete.` precedes the ERROR line). The checks of A seeds 3 and 4 of 5a4c85f and A seeds 1 and 4 of 1be9b73 were therefore run by hand with the commands of `flow/pnr.sh`. On each, crossings (122 passed), fill (10), hold (12) and the I/O windows (49) pass, and `check_timing.py` fails clk_core and the ERROR line (11 passed, 2 failed). Seeds 5 to 8 of variant A on 5a4c85f were run after the adoption, four builds side by side, to see how often the layout passes. All four passed every check, with clk_core at 94.08, 97.32, 96.01 and 93.11 MHz, worst hold 0.317 ns, RXF# setup 0.829 ns or more, host at 61.9% and 970 to 1,293 s each, so variant A passed six of eight seeds on 5a4c85f. The earlier layouts were not run on seeds 5 to 8.
 
 ## 4 Not Checked
 
 nextpnr-ecp5 0.11.1 did not report a planted hold violation, so hold is checked by `flow/check_hold.py` alone. The interface checks rest on assumed external figures and on nextpnr's timing model, which gives the global clock network no delay and a DELAYG packed into an I/O cell a fixed 0.10 ns whatever its taps; the tap step is an assumed 25 ps.
 
-The adopted floorplan was not run on the RTL that follows e71e1a4, and `make full` was not run with it. Variant A passed two of four seeds on each layout of section 3.3, and the committed seed keeps 1.1% over 90 MHz, so a later netlist can tip it. The owner search of `flow/floorplan.py` counts fabric registers only, so a LUT that mainly drives I/O registers, such as the merged SRAM reset inverter, can be held in a region that none of those registers lies beside. The core reset leaves one flip-flop and reaches every region through fabric routing, and it lies on the worst clk_core path of several builds of every whole-shell layout, which the regions do not shorten.
+The adopted floorplan was not run on the RTL that follows e71e1a4, and `make full` was not run with it. Variant A passed two of seeds 1 to 4 on each layout of section 3.3 (six of eight on the adopted one), and the committed seed keeps 1.1% over 90 MHz, so a later netlist can tip it. The owner search of `flow/floorplan.py` counts fabric registers only, so a LUT that mainly drives I/O registers, such as the merged SRAM reset inverter, can be held in a region that none of those registers lies beside. The core reset leaves one flip-flop and reaches every region through fabric routing, and it lies on the worst clk_core path of several builds of every whole-shell layout, which the regions do not shorten.
