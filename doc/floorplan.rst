@@ -220,8 +220,9 @@ host        (1, 13)-(40, 45)       (1, 2)-(34, 45)
 The whole shell was first held by cell name. These attempts did not leave
 strict legalisation, because about 380 packed clusters held cells of two
 owners by name (section 2). With one region per cluster every build
-legalised but none routed within 45 minutes, because sram_a and sram_b
-closed 1,493 tiles to the application while holding only 74 shell LUTs. With
+legalised but none routed within 45 minutes. The measurements pointed to
+crowding outside the shell regions, since sram_a and sram_b closed 1,493
+tiles to the application while holding only 74 shell LUTs. With
 those two regions open, the owner by name held the counter block's LUTs in
 the MAC regions, and the worst path of variant A crossed the device twice
 (73.59 MHz). Owners by register removed those paths.
