@@ -31,7 +31,7 @@ CI_CASES = [
     "host_stall_begin", "flows_overflow", "mdio_access", "mdio_reset", "mdio_turnaround", "vlan_mixed",
     "vlan_malformed", "host_socket_smoke", "host_open_streaming", "host_registers", "host_capture_vlan",
     "host_core_reset", "host_usb_reset", "host_read_only_close", "switch_ids", "path_change", "same_word_race",
-    "link_saturation",
+    "link_saturation", "switch_id_route_change",
 ]
 
 MODEL_FILES = ["tb_pkg.sv", "ehxplll.sv", "iddrx1f.sv", "oddrx1f.sv", "io_reg.sv", "bb.sv",
