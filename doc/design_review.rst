@@ -32,9 +32,12 @@ fault of the receive MAC found with the first-cycle reset cases. Rows C32
 to C39 are faults and test gaps of release 1.1 and the readout order
 decided for release 1.2, each with the case that failed before its fix.
 Rows C35 to C37 are checks that could lose their aim or miss a fault.
-Rows H1 to H5 come from the review of the host program and of the bridge
-fixes before they were built. The covering column names the test or run that exercises each case. The result of that
-test is recorded with its run.
+Rows C40 and C41 are faults of release 1.2, found with the case or the
+plant that covers them. Rows H1 to H5 come from the review of the host
+program and of the bridge fixes before they were built, and rows S1 to S3
+from the review of the switch IDs and of the whole shell held in its
+regions. The covering column names the test or run that exercises each
+case. The result of that test is recorded with its run.
 
 The findings are listed in the next table.
 
@@ -532,16 +535,45 @@ The findings are listed in the next table.
        so the swap never waits for the host (Specification, section 7.5).
      - host_stall_begin, both variants, the ideal run of host_stall_begin
        and its model tests
+   * - C40
+     - A usb reset between two bytes of a write. The usb side restarted its
+       command count with the reset, so the rest of the write ran as
+       commands. From any of bytes 1 to 6 of ``57 00 16 0A 01 03 52`` the
+       closing 0x52 took the head of the next write, whose prefix then
+       wrote EPOCH_PERIOD or started an MDIO write to PHY 2.
+     - high
+     - After every usb reset the bridge drops each byte until it has read
+       seven sync bytes (0x55) in a row, which no stream of whole commands
+       holds. The host sends them ahead of every realignment read, and a
+       sync byte where a command would start is dropped without counting
+       (Interface document, section 3).
+     - reset_usb_tail, tb_usb_bridge, the host mutant
+       tail_runs_after_usb_reset, both variants
+   * - C41
+     - A distributed RAM written on one clock and read into a flip-flop on
+       a later clock of the same root. The SDF has no arc from the write
+       clock to the read output, so check_hold timed the output from its
+       read address only and printed nothing for the planted RAM, which
+       violates hold by 13.3 ns.
+     - medium
+     - Every RAM read output is launched from its write clock with the
+       least SDPRAME write-clock to output delay of the installed cell
+       timing (0.706 ns, grade 8), which the check reads at run time and
+       holds against the SDF's RAM hold figures (Clock and Reset Plan,
+       section 5.3).
+     - make hold-plant in CI, check_hold on every build
    * - H1
      - A report that ranks "switch 0x2A" needs the switch ID of hop h of
        flow f, but the device keeps no switch IDs (Specification, section
        2.2), and KEY, BANKS and TRACKER records carry none.
      - high
-     - The report names a hop by its flow key and hop index, ranks (flow,
-       hop) pairs by queue delay and (flow, hop h-1 to h) links by link
-       delay, and says so (Host Program document, section 8).
+     - The report named a hop by its flow key and hop index and ranked
+       (flow, hop) pairs and (flow, hop h-1 to h) links. The switch IDs of
+       rows S1 to S3 now name the hops where they are known, and the
+       report ranks switches and links between switches (Host Program
+       document, section 8).
      - tests/host report tests, model/report.py tests, host_capture_vlan,
-       both variants
+       path_change, both variants
    * - H2
      - A host a few percent slow. A full readout of 4,096 flows is
        5,449,345 bytes due within 0.988 s, so 5.51 MB/s. At 5.0 MB/s the
@@ -587,3 +619,44 @@ The findings are listed in the next table.
        resends every command left unanswered by a reset and matches every
        answer's kind and address (Interface document, section 3).
      - reset_core_burst, tb_usb_bridge, both variants
+   * - S1
+     - A two-hop flow of 64-byte frames on one port (1,488,095 packets/s)
+       with the switch ID in every queue bin beside a 20-bit count. 99.2%
+       of its packets go to queue bin 2, which stops at 1,048,575 after
+       0.70 s, so the 99th percentile moves from bin 2 to bin 9 and the
+       report shows latency where none builds. The model saturates the
+       same way, so no bit-exact test sees it.
+     - high
+     - The queue bins keep their 36-bit counts. Hop 0 keeps its ID in bits
+       15:0 of its maxima word, and hops 1 to 7 in bits 35:20 of their link
+       bins beside a 20-bit count (Specification, section 5.1). Every
+       packet binned at a hop makes one queue-bin and one link-bin request,
+       so the host recovers one saturated link bin from the queue-bin total
+       and marks a link histogram with two (Host Program document, section
+       8).
+     - link_saturation, switch_ids, both variants, the engine bench cases
+       link_saturate and link_ids, the model tests with one and two
+       saturated link bins, make replay
+   * - S2
+     - SRAM B has pins in banks 1, 2 and 4, so no small region at the top
+       right lies beside all of them, and a region placed as first worded
+       would put the bank-4 pipeline a die height from its pads.
+     - low
+     - Every SRAM pin is registered in its I/O cell, and the regions hold
+       only the controllers and the fabric stages of their pipelines, cut
+       to the rows beside their pins. The I/O-cell to controller and
+       readout to controller paths are core-clock paths timed in every
+       build (Floorplan, section 1).
+     - check_timing and check_io_window on every build of the whole-shell
+       floorplan
+   * - S3
+     - A host at 5.0 MB/s. The clear-only deadline trips after about
+       29,085 of 32,768 BANKS records, and a clear-only readout sent no
+       COUNTERS record, so the counters of every such epoch, the loss
+       counters among them, were lost.
+     - medium
+     - COUNTERS follows the sixteen TRACKER records, ahead of the KEY
+       records, and is skipped only when the deadline comes before it
+       starts (Specification, section 7.4).
+     - host_stall_swap, both variants, tb_host_top, the host test of a
+       clear-only epoch with COUNTERS, the replay at 5.0 MB/s
