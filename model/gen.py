@@ -589,8 +589,9 @@ def case_switch_id_route_change():
     between its own path and the path of flow 1. Its hop 0 and hop 2 then
     change between 0xFFFF and 0x0000, and every hop between two other IDs.
     All frames of a burst have the same delays, so each word is hit by
-    requests of both IDs while earlier ones are still in flight, and the
-    burst's last frame decides the IDs. Flow 2 sends one frame every 20 us
+    requests of both IDs in turn, and the burst's last frame decides the
+    IDs. The requests of one word reach the engine 667 ns or more apart and
+    do not meet in flight, which same_word_race covers. Flow 2 sends one frame every 20 us
     from ports 1 to 7 in turn, each on one of two paths drawn at random, so
     its words are written by several lanes in an order that admission
     decides. Flow 3 keeps its path. Checks: all exact, with the ID of every
