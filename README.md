@@ -136,7 +136,7 @@ A capture writes one file set per epoch under `OUT/<seq>_epoch<epoch>/`. It leav
 
     $ host/tsa.py capture --config groups.toml --out build/capture --epochs 10
 
-Each file set holds `latency.csv` (median, 99th percentile bin and maximum of every flow and hop), `queue_rank.csv` and `link_rank.csv` (the hops and links ranked by queue and link delay), `trackers.csv` (the 64 largest end-to-end latencies of each group, sorted), `lost.csv` (counters that mean lost data), the decoded records in `epochs.csv`, `hops.csv` and `counters.csv`, and `summary.txt`. The device keeps no switch IDs, so a hop is named by its flow key and hop index. The percentiles are bin ranges, because the histograms bound them and do not give them. `report` prints the summaries:
+Each file set holds `switch_rank.csv` and `switch_link_rank.csv` (every switch ranked by the queue delay summed over the hops it served, and every link from switch a to switch b by its link delay), `latency.csv` (median, 99th percentile bin and maximum of every flow and hop, with the hop's switch ID), `queue_rank.csv` and `link_rank.csv` (the hops and links of each flow ranked by queue and link delay), `multiple_ids.csv` (hops that saw more than one switch in the epoch, which are left out of the switch and link sums), `saturated.csv` (hops with a full link bin, recovered or marked), `trackers.csv` (the 64 largest end-to-end latencies of each group, sorted), `lost.csv` (counters that mean lost data), the decoded records in `epochs.csv`, `hops.csv` and `counters.csv`, and `summary.txt`. A hop is named by its switch ID where the epoch left it one, and otherwise by its flow key and hop index. The percentiles are bin ranges, because the histograms bound them and do not give them. `report` prints the summaries:
 
     $ host/tsa.py report build/capture
 
@@ -186,7 +186,7 @@ Each item has its reason. A target missed here is not eased.
 1. Only the flip-flops and block RAMs of the shell are held in its regions, so application LUTs land in them and the fill of a region depends on the seed (71.5 to 76.5% of the host region's LUT sites on the four seeds of variant A, against the 70% limit; variant B passes). Holding the whole shell was tried by cell name, by flip-flop, by packed cluster, with the SRAM regions open and with them cut to the rows beside their pins (`doc/floorplan.rst`, sections 4.2 to 4.6). The last attempt gives each LUT the owner of the registers it reaches, because yosys names the counter block's LUTs after MAC nets. It passed every check on seven of eight builds of 3e0998e, with the host region at 68.1% (A) and 61.8% (B), but variant A seed 3 missed clk_core at 89.23 MHz on a flow-table path that bends around the host region, which the application can no longer enter, and variant A routed in 33 to 49 minutes, close to the time limit. The committed floorplan stays the shell constraint, and the limit stays missed.
 2. The core clock keeps 2.8% to 11.7% over 90 MHz on the eight builds of the release, and out of context the tracker array keeps only 0.2% to 1.9% over 120 MHz and the host side 5.8% to 9.9%, so a later change can tip a seed over. A run can still stay in strict legalisation, which the time limit turns into a failure.
 3. The interface checks rest on assumed external figures (PHY, SRAM, USB bridge, board) and on nextpnr's timing model, which gives the global clock network no delay and a DELAYG a fixed 0.10 ns; the DELAYG step is an assumed 25 ps. Every assumed figure must be replaced by its data sheet or board value (`doc/io_budget.rst`, section 8). RXF# feeds the bridge state machine in the fabric, so its setup margin moves with placement: 0.21 ns on variant B seed 4 of the release with the flags' DELAYG at 8 taps, where the 24 taps of release 1.1 would have missed by 0.19 ns (`doc/io_budget.rst`, section 6). The RGMII hold margin of port 2 is 0.18 ns on variant A seed 2.
-4. flow/check_hold.py matches no clock edges and does not check paths between two outputs of one PLL. Logic outputs without an SDF arc are classed by cell type and pin (Clock and Reset Plan, section 5). On the seed 1 builds of 3e0998e all of them are constants, 133 in A and 81 in B: the packer's two constant drivers and unused write-data bits of distributed RAM slices. A connected output without an arc would be timed with the smallest arc of its type in the SDF, or named as unchecked in the report. The path from the write clock of a distributed RAM through its read output has no arc in the SDF and is not timed for hold (1,560 RAM outputs in A, 952 in B).
+4. flow/check_hold.py matches no clock edges and does not check paths between two outputs of one PLL. Logic outputs without an SDF arc are classed by cell type and pin (Clock and Reset Plan, section 5). On the seed 1 builds of 3e0998e all of them are constants, 133 in A and 81 in B. The SDF has no arc from the write clock of a distributed RAM to its read output, so the check launches each RAM output from its write clock with the smallest write-clock to output delay of the installed Trellis cell timing, 0.706 ns (SDPRAME, grade 8, min column, which has no separate fast corner), and refuses the file unless the SDF's RAM hold figures match it (Clock and Reset Plan, section 5.3). The bound rests on nextpnr's zero-delay global clock network and on Trellis figures that were not compared with the vendor's timing model, and a RAM written on a falling edge would be timed as if on the rising edge. check_io_window does not time paths from a RAM write clock; no RAM output reaches a pad or an I/O register in the seed 1 netlists.
 5. fwd_line_rate_b stands for the clock pairing of +100 ppm against -100 ppm by receive offsets of +200 and -200 ppm against the nominal transmit clock, because the testbench cannot offset the reference.
 6. Several units are larger than their estimate: the host side measures about 5,900 LUTs against 2,500, the flow table 2,770 against 2,500 with its stash, a tracker about 500 against 400 and a hop lane about 700 against 600. Others are smaller, and the totals stay under the estimate.
 7. A write cut by a core reset can still complete in a PHY with every bit that was not sent taken as 1, which can also change its PHY or register address (Interface document, section 5). The FPGA cannot prevent this, because the PHY is not reset with the core. mdio_reset aims its resets with a host-to-master lag of 250 ns measured on a quiet link. The testbench records the frame bit and mdc phase that each reset meets, and the case fails when one misses its aim, but no margin to the phase edges is required, so a change of the lag under 100 ns passes. The MDIO cases read the start pulses and the frame bits at the master's ports, so they cannot run on the netlist, and the PHY model does not see a second driver of its own value in the last 50 ns before a rising edge of mdc.
@@ -196,7 +196,9 @@ Each item has its reason. A target missed here is not eased.
 11. Out of context, paths from and to a unit's ports are not timed, so the host's counter select behind the parser's event ports is timed only in the full builds, where it passes.
 12. The VLAN IDs do not enter the flow key, because two IDs would grow the key store, the stash and the parser key words by a quarter, beyond the growth of a tenth allowed for the change. Packets of one five-tuple under different tags share one flow index, so two customers that reuse a five-tuple under different outer tags are merged in the histograms, maxima and tracker lists (Specification, section 2.1). vlan_mixed pauses its line-rate stream for the guard time around its swap, and several cases leave frames without a tag where their size has no room for one (most of forwarding_same_flow, the 64-byte frames of fwd_line_rate_b).
 13. No top-level case reaches the abort of a frame whose first data word meets a receive FIFO that is still closed after a release, because the FIFO opens 80 ns after the release and that word is written 136 ns after it. The mac_port unit bench takes the path by holding the FIFO's read side in reset 300 ns longer, and checks the abort, the aborted counter and the next frame.
-14. A usb reset that falls between two bytes of a command still lets the rest of that command run as new commands, because the usb side restarts its command count with the reset (Interface document, section 3); no case covers it. An ordinary read of ID still open at a reset can be taken for the realignment answer, so the host must realign again. rec_lost assumes that the host realigns with a read of address 0, and it also flags a readout that starts after power-on before the first such read when the usb domain leaves reset after the core. The command FIFO's read pointer survives a core reset and relies on settling within one core cycle, as a synchronizer does. A command resent after a reset runs twice, which matters only for MDIO: a repeated write is ignored while its transaction runs and otherwise repeats it.
+14. After a usb reset the bridge drops every byte until it has read seven sync bytes (0x55) in a row, so the tail of a command cut by the reset no longer runs (reset_usb_tail, review row C40). A usb reset that cuts no record is not seen by the host program, so the commands it sends next are dropped, a one-shot command ends with a lost answer (status 5) and must be run again, and a capture recovers at its next poll; this is documented but not simulated. A usb reset inside the sync bytes also drops the realignment read, which the program reports as a lost answer after 0.5 s. A command already passed to the registers when the usb reset is seen still takes effect with its answer lost, and runs again when resent. Bytes dropped before the sync are not counted in usb_bad_command. An ordinary read of ID still open at a reset can be taken for the realignment answer, so the host must realign again. rec_lost assumes that the host realigns with a read of address 0, and it also flags a readout that starts after power-on before the first such read when the usb domain leaves reset after the core. The command FIFO's read pointer survives a core reset and relies on settling within one core cycle, as a synchronizer does. A command resent after a reset runs twice, which matters only for MDIO: a repeated write is ignored while its transaction runs and otherwise repeats it.
 15. The planted-fault scripts of the unit benches run in `make full`, not in CI, where only `tools/faults.py` plants faults; `tests/host/plant_faults.py` (101 planted faults of the host program, about 10 minutes) is run by hand.
-16. The FT232H transport was not tried on a device: its calls were run only against the stand-in of the libftdi1 binding (`host/tsa_host/ftdi_standin.py`) and against the real library with no device attached, so the EEPROM set-up, the udev rule and the sustained 5.51 MB/s on a real bus are untried. The stream carries no checksum, so a bit error that keeps the framing is not caught, and a record cut by a usb reset can in rare cases parse as valid records and reach an incomplete file set with wrong words; an EPOCH_END CRC-32 is proposed in the Host Program document, section 6, and the device has none. The simulated cases run in lockstep, so "host behind" cannot be tested in simulation; the full-size replay stands in for the device's 4 KB FT232H buffer with an unbounded backlog. Across a cut record the host program cases compare the program's files with the model's report but not the device stream with the reference (`runs/tests.md`, section 1.3). A second lost poll answer in a row ends the capture. The realignment bound counts losses of step in a row only, so a stream that alternates a clean read with a lost one realigns without end, and every epoch it touches is cut. In an epoch flagged by a usb reset, a record that the device sent whole with a field out of range is dropped like a cut record, so the epoch reads as incomplete. `host/tsa.py ... | head` ends with a Python traceback (BrokenPipeError), and a capture neither empties nor refuses a folder that already holds file sets, so `report` then lists the old ones beside the new. The serve mode of the testbench (`tb/run.py --serve`) removes a socket left at its path without asking and stops up to 1 ms of simulated time after its printed end, and the guide's 1 s EPOCH_PERIOD takes hours per readout in simulation, so the simulated device uses `tests/cases/host_serve/groups.toml`.
+16. The FT232H transport was not tried on a device: its calls were run only against the stand-in of the libftdi1 binding (`host/tsa_host/ftdi_standin.py`) and against the real library with no device attached, so the EEPROM set-up, the udev rule and the sustained 5.51 MB/s on a real bus are untried. The stream carries no checksum, so a bit error that keeps the framing is not caught, and a record cut by a usb reset can in rare cases parse as valid records and reach an incomplete file set with wrong words; an EPOCH_END CRC-32 is proposed in the Host Program document, section 6, and the device has none. The simulated cases run in lockstep, so "host behind" cannot be tested in simulation; the full-size replay stands in for the device's 4 KB FT232H buffer with an unbounded backlog. Across a cut record the host program cases compare the program's files with the model's report but not the device stream with the reference (`runs/tests.md`, section 1.3). A second lost poll answer in a row ends the capture. The realignment bound counts losses of step in a row only, so a stream that alternates a clean read with a lost one realigns without end, and every epoch it touches is cut. In an epoch flagged by a usb reset, a record that the device sent whole with a field out of range is dropped like a cut record, so the epoch reads as incomplete. `host/tsa.py ... | head` ends with a Python traceback (BrokenPipeError), and a capture neither empties nor refuses a folder that already holds file sets, so `report` then lists the old ones beside the new. The serve mode of the testbench (`tb/run.py --serve`) removes a socket left at its path without asking and stops up to 1 ms of simulated time after its printed end, and the guide's 1 s EPOCH_PERIOD takes hours per readout in simulation, so the simulated device uses `tests/cases/host_serve/groups.toml`. A flagged readout that lacks its last record is reported as host behind (status 12), so a usb reset that drops that record reads the same way. The small streams of `tests/host/test_model_compare.py` (1 to 64 flows) rarely hold saturated link bins or hops with two IDs, which only the full-size replay exercises. The checker counts an epoch_incomplete of a usb-cut epoch in its COUNTERS record when that record arrived after the reset, which assumes that the loss is counted when the reset is seen.
 17. If the next readout starts before EPOCH_END has been granted, EPOCH_END is dropped, and a held EPOCH_BEGIN with it (Specification, section 7.5). A usb reset during that combined record drops both. When an epoch is cut during its KEY records, some list entries cannot be named by a flow key, and the checker compares those lists without flow names.
+18. Two requests of different switch IDs that meet one word from two ports leave the ID of the one the engine accepted last, and that order is free (Interface document, section 7); same_word_race accepts either ID for exactly those words and checks the last one against the engine's request log. No case makes two packets of one port meet in flight (their requests reach the engine 456 ns or more apart against an in-flight window of 156 ns), so the fixed order within one lane is checked only for packets that meet a word in turn. A path change that leaves one ID in every bin that the flow touched is not seen, and hop 0 keeps a single ID word. The 5 us and 20 us spacings that make the model's order exact in path_change and switch_id_route_change are chosen, not derived. Every request to an ID word writes its own ID, so an engine that forwarded the count without the ID would give the same words, and neither the cases nor the pipeline model can see that fault; the pipeline model carries two IDs and one maxima code. The recovery of one saturated link bin rests on every packet binned at a hop making exactly one queue-bin and one link-bin request, which was checked by reading the RTL and is exercised by link_saturation and the overload invariants.
+19. The switch ID widens the lane requests by 17 bits, so the RMW arbiter grows by 24.5% (387 to 482 LUTs) and engine_path by 13.4% out of context, and the parser keeps its hop slots in a fourth block RAM (146 DP16KD in A, 134 in B, against 148 estimated for A) (`runs/units.md`).
