@@ -99,6 +99,8 @@ class Hop:
     link: list = field(default_factory=lambda: [0] * BINS)
     queue_max: int = 0
     link_max: int = 0
+    link_ids: list = field(default_factory=lambda: [0] * BINS)
+    switch_id: int = 0
 
 
 def hop_words(flow, hop, spec):
@@ -108,9 +110,9 @@ def hop_words(flow, hop, spec):
     link_bank = 1 - queue_bank
     banks[queue_bank][:BINS] = spec.queue
     if hop == 0:
-        banks[link_bank][14] = spec.queue_max << 18
+        banks[link_bank][14] = spec.queue_max << 18 | spec.switch_id
     else:
-        banks[link_bank][:BINS] = spec.link
+        banks[link_bank][:BINS] = [identity << 20 | count for identity, count in zip(spec.link_ids, spec.link)]
         banks[queue_bank][14] = spec.queue_max << 18 | spec.link_max
     return banks[0] + banks[1]
 
