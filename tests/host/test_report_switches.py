@@ -91,6 +91,8 @@ HOPS_IDS[5][0] = first_hop(7, bins(b0=1), 50)
 HOPS_IDS[5][1] = hop(300, bins(b0=1), bins(b0=1), 60, 200)
 HOPS_IDS[6][0] = first_hop(7, bins(b0=1), 40)
 HOPS_IDS[6][1] = hop(0, bins(b0=1), bins(b0=1), 30, 200)
+# link counts without queue counts, a link member but no switch member
+HOPS_IDS[6][2] = hop(4660, bins(), bins(b2=2), 0, 700)
 
 FLOWS_IDS = list(zip(KEYS_IDS, HOPS_IDS))
 
@@ -111,7 +113,7 @@ HOP_IDS = {
     (2, 0): ("0", "1"), (2, 1): ("", "2"), (2, 2): ("4660", "1"),
     (3, 0): ("65535", "1"), (3, 1): ("0", "1"), (3, 2): ("0", "1"),
     (4, 0): ("7", "1"), (4, 1): ("300", "1"), (5, 0): ("7", "1"), (5, 1): ("300", "1"),
-    (6, 0): ("7", "1"), (6, 1): ("0", "1"), (6, 2): ("", "0"),
+    (6, 0): ("7", "1"), (6, 1): ("0", "1"), (6, 2): ("4660", "1"), (6, 3): ("", "0"),
 }
 
 
@@ -127,8 +129,7 @@ def test_latency_columns(ids_report):
 def test_hop_switch_id(ids_report, flow, hop_index):
     row = by_hop(table(ids_report, "latency.csv"))[(flow, hop_index)]
     assert (row["switch_id"], row["id_count"]) == HOP_IDS[(flow, hop_index)]
-    if hop_index > 0:
-        assert row["link_saturated_bins"] == "0"
+    assert row["link_saturated_bins"] == ("0" if hop_index else "")
 
 
 def test_queue_rank_switch_id(ids_report):
@@ -137,8 +138,8 @@ def test_queue_rank_switch_id(ids_report):
         "rank", "epoch", "flow", *KEY_COLUMNS, "hop", "switch_id", "packets", "queue_p99_from_ns",
         "queue_p99_below_ns", "queue_max_ns"]
     found = {key: row["switch_id"] for key, row in by_hop(rows).items()}
-    # every hop with packets, and hop 0 of flow 1 has none
-    assert found == {key: switch for key, (switch, _) in HOP_IDS.items() if switch or key == (2, 1)}
+    idle = {(0, 3), (0, 7), (1, 0), (6, 2), (6, 3)}
+    assert found == {key: switch for key, (switch, _) in HOP_IDS.items() if key not in idle}
 
 
 def test_link_rank_switches(ids_report):
@@ -150,7 +151,7 @@ def test_link_rank_switches(ids_report):
     assert found == {
         (0, 1): ("0", "65535"), (0, 2): ("65535", "4660"), (1, 1): ("", "4660"), (2, 1): ("0", ""),
         (2, 2): ("", "4660"), (3, 1): ("65535", "0"), (3, 2): ("0", "0"), (4, 1): ("7", "300"),
-        (5, 1): ("7", "300"), (6, 1): ("7", "0")}
+        (5, 1): ("7", "300"), (6, 1): ("7", "0"), (6, 2): ("0", "4660")}
 
 
 def test_hops_ids_as_stored(ids_report):
@@ -201,10 +202,11 @@ def test_switch_link_rank(ids_report):
     assert [list(row.values()) for row in rows] == [
         ["1", "52", "65535", "4660", "1", "1", "10", "4096", "8192", "4096", "8192", "5000"],
         ["2", "52", "0", "65535", "1", "1", "10", "1024", "2048", "1024", "2048", "1500"],
-        ["3", "52", "0", "0", "1", "1", "1", "256", "512", "256", "512", "300"],
-        ["4", "52", "7", "0", "1", "1", "1", "0", "256", "0", "256", "200"],
-        ["5", "52", "7", "300", "2", "2", "2", "0", "256", "0", "256", "200"],
-        ["6", "52", "65535", "0", "1", "1", "1", "0", "256", "0", "256", "200"]]
+        ["3", "52", "0", "4660", "1", "1", "2", "512", "1024", "512", "1024", "700"],
+        ["4", "52", "0", "0", "1", "1", "1", "256", "512", "256", "512", "300"],
+        ["5", "52", "7", "0", "1", "1", "1", "0", "256", "0", "256", "200"],
+        ["6", "52", "7", "300", "2", "2", "2", "0", "256", "0", "256", "200"],
+        ["7", "52", "65535", "0", "1", "1", "1", "0", "256", "0", "256", "200"]]
 
 
 def test_no_saturated_rows(ids_report):
@@ -232,6 +234,9 @@ HOPS_FULL[0][3] = hop(300, bins(b3=3_000_000), bins(b3=FULL, b9=FULL), 1500, max
 HOPS_FULL[0][4] = hop(4660, bins(b0=3), bins(b0=3), 90, 100)
 HOPS_FULL[1][0] = first_hop(65535, bins(b0=1), 10)
 HOPS_FULL[1][1] = hop(4660, bins(b4=6), bins(b4=6), 3000, 3000)
+# two IDs and one bin at the top
+HOPS_FULL[1][2] = Hop(queue=bins(b3=1_048_600, b5=100), link=bins(b3=FULL, b5=100),
+                      link_ids=[0, 0, 0, 4660, 0, 7] + [0] * 8, queue_max=1800, link_max=5000)
 
 FLOWS_FULL = list(zip(KEYS_FULL, HOPS_FULL))
 
@@ -252,6 +257,7 @@ def full_report(tmp_path_factory):
     (0, 2, ("1048585", "256", "512", "256", "512", "400", "1")),
     (0, 3, ("", "", "", "", "", "100000", "2")),
     (0, 4, ("3", "0", "256", "0", "256", "100", "0")),
+    (1, 2, ("1048700", "1024", "2048", "1024", "2048", "5000", "1")),
 ])
 def test_link_recovery(full_report, flow, hop_index, expected):
     row = by_hop(table(full_report, "latency.csv"))[(flow, hop_index)]
@@ -270,18 +276,27 @@ def test_saturated_rows(full_report):
              row["recovered_bin"], row["recovered_count"]) for row in rows] == [
         ("77", "0", "1", "4660", "1100000", "1", "4", "1080000"),
         ("77", "0", "2", "7", "1048580", "1", "1", "1048575"),
-        ("77", "0", "3", "300", "3000000", "2", "", "")]
+        ("77", "0", "3", "300", "3000000", "2", "", ""),
+        ("77", "1", "2", "", "1048700", "1", "3", "1048600")]
     assert rows[0]["dst_ip"] == "10.200.0.1"
 
 
 def test_saturated_hop_not_link_ranked(full_report):
     rows = table(full_report, "link_rank.csv")
-    assert sorted(by_hop(rows, "to_hop")) == [(0, 1), (0, 2), (0, 4), (1, 1)]
+    assert sorted(by_hop(rows, "to_hop")) == [(0, 1), (0, 2), (0, 4), (1, 1), (1, 2)]
     first = by_hop(rows, "to_hop")[(0, 1)]
     assert (first["link_packets"], first["link_p99_from_ns"], first["link_p99_below_ns"]) == \
         ("1100000", "16384", "32768")
     assert (by_hop(rows, "to_hop")[(0, 4)]["from_switch"], by_hop(rows, "to_hop")[(0, 4)]["to_switch"]) == \
         ("300", "4660")
+
+
+def test_multiple_ids_count_as_stored(full_report):
+    rows = table(full_report, "multiple_ids.csv")
+    assert [(row["flow"], row["hop"], row["bin"], row["switch_id"], row["count"]) for row in rows] == [
+        ("1", "2", "3", "4660", "1048575"), ("1", "2", "5", "7", "100")]
+    row = by_hop(table(full_report, "latency.csv"))[(1, 2)]
+    assert (row["switch_id"], row["id_count"], row["packets"]) == ("", "2", "1048700")
 
 
 def test_switch_link_rank_with_recovery(full_report):
@@ -387,7 +402,7 @@ def test_missing_hop_leaves_link_without_from_switch(tmp_path):
     links = by_hop(table(folder, "link_rank.csv"), "to_hop")
     assert (links[(0, 1)]["from_switch"], links[(0, 1)]["to_switch"]) == ("", "65535")
     pairs = [(row["from_switch"], row["to_switch"]) for row in table(folder, "switch_link_rank.csv")]
-    assert pairs == [("65535", "4660"), ("0", "0"), ("7", "0"), ("7", "300"), ("65535", "0")]
+    assert pairs == [("65535", "4660"), ("0", "4660"), ("0", "0"), ("7", "0"), ("7", "300"), ("65535", "0")]
     switches = {row["switch_id"]: (row["flows"], row["hops"], row["packets"])
                 for row in table(folder, "switch_rank.csv")}
     assert switches["0"] == ("3", "4", "9")
