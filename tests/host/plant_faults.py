@@ -19,6 +19,7 @@ PYTHON = "/usr/bin/python3"
 COMMANDS = "test_commands.py"
 CAPTURE = "test_capture.py"
 REPORT = ("test_report_files.py", "test_model_compare.py")
+SWITCHES = "test_report_switches.py"
 FTDI = "test_ftdi.py"
 REPLAY = "test_replay_transport.py"
 
@@ -194,6 +195,50 @@ FAULTS = [
                       'handle.write(",".join(columns) + "\\r\\n")')], REPORT),
     ("flow_count", [("report.py", "flow_count = len(set(flows) | set(epoch.keys))", "flow_count = len(flows)")],
      REPORT),
+    # report by switch and by link
+    ("hop0_id_by_value", [("report.py", "ids = (maxima & 0xFFFF,) if packets else ()",
+                           "ids = (maxima & 0xFFFF,) if maxima & 0xFFFF else ()")], [SWITCHES]),
+    ("link_id_by_value", [("report.py", "ids = {word >> 20 for word in link if word & LINK_FULL}",
+                           "ids = {word >> 20 for word in link if word >> 20}")], [SWITCHES]),
+    ("multiple_ids_summed", [("report.py", "switch = next(iter(ids)) if len(ids) == 1 else None",
+                              "switch = max(ids) if ids else None")], [SWITCHES]),
+    ("recovery_unclamped", [("report.py", "counts[full[0]] = max(LINK_FULL, packets - (sum(counts) - LINK_FULL))",
+                             "counts[full[0]] = packets - (sum(counts) - LINK_FULL)")], [SWITCHES]),
+    ("recovery_skipped", [("report.py", "    if full:\n        counts = list(counts)",
+                           "    if False:\n        counts = list(counts)")], [SWITCHES]),
+    ("saturated_from_three", [("report.py", "if len(full) >= 2:", "if len(full) >= 3:")], [SWITCHES]),
+    ("switch_max_last", [("report.py", "total[index] += queue[index]\n        entry[1] = max(entry[1], code)",
+                          "total[index] += queue[index]\n        entry[1] = code")], [SWITCHES]),
+    ("link_max_last", [("report.py", "total[index] += counts[index]\n        entry[1] = max(entry[1], code)",
+                        "total[index] += counts[index]\n        entry[1] = code")], [SWITCHES]),
+    ("switch_hops_as_flows", [("report.py", "entry[2].add(flow)\n        entry[3] += 1",
+                               "entry[2].add(flow)\n        entry[3] = len(entry[2])")], [SWITCHES]),
+    ("switch_ties_descending", [("report.py", "order.append((-p99, -code, *member,",
+                                 "order.append((-p99, -code, *(-part for part in member),")], [SWITCHES]),
+    ("switch_code_ignored", [("report.py", "order.append((-p99, -code, *member,", "order.append((-p99, *member,")],
+     [SWITCHES]),
+    ("origin_any_hop", [("report.py", "origin = previous_switch if previous_flow == flow and previous_hop == hop - 1",
+                         "origin = previous_switch if previous_flow == flow")], [SWITCHES]),
+    ("multiple_zero_bins", [("report.py", "                    if word & LINK_FULL:\n                        tables.multiple",
+                             "                    if word >> 20:\n                        tables.multiple")], [SWITCHES]),
+    ("recovered_as_stored", [("report.py", 'tail = f"{full[0]},{histogram[full[0]]}"',
+                              'tail = f"{full[0]},{counts[full[0]]}"')], [SWITCHES]),
+    ("maxima_id_known_only", [("report.py", 'maxima_id = maxima & 0xFFFF if hop == 0 else ""',
+                               'maxima_id = maxima & 0xFFFF if hop == 0 and packets else ""')], [SWITCHES]),
+    ("link_id_hex", [("report.py", 'link_ids = ",".join(str(word >> 20) for word in link)',
+                      'link_ids = ",".join(f"0x{word >> 20:04X}" for word in link)')], [SWITCHES]),
+    ("hop0_saturated_zero", [("report.py", 'latency_row(f"{row},,,,,,,\\n")', 'latency_row(f"{row},,,,,,,0\\n")')],
+     [SWITCHES]),
+    ("counters_last", [("capture.py", "STAGES = (TRACKER, COUNTERS, KEY, BANKS, EPOCH_END)",
+                        "STAGES = (TRACKER, KEY, BANKS, COUNTERS, EPOCH_END)"),
+                       ("capture.py", "return (GROUPS, 1, self.flow_limit, HOPS * self.flow_limit, 1)",
+                        "return (GROUPS, self.flow_limit, HOPS * self.flow_limit, 1, 1)")], [SWITCHES]),
+    ("last_record_banks_only", [("capture.py", "if epoch.before_end is None or epoch.successor(epoch.before_end) != "
+                                 "(STAGE[EPOCH_END], 0):",
+                                 "if epoch.before_end != (STAGE[BANKS], HOPS * epoch.flow_limit - 1):")],
+     [SWITCHES]),
+    ("missing_counters_zero", [("report.py", "zip(reg.COUNTERS, epoch.counters or ())",
+                                "zip(reg.COUNTERS, epoch.counters or (0,) * len(reg.COUNTERS))")], [SWITCHES]),
     # FT232H transport
     ("latency_16", [("ftdi.py", "LATENCY_MS = 2", "LATENCY_MS = 16")], [FTDI]),
     ("chunk_4k", [("ftdi.py", "CHUNK = 65536", "CHUNK = 4096")], [FTDI]),

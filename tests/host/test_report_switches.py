@@ -394,15 +394,17 @@ def test_clear_only_epoch_without_flows(tmp_path):
     assert table(folder, "counters.csv") == []
 
 
-def test_missing_hop_leaves_link_without_from_switch(tmp_path):
+def test_missing_hops_leave_links_without_from_switch(tmp_path):
     whole = order_records(order=ORDER, flags=1)
-    records = [record for record in whole if not is_banks(record, 0, 0)]
+    records = [record for record in whole if not is_banks(record, 0, 0) and not is_banks(record, 3, 1)]
     result, folders = capture(tmp_path / "out", EPOCH_ORDER, records, 9)
     folder, = folders
     links = by_hop(table(folder, "link_rank.csv"), "to_hop")
     assert (links[(0, 1)]["from_switch"], links[(0, 1)]["to_switch"]) == ("", "65535")
+    assert (links[(3, 2)]["from_switch"], links[(3, 2)]["to_switch"]) == ("", "0")
+    assert (3, 1) not in links
     pairs = [(row["from_switch"], row["to_switch"]) for row in table(folder, "switch_link_rank.csv")]
-    assert pairs == [("65535", "4660"), ("0", "4660"), ("0", "0"), ("7", "0"), ("7", "300"), ("65535", "0")]
+    assert pairs == [("65535", "4660"), ("0", "4660"), ("7", "0"), ("7", "300")]
     switches = {row["switch_id"]: (row["flows"], row["hops"], row["packets"])
                 for row in table(folder, "switch_rank.csv")}
-    assert switches["0"] == ("3", "4", "9")
+    assert switches["0"] == ("3", "3", "8")
