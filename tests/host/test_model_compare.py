@@ -130,6 +130,15 @@ def test_hand_built_epoch_matches_model(tmp_path):
     compare_folders(*capture_and_model(tmp_path, [records], EPOCH))
 
 
+@pytest.mark.parametrize("name", ["IDS", "FULL"])
+def test_switch_epochs_match_model(tmp_path, name):
+    import test_report_switches as switches
+
+    epoch, flows = getattr(switches, f"EPOCH_{name}"), getattr(switches, f"FLOWS_{name}")
+    records = readout(epoch, flows, order=MODEL_ORDER)
+    compare_folders(*capture_and_model(tmp_path, [records], epoch))
+
+
 def test_comparison_sees_a_changed_file(tmp_path):
     for side, value in (("a", "0"), ("b", "1")):
         (tmp_path / side / "0000_epoch0").mkdir(parents=True)

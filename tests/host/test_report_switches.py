@@ -397,7 +397,7 @@ def test_clear_only_epoch_without_flows(tmp_path):
 def test_missing_hops_leave_links_without_from_switch(tmp_path):
     whole = order_records(order=ORDER, flags=1)
     records = [record for record in whole if not is_banks(record, 0, 0) and not is_banks(record, 3, 1)]
-    result, folders = capture(tmp_path / "out", EPOCH_ORDER, records, 9)
+    _, folders = capture(tmp_path / "out", EPOCH_ORDER, records, 9)
     folder, = folders
     links = by_hop(table(folder, "link_rank.csv"), "to_hop")
     assert (links[(0, 1)]["from_switch"], links[(0, 1)]["to_switch"]) == ("", "65535")

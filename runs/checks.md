@@ -130,6 +130,10 @@ Every check that the project runs was given a bad input once and seen to fail. T
 | `python3 -m model.check`, COUNTERS of a clear-only readout (`counters_kept` of host_stall_swap) | a copy of `rtl/` of d00aa38 with the readout engine of e71e1a4, which sends COUNTERS after BANKS | exit 1, 574 passed, 3 failed: "epoch 0: clear-only readout without its COUNTERS record" |
 | `tests/model/test_id_checks.py` | `model/idcheck.py` with the membership test of a race ID made always true, and with a rise of the forwarded counter taken as `>=` | "FAILED test_third_id_fails" and "FAILED test_forwarded_counter[3-3-rise-1]", 1 failed and 20 passed each |
 | `tb/tsa_tb.sv` and `model/timeline.py`, preload events | link_saturation with one preload target changed from `a:00014` to `c:00014`, in a copy of the case folder; `preload_word` given a bank c, an empty or long address, a digit g, a value of 2^36 and a fraction (`tests/model/test_id_checks.py`) | the run failed with "testbench: [0 ns] ERROR events.txt line 4 unparsed"; each call raised ValueError |
+| `tests/host/test_report_switches.py`, switch IDs of a hop (dfa0d63) | copies of host/ that take the hop-0 ID when it is nonzero in place of when the queue bins count, take link-bin IDs that are nonzero in place of those with a count, give a hop with two IDs the larger one, list multiple_ids.csv rows for every bin with a nonzero ID, leave maxima_id empty for an unknown hop 0, write link IDs in hexadecimal | 8, 11, 10, 1, 1 and 1 of 48 failed, for example "test_hop_switch_id[0-0]: assert ('', '0') == ('0', '1')", "test_hop_switch_id[2-1]: assert ('65535', '2') == ('', '2')", "assert ('0x03E7', '0') == ('999', '0')" |
+| `tests/host/test_report_switches.py`, saturated link bins (dfa0d63) | copies of host/ that recover one saturated bin without the floor at 1,048,575, do not recover it, mark a hop saturated only from three bins, give the stored count as recovered_count, write 0 in link_saturated_bins of hop 0 | 3, 5, 4, 1 and 7 of 48 failed, for example "test_link_recovery[0-2-expected1]: assert ('1048580', ...) == ('1048585', ...)", "assert ('1068575', ...) == ('1100000', ...)" |
+| `tests/host/test_report_switches.py`, switch and switch link sums (dfa0d63) | copies of host/ that keep the last member's maximum of a switch and of a link, count a switch's hops as its flows, break ties on the ID in descending order, order switches without the maximum code, take hop h - 1's ID from the record before without checking its hop | 2, 1, 2, 3, 1 and 1 of 48 failed, for example test_switch_rank, test_switch_link_rank_with_recovery, and "test_missing_hops_leave_links_without_from_switch: assert ('65535', '0') == ('', '0')" |
+| `tests/host/test_report_switches.py`, record order and clear-only epochs (dfa0d63) | copies of host/ that judge the readout with COUNTERS after BANKS, take the last BANKS record as the last record even with no flows, write counters.csv rows of zeros when COUNTERS is missing; a copy of the Host Program document with COUNTERS listed last in section 6 | 44, 1 and 2 of 48 failed, for example "tsa: epoch 9 cut (KEY out of order)" and "tsa: host behind in epoch 9 (clear-only deadline)" for the flagged epoch of no flows; the document copy failed test_counters_follow_trackers_in_document with "assert 'trackers-first' == 'trackers-counters-first'" |
 
 The `tools/stage.py` row was run by hand: `python3 tools/stage.py --name x --inputs nothing/*.sv -- true`.
 
