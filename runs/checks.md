@@ -137,4 +137,4 @@ Every check that the project runs was given a bad input once and seen to fail. T
 
 The `tools/stage.py` row was run by hand: `python3 tools/stage.py --name x --inputs nothing/*.sv -- true`.
 
-The `tests/host` rows come from `python3 tests/host/plant_faults.py --jobs 2` on 39b6cb4 (100 planted faults, 118 of 120 tests failed on at least one), repeated on a52ce79 after the merge of main, where the 101 faults, with the strict miss of the recursive realignment, made 119 of the 121 tests fail. The other two are the tests of the comparison itself, whose row was run by hand. On ed4acc8 the row of the strict miss was replaced by the faults of the realignment bound (at 4, at 1, recursive) and three faults of the refused record were added. The 106 faults made 123 of the 125 tests fail, the two tests of the comparison again excepted, and every fault but the equivalent `zero_wait` failed at least one test (`PATH=/usr/local/bin:/usr/bin:/bin python3 tests/host/plant_faults.py --jobs 2`, exit 1 for those two tests). On 423b8e3, with the report rewritten for the switch files and the faults of the percentile, empty-row and hop-0 maxima lines moved with those lines, the same 106 faults again made 123 of the 125 tests fail, and again only `zero_wait` failed none (7 min 47 s).
+The `tests/host` rows come from `python3 tests/host/plant_faults.py --jobs 2` on 39b6cb4 (100 planted faults, 118 of 120 tests failed on at least one), repeated on a52ce79 after the merge of main, where the 101 faults, with the strict miss of the recursive realignment, made 119 of the 121 tests fail. The other two are the tests of the comparison itself, whose row was run by hand. On ed4acc8 the row of the strict miss was replaced by the faults of the realignment bound (at 4, at 1, recursive) and three faults of the refused record were added. The 106 faults made 123 of the 125 tests fail, the two tests of the comparison again excepted, and every fault but the equivalent `zero_wait` failed at least one test (`PATH=/usr/local/bin:/usr/bin:/bin python3 tests/host/plant_faults.py --jobs 2`, exit 1 for those two tests). On 423b8e3, with the report rewritten for the switch files and the faults of the percentile, empty-row and hop-0 maxima lines moved with those lines, the same 106 faults again made 123 of the 125 tests fail, and again only `zero_wait` failed none (7 min 47 s). On 7b98a6a, with `test_report_switches.py` and the two switch epochs of the model comparison added, the 126 faults (20 of them new, on the switch IDs, the link recovery, the switch and switch link sums, the record order and the clear-only epochs) made 173 of the 176 tests fail, and again only `zero_wait` failed none (about 5 min, exit 1). The other three are the two tests of the comparison and `test_counters_follow_trackers_in_document`, which reads the Host Program document and was shown failing on a copy of it, as its row says.

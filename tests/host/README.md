@@ -54,7 +54,7 @@ The test files and what they cover are listed in the next table.
 | `test_capture.py`       | whole epochs and their file sets, readout byte offsets and device times with polls inside the readout, four polls per period, the watched register, epoch gap, incomplete epoch, host behind (a flagged readout that ends before its last BANKS record, with its COUNTERS record, and a dropped EPOCH_END), cuts by a missing record, a record twice, another number in EPOCH_END, another flags bit, a word over 36 bits, a truncated record, a tracker count above 64, a framing error and a field out of range right after EPOCH_BEGIN, a usb reset inside EPOCH_END, a dropped EPOCH_END after a realignment, a usb reset inside a record kept open across the realignment as an incomplete epoch without the cut record, a cut record completed with a word above 36 bits and followed by bytes that land on a record boundary (left out, the bytes behind it counted as readout bytes, incomplete epoch), `--epochs` counting cut readouts, status of the first event, no readout after 3 periods from the start and from the last record, link closed, a readout streaming before open, core reset seen by the watched register, by a fall of EPOCH_NUMBER and by EPOCH_BEGIN, reset inside a record with reconfiguration and read-back, variant change after a reset, one and two lost poll answers, a lockstep device that does not move on a zero time-out, `--no-poll`, `--raw`, `--writers`, `--verbose`, `report`, no testbench |
 | `test_report_files.py`  | latency.csv of a hand-built epoch with expected bin ranges worked out by hand: all packets in one bin, percentiles on a bin's top edge, empty bins between, a hop with zero packets, link packets without queue packets, a saturated bin (N = 2^36), bin 13 without upper edge, maxima codes including 0x3FFFF; queue and link rankings with ties on bin and code; tracker lists sorted by the whole entry with unplaced entries; counters; lost.csv and the summary flags; hops.csv, epochs.csv; CSV line ends and integers |
 | `test_report_switches.py` | the report by switch and by link on three hand-built epochs with hand-worked sums: the ID of hop 0 known only with queue counts (0x0000 known, 0xFFFF unknown without them), link-bin IDs taken only where the count is above 0, a hop with two IDs (empty switch_id, ID count 2, one multiple_ids.csv row per counted bin, left out of both sums but kept in queue_rank.csv and link_rank.csv), hops.csv IDs as stored and in decimal, one saturated link bin recovered from the queue total and one kept at 1,048,575, a hop with two saturated bins (no link figures, out of link_rank.csv and the link sums, queue side and ID kept), saturated.csv, switch_rank.csv and switch_link_rank.csv with every column (flows, hops or links, summed percentiles, largest maximum, ties on bin and maximum code broken by ID, a link from a switch to itself, a link member without queue counts), the headers of the new files and columns, link_rank.csv switch columns with hop h - 1 unknown, with two IDs and not received, and the record order with COUNTERS after the TRACKER records: a whole epoch, COUNTERS after BANKS cut, clear-only epochs with and without COUNTERS, and a flagged epoch of no flows that ends with COUNTERS |
-| `test_model_compare.py` | every file except summary.txt, word for word against `model/report.py` `write_expected`, on three `tools/replay.py` streams (1 to 64 flows) and on the hand-built epoch |
+| `test_model_compare.py` | every file except summary.txt, word for word against `model/report.py` `write_expected`, on three `tools/replay.py` streams (1 to 64 flows) and on the hand-built epochs of `test_report_files.py` and `test_report_switches.py` |
 | `test_replay_transport.py` | `--replay` capture with the stream's byte offsets and the report at close, a stream cut inside a record refused, `--variant`, register writes kept and refused |
 | `test_ftdi.py`          | FT232H set-up calls and their order on the program's stand-in `StandIn`, read sizes, a buffer padded as the SWIG binding returns it, `--serial`, every open-failure message, set-up failures as link closed, close failure, wrong ID through the bridge, every call name and arity against the Debian `ftdi1` module, the real libftdi1 without a device, `ftdi1` missing |
 
