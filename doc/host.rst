@@ -598,14 +598,17 @@ A link bin counts to 1,048,575 (0xFFFFF) and then stops, while its word
 still takes the ID of every packet and the counter bin_saturated counts the
 increments lost. A queue bin counts to 2^36 - 1. Every packet binned at a
 hop h from 1 to 7 makes one queue-bin and one link-bin increment, so the sum
-P of the hop's 14 queue bins is its exact packet count. The link histogram
+P of the hop's 14 queue bins is its exact packet count while no queue bin has
+saturated, which takes about 6,100 s at the flow table's lookup limit. The
+link histogram
 of a hop is taken from the counts of section 8.2 by the number s of its link
 bins at 1,048,575, as follows.
 
 * s = 0: the link histogram is the 14 counts.
 * s = 1: the count of the bin at 1,048,575 is replaced by P less the sum of
   the other 13 counts, or kept at 1,048,575 when that difference is smaller.
-  The histogram is then exact.
+  The histogram is then exact. The difference is smaller only when the link
+  counts exceed P, which a device does not write while its queue bins count.
 * s >= 2: the link histogram is marked saturated. It has no link_packets
   and no link percentiles, and it is left out of link_rank.csv and of the
   switch link sums. Its link maximum, its ID and its queue side are used as

@@ -587,10 +587,11 @@ from the KEY record of the flow and left empty where no KEY record was
 received. The queue and link sides of each BANKS record are sorted out by the
 bank rule of the Specification, section 5.1. A link bin column gives the
 count in bits 19:0 and the matching link_id column the ID in bits 35:20, as
-a decimal number like every other integer of the files. maxima_id is the ID in bits 15:0 of the maxima word of hop 0,
-whose link_max_code holds bits 17:16 of that word, and it is empty for later
-hops. The tool gives the IDs as stored and does not decide which are known. A maxima code is given as sent
-and as the smallest delay in nanoseconds that gives it, which is exact below
+a decimal number like every other integer of the files. maxima_id is the ID
+in bits 15:0 of the maxima word of hop 0, whose link_max_code is 0, and it
+is empty for later hops. The tool gives the IDs as stored and does not
+decide which are known. A maxima code is given as sent and as the smallest
+delay in nanoseconds that gives it, which is exact below
 16,384 ns. Tracker entries are sorted by the tool in descending order of the
 whole 72-bit entry, so rank 1 is the largest latency of the group. The port
 column of a global counter is empty. begin_ns and end_ns are the capture
