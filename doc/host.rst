@@ -607,8 +607,8 @@ bins at 1,048,575, as follows.
 * s = 0: the link histogram is the 14 counts.
 * s = 1: the count of the bin at 1,048,575 is replaced by P less the sum of
   the other 13 counts, or kept at 1,048,575 when that difference is smaller.
-  The histogram is then exact. The difference is smaller only when the link
-  counts exceed P, which a device does not write while its queue bins count.
+  The histogram is then exact. The difference can be smaller only after a
+  queue bin has saturated.
 * s >= 2: the link histogram is marked saturated. It has no link_packets
   and no link percentiles, and it is left out of link_rank.csv and of the
   switch link sums. Its link maximum, its ID and its queue side are used as
