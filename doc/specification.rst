@@ -937,10 +937,10 @@ tx      Transmit outputs go idle. In variant   Frames that start while the
 usb     The command parser and the bus         The readout engine continues
         interface restart. usb_rd_n, usb_wr_n  while the bridge drops its
         and usb_oe_n stay high, and usb_data   records. A partial command is
-        is released.                           discarded. A readout in progress
-                                               ends with flags bit 0 set in
-                                               EPOCH_END, and
-                                               ``epoch_incomplete`` is counted
+        is released. Every byte read after     discarded. A readout in progress
+        the release is dropped until seven     ends with flags bit 0 set in
+        sync bytes (0x55) in a row have been   EPOCH_END, and
+        read (Interface document, section 3).  ``epoch_incomplete`` is counted
                                                (Interface document, section 7).
 rx n    The receive front end of port n        The partial frame on the core
         restarts and joins at the next frame   side is closed with the aborted
