@@ -23,7 +23,7 @@ PLACEMENT_CSV=$run/placement.csv FILL_TXT=$run/fill.txt timeout --kill-after=60 
     nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
     --json "$netlist" \
     --lpf constraints/tsa.lpf \
-    --pre-place "${FLOORPLAN:-flow/floorplan.py}" \
+    --pre-place flow/floorplan.py \
     --post-route flow/dump_placement.py \
     --placer "$placer" \
     --seed "$seed" \
