@@ -82,6 +82,32 @@ module tsa_top
     .rst_rx_n   (rst_rx_n)
   );
 
+  // ---------------------------------------------------------------- local core resets
+  // Each application unit and SRAM bank takes the core reset through a
+  // register of its own, so no reset path crosses the die in front of logic.
+  // keep stops yosys merging the copies. The host keeps rst_core_n, because
+  // the usb side of its bridge must stop reading by the third usb edge after
+  // the assertion. The units then leave reset one cycle after the host, and
+  // what the host drives in its first cycle reaches them at their first edge
+  // out of reset.
+  logic [PORTS-1:0] rst_mac_n, rst_port_n;
+  logic [1:0]       rst_arbiter_n, rst_bank_n;
+  logic             rst_flow_n, rst_event_n, rst_tracker_n;
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_port_reset
+    (* keep *) always_ff @(posedge clk_core) rst_mac_n[p]  <= rst_core_n;
+    (* keep *) always_ff @(posedge clk_core) rst_port_n[p] <= rst_core_n;
+  end
+
+  for (genvar b = 0; b < 2; b++) begin : g_bank_reset
+    (* keep *) always_ff @(posedge clk_core) rst_arbiter_n[b] <= rst_core_n;
+    (* keep *) always_ff @(posedge clk_core) rst_bank_n[b]    <= rst_core_n;
+  end
+
+  (* keep *) always_ff @(posedge clk_core) rst_flow_n    <= rst_core_n;
+  (* keep *) always_ff @(posedge clk_core) rst_event_n   <= rst_core_n;
+  (* keep *) always_ff @(posedge clk_core) rst_tracker_n <= rst_core_n;
+
   // ==========================================================================
   // Shared wiring
   // ==========================================================================
@@ -142,7 +168,7 @@ module tsa_top
 
     mac_port #(.RX_DELAY(int'(RX_DELAY[8*p +: 8]))) u_mac (
       .clk          (clk_core),
-      .rst_n        (rst_core_n),
+      .rst_n        (rst_mac_n[p]),
       .por_n        (por_n),
       .rgmii_rxc    (rgmii_rxc[p]),
       .rgmii_rxd    (rgmii_rxd[p]),
@@ -221,7 +247,7 @@ module tsa_top
 
       parser u_parser (
         .clk              (clk_core),
-        .rst_n            (rst_core_n),
+        .rst_n            (rst_port_n[p]),
         .mac_valid        (mac_valid),
         .mac_ready        (mac_ready),
         .mac_word         (mac_word),
@@ -246,7 +272,7 @@ module tsa_top
 
       hop_lane u_lane (
         .clk             (clk_core),
-        .rst_n           (rst_core_n),
+        .rst_n           (rst_port_n[p]),
         .desc_valid      (desc_valid),
         .desc_ready      (desc_ready),
         .desc            (desc),
@@ -277,7 +303,7 @@ module tsa_top
       logic [PORT_CNT-1:0] counted_events;
 
       rx_status_count u_count (
-        .rst_n       (rst_core_n),
+        .rst_n       (rst_port_n[p]),
         .mac_valid   (mac_valid),
         .mac_ready   (mac_ready),
         .mac_word    (mac_word),
@@ -325,7 +351,7 @@ module tsa_top
 
   flow_table u_flow_table (
     .clk              (clk_core),
-    .rst_n            (rst_core_n),
+    .rst_n            (rst_flow_n),
     .req_valid        (flow_req_valid),
     .req_ready        (flow_req_ready),
     .req              (flow_req),
@@ -367,7 +393,7 @@ module tsa_top
 
   lane_event_arbiter u_event_arbiter (
     .clk               (clk_core),
-    .rst_n             (rst_core_n),
+    .rst_n             (rst_event_n),
     .lane_valid        (lane_trk_valid),
     .lane_ready        (lane_trk_ready),
     .lane_event        (lane_trk_event),
@@ -385,7 +411,7 @@ module tsa_top
 
   tracker_array u_trackers (
     .clk              (clk_core),
-    .rst_n            (rst_core_n),
+    .rst_n            (rst_tracker_n),
     .event_valid      (trk_valid),
     .event_ready      (trk_ready),
     .event_data       (trk_event),
@@ -423,7 +449,7 @@ module tsa_top
   for (genvar b = 0; b < 2; b++) begin : g_arbiter
     rmw_arbiter u_arbiter (
       .clk       (clk_core),
-      .rst_n     (rst_core_n),
+      .rst_n     (rst_arbiter_n[b]),
       .in_valid  (rmw_valid[b]),
       .in_ready  (rmw_ready[b]),
       .in_req    (rmw_req[b]),
@@ -438,7 +464,7 @@ module tsa_top
   sram_bank u_bank_a (
     .clk_core         (clk_core),
     .clk_sram         (clk_sram),
-    .rst_n            (rst_core_n),
+    .rst_n            (rst_bank_n[0]),
     .req_valid        (arb_valid[0]),
     .req_ready        (arb_ready[0]),
     .req              (arb_req[0]),
@@ -465,7 +491,7 @@ module tsa_top
   sram_bank u_bank_b (
     .clk_core         (clk_core),
     .clk_sram         (clk_sram),
-    .rst_n            (rst_core_n),
+    .rst_n            (rst_bank_n[1]),
     .req_valid        (arb_valid[1]),
     .req_ready        (arb_ready[1]),
     .req              (arb_req[1]),
@@ -551,6 +577,17 @@ module tsa_top
   // Host bridge, registers, epochs and readout
   // ==========================================================================
 
+  // The parsers of the right-hand ports lie far from the host counters,
+  // so the port events and byte counts are registered once on the way and
+  // reach the counters one cycle later.
+  logic [PORTS-1:0][PORT_CNT-1:0] port_events_q;
+  logic [PORTS-1:0][15:0]         port_bytes_q;
+
+  always_ff @(posedge clk_core) begin
+    port_events_q <= port_events;
+    port_bytes_q  <= port_bytes;
+  end
+
   host_top #(
     .VARIANT         (VARIANT),
     .CLEAR_SPAN_LOG2 (CLEAR_SPAN_LOG2)
@@ -577,8 +614,8 @@ module tsa_top
     .group_enable     (group_enable),
     .group_prefix     (group_prefix),
     .group_mask       (group_mask),
-    .port_events      (port_events),
-    .port_bytes       (port_bytes),
+    .port_events      (port_events_q),
+    .port_bytes       (port_bytes_q),
     .global_inc       (global_inc_q),
     .pkt_tagged       (pkt_tagged),
     .pkt_tagged_tag   (pkt_tagged_tag),
