@@ -290,6 +290,43 @@ sys.stdout.flush()
 if CHECK_ONLY:
     os._exit(0 if failed == 0 else 1)
 
+# ---------------------------------------------------------------- tracker heaps
+# A heap entry is 72 bits wide and lies in two block RAMs that are read in
+# the same cycle. Left free, the placer put the two up to 45 columns apart
+# and split the heap's compare logic between them, so each heap is held to
+# two neighbouring sites. The pairs are taken from rows 46 and 22 in turn
+# from the right edge, where most trackers were placed anyway, so the flow
+# table keeps the sites nearer the host.
+HEAP_ROWS = (46, 22)
+HEAP = re.compile(r"^u_trackers\.g_tracker\[(\d+)\]\.u_heap\.")
+
+heap_rams = defaultdict(list)
+for name, cell in cells.items():
+    found = HEAP.match(name)
+    if found and cell.type == "DP16KD":
+        heap_rams[int(found.group(1))].append(name)
+
+free_sites = defaultdict(list)
+for bel in outside:
+    location = ctx.getBelLocation(bel)
+    if ctx.getBelType(bel) == "DP16KD" and location.y in HEAP_ROWS and region_of(location.x, location.y) is None:
+        free_sites[location.y].append((location.x, bel))
+
+row_pairs = []
+for row in HEAP_ROWS:
+    row_sites = sorted(free_sites[row], reverse=True)
+    found = []
+    for index in range(0, len(row_sites) - 1, 2):
+        (x_right, right), (x_left, left) = row_sites[index], row_sites[index + 1]
+        if x_right - x_left <= 3:
+            found.append((row, x_left, x_right, left, right))
+    row_pairs.append(found)
+pairs = [pair for group in zip(*row_pairs) for pair in group]
+
+if len(pairs) < len(heap_rams):
+    raise SystemExit(f"floorplan: {len(pairs)} neighbouring block RAM pairs for {len(heap_rams)} tracker heaps")
+held = {name for names in heap_rams.values() for name in names}
+
 # ---------------------------------------------------------------- constrain
 for name, x0, y0, x1, y1, _ in REGIONS:
     ctx.createRectangularRegion(name, x0, y0, x1, y1)
@@ -299,5 +336,17 @@ for bel in outside:
     ctx.addBelToRegion(APPLICATION, bel)
 
 for name, region in region_of_cell.items():
-    ctx.constrainCellToRegion(name, region)
+    if name not in held:
+        ctx.constrainCellToRegion(name, region)
 print(f"floorplan: {len(region_of_cell)} cells constrained")
+
+for tracker, (row, x_left, x_right, left, right) in zip(sorted(heap_rams), pairs):
+    if len(heap_rams[tracker]) != 2:
+        raise SystemExit(f"floorplan: tracker {tracker} heap has {len(heap_rams[tracker])} block RAMs, not 2")
+    region = f"heap_{tracker}"
+    ctx.createRectangularRegion(region, 0, 0, 0, 0)
+    ctx.addBelToRegion(region, left)
+    ctx.addBelToRegion(region, right)
+    for name in heap_rams[tracker]:
+        ctx.constrainCellToRegion(name, region)
+    print(f"floorplan: tracker {tracker:2d} heap held to block RAM sites ({x_left},{row}) and ({x_right},{row})")
