@@ -305,6 +305,8 @@ for name, cell in cells.items():
     found = HEAP.match(name)
     if found and cell.type == "DP16KD":
         heap_rams[int(found.group(1))].append(name)
+if not heap_rams:
+    raise SystemExit("floorplan: no tracker heap block RAMs found")
 
 free_sites = defaultdict(list)
 for bel in outside:
