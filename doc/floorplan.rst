@@ -82,7 +82,8 @@ Cells without hierarchy given an owner by vote         2,522      2,314
 =============================================================================
 
 The application is held in the complement of the five regions and placed
-there without further constraint. It covers the parsers, hop lanes, flow
+there without further constraint, except for the block RAMs of the tracker
+heaps. It covers the parsers, hop lanes, flow
 table, trackers, the update engines (u_bank_a.u_engine and u_bank_b.u_engine)
 and, in variant B, the strip-and-forward units. The following shell cells
 match no region and are placed with the application.
@@ -105,6 +106,19 @@ application's sites from 172 to 204. The shell's own block RAMs are still
 held in their regions. The four sites of sram_b stay closed, because a
 tracker that took one of them placed its logic both above and below
 sram_b, which cost variant A seed 3 its clk_core in a trial (section 7).
+
+A tracker heap entry is 72 bits wide and is read from two block RAMs in
+the same cycle. Left free, the placer put the two RAMs of one heap up to 45
+columns apart and split the heap's compare logic between them, which made
+the worst clk_core path of several builds. Each heap is therefore held to a
+pair of neighbouring sites, two or three columns apart. The pairs are taken
+from rows 46 and 22 in turn, starting at the right edge, where most
+trackers were placed before. Tracker 0 takes (118, 46) and (120, 46),
+tracker 1 takes (109, 22) and (111, 22), and tracker 15 ends at (78, 22)
+and (80, 22), so the 16 heaps fill x 78 to 120 of both rows and the flow
+table keeps the sites nearer host. The script stops with an error when it
+finds no heap block RAM, a heap with other than two, or fewer free pairs
+than heaps.
 
 =============================================================================
 4 Sizes and Margins

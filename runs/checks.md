@@ -17,6 +17,7 @@ Every check that the project runs was given a bad input once and seen to fail. T
 | `tools/faults.py run` | the three rows of `tests/faults/faults.tsv` | each planted fault made its population's check fail (see the CI log) |
 | `model/murphi/run_models.sh` | two planted bugs in the message model, three in the pipeline model, rumur missing, a 5 s limit | each failed as expected (`runs/model/README.md`) |
 | `flow/floorplan.py` region report (`FLOORPLAN_CHECK_ONLY=1`) | the host rectangle cut to x 1 to 20 in a copy of `flow/regions.py` outside the worktree, netlist of variant A of e71e1a4, script of 1be9b73 | exit 1: "floorplan: region host luts 6697 of 6232 107.5% ... tiles 618 of 779 ... OVER" |
+| `flow/floorplan.py` tracker heap pairs | copies of the script outside the worktree, run by nextpnr on the variant A netlist of 6b39742: heap rows set to (47,), where the device has no block RAM, the heap pattern cut to `g_tracker\[(\d)\.u_heap\.`, which matches no cell, and cut to `g_tracker\[(\d)`, which puts trackers 1 and 10 to 15 under one number | nextpnr stopped before placement in each case, with exit 1 on the first (the others were not captured), printing "floorplan: 0 neighbouring block RAM pairs for 16 tracker heaps", "floorplan: no tracker heap block RAMs found" and "floorplan: tracker 1 heap has 14 block RAMs, not 2" |
 | `flow/check_fill.py` | the routed build of variant A on seed 3 (a real result, not a planted input) | exit 1: "mac_right TRELLIS_COMB 3219 of 4576 70.3% OVER", 9 passed, 1 failed |
 | `flow/check_crossings.py`, single-bit crossings and reset releases | the routed build b_s1_r1 with `--clock clk_tx=2.0` (a transmit period below the measured routes) | exit 1: "sync g_port[3].g_forward.u_forward.u_sync_rx_alive.meta ... worst 2.889 ns bound 2.000 ns", 170 passed, 3 failed |
 | `flow/check_hold.py` | the hold plant of `tests/cases/hold_plant/` (a flop clocked through sixteen LUT buffers), routed by `flow/hold_plant.sh`, which CI runs | exit 1: "worst hold slack -7.225 ns at late_TRELLIS_FF_Q/M", 0 passed, 1 failed |
