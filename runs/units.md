@@ -258,6 +258,10 @@ The unit benches were brought up to the new formats (18a851b). The host bench al
 
 Every fault failed its bench with exit status 1. `make test-unit` passed all twelve benches on 18a851b and again on 469f02b, and `tb/unit/host/run.sh` passed with the snapshot check.
 
+### 2.9 Core reset registers and the port event slice
+
+The core reset registers and the port event registers of 6b39742 lie in tsa_top, and the tracker heap pairs are a placement rule of the floorplan script. No unit of table 2.1 changed, so no unit was timed again out of context. The worst path of A seed 1 on e71e1a4 (Place and Route Runs, section 3.4) runs inside the parser to its port_events register, and the parser with the switch IDs meets 145.14 to 164.39 MHz alone (section 2.8). The path was long in the chip because that register was placed beside the host counters, far from the rest of the parser.
+
 ## 3 Misses
 
 ### 3.1 tracker_array
