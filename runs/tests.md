@@ -603,3 +603,23 @@ FAIL  switch_id_route_change  A  12.8 s  model.check exit 1: 463 passed, 26 fail
 ```
 
 `make test-host` gave 121 passed and 4 failed in `tests/host/test_model_compare.py`, because the host program still decodes the earlier order and the raw link words. The short set in both variants, the full-length cases, the replay through the host program and the coverage runs were not run on this branch.
+
+## 11 Core Reset Registers and the Port Event Slice
+
+From 6b39742 every application unit and both SRAM banks take the core reset through a register of their own in tsa_top, and the port events and byte counts pass one register on their way to the host counters (Place and Route Runs, section 3.4). The units now leave reset one core cycle after the host, and the port counters see each frame one cycle later.
+
+A first version also gave the host its own reset register. reset_core_burst then failed in both variants with "usb byte read 4 usb cycles into a core reset", because the usb side of the bridge synchronized a core reset that was asserted one core cycle late and read one byte past the third usb edge. The host was put back on rst_core_n, and the cases below were run on the tree of 6b39742 with:
+
+    python3 tb/run.py --variant both --jobs 3 --misses tests/known_misses.txt reset_core_burst reset_core host_core_reset reset_usb reset_rx
+    python3 tb/run.py --variant both --jobs 3 --misses tests/known_misses.txt
+    python3 tb/run.py --icarus --variant both --jobs 2
+
+The results are given in the next table.
+
+| Run | Result |
+|---|---|
+| five reset cases, both variants | 10 passed, 0 failed |
+| every case of `CI_CASES`, both variants | 72 passed, 0 failed (36 cases) |
+| four-state run of smoke_short (Icarus) | both variants, no unknown control output (148 s and 104 s) |
+
+`make lint` passed in both variants. The unit testbenches were not run, because no unit changed. The full-length cases, the coverage run and the netlist run were not made on these changes.
