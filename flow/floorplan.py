@@ -293,10 +293,12 @@ if CHECK_ONLY:
 # ---------------------------------------------------------------- tracker heaps
 # A heap entry is 72 bits wide and lies in two block RAMs that are read in
 # the same cycle. Left free, the placer put the two up to 45 columns apart
-# and split the heap's compare logic between them, so each heap is held to
-# two neighbouring sites. The pairs are taken from rows 46 and 22 in turn
+# and split the heap's compare logic between them, so each heap is placed
+# at two neighbouring sites. The pairs are taken from rows 46 and 22 in turn
 # from the right edge, where most trackers were placed anyway, so the flow
-# table keeps the sites nearer the host.
+# table keeps the sites nearer the host. The RAMs are bound to their sites,
+# because with a region of two sites each the annealer stalled for more than
+# 15 minutes in its first iterations on five of eight builds.
 HEAP_ROWS = (46, 22)
 HEAP = re.compile(r"^u_trackers\.g_tracker\[(\d+)\]\.u_heap\.")
 
@@ -345,10 +347,6 @@ print(f"floorplan: {len(region_of_cell)} cells constrained")
 for tracker, (row, x_left, x_right, left, right) in zip(sorted(heap_rams), pairs):
     if len(heap_rams[tracker]) != 2:
         raise SystemExit(f"floorplan: tracker {tracker} heap has {len(heap_rams[tracker])} block RAMs, not 2")
-    region = f"heap_{tracker}"
-    ctx.createRectangularRegion(region, 0, 0, 0, 0)
-    ctx.addBelToRegion(region, left)
-    ctx.addBelToRegion(region, right)
-    for name in heap_rams[tracker]:
-        ctx.constrainCellToRegion(name, region)
-    print(f"floorplan: tracker {tracker:2d} heap held to block RAM sites ({x_left},{row}) and ({x_right},{row})")
+    for name, bel in zip(sorted(heap_rams[tracker]), (left, right)):
+        ctx.bindBel(bel, cells[name], STRENGTH_USER)
+    print(f"floorplan: tracker {tracker:2d} heap placed at block RAM sites ({x_left},{row}) and ({x_right},{row})")
