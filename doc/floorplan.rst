@@ -110,8 +110,9 @@ sram_b, which cost variant A seed 3 its clk_core in a trial (section 7).
 A tracker heap entry is 72 bits wide and is read from two block RAMs in
 the same cycle. Left free, the placer put the two RAMs of one heap up to 45
 columns apart and split the heap's compare logic between them, which made
-the worst clk_core path of several builds. Each heap is therefore held to a
-pair of neighbouring sites, two or three columns apart. The pairs are taken
+the worst clk_core path of several builds. The floorplan script therefore
+places the two block RAMs of each heap at a pair of neighbouring sites, two
+or three columns apart, before the placer starts. The pairs are taken
 from rows 46 and 22 in turn, starting at the right edge, where most
 trackers were placed before. Tracker 0 takes (118, 46) and (120, 46),
 tracker 1 takes (109, 22) and (111, 22), and tracker 15 ends at (78, 22)
