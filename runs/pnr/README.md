@@ -324,8 +324,63 @@ The old `flow/floorplan.py` (flip-flops and block RAMs only) and `flow/floorplan
 
 The checks of the eight builds of 40cbbb8 were run by hand with the commands of `flow/pnr.sh`, because `flow/pnr.sh` was edited while those builds ran and bash stopped reading it after nextpnr had ended. They give the verdicts of `flow/pnr.sh`: every check passed except clk_core on A seeds 1 and 3. `flow/pnr.sh` runs no check once nextpnr reports a missed clock, and `tools/pnr_table.py` then prints "not routed to the end", although nextpnr 0.11.1 finishes routing and writes the SDF and the placement first (`Info: Routing complete.` precedes the ERROR line). The checks of A seeds 3 and 4 of 5a4c85f and A seeds 1 and 4 of 1be9b73 were therefore run by hand with the commands of `flow/pnr.sh`. On each, crossings (122 passed), fill (10), hold (12) and the I/O windows (49) pass, and `check_timing.py` fails clk_core and the ERROR line (11 passed, 2 failed). Seeds 5 to 8 of variant A on 5a4c85f were run after the adoption, four builds side by side, to see how often the layout passes. All four passed every check, with clk_core at 94.08, 97.32, 96.01 and 93.11 MHz, worst hold 0.317 ns, RXF# setup 0.829 ns or more, host at 61.9% and 970 to 1,293 s each, so variant A passed six of eight seeds on 5a4c85f. The earlier layouts were not run on seeds 5 to 8.
 
+### 3.4 Core Reset Registers, Port Event Slice and Heap Pairs
+
+The adopted layout was run on the RTL with the switch IDs (9afff18), which adds a block RAM to each parser and 17 bits to the lane requests. Variant A then missed clk_core on the committed seed. Three of the four worst paths were the core reset, which left one flip-flop, passed the SRAM reset inverter that yosys shares between both banks, and ran on to the SRAM B pins at the far corner. The fourth was a tracker heap whose two block RAMs lay at (60,22) and (55,70):
+
+    A1  Net rst_core_n (29,81) -> (34,7)                                          4.10
+        Net u_bank_a.u_io.reset (34,7) -> (121,95)                                7.49
+        Info: 0.68 ns logic, 11.58 ns routing                                     81.58 MHz
+    A3  Net u_trackers.g_tracker[6].u_heap.read_address[3] (63,28) -> (55,70)     3.08
+        Info: 1.83 ns logic, 9.19 ns routing                                      90.76 MHz
+
+On e71e1a4 the worst path of A seed 1 ran inside the parser of port 7, from result_valid at (86,76) to its port_events register, which was placed beside the host counters at (52,48). Those of seeds 2 and 3 were tracker heaps split between block RAMs 35 to 45 columns apart (section 3.3).
+
+Three changes were made. Every application unit and both SRAM banks now take the core reset through a flip-flop of their own in tsa_top (6b39742), one per MAC, one per parser and lane pair, one per RMW arbiter and bank, and one each for the flow table, the event arbiter and the trackers. yosys would merge these copies, so each is kept with a `keep` attribute. Every unit gets exactly one stage, so they all leave reset in the same cycle. The host keeps rst_core_n, because the usb side of its bridge must stop reading by the third usb edge after the assertion, and a host reset one cycle late failed reset_core_burst (Test Runs, section 11). The port events and byte counts are registered once between the parsers and the host counters (6b39742). Finally, the floorplan script places the two block RAMs of each tracker heap at neighbouring sites in rows 46 and 22 from the right edge (Floorplan, section 3), which were bound to their sites from 8d10b27 on.
+
+The first round, on 9a10a87 (c831d7b adds only a check to the floorplan script), held each heap pair in a region of two sites. The annealer then stalled in its first iterations on five of the eight builds (A seeds 1 to 3, B seeds 2 and 4), which were stopped after 22 minutes. The three builds that ended passed every check, with clk_core at 99.93 MHz on A seed 4 and 96.56 and 98.75 MHz on B seeds 1 and 3. On 8d10b27 the block RAMs are bound to their sites before placement, and the annealer ran at its usual pace.
+
+The clk_core figures of each round are listed in the next table, in MHz. The netlists are those of `flow/synth.sh` at each commit, and B was not run on 9afff18.
+
+| Round | Commit | A1 | A2 | A3 | A4 | B1 | B2 | B3 | B4 |
+|---|---|---|---|---|---|---|---|---|---|
+| adopted layout, RTL before the switch IDs (section 3.3) | 5a4c85f | 90.98 | 94.37 | 83.93 | 89.06 | 104.34 | 106.95 | 102.88 | 100.62 |
+| switch IDs, before the changes | 9afff18 | 81.58 | 93.26 | 90.76 | 92.93 | | | | |
+| reset registers, slice, heap pairs in regions | 9a10a87 | stopped | stopped | stopped | 99.93 | 96.56 | stopped | 98.75 | stopped |
+| reset registers, slice, heap pairs bound | 8d10b27 | 92.28 | see below | 94.67 | 106.37 | 104.83 | 109.24 | 107.00 | 107.65 |
+
+The builds of 9afff18, written by `python3 tools/pnr_table.py --suffix _base`, are listed in the next table in the units of section 1. Seed 1 stopped at the missed clock, so its checks were not run.
+
+| Build | core MHz | tx MHz | usb MHz | rx MHz, worst | hold, ns | Gray buses / worst ns | single-bit | RGMII, ns | SRAM, ns | turnaround, ns | USB, ns | fill | seconds | result |
+|---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|
+| A seed 1 | clk_core 81.58 MHz, not routed to the end |  |  |  |  |  |  |  |  |  |  |  | 1445 | 1 failed |
+| A seed 2 | 93.3 | 248.2 | 111.4 | 149.9 | 0.359 | 20 / 1.44 | 101 | 0.37 | 1.27 | 7.44 | 1.10 | 61.8% | 1329 | pass |
+| A seed 3 | 90.8 | 253.0 | 114.2 | 156.7 | 0.359 | 20 / 1.44 | 101 | 0.37 | 1.27 | 7.44 | 1.58 | 61.8% | 1418 | pass |
+| A seed 4 | 92.9 | 242.2 | 123.3 | 160.0 | 0.317 | 20 / 1.62 | 101 | 0.45 | 1.27 | 7.44 | 1.15 | 61.8% | 1595 | pass |
+
+The builds of 8d10b27, written by `python3 tools/pnr_table.py --suffix _r2`, are listed in the next table.
+
+| Build | core MHz | tx MHz | usb MHz | rx MHz, worst | hold, ns | Gray buses / worst ns | single-bit | RGMII, ns | SRAM, ns | turnaround, ns | USB, ns | fill | seconds | result |
+|---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|
+| A seed 1 | 92.3 | 247.0 | 112.6 | 173.5 | 0.359 | 20 / 1.68 | 101 | 0.32 | 1.27 | 7.44 | 1.02 | 61.6% | 1066 | pass |
+| A seed 2 | build/pnr/a_s2_r2/seconds.txt is missing | | | | | | | | | | | | | |
+| A seed 3 | 94.7 | 220.2 | 104.2 | 180.2 | 0.359 | 20 / 1.64 | 101 | 0.45 | 1.27 | 7.44 | 1.16 | 61.6% | 1102 | pass |
+| A seed 4 | 106.4 | 244.2 | 104.2 | 174.3 | 0.359 | 20 / 1.74 | 101 | 0.32 | 1.27 | 7.44 | 1.30 | 61.6% | 971 | pass |
+| B seed 1 | 104.8 | 151.0 | 113.5 | 143.1 | 0.359 | 36 / 1.88 | 137 | 0.45 | 1.27 | 7.44 | 1.22 | 55.8% | 658 | pass |
+| B seed 2 | 109.2 | 134.2 | 115.5 | 138.6 | 0.359 | 36 / 1.97 | 137 | 0.45 | 1.27 | 7.44 | 1.48 | 55.8% | 538 | pass |
+| B seed 3 | 107.0 | 149.8 | 136.4 | 140.2 | 0.359 | 36 / 1.64 | 137 | 0.45 | 1.27 | 7.44 | 1.29 | 55.8% | 544 | pass |
+| B seed 4 | 107.7 | 158.8 | 125.6 | 134.1 | 0.359 | 36 / 1.97 | 137 | 0.50 | 1.27 | 7.44 | 1.27 | 55.8% | 631 | pass |
+
+Every build of 8d10b27 that ended passed every check, and the committed seed rose from 81.58 to 92.28 MHz. A seed 2 was still routing with about 13,000 overused arcs when this record was written, so its row is missing. On A seeds 1 and 3 the worst path is now the lookup handshake of a lane with the flow table, which passes the host's admit flag from the register file and returns to the lane:
+
+    A1  Net u_host.u_register_file.admit_LUT4_C_1_Z[3] (34,81) -> (37,24)          3.14
+        Net u_flow_table.accept (37,24) -> (34,81)                                  3.13
+        Info: 1.48 ns logic, 9.36 ns routing                                        92.28 MHz
+
+A register slice between the lanes and the flow table request arbiter would take that path, but it was not made in this round. The margin of A seed 1 is therefore 2.5%, not the margin that was aimed at.
+
 ## 4 Not Checked
 
 nextpnr-ecp5 0.11.1 did not report a planted hold violation, so hold is checked by `flow/check_hold.py` alone. The interface checks rest on assumed external figures and on nextpnr's timing model, which gives the global clock network no delay and a DELAYG packed into an I/O cell a fixed 0.10 ns whatever its taps; the tap step is an assumed 25 ps.
 
-The adopted floorplan was not run on the RTL that follows e71e1a4, and `make full` was not run with it. Variant A passed two of seeds 1 to 4 on each layout of section 3.3 (six of eight on the adopted one), and the committed seed keeps 1.1% over 90 MHz, so a later netlist can tip it. The owner search of `flow/floorplan.py` counts fabric registers only, so a LUT that mainly drives I/O registers, such as the merged SRAM reset inverter, can be held in a region that none of those registers lies beside. The core reset leaves one flip-flop and reaches every region through fabric routing, and it lies on the worst clk_core path of several builds of every whole-shell layout, which the regions do not shorten.
+`make full` was not run on the layout of section 3.4, and seeds 5 to 8 were not run on it. The committed seed of variant A keeps 2.5% over 90 MHz, so a later netlist can still tip it. The owner search of `flow/floorplan.py` counts fabric registers only, so a LUT that mainly drives I/O registers can be held in a region that none of those registers lies beside. Since 6b39742 each SRAM bank has its own reset register, so the reset inverters of the two banks are no longer merged. The tracker heaps are bound to fixed sites, so a netlist whose flow table needs those sites cannot take them.
