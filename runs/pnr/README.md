@@ -336,7 +336,7 @@ The adopted layout was run on the RTL with the switch IDs (9afff18), which adds 
 
 On e71e1a4 the worst path of A seed 1 ran inside the parser of port 7, from result_valid at (86,76) to its port_events register, which was placed beside the host counters at (52,48). Those of seeds 2 and 3 were tracker heaps split between block RAMs 35 to 45 columns apart (section 3.3).
 
-Three changes were made. Every application unit and both SRAM banks now take the core reset through a flip-flop of their own in tsa_top (6b39742), one per MAC, one per parser and lane pair, one per RMW arbiter and bank, and one each for the flow table, the event arbiter and the trackers. yosys would merge these copies, so each is kept with a `keep` attribute. Every unit gets exactly one stage, so they all leave reset in the same cycle. The host keeps rst_core_n, because the usb side of its bridge must stop reading by the third usb edge after the assertion, and a host reset one cycle late failed reset_core_burst (Test Runs, section 11). The port events and byte counts are registered once between the parsers and the host counters (6b39742). Finally, the floorplan script places the two block RAMs of each tracker heap at neighbouring sites in rows 46 and 22 from the right edge (Floorplan, section 3), which were bound to their sites from 8d10b27 on.
+Three changes were made. Every application unit and both SRAM banks now take the core reset through a flip-flop of their own in tsa_top (6b39742), one per MAC, one per parser and lane pair, one per RMW arbiter and bank, and one each for the flow table, the event arbiter and the trackers. yosys would merge these copies, so each is kept with a `keep` attribute. Every unit gets exactly one stage, so they all leave reset in the same cycle. The host keeps rst_core_n, because the usb side of its bridge must stop reading by the third usb edge after the assertion, and a host reset one cycle late failed reset_core_burst (Top-Level Test Runs, section 11). The port events and byte counts are registered once between the parsers and the host counters (6b39742). Finally, the floorplan script places the two block RAMs of each tracker heap at neighbouring sites in rows 46 and 22 from the right edge (Telemetry Sink Analyzer Floorplan, section 3), which were bound to their sites from 8d10b27 on.
 
 The first round, on 9a10a87 (c831d7b adds only a check to the floorplan script), held each heap pair in a region of two sites. The annealer then stalled in its first iterations on five of the eight builds (A seeds 1 to 3, B seeds 2 and 4), which were stopped after 22 minutes. The three builds that ended passed every check, with clk_core at 99.93 MHz on A seed 4 and 96.56 and 98.75 MHz on B seeds 1 and 3. On 8d10b27 the block RAMs are bound to their sites before placement, and the annealer ran at its usual pace.
 
