@@ -347,7 +347,7 @@ The clk_core figures of each round are listed in the next table, in MHz. The net
 | adopted layout, RTL before the switch IDs (section 3.3) | 5a4c85f | 90.98 | 94.37 | 83.93 | 89.06 | 104.34 | 106.95 | 102.88 | 100.62 |
 | switch IDs, before the changes | 9afff18 | 81.58 | 93.26 | 90.76 | 92.93 | | | | |
 | reset registers, slice, heap pairs in regions | 9a10a87 | stopped | stopped | stopped | 99.93 | 96.56 | stopped | 98.75 | stopped |
-| reset registers, slice, heap pairs bound | 8d10b27 | 92.28 | see below | 94.67 | 106.37 | 104.83 | 109.24 | 107.00 | 107.65 |
+| reset registers, slice, heap pairs bound | 8d10b27 | 92.28 | **87.74** | 94.67 | 106.37 | 104.83 | 109.24 | 107.00 | 107.65 |
 
 The builds of 9afff18, written by `python3 tools/pnr_table.py --suffix _base`, are listed in the next table in the units of section 1. Seed 1 stopped at the missed clock, so its checks were not run.
 
@@ -363,7 +363,7 @@ The builds of 8d10b27, written by `python3 tools/pnr_table.py --suffix _r2`, are
 | Build | core MHz | tx MHz | usb MHz | rx MHz, worst | hold, ns | Gray buses / worst ns | single-bit | RGMII, ns | SRAM, ns | turnaround, ns | USB, ns | fill | seconds | result |
 |---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|
 | A seed 1 | 92.3 | 247.0 | 112.6 | 173.5 | 0.359 | 20 / 1.68 | 101 | 0.32 | 1.27 | 7.44 | 1.02 | 61.6% | 1066 | pass |
-| A seed 2 | build/pnr/a_s2_r2/seconds.txt is missing | | | | | | | | | | | | | |
+| A seed 2 | clk_core 87.74 MHz, not routed to the end |  |  |  |  |  |  |  |  |  |  |  | 1452 | 1 failed |
 | A seed 3 | 94.7 | 220.2 | 104.2 | 180.2 | 0.359 | 20 / 1.64 | 101 | 0.45 | 1.27 | 7.44 | 1.16 | 61.6% | 1102 | pass |
 | A seed 4 | 106.4 | 244.2 | 104.2 | 174.3 | 0.359 | 20 / 1.74 | 101 | 0.32 | 1.27 | 7.44 | 1.30 | 61.6% | 971 | pass |
 | B seed 1 | 104.8 | 151.0 | 113.5 | 143.1 | 0.359 | 36 / 1.88 | 137 | 0.45 | 1.27 | 7.44 | 1.22 | 55.8% | 658 | pass |
@@ -371,13 +371,17 @@ The builds of 8d10b27, written by `python3 tools/pnr_table.py --suffix _r2`, are
 | B seed 3 | 107.0 | 149.8 | 136.4 | 140.2 | 0.359 | 36 / 1.64 | 137 | 0.45 | 1.27 | 7.44 | 1.29 | 55.8% | 544 | pass |
 | B seed 4 | 107.7 | 158.8 | 125.6 | 134.1 | 0.359 | 36 / 1.97 | 137 | 0.50 | 1.27 | 7.44 | 1.27 | 55.8% | 631 | pass |
 
-Every build of 8d10b27 that ended passed every check, and the committed seed rose from 81.58 to 92.28 MHz. A seed 2 was still routing with about 13,000 overused arcs when this record was written, so its row is missing. On A seeds 1 and 3 the worst path is now the lookup handshake of a lane with the flow table, which passes the host's admit flag from the register file and returns to the lane:
+Seven of the eight builds of 8d10b27 passed every check, and the committed seed rose from 81.58 to 92.28 MHz, so the sign-off rule is met in both variants. A seed 2 missed clk_core at 87.74 MHz after 1,452 s, most of it in routing with about 13,000 overused arcs, and its checks were not run. On A seeds 1, 2 and 3 the worst path is now the lookup handshake of a lane with the flow table, which passes the host's admit flag from the register file and returns to the lane:
 
     A1  Net u_host.u_register_file.admit_LUT4_C_1_Z[3] (34,81) -> (37,24)          3.14
         Net u_flow_table.accept (37,24) -> (34,81)                                  3.13
         Info: 1.48 ns logic, 9.36 ns routing                                        92.28 MHz
+    A2  Net flow_req_valid[5] (50,53) -> (34,75)                                    2.27
+        Net u_host.u_register_file.admit_LUT4_C_1_Z[3] (34,75) -> (38,23)          3.09
+        Net u_flow_table.accept (38,23) -> (33,78)                                  3.09
+        Info: 1.48 ns logic, 9.92 ns routing                                        87.74 MHz
 
-A register slice between the lanes and the flow table request arbiter would take that path, but it was not made in this round. The margin of A seed 1 is therefore 2.5%, not the margin that was aimed at.
+A register slice between the lanes and the flow table request arbiter, or a registered admit flag, would take that path, but neither was made in this round. The margin of A seed 1 is therefore 2.5%, not the margin that was aimed at, and A seed 2 misses.
 
 ## 4 Not Checked
 
