@@ -32,8 +32,8 @@ fault of the receive MAC found with the first-cycle reset cases. Rows C32
 to C39 are faults and test gaps of release 1.1 and the readout order
 decided for release 1.2, each with the case that failed before its fix.
 Rows C35 to C37 are checks that could lose their aim or miss a fault.
-Rows C40 and C41 are faults of release 1.2, found with the case or the
-plant that covers them. Rows H1 to H5 come from the review of the host
+Rows C40 to C42 are faults of release 1.2 and of the switch-ID RTL, found
+with the case, plant or build that covers them. Rows H1 to H5 come from the review of the host
 program and of the bridge fixes before they were built, and rows S1 to S3
 from the review of the switch IDs and of the whole shell held in its
 regions. The covering column names the test or run that exercises each
@@ -562,6 +562,20 @@ The findings are listed in the next table.
        holds against the SDF's RAM hold figures (Clock and Reset Plan,
        section 5.3).
      - make hold-plant in CI, check_hold on every build
+   * - C42
+     - The core reset leaves one flip-flop and passes the SRAM reset
+       inverter that yosys shares between both banks on its way to the
+       SRAM B pins at the far corner, so variant A seed 1 of the switch-ID
+       RTL with the whole shell held missed clk_core at 81.58 MHz with
+       11.58 ns of routing.
+     - high
+     - Every unit and SRAM bank has its own core reset register, one stage
+       from the shared reset, so they all leave reset in the same cycle,
+       one after the host. The port events are registered once on the way
+       to the counters, and the block RAMs of each tracker heap are bound to
+       neighbouring sites.
+     - reset_core, reset_core_burst, host_core_reset and the CI set, both
+       variants, and the builds of 8d10b27
    * - H1
      - A report that ranks "switch 0x2A" needs the switch ID of hop h of
        flow f, but the device keeps no switch IDs (Specification, section

@@ -183,8 +183,8 @@ Note that device time is simulated time. The simulation runs only while a progra
 
 Each item has its reason. A target missed here is not eased.
 
-1. Only the flip-flops and block RAMs of the shell are held in its regions, so application LUTs land in them and the fill of a region depends on the seed (71.5 to 76.5% of the host region's LUT sites on the four seeds of variant A, against the 70% limit; variant B passes). Holding the whole shell was tried by cell name, by flip-flop, by packed cluster, with the SRAM regions open and with them cut to the rows beside their pins (`doc/floorplan.rst`, sections 4.2 to 4.6). The last attempt gives each LUT the owner of the registers it reaches, because yosys names the counter block's LUTs after MAC nets. It passed every check on seven of eight builds of 3e0998e, with the host region at 68.1% (A) and 61.8% (B), but variant A seed 3 missed clk_core at 89.23 MHz on a flow-table path that bends around the host region, which the application can no longer enter, and variant A routed in 33 to 49 minutes, close to the time limit. The committed floorplan stays the shell constraint, and the limit stays missed.
-2. The core clock keeps 2.8% to 11.7% over 90 MHz on the eight builds of the release, and out of context the tracker array keeps only 0.2% to 1.9% over 120 MHz and the host side 5.8% to 9.9%, so a later change can tip a seed over. A run can still stay in strict legalisation, which the time limit turns into a failure.
+1. The whole shell, LUTs included, is held in its regions in both variants (`doc/floorplan.rst`): each LUT takes the owner of the registers it reaches, sram_a and sram_b are cut to the rows beside their pins, host is (1,2)-(34,45), and the unused block RAM sites of host and the MAC regions are shared with the application. The owner search counts only fabric registers, not I/O registers, so a LUT that drives only I/O registers can still be placed in another unit's region. The block RAM pairs of the sixteen tracker heaps are bound to neighbouring sites at the right edge (rows 46 and 22), so those 32 sites are no longer free for a flow table that grows, and the host's tracker readout path is longer.
+2. Variant A closes clk_core with little margin on the switch-ID RTL. On the builds of 8d10b27 it keeps 2.5% over 90 MHz on the committed seed 1 (92.28 MHz), 5.2% on seed 3 and 18.2% on seed 4, and misses on seed 2 at 87.74 MHz, where the router left about 13,000 overused arcs for most of its run, so seed 2 is expected to fail in a release run until a further fix. The worst path of seeds 1 to 3 is the lookup handshake of a lane with the flow table through the host's admit flag, which no register slice breaks yet. Variant B keeps 16% to 21% on all four seeds. Out of context the tracker array keeps only 0.2% to 1.9% over 120 MHz and the host side 5.8% to 9.9%. A run can still stay in strict legalisation, which the time limit turns into a failure.
 3. The interface checks rest on assumed external figures (PHY, SRAM, USB bridge, board) and on nextpnr's timing model, which gives the global clock network no delay and a DELAYG a fixed 0.10 ns; the DELAYG step is an assumed 25 ps. Every assumed figure must be replaced by its data sheet or board value (`doc/io_budget.rst`, section 8). RXF# feeds the bridge state machine in the fabric, so its setup margin moves with placement: 0.21 ns on variant B seed 4 of the release with the flags' DELAYG at 8 taps, where the 24 taps of release 1.1 would have missed by 0.19 ns (`doc/io_budget.rst`, section 6). The RGMII hold margin of port 2 is 0.18 ns on variant A seed 2.
 4. flow/check_hold.py matches no clock edges and does not check paths between two outputs of one PLL. Logic outputs without an SDF arc are classed by cell type and pin (Clock and Reset Plan, section 5). On the seed 1 builds of 3e0998e all of them are constants, 133 in A and 81 in B. The SDF has no arc from the write clock of a distributed RAM to its read output, so the check launches each RAM output from its write clock with the smallest write-clock to output delay of the installed Trellis cell timing, 0.706 ns (SDPRAME, grade 8, min column, which has no separate fast corner), and refuses the file unless the SDF's RAM hold figures match it (Clock and Reset Plan, section 5.3). The bound rests on nextpnr's zero-delay global clock network and on Trellis figures that were not compared with the vendor's timing model, and a RAM written on a falling edge would be timed as if on the rising edge. check_io_window does not time paths from a RAM write clock; no RAM output reaches a pad or an I/O register in the seed 1 netlists.
 5. fwd_line_rate_b stands for the clock pairing of +100 ppm against -100 ppm by receive offsets of +200 and -200 ppm against the nominal transmit clock, because the testbench cannot offset the reference.
