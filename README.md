@@ -10,7 +10,7 @@ The CI test command is:
 
     $ make ci
 
-It checks the pin plan against the Trellis database, lints both variants with Verilator, runs the model's unit tests and the host program's tests (`make test-model`, `make test-host`), runs the 31 short top-level cases of both variants under Verilator against the reference model, seven of them driven by the host program through the testbench's socket, runs the twelve unit testbenches of `tb/unit/` (`make test-unit`, Verilator and Icarus Verilog), synthesizes both variants with yosys (`read_slang`, `synth_ecp5 -nowidelut`), packs both for the device with nextpnr-ecp5, plants the seeded faults of `tests/faults/faults.tsv`, each of which must be caught, and routes the hold plant of `tests/cases/hold_plant/`, on which the hold check must fail. `.ci/run` installs what this needs from Debian (make, Python with pytest, python3-ftdi1, g++, Icarus Verilog where no newer one is on the PATH) and expects yosys, nextpnr-ecp5 and Verilator on the PATH.
+It checks the pin plan against the Trellis database, lints both variants with Verilator, runs the model's unit tests and the host program's tests (`make test-model`, `make test-host`), runs the 37 short top-level cases of both variants under Verilator against the reference model, eight of them driven by the host program through the testbench's socket, runs the twelve unit testbenches of `tb/unit/` (`make test-unit`, Verilator and Icarus Verilog), synthesizes both variants with yosys (`read_slang`, `synth_ecp5 -nowidelut`), packs both for the device with nextpnr-ecp5, plants the seeded faults of `tests/faults/faults.tsv`, each of which must be caught, and routes the hold plant of `tests/cases/hold_plant/`, on which the hold check must fail. `.ci/run` installs what this needs from Debian (make, Python with pytest, python3-ftdi1, g++, Icarus Verilog where no newer one is on the PATH) and expects yosys, nextpnr-ecp5 and Verilator on the PATH.
 
 The following targets run outside CI.
 
@@ -22,7 +22,7 @@ The following targets run outside CI.
 | `make replay` | replays ten epochs of 4,096 flows encoded by the model through the host program at 6 MB/s and compares every file with the model's |
 | `make full` | every full-size result: both variants on four seeds with the post-route checks, the full-length cases, coverage, netlist and four-state runs, the Murphi models, the planted faults of the unit benches, the replay and the flash image |
 
-`make model`, and so `make full`, needs rumur beyond what `.ci/run` installs (`apt-get install rumur`), and fails at its model step without it. `build/` holds every output. A stage reruns only when the content of its inputs changes (`tools/stage.py`). Every place and route run fails when it passes its time limit (`PNR_TIME_LIMIT`, 3,600 s by default). `make full` took 1 h 58 min on 15 cores for release 1.2 and writes one status file per step under `build/full/`. It ends with status 1 while any check fails, which at present is the region fill of variant A (section 2).
+`make model`, and so `make full`, needs rumur beyond what `.ci/run` installs (`apt-get install rumur`), and fails at its model step without it. `build/` holds every output. A stage reruns only when the content of its inputs changes (`tools/stage.py`). Every place and route run fails when it passes its time limit (`PNR_TIME_LIMIT`, 3,600 s by default). `make full` took 1 h 58 min on 15 cores for release 1.2 and writes one status file per step under `build/full/`. It ends with status 1 while any check fails, which at present is the build of variant A seed 2 and the per-seed table that reports it (known issue 2).
 
 ## 2 Status
 
