@@ -176,8 +176,18 @@ The case host_serve sends six flows on all eight ports through 16 epochs of 422 
     $ host/tsa.py --sim /tmp/tsa.sock capture --epochs 2 --out build/sim_capture
     2 file sets written to build/sim_capture (2 readouts ended)
     $ host/tsa.py report build/sim_capture
+    == 0000_epoch0
+    epoch 0 tag 0: whole, 6 flows, 48 hops, 16 tracker lists
+    ...
+    Switches by queue delay (p99 range, max):
+        1  switch 33381: 262144..524288 ns, max 492864 ns, 26 packets, 4 flows
+        2  switch 7627: 262144..524288 ns, max 483904 ns, 4 packets, 1 flow
+    ...
+    Links between switches by link delay (p99 range, max):
+        1  switch 30516 to 30519: 262144..524288 ns, max 302336 ns, 6 packets, 2 flows
+        2  switch 33381 to 0: 262144..524288 ns, max 291648 ns, 9 packets, 2 flows
 
-Note that device time is simulated time. The simulation runs only while a program waits for the device, so the device stands still between two commands. It runs about ten thousand times slower than the device (near 100 device-us per second of wall-clock time), and the two epochs of the capture took 8 s in the run from a clean clone recorded in the Host Program Runs record, section 5. The PHYs answer at MDIO addresses 1 to 8. The terminal of the simulated device lists each program run with the device time of its start and end. The simulation ends at the time that it prints at the start (the end of the traffic and two more epochs, checked once a millisecond), or on Ctrl-C, and a program still on the link then exits with status 8 (link closed). `python3 tb/run.py host_serve` runs the same commands as a test case and compares the files of the capture with the model's.
+The excerpt is from a clean clone of f7dd40a (Host Program Runs record, section 5.1). A switch is ranked by the queue delay summed over every flow and hop it served, and a link by the link delay of the hops between two switches. Switch IDs are printed as decimal numbers, so 65535 is 0xFFFF. Note that device time is simulated time. The simulation runs only while a program waits for the device, so the device stands still between two commands. It runs about ten thousand times slower than the device (near 100 device-us per second of wall-clock time), and the two epochs of the capture took 8 s in the run from a clean clone recorded in the Host Program Runs record, section 5. The PHYs answer at MDIO addresses 1 to 8. The terminal of the simulated device lists each program run with the device time of its start and end. The simulation ends at the time that it prints at the start (the end of the traffic and two more epochs, checked once a millisecond), or on Ctrl-C, and a program still on the link then exits with status 8 (link closed). `python3 tb/run.py host_serve` runs the same commands as a test case and compares the files of the capture with the model's.
 
 ## 5 Known Issues
 
