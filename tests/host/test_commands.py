@@ -3,12 +3,14 @@
 # ============================================================================
 
 import re
+import subprocess
+import sys
 import time
 
 import pytest
 
-from fake_device import (CLEAR_MARGIN, EPOCH_NUMBER, EPOCH_PERIOD, FLOW_LIMIT, GROUP_ENABLE, ID, MDIO,
-                         STATUS, FakeDevice, run_program)
+from fake_device import (CLEAR_MARGIN, EPOCH_NUMBER, EPOCH_PERIOD, FLOW_LIMIT, GROUP_ENABLE, HOST, ID, MDIO,
+                         ROOT, STATUS, FakeDevice, run_program)
 from record_encoder import (GLOBAL_COUNTER_NAMES, PORT_COUNTER_NAMES, banks_record, counter_address,
                             epoch_end, key_record, read_data)
 
@@ -373,3 +375,16 @@ def test_mdio_busy_stuck_after_write():
     error_line(result, 6, r"MDIO busy did not fall within 2 ms")
     (written, _), = mdio_writes(device)
     assert 2.0e-3 <= device.now - written < 2.5e-3
+
+
+def test_closed_output_pipe_ends_quietly(tmp_path):
+    stream = tmp_path / "try"
+    subprocess.run([sys.executable, str(ROOT / "tools" / "replay.py"), "--epochs", "1", "--flows", "2",
+                    "--out", str(stream)], check=True, capture_output=True, cwd=ROOT, timeout=120)
+    process = subprocess.Popen([sys.executable, str(HOST / "tsa.py"), "--replay",
+                                str(stream / "stream.bin"), "info"],
+                               stdout=subprocess.PIPE, stderr=subprocess.PIPE, cwd=ROOT)
+    process.stdout.close()
+    error = process.stderr.read().decode()
+    assert process.wait(timeout=120) == 0
+    assert "Traceback" not in error and "BrokenPipeError" not in error, error

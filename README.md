@@ -208,7 +208,7 @@ Each item has its reason. A target missed here is not eased.
 13. No top-level case reaches the abort of a frame whose first data word meets a receive FIFO that is still closed after a release, because the FIFO opens 80 ns after the release and that word is written 136 ns after it. The mac_port unit bench takes the path by holding the FIFO's read side in reset 300 ns longer, and checks the abort, the aborted counter and the next frame.
 14. After a usb reset the bridge drops every byte until it has read seven sync bytes (0x55) in a row, so the tail of a command cut by the reset no longer runs (reset_usb_tail, review row C40). A usb reset that cuts no record is not seen by the host program, so the commands it sends next are dropped, a one-shot command ends with a lost answer (status 5) and must be run again, and a capture recovers at its next poll; this is documented but not simulated. A usb reset inside the sync bytes also drops the realignment read, which the program reports as a lost answer after 0.5 s. A command already passed to the registers when the usb reset is seen still takes effect with its answer lost, and runs again when resent. Bytes dropped before the sync are not counted in usb_bad_command. An ordinary read of ID still open at a reset can be taken for the realignment answer, so the host must realign again. rec_lost assumes that the host realigns with a read of address 0, and it also flags a readout that starts after power-on before the first such read when the usb domain leaves reset after the core. The command FIFO's read pointer survives a core reset and relies on settling within one core cycle, as a synchronizer does. A command resent after a reset runs twice, which matters only for MDIO: a repeated write is ignored while its transaction runs and otherwise repeats it.
 15. The planted-fault scripts of the unit benches run in `make full`, not in CI, where only `tools/faults.py` plants faults; `tests/host/plant_faults.py` (101 planted faults of the host program, about 10 minutes) is run by hand.
-16. The FT232H transport was not tried on a device: its calls were run only against the stand-in of the libftdi1 binding (`host/tsa_host/ftdi_standin.py`) and against the real library with no device attached, so the EEPROM set-up, the udev rule and the sustained 5.51 MB/s on a real bus are untried. The stream carries no checksum, so a bit error that keeps the framing is not caught, and a record cut by a usb reset can in rare cases parse as valid records and reach an incomplete file set with wrong words; an EPOCH_END CRC-32 is proposed in the Host Program document, section 6, and the device has none. The simulated cases run in lockstep, so "host behind" cannot be tested in simulation; the full-size replay stands in for the device's 4 KB FT232H buffer with an unbounded backlog. Across a cut record the host program cases compare the program's files with the model's report but not the device stream with the reference (`runs/tests.md`, section 1.3). A second lost poll answer in a row ends the capture. The realignment bound counts losses of step in a row only, so a stream that alternates a clean read with a lost one realigns without end, and every epoch it touches is cut. In an epoch flagged by a usb reset, a record that the device sent whole with a field out of range is dropped like a cut record, so the epoch reads as incomplete. `host/tsa.py ... | head` ends with a Python traceback (BrokenPipeError), and a capture neither empties nor refuses a folder that already holds file sets, so `report` then lists the old ones beside the new. The serve mode of the testbench (`tb/run.py --serve`) removes a socket left at its path without asking and stops up to 1 ms of simulated time after its printed end, and the guide's 1 s EPOCH_PERIOD takes hours per readout in simulation, so the simulated device uses `tests/cases/host_serve/groups.toml`. A flagged readout that lacks its last record is reported as host behind (status 12), so a usb reset that drops that record reads the same way. The small streams of `tests/host/test_model_compare.py` (1 to 64 flows) rarely hold saturated link bins or hops with two IDs, which only the full-size replay exercises. The checker counts an epoch_incomplete of a usb-cut epoch in its COUNTERS record when that record arrived after the reset, which assumes that the loss is counted when the reset is seen.
+16. The FT232H transport was not tried on a device: its calls were run only against the stand-in of the libftdi1 binding (`host/tsa_host/ftdi_standin.py`) and against the real library with no device attached, so the EEPROM set-up, the udev rule and the sustained 5.51 MB/s on a real bus are untried. The stream carries no checksum, so a bit error that keeps the framing is not caught, and a record cut by a usb reset can in rare cases parse as valid records and reach an incomplete file set with wrong words; an EPOCH_END CRC-32 is proposed in the Host Program document, section 6, and the device has none. The simulated cases run in lockstep, so "host behind" cannot be tested in simulation; the full-size replay stands in for the device's 4 KB FT232H buffer with an unbounded backlog. Across a cut record the host program cases compare the program's files with the model's report but not the device stream with the reference (`runs/tests.md`, section 1.3). A second lost poll answer in a row ends the capture. The realignment bound counts losses of step in a row only, so a stream that alternates a clean read with a lost one realigns without end, and every epoch it touches is cut. In an epoch flagged by a usb reset, a record that the device sent whole with a field out of range is dropped like a cut record, so the epoch reads as incomplete. A capture neither empties nor refuses a folder that already holds file sets, so `report` then lists the old ones beside the new. The serve mode of the testbench (`tb/run.py --serve`) removes a socket left at its path without asking and stops up to 1 ms of simulated time after its printed end, and the guide's 1 s EPOCH_PERIOD takes hours per readout in simulation, so the simulated device uses `tests/cases/host_serve/groups.toml`. A flagged readout that lacks its last record is reported as host behind (status 12), so a usb reset that drops that record reads the same way. The small streams of `tests/host/test_model_compare.py` (1 to 64 flows) rarely hold saturated link bins or hops with two IDs, which only the full-size replay exercises. The checker counts an epoch_incomplete of a usb-cut epoch in its COUNTERS record when that record arrived after the reset, which assumes that the loss is counted when the reset is seen.
 17. If the next readout starts before EPOCH_END has been granted, EPOCH_END is dropped, and a held EPOCH_BEGIN with it (Specification, section 7.5). A usb reset during that combined record drops both. When an epoch is cut during its KEY records, some list entries cannot be named by a flow key, and the checker compares those lists without flow names.
 18. Two requests of different switch IDs that meet one word from two ports leave the ID of the one the engine accepted last, and that order is free (Interface document, section 7); same_word_race accepts either ID for exactly those words and checks the last one against the engine's request log. No case makes two packets of one port meet in flight (their requests reach the engine 456 ns or more apart against an in-flight window of 156 ns), so the fixed order within one lane is checked only for packets that meet a word in turn. A path change that leaves one ID in every bin that the flow touched is not seen, and hop 0 keeps a single ID word. The 5 us and 20 us spacings that make the model's order exact in path_change and switch_id_route_change are chosen, not derived. Every request to an ID word writes its own ID, so an engine that forwarded the count without the ID would give the same words, and neither the cases nor the pipeline model can see that fault; the pipeline model carries two IDs and one maxima code. The recovery of one saturated link bin rests on every packet binned at a hop making exactly one queue-bin and one link-bin request, which was checked by reading the RTL and is exercised by link_saturation and the overload invariants.
 19. The switch ID widens the lane requests by 17 bits, so the RMW arbiter grows by 24.5% (387 to 482 LUTs) and engine_path by 13.4% out of context, and the parser keeps its hop slots in a fourth block RAM (146 DP16KD in A, 134 in B, against 148 estimated for A) (`runs/units.md`).

@@ -136,6 +136,7 @@ Every check that the project runs was given a bad input once and seen to fail. T
 | `tests/host/test_report_switches.py`, saturated link bins (dfa0d63) | copies of host/ that recover one saturated bin without the floor at 1,048,575, do not recover it, mark a hop saturated only from three bins, give the stored count as recovered_count, write 0 in link_saturated_bins of hop 0 | 3, 5, 4, 1 and 7 of 48 failed, for example "test_link_recovery[0-2-expected1]: assert ('1048580', ...) == ('1048585', ...)", "assert ('1068575', ...) == ('1100000', ...)" |
 | `tests/host/test_report_switches.py`, switch and switch link sums (dfa0d63) | copies of host/ that keep the last member's maximum of a switch and of a link, count a switch's hops as its flows, break ties on the ID in descending order, order switches without the maximum code, take hop h - 1's ID from the record before without checking its hop | 2, 1, 2, 3, 1 and 1 of 48 failed, for example test_switch_rank, test_switch_link_rank_with_recovery, and "test_missing_hops_leave_links_without_from_switch: assert ('65535', '0') == ('', '0')" |
 | `tests/host/test_report_switches.py`, record order and clear-only epochs (dfa0d63) | copies of host/ that judge the readout with COUNTERS after BANKS, take the last BANKS record as the last record even with no flows, write counters.csv rows of zeros when COUNTERS is missing; a copy of the Host Program document with COUNTERS listed last in section 6 | 44, 1 and 2 of 48 failed, for example "tsa: epoch 9 cut (KEY out of order)" and "tsa: host behind in epoch 9 (clear-only deadline)" for the flagged epoch of no flows; the document copy failed test_counters_follow_trackers_in_document with "assert 'trackers-first' == 'trackers-counters-first'" |
+| `tests/host/test_commands.py::test_closed_output_pipe_ends_quietly` | `host/tsa.py --replay ... info` with its output pipe closed before it writes, run against the host program of f7dd40a (without the handler of BrokenPipeError) | FAIL: "assert 1 == 0", the program ended with a BrokenPipeError traceback and status 1 |
 
 The `tools/stage.py` row was run by hand: `python3 tools/stage.py --name x --inputs nothing/*.sv -- true`.
 

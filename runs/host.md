@@ -142,7 +142,7 @@ The terminal of the simulated device listed the four program runs, from 12.0 us 
 
 Two earlier clones of the branch, at 8bfc13c and 0629fd2, gave the same results and showed what a new user would stumble on. The guide did not say that the TOML example has to be saved as `groups.toml` where the commands run. A capture leaves the file sets of an earlier capture into the same folder in place, so `report` prints the old ones beside the new ones (a capture of one epoch into a folder with three left 0001_epoch1 and 0002_epoch2 of the earlier one). The report of the replay stream shows random figures, such as end-to-end latencies of 4.2 s and overload counts in the hundred thousands, and `phy read` there gives 0x0000. The guide now says each of these. The 1 s EPOCH_PERIOD of the guide's example is accepted by the simulated device (`config groups.toml`, 4 registers with the example cut to one group), but a readout then takes hours to simulate, so the simulation uses `tests/cases/host_serve/groups.toml`.
 
-The following faults of the program were seen and are not fixed here. `host/tsa.py ... | head` ends with a Python traceback (BrokenPipeError) instead of exiting quietly. A capture does not empty or refuse a folder that holds file sets.
+The following faults of the program were seen and are not fixed here. `host/tsa.py ... | head` ends with a Python traceback (BrokenPipeError) instead of exiting quietly (fixed after f7dd40a). A capture does not empty or refuse a folder that holds file sets.
 
 After these runs the seven host program cases were run in variant A on 4b5998d, and all passed, as did host_serve as a case. They were run again, with host_serve in the same command, on d125348, whose `tb/run.py` is the final one, and all eight passed (4.7 to 20.6 s each). The earlier run of the seven at c2039b8, before any change, had also passed.
 
@@ -155,7 +155,7 @@ After these runs the seven host program cases were run in variant A on 4b5998d, 
 
 ## 5.1 Switch Report From a Clean Clone
 
-The simulated-device part of the guide was run again in a clone of f7dd40a, the commit of the release 1.3 run, made with `git clone` into `/var/cache/tsa/guide13`, while `make full` and CI loaded the machine. The Verilator build took 30 s and the capture of two epochs 9.6 s. Every command exited with status 0, except `info | head`, which ended with the BrokenPipeError of known issue 16. The report of epoch 0 begins with the switches and the links between them:
+The simulated-device part of the guide was run again in a clone of f7dd40a, the commit of the release 1.3 run, made with `git clone` into `/var/cache/tsa/guide13`, while `make full` and CI loaded the machine. The Verilator build took 30 s and the capture of two epochs 9.6 s. Every command exited with status 0, except `info | head`, which ended with a BrokenPipeError traceback. The program now drops the rest of its output quietly when its reader has gone, and test_closed_output_pipe_ends_quietly failed on the program of f7dd40a. The report of epoch 0 begins with the switches and the links between them:
 
     $ host/tsa.py --sim /tmp/tsa13.sock capture --epochs 2 --out build/sim_capture
     2 file sets written to build/sim_capture (2 readouts ended)
