@@ -26,9 +26,11 @@ The following targets run outside CI.
 
 ## 2 Status
 
-Release 1.2 is commit ceafab9 on main, release 1.1 is commit 7b5f956 and release 1.0 is commit 4503d7b (the design of cd96cb0). The repository carries no tags. Every figure in this section comes from `make full`, run from a clean clone of ceafab9 (`runs/release.md`), or, where the row says so, from CI, `make ooc` or the capacity model. The commits after ceafab9 change no RTL, constraint or default flow file. They fix two faults of the host program (a field out of range in a readout cut by a usb reset, and a realignment that recursed without end), which makes host_usb_reset pass in variant B, add the testbench's serve mode with the user guide tried from a clean clone, run the coverage steps of `make full` with the list of misses, and record the shell attempt and the release.
+Release 1.3 is commit f7dd40a on main, release 1.2 is commit ceafab9, release 1.1 is commit 7b5f956 and release 1.0 is commit 4503d7b. The repository carries no tags. The release 1.3 figures come from `make full`, run from a clean clone of f7dd40a with an empty home folder (`runs/release.md`, section 1), and CI passed on a clean clone of the same commit in 695 s. That run failed three steps: variant A seed 2 missed clk_core at 87.74 MHz (known issue 2, listed before the run), the per-seed table that reports it, and the host unit-bench mutant allocation_of_other_tag, whose bench stops before its checks with the new readout order (known issue 20). The commits after f7dd40a change no RTL, constraint or flow file: they add the switch report of the user guide and make the host program end quietly when its output pipe closes.
 
-Release 1.2 adds the host program that drives the appliance (sections 3 and 4) and fixes the faults and test gaps of release 1.1. The readout sends the 16 TRACKER records right after EPOCH_BEGIN, so the tracker lists no longer depend on the host's read rate (Derivations, section 9). The USB bridge reads no byte once a core reset has begun, keeps the commands waiting, and resumes parsing only at a command's first byte. A usb reset during a readout flags its epoch incomplete and counts it. EPOCH_BEGIN is held and sent with EPOCH_END when the deadline comes before its grant. The DELAYG of RXF# and TXE# is cut from 24 to 8 taps.
+Release 1.3 keeps the switch ID of every hop in the statistics words (hop 0 in its maxima word, hops 1 to 7 beside a 20-bit count in the link bins) and reports switches and links between switches (section 4), sends COUNTERS ahead of the KEY records, holds the whole shell, LUTs included, in its regions, drops the tail of a command cut by a usb reset, times the distributed-RAM read paths for hold, and gives every unit its own core reset register.
+
+Release 1.3 per-seed results (clk_core, MHz): A 92.3 (seed 1), 87.74 miss (seed 2), 94.7, 106.4; B 104.8, 109.2, 107.0, 107.7. Hold at least 0.359 ns, host region fill 61.6% (A) and 55.8% (B), smallest USB margin 1.02 ns, RGMII 0.32 ns (`runs/pnr/README.md`, `runs/release.md`). Coverage 96.9% in both variants; 74 of 74 short runs; every full-length run exact. The table below still holds the release 1.2 figures where a row names ceafab9 or release 1.2; it was not rewritten for release 1.3 in this landing.
 
 The requirements and sign-off items stand as follows.
 
@@ -212,3 +214,4 @@ Each item has its reason. A target missed here is not eased.
 17. If the next readout starts before EPOCH_END has been granted, EPOCH_END is dropped, and a held EPOCH_BEGIN with it (Specification, section 7.5). A usb reset during that combined record drops both. When an epoch is cut during its KEY records, some list entries cannot be named by a flow key, and the checker compares those lists without flow names.
 18. Two requests of different switch IDs that meet one word from two ports leave the ID of the one the engine accepted last, and that order is free (Interface document, section 7); same_word_race accepts either ID for exactly those words and checks the last one against the engine's request log. No case makes two packets of one port meet in flight (their requests reach the engine 456 ns or more apart against an in-flight window of 156 ns), so the fixed order within one lane is checked only for packets that meet a word in turn. A path change that leaves one ID in every bin that the flow touched is not seen, and hop 0 keeps a single ID word. The 5 us and 20 us spacings that make the model's order exact in path_change and switch_id_route_change are chosen, not derived. Every request to an ID word writes its own ID, so an engine that forwarded the count without the ID would give the same words, and neither the cases nor the pipeline model can see that fault; the pipeline model carries two IDs and one maxima code. The recovery of one saturated link bin rests on every packet binned at a hop making exactly one queue-bin and one link-bin request, which was checked by reading the RTL and is exercised by link_saturation and the overload invariants.
 19. The switch ID widens the lane requests by 17 bits, so the RMW arbiter grows by 24.5% (387 to 482 LUTs) and engine_path by 13.4% out of context, and the parser keeps its hop slots in a fourth block RAM (146 DP16KD in A, 134 in B, against 148 estimated for A) (`runs/units.md`).
+20. The host unit-bench mutant allocation_of_other_tag (`tb/unit/host/mutants.sh`) was written for the readout order of release 1.2. With COUNTERS ahead of the KEY records its bench stops before its checks, which counts as not caught, so the mutants_host step of `make full` fails (13 of 14 caught in the release 1.3 run). The mutant has to be redrawn for the new order.
