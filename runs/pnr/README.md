@@ -1,5 +1,22 @@
 # Place and Route Runs
 
+## 0 Release 1.3 Builds
+
+Both variants were built at f7dd40a, release 1.3, by `make full` from a clean clone (`runs/release.md`, section 1), on four seeds each with the whole shell held in its regions (`doc/floorplan.rst`). The results are listed in the next table, in MHz for the clocks and ns for the margins.
+
+| Build | core MHz | tx MHz | usb MHz | rx MHz, worst | hold, ns | Gray buses / worst ns | single-bit | RGMII, ns | SRAM, ns | turnaround, ns | USB, ns | fill | seconds | result |
+|---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|
+| A seed 1 | 92.3 | 247.0 | 112.6 | 173.5 | 0.359 | 20 / 1.68 | 101 | 0.32 | 1.27 | 7.44 | 1.02 | 61.6% | 1447 | pass |
+| A seed 2 | clk_core 87.74 MHz, not routed to the end |  |  |  |  |  |  |  |  |  |  |  | 1962 | 1 failed |
+| A seed 3 | 94.7 | 220.2 | 104.2 | 180.2 | 0.359 | 20 / 1.64 | 101 | 0.45 | 1.27 | 7.44 | 1.16 | 61.6% | 1518 | pass |
+| A seed 4 | 106.4 | 244.2 | 104.2 | 174.3 | 0.359 | 20 / 1.74 | 101 | 0.32 | 1.27 | 7.44 | 1.30 | 61.6% | 1421 | pass |
+| B seed 1 | 104.8 | 151.0 | 113.5 | 143.1 | 0.359 | 36 / 1.88 | 137 | 0.45 | 1.27 | 7.44 | 1.22 | 55.8% | 1062 | pass |
+| B seed 2 | 109.2 | 134.2 | 115.5 | 138.6 | 0.359 | 36 / 1.97 | 137 | 0.45 | 1.27 | 7.44 | 1.48 | 55.8% | 922 | pass |
+| B seed 3 | 107.0 | 149.8 | 136.4 | 140.2 | 0.359 | 36 / 1.64 | 137 | 0.45 | 1.27 | 7.44 | 1.29 | 55.8% | 895 | pass |
+| B seed 4 | 107.7 | 158.8 | 125.6 | 134.1 | 0.359 | 36 / 1.97 | 137 | 0.50 | 1.27 | 7.44 | 1.27 | 55.8% | 988 | pass |
+
+Variant A seed 2 missed clk_core at 87.74 MHz, as known issue 2 listed before the run, and its checks did not run. The seven other builds pass every check. The placement pictures `placement_a.png` and `placement_b.png` are those of the seed 1 builds of this run. Section 1 below keeps the release 1.2 builds.
+
 ## 1 Builds
 
 Both variants were synthesized and placed and routed at commit ceafab9, release 1.2, by `make full`, run from a clean clone (`runs/release.md`), on four seeds each. Each build is
