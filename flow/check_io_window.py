@@ -403,11 +403,16 @@ def check_sram(design, figure, module, pattern, tally):
             }
             on_min = min(low for low, _ in turn_on.values())
             off_max = max(high for _, high in turn_on.values())
+            # Both are taken at the SRAM pins (I/O Timing Budget, section
+            # 5.4): the FPGA driver turns on at least sram_trace_min and off
+            # at most sram_trace_max after it does so at the FPGA pin.
             if "RW" in gaps:
-                overlap = at_sram[1] + figure["sram_tchz"] - (1 + gaps["RW"]) * period - on_min
+                overlap = (at_sram[1] + figure["sram_tchz"] - (1 + gaps["RW"]) * period
+                           - on_min - figure["sram_trace_min"])
                 rows[f"read then write, {gaps['RW']} idle"] = (-overlap, "every dq")
             if "WR" in gaps:
-                overlap = (1 - gaps["WR"]) * period + off_max - at_sram[0] - figure["sram_tclz"]
+                overlap = ((1 - gaps["WR"]) * period + off_max + figure["sram_trace_max"]
+                           - at_sram[0] - figure["sram_tclz"])
                 rows[f"write then read, {gaps['WR']} idle"] = (-overlap, "every dq")
             if gaps.get("WR", 0) >= 1:
                 # The last write of a group counts as valid only while its

@@ -2,8 +2,9 @@
 # ============================================================================
 # full.sh : full-size results of both variants from committed files
 # ============================================================================
-# Three groups run side by side, so that the whole set ends in about three
-# hours on a machine of 15 cores:
+# The protocol models run first, beside synthesis. Then three groups run
+# side by side, so that the whole set ends in about three hours on a machine
+# of 15 cores:
 #   - the eight place and route builds (one core each, time-limited),
 #   - the eight long flow-table and overload runs (one core each, up to
 #     about 2.5 hours of simulation),
@@ -31,10 +32,17 @@ step() {
 
 echo "full: commit $(git rev-parse HEAD 2>/dev/null || echo unknown), started $(date -u +%FT%TZ)"
 
-# ---------------------------------------------------------------- synthesis and cases
+# ---------------------------------------------------------------- models, synthesis and cases
+# The protocol models run with the time limit of make model (300 s) beside
+# synthesis, which takes two cores, and before the builds and long runs
+# load every core, so that the limit measures the model and not the load.
+step model make model &
+model_job=$!
 step synth make -j2 synth-a synth-b
 step gen python3 -m model.gen rate_256b_5hop rate_448b_8hop parity_256b_5hop parity_448b_8hop \
     overload_sustained fwd_line_rate_b flows_4096 churn_3000 swap_full_table --out "$LONG"
+
+wait "$model_job"
 
 # ---------------------------------------------------------------- place and route
 # nextpnr runs on one core, so the eight builds run side by side.
@@ -72,7 +80,6 @@ step long_flows python3 tb/run.py --variant both --jobs 8 --wall-timeout 20000 -
     step mutants_host nice -n 19 sh tb/unit/host/mutants.sh
     step mutants_forward nice -n 19 bash tb/unit/forward/mutants.sh
     step mutants_flow nice -n 19 sh tb/unit/flow/mutants.sh
-    step model nice -n 19 env MODEL_TIME_LIMIT=900 make model
     step replay make replay
 ) &
 

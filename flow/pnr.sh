@@ -44,11 +44,12 @@ esac
 # Each check reports on its own; the bitstream is packed whatever they say,
 # and the script fails if any of them failed.
 status=0
-# The usb side of the bridge synchronizes the core reset, one single-bit
-# crossing more in each variant than the 101 and 137 counted before it.
+# Each minimum is the count of the variant (Clock and Reset Plan, sections
+# 3.2 and 4): 20 Gray buses in A, and in B 16 more from the data and event
+# FIFOs of the four strip-and-forward units.
 case "$variant" in
     a) buses=20; singles=102 ;;
-    b) buses=28; singles=138 ;;
+    b) buses=36; singles=138 ;;
 esac
 python3 flow/check_timing.py "$run/report.json" "$run/nextpnr.log" > "$run/check_timing.txt" || status=1
 python3 flow/check_crossings.py "$run/design.sdf" "$netlist" --min-buses "$buses" --min-singles "$singles" \
