@@ -206,8 +206,9 @@ of port n (0 to 3) crosses from rx n to tx through two async FIFOs, one for
 data bytes and one for frame start and drop events, so each unit adds two
 write pointers from rx n and two read pointers from tx, all bounded at
 6.4 ns. The receive reset of port n also reaches the transmit side through a
-two-flop synchronizer, so a lost receive clock ends the output frame with a
-transmit error. The Gray-bus check found 36 buses in variant B against 20 in
+two-flop synchronizer and there flushes both FIFOs of the unit, so the reset
+that follows a lost receive clock ends a frame being sent with a transmit
+error. The Gray-bus check found 36 buses in variant B against 20 in
 variant A.
 
 =============================================================================

@@ -289,6 +289,32 @@ takes every read slot with its write slot, three words per eight core cycles
 1,048,576 = 17,825,792 cycles (198.1 ms), where the second term is the
 default CLEAR_MARGIN.
 
+STATUS.init_done is set two cycles after both bank controllers have taken the
+last clear write, while that write is still in the controller
+(``rtl/host/readout_engine.sv``). A clear write taken in cycle c passes the
+register slice of the bank port and is issued in a read slot by cycle c + 6,
+because the engines are idle during the clear. Its write slot follows 12
+cycles later, the command register of the controller and the I/O register of
+each pin add two cycles, and the data follow the address by two more
+(``rtl/sram_bank.sv``, ``rtl/sram_ctrl.sv``, ``rtl/sram_io.sv``). The data of
+the last clear write therefore reach the SRAM pins by cycle c + 22, up to 20
+cycles (222 ns) after init_done is set. With CLEAR_SPAN_LOG2 = 20 the last
+write is taken in the cycle of read slot 1 and issued in read slot 2, so its
+data reach the pins 15 cycles after init_done, 14 cycles after LED 0 lights.
+
+A flow table empties one tag in 1,025 cycles, one to start and 1,024 in which
+it clears two of the 2,048 buckets of the tag (``rtl/flow_table.sv``). Its
+reset ends one cycle after the rest of the core, and it starts on tag 0 at
+once. The clear request of the readout engine arrives in that same cycle and
+sets tag 0 pending again, so tag 0 is emptied twice before tag 1. Counting the
+first cycle after the core reset as cycle 0, the last bucket is written in
+cycle 3,075 and init_done is set from cycle 3,078 (34.2 us). The bank clear
+takes about 2^CLEAR_SPAN_LOG2 x 8 / 3 cycles, 2,731 with CLEAR_SPAN_LOG2 = 10
+and 5,461 with 11, so the flow tables set the time of init_done for
+CLEAR_SPAN_LOG2 of 10 or less. With CLEAR_SPAN_LOG2 = 8 the data of the first
+and last clear writes reach the pins in cycles 19 and 699, 3,059 and 2,379
+cycles before init_done.
+
 The stream of one complete epoch at 4,096 flows with full tracker lists is
 given in the next table.
 
@@ -358,13 +384,27 @@ than it kept. The output frame is not longer than the input frame.
 7 Receive Clock Monitor
 =============================================================================
 
-A 125 MHz receive clock divided by 8 gives 156.25 counts in a window of 900
-core cycles (10 us), and a clock within 100 ppm reads 156 or 157. Accepting
-155 to 158 always accepts a clock from -0.8% to +1.1% and always rejects one
-outside -1.4% to +1.8%. A PHY at 100 Mb/s (25 MHz, 31 counts) or 10 Mb/s (2.5
-MHz, 3 counts) is held. A lost clock is seen within two windows (20 us), and a
-returned clock is accepted after at most one partial and two good windows (30
-us), both far inside the 1 ms rejoin.
+The divider of a receive clock toggles its top bit every four receive cycles,
+and the monitor counts both edges of that bit, 31.25 M per second at 125 MHz
+(``rtl/shell/rx_clock_monitor.sv``). Its window is 900 core cycles (10 us),
+but an edge seen in the last cycle is dropped when the count restarts, so the
+count covers 899 cycles. A 125 MHz clock then reads 899 x 31.25 / 90 = 312.15
+on average, and a clock within 100 ppm reads 312 or 313.
+
+Edges are more than two core cycles apart, so a window with a mean count x
+reads floor(x) or floor(x) + 1, depending on the phase of the clock. The band
+of 310 to 315 therefore accepts every window for 310 <= x < 315 and rejects
+every window for x < 309 or x >= 316. Relative to 312.15, a clock from -0.69%
+to +0.91% is always accepted, and a clock below -1.01% or above +1.23% is
+always rejected. A clock in between reads a good or a bad count as its phase
+drifts through the windows, so it can be held and released from window to
+window, with ``clock_lost`` counted at each drop. A PHY at 100 Mb/s (25 MHz,
+62.43 counts) reads 62 or 63 and one at 10 Mb/s (2.5 MHz, 6.24 counts) 6 or 7,
+so both are held.
+
+A lost clock is seen within two windows (20 us), and a returned clock is
+accepted after at most one partial and two good windows (30 us), both far
+inside the 1 ms rejoin.
 
 =============================================================================
 8 Field Widths
@@ -421,9 +461,9 @@ Receive reset          The cut frame closes with the aborted flag and is
                        never classified, so it makes no request.
 Core reset             Lanes and engines drop what they hold, and some
                        requests of a packet may have been applied. The clear
-                       after reset then zeroes both halves before any lookup,
-                       and the readout in progress is abandoned, so no
-                       readout holds a part of that packet.
+                       after reset then zeroes both halves before any request
+                       reaches them, and the readout in progress is
+                       abandoned, so no readout holds a part of that packet.
 Swap                   All requests of a packet carry the tag of its lookup,
                        so both land in the same epoch.
 =====================  =====================================================

@@ -363,8 +363,9 @@ The findings are listed in the next table.
        transmit error did not allow.
      - low
      - The Specification, sections 2.1 and 8, states that such a frame is a
-       runt or aborted and is never classified, and that a frame whose cut
-       is seen before its output has started is not sent.
+       runt or aborted and is never classified, and that a frame whose
+       output has not started when the receive reset reaches the transmit
+       side is not sent.
      - vlan_malformed, reset_rx, forwarding unit bench
    * - C25
      - A TPID followed by 0x86DD, or two tags followed by 0x86DD, matched no

@@ -315,7 +315,9 @@ CONTROL      0      admit            lookups are served while 1 and init_done
                                      is set, otherwise the lanes stall
 CONTROL      1      readout_enable   records are sent, sampled at each readout
                                      start
-STATUS       0      init_done        the clear after reset has finished
+STATUS       0      init_done        set once both flow tables are empty and
+                                     both banks have taken the last clear
+                                     write (Specification, section 7.6)
 STATUS       1      tag              the current epoch tag
 STATUS       2      readout_busy     from a swap until the old half is clean
 STATUS       15:8   ports_up         bit p is 1 while port p is not held by

@@ -600,7 +600,7 @@ The tracker array pulses ``trk_pushed`` when the input FIFO takes an event and
 ---------------
 
 The epoch timer counts the core cycles since the start of the epoch. It starts
-when the clear after reset has finished, with epoch number 0 and tag 0. The
+when STATUS.init_done is set (section 7.6), with epoch number 0 and tag 0. The
 count is compared with EPOCH_PERIOD in every cycle. When it reaches the
 register value the tag swaps, EPOCH_NUMBER increments and the count restarts
 from zero. A write to EPOCH_PERIOD therefore also applies to the running
@@ -610,7 +610,9 @@ of an epoch is its number modulo 2.
 The swap needs a clean standby half, which means that the readout of the
 previous use of that tag has finished. If the standby half is not clean when
 the timer expires, the swap waits until it is, ``swap_delayed`` is counted
-once, and the timer restarts at the actual swap. The first two epochs after a
+once, and the timer restarts at the actual swap. A write that raises
+EPOCH_PERIOD above the count while the swap waits cancels it, and the epoch
+runs on until the count reaches the new value. The first two epochs after a
 reset use halves cleared by the clear after reset.
 
 7.2 In-Flight Balances
@@ -720,15 +722,25 @@ clear-only at once.
 7.6 Clear After Reset
 ---------------------
 
-After each core reset, and before any lookup is served, both halves of both
-banks are written with zero, both flow tables are emptied and all 32 heaps are
-cleared. The clear covers 2^CLEAR_SPAN_LOG2 words per bank, the lowest
-2^(CLEAR_SPAN_LOG2 - 1) words of each half. The controller accepts a clear
-write only in a read slot, so each bank clears three words in every period of
-eight core cycles (section 5.5).
-STATUS.init_done is set when the clear has finished. Until then the lanes
-stall, the descriptor buffers fill and frames count ``overload_drop``. The
-register bus works during the clear.
+After each core reset both halves of both banks are written with zero, both
+flow tables are emptied and all 32 heaps are cleared. The clear covers
+2^CLEAR_SPAN_LOG2 words per bank, the lowest 2^(CLEAR_SPAN_LOG2 - 1) words of
+each half. The controller accepts a clear write only in a read slot, so each
+bank clears three words in every period of eight core cycles (section 5.5).
+
+STATUS.init_done is set once both flow tables are empty and both bank
+controllers have taken the last clear write. No lookup is served before it is
+set. Until then the lanes stall, the descriptor buffers fill and frames count
+``overload_drop``. The register bus works during the clear. A clear write
+taken by a controller still waits for its read and write slots, so the last
+ones reach the SRAM pins up to 20 core cycles after init_done is set. They
+are the highest words of tag 1 in the cleared span, which no request reaches
+that early.
+
+Emptying both flow tables takes 3,076 core cycles from the end of the core
+reset. This outlasts the bank clear when CLEAR_SPAN_LOG2 is 10 or less, and
+init_done is then set 3,078 core cycles (34.2 us) after the core reset ends.
+The figures of this section are derived in the Derivations, section 5.
 
 Builds use CLEAR_SPAN_LOG2 = 20. A testbench may use a value from 8 to 19,
 which clears the flows below 2^(CLEAR_SPAN_LOG2 - 8). The reset value of
@@ -754,7 +766,7 @@ its first preamble byte is seen in the transmit domain, which puts the latency
 near 1.3 us. If the previous output frame and a gap of 8 bytes have not passed
 by then, the output starts as soon as they have. The output gap can shrink
 from 12 to 8 bytes in this way, which absorbs up to 200 ppm between the
-receive and transmit clocks.
+receive and transmit clocks when the input gaps are 12 bytes.
 
 The frames are edited by the following rules.
 
@@ -771,9 +783,15 @@ The frames are edited by the following rules.
 * The transmit MAC appends a new FCS. The FCS is inverted when the input FCS
   failed or RX_ER was seen in the frame, so a corrupted frame never leaves
   with a good FCS.
-* A frame cut by a lost receive clock or a receive reset ends with one byte
-  sent with the transmit error asserted. A frame whose cut is seen before
-  its output has started is not sent.
+* A frame is forwarded whole when its receive clock runs for nine cycles
+  after the last byte of the frame and the receive reset of the port has not
+  reached the transmit side before the frame has been sent. A clock that
+  stops sooner can cut the frame. The reset that follows a lost clock
+  (section 11.4) flushes both forwarding FIFOs of the pair, so it also cuts
+  a frame that was received whole while its output is still being sent.
+* A cut frame whose output has started ends with one byte sent with the
+  transmit error asserted. A frame whose output has not started when the
+  receive reset reaches the transmit side is not sent.
 * All other frames, including those above 2,048 bytes, are sent with their
   data unchanged.
 
@@ -812,15 +830,17 @@ drives phy_reset_n low while it is set. A core reset returns it to 0 and so
 does not reset the PHYs.
 
 The four LEDs are driven from the core domain as listed in the next table.
+An LED is lit while its pin is high.
 
-=====  ==========================================
-LED    Lit while
-=====  ==========================================
-0      STATUS.init_done is 1
-1      the current tag is 1
-2      a readout is busy
-3      any receive port is held (clock lost)
-=====  ==========================================
+=====  ===============================================================
+LED    Lit
+=====  ===============================================================
+0      while STATUS.init_done is 1
+1      for 2^22 core cycles (46.6 ms) after a lookup is served or a
+       command or record byte passes the USB bridge
+2      while ports 0 to 3 are all up (STATUS.ports_up bits 0 to 3)
+3      while ports 4 to 7 are all up (STATUS.ports_up bits 4 to 7)
+=====  ===============================================================
 
 =============================================================================
 10 Counters, Overload and Backpressure
@@ -831,9 +851,14 @@ They are kept in one counter block in the core domain. Each unit reports its
 events as pulses and keeps no copy of a count. The counter list is in the
 Interface document, section 6.
 
-The MAC closes each frame with one status word, also a frame that carried no
-data. The port counters of the frame are taken from its fields, which are
-given in the next table.
+The MAC takes gaps down to 8 bytes between frames, and a frame must carry at
+least one preamble byte before its SFD. The MAC closes each frame with one
+status word, also a frame that carried no data. The status word of a frame is
+written once the receive clock has run for six cycles after the last byte of
+the frame. A clock that stops sooner can leave the frame to be closed with the
+aborted flag when the port is held (section 11.4). The port counters of the
+frame are taken from the fields of its status word, which are given in the
+next table.
 
 =======  ==============  =====================================================
 Bits     Field           Meaning
@@ -842,7 +867,8 @@ Bits     Field           Meaning
                          FCS, saturated at 65,535
 16       fcs_bad         the FCS did not match
 17       rx_er           RX_ER was seen during the frame
-18       aborted         cut by a lost clock, a port reset or a FIFO overflow
+18       aborted         cut by a lost clock, a port reset or a FIFO overflow,
+                         and the length and the other flags are then free
 19       runt            shorter than 64 bytes
 20       oversize        longer than 2,048 bytes, data after byte 2,048 cut
 =======  ==============  =====================================================
@@ -858,9 +884,15 @@ the next can take it.
    whole and counts ``overload_drop``. It is not classified, but the error
    flags of its status word are counted. A frame of fewer than five data
    words never takes a slot. It is a runt and is only counted from its status
-   word. The hop lane returns the slot after it has read the last hop. The
-   buffer uses three block RAMs per port, which hold the hop slots and the
-   key of each slot.
+   word. The buffer uses three block RAMs per port, which hold the hop slots
+   and the key of each slot.
+
+   The lane reads the hop slots of a frame as soon as it takes its
+   descriptor, while its lookup still waits, and returns the slot after the
+   last hop. A port whose lane stalls therefore holds 65 frames, 64 in its
+   buffer and one in its lane. A frame that holds a slot but is not looked up
+   returns it when the parser has classified it or found a status error,
+   whatever the lane is doing.
 3. The lane, which waits for its single outstanding flow lookup.
 4. The request streams to the two engines and the event stream to the
    trackers.
@@ -895,13 +927,16 @@ The design has the clocks listed in the next table.
 ==============  =================  ========================  ==================
 Clock           Frequency          Source                    Logic
 ==============  =================  ========================  ==================
-clk_ref         25 MHz             oscillator, bank 7        PLL reference
+clk_ref         25 MHz, 100 ppm    oscillator, bank 7        PLL reference
 clk_tx          125 MHz            PLL0                      RGMII transmit
 rgmii_rxc[n]    125 MHz, 100 ppm   PHY receive clock pins    receive front end
 clk_core        90 MHz             PLL1 CLKOP                core and SRAM logic
 clk_sram        90 MHz, shifted    PLL1 CLKOS                SRAM clock pins
 usb_clk         60 MHz             USB bridge, bank 7        USB FIFO interface
 ==============  =================  ========================  ==================
+
+The 200 ppm that the forwarding absorbs (section 8) is the sum of the
+tolerances of clk_ref, from which clk_tx is made, and of a receive clock.
 
 clk_sram runs from the same VCO as clk_core and only drives the SRAM clock
 pins through ODDRX1F, so it forms no clock crossing. Its phase is set by
@@ -924,9 +959,9 @@ Domain  Inside the domain                      Seen by the other domains
 core    Registers return to reset values,      The bridge stops reading commands
         counters to zero, and epoch number     by the third usb edge, keeps those
         and tag to 0. A readout in progress    read and runs them after the
-        is abandoned without EPOCH_END. The    release, apart from a command cut
-        clear of section 7.6 runs before any   by the reset. The receive MACs
-        lookup is served.                      discard frames until their FIFOs
+        is abandoned without EPOCH_END. No     release, apart from a command cut
+        lookup is served before the clear of   by the reset. The receive MACs
+        section 7.6 has set init_done.         discard frames until their FIFOs
                                                reopen. Bytes not yet sent to the
                                                host are lost, so the host
                                                realigns as described in the
@@ -942,13 +977,18 @@ usb     The command parser and the bus         The readout engine continues
         sync bytes (0x55) in a row have been   EPOCH_END, and
         read (Interface document, section 3).  ``epoch_incomplete`` is counted
                                                (Interface document, section 7).
-rx n    The receive front end of port n        The partial frame on the core
-        restarts and joins at the next frame   side is closed with the aborted
-        start, also one whose preamble         flag. In variant B the forwarded
-        starts in the first cycle after the    frame ends with a transmit error,
-        release. No word of it is written      and frames that start while the
-        before the FIFO has opened (section    forwarding FIFO is closed are
-        11.3).                                 analyzed but not forwarded.
+rx n    The receive front end of port n        The partial frame on the core side
+        restarts and joins at the next frame   is closed with the aborted flag.
+        start, also one whose preamble starts  In variant B the reset flushes
+        in the first cycle after the release.  both forwarding FIFOs of the pair
+        No word of it is written before the    when it reaches the transmit side.
+        FIFO has opened (section 11.3).        A frame being sent then ends with
+                                               one TX_ER byte, also one received
+                                               whole, and a frame whose output
+                                               has not started is not sent.
+                                               Frames that start while the
+                                               forwarding FIFO is closed are
+                                               analyzed but not forwarded.
 ======  =====================================  ==================================
 
 During a core reset the SRAM controllers hold ce_n and we_n high and release
@@ -969,16 +1009,23 @@ commands in it survive a core reset.
 11.4 Receive Clock Monitor
 --------------------------
 
-A monitor in the core domain counts the edges of each receive clock, divided
-by 8 in the receive domain and synchronized, over windows of 900 core cycles
-(10 us). A window with a count from 155 to 158 is good. Any other count,
-including zero and the rates of 10 and 100 Mb/s, holds the port in reset,
-flushes its FIFO from the core side and counts ``clock_lost`` once for the
-loss. The port rejoins after two consecutive good windows, at the next frame
-start. A loss is detected within 20 us and a returned clock is accepted within
-30 us, well inside the 1 ms rejoin limit. Because no shared resource is
-granted to a frame before its status word has passed, a held port holds
-nothing that another port needs.
+A monitor in the core domain counts both edges of each receive clock divided
+by 8, synchronized, over windows of 900 core cycles (10 us). An edge in the
+last cycle of a window is lost when the count restarts, so each count covers
+899 cycles, and a 125 MHz clock reads 312.15 on average. A window with a count
+from 310 to 315 is good. Any other count, including zero and the counts that
+a PHY gives at 10 and 100 Mb/s, holds the port in reset and flushes its FIFO
+from the core side. The port rejoins after two consecutive good windows, at the
+next frame start. A loss is detected within 20 us and a returned clock is
+accepted within 30 us, well inside the 1 ms rejoin limit. Because no shared
+resource is granted to a frame before its status word has passed, a held port
+holds nothing that another port needs.
+
+``clock_lost`` is counted once at each drop of a port that was up, so a port
+that has not been up since the core reset counts none. A clock is always
+accepted from -0.69% to +0.91% and always held below -1.01% or above +1.23%
+(Derivations, section 7). A clock between these bands can be held and released
+from window to window, counting ``clock_lost`` at each drop.
 
 11.5 Clock Crossings
 --------------------

@@ -37,10 +37,9 @@ module rx_clock_monitor #(
   // Edge count per window
   // ==========================================================================
 
-  // Both edges of divider[2] are counted, one per four receive cycles, so a
-  // 125 MHz clock gives 312.5 edges in 900 core cycles. With one edge of
-  // counting error, 310 to 315 edges always accepts a clock within 0.8% and
-  // always rejects one off by more than 1.12%.
+  // Both edges of divider[2] are counted, one per four receive cycles. An
+  // edge seen in the last cycle of a window is dropped at the restart, so a
+  // 125 MHz clock gives 312.15 edges in the 899 cycles counted.
   logic                        toggle, toggle_q, edge_seen;
   logic [$clog2(WINDOW)-1:0]   window_count;
   logic [$clog2(WINDOW)-1:0]   edge_count;
