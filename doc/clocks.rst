@@ -237,16 +237,15 @@ The same check follows every single-bit synchronizer flop (``u_sync_*.meta``
 outside the Gray pointers) and every reset_sync chain flop back through at
 most four LUTs to its launching flops and PLL outputs, and fails when a
 routed path reaches the bound of section 3.1 or when no source is found. A
-pin source is reported and left to the I/O budget. A build of variant A had
-20 Gray buses and 101 single-bit and reset crossings, variant B 36 and 137,
-before crossing 20 was added. It adds one single-bit crossing to each
-variant, so flow/pnr.sh asks for at least 102 and 138. The synthesized
-host_top of the change has 11 synchronizer flops (``u_sync_*.meta``) against
-10 before, and no routed build of the whole design has counted them yet.
+pin source is reported and left to the I/O budget. flow/pnr.sh sets both
+minimums to the counts of the variant, 20 Gray buses and 102 single-bit and
+reset crossings in variant A and 36 and 138 in variant B, which every build
+of commit fe04ddd found.
 
 .. code-block:: sh
 
-   python3 flow/check_crossings.py build/pnr/a_s1/design.sdf build/synth/a.json --min-buses 20
+   python3 flow/check_crossings.py build/pnr/a_s1/design.sdf build/synth/a.json \
+       --min-buses 20 --min-singles 102
 
 =============================================================================
 5 Hold Check

@@ -109,22 +109,23 @@ times RX_DELAY. Ports 0, 1, 4 and 5 take their clocks on PCLK pins. Ports 2,
 3, 6 and 7 take them on GR_PCLK pins (K2, K3, K25, K24), which reach the
 global network through general routing, so their insertion changes with
 placement. RX_DELAY centers each port on the routed figures of the seed 1
-builds of both variants. The margins over the eight builds of commit 7b5f956
-(both variants, seeds 1 to 4, runs/pnr) are given in the next table.
+builds of both variants. The margins over the eight builds of commit fe04ddd
+(both variants, seeds 1 to 4, runs/pnr) are given in the next table. Variant A
+seed 2 missed clk_core, so its checks were run by hand on its routed SDF.
 
 ======  ========  ===========  ===========
 Port    RX_DELAY  Setup        Hold
 ======  ========  ===========  ===========
 0, 1    6         0.60         0.60
-2       25        0.52-0.83    0.18-0.51
+2       25        0.52         0.51
 3       33        0.51-0.69    0.32-0.50
 4, 5    6         0.60         0.60
 6, 7    18        0.55-0.61    0.45-0.58
 ======  ========  ===========  ===========
 
-The hold margin of 0.18 of port 2 comes from variant A seed 4, whose routed
-clock insertion of that port (0.96 to 1.15) is about 0.31 later than on the
-other seven builds (0.65 to 0.82), while its data path is the same.
+The hold margin of 0.32 of port 3 comes from variant A seeds 1, 2 and 4,
+whose routed clock insertion of that port (1.02 to 1.20) is 0.18 later than
+on the other five builds (0.83 to 1.03), while its data path is the same.
 
 =============================================================================
 4 RGMII Transmit
@@ -291,9 +292,9 @@ Write, idle, read      s min + tCLZ - t_off max - 0.80                 6.64
 
 flow/check_io_window.py computes the same rows from the routed clock
 insertion of every I/O register and the slot pattern RRR-WWW-. Over the eight
-builds of commit 7b5f956 the smallest margins were 9.38 (read, idle, write),
-7.44 (write, idle, read), 1.27 (hold of the last write), 1.28 (read hold) and
-2.77 (address hold). The first margin falls as phi grows and the second as it shrinks. At the ends
+builds of commit fe04ddd the smallest margins were 9.78 (read, idle,
+write), 6.64 (write, idle, read), 1.27 (hold of the last write), 1.28 (read
+hold) and 2.77 (address hold). The first margin falls as phi grows and the second as it shrinks. At the ends
 of the phase window they are 8.51 (phi = 8.81) and 5.41 (phi = 6.31), so both
 turnarounds close for any phase in the window.
 
@@ -348,24 +349,21 @@ Hold of data, RD#, WR# and OE# after CLKOUT           0.00            assumed
 flow/check_io_window.py times both directions after routing, from the routed
 clock insertion and pad-to-register delays, the DELAYG taps at the assumed
 step of section 3, and these figures with the traces of section 2.2. The
-smallest margins over the eight builds of release 1.2 (commit ceafab9, the
-flags at 8 taps) are given in the next table.
+smallest margins over the eight builds of commit fe04ddd (the flags at 8
+taps) are given in the next table.
 
 ===================================================  =======  =======
 Path                                                  Setup    Hold
 ===================================================  =======  =======
 Bridge to FPGA, usb_data into the I/O registers      6.67     2.85
-Bridge to FPGA, RXF# into the fabric                 0.21     1.65
-Bridge to FPGA, TXE# into the fabric                 2.49     1.16
+Bridge to FPGA, RXF# into the fabric                 1.02     1.64
+Bridge to FPGA, TXE# into the fabric                 2.42     1.22
 FPGA to bridge, every output from an I/O register    1.92     3.95
 ===================================================  =======  =======
 
 The RXF# setup margin follows the placement of the state machine and the
-FIFO logic it feeds. It was 0.87 over the builds of release 1.1 (7b5f956)
-with 24 taps and 0.21 on variant B seed 4 of release 1.2 with 8, where 24
-taps would have missed by 0.19.
-
-Over the eight builds of commit cd96cb0 the RXF# setup margin was 0.36.
+FIFO logic it feeds. Over these builds it ranges from 1.02 (variant A seed
+1) to 2.85 (variant B seed 3). With 24 taps each would lose 0.40.
 
 With flops in the fabric the receive hold had failed by 1.2 and the transmit
 setup had kept 0.27 with the assumed figures.

@@ -196,8 +196,8 @@ The excerpt is from a clean clone of f7dd40a (Host Program Runs record, section 
 Each item has its reason. A target missed here is not eased.
 
 1. The whole shell, LUTs included, is held in its regions in both variants (`doc/floorplan.rst`): each LUT takes the owner of the registers it reaches, sram_a and sram_b are cut to the rows beside their pins, host is (1,2)-(34,45), and the unused block RAM sites of host and the MAC regions are shared with the application. The owner search counts only fabric registers, not I/O registers, so a LUT that drives only I/O registers can still be placed in another unit's region. The block RAM pairs of the sixteen tracker heaps are bound to neighbouring sites at the right edge (rows 46 and 22), so those 32 sites are no longer free for a flow table that grows, and the host's tracker readout path is longer.
-2. Variant A closes clk_core with little margin on the switch-ID RTL. On the builds of 8d10b27 it keeps 2.5% over 90 MHz on the committed seed 1 (92.28 MHz), 5.2% on seed 3 and 18.2% on seed 4, and misses on seed 2 at 87.74 MHz, where the router left about 13,000 overused arcs for most of its run, so seed 2 is expected to fail in a release run until a further fix. The worst path of seeds 1 to 3 is the lookup handshake of a lane with the flow table through the host's admit flag, which no register slice breaks yet. Variant B keeps 16% to 21% on all four seeds. Out of context the tracker array keeps only 0.2% to 1.9% over 120 MHz and the host side 5.8% to 9.9%. A run can still stay in strict legalisation, which the time limit turns into a failure.
-3. The interface checks rest on assumed external figures (PHY, SRAM, USB bridge, board) and on nextpnr's timing model, which gives the global clock network no delay and a DELAYG a fixed 0.10 ns; the DELAYG step is an assumed 25 ps. Every assumed figure must be replaced by its data sheet or board value (`doc/io_budget.rst`, section 8). RXF# feeds the bridge state machine in the fabric, so its setup margin moves with placement: 0.21 ns on variant B seed 4 of the release with the flags' DELAYG at 8 taps, where the 24 taps of release 1.1 would have missed by 0.19 ns (`doc/io_budget.rst`, section 6). The RGMII hold margin of port 2 is 0.18 ns on variant A seed 2.
+2. Variant A closes clk_core with little margin on the switch-ID RTL. In the release 1.4 run (fe04ddd) it keeps 2.5% over 90 MHz on the committed seed 1 (92.28 MHz), 5.2% on seed 3 and 18.2% on seed 4, and misses on seed 2 at 87.74 MHz, where the router left about 13,000 overused arcs for most of its run (first seen on 8d10b27). Seed 2 is expected to fail every release run until a further fix. The worst path of seeds 1 to 3 is the lookup handshake of a lane with the flow table through the host's admit flag, which no register slice breaks yet. Variant B keeps 16% to 21% on all four seeds. Out of context the tracker array keeps only 0.2% to 1.9% over 120 MHz and the host side 5.8% to 9.9%. A run can still stay in strict legalisation, which the time limit turns into a failure.
+3. The interface checks rest on assumed external figures (PHY, SRAM, USB bridge, board) and on nextpnr's timing model, which gives the global clock network no delay and a DELAYG a fixed 0.10 ns; the DELAYG step is an assumed 25 ps. Every assumed figure must be replaced by its data sheet or board value (`doc/io_budget.rst`, section 8). RXF# feeds the bridge state machine in the fabric, so its setup margin moves with placement: 1.02 to 2.85 ns over the builds of release 1.4 with the flags' DELAYG at 8 taps, and 0.21 ns on variant B seed 4 of release 1.2 (`doc/io_budget.rst`, section 6). The smallest RGMII margin is the hold of port 3, 0.32 ns on variant A seeds 1, 2 and 4 of release 1.4.
 4. flow/check_hold.py matches no clock edges and does not check paths between two outputs of one PLL. Logic outputs without an SDF arc are classed by cell type and pin (Clock and Reset Plan, section 5). On the seed 1 builds of 3e0998e all of them are constants, 133 in A and 81 in B. The SDF has no arc from the write clock of a distributed RAM to its read output, so the check launches each RAM output from its write clock with the smallest write-clock to output delay of the installed Trellis cell timing, 0.706 ns (SDPRAME, grade 8, min column, which has no separate fast corner), and refuses the file unless the SDF's RAM hold figures match it (Clock and Reset Plan, section 5.3). The bound rests on nextpnr's zero-delay global clock network and on Trellis figures that were not compared with the vendor's timing model, and a RAM written on a falling edge would be timed as if on the rising edge. check_io_window does not time paths from a RAM write clock; no RAM output reaches a pad or an I/O register in the seed 1 netlists.
 5. fwd_line_rate_b stands for the clock pairing of +100 ppm against -100 ppm by receive offsets of +200 and -200 ppm against the nominal transmit clock, because the testbench cannot offset the reference.
 6. Several units are larger than their estimate: the host side measures about 5,900 LUTs against 2,500, the flow table 2,770 against 2,500 with its stash, a tracker about 500 against 400 and a hop lane about 700 against 600. Others are smaller, and the totals stay under the estimate.
@@ -215,3 +215,4 @@ Each item has its reason. A target missed here is not eased.
 18. Two requests of different switch IDs that meet one word from two ports leave the ID of the one the engine accepted last, and that order is free (Interface document, section 7); same_word_race accepts either ID for exactly those words and checks the last one against the engine's request log. No case makes two packets of one port meet in flight (their requests reach the engine 456 ns or more apart against an in-flight window of 156 ns), so the fixed order within one lane is checked only for packets that meet a word in turn. A path change that leaves one ID in every bin that the flow touched is not seen, and hop 0 keeps a single ID word. The 5 us and 20 us spacings that make the model's order exact in path_change and switch_id_route_change are chosen, not derived. Every request to an ID word writes its own ID, so an engine that forwarded the count without the ID would give the same words, and neither the cases nor the pipeline model can see that fault; the pipeline model carries two IDs and one maxima code. The recovery of one saturated link bin rests on every packet binned at a hop making exactly one queue-bin and one link-bin request, which was checked by reading the RTL and is exercised by link_saturation and the overload invariants.
 19. The switch ID widens the lane requests by 17 bits, so the RMW arbiter grows by 24.5% (387 to 482 LUTs) and engine_path by 13.4% out of context, and the parser keeps its hop slots in a fourth block RAM (146 DP16KD in A, 134 in B, against 148 estimated for A) (`runs/units.md`).
 20. The host unit-bench mutant allocation_of_other_tag (`tb/unit/host/mutants.sh`) was written for the readout order of release 1.2. With COUNTERS ahead of the KEY records its bench stops before its checks, which counts as not caught, so the mutants_host step of `make full` fails (13 of 14 caught in the release 1.3 run). The mutant has to be redrawn for the new order.
+21. Several timing rules of the Specification were derived by reading the RTL and were not simulated: the six receive clock cycles that a frame needs after its last byte to be counted whole and the nine to be forwarded whole (Specification, sections 8 and 10), which rest on the latency of the IDDRX1F simulation model; the 20 core cycles by which the last clear writes can follow init_done, and that no request reaches those words that early, which was argued from the pipeline depth and not proven for every EPOCH_PERIOD and clear span (Specification, section 7.6). The flow tables empty tag 0 twice after a reset, because the table leaves reset one cycle after the clear request, which delays init_done by 1,025 core cycles when the tables outlast the bank clear (CLEAR_SPAN_LOG2 of 10 or less, test values only). The RTL was left as it is. The receive MAC appears to take gaps shorter than the 8 bytes stated, and no case checks them. Whether a port dropped by its clock monitor within a few core cycles of a frame's status word can still abort that frame was not settled.

@@ -137,6 +137,9 @@ Every check that the project runs was given a bad input once and seen to fail. T
 | `tests/host/test_report_switches.py`, switch and switch link sums (dfa0d63) | copies of host/ that keep the last member's maximum of a switch and of a link, count a switch's hops as its flows, break ties on the ID in descending order, order switches without the maximum code, take hop h - 1's ID from the record before without checking its hop | 2, 1, 2, 3, 1 and 1 of 48 failed, for example test_switch_rank, test_switch_link_rank_with_recovery, and "test_missing_hops_leave_links_without_from_switch: assert ('65535', '0') == ('', '0')" |
 | `tests/host/test_report_switches.py`, record order and clear-only epochs (dfa0d63) | copies of host/ that judge the readout with COUNTERS after BANKS, take the last BANKS record as the last record even with no flows, write counters.csv rows of zeros when COUNTERS is missing; a copy of the Host Program document with COUNTERS listed last in section 6 | 44, 1 and 2 of 48 failed, for example "tsa: epoch 9 cut (KEY out of order)" and "tsa: host behind in epoch 9 (clear-only deadline)" for the flagged epoch of no flows; the document copy failed test_counters_follow_trackers_in_document with "assert 'trackers-first' == 'trackers-counters-first'" |
 | `tests/host/test_commands.py::test_closed_output_pipe_ends_quietly` | `host/tsa.py --replay ... info` with its output pipe closed before it writes, run against the host program of f7dd40a (without the handler of BrokenPipeError) | FAIL: "assert 1 == 0", the program ended with a BrokenPipeError traceback and status 1 |
+| `flow/check_crossings.py`, Gray-bus minimum of variant B (`--min-buses 36`, `flow/pnr.sh` of fe04ddd) | the netlist of the routed build b_s1 of fe04ddd (`make full`) with the four pointer nets of `g_port[0].g_forward.u_forward.u_event_fifo` renamed from `wgray`, `rgray` and `u_sync_[wr]gray.meta` to `wptr_code` and `rptr_code` names, as a renamed pointer would leave them | exit 1: "FAIL found 34 Gray buses, expected at least 36", 172 passed, 0 failed; with the earlier minimum, `--min-buses 28`, the same input passed (exit 0) |
+| `flow/check_io_window.py`, write then read at the SRAM pins (fe04ddd) | `--only sram --set sram_tclz=-6.2` on the routed build b_s1 of fe04ddd, an input whose write-then-read margin is positive only while the trace delay of the FPGA driver's turn-off is left out | exit 1: "sram a write then read, 1 idle margin -0.560" and the same for bank b, 18 passed, 2 failed; the check of 1db3b95 gave 0.240 on the same input and passed (exit 0) |
+| `model/murphi/run_models.sh`, 300 s limit | a clone of fe04ddd with REQUESTS of `model/murphi/pipeline.m` raised from 3 to 4 | exit 1 after 336 s: the message model and its bugs passed, then "FAIL pipeline_bug0: time-out after 300 s" |
 
 The `tools/stage.py` row was run by hand: `python3 tools/stage.py --name x --inputs nothing/*.sv -- true`.
 

@@ -1,6 +1,6 @@
 # Release Runs
 
-## 1 Release 1.3
+## 2 Release 1.3
 
 Release 1.3 is commit f7dd40a on main. It adds the switch IDs kept in the statistics words and the report by switch and by link, moves COUNTERS ahead of the KEY records, holds the whole shell in its regions, drops the tail of a command cut by a usb reset until seven sync bytes, bounds the hold of the distributed-RAM read paths, and gives every unit its own core reset register. Every result of the release was made by `make full` from a clean clone of f7dd40a, with an empty home folder and the system PATH:
 
@@ -48,7 +48,7 @@ The run started at 09:15 UTC and ended at 11:18 UTC, 2 h 3 min, on 15 cores that
 * pnr_table: it reports the row of A seed 2.
 * mutants_host: 13 of the 14 planted faults of the host unit benches were caught, but the bench of allocation_of_other_tag did not reach its checks ("epoch 0: 19 records, 46 expected", then the bench's time-out). The mutant's line was written for the readout order of release 1.2, and with COUNTERS ahead of the KEY records the bench stops before its checks. A bench that does not reach its checks is not a catch, so the step fails. This fault was found by the release run and was not listed before it, and it is listed now (known issue 20). It is a fault of the mutant script, not of the design.
 
-The per-seed table of the builds is given below (`python3 tools/pnr_table.py`), in MHz for the clocks and ns for the margins.
+The per-seed table of the builds is given below (`python3 tools/pnr_table.py`), in MHz for the clocks and ns for the margins. Its turnaround column was printed by the check of f7dd40a, which took the write-then-read margin at the FPGA pin, and is 0.80 ns larger than the margin at the SRAM pin (6.64 ns, section 1).
 
 | Build | core MHz | tx MHz | usb MHz | rx MHz, worst | hold, ns | Gray buses / worst ns | single-bit | RGMII, ns | SRAM, ns | turnaround, ns | USB, ns | fill | seconds | result |
 |---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|
@@ -63,7 +63,7 @@ The per-seed table of the builds is given below (`python3 tools/pnr_table.py`), 
 
 The other steps passed: the 74 short runs (37 cases in both variants), the four rate points, fwd_line_rate_b, overload_sustained, flows_4096, churn_3000 and swap_full_table in both variants with switch IDs in every frame, line coverage 96.9% in both variants (2,311 of 2,384 lines in A, 2,496 of 2,575 in B), the netlist and four-state runs, the Murphi models with every planted bug caught (pipeline bug 8, the lost ID, among them), the forwarding and flow-table mutants, the replay of ten epochs of 4,096 flows at 6 MB/s (every file equal to the model's, 5.47 MB/s end to end), the bank load and the flash image. CI (`.ci/run`) passed on a clean clone of f7dd40a with an empty home folder in 695 s.
 
-## 2 Release 1.2
+## 3 Release 1.2
 
 Release 1.2 is commit ceafab9 on main. It adds the host program and fixes the faults and test gaps of release 1.1: the readout sends the TRACKER records right after EPOCH_BEGIN, the USB bridge reads no byte into a core reset and resumes parsing at a command's first byte, a usb reset during a readout flags its epoch, EPOCH_BEGIN is held for EPOCH_END when the deadline comes before its grant, and the DELAYG of RXF# and TXE# is cut to 8 taps. Every result of the release was made by `make full` from a clean clone of ceafab9, with the default place and route time limit of 3,600 s:
 
@@ -119,7 +119,7 @@ Each build of variant A failed one check only, the region fill of known issue 1,
 
 The other steps passed: the 62 short runs (61 passed, 1 listed miss), the four rate points, fwd_line_rate_b, overload_sustained, flows_4096, churn_3000 and swap_full_table in both variants (`runs/tests.md`, section 2.1), the netlist and four-state runs, the Murphi models (message model 2,491,319 states, pipeline model 10,151,716, every planted bug caught), the planted faults of the host (13 of 13), forwarding (11) and flow-table (15 of 15) unit benches, the replay of ten epochs of 4,096 flows at 6 MB/s (every file equal to the model's, backlog peak 57,343 bytes), the bank load and the flash image (23 checks). The builds are recorded in `runs/pnr/README.md`, section 1. CI (`.ci/run`) passed on a clean clone of 162a8ba, whose RTL is that of ceafab9, with an empty home folder and the system PATH, in 7 min 53 s, while this run was going on.
 
-## 3 Release 1.1
+## 4 Release 1.1
 
 Release 1.1 is commit 7b5f956 on main. It adds the parsing of frames with up to two VLAN tags, the MDIO master with an idle period after each frame, a released frame after a core reset and whole mdc high phases, and the receive MAC that joins at a frame starting in its first cycle after a release. Every result of the release was made by `make full` from a clean clone of 7b5f956, with an empty home folder, the system PATH and the default place and route time limit of 3,600 s:
 
@@ -177,14 +177,14 @@ As at release 1.0, each build of variant A failed one check only, the region fil
 
 pnr_table fails because it reports those rows. The results are recorded in `runs/pnr/README.md` (builds), `runs/tests.md` (short, full-length, coverage, netlist and four-state runs) and `runs/units.md` (the four changed units, timed alone on release 1.0 and on release 1.1, which is not part of `make full`). The Murphi models gave the figures of release 1.0: 2,056,095 states for the message model and 10,151,716 for the pipeline model, every planted bug caught. CI (`.ci/run`) passed on a clean clone of d3761e6, whose design is that of 7b5f956, in 5 min 32 s.
 
-## 4 Release 1.0
+## 5 Release 1.0
 
 Release 1.0 is commit 4503d7b on main. Its design is that of commit cd96cb0, and the commits after it up to 4503d7b change only documents and run records (`git diff --stat cd96cb0 4503d7b` lists only files under `doc/`, `runs/` and `README.md`). The repository has no tags, and releases are named by commit. Every result of the release was made by `make full` from a clean clone of cd96cb0, with an empty home folder and the system PATH:
 
     git clone <repository> tsa && cd tsa
     env -i PATH=/usr/local/bin:/usr/bin:/bin HOME=<empty> TMPDIR=/tmp PNR_TIME_LIMIT=5400 make full
 
-The place and route time limit was raised from 3,600 to 5,400 s because the run shared the machine's 15 cores with the last 75 minutes of the run of section 3; the longest build took 2,638 s. The run started at 18:55 UTC and ended at 21:28 UTC, 2 h 33 min. The steps are listed in the next table in the order in which they ended, with their times under that load.
+The place and route time limit was raised from 3,600 to 5,400 s because the run shared the machine's 15 cores with the last 75 minutes of the run of section 6; the longest build took 2,638 s. The run started at 18:55 UTC and ended at 21:28 UTC, 2 h 33 min. The steps are listed in the next table in the order in which they ended, with their times under that load.
 
 | Step | What | Result | Seconds |
 |---|---|---|---|
@@ -232,10 +232,10 @@ Each build of variant A failed one check only, the region fill, and passed the o
 
 pnr_table fails because it reports those rows. The results are recorded in `runs/pnr/README.md` (builds), `runs/tests.md` (short, full-length, coverage, netlist and four-state runs) and `runs/model/README.md` (Murphi models). The flash image of the seed 1 builds passed `tools/check_flash.py` with 23 checks, the next boot addresses included. CI (`.ci/run`) passed on a clean clone of 1b7b471, whose design is that of cd96cb0, in 10 min 56 s.
 
-## 5 Run at 8a333d7
+## 6 Run at 8a333d7
 
 The same command without the raised limit was run first from a clean clone of 8a333d7, whose netlists are byte-identical to those of 027678a. It started at 17:15 UTC and ended at 20:09 UTC, 2 h 54 min, and every step passed except place and route of variant A on all four seeds and of variant B seed 2, each on region fill alone, and the table that reports them. Every figure of the builds equalled the round of 027678a (`runs/pnr/README.md`, section 1.1). churn_3000 and swap_full_table of variant B ran to the end for the first time, and every full-length case passed (`runs/tests.md`, section 2.1). The out-of-context runs of the same commit then showed the tracker array and the host side short of 120 MHz (`runs/units.md`), and cd96cb0 fixed both, so the release was run again on it.
 
-## 6 Not Run
+## 7 Not Run
 
 The boot from the flash image was not tried on a device. `make ooc` is not part of `make full`; its runs are recorded in `runs/units.md`. The model unit tests, the unit testbenches, the planted faults and the hold plant are part of CI, not of `make full`.

@@ -82,6 +82,17 @@ ok   pipeline_bug8:  116199 states, 208316 rules fired in 2s.
 
 The clean pipeline model grows from 10,151,716 to 11,214,514 states. It took 200 s when run alone by hand and 233 s under the script, which leaves 67 s of the limit on a loaded machine. Both new covers were reached: a forwarded word whose ID is kept by a request without one (30,726 hits) and a forwarded word whose ID is replaced by another (61,452 hits). The earlier covers were all hit at least 24,696 times. The message model abstracts each engine as an ordered queue and holds no data beside the epoch, so it was not changed.
 
+### 2.3 Release run with the limit of make model
+
+`make full` runs the models with the 300 s limit of `make model`, first, beside synthesis, before the place and route builds and the long runs load every core. In the run of fe04ddd (`runs/release.md`, section 1) the step took 296 s in all and printed the following lines.
+
+```
+ok   message_bug0:  2491319 states, 12994010 rules fired in 16s.
+ok   pipeline_bug0:  11214514 states, 21201678 rules fired in 178s.
+```
+
+Every planted bug was caught, pipeline bug 8 after 118,732 states. The clean pipeline model leaves 122 s of its limit. A clone of fe04ddd with REQUESTS raised from 3 to 4 in `pipeline.m` was stopped at the limit ("FAIL pipeline_bug0: time-out after 300 s"), and the script ended with status 1.
+
 ## 3 Planted Bugs
 
 Each model was shown to fail on planted bugs, which the script sets through the `PLANTED_BUG` constant. The next table lists them with the first error found.

@@ -1,8 +1,25 @@
 # Place and Route Runs
 
-## 0 Release 1.3 Builds
+## 0 Release 1.4 Builds
 
-Both variants were built at f7dd40a, release 1.3, by `make full` from a clean clone (`runs/release.md`, section 1), on four seeds each with the whole shell held in its regions (`doc/floorplan.rst`). The results are listed in the next table, in MHz for the clocks and ns for the margins.
+Both variants were built at fe04ddd, release 1.4, by `make full` from a clean clone (`runs/release.md`, section 1), on four seeds each. The RTL, constraints and floorplan are those of release 1.3 (`git diff f7dd40a fe04ddd -- rtl constraints flow/floorplan.py flow/regions.py flow/synth.sh` prints nothing), and nextpnr gave the same clock figures on every seed. The post-route checks are those of fe04ddd: the Gray-bus minimum of variant B is 36 (Clock and Reset Plan, section 4), and both SRAM turnarounds are taken at the SRAM pins with the trace delay on the FPGA driver (I/O Timing Budget, section 5.4). The results are listed in the next table (`python3 tools/pnr_table.py`), in MHz for the clocks and ns for the margins.
+
+| Build | core MHz | tx MHz | usb MHz | rx MHz, worst | hold, ns | Gray buses / worst ns | single-bit | RGMII, ns | SRAM, ns | turnaround, ns | USB, ns | fill | seconds | result |
+|---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|
+| A seed 1 | 92.3 | 247.0 | 112.6 | 173.5 | 0.359 | 20 / 1.68 | 101 | 0.32 | 1.27 | 6.64 | 1.02 | 61.6% | 1409 | pass |
+| A seed 2 | clk_core 87.74 MHz, not routed to the end |  |  |  |  |  |  |  |  |  |  |  | 1916 | 1 failed |
+| A seed 3 | 94.7 | 220.2 | 104.2 | 180.2 | 0.359 | 20 / 1.64 | 101 | 0.45 | 1.27 | 6.64 | 1.16 | 61.6% | 1409 | pass |
+| A seed 4 | 106.4 | 244.2 | 104.2 | 174.3 | 0.359 | 20 / 1.74 | 101 | 0.32 | 1.27 | 6.64 | 1.30 | 61.6% | 1272 | pass |
+| B seed 1 | 104.8 | 151.0 | 113.5 | 143.1 | 0.359 | 36 / 1.88 | 137 | 0.45 | 1.27 | 6.64 | 1.22 | 55.8% | 912 | pass |
+| B seed 2 | 109.2 | 134.2 | 115.5 | 138.6 | 0.359 | 36 / 1.97 | 137 | 0.45 | 1.27 | 6.64 | 1.48 | 55.8% | 773 | pass |
+| B seed 3 | 107.0 | 149.8 | 136.4 | 140.2 | 0.359 | 36 / 1.64 | 137 | 0.45 | 1.27 | 6.64 | 1.29 | 55.8% | 793 | pass |
+| B seed 4 | 107.7 | 158.8 | 125.6 | 134.1 | 0.359 | 36 / 1.97 | 137 | 0.50 | 1.27 | 6.64 | 1.27 | 55.8% | 863 | pass |
+
+Variant A seed 2 missed clk_core at 87.74 MHz, as known issue 2 listed before the run. nextpnr routed it and wrote its SDF, then ended with an error for the missed clock, so `flow/pnr.sh` ran no checks and the table calls it not routed to the end. The five checks were run by hand on its SDF and netlist with the arguments of `flow/pnr.sh`. check_timing failed on clk_core alone, and the others passed: hold 0.359 ns, 20 Gray buses (longest 1.68 ns) and 102 single-bit crossings, RGMII 0.32 ns, SRAM 1.27 ns, turnarounds 9.78 and 6.64 ns, USB 1.29 ns, fill 61.6%. The seven other builds pass every check. Every build of A found 20 Gray buses and 102 single-bit crossings, and every build of B 36 and 138, so each count equals its minimum. The single-bit column leaves out the mdio pin, which is reported as a pin source and left to the I/O budget. The turnaround column gives the write-then-read margin, 6.64 ns on every build, and the read-then-write margin is 9.78 ns. The placement pictures `placement_a.png` and `placement_b.png` are those of the seed 1 builds of this run.
+
+### 0.1 Release 1.3 Builds
+
+Both variants were built at f7dd40a, release 1.3, by `make full` from a clean clone (`runs/release.md`, section 2), on four seeds each with the whole shell held in its regions (`doc/floorplan.rst`). The results are listed in the next table, in MHz for the clocks and ns for the margins.
 
 | Build | core MHz | tx MHz | usb MHz | rx MHz, worst | hold, ns | Gray buses / worst ns | single-bit | RGMII, ns | SRAM, ns | turnaround, ns | USB, ns | fill | seconds | result |
 |---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|
@@ -15,7 +32,9 @@ Both variants were built at f7dd40a, release 1.3, by `make full` from a clean cl
 | B seed 3 | 107.0 | 149.8 | 136.4 | 140.2 | 0.359 | 36 / 1.64 | 137 | 0.45 | 1.27 | 7.44 | 1.29 | 55.8% | 895 | pass |
 | B seed 4 | 107.7 | 158.8 | 125.6 | 134.1 | 0.359 | 36 / 1.97 | 137 | 0.50 | 1.27 | 7.44 | 1.27 | 55.8% | 988 | pass |
 
-Variant A seed 2 missed clk_core at 87.74 MHz, as known issue 2 listed before the run, and its checks did not run. The seven other builds pass every check. The placement pictures `placement_a.png` and `placement_b.png` are those of the seed 1 builds of this run. Section 1 below keeps the release 1.2 builds.
+Variant A seed 2 missed clk_core at 87.74 MHz, as known issue 2 listed before the run, and its checks did not run. The seven other builds pass every check. Section 1 below keeps the release 1.2 builds.
+
+The turnaround column of this section and of the sections below was printed by `flow/check_io_window.py` before fe04ddd, which took the write-then-read margin with the FPGA driver's turn-off at the FPGA pin. Taken at the SRAM pin, as the I/O Timing Budget, section 5.4, gives it, each of those margins is 0.80 ns smaller (7.44 ns printed, 6.64 ns at the SRAM pin). Those runs also asked variant B for only 28 Gray buses, and each found 36.
 
 ## 1 Builds
 
