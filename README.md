@@ -22,60 +22,58 @@ The following targets run outside CI.
 | `make replay` | replays ten epochs of 4,096 flows encoded by the model through the host program at 6 MB/s and compares every file with the model's |
 | `make full` | every full-size result: both variants on four seeds with the post-route checks, the full-length cases, coverage, netlist and four-state runs, the Murphi models, the planted faults of the unit benches, the replay and the flash image |
 
-`make model`, and so `make full`, needs rumur beyond what `.ci/run` installs (`apt-get install rumur`), and fails at its model step without it. `build/` holds every output. A stage reruns only when the content of its inputs changes (`tools/stage.py`). Every place and route run fails when it passes its time limit (`PNR_TIME_LIMIT`, 3,600 s by default). `make full` took 1 h 58 min on 15 cores for release 1.2 and writes one status file per step under `build/full/`. It ends with status 1 while any check fails, which at present is the build of variant A seed 2 and the per-seed table that reports it (known issue 2).
+`make model`, and so `make full`, needs rumur beyond what `.ci/run` installs (`apt-get install rumur`), and fails at its model step without it. `build/` holds every output. A stage reruns only when the content of its inputs changes (`tools/stage.py`). Every place and route run fails when it passes its time limit (`PNR_TIME_LIMIT`, 3,600 s by default). `make full` took 2 h 7 min on 15 cores for release 1.4 and writes one status file per step under `build/full/`. It ends with status 1 while any check fails, which at present is the build of variant A seed 2, the per-seed table that reports it (known issue 2) and the host unit-bench mutants (known issue 20).
 
 ## 2 Status
 
-Release 1.3 is commit f7dd40a on main, release 1.2 is commit ceafab9, release 1.1 is commit 7b5f956 and release 1.0 is commit 4503d7b. The repository carries no tags. The release 1.3 figures come from `make full`, run from a clean clone of f7dd40a with an empty home folder (`runs/release.md`, section 1), and CI passed on a clean clone of the same commit in 695 s. That run failed three steps: variant A seed 2 missed clk_core at 87.74 MHz (known issue 2, listed before the run), the per-seed table that reports it, and the host unit-bench mutant allocation_of_other_tag, whose bench stops before its checks with the new readout order (known issue 20). The commits after f7dd40a change no RTL, constraint or flow file: they add the switch report of the user guide and make the host program end quietly when its output pipe closes.
+Release 1.4 is commit fe04ddd on main. Release 1.3 is commit f7dd40a, release 1.2 is commit ceafab9, release 1.1 is commit 7b5f956 and release 1.0 is commit 4503d7b. The repository carries no tags. Every figure of this section comes from `make full`, run from a clean clone of fe04ddd with an empty home folder and the system PATH (`runs/release.md`, section 1), unless its row names another commit. Release 1.4 has the RTL, constraints and floorplan of release 1.3, and its sign-off checks are those of their documents: variant B must show all 36 Gray buses, both SRAM turnarounds are taken at the SRAM pins with the trace delays, and the protocol models run with the 300 s limit of `make model`. The commits after fe04ddd change documents, run records and one RTL comment: the Specification, the Interface document and the Derivations state the LEDs, the receive clock monitor, the timing of init_done and the rules for frames at a lost receive clock as the RTL has them.
 
-Release 1.3 keeps the switch ID of every hop in the statistics words (hop 0 in its maxima word, hops 1 to 7 beside a 20-bit count in the link bins) and reports switches and links between switches (section 4), sends COUNTERS ahead of the KEY records, holds the whole shell, LUTs included, in its regions, drops the tail of a command cut by a usb reset, times the distributed-RAM read paths for hold, and gives every unit its own core reset register.
-
-Release 1.3 per-seed results (clk_core, MHz): A 92.3 (seed 1), 87.74 miss (seed 2), 94.7, 106.4; B 104.8, 109.2, 107.0, 107.7. Hold at least 0.359 ns, host region fill 61.6% (A) and 55.8% (B), smallest USB margin 1.02 ns, RGMII 0.32 ns (`runs/pnr/README.md`, `runs/release.md`). Coverage 96.9% in both variants; 74 of 74 short runs; every full-length run exact. The table below still holds the release 1.2 figures where a row names ceafab9 or release 1.2; it was not rewritten for release 1.3 in this landing.
+The release run failed three steps, each listed before it: variant A seed 2 missed clk_core at 87.74 MHz (known issue 2), the per-seed table reports that build, and the host unit-bench mutant allocation_of_other_tag did not reach its checks (known issue 20).
 
 The requirements and sign-off items stand as follows.
 
 | Item | State | Figure or reason |
 |---|---|---|
-| Short top-level cases, both variants, against the bit-exact model | met | 61 of 62 pass in the release run (31 cases x 2 variants, seven of them driven by the host program); host_usb_reset B was a listed miss of the host program, fixed after the release (section 3); CI reruns them on every landing |
-| Faults of release 1.1, each with its failing case | met | reset_core_burst (a command burst across a core reset at ten offsets), reset_usb_banks, reset_usb_txe, host_stall_swap (lists first) and host_stall_begin failed on the earlier RTL and pass in both variants (`runs/checks.md`, review rows C32 to C39) |
-| Each domain reset alone, in mid-traffic, with a transfer in the first cycle after it | met | the core, usb, tx and rx releases meet a transfer offered in their first cycle and pass (`runs/tests.md`, section 4) |
-| Unit testbenches | met | all twelve benches of `tb/unit/` pass (`make test-unit`, in CI); the closed receive FIFO at a frame's first data word is exercised in the mac_port bench |
-| Model and host program tests written from the specification | met | 898 model tests (`make test-model`) and 125 host program tests (`make test-host`) pass at 8984ed9, in CI; the host program's tests were written from the Host Program document by an author who did not write the program, and each was seen failing on planted faults (`tests/host/plant_faults.py`, 106 faults, by hand) |
-| Planted faults caught | met | CI: 3 of 3 (`tests/faults/faults.tsv`) and the hold plant, which now also bounds an output without an SDF arc; `make full`: host unit benches 13 of 13 (184 s), forwarding 9 faults and 2 checker inputs (104 s), flow table 15 of 15 (353 s) |
-| Protocol models | met | message model 2,491,319 states with the lists-first readout, pipeline model 10,151,716 states, no error, every planted bug caught (3 and 7), `make model`, `runs/model/README.md` |
+| Short top-level cases, both variants, against the bit-exact model | met | 74 of 74 runs pass (37 cases in both variants, eight of them driven by the host program); CI reruns them on every landing |
+| Faults of release 1.1, each with its failing case | met | reset_core_burst, reset_usb_banks, reset_usb_txe, host_stall_swap and host_stall_begin failed on the earlier RTL and pass in both variants (`runs/checks.md`, review rows C32 to C39) |
+| Each domain reset alone, in mid-traffic, with a transfer in the first cycle after it | met | reset_core, reset_usb, reset_tx and reset_rx pass in both variants; each release meets a transfer offered in its first cycle (`runs/tests.md`, section 4) |
+| Unit testbenches | met | all twelve benches of `tb/unit/` pass (`make test-unit`), in CI on a clean clone of fe04ddd |
+| Model and host program tests written from the specification | met | 977 model tests (`make test-model`) and 177 host program tests (`make test-host`) pass, in CI on a clean clone of fe04ddd; the host program's tests were written from the Host Program document by an author who did not write the program, and each was seen failing on planted faults (`runs/checks.md`) |
+| Planted faults caught | not met | CI: 3 of 3 (`tests/faults/faults.tsv`) and the hold plant; `make full`: host unit benches 13 of 14, where the bench of allocation_of_other_tag stops before its checks (known issue 20), forwarding 9 faults and 2 checker inputs, flow table 15 of 15; the three sign-off checks restored in fe04ddd each failed on a bad input (`runs/checks.md`) |
+| Protocol models, 300 s limit | met | message model 2,491,319 states in 16 s, pipeline model 11,214,514 states in 178 s, no error, every planted bug caught (3 and 8); the step ran first, beside synthesis, and took 296 s (`runs/model/README.md`, section 2.3) |
 | Full-length rate points (variant A), two VLAN tags on every frame | met | rate_256b_5hop, rate_448b_8hop, parity_256b_5hop and parity_448b_8hop match the model word for word with no drop |
-| Overload counted, no counter corrupted | met | overload_sustained, half of its frames with one tag: A 8,949 frames offered, 3,922 binned, 5,027 overload_drop; B 4,476, 3,665 and 811, every frame forwarded whole; every invariant holds (`model/overload.py`) |
+| Overload counted, no counter corrupted | met | overload_sustained: half of its frames with one tag: A 8,949 frames offered, 3,924 binned, 5,025 overload_drop; B 4,476, 3,666 and 810, every frame forwarded whole; every invariant holds (`model/overload.py`) |
 | Variant B forwarding: stack stripped, at most 1.5 us added, under 64 ns of variation | met | fwd_line_rate_b with 0, 1 and 2 tags: 1,884 frames on four pairs for 3 ms at +200 and -200 ppm, none dropped, cut or underrun, 1,290 to 1,298 ns pin to pin with 8 ns of variation |
-| Full-size flow-table cases (flows_4096, churn_3000, swap_full_table), with tagged frames | met | all six runs exact against the model, a third of their frames untagged, a third with one tag and a third with two: flows_4096 33,149 and 25,105 checks, churn_3000 72,501 and 54,969, swap_full_table 65,976 and 62,189 (A, then B); in variant B 4,164, 9,228 and 14,484 frames forwarded whole at 1,290 to 1,298 ns |
-| Bank load of requirement 1 measured | met | over the line-rate window: 56.35% of the bank cycles at 256 bytes (80.51% of the 63 M useful cycles, 80.5% derived), 56.09% on the busier bank of parity_448b_8hop (80.13%, 81.4% derived), and 60.16% (85.94% of the 63 M) across the readout and clear of a full half in swap_full_table A, where the RMWs alone take 56.00%, `tools/bank_load.py` |
+| Full-size flow-table cases (flows_4096, churn_3000, swap_full_table) | met | all six runs exact against the model, with 0, 1 or 2 tags and switch IDs in every frame: flows_4096 33,149 and 25,105 checks, churn_3000 72,501 and 54,969, swap_full_table 65,976 and 62,189 (A, then B); in variant B 4,164, 9,228 and 14,484 frames forwarded whole at 1,290 to 1,298 ns |
+| Bank load of requirement 1 measured | met | over the line-rate window: 56.35% of the bank cycles at 256 bytes (80.51% of the 63 M useful cycles, 80.5% derived), 56.09% on the busier bank of parity_448b_8hop (80.13%, 81.4% derived), and 60.14% (85.91% of the 63 M) across the readout and clear of a full half in swap_full_table A, where the RMWs alone take 56.00%, `tools/bank_load.py` |
 | Flow-table capacity, 4,096 flows per epoch (review C6, C14) | met | stash of four entries per tag; no flow lost in 1,000,000 random sets of the model (3.0e-6 per set at 95%, 1.7e-8 computed), `runs/model/flow_capacity.txt`, generated on 237d2a5 by `tools/flow_capacity.py`, whose model has not changed since |
-| Double-tagged VLAN frames (later requirement) | met | 0, 1 and 2 tags with outer TPID 0x88A8, 0x8100 or 0x9100 and inner 0x8100; vlan_mixed, vlan_malformed and host_capture_vlan in both variants; the VLAN IDs are not in the flow key (known issue 12) |
-| No unit grows by more than a tenth | met | host side +2.5% in LUTs (LUT4 + 2 x CCU2C) from release 1.1, every clock a third over on three seeds (`make ooc`, `runs/units.md`, section 2.7); no other unit changed |
-| Both variants close again on the same floorplan | met | `flow/floorplan.py` and `constraints/tsa.lpf` unchanged from 4503d7b; every clock met on all eight builds (next rows) |
+| Double-tagged VLAN frames (later requirement) | met | 0, 1 and 2 tags with outer TPID 0x88A8, 0x8100 or 0x9100 and inner 0x8100; vlan_mixed, vlan_malformed and host_capture_vlan pass in both variants; the VLAN IDs are not in the flow key (known issue 12) |
+| No unit grows by more than a tenth with the VLAN parser | met at release 1.1 | parser +1.6%, forwarding unit +0.9%, host side +0.3%, receive MAC +0.2% in LUTs from release 1.0 (`runs/units.md`, section 2.3); later changes grew the host side by 2.5% (release 1.2) and, with the switch IDs of release 1.3, the RMW arbiter by 24.5% and engine_path by 13.4% (known issue 19) |
+| Both variants close again on the same floorplan | met at release 1.1, floorplan changed at release 1.3 | release 1.1 closed with `flow/floorplan.py`, `flow/regions.py` and `constraints/tsa.lpf` unchanged from 4503d7b. Release 1.3 moved the shell regions, sram_a from (1,2)-(110,12) to (40,2)-(110,5), sram_b from (112,13)-(125,45) to (112,13)-(125,24) and host from (1,13)-(40,45) to (1,2)-(34,45), holds LUTs as well as flip-flops and block RAMs, and binds the tracker heap block RAMs to fixed sites (`doc/floorplan.rst`). Release 1.4 keeps the floorplan of release 1.3 unchanged |
 | Every port has its pin and I/O standard | met | 236 ports, 246 checks, `tools/check_constraints.py` in CI |
-| Shell region constraints identical in both builds | met | one `flow/floorplan.py` with `flow/regions.py`; flip-flops and block RAMs only (known issue 1) |
-| Every clock met on the committed seed and one of three others, both variants | met | every clock on all four seeds of both variants: clk_core 93.6 to 96.8 MHz (A) and 92.5 to 100.5 MHz (B), `runs/pnr/README.md` |
-| Hold | met | `flow/check_hold.py` on the routed SDF, worst slack 0.358 ns over the eight builds; the outputs without an SDF arc are all constants on the seed 1 builds of 3e0998e (known issue 4) |
-| Every clock crossing listed, synchronized and bounded in the routed delays | met | 20 (A) or 36 (B) Gray buses, longest 2.40 ns, and 101 (A) or 137 (B) single-bit and reset crossings pass on all eight builds; the mdio pin is left to the I/O budget (`doc/clocks.rst`) |
-| Units timed alone at a third over their clocks | met | every unit of `make ooc`: the host side on the RTL of release 1.2, the parser, forwarding unit and receive MAC on that of release 1.1, the tracker array on that of cd96cb0 and the others, unchanged since, on 8a333d7; the tracker array has the least margin, 120.28 to 122.25 MHz against 120 MHz (`runs/units.md`) |
-| RGMII receive windows, all eight ports | met with assumed figures | DELAYG per port; smallest margin 0.18 ns (port 2 hold, variant A seed 2) over the eight builds (`doc/io_budget.rst`, section 3) |
-| SRAM bus turnaround and phase window | met with assumed figures | idle cycle at each turnaround and every pin in its I/O cell: 7.44 ns at the turnarounds, smallest window margin 1.27 ns (section 5) |
-| USB FIFO interface | met with assumed figures | I/O cell registers and input delays; smallest margin 0.21 ns (RXF# setup, variant B seed 4) over the eight builds (section 6) |
-| Shell regions filled at most 70% | not met in A | application LUTs fill the host region to 71.5 to 76.5% on the four seeds of variant A; variant B stays at 66.3 to 67.7%, because only shell flip-flops and block RAMs are held. Holding the whole shell passed seven of eight builds and was not taken (known issue 1) |
-| Line coverage of 90% | met | 96.9% (2,280 of 2,353) of RTL lines in variant A and 96.7% (2,461 of 2,544) in variant B, over the 31 short cases |
+| Shell region constraints identical in both builds | met | one `flow/floorplan.py` with `flow/regions.py` for both variants; every shell cell, LUTs included, is held in its region |
+| Every clock met on the committed seed and one of three others, both variants | met | A: seeds 1, 3 and 4 meet every clock, clk_core 92.3, 94.7 and 106.4 MHz; seed 2 misses clk_core at 87.74 MHz (known issue 2). B: all four seeds, clk_core 104.8 to 109.2 MHz (`runs/pnr/README.md`, section 0) |
+| Hold | met | `flow/check_hold.py`, worst slack 0.359 ns on all eight builds, A seed 2 checked by hand on its routed SDF; distributed-RAM read paths timed from their write clock (known issue 4) |
+| Every clock crossing listed, synchronized and bounded in the routed delays | met | 20 Gray buses and 102 single-bit and reset crossings in every build of A, 36 and 138 in every build of B, each count equal to the minimum that `flow/pnr.sh` asks for; longest Gray bus 1.97 ns; the mdio pin is left to the I/O budget (`doc/clocks.rst`, section 4) |
+| Units timed alone at a third over their clocks | met | every unit of `make ooc` on its latest RTL: the units changed by the switch IDs on 41a3c5d (`runs/units.md`, section 2.8), the others unchanged since sections 2.1 to 2.7; the least margins are the tracker array, 120.28 to 122.25 MHz, and host_top seed 3, 121.46 MHz, against 120 MHz |
+| RGMII receive windows, all eight ports | met with assumed figures | DELAYG per port; smallest margin 0.32 ns (port 3 hold, variant A seeds 1, 2 and 4) (`doc/io_budget.rst`, section 3) |
+| SRAM bus turnaround and phase window | met with assumed figures | idle cycle at each turnaround and every pin in its I/O cell: 9.78 ns (read, idle, write) and 6.64 ns (write, idle, read) at the SRAM pins, trace delays included; smallest window margin 1.27 ns (section 5) |
+| USB FIFO interface | met with assumed figures | I/O cell registers and input delays; smallest margin 1.02 ns (RXF# setup, variant A seed 1) (section 6) |
+| Shell regions filled at most 70% | met | the host region is the fullest, 61.6% of its sites in every build of A and 55.8% in every build of B (`flow/check_fill.py`) |
+| Line coverage of 90% | met | 96.9% (2,311 of 2,384) of RTL lines in variant A and 96.9% (2,496 of 2,575) in variant B, over the 37 short cases |
 | Smoke test on the synthesized netlist | met | smoke_short passes on the synth_ecp5 netlist of both variants |
 | Four-state Icarus run, no unknown control output after reset | met | both variants |
 | Bitstreams and multi-boot flash image | met, not tried on a device | both variants pack; `tools/multiboot.py` puts A behind a jump header at address 0 as the golden image and B at 8 MB as the primary, and `tools/check_flash.py` passes the image of the seed 1 builds (23 checks, next boot addresses included); `doc/boot.rst` |
-| Host program | met, not tried on a device | section 3; the FT232H was tried only against a stand-in of its library (known issue 16) |
-| Host readout tool | met | `tools/tsa_readout.py`, 15 tests in CI (section 3) |
-| MDIO at the top level | met | `tb/models/mdio_phy.sv` and the cases mdio_access, mdio_reset (a core reset in each frame phase of a read and a write, and two in a high phase of mdc, each checked against its aim) and mdio_turnaround, both variants (`runs/tests.md`, section 1.1) |
+| Host program | met, not tried on a device | section 3; ten epochs of 4,096 flows replayed at 6 MB/s, every file equal to the model's, 5.39 MB/s end to end; the FT232H was tried only against a stand-in of its library (known issue 16) |
+| Host readout tool | met | `tools/tsa_readout.py`, its tests in CI (section 3) |
+| MDIO at the top level | met | `tb/models/mdio_phy.sv` and the cases mdio_access, mdio_reset and mdio_turnaround pass in both variants (`runs/tests.md`, section 1.1) |
 
-Synthesis (yosys `synth_ecp5 -nowidelut`) gives the cell counts below. The requirement's estimate of about 52,000 LUTs per variant is larger than what the RTL needs, and no logic was added to reach it.
+Synthesis (yosys `synth_ecp5 -nowidelut`) of fe04ddd gives the cell counts below. The requirement's estimate of about 52,000 LUTs per variant is larger than what the RTL needs, and no logic was added to reach it.
 
 | Variant | LUT4 | CCU2C | DPR16X4 | FF | DP16KD |
 |---|---|---|---|---|---|
-| A | 27,070 | 4,281 | 390 | 36,178 | 138 |
-| B | 23,586 | 3,885 | 238 | 29,922 | 130 |
+| A | 27,601 | 4,281 | 454 | 37,709 | 146 |
+| B | 23,944 | 3,886 | 270 | 30,965 | 134 |
 
 The placement pictures of the seed 1 builds are `runs/pnr/placement_a.png` and `runs/pnr/placement_b.png`.
 
@@ -85,10 +83,10 @@ The placement pictures of the seed 1 builds are `runs/pnr/placement_a.png` and `
 
 | Check | Result | Run |
 |---|---|---|
-| Tests written from its document by a separate author (`tests/host/`, `make test-host`, in CI) | 125 pass at 8984ed9 (120 and one strict miss at ceafab9) | CI |
-| Program-driven top-level cases, both variants, against the Verilator model through the testbench's socket | 14 of 14 runs pass at c139d13 (`runs/tests.md`, section 1.3); at ceafab9, in the release run, host_usb_reset B was a listed miss | CI (`tb/README.md`, section 9) |
+| Tests written from its document by a separate author (`tests/host/`, `make test-host`, in CI) | 177 pass at fe04ddd | CI on a clean clone of fe04ddd |
+| Program-driven top-level cases, both variants, against the Verilator model through the testbench's socket | every program-driven case passes in both variants, among the 74 of 74 short runs of the release run (`runs/tests.md`, section 1.3) | `make full` of fe04ddd, and CI (`tb/README.md`, section 9) |
 | Report files equal to those of the reference model (`model/report.py`) | every program case and every replay | CI, `make replay` |
-| Ten epochs of 4,096 flows replayed at 6 MB/s (`make replay`, in `make full`) | every file equal to the model's, backlog peak 57,343 bytes (9.6 ms of stream), 5.53 MB/s end to end | `make full` of ceafab9 |
+| Ten epochs of 4,096 flows replayed at 6 MB/s (`make replay`, in `make full`) | every file equal to the model's, backlog peak 59,849 bytes (10.0 ms of stream), 5.39 MB/s end to end | `make full` of fe04ddd |
 | FT232H calls against a stand-in of the libftdi1 binding | mode 0x00 then 0x40, 2 ms latency timer, 65,536-byte chunks, RTS/CTS, purge, device absent | CI; no device was tried (known issue 16) |
 
 `tools/tsa_readout.py` decodes a captured readout stream with the decoder of the reference model. It reads either the raw bytes read from the USB FIFO or a testbench capture (`usb_rx.txt` in a run folder). For every epoch it writes the queue and link delay histograms and maxima of each flow and hop, the tracker list of each group sorted by the host, and the 144 counters.
@@ -204,7 +202,7 @@ Each item has its reason. A target missed here is not eased.
 7. A write cut by a core reset can still complete in a PHY with every bit that was not sent taken as 1, which can also change its PHY or register address (Interface document, section 5). The FPGA cannot prevent this, because the PHY is not reset with the core. mdio_reset aims its resets with a host-to-master lag of 250 ns measured on a quiet link. The testbench records the frame bit and mdc phase that each reset meets, and the case fails when one misses its aim, but no margin to the phase edges is required, so a change of the lag under 100 ns passes. The MDIO cases read the start pulses and the frame bits at the master's ports, so they cannot run on the netlist, and the PHY model does not see a second driver of its own value in the last 50 ns before a rising edge of mdc.
 8. Counter reads lag their events by up to 149 core cycles (Interface document, section 6).
 9. The boot from the flash image and the fallback to variant A were not tried on a device. tools/check_flash.py decodes the jump, the CRCs and the next boot address of each image, but what the device does with them rests on the Trellis database and the sysCONFIG usage guide.
-10. The testbench runs at 60 to 130 device-us per second, depending on the load, so churn_3000 and swap_full_table take two to two and a half hours each, over the 90 minutes aimed at, and `make full` about two hours (1 h 58 min for release 1.2).
+10. The testbench runs at 60 to 130 device-us per second, depending on the load, so churn_3000 and swap_full_table take two to two and a half hours each, over the 90 minutes aimed at, and `make full` about two hours (2 h 7 min for release 1.4).
 11. Out of context, paths from and to a unit's ports are not timed, so the host's counter select behind the parser's event ports is timed only in the full builds, where it passes.
 12. The VLAN IDs do not enter the flow key, because two IDs would grow the key store, the stash and the parser key words by a quarter, beyond the growth of a tenth allowed for the change. Packets of one five-tuple under different tags share one flow index, so two customers that reuse a five-tuple under different outer tags are merged in the histograms, maxima and tracker lists (Specification, section 2.1). vlan_mixed pauses its line-rate stream for the guard time around its swap, and several cases leave frames without a tag where their size has no room for one (most of forwarding_same_flow, the 64-byte frames of fwd_line_rate_b).
 13. No top-level case reaches the abort of a frame whose first data word meets a receive FIFO that is still closed after a release, because the FIFO opens 80 ns after the release and that word is written 136 ns after it. The mac_port unit bench takes the path by holding the FIFO's read side in reset 300 ns longer, and checks the abort, the aborted counter and the next frame.
@@ -214,5 +212,5 @@ Each item has its reason. A target missed here is not eased.
 17. If the next readout starts before EPOCH_END has been granted, EPOCH_END is dropped, and a held EPOCH_BEGIN with it (Specification, section 7.5). A usb reset during that combined record drops both. When an epoch is cut during its KEY records, some list entries cannot be named by a flow key, and the checker compares those lists without flow names.
 18. Two requests of different switch IDs that meet one word from two ports leave the ID of the one the engine accepted last, and that order is free (Interface document, section 7); same_word_race accepts either ID for exactly those words and checks the last one against the engine's request log. No case makes two packets of one port meet in flight (their requests reach the engine 456 ns or more apart against an in-flight window of 156 ns), so the fixed order within one lane is checked only for packets that meet a word in turn. A path change that leaves one ID in every bin that the flow touched is not seen, and hop 0 keeps a single ID word. The 5 us and 20 us spacings that make the model's order exact in path_change and switch_id_route_change are chosen, not derived. Every request to an ID word writes its own ID, so an engine that forwarded the count without the ID would give the same words, and neither the cases nor the pipeline model can see that fault; the pipeline model carries two IDs and one maxima code. The recovery of one saturated link bin rests on every packet binned at a hop making exactly one queue-bin and one link-bin request, which was checked by reading the RTL and is exercised by link_saturation and the overload invariants.
 19. The switch ID widens the lane requests by 17 bits, so the RMW arbiter grows by 24.5% (387 to 482 LUTs) and engine_path by 13.4% out of context, and the parser keeps its hop slots in a fourth block RAM (146 DP16KD in A, 134 in B, against 148 estimated for A) (`runs/units.md`).
-20. The host unit-bench mutant allocation_of_other_tag (`tb/unit/host/mutants.sh`) was written for the readout order of release 1.2. With COUNTERS ahead of the KEY records its bench stops before its checks, which counts as not caught, so the mutants_host step of `make full` fails (13 of 14 caught in the release 1.3 run). The mutant has to be redrawn for the new order.
+20. The host unit-bench mutant allocation_of_other_tag (`tb/unit/host/mutants.sh`) was written for the readout order of release 1.2. With COUNTERS ahead of the KEY records its bench stops before its checks, which counts as not caught, so the mutants_host step of `make full` fails (13 of 14 caught in the release 1.3 and 1.4 runs, "tb_host_top did not reach its checks"). The mutant has to be redrawn for the new order.
 21. Several timing rules of the Specification were derived by reading the RTL and were not simulated: the six receive clock cycles that a frame needs after its last byte to be counted whole and the nine to be forwarded whole (Specification, sections 8 and 10), which rest on the latency of the IDDRX1F simulation model; the 20 core cycles by which the last clear writes can follow init_done, and that no request reaches those words that early, which was argued from the pipeline depth and not proven for every EPOCH_PERIOD and clear span (Specification, section 7.6). The flow tables empty tag 0 twice after a reset, because the table leaves reset one cycle after the clear request, which delays init_done by 1,025 core cycles when the tables outlast the bank clear (CLEAR_SPAN_LOG2 of 10 or less, test values only). The RTL was left as it is. The receive MAC appears to take gaps shorter than the 8 bytes stated, and no case checks them. Whether a port dropped by its clock monitor within a few core cycles of a frame's status word can still abort that frame was not settled.

@@ -1,5 +1,80 @@
 # Release Runs
 
+## 1 Release 1.4
+
+Release 1.4 is commit fe04ddd on main. It has the RTL, constraints and floorplan of release 1.3 and restores three sign-off checks to their documents: `flow/pnr.sh` asks variant B for 36 Gray buses, the count of the Clock and Reset Plan, section 3.2, in place of 28; `flow/check_io_window.py` takes both SRAM turnarounds at the SRAM pins with the trace delay on the FPGA driver, as the I/O Timing Budget, section 5.4, gives them; and `make full` runs the protocol models with the 300 s limit of `make model` in place of 900 s. Every result of the release was made by `make full` from a clean clone of fe04ddd, with an empty home folder and the system PATH:
+
+    git clone <repository> rel14 && cd rel14 && git checkout fe04ddd
+    env -i PATH=/usr/local/bin:/usr/bin:/bin HOME=<empty> make full
+
+The run started at 06:06 UTC and ended at 08:13 UTC, 2 h 7 min, on 15 cores. A clean-clone run of `model/murphi/run_models.sh` with a planted model shared its first 6 minutes, and a few short check runs on the routed builds its later part. The model step ran first, beside synthesis and the writing of the full-length cases, while no build or long run loaded the machine, so its 300 s limit measures the models. The steps are listed in the next table in the order in which they ended.
+
+| Step | What | Result | Seconds |
+|---|---|---|---|
+| synth | synthesis of both variants | pass | 153 |
+| gen | full-length cases written by the model | pass | 26 |
+| model | Murphi models with their planted bugs, 300 s limit | pass | 296 |
+| pnr_b_s2 | place and route, variant B seed 2, and its checks | pass | 827 |
+| pnr_b_s3 | place and route, variant B seed 3, and its checks | pass | 851 |
+| pnr_b_s4 | place and route, variant B seed 4, and its checks | pass | 926 |
+| pnr_b_s1 | place and route, variant B seed 1, and its checks | pass | 989 |
+| short | 37 short cases, both variants | pass | 1,236 |
+| pnr_a_s4 | place and route, variant A seed 4, and its checks | pass | 1,344 |
+| pnr_a_s3 | place and route, variant A seed 3, and its checks | pass | 1,479 |
+| pnr_a_s1 | place and route, variant A seed 1, and its checks | pass | 1,482 |
+| long_rate | four rate points, variant A, two tags on every frame | pass | 672 |
+| pnr_a_s2 | place and route, variant A seed 2, and its checks | fail | 1,916 |
+| long_forward | fwd_line_rate_b | pass | 691 |
+| coverage_A | line coverage, variant A | pass | 204 |
+| coverage_B | line coverage, variant B | pass | 261 |
+| netlist | smoke_short on the synthesized netlists | pass | 1,327 |
+| icarus | four-state run, both variants | pass | 258 |
+| mutants_host | planted faults of the host unit benches | fail | 223 |
+| mutants_forward | planted faults of the forwarding unit bench | pass | 100 |
+| mutants_flow | planted faults of the flow-table unit bench | pass | 304 |
+| replay | ten epochs of 4,096 flows through the host program at 6 MB/s | pass | 88 |
+| long_flows | overload_sustained, flows_4096, churn_3000, swap_full_table, both variants | pass | 7,295 |
+| pnr_table | per-seed table | fail | 0 |
+| placement_a | placement picture A | pass | 1 |
+| placement_b | placement picture B | pass | 0 |
+| pack_a | golden bitstream (A) | pass | 2 |
+| pack_b | primary bitstream (B) | pass | 1 |
+| multiboot | flash image | pass | 1 |
+| check_flash | flash image check | pass | 13 |
+
+`make full` ended with status 1, and its failing steps are these three, each listed before the run:
+
+* pnr_a_s2: variant A seed 2 missed clk_core at 87.74 MHz (known issue 2). nextpnr routed the build and ended with an error for the clock, so `flow/pnr.sh` ran no checks. They were run by hand on its SDF and netlist with the arguments of `flow/pnr.sh`: check_timing failed on clk_core, and hold, crossings (20 Gray buses, 102 single-bit), interface windows and fill passed (`runs/pnr/README.md`, section 0). The committed seed 1 and seeds 3 and 4 pass every check, so the sign-off bar (the committed seed and one of three others) is met in both variants.
+* pnr_table: it reports the row of A seed 2.
+* mutants_host: 13 of the 14 planted faults of the host unit benches were caught, and the bench of allocation_of_other_tag again did not reach its checks ("tb_host_top did not reach its checks"), which counts as not caught (known issue 20).
+
+The per-seed table of the builds is in `runs/pnr/README.md`, section 0. Every clock figure equals that of release 1.3 on the same seed. With the restored checks every build of B found 36 Gray buses (longest 1.97 ns) and every build of A 20, and the turnarounds are 9.78 ns (read, idle, write) and 6.64 ns (write, idle, read) on every build, against the 9.38 and 7.44 ns that the check printed for release 1.3. The smallest RGMII margin is 0.32 ns (port 3 hold, A seeds 1, 2 and 4), the smallest USB margin 1.02 ns (RXF# setup, A seed 1), hold at least 0.359 ns, and the host region is filled to 61.6% in A and 55.8% in B.
+
+The model step printed, for the clean models:
+
+    ok   message_bug0:  2491319 states, 12994010 rules fired in 16s.
+    ok   pipeline_bug0:  11214514 states, 21201678 rules fired in 178s.
+
+The full-length runs are listed in the next table, with the wall times they took beside the eight builds.
+
+| Case | Variant | Checks | Result | Wall time |
+|---|---|---|---|---|
+| rate_256b_5hop | A | 893 | pass | 627 s |
+| rate_448b_8hop | A | 893 | pass | 623 s |
+| parity_256b_5hop | A | 509 | pass | 605 s |
+| parity_448b_8hop | A | 509 | pass | 604 s |
+| overload_sustained | A | 5,573 | pass: 8,949 offered, 3,924 binned, 5,025 overload_drop | 676 s |
+| overload_sustained | B | 11,941 | pass: 4,476 offered, 3,666 binned, 810 overload_drop; 4,476 frames forwarded whole, 1,290 to 1,298 ns | 812 s |
+| fwd_line_rate_b | B | 4,289 | pass: 1,884 frames forwarded whole, 1,290 to 1,298 ns | 650 s |
+| flows_4096 | A | 33,149 | pass | 3,855 s |
+| flows_4096 | B | 25,105 | pass: 4,164 frames forwarded whole, 1,290 to 1,298 ns | 4,690 s |
+| churn_3000 | A | 72,501 | pass | 6,073 s |
+| churn_3000 | B | 54,969 | pass: 9,228 frames forwarded whole, 1,290 to 1,298 ns | 7,163 s |
+| swap_full_table | A | 65,976 | pass | 5,829 s |
+| swap_full_table | B | 62,189 | pass: 14,484 frames forwarded whole, 1,290 to 1,298 ns | 6,823 s |
+
+The other steps passed: the 74 short runs (37 cases in both variants), line coverage 96.9% in both variants (2,311 of 2,384 lines in A, 2,496 of 2,575 in B), smoke_short on both netlists, the four-state runs, the forwarding (9 faults and 2 checker inputs) and flow-table (15 of 15) mutants, the replay of ten epochs of 4,096 flows at 6 MB/s (every file equal to the model's, 5.39 MB/s end to end, backlog peak 59,849 bytes), the bank load (56.35% of the bank cycles at 256 bytes, 80.51% of the 63 M useful cycles, 56.09% and 80.13% on the busier bank of parity_448b_8hop, 60.14% and 85.91% across the readout and clear of a full half in swap_full_table A) and the flash image (23 checks). CI (`.ci/run`) passed on a clean clone of fe04ddd with an empty home folder in 415 s.
+
 ## 2 Release 1.3
 
 Release 1.3 is commit f7dd40a on main. It adds the switch IDs kept in the statistics words and the report by switch and by link, moves COUNTERS ahead of the KEY records, holds the whole shell in its regions, drops the tail of a command cut by a usb reset until seven sync bytes, bounds the hold of the distributed-RAM read paths, and gives every unit its own core reset register. Every result of the release was made by `make full` from a clean clone of f7dd40a, with an empty home folder and the system PATH:

@@ -591,7 +591,7 @@ With the ID written only into an empty bin, every race word still held one of it
 ### 10.2 Not Run
 
 The full-length cases, the coverage run and the netlist run were not made on these changes. The four-state run (`python3 tb/run.py --icarus --variant both --jobs 2`) passed in both variants on d677e6a (150 s and 116 s), with the preload parser and the request log compiled in. Two packets of one port that meet in flight are not produced by any case, so the fixed order within one lane is checked only for packets that do not meet in the engine. In a trial that was not kept, port 0 sent 16 frames of 74 bytes of one flow back to back while 2, 4 or 7 other ports sent bursts of 16 eight-hop frames. The engine took the requests of port 0 to one link bin 456 ns or more apart in all three runs, against an in-flight reach of 14 core cycles (156 ns), so such a meeting may not occur at these rates.
-## 9 Switch IDs and COUNTERS after TRACKER, Model Side
+### 10.3 Switch IDs and COUNTERS after TRACKER, Model Side
 
 The reference model, the generator and the checker were changed for the switch IDs and the new record order before the RTL. `PATH=/usr/local/bin:/usr/bin:/bin python3 -m pytest tests/model` (`make test-model`) passed with 955 tests on bd666e2, and `make lint` passed on the unchanged RTL. `python3 -m model.selftest` gave no wrong verdict on smoke_short, host_stall_swap, host_stall_begin, flows_overflow and switch_id_route_change, with the two new trials that flip a switch ID bit. All CI cases were written again by `python3 -m model.gen ci`. Every frame keeps its port, start time and length, and only the switch ID bytes of the stacks changed.
 
